@@ -87,6 +87,7 @@ mutants:
 	mutants/run.sh
 
 sim:
+	$(MAKE) -C tb/top -j2 build
 	$(MAKE) -C tb/top sim
 
 sim-full:

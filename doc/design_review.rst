@@ -56,13 +56,14 @@ records in ``runs/``.
        golden image.
      - An allow-list of commands, each checked over its whole aligned range,
        with chip erase and status writes refused.
-     - Register test ``flash``.
+     - Register test ``flash``, top scenario ``flash_refusals``.
    * - R6
      - high
      - A new image with a broken register path could never arm the watchdog, so
        it never fell back.
      - The production image arms the watchdog at configuration.
-     - Register test ``watchdog`` (time-out shortened by parameter).
+     - Register test ``watchdog`` and top scenarios ``watchdog`` and
+       ``watchdog_kicks`` (time-out shortened by parameter).
    * - R7
      - high
      - A payload-length fault on a frame granted under cut-through was found
@@ -112,7 +113,8 @@ records in ``runs/``.
        reads it, so no image loads.
      - A reload waits until the flash reports idle, bounded by a time-out longer
        than the slowest erase.
-     - Register tests ``reload_busy`` and ``reload_stuck``.
+     - Register tests ``reload_busy`` and ``reload_stuck``, top scenario
+       ``reload_during_erase``.
    * - S2
      - high
      - Two locators with the same C-SID value share one format entry and one
@@ -140,6 +142,6 @@ records in ``runs/``.
        already written.
      - Format-table accesses are refused until the scrub has finished, and
        ``table_ready`` shows when.
-     - Scrub and refusal checks of the ``locator_match`` unit testbench. The
-       top-level case of a write to the last entry right after reset is not
-       written yet.
+     - Scrub and refusal checks of the ``locator_match`` unit testbench, top
+       scenario ``table_after_reset`` (a write to the last entry right after
+       a card reset).

@@ -342,6 +342,67 @@ Limits
   testbench.
 - The long runs of ``model.gen_cases --long`` are not part of ``make all``.
 
+Top-level testbench
+-------------------
+
+``tb/top`` runs the whole image, ``csid_top``, with its I/O primitives
+replaced by behavioural models (``tb/models``). Eight PHY models drive RGMII
+on receive clocks that start at a random offset of -100 to +100 ppm and
+drift, decode the transmit pins and check every frame against the model's
+expectation from the case. A CPU model drives the SPI bus at 5 MHz, a flash
+model stands for the configuration flash and two MDIO PHY models answer at
+addresses 1 (front) and 5 (host). ``make sim`` builds two Verilator binaries
+side by side and runs the short set with ``SIM_JOBS`` runs at a time. Each run
+ends with a ``RESULT`` line, and a run without one, or that exceeds its time
+limit, fails.
+
+The second binary is built with ``TB_WATCHDOG_CYCLES`` set to 2,500, so that
+the watchdog times out in 100 us instead of 2 s, and carries a golden image
+(``GOLDEN`` 1) beside the production one. It runs only the two watchdog
+scenarios, and the main binary refuses them.
+
+======================= ===============================================================
+Scenario                What it shows
+======================= ===============================================================
+line_min, line_max,     every port at full line rate with minimum, maximum and mixed
+line_mixed              frames, every frame as the model expects, latency under 20 us
+rx_errors               bad FCS, RX_ER, runts and oversize frames dropped and counted,
+                        the good frames around them pass
+full_buffer             a port buffer overflows while the egress is held, and the
+                        drops are counted
+pull_early,             RXC pulled for 3 us in a frame before and after its grant: the
+pull_granted            granted frame leaves with an inverted FCS, the port recovers
+                        and the other ports lose nothing
+pull_registers          register accesses complete while rx[2] is held in reset
+tx_room                 a backlog granted back to back into a nearly full TX FIFO
+reset_pipe_a, _pipe_b,  one soft reset in mid-traffic per domain: frames may be cut,
+_tx, _stats, _rx0..7    never repeated or corrupted, and later frames all arrive
+flash_refusals          chip erase, status writes and commands that touch the golden
+                        image or the jump sector are refused after a write enable that
+                        reached the flash, and the allowed commands work
+reload_during_erase     a keyed reload during a sector erase: RELOAD_N falls only after
+                        a status read that shows the erase finished
+table_after_reset       format-table accesses right after a card reset are refused
+                        while ``table_ready`` is low, and a write to the last entry
+                        once it is high reads back
+mdio                    writes and reads on both MDIO buses, no answer at an empty
+                        address
+watchdog                no CPU access at all: RELOAD_N falls at the time-out and the
+                        golden image never reloads
+watchdog_kicks          keyed kicks hold the watchdog off for four time-outs, then it
+                        fires one time-out after the last kick; the golden image takes
+                        the key without effect
+case_<name>             every case of ``tests/cases`` with its expected frames,
+                        exceptions and counters
+======================= ===============================================================
+
+``make sim-full`` runs the full-length runs (``full_min``, ``full_mixed``,
+``full_max``) and every case with a long time limit.
+
+The scenarios from ``flash_refusals`` to ``watchdog_kicks`` were added last.
+They pass (44 passed, 0 failed, with the cases), but no planted fault has yet
+been run against them to show that their checks fail.
+
 MAC and register unit testbenches
 ---------------------------------
 
@@ -492,16 +553,10 @@ The bus monitor fails an ack without a request and read data without an ack.
 Results
 ~~~~~~~
 
-All 14 MAC tests pass. 13 of the 15 register and statistics tests pass. The
-two failures are faults of the RTL against :doc:`interface`:
-
-- ``reg_unit.mdio``: a command written while the master is busy, or with op
-  11, is dropped but not reported. REG_ERROR bit 2 stays clear, because the
-  MDIO command registers do not raise the refused status.
-- ``statistics.clear``: a clear does not restart the round at the first
-  counter. The sweep starts where the round stands (slot 5 in this run) and
-  wraps, so counters are still cleared once within 119 cycles, but not in
-  the stated order.
+All 14 MAC tests pass, and all 15 register and statistics tests pass. Two
+faults of the RTL against :doc:`interface` were found by these tests and fixed:
+a refused MDIO command did not set REG_ERROR bit 2, and a statistics clear did
+not restart its round at the first counter.
 
 We showed that the checks fail on bad input with two faults planted in copies
 of ``rgmii_tx`` under ``build/tb_mac/``: a gap of 11 bytes, and ``err`` ignored

@@ -6,9 +6,17 @@ RTL_FILES := $(ROOT)/rtl/csid_pkg.sv \
              $(filter-out $(ROOT)/rtl/csid_pkg.sv $(ROOT)/rtl/top/sim/%,$(sort $(shell find $(ROOT)/rtl -name '*.sv')))
 DUT_FILES ?= $(RTL_FILES)
 MODEL_FILES := $(sort $(wildcard $(ROOT)/tb/models/*.v))
-TB_FILES    := $(TB)/tb_pkg.sv $(TB)/rgmii_phy.sv $(TB)/spi_cpu.sv $(TB)/spi_flash.sv $(TB)/tb_top.sv
+TB_FILES    := $(TB)/tb_pkg.sv $(TB)/rgmii_phy.sv $(TB)/spi_cpu.sv $(TB)/spi_flash.sv $(TB)/mdio_phy.sv $(TB)/tb_top.sv
 
 SIM := $(BUILD)/obj/Vtb_top
+
+# C++ compile jobs for each Verilator build; the two builds run side by side under make -j2.
+BUILD_JOBS ?= $(or $(SIM_JOBS),2)
+
+# The watchdog scenarios need a shorter time-out than the production 2 s, so
+# they run on their own build, which also carries a golden image.
+WDOG_CYCLES := 2500
+SIM_WDOG    := $(BUILD)/obj_wdog/Vtb_top
 
 # CASES
 CASES := $(sort $(wildcard $(ROOT)/tests/cases/*.case))
@@ -28,7 +36,16 @@ SHORT_RUNS := \
   "reset_pipe_b +scenario=reset_pipe_b +seed=11" \
   "reset_tx +scenario=reset_tx +seed=12" \
   "reset_stats +scenario=reset_stats +seed=13" \
-  $(foreach port,0 1 2 3 4 5 6 7,"reset_rx$(port) +scenario=reset_rx$(port) +seed=2$(port)")
+  $(foreach port,0 1 2 3 4 5 6 7,"reset_rx$(port) +scenario=reset_rx$(port) +seed=2$(port)") \
+  "flash_refusals +scenario=flash_refusals +seed=30" \
+  "reload_during_erase +scenario=reload_during_erase +seed=31" \
+  "table_after_reset +scenario=table_after_reset +seed=32" \
+  "mdio +scenario=mdio +seed=33"
+
+# A run that names a binary with @ uses it instead of the main build.
+WDOG_RUNS := \
+  "watchdog @$(SIM_WDOG) +scenario=watchdog +seed=34" \
+  "watchdog_kicks @$(SIM_WDOG) +scenario=watchdog_kicks +seed=35"
 
 FULL_RUNS := \
   "full_min +scenario=line_min +frames=3000 +seed=101 +limit_us=3000000" \
@@ -42,17 +59,24 @@ FULL_CASE_RUNS := $(foreach case,$(CASES),"case_$(basename $(notdir $(case))) +s
 
 all: sim
 
-build: $(SIM)
+build: $(SIM) $(SIM_WDOG)
 
 $(SIM): $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) $(TB)/scenarios.svh
 	mkdir -p $(BUILD)
-	verilator --binary --timing --no-sched-zero-delay -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --no-sched-zero-delay -j $(BUILD_JOBS) --build-jobs $(BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps --top-module tb_top -DTB_USRMCLK_PROBE -I$(TB) \
 	  -Mdir $(BUILD)/obj -o Vtb_top $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) > $(BUILD)/verilator.log 2>&1 \
 	  || { tail -40 $(BUILD)/verilator.log; exit 1; }
 
-sim: $(SIM)
-	printf '%s\n' $(SHORT_RUNS) $(CASE_RUNS) | $(TB)/run_scenarios.sh $(SIM) $(BUILD)/sim
+$(SIM_WDOG): $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) $(TB)/scenarios.svh
+	mkdir -p $(BUILD)
+	verilator --binary --timing --no-sched-zero-delay -j $(BUILD_JOBS) --build-jobs $(BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module tb_top -DTB_USRMCLK_PROBE -DTB_WATCHDOG_CYCLES=$(WDOG_CYCLES) -I$(TB) \
+	  -Mdir $(BUILD)/obj_wdog -o Vtb_top $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) > $(BUILD)/verilator_wdog.log 2>&1 \
+	  || { tail -40 $(BUILD)/verilator_wdog.log; exit 1; }
+
+sim: $(SIM) $(SIM_WDOG)
+	printf '%s\n' $(SHORT_RUNS) $(WDOG_RUNS) $(CASE_RUNS) | $(TB)/run_scenarios.sh $(SIM) $(BUILD)/sim
 
 sim-full: $(SIM)
 	printf '%s\n' $(FULL_RUNS) $(FULL_CASE_RUNS) | $(TB)/run_scenarios.sh $(SIM) $(BUILD)/sim-full
@@ -94,19 +118,13 @@ smoke-rtl:
 	vvp -n $(BUILD)/smoke_rtl.vvp | tee $(BUILD)/smoke_rtl.log
 	grep -q '^SMOKE PASS' $(BUILD)/smoke_rtl.log
 
-# The netlist runs in Verilator: Icarus did not finish compiling the 47 MB netlist in
-# 28 minutes. Verilator has no unknown state, so the four-state check is smoke-rtl's.
-NETLIST_JOBS ?= 8
-
 smoke-netlist:
 	test -f $(NETLIST) || { echo "SMOKE FAIL: $(NETLIST) is missing, run the synth target first"; exit 1; }
-	mkdir -p $(BUILD)/netlist
-	verilator --binary --timing -j $(NETLIST_JOBS) --build-jobs $(NETLIST_JOBS) --output-split 20000 \
-	  --output-split-cfuncs 2000 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  -DNETLIST -DNO_INCLUDES -I$(dir $(YOSYS_SIM)) --top-module smoke_tb -Mdir $(BUILD)/netlist/obj \
-	  $(NETLIST) $(YOSYS_SIM) $(YOSYS_CELLS) $(MODEL_FILES) $(TB)/smoke_tb.sv \
-	  > $(BUILD)/netlist/build.log 2>&1 || { tail -30 $(BUILD)/netlist/build.log; exit 1; }
-	$(BUILD)/netlist/obj/Vsmoke_tb | tee $(BUILD)/smoke_netlist.log
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/smoke_netlist.vvp -s smoke_tb -DNETLIST \
+	  -DNO_INCLUDES -I$(dir $(YOSYS_SIM)) $(NETLIST) $(YOSYS_SIM) $(YOSYS_CELLS) $(MODEL_FILES) \
+	  $(TB)/smoke_tb.sv
+	vvp -n $(BUILD)/smoke_netlist.vvp | tee $(BUILD)/smoke_netlist.log
 	grep -q '^SMOKE PASS' $(BUILD)/smoke_netlist.log
 
 clean:

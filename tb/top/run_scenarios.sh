@@ -8,7 +8,11 @@ rm -f "$log_dir"/*.log
 run_one() {
   name=$1
   shift
-  timeout 1800 "$simulator" "$@" > "$log_dir/$name.log" 2>&1
+  binary=$simulator
+  case ${1:-} in
+    @*) binary=${1#@}; shift ;;
+  esac
+  timeout 1800 "$binary" "$@" > "$log_dir/$name.log" 2>&1
   status=$?
   # A run that ends without its RESULT line counts as failed.
   if grep -q "^RESULT .* PASS$" "$log_dir/$name.log" && [ $status -eq 0 ]; then

@@ -276,6 +276,454 @@ task automatic run_tx_room();
   drain();
 endtask
 
+// FLASH BRIDGE
+// The status byte of the REG_FLASH_STATUS read reports the command write
+// before it. The read is repeated until the bridge has finished the command.
+task automatic flash_command(input logic [7:0] opcode, input logic [23:0] address, input int bytes,
+                             output bit refused, output logic [31:0] status);
+  if (!(opcode inside {8'h05, 8'h06}))
+    cpu.write(REG_FLASH_ADDR, {8'd0, address});
+  cpu.write(REG_FLASH_CMD, {16'd0, 8'(bytes - 1), opcode});
+  cpu.read(REG_FLASH_STATUS, status);
+  refused = cpu.last_status[2];
+  if (status[30] != refused)
+    fail($sformatf("flash %02x: status byte %02x and REG_FLASH_STATUS %08x disagree", opcode,
+                   cpu.last_status, status));
+  while (status[31])
+    cpu.read(REG_FLASH_STATUS, status);
+endtask
+
+task automatic flash_write_enable();
+  bit          refused;
+  logic [31:0] status;
+  int          logged = flash.log.size();
+  flash_command(8'h06, 24'd0, 1, refused, status);
+  if (refused || flash.log.size() != logged + 1)
+    fail("flash write enable did not reach the flash");
+endtask
+
+// The CPU polls the flash itself until write-in-progress clears.
+task automatic flash_wait_idle();
+  bit          refused;
+  logic [31:0] status;
+  do
+    flash_command(8'h05, 24'd0, 1, refused, status);
+  while (status[0] && !refused);
+  if (refused)
+    fail("flash status read refused");
+endtask
+
+// FLASH REFUSALS
+// Every refused command follows a write enable that reaches the flash, so a
+// command that slipped through would act on it.
+task automatic run_flash_refusals();
+  logic [7:0]  refused_opcodes[]   = '{8'hC7, 8'h60, 8'h01, 8'hD8, 8'hD8};
+  logic [23:0] refused_addresses[] = '{24'h000000, 24'h000000, 24'h000000, 24'h400000, 24'h7FFFFF};
+  bit          refused;
+  logic [31:0] status;
+  logic [31:0] error_bits;
+  int          logged;
+  int          program_index;
+
+  flash.erase_busy_ps = 64'd20_000_000;
+  flash.memory[32'h40_0000] = 8'h47;
+  flash.memory[32'h7F_FFFF] = 8'h4E;
+
+  foreach (refused_opcodes[i]) begin
+    flash_write_enable();
+    logged = flash.log.size();
+    flash_command(refused_opcodes[i], refused_addresses[i], 1, refused, status);
+    if (!refused)
+      fail($sformatf("flash %02x at %06x was not refused", refused_opcodes[i], refused_addresses[i]));
+    if (flash.log.size() != logged)
+      fail($sformatf("flash %02x at %06x reached the flash", refused_opcodes[i], refused_addresses[i]));
+  end
+  if (!flash.memory.exists(32'h40_0000) || !flash.memory.exists(32'h7F_FFFF) || flash.status_register != 8'h00)
+    fail("the golden image or the flash status register changed");
+  cpu.read(REG_ERROR, error_bits);
+  if (!error_bits[2])
+    fail($sformatf("REG_ERROR %08x after refused flash commands", error_bits));
+
+  // page program and sector erase in the free area
+  for (int k = 0; k < 4; k++)
+    cpu.write(REG_FLASH_BUFFER + 16'(4 * k), 32'h1020_3040 + 32'(k * 32'h0101_0101));
+  flash_write_enable();
+  flash_command(8'h02, 24'h80_0100, 16, refused, status);
+  if (refused)
+    fail("page program at 800100 refused");
+  program_index = flash.log.size() - 1;
+  flash_wait_idle();
+  if (flash.log[program_index].opcode != 8'h02 || flash.log[program_index].address != 32'h80_0100
+      || flash.log[program_index].bytes != 19)
+    fail("page program at 800100 did not reach the flash as written");
+  for (int i = 0; i < 16; i++)
+    if (flash.memory[32'h80_0100 + i] != 8'(8'h10 * (i % 4 + 1) + i / 4))
+      fail($sformatf("flash byte %06x reads %02x after the page program", 32'h80_0100 + i,
+                     flash.memory[32'h80_0100 + i]));
+
+  flash_write_enable();
+  flash_command(8'h20, 24'h80_0000, 1, refused, status);
+  if (refused)
+    fail("sector erase at 800000 refused");
+  if (flash.log[$].opcode != 8'h20 || flash.log[$].address != 32'h80_0000)
+    fail("sector erase at 800000 did not reach the flash");
+  flash_wait_idle();
+  if (flash.memory.exists(32'h80_0100))
+    fail("sector erase at 800000 left the programmed bytes");
+
+  foreach (flash.log[i])
+    if (!(flash.log[i].opcode inside {8'h02, 8'h05, 8'h06, 8'h20}))
+      fail($sformatf("flash saw opcode %02x", flash.log[i].opcode));
+  note($sformatf("%0d refused commands, %0d commands reached the flash", refused_opcodes.size(), flash.log.size()));
+endtask
+
+task automatic wait_reload_fall(longint limit_ps);
+  while (reload_fall_ps < 0 && $time < limit_ps)
+    #100ns;
+endtask
+
+// RELOAD DURING A FLASH ERASE
+// RELOAD_N may fall only after a status read that shows the erase finished.
+task automatic run_reload_during_erase();
+  bit          refused;
+  logic [31:0] status;
+  logic [31:0] value;
+  longint      erase_end_ps;
+  int          logged;
+
+  reload_allowed = 1'b1;
+  flash.erase_busy_ps = 64'd200_000_000;
+  flash_write_enable();
+  flash_command(8'hD8, 24'h90_0000, 1, refused, status);
+  if (refused)
+    fail("64 KiB erase at 900000 refused");
+  erase_end_ps = flash.busy_until_ps;
+  if (!flash.busy())
+    fail("the flash is not erasing");
+  logged = flash.log.size();
+  cpu.write(REG_RELOAD, RELOAD_KEY);
+  note($sformatf("reload key written, erase ends at %0t", erase_end_ps));
+
+  cpu.write(REG_FLASH_CMD, 32'h0000_0005);
+  cpu.read(REG_FLASH_STATUS, status);
+  if (!cpu.last_status[2] || !status[29])
+    fail($sformatf("flash command after the reload key not refused (status byte %02x, REG_FLASH_STATUS %08x)",
+                   cpu.last_status, status));
+
+  wait_reload_fall(erase_end_ps + 64'd100_000_000);
+  if (reload_fall_ps < 0) begin
+    fail("RELOAD_N never fell");
+    return;
+  end
+  if (reload_fall_ps < erase_end_ps)
+    fail($sformatf("RELOAD_N fell %0d ns before the erase ended", (erase_end_ps - reload_fall_ps) / 1000));
+  if (flash.status_idle_ps < erase_end_ps || flash.status_idle_ps > reload_fall_ps)
+    fail("RELOAD_N fell without a status read that showed the flash idle");
+  if (reload_fall_ps - erase_end_ps > 64'd20_000_000)
+    fail($sformatf("RELOAD_N fell %0d ns after the erase ended", (reload_fall_ps - erase_end_ps) / 1000));
+  for (int i = logged; i < flash.log.size(); i++)
+    if (flash.log[i].opcode != 8'h05)
+      fail($sformatf("flash saw opcode %02x after the reload key", flash.log[i].opcode));
+
+  wait (reload_rise_ps >= 0);
+  if (reload_rise_ps - reload_fall_ps < 64'd9_900_000 || reload_rise_ps - reload_fall_ps > 64'd10_100_000)
+    fail($sformatf("RELOAD_N low for %0d ns", (reload_rise_ps - reload_fall_ps) / 1000));
+  cpu.read(REG_RELOAD, value);
+  if (value[31:29] != 3'b110)
+    fail($sformatf("REG_RELOAD %08x after a keyed reload", value));
+  note($sformatf("RELOAD_N fell %0.1f us after the erase ended, %0d status reads after the key",
+                 (reload_fall_ps - erase_end_ps) / 1.0e6, flash.log.size() - logged));
+endtask
+
+// FORMAT TABLE AFTER A CARD RESET
+function automatic logic [7:0] secded_check(logic [63:0] data);
+  logic [7:0] check = '0;
+  int         index = 0;
+  for (int position = 1; position <= 71; position++) begin
+    if ((position & (position - 1)) == 0)
+      continue;
+    for (int k = 0; k < 7; k++)
+      if (position[k])
+        check[k] ^= data[index];
+    index++;
+  end
+  check[7] = ^data ^ ^check[6:0];
+  return check;
+endfunction
+
+// Pipe writes are posted, so each one is followed by the 1.6 us that CS_N
+// must stay high before the next status byte reports it. The cpu model
+// leaves only 200 ns.
+task automatic write_entry(logic [15:0] base, logic [11:0] entry, logic [63:0] data, output logic [2:0] outcome[3]);
+  cpu.write(base + PIPE_FMT_DATA0, data[31:0]);
+  #2us;
+  cpu.write(base + PIPE_FMT_DATA1, data[63:32]);
+  outcome[0] = cpu.last_status[2:0];
+  #2us;
+  cpu.write(base + PIPE_FMT_CMD, {1'b1, 19'd0, entry});
+  outcome[1] = cpu.last_status[2:0];
+  #2us;
+endtask
+
+task automatic expect_entry(logic [15:0] base, logic [11:0] entry, logic [63:0] data, string what);
+  logic [31:0] low;
+  logic [31:0] high;
+  logic [31:0] check;
+  cpu.write(base + PIPE_FMT_CMD, {20'd0, entry});
+  #2us;
+  cpu.read(base + PIPE_FMT_DATA0, low);
+  if (cpu.last_status[2:0] != 3'b000)
+    fail($sformatf("%s: table read command of entry %0d status %03b", what, entry, cpu.last_status[2:0]));
+  cpu.read(base + PIPE_FMT_DATA1, high);
+  cpu.read(base + PIPE_FMT_CHECK, check);
+  if ({high, low} != data || check != {24'd0, secded_check(data)})
+    fail($sformatf("%s: entry %0d reads %08x %08x check %02x, expected %016x check %02x", what, entry,
+                   high, low, check[7:0], data, secded_check(data)));
+endtask
+
+// Each access to the table registers is followed by a REG_STATUS read, whose
+// status byte reports it. While that read still shows table_ready of pipe A
+// low, the access must have been refused. The command comes first, so that it
+// is tried before the scrub can have finished.
+task automatic run_table_after_reset();
+  localparam logic [11:0] LAST = 12'd4095;
+  logic [63:0] before_reset = 64'h9000_0000_0000_BEEF;
+  logic [63:0] too_early    = 64'hC000_0000_0000_0FFF;
+  logic [63:0] after_scrub  = 64'hE000_0000_0012_3456;
+  logic [15:0] targets[3]   = '{PIPE_FMT_CMD, PIPE_FMT_DATA0, PIPE_FMT_DATA1};
+  logic [31:0] values[3]    = '{{1'b1, 19'd0, LAST}, too_early[31:0], too_early[63:32]};
+  logic [2:0]  outcome[3];
+  logic [2:0]  status;
+  logic [31:0] value;
+  logic [31:0] pipe_status;
+  int          refused_commands = 0;
+  int          refused_accesses = 0;
+  longint      reset_ps;
+  bit          ready = 1'b0;
+
+  write_entry(PIPE_A_BASE, LAST, before_reset, outcome);
+  cpu.read(REG_STATUS, value);
+  outcome[2] = cpu.last_status[2:0];
+  if (outcome[0] != 3'b000 || outcome[1] != 3'b000 || outcome[2] != 3'b000)
+    fail("format-table write before the card reset not accepted");
+  expect_entry(PIPE_A_BASE, LAST, before_reset, "before the card reset");
+
+  card_reset_n = 1'b0;
+  #2us;
+  card_reset_n = 1'b1;
+  reset_ps = $time;
+
+  for (int step = 0; step < 30 && !ready; step++) begin
+    cpu.write(PIPE_A_BASE + targets[step % 3], values[step % 3]);
+    #2us;
+    cpu.read(REG_STATUS, value);
+    status = cpu.last_status[2:0];
+    if (value == 32'hFFFF_FFFF)
+      fail("REG_STATUS unreadable after the card reset");
+    else if (!value[2]) begin
+      refused_accesses++;
+      if (step % 3 == 0)
+        refused_commands++;
+      if (status != 3'b100)
+        fail($sformatf("access %0d to %04x before table_ready has status %03b", step,
+                       PIPE_A_BASE + targets[step % 3], status));
+    end else begin
+      cpu.read(PIPE_A_BASE + PIPE_STATUS, pipe_status);
+      ready = pipe_status != 32'hFFFF_FFFF && pipe_status[0];
+    end
+  end
+  if (!ready)
+    fail("PIPE_STATUS never showed table_ready");
+  if (refused_commands == 0 || refused_accesses < 2)
+    fail($sformatf("only %0d accesses and %0d table commands refused before table_ready", refused_accesses,
+                   refused_commands));
+  note($sformatf("%0d accesses refused, %0d of them table commands, table_ready seen %0.1f us after the card reset",
+                 refused_accesses, refused_commands, ($time - reset_ps) / 1.0e6));
+
+  // The data registers were reset with the pipe and every earlier write was
+  // refused, so even a command that met table_ready stored zero.
+  expect_entry(PIPE_A_BASE, LAST, 64'd0, "after the scrub");
+  write_entry(PIPE_A_BASE, LAST, after_scrub, outcome);
+  cpu.read(REG_STATUS, value);
+  outcome[2] = cpu.last_status[2:0];
+  foreach (outcome[i])
+    if (outcome[i] != 3'b000)
+      fail($sformatf("format-table write %0d after table_ready has status %03b", i, outcome[i]));
+  #20us;
+  expect_entry(PIPE_A_BASE, LAST, after_scrub, "written after the scrub");
+endtask
+
+// MDIO
+// The PHY models answer at addresses 1 (front) and 5 (host) and ignore their
+// reset pins, which stay asserted for the 10 ms power-on hold.
+task automatic mdio_wait(logic [15:0] command, output logic [31:0] data);
+  int polls = 0;
+  do begin
+    cpu.read(command + 16'd4, data);
+    polls++;
+  end while (data[31] && polls < 20);
+  if (data[31])
+    fail($sformatf("MDIO master at %04x stays busy", command));
+endtask
+
+task automatic run_mdio();
+  logic [15:0] commands[2]  = '{REG_MDIO_FRONT, REG_MDIO_HOST};
+  logic [4:0]  addresses[2] = '{5'd1, 5'd5};
+  logic [31:0] data;
+  logic [31:0] command_value;
+  logic [15:0] pattern;
+
+  foreach (commands[side]) begin
+    pattern = 16'hA5C3 ^ 16'(side * 16'h1111);
+    cpu.write(commands[side], {2'b00, 2'b01, 2'b00, addresses[side], 5'd9, pattern});
+    mdio_wait(commands[side], data);
+    cpu.write(commands[side], {2'b00, 2'b10, 2'b00, addresses[side], 5'd9, 16'd0});
+    cpu.write(commands[side], {2'b00, 2'b01, 2'b00, addresses[side], 5'd3, 16'hDEAD});
+    cpu.read(commands[side], command_value);
+    if (!cpu.last_status[2])
+      fail($sformatf("MDIO command at %04x while busy not refused (status %02x)", commands[side], cpu.last_status));
+    if (command_value[29:28] != 2'b10 || command_value[20:16] != 5'd9)
+      fail($sformatf("MDIO command at %04x reads %08x after a refused command", commands[side], command_value));
+    mdio_wait(commands[side], data);
+    if (data[15:0] != pattern)
+      fail($sformatf("MDIO read at %04x returned %04x, expected %04x", commands[side], data[15:0], pattern));
+  end
+
+  // nobody answers at address 7
+  cpu.write(REG_MDIO_FRONT, {2'b00, 2'b10, 2'b00, 5'd7, 5'd2, 16'd0});
+  mdio_wait(REG_MDIO_FRONT, data);
+  if (data[15:0] != 16'hFFFF)
+    fail($sformatf("MDIO read of an absent PHY returned %04x", data[15:0]));
+
+  if (front_phy.registers[9] != 16'hA5C3 || host_phy.registers[9] != 16'hB4D2 || front_phy.registers[3] == 16'hDEAD
+      || host_phy.registers[3] == 16'hDEAD)
+    fail("MDIO writes reached the PHYs wrongly");
+  if (front_phy.writes != 1 || front_phy.reads != 1 || host_phy.writes != 1 || host_phy.reads != 1
+      || front_phy.foreign != 1 || host_phy.foreign != 0)
+    fail($sformatf("MDIO frames: front %0d writes %0d reads %0d foreign, host %0d writes %0d reads %0d foreign",
+                   front_phy.writes, front_phy.reads, front_phy.foreign, host_phy.writes, host_phy.reads,
+                   host_phy.foreign));
+endtask
+
+// WATCHDOG
+// The watchdog build runs the time-out at TB_WATCHDOG_CYCLES register cycles
+// of 40 ns, and the golden image beside the production one must never reload.
+localparam longint REG_CYCLE_PS = 64'd40_000;
+localparam int     POWER_ON_CYCLES = 1024;
+localparam int     RELOAD_SLACK_CYCLES = 250;   // detection, reset release and one flash status read
+
+task automatic golden_transfer(bit write, logic [15:0] address, inout logic [31:0] data);
+  golden_selected = 1'b1;
+  if (write)
+    cpu.write(address, data);
+  else
+    cpu.read(address, data);
+  golden_selected = 1'b0;
+endtask
+
+task automatic check_reload_pulse(string what);
+  logic [31:0] value;
+  wait (reload_rise_ps >= 0);
+  if (reload_rise_ps - reload_fall_ps < 64'd9_900_000 || reload_rise_ps - reload_fall_ps > 64'd10_100_000)
+    fail($sformatf("%s: RELOAD_N low for %0d ns", what, (reload_rise_ps - reload_fall_ps) / 1000));
+  cpu.read(REG_RELOAD, value);
+  if (value[31:29] != 3'b111)
+    fail($sformatf("%s: REG_RELOAD %08x after the watchdog fired", what, value));
+endtask
+
+task automatic check_golden_idle();
+  logic [31:0] value;
+  golden_transfer(1'b0, REG_VERSION, value);
+  if (!value[31])
+    fail($sformatf("golden image: REG_VERSION %08x", value));
+  golden_transfer(1'b0, REG_WDOG_STATUS, value);
+  if (value[31])
+    fail($sformatf("golden image: watchdog armed, REG_WDOG_STATUS %08x", value));
+  golden_transfer(1'b0, REG_RELOAD, value);
+  if (value[31:29] != 3'b000)
+    fail($sformatf("golden image: REG_RELOAD %08x", value));
+endtask
+
+// No CPU access at all: CARD_RESET_N stays high from configuration, so the
+// register domain leaves reset after the power-on hold alone.
+task automatic run_watchdog();
+  longint earliest = longint'(POWER_ON_CYCLES + WDOG_CYCLES) * REG_CYCLE_PS;
+  longint latest = longint'(POWER_ON_CYCLES + WDOG_CYCLES + RELOAD_SLACK_CYCLES) * REG_CYCLE_PS;
+  longint run_end = longint'(POWER_ON_CYCLES + 3 * WDOG_CYCLES) * REG_CYCLE_PS;
+  reload_allowed = 1'b1;
+  note($sformatf("watchdog shortened to %0d register cycles (%0.1f us), production 50,000,000 (2.0 s)",
+                 WDOG_CYCLES, WDOG_CYCLES * REG_CYCLE_PS / 1.0e6));
+  wait_reload_fall(2 * latest);
+  if (reload_fall_ps < 0) begin
+    fail("the watchdog never drove RELOAD_N");
+    return;
+  end
+  if (reload_fall_ps < earliest || reload_fall_ps > latest)
+    fail($sformatf("RELOAD_N fell at %0.3f us, expected %0.3f to %0.3f us", reload_fall_ps / 1.0e6,
+                   earliest / 1.0e6, latest / 1.0e6));
+  note($sformatf("RELOAD_N fell %0d register cycles after configuration", reload_fall_ps / REG_CYCLE_PS));
+  check_reload_pulse("no CPU access");
+  check_golden_idle();
+  while ($time < run_end)
+    #1us;
+endtask
+
+// Keyed kicks hold the watchdog off for four time-outs, then it fires one
+// time-out after the last kick. The golden image takes the key without effect.
+task automatic run_watchdog_kicks();
+  longint      stop_ps;
+  longint      last_kick_ps;
+  logic [31:0] key = WDOG_KEY;
+  logic [31:0] wrong_key = WDOG_KEY ^ 32'h0000_0100;
+  logic [31:0] value;
+  int          kicks = 0;
+
+  reload_allowed = 1'b1;
+  note($sformatf("watchdog shortened to %0d register cycles (%0.1f us), production 50,000,000 (2.0 s)",
+                 WDOG_CYCLES, WDOG_CYCLES * REG_CYCLE_PS / 1.0e6));
+  stop_ps = $time + 4 * longint'(WDOG_CYCLES) * REG_CYCLE_PS;
+  while ($time < stop_ps) begin
+    cpu.write(REG_WDOG_KICK, WDOG_KEY);
+    last_kick_ps = $time;
+    kicks++;
+    // The status byte comes from the selected image, so each golden write is
+    // followed by a golden read. Production kicks go in between.
+    if (kicks == 3) begin
+      golden_transfer(1'b1, REG_WDOG_KICK, key);
+      golden_transfer(1'b0, REG_ID, value);
+      if (cpu.last_status[2])
+        fail("golden image refused the watchdog key");
+      cpu.write(REG_WDOG_KICK, WDOG_KEY);
+      golden_transfer(1'b1, REG_WDOG_KICK, wrong_key);
+      golden_transfer(1'b0, REG_ID, value);
+      if (!cpu.last_status[2])
+        fail("golden image took a wrong watchdog key");
+      cpu.write(REG_WDOG_KICK, WDOG_KEY);
+      last_kick_ps = $time;
+      check_golden_idle();
+    end else
+      #(WDOG_CYCLES * 10ns);
+  end
+  if (reload_fall_ps >= 0)
+    fail($sformatf("RELOAD_N fell at %0.3f us while the watchdog was kicked", reload_fall_ps / 1.0e6));
+  cpu.read(REG_WDOG_STATUS, value);
+  if (!value[31])
+    fail($sformatf("REG_WDOG_STATUS %08x while kicked", value));
+  note($sformatf("%0d kicks, last at %0.3f us", kicks, last_kick_ps / 1.0e6));
+
+  wait_reload_fall(last_kick_ps + 2 * longint'(WDOG_CYCLES) * REG_CYCLE_PS);
+  if (reload_fall_ps < 0) begin
+    fail("the watchdog never fired after the kicks stopped");
+    return;
+  end
+  if (reload_fall_ps < last_kick_ps + longint'(WDOG_CYCLES) * REG_CYCLE_PS - 64'd1_000_000
+      || reload_fall_ps > last_kick_ps + longint'(WDOG_CYCLES + RELOAD_SLACK_CYCLES) * REG_CYCLE_PS)
+    fail($sformatf("RELOAD_N fell %0.3f us after the last kick", (reload_fall_ps - last_kick_ps) / 1.0e6));
+  check_reload_pulse("after the kicks");
+  check_golden_idle();
+  #(WDOG_CYCLES * 40ns);
+endtask
+
 // SELECTION
 initial begin
   string scenario;
@@ -297,7 +745,16 @@ initial begin
            ppm_start[0], ppm_start[1], ppm_start[2], ppm_start[3],
            ppm_start[4], ppm_start[5], ppm_start[6], ppm_start[7]);
 
-  power_up();
+  if (scenario.len() >= 8 && scenario.substr(0, 7) == "watchdog") begin
+    if (!WATCHDOG_BUILD)
+      fail("watchdog scenarios need the build with TB_WATCHDOG_CYCLES");
+  end else if (WATCHDOG_BUILD)
+    fail("the watchdog build runs only the watchdog scenarios");
+
+  if (scenario == "watchdog")
+    card_reset_n = 1'b1;
+  else
+    power_up();
   case (scenario)
     "case": begin
       if (!$value$plusargs("case=%s", path))
@@ -314,6 +771,12 @@ initial begin
     "pull_granted":   run_pulled_clock(1'b1);
     "pull_registers": run_pulled_registers();
     "tx_room":        run_tx_room();
+    "flash_refusals": run_flash_refusals();
+    "reload_during_erase": run_reload_during_erase();
+    "table_after_reset": run_table_after_reset();
+    "mdio":           run_mdio();
+    "watchdog":       run_watchdog();
+    "watchdog_kicks": run_watchdog_kicks();
     default: begin
       if (scenario.len() > 6 && scenario.substr(0, 5) == "reset_")
         run_domain_reset(scenario.substr(6, scenario.len() - 1));

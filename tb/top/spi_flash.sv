@@ -26,6 +26,7 @@ module spi_flash (
   longint       busy_until_ps;
   bit           write_enabled;
   logic [7:0]   status_register;
+  longint       status_idle_ps = -1;  // first idle status reply after the last program or erase
 
   // COMMAND SHIFT
   byte unsigned incoming[$];
@@ -82,7 +83,11 @@ module spi_flash (
     if (incoming.size() == 0)
       return 8'h00;
     case (incoming[0])
-      8'h05: return status_byte();
+      8'h05: begin
+        if (!busy() && status_idle_ps < busy_until_ps)
+          status_idle_ps = $time;
+        return status_byte();
+      end
       8'h9F: return incoming.size() == 1 ? 8'hEF : incoming.size() == 2 ? 8'h40 : 8'h18;
       8'h03: begin
         if (incoming.size() < 4)

@@ -6,15 +6,42 @@ module tb_top;
   import tb_pkg::*;
 
   localparam logic [15:0] REG_ID           = 16'h0000;
+  localparam logic [15:0] REG_VERSION      = 16'h0004;
   localparam logic [15:0] REG_SCRATCH      = 16'h0008;
+  localparam logic [15:0] REG_STATUS       = 16'h000C;
+  localparam logic [15:0] REG_ERROR        = 16'h0010;
   localparam logic [15:0] REG_SOFT_RESET   = 16'h0014;
   localparam logic [15:0] REG_PORT_ENABLE  = 16'h0020;
+  localparam logic [15:0] REG_MDIO_FRONT   = 16'h0040;
+  localparam logic [15:0] REG_MDIO_HOST    = 16'h0048;
   localparam logic [15:0] REG_WDOG_KICK    = 16'h0050;
+  localparam logic [15:0] REG_WDOG_STATUS  = 16'h0054;
+  localparam logic [15:0] REG_RELOAD       = 16'h0058;
+  localparam logic [15:0] REG_FLASH_CMD    = 16'h0060;
+  localparam logic [15:0] REG_FLASH_ADDR   = 16'h0064;
+  localparam logic [15:0] REG_FLASH_STATUS = 16'h0068;
+  localparam logic [15:0] REG_FLASH_BUFFER = 16'h0100;
   localparam logic [15:0] PIPE_A_BASE      = 16'h1000;
   localparam logic [15:0] PIPE_B_BASE      = 16'h2000;
+  localparam logic [15:0] PIPE_STATUS      = 16'h0000;
   localparam logic [15:0] PIPE_CUT_THROUGH = 16'h0004;
+  localparam logic [15:0] PIPE_FMT_DATA0   = 16'h0020;
+  localparam logic [15:0] PIPE_FMT_DATA1   = 16'h0024;
+  localparam logic [15:0] PIPE_FMT_CHECK   = 16'h0028;
+  localparam logic [15:0] PIPE_FMT_CMD     = 16'h002C;
   localparam logic [31:0] ID_VALUE         = 32'hC51D_0008;
   localparam logic [31:0] WDOG_KEY         = 32'h5A17_C0DE;
+  localparam logic [31:0] RELOAD_KEY       = 32'hB007_60D0;
+
+  // The watchdog build shortens the time-out and adds a golden image beside
+  // the production one. Every other scenario runs the production value.
+`ifdef TB_WATCHDOG_CYCLES
+  localparam int  WDOG_CYCLES    = `TB_WATCHDOG_CYCLES;
+  localparam bit  WATCHDOG_BUILD = 1'b1;
+`else
+  localparam int  WDOG_CYCLES    = 50_000_000;
+  localparam bit  WATCHDOG_BUILD = 1'b0;
+`endif
 
   localparam int CNT_RX_FRAMES     = 0;
   localparam int CNT_RX_BYTES      = 1;
@@ -49,6 +76,9 @@ module tb_top;
   logic        phy_int_host_n = 1'b1;
   wire         spi_sck;
   wire         spi_cs_n;
+  logic        golden_selected = 1'b0;
+  wire         production_cs_n = spi_cs_n | golden_selected;
+  wire         golden_cs_n = spi_cs_n | !golden_selected;
   wire         spi_mosi;
   wire         spi_miso;
   wire         irq_n;
@@ -67,7 +97,7 @@ module tb_top;
   assign flash_sck = ecp5_pins::mclk;
 
   // DEVICE UNDER TEST
-  csid_top dut (
+  csid_top #(.WDOG_CYCLES(WDOG_CYCLES)) dut (
     .clk25             (clk25),
     .card_reset_n      (card_reset_n),
     .rgmii_rxc         (rgmii_rxc),
@@ -85,7 +115,7 @@ module tb_top;
     .phy_int_front_n   (phy_int_front_n),
     .phy_int_host_n    (phy_int_host_n),
     .spi_sck           (spi_sck),
-    .spi_cs_n          (spi_cs_n),
+    .spi_cs_n          (production_cs_n),
     .spi_mosi          (spi_mosi),
     .spi_miso          (spi_miso),
     .irq_n             (irq_n),
@@ -94,6 +124,54 @@ module tb_top;
     .flash_mosi        (flash_mosi),
     .flash_miso        (flash_miso)
   );
+
+  // GOLDEN IMAGE
+  // It shares the oscillator, CARD_RESET_N, the receive pins and the SPI bus,
+  // with its own chip select. Its flash MISO is held low, so that a status
+  // read shows the flash idle and a reload request would reach RELOAD_N at once.
+  wire golden_reload_n;
+`ifdef TB_WATCHDOG_CYCLES
+  wire [7:0]  golden_txc;
+  wire [7:0]  golden_tx_ctl;
+  wire [31:0] golden_txd;
+  wire        golden_mdio_front;
+  wire        golden_mdio_host;
+  wire        golden_flash_cs_n;
+  wire        golden_flash_mosi;
+
+  pullup (golden_mdio_front);
+  pullup (golden_mdio_host);
+
+  csid_top #(.WDOG_CYCLES(WDOG_CYCLES), .GOLDEN(1'b1)) golden (
+    .clk25             (clk25),
+    .card_reset_n      (card_reset_n),
+    .rgmii_rxc         (rgmii_rxc),
+    .rgmii_rx_ctl      (rgmii_rx_ctl),
+    .rgmii_rxd         (rgmii_rxd),
+    .rgmii_txc         (golden_txc),
+    .rgmii_tx_ctl      (golden_tx_ctl),
+    .rgmii_txd         (golden_txd),
+    .mdc_front         (),
+    .mdio_front        (golden_mdio_front),
+    .mdc_host          (),
+    .mdio_host         (golden_mdio_host),
+    .phy_reset_front_n (),
+    .phy_reset_host_n  (),
+    .phy_int_front_n   (1'b1),
+    .phy_int_host_n    (1'b1),
+    .spi_sck           (spi_sck),
+    .spi_cs_n          (golden_cs_n),
+    .spi_mosi          (spi_mosi),
+    .spi_miso          (spi_miso),
+    .irq_n             (),
+    .reload_n          (golden_reload_n),
+    .flash_cs_n        (golden_flash_cs_n),
+    .flash_mosi        (golden_flash_mosi),
+    .flash_miso        (1'b0)
+  );
+`else
+  assign golden_reload_n = 1'b1;
+`endif
 
   // MODELS
   for (genvar port = 0; port < 8; port++) begin : g_phy
@@ -121,9 +199,21 @@ module tb_top;
     .miso (flash_miso)
   );
 
+  mdio_phy #(.ADDRESS(5'd1)) front_phy (
+    .mdc  (mdc_front),
+    .mdio (mdio_front)
+  );
+
+  mdio_phy #(.ADDRESS(5'd5)) host_phy (
+    .mdc  (mdc_host),
+    .mdio (mdio_host)
+  );
+
   // RELOAD MONITOR
   bit     reload_allowed;
   longint reload_fall_ps = -1;
+
+  longint reload_rise_ps = -1;
 
   always @(negedge reload_n) begin
     if (card_reset_n && reload_fall_ps < 0) begin
@@ -132,6 +222,14 @@ module tb_top;
         fail("RELOAD_N fell during the run");
     end
   end
+
+  always @(posedge reload_n)
+    if (reload_fall_ps >= 0 && reload_rise_ps < 0)
+      reload_rise_ps = $time;
+
+  always @(negedge golden_reload_n)
+    if (card_reset_n)
+      fail("RELOAD_N of the golden image fell");
 
   // SCOREBOARD
   // Each egress port keeps its own list of expected frames. A tolerant port
@@ -175,7 +273,11 @@ module tb_top;
   function automatic void record_latency(int egress, eth_frame frame, eth_frame source);
     longint latency;
     longint last_in;
-    if (source == null || source.first_bit_ps < 0)
+    // The null test stands alone because the simulator may evaluate both
+    // sides of an || on a class handle.
+    if (source == null)
+      return;
+    if (source.first_bit_ps < 0)
       return;
     latency = frame.first_bit_ps - source.first_bit_ps;
     last_in = frame.first_bit_ps - source.last_bit_ps;

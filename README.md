@@ -67,7 +67,7 @@ Figures name the commit and the run record under `runs/` that produced them.
 | Gray-bus routed delay | under one destination period | 40 buses on every seed, tightest 1.78 ns of 8 ns | commit d02358a, run 10 |
 | Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit d02358a, run 10 (and commit 386acd9, run 06) |
 | Full-length runs, no loss | no loss, latency under 20 us | 24,000 minimum, 3,200 mixed and 1,200 maximum frames, no loss, worst 1,518-byte latency 17.79 us | commit e722d6a, run 07 |
-| Top-level testbench, short set | pass | 38 passed, 0 failed | commit 36d12f5 |
+| Top-level testbench, short set | pass | 44 passed, 0 failed | commit of this change, `make sim` |
 | Pipe testbench | pass | 40 passed, 0 failed | commit 36d12f5 |
 | Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit 36d12f5 |
 | MAC, register and statistics testbenches | pass | 14 of 14, 15 of 15 | commit 63dca1a |
@@ -127,10 +127,11 @@ known weakness, with its reason.
    ECP5 sysCONFIG Usage Guide as recalled, not as read here, because the
    guide was not found in the reference search. The PROGRAMN pulse width and
    the slowest erase time are assumed figures.
-7. Some top-level scenarios are not written: the flash-bridge refusals, the
-   watchdog firing with no CPU write, a reload during a flash erase, and a
-   format-table write right after a card reset. Each is covered only by the
-   register unit testbench or the locator-match unit testbench.
+7. The top-level scenarios `flash_refusals`, `reload_during_erase`,
+   `table_after_reset`, `mdio`, `watchdog` and `watchdog_kicks` pass, but no
+   planted fault has been run against them to show that their checks fail.
+   The two watchdog scenarios need a second Verilator build of the testbench,
+   which adds to the CI time.
 8. The top-level testbench alone covers 89.6 % of the RTL's lines, under the
    90 % of the release criterion. All testbenches together cover 97.3 %
    (commit 36d12f5). `match/secded.sv` shows 63.6 % because its constant
