@@ -21,12 +21,12 @@ SEEDS := 1 2 3 4
 GOLDEN_ADDRESS := 0x00400000
 
 .PHONY: all ci release smoke-netlist lint elab pipe mac regs mutants model-test unit sim sim-full smoke synth pack ooc full pins pins-selftest \
-        gray-selftest timing-selftest pack-selftest clean coverage FORCE
+        gray-selftest timing-selftest pack-selftest floorplan-selftest clean coverage FORCE
 
 all: ci
 
 CI_STAGES := lint model-test unit pipe mac regs sim smoke synth pack pins-selftest pack-selftest \
-             timing-selftest gray-selftest mutants
+             timing-selftest gray-selftest floorplan-selftest mutants
 
 # Make stops at the first stage that fails, so reaching the recipe means every stage passed.
 ci: $(CI_STAGES)
@@ -204,6 +204,11 @@ gray-selftest:
 	python3 flow/selftest.py --cases tests/cases/pins --prefix gray_ \
 	  --default report.json=tests/cases/pins/timing_good.json -- \
 	  python3 flow/check_gray.py --report {report_json}
+
+floorplan-selftest:
+	python3 flow/selftest.py --cases tests/cases/pins --prefix floorplan_ \
+	  --default routed.json=tests/cases/pins/floorplan_good.json -- \
+	  python3 flow/check_floorplan.py --netlist {routed_json}
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/ooc $(BUILD)/full

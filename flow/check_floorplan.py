@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+"""Check a placed netlist against the floorplan of doc/floorplan.rst.
+
+Reads the JSON that nextpnr writes with --write and checks that
+  - every cell of both pipes lies in the middle half of the die,
+  - each pipe's port-buffer RAMs lie on its ingress side of the centre,
+  - each transmit FIFO RAM lies on the egress side of the pipe that feeds it.
+Any cell whose placement cannot be read fails the check.
+Exit code 0: all hold; 1: a rule is broken or the input is unusable.
+"""
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+# FLOORPLAN (tile columns of the LFE5U-85F, 0 to 125)
+MIDDLE_X0, MIDDLE_X1 = 32, 95
+CENTRE_X = 63.5
+
+PIPE_CELL = re.compile(r"^pipe_[ab]\.")
+# Pipe A takes frames from the front ports (left banks) to the host ports (right banks),
+# pipe B the other way.
+INGRESS_LEFT = {"pipe_a": True, "pipe_b": False}
+BUFFER_RAM = re.compile(r"^(pipe_[ab])\.buffers\[\d\]\.")
+TX_FIFO_RAM = re.compile(r"^g_port\[(\d)\]\.tx\.fifo\.")
+BEL = re.compile(r"^X(\d+)/Y(\d+)/")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="placed or routed JSON written by nextpnr --write")
+    arguments = parser.parse_args()
+
+    path = Path(arguments.netlist)
+    if not path.is_file():
+        print(f"FAIL: {path} is missing")
+        return 1
+    try:
+        modules = json.loads(path.read_text()).get("modules", {})
+    except json.JSONDecodeError as error:
+        print(f"FAIL: {path} is not JSON: {error}")
+        return 1
+    if len(modules) != 1:
+        print(f"FAIL: expected one flattened module, found {len(modules)}")
+        return 1
+    cells = next(iter(modules.values())).get("cells", {})
+
+    failures = []
+    pipe_cells = outside = 0
+    buffer_rams = tx_rams = 0
+    for name, cell in cells.items():
+        bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
+        is_pipe = bool(PIPE_CELL.search(name))
+        is_tx_ram = cell.get("type") == "DP16KD" and TX_FIFO_RAM.search(name)
+        if not is_pipe and not is_tx_ram:
+            continue
+        if not bel:
+            failures.append(f"{name} has no placement")
+            continue
+        match = BEL.match(bel)
+        if not match:
+            failures.append(f"cannot parse the placement {bel} of {name}")
+            continue
+        x = int(match.group(1))
+        if is_pipe:
+            pipe_cells += 1
+            if not MIDDLE_X0 <= x <= MIDDLE_X1:
+                outside += 1
+                if outside <= 5:
+                    failures.append(f"{name} at column {x}, outside columns {MIDDLE_X0} to {MIDDLE_X1}")
+            buffer = BUFFER_RAM.search(name)
+            if buffer and cell.get("type") == "DP16KD":
+                buffer_rams += 1
+                left = INGRESS_LEFT[buffer.group(1)]
+                if (x < CENTRE_X) != left:
+                    failures.append(f"{name} at column {x}, not on the ingress side of the centre")
+        else:
+            tx_rams += 1
+            # Ports 0 to 3 are fed by pipe B, whose egress side is the left.
+            left = int(is_tx_ram.group(1)) < 4
+            if (x < CENTRE_X) != left:
+                failures.append(f"{name} at column {x}, not on the egress side of the centre")
+
+    if pipe_cells == 0:
+        failures.append("no pipe cell found")
+    if buffer_rams == 0:
+        failures.append("no port-buffer RAM found")
+    if tx_rams == 0:
+        failures.append("no transmit FIFO RAM found")
+    if outside > 5:
+        failures.append(f"{outside} pipe cells in all lie outside the middle half")
+
+    print(f"pipe cells: {pipe_cells}, outside columns {MIDDLE_X0} to {MIDDLE_X1}: {outside}")
+    print(f"port-buffer RAMs checked: {buffer_rams}, transmit FIFO RAMs checked: {tx_rams}")
+    for failure in failures:
+        print(f"FAIL: {failure}")
+    if failures:
+        return 1
+    print("floorplan: pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -67,12 +67,13 @@ Figures name the commit and the run record under `runs/` that produced them.
 | Gray-bus routed delay | under one destination period | 40 buses on every seed, tightest 1.78 ns of 8 ns | commit d02358a, run 10 |
 | Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit d02358a, run 10 (and commit 386acd9, run 06) |
 | Full-length runs, no loss | no loss, latency under 20 us | 24,000 minimum, 3,200 mixed and 1,200 maximum frames, no loss, worst 1,518-byte latency 17.79 us | commit e722d6a, run 07 |
-| Top-level testbench, short set | pass | 44 passed, 0 failed | commit of this change, `make sim` |
+| Top-level testbench, short set | pass | 44 passed, 0 failed | commit e5ff3b4 |
 | Pipe testbench | pass | 40 passed, 0 failed | commit 36d12f5 |
 | Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit 36d12f5 |
 | MAC, register and statistics testbenches | pass | 14 of 14, 15 of 15 | commit 63dca1a |
 | Model tests | pass | 83 passed | commit 4bc31a1 and later |
 | Line coverage, all testbenches | 90 % | 97.3 % (2,567 of 2,639 lines) | commit 36d12f5 |
+| Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` |
 | Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit cace743 |
 | Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 386acd9, run 09 |
 | Planted faults | every fault caught | M02 to M06 caught, M01 shown equivalent | commit 7091320 |
@@ -132,10 +133,10 @@ known weakness, with its reason.
    planted fault has been run against them to show that their checks fail.
    The two watchdog scenarios need a second Verilator build of the testbench,
    which adds to the CI time.
-8. The top-level testbench alone covers 89.6 % of the RTL's lines, under the
-   90 % of the release criterion. All testbenches together cover 97.3 %
-   (commit 36d12f5). `match/secded.sv` shows 63.6 % because its constant
-   function runs only at elaboration.
+8. The line coverage of the top-level testbench alone (95.0 %, commit
+   e5ff3b4) leaves out the two watchdog scenarios, which run on their own
+   build. `match/secded.sv` shows 63.6 % because its constant function runs
+   only at elaboration.
 9. Case S3 of the review (synchronous assertion of a FIFO reset into a running
    side) is covered by behaviour only. Zero-delay simulation cannot show the
    hazard, and no timing check covers it.
