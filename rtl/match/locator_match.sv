@@ -101,20 +101,45 @@ module locator_match
       write_mask[63 - i] = 7'(i) < wdata_q[30:24];
   end
 
-  always_ff @(posedge clk) begin
-    if (block_write && write_word == 2'd0) block_word0[write_entry] <= write_value;
+  // The decoded write is registered and applied one cycle after the access.
+  // Without this stage the address decode, the LUT RAM write enable and the
+  // slice-field read made one path, the longest of the pipe clock. The ack
+  // still follows the access by one cycle, and the next access of the bridge
+  // comes after the ack, so its read sees the write.
+  logic        apply_write;
+  logic [3:0]  apply_entry;
+  logic [1:0]  apply_word;
+  logic [31:0] apply_value;
+  logic [31:0] apply_data;
+  logic [63:0] apply_mask;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) apply_write <= 1'b0;
+    else        apply_write <= block_write;
   end
 
   always_ff @(posedge clk) begin
-    if (block_write && write_word == 2'd1) block_word1[write_entry] <= write_value;
+    apply_entry <= write_entry;
+    apply_word  <= write_word;
+    apply_value <= write_value;
+    apply_data  <= wdata_q;
+    apply_mask  <= write_mask;
   end
 
   always_ff @(posedge clk) begin
-    if (block_write && write_word == 2'd2) block_word2[write_entry] <= write_value;
+    if (apply_write && apply_word == 2'd0) block_word0[apply_entry] <= apply_value;
   end
 
   always_ff @(posedge clk) begin
-    if (block_write && write_word == 2'd3) block_word3[write_entry] <= write_value;
+    if (apply_write && apply_word == 2'd1) block_word1[apply_entry] <= apply_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (apply_write && apply_word == 2'd2) block_word2[apply_entry] <= apply_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (apply_write && apply_word == 2'd3) block_word3[apply_entry] <= apply_value;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -125,14 +150,14 @@ module locator_match
         block_mask[e]    <= '0;
         block_written[e] <= '0;
       end
-    end else if (block_write) begin
-      block_written[write_entry][write_word] <= 1'b1;
-      unique case (write_word)
-        2'd0: block_prefix[write_entry][63:32] <= wdata_q;
-        2'd1: block_prefix[write_entry][31:0]  <= wdata_q;
+    end else if (apply_write) begin
+      block_written[apply_entry][apply_word] <= 1'b1;
+      unique case (apply_word)
+        2'd0: block_prefix[apply_entry][63:32] <= apply_data;
+        2'd1: block_prefix[apply_entry][31:0]  <= apply_data;
         2'd2: begin
-          block_valid[write_entry] <= wdata_q[31];
-          block_mask[write_entry]  <= write_mask;
+          block_valid[apply_entry] <= apply_data[31];
+          block_mask[apply_entry]  <= apply_mask;
         end
         default: ;
       endcase
