@@ -161,14 +161,20 @@ full: $(foreach seed,$(SEEDS),$(FULL)/seed$(seed)/verdict)
 	python3 flow/summarise_seeds.py --committed $(FULL)/seed$(COMMITTED_SEED) \
 	  $(foreach seed,$(SEEDS),$(FULL)/seed$(seed)) | tee $(FULL)/summary.txt
 
-# The floorplan keeps each port's MAC and TX FIFO beside its bank (runs 04 and 05).
+# The floorplan (doc/floorplan.rst) holds the ports to the sides of their banks and the
+# pipes to the middle half of the die. Only the heap placer honours regions while it
+# spreads, so the full runs use it. Its per-cell attempt limit is switched off (0),
+# because nextpnr computes it as cells squared in an int, which overflows for this
+# netlist and leaves 10,000; the wall-clock limit below bounds the run instead.
 PRE_PLACE := --pre-place flow/floorplan.py
+PLACER := --placer heap --placer-heap-cell-placement-timeout 0
+FULL_TIME_LIMIT := 4h
 
 $(FULL)/seed%/routed.ok: $(BUILD)/synth/$(TOP).json $(LPF) flow/floorplan.py
 	@mkdir -p $(@D)
-	status=0; nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static --seed $* $(PRE_PLACE) \
+	status=0; timeout $(FULL_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) $(PLACER) --seed $* $(PRE_PLACE) \
 	  --report $(@D)/report.json --detailed-timing-report --write $(@D)/routed.json \
-	  --textcfg $(@D)/$(TOP).config --log $(@D)/nextpnr.log > /dev/null || status=$$?; \
+	  --textcfg $(@D)/$(TOP).config --log $(@D)/nextpnr.log > $(@D)/stdout.txt 2>&1 || status=$$?; \
 	  echo $$status > $(@D)/nextpnr.status
 	touch $@
 
@@ -176,7 +182,8 @@ $(FULL)/seed%/verdict: $(FULL)/seed%/routed.ok
 	if test "$$(cat $(@D)/nextpnr.status)" = 0 \
 	   && python3 flow/check_timing.py --report $(@D)/report.json --log $(@D)/nextpnr.log \
 	     --cells $(TRELLIS_DB)/ECP5/timing/speed_8/cells.json --clocks 11 > $(@D)/timing.txt \
-	   && python3 flow/check_gray.py --report $(@D)/report.json > $(@D)/gray.txt; then \
+	   && python3 flow/check_gray.py --report $(@D)/report.json > $(@D)/gray.txt \
+	   && python3 flow/check_floorplan.py --netlist $(@D)/routed.json > $(@D)/floorplan.txt; then \
 	  ecppack --compress --bootaddr $(GOLDEN_ADDRESS) --input $(@D)/$(TOP).config --bit $(@D)/$(TOP).bit; \
 	  echo pass > $@; \
 	else \

@@ -1,33 +1,170 @@
-# Floorplan regions for nextpnr-ecp5, run with --pre-place.
-# Each port's MAC, its transmit FIFO and its receive reset stay beside the port's
-# bank. The receive FIFO is left free, because its read side belongs to the pipe.
+# Floorplan for nextpnr-ecp5, run with --pre-place (doc/floorplan.rst).
+#
+# Three regions split the die by columns and every placeable cell goes into
+# exactly one. Each port's MAC, its FIFOs and its resets stay on the side of the
+# port's bank. Both pipes take the middle half of the die (columns 32 to 95),
+# with the statistics and register units and the receive-clock monitors. Each
+# pipe's port-buffer RAMs are bound to block-RAM sites on its ingress side of the
+# centre, one row of sites a port, and its format-table and walker RAMs to the
+# sites nearest the centre in the rows of that pipe.
+#
+# Two rules of nextpnr shape this:
+#  - The placer refines by swapping two cells and checks the region of the one
+#    it moves, not of the one it displaces. With every cell in one of disjoint
+#    regions, a swap can only be between cells of the same region.
+#  - A region must hold every cell that the packer ties to a cell of it (a LUT
+#    and the flop it feeds, a carry chain, a LUT RAM and its write port). A tie
+#    across two regions leaves the heap placer's legaliser looking for a site
+#    that cannot exist, so such a group takes the region of its highest rank.
 import re
 
 # REGIONS (x0, y0, x1, y1 in tiles; the LFE5U-85F grid is 126 x 95)
+MIDDLE_X0, MIDDLE_X1 = 32, 95
+CENTRE_X = 63.5
 REGIONS = {
-    "front_ports": (1, 1, 36, 94),
-    "host_ports": (90, 1, 125, 94),
+    "front_ports": (1, 1, MIDDLE_X0 - 1, 94),
+    "pipes": (MIDDLE_X0, 1, MIDDLE_X1, 94),
+    "host_ports": (MIDDLE_X1 + 1, 1, 125, 94),
 }
+RANK = {"pipes": 2, "front_ports": 1, "host_ports": 1}
 
-# CELLS BY NAME, first match wins
-PORT_LOGIC = r"\.(tx\.|rx\.mac\.|rx\.rx_reset|rx\.sync_enable)"
+# CELLS BY NAME, first match wins; any other cell goes to the pipes' region
+PIPE_SIDE = r"\.rx\.(monitor|rx_enable|pipe_rst_n)"
 RULES = [
-    (re.compile(r"^g_port\[[0-3]\]" + PORT_LOGIC), "front_ports"),
-    (re.compile(r"^g_port\[[4-7]\]" + PORT_LOGIC), "host_ports"),
+    (re.compile(r"^pipe_[ab]\."), "pipes"),
+    (re.compile(r"^g_port\[\d\]" + PIPE_SIDE), "pipes"),
+    (re.compile(r"^g_port\[[0-3]\]\."), "front_ports"),
+    (re.compile(r"^g_port\[[4-7]\]\."), "host_ports"),
+    (re.compile(r"^(mdc|mdio)_front|^registers\.g_mdio\[0\]\."), "front_ports"),
+    (re.compile(r"^(mdc|mdio)_host|^registers\.g_mdio\[1\]\."), "host_ports"),
 ]
+DEFAULT_REGION = "pipes"
+# Cells in slices and block RAMs go into regions. I/O cells, I/O logic, clock
+# buffers and PLLs have sites of their own, and the pipe RAMs are bound.
+REGION_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
-for name, (x0, y0, x1, y1) in REGIONS.items():
-    ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-counts = {name: 0 for name in REGIONS}
-for cell_name, cell in ctx.cells:
-    if cell.type in ("TRELLIS_IO", "IDDRX1F", "ODDRX1F", "DELAYG", "EHXPLLL", "DCCA", "USRMCLK"):
-        continue
-    for pattern, region in RULES:
-        if pattern.search(cell_name):
-            ctx.constrainCellToRegion(cell_name, region)
-            counts[region] += 1
-            break
+def in_regions(name, cell):
+    return cell.type in REGION_TYPES and not (cell.type == "DP16KD" and name.startswith("pipe_"))
 
-for region, count in counts.items():
-    print(f"floorplan: {count} cells in {region}")
+# RAM SITES
+# Pipe A takes the front ports (left banks) to the host ports, pipe B the other
+# way. Block-RAM rows are taken top to bottom: row p holds the buffer of front
+# port p (pipe A, leftmost sites) and of host port 4 + p (pipe B, rightmost
+# sites). Pipe A's other RAMs take the two upper rows, pipe B's the two lower.
+INGRESS_LEFT = {"pipe_a": True, "pipe_b": False}
+CORE_ROWS = {"pipe_a": (0, 1), "pipe_b": (2, 3)}
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def bind_rams():
+    sites = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) != "DP16KD":
+            continue
+        loc = ctx.getBelLocation(bel)
+        if MIDDLE_X0 <= loc.x <= MIDDLE_X1:
+            sites.setdefault(loc.y, []).append((loc.x, bel))
+    rows = sorted(sites)
+    if len(rows) != 4:
+        raise SystemExit(f"floorplan: expected 4 block-RAM rows in the middle half, found {len(rows)}")
+    for y in rows:
+        sites[y].sort()
+    # The cell map's iterator cannot be iterated twice, so no comprehension over it.
+    cells = {}
+    for name, cell in ctx.cells:
+        if cell.type == "DP16KD" and name.startswith("pipe_"):
+            cells[name] = cell
+    rams = sorted(cells, key=natural)
+    used = set()
+    binding = {}
+    for pipe, left in INGRESS_LEFT.items():
+        for port in range(4):
+            names = [name for name in rams if name.startswith(f"{pipe}.buffers[{port}].")]
+            row = sites[rows[port]] if left else list(reversed(sites[rows[port]]))
+            if len(names) > len(row):
+                raise SystemExit(f"floorplan: {len(names)} RAMs of {pipe} port buffer {port}, {len(row)} sites")
+            for name, (_, bel) in zip(names, row):
+                binding[name] = bel
+                used.add(bel)
+        core = [name for name in rams if name.startswith(pipe + ".") and ".buffers[" not in name]
+        free = sorted((abs(x - CENTRE_X), y, bel)
+                      for y in (rows[i] for i in CORE_ROWS[pipe]) for (x, bel) in sites[y] if bel not in used)
+        if len(core) > len(free):
+            raise SystemExit(f"floorplan: {len(core)} RAMs of {pipe}, {len(free)} free sites in its rows")
+        for name, (_, _, bel) in zip(core, free):
+            binding[name] = bel
+            used.add(bel)
+    missing = [name for name in rams if name not in binding]
+    if missing:
+        raise SystemExit(f"floorplan: pipe RAMs without a site: {missing[:4]}")
+    for name, bel in binding.items():
+        cells[name].setAttr("BEL", bel)
+    print(f"floorplan: {len(binding)} pipe RAMs bound to sites")
+
+
+def constrain_logic():
+    for name, (x0, y0, x1, y1) in REGIONS.items():
+        ctx.createRectangularRegion(name, x0, y0, x1, y1)
+
+    region_of = {}
+    for name, cell in ctx.cells:
+        if not in_regions(name, cell):
+            continue
+        region_of[name] = next((region for pattern, region in RULES if pattern.search(name)), DEFAULT_REGION)
+
+    # Groups that the packer may tie together, by union-find over the ties.
+    parent = {}
+
+    def find(name):
+        root = name
+        while parent.get(root, root) != root:
+            root = parent[root]
+        while parent.get(name, name) != root:
+            parent[name], name = root, parent[name]
+        return root
+
+    ties = 0
+    for _, net in ctx.nets:
+        driver = net.driver.cell
+        if driver is None:
+            continue
+        for user in net.users:
+            cell = user.cell
+            if cell is None:
+                continue
+            if ((driver.type == "TRELLIS_COMB" and net.driver.port == "F"
+                 and cell.type == "TRELLIS_FF" and user.port == "DI")
+                    or (driver.type == "TRELLIS_COMB" and net.driver.port == "FCO" and user.port == "FCI")
+                    or (driver.type == "TRELLIS_RAMW" and cell.type == "TRELLIS_COMB")):
+                a, b = find(driver.name), find(cell.name)
+                if a != b:
+                    parent[a] = b
+                ties += 1
+
+    group_region = {}
+    for name, region in region_of.items():
+        root = find(name)
+        if root not in group_region or RANK[region] > RANK[group_region[root]]:
+            group_region[root] = region
+
+    counts = {name: 0 for name in REGIONS}
+    moved = 0
+    for name, cell in ctx.cells:
+        if not in_regions(name, cell):
+            continue
+        region = group_region[find(name)]
+        if region_of[name] != region:
+            moved += 1
+        ctx.constrainCellToRegion(name, region)
+        counts[region] += 1
+    print(f"floorplan: {ties} packer ties, {moved} cells take the region of a cell tied to them")
+    for region, count in counts.items():
+        print(f"floorplan: {count} cells in {region}")
+
+
+bind_rams()
+constrain_logic()
