@@ -154,27 +154,41 @@ ooc:
 # FULL IMAGE
 # Each seed records its own verdict, so one failing seed does not stop the others from
 # being routed and reported. The release needs the committed seed and one other to pass.
-FULL := $(BUILD)/full
+#
+# FLOORPLAN=middle holds the pipes to the middle half of the die (doc/floorplan.rst) and
+# fails a seed whose placement breaks it. Only the heap placer honours regions while it
+# spreads, so that flow uses it. Its per-cell attempt limit is switched off (0), because
+# nextpnr computes it as cells squared in an int, which overflows for this netlist and
+# leaves 10,000; the wall-clock limit bounds the run instead.
+# FLOORPLAN=ports holds only the port logic beside its banks and places with the static
+# placer, as in run 10; its floorplan check is recorded but does not decide the verdict.
+FLOORPLAN ?= middle
+FULL := $(BUILD)/full/$(FLOORPLAN)
 COMMITTED_SEED := 1
+FULL_TIME_LIMIT := 4h
+
+ifeq ($(FLOORPLAN),middle)
+FLOORPLAN_SCRIPT := flow/floorplan.py
+PLACER := --placer heap --placer-heap-cell-placement-timeout 0
+FLOORPLAN_GATE := true
+else ifeq ($(FLOORPLAN),ports)
+FLOORPLAN_SCRIPT := flow/floorplan_ports.py
+PLACER := --placer static
+FLOORPLAN_GATE := false
+else
+$(error FLOORPLAN must be middle or ports)
+endif
 
 full: $(foreach seed,$(SEEDS),$(FULL)/seed$(seed)/verdict)
 	python3 flow/summarise_seeds.py --committed $(FULL)/seed$(COMMITTED_SEED) \
 	  $(foreach seed,$(SEEDS),$(FULL)/seed$(seed)) | tee $(FULL)/summary.txt
 
-# The floorplan (doc/floorplan.rst) holds the ports to the sides of their banks and the
-# pipes to the middle half of the die. Only the heap placer honours regions while it
-# spreads, so the full runs use it. Its per-cell attempt limit is switched off (0),
-# because nextpnr computes it as cells squared in an int, which overflows for this
-# netlist and leaves 10,000; the wall-clock limit below bounds the run instead.
-PRE_PLACE := --pre-place flow/floorplan.py
-PLACER := --placer heap --placer-heap-cell-placement-timeout 0
-FULL_TIME_LIMIT := 4h
-
-$(FULL)/seed%/routed.ok: $(BUILD)/synth/$(TOP).json $(LPF) flow/floorplan.py
+$(FULL)/seed%/routed.ok: $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN_SCRIPT)
 	@mkdir -p $(@D)
-	status=0; timeout $(FULL_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) $(PLACER) --seed $* $(PRE_PLACE) \
-	  --report $(@D)/report.json --detailed-timing-report --write $(@D)/routed.json \
-	  --textcfg $(@D)/$(TOP).config --log $(@D)/nextpnr.log > $(@D)/stdout.txt 2>&1 || status=$$?; \
+	status=0; timeout $(FULL_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) $(PLACER) --seed $* \
+	  --pre-place $(FLOORPLAN_SCRIPT) --report $(@D)/report.json --detailed-timing-report \
+	  --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config --log $(@D)/nextpnr.log \
+	  > $(@D)/stdout.txt 2>&1 || status=$$?; \
 	  echo $$status > $(@D)/nextpnr.status
 	touch $@
 
@@ -183,7 +197,8 @@ $(FULL)/seed%/verdict: $(FULL)/seed%/routed.ok
 	   && python3 flow/check_timing.py --report $(@D)/report.json --log $(@D)/nextpnr.log \
 	     --cells $(TRELLIS_DB)/ECP5/timing/speed_8/cells.json --clocks 11 > $(@D)/timing.txt \
 	   && python3 flow/check_gray.py --report $(@D)/report.json > $(@D)/gray.txt \
-	   && python3 flow/check_floorplan.py --netlist $(@D)/routed.json > $(@D)/floorplan.txt; then \
+	   && { python3 flow/check_floorplan.py --netlist $(@D)/routed.json > $(@D)/floorplan.txt \
+	        || ! $(FLOORPLAN_GATE); }; then \
 	  ecppack --compress --bootaddr $(GOLDEN_ADDRESS) --input $(@D)/$(TOP).config --bit $(@D)/$(TOP).bit; \
 	  echo pass > $@; \
 	else \

@@ -2,11 +2,11 @@
 #
 # Three regions split the die by columns and every placeable cell goes into
 # exactly one. Each port's MAC, its FIFOs and its resets stay on the side of the
-# port's bank. Both pipes take the middle half of the die (columns 32 to 95),
-# with the statistics and register units and the receive-clock monitors. Each
-# pipe's port-buffer RAMs are bound to block-RAM sites on its ingress side of the
-# centre, one row of sites a port, and its format-table and walker RAMs to the
-# sites nearest the centre in the rows of that pipe.
+# port's bank, the register unit on the front side and the statistics unit on
+# the host side. Both pipes take the middle half of the die (columns 32 to 95).
+# Each pipe's port-buffer RAMs are bound to block-RAM sites on its ingress side
+# of the centre, one row of sites a port, and its format-table and walker RAMs
+# to the sites nearest the centre in the rows of that pipe.
 #
 # Two rules of nextpnr shape this:
 #  - The placer refines by swapping two cells and checks the region of the one
@@ -28,15 +28,16 @@ REGIONS = {
 }
 RANK = {"pipes": 2, "front_ports": 1, "host_ports": 1}
 
-# CELLS BY NAME, first match wins; any other cell goes to the pipes' region
-PIPE_SIDE = r"\.rx\.(monitor|rx_enable|pipe_rst_n)"
+# CELLS BY NAME, first match wins; any other cell goes to the pipes' region.
+# The statistics unit and the register unit sit on the sides, which keeps the
+# middle half for the pipes (runs 12 and 13).
 RULES = [
     (re.compile(r"^pipe_[ab]\."), "pipes"),
-    (re.compile(r"^g_port\[\d\]" + PIPE_SIDE), "pipes"),
     (re.compile(r"^g_port\[[0-3]\]\."), "front_ports"),
     (re.compile(r"^g_port\[[4-7]\]\."), "host_ports"),
-    (re.compile(r"^(mdc|mdio)_front|^registers\.g_mdio\[0\]\."), "front_ports"),
     (re.compile(r"^(mdc|mdio)_host|^registers\.g_mdio\[1\]\."), "host_ports"),
+    (re.compile(r"^(mdc|mdio)_front|^registers\."), "front_ports"),
+    (re.compile(r"^stats\."), "host_ports"),
 ]
 DEFAULT_REGION = "pipes"
 # Cells in slices and block RAMs go into regions. I/O cells, I/O logic, clock
