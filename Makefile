@@ -155,24 +155,29 @@ ooc:
 # Each seed records its own verdict, so one failing seed does not stop the others from
 # being routed and reported. The release needs the committed seed and one other to pass.
 #
-# FLOORPLAN=middle holds the pipes to the middle half of the die (doc/floorplan.rst) and
-# fails a seed whose placement breaks it. Only the heap placer honours regions while it
+# FLOORPLAN=middle holds the pipes to the middle half of the die (doc/floorplan.rst),
+# moves pipe cells that the refinement pushed out back in before routing, and fails a
+# seed whose placement breaks it. Only the heap placer honours regions while it
 # spreads, so that flow uses it. Its per-cell attempt limit is switched off (0), because
 # nextpnr computes it as cells squared in an int, which overflows for this netlist and
 # leaves 10,000; the wall-clock limit bounds the run instead.
 # FLOORPLAN=ports holds only the port logic beside its banks and places with the static
-# placer, as in run 10; its floorplan check is recorded but does not decide the verdict.
-FLOORPLAN ?= middle
+# placer, as in runs 10 and 14; its floorplan check is recorded but does not decide the
+# verdict. It is the default, because the middle-half floorplan has not yet routed on two
+# seeds (runs 11 to 15, README known issues).
+FLOORPLAN ?= ports
 FULL := $(BUILD)/full/$(FLOORPLAN)
 COMMITTED_SEED := 1
 FULL_TIME_LIMIT := 4h
 
 ifeq ($(FLOORPLAN),middle)
 FLOORPLAN_SCRIPT := flow/floorplan.py
-PLACER := --placer heap --placer-heap-cell-placement-timeout 0
+FLOORPLAN_REPAIR := flow/floorplan_repair.py
+PLACER := --placer heap --placer-heap-cell-placement-timeout 0 --pre-route $(FLOORPLAN_REPAIR)
 FLOORPLAN_GATE := true
 else ifeq ($(FLOORPLAN),ports)
 FLOORPLAN_SCRIPT := flow/floorplan_ports.py
+FLOORPLAN_REPAIR :=
 PLACER := --placer static
 FLOORPLAN_GATE := false
 else
@@ -183,7 +188,7 @@ full: $(foreach seed,$(SEEDS),$(FULL)/seed$(seed)/verdict)
 	python3 flow/summarise_seeds.py --committed $(FULL)/seed$(COMMITTED_SEED) \
 	  $(foreach seed,$(SEEDS),$(FULL)/seed$(seed)) | tee $(FULL)/summary.txt
 
-$(FULL)/seed%/routed.ok: $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN_SCRIPT)
+$(FULL)/seed%/routed.ok: $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_REPAIR)
 	@mkdir -p $(@D)
 	status=0; timeout $(FULL_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) $(PLACER) --seed $* \
 	  --pre-place $(FLOORPLAN_SCRIPT) --report $(@D)/report.json --detailed-timing-report \

@@ -91,10 +91,12 @@ records in ``runs/``.
      - The middle third of the die holds too few LUTs and block RAMs for both
        pipes.
      - The pipes may take the middle half of the die.
-     - Not applied. Three region floorplans that held the pipes to the middle
-       half did not route (runs 03 and 08), so the release flow constrains
-       only the ports (run 06, ``runs/placement.png``). Listed in the known
-       issues.
+     - Not met. ``make full FLOORPLAN=middle`` holds the pipes to columns 32
+       to 95, binds their RAMs to sites on the ingress side and checks every
+       seed with ``flow/check_floorplan.py``. Its placements are legal, but
+       the router did not finish on two seeds (runs 11 to 15,
+       :doc:`floorplan`), so the release flow constrains only the ports
+       (runs 10 and 14). Listed in the known issues.
    * - R11
      - low
      - The worst pipe load was named as 69-byte frames at 64 %.

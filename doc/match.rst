@@ -48,7 +48,10 @@ Stage Work
 ===== ========================================================================
 
 The prefix compare uses a 64-bit mask per entry, built when the control word is
-written, so the compare is one LUT per bit and an OR tree. The C-SID is taken as
+written, so the compare is one LUT per bit and an OR tree. A block-table write
+is decoded in the cycle of the access and applied in the next one, so a lookup
+in either cycle sees the entry as it was, and the read of the bridge's next
+access, which comes after the ack, sees the new word. The C-SID is taken as
 32 bits at ``block_length`` from the top, and a 16-bit entry compares with the
 upper half. An entry hits when it decodes without a fatal error, its valid bit
 is set and its C-SID matches. An index outside ``size`` gives ``local_hit`` with
@@ -135,7 +138,7 @@ Latency             13 cycles from ``lookup_valid`` to ``result_valid``
 LUT4 (yosys)        3,039, plus 181 CCU2C and 44 TRELLIS_DPR16X4
 Flip-flops          3,700
 Block RAM           16 DP16KD
-Fmax, routed        167.03 MHz against 117 MHz (heap placer)
+Fmax, routed        156.42 MHz against 117 MHz (heap placer, commit 7372454)
 =================== ==========================================================
 
 Synthesis and timing were run with::
@@ -143,7 +146,9 @@ Synthesis and timing were run with::
   yosys -q -p "read_slang rtl/csid_pkg.sv rtl/match/secded.sv rtl/match/locator_match.sv --top locator_match; synth_ecp5 -nowidelut -top locator_match -json build/h6/locator_match.json"
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/h6/locator_match.json --out-of-context --placer heap --freq 117 --seed 1 --report build/h6/locator_match_heap_report.json
 
-The static placer did not converge on this unit. It held the RAM overlap at
+The figure is from the unit with its block-table write registered (commit
+7372454, ``make ooc`` netlist, heap placer); before that change it was
+167.03 MHz. The static placer did not converge on this unit. It held the RAM overlap at
 50% for 35 minutes and was stopped, so the figure above is from the heap
 placer. The LUT count is above the 2,500 planned, mostly because of the
 16 x 64-bit masked prefix compare (about 1,400 LUTs).

@@ -1,21 +1,22 @@
 # Floorplan for nextpnr-ecp5, run with --pre-place (doc/floorplan.rst).
 #
-# Three regions split the die by columns and every placeable cell goes into
-# exactly one. Each port's MAC, its FIFOs and its resets stay on the side of the
-# port's bank, the register unit on the front side and the statistics unit on
-# the host side. Both pipes take the middle half of the die (columns 32 to 95).
-# Each pipe's port-buffer RAMs are bound to block-RAM sites on its ingress side
-# of the centre, one row of sites a port, and its format-table and walker RAMs
-# to the sites nearest the centre in the rows of that pipe.
+# Both pipes take the middle half of the die (columns 32 to 95), and each port's
+# MAC, transmit FIFO and receive reset stay on the side of the port's bank. Each
+# pipe's port-buffer RAMs are bound to block-RAM sites on its ingress side of the
+# centre, one row of sites a port, and its format-table and walker RAMs to the
+# sites nearest the centre in the rows of that pipe. Other cells (receive FIFOs,
+# statistics, register unit) are left to the placer.
 #
-# Two rules of nextpnr shape this:
-#  - The placer refines by swapping two cells and checks the region of the one
-#    it moves, not of the one it displaces. With every cell in one of disjoint
-#    regions, a swap can only be between cells of the same region.
+# Two behaviours of nextpnr shape this:
 #  - A region must hold every cell that the packer ties to a cell of it (a LUT
 #    and the flop it feeds, a carry chain, a LUT RAM and its write port). A tie
 #    across two regions leaves the heap placer's legaliser looking for a site
 #    that cannot exist, so such a group takes the region of its highest rank.
+#  - The refinement after the heap placer swaps two cells and checks the region
+#    of the one it moves, not of the one it displaces, so a cell without a region
+#    can push a pipe cell out of the middle. flow/floorplan_repair.py, run before
+#    routing, moves such cells back. Holding every cell to a region instead left
+#    the middle too full to route (runs 12 and 13).
 import re
 
 # REGIONS (x0, y0, x1, y1 in tiles; the LFE5U-85F grid is 126 x 95)
@@ -28,18 +29,13 @@ REGIONS = {
 }
 RANK = {"pipes": 2, "front_ports": 1, "host_ports": 1}
 
-# CELLS BY NAME, first match wins; any other cell goes to the pipes' region.
-# The statistics unit and the register unit sit on the sides, which keeps the
-# middle half for the pipes (runs 12 and 13).
+# CELLS BY NAME, first match wins; other cells have no region
+PORT_LOGIC = r"\.(tx\.|rx\.mac\.|rx\.rx_reset|rx\.sync_enable)"
 RULES = [
     (re.compile(r"^pipe_[ab]\."), "pipes"),
-    (re.compile(r"^g_port\[[0-3]\]\."), "front_ports"),
-    (re.compile(r"^g_port\[[4-7]\]\."), "host_ports"),
-    (re.compile(r"^(mdc|mdio)_host|^registers\.g_mdio\[1\]\."), "host_ports"),
-    (re.compile(r"^(mdc|mdio)_front|^registers\."), "front_ports"),
-    (re.compile(r"^stats\."), "host_ports"),
+    (re.compile(r"^g_port\[[0-3]\]" + PORT_LOGIC), "front_ports"),
+    (re.compile(r"^g_port\[[4-7]\]" + PORT_LOGIC), "host_ports"),
 ]
-DEFAULT_REGION = "pipes"
 # Cells in slices and block RAMs go into regions. I/O cells, I/O logic, clock
 # buffers and PLLs have sites of their own, and the pipe RAMs are bound.
 REGION_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
@@ -115,7 +111,9 @@ def constrain_logic():
     for name, cell in ctx.cells:
         if not in_regions(name, cell):
             continue
-        region_of[name] = next((region for pattern, region in RULES if pattern.search(name)), DEFAULT_REGION)
+        region = next((region for pattern, region in RULES if pattern.search(name)), None)
+        if region is not None:
+            region_of[name] = region
 
     # Groups that the packer may tie together, by union-find over the ties.
     parent = {}
@@ -157,8 +155,10 @@ def constrain_logic():
     for name, cell in ctx.cells:
         if not in_regions(name, cell):
             continue
-        region = group_region[find(name)]
-        if region_of[name] != region:
+        region = group_region.get(find(name))
+        if region is None:
+            continue
+        if region_of.get(name) != region:
             moved += 1
         ctx.constrainCellToRegion(name, region)
         counts[region] += 1

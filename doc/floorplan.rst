@@ -1,0 +1,122 @@
+Floorplan
+=========
+
+The floorplan places the two pipes in the middle half of the die and each
+port's logic on the side of its bank. ``flow/floorplan.py`` applies it to the
+packed netlist (``nextpnr-ecp5 --pre-place``), and ``flow/check_floorplan.py``
+checks every routed seed against it. The figures below come from the Trellis
+database of the LFE5U-85F as nextpnr reads it.
+
+The die
+-------
+
+The LFE5U-85F grid is 126 columns by 95 rows of tiles. The middle half is
+columns 32 to 95: it holds 43,520 of the 83,640 LUT sites and 108 of the 208
+block-RAM sites, 27 in each of the four block-RAM rows (rows 22, 46, 70 and
+82). The pipes need 100 block RAMs (8 for each of the 8 port buffers, 16 for
+each format table and 2 for each walker) and about 31,000 LUT sites, so the
+middle half is about three quarters full of pipe logic. The middle third
+(columns 42 to 84) holds too few of either.
+
+Regions
+-------
+
+Three regions split the die by columns.
+
+=============== ========== ==========================================================
+Region          Columns    Cells
+=============== ========== ==========================================================
+``front_ports`` 1 to 31    ports 0 to 3: MAC, transmit FIFO, receive reset and enable
+``pipes``       32 to 95   pipe A and pipe B
+``host_ports``  96 to 125  ports 4 to 7, as for the front
+=============== ========== ==========================================================
+
+The receive FIFOs, the receive-clock monitors, the statistics and register units
+and the top-level glue have no region, and the placer puts them where their
+connections pull them. Pipe A carries frames from the front ports (left banks 6
+and 7) to the host ports (right banks 2 and 3), and pipe B the other way, so
+each transmit FIFO lies on the egress side of the pipe that fills it.
+
+Two behaviours of nextpnr 0.11 shape the regions:
+
+- The packer ties some cells together: a LUT and the flop it feeds, the cells
+  of a carry chain, a LUT RAM and its write port. Cell names follow nets, so a
+  tie can join cells whose names fall in two regions, or in a region and none.
+  The heap placer's legaliser then looks for a site in both regions at once
+  and never finds one; this was the stall of runs 03 and 08. The script finds
+  the ties from the nets and gives each tied group the region of its highest
+  rank (pipes over ports over none).
+- The refinement after the heap placer swaps two cells and checks the region
+  of the cell it moves but not of the cell it displaces. In run 11c a cell
+  without a region pushed 51 pipe cells into columns 30, 31, 96 and 98 that
+  way. ``flow/floorplan_repair.py`` runs before routing
+  (``nextpnr-ecp5 --pre-route``) and moves each such cell to the nearest free
+  site of its type inside the middle half where both its new and its old site
+  stay legal. A cell that finds no site stays and fails the check.
+
+Holding every cell to one of three disjoint regions would make the repair
+needless, but it puts the free cells into the middle too: with 67,778 cells
+there (run 12), or 64,410 with the statistics and register units on the sides
+(run 13), no seed finished routing. With the pipes and ties alone the middle
+holds about 61,000 cells.
+
+Block RAMs
+----------
+
+The pipe RAMs are bound to sites before placement. Row p of the four
+block-RAM rows, counted from the top, holds the port buffer of front port p
+on its leftmost eight sites and that of host port 4 + p on its rightmost eight,
+so each pipe's port-buffer RAMs lie on its ingress side of the centre. Pipe A's
+format table and walker RAMs take the free sites nearest the centre in the two
+upper rows, and pipe B's in the two lower rows. The transmit FIFO RAMs are
+placed by the placer inside their port regions and the statistics RAMs where
+the placer puts them.
+
+The register unit is not held to the top of the die.
+
+Placer
+------
+
+``make full FLOORPLAN=middle`` runs this floorplan. It uses the heap placer,
+because the static placer does not honour
+regions while it spreads the cells: it only moves them into their regions at
+legalisation, which in run 08 gave a placement estimate of 49.8 MHz for the
+pipe clock and a route that did not converge. The heap placer's limit on
+attempts per cell is switched off (``--placer-heap-cell-placement-timeout 0``),
+because nextpnr computes it as the square of the cell count in an ``int``,
+which overflows for this netlist and leaves 10,000 attempts. A wall-clock limit
+of 4 hours in the Makefile bounds each run instead.
+
+Check
+-----
+
+``flow/check_floorplan.py`` reads the routed netlist of each seed and fails
+when a pipe cell lies outside columns 32 to 95, a port-buffer RAM lies off its
+pipe's ingress side of the centre (column 63.5), a transmit FIFO RAM lies off
+the egress side, or a cell has no readable placement. ``make
+floorplan-selftest`` shows it rejecting seven bad inputs written by hand under
+``tests/cases/pins/floorplan_*``. The verdict of a seed in ``make full``
+includes it. ``make full`` with the default ``FLOORPLAN=ports`` runs the
+earlier flow, which holds only the port logic (``flow/floorplan_ports.py``,
+static placer); there the check is recorded in ``floorplan.txt`` but does not
+decide the verdict.
+
+Status
+------
+
+The floorplan is not yet the release flow. Its placements are legal and hold
+every pipe cell in the middle half, but the router needs far longer than with
+the pipes spread over the die, and on most seeds it did not finish:
+
+- Run 11c (seed 1, the regions above without the repair) met every clock,
+  with the pipe clock at 95.6 MHz, but left 51 pipe cells outside.
+- Run 15 (the committed scripts, seeds 1 to 4) moved every displaced pipe
+  cell back (28 to 67 a seed, none left). Its outcome per seed is in
+  ``runs/15-pipes-region-with-repair.md``.
+- Runs 12 and 13, with more cells held in the middle, did not finish routing
+  on any seed.
+
+The release flow therefore stays the port-only floorplan (runs 10 and 14),
+where about 19,000 to 23,000 of the 58,392 pipe cells lie outside the middle
+half. The likely way forward is fewer cells in the pipes, since the pipes
+alone fill about three quarters of the middle half.

@@ -1,0 +1,51 @@
+# Pre-route step of the floorplan for nextpnr-ecp5, run with --pre-route
+# (doc/floorplan.rst).
+#
+# The refinement after the heap placer can push a pipe cell out of the middle half
+# when a cell without a region takes its site. Each such cell moves to the nearest
+# free site of its type inside the middle half where both its new and its old site
+# stay legal. A cell that finds no such site is reported and stays, so the floorplan
+# check of the routed netlist fails.
+MIDDLE_X0, MIDDLE_X1 = 32, 95
+SLICE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+CANDIDATES = 400
+
+outside = []
+for name, cell in ctx.cells:
+    if name.startswith("pipe_") and cell.bel:
+        x = ctx.getBelLocation(cell.bel).x
+        if not MIDDLE_X0 <= x <= MIDDLE_X1:
+            outside.append((name, cell))
+
+free = {}
+if outside:
+    for bel in ctx.getBels():
+        bel_type = ctx.getBelType(bel)
+        if bel_type not in SLICE_TYPES:
+            continue
+        loc = ctx.getBelLocation(bel)
+        if MIDDLE_X0 <= loc.x <= MIDDLE_X1 and ctx.checkBelAvail(bel):
+            free.setdefault(bel_type, []).append((loc.x, loc.y, bel))
+
+moved = 0
+for name, cell in outside:
+    old = cell.bel
+    here = ctx.getBelLocation(old)
+    sites = sorted(free.get(ctx.getBelType(old), []), key=lambda s: abs(s[0] - here.x) + abs(s[1] - here.y))
+    placed = False
+    for _, _, bel in sites[:CANDIDATES]:
+        if not ctx.checkBelAvail(bel):
+            continue
+        ctx.unbindBel(old)
+        ctx.bindBel(bel, cell, STRENGTH_WEAK)
+        if ctx.isBelLocationValid(bel, False) and ctx.isBelLocationValid(old, False):
+            placed = True
+            break
+        ctx.unbindBel(bel)
+        ctx.bindBel(old, cell, STRENGTH_WEAK)
+    if placed:
+        moved += 1
+    else:
+        print(f"floorplan repair: no legal site in the middle half for {name}")
+print(f"floorplan repair: {len(outside)} pipe cells outside columns {MIDDLE_X0} to {MIDDLE_X1}, "
+      f"{moved} moved in, {len(outside) - moved} left")

@@ -16,6 +16,7 @@ The design is described in `doc/`:
 | `doc/interface.rst` | pins in short, SPI protocol and timing, register map, collisions |
 | `doc/pins.rst` | the frozen pin and bank plan |
 | `doc/clocks.rst` | clocks, resets and the list of clock crossings |
+| `doc/floorplan.rst` | regions, block-RAM sites and the floorplan check |
 | `doc/budgets.rst` | RGMII, flash and MDIO timing budgets |
 | `doc/latency.rst` | the latency budget to the cycle |
 | `doc/design_review.rst` | review cases, fixes and the tests that cover them |
@@ -41,7 +42,7 @@ full-size flow needs ImageMagick (`apt-get install imagemagick`).
 | `make synth`, `make pack` | synthesis with a utilisation report, and packing for the device |
 | `make mutants` | plants every fault of `mutants/table.tsv` and fails unless each is caught |
 | `make release` | everything below, from a clean checkout, for a release |
-| `make -j4 full` | place and route on seeds 1 to 4, timing, hold and Gray-bus checks, bitstreams |
+| `make -j4 full` | place and route on seeds 1 to 4 with the floorplan, timing, hold, Gray-bus and floorplan checks, bitstreams |
 | `make sim-full` | full-length runs at line rate |
 | `make smoke-netlist` | the smoke test on the synthesized netlist |
 | `make coverage` | line coverage of the RTL by every testbench, at least 90 % |
@@ -49,8 +50,10 @@ full-size flow needs ImageMagick (`apt-get install imagemagick`).
 
 The test command of CI is `make ci`. Stages rerun when the content of their
 inputs changes. `build/` may be a link to a cache folder. `.ci/run` in a fresh
-clone at commit 7afc784 took 20 min 10 s on a 15-core machine and passed
-every stage.
+clone at commit f28b47d passed all 16 stages in 35 min 14 s on a 15-core
+machine that was also running five place-and-route jobs; at commit 7afc784,
+before the second Verilator build of the top-level testbench, it took
+20 min 10 s on the idle machine.
 
 ## Status
 
@@ -58,25 +61,26 @@ Figures name the commit and the run record under `runs/` that produced them.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
-| Whole image at full size | every unit, real I/O | 45,954 TRELLIS_COMB, 35,211 FF, 119 DP16KD, 11 global clocks, 2 PLLs, 115 I/O | commit d02358a, run 10 |
-| pipe_clk | 87.5 MHz | 93.9, 104.7, 97.2, 92.0 MHz on seeds 1 to 4 | commit d02358a, run 10 |
-| tx_clk | 125 MHz | 143.3 to 163.2 MHz | commit d02358a, run 10 |
-| rx clocks 0 to 7 | 125 MHz | 129.9 to 160.6 MHz | commit d02358a, run 10 |
-| clk25 | 25 MHz | 100.1 to 106.9 MHz | commit d02358a, run 10 |
-| Hold | met | met on every seed, worst estimate +0.090 ns | commit d02358a, run 10 |
-| Gray-bus routed delay | under one destination period | 40 buses on every seed, tightest 1.78 ns of 8 ns | commit d02358a, run 10 |
-| Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit d02358a, run 10 (and commit 386acd9, run 06) |
+| Whole image at full size | every unit, real I/O | 45,773 TRELLIS_COMB, 35,439 FF, 119 DP16KD, 11 global clocks, 2 PLLs, 115 I/O | commit cc80595, run 14 |
+| pipe_clk | 87.5 MHz | 106.7, 107.2, 102.7 MHz on seeds 1, 3 and 4 | commit cc80595, run 14 |
+| tx_clk | 125 MHz | 131.4 to 139.2 MHz | commit cc80595, run 14 |
+| rx clocks 0 to 7 | 125 MHz | 133.1 to 154.0 MHz | commit cc80595, run 14 |
+| clk25 | 25 MHz | 97.5 to 98.6 MHz | commit cc80595, run 14 |
+| Hold | met | met on seeds 1, 3 and 4, worst estimate +0.090 ns | commit cc80595, run 14 |
+| Gray-bus routed delay | under one destination period | 40 buses on every seed, tightest 1.84 ns of 8 ns | commit cc80595, run 14 |
+| Committed seed and one other | every clock | seed 1 and seeds 3 and 4 met, all three packed; seed 2 see known issue 2 | commit cc80595, run 14 (run 10 at commit d02358a: all four seeds) |
+| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock | not met on two seeds; one seed met every clock with 51 pipe cells outside (run 11c) | runs 11 to 15, `doc/floorplan.rst` |
 | Full-length runs, no loss | no loss, latency under 20 us | 24,000 minimum, 3,200 mixed and 1,200 maximum frames, no loss, worst 1,518-byte latency 17.79 us | commit e722d6a, run 07 |
-| Top-level testbench, short set | pass | 44 passed, 0 failed | commit e5ff3b4 |
-| Pipe testbench | pass | 40 passed, 0 failed | commit 36d12f5 |
-| Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit 36d12f5 |
-| MAC, register and statistics testbenches | pass | 14 of 14, 15 of 15 | commit 63dca1a |
-| Model tests | pass | 83 passed | commit 4bc31a1 and later |
+| Top-level testbench, short set | pass | 44 passed, 0 failed | commit f28b47d, `.ci/run` |
+| Pipe testbench | pass | 40 passed, 0 failed | commit f28b47d, `.ci/run` |
+| Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit f28b47d, `.ci/run` |
+| MAC, register and statistics testbenches | pass | 14 of 14, 15 of 15 | commit f28b47d, `.ci/run` |
+| Model tests | pass | 83 passed | commit f28b47d, `.ci/run` |
 | Line coverage, all testbenches | 90 % | 97.3 % (2,567 of 2,639 lines) | commit 36d12f5 |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` |
 | Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit cace743 |
 | Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 386acd9, run 09 |
-| Planted faults | every fault caught | M02 to M06 caught, M01 shown equivalent | commit 7091320 |
+| Planted faults | every fault caught | M02 to M06 caught, M01 shown equivalent | commit f28b47d, `.ci/run` (M01 shown at commit 7091320) |
 
 Out-of-context figures of each unit, seed 1, from the commit that added the
 unit or last changed it (the unit notes in `doc/` give the commands):
@@ -90,7 +94,7 @@ unit or last changed it (the unit notes in `doc/` give the commands):
 | pipe_egress | 117 MHz | 142.8 MHz |
 | header_walker | 117 MHz | 166.8 MHz |
 | deletion_shifter | 117 MHz | 191.0 MHz |
-| locator_match | 117 MHz | 167.0 MHz (heap placer) |
+| locator_match | 117 MHz | 156.4 MHz (heap placer, commit 7372454) |
 | csid_engine | 117 MHz | 138.0 MHz (commit 4bc31a1) |
 | header_patch | 117 MHz | 123.5 MHz |
 | statistics | 117 MHz | 141.4 MHz (commit 63dca1a) |
@@ -106,12 +110,19 @@ known weakness, with its reason.
    test of the synthesized netlist runs in Verilator, which has no unknown
    state, because Icarus had not finished compiling the netlist after 28
    minutes (run 09). The four-state check runs on the elaborated RTL only.
-2. R10 of the design review is not met. Three floorplans that held the pipes
-   to the middle half of the die did not route: overlapping regions stayed in
-   legalisation, the heap placer found no legal placement, and one shared
-   region left 120,531 overused wires after 29 minutes of routing (runs 03
-   and 08). The release flow constrains only the ports, and the pipes spread
-   over the die (run 06). Timing is met that way on every seed.
+2. R10 of the design review (pipes in the middle half of the die) is not
+   met. `flow/floorplan.py` holds the pipes to columns 32 to 95 with their RAMs
+   bound to sites, and `flow/floorplan_repair.py` moves back the pipe cells
+   that nextpnr's refinement pushes out (`make full FLOORPLAN=middle`). The
+   placements are legal, but the middle half is about three quarters full of
+   pipe logic and the router did not finish on most seeds: one seed met every
+   clock before the repair existed (run 11c, pipe_clk 95.6 MHz, 51 cells
+   outside), and in run 15 the best seed still had 21,317 arcs to route after
+   35 minutes. Holding more cells in the middle was worse (runs 12 and 13).
+   The release flow stays the port-only floorplan (`FLOORPLAN=ports`, runs 10
+   and 14), where 19,135 to 22,943 pipe cells lie outside the middle half.
+   Seed 2 of run 14 was still routing after 44 minutes (37,904 arcs left) and
+   has no figure.
 3. Hold is checked by `flow/check_timing.py` with zero clock skew and the
    largest hold time of the speed-8 database, because nextpnr reports no hold
    slack. The figure is an estimate.
