@@ -62,13 +62,13 @@ Figures name the commit and the run record under `runs/` that produced them.
 | Item | Target | Result | Source |
 |---|---|---|---|
 | Whole image at full size | every unit, real I/O | 45,773 TRELLIS_COMB, 35,439 FF, 119 DP16KD, 11 global clocks, 2 PLLs, 115 I/O | commit cc80595, run 14 |
-| pipe_clk | 87.5 MHz | 106.7, 107.2, 102.7 MHz on seeds 1, 3 and 4 | commit cc80595, run 14 |
-| tx_clk | 125 MHz | 131.4 to 139.2 MHz | commit cc80595, run 14 |
+| pipe_clk | 87.5 MHz | 106.7, 98.4, 107.2, 102.7 MHz on seeds 1 to 4 | commit cc80595, run 14 |
+| tx_clk | 125 MHz | 131.4 to 150.0 MHz | commit cc80595, run 14 |
 | rx clocks 0 to 7 | 125 MHz | 133.1 to 154.0 MHz | commit cc80595, run 14 |
-| clk25 | 25 MHz | 97.5 to 98.6 MHz | commit cc80595, run 14 |
-| Hold | met | met on seeds 1, 3 and 4, worst estimate +0.090 ns | commit cc80595, run 14 |
+| clk25 | 25 MHz | 97.4 to 98.6 MHz | commit cc80595, run 14 |
+| Hold | met | met on every seed, worst estimate +0.090 ns | commit cc80595, run 14 |
 | Gray-bus routed delay | under one destination period | 40 buses on every seed, tightest 1.84 ns of 8 ns | commit cc80595, run 14 |
-| Committed seed and one other | every clock | seed 1 and seeds 3 and 4 met, all three packed; seed 2 see known issue 2 | commit cc80595, run 14 (run 10 at commit d02358a: all four seeds) |
+| Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit cc80595, run 14 |
 | Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock | not met on two seeds; one seed met every clock with 51 pipe cells outside (run 11c) | runs 11 to 15, `doc/floorplan.rst` |
 | Full-length runs, no loss | no loss, latency under 20 us | 24,000 minimum, 3,200 mixed and 1,200 maximum frames, no loss, worst 1,518-byte latency 17.79 us | commit e722d6a, run 07 |
 | Top-level testbench, short set | pass | 44 passed, 0 failed | commit f28b47d, `.ci/run` |
@@ -121,8 +121,6 @@ known weakness, with its reason.
    35 minutes. Holding more cells in the middle was worse (runs 12 and 13).
    The release flow stays the port-only floorplan (`FLOORPLAN=ports`, runs 10
    and 14), where 19,135 to 22,943 pipe cells lie outside the middle half.
-   Seed 2 of run 14 was still routing after 44 minutes (37,904 arcs left) and
-   has no figure.
 3. Hold is checked by `flow/check_timing.py` with zero clock skew and the
    largest hold time of the speed-8 database, because nextpnr reports no hold
    slack. The figure is an estimate.
