@@ -93,10 +93,11 @@ records in ``runs/``.
      - The pipes may take the middle half of the die.
      - Not met. ``make full FLOORPLAN=middle`` holds the pipes to columns 32
        to 95, binds their RAMs to sites on the ingress side and checks every
-       seed with ``flow/check_floorplan.py``. Its placements are legal, but
-       the router did not finish on two seeds (runs 11 to 15,
-       :doc:`floorplan`), so the release flow constrains only the ports
-       (runs 10 and 14). Listed in the known issues.
+       seed with ``flow/check_floorplan.py``. One seed passes the check and
+       meets every clock but the pipe clock (85.57 MHz), and the others did
+       not finish routing (runs 11 to 15, :doc:`floorplan`), so the release
+       flow constrains only the ports (runs 10 and 14). Listed in the known
+       issues.
    * - R11
      - low
      - The worst pipe load was named as 69-byte frames at 64 %.

@@ -104,19 +104,27 @@ decide the verdict.
 Status
 ------
 
-The floorplan is not yet the release flow. Its placements are legal and hold
-every pipe cell in the middle half, but the router needs far longer than with
-the pipes spread over the die, and on most seeds it did not finish:
+The floorplan is not yet the release flow. Its placements are legal and, with
+the repair, hold every pipe cell in the middle half, but the router needs far
+longer than with the pipes spread over the die, and on most seeds it did not
+finish:
 
 - Run 11c (seed 1, the regions above without the repair) met every clock,
   with the pipe clock at 95.6 MHz, but left 51 pipe cells outside.
 - Run 15 (the committed scripts, seeds 1 to 4) moved every displaced pipe
-  cell back (28 to 67 a seed, none left). Its outcome per seed is in
-  ``runs/15-pipes-region-with-repair.md``.
+  cell back (28 to 67 a seed, none left). Seed 3 routed and passes the
+  floorplan check, hold and the Gray-bus check and meets every clock but the
+  pipe clock, 85.57 MHz against 87.5 MHz. The other three seeds did not
+  finish routing.
 - Runs 12 and 13, with more cells held in the middle, did not finish routing
   on any seed.
 
+The longest path of run 15's seed 3 is the handshake between a receive FIFO's
+read side, which has no region and sits beside the bank, and its port buffer
+in the middle half: it crosses the gap twice in one cycle. Registering that
+handshake, or holding the read side beside the buffer, is the next change to
+try. Fewer cells in the pipes would ease the routing, since the pipes alone
+fill about three quarters of the middle half.
+
 The release flow therefore stays the port-only floorplan (runs 10 and 14),
-where about 19,000 to 23,000 of the 58,392 pipe cells lie outside the middle
-half. The likely way forward is fewer cells in the pipes, since the pipes
-alone fill about three quarters of the middle half.
+where 19,135 to 22,943 of the 58,392 pipe cells lie outside the middle half.

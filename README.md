@@ -69,7 +69,7 @@ Figures name the commit and the run record under `runs/` that produced them.
 | Hold | met | met on every seed, worst estimate +0.090 ns | commit cc80595, run 14 |
 | Gray-bus routed delay | under one destination period | 40 buses on every seed, tightest 1.84 ns of 8 ns | commit cc80595, run 14 |
 | Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit cc80595, run 14 |
-| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock | not met on two seeds; one seed met every clock with 51 pipe cells outside (run 11c) | runs 11 to 15, `doc/floorplan.rst` |
+| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | not met: best seed has every pipe cell inside and every clock but pipe_clk (85.57 MHz); the other seeds did not finish routing | netlist of commit f28b47d, run 15, `doc/floorplan.rst` |
 | Full-length runs, no loss | no loss, latency under 20 us | 24,000 minimum, 3,200 mixed and 1,200 maximum frames, no loss, worst 1,518-byte latency 17.79 us | commit e722d6a, run 07 |
 | Top-level testbench, short set | pass | 44 passed, 0 failed | commit f28b47d, `.ci/run` |
 | Pipe testbench | pass | 40 passed, 0 failed | commit f28b47d, `.ci/run` |
@@ -114,13 +114,16 @@ known weakness, with its reason.
    met. `flow/floorplan.py` holds the pipes to columns 32 to 95 with their RAMs
    bound to sites, and `flow/floorplan_repair.py` moves back the pipe cells
    that nextpnr's refinement pushes out (`make full FLOORPLAN=middle`). The
-   placements are legal, but the middle half is about three quarters full of
-   pipe logic and the router did not finish on most seeds: one seed met every
-   clock before the repair existed (run 11c, pipe_clk 95.6 MHz, 51 cells
-   outside), and in run 15 the best seed still had 21,317 arcs to route after
-   35 minutes. Holding more cells in the middle was worse (runs 12 and 13).
-   The release flow stays the port-only floorplan (`FLOORPLAN=ports`, runs 10
-   and 14), where 19,135 to 22,943 pipe cells lie outside the middle half.
+   best result is seed 3 of run 15: every pipe cell in the middle half, the
+   floorplan, hold and Gray-bus checks passed and every clock met except the
+   pipe clock, 85.57 MHz against 87.5 MHz. Its longest path is the handshake
+   between a receive FIFO's read side beside the bank and its port buffer in
+   the middle, which crosses the gap twice in a cycle. The other three seeds
+   of run 15 did not finish routing, because the pipes alone fill about three
+   quarters of the middle half; holding more cells there was worse (runs 12
+   and 13). The release flow stays the port-only floorplan
+   (`FLOORPLAN=ports`, runs 10 and 14), where 19,135 to 22,943 pipe cells lie
+   outside the middle half.
 3. Hold is checked by `flow/check_timing.py` with zero clock skew and the
    largest hold time of the speed-8 database, because nextpnr reports no hold
    slack. The figure is an estimate.
