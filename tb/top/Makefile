@@ -118,13 +118,19 @@ smoke-rtl:
 	vvp -n $(BUILD)/smoke_rtl.vvp | tee $(BUILD)/smoke_rtl.log
 	grep -q '^SMOKE PASS' $(BUILD)/smoke_rtl.log
 
+# The netlist runs in Verilator: Icarus did not finish compiling the 47 MB netlist in
+# 28 minutes. Verilator has no unknown state, so the four-state check is smoke-rtl's.
+NETLIST_JOBS ?= 8
+
 smoke-netlist:
 	test -f $(NETLIST) || { echo "SMOKE FAIL: $(NETLIST) is missing, run the synth target first"; exit 1; }
-	mkdir -p $(BUILD)
-	iverilog -g2012 -o $(BUILD)/smoke_netlist.vvp -s smoke_tb -DNETLIST \
-	  -DNO_INCLUDES -I$(dir $(YOSYS_SIM)) $(NETLIST) $(YOSYS_SIM) $(YOSYS_CELLS) $(MODEL_FILES) \
-	  $(TB)/smoke_tb.sv
-	vvp -n $(BUILD)/smoke_netlist.vvp | tee $(BUILD)/smoke_netlist.log
+	mkdir -p $(BUILD)/netlist
+	verilator --binary --timing -j $(NETLIST_JOBS) --build-jobs $(NETLIST_JOBS) --output-split 20000 \
+	  --output-split-cfuncs 2000 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -DNETLIST -DNO_INCLUDES -I$(dir $(YOSYS_SIM)) --top-module smoke_tb -Mdir $(BUILD)/netlist/obj \
+	  $(NETLIST) $(YOSYS_SIM) $(YOSYS_CELLS) $(MODEL_FILES) $(TB)/smoke_tb.sv \
+	  > $(BUILD)/netlist/build.log 2>&1 || { tail -30 $(BUILD)/netlist/build.log; exit 1; }
+	$(BUILD)/netlist/obj/Vsmoke_tb | tee $(BUILD)/smoke_netlist.log
 	grep -q '^SMOKE PASS' $(BUILD)/smoke_netlist.log
 
 clean:
