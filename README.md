@@ -42,7 +42,7 @@ full-size flow needs ImageMagick (`apt-get install imagemagick`).
 | `make synth`, `make pack` | synthesis with a utilisation report, and packing for the device |
 | `make mutants` | plants every fault of `mutants/table.tsv` and fails unless each is caught |
 | `make release` | everything below, from a clean checkout, for a release |
-| `make -j4 full` | place and route on seeds 1 to 4 with the floorplan, timing, hold, Gray-bus and floorplan checks, bitstreams |
+| `make -j4 full` | place and route on seeds 1 to 4, timing, hold, Gray-bus and floorplan checks, bitstreams; `FLOORPLAN=ports` (default) or `FLOORPLAN=middle` (`doc/floorplan.rst`) |
 | `make sim-full` | full-length runs at line rate |
 | `make smoke-netlist` | the smoke test on the synthesized netlist |
 | `make coverage` | line coverage of the RTL by every testbench, at least 90 % |
@@ -70,7 +70,7 @@ Figures name the commit and the run record under `runs/` that produced them.
 | Gray-bus routed delay | under one destination period | 40 buses on every seed, tightest 1.84 ns of 8 ns | commit cc80595, run 14 |
 | Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit cc80595, run 14 |
 | Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | not met: best seed has every pipe cell inside and every clock but pipe_clk (85.57 MHz); the other seeds did not finish routing | netlist of commit f28b47d, run 15, `doc/floorplan.rst` |
-| Full-length runs, no loss | no loss, latency under 20 us | 24,000 minimum, 3,200 mixed and 1,200 maximum frames, no loss, worst 1,518-byte latency 17.79 us | commit e722d6a, run 07 |
+| Full-length runs, no loss | no loss, latency under 20 us | 24,000 minimum, 3,200 mixed and 1,200 maximum frames, no loss, worst 1,518-byte latency 17.79 us | commit b944c56, run 16 (run 07 before) |
 | Top-level testbench, short set | pass | 44 passed, 0 failed | commit f28b47d, `.ci/run` |
 | Pipe testbench | pass | 40 passed, 0 failed | commit f28b47d, `.ci/run` |
 | Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit f28b47d, `.ci/run` |
@@ -79,7 +79,7 @@ Figures name the commit and the run record under `runs/` that produced them.
 | Line coverage, all testbenches | 90 % | 97.3 % (2,567 of 2,639 lines) | commit 36d12f5 |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` |
 | Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit cace743 |
-| Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 386acd9, run 09 |
+| Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | RTL of commit b944c56 with the recipe of c34ef0d, run 16 |
 | Planted faults | every fault caught | M02 to M06 caught, M01 shown equivalent | commit f28b47d, `.ci/run` (M01 shown at commit 7091320) |
 
 Out-of-context figures of each unit, seed 1, from the commit that added the
@@ -105,11 +105,15 @@ unit or last changed it (the unit notes in `doc/` give the commands):
 Each entry is a missed target, a failing or missing test, an unbuilt part or a
 known weakness, with its reason.
 
-1. The release targets were run one by one (runs 07, 09 and 10 and the
-   coverage run), not as one `make release` from a clean checkout. The smoke
-   test of the synthesized netlist runs in Verilator, which has no unknown
-   state, because Icarus had not finished compiling the netlist after 28
-   minutes (run 09). The four-state check runs on the elaborated RTL only.
+1. The release targets were run one by one (runs 14 and 16 and the coverage
+   runs), not as one `make release` from a clean checkout. The line coverage
+   of all testbenches (97.3 %, commit 36d12f5) predates the shared bus input
+   stage (commit d02358a) and the registered block-table write (commit
+   7372454) and was not measured again; the top-level testbench alone was
+   (95.0 %, commit e5ff3b4, before the registered write). The netlist smoke
+   test runs in Verilator, which has no unknown state, because Icarus had not
+   finished compiling the netlist after 28 minutes (run 09). The four-state
+   check runs on the elaborated RTL only.
 2. R10 of the design review (pipes in the middle half of the die) is not
    met. `flow/floorplan.py` holds the pipes to columns 32 to 95 with their RAMs
    bound to sites, and `flow/floorplan_repair.py` moves back the pipe cells
