@@ -50,10 +50,10 @@ full-size flow needs ImageMagick (`apt-get install imagemagick`).
 
 The test command of CI is `make ci`. Stages rerun when the content of their
 inputs changes. `build/` may be a link to a cache folder. `.ci/run` in a fresh
-clone at commit f28b47d passed all 16 stages in 35 min 14 s on a 15-core
-machine that was also running five place-and-route jobs; at commit 7afc784,
-before the second Verilator build of the top-level testbench, it took
-20 min 10 s on the idle machine.
+clone passed all 16 stages at commit f28b47d in 35 min 14 s and at commit
+83c0626 in 32 min 50 s, on a 15-core machine that was also running
+place-and-route jobs; at commit 7afc784, before the second Verilator build of
+the top-level testbench, it took 20 min 10 s on the idle machine.
 
 ## Status
 
@@ -179,5 +179,9 @@ known weakness, with its reason.
 16. The second VLAN tag in the walker and the drop counters per C-SID flavor
     are not built. A frame with two tags passes untouched.
 17. Icarus cannot read the RTL's SystemVerilog, so the four-state smoke test
-    runs on the design as yosys elaborates it (`make elab`) and on the
-    synthesized netlist.
+    runs on the design as yosys elaborates it (`make elab`). The smoke test of
+    the synthesized netlist runs two-state in Verilator (item 1).
+18. CI aims at 20 minutes. The last two dry runs took 35 and 33 minutes with
+    place-and-route jobs on the same machine, and the time on an idle machine
+    with the second Verilator build of the top-level testbench (for the
+    watchdog scenarios) has not been measured.
