@@ -56,7 +56,7 @@ The record has no ``err`` bit, so step 1 of the exception order does not see
 ``err`` is left alone by the payload-length check in the patch.
 
 When the walker reports ``chain_beyond``, Segments Left and Last Entry are
-unknown. We then skip the "no SRH" and Segments Left tests of the SL_ZERO step,
+unknown. The engine then skips the "no SRH" and Segments Left tests of the SL_ZERO step,
 test the hop limit, and report ``CAUSE_BEYOND_WINDOW``. With the flavor table
 of the specification this is the first step whose outcome is known.
 

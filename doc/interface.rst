@@ -75,7 +75,7 @@ and the MISO register moves to the next bit one cycle later. So MISO bit n+1
 appears after the SCK rising edge at which the master sampled MISO bit n and
 the slave sampled MOSI bit n.
 
-We derive the budget at 5 MHz (100 ns high, 100 ns low). Figures marked
+The budget is derived at 5 MHz (100 ns high, 100 ns low). Figures marked
 *assumed* are not from a measurement or a data sheet of the final parts.
 
 ==================================================== ===========
@@ -414,7 +414,7 @@ the primary image from address 0 at power-up. If that image fails its CRC, the
 device reads the jump command near the top of the flash and loads the golden
 image from the address it holds. A PROGRAMN reload loads the image at the
 next-boot address packed into the running bitstream (``ecppack --bootaddr``).
-We assume a 128 Mbit flash with 3-byte addresses.
+The bridge assumes a 128 Mbit flash with 3-byte addresses.
 
 ======================= ==========================================
 Range                   Contents

@@ -2,7 +2,7 @@ Latency budget
 ==============
 
 The customer allots the card 20 us of added latency for 1,518-byte frames with
-every port loaded. We measure from the first bit of the destination MAC on the
+every port loaded. Latency is measured from the first bit of the destination MAC on the
 receive pins to the first bit of the destination MAC on the transmit pins. The
 worst case is a frame that becomes eligible in the same cycle as a maximum
 frame from each of the other three ports of its pipe and is served last.

@@ -12,7 +12,7 @@ Port buffer
 
 The buffer of a port is 2,048 words of 72 bits, which is one receive FIFO word
 (``rx_word_t``) per entry. Yosys maps it to eight DP16KD in the 2048 x 9
-configuration, with one write port and one read port. We found that yosys does
+configuration, with one write port and one read port. Yosys does
 not infer a DP16KD with a read port shared by the write side, so the buffer
 has exactly one read port and everything the reader needs goes through it.
 
@@ -27,7 +27,7 @@ the one cycle after a commit, in which the header slot is written, and the
 
 - A frame whose first word finds fewer than 193 free entries is dropped whole
   and counted as a buffer-full drop. The free count is registered and can miss
-  the one word written in the previous cycle, so we ask for one entry more
+  the one word written in the previous cycle, so the check asks for one entry more
   than a frame can take.
 - A frame whose last word arrives without an error bit is committed.
 - A frame that is not granted and turns out bad is rewound, so the write
@@ -192,7 +192,7 @@ cycles still to come (``bubbles_left``) and w bytes already written, the MAC
 cannot underrun if the bubbles pass before the preamble and the written bytes
 are sent, which is 10 b < 7 (8 + w).
 
-We add a margin of four pipe cycles (46 ns) and issue the token in the first
+A margin of four pipe cycles (46 ns) is added, and the token is issued in the first
 cycle in which
 
   10 (b + 4) < 7 (8 + w)

@@ -11,7 +11,7 @@ for none). The descriptor itself passes through unchanged.
 Design
 ------
 
-We split the span into whole beats and a lane shift:
+The span is split into whole beats and a lane shift:
 
 - h = (O - 1) div 8 is the head beat, the beat that holds the last byte before
   the span, and the first O - 8h lanes of it are kept,

@@ -244,7 +244,7 @@ cores, almost all of it the two Verilator builds.
 Port models
 ~~~~~~~~~~~
 
-We count time in ticks of 8/7 ns, so a pipe cycle is 10 ticks and a byte on
+Time is counted in ticks of 8/7 ns, so a pipe cycle is 10 ticks and a byte on
 the wire 7 ticks. Every port starts its first gap at the same tick.
 
 - Each ingress model lays out its frames on the wire from the case gaps
@@ -429,7 +429,7 @@ cycles, takes a drop of ``fifo_ready`` or a rise of ``rx_lost`` as a cut, as
 the port buffer does, and forwards every complete frame to the TX FIFO with
 ``err`` set when a status bit was set. A monitor decodes the transmit pins.
 
-We check every receive word against the specification's receive FIFO word
+The testbench checks every receive word against the specification's receive FIFO word
 (data, ``sop``, ``eop``, ``empty`` and the three status bits), and every
 transmitted frame for seven preamble bytes and the SFD, zero padding to 60
 bytes, a good or inverted FCS as expected, no TX_ER while idle and a gap of at
@@ -469,8 +469,8 @@ fill              64 frames without tokens: ``wr_free`` never above the free roo
 ================= ===============================================================
 
 For the clock-loss tests ``rx_lost`` must rise 0.9 to 1.5 us after the last RXC
-edge and fall 9.9 to 11 us after RXC returns. We measured 1,042 ns and 10,051
-to 10,057 ns. ``fifo_ready`` must stay low from 50 ns after ``rx_lost`` rises,
+edge and fall 9.9 to 11 us after RXC returns. The runs measured 1,042 ns and
+10,051 to 10,057 ns. ``fifo_ready`` must stay low from 50 ns after ``rx_lost`` rises,
 and from 6 pipe cycles after an rx reset asserts. ``wr_ready`` must stay low
 from 6 pipe cycles after a tx reset asserts. During a pipe-side reset both must
 be low at once.
@@ -558,7 +558,7 @@ faults of the RTL against :doc:`interface` were found by these tests and fixed:
 a refused MDIO command did not set REG_ERROR bit 2, and a statistics clear did
 not restart its round at the first counter.
 
-We showed that the checks fail on bad input with two faults planted in copies
+The checks were shown to fail on bad input with two faults planted in copies
 of ``rgmii_tx`` under ``build/tb_mac/``: a gap of 11 bytes, and ``err`` ignored
 so that bad frames leave with a good FCS. The testbench faults found while
 these tests were written also made the checks fail, among them a late TX FIFO

@@ -1,6 +1,6 @@
 # Run 05: the port floorplan on the two failing seeds
 
-We placed and routed the netlist of run 04 (commit 73d83b9, without the
+This run placed and routed the netlist of run 04 (commit 73d83b9, without the
 receive-enable change) again on seeds 1 and 4, the two seeds that missed, with
 `flow/floorplan.py` as nextpnr's pre-place script. The script keeps each
 port's MAC, TX FIFO and receive reset within 36 columns of its bank (6,045

@@ -2,7 +2,7 @@
 
 The smoke test (`tb/top/smoke_tb.sv`) releases the card reset, waits out the
 power-on count and the PLL lock filters, reads the ID register over SPI and
-checks every control output on each clk25 edge. We ran it on the netlist of
+checks every control output on each clk25 edge. It ran on the netlist of
 run 06 (commit 386acd9), written by yosys from the synthesized JSON, with
 yosys's installed ECP5 simulation library.
 
