@@ -57,7 +57,8 @@ Two behaviours of nextpnr 0.11 shape the regions:
 Holding every cell to one of three disjoint regions would make the repair
 needless, but it puts the free cells into the middle too: with 67,778 cells
 there (run 12), or 64,410 with the statistics and register units on the sides
-(run 13), no seed finished routing. With the pipes and ties alone the middle
+(run 13), no seed had finished routing when the runs were stopped, after up to
+53 minutes of routing. With the pipes and ties alone the middle
 holds about 61,000 cells.
 
 Block RAMs
