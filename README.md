@@ -50,10 +50,9 @@ full-size flow needs ImageMagick (`apt-get install imagemagick`).
 
 The test command of CI is `make ci`. Stages rerun when the content of their
 inputs changes. `build/` may be a link to a cache folder. `.ci/run` in a fresh
-clone passed all 16 stages at commit f28b47d in 35 min 14 s and at commit
-83c0626 in 32 min 50 s, on a 15-core machine that was also running
-place-and-route jobs; at commit 7afc784, before the second Verilator build of
-the top-level testbench, it took 20 min 10 s on the idle machine.
+clone at commit bc8cf90 passed all 16 stages in 29 min 17 s on an otherwise
+idle 15-core machine; at commit 7afc784, before the second Verilator build of
+the top-level testbench, it took 20 min 10 s.
 
 ## Status
 
@@ -181,7 +180,7 @@ known weakness, with its reason.
 17. Icarus cannot read the RTL's SystemVerilog, so the four-state smoke test
     runs on the design as yosys elaborates it (`make elab`). The smoke test of
     the synthesized netlist runs two-state in Verilator (item 1).
-18. CI aims at 20 minutes. The last two dry runs took 35 and 33 minutes with
-    place-and-route jobs on the same machine, and the time on an idle machine
-    with the second Verilator build of the top-level testbench (for the
-    watchdog scenarios) has not been measured.
+18. CI aims at 20 minutes and takes 29 min 17 s on an idle 15-core machine
+    (commit bc8cf90). Most of it is the two Verilator builds of the top-level
+    testbench, the second of which carries the shortened watchdog for the
+    watchdog scenarios.
