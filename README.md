@@ -181,6 +181,7 @@ known weakness, with its reason.
     runs on the design as yosys elaborates it (`make elab`). The smoke test of
     the synthesized netlist runs two-state in Verilator (item 1).
 18. CI aims at 20 minutes and takes 29 min 17 s on an idle 15-core machine
-    (commit bc8cf90). Most of it is the two Verilator builds of the top-level
-    testbench, the second of which carries the shortened watchdog for the
-    watchdog scenarios.
+    (commit bc8cf90). The two Verilator builds of the top-level testbench,
+    the second of which carries the shortened watchdog for the watchdog
+    scenarios, were still compiling 15 minutes into that run; stage times
+    were not logged.
