@@ -2,7 +2,8 @@
 """Check a placed netlist against the floorplan of doc/floorplan.rst.
 
 Reads the JSON that nextpnr writes with --write and checks that
-  - every cell of both pipes lies in the middle half of the die,
+  - every cell of both pipes, and every cell on a pipe's carry chain, lies in the
+    middle half of the die,
   - each pipe's port-buffer RAMs lie on its ingress side of the centre,
   - each transmit FIFO RAM lies on the egress side of the pipe that feeds it.
 Any cell whose placement cannot be read fails the check.
@@ -46,12 +47,38 @@ def main():
         return 1
     cells = next(iter(modules.values())).get("cells", {})
 
+    # carry chains
+    # nextpnr adds feed-in and feed-out cells to carry chains under names of its own,
+    # so a cell on the chain of a pipe cell counts as a pipe cell.
+    parent = {name: name for name in cells}
+
+    def root(name):
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    carry_nets = {}
+    for name, cell in cells.items():
+        for port in ("FCI", "FCO"):
+            for bit in cell.get("connections", {}).get(port, []):
+                if isinstance(bit, int):
+                    carry_nets.setdefault(bit, []).append(name)
+    for members in carry_nets.values():
+        for name in members[1:]:
+            parent[root(name)] = root(members[0])
+    pipe_chains = {root(name) for name in cells if PIPE_CELL.search(name)}
+    chained = 0
+
     failures = []
     pipe_cells = outside = 0
     buffer_rams = tx_rams = 0
     for name, cell in cells.items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         is_pipe = bool(PIPE_CELL.search(name))
+        if not is_pipe and root(name) in pipe_chains:
+            is_pipe = True
+            chained += 1
         is_tx_ram = cell.get("type") == "DP16KD" and TX_FIFO_RAM.search(name)
         if not is_pipe and not is_tx_ram:
             continue
@@ -91,7 +118,8 @@ def main():
     if outside > 5:
         failures.append(f"{outside} pipe cells in all lie outside the middle half")
 
-    print(f"pipe cells: {pipe_cells}, outside columns {MIDDLE_X0} to {MIDDLE_X1}: {outside}")
+    print(f"pipe cells: {pipe_cells} ({chained} on pipe carry chains under other names), "
+          f"outside columns {MIDDLE_X0} to {MIDDLE_X1}: {outside}")
     print(f"port-buffer RAMs checked: {buffer_rams}, transmit FIFO RAMs checked: {tx_rams}")
     for failure in failures:
         print(f"FAIL: {failure}")
