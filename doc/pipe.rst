@@ -7,6 +7,36 @@ ports. Ingress port p of a pipe always feeds egress port p of the same pipe
 (card port p to p+4 in pipe A, p+4 to p in pipe B), so each TX FIFO has
 exactly one source. Everything here runs on the 87.5 MHz pipe clock.
 
+Receive stage
+-------------
+
+A two-entry register stage (``rx_stage``) sits between the read side of each
+receive FIFO and its port buffer. The FIFO lies beside its port's bank and the
+port buffer in the middle of the die. Without the stage the writer's read
+decision drove the FIFO's pointer enable in the same cycle, and that path
+crossed the distance twice.
+
+The stage registers every signal in both directions.
+
+- Its pop to the FIFO (``fifo_pop``, the pipe's ``rx_read`` output) is a flop,
+  held high while fewer than two words are held. A word moves in each cycle
+  in which the FIFO shows one with the pop.
+- The port buffer sees ``rx_valid`` whenever a word is held, and its read
+  takes the oldest.
+- ``rx_ready`` and ``rx_lost`` reach the port buffer one cycle after the FIFO
+  shows them. A lost clock does not empty the stage, because the writer stops
+  reading while ``rx_lost`` is set.
+- When the FIFO drops ``fifo_ready``, the stage drops its words at the end of
+  that cycle, as the FIFO clears its own output word, so ``rx_valid`` is low
+  from the cycle in which ``rx_ready`` shows low. A read in that first cycle
+  still takes its word. The pop stays low until the FIFO is ready again.
+- A pipe reset empties the stage and holds the pop low.
+
+The stage passes one word a cycle and adds one cycle to every frame's latency.
+Its stored words have no reset, so ``rx_word`` is unknown in a four-state
+simulation until the first word arrives. The writer looks at it only while
+``rx_valid`` is set.
+
 Port buffer
 -----------
 

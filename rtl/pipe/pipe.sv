@@ -72,14 +72,35 @@ module pipe
   beat_t       port_beat [PIPE_PORTS];
 
   for (genvar port = 0; port < PIPE_PORTS; port++) begin : buffers
+    logic     stage_ready;
+    logic     stage_valid;
+    logic     stage_lost;
+    logic     stage_read;
+    rx_word_t stage_word;
+
+    rx_stage stage (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .fifo_ready (rx_ready[port]),
+      .fifo_valid (rx_valid[port]),
+      .fifo_lost  (rx_lost[port]),
+      .fifo_pop   (rx_read[port]),
+      .fifo_word  (rx_word[port]),
+      .rx_ready   (stage_ready),
+      .rx_valid   (stage_valid),
+      .rx_lost    (stage_lost),
+      .rx_read    (stage_read),
+      .rx_word    (stage_word)
+    );
+
     port_buffer buffer (
       .clk                (clk),
       .rst_n              (rst_n),
-      .rx_ready           (rx_ready[port]),
-      .rx_valid           (rx_valid[port]),
-      .rx_lost            (rx_lost[port]),
-      .rx_read            (rx_read[port]),
-      .rx_word            (rx_word[port]),
+      .rx_ready           (stage_ready),
+      .rx_valid           (stage_valid),
+      .rx_lost            (stage_lost),
+      .rx_read            (stage_read),
+      .rx_word            (stage_word),
       .cut_through_enable (cut_through_enable),
       .cut_through_words  (cut_through_words),
       .cycle_count        (cycle_count),

@@ -11,6 +11,10 @@ LINT_FLAGS      := --lint-only -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-INITIALDL
 
 CASES := $(basename $(notdir $(sort $(wildcard $(ROOT)/tests/cases/*.case))))
 
+RX_STAGE_RTL := $(ROOT)/rtl/csid_pkg.sv $(ROOT)/rtl/pipe/rx_stage.sv
+RX_STAGE_SIM := $(BUILD)/rx_stage/obj/Vtb_rx_stage
+RX_STAGE_LOG := $(BUILD)/rx_stage/run.log
+
 # RUNS
 # Each run is "pipe case options". The directed runs cut an ingress port in
 # mid-frame (rewound and closed in place) and stop an egress until its TX FIFO
@@ -24,10 +28,15 @@ DIRECTED_RUNS := \
   "1 passthrough_max +cut_port=4 +cut_frame=0 +cut_word=170 +cut_mode=lost" \
   "1 passthrough_max +stop_port=1 +stop_cycles=6000"
 
-.PHONY: all build expect lint lint-0 lint-1 coverage
+.PHONY: all build expect lint lint-0 lint-1 lint-rx-stage rx-stage coverage
 
 all: build expect
 	@pass=0; fail=0; \
+	if $(RX_STAGE_SIM) > $(RX_STAGE_LOG) 2>&1 && grep -q "rx_stage: PASS" $(RX_STAGE_LOG); then \
+	  pass=1; echo "rx_stage: pass"; \
+	else \
+	  fail=1; echo "rx_stage: FAIL ($(RX_STAGE_LOG))"; grep -m 12 "cycle\|FAIL\|Error\|error" $(RX_STAGE_LOG); \
+	fi; \
 	for run in $(CASE_RUNS) $(DIRECTED_RUNS); do \
 	  set -- $$run; index=$$1; case=$$2; shift 2; \
 	  name=$$case$$(printf '%s' "$$*" | tr -c 'a-z0-9=\n' '_' | tr -d '+='); \
@@ -43,13 +52,23 @@ all: build expect
 	echo "$$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
-build: $(BUILD)/pipe0/obj/Vtb_pipe $(BUILD)/pipe1/obj/Vtb_pipe
+build: $(BUILD)/pipe0/obj/Vtb_pipe $(BUILD)/pipe1/obj/Vtb_pipe $(RX_STAGE_SIM)
 
 $(BUILD)/pipe%/obj/Vtb_pipe: tb_pipe.sv $(PIPE_RTL) $(ENGINE_RTL)
 	mkdir -p $(BUILD)/pipe$*
 	verilator $(VERILATOR_FLAGS) -GINDEX=$* -Mdir $(BUILD)/pipe$*/obj --top-module tb_pipe \
 	  $(PIPE_RTL) $(ENGINE_RTL) tb_pipe.sv > $(BUILD)/pipe$*/build.log 2>&1 \
 	  || { tail -30 $(BUILD)/pipe$*/build.log; exit 1; }
+
+$(RX_STAGE_SIM): tb_rx_stage.sv $(RX_STAGE_RTL)
+	mkdir -p $(BUILD)/rx_stage
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/rx_stage/obj --top-module tb_rx_stage \
+	  $(RX_STAGE_RTL) tb_rx_stage.sv > $(BUILD)/rx_stage/build.log 2>&1 \
+	  || { tail -30 $(BUILD)/rx_stage/build.log; exit 1; }
+
+rx-stage: $(RX_STAGE_SIM)
+	$(RX_STAGE_SIM) > $(RX_STAGE_LOG) 2>&1; status=$$?; tail -4 $(RX_STAGE_LOG); \
+	  test $$status -eq 0 && grep -q "rx_stage: PASS" $(RX_STAGE_LOG)
 
 # The model writes NAME.expect beside NAME.case, so it works on copies.
 expect:
@@ -58,10 +77,13 @@ expect:
 	cp $(ROOT)/tests/cases/*.case $(BUILD)/cases/
 	cd $(ROOT) && $(PYTHON) -m model.run $(BUILD)/cases/*.case
 
-lint: lint-0 lint-1
+lint: lint-0 lint-1 lint-rx-stage
 
 lint-0 lint-1: lint-%:
 	verilator $(LINT_FLAGS) -GINDEX=$* --top-module tb_pipe lint.vlt $(PIPE_RTL) $(ENGINE_RTL) tb_pipe.sv
+
+lint-rx-stage:
+	verilator $(LINT_FLAGS) --top-module tb_rx_stage lint.vlt $(RX_STAGE_RTL) tb_rx_stage.sv
 
 # LINE COVERAGE
 # The runs of all, on a coverage build of each pipe. A failing run ends in $fatal and writes

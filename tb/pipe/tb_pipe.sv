@@ -817,7 +817,7 @@ module tb_pipe;
 
   always @(posedge clk) begin
     if (rst_n) cycle++;
-    if ((walker_in.valid || tx_wr_en != '0 || rx_read != '0) && traffic_on) activity = cycle;
+    if ((walker_in.valid || tx_wr_en != '0 || (rx_read & rx_valid) != '0) && traffic_on) activity = cycle;
   end
 
   function automatic bit all_done();
