@@ -116,12 +116,16 @@ pins-selftest: pins
 	  --iodb $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 
 # SYNTHESIS
+# Comparisons against constants go into LUTs. On carry chains each took a chain of its
+# own, with a feed-in and a feed-out cell that nextpnr adds, about 2,800 LUT sites in all.
+SYNTH_OPTIONS := -nowidelut -cmp2softlogic
+
 $(BUILD)/synth/inputs.sha: FORCE
 	@$(HASH) $@ $(RTL) Makefile
 
 $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha
 	yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang $(CELLS_BB) $(RTL) --top $(TOP); \
-	  synth_ecp5 -nowidelut -top $(TOP) -json $@; tee -q -o $(BUILD)/synth/stat.json stat -json"
+	  synth_ecp5 $(SYNTH_OPTIONS) -top $(TOP) -json $@; tee -q -o $(BUILD)/synth/stat.json stat -json"
 	python3 flow/utilisation.py $(BUILD)/synth/stat.json | tee $(BUILD)/synth/utilisation.txt
 
 $(BUILD)/synth/$(TOP)_netlist.v: $(BUILD)/synth/$(TOP).json
@@ -146,7 +150,7 @@ FREQ ?=
 ooc:
 	@test -n "$(UNIT)" -a -n "$(FREQ)" || { echo "usage: make ooc UNIT=<module> FREQ=<MHz>"; exit 1; }
 	@mkdir -p $(BUILD)/ooc
-	yosys -q -p "read_slang $(CELLS_BB) $(RTL) --top $(UNIT); synth_ecp5 -nowidelut -top $(UNIT) -json $(BUILD)/ooc/$(UNIT).json"
+	yosys -q -p "read_slang $(CELLS_BB) $(RTL) --top $(UNIT); synth_ecp5 $(SYNTH_OPTIONS) -top $(UNIT) -json $(BUILD)/ooc/$(UNIT).json"
 	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/ooc/$(UNIT).json --out-of-context --placer static --freq $(FREQ) \
 	  --seed 1 --report $(BUILD)/ooc/$(UNIT)_report.json > $(BUILD)/ooc/$(UNIT)_pnr.log 2>&1
 	grep "Max frequency for clock" $(BUILD)/ooc/$(UNIT)_pnr.log | tail -n +1
