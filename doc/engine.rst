@@ -143,22 +143,20 @@ Results
 Item                Engine           Patch            Command
 =================== ================ ================ =====================
 Latency             6 cycles         2 cycles
-LUT4 (yosys)        2,676            1,368            synthesis below
-CCU2C               79               94
+LUT4 (yosys)        2,361            1,360            synthesis below
+CCU2C               75               90
 TRELLIS_DPR16X4     124              73
-Flip-flops          3,441            612
+Flip-flops          3,329            631
 Block RAM           0                0
-Fmax, routed        161.47 MHz       123.49 MHz       static placer, 117 MHz
+Fmax, routed        147.08 MHz       124.67 MHz       static placer, 117 MHz
 =================== ================ ================ =====================
 
-The engine figures come from::
+The figures come from ``make ooc UNIT=csid_engine FREQ=117`` and ``make ooc
+UNIT=header_patch FREQ=117`` at commit acc6199 (synthesis with ``-nowidelut
+-cmp2softlogic``, seed 1).
 
-  yosys -q -p "read_slang rtl/csid_pkg.sv rtl/engine/csid_engine.sv --top csid_engine; synth_ecp5 -nowidelut -top csid_engine -json build/h6/csid_engine.json"
-  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/h6/csid_engine.json --out-of-context --placer static --freq 117 --seed 1 --report build/h6/csid_engine_report.json
-
-The patch is synthesized and placed the same way with ``--top header_patch``.
-Its critical path runs from the beat index through the lane compares into
+The patch's critical path runs from the beat index through the lane compares into
 ``out_beat`` and leaves only a small margin over 117 MHz.
-The engine and patch together use about 4,000 LUT4 and 200 distributed-RAM
+The engine and patch together use about 3,700 LUT4 and 200 distributed-RAM
 blocks, against 3,500 LUT4 planned for the engine. The queues (the record queue
 alone is 118 of the engine's RAM blocks) are the main excess.

@@ -202,12 +202,16 @@ pointer has crossed.
 Results
 -------
 
-Out of context, seed 1, with ``rx_clk`` and ``tx_clk`` constrained at 167 MHz
-and ``pipe_clk`` at 117 MHz:
+Out of context, seed 1, from ``make ooc UNIT=<unit> FREQ=167`` at commit
+acc6199, so every clock, ``pipe_clk`` too, is constrained at 167 MHz:
 
 ========= ======= ====== ============ ======== ============ ============
 Unit      LUT4    CCU2C  FF           RAM      Fmax rx/tx   Fmax pipe
 ========= ======= ====== ============ ======== ============ ============
-rx_port   483     35     494          18 DPR   193.7 MHz    253.0 MHz
-tx_port   406     29     366          2 DP16KD 196.2 MHz    202.2 MHz
+rx_port   413     32     494          18 DPR   170.5 MHz    240.1 MHz
+tx_port   414     26     366          2 DP16KD 193.8 MHz    222.3 MHz
 ========= ======= ====== ============ ======== ============ ============
+
+With the synthesis before commit acc6199 (no ``-cmp2softlogic``) and
+``pipe_clk`` at 117 MHz, ``rx_port`` reached 193.7 MHz and ``tx_port``
+196.2 MHz on their line clocks.

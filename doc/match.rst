@@ -135,20 +135,22 @@ The figures below come from the unit alone.
 Item                Value
 =================== ==========================================================
 Latency             13 cycles from ``lookup_valid`` to ``result_valid``
-LUT4 (yosys)        3,039, plus 181 CCU2C and 44 TRELLIS_DPR16X4
-Flip-flops          3,700
+LUT4 (yosys)        3,056, plus 18 CCU2C and 44 TRELLIS_DPR16X4
+Flip-flops          3,864
 Block RAM           16 DP16KD
-Fmax, routed        156.42 MHz against 117 MHz (heap placer, commit 7372454)
+Fmax, routed        149.21 MHz against 117 MHz (heap placer, commit acc6199)
 =================== ==========================================================
 
-Synthesis and timing were run with::
+The netlist is the one of ``make ooc UNIT=locator_match FREQ=117`` at commit
+acc6199 (synthesis with ``-nowidelut -cmp2softlogic``), placed with::
 
-  yosys -q -p "read_slang rtl/csid_pkg.sv rtl/match/secded.sv rtl/match/locator_match.sv --top locator_match; synth_ecp5 -nowidelut -top locator_match -json build/h6/locator_match.json"
-  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/h6/locator_match.json --out-of-context --placer heap --freq 117 --seed 1 --report build/h6/locator_match_heap_report.json
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json build/ooc/locator_match.json --out-of-context --placer heap --freq 117 --seed 1 --report build/ooc/locator_match_heap_report.json
 
-The figure is from the unit with its block-table write registered (commit
-7372454, ``make ooc`` netlist, heap placer); before that change it was
-167.03 MHz. The static placer did not converge on this unit. It held the RAM overlap at
-50% for 35 minutes and was stopped, so the figure above is from the heap
-placer. The LUT count is above the 2,500 planned, mostly because of the
+Comparisons against constants now go into LUTs, which took the unit from 181
+to 18 CCU2C at the same LUT4 count. With the earlier synthesis the unit
+reached 156.42 MHz (commit 7372454), and 167.03 MHz before its block-table
+write was registered. The static placer that ``make ooc`` uses does not
+converge on this unit: it held the RAM overlap at 50 % for 35 minutes at
+commit 7372454 and for 10 minutes at commit acc6199, and was stopped both
+times. The LUT count is above the 2,500 planned, mostly because of the
 16 x 64-bit masked prefix compare (about 1,400 LUTs).

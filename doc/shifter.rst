@@ -113,16 +113,10 @@ Port             Dir    Width   Use
 Timing and size
 ---------------
 
-The shifter was placed and routed alone (out of context) with:
-
-.. code-block:: sh
-
-   yosys -q -p "read_slang rtl/csid_pkg.sv rtl/shifter/deletion_shifter.sv \
-       --top deletion_shifter; synth_ecp5 -nowidelut -top deletion_shifter \
-       -json build/h5/deletion_shifter.json"
-   nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
-       --json build/h5/deletion_shifter.json --out-of-context --placer static \
-       --freq 117 --seed 1 --report build/h5/deletion_shifter_report.json
+The shifter was placed and routed alone (out of context) with ``make ooc
+UNIT=deletion_shifter FREQ=117`` at commit acc6199 (synthesis with
+``-nowidelut -cmp2softlogic``, static placer, seed 1). The figures match those
+of the earlier synthesis without ``-cmp2softlogic``.
 
 =========================== ===========
 Figure                      Value

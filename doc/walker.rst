@@ -147,24 +147,17 @@ pipe uses 44.
 Timing and size
 ---------------
 
-The walker was placed and routed alone (out of context) with:
-
-.. code-block:: sh
-
-   yosys -q -p "read_slang rtl/csid_pkg.sv rtl/walker/header_walker.sv \
-       --top header_walker; synth_ecp5 -nowidelut -top header_walker \
-       -json build/h5/header_walker.json"
-   nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
-       --json build/h5/header_walker.json --out-of-context --placer static \
-       --freq 117 --seed 1 --report build/h5/header_walker_report.json
+The walker was placed and routed alone (out of context) with ``make ooc
+UNIT=header_walker FREQ=117`` at commit acc6199 (synthesis with ``-nowidelut
+-cmp2softlogic``, static placer, seed 1).
 
 =========================== ===========
 Figure                      Value
 =========================== ===========
-LUT4                        1,166
+LUT4                        1,171
 Flip-flops                  1,558
 Block RAM                   2
-Fmax, seed 1                166.81 MHz
+Fmax, seed 1                166.39 MHz
 Target (pipe clock + 1/3)   117 MHz
 =========================== ===========
 

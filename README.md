@@ -81,23 +81,24 @@ Figures name the commit and the run record under `runs/` that produced them.
 | Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | RTL of commit b944c56 with the recipe of c34ef0d, run 16 |
 | Planted faults | every fault caught | M02 to M06 caught, M01 shown equivalent | commit f28b47d, `.ci/run` (M01 shown at commit 7091320) |
 
-Out-of-context figures of each unit, seed 1, from the commit that added the
-unit or last changed it (the unit notes in `doc/` give the commands):
+Out-of-context figures of each unit, seed 1, from `make ooc` at commit
+acc6199 (synthesis with `-nowidelut -cmp2softlogic`, static placer, both
+clocks of a two-clock unit at the one target):
 
 | Unit | Clock target | Fmax |
 |---|---|---|
-| rx_port | 167 / 117 MHz | 193.7 / 253.0 MHz |
-| tx_port | 167 / 117 MHz | 196.2 / 202.2 MHz |
-| port_buffer | 117 MHz | 148.7 MHz |
-| pipe_arbiter | 117 MHz | 226.6 MHz |
+| rx_port | 167 MHz | rx_clk 170.5, pipe_clk 240.1 MHz |
+| tx_port | 167 MHz | tx_clk 193.8, pipe_clk 222.3 MHz |
+| port_buffer | 117 MHz | 157.8 MHz |
+| pipe_arbiter | 117 MHz | 217.4 MHz |
 | pipe_egress | 117 MHz | 142.8 MHz |
-| header_walker | 117 MHz | 166.8 MHz |
+| header_walker | 117 MHz | 166.4 MHz |
 | deletion_shifter | 117 MHz | 191.0 MHz |
-| locator_match | 117 MHz | 156.4 MHz (heap placer, commit 7372454) |
-| csid_engine | 117 MHz | 138.0 MHz (commit 4bc31a1) |
-| header_patch | 117 MHz | 123.5 MHz |
-| statistics | 117 MHz | 141.4 MHz (commit 63dca1a) |
-| reg_unit | 33 / 117 MHz | 94.5 / 360.1 MHz |
+| locator_match | 117 MHz | 149.2 MHz (heap placer; the static placer does not converge on it) |
+| csid_engine | 117 MHz | 147.1 MHz |
+| header_patch | 117 MHz | 124.7 MHz |
+| statistics | 117 MHz | 137.7 MHz |
+| reg_unit | 117 MHz | pipe_clk 323.9 MHz; its 25 MHz clock reaches 105.0 MHz against 33 MHz |
 
 ## Known issues
 
