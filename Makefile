@@ -21,12 +21,12 @@ SEEDS := 1 2 3 4
 GOLDEN_ADDRESS := 0x00400000
 
 .PHONY: all ci release smoke-netlist lint elab pipe mac regs mutants model-test unit sim sim-full smoke synth pack ooc full pins pins-selftest \
-        gray-selftest timing-selftest pack-selftest floorplan-selftest clean coverage FORCE
+        gray-selftest timing-selftest pack-selftest floorplan-selftest globals-selftest clean coverage FORCE
 
 all: ci
 
 CI_STAGES := lint model-test unit pipe mac regs sim smoke synth pack pins-selftest pack-selftest \
-             timing-selftest gray-selftest floorplan-selftest mutants
+             timing-selftest gray-selftest floorplan-selftest globals-selftest mutants
 
 # Make stops at the first stage that fails, so reaching the recipe means every stage passed.
 ci: $(CI_STAGES)
@@ -188,6 +188,9 @@ else
 $(error FLOORPLAN must be middle or ports)
 endif
 
+# Eight receive clocks, pipe_clk, tx_clk and clk25 (doc/clocks.rst).
+GLOBAL_NETS := 11
+
 full: $(foreach seed,$(SEEDS),$(FULL)/seed$(seed)/verdict)
 	python3 flow/summarise_seeds.py --committed $(FULL)/seed$(COMMITTED_SEED) \
 	  $(foreach seed,$(SEEDS),$(FULL)/seed$(seed)) | tee $(FULL)/summary.txt
@@ -206,6 +209,7 @@ $(FULL)/seed%/verdict: $(FULL)/seed%/routed.ok
 	   && python3 flow/check_timing.py --report $(@D)/report.json --log $(@D)/nextpnr.log \
 	     --cells $(TRELLIS_DB)/ECP5/timing/speed_8/cells.json --clocks 11 > $(@D)/timing.txt \
 	   && python3 flow/check_gray.py --report $(@D)/report.json > $(@D)/gray.txt \
+	   && python3 flow/check_globals.py --netlist $(@D)/routed.json --globals $(GLOBAL_NETS) > $(@D)/globals.txt \
 	   && { python3 flow/check_floorplan.py --netlist $(@D)/routed.json > $(@D)/floorplan.txt \
 	        || ! $(FLOORPLAN_GATE); }; then \
 	  ecppack --compress --bootaddr $(GOLDEN_ADDRESS) --input $(@D)/$(TOP).config --bit $(@D)/$(TOP).bit; \
@@ -235,6 +239,11 @@ gray-selftest:
 	python3 flow/selftest.py --cases tests/cases/pins --prefix gray_ \
 	  --default report.json=tests/cases/pins/timing_good.json -- \
 	  python3 flow/check_gray.py --report {report_json}
+
+globals-selftest:
+	python3 flow/selftest.py --cases tests/cases/pins --prefix globals_ \
+	  --default routed.json=tests/cases/pins/globals_good.json -- \
+	  python3 flow/check_globals.py --netlist {routed_json} --globals 3
 
 floorplan-selftest:
 	python3 flow/selftest.py --cases tests/cases/pins --prefix floorplan_ \

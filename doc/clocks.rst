@@ -46,11 +46,34 @@ Primary clocks
 ~~~~~~~~~~~~~~
 
 The eleven clocks use 11 of the 16 primary clock nets (DCCA). Each RXC reaches
-the primary network from its PCLKT ball without fabric routing. The pack check
-fails when nextpnr promotes any other net or a different count, so resets and
-enables stay on general routing. nextpnr analyses the primary network with zero
+the primary network from its PCLKT ball without fabric routing. Resets and
+enables stay on general routing.
+
+nextpnr 0.11 can route only networks 0 to 7 to inputs other than flop and
+LUT-RAM clocks. It serves the buffers that it adds itself first, newest first,
+and gives each the lowest free network. pipe_clk and tx_clk also clock block
+RAMs and clk25 feeds the PLLs, so these three need networks 0 to 7. While
+nextpnr added the buffers of all eleven clocks, the receive clocks, added last,
+came first and took networks 0 to 7, and pipe_clk, tx_clk and clk25 were left
+with no routing at all. nextpnr's general router leaves global nets alone and
+the runs still reported success, so every full-size run up to run 17 had these
+three clocks unrouted, its bitstream was unusable and its timing was taken
+with those clocks ideal. The receive clocks now pass a DCCA instantiated in
+``csid_top``, so nextpnr adds only the other three buffers and serves them
+before the receive clocks. ``flow/check_globals.py`` fails a routed seed in
+which any of the 11 global nets has no routing, and the pack check fails when
+the set of global nets differs. nextpnr analyses the primary network with zero
 delay and zero skew, which is why the RGMII receive budget carries its own
 insertion figure.
+
+The two pipe resets each drive the LSR inputs of about 6,800 flops and took
+about 29,000 wire segments of general routing between them in run 15 (seed 3),
+most of them in the middle half of the die. A pack-only run with buffers for
+them in ``csid_top`` listed pipe B's reset first and pipe A's after five
+receive clocks. Served in that order, the receive clocks would take the last
+free networks below 8 before pipe A's reset. The order of the buffers that the
+netlist brings is not under the design's control, so the reset buffers were
+left out.
 
 Resets
 ------

@@ -4,7 +4,7 @@ import json
 import re
 import sys
 
-CLOCK_NETS = ["clk25", "tx_clk", "pipe_clk"] + [f"rgmii_rxc[{port}]" for port in range(8)]
+CLOCK_NETS = ["clk25", "tx_clk", "pipe_clk"] + [f"g_port[{port}].rx_clk" for port in range(8)]
 
 
 def main():

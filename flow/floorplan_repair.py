@@ -49,3 +49,18 @@ for name, cell in outside:
         print(f"floorplan repair: no legal site in the middle half for {name}")
 print(f"floorplan repair: {len(outside)} pipe cells outside columns {MIDDLE_X0} to {MIDDLE_X1}, "
       f"{moved} moved in, {len(outside) - moved} left")
+
+# OCCUPANCY
+# LUT sites taken in each band of eight columns, to show where the router will be short.
+BAND = 8
+taken = {}
+sites = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) != "TRELLIS_COMB":
+        continue
+    band = ctx.getBelLocation(bel).x // BAND
+    sites[band] = sites.get(band, 0) + 1
+    if not ctx.checkBelAvail(bel):
+        taken[band] = taken.get(band, 0) + 1
+print("floorplan repair: LUT sites taken by columns: " + ", ".join(
+    f"{band * BAND}-{band * BAND + BAND - 1} {100 * taken.get(band, 0) // sites[band]}%" for band in sorted(sites)))

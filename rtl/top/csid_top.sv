@@ -123,8 +123,23 @@ module csid_top
     logic       tx_ctl_rise;
     logic       tx_ctl_fall;
 
+    // nextpnr 0.11 routes only global networks 0 to 7 to anything but flop
+    // and LUT-RAM clocks, and serves the buffers it adds itself first, each
+    // taking the lowest free network. pipe_clk, tx_clk and clk25 also reach
+    // block RAMs or PLLs and need one of those eight. With its own buffers on
+    // the receive clocks too, those came first and took all eight, and the
+    // other three clocks were left unrouted, so the receive clocks have their
+    // buffers here.
+    logic rx_clk;
+
+    DCCA rx_clock_buffer (
+      .CLKI (rgmii_rxc[port]),
+      .CE   (1'b1),
+      .CLKO (rx_clk)
+    );
+
     rgmii_io io (
-      .rgmii_rxc    (rgmii_rxc[port]),
+      .rgmii_rxc    (rx_clk),
       .rgmii_rx_ctl (rgmii_rx_ctl[port]),
       .rgmii_rxd    (rgmii_rxd[4*port +: 4]),
       .rxd_rise     (rxd_rise),
@@ -142,7 +157,7 @@ module csid_top
     );
 
     rx_port rx (
-      .rx_clk        (rgmii_rxc[port]),
+      .rx_clk        (rx_clk),
       .rx_arst_n     (rx_arst_n[port]),
       .rxd_rise      (rxd_rise),
       .rxd_fall      (rxd_fall),

@@ -1,0 +1,12 @@
+// Behavioural model of the ECP5 DCCA global clock buffer.
+`timescale 1ns / 1ps
+
+module DCCA (
+  input  CLKI,
+  input  CE,
+  output CLKO
+);
+
+  assign CLKO = CLKI & CE;
+
+endmodule

@@ -57,6 +57,9 @@ the top-level testbench, it took 20 min 10 s.
 ## Status
 
 Figures name the commit and the run record under `runs/` that produced them.
+Every full-size result up to run 17, run 14 below included, came from a
+bitstream in which pipe_clk, tx_clk and clk25 had no routing (known issue 19);
+run 18 repeats them on the fixed netlist.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
@@ -186,3 +189,12 @@ known weakness, with its reason.
     the second of which carries the shortened watchdog for the watchdog
     scenarios, were still compiling 15 minutes into that run; stage times
     were not logged.
+19. Up to run 17, nextpnr left pipe_clk, tx_clk and clk25 without any
+    routing, while it reported success (`runs/17`, `doc/clocks.rst`). This
+    was checked on the four seeds of run 14 and on seed 3 of run 15, and the
+    earlier runs had the same eleven clocks and buffers. Their full-size
+    figures (timing, hold, Gray-bus delays) therefore assume ideal clocks for
+    those three domains, and their bitstreams are not usable. The receive clocks
+    now have DCCAs of their own in `csid_top` and `flow/check_globals.py`
+    fails any global net without routing. Whether the fix holds is shown only
+    by a routed seed that passes that check.
