@@ -57,20 +57,21 @@ the top-level testbench, it took 20 min 10 s.
 ## Status
 
 Figures name the commit and the run record under `runs/` that produced them.
-Every full-size result up to run 17, run 14 below included, came from a
-bitstream in which pipe_clk, tx_clk and clk25 had no routing (known issue 19);
-run 18 repeats them on the fixed netlist.
+Every full-size result up to run 17 came from a bitstream in which pipe_clk,
+tx_clk and clk25 had no routing (known issue 19); the release-flow figures
+below are from run 18, on the fixed netlist.
 
 | Item | Target | Result | Source |
 |---|---|---|---|
-| Whole image at full size | every unit, real I/O | 45,773 TRELLIS_COMB, 35,439 FF, 119 DP16KD, 11 global clocks, 2 PLLs, 115 I/O | commit cc80595, run 14 |
-| pipe_clk | 87.5 MHz | 106.7, 98.4, 107.2, 102.7 MHz on seeds 1 to 4 | commit cc80595, run 14 |
-| tx_clk | 125 MHz | 131.4 to 150.0 MHz | commit cc80595, run 14 |
-| rx clocks 0 to 7 | 125 MHz | 133.1 to 154.0 MHz | commit cc80595, run 14 |
-| clk25 | 25 MHz | 97.4 to 98.6 MHz | commit cc80595, run 14 |
-| Hold | met | met on every seed, worst estimate +0.090 ns | commit cc80595, run 14 |
-| Gray-bus routed delay | under one destination period | 40 buses on every seed, tightest 1.84 ns of 8 ns | commit cc80595, run 14 |
-| Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit cc80595, run 14 |
+| Whole image at full size | every unit, real I/O | 43,742 TRELLIS_COMB, 36,415 FF, 119 DP16KD, 11 global clocks, 2 PLLs, 115 I/O | commit abafc98, run 18 |
+| pipe_clk | 87.5 MHz | 108.8, 113.3, 109.5, 106.3 MHz on seeds 1 to 4 | commit abafc98, run 18 |
+| tx_clk | 125 MHz | 151.2 to 158.5 MHz | commit abafc98, run 18 |
+| rx clocks 0 to 7 | 125 MHz | 132.0 to 166.7 MHz | commit abafc98, run 18 |
+| clk25 | 25 MHz | 97.5 to 98.2 MHz | commit abafc98, run 18 |
+| Every global net routed | 11 of 11 | 11 of 11 on every seed | commit abafc98, run 18 |
+| Hold | met | met on every seed, worst estimate +0.090 ns | commit abafc98, run 18 |
+| Gray-bus routed delay | under one destination period | 40 buses on every seed, tightest 1.70 ns of 8 ns | commit abafc98, run 18 |
+| Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit abafc98, run 18 |
 | Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | not met: best seed has every pipe cell inside and every clock but pipe_clk (85.57 MHz); the other seeds did not finish routing | netlist of commit f28b47d, run 15, `doc/floorplan.rst` |
 | Full-length runs, no loss | no loss, latency under 20 us | 24,000 minimum, 3,200 mixed and 1,200 maximum frames, no loss, worst 1,518-byte latency 17.79 us | commit b944c56, run 16 (run 07 before) |
 | Top-level testbench, short set | pass | 44 passed, 0 failed | commit f28b47d, `.ci/run` |
