@@ -10,10 +10,9 @@ Any cell whose placement cannot be read fails the check.
 Exit code 0: all hold; 1: a rule is broken or the input is unusable.
 """
 import argparse
-import json
 import re
 import sys
-from pathlib import Path
+from nextpnr_netlist import read_module
 
 # FLOORPLAN (tile columns of the LFE5U-85F, 0 to 125)
 MIDDLE_X0, MIDDLE_X1 = 32, 95
@@ -33,19 +32,10 @@ def main():
     parser.add_argument("--netlist", required=True, help="placed or routed JSON written by nextpnr --write")
     arguments = parser.parse_args()
 
-    path = Path(arguments.netlist)
-    if not path.is_file():
-        print(f"FAIL: {path} is missing")
+    module = read_module(arguments.netlist)
+    if module is None:
         return 1
-    try:
-        modules = json.loads(path.read_text()).get("modules", {})
-    except json.JSONDecodeError as error:
-        print(f"FAIL: {path} is not JSON: {error}")
-        return 1
-    if len(modules) != 1:
-        print(f"FAIL: expected one flattened module, found {len(modules)}")
-        return 1
-    cells = next(iter(modules.values())).get("cells", {})
+    cells = module.get("cells", {})
 
     # carry chains
     # nextpnr adds feed-in and feed-out cells to carry chains under names of its own,

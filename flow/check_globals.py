@@ -1,8 +1,7 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import sys
-from pathlib import Path
+from nextpnr_netlist import read_module
 
 # nextpnr's general router leaves every net marked as global to the global router. A global
 # that the global router could not place on a network therefore stays without any routing,
@@ -15,19 +14,10 @@ def main():
     parser.add_argument("--globals", type=int, required=True, help="number of global nets the design must have")
     arguments = parser.parse_args()
 
-    path = Path(arguments.netlist)
-    if not path.is_file():
-        print(f"FAIL: {path} is missing")
+    module = read_module(arguments.netlist)
+    if module is None:
         return 1
-    try:
-        modules = json.loads(path.read_text()).get("modules", {})
-    except json.JSONDecodeError as error:
-        print(f"FAIL: {path} is not JSON: {error}")
-        return 1
-    if len(modules) != 1:
-        print(f"FAIL: expected one flattened module, found {len(modules)}")
-        return 1
-    nets = next(iter(modules.values())).get("netnames", {})
+    nets = module.get("netnames", {})
 
     failures = []
     routed = []
