@@ -61,17 +61,21 @@ all: sim
 
 build: $(SIM) $(SIM_WDOG)
 
+# Verilator ignores --build-jobs when it finds the job server of an enclosing make, which left
+# each build compiling one file at a time under make -j2, so the recipes clear MAKEFLAGS.
+# Grouping of the .cpp files is off because it merged most of the scenario code into one job.
+# OPT_FAST=-O1 compiles about 15% faster than Verilator's default -Os and simulates no slower.
 $(SIM): $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) $(TB)/scenarios.svh
 	mkdir -p $(BUILD)
-	verilator --binary --timing --no-sched-zero-delay -j $(BUILD_JOBS) --build-jobs $(BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  --timescale 1ns/1ps --top-module tb_top -DTB_USRMCLK_PROBE -I$(TB) \
+	MAKEFLAGS= verilator --binary --timing --no-sched-zero-delay -j $(BUILD_JOBS) --build-jobs $(BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --output-groups 0 -MAKEFLAGS OPT_FAST=-O1 --timescale 1ns/1ps --top-module tb_top -DTB_USRMCLK_PROBE -I$(TB) \
 	  -Mdir $(BUILD)/obj -o Vtb_top $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) > $(BUILD)/verilator.log 2>&1 \
 	  || { tail -40 $(BUILD)/verilator.log; exit 1; }
 
 $(SIM_WDOG): $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) $(TB)/scenarios.svh
 	mkdir -p $(BUILD)
-	verilator --binary --timing --no-sched-zero-delay -j $(BUILD_JOBS) --build-jobs $(BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  --timescale 1ns/1ps --top-module tb_top -DTB_USRMCLK_PROBE -DTB_WATCHDOG_CYCLES=$(WDOG_CYCLES) -I$(TB) \
+	MAKEFLAGS= verilator --binary --timing --no-sched-zero-delay -j $(BUILD_JOBS) --build-jobs $(BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --output-groups 0 -MAKEFLAGS OPT_FAST=-O1 --timescale 1ns/1ps --top-module tb_top -DTB_USRMCLK_PROBE -DTB_WATCHDOG_CYCLES=$(WDOG_CYCLES) -I$(TB) \
 	  -Mdir $(BUILD)/obj_wdog -o Vtb_top $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) > $(BUILD)/verilator_wdog.log 2>&1 \
 	  || { tail -40 $(BUILD)/verilator_wdog.log; exit 1; }
 

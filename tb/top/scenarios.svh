@@ -755,31 +755,33 @@ initial begin
     card_reset_n = 1'b1;
   else
     power_up();
+  // Each scenario runs in a forked process, which Verilator compiles as a C++
+  // function of its own. Called directly, they would all be inlined into one
+  // coroutine that takes a single compiler job about 15 minutes.
   case (scenario)
     "case": begin
       if (!$value$plusargs("case=%s", path))
         fail("no +case given");
       else
-        run_case(path);
+        fork run_case(path); join
     end
-    "line_min":       run_line_rate("min");
-    "line_max":       run_line_rate("max");
-    "line_mixed":     run_line_rate("mixed");
-    "rx_errors":      run_errors();
-    "full_buffer":    run_full_buffer();
-    "pull_early":     run_pulled_clock(1'b0);
-    "pull_granted":   run_pulled_clock(1'b1);
-    "pull_registers": run_pulled_registers();
-    "tx_room":        run_tx_room();
-    "flash_refusals": run_flash_refusals();
-    "reload_during_erase": run_reload_during_erase();
-    "table_after_reset": run_table_after_reset();
-    "mdio":           run_mdio();
-    "watchdog":       run_watchdog();
-    "watchdog_kicks": run_watchdog_kicks();
+    "line_min", "line_max", "line_mixed":
+      fork run_line_rate(scenario.substr(5, scenario.len() - 1)); join
+    "rx_errors":      fork run_errors(); join
+    "full_buffer":    fork run_full_buffer(); join
+    "pull_early", "pull_granted":
+      fork run_pulled_clock(scenario == "pull_granted"); join
+    "pull_registers": fork run_pulled_registers(); join
+    "tx_room":        fork run_tx_room(); join
+    "flash_refusals": fork run_flash_refusals(); join
+    "reload_during_erase": fork run_reload_during_erase(); join
+    "table_after_reset": fork run_table_after_reset(); join
+    "mdio":           fork run_mdio(); join
+    "watchdog":       fork run_watchdog(); join
+    "watchdog_kicks": fork run_watchdog_kicks(); join
     default: begin
       if (scenario.len() > 6 && scenario.substr(0, 5) == "reset_")
-        run_domain_reset(scenario.substr(6, scenario.len() - 1));
+        fork run_domain_reset(scenario.substr(6, scenario.len() - 1)); join
       else
         fail($sformatf("unknown scenario %s", scenario));
     end

@@ -59,35 +59,25 @@ module spi_cpu #(
     sck = 1'b0;
   endtask
 
-  task automatic shift_bits(input logic [31:0] out_value, input int count, output logic [31:0] in_value);
-    logic in_bit;
-    in_value = '0;
-    for (int i = count - 1; i >= 0; i--) begin
-      shift_bit(out_value[i], in_bit);
-      in_value = {in_value[30:0], in_bit};
-    end
-  endtask
-
+  // One loop shifts the whole frame. Verilator inlines transfer at every call,
+  // and each further loop would add another copy of shift_bit to the C++ model.
   task automatic transfer(input logic [7:0] opcode, input logic [15:0] address, input logic [31:0] write_data,
                           output logic [31:0] read_data, output logic [7:0] status);
-    logic [31:0] ignored;
-    logic [31:0] status_word;
+    bit          read_access = opcode == 8'h03;
+    int          length = read_access ? 64 : 56;
+    logic [63:0] out_bits = read_access ? {opcode, address, 40'd0} : {opcode, address, write_data, 8'd0};
+    logic [63:0] in_bits = '0;
+    logic        in_bit;
     cs_n = 1'b0;
     bit_number = 0;
     #(SELECT_NS * 1ns);
-    bit_used = 1'b1;
-    shift_bits({24'd0, opcode}, 8, status_word);
-    status = status_word[7:0];
-    bit_used = 1'b0;
-    shift_bits({16'd0, address}, 16, ignored);
-    if (opcode == 8'h03) begin
-      shift_bits(32'd0, 8, ignored);
-      bit_used = 1'b1;
-      shift_bits(32'd0, 32, read_data);
-    end else begin
-      shift_bits(write_data, 32, ignored);
-      read_data = '0;
+    for (int i = 0; i < length; i++) begin
+      bit_used = i < 8 || (read_access && i >= 32);  // status byte and read data
+      shift_bit(out_bits[63 - i], in_bit);
+      in_bits = {in_bits[62:0], in_bit};
     end
+    status = in_bits[length - 1 -: 8];
+    read_data = read_access ? in_bits[31:0] : '0;
     #(HALF_PERIOD_NS * 1ns);
     cs_n = 1'b1;
     mosi = 1'b0;
