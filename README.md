@@ -50,9 +50,11 @@ full-size flow needs ImageMagick (`apt-get install imagemagick`).
 
 The test command of CI is `make ci`. Stages rerun when the content of their
 inputs changes. `build/` may be a link to a cache folder. `.ci/run` in a fresh
-clone at commit bc8cf90 passed all 16 stages in 29 min 17 s on an otherwise
-idle 15-core machine; at commit 7afc784, before the second Verilator build of
-the top-level testbench, it took 20 min 10 s.
+clone at commit f594755, with the distribution's Python (pytest from apt) and
+an empty HOME, passed all 17 stages in 23 min 32 s while twelve nextpnr runs
+shared the 15-core machine (load 14 to 19). At commit bc8cf90, before the
+top-level testbench built in about a minute, it took 29 min 17 s on the idle
+machine.
 
 ## Status
 
@@ -74,16 +76,16 @@ below are from run 18, on the fixed netlist.
 | Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit abafc98, run 18 |
 | Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | not met: best seed has every pipe cell inside and every clock but pipe_clk (85.57 MHz); the other seeds did not finish routing | netlist of commit f28b47d, run 15, `doc/floorplan.rst` |
 | Full-length runs, no loss | no loss, latency under 20 us | 24,000 minimum, 3,200 mixed and 1,200 maximum frames, no loss, worst 1,518-byte latency 17.79 us | commit b944c56, run 16 (run 07 before) |
-| Top-level testbench, short set | pass | 44 passed, 0 failed | commit f28b47d, `.ci/run` |
-| Pipe testbench | pass | 40 passed, 0 failed | commit f28b47d, `.ci/run` |
-| Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit f28b47d, `.ci/run` |
-| MAC, register and statistics testbenches | pass | 14 of 14, 15 of 15 | commit f28b47d, `.ci/run` |
-| Model tests | pass | 83 passed | commit f28b47d, `.ci/run` |
+| Top-level testbench, short set | pass | 44 passed, 0 failed | commit f594755, `.ci/run` |
+| Pipe testbench, with the receive stage's own testbench | pass | 41 passed, 0 failed | commit f594755, `.ci/run` |
+| Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit f594755, `.ci/run` |
+| MAC, register and statistics testbenches | pass | 14 of 14, 15 of 15 | commit f594755, `.ci/run` |
+| Model tests | pass | 83 passed | commit f594755, `.ci/run` |
 | Line coverage, all testbenches | 90 % | 97.3 % (2,567 of 2,639 lines) | commit 36d12f5 |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` |
-| Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit cace743 |
+| Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit f594755, `.ci/run` |
 | Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | RTL of commit b944c56 with the recipe of c34ef0d, run 16 |
-| Planted faults | every fault caught | M02 to M06 caught, M01 shown equivalent | commit f28b47d, `.ci/run` (M01 shown at commit 7091320) |
+| Planted faults | every fault caught | M02 to M06 caught, M01 shown equivalent | commit f594755, `.ci/run` (M01 shown at commit 7091320) |
 
 Out-of-context figures of each unit, seed 1, from `make ooc` at commit
 acc6199 (synthesis with `-nowidelut -cmp2softlogic`, static placer, both
@@ -185,11 +187,10 @@ known weakness, with its reason.
 17. Icarus cannot read the RTL's SystemVerilog, so the four-state smoke test
     runs on the design as yosys elaborates it (`make elab`). The smoke test of
     the synthesized netlist runs two-state in Verilator (item 1).
-18. CI aims at 20 minutes and takes 29 min 17 s on an idle 15-core machine
-    (commit bc8cf90). The two Verilator builds of the top-level testbench,
-    the second of which carries the shortened watchdog for the watchdog
-    scenarios, were still compiling 15 minutes into that run; stage times
-    were not logged.
+18. CI aims at 20 minutes. The last measurement, 23 min 32 s at commit
+    f594755, was taken with twelve nextpnr runs on the same machine; it has
+    not been timed on an idle machine since the top-level testbench builds
+    in about a minute (commit 0b12ce8), and stage times are not logged.
 19. Up to run 17, nextpnr left pipe_clk, tx_clk and clk25 without any
     routing, while it reported success (`runs/17`, `doc/clocks.rst`). This
     was checked on the four seeds of run 14 and on seed 3 of run 15, and the
