@@ -84,7 +84,7 @@ below are from run 18, on the fixed netlist.
 | Line coverage, all testbenches | 90 % | 97.3 % (2,567 of 2,639 lines) | commit 36d12f5 |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` |
 | Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit f594755, `.ci/run` |
-| Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | RTL of commit b944c56 with the recipe of c34ef0d, run 16 |
+| Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 9b9e13d (the netlist of run 18), `make smoke-netlist` |
 | Planted faults | every fault caught | M02 to M06 caught, M01 shown equivalent | commit f594755, `.ci/run` (M01 shown at commit 7091320) |
 
 Out-of-context figures of each unit, seed 1, from `make ooc` at commit
