@@ -165,6 +165,8 @@ ooc:
 # spreads, so that flow uses it. Its per-cell attempt limit is switched off (0), because
 # nextpnr computes it as cells squared in an int, which overflows for this netlist and
 # leaves 10,000; the wall-clock limit bounds the run instead.
+# FLOORPLAN=halves is the same flow with each pipe's front end on its ingress half of the
+# middle and its back end on its egress half (run 20).
 # FLOORPLAN=ports holds only the port logic beside its banks and places with the static
 # placer, as in runs 10 and 14; its floorplan check is recorded but does not decide the
 # verdict. It is the default, because the middle-half floorplan has not yet routed on two
@@ -174,7 +176,7 @@ FULL := $(BUILD)/full/$(FLOORPLAN)
 COMMITTED_SEED := 1
 FULL_TIME_LIMIT := 4h
 
-ifeq ($(FLOORPLAN),middle)
+ifneq ($(filter middle halves,$(FLOORPLAN)),)
 FLOORPLAN_SCRIPT := flow/floorplan.py
 FLOORPLAN_REPAIR := flow/floorplan_repair.py
 PLACER := --placer heap --placer-heap-cell-placement-timeout 0 --pre-route $(FLOORPLAN_REPAIR)
@@ -185,7 +187,7 @@ FLOORPLAN_REPAIR :=
 PLACER := --placer static
 FLOORPLAN_GATE := false
 else
-$(error FLOORPLAN must be middle or ports)
+$(error FLOORPLAN must be middle, halves or ports)
 endif
 
 # Eight receive clocks, pipe_clk, tx_clk and clk25 (doc/clocks.rst).
@@ -197,7 +199,7 @@ full: $(foreach seed,$(SEEDS),$(FULL)/seed$(seed)/verdict)
 
 $(FULL)/seed%/routed.ok: $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_REPAIR)
 	@mkdir -p $(@D)
-	status=0; timeout $(FULL_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) $(PLACER) --seed $* \
+	status=0; PIPE_REGIONS=$(if $(filter halves,$(FLOORPLAN)),halves,whole) timeout $(FULL_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) $(PLACER) --seed $* \
 	  --pre-place $(FLOORPLAN_SCRIPT) --report $(@D)/report.json --detailed-timing-report \
 	  --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config --log $(@D)/nextpnr.log \
 	  > $(@D)/stdout.txt 2>&1 || status=$$?; \

@@ -106,26 +106,36 @@ Status
 ------
 
 The floorplan is not yet the release flow. Its placements are legal and, with
-the repair, hold every pipe cell in the middle half, but the router needs far
-longer than with the pipes spread over the die, and on most seeds it did not
-finish:
+the repair, hold every pipe cell in the middle half, but on most seeds the
+router does not finish.
 
+- Every full-size run up to run 17 left pipe_clk, tx_clk and clk25 unrouted
+  (``doc/clocks.rst``), so the clock figures of runs 11 to 15 below assume
+  those clocks ideal.
 - Run 11c (seed 1, the regions above without the repair) met every clock,
   with the pipe clock at 95.6 MHz, but left 51 pipe cells outside.
-- Run 15 (the committed scripts, seeds 1 to 4) moved every displaced pipe
-  cell back (28 to 67 a seed, none left). Seed 3 routed and passes the
-  floorplan check, hold and the Gray-bus check and meets every clock but the
-  pipe clock, 85.57 MHz against 87.5 MHz. The other three seeds did not
-  finish routing.
+- Run 15 (seeds 1 to 4) moved every displaced pipe cell back. Seed 3 routed
+  and met every clock but the pipe clock, 85.57 MHz against 87.5 MHz, with the
+  longest path through the handshake between a receive FIFO beside its bank
+  and its port buffer. The other three seeds did not finish routing.
 - Runs 12 and 13, with more cells held in the middle, did not finish routing
   on any seed.
+- Runs 17 and 18 register that handshake (``rx_stage``) and map comparisons
+  against constants into LUTs, about 1,900 LUT sites fewer. None of 25 seeds
+  finished routing in the time given (run 18 lists where each stood).
+- Run 19 routed four placements with router2. Its overuse fell to about
+  4,500 wires and then grew again. Its congestion map puts the overuse in each
+  pipe's ingress quarter, where the engine gathers beside the port buffers,
+  while the centre columns stay about two thirds full.
+- Run 20 (``make full FLOORPLAN=halves``) puts each pipe's front end (port
+  buffers, arbiter, walker, match) on its ingress half of the middle and its
+  back end on its egress half. The occupancy was more even on two of four
+  seeds, but the router made no faster progress.
 
-The longest path of run 15's seed 3 is the handshake between a receive FIFO's
-read side, which has no region and sits beside the bank, and its port buffer
-in the middle half: it crosses the gap twice in one cycle. Registering that
-handshake, or holding the read side beside the buffer, is the next change to
-try. Fewer cells in the pipes would ease the routing, since the pipes alone
-fill about three quarters of the middle half.
+The LUT-site occupancy that the repair step prints shows the pipes' cells
+piled against the region's edges (up to 100 % in columns 32 to 39 and 88 to
+95) while the centre stays at 60 to 75 %.
 
-The release flow therefore stays the port-only floorplan (runs 10 and 14),
-where 19,135 to 22,943 of the 58,392 pipe cells lie outside the middle half.
+The release flow therefore stays the port-only floorplan (runs 10, 14 and 18),
+where 19,155 to 22,240 of the 59,297 pipe cells lie outside the middle half
+(run 18).

@@ -17,22 +17,36 @@
 #    can push a pipe cell out of the middle. flow/floorplan_repair.py, run before
 #    routing, moves such cells back. Holding every cell to a region instead left
 #    the middle too full to route (runs 12 and 13).
+import os
 import re
+
+# PIPE_REGIONS=halves puts each pipe's front end (port buffers, arbiter, walker,
+# match) on its ingress half of the middle and its back end on its egress half,
+# and binds its core RAMs on the ingress side first (run 20).
+HALVES = os.environ.get("PIPE_REGIONS", "whole") == "halves"
 
 # REGIONS (x0, y0, x1, y1 in tiles; the LFE5U-85F grid is 126 x 95)
 MIDDLE_X0, MIDDLE_X1 = 32, 95
 CENTRE_X = 63.5
-REGIONS = {
-    "front_ports": (1, 1, MIDDLE_X0 - 1, 94),
-    "pipes": (MIDDLE_X0, 1, MIDDLE_X1, 94),
-    "host_ports": (MIDDLE_X1 + 1, 1, 125, 94),
-}
-RANK = {"pipes": 2, "front_ports": 1, "host_ports": 1}
+if HALVES:
+    PIPE_REGIONS = {"pipes_left": (MIDDLE_X0, 1, 63, 94), "pipes_right": (64, 1, MIDDLE_X1, 94)}
+else:
+    PIPE_REGIONS = {"pipes": (MIDDLE_X0, 1, MIDDLE_X1, 94)}
+REGIONS = {"front_ports": (1, 1, MIDDLE_X0 - 1, 94), **PIPE_REGIONS, "host_ports": (MIDDLE_X1 + 1, 1, 125, 94)}
+RANK = {"front_ports": 1, "host_ports": 1, **{name: 2 for name in PIPE_REGIONS}}
 
 # CELLS BY NAME, first match wins; other cells have no region
 PORT_LOGIC = r"\.(tx\.|rx\.mac\.|rx\.rx_reset|rx\.sync_enable)"
-RULES = [
-    (re.compile(r"^pipe_[ab]\."), "pipes"),
+if HALVES:
+    PIPE_RULES = [
+        (re.compile(r"^pipe_a\.(buffers|arbiter|walker|matcher)"), "pipes_left"),
+        (re.compile(r"^pipe_b\.(buffers|arbiter|walker|matcher)"), "pipes_right"),
+        (re.compile(r"^pipe_a\."), "pipes_right"),
+        (re.compile(r"^pipe_b\."), "pipes_left"),
+    ]
+else:
+    PIPE_RULES = [(re.compile(r"^pipe_[ab]\."), "pipes")]
+RULES = PIPE_RULES + [
     (re.compile(r"^g_port\[[0-3]\]" + PORT_LOGIC), "front_ports"),
     (re.compile(r"^g_port\[[4-7]\]" + PORT_LOGIC), "host_ports"),
 ]
@@ -88,11 +102,11 @@ def bind_rams():
                 binding[name] = bel
                 used.add(bel)
         core = [name for name in rams if name.startswith(pipe + ".") and ".buffers[" not in name]
-        free = sorted((abs(x - CENTRE_X), y, bel)
+        free = sorted((HALVES and (x < CENTRE_X) != left, abs(x - CENTRE_X), y, bel)
                       for y in (rows[i] for i in CORE_ROWS[pipe]) for (x, bel) in sites[y] if bel not in used)
         if len(core) > len(free):
             raise SystemExit(f"floorplan: {len(core)} RAMs of {pipe}, {len(free)} free sites in its rows")
-        for name, (_, _, bel) in zip(core, free):
+        for name, (_, _, _, bel) in zip(core, free):
             binding[name] = bel
             used.add(bel)
     missing = [name for name in rams if name not in binding]

@@ -74,7 +74,7 @@ below are from run 18, on the fixed netlist.
 | Hold | met | met on every seed, worst estimate +0.090 ns | commit abafc98, run 18 |
 | Gray-bus routed delay | under one destination period | 40 buses on every seed, tightest 1.70 ns of 8 ns | commit abafc98, run 18 |
 | Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit abafc98, run 18 |
-| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | not met: best seed has every pipe cell inside and every clock but pipe_clk (85.57 MHz); the other seeds did not finish routing | netlist of commit f28b47d, run 15, `doc/floorplan.rst` |
+| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | not met: every placement holds the pipes inside, but no seed of runs 17 to 20 finished routing; run 15 seed 3 routed with pipe_clk at 85.57 MHz and three clocks unrouted | runs 15, 17 to 20, `doc/floorplan.rst` |
 | Full-length runs, no loss | no loss, latency under 20 us | 24,000 minimum, 3,200 mixed and 1,200 maximum frames, no loss, worst 1,518-byte latency 17.79 us | commit b944c56, run 16 (run 07 before) |
 | Top-level testbench, short set | pass | 44 passed, 0 failed | commit f594755, `.ci/run` |
 | Pipe testbench, with the receive stage's own testbench | pass | 41 passed, 0 failed | commit f594755, `.ci/run` |
@@ -123,17 +123,21 @@ known weakness, with its reason.
 2. R10 of the design review (pipes in the middle half of the die) is not
    met. `flow/floorplan.py` holds the pipes to columns 32 to 95 with their RAMs
    bound to sites, and `flow/floorplan_repair.py` moves back the pipe cells
-   that nextpnr's refinement pushes out (`make full FLOORPLAN=middle`). The
-   best result is seed 3 of run 15: every pipe cell in the middle half, the
-   floorplan, hold and Gray-bus checks passed and every clock met except the
-   pipe clock, 85.57 MHz against 87.5 MHz. Its longest path is the handshake
-   between a receive FIFO's read side beside the bank and its port buffer in
-   the middle, which crosses the gap twice in a cycle. The other three seeds
-   of run 15 did not finish routing, because the pipes alone fill about three
-   quarters of the middle half; holding more cells there was worse (runs 12
-   and 13). The release flow stays the port-only floorplan
-   (`FLOORPLAN=ports`, runs 10 and 14), where 19,135 to 22,943 pipe cells lie
-   outside the middle half.
+   that nextpnr's refinement pushes out (`make full FLOORPLAN=middle`). Every
+   placement holds the pipes, but the router does not finish: only seed 3 of
+   run 15 ever routed (pipe clock 85.57 MHz, with the other clocks then
+   unrouted, item 19), and none of the 25 seeds of runs 17 and 18 finished,
+   after the receive FIFO handshake was registered and about 1,900 LUT sites
+   were saved. router2 did not converge either (run 19). Its congestion map
+   and the occupancy that the repair step prints show each pipe's logic
+   gathered on its ingress side and against the region's edges (up to 100 %
+   of the LUT sites) while the centre columns stay about two thirds full.
+   Putting each pipe's back end on its egress half (`FLOORPLAN=halves`, run
+   20) evened the occupancy on two of four seeds but did not route faster.
+   What is left to try is fewer signals in the pipes, the format-table
+   compare and the engine's record queue being the largest. The release flow stays the port-only floorplan (`FLOORPLAN=ports`,
+   run 18), where 19,155 to 22,240 of the 59,297 pipe cells lie outside the
+   middle half.
 3. Hold is checked by `flow/check_timing.py` with zero clock skew and the
    largest hold time of the speed-8 database, because nextpnr reports no hold
    slack. The figure is an estimate.
@@ -163,9 +167,10 @@ known weakness, with its reason.
    side) is covered by behaviour only. Zero-delay simulation cannot show the
    hazard, and no timing check covers it.
 10. Several units use more LUTs than the requirement table estimates (per
-    pipe: port buffers and arbiter about 3,900 against 2,500, locator match
-    about 3,000 against 2,500, engine and patch about 4,000 against 3,500;
-    statistics about 3,000 against 2,500). The whole image is below the
+    pipe: port buffers, receive stages and arbiter about 4,200 against 2,500, locator match
+    about 3,100 against 2,500, engine and patch about 3,700 against 3,500,
+    from `make ooc` at commit acc6199; statistics about 3,000 against
+    2,500). The whole image is below the
     52,000 LUT estimate. The image uses 119 block RAMs against the estimated
     128, because the statistics unit needs 3 rather than 12.
 11. The statistics carry past 2^32 has not been run at a legal event rate

@@ -36,3 +36,29 @@ DP16KD, 11 DCCA, 2 EHXPLLL, 115 I/O. The longest pipe_clk path of seed 1 lies
 inside pipe B's walker (9.19 ns, 7.36 ns of it routing).
 
 `runs/placement.png` now shows seed 1 of this flow.
+
+## Middle-half floorplan
+
+Seeds 1 to 12 with `FLOORPLAN=middle` on the same netlist, thirteen to sixteen
+nextpnr processes sharing the 15 cores with the release flow, CI and the runs
+of run 19. Every placement holds the pipes with the repair (3 to 60 cells
+moved in a seed, none left), and the pile-up at the region's edges of run 17
+remains:
+
+| Seed | pipe_clk estimate | LUT sites taken, columns 32-39 ... 88-95 | Router |
+|---|---|---|---|
+| 1 | 76.2 MHz | 83 81 73 76 73 71 85 97 % | stopped with 187,030 arcs left after 626 s |
+| 2 | 67.8 MHz | 86 78 74 78 64 78 92 95 % | see the table at the end |
+| 3 | 85.4 MHz | 99 98 97 86 65 56 63 81 % | see the table at the end |
+| 4 | 77.3 MHz | 96 79 69 64 64 75 89 99 % | see the table at the end |
+| 5 | 73.7 MHz | 100 99 97 73 60 56 70 90 % | stopped with 181,912 arcs left after 616 s |
+| 6 | 75.4 MHz | 84 75 74 72 67 76 91 98 % | see the table at the end |
+| 7 | 77.3 MHz | 89 82 79 73 67 75 81 96 % | stopped with 170,315 arcs left after 750 s |
+| 8 | 71.8 MHz | 97 87 65 61 64 71 87 97 % | stopped with 161,806 arcs left after 1,669 s |
+| 9 | 72.1 MHz | 94 93 92 86 66 50 66 88 % | stopped with 140,266 arcs left after 785 s |
+| 10 | 69.3 MHz | 97 82 83 75 70 66 79 82 % | see the table at the end |
+| 11 | 74.7 MHz | 99 92 77 72 73 68 70 85 % | stopped with 164,514 arcs left after 2,010 s |
+| 12 | 72.7 MHz | 78 82 72 71 69 79 89 98 % | stopped with 131,913 arcs left after 1,259 s |
+
+Seeds were stopped, to free cores for run 19, where the router's batches had
+grown past 100 s with more than 130,000 arcs left.
