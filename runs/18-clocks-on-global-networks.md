@@ -62,3 +62,22 @@ remains:
 
 Seeds were stopped, to free cores for run 19, where the router's batches had
 grown past 100 s with more than 130,000 arcs left.
+
+### Where the remaining seeds stood
+
+Seeds 2, 3, 4, 6 and 10 and the router1 runs of run 19 were the longest
+runners. The five `make` seeds ended at 23:30, in the same minute in which
+the seeds of run 20 were stopped by hand, and wrote no exit status, so they
+were most likely stopped with them; there was no out-of-memory report and the
+4-hour limit had not been reached. Their last router lines:
+
+| Seed | Router iterations | Arcs left | Routing time |
+|---|---|---|---|
+| 2 | 411,000 | 61,405 | 5,761 s |
+| 3 | 495,000 | 66,927 | 5,175 s |
+| 4 | 339,000 | 89,294 | 6,281 s |
+| 6 | 375,000 | 82,130 | 5,489 s |
+| 10 | 286,000 | 75,576 | 3,714 s |
+
+Run 15 seed 3, the one middle-half seed that ever routed, had 35,832 arcs
+left after 1,126 s of routing and finished after 3,492 s.
