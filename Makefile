@@ -219,7 +219,8 @@ $(FULL)/seed%/verdict: $(FULL)/seed%/routed.ok
 	else \
 	  echo fail > $@; \
 	fi
-	python3 flow/plot_placement.py $(@D)/routed.json $(@D)/placement.png > $(@D)/placement.txt
+	if test -f $(@D)/routed.json; then \
+	  python3 flow/plot_placement.py $(@D)/routed.json $(@D)/placement.png > $(@D)/placement.txt; fi
 
 # nextpnr exits non-zero on a missed clock, which the verdict records, so every seed is
 # routed and reported.
