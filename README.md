@@ -81,7 +81,7 @@ below are from run 18, on the fixed netlist.
 | Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit f594755, `.ci/run` |
 | MAC, register and statistics testbenches | pass | 14 of 14, 15 of 15 | commit f594755, `.ci/run` |
 | Model tests | pass | 83 passed | commit f594755, `.ci/run` |
-| Line coverage, all testbenches | 90 % | 97.3 % (2,567 of 2,639 lines) | commit 36d12f5 |
+| Line coverage, all testbenches | 90 % | 97.4 % (2,578 of 2,647 lines) | commit ef13f5f, `make coverage` |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` |
 | Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit f594755, `.ci/run` |
 | Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 9b9e13d (the netlist of run 18), `make smoke-netlist` |
@@ -111,15 +111,14 @@ clocks of a two-clock unit at the one target):
 Each entry is a missed target, a failing or missing test, an unbuilt part or a
 known weakness, with its reason.
 
-1. The release targets were run one by one (runs 14 and 16 and the coverage
-   runs), not as one `make release` from a clean checkout. The line coverage
-   of all testbenches (97.3 %, commit 36d12f5) predates the shared bus input
-   stage (commit d02358a) and the registered block-table write (commit
-   7372454) and was not measured again; the top-level testbench alone was
-   (95.0 %, commit e5ff3b4, before the registered write). The netlist smoke
-   test runs in Verilator, which has no unknown state, because Icarus had not
-   finished compiling the netlist after 28 minutes (run 09). The four-state
-   check runs on the elaborated RTL only.
+1. The release targets were run one by one (run 18 for the full-size flow,
+   run 16 for the full-length runs, `make coverage` and `make smoke-netlist`
+   on the current RTL), not as one `make release` from a clean checkout. The
+   full-length runs (run 16) predate the receive stage, which adds one cycle
+   of latency, and were not repeated. The netlist smoke test runs in
+   Verilator, which has no unknown state, because Icarus had not finished
+   compiling the netlist after 28 minutes (run 09). The four-state check runs
+   on the elaborated RTL only.
 2. R10 of the design review (pipes in the middle half of the die) is not
    met. `flow/floorplan.py` holds the pipes to columns 32 to 95 with their RAMs
    bound to sites, and `flow/floorplan_repair.py` moves back the pipe cells
