@@ -20,7 +20,7 @@ DEVICE := --85k --package CABGA381 --speed 8
 SEEDS := 1 2 3 4
 GOLDEN_ADDRESS := 0x00400000
 
-.PHONY: all ci release smoke-netlist lint elab pipe mac regs mutants model-test unit sim sim-full smoke synth pack ooc full pins pins-selftest \
+.PHONY: all ci release smoke-netlist lint elab pipe mac regs mutants mutants-top model-test unit sim sim-full smoke synth pack ooc full pins pins-selftest \
         gray-selftest timing-selftest pack-selftest floorplan-selftest globals-selftest clean coverage FORCE
 
 all: ci
@@ -85,6 +85,11 @@ coverage:
 # The table is drawn once and only grows (mutants/draw.py draw); each fault must be caught.
 mutants:
 	mutants/run.sh
+
+# One fault for each top-level scenario that the CI table leaves alone, chosen by hand. It stays
+# outside CI, because each fault takes its own build of the top-level testbench.
+mutants-top:
+	mutants/run.sh mutants/top.tsv
 
 sim:
 	$(MAKE) -C tb/top -j2 build

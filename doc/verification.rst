@@ -378,8 +378,8 @@ tx_room                 a backlog granted back to back into a nearly full TX FIF
 reset_pipe_a, _pipe_b,  one soft reset in mid-traffic per domain: frames may be cut,
 _tx, _stats, _rx0..7    never repeated or corrupted, and later frames all arrive
 flash_refusals          chip erase, status writes and commands that touch the golden
-                        image or the jump sector are refused after a write enable that
-                        reached the flash, and the allowed commands work
+                        image are refused after a write enable that reached the flash,
+                        and the allowed commands work
 reload_during_erase     a keyed reload during a sector erase: RELOAD_N falls only after
                         a status read that shows the erase finished
 table_after_reset       format-table accesses right after a card reset are refused
@@ -400,8 +400,12 @@ case_<name>             every case of ``tests/cases`` with its expected frames,
 ``full_max``) and every case with a long time limit.
 
 The scenarios from ``flash_refusals`` to ``watchdog_kicks`` were added last.
-They pass (44 passed, 0 failed, with the cases), but no planted fault has yet
-been run against them to show that their checks fail.
+They pass (44 passed, 0 failed, with the cases). Each has one fault, chosen by
+hand in the logic it exercises, in ``mutants/top.tsv``. ``make mutants-top``
+plants them one at a time and fails unless the scenario catches each (all six
+caught in run 21). It stays outside CI because every fault needs its own build
+of the testbench, about 2 minutes. Refusals in the jump sector are checked only
+by the ``flash`` test of the register unit testbench.
 
 MAC and register unit testbenches
 ---------------------------------

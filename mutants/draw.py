@@ -45,6 +45,27 @@ def _constant_plus_one(line):
     return code + (("//" + comment) if comment else "")
 
 
+def _constant_minus_one(line):
+    code, _, comment = line.partition("//")
+    match = re.search(r"(?<![\w'.])(\d+)'([dh])([0-9A-Fa-f_]+)\b|(?<![\w'.])(\d+)(?![\w'.])", code)
+    if not match or re.match(r"\s*(module|input|output|logic|localparam|parameter|typedef)\b", code):
+        return None
+    if match.group(2) is not None:
+        base = 16 if match.group(2) == "h" else 10
+        value = int(match.group(3).replace("_", ""), base)
+        if value == 0:
+            return None
+        digits = ("%X" if base == 16 else "%d") % (value - 1)
+        faulty = f"{match.group(1)}'{match.group(2)}{digits}"
+    else:
+        value = int(match.group(4))
+        if value == 0:
+            return None
+        faulty = str(value - 1)
+    code = code[:match.start()] + faulty + code[match.end():]
+    return code + (("//" + comment) if comment else "")
+
+
 def _flip_bit_constant(line):
     code, _, comment = line.partition("//")
     if "1'b1" in code:
@@ -78,6 +99,7 @@ OPERATORS = {
     "or-to-and": _swap(r"\|\|", "&&"),
     "negate-condition": _negate_condition,
     "constant-plus-one": _constant_plus_one,
+    "constant-minus-one": _constant_minus_one,
     "flip-bit-constant": _flip_bit_constant,
     "lpf-io-type": _lpf_io_type,
     "lpf-site": _lpf_site,
@@ -97,16 +119,16 @@ POPULATION = [
 ]
 
 
-def read_table():
-    if not TABLE.exists():
+def read_table(table):
+    if not table.exists():
         return []
     rows = []
-    for number, text in enumerate(TABLE.read_text().splitlines(), 1):
+    for number, text in enumerate(table.read_text().splitlines(), 1):
         if not text or text.startswith("#") or text.startswith("id\t"):
             continue
         fields = text.split("\t")
         if len(fields) != len(COLUMNS):
-            sys.exit(f"{TABLE}:{number}: expected {len(COLUMNS)} fields, found {len(fields)}")
+            sys.exit(f"{table}:{number}: expected {len(COLUMNS)} fields, found {len(fields)}")
         rows.append(dict(zip(COLUMNS, fields)))
     return rows
 
@@ -126,8 +148,8 @@ def candidates(pattern, operators):
     return found
 
 
-def draw(count, seed):
-    rows = read_table()
+def draw(table, count, seed):
+    rows = read_table(table)
     taken = {(row["file"], row["anchor"], row["occurrence"]) for row in rows}
     generator = random.Random(seed)
     new_rows = []
@@ -144,8 +166,8 @@ def draw(count, seed):
         new_rows.append({"id": identifier, "file": path, "occurrence": str(occurrence),
                          "operator": operator, "check": check, "anchor": anchor})
         taken.add((path, anchor, str(occurrence)))
-    new_file = not TABLE.exists() or TABLE.stat().st_size == 0
-    with TABLE.open("a") as handle:
+    new_file = not table.exists() or table.stat().st_size == 0
+    with table.open("a") as handle:
         if new_file:
             handle.write("\t".join(COLUMNS) + "\n")
         for row in new_rows:
@@ -154,10 +176,10 @@ def draw(count, seed):
         print(f"{row['id']} {row['file']} {row['operator']}: {row['anchor']}")
 
 
-def apply(identifier, tree):
-    rows = {row["id"]: row for row in read_table()}
+def apply(table, identifier, tree):
+    rows = {row["id"]: row for row in read_table(table)}
     if identifier not in rows:
-        sys.exit(f"no row {identifier} in {TABLE}")
+        sys.exit(f"no row {identifier} in {table}")
     row = rows[identifier]
     path = Path(tree) / row["file"]
     if not path.exists():
@@ -181,6 +203,7 @@ def apply(identifier, tree):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--table", type=Path, default=TABLE)
     sub = parser.add_subparsers(dest="command", required=True)
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("--count", type=int, required=True)
@@ -191,11 +214,11 @@ def main():
     sub.add_parser("list")
     arguments = parser.parse_args()
     if arguments.command == "draw":
-        draw(arguments.count, arguments.seed)
+        draw(arguments.table, arguments.count, arguments.seed)
     elif arguments.command == "apply":
-        apply(arguments.id, arguments.tree)
+        apply(arguments.table, arguments.id, arguments.tree)
     else:
-        for row in read_table():
+        for row in read_table(arguments.table):
             print("\t".join(row[column] for column in COLUMNS))
 
 

@@ -55,7 +55,7 @@ FULL_RUNS := \
 CASE_RUNS := $(foreach case,$(CASES),"case_$(basename $(notdir $(case))) +scenario=case +case=$(case) +nonzero_counters")
 FULL_CASE_RUNS := $(foreach case,$(CASES),"case_$(basename $(notdir $(case))) +scenario=case +case=$(case) +limit_us=60000")
 
-.PHONY: all build sim sim-full smoke smoke-rtl smoke-netlist clean coverage
+.PHONY: all build sim sim-full scenario smoke smoke-rtl smoke-netlist clean coverage
 
 all: sim
 
@@ -84,6 +84,14 @@ sim: $(SIM) $(SIM_WDOG)
 
 sim-full: $(SIM)
 	printf '%s\n' $(FULL_RUNS) $(FULL_CASE_RUNS) | $(TB)/run_scenarios.sh $(SIM) $(BUILD)/sim-full
+
+# ONE SCENARIO
+SCENARIO ?=
+
+scenario: $(SIM) $(SIM_WDOG)
+	printf '%s\n' $(SHORT_RUNS) $(WDOG_RUNS) | awk '$$1 == "$(SCENARIO)"' > $(BUILD)/scenario.txt
+	test -s $(BUILD)/scenario.txt || { echo "FAIL: no scenario $(SCENARIO) in the short or watchdog set"; exit 1; }
+	$(TB)/run_scenarios.sh $(SIM) $(BUILD)/scenario < $(BUILD)/scenario.txt
 
 # LINE COVERAGE
 # Runs the sim set on its own coverage build. A failing scenario still leaves its data, and
