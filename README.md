@@ -41,6 +41,7 @@ full-size flow needs ImageMagick (`apt-get install imagemagick`).
 | `make smoke` | the four-state Icarus smoke test on the elaborated RTL |
 | `make synth`, `make pack` | synthesis with a utilisation report, and packing for the device |
 | `make mutants` | plants every fault of `mutants/table.tsv` and fails unless each is caught |
+| `make mutants-top` | the same for `mutants/top.tsv`, one fault for each of six top-level scenarios (outside CI) |
 | `make release` | everything below, from a clean checkout, for a release |
 | `make -j4 full` | place and route on seeds 1 to 4, timing, hold, Gray-bus and floorplan checks, bitstreams; `FLOORPLAN=ports` (default) or `FLOORPLAN=middle` (`doc/floorplan.rst`) |
 | `make sim-full` | full-length runs at line rate |
@@ -75,7 +76,7 @@ below are from run 18, on the fixed netlist.
 | Gray-bus routed delay | under one destination period | 40 buses on every seed, tightest 1.70 ns of 8 ns | commit abafc98, run 18 |
 | Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit abafc98, run 18 |
 | Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | not met: every placement holds the pipes inside, but no seed of runs 17 to 20 finished routing; run 15 seed 3 routed with pipe_clk at 85.57 MHz and three clocks unrouted | runs 15, 17 to 20, `doc/floorplan.rst` |
-| Full-length runs, no loss | no loss, latency under 20 us | 24,000 minimum, 3,200 mixed and 1,200 maximum frames, no loss, worst 1,518-byte latency 17.79 us | commit b944c56, run 16 (run 07 before) |
+| Full-length runs, no loss | no loss, latency under 20 us | 24,000 minimum, 3,200 mixed and 1,200 maximum frames, no loss, worst 1,518-byte latency 17.80 us | commit 8845561, run 22 (runs 07 and 16 before) |
 | Top-level testbench, short set | pass | 44 passed, 0 failed | commit f594755, `.ci/run` |
 | Pipe testbench, with the receive stage's own testbench | pass | 41 passed, 0 failed | commit f594755, `.ci/run` |
 | Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit f594755, `.ci/run` |
@@ -111,14 +112,12 @@ clocks of a two-clock unit at the one target):
 Each entry is a missed target, a failing or missing test, an unbuilt part or a
 known weakness, with its reason.
 
-1. The release targets were run one by one (run 18 for the full-size flow,
-   run 16 for the full-length runs, `make coverage` and `make smoke-netlist`
-   on the current RTL), not as one `make release` from a clean checkout. The
-   full-length runs (run 16) predate the receive stage, which adds one cycle
-   of latency, and were not repeated. The netlist smoke test runs in
-   Verilator, which has no unknown state, because Icarus had not finished
-   compiling the netlist after 28 minutes (run 09). The four-state check runs
-   on the elaborated RTL only.
+1. The release targets were run one by one on the current RTL (run 18 for
+   the full-size flow, run 22 for the full-length runs, `make coverage` and
+   `make smoke-netlist`), not as one `make release` from a clean checkout.
+   The netlist smoke test runs in Verilator, which has no unknown state,
+   because Icarus had not finished compiling the netlist after 28 minutes
+   (run 09). The four-state check runs on the elaborated RTL only.
 2. R10 of the design review (pipes in the middle half of the die) is not
    met. `flow/floorplan.py` holds the pipes to columns 32 to 95 with their RAMs
    bound to sites, and `flow/floorplan_repair.py` moves back the pipe cells
@@ -153,11 +152,14 @@ known weakness, with its reason.
    ECP5 sysCONFIG Usage Guide as recalled, not as read here, because the
    guide was not found in the reference search. The PROGRAMN pulse width and
    the slowest erase time are assumed figures.
-7. The top-level scenarios `flash_refusals`, `reload_during_erase`,
-   `table_after_reset`, `mdio`, `watchdog` and `watchdog_kicks` pass, but no
-   planted fault has been run against them to show that their checks fail.
-   The two watchdog scenarios need a second Verilator build of the testbench,
-   which adds to the CI time.
+7. The six top-level scenarios added last (`flash_refusals`,
+   `reload_during_erase`, `table_after_reset`, `mdio`, `watchdog`,
+   `watchdog_kicks`) each caught a planted fault (`make mutants-top`, run
+   21), but that set is not part of CI, because each fault needs its own
+   build. `flash_refusals` never addresses the jump sector, whose protection
+   only the register-unit testbench checks, and `table_after_reset` would miss
+   a scrub that stops one entry short if its first access after the scrub
+   were the table command rather than a data write.
 8. The line coverage of the top-level testbench alone (95.0 %, commit
    e5ff3b4) leaves out the two watchdog scenarios, which run on their own
    build. `match/secded.sv` shows 63.6 % because its constant function runs
