@@ -86,7 +86,7 @@ below are from run 18, on the fixed netlist.
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` |
 | Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit f594755, `.ci/run` |
 | Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 9b9e13d (the netlist of run 18), `make smoke-netlist` |
-| Planted faults | every fault caught | M02 to M06 caught, M01 shown equivalent | commit f594755, `.ci/run` (M01 shown at commit 7091320) |
+| Planted faults | every fault caught | M02 to M06 caught, M01 shown equivalent; T01 to T06 caught by the six newest top-level scenarios | commit f594755, `.ci/run` (M01 shown at commit 7091320); commit 3e01cdb with the table of c4936dc, run 21 |
 
 Out-of-context figures of each unit, seed 1, from `make ooc` at commit
 acc6199 (synthesis with `-nowidelut -cmp2softlogic`, static placer, both
