@@ -81,3 +81,18 @@ were most likely stopped with them; there was no out-of-memory report and the
 
 Run 15 seed 3, the one middle-half seed that ever routed, had 35,832 arcs
 left after 1,126 s of routing and finished after 3,492 s.
+
+### Seeds 13 to 18
+
+Six more seeds of the same floorplan ran from 23:31 (the same netlist,
+synthesized again after a Makefile change) on a less loaded machine, and were
+stopped at 00:39 to time CI on an idle machine:
+
+| Seed | pipe_clk estimate | LUT sites taken, columns 32-39 ... 88-95 | Arcs left | Routing time |
+|---|---|---|---|---|
+| 13 | 71.8 MHz | 85 78 79 71 69 76 90 95 % | 83,230 | 1,467 s |
+| 14 | 70.8 MHz | 82 74 72 73 69 79 94 98 % | 113,984 | 1,635 s |
+| 15 | 68.7 MHz | 77 78 73 80 67 76 93 98 % | 180,320 | 1,107 s |
+| 16 | 75.8 MHz | 98 98 96 82 54 61 69 82 % | 96,641 | 1,160 s |
+| 17 | 71.8 MHz | 88 82 74 74 69 76 87 94 % | 146,529 | 1,443 s |
+| 18 | 81.2 MHz | 93 93 91 86 67 48 66 91 % | 75,648 | 1,309 s |

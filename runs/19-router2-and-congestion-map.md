@@ -44,3 +44,8 @@ arbiter, walker, match) on its ingress half of the middle and its back end
 
 Router1 on the same placements (seeds 21, 23, 24) behaves as in run 18; the
 table at the end of run 18 gives where they stood.
+
+The router1 runs on seeds 21, 23 and 24 were stopped at 00:39 with 38,641,
+57,385 and 65,373 arcs left after 6,308, 6,458 and 6,870 s of routing. Seed
+21 was still losing about 3,700 arcs in ten minutes, which would have needed
+more than another hour and a half.
