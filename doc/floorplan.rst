@@ -121,8 +121,8 @@ router does not finish.
 - Runs 12 and 13, with more cells held in the middle, did not finish routing
   on any seed.
 - Runs 17 and 18 register that handshake (``rx_stage``) and map comparisons
-  against constants into LUTs, about 1,900 LUT sites fewer. None of 25 seeds
-  finished routing in the time given (run 18 lists where each stood).
+  against constants into LUTs, about 1,900 LUT sites fewer. No seed
+  finished routing in the time given (31 seeds; run 18 lists where each stood).
 - Run 19 routed four placements with router2. Its overuse fell to about
   4,500 wires and then grew again. Its congestion map puts the overuse in each
   pipe's ingress quarter, where the engine gathers beside the port buffers,

@@ -124,7 +124,7 @@ known weakness, with its reason.
    that nextpnr's refinement pushes out (`make full FLOORPLAN=middle`). Every
    placement holds the pipes, but the router does not finish: only seed 3 of
    run 15 ever routed (pipe clock 85.57 MHz, with the other clocks then
-   unrouted, item 19), and none of the 25 seeds of runs 17 and 18 finished,
+   unrouted, item 19), and none of the 31 seeds of runs 17 and 18 finished,
    after the receive FIFO handshake was registered and about 1,900 LUT sites
    were saved. router2 did not converge either (run 19). Its congestion map
    and the occupancy that the repair step prints show each pipe's logic
