@@ -51,17 +51,16 @@ full-size flow needs ImageMagick (`apt-get install imagemagick`).
 
 The test command of CI is `make ci`. Stages rerun when the content of their
 inputs changes. `build/` may be a link to a cache folder. `.ci/run` in a fresh
-clone at commit f594755, with the distribution's Python (pytest from apt) and
-an empty HOME, passed all 17 stages in 23 min 32 s while twelve nextpnr runs
-shared the 15-core machine (load 14 to 19). At commit bc8cf90, before the
-top-level testbench built in about a minute, it took 29 min 17 s on the idle
-machine.
+clone at commit 6089d5a passed all 17 stages in 16 min 54 s on the 15-core
+machine, idle but for the last minutes of stopped runs at its start. It
+installs pytest from apt where the system Python refuses pip (checked at
+commit f594755 with the distribution's Python and an empty HOME).
 
 ## Status
 
 Figures name the commit and the run record under `runs/` that produced them.
 Every full-size result up to run 17 came from a bitstream in which pipe_clk,
-tx_clk and clk25 had no routing (known issue 19); the release-flow figures
+tx_clk and clk25 had no routing (known issue 18); the release-flow figures
 below are from run 18, on the fixed netlist.
 
 | Item | Target | Result | Source |
@@ -77,11 +76,12 @@ below are from run 18, on the fixed netlist.
 | Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit abafc98, run 18 |
 | Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | not met: every placement holds the pipes inside, but no seed of runs 17 to 20 finished routing; run 15 seed 3 routed with pipe_clk at 85.57 MHz and three clocks unrouted | runs 15, 17 to 20, `doc/floorplan.rst` |
 | Full-length runs, no loss | no loss, latency under 20 us | 24,000 minimum, 3,200 mixed and 1,200 maximum frames, no loss, worst 1,518-byte latency 17.80 us | commit 8845561, run 22 (runs 07 and 16 before) |
-| Top-level testbench, short set | pass | 44 passed, 0 failed | commit f594755, `.ci/run` |
-| Pipe testbench, with the receive stage's own testbench | pass | 41 passed, 0 failed | commit f594755, `.ci/run` |
-| Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit f594755, `.ci/run` |
-| MAC, register and statistics testbenches | pass | 14 of 14, 15 of 15 | commit f594755, `.ci/run` |
-| Model tests | pass | 83 passed | commit f594755, `.ci/run` |
+| Top-level testbench, short set | pass | 44 passed, 0 failed | commit 6089d5a, `.ci/run` |
+| Pipe testbench, with the receive stage's own testbench | pass | 41 passed, 0 failed | commit 6089d5a, `.ci/run` |
+| Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit 6089d5a, `.ci/run` |
+| MAC, register and statistics testbenches | pass | 14 of 14, 15 of 15 | commit 6089d5a, `.ci/run` |
+| Model tests | pass | 83 passed | commit 6089d5a, `.ci/run` |
+| CI time | 20 min | 16 min 54 s, 17 of 17 stages | commit 6089d5a, `.ci/run` |
 | Line coverage, all testbenches | 90 % | 97.4 % (2,578 of 2,647 lines) | commit ef13f5f, `make coverage` |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` |
 | Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit f594755, `.ci/run` |
@@ -124,7 +124,7 @@ known weakness, with its reason.
    that nextpnr's refinement pushes out (`make full FLOORPLAN=middle`). Every
    placement holds the pipes, but the router does not finish: only seed 3 of
    run 15 ever routed (pipe clock 85.57 MHz, with the other clocks then
-   unrouted, item 19), and none of the 31 seeds of runs 17 and 18 finished,
+   unrouted, item 18), and none of the 31 seeds of runs 17 and 18 finished,
    after the receive FIFO handshake was registered and about 1,900 LUT sites
    were saved. router2 did not converge either (run 19). Its congestion map
    and the occupancy that the repair step prints show each pipe's logic
@@ -193,11 +193,7 @@ known weakness, with its reason.
 17. Icarus cannot read the RTL's SystemVerilog, so the four-state smoke test
     runs on the design as yosys elaborates it (`make elab`). The smoke test of
     the synthesized netlist runs two-state in Verilator (item 1).
-18. CI aims at 20 minutes. The last measurement, 23 min 32 s at commit
-    f594755, was taken with twelve nextpnr runs on the same machine; it has
-    not been timed on an idle machine since the top-level testbench builds
-    in about a minute (commit 0b12ce8), and stage times are not logged.
-19. Up to run 17, nextpnr left pipe_clk, tx_clk and clk25 without any
+18. Up to run 17, nextpnr left pipe_clk, tx_clk and clk25 without any
     routing, while it reported success (`runs/17`, `doc/clocks.rst`). This
     was checked on the four seeds of run 14 and on seed 3 of run 15, and the
     earlier runs had the same eleven clocks and buffers. Their full-size
