@@ -199,6 +199,6 @@ known weakness, with its reason.
     earlier runs had the same eleven clocks and buffers. Their full-size
     figures (timing, hold, Gray-bus delays) therefore assume ideal clocks for
     those three domains, and their bitstreams are not usable. The receive clocks
-    now have DCCAs of their own in `csid_top` and `flow/check_globals.py`
-    fails any global net without routing. Whether the fix holds is shown only
-    by a routed seed that passes that check.
+    now have DCCAs of their own in `csid_top`, `flow/check_globals.py` fails
+    any global net without routing, and every seed of run 18 routed all 11.
+    The records of the earlier runs stay as they were written.
