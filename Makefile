@@ -172,27 +172,35 @@ ooc:
 # leaves 10,000; the wall-clock limit bounds the run instead.
 # FLOORPLAN=halves is the same flow with each pipe's front end on its ingress half of the
 # middle and its back end on its egress half (run 20).
+# FLOORPLAN=strips is the same flow with the middle cut into four strips of 16 columns
+# along each pipe's data flow, and the register, statistics and reset logic held to
+# the front-port side (run 23).
 # FLOORPLAN=ports holds only the port logic beside its banks and places with the static
 # placer, as in runs 10 and 14; its floorplan check is recorded but does not decide the
 # verdict. It is the default, because the middle-half floorplan has not yet routed on two
 # seeds (runs 11 to 15, README known issues).
+# PLACE=sa places a region flow with the annealing placer instead of the heap placer
+# (run 23); its seeds go to a folder of their own.
 FLOORPLAN ?= ports
-FULL := $(BUILD)/full/$(FLOORPLAN)
+PLACE ?= heap
+FULL := $(BUILD)/full/$(FLOORPLAN)$(if $(filter-out heap,$(PLACE)),-$(PLACE))
 COMMITTED_SEED := 1
 FULL_TIME_LIMIT := 4h
 
-ifneq ($(filter middle halves,$(FLOORPLAN)),)
+ifneq ($(filter middle halves strips,$(FLOORPLAN)),)
 FLOORPLAN_SCRIPT := flow/floorplan.py
 FLOORPLAN_REPAIR := flow/floorplan_repair.py
-PLACER := --placer heap --placer-heap-cell-placement-timeout 0 --pre-route $(FLOORPLAN_REPAIR)
+PLACER := --placer $(PLACE) $(if $(filter heap,$(PLACE)),--placer-heap-cell-placement-timeout 0) \
+  --pre-route $(FLOORPLAN_REPAIR)
 FLOORPLAN_GATE := true
+PIPE_REGIONS := $(if $(filter middle,$(FLOORPLAN)),whole,$(FLOORPLAN))
 else ifeq ($(FLOORPLAN),ports)
 FLOORPLAN_SCRIPT := flow/floorplan_ports.py
 FLOORPLAN_REPAIR :=
 PLACER := --placer static
 FLOORPLAN_GATE := false
 else
-$(error FLOORPLAN must be middle, halves or ports)
+$(error FLOORPLAN must be middle, halves, strips or ports)
 endif
 
 # Eight receive clocks, pipe_clk, tx_clk and clk25 (doc/clocks.rst).
@@ -204,7 +212,7 @@ full: $(foreach seed,$(SEEDS),$(FULL)/seed$(seed)/verdict)
 
 $(FULL)/seed%/routed.ok: $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_REPAIR)
 	@mkdir -p $(@D)
-	status=0; PIPE_REGIONS=$(if $(filter halves,$(FLOORPLAN)),halves,whole) timeout $(FULL_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) $(PLACER) --seed $* \
+	status=0; PIPE_REGIONS=$(PIPE_REGIONS) timeout $(FULL_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) $(PLACER) --seed $* \
 	  --pre-place $(FLOORPLAN_SCRIPT) --report $(@D)/report.json --detailed-timing-report \
 	  --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config --log $(@D)/nextpnr.log \
 	  > $(@D)/stdout.txt 2>&1 || status=$$?; \

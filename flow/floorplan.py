@@ -23,13 +23,25 @@ import re
 # PIPE_REGIONS=halves puts each pipe's front end (port buffers, arbiter, walker,
 # match) on its ingress half of the middle and its back end on its egress half,
 # and binds its core RAMs on the ingress side first (run 20).
-HALVES = os.environ.get("PIPE_REGIONS", "whole") == "halves"
+# PIPE_REGIONS=strips cuts the middle into four strips of 16 columns that follow
+# each pipe's data flow (port buffers, arbiter and walker; match; engine; patch,
+# shifter and egress), so that every strip holds about the same share of LUTs and
+# flops, binds each pipe's core RAMs in the strip of its match, and holds the
+# register unit, the statistics unit and the reset logic to the front-port side
+# (run 23).
+MODE = os.environ.get("PIPE_REGIONS", "whole")
+if MODE not in ("whole", "halves", "strips"):
+    raise SystemExit(f"floorplan: PIPE_REGIONS must be whole, halves or strips, not {MODE}")
+HALVES = MODE == "halves"
+STRIPS = MODE == "strips"
 
 # REGIONS (x0, y0, x1, y1 in tiles; the LFE5U-85F grid is 126 x 95)
 MIDDLE_X0, MIDDLE_X1 = 32, 95
 CENTRE_X = 63.5
 if HALVES:
     PIPE_REGIONS = {"pipes_left": (MIDDLE_X0, 1, 63, 94), "pipes_right": (64, 1, MIDDLE_X1, 94)}
+elif STRIPS:
+    PIPE_REGIONS = {f"strip_{i + 1}": (MIDDLE_X0 + 16 * i, 1, MIDDLE_X0 + 16 * i + 15, 94) for i in range(4)}
 else:
     PIPE_REGIONS = {"pipes": (MIDDLE_X0, 1, MIDDLE_X1, 94)}
 REGIONS = {"front_ports": (1, 1, MIDDLE_X0 - 1, 94), **PIPE_REGIONS, "host_ports": (MIDDLE_X1 + 1, 1, 125, 94)}
@@ -44,12 +56,25 @@ if HALVES:
         (re.compile(r"^pipe_a\."), "pipes_right"),
         (re.compile(r"^pipe_b\."), "pipes_left"),
     ]
+elif STRIPS:
+    # Pipe A runs from strip 1 to strip 4, pipe B from strip 4 to strip 1.
+    PIPE_RULES = [
+        (re.compile(r"^pipe_a\.(buffers|arbiter|walker)"), "strip_1"),
+        (re.compile(r"^pipe_a\.matcher"), "strip_2"),
+        (re.compile(r"^pipe_a\.engine"), "strip_3"),
+        (re.compile(r"^pipe_a\."), "strip_4"),
+        (re.compile(r"^pipe_b\.(buffers|arbiter|walker)"), "strip_4"),
+        (re.compile(r"^pipe_b\.matcher"), "strip_3"),
+        (re.compile(r"^pipe_b\.engine"), "strip_2"),
+        (re.compile(r"^pipe_b\."), "strip_1"),
+    ]
 else:
     PIPE_RULES = [(re.compile(r"^pipe_[ab]\."), "pipes")]
+SIDE_RULES = [(re.compile(r"^(registers|stats|resets)\."), "front_ports")] if STRIPS else []
 RULES = PIPE_RULES + [
     (re.compile(r"^g_port\[[0-3]\]" + PORT_LOGIC), "front_ports"),
     (re.compile(r"^g_port\[[4-7]\]" + PORT_LOGIC), "host_ports"),
-]
+] + SIDE_RULES
 # Cells in slices and block RAMs go into regions. I/O cells, I/O logic, clock
 # buffers and PLLs have sites of their own, and the pipe RAMs are bound.
 REGION_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
@@ -102,8 +127,15 @@ def bind_rams():
                 binding[name] = bel
                 used.add(bel)
         core = [name for name in rams if name.startswith(pipe + ".") and ".buffers[" not in name]
-        free = sorted((HALVES and (x < CENTRE_X) != left, abs(x - CENTRE_X), y, bel)
-                      for y in (rows[i] for i in CORE_ROWS[pipe]) for (x, bel) in sites[y] if bel not in used)
+        if STRIPS:
+            # the strip of the pipe's match, walker RAMs first on the side of its buffers
+            core.sort(key=lambda name: (".walker" not in name, natural(name)))
+            x0, x1 = (48, 63) if left else (64, 79)
+            free = sorted(((x if left else -x), y, 0, bel)
+                          for y in rows for (x, bel) in sites[y] if bel not in used and x0 <= x <= x1)
+        else:
+            free = sorted((HALVES and (x < CENTRE_X) != left, abs(x - CENTRE_X), y, bel)
+                          for y in (rows[i] for i in CORE_ROWS[pipe]) for (x, bel) in sites[y] if bel not in used)
         if len(core) > len(free):
             raise SystemExit(f"floorplan: {len(core)} RAMs of {pipe}, {len(free)} free sites in its rows")
         for name, (_, _, _, bel) in zip(core, free):
