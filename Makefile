@@ -123,14 +123,20 @@ pins-selftest: pins
 # SYNTHESIS
 # Comparisons against constants go into LUTs. On carry chains each took a chain of its
 # own, with a feed-in and a feed-out cell that nextpnr adds, about 2,800 LUT sites in all.
+# Each module is synthesized and named on its own and the design is flattened after
+# mapping, so that every cell's name starts with the instance path of the module that
+# holds it. Flattened first, cells took their names from whichever net reached them,
+# often a shared reset or a neighbour's signal, and 193 walker flops carried
+# port names (run 23); the floorplan and its check go by these names.
 SYNTH_OPTIONS := -nowidelut -cmp2softlogic
 
 $(BUILD)/synth/inputs.sha: FORCE
 	@$(HASH) $@ $(RTL) Makefile
 
 $(BUILD)/synth/$(TOP).json: $(BUILD)/synth/inputs.sha
-	yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang $(CELLS_BB) $(RTL) --top $(TOP); \
-	  synth_ecp5 $(SYNTH_OPTIONS) -top $(TOP) -json $@; tee -q -o $(BUILD)/synth/stat.json stat -json"
+	yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang --best-effort-hierarchy $(CELLS_BB) $(RTL) --top $(TOP); \
+	  synth_ecp5 $(SYNTH_OPTIONS) -noflatten -top $(TOP); flatten -noscopeinfo; opt_clean; \
+	  write_json $@; tee -q -o $(BUILD)/synth/stat.json stat -json"
 	python3 flow/utilisation.py $(BUILD)/synth/stat.json | tee $(BUILD)/synth/utilisation.txt
 
 $(BUILD)/synth/$(TOP)_netlist.v: $(BUILD)/synth/$(TOP).json
