@@ -4,6 +4,8 @@
 Reads the JSON that nextpnr writes with --write and checks that
   - every cell of both pipes, and every cell on a pipe's carry chain, lies in the
     middle half of the die,
+  - every cell whose source is a pipe unit carries a pipe name, so that no pipe
+    cell escapes the check under another name,
   - each pipe's port-buffer RAMs lie on its ingress side of the centre,
   - each transmit FIFO RAM lies on the egress side of the pipe that feeds it.
 Any cell whose placement cannot be read fails the check.
@@ -25,6 +27,9 @@ INGRESS_LEFT = {"pipe_a": True, "pipe_b": False}
 BUFFER_RAM = re.compile(r"^(pipe_[ab])\.buffers\[\d\]\.")
 TX_FIFO_RAM = re.compile(r"^g_port\[(\d)\]\.tx\.fifo\.")
 BEL = re.compile(r"^X(\d+)/Y(\d+)/")
+# Source files of logic that exists only inside the pipes. Synthesis names each cell
+# after its module's instance path (Makefile), and this keeps that true.
+PIPE_SOURCE = re.compile(r"(^|\|)rtl/(pipe|walker|match|engine|shifter)/")
 
 
 def main():
@@ -61,6 +66,16 @@ def main():
     chained = 0
 
     failures = []
+    misnamed = 0
+    for name, cell in cells.items():
+        source = cell.get("attributes", {}).get("src", "")
+        if PIPE_SOURCE.search(source) and not PIPE_CELL.search(name):
+            misnamed += 1
+            if misnamed <= 5:
+                failures.append(f"{name} comes from {source.split('|')[0]} but carries no pipe name")
+    if misnamed > 5:
+        failures.append(f"{misnamed} cells in all come from pipe sources but carry no pipe name")
+
     pipe_cells = outside = 0
     buffer_rams = tx_rams = 0
     for name, cell in cells.items():
@@ -110,7 +125,8 @@ def main():
 
     print(f"pipe cells: {pipe_cells} ({chained} on pipe carry chains under other names), "
           f"outside columns {MIDDLE_X0} to {MIDDLE_X1}: {outside}")
-    print(f"port-buffer RAMs checked: {buffer_rams}, transmit FIFO RAMs checked: {tx_rams}")
+    print(f"port-buffer RAMs checked: {buffer_rams}, transmit FIFO RAMs checked: {tx_rams}, "
+          f"cells from pipe sources under other names: {misnamed}")
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures:
