@@ -24,9 +24,12 @@ import re
 # match) on its ingress half of the middle and its back end on its egress half,
 # and binds its core RAMs on the ingress side first (run 20).
 # PIPE_REGIONS=strips cuts the middle into four strips of 16 columns that follow
-# each pipe's data flow (port buffers and arbiter; walker and match; engine;
-# patch, shifter and egress), so that every strip holds about the same share of
-# LUT sites (65 to 72 %), binds each pipe's core RAMs in the strip of its match, and holds the
+# each pipe's data flow (port buffers, arbiter and walker; match; engine;
+# patch, shifter and egress). The outer strips hold 76 % of their LUT sites in
+# pipe logic and 56 % of their flops, the inner ones 61 and 66 %; with each
+# walker in the strip of its match the inner ones held 80 % of their flops and
+# the heap placer's legaliser failed or slowed down (run 24). It binds each
+# pipe's core RAMs in the strip of its match, the walker's first, and holds the
 # register unit, the statistics unit and the reset logic to the front-port side
 # (run 23).
 MODE = os.environ.get("PIPE_REGIONS", "whole")
@@ -59,12 +62,12 @@ if HALVES:
 elif STRIPS:
     # Pipe A runs from strip 1 to strip 4, pipe B from strip 4 to strip 1.
     PIPE_RULES = [
-        (re.compile(r"^pipe_a\.(buffers|arbiter)"), "strip_1"),
-        (re.compile(r"^pipe_a\.(walker|matcher)"), "strip_2"),
+        (re.compile(r"^pipe_a\.(buffers|arbiter|walker)"), "strip_1"),
+        (re.compile(r"^pipe_a\.matcher"), "strip_2"),
         (re.compile(r"^pipe_a\.engine"), "strip_3"),
         (re.compile(r"^pipe_a\."), "strip_4"),
-        (re.compile(r"^pipe_b\.(buffers|arbiter)"), "strip_4"),
-        (re.compile(r"^pipe_b\.(walker|matcher)"), "strip_3"),
+        (re.compile(r"^pipe_b\.(buffers|arbiter|walker)"), "strip_4"),
+        (re.compile(r"^pipe_b\.matcher"), "strip_3"),
         (re.compile(r"^pipe_b\.engine"), "strip_2"),
         (re.compile(r"^pipe_b\."), "strip_1"),
     ]
