@@ -54,6 +54,20 @@ Two behaviours of nextpnr 0.11 shape the regions:
   site of its type inside the middle half where both its new and its old site
   stay legal. A cell that finds no site stays and fails the check.
 
+Cell names
+----------
+
+The regions and the check find each unit's cells by name, so synthesis names
+every cell after the instance path of the module that holds it: it reads the
+design with its hierarchy, maps each module on its own and flattens after
+mapping (``Makefile``, synthesis). Until run 23 the design was flattened
+before mapping and each unnamed cell took the name of some net that reached
+it. In run 23, 215 cells of pipe B's walker carried the name of a transmit
+FIFO's reset net and were held beside the front ports, and about 2,100
+statistics and receive-FIFO cells carried pipe names and were held in the
+middle. ``flow/check_floorplan.py`` now also fails any cell whose source
+attribute names a pipe source file but whose name is not a pipe's.
+
 Holding every cell to one of three disjoint regions would make the repair
 needless, but it puts the free cells into the middle too: with 67,778 cells
 there (run 12), or 64,410 with the statistics and register units on the sides
@@ -75,10 +89,38 @@ the placer puts them.
 
 The register unit is not held to the top of the die.
 
+Strips
+------
+
+``make full FLOORPLAN=strips`` (runs 23 and 24) cuts the pipes' region into
+four strips of 16 columns that follow each pipe's data flow:
+
+=========== ========== ============================================ ============================================
+Strip       Columns    Pipe A                                       Pipe B
+=========== ========== ============================================ ============================================
+``strip_1`` 32 to 47   port buffers, receive stages, arbiter,       patch, shifter, egress, registers
+                       walker
+``strip_2`` 48 to 63   match                                        engine
+``strip_3`` 64 to 79   engine                                       match
+``strip_4`` 80 to 95   patch, shifter, egress, registers            port buffers, receive stages, arbiter,
+                                                                    walker
+=========== ========== ============================================ ============================================
+
+On the netlist of commit 67cdadd the pipes fill 76 % of the outer strips'
+LUT sites and 56 % of their flop sites, and 61 and 66 % of the inner
+strips'. With each walker in the strip of its match instead, the inner
+strips held 80 % of their flop sites and the heap placer's legaliser failed
+on one seed and slowed down on the others (run 24). Each pipe's walker and
+format-table RAMs are bound in the strip of its match, the walker's nearest
+its port buffers. The register,
+statistics and reset logic is held to the front-port region, so that the
+free cells left in the middle are the receive FIFOs' read sides.
+
 Placer
 ------
 
-``make full FLOORPLAN=middle`` runs this floorplan. It uses the heap placer,
+``make full FLOORPLAN=middle`` runs this floorplan (``halves`` and ``strips``
+likewise). It uses the heap placer,
 because the static placer does not honour
 regions while it spreads the cells: it only moves them into their regions at
 legalisation, which in run 08 gave a placement estimate of 49.8 MHz for the
@@ -87,6 +129,16 @@ attempts per cell is switched off (``--placer-heap-cell-placement-timeout 0``),
 because nextpnr computes it as the square of the cell count in an ``int``,
 which overflows for this netlist and leaves 10,000 attempts. A wall-clock limit
 of 4 hours in the Makefile bounds each run instead.
+
+The heap placer's legaliser puts a cell whose spread position lies outside
+its region on the first legal site that its search reaches, which is at the
+region's edge; this is why the pipes' logic piles up against the edges of
+whatever region holds it. Each legalisation in run 18 took the spread
+solution's wire length of about 350,000 to 500,000 or more, and the
+placement ended at 367,000 against 262,000 for the static placer of the
+release flow (run 23). The annealing placer (``make full PLACE=sa``) honours
+regions in every move, but starting from a random placement it was still at
+4.6 million after 25 minutes (run 23).
 
 Check
 -----

@@ -43,7 +43,7 @@ full-size flow needs ImageMagick (`apt-get install imagemagick`).
 | `make mutants` | plants every fault of `mutants/table.tsv` and fails unless each is caught |
 | `make mutants-top` | the same for `mutants/top.tsv`, one fault for each of six top-level scenarios (outside CI) |
 | `make release` | everything below, from a clean checkout, for a release |
-| `make -j4 full` | place and route on seeds 1 to 4, timing, hold, Gray-bus and floorplan checks, bitstreams; `FLOORPLAN=ports` (default) or `FLOORPLAN=middle` (`doc/floorplan.rst`) |
+| `make -j4 full` | place and route on seeds 1 to 4, timing, hold, Gray-bus and floorplan checks, bitstreams; `FLOORPLAN=ports` (default), `middle`, `halves` or `strips`, and `PLACE=sa` for the annealing placer on a region flow (`doc/floorplan.rst`) |
 | `make sim-full` | full-length runs at line rate |
 | `make smoke-netlist` | the smoke test on the synthesized netlist |
 | `make coverage` | line coverage of the RTL by every testbench, at least 90 % |
