@@ -91,13 +91,13 @@ records in ``runs/``.
      - The middle third of the die holds too few LUTs and block RAMs for both
        pipes.
      - The pipes may take the middle half of the die.
-     - Not met. ``make full FLOORPLAN=middle`` holds the pipes to columns 32
-       to 95, binds their RAMs to sites on the ingress side and checks every
-       seed with ``flow/check_floorplan.py``. One seed passes the check and
-       meets every clock but the pipe clock (85.57 MHz), and the others did
-       not finish routing (runs 11 to 15, :doc:`floorplan`), so the release
-       flow constrains only the ports (runs 10 and 14). Listed in the known
-       issues.
+     - Met since run 24. ``make full`` (``FLOORPLAN=strips``, the release
+       flow) holds each pipe's units to strips of 16 columns inside columns
+       32 to 95, binds their RAMs to sites on the ingress side and checks
+       every seed with ``flow/check_floorplan.py``. Seeds 1, 31 and 33 pass
+       the check with no pipe cell outside and meet every clock (pipe clock
+       97.0, 91.9 and 93.1 MHz; runs 11 to 24, :doc:`floorplan`). The known
+       issues list the seeds that did not.
    * - R11
      - low
      - The worst pipe load was named as 69-byte frames at 64 %.

@@ -14,8 +14,9 @@ The LFE5U-85F grid is 126 columns by 95 rows of tiles. The middle half is
 columns 32 to 95: it holds 43,520 of the 83,640 LUT sites and 108 of the 208
 block-RAM sites, 27 in each of the four block-RAM rows (rows 22, 46, 70 and
 82). The pipes need 100 block RAMs (8 for each of the 8 port buffers, 16 for
-each format table and 2 for each walker) and about 31,000 LUT sites, so the
-middle half is about three quarters full of pipe logic. The middle third
+each format table and 2 for each walker) and about 30,000 LUT sites (29,836 on
+the netlist of commit 67cdadd), so the
+middle half is about seven tenths full of pipe logic. The middle third
 (columns 42 to 84) holds too few of either.
 
 Regions
@@ -146,25 +147,33 @@ Check
 ``flow/check_floorplan.py`` reads the routed netlist of each seed and fails
 when a pipe cell lies outside columns 32 to 95, a port-buffer RAM lies off its
 pipe's ingress side of the centre (column 63.5), a transmit FIFO RAM lies off
-the egress side, or a cell has no readable placement. ``make
-floorplan-selftest`` shows it rejecting seven bad inputs written by hand under
-``tests/cases/pins/floorplan_*``. The verdict of a seed in ``make full``
-includes it. ``make full`` with the default ``FLOORPLAN=ports`` runs the
-earlier flow, which holds only the port logic (``flow/floorplan_ports.py``,
-static placer); there the check is recorded in ``floorplan.txt`` but does not
-decide the verdict.
+the egress side, a cell from a pipe source file has no pipe name, or a cell
+has no readable placement. ``make floorplan-selftest`` shows it rejecting
+eight bad inputs written by hand under ``tests/cases/pins/floorplan_*``. The
+verdict of a seed in ``make full`` with ``FLOORPLAN=strips`` (the default),
+``middle`` or ``halves`` includes it. ``FLOORPLAN=ports`` runs the earlier
+flow, which holds only the port logic (``flow/floorplan_ports.py``, static
+placer); there the check is recorded in ``floorplan.txt`` but does not decide
+the verdict.
 
 Status
 ------
 
-The floorplan is not yet the release flow. Its placements are legal and, with
-the repair, hold every pipe cell in the middle half, but on most seeds the
-router does not finish.
+``FLOORPLAN=strips`` is the release flow since run 24. On the netlist of
+commit 67cdadd with the strips of commit 13d1f73, seeds 1, 31 and 33 routed
+with every pipe cell (58,243) in columns 32 to 95 and met every clock and
+every check: pipe clock 97.0, 91.9 and 93.1 MHz. Run 24 lists the other
+seeds. The heap placer still piles each outer strip's logic against the die's
+middle-half edges (86 to 89 % of the LUT sites in columns 32 to 39, 48 to
+57 % in columns 72 to 79).
+
+How the floorplan got there:
 
 - Every full-size run up to run 17 left pipe_clk, tx_clk and clk25 unrouted
-  (``doc/clocks.rst``), so the clock figures of runs 11 to 15 below assume
-  those clocks ideal.
-- Run 11c (seed 1, the regions above without the repair) met every clock,
+  (``doc/clocks.rst``), and every run up to run 23 placed a netlist whose cell
+  names did not follow the hierarchy (above), so the figures of runs 11 to 23
+  below come from those netlists.
+- Run 11c (seed 1, the whole middle without the repair) met every clock,
   with the pipe clock at 95.6 MHz, but left 51 pipe cells outside.
 - Run 15 (seeds 1 to 4) moved every displaced pipe cell back. Seed 3 routed
   and met every clock but the pipe clock, 85.57 MHz against 87.5 MHz, with the
@@ -175,19 +184,17 @@ router does not finish.
 - Runs 17 and 18 register that handshake (``rx_stage``) and map comparisons
   against constants into LUTs, about 1,900 LUT sites fewer. No seed
   finished routing in the time given (31 seeds; run 18 lists where each stood).
-- Run 19 routed four placements with router2. Its overuse fell to about
-  4,500 wires and then grew again. Its congestion map puts the overuse in each
-  pipe's ingress quarter, where the engine gathers beside the port buffers,
-  while the centre columns stay about two thirds full.
-- Run 20 (``make full FLOORPLAN=halves``) puts each pipe's front end (port
-  buffers, arbiter, walker, match) on its ingress half of the middle and its
-  back end on its egress half. The occupancy was more even on two of four
-  seeds, but the router made no faster progress.
+- Run 19 routed four placements with router2, which did not converge. Its
+  congestion map and a placed netlist show the left half of the middle full
+  and the right half half empty.
+- Run 20 (``FLOORPLAN=halves``) evened the occupancy on two of four seeds,
+  but the router made no faster progress.
+- Run 23 (``FLOORPLAN=strips``) routed seeds 1 and 3 in under an hour of
+  routing, at 85.84 and 84.88 MHz on the pipe clock. Their longest path ran
+  through walker logic held beside the front ports under a port name, which
+  led to the hierarchical names.
+- Run 24 (hierarchical names) met every clock on seeds 1, 31 and 33.
 
-The LUT-site occupancy that the repair step prints shows the pipes' cells
-piled against the region's edges (up to 100 % in columns 32 to 39 and 88 to
-95) while the centre stays at 60 to 75 %.
-
-The release flow therefore stays the port-only floorplan (runs 10, 14 and 18),
-where 19,155 to 22,240 of the 59,297 pipe cells lie outside the middle half
-(run 18).
+The port-only floorplan (runs 10, 14, 18 and 24) remains as
+``FLOORPLAN=ports``. There 13,224 to 17,472 of the 58,243 pipe cells lie
+outside the middle half (run 24).

@@ -43,7 +43,7 @@ full-size flow needs ImageMagick (`apt-get install imagemagick`).
 | `make mutants` | plants every fault of `mutants/table.tsv` and fails unless each is caught |
 | `make mutants-top` | the same for `mutants/top.tsv`, one fault for each of six top-level scenarios (outside CI) |
 | `make release` | everything below, from a clean checkout, for a release |
-| `make -j4 full` | place and route on seeds 1 to 4, timing, hold, Gray-bus and floorplan checks, bitstreams; `FLOORPLAN=ports` (default), `middle`, `halves` or `strips`, and `PLACE=sa` for the annealing placer on a region flow (`doc/floorplan.rst`) |
+| `make -j4 full` | place and route on seeds 1 to 4, timing, hold, Gray-bus and floorplan checks, bitstreams; `FLOORPLAN=strips` (default, the pipes in the middle half), `ports`, `middle` or `halves`, and `PLACE=sa` for the annealing placer on a region flow (`doc/floorplan.rst`) |
 | `make sim-full` | full-length runs at line rate |
 | `make smoke-netlist` | the smoke test on the synthesized netlist |
 | `make coverage` | line coverage of the RTL by every testbench, at least 90 % |
@@ -52,7 +52,8 @@ full-size flow needs ImageMagick (`apt-get install imagemagick`).
 The test command of CI is `make ci`. Stages rerun when the content of their
 inputs changes. `build/` may be a link to a cache folder. `.ci/run` in a fresh
 clone at commit 6089d5a passed all 17 stages in 16 min 54 s on the 15-core
-machine, idle but for the last minutes of stopped runs at its start. It
+machine, idle but for the last minutes of stopped runs at its start, and at
+commit 13d1f73 in 15 min 42 s beside 13 nextpnr runs. It
 installs pytest from apt where the system Python refuses pip (checked at
 commit f594755 with the distribution's Python and an empty HOME).
 
@@ -60,32 +61,36 @@ commit f594755 with the distribution's Python and an empty HOME).
 
 Figures name the commit and the run record under `runs/` that produced them.
 Every full-size result up to run 17 came from a bitstream in which pipe_clk,
-tx_clk and clk25 had no routing (known issue 18); the release-flow figures
-below are from run 18, on the fixed netlist.
+tx_clk and clk25 had no routing (known issue 18), and every result up to run
+23 from a netlist whose cell names did not follow the hierarchy (known issue
+19). The release-flow figures below are from run 24, on the netlist of commit
+67cdadd with the floorplan of commit 13d1f73 (`FLOORPLAN=strips`).
 
 | Item | Target | Result | Source |
 |---|---|---|---|
-| Whole image at full size | every unit, real I/O | 43,742 TRELLIS_COMB, 36,415 FF, 119 DP16KD, 11 global clocks, 2 PLLs, 115 I/O | commit abafc98, run 18 |
-| pipe_clk | 87.5 MHz | 108.8, 113.3, 109.5, 106.3 MHz on seeds 1 to 4 | commit abafc98, run 18 |
-| tx_clk | 125 MHz | 151.2 to 158.5 MHz | commit abafc98, run 18 |
-| rx clocks 0 to 7 | 125 MHz | 132.0 to 166.7 MHz | commit abafc98, run 18 |
-| clk25 | 25 MHz | 97.5 to 98.2 MHz | commit abafc98, run 18 |
-| Every global net routed | 11 of 11 | 11 of 11 on every seed | commit abafc98, run 18 |
-| Hold | met | met on every seed, worst estimate +0.090 ns | commit abafc98, run 18 |
-| Gray-bus routed delay | under one destination period | 40 buses on every seed, tightest 1.70 ns of 8 ns | commit abafc98, run 18 |
-| Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit abafc98, run 18 |
-| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | not met: every placement holds the pipes inside, but no seed of runs 17 to 20 finished routing; run 15 seed 3 routed with pipe_clk at 85.57 MHz and three clocks unrouted | runs 15, 17 to 20, `doc/floorplan.rst` |
+| Whole image at full size | every unit, real I/O | 46,686 TRELLIS_COMB, 36,542 FF, 119 DP16KD, 11 global clocks, 2 PLLs, 115 I/O | commit 13d1f73, run 24 |
+| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | met on seeds 1, 31 and 33: 0 of 58,243 pipe cells outside, every clock and check met | commit 13d1f73, run 24 |
+| pipe_clk | 87.5 MHz | 97.0, 91.9, 93.1 MHz on seeds 1, 31, 33 | commit 13d1f73, run 24 |
+| tx_clk | 125 MHz | 146.8 to 155.2 MHz | commit 13d1f73, run 24 |
+| rx clocks 0 to 7 | 125 MHz | 170.3 to 206.2 MHz | commit 13d1f73, run 24 |
+| clk25 | 25 MHz | 98.5 to 99.3 MHz | commit 13d1f73, run 24 |
+| Every global net routed | 11 of 11 | 11 of 11 on seeds 1, 31, 33 | commit 13d1f73, run 24 |
+| Hold | met | met on seeds 1, 31, 33, worst estimate +0.090 ns | commit 13d1f73, run 24 |
+| Gray-bus routed delay | under one destination period | 40 buses on seeds 1, 31, 33, longest 1.81 ns of 8 ns | commit 13d1f73, run 24 |
+| Committed seed and one other | every clock | seed 1 and seeds 31, 33 all met, all packed | commit 13d1f73, run 24 |
+| Other seeds of the release flow | | see run 24: which further seeds met every check and which did not | commit 13d1f73, run 24 |
+| Port-only floorplan (`FLOORPLAN=ports`) | every clock | seeds 1 to 3 met every check (pipe_clk 107.1 to 114.3 MHz); seed 4 missed tx_clk, 124.58 MHz | commit 67cdadd, run 24 |
 | Full-length runs, no loss | no loss, latency under 20 us | 24,000 minimum, 3,200 mixed and 1,200 maximum frames, no loss, worst 1,518-byte latency 17.80 us | commit 8845561, run 22 (runs 07 and 16 before) |
-| Top-level testbench, short set | pass | 44 passed, 0 failed | commit 6089d5a, `.ci/run` |
-| Pipe testbench, with the receive stage's own testbench | pass | 41 passed, 0 failed | commit 6089d5a, `.ci/run` |
-| Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit 6089d5a, `.ci/run` |
-| MAC, register and statistics testbenches | pass | 14 of 14, 15 of 15 | commit 6089d5a, `.ci/run` |
-| Model tests | pass | 83 passed | commit 6089d5a, `.ci/run` |
-| CI time | 20 min | 16 min 54 s, 17 of 17 stages | commit 6089d5a, `.ci/run` |
+| Top-level testbench, short set | pass | 44 passed, 0 failed | commit 13d1f73, `.ci/run` |
+| Pipe testbench, with the receive stage's own testbench | pass | 41 passed, 0 failed | commit 13d1f73, `.ci/run` |
+| Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit 13d1f73, `.ci/run` |
+| MAC, register and statistics testbenches | pass | 14 of 14, 15 of 15 | commit 13d1f73, `.ci/run` |
+| Model tests | pass | 83 passed | commit 13d1f73, `.ci/run` |
+| CI time | 20 min | 15 min 42 s, 17 of 17 stages, beside 13 nextpnr runs | commit 13d1f73, `.ci/run` |
 | Line coverage, all testbenches | 90 % | 97.4 % (2,578 of 2,647 lines) | commit ef13f5f, `make coverage` |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` |
-| Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit f594755, `.ci/run` |
-| Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 9b9e13d (the netlist of run 18), `make smoke-netlist` |
+| Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit 13d1f73, `.ci/run` |
+| Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 67cdadd (the netlist of run 24), `make smoke-netlist` |
 | Planted faults | every fault caught | M02 to M06 caught, M01 shown equivalent; T01 to T06 caught by the six newest top-level scenarios | commit f594755, `.ci/run` (M01 shown at commit 7091320); commit 3e01cdb with the table of c4936dc, run 21 |
 
 Out-of-context figures of each unit, seed 1, from `make ooc` at commit
@@ -118,24 +123,14 @@ known weakness, with its reason.
    The netlist smoke test runs in Verilator, which has no unknown state,
    because Icarus had not finished compiling the netlist after 28 minutes
    (run 09). The four-state check runs on the elaborated RTL only.
-2. R10 of the design review (pipes in the middle half of the die) is not
-   met. `flow/floorplan.py` holds the pipes to columns 32 to 95 with their RAMs
-   bound to sites, and `flow/floorplan_repair.py` moves back the pipe cells
-   that nextpnr's refinement pushes out (`make full FLOORPLAN=middle`). Every
-   placement holds the pipes, but the router does not finish: only seed 3 of
-   run 15 ever routed (pipe clock 85.57 MHz, with the other clocks then
-   unrouted, item 18), and none of the 31 seeds of runs 17 and 18 finished,
-   after the receive FIFO handshake was registered and about 1,900 LUT sites
-   were saved. router2 did not converge either (run 19). Its congestion map
-   and the occupancy that the repair step prints show each pipe's logic
-   gathered on its ingress side and against the region's edges (up to 100 %
-   of the LUT sites) while the centre columns stay about two thirds full.
-   Putting each pipe's back end on its egress half (`FLOORPLAN=halves`, run
-   20) evened the occupancy on two of four seeds but did not route faster.
-   What is left to try is fewer signals in the pipes, the format-table
-   compare and the engine's record queue being the largest. The release flow stays the port-only floorplan (`FLOORPLAN=ports`,
-   run 18), where 19,155 to 22,240 of the 59,297 pipe cells lie outside the
-   middle half.
+2. R10 of the design review (pipes in the middle half) is met only since
+   run 24, by `FLOORPLAN=strips`, which holds each pipe's units to four strips
+   of 16 columns along its data flow. The heap placer's legaliser still piles
+   each strip's logic against its outer edge (up to 89 % of the LUT sites in
+   columns 32 to 39 against 48 to 57 % in 72 to 79), and in run 24 only part
+   of the seeds met the pipe clock (run 24 lists them). The earlier
+   floorplans of the whole middle half (runs 11 to 20) did not route, in part
+   because the cell names did not follow the hierarchy (item 19).
 3. Hold is checked by `flow/check_timing.py` with zero clock skew and the
    largest hold time of the speed-8 database, because nextpnr reports no hold
    slack. The figure is an estimate.
@@ -171,8 +166,8 @@ known weakness, with its reason.
     pipe: port buffers, receive stages and arbiter about 4,200 against 2,500, locator match
     about 3,100 against 2,500, engine and patch about 3,700 against 3,500,
     from `make ooc` at commit acc6199; statistics about 3,000 against
-    2,500). The whole image is below the
-    52,000 LUT estimate. The image uses 119 block RAMs against the estimated
+    2,500). The whole image, 46,686 LUT sites taken after packing (run 24),
+    is below the 52,000 LUT estimate. The image uses 119 block RAMs against the estimated
     128, because the statistics unit needs 3 rather than 12.
 11. The statistics carry past 2^32 has not been run at a legal event rate
     (about 540 million cycles).
@@ -202,3 +197,14 @@ known weakness, with its reason.
     now have DCCAs of their own in `csid_top`, `flow/check_globals.py` fails
     any global net without routing, and every seed of run 18 routed all 11.
     The records of the earlier runs stay as they were written.
+19. Up to run 23, synthesis flattened the design before mapping, and each
+    unnamed cell took its name from whichever net reached it. The floorplans
+    and their check find a unit's cells by name: in run 23, 215 cells of pipe
+    B's walker carried a transmit FIFO's name and were held beside the front
+    ports, and about 2,100 statistics and receive-FIFO cells carried pipe names
+    and were held in the middle (`runs/23`). The port-only runs up to run 18
+    held the port logic by the same names. Synthesis now names every cell by
+    its instance path (commit 67cdadd), at a cost of 2,808 LUT4 (35,273
+    against 32,465) because nothing is shared across module boundaries, and
+    the floorplan check fails a cell from a pipe source under another name
+    (commit f9868c3).
