@@ -59,34 +59,39 @@ minutes when they were stopped (seeds 22 to 29 and 1 at 03:38, 24 and 25 at
 ## FLOORPLAN=strips, walkers beside their port buffers (commit 13d1f73)
 
 Seeds 31 to 36 from 03:28, seeds 1 and 37 to 40 from 03:39, on a machine
-running 13 to 15 nextpnr processes and CI. Each placed in 15 to 30 minutes.
+running 5 to 15 nextpnr processes and, for 16 minutes, CI. Each placed in 15
+to 30 minutes.
 
-| Seed | pipe_clk estimate | LUT sites taken, columns 32-39 ... 88-95 | Result |
-|---|---|---|---|
-| 1 | 74.7 MHz | 88 74 66 59 76 47 81 80 % | routed in 1,337 s; every check met, pipe_clk 96.96 MHz |
-| 31 | 75.8 MHz | 89 73 58 66 70 53 74 87 % | routed in 1,629 s; every check met, pipe_clk 91.89 MHz |
-| 33 | 73.4 MHz | 88 74 68 56 78 45 87 75 % | routed in 1,347 s; every check met, pipe_clk 93.07 MHz |
+| Seed | pipe_clk estimate | LUT sites taken, columns 32-39 ... 88-95 | Routing time | pipe_clk | Longest Gray bus | Verdict |
+|---|---|---|---|---|---|---|
+| 1 | 74.7 MHz | 88 74 66 59 76 47 81 80 % | 1,337 s | 96.96 MHz | 1.78 ns | pass |
+| 31 | 75.8 MHz | 89 73 58 66 70 53 74 87 % | 1,629 s | 91.89 MHz | 1.81 ns | pass |
+| 32 | 77.7 MHz | 81 81 62 63 71 52 87 74 % | 1,525 s | 96.78 MHz | 1.66 ns | pass |
+| 33 | 73.4 MHz | 88 74 68 56 78 45 87 75 % | 1,347 s | 93.07 MHz | 1.75 ns | pass |
+| 34 | 87.4 MHz | 86 76 66 58 74 49 86 76 % | 1,919 s | 98.90 MHz | 1.74 ns | pass |
+| 35 | 73.7 MHz | 79 83 58 67 69 56 84 78 % | 1,739 s | 98.65 MHz | 1.65 ns | pass |
+| 36 | 76.9 MHz | 87 76 69 56 75 48 86 75 % | 3,237 s | 93.41 MHz | 1.57 ns | pass |
+| 37 | 83.2 MHz | 87 75 57 67 60 63 68 93 % | 2,176 s | 103.36 MHz | 1.58 ns | pass |
+| 38 | 80.7 MHz | 78 84 56 69 72 51 88 73 % | 1,910 s | 95.78 MHz | 1.76 ns | pass |
+| 39 | 79.1 MHz | 86 76 58 66 66 57 76 87 % | 2,246 s | 96.26 MHz | 1.68 ns | pass |
+| 40 | 76.5 MHz | 84 78 62 63 71 51 80 81 % | 1,492 s | 98.53 MHz | 1.85 ns | pass |
+
+All eleven seeds met every clock and every check of the verdict. The
+placement estimate of the pipe clock is 12 to 32 MHz below the routed
+figure on these seeds.
 
 ```
-Clock                                         Target     seed1    seed31    seed33
-$glbnet$clk25$TRELLIS_IO_IN                     25.0      98.5      98.5      99.3
-$glbnet$pipe_clk                                87.5      97.0      91.9      93.1
-$glbnet$tx_clk                                 125.0     155.2     153.0     146.8
-g_port[0].rx_clk                               125.0     170.3     198.8     193.4
-g_port[1].rx_clk                               125.0     186.4     200.0     192.2
-g_port[2].rx_clk                               125.0     177.5     182.4     206.2
-g_port[3].rx_clk                               125.0     195.4     179.4     199.4
-g_port[4].rx_clk                               125.0     184.1     199.7     195.3
-g_port[5].rx_clk                               125.0     198.6     173.1     188.4
-g_port[6].rx_clk                               125.0     196.2     180.2     176.0
-g_port[7].rx_clk                               125.0     187.2     187.5     185.2
+Clock                                         Target     seed1    seed31    seed32    seed33    seed34    seed35    seed36    seed37    seed38    seed39    seed40
+$glbnet$clk25$TRELLIS_IO_IN                     25.0      98.5      98.5      98.2      99.3      97.1      96.2     100.4      97.8     100.2      95.9      98.0
+$glbnet$pipe_clk                                87.5      97.0      91.9      96.8      93.1      98.9      98.6      93.4     103.4      95.8      96.3      98.5
+$glbnet$tx_clk                                 125.0     155.2     153.0     146.2     146.8     141.0     148.0     151.0     145.8     143.3     157.1     145.6
+g_port[0..7].rx_clk, lowest                   125.0     170.3     173.1     182.4     176.0     176.8     176.1     189.5     183.8     172.5     186.3     179.9
 ```
 
-For each of the three: `pipe cells: 58243 (1152 on pipe carry chains under
-other names), outside columns 32 to 95: 0`, 64 port-buffer and 16 transmit
-FIFO RAMs on their sides, no cell from a pipe source under another name,
-11 global nets routed, hold worst estimate +0.090 ns, 40 Gray buses with
-the longest at 1.78, 1.81 and 1.75 ns of 8 ns. The longest pipe-clock path
+For each seed: `pipe cells: 58243 (1152 on pipe carry chains under other
+names), outside columns 32 to 95: 0`, 64 port-buffer and 16 transmit FIFO
+RAMs on their sides, no cell from a pipe source under another name, 11
+global nets routed, hold worst estimate +0.090 or +0.277 ns, 40 Gray buses. The longest pipe-clock path
 of seed 31 (91.89 MHz) runs inside pipe B's patch at columns 34 to 39, from
 the beat index through the frame-length carry chains to the exception cause.
 
