@@ -181,7 +181,7 @@ ooc:
 # FLOORPLAN=strips is the same flow with the middle cut into four strips of 16 columns
 # along each pipe's data flow, and the register, statistics and reset logic held to
 # the front-port side (run 23).
-# FLOORPLAN=strips is the default and the release flow: seeds 1, 31 and 33 of run 24
+# FLOORPLAN=strips is the default and the release flow: all fourteen seeds of run 24
 # met every clock and every check with every pipe cell in the middle half.
 # FLOORPLAN=ports holds only the port logic beside its banks and places with the static
 # placer, as in runs 10, 14, 18 and 24; its floorplan check is recorded but does not

@@ -94,10 +94,9 @@ records in ``runs/``.
      - Met since run 24. ``make full`` (``FLOORPLAN=strips``, the release
        flow) holds each pipe's units to strips of 16 columns inside columns
        32 to 95, binds their RAMs to sites on the ingress side and checks
-       every seed with ``flow/check_floorplan.py``. Seeds 1, 31 and 33 pass
-       the check with no pipe cell outside and meet every clock (pipe clock
-       97.0, 91.9 and 93.1 MHz; runs 11 to 24, :doc:`floorplan`). The known
-       issues list the seeds that did not.
+       every seed with ``flow/check_floorplan.py``. All fourteen seeds of run
+       24 pass the check with no pipe cell outside and meet every clock (pipe
+       clock 91.9 to 107.8 MHz; runs 11 to 24, :doc:`floorplan`).
    * - R11
      - low
      - The worst pipe load was named as 69-byte frames at 64 %.

@@ -160,10 +160,10 @@ Status
 ------
 
 ``FLOORPLAN=strips`` is the release flow since run 24. On the netlist of
-commit 67cdadd with the strips of commit 13d1f73, seeds 1, 31 and 33 routed
-with every pipe cell (58,243) in columns 32 to 95 and met every clock and
-every check: pipe clock 97.0, 91.9 and 93.1 MHz. Run 24 lists the other
-seeds. The heap placer still piles each outer strip's logic against the die's
+commit 67cdadd with the strips of commit 13d1f73, all fourteen seeds run (1
+to 4 and 31 to 40) routed with every pipe cell (58,243) in columns 32 to 95
+and met every clock and every check, with the pipe clock between 91.9 and
+107.8 MHz (run 24). The heap placer still piles each outer strip's logic against the die's
 middle-half edges (86 to 89 % of the LUT sites in columns 32 to 39, 48 to
 57 % in columns 72 to 79).
 
@@ -193,7 +193,7 @@ How the floorplan got there:
   routing, at 85.84 and 84.88 MHz on the pipe clock. Their longest path ran
   through walker logic held beside the front ports under a port name, which
   led to the hierarchical names.
-- Run 24 (hierarchical names) met every clock on seeds 1, 31 and 33.
+- Run 24 (hierarchical names) met every clock on all fourteen seeds.
 
 The port-only floorplan (runs 10, 14, 18 and 24) remains as
 ``FLOORPLAN=ports``. There 13,224 to 17,472 of the 58,243 pipe cells lie

@@ -69,16 +69,16 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 | Item | Target | Result | Source |
 |---|---|---|---|
 | Whole image at full size | every unit, real I/O | 46,686 TRELLIS_COMB, 36,542 FF, 119 DP16KD, 11 global clocks, 2 PLLs, 115 I/O | commit 13d1f73, run 24 |
-| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | met on seeds 1, 31 and 33: 0 of 58,243 pipe cells outside, every clock and check met | commit 13d1f73, run 24 |
-| pipe_clk | 87.5 MHz | 97.0, 91.9, 93.1 MHz on seeds 1, 31, 33; 91.9 to 103.4 MHz on seeds 1 and 31 to 40 | commit 13d1f73, run 24 |
-| tx_clk | 125 MHz | 146.8 to 155.2 MHz | commit 13d1f73, run 24 |
-| rx clocks 0 to 7 | 125 MHz | 170.3 to 206.2 MHz | commit 13d1f73, run 24 |
-| clk25 | 25 MHz | 98.5 to 99.3 MHz | commit 13d1f73, run 24 |
-| Every global net routed | 11 of 11 | 11 of 11 on seeds 1, 31, 33 | commit 13d1f73, run 24 |
-| Hold | met | met on seeds 1, 31, 33, worst estimate +0.090 ns | commit 13d1f73, run 24 |
-| Gray-bus routed delay | under one destination period | 40 buses on seeds 1, 31, 33, longest 1.81 ns of 8 ns | commit 13d1f73, run 24 |
-| Committed seed and one other | every clock | seed 1 and seeds 31, 33 all met, all packed | commit 13d1f73, run 24 |
-| Other seeds of the release flow | | seeds 32 and 34 to 40 also met every clock and check (pipe_clk 93.4 to 103.4 MHz): 11 of the 11 seeds 1 and 31 to 40 | commit 13d1f73, run 24 |
+| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | met on all 14 seeds run (1 to 4 and 31 to 40): 0 of 58,243 pipe cells outside, every clock and check met | commit 13d1f73, run 24 |
+| pipe_clk | 87.5 MHz | 97.0, 107.8, 105.6, 104.4 MHz on seeds 1 to 4; 91.9 to 103.4 MHz on seeds 31 to 40 | commit 13d1f73, run 24 |
+| tx_clk | 125 MHz | 141.0 to 157.1 MHz | commit 13d1f73, run 24 |
+| rx clocks 0 to 7 | 125 MHz | 170.3 MHz or more on every seed | commit 13d1f73, run 24 |
+| clk25 | 25 MHz | 95.9 to 105.2 MHz | commit 13d1f73, run 24 |
+| Every global net routed | 11 of 11 | 11 of 11 on every seed | commit 13d1f73, run 24 |
+| Hold | met | met on every seed, worst estimate +0.090 ns | commit 13d1f73, run 24 |
+| Gray-bus routed delay | under one destination period | 40 buses on every seed, longest 1.85 ns of 8 ns | commit 13d1f73, run 24 |
+| Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit 13d1f73, run 24 |
+| Other seeds of the release flow | | seeds 31 to 40 also met every clock and check | commit 13d1f73, run 24 |
 | Port-only floorplan (`FLOORPLAN=ports`) | every clock | seeds 1 to 3 met every check (pipe_clk 107.1 to 114.3 MHz); seed 4 missed tx_clk, 124.58 MHz | commit 67cdadd, run 24 |
 | Full-length runs, no loss | no loss, latency under 20 us | 24,000 minimum, 3,200 mixed and 1,200 maximum frames, no loss, worst 1,518-byte latency 17.80 us | commit 8845561, run 22 (runs 07 and 16 before) |
 | Top-level testbench, short set | pass | 44 passed, 0 failed | commit 13d1f73, `.ci/run` |
@@ -86,7 +86,7 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 | Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit 13d1f73, `.ci/run` |
 | MAC, register and statistics testbenches | pass | 14 of 14, 15 of 15 | commit 13d1f73, `.ci/run` |
 | Model tests | pass | 83 passed | commit 13d1f73, `.ci/run` |
-| CI time | 20 min | 15 min 42 s, 17 of 17 stages, beside 13 nextpnr runs | commit 13d1f73, `.ci/run` |
+| CI time | 20 min | 15 min 42 s beside 13 nextpnr runs (commit 13d1f73), 18 min 18 s beside 7 nextpnr runs and a release run (commit eb5ff03), 17 of 17 stages | `.ci/run` |
 | Line coverage, all testbenches | 90 % | 97.4 % (2,578 of 2,647 lines) | commit ef13f5f, `make coverage` |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` |
 | Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit 13d1f73, `.ci/run` |
@@ -129,9 +129,9 @@ known weakness, with its reason.
    24, by `FLOORPLAN=strips`, which holds each pipe's units to four strips
    of 16 columns along its data flow. The heap placer's legaliser still piles
    each strip's logic against its outer edge (up to 89 % of the LUT sites in
-   columns 32 to 39 against 45 to 63 % in 72 to 79). In run 24 all eleven
-   seeds 1 and 31 to 40 met every clock, with the pipe clock between 91.9
-   and 103.4 MHz (5 to 18 % above 87.5 MHz); run 24 also lists seeds 2 to 4.
+   columns 32 to 39 against 45 to 63 % in 72 to 79). In run 24 all fourteen
+   seeds (1 to 4 and 31 to 40) met every clock, with the pipe clock between
+   91.9 and 107.8 MHz (5 to 23 % above 87.5 MHz).
    The margin rests on the strips, not on spare room: the middle half is
    about seven tenths full of pipe logic. The earlier floorplans of the
    whole middle half (runs 11 to 20) did not route; they gathered both pipes'

@@ -75,9 +75,14 @@ to 30 minutes.
 | 38 | 80.7 MHz | 78 84 56 69 72 51 88 73 % | 1,910 s | 95.78 MHz | 1.76 ns | pass |
 | 39 | 79.1 MHz | 86 76 58 66 66 57 76 87 % | 2,246 s | 96.26 MHz | 1.68 ns | pass |
 | 40 | 76.5 MHz | 84 78 62 63 71 51 80 81 % | 1,492 s | 98.53 MHz | 1.85 ns | pass |
+| 2 | 88.7 MHz | 87 75 56 67 60 63 67 95 % | 1,796 s | 107.77 MHz | 1.82 ns | pass |
+| 3 | 84.1 MHz | 88 74 63 64 73 50 74 87 % | 2,374 s | 105.60 MHz | 1.59 ns | pass |
+| 4 | 81.9 MHz | 91 73 67 57 78 45 88 73 % | 2,363 s | 104.44 MHz | 1.70 ns | pass |
 
-All eleven seeds met every clock and every check of the verdict. The
-placement estimate of the pipe clock is 12 to 32 MHz below the routed
+Seeds 2 to 4 ran from 04:24, after the others had shown the flow to pass,
+so that the default seeds 1 to 4 of `make full` are on record too. All
+fourteen seeds met every clock and every check of the verdict. The
+placement estimate of the pipe clock is 11 to 32 MHz below the routed
 figure on these seeds.
 
 ```
@@ -86,12 +91,18 @@ $glbnet$clk25$TRELLIS_IO_IN                     25.0      98.5      98.5      98
 $glbnet$pipe_clk                                87.5      97.0      91.9      96.8      93.1      98.9      98.6      93.4     103.4      95.8      96.3      98.5
 $glbnet$tx_clk                                 125.0     155.2     153.0     146.2     146.8     141.0     148.0     151.0     145.8     143.3     157.1     145.6
 g_port[0..7].rx_clk, lowest                   125.0     170.3     173.1     182.4     176.0     176.8     176.1     189.5     183.8     172.5     186.3     179.9
+
+Clock                                         Target     seed1     seed2     seed3     seed4
+$glbnet$clk25$TRELLIS_IO_IN                     25.0      98.5     105.2      97.4      97.0
+$glbnet$pipe_clk                                87.5      97.0     107.8     105.6     104.4
+$glbnet$tx_clk                                 125.0     155.2     145.3     150.6     149.1
+g_port[0..7].rx_clk, lowest                   125.0     170.3     171.9     184.7     181.6
 ```
 
 For each seed: `pipe cells: 58243 (1152 on pipe carry chains under other
 names), outside columns 32 to 95: 0`, 64 port-buffer and 16 transmit FIFO
 RAMs on their sides, no cell from a pipe source under another name, 11
-global nets routed, hold worst estimate +0.090 or +0.277 ns, 40 Gray buses. The longest pipe-clock path
+global nets routed, hold worst estimate +0.090 to +0.277 ns, 40 Gray buses. The longest pipe-clock path
 of seed 31 (91.89 MHz) runs inside pipe B's patch at columns 34 to 39, from
 the beat index through the frame-length carry chains to the exception cause.
 
