@@ -149,7 +149,7 @@ when a pipe cell lies outside columns 32 to 95, a port-buffer RAM lies off its
 pipe's ingress side of the centre (column 63.5), a transmit FIFO RAM lies off
 the egress side, a cell from a pipe source file has no pipe name, or a cell
 has no readable placement. ``make floorplan-selftest`` shows it rejecting
-eight bad inputs written by hand under ``tests/cases/pins/floorplan_*``. The
+nine bad inputs written by hand under ``tests/cases/pins/floorplan_*``. The
 verdict of a seed in ``make full`` with ``FLOORPLAN=strips`` (the default),
 ``middle`` or ``halves`` includes it. ``FLOORPLAN=ports`` runs the earlier
 flow, which holds only the port logic (``flow/floorplan_ports.py``, static
