@@ -80,17 +80,18 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 | Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit 13d1f73, run 24 |
 | Other seeds of the release flow | | seeds 31 to 40 also met every clock and check | commit 13d1f73, run 24 |
 | Port-only floorplan (`FLOORPLAN=ports`) | every clock | seeds 1 to 3 met every check (pipe_clk 107.1 to 114.3 MHz); seed 4 missed tx_clk, 124.58 MHz | commit 67cdadd, run 24 |
-| Full-length runs, no loss | no loss, latency under 20 us | 24,000 minimum, 3,200 mixed and 1,200 maximum frames, no loss, worst 1,518-byte latency 17.80 us | commit 8845561, run 22 (runs 07 and 16 before) |
+| Full-length runs, no loss | no loss, latency under 20 us | 24,000 minimum, 3,200 mixed and 1,200 maximum frames, no loss, worst 1,518-byte latency 17.80 us | commit 8845561, run 22 (runs 07 and 16 before); 20 of 20 again, worst 17.801 us, at commit eb5ff03, run 25 |
+| `make release` from a clean checkout | passes | passes: seeds 1 to 4, full-length runs, netlist smoke test, coverage 97.4 %, 88 min | commit eb5ff03, run 25 |
 | Top-level testbench, short set | pass | 44 passed, 0 failed | commit 13d1f73, `.ci/run` |
 | Pipe testbench, with the receive stage's own testbench | pass | 41 passed, 0 failed | commit 13d1f73, `.ci/run` |
 | Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit 13d1f73, `.ci/run` |
 | MAC, register and statistics testbenches | pass | 14 of 14, 15 of 15 | commit 13d1f73, `.ci/run` |
 | Model tests | pass | 83 passed | commit 13d1f73, `.ci/run` |
 | CI time | 20 min | 15 min 42 s beside 13 nextpnr runs (commit 13d1f73), 18 min 18 s beside 7 nextpnr runs and a release run (commit eb5ff03), 17 of 17 stages | `.ci/run` |
-| Line coverage, all testbenches | 90 % | 97.4 % (2,578 of 2,647 lines) | commit ef13f5f, `make coverage` |
+| Line coverage, all testbenches | 90 % | 97.4 % (2,578 of 2,647 lines at commit ef13f5f) | commit ef13f5f, `make coverage`; 97.4 % again at commit eb5ff03, run 25 |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` |
 | Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit 13d1f73, `.ci/run` |
-| Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 67cdadd (the netlist of run 24), `make smoke-netlist` |
+| Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 67cdadd (the netlist of run 24), `make smoke-netlist`; commit eb5ff03, run 25 |
 | Planted faults | every fault caught | M02 to M06 caught, M01 shown equivalent; T01 to T06 caught by the six newest top-level scenarios | commit eb5ff03, `.ci/run` (M01 shown at commit 7091320); commit 3e01cdb with the table of c4936dc, run 21 |
 
 Out-of-context figures of each unit, seed 1, from `make ooc` at commit
@@ -117,11 +118,8 @@ clocks of a two-clock unit at the one target):
 Each entry is a missed target, a failing or missing test, an unbuilt part or a
 known weakness, with its reason.
 
-1. The release targets were run one by one on the current RTL (run 24 for
-   the full-size flow and `make smoke-netlist`, run 22 for the full-length
-   runs, and `make coverage`), not as one `make release` from a clean
-   checkout. The RTL has not changed since runs 22 and 18; the netlist has
-   (item 19).
+1. `make -j4 release` passed as one run from a clean checkout of commit
+   eb5ff03 (run 25, 88 minutes), on a machine shared with other runs.
    The netlist smoke test runs in Verilator, which has no unknown state,
    because Icarus had not finished compiling the netlist after 28 minutes
    (run 09). The four-state check runs on the elaborated RTL only.
