@@ -164,8 +164,8 @@ commit 67cdadd with the strips of commit 13d1f73, all fourteen seeds run (1
 to 4 and 31 to 40) routed with every pipe cell (58,243) in columns 32 to 95
 and met every clock and every check, with the pipe clock between 91.9 and
 107.8 MHz (run 24). The heap placer still piles each outer strip's logic against the die's
-middle-half edges (86 to 89 % of the LUT sites in columns 32 to 39, 48 to
-57 % in columns 72 to 79).
+middle-half edges (78 to 91 % of the LUT sites in columns 32 to 39, 45 to
+63 % in columns 72 to 79, run 24).
 
 How the floorplan got there:
 

@@ -126,7 +126,7 @@ known weakness, with its reason.
 2. R10 of the design review (pipes in the middle half) is met since run
    24, by `FLOORPLAN=strips`, which holds each pipe's units to four strips
    of 16 columns along its data flow. The heap placer's legaliser still piles
-   each strip's logic against its outer edge (up to 89 % of the LUT sites in
+   each strip's logic against its outer edge (up to 91 % of the LUT sites in
    columns 32 to 39 against 45 to 63 % in 72 to 79). In run 24 all fourteen
    seeds (1 to 4 and 31 to 40) met every clock, with the pipe clock between
    91.9 and 107.8 MHz (5 to 23 % above 87.5 MHz).
