@@ -262,6 +262,10 @@ k   Port counter          k   Pipe counter
 10  transmit errors
 === ===================== === ==========================================
 
+A receive error (k = 4) is a frame whose eop word carries ``rx_err`` or a
+frame cut before its grant by a receive-clock loss or an rx reset, which has no
+eop word. A frame cut after its grant counts as aborted (k = 7).
+
 Other indices read zero. A read of a low word returns it and keeps the high
 word of the same counter in a snapshot register, and a read of any high word
 returns that snapshot. A 64-bit read is therefore atomic when the low word is

@@ -93,9 +93,12 @@ Each receive port has a 16 KiB buffer of 2,048 words in eight DP16KD blocks.
 The writer appends the words of a frame and commits the frame when its eop word
 arrives with no error bit set. A frame that has not been granted and turns out
 bad (``fcs_err``, ``len_err``, ``rx_err``) is rewound, so its words are freed
-and the next frame overwrites them. A frame whose first word finds fewer than
-192 free words is dropped whole and counted as a buffer-full drop, and the
-writer discards words up to its eop.
+and the next frame overwrites them. A frame that is cut before its grant,
+because its receive FIFO went down (receive-clock loss or rx reset) or a word
+arrived that cannot continue it, is rewound the same way and counted as a
+receive error. A frame whose first word finds fewer than 192 free words is
+dropped whole and counted as a buffer-full drop, and the writer discards words
+up to its eop.
 
 A frame is eligible for the arbiter when
 

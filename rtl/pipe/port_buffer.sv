@@ -115,6 +115,7 @@ module port_buffer
   logic [7:0]  event_words;
   logic        event_full_drop;
   logic        event_abort;
+  logic        event_cut;
 
   // an overlong frame still has words to drop after the cut
   write_state_t cut_state;
@@ -159,6 +160,7 @@ module port_buffer
     event_words         = frame_words + 8'd1;
     event_full_drop     = 1'b0;
     event_abort         = 1'b0;
+    event_cut           = 1'b0;
 
     if (header_pending) begin
       write_enable  = 1'b1;
@@ -224,6 +226,7 @@ module port_buffer
               write_state_next   = cut_state;
             end else if (withdraw == 2'd2) begin
               write_pointer_next = frame_start;
+              event_cut          = 1'b1;
               write_state_next   = cut_state;
             end else begin
               withdraw_next = withdraw + 2'd1;
@@ -474,7 +477,7 @@ module port_buffer
       events.rx_bytes        <= (event_eop && !word_bad) ? {event_words, 3'd0} - 11'(rx_word.empty) : 11'd0;
       events.rx_fcs_error    <= event_eop && rx_word.fcs_err;
       events.rx_length_error <= event_eop && rx_word.len_err;
-      events.rx_error        <= event_eop && rx_word.rx_err;
+      events.rx_error        <= (event_eop && rx_word.rx_err) || event_cut;
       events.rx_full_drop    <= event_full_drop;
       events.rx_clock_loss   <= rx_lost && !rx_lost_seen;
       events.rx_aborted      <= event_abort || underrun;
