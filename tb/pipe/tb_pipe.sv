@@ -830,26 +830,29 @@ module tb_pipe;
 
   task automatic adjust_for_cut();
     int     p, egress_counters;
-    longint lost, lost_bytes;
+    longint lost, lost_bytes, rewound;
     p = cut_port - FIRST_PORT;
     egress_counters = CNT_PORT_STRIDE * (FIRST_EGRESS + p);
     lost = 0;
     lost_bytes = 0;
+    rewound = 0;
     foreach (frames[p][i])
       if (frames[p][i].lost) begin
         lost++;
         lost_bytes += longint'(frames[p][i].data.size());
+        if (frames[p][i].popped != 0 && !frames[p][i].granted) rewound++;
       end
     expected_counter[CNT_PORT_STRIDE * cut_port + CNT_RX_FRAMES] -= lost;
     expected_counter[CNT_PORT_STRIDE * cut_port + CNT_RX_BYTES]  -= lost_bytes;
     expected_counter[CNT_PORT_STRIDE * cut_port + CNT_RX_CLOCK_LOSS] += cut_mode == "lost" ? 64'd1 : 64'd0;
+    expected_counter[CNT_PORT_STRIDE * cut_port + CNT_RX_ERRORS]  += rewound;
     expected_counter[CNT_PORT_STRIDE * cut_port + CNT_RX_ABORTED] += longint'(frames_cut[p]);
     expected_counter[egress_counters + CNT_TX_FRAMES] -= lost;
     expected_counter[egress_counters + CNT_TX_BYTES]  -= lost_bytes;
     expected_counter[egress_counters + CNT_TX_ERRORS] += longint'(frames_cut[p]);
     expected_counter[PIPE_COUNTERS + CNT_PASSED]      -= longint'(frames_absent[p]);
-    $display("%s pipe %0d: port %0d lost %0d frames, %0d absent, %0d cut with err", case_name, INDEX, cut_port, lost,
-             frames_absent[p], frames_cut[p]);
+    $display("%s pipe %0d: port %0d lost %0d frames, %0d absent, %0d rewound, %0d cut with err", case_name, INDEX,
+             cut_port, lost, frames_absent[p], rewound, frames_cut[p]);
     if (lost == 0) fail("the cut never happened");
   endtask
 
