@@ -21,7 +21,7 @@ SEEDS := 1 2 3 4
 GOLDEN_ADDRESS := 0x00400000
 
 .PHONY: all ci release smoke-netlist lint elab pipe mac regs mutants mutants-top model-test unit sim sim-full smoke synth pack ooc full pins pins-selftest \
-        gray-selftest timing-selftest pack-selftest floorplan-selftest globals-selftest clean coverage FORCE
+        gray-selftest timing-selftest hold-probe pack-selftest floorplan-selftest globals-selftest clean coverage FORCE
 
 all: ci
 
@@ -249,9 +249,28 @@ $(FULL)/seed%/verdict: $(FULL)/seed%/routed.ok
 # SELF-TESTS OF THE CHECKS
 timing-selftest:
 	python3 flow/selftest.py --cases tests/cases/pins --prefix timing_ \
-	  --default report.json=tests/cases/pins/timing_good.json -- \
-	  python3 flow/check_timing.py --report {report_json} \
+	  --default report.json=tests/cases/pins/timing_good.json --default nextpnr.log=tests/cases/pins/timing_good.log -- \
+	  python3 flow/check_timing.py --report {report_json} --log {nextpnr_log} \
 	  --cells $(TRELLIS_DB)/ECP5/timing/speed_8/cells.json --clocks 11
+
+# nextpnr's hold analysis on two flops with one clock delayed through LUTs. It reports the
+# safe order (late launch) as a violation and passes the hazard (late capture), which
+# doc/clocks.rst records. nextpnr exits 1 on the reported violation, so the logs decide.
+HOLD_PROBE := $(BUILD)/hold_probe
+hold-probe:
+	@mkdir -p $(HOLD_PROBE)
+	yosys -q -p "read_verilog tests/cases/hold/hold_probe.v; synth_ecp5 -top hold_probe -json $(HOLD_PROBE)/late_launch.json"
+	yosys -q -p "read_verilog -DLATE_CAPTURE tests/cases/hold/hold_probe.v; synth_ecp5 -top hold_probe -json $(HOLD_PROBE)/late_capture.json"
+	for order in late_launch late_capture; do \
+	  nextpnr-ecp5 $(DEVICE) --json $(HOLD_PROBE)/$$order.json --lpf tests/cases/hold/hold_probe.lpf --seed 1 \
+	    --log $(HOLD_PROBE)/$$order.log > /dev/null 2>&1 || echo "$$order: nextpnr exit $$?"; \
+	  grep -q "Routing complete" $(HOLD_PROBE)/$$order.log || { echo "hold-probe: $$order did not route"; exit 1; }; \
+	done
+	grep -q "Hold/min time violation for path" $(HOLD_PROBE)/late_launch.log \
+	  || { echo "hold-probe: late launch no longer reported"; exit 1; }
+	! grep -q "Hold/min time violation" $(HOLD_PROBE)/late_capture.log \
+	  || { echo "hold-probe: late capture now reported"; exit 1; }
+	@echo "hold-probe: late launch reported as a hold violation, late capture not reported"
 
 pack-selftest:
 	python3 flow/selftest.py --cases tests/cases/pins --prefix pack_ \

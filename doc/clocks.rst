@@ -143,6 +143,33 @@ After power-on or a card reset the domains release in this order:
 Each FIFO moves only when both of its sides have seen the other side out of
 reset, so the order of steps 2 and 3 carries no hazard.
 
+Hold
+----
+
+Hold is judged by nextpnr's own analysis after routing. It checks every
+register input against launches from its own clock, and against clocks that
+nextpnr relates through a fabric path, with the minimum delays of the speed
+grade. It prints ``N Hold/min time violations`` and one line for each path only
+when it finds a violation, and then exits with status 1. ``flow/check_timing.py``
+fails a seed on any such line, and also when the log has no timing analysis
+after routing, because a missing count line would otherwise read as a pass.
+
+``make hold-probe`` routes two flops, one of them clocked through eight LUTs.
+With the delayed clock on the launching flop, which is safe for hold, nextpnr
+0.11.1 reports a violation. With the delayed clock on the capturing flop, which
+is a real hazard, it reports none. The clock-to-clock delay between related
+clocks therefore enters with the wrong sign, and nextpnr's hold check cannot be
+trusted across a fabric-derived clock. The image has none, because every clock
+reaches its flops on a primary clock net, and the probe fails if the behaviour
+changes.
+
+Since nextpnr prints no slack when it finds no violation, the check keeps an
+estimate beside it. Every same-clock endpoint's shortest routed arrival is
+compared with the largest hold time of any cell in the speed-8 database, with
+zero clock skew. Neither check covers the skew of the primary clock network,
+which nextpnr takes as zero, or hold at the pins, which the RGMII budgets
+cover. Crossings between unrelated clocks are not hold paths.
+
 Clock crossings
 ---------------
 

@@ -135,9 +135,14 @@ known weakness, with its reason.
    whole middle half (runs 11 to 20) did not route; they gathered both pipes'
    logic in the left half of the middle (run 23) and held cells by names that
    did not follow the hierarchy (item 19).
-3. Hold is checked by `flow/check_timing.py` with zero clock skew and the
-   largest hold time of the speed-8 database, because nextpnr reports no hold
-   slack. The figure is an estimate.
+3. Hold is judged by nextpnr's own analysis, which reported no violation on
+   seeds 1 to 4 of run 26, and `flow/check_timing.py` fails a seed on any
+   reported violation. nextpnr prints no slack, so the hold figure in the
+   status table is the estimate of the same script (zero skew, largest hold
+   time of the speed grade). `make hold-probe` shows that nextpnr 0.11.1
+   takes the delay between fabric-related clocks with the wrong sign
+   (`doc/clocks.rst`). The image has no fabric-derived clock, and neither
+   check covers the skew of the primary clock network.
 4. Only the Gray-coded buses (40) are bound-checked in the routed delays.
    Single-bit synchronizer inputs, the register bridge's held address and
    data, and the quasi-static configuration levels are listed in
