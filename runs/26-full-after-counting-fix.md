@@ -1,0 +1,39 @@
+# Run 26: seeds 1 to 4 on the netlist of commit 3e03572
+
+`make -j4 full` (FLOORPLAN=strips, seeds 1 to 4) on a new machine with an
+empty build folder, on the netlist of commit 3e03572, which counts a frame
+cut before its grant as a receive error. The netlist grew from 46,686 to
+46,534 TRELLIS_COMB after packing and kept 36,542 flops and 119 block RAMs.
+
+| Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| pipe_clk | 87.5 | 100.3 | 107.3 | 103.7 | 98.5 |
+| tx_clk | 125.0 | 149.6 | 154.0 | 143.2 | 146.0 |
+| clk25 | 25.0 | 96.4 | 96.2 | 96.9 | 97.4 |
+| rx clocks, lowest | 125.0 | 176.1 | 172.7 | 189.0 | 186.8 |
+
+The summary read `committed seed seed1 and seed2, seed3, seed4 meet every
+check`, with 0 of 58,093 pipe cells outside columns 32 to 95 on each seed
+and 40 Gray buses within 2.11 ns of their 8 ns bound.
+
+## Hold from nextpnr
+
+The four logs were read again by `flow/check_timing.py` of commit 8d55295,
+which now fails on nextpnr's own hold lines. None of the four logs has a
+`Hold/min time violations` line, and each has its timing analysis after
+routing:
+
+```
+hold estimate: 94487 endpoints, worst slack 0.273 ns at pipe_b.buffers[0].buffer.memory.0.7_DIA8_TRELLIS_FF_Q.LSR
+hold (nextpnr): no violation reported
+```
+
+The estimate's worst slack was 0.273, 0.277, 0.277 and 0.090 ns on seeds 1
+to 4. `make hold-probe` showed that nextpnr 0.11.1 reports a hold violation
+when the launching flop has the later clock (safe) and none when the
+capturing flop has it (a hazard), so its check is not trusted across
+fabric-derived clocks, of which the image has none.
+
+These seeds ran before the verdict had the nextpnr hold check, so their
+verdict files were written by the earlier script. The crossing check was
+not part of this run.
