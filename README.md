@@ -180,9 +180,13 @@ known weakness, with its reason.
     128, because the statistics unit needs 3 rather than 12.
 11. The statistics carry past 2^32 has not been run at a legal event rate
     (about 540 million cycles).
-12. A frame cut by a receive-clock loss or a receive reset has no eop word, so
-    it counts under `rx_aborted` when it was granted but under no receive
-    error counter.
+12. A frame cut by a receive-clock loss or a receive reset before its grant
+    counts as a receive error since commit 3e03572, and the pipe testbench
+    expects it (commit 3e5c703). The model has no clock-loss event, the MAC
+    testbench has no port buffer, and the top-level `pull_early` scenario was
+    not changed or rerun for it, so these three do not yet check the count.
+    The same commit also counts a word that cannot continue a frame (a new
+    sop, an overlong frame) as a receive error, which no test covers.
 13. The free-space check of the arbiter asks for 193 free TX FIFO words rather
     than 192, because it is registered. This is one word more conservative
     than the specification.
