@@ -173,31 +173,62 @@ cover. Crossings between unrelated clocks are not hold paths.
 Clock crossings
 ---------------
 
-Every crossing goes through a synchronizer or a Gray-coded pointer. The routed
-delay bound is one period of the destination clock. ``flow/check_gray.py``
-checks it from nextpnr's detailed timing report for every net named ``*gray*``
-that crosses a domain, both the longest bit and the spread between bits. The
-single-bit synchronizers are not checked, because one bit cannot be torn.
+Every signal that leaves one clock domain for another lands on the first flop
+of a two-flop synchronizer, on a register that a synchronized request loads, on
+a RAM read behind a synchronized pointer, or on an asynchronous reset input.
+``flow/check_crossings.py`` finds every crossing in the routed netlist and
+checks it against the table below, which the script reads. Nothing in it is
+decided by a net or cell name.
 
-===================== ================ ======================================= ==================== ========
-From                  To               Signal                                  Method               Bound
-===================== ================ ======================================= ==================== ========
-rx[i]                 pipe             receive FIFO write pointer              Gray, two flops      11.4 ns
-pipe                  rx[i]            receive FIFO read pointer               Gray, two flops      8.0 ns
-rx[i], pipe           pipe, rx[i]      receive FIFO side out of reset          two flops            11.4 ns
-rx[i]                 pipe             RXC activity toggle                     two flops            11.4 ns
-pipe                  tx               TX FIFO write pointer                   Gray, two flops      8.0 ns
-tx                    pipe             TX FIFO read pointer                    Gray, two flops      11.4 ns
-pipe                  tx               start-token count                       Gray, two flops      8.0 ns
-pipe, tx              tx, pipe         TX FIFO side out of reset               two flops            8.0 ns
-reg                   rx[i]            port enable                             quasi-static level   8.0 ns
-reg                   pipe             bus request, data held                  handshake            11.4 ns
-pipe                  reg              bus acknowledge, read data held         handshake            40 ns
-pipe                  reg              rx_lost, scrubber done                  two flops            40 ns
-pins                  reg              SPI, CARD_RESET_N, PHY interrupts, MDIO two flops            40 ns
-PLL LOCK              reg              lock filter                             asynchronous clear,  40 ns
-                                                                               two flops
-reg                   pipe, tx, rx[i]  reset requests                          asynchronous assert, 8.0 ns
-                                                                               release on two flops
-pipe, tx              reg              released resets for status              two flops            40 ns
-===================== ================ ======================================= ==================== ========
+A crossing is any path, direct or through LUTs, from a flop, a RAM output, an
+I/O register, a pin or a PLL LOCK output to a flop, RAM write port or I/O
+register clocked by another domain. The domain of a cell is the global buffer
+that drives its clock. The PLL outputs are told apart by frequency, and the
+oscillator is the pin clock that feeds the PLLs. A pad that reaches its own
+I/O register (RGMII receive) is covered by the RGMII receive budget in the
+timing budgets and is not counted.
+
+The methods are recognised from the structure:
+
+- two flops. The crossing lands on the data input of a flop, with no logic,
+  and that flop drives only data inputs of flops on the same clock.
+- held data. The crossing lands on the data input of a flop whose enable comes,
+  through logic and at most three flops of its own clock, from the second flop
+  of a synchronizer.
+- RAM read. The crossing starts at a RAM output (LUT RAM or block RAM) and lands
+  on the data input of a flop.
+- asynchronous reset. The crossing lands on the LSR input of a flop set to
+  asynchronous reset.
+
+The LUTs column gives the most LUTs that may sit between the source and the
+first destination flop. The routed delay is the sum of the routed net delays
+from the detailed net timings plus, for every LUT on the path, the slowest
+combinational arc of that slice mode in the speed-grade timing database.
+
+===================== ================ ========================================= ================== ==== ========
+From                  To               Signal                                    Method             LUTs Bound
+===================== ================ ========================================= ================== ==== ========
+rx[i]                 pipe             receive FIFO write pointer, side out of   two flops          0    8.0 ns
+                                       reset, RXC activity toggle
+pipe                  rx[i]            receive FIFO read pointer, side out of    two flops          0    8.0 ns
+                                       reset
+pipe                  tx               TX FIFO write pointer, start-token count, two flops          0    8.0 ns
+                                       side out of reset
+tx                    pipe             TX FIFO read pointer, side out of reset   two flops          0    8.0 ns
+reg                   rx[i]            port enable                               two flops          0    8.0 ns
+reg                   pipe             bus request                               two flops          0    11.4 ns
+pipe                  reg              bus acknowledge, rx_lost, scrubber done,  two flops          0    11.4 ns
+                                       released resets for status
+tx                    reg              released reset for status                 two flops          0    8.0 ns
+pins                  reg              SPI, CARD_RESET_N, PHY interrupts, MDIO   two flops          1    40 ns
+reg                   pipe             bus address and write data                held data          2    11.4 ns
+pipe                  reg              bus read data                             held data          2    40 ns
+rx[i]                 pipe             receive FIFO memory                       RAM read           0    11.4 ns
+pipe                  tx               TX FIFO memory                            RAM read           0    8.0 ns
+reg                   pipe             reset requests                            asynchronous reset 1    11.4 ns
+reg                   tx               reset request                             asynchronous reset 1    8.0 ns
+reg                   rx[i]            reset requests                            asynchronous reset 3    8.0 ns
+pipe                  rx[i]            rx_lost, card reset of the pipe domain    asynchronous reset 2    8.0 ns
+PLL LOCK              reg              lock filter                               asynchronous reset 1    40 ns
+PLL LOCK              pipe, tx         loss of lock                              asynchronous reset 1    8.0 ns
+===================== ================ ========================================= ================== ==== ========

@@ -2,8 +2,9 @@
 
 `make -j4 full` (FLOORPLAN=strips, seeds 1 to 4) on a new machine with an
 empty build folder, on the netlist of commit 3e03572, which counts a frame
-cut before its grant as a receive error. The netlist grew from 46,686 to
-46,534 and the same 36,542 flops and 119 block RAMs.
+cut before its grant as a receive error. The packed netlist has 46,534
+TRELLIS_COMB against 46,686 in run 24, and the same 36,542 flops and 119
+block RAMs.
 
 | Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
 |---|---|---|---|---|---|
