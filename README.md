@@ -75,7 +75,7 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 | rx clocks 0 to 7 | 125 MHz | 170.3 MHz or more on every seed | commit 13d1f73, run 24 |
 | clk25 | 25 MHz | 95.9 to 105.2 MHz | commit 13d1f73, run 24 |
 | Every global net routed | 11 of 11 | 11 of 11 on every seed | commit 13d1f73, run 24 |
-| Hold | met | met on every seed, worst estimate +0.090 ns | commit 13d1f73, run 24 |
+| Hold | met | no violation reported by nextpnr on seeds 1 to 4; worst estimate +0.090 ns | commit 3e03572, run 26 (read by the check of 8d55295) |
 | Gray-bus routed delay | under one destination period | 40 buses on every seed, longest 1.85 ns of 8 ns | commit 13d1f73, run 24 |
 | Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit 13d1f73, run 24 |
 | Other seeds of the release flow | | seeds 31 to 40 also met every clock and check | commit 13d1f73, run 24 |
@@ -221,3 +221,12 @@ known weakness, with its reason.
     against 32,465) because nothing is shared across module boundaries, and
     the floorplan check fails a cell from a pipe source under another name
     (commit f9868c3).
+20. The full-length runs of `make sim-full` send frames that the testbench
+    makes itself, with empty tables, so every frame passes untouched. No
+    full-length run rewrites a C-SID, deletes an SRH or drops an exception
+    under load, and latency is measured only on frames that leave as they
+    came in, with the 20 us bound applied by egress size. The 1,518-byte
+    frame whose SRH is deleted in case `r8_largest_srh` is not measured, and
+    no directed case builds the worst case of the latency budget (served
+    last of four aligned maximum frames). The model's generators
+    `long_min` and `long_mixed` exist but no target runs them.
