@@ -232,3 +232,18 @@ pipe                  rx[i]            rx_lost, card reset of the pipe domain   
 PLL LOCK              reg              lock filter                               asynchronous reset 1    40 ns
 PLL LOCK              pipe, tx         loss of lock                              asynchronous reset 1    8.0 ns
 ===================== ================ ========================================= ================== ==== ========
+
+The check is not yet part of the verdict. On seeds 1 to 4 of run 26 it finds
+the same crossings of every class on every seed but fails with 104 findings,
+for two reasons:
+
+- nextpnr's detailed net timings carry no delay for a net that no clocked
+  startpoint times, so the crossings from PLL LOCK, the reset requests and the
+  bus read data have no routed delay to compare.
+- The reset requests reach their LSR inputs through one to three LUTs (for
+  example rx_lost with the soft-reset bit), not straight from a flop as the
+  resets section states, so a glitch on those gates could reset a domain.
+
+The held-data bound of one destination period is not yet derived against the
+request's synchronizer. ``flow/check_gray.py`` stays beside this check for the
+spread between the bits of a Gray bus.

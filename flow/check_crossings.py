@@ -1,0 +1,406 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import json
+import re
+import sys
+
+SEQUENTIAL_TYPES = {"TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW", "DP16KD", "IOLOGIC", "TRELLIS_IO",
+                    "DCCA", "EHXPLLL", "USRMCLK"}
+DATA_PINS = {"M", "DI"}
+LUT_DELAY = {None: "SLOGICB", "LOGIC": "SLOGICB", "CCU2": "SCCU2C", "DPRAM": "SDPRAME"}
+
+
+class Unparsed(Exception):
+    pass
+
+
+# CROSSING TABLE
+def read_table(path):
+    text = open(path).read()
+    section = re.search(r"^Clock crossings\n-+\n(.*?)(?=^\S.*\n-+\n|\Z)", text, re.M | re.S)
+    if not section:
+        raise Unparsed(f"{path} has no Clock crossings section")
+    lines = section.group(1).splitlines()
+    borders = [number for number, line in enumerate(lines) if re.fullmatch(r"=+( +=+)+", line)]
+    if len(borders) != 3:
+        raise Unparsed(f"{path}: the crossing table is not a simple table with a header")
+    spans = [match.span() for match in re.finditer(r"=+", lines[borders[0]])]
+
+    def cut(line):
+        return [line[start:end if index + 1 < len(spans) else None].strip()
+                for index, (start, end) in enumerate(spans)]
+
+    header = [cell.lower() for cell in cut(lines[borders[0] + 1])]
+    expected = ["from", "to", "signal", "method", "luts", "bound"]
+    if header != expected:
+        raise Unparsed(f"{path}: crossing table columns are {header}, expected {expected}")
+    rows = []
+    for line in lines[borders[1] + 1:borders[2]]:
+        cells = cut(line)
+        if not cells[0] and rows:
+            for index, cell in enumerate(cells):
+                if cell:
+                    rows[-1][index] += " " + cell
+        else:
+            rows.append(cells)
+    classes = []
+    for source, destination, signal, method, luts, bound in rows:
+        match = re.fullmatch(r"([0-9.]+) ns", bound)
+        if not match or not luts.isdigit() or method not in METHODS:
+            raise Unparsed(f"{path}: crossing table row does not parse: {source} | {destination} | {method} | "
+                           f"{luts} | {bound}")
+        classes.append({"from": source, "to": destination, "signal": signal, "method": method,
+                        "luts": int(luts), "bound": float(match.group(1)), "count": 0, "longest": 0.0})
+    return classes
+
+
+METHODS = {"two flops", "held data", "RAM read", "asynchronous reset"}
+
+
+# NETLIST
+class Netlist:
+    def __init__(self, path):
+        modules = json.load(open(path)).get("modules", {})
+        if len(modules) != 1:
+            raise Unparsed(f"{path}: expected one flattened module, found {len(modules)}")
+        self.cells = next(iter(modules.values())).get("cells")
+        if not self.cells:
+            raise Unparsed(f"{path} has no cells")
+        self.driver = {}
+        self.sinks = collections.defaultdict(list)
+        for name, cell in self.cells.items():
+            if cell.get("type") not in SEQUENTIAL_TYPES:
+                raise Unparsed(f"cell {name} of type {cell.get('type')} is not understood")
+            for port, bits in cell["connections"].items():
+                direction = cell["port_directions"].get(port)
+                for bit in bits:
+                    if isinstance(bit, str):
+                        if bit not in ("0", "1", "x", "z"):
+                            raise Unparsed(f"net bit {bit!r} on {name}.{port} does not parse")
+                        continue
+                    if not isinstance(bit, int) or direction not in ("input", "output", "inout"):
+                        raise Unparsed(f"net bit {bit!r} on {name}.{port} does not parse")
+                    if direction == "output":
+                        if bit in self.driver:
+                            raise Unparsed(f"net {bit} has two drivers")
+                        self.driver[bit] = (name, port)
+                    elif direction == "input":
+                        self.sinks[bit].append((name, port))
+        self.domains = self.clock_domains()
+
+    def bit(self, name, port):
+        bits = self.cells[name]["connections"].get(port) or []
+        return bits[0] if bits and isinstance(bits[0], int) else None
+
+    def mode(self, name):
+        return self.cells[name]["parameters"].get("MODE")
+
+    # A domain is the global buffer that drives the clock pin. The PLL outputs are told apart by
+    # frequency, and the oscillator is the pin clock that feeds the PLLs.
+    def clock_domains(self):
+        domains = {}
+        receive = 0
+        for name, cell in sorted(self.cells.items()):
+            if cell["type"] != "DCCA":
+                continue
+            output, source = self.bit(name, "CLKO"), self.bit(name, "CLKI")
+            if source not in self.driver:
+                raise Unparsed(f"global buffer {name} has no driven input")
+            driver = self.driver[source][0]
+            if self.cells[driver]["type"] == "EHXPLLL":
+                frequency = float(self.cells[driver]["attributes"].get("FREQUENCY_PIN_CLKOP", "0"))
+                kinds = {125.0: "tx", 87.5: "pipe"}
+                if frequency not in kinds:
+                    raise Unparsed(f"PLL {driver} runs at {frequency} MHz, which no domain uses")
+                domains[output] = (kinds[frequency], kinds[frequency])
+            elif any(self.cells[sink]["type"] == "EHXPLLL" for sink, _ in self.sinks[output]):
+                domains[output] = ("reg", "reg")
+            else:
+                domains[output] = ("rx[i]", f"rx{receive}")
+                receive += 1
+        return domains
+
+    def clock_pin(self, name, port):
+        cell = self.cells[name]
+        if cell["type"] in ("TRELLIS_FF", "IOLOGIC"):
+            return "CLK"
+        if cell["type"] == "TRELLIS_COMB":
+            return "WCK"
+        if cell["type"] == "DP16KD":
+            # In the 36-bit mode every data input belongs to the write port A and every output
+            # to the read port B.
+            wide = int(cell["parameters"].get("DATA_WIDTH_A", "0"), 2) == 36
+            if wide and port.startswith("DI"):
+                return "CLKA"
+            if wide and port.startswith("DO"):
+                return "CLKB"
+            return "CLK" + re.match(r"(?:DI|AD|CE|OCE|WE|CS|RST|DO)([AB])", port).group(1)
+        raise Unparsed(f"{name}.{port} has no clock pin")
+
+    def domain(self, name, port):
+        clock = self.bit(name, self.clock_pin(name, port))
+        if clock not in self.domains:
+            raise Unparsed(f"{name} is clocked by net {clock}, which is not a global clock")
+        return self.domains[clock]
+
+    def source(self, name, port):
+        cell = self.cells[name]
+        kind = cell["type"]
+        if kind == "TRELLIS_FF" and port == "Q":
+            return self.domain(name, port), "flop"
+        if kind == "TRELLIS_COMB" and self.mode(name) == "DPRAM" and port == "F":
+            return self.domain(name, port), "RAM"
+        if kind == "DP16KD" and port.startswith("DO"):
+            return self.domain(name, port), "RAM"
+        if kind == "IOLOGIC" and (port.startswith("RXDATA") or port == "INFF"):
+            return self.domain(name, port), "I/O register"
+        if kind == "TRELLIS_IO" and port == "O":
+            return ("pins", "pins"), "pin"
+        if kind == "EHXPLLL" and port == "LOCK":
+            return ("PLL LOCK", "PLL LOCK"), "lock"
+        return None
+
+    def capture(self, name, port):
+        cell = self.cells[name]
+        kind = cell["type"]
+        if kind == "TRELLIS_FF":
+            return port in ("M", "DI", "CE", "LSR")
+        if kind == "TRELLIS_COMB":
+            return self.mode(name) == "DPRAM" and (port in ("WD", "WRE") or port.startswith("WAD"))
+        if kind == "DP16KD":
+            return not port.startswith("CLK")
+        # The pad reaches its own I/O register on a dedicated path that the interface budget
+        # covers, so only the fabric side of IOLOGIC counts.
+        if kind == "IOLOGIC":
+            return port.startswith("TXDATA") or port in ("CE", "LSR")
+        return False
+
+    def arcs(self, name):
+        cell = self.cells[name]
+        inputs = [port for port, bits in cell["connections"].items()
+                  if bits and cell["port_directions"][port] == "input"]
+        outputs = [port for port, bits in cell["connections"].items()
+                   if bits and cell["port_directions"][port] == "output"]
+        if cell["type"] == "TRELLIS_COMB":
+            if self.mode(name) == "DPRAM":
+                return [port for port in inputs if port in ("A", "B", "C", "D")], ["F"], True
+            if self.mode(name) == "RAMW_BLOCK":
+                return inputs, outputs, False
+            return [port for port in inputs if port != "WCK"], outputs, True
+        if cell["type"] == "TRELLIS_RAMW":
+            return inputs, outputs, False
+        if cell["type"] == "IOLOGIC":
+            return ["PADDI"], ["INDD"], False
+        return None
+
+
+# ROUTED DELAYS
+def read_delays(path, netlist):
+    report = json.load(open(path))
+    nets = report.get("detailed_net_timings")
+    if not nets:
+        raise Unparsed(f"{path} has no detailed_net_timings section (run nextpnr with --detailed-timing-report)")
+    delays = {}
+    for net in nets:
+        try:
+            driver = (net["driver"], net["port"])
+            for endpoint in net["endpoints"]:
+                delays[driver + (endpoint["cell"], endpoint["port"])] = float(endpoint["delay"][1])
+        except (KeyError, TypeError, IndexError, ValueError):
+            raise Unparsed(f"{path}: net timing entry does not parse: {str(net)[:120]}")
+        if net["driver"] not in netlist.cells:
+            raise Unparsed(f"{path}: net {net.get('net')} is driven by {net['driver']}, which is not in the netlist")
+    return delays
+
+
+def lut_delays(path):
+    cells = json.load(open(path))
+    delays = {}
+    for mode, name in LUT_DELAY.items():
+        arcs = [max(arc["rising"] + arc["falling"]) for arc in cells.get(name, [])
+                if arc.get("type") == "IOPath" and arc["from_pin"] not in ("CLK", "WCK")]
+        if not arcs:
+            raise Unparsed(f"{path} has no combinational delays for {name}")
+        delays[mode] = max(arcs) / 1000.0
+    return delays
+
+
+# ARRIVALS THROUGH LOGIC
+def arrivals(netlist, delays, luts):
+    arrive = collections.defaultdict(dict)
+    for name, cell in netlist.cells.items():
+        for port, bits in cell["connections"].items():
+            if bits and isinstance(bits[0], int) and cell["port_directions"][port] == "output":
+                found = netlist.source(name, port)
+                if found:
+                    arrive[bits[0]][found[0]] = (0.0, 0, found[1], name, [])
+
+    combinational = {name for name in netlist.cells if netlist.arcs(name)}
+    waiting = dict.fromkeys(combinational, 0)
+    feeds = collections.defaultdict(list)
+    for name in combinational:
+        for port in netlist.arcs(name)[0]:
+            driver = netlist.driver.get(netlist.bit(name, port))
+            if driver and driver[0] in combinational and driver[1] in netlist.arcs(driver[0])[1]:
+                waiting[name] += 1
+                feeds[driver[0]].append(name)
+    ready = [name for name, count in waiting.items() if count == 0]
+    done = 0
+    while ready:
+        name = ready.pop()
+        done += 1
+        inputs, outputs, is_lut = netlist.arcs(name)
+        step = luts[netlist.mode(name)] if is_lut else 0.0
+        merged = {}
+        for port in inputs:
+            bit = netlist.bit(name, port)
+            for domain, (delay, count, kind, origin, missing) in arrive.get(bit, {}).items():
+                route = delays.get(netlist.driver[bit] + (name, port))
+                lost = missing + ([(netlist.driver[bit], name, port)] if route is None else [])
+                candidate = (delay + (route or 0.0) + step, count + is_lut, kind, origin, lost)
+                if domain not in merged or candidate[:2] > merged[domain][:2]:
+                    merged[domain] = candidate
+        for port in outputs:
+            bit = netlist.bit(name, port)
+            for domain, value in merged.items():
+                if bit is not None and (domain not in arrive[bit] or value[:2] > arrive[bit][domain][:2]):
+                    arrive[bit][domain] = value
+        for after in feeds[name]:
+            waiting[after] -= 1
+            if waiting[after] == 0:
+                ready.append(after)
+    if done != len(combinational):
+        raise Unparsed(f"{len(combinational) - done} cells sit on combinational loops")
+    return arrive
+
+
+# CLASSES BY STRUCTURE
+def crossings(netlist, delays, arrive):
+    found = []
+    for name, cell in netlist.cells.items():
+        for port, bits in cell["connections"].items():
+            if not bits or not isinstance(bits[0], int) or cell["port_directions"][port] != "input":
+                continue
+            if not netlist.capture(name, port):
+                continue
+            bit = bits[0]
+            destination = netlist.domain(name, port)
+            for source, (delay, count, kind, origin, missing) in arrive.get(bit, {}).items():
+                if source == destination:
+                    continue
+                route = delays.get(netlist.driver[bit] + (name, port))
+                lost = missing + ([(netlist.driver[bit], name, port)] if route is None else [])
+                found.append({"from": source, "to": destination, "kind": kind, "origin": origin, "cell": name,
+                              "port": port, "luts": count, "delay": delay + (route or 0.0), "missing": lost})
+    return found
+
+
+def classify(netlist, found):
+    def data_sinks(name):
+        return netlist.sinks.get(netlist.bit(name, "Q"), [])
+
+    def first_stage(crossing):
+        name = crossing["cell"]
+        if crossing["port"] not in DATA_PINS or crossing["kind"] == "RAM":
+            return False
+        sinks = data_sinks(name)
+        clock = netlist.bit(name, "CLK")
+        return bool(sinks) and all(netlist.cells[sink]["type"] == "TRELLIS_FF" and port in DATA_PINS
+                                   and netlist.bit(sink, "CLK") == clock for sink, port in sinks)
+
+    first = {crossing["cell"] for crossing in found if first_stage(crossing)}
+    second = {sink for name in first for sink, _ in data_sinks(name)}
+
+    # A held register is loaded by an enable that comes, through logic and at most three flops of
+    # its own clock, from the second flop of a synchronizer.
+    def synchronized_enable(name):
+        start = netlist.bit(name, "CE")
+        seen = set()
+        frontier = [(start, 0)]
+        while frontier:
+            bit, depth = frontier.pop()
+            if bit is None or bit in seen or bit not in netlist.driver:
+                continue
+            seen.add(bit)
+            driver, port = netlist.driver[bit]
+            if driver in second:
+                return True
+            if netlist.cells[driver]["type"] == "TRELLIS_FF" and depth < 3:
+                frontier += [(netlist.bit(driver, pin), depth + 1) for pin in ("M", "DI", "CE")]
+            elif netlist.arcs(driver) and netlist.cells[driver]["type"] == "TRELLIS_COMB":
+                frontier += [(netlist.bit(driver, pin), depth) for pin in netlist.arcs(driver)[0]]
+        return False
+
+    for crossing in found:
+        cell = netlist.cells[crossing["cell"]]
+        if crossing["port"] == "LSR" and cell["parameters"].get("SRMODE") == "ASYNC":
+            crossing["method"] = "asynchronous reset"
+        elif crossing["kind"] == "RAM" and crossing["port"] in DATA_PINS:
+            crossing["method"] = "RAM read"
+        elif crossing["cell"] in first:
+            crossing["method"] = "two flops"
+        elif crossing["port"] in DATA_PINS and synchronized_enable(crossing["cell"]):
+            crossing["method"] = "held data"
+        else:
+            crossing["method"] = "unsynchronized"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="routed JSON written by nextpnr --write")
+    parser.add_argument("--report", required=True, help="nextpnr report with --detailed-timing-report")
+    parser.add_argument("--table", default="doc/clocks.rst")
+    parser.add_argument("--cells", required=True, help="Trellis cell timing of the speed grade")
+    args = parser.parse_args()
+
+    classes = read_table(args.table)
+    netlist = Netlist(args.netlist)
+    delays = read_delays(args.report, netlist)
+    found = crossings(netlist, delays, arrivals(netlist, delays, lut_delays(args.cells)))
+    classify(netlist, found)
+
+    failures = []
+    for crossing in found:
+        what = (f"{crossing['origin']} ({crossing['from'][1]}) -> {crossing['cell']}.{crossing['port']} "
+                f"({crossing['to'][1]})")
+        rows = [row for row in classes if crossing["from"][0] in row["from"].split(", ")
+                and crossing["to"][0] in row["to"].split(", ") and row["method"] == crossing["method"]]
+        if not rows:
+            failures.append(f"unlisted crossing {crossing['from'][0]} -> {crossing['to'][0]}, "
+                            f"{crossing['method']}, {crossing['luts']} LUTs: {what}")
+            continue
+        row = rows[0]
+        row["count"] += 1
+        if crossing["missing"]:
+            driver, cell, port = crossing["missing"][0]
+            failures.append(f"no routed delay in the report from {driver[0]}.{driver[1]} to {cell}.{port}: {what}")
+            continue
+        row["longest"] = max(row["longest"], crossing["delay"])
+        if crossing["luts"] > row["luts"]:
+            failures.append(f"{crossing['luts']} LUTs where {row['method']} allows {row['luts']}: {what}")
+        if crossing["delay"] > row["bound"]:
+            failures.append(f"{crossing['delay']:.2f} ns over the {row['bound']} ns bound of {row['method']}: {what}")
+
+    print(f"{'from':<9} {'to':<16} {'method':<19} {'count':>5} {'longest':>8} {'bound':>8}")
+    for row in classes:
+        print(f"{row['from']:<9} {row['to']:<16} {row['method']:<19} {row['count']:>5} "
+              f"{row['longest']:>5.2f} ns {row['bound']:>5.1f} ns")
+    for failure in sorted(set(failures))[:20]:
+        print(f"FAIL: {failure}")
+    if failures:
+        print(f"crossings: fail, {len(failures)} findings")
+        return 1
+    print(f"crossings: pass, {len(found)} crossings")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Unparsed as error:
+        print(f"FAIL: {error}")
+        sys.exit(1)
+    except (OSError, KeyError, ValueError, IndexError, TypeError, AttributeError) as error:
+        print(f"ERROR: check_crossings could not run: {error}")
+        sys.exit(2)

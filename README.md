@@ -143,10 +143,15 @@ known weakness, with its reason.
    takes the delay between fabric-related clocks with the wrong sign
    (`doc/clocks.rst`). The image has no fabric-derived clock, and neither
    check covers the skew of the primary clock network.
-4. Only the Gray-coded buses (40) are bound-checked in the routed delays.
-   Single-bit synchronizer inputs, the register bridge's held address and
-   data, and the quasi-static configuration levels are listed in
-   `doc/clocks.rst` but their routed delays are not checked.
+4. Only the Gray-coded buses (40) are bound-checked in the verdict.
+   `flow/check_crossings.py` finds every crossing of the routed netlist by
+   the clocks of the cells at both ends and classes it by structure against
+   the table in `doc/clocks.rst`, but it is in no make target and has no
+   self-test yet. On seeds 1 to 4 of run 26 it fails with 104 findings:
+   nextpnr's report has no delay for the LOCK, reset-request and bus
+   read-data crossings, and the reset requests pass through one to three
+   LUTs before the asynchronous inputs, which is a glitch hazard not yet
+   removed from the RTL. The held-data bound is not yet derived.
 5. The receive data delay (DELAYG, 56 taps) rests on an assumed RXC insertion
    delay of 1.6 ns and an assumed 25 ps tap, marked in `doc/budgets.rst`.
    nextpnr models the global clock network without delay, so the flow cannot
