@@ -87,7 +87,7 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 | Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit 13d1f73, `.ci/run` |
 | MAC, register and statistics testbenches | pass | 14 of 14, 15 of 15 | commit 13d1f73, `.ci/run` |
 | Model tests | pass | 83 passed | commit 13d1f73, `.ci/run` |
-| CI time | 20 min | 15 min 42 s beside 13 nextpnr runs (commit 13d1f73), 18 min 18 s beside 7 nextpnr runs and a release run (commit eb5ff03), 17 of 17 stages | `.ci/run` |
+| CI time | 20 min | 7 min 42 s on an idle machine (commit afb4bd0), 15 min 42 s beside 13 nextpnr runs (commit 13d1f73), 18 min 18 s beside 7 nextpnr runs and a release run (commit eb5ff03), 17 of 17 stages | `.ci/run` |
 | Line coverage, all testbenches | 90 % | 97.4 % (2,578 of 2,647 lines at commit ef13f5f) | commit ef13f5f, `make coverage`; 97.4 % again at commit eb5ff03, run 25 |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` |
 | Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit 13d1f73, `.ci/run` |
