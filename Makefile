@@ -217,10 +217,10 @@ full: $(foreach seed,$(SEEDS),$(FULL)/seed$(seed)/verdict)
 	python3 flow/summarise_seeds.py --committed $(FULL)/seed$(COMMITTED_SEED) \
 	  $(foreach seed,$(SEEDS),$(FULL)/seed$(seed)) | tee $(FULL)/summary.txt
 
-$(FULL)/seed%/routed.ok: $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_REPAIR)
+$(FULL)/seed%/routed.ok: $(BUILD)/synth/$(TOP).json $(LPF) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_REPAIR) flow/net_delays.py
 	@mkdir -p $(@D)
-	status=0; PIPE_REGIONS=$(PIPE_REGIONS) timeout $(FULL_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) $(PLACER) --seed $* \
-	  --pre-place $(FLOORPLAN_SCRIPT) --report $(@D)/report.json --detailed-timing-report \
+	status=0; PIPE_REGIONS=$(PIPE_REGIONS) NET_DELAYS=$(@D)/net_delays.tsv timeout $(FULL_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) $(PLACER) --seed $* \
+	  --pre-place $(FLOORPLAN_SCRIPT) --post-route flow/net_delays.py --report $(@D)/report.json --detailed-timing-report \
 	  --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config --log $(@D)/nextpnr.log \
 	  > $(@D)/stdout.txt 2>&1 || status=$$?; \
 	  echo $$status > $(@D)/nextpnr.status
