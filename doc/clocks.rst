@@ -96,8 +96,13 @@ Sources
   its FIFO in reset. This source lives inside ``rx_port``.
 
 Every domain reset asserts asynchronously and releases on two flops of its own
-clock (``reset_release``). The requests are register-domain flops, so the
-asynchronous inputs see no decode glitches. The register-domain reset is the
+clock (``reset_release``). Each release chain takes its asynchronous input
+straight from one flop, never from a gate, because a gate that joins two
+asynchronous inputs can glitch. The request flops of the pipe, statistics and
+tx domains are in the register domain, and a drop of LOCK sets them
+asynchronously, so lock loss still resets at once. Each receive port joins its
+register-domain request and its own rx_lost in two pipe_clk flops, whose
+second flop drives the rx reset chain. The register-domain reset is the
 exception. It is synchronous to the oscillator, which always runs, so a glitch
 on CARD_RESET_N shorter than a register cycle is ignored.
 
@@ -113,7 +118,7 @@ pipe_a_rst_n     pipe      card, pipe PLL lock, soft bit 0             pipe_clk
 pipe_b_rst_n     pipe      card, pipe PLL lock, soft bit 1             pipe_clk
 stats_rst_n      pipe      card, pipe PLL lock, soft bit 3             pipe_clk
 tx_rst_n         tx        card, tx PLL lock, soft bit 2               tx_clk
-rx_arst_n[i]     rx[i]     card, soft bit 8+i                          in ``rx_port``
+rx_arst_n[i]     rx[i]     card, soft bit 8+i, RXC loss                rx_clk
 ================ ========= =========================================== ==================
 
 ``pipe_card_rst_n`` feeds the format-table scrubbers and the RXC loss monitors.
@@ -221,8 +226,8 @@ pipe                  reg              bus acknowledge, rx_lost, scrubber done, 
                                        released resets for status
 tx                    reg              released reset for status                 two flops          0    8.0 ns
 pins                  reg              SPI, CARD_RESET_N, PHY interrupts, MDIO   two flops          1    40 ns
-reg                   pipe             bus address and write data                held data          2    11.4 ns
-pipe                  reg              bus read data                             held data          2    40 ns
+reg                   pipe             bus address and write data                held data          2    22.2 ns
+pipe                  reg              bus read data                             held data          2    79.3 ns
 rx[i]                 pipe             receive FIFO memory                       RAM read           0    11.4 ns
 pipe                  tx               TX FIFO memory                            RAM read           0    8.0 ns
 reg                   pipe             reset requests                            asynchronous reset 1    11.4 ns

@@ -31,12 +31,20 @@ module rx_port
   // RESETS
   // The rx domain is reset asynchronously because its clock may be absent
   // while rx_lost holds it.
-  logic rx_rst_n;
-  logic pipe_side_rst_n;
+  logic       rx_rst_n;
+  logic       pipe_side_rst_n;
+  logic [1:0] rx_hold_n;
+
+  // The register-domain request and rx_lost are joined in two pipe_clk flops, so the
+  // rx reset chain takes its asynchronous input from one flop and never from a gate.
+  always_ff @(posedge pipe_clk or negedge rx_arst_n) begin
+    if (!rx_arst_n) rx_hold_n <= '0;
+    else            rx_hold_n <= {rx_hold_n[0] && !rx_lost, 1'b1};
+  end
 
   reset_sync rx_reset (
     .clk    (rx_clk),
-    .arst_n (rx_arst_n && !rx_lost),
+    .arst_n (rx_hold_n[1]),
     .rst_n  (rx_rst_n)
   );
 

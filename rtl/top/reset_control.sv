@@ -42,6 +42,11 @@ module reset_control (
   logic       pipe_b_request    = 1'b1;
   logic       stats_request     = 1'b1;
   logic [7:0] rx_request        = '1;
+  logic       tx_hold           = 1'b1;
+  logic       pipe_a_hold       = 1'b1;
+  logic       pipe_b_hold       = 1'b1;
+  logic       stats_hold        = 1'b1;
+  logic [7:0] rx_hold_n         = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge reg_clk) begin
@@ -108,12 +113,33 @@ module reset_control (
     pipe_b_request    <= card_reset || !pipe_lock_good || soft_reset[SOFT_PIPE_B];
     stats_request     <= card_reset || !pipe_lock_good || soft_reset[SOFT_STATS];
     rx_request        <= {8{card_reset}} | soft_reset[SOFT_RX +: 8];
+    rx_hold_n         <= ~({8{card_reset}} | soft_reset[SOFT_RX +: 8]);
+  end
+
+  // A drop of LOCK sets these copies at once, so every release chain takes its
+  // asynchronous input straight from one flop. A gate joining two asynchronous
+  // inputs could glitch.
+  always_ff @(posedge reg_clk or negedge tx_locked) begin
+    if (!tx_locked) tx_hold <= 1'b1;
+    else            tx_hold <= card_reset || !tx_lock_good || soft_reset[SOFT_TX];
+  end
+
+  always_ff @(posedge reg_clk or negedge pipe_locked) begin
+    if (!pipe_locked) begin
+      pipe_a_hold <= 1'b1;
+      pipe_b_hold <= 1'b1;
+      stats_hold  <= 1'b1;
+    end else begin
+      pipe_a_hold <= card_reset || !pipe_lock_good || soft_reset[SOFT_PIPE_A];
+      pipe_b_hold <= card_reset || !pipe_lock_good || soft_reset[SOFT_PIPE_B];
+      stats_hold  <= card_reset || !pipe_lock_good || soft_reset[SOFT_STATS];
+    end
   end
 
   // DOMAIN RELEASE
   reset_release tx_release (
     .clk     (tx_clk),
-    .request (tx_request || !tx_locked),
+    .request (tx_hold),
     .rst_n   (tx_rst_n)
   );
 
@@ -125,23 +151,23 @@ module reset_control (
 
   reset_release pipe_a_release (
     .clk     (pipe_clk),
-    .request (pipe_a_request || !pipe_locked),
+    .request (pipe_a_hold),
     .rst_n   (pipe_a_rst_n)
   );
 
   reset_release pipe_b_release (
     .clk     (pipe_clk),
-    .request (pipe_b_request || !pipe_locked),
+    .request (pipe_b_hold),
     .rst_n   (pipe_b_rst_n)
   );
 
   reset_release stats_release (
     .clk     (pipe_clk),
-    .request (stats_request || !pipe_locked),
+    .request (stats_hold),
     .rst_n   (stats_rst_n)
   );
 
-  assign rx_arst_n = ~rx_request;
+  assign rx_arst_n = rx_hold_n;
 
   // RESET STATUS
   // Each released reset is brought back into the register domain, so the register
