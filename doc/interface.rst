@@ -262,9 +262,21 @@ k   Port counter          k   Pipe counter
 10  transmit errors
 === ===================== === ==========================================
 
-A receive error (k = 4) is a frame whose eop word carries ``rx_err`` or a
-frame cut before its grant by a receive-clock loss or an rx reset, which has no
-eop word. A frame cut after its grant counts as aborted (k = 7).
+A receive error (k = 4) is counted
+
+- for every frame whose eop word carries ``rx_err``, and
+- for every frame cut in the port buffer before its grant, because its receive
+  FIFO went down (receive-clock loss or rx reset), a ``sop`` word arrived
+  before its eop, or its 191st word is not an eop.
+
+A cut frame is rewound. A frame cut after its grant is closed in place and
+counts as aborted (k = 7) instead. The rest of an overlong frame is discarded
+up to its eop word, which is still counted by its status bits (k = 0 to 4),
+so an overlong frame is counted both as a receive error and by the status of
+its end. Words outside a frame are dropped without a count. A frame of which
+no word reached the port buffer before its FIFO went down is not counted, and
+the loss itself counts under k = 6. A pipe reset empties the port buffers
+without counting.
 
 Other indices read zero. A read of a low word returns it and keeps the high
 word of the same counter in a snapshot register, and a read of any high word

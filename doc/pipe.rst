@@ -133,14 +133,17 @@ Event                   Counted when
 ``rx_bytes``            with ``rx_frame``, 8 x words - ``empty``
 ``rx_fcs_error``        an ``eop`` word with ``fcs_err``
 ``rx_length_error``     an ``eop`` word with ``len_err``
-``rx_error``            an ``eop`` word with ``rx_err``
+``rx_error``            an ``eop`` word with ``rx_err``, or a frame cut
+                        before its grant
 ``rx_full_drop``        a first word finds the buffer full
 ``rx_clock_loss``       ``rx_lost`` rises
 ``rx_aborted``          a granted frame ends with ``err`` from the buffer
 ======================= ====================================================
 
-A frame cut by a clock loss or a receive reset has no ``eop`` word, so it
-counts no receive error. It counts ``rx_aborted`` if it was granted.
+A frame is cut when its receive FIFO goes down (clock loss or receive reset),
+a ``sop`` word arrives before its ``eop``, or its 191st word is not an ``eop``.
+A frame cut before its grant is rewound and counts ``rx_error``. A frame cut
+after its grant is closed in place and counts ``rx_aborted`` instead.
 
 Arbiter
 -------

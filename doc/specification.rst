@@ -75,7 +75,7 @@ The receive MAC writes one 71-bit word per 8 bytes into its clock-domain FIFO:
 the 64 data bits in beat order, ``sop``, ``eop``, ``empty`` and three status
 bits that are valid on the eop word. ``fcs_err`` marks a bad FCS, ``len_err``
 a frame shorter than 64 or longer than 1,526 bytes with FCS, and ``rx_err`` a
-frame with RX_ER asserted or one cut by a receive-clock loss. An oversize frame
+frame with RX_ER asserted or one that overflowed the FIFO. An oversize frame
 is cut after 1,522 bytes, its eop word carries ``len_err``, and the rest is
 discarded up to the next idle. The port buffer stores the same word.
 

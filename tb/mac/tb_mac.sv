@@ -344,6 +344,86 @@ module tb_mac;
     end
   end
 
+  // PORT BUFFER VIEW
+  // The port buffer rewinds its open frame once rx_lost or a low fifo_ready has
+  // held for three pipe cycles, or when a sop word arrives inside it, and counts
+  // a receive error. An eop word with rx_err counts one as well. A pipe reset
+  // clears the buffer without a count.
+  localparam int REWIND_HOLD = 3;
+  bit   buffer_open = 1'b0;
+  int   buffer_words = 0;
+  int   buffer_id = -1;             // frame id from bytes 14 and 15, once the second word is in
+  int   cut_hold = 0;
+  int   short_cuts = 0;
+  int   receive_errors = 0;
+  int   clock_losses = 0;
+  int   cut_ids[$];
+  int   error_ids[$];
+  logic lost_before = 1'b0;
+  int   marked_id = -1;             // frame that the scenario cuts
+  bit   marked_loss = 1'b0;
+
+  task automatic buffer_cut();
+    receive_errors++;
+    cut_ids.push_back(buffer_id);
+    buffer_open = 1'b0;
+    cut_hold = 0;
+  endtask
+
+  always @(posedge pipe_clk) begin
+    if (!rx_pipe_rst_n) begin
+      buffer_open = 1'b0;
+      cut_hold = 0;
+    end else begin
+      if (rx_lost && !lost_before) clock_losses++;
+      if (rx_lost || !fifo_ready) begin
+        if (buffer_open) begin
+          cut_hold++;
+          if (cut_hold == REWIND_HOLD) buffer_cut();
+        end
+      end else begin
+        if (buffer_open && cut_hold != 0) short_cuts++;
+        cut_hold = 0;
+        if (fifo_read && fifo_valid) begin
+          if (fifo_word.sop && buffer_open) buffer_cut();
+          if (fifo_word.sop) begin
+            buffer_open  = 1'b1;
+            buffer_words = 0;
+            buffer_id    = -1;
+          end
+          if (buffer_open) begin
+            buffer_words++;
+            if (buffer_words == 2) buffer_id = int'({fifo_word.data[15:8], fifo_word.data[7:0]});
+            if (fifo_word.eop) begin
+              if (fifo_word.rx_err) begin
+                receive_errors++;
+                error_ids.push_back(buffer_id);
+              end
+              buffer_open = 1'b0;
+            end
+          end
+        end
+      end
+    end
+    lost_before = rx_lost;
+  end
+
+  // The marked frame must reach the buffer as an open frame and end there in
+  // exactly one receive error, either by the cut or by an eop word with rx_err.
+  task automatic check_marked_count();
+    int counted = 0;
+    foreach (cut_ids[i]) if (cut_ids[i] == marked_id) counted++;
+    foreach (error_ids[i]) if (error_ids[i] == marked_id) counted++;
+    $display("%s: port buffer counts %0d receive errors (%0d cuts, %0d eop words with rx_err), %0d clock losses",
+             test_name, receive_errors, cut_ids.size(), error_ids.size(), clock_losses);
+    if (counted != 1)
+      fail($sformatf("rx: cut frame %0d counts %0d receive errors in the port buffer, 1 expected", marked_id, counted));
+    if (receive_errors != counted)
+      fail($sformatf("rx: %0d receive errors in the port buffer besides the cut frame", receive_errors - counted));
+    if (clock_losses != (marked_loss ? 1 : 0))
+      fail($sformatf("rx: %0d clock losses in the port buffer, %0d expected", clock_losses, marked_loss ? 1 : 0));
+  endtask
+
   // PIPE SIDE: TRANSMIT
   bit          write_hold = 1'b0;
   bit          tx_reset_pending = 1'b0;
@@ -622,6 +702,8 @@ module tb_mac;
     if (ready_while_lost > 0) fail($sformatf("rx: fifo_ready high in %0d cycles of a clock loss", ready_while_lost));
     if (ready_in_rx_reset > 0) fail($sformatf("rx: fifo_ready high in %0d cycles of a reset", ready_in_rx_reset));
     if (wr_ready_in_tx_reset > 0) fail($sformatf("tx: wr_ready high in %0d cycles of a reset", wr_ready_in_tx_reset));
+    if (short_cuts > 0) fail($sformatf("rx: %0d cut signals shorter than %0d cycles left a frame open", short_cuts, REWIND_HOLD));
+    if (marked_id >= 0) check_marked_count();
     $display("%s: %0d frames delivered (%0d cut), %0d sent (%0d with an inverted FCS), %0d errors",
              test_name, rx_delivered, rx_cut, tx_seen, tx_seen_bad, errors);
     if (errors == 0) $display("%s: PASS", test_name);
@@ -676,11 +758,15 @@ module tb_mac;
   // of it. After the 3 us stop the rest outlasts the hold-off, so the MAC must
   // wait for idle after the release.
   task automatic test_clock_loss(input real stop_us, input int stop_byte);
+    frame_record marked;
     rx_drift = 1'b1;
     send_mixed(10, 12);
     rx_idle(20);
     rx_open_window();
-    rx_send(make_frame(1500), "G", 12, 7, stop_byte, stop_us * 1000.0);
+    marked = make_frame(1500);
+    marked_id = marked.id;
+    marked_loss = 1'b1;
+    rx_send(marked, "G", 12, 7, stop_byte, stop_us * 1000.0);
     while (lost_rises == 0 || rx_lost) rx_send(make_frame(mixed_length()), "G", 12, 7);
     repeat (20) rx_send(make_frame(mixed_length()), "G", 12, 7);
     rx_window = 1'b0;
@@ -700,12 +786,15 @@ module tb_mac;
   // Receive reset in mid-frame, released so that the first preamble byte of the
   // next frame is sampled in the first receive cycle after the release.
   task automatic test_rx_reset();
+    frame_record marked;
     rx_drift = 1'b1;
     send_mixed(10, 12);
     rx_open_window();
     rx_mark_byte = 400;
+    marked = make_frame(1000);
+    marked_id = marked.id;
     fork
-      rx_send(make_frame(1000), "G", 12, 7);
+      rx_send(marked, "G", 12, 7);
       begin
         wait (rx_mark);
         #(1.7);

@@ -26,7 +26,11 @@ DIRECTED_RUNS := \
   "0 passthrough_max +stop_port=4 +stop_cycles=6000" \
   "1 passthrough_mixed +cut_port=6 +cut_frame=2 +cut_word=3 +cut_mode=ready" \
   "1 passthrough_max +cut_port=4 +cut_frame=0 +cut_word=170 +cut_mode=lost" \
-  "1 passthrough_max +stop_port=1 +stop_cycles=6000"
+  "1 passthrough_max +stop_port=1 +stop_cycles=6000" \
+  "0 passthrough_mixed +break_port=2 +break_frame=1 +break_word=5 +break_mode=sop" \
+  "0 passthrough_mixed +break_port=3 +break_frame=0 +break_mode=long +store_and_forward" \
+  "1 passthrough_mixed +break_port=6 +break_frame=1 +break_word=3 +break_mode=sop" \
+  "1 passthrough_mixed +break_port=5 +break_frame=2 +break_mode=long +store_and_forward"
 
 .PHONY: all build expect lint lint-0 lint-1 lint-rx-stage rx-stage coverage
 

@@ -261,6 +261,9 @@ module tb_pipe;
   // DIRECTED OPTIONS
   // +cut_port, +cut_frame, +cut_word, +cut_mode (lost or ready), +cut_cycles: one port goes down mid-frame.
   // +stop_port, +stop_cycles: one egress does not start frames for a while and fills up.
+  // +break_port, +break_frame, +break_mode (sop or long): one frame cannot be continued. With sop it stops
+  // after +break_word words and the next frame starts inside it, with long it runs to +break_words words.
+  // +store_and_forward: the testbench turns cut-through off.
   int    cut_port = -1;
   int    cut_frame = 0;
   int    cut_word = 4;
@@ -269,6 +272,11 @@ module tb_pipe;
   int    cut_release = -1;
   int    stop_port = -1;
   int    stop_cycles = 0;
+  int    break_port = -1;
+  int    break_frame = 0;
+  int    break_word = 4;
+  int    break_words = 200;
+  string break_mode = "sop";
 
   // INGRESS PORT MODELS
   rx_word_t timeline_word [PIPE_PORTS][$];
@@ -283,28 +291,47 @@ module tb_pipe;
   bit       port_down [PIPE_PORTS];
 
   task automatic build_timeline(input int p);
+    int shift;
+    shift = 0;
     foreach (frames[p][i]) begin
       offered_frame frame;
-      int           length, delivered, words, start;
+      int           length, delivered, words, sent, start;
+      bit           broken;
       frame = frames[p][i];
+      frame.start_tick += shift * BYTE_TICKS;
       length = frame.data.size();
       delivered = length > MAX_FRAME ? MAX_FRAME : length;
       words = (delivered + BEAT_BYTES - 1) / BEAT_BYTES;
       start = frame.start_tick / BYTE_TICKS;
-      for (int k = 0; k < words; k++) begin
+      broken = FIRST_PORT + p == break_port && i == break_frame;
+      sent = words;
+      if (broken && break_mode == "sop") sent = break_word;
+
+      // An overlong frame carries filler after its data and ends with a good eop word.
+      if (broken && break_mode == "long") begin
+        words = break_words;
+        sent  = break_words;
+        delivered = BEAT_BYTES * break_words;
+        shift += delivered - length;
+      end
+
+      for (int k = 0; k < sent; k++) begin
         rx_word_t word;
         int       known;
         word = '0;
         for (int lane = 0; lane < BEAT_BYTES; lane++)
-          if (BEAT_BYTES * k + lane < delivered) word.data[63 - 8 * lane -: 8] = frame.data[BEAT_BYTES * k + lane];
+          if (BEAT_BYTES * k + lane < (broken ? length : delivered))
+            word.data[63 - 8 * lane -: 8] = frame.data[BEAT_BYTES * k + lane];
+          else if (BEAT_BYTES * k + lane < delivered)
+            word.data[63 - 8 * lane -: 8] = 8'(k + lane);
         word.sop = k == 0;
         word.eop = k == words - 1;
         if (word.eop) begin
           word.empty   = 3'(BEAT_BYTES * words - delivered);
           word.fcs_err = frame.kind == "B";
           word.rx_err  = frame.kind == "E";
-          word.len_err = length < MIN_FRAME || length > MAX_FRAME;
-          known = start + PREAMBLE_BYTES + (length > MAX_FRAME ? MAX_FRAME + 1 : length) + FCS_BYTES;
+          word.len_err = (length < MIN_FRAME || length > MAX_FRAME) && !broken;
+          known = start + PREAMBLE_BYTES + (length > MAX_FRAME ? MAX_FRAME + 1 : delivered) + FCS_BYTES;
         end else begin
           known = start + PREAMBLE_BYTES + BEAT_BYTES * (k + 1) + FCS_BYTES;
         end
@@ -368,6 +395,13 @@ module tb_pipe;
             frame.eop_cycle = cycle;
             if (word.fcs_err || word.len_err || word.rx_err) frame.closed_cycle = cycle;
           end
+
+          // The buffer takes the word that breaks a frame only after the rewind.
+          if (FIRST_PORT + p == break_port && break_mode == "sop" && word.sop && frame.number == break_frame + 1)
+            frames[p][break_frame].closed_cycle = cycle;
+          if (FIRST_PORT + p == break_port && break_mode == "long" && frame.number == break_frame
+              && frame.popped == MAX_BEATS)
+            frame.closed_cycle = cycle;
         end
       end
 
@@ -856,6 +890,40 @@ module tb_pipe;
     if (lost == 0) fail("the cut never happened");
   endtask
 
+  // The broken frame is rewound under one receive error. An overlong frame's good
+  // eop still counts a received frame of 8 bytes a word, which is the rule for
+  // every eop word read without error bits.
+  task automatic adjust_for_break();
+    int           p, rx_counters, egress_counters;
+    offered_frame frame, next;
+    longint       length;
+    p = break_port - FIRST_PORT;
+    rx_counters = CNT_PORT_STRIDE * break_port;
+    egress_counters = CNT_PORT_STRIDE * (FIRST_EGRESS + p);
+    frame = frames[p][break_frame];
+    next = frames[p][break_frame + 1];
+    length = longint'(frame.data.size());
+    expected_counter[rx_counters + CNT_RX_FRAMES] -= 1;
+    expected_counter[rx_counters + CNT_RX_BYTES]  -= length;
+    expected_counter[rx_counters + CNT_RX_ERRORS] += 1;
+    if (break_mode == "long") begin
+      expected_counter[rx_counters + CNT_RX_FRAMES] += 1;
+      expected_counter[rx_counters + CNT_RX_BYTES]  += longint'(BEAT_BYTES * break_words);
+    end
+    expected_counter[egress_counters + CNT_TX_FRAMES] -= 1;
+    expected_counter[egress_counters + CNT_TX_BYTES]  -= length;
+    expected_counter[PIPE_COUNTERS + CNT_PASSED]      -= 1;
+    $display("%s pipe %0d: port %0d frame %0d broken (%s) after %0d words, %0d absent, next frame granted %0b",
+             case_name, INDEX, break_port, break_frame, break_mode, frame.popped, frames_absent[p], next.granted);
+    if (frame.granted) fail($sformatf("port %0d: broken frame %0d was granted", break_port, break_frame));
+    if (frame.closed_cycle < 0) fail($sformatf("port %0d: broken frame %0d never reached its break", break_port, break_frame));
+    if (frames_absent[p] != 1 || frames_cut[p] != 0)
+      fail($sformatf("egress %0d: %0d frames absent and %0d cut, the broken frame alone expected absent",
+                     FIRST_EGRESS + p, frames_absent[p], frames_cut[p]));
+    if (!next.granted) fail($sformatf("port %0d: frame %0d after the broken one was never granted", break_port,
+                                      break_frame + 1));
+  endtask
+
   initial begin
     int          limit;
     logic [31:0] value;
@@ -876,24 +944,60 @@ module tb_pipe;
     void'($value$plusargs("cut_mode=%s", cut_mode));
     void'($value$plusargs("stop_port=%d", stop_port));
     void'($value$plusargs("stop_cycles=%d", stop_cycles));
+    void'($value$plusargs("break_port=%d", break_port));
+    void'($value$plusargs("break_frame=%d", break_frame));
+    void'($value$plusargs("break_word=%d", break_word));
+    void'($value$plusargs("break_words=%d", break_words));
+    void'($value$plusargs("break_mode=%s", break_mode));
     if (cut_mode != "lost" && cut_mode != "ready") $fatal(1, "+cut_mode is lost or ready");
+    if (break_mode != "sop" && break_mode != "long") $fatal(1, "+break_mode is sop or long");
+    if (break_port >= 0 && cut_port >= 0) $fatal(1, "+break_port and +cut_port do not go together");
+    if (break_mode == "long" && (break_words <= MAX_BEATS || break_words > 255))
+      $fatal(1, "+break_words must be from %0d to 255", MAX_BEATS + 1);
 
     read_case();
     read_expect();
-    for (int p = 0; p < PIPE_PORTS; p++) build_timeline(p);
 
-    // a cut port must carry only frames that leave whole, so that each maps to one expected frame
+    // turning cut-through off leaves the expected frames and counters of a passthrough case as they are
+    if ($test$plusargs("store_and_forward")) begin
+      write_address.push_back({OWN_BASE[15:12], PIPE_CUT_THROUGH});
+      write_data.push_back(32'd2047);
+      cut_through = 2047;
+      foreach (frames[p, i]) frames[p][i].early = 1'b0;
+    end
+
+    // a cut or broken port must carry only frames that leave whole, so that each maps to one expected frame
+    foreach (frames[p]) begin
+      string what;
+      if (FIRST_PORT + p == cut_port) what = "a cut";
+      else if (FIRST_PORT + p == break_port) what = "a broken frame";
+      else continue;
+      if (expected[p].size() != frames[p].size())
+        $fatal(1, "port %0d: %s needs one expected frame per offered frame", FIRST_PORT + p, what);
+      foreach (frames[p][i]) begin
+        if (frames[p][i].fault || frames[p][i].kind == "S") $fatal(1, "port %0d: %s needs good frames only", FIRST_PORT + p, what);
+        expected[p][i].source = frames[p][i];
+      end
+    end
     if (cut_port >= 0) begin
       int p;
       p = cut_port - FIRST_PORT;
       if (p < 0 || p >= PIPE_PORTS) $fatal(1, "+cut_port %0d is not a port of pipe %0d", cut_port, INDEX);
-      if (expected[p].size() != frames[p].size() || cut_frame >= frames[p].size())
-        $fatal(1, "port %0d: a cut needs one expected frame per offered frame", cut_port);
-      foreach (frames[p][i]) begin
-        if (frames[p][i].fault || frames[p][i].kind == "S") $fatal(1, "port %0d: a cut needs good frames only", cut_port);
-        expected[p][i].source = frames[p][i];
-      end
+      if (cut_frame >= frames[p].size()) $fatal(1, "port %0d has no frame %0d", cut_port, cut_frame);
     end
+    if (break_port >= 0) begin
+      int p;
+      p = break_port - FIRST_PORT;
+      if (p < 0 || p >= PIPE_PORTS) $fatal(1, "+break_port %0d is not a port of pipe %0d", break_port, INDEX);
+      if (break_frame + 1 >= frames[p].size()) $fatal(1, "port %0d has no frame after frame %0d", break_port, break_frame);
+      if (break_mode == "sop" && (break_word < 1 || break_word * BEAT_BYTES >= frames[p][break_frame].data.size()))
+        $fatal(1, "+break_word %0d does not end frame %0d early", break_word, break_frame);
+      if (break_mode == "sop" && break_word * BEAT_BYTES >= cut_through)
+        $fatal(1, "+break_word %0d reaches the cut-through threshold", break_word);
+      if (break_mode == "long" && cut_through < 2047) $fatal(1, "+break_mode=long needs +store_and_forward");
+      frames[p][break_frame].lost = 1'b1;
+    end
+    for (int p = 0; p < PIPE_PORTS; p++) build_timeline(p);
 
     // reset, with an access in the first cycle after it
     repeat (8) @(negedge clk);
@@ -964,6 +1068,7 @@ module tb_pipe;
     end
     if (descriptor_cycle.size() != 0) fail($sformatf("%0d frames entered the walker and never left the shifter", descriptor_cycle.size()));
     if (cut_port >= 0) adjust_for_cut();
+    if (break_port >= 0) adjust_for_break();
 
     // counters of this pipe's ports and of the pipe itself
     for (int p = 0; p < PIPE_PORTS; p++) begin
