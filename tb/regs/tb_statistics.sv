@@ -323,6 +323,64 @@ module tb_statistics;
     if (value !== expected[port_counter(1, CNT_RX_FRAMES)]) fail("a counter write changed the counter");
   endtask
 
+  // CARRY PAST 2^32
+  // The count field of a RAM word is set from here, because reaching 2^32 at a
+  // legal rate takes about 540 million cycles. It is written every cycle for
+  // two drain rounds with no traffic, so that a visit already in flight cannot
+  // put the old count back, and the accumulator copy is left as it is.
+  /* verilator lint_off UNUSEDSIGNAL */
+  task automatic preload(input int index, input logic [63:0] count);
+    repeat (2 * LAG_CYCLES) begin
+      dut.counter_ram[index][63:0] = count;
+      idle(1);
+    end
+    expected[index] = count;
+  endtask
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // A byte counter starts 6,000 below 2^32 and a frame counter 20 below 2^33.
+  // One 64-bit read takes its low word before the byte counter carries and its
+  // high word after, which must still come from the snapshot.
+  task automatic test_carry();
+    int          bytes_index = port_counter(3, CNT_RX_BYTES);
+    int          frames_index = port_counter(3, CNT_RX_FRAMES);
+    logic [63:0] count_before;
+    logic [63:0] count_after;
+    logic [63:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+
+    preload(bytes_index, 64'h0000_0000_FFFF_E890);
+    preload(frames_index, 64'h0000_0001_FFFF_FFEC);
+    check_all("preloaded");
+    traffic = BYTES;
+    period = 256;
+
+    // read across the carry
+    while (expected[bytes_index] < 64'h0000_0000_FFFF_F000) idle(1);
+    count_before = expected[bytes_index];
+    read(STATS_BASE + 16'(8 * bytes_index), low);
+    count_after = expected[bytes_index];
+    while (expected[bytes_index] < 64'h0000_0001_0000_2000) idle(1);
+    read(STATS_BASE + 16'(8 * bytes_index + 4), high);
+    value = {high, low};
+    if (high !== 32'd0)
+      fail($sformatf("high word %h read after the carry, the snapshot of the low-word read was 0", high));
+    if (value > count_after || count_before - value > 64'(2 * 2047))
+      fail($sformatf("counter %0d read %h across the carry, count %h to %h at the low word", bytes_index, value,
+                     count_before, count_after));
+    read_counter(bytes_index, value);
+    if (value[63:32] !== 32'd1 || value > expected[bytes_index])
+      fail($sformatf("counter %0d reads %h after the carry, count %h", bytes_index, value, expected[bytes_index]));
+    $display("%s: counter %0d read %h across the carry and %h after it", test_name, bytes_index, {high, low}, value);
+
+    reads_under_traffic(200, frames_index);
+    if (expected[frames_index] < 64'h0000_0002_0000_0000) fail("frame count did not pass 2^33 during the reads");
+    traffic = QUIET;
+    idle(LAG_CYCLES + 10);
+    check_all("after the carry");
+  endtask
+
   // Every field fires on every cycle across a clear. Counter n keeps the events
   // from the cycle the sweep reached it, so the sweep cycles follow from the
   // final counts. They must rise by one per slot of the fixed round of 118,
@@ -505,6 +563,7 @@ module tb_statistics;
     case (test_name)
       "counters":       test_counters();
       "wide":           test_wide();
+      "carry":          test_carry();
       "clear":          test_clear();
       "clear_scan":     test_clear_scan();
       "bus_and_reset":  test_bus_and_reset();

@@ -120,11 +120,16 @@ endtask
 // PULLED PHY CLOCK
 // Port 1 loses RXC for 3 us in a frame. When the frame is already granted
 // under cut-through it must leave with an inverted FCS. The port recovers by
-// itself and the other ports lose nothing.
+// itself and the other ports lose nothing. The cut comes at byte 1,460, past
+// the 1,280-byte cut-through threshold, or at byte 600, short of it, where
+// the frame is rewound and counted as a receive error. The frame after it
+// starts while the port is held in reset and is never received at all.
 task automatic run_pulled_clock(bit granted);
   int  victim = 1;
   int  egress = 5;
   int  victim_frame = 6;
+  int  cut_before_grant = granted ? 0 : 1;
+  int  cut_count = 0;
   logic [63:0] value;
   tolerant[egress] = 1'b1;
   for (int port = 0; port < 8; port++)
@@ -143,8 +148,14 @@ task automatic run_pulled_clock(bit granted);
     fail($sformatf("port %0d: %0d frames with an inverted FCS, expected the cut one", egress, cut_frames[egress]));
   if (!granted && cut_frames[egress] != 0)
     fail($sformatf("port %0d: an ungranted cut frame left the image", egress));
+  foreach (sent_log[victim][i])
+    if (sent_log[victim][i].cut)
+      cut_count++;
+  if (cut_count != 1)
+    fail($sformatf("port %0d: the PHY cut %0d frames, expected one", victim, cut_count));
   expect_counter(16 * victim + CNT_RX_CLOCK_LOSS, 64'd1, "clock loss");
   expect_counter(16 * victim + CNT_RX_ABORTED, 64'(granted), "aborted");
+  expect_counter(16 * victim + CNT_RX_ERRORS, 64'(cut_before_grant), "cut before grant");
   cpu.read_counter(16 * egress + CNT_TX_ERRORS, value);
   if (value != 64'(cut_frames[egress]))
     fail($sformatf("port %0d: %0d transmit errors counted, %0d seen", egress, value, cut_frames[egress]));
@@ -315,10 +326,13 @@ endtask
 
 // FLASH REFUSALS
 // Every refused command follows a write enable that reaches the flash, so a
-// command that slipped through would act on it.
+// command that slipped through would act on it. The last five address the
+// jump sector.
 task automatic run_flash_refusals();
-  logic [7:0]  refused_opcodes[]   = '{8'hC7, 8'h60, 8'h01, 8'hD8, 8'hD8};
-  logic [23:0] refused_addresses[] = '{24'h000000, 24'h000000, 24'h000000, 24'h400000, 24'h7FFFFF};
+  logic [7:0]  refused_opcodes[]   = '{8'hC7, 8'h60, 8'h01, 8'hD8, 8'hD8,
+                                       8'h02, 8'h02, 8'h20, 8'h52, 8'hD8};
+  logic [23:0] refused_addresses[] = '{24'h000000, 24'h000000, 24'h000000, 24'h400000, 24'h7FFFFF,
+                                       24'hFFF000, 24'hFFFFF0, 24'hFFF800, 24'hFF8000, 24'hFF0000};
   bit          refused;
   logic [31:0] status;
   logic [31:0] error_bits;
@@ -328,6 +342,8 @@ task automatic run_flash_refusals();
   flash.erase_busy_ps = 64'd20_000_000;
   flash.memory[32'h40_0000] = 8'h47;
   flash.memory[32'h7F_FFFF] = 8'h4E;
+  flash.memory[32'hFF_F000] = 8'h4A;
+  flash.memory[32'hFF_FF00] = 8'hFE;
 
   foreach (refused_opcodes[i]) begin
     flash_write_enable();
@@ -340,6 +356,9 @@ task automatic run_flash_refusals();
   end
   if (!flash.memory.exists(32'h40_0000) || !flash.memory.exists(32'h7F_FFFF) || flash.status_register != 8'h00)
     fail("the golden image or the flash status register changed");
+  if (!flash.memory.exists(32'hFF_F000) || !flash.memory.exists(32'hFF_FF00) || flash.memory[32'hFF_F000] != 8'h4A
+      || flash.memory[32'hFF_FF00] != 8'hFE)
+    fail("the jump sector changed");
   cpu.read(REG_ERROR, error_bits);
   if (!error_bits[2])
     fail($sformatf("REG_ERROR %08x after refused flash commands", error_bits));
@@ -370,6 +389,24 @@ task automatic run_flash_refusals();
   flash_wait_idle();
   if (flash.memory.exists(32'h80_0100))
     fail("sector erase at 800000 left the programmed bytes");
+
+  // last page and sector below the jump sector
+  flash_write_enable();
+  flash_command(8'h02, 24'hFF_EFF0, 16, refused, status);
+  if (refused)
+    fail("page program at ffeff0 refused");
+  flash_wait_idle();
+  for (int i = 0; i < 16; i++)
+    if (!flash.memory.exists(32'hFF_EFF0 + i))
+      fail($sformatf("flash byte %06x not programmed", 32'hFF_EFF0 + i));
+
+  flash_write_enable();
+  flash_command(8'h20, 24'hFF_EFFF, 1, refused, status);
+  if (refused)
+    fail("sector erase at ffefff refused");
+  flash_wait_idle();
+  if (flash.memory.exists(32'hFF_EFF0) || !flash.memory.exists(32'hFF_F000))
+    fail("sector erase at ffefff missed its sector or reached the jump sector");
 
   foreach (flash.log[i])
     if (!(flash.log[i].opcode inside {8'h02, 8'h05, 8'h06, 8'h20}))
@@ -551,6 +588,23 @@ task automatic run_table_after_reset();
       fail($sformatf("format-table write %0d after table_ready has status %03b", i, outcome[i]));
   #20us;
   expect_entry(PIPE_A_BASE, LAST, after_scrub, "written after the scrub");
+
+  // A table command that meets table_ready above may rewrite entry 4095 and
+  // hide a short scrub. After a second card reset only REG_STATUS is polled,
+  // so the read command of the entry that the scrub writes last is the first
+  // pipe access.
+  card_reset_n = 1'b0;
+  #2us;
+  card_reset_n = 1'b1;
+  ready = 1'b0;
+  for (int poll = 0; poll < 40 && !ready; poll++) begin
+    cpu.read(REG_STATUS, value);
+    ready = value != 32'hFFFF_FFFF && value[2];
+  end
+  if (!ready)
+    fail("REG_STATUS never showed table_ready after the second card reset");
+  else
+    expect_entry(PIPE_A_BASE, LAST, 64'd0, "first pipe access after the scrub");
 endtask
 
 // MDIO
