@@ -20,13 +20,16 @@ Receive up to the cut-through threshold (1,280 B)   1,280 B    10.240 us
 FCS hold-back in the receive MAC                    4 B        0.032 us
 Gearbox, receive FIFO crossing, buffer write        13 pipe    0.149 us
 Three frames ahead, 192 beats and one idle each     579 pipe   6.617 us
-Own grant and idle                                  2 pipe     0.023 us
+Own grant, descriptor at the walker input           4 pipe     0.046 us
 Walker, patch and shifter (cap)                     56 pipe    0.640 us
 Egress write and TX FIFO crossing                   4 pipe     0.046 us
 Start in the transmit MAC (two words, token)        4 tx       0.032 us
 Preamble and SFD                                    8 B        0.064 us
-**Total**                                                      **17.84 us**
+**Total**                                                      **17.87 us**
 =================================================== ========== ==========
+
+The grant is registered one cycle after the frame is seen eligible, and the
+descriptor beat reaches the walker three cycles after the grant.
 
 The crossing terms are bounds of the design: a Gray pointer or token count is
 seen in the other domain at most three destination cycles after it changes,
@@ -46,21 +49,62 @@ frame become bubbles behind the first 54 bytes. The egress issues the start
 token once the bubbles still to come, plus four cycles for the token to cross
 into the transmit domain, last less than the preamble and the bytes already
 written take on the wire. That is the rule 10 (b + 4) < 7 (8 + w) for b
-bubbles left and w bytes written. With w = 54 the token goes when 39 bubbles
-are left, so the frame waits 143 pipe cycles (1.634 us) more than without a
-deletion.
+bubbles left and w bytes written.
 
-================================ ==========
+The shifter holds the seventh word (bytes 48 to 55) until the two bytes after
+the SRH arrive, so only w = 48 bytes are written ahead of the bubbles. The
+token therefore goes with 35 bubbles left. The six words take cycles 0 to 5
+and the bubbles follow, so the token goes 6 + 182 - 35 = 153 pipe cycles
+(1.749 us) after the first word. Without a deletion it goes with the first
+word.
+
+================================ ============
 Term                             Time
-================================ ==========
-Total without a deletion         17.84 us
-Deletion wait, 143 pipe cycles   1.63 us
-**Total with that deletion**     **19.47 us**
-================================ ==========
+================================ ============
+Total without a deletion         17.865 us
+Deletion wait, 153 pipe cycles   1.749 us
+**Total with that deletion**     **19.614 us**
+================================ ============
 
-That leaves 0.53 us of margin. The testbench sends this frame last of four
-aligned maximum frames and checks the bound, and it checks the 56-cycle cap of
-the pipe and the one idle cycle per grant on every frame.
+The totals are summed in cycles and bytes before rounding. That leaves 0.39 us
+of margin.
+
+Measured worst case
+-------------------
+
+The case ``r8_worst_latency`` builds this worst case on both pipes. Ports 0 to
+2 send a 1,522-byte frame each and port 3 the 1,518-byte frame with the
+largest SRH, all starting in the same byte time, and ports 4 to 7 do the same.
+The ``worst_latency`` run of ``make sim-full`` probes the arbiter and the
+egress of each pipe. It fails unless the four frames of a pipe become eligible
+in the same cycle and the last port is granted after the other three, and it
+fails if the latency exceeds the total above. Ages decide before the port
+number, so the last port is granted last only when its frame is no older than
+the others. Seed 106 gives that on both pipes, and seeds 105 and 107 do not.
+
+The steps of port 3 with seed 106, against the budget:
+
+====================================== ============ ============ ============
+Step                                   Budget       Measured     Difference
+====================================== ============ ============ ============
+First DA bit in to eligible            10.421 us    10.385 us    -3 cycles
+Eligible to grant                      580 cycles   580 cycles
+Grant to descriptor at the walker      3 cycles     3 cycles
+Descriptor to first TX FIFO write      56 cycles    54 cycles    -2 cycles
+First TX FIFO write to start token     153 cycles   152 cycles   -1 cycle
+Start token to first DA bit out        0.142 us     0.119 us     -2 cycles
+**Total**                              **19.61 us** **19.52 us** -8 cycles
+====================================== ============ ============ ============
+
+The gearbox, the receive FIFO crossing and the buffer write took about ten
+pipe cycles against the thirteen of their bound, and the token crossing and the
+start in the transmit MAC took 23 ns less than their bound. Port 7 on pipe B
+measured the same steps to within one cycle.
+
+An earlier version of this budget gave 19.47 us, which the measured 19.52 us
+exceeded. It counted two cycles for the own grant where the descriptor takes
+four, and it took the token wait as 143 cycles, from w = 54 and without the
+six words written before the first bubble. The 20 us target is unchanged.
 
 The last-bit-in to first-bit-out latency of RFC 1242, section 3.8, is reported
 by the testbench as well. It is negative under cut-through, because the frame

@@ -21,8 +21,8 @@ Command                                         Result
 =============================================== =====================================================
 ``python3 -m model.gen_cases``                  writes the small cases and their expect files to
                                                 ``tests/cases/``
-``python3 -m model.gen_cases --long N --out     writes the full-length runs with N frames per port
-build/verif/long``
+``python3 -m model.gen_cases --long --out DIR``  writes the full-length runs into DIR, ``--frames N``
+                                                for N frames per port, ``--only NAME`` for one run
 ``python3 -m model.run CASE...``                writes ``NAME.expect`` beside each ``NAME.case``
 ``python3 -m model.run CASE --check OBSERVED``   compares an observed file with the model, exits 1
                                                 on any mismatch and 2 on a file it cannot parse
@@ -168,9 +168,47 @@ r8_largest_srh              the 1,456-byte SRH in a 1,518-byte frame, deleted by
                             of four aligned maximum frames
 =========================== ==================================================================
 
-The full-length runs (``long_min`` and ``long_mixed``) are generated on demand
-into ``build/``. They offer minimum or mixed frames back to back on all eight
-ports. In the mixed run one frame in five is an SRv6 frame for this node.
+Full-length runs
+----------------
+
+The full-length runs are written by the model into the build folder of the
+top-level testbench when ``make sim-full`` needs them, and are not committed.
+Every port sends back to back, with gaps of 12 bytes counted on the transmit
+clock, while the receive clocks start at their random offsets and drift. The
+tables are those of the small cases plus an uncorrectable entry 0x006. At 60
+bytes a pipe takes 4 x 1.488 million frames a second of eight data beats and a
+descriptor, which is the 53.6 million beats a second of its highest frame rate.
+
+=================== ====== ===================================================================
+Run                 Frames What it offers
+                    a port
+=================== ====== ===================================================================
+long_min            3,000  60-byte frames: NEXT-C-SID shifts of the DA alone on the 16-bit
+                           and 32-bit locators (about 55 %), transit IPv6, non-IPv6, and the
+                           causes that fit in 60 bytes, dropped
+long_mixed_drop     400    60 to 1,522 bytes: passed, transit, NEXT-C-SID shifts, SRH steps and
+                           PSP deletions up to the 1,456-byte SRH, REPLACE-C-SID on the 16-bit
+                           locators 2001:db8:100::/44 and fc00:0:100::/44 and the 32-bit
+                           locator fd00:0:aa::/48, and every exception cause, each dropped
+long_mixed_forward  400    the same mix with another seed and every cause forwarded
+                           untouched (``PIPE_EXC_ACTION`` 0x1FE)
+long_max            150    1,518 and 1,526-byte frames on the wire, a quarter of them with
+                           the largest SRH deleted by PSP
+=================== ====== ===================================================================
+
+Each frame carries a tag in its source MAC: 02, the ingress port, then a
+32-bit serial. No flavor rewrites the source MAC and the padding of a short
+frame comes after it, so the testbench pairs every egress frame with its
+ingress frame by the tag and measures the latency of rewritten frames too. The
+20 us bound applies to every frame of 1,518 bytes or more on the receive pins.
+
+The model takes every frame longer than the cut-through threshold as granted
+early. The runs keep that harmless: every such frame is good and has a
+payload length that agrees with its size, so its output does not depend on
+when it is granted, and the payload-length cause is drawn only on frames up to
+1,280 bytes. ``model/tests/test_long_runs.py`` checks this by running each
+generator again with cut-through off, and also checks the tags, the causes
+under both settings, the locators and the largest deletion.
 
 Unit testbenches
 ----------------
@@ -322,15 +360,35 @@ Run                                           What it shows
                                               in place and leaves with ``err``
 ``passthrough_max``, egress 4 stopped         the TX FIFO fills to its room limit and never
                                               overflows
+``passthrough_mixed``, port 2 sop at word 5   frame 1 is followed by a ``sop`` word after its
+                                              fifth word: it is rewound under one receive error
+                                              and the next frame passes
+``passthrough_mixed``, port 3 overlong        frame 0 runs to 200 words with cut-through off, so
+                                              its 191st word is not an eop: it is rewound under
+                                              one receive error, the rest is discarded and the
+                                              next frame passes
 ============================================= ======================================================
 
 Pipe B runs the same with ports 6 (ready, word 3), 4 (lost, word 170) and
-egress 1. In these runs a lost frame may be absent, and the one in progress
+egress 1, and breaks frame 1 of port 6 after word 3 and frame 2 of port 5 as
+overlong. In the cut runs a lost frame may be absent, and the one in progress
 may instead leave with ``err``. The counters of the cut port and its egress
 are corrected by the frames that went each way, and ``rx_clock_loss`` must be
 one after a loss. The plusargs ``+cut_port``, ``+cut_frame``, ``+cut_word``,
 ``+cut_mode``, ``+cut_cycles``, ``+stop_port`` and ``+stop_cycles`` set these
 up on any case whose cut port carries only good frames.
+
+A broken frame must never be granted and must be absent at its egress, and the
+frame after it must be granted. The counters expect one receive error more and
+one received, transmitted and passed frame less for the broken frame. The good
+eop word at the end of an overlong frame still counts a received frame of 8
+bytes a word (1,600 bytes for 200 words), as every eop word without error bits
+does. The plusargs ``+break_port``, ``+break_frame``, ``+break_mode`` (``sop``
+or ``long``), ``+break_word`` and ``+break_words`` set these up under the same
+condition as a cut. An overlong frame needs ``+store_and_forward``, which turns
+cut-through off, because the buffer would otherwise grant it early after 160
+words and close it in place. That setting leaves the expected output of a
+passthrough case unchanged.
 
 Limits
 ~~~~~~
@@ -371,20 +429,24 @@ rx_errors               bad FCS, RX_ER, runts and oversize frames dropped and co
 full_buffer             a port buffer overflows while the egress is held, and the
                         drops are counted
 pull_early,             RXC pulled for 3 us in a frame before and after its grant: the
-pull_granted            granted frame leaves with an inverted FCS, the port recovers
+pull_granted            granted frame leaves with an inverted FCS, the one cut before
+                        its grant is counted as a receive error, the port recovers
                         and the other ports lose nothing
 pull_registers          register accesses complete while rx[2] is held in reset
 tx_room                 a backlog granted back to back into a nearly full TX FIFO
 reset_pipe_a, _pipe_b,  one soft reset in mid-traffic per domain: frames may be cut,
 _tx, _stats, _rx0..7    never repeated or corrupted, and later frames all arrive
 flash_refusals          chip erase, status writes and commands that touch the golden
-                        image are refused after a write enable that reached the flash,
-                        and the allowed commands work
+                        image or the jump sector are refused after a write enable that
+                        reached the flash, and the allowed commands work, also on
+                        the last page and sector below the jump sector
 reload_during_erase     a keyed reload during a sector erase: RELOAD_N falls only after
                         a status read that shows the erase finished
 table_after_reset       format-table accesses right after a card reset are refused
                         while ``table_ready`` is low, and a write to the last entry
-                        once it is high reads back
+                        once it is high reads back. After a second card reset the
+                        first pipe access reads entry 4,095, the last one scrubbed,
+                        as zero
 mdio                    writes and reads on both MDIO buses, no answer at an empty
                         address
 watchdog                no CPU access at all: RELOAD_N falls at the time-out and the
@@ -396,16 +458,27 @@ case_<name>             every case of ``tests/cases`` with its expected frames,
                         exceptions and counters
 ======================= ===============================================================
 
-``make sim-full`` runs the full-length runs (``full_min``, ``full_mixed``,
-``full_max``) and every case with a long time limit.
+``make sim-full`` runs the full-length runs (``full_min``, ``full_mixed_drop``,
+``full_mixed_forward``, ``full_max``), the worst case of the latency budget
+(``worst_latency``, :doc:`latency`) and every case with a long time limit. Each
+run reads all 192 counters and checks them against the model, and its log ends
+with the frames checked per port, the worst latency of a 1,518-byte frame
+with the frame it belongs to, and the run time.
 
 The scenarios from ``flash_refusals`` to ``watchdog_kicks`` were added last.
 They pass (44 passed, 0 failed, with the cases). Each has one fault, chosen by
 hand in the logic it exercises, in ``mutants/top.tsv``. ``make mutants-top``
 plants them one at a time and fails unless the scenario catches each (all six
 caught in run 21). It stays outside CI because every fault needs its own build
-of the testbench, about 2 minutes. Refusals in the jump sector are checked only
-by the ``flash`` test of the register unit testbench.
+of the testbench, about 2 minutes.
+
+Faults T07 to T10 were added with the checks of the jump sector, of the first
+pipe access after the scrub and of the receive-error count of a cut frame.
+T07 is equivalent (``mutants/equivalent.tsv``), and T10 was drawn in its place.
+T08, T09 and T10 were each caught. The scenarios as they stood before these
+checks pass with T09 or T10 planted. With seed 32 the first part of
+``table_after_reset`` also catches T08, but it would miss it if one of its
+table write commands met the end of the scrub.
 
 MAC and register unit testbenches
 ---------------------------------
@@ -432,6 +505,17 @@ model. A PHY model drives the IDDRX1F nibbles on an RXC that sweeps between
 cycles, takes a drop of ``fifo_ready`` or a rise of ``rx_lost`` as a cut, as
 the port buffer does, and forwards every complete frame to the TX FIFO with
 ``err`` set when a status bit was set. A monitor decodes the transmit pins.
+
+A view of the port buffer counts what the buffer would count from the same
+signals. It rewinds the open frame once ``rx_lost`` or a low ``fifo_ready``
+has held for three pipe cycles, or when a ``sop`` word arrives inside it, and
+counts a receive error for that and for every eop word with ``rx_err``. It
+also counts each rise of ``rx_lost``. In the clock-loss and rx-reset tests the
+cut frame must reach the view as an open frame and end there in exactly one
+receive error, by the cut or by an eop word with ``rx_err``. No other receive
+error may occur, and the view must count one clock loss after a loss and none
+after a reset. In every test a cut signal of fewer than three cycles under an
+open frame is an error, because the buffer would keep that frame open.
 
 The testbench checks every receive word against the specification's receive FIFO word
 (data, ``sop``, ``eop``, ``empty`` and the three status bits), and every
@@ -547,6 +631,10 @@ clear_scan        one event 0 to 127 cycles after a clear, for the first, a midd
 bus_and_reset     addresses that must not answer, a statistics reset in traffic
                   with a read in its first cycle, counts after the post-reset
                   sweep
+carry             a byte counter preloaded 6,000 below 2 to the 32 and a frame
+                  counter 20 below 2 to the 33 count across the carry, and one
+                  64-bit read takes its low word before the carry and its high
+                  word after it, from the snapshot
 wide              (``make long``) byte counters through 2 to the 32 at 8 bytes a
                   cycle with 64-bit reads during the carry, snapshot replaced by a
                   later low-word read and zeroed by a clear, counter writes ignored
@@ -569,8 +657,10 @@ these tests were written also made the checks fail, among them a late TX FIFO
 word and a starved watchdog kick.
 
 Not covered: the ``wide`` test at the legal byte rate takes about 40 minutes
-and has not been run. An earlier run at 2,047 bytes every 61 cycles lost 8
-frames of bytes, but that rate is above the one 8-byte word a cycle that the
-drain bound assumes, so it shows nothing about the RTL. The ``rx_enable`` input of
+and has not been run. The ``carry`` test writes its starting counts into the
+counter RAM, so it shows the carry but not that the drain gets there. An
+earlier run at 2,047 bytes every 61 cycles lost 8 frames of bytes, but that
+rate is above the one 8-byte word a cycle that the drain bound assumes, so it
+shows nothing about the RTL. The ``rx_enable`` input of
 ``rx_port``, the MDIO timing at the 300 ns limit of the PHY output and the
 interrupt bits other than the front PHY are not checked.

@@ -6,10 +6,11 @@ import sys
 from . import image, packets, secded
 from .casefile import Case, Offered, write_case, write_expect
 from .frame import address
-from .layout import (BROADCAST_BASE, CUT_THROUGH_OFF, PIPE_A_BASE, PIPE_BLOCK_TABLE,
+from .layout import (BROADCAST_BASE, CUT_THROUGH_MIN, CUT_THROUGH_OFF, ECC_INJECT_ARM,
+                     FMT_CMD_WRITE, MAX_FRAME, MIN_FRAME, PIPE_A_BASE, PIPE_BLOCK_TABLE,
                      PIPE_CUT_THROUGH, PIPE_ECC_INJECT0, PIPE_ECC_INJECT1, PIPE_ECC_INJECT2,
                      PIPE_EXC_ACTION, PIPE_FMT_CHECK, PIPE_FMT_CMD, PIPE_FMT_DATA0,
-                     PIPE_FMT_DATA1, FMT_CMD_WRITE, ECC_INJECT_ARM)
+                     PIPE_FMT_DATA1)
 from .match import block_words, format_entry
 
 NEXT, REPLACE = 0, 1
@@ -88,17 +89,26 @@ SEGMENT_B = address("2001:db8:b00:b01::")
 SEGMENT_C = address("2001:db8:c00::")
 
 
+# The tag is the ingress port and a serial in the source MAC, which no flavor rewrites and no
+# padding reaches, so the testbench can pair every egress frame with its ingress frame.
+def tagged(data, port, serial):
+    return data[:6] + bytes([0x02, port]) + serial.to_bytes(4, "big") + data[12:]
+
+
 class Builder:
-    def __init__(self, writes=None, seed=1):
+    def __init__(self, writes=None, seed=1, tag=False):
         self.case = Case(writes if writes is not None else configure(), [])
         self.rng = random.Random(seed)
         self.ports = [0, 1, 2, 3, 4, 5, 6, 7]
         self.turn = 0
+        self.tag = tag
 
     def add(self, data, kind="G", port=None, gap=12):
         if port is None:
             port = self.ports[self.turn % len(self.ports)]
             self.turn += 1
+        if self.tag:
+            data = tagged(data, port, len(self.case.frames))
         self.case.frames.append(Offered(port, gap, kind, bytes(data)))
 
     def srv6(self, da, segments, segments_left, kind="G", port=None, gap=12, **options):
@@ -344,18 +354,33 @@ def r7_cut_through_length():
     return b, "1,518-byte frames whose payload length disagrees, granted early and not"
 
 
-def r8_largest_srh():
-    b = Builder()
+def largest_srh_frame(da=None, vlan=None):
+    """A 1,514-byte frame (1,518 with a tag) whose 1,456-byte SRH is deleted by PSP."""
     segments = [address(f"2001:db8:f00:{i:x}::") for i in range(90)]
-    for port in range(3):
-        b.add(packets.plain_frame(1514, port), port=port)
     routing = packets.srh(packets.NH_NONE, segments, 1, tlv_bytes=8)
     assert len(routing) == 1456
     frame = packets.ethernet(packets.ETH_IPV6,
-                             packets.ipv6(da16(0x0100), packets.NH_ROUTING, routing + bytes(4)))
-    assert len(frame) == 1514
-    b.add(frame, port=3)
+                             packets.ipv6(da16(0x0100) if da is None else da, packets.NH_ROUTING,
+                                          routing + bytes(4)), vlan)
+    assert len(frame) == (1514 if vlan is None else 1518)
+    return frame
+
+
+def r8_largest_srh():
+    b = Builder()
+    for port in range(3):
+        b.add(packets.plain_frame(1514, port), port=port)
+    b.add(largest_srh_frame(), port=3)
     return b, "the largest SRH that fits a 1,518-byte frame, deleted by PSP, last of four"
+
+
+def r8_worst_latency():
+    b = Builder(tag=True)
+    for first in (0, 4):
+        for port in range(first, first + 3):
+            b.add(packets.plain_frame(1522, port), port=port)
+        b.add(largest_srh_frame(), port=first + 3)
+    return b, "the budget's worst case: the largest SRH with PSP, last of four maximum frames"
 
 
 SMALL = {
@@ -376,27 +401,265 @@ SMALL = {
     "ecc_corrected": ecc_corrected,
     "r7_cut_through_length": r7_cut_through_length,
     "r8_largest_srh": r8_largest_srh,
+    "r8_worst_latency": r8_worst_latency,
 }
 
 
 # FULL-LENGTH RUNS
-def line_rate(lengths, frames_per_port, seed, srv6_share=0.2):
-    b = Builder(seed=seed)
+# Every frame over the cut-through threshold has a payload length that agrees with the frame, so
+# its output is the same whether it is granted early or late. The payload-length cause is
+# therefore only drawn on frames up to CUT_THROUGH_MIN.
+ECC_FLIPS = {0x006: (0x0000_0005, 0, 0)}
+EXC_FORWARD_ALL = 0x1FE
+TRANSIT = [address("2001:db8:200::"), address("fd00:0:ab::"), address("2001:db9:100::")]
+
+
+def sized(make, length):
+    """make(payload) with its UDP payload grown to length bytes, or as short as it goes."""
+    bare = len(make(8))
+    return packets.pad(make(max(8, 8 + length - bare)), MIN_FRAME)
+
+
+def minimum_ipv6(da, vlan=None, hop_limit=64, payload_length=None):
+    """A 60-byte IPv6 frame without an upper-layer header."""
+    body = MIN_FRAME - 54 - (4 if vlan is not None else 0)
+    return packets.ipv6_frame(da, body, vlan, hop_limit, next_header=packets.NH_NONE,
+                              payload_length=payload_length)
+
+
+class Traffic:
+    def __init__(self, rng):
+        self.rng = rng
+
+    def shape(self):
+        return dict(self.rng.choice(SHAPES))
+
+    def vlan(self):
+        return self.rng.choice([None, None, 30])
+
+    def addresses(self, count):
+        return [address("2001:db8:e00::") | self.rng.getrandbits(64) for _ in range(count)]
+
+    def csids(self, count, bits):
+        return [self.rng.randrange(1, 1 << bits) for _ in range(count)]
+
+    def srv6(self, length, da, segments, segments_left, **options):
+        seed = self.rng.randrange(1 << 16)
+        options.setdefault("vlan", self.vlan())
+        return sized(lambda payload: packets.srv6_frame(da, segments, segments_left, payload=payload,
+                                                        seed=seed, pad_to=0, **options), length)
+
+    def ipv6(self, length, da, **options):
+        seed = self.rng.randrange(1 << 16)
+        options.setdefault("vlan", self.vlan())
+        return sized(lambda payload: packets.ipv6_frame(da, payload=payload, seed=seed, pad_to=0,
+                                                        **options), length)
+
+    def most_segments(self, length, shape):
+        """Segments of the largest list that leaves a UDP header in length bytes."""
+        used = 14 + 40 + 8 + 8 + (4 if shape.get("vlan") is not None else 0)
+        used += sum((size + 1) * 8 for _, size in shape.get("extension_before", []))
+        used += sum((size + 1) * 8 for size in shape.get("extension_after", []))
+        return max(1, (length - used) // 16)
+
+    # GOOD FRAMES
+    def plain(self, length):
+        vlan = self.vlan() if length >= 64 else None
+        return packets.plain_frame(length, self.rng.randrange(1 << 16), vlan=vlan)
+
+    def transit(self, length):
+        da = self.rng.choice(TRANSIT) | self.rng.getrandbits(64)
+        if self.rng.random() < 0.5:
+            return self.ipv6(length, da)
+        return self.srv6(length, da, self.addresses(3), self.rng.randint(1, 3), **self.shape())
+
+    def next_shift(self, length):
+        if self.rng.random() < 0.6:
+            da = da16(self.rng.choice([0x0100, 0x0101, 0x0107]), self.rng.randrange(1, 1 << 80))
+        else:
+            da = da32(0x00AA0001, self.rng.randrange(1, 1 << 64))
+        if self.rng.random() < 0.5:
+            return self.ipv6(length, da)
+        return self.srv6(length, da, self.addresses(2), 1, **self.shape())
+
+    def next_srh(self, length):
+        da = self.rng.choice([da16(0x0100), da16(0x0101), da32(0x00AA0001)])
+        count = self.rng.randint(2, 12)
+        return self.srv6(length, da, self.addresses(count), self.rng.randint(2, min(count, 8)),
+                         **self.shape())
+
+    def next_psp(self, length):
+        shape = self.shape()
+        most = min(90, self.most_segments(length, shape))
+        count = self.rng.choice([1, 2, most, self.rng.randint(1, most)])
+        da = self.rng.choice([da16(0x0100), da16(0x0107), da32(0x00AA0001), da16(0x0101)])
+        return self.srv6(length, da, self.addresses(count), 1, **shape)
+
+    def largest_psp(self, length):
+        vlan = 30 if length >= 1518 else None
+        frame = bytearray(largest_srh_frame(self.rng.choice([da16(0x0100), da16(0x0107)]), vlan))
+        frame[14 + (4 if vlan else 0) + 7] = self.rng.randint(2, 255)
+        return bytes(frame)
+
+    def replace(self, length):
+        """REPLACE-C-SID on 16-bit C-SIDs under two locators and on 32-bit C-SIDs."""
+        choice = self.rng.randrange(3)
+        bits = 32 if choice == 2 else 16
+        per_container = 128 // bits
+        count = self.rng.randint(1, 5)
+        lists = [self.csids(per_container, bits) for _ in range(count)]
+        if choice == 0:
+            make = lambda csid, index: da16(csid, index=index)
+            csid = self.rng.choice([0x0102, 0x0103])
+        elif choice == 1:
+            make = lambda csid, index: (0xFC000000 << 96) | (csid << 80) | (index << 77)
+            csid = self.rng.choice([0x0100, 0x0101])
+        else:
+            make = da32
+            csid = self.rng.choice([0x00AA0002, 0x00AA0003])
+        if self.rng.random() < 0.5:
+            segments_left = self.rng.randint(0, count - 1)
+            index = self.rng.randint(1, per_container - 1)
+        else:
+            segments_left = self.rng.randint(1, count)
+            index = 0
+        # a short last container, so that PSP can follow an index step
+        if self.rng.random() < 0.3:
+            lists[0][self.rng.randint(1, per_container - 1):] = []
+        segments = [container(csids, bits) for csids in lists]
+        return self.srv6(length, make(csid, index), segments, segments_left, **self.shape())
+
+    # EXCEPTIONS
+    def sl_zero(self, length):
+        pick = self.rng.randrange(3)
+        if pick == 0:
+            return self.ipv6(length, da16(0x0101))
+        if pick == 1:
+            return self.srv6(length, da16(0x0101), self.addresses(2), 0)
+        return self.srv6(length, da16(0x0103, index=0), self.addresses(1), 0)
+
+    def truncated(self, length):
+        if self.rng.random() < 0.5:
+            return self.srv6(length, da16(0x0101), self.addresses(2), 1, last_entry=2)
+        return self.srv6(length, da16(0x0101), self.addresses(2), 1, hdr_ext_len=255)
+
+    def index_beyond(self, length):
+        if self.rng.random() < 0.5:
+            return self.srv6(length, da16(0x0101), self.addresses(2), 3)
+        return self.srv6(length, da16(0x0103, index=4), self.addresses(2), 2)
+
+    def unknown_locator(self, length):
+        da = self.rng.choice([da16(0x0105, 1), da16(0x0104, 1), da16(0x010D, 1), da32(0x00AA0009, 1)])
+        return self.ipv6(length, da)
+
+    def hop_limit(self, length):
+        if self.rng.random() < 0.5:
+            return self.ipv6(length, da16(0x0101, 1), hop_limit=1)
+        return self.srv6(length, da16(0x0101), self.addresses(2), 1, hop_limit=0)
+
+    def beyond_window(self, length):
+        if self.rng.random() < 0.5:
+            return self.srv6(length, da16(0x0101), self.addresses(15), 13, vlan=None)
+        return self.srv6(length, da16(0x0101), self.addresses(1), 1,
+                         extension_before=[(packets.NH_HOP_BY_HOP, 25)])
+
+    def table_ecc(self, length):
+        return self.ipv6(length, da16(0x0106, self.rng.randrange(1, 1 << 80)))
+
+    def payload_length(self, length):
+        length = min(length, CUT_THROUGH_MIN)
+        seed = self.rng.randrange(1 << 16)
+        frame = sized(lambda payload: packets.srv6_frame(da16(0x0101), [SEGMENT_A, SEGMENT_B], 1,
+                                                         payload=payload, seed=seed, pad_to=0),
+                      max(length, 100))
+        actual = len(frame) - 54
+        wrong = self.rng.choice([actual + self.rng.randint(1, 64), actual - self.rng.randint(1, 16)])
+        frame = bytearray(frame)
+        frame[18:20] = wrong.to_bytes(2, "big")
+        return bytes(frame)
+
+
+GOOD = ["plain", "transit", "next_shift", "next_srh", "next_psp", "replace"]
+EXCEPTIONS = ["sl_zero", "truncated", "index_beyond", "unknown_locator", "hop_limit",
+              "beyond_window", "table_ecc", "payload_length"]
+
+
+def product_traffic(b, frames_per_port, lengths, exception_share, largest_share):
+    traffic = Traffic(b.rng)
     for _ in range(frames_per_port):
         for port in range(8):
-            length = b.rng.choice(lengths)
-            if b.rng.random() < srv6_share:
-                b.srv6(da16(0x0101), [SEGMENT_A, SEGMENT_B], 1, port=port,
-                       payload=max(8, length - 94))
+            length = lengths(b.rng)
+            draw = b.rng.random()
+            if draw < exception_share:
+                kind = b.rng.choice(EXCEPTIONS)
+            elif draw < exception_share + largest_share and length >= 1514:
+                kind = "largest_psp"
             else:
-                b.add(packets.plain_frame(length, b.rng.randrange(1 << 16)), port=port)
+                kind = b.rng.choice(GOOD)
+            frame = getattr(traffic, kind)(length)
+            assert MIN_FRAME <= len(frame) <= MAX_FRAME, (kind, len(frame))
+            b.add(frame, port=port)
     return b
 
 
+def long_min(frames_per_port):
+    b = Builder(configure(ECC_FLIPS), seed=11, tag=True)
+    traffic = Traffic(b.rng)
+    for _ in range(frames_per_port):
+        for port in range(8):
+            vlan = b.rng.choice([None, 30])
+            draw = b.rng.random()
+            if draw < 0.35:
+                da = da16(b.rng.choice([0x0100, 0x0101, 0x0107]), b.rng.randrange(1, 1 << 80))
+            elif draw < 0.55:
+                da = da32(0x00AA0001, b.rng.randrange(1, 1 << 64))
+            elif draw < 0.70:
+                da = b.rng.choice(TRANSIT) | b.rng.getrandbits(64)
+            elif draw < 0.90:
+                b.add(traffic.plain(MIN_FRAME), port=port)
+                continue
+            else:
+                exception = b.rng.randrange(5)
+                da = [da16(0x0101), da16(0x0105, 1), da16(0x0106, 1), da16(0x0101, 1), da16(0x0101, 2)][exception]
+                hop_limit = 1 if exception == 3 else 64
+                payload_length = 20 if exception == 4 else None
+                b.add(minimum_ipv6(da, vlan, hop_limit, payload_length), port=port)
+                continue
+            b.add(minimum_ipv6(da, vlan), port=port)
+    return b
+
+
+def any_length(rng):
+    draw = rng.random()
+    if draw < 0.1:
+        return MIN_FRAME
+    if draw < 0.2:
+        return 1514
+    if draw < 0.3:
+        return MAX_FRAME
+    return rng.randint(MIN_FRAME, MAX_FRAME)
+
+
+def long_mixed(frames_per_port, forward):
+    writes = configure(ECC_FLIPS)
+    if forward:
+        writes.append((BROADCAST_BASE + PIPE_EXC_ACTION, EXC_FORWARD_ALL))
+    b = Builder(writes, seed=12 + forward, tag=True)
+    return product_traffic(b, frames_per_port, any_length, 0.16, 0.04)
+
+
+def long_max(frames_per_port):
+    b = Builder(configure(ECC_FLIPS), seed=14, tag=True)
+    return product_traffic(b, frames_per_port, lambda rng: rng.choice([1514, MAX_FRAME]), 0.0, 0.25)
+
+
 LONG = {
-    "long_min": (lambda n: line_rate([60], n, 11, 0), "minimum frames at line rate on all ports"),
-    "long_mixed": (lambda n: line_rate([60, 64, 128, 256, 512, 594, 1024, 1280, 1514], n, 12),
-                   "mixed frames at line rate on all ports"),
+    "long_min": (long_min, 3000, "60-byte frames at line rate on all ports, most of them NEXT-C-SID shifts"),
+    "long_mixed_drop": (lambda n: long_mixed(n, False), 400,
+                        "60 to 1,522 bytes at line rate on all ports, every exception dropped"),
+    "long_mixed_forward": (lambda n: long_mixed(n, True), 400,
+                           "60 to 1,522 bytes at line rate on all ports, every exception forwarded"),
+    "long_max": (long_max, 150, "1,514 and 1,522-byte frames at line rate on all ports"),
 }
 
 
@@ -410,14 +673,19 @@ def emit(directory, name, builder, description, command):
 def main(argv=None):
     parser = argparse.ArgumentParser(prog=COMMAND)
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--long", type=int, metavar="FRAMES",
-                        help="write the full-length runs with FRAMES frames per port instead")
+    parser.add_argument("--long", action="store_true", help="write the full-length runs instead")
+    parser.add_argument("--frames", type=int, metavar="N",
+                        help="frames per port of every full-length run, instead of its own count")
+    parser.add_argument("--only", metavar="NAME", help="write this run alone")
     args = parser.parse_args(argv)
     os.makedirs(args.out, exist_ok=True)
     if args.long:
-        for name, (make, description) in LONG.items():
-            emit(args.out, name, make(args.long), description,
-                 f"{COMMAND} --long {args.long} --out {args.out}")
+        for name, (make, frames, description) in LONG.items():
+            if args.only and name != args.only:
+                continue
+            count = args.frames or frames
+            command = f"{COMMAND} --long --frames {count} --only {name} --out {args.out}"
+            emit(args.out, name, make(count), description, command)
         return 0
     for name, make in SMALL.items():
         builder, description = make()

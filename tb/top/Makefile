@@ -47,10 +47,26 @@ WDOG_RUNS := \
   "watchdog @$(SIM_WDOG) +scenario=watchdog +seed=34" \
   "watchdog_kicks @$(SIM_WDOG) +scenario=watchdog_kicks +seed=35"
 
+# FULL-LENGTH RUNS
+# Their case and expect files come from the model at build time and are not committed.
+# worst_latency checks the budget's worst case on both pipes (ports 3 and 7, mask 88). Its
+# four frames of a pipe start together, and seed 106 puts the receive clocks where all four
+# become eligible in the same cycle with the last port youngest. The run fails if they do not.
+LONG_DIR   := $(BUILD)/long
+LONG_NAMES := long_min long_mixed_drop long_mixed_forward long_max
+LONG_FILES := $(foreach name,$(LONG_NAMES),$(LONG_DIR)/$(name).case)
+WORST_CASE := $(ROOT)/tests/cases/r8_worst_latency.case
+
 FULL_RUNS := \
-  "full_min +scenario=line_min +frames=3000 +seed=101 +limit_us=3000000" \
-  "full_mixed +scenario=line_mixed +frames=400 +seed=102 +limit_us=3000000" \
-  "full_max +scenario=line_max +frames=150 +seed=103 +limit_us=3000000"
+  "full_min +scenario=case +case=$(LONG_DIR)/long_min.case +tagged +seed=101 +limit_us=3000000" \
+  "full_mixed_drop +scenario=case +case=$(LONG_DIR)/long_mixed_drop.case +tagged +seed=102 +limit_us=3000000" \
+  "full_mixed_forward +scenario=case +case=$(LONG_DIR)/long_mixed_forward.case +tagged +seed=104 +limit_us=3000000" \
+  "full_max +scenario=case +case=$(LONG_DIR)/long_max.case +tagged +seed=103 +limit_us=3000000" \
+  "worst_latency +scenario=case +case=$(WORST_CASE) +tagged +served_last=88 +budget_ns=19614 +seed=106"
+
+$(LONG_DIR)/%.case: $(wildcard $(ROOT)/model/*.py)
+	mkdir -p $(LONG_DIR)
+	cd $(ROOT) && python3 -m model.gen_cases --long --only $* --out $(LONG_DIR)
 
 CASE_RUNS := $(foreach case,$(CASES),"case_$(basename $(notdir $(case))) +scenario=case +case=$(case) +nonzero_counters")
 FULL_CASE_RUNS := $(foreach case,$(CASES),"case_$(basename $(notdir $(case))) +scenario=case +case=$(case) +limit_us=60000")
@@ -82,7 +98,7 @@ $(SIM_WDOG): $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) $(TB)/scenarios.svh
 sim: $(SIM) $(SIM_WDOG)
 	printf '%s\n' $(SHORT_RUNS) $(WDOG_RUNS) $(CASE_RUNS) | $(TB)/run_scenarios.sh $(SIM) $(BUILD)/sim
 
-sim-full: $(SIM)
+sim-full: $(SIM) $(LONG_FILES)
 	printf '%s\n' $(FULL_RUNS) $(FULL_CASE_RUNS) | $(TB)/run_scenarios.sh $(SIM) $(BUILD)/sim-full
 
 # ONE SCENARIO

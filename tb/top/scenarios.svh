@@ -19,12 +19,20 @@ task automatic run_case(string path);
   case_file test = new;
   string expect_path;
   int pipe_exceptions[2][9];
+  bit [7:0] served_last = '0;
+  longint budget_ns = 0;
+  int expected_frames = 0;
+  int checked = 0;
+  void'($value$plusargs("served_last=%h", served_last));
+  void'($value$plusargs("budget_ns=%d", budget_ns));
+  probe_grants = served_last != 0;
   if (!read_case(path, test))
     return;
   expect_path = {path.substr(0, path.len() - 6), ".expect"};
   if (!read_case(expect_path, test))
     return;
   note($sformatf("%s: %0d frames, %0d register writes", path, test.frame_count, test.writes.size()));
+  index_tags(test, $test$plusargs("tagged"));
 
   foreach (test.writes[i])
     cpu.write(test.writes[i].address, test.writes[i].data);
@@ -32,9 +40,18 @@ task automatic run_case(string path);
     foreach (test.frames[port][i])
       offer_queue[port].push_back(test.frames[port][i]);
     expected[port] = test.expected[port];
+    expected_frames += test.expected[port].size();
   end
   start_traffic();
   drain();
+  for (int port = 0; port < 8; port++)
+    checked += matched[port];
+  note($sformatf("%0d frames offered, %0d expected, %0d checked", test.frame_count, expected_frames, checked));
+  if (tags_required && latency_samples != checked)
+    fail($sformatf("latency measured on %0d of %0d frames", latency_samples, checked));
+  for (int port = 0; port < 8; port++)
+    if (served_last[port])
+      check_served_last(port, budget_ns);
 
   // The short set reads only the counters that the model expects to move,
   // because each read takes 27 us over SPI.

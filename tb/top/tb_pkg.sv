@@ -18,6 +18,7 @@ package tb_pkg;
     int           preamble_bytes;
     longint       first_bit_ps = -1;  // first DA bit on the pins
     longint       last_bit_ps = -1;   // last FCS bit on the pins
+    longint       egress_first_bit_ps = -1;  // first DA bit of its egress frame
 
     function string summary();
       string text;
@@ -124,22 +125,33 @@ package tb_pkg;
     return value;
   endfunction
 
+  // Each word is cut out once, because growing a string by one character copies it.
   function automatic void split_words(string line, ref string words[$]);
-    string word = "";
+    int start = -1;
+    int length = line.len();
     words.delete();
-    for (int i = 0; i < line.len(); i++) begin
-      if (line[i] == "#")
-        break;
-      if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
-        if (word.len() > 0)
-          words.push_back(word);
-        word = "";
-      end else begin
-        word = {word, string'(line[i])};
+    for (int i = 0; i <= length; i++) begin
+      byte c = i < length ? line[i] : " ";
+      bit  space = c == " " || c == "\t" || c == "\n" || c == "\r" || c == "#";
+      if (space && start >= 0) begin
+        words.push_back(line.substr(start, i - 1));
+        start = -1;
+      end else if (!space && start < 0) begin
+        start = i;
       end
+      if (c == "#")
+        break;
     end
-    if (word.len() > 0)
-      words.push_back(word);
+  endfunction
+
+  function automatic int hex_digit(byte c);
+    if (c >= "0" && c <= "9")
+      return c - "0";
+    if (c >= "a" && c <= "f")
+      return c - "a" + 10;
+    if (c >= "A" && c <= "F")
+      return c - "A" + 10;
+    return -1;
   endfunction
 
   function automatic bit parse_bytes(string text, ref byte unsigned bytes[$]);
@@ -147,10 +159,11 @@ package tb_pkg;
     if (text.len() % 2 != 0)
       return 0;
     for (int i = 0; i < text.len(); i += 2) begin
-      int value = hex_value(text.substr(i, i + 1));
-      if (value < 0)
+      int high = hex_digit(text[i]);
+      int low = hex_digit(text[i + 1]);
+      if (high < 0 || low < 0)
         return 0;
-      bytes.push_back(byte'(value));
+      bytes.push_back(byte'(16 * high + low));
     end
     return 1;
   endfunction

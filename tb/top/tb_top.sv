@@ -245,10 +245,19 @@ module tb_top;
   int       cursor[8];
   longint   latency_max_ps;
   longint   latency_max_large_ps = -1;
+  string    latency_max_large_frame;
   longint   last_in_first_out_max_ps = -64'd1_000_000_000;
   int       latency_samples;
+  int       latency_rewritten;
   bit       latency_bound = 1'b1;     // cleared where the egress is held on purpose
   int       latency_large_samples;
+
+  // TAGS
+  // A case whose frames carry distinct tags in the source MAC, with the ingress port in its
+  // second byte, pairs every egress frame with its ingress frame by that tag.
+  eth_frame tagged_frames[longint];
+  bit       tag_repeated[longint];
+  bit       tags_required;
 
   function automatic int first_difference(eth_frame a, eth_frame b);
     int limit = a.bytes.size() < b.bytes.size() ? a.bytes.size() : b.bytes.size();
@@ -270,9 +279,57 @@ module tb_top;
     return null;
   endfunction
 
+  function automatic longint tag_of(eth_frame frame);
+    longint tag = 0;
+    for (int i = 6; i < 12 && i < frame.bytes.size(); i++)
+      tag = tag << 8 | longint'(frame.bytes[i]);
+    return tag;
+  endfunction
+
+  function automatic void index_tags(case_file test, bit must_be_tagged);
+    int repeated = 0;
+    int foreign = 0;
+    tagged_frames.delete();
+    tag_repeated.delete();
+    for (int port = 0; port < 8; port++) begin
+      foreach (test.frames[port][i]) begin
+        eth_frame frame = test.frames[port][i];
+        longint   tag = tag_of(frame);
+        if (tagged_frames.exists(tag)) begin
+          tag_repeated[tag] = 1'b1;
+          repeated++;
+        end
+        tagged_frames[tag] = frame;
+        if (frame.bytes.size() < 12 || frame.bytes[7] != 8'(port))
+          foreign++;
+      end
+    end
+    tags_required = repeated == 0 && foreign == 0 && test.frame_count > 0;
+    if (tags_required)
+      note($sformatf("%0d tagged frames, every egress frame is paired by its tag", test.frame_count));
+    else if (must_be_tagged)
+      fail($sformatf("case not tagged: %0d repeated tags, %0d tags of another port", repeated, foreign));
+  endfunction
+
+  function automatic eth_frame source_of(int egress, eth_frame frame, eth_frame want);
+    longint tag = tag_of(frame);
+    if (want.first_bit_ps >= 0)
+      return want;
+    if (tagged_frames.exists(tag) && !tag_repeated.exists(tag))
+      return tagged_frames[tag];
+    if (tags_required) begin
+      fail($sformatf("port %0d: frame without its tag: %s", egress, frame.summary()));
+      return null;
+    end
+    return ingress_copy(egress, frame);
+  endfunction
+
+  // The bound applies by the size of the frame on the receive pins, so a frame that loses its
+  // SRH is still held to it.
   function automatic void record_latency(int egress, eth_frame frame, eth_frame source);
     longint latency;
     longint last_in;
+    bit     untouched;
     // The null test stands alone because the simulator may evaluate both
     // sides of an || on a class handle.
     if (source == null)
@@ -281,17 +338,25 @@ module tb_top;
       return;
     latency = frame.first_bit_ps - source.first_bit_ps;
     last_in = frame.first_bit_ps - source.last_bit_ps;
+    source.egress_first_bit_ps = frame.first_bit_ps;
+    untouched = same_bytes(source.bytes, frame.bytes);
     latency_samples++;
+    if (!untouched)
+      latency_rewritten++;
     if (latency > latency_max_ps)
       latency_max_ps = latency;
     if (last_in > last_in_first_out_max_ps)
       last_in_first_out_max_ps = last_in;
-    if (frame.bytes.size() >= 1514) begin
+    if (source.bytes.size() >= 1514) begin
       latency_large_samples++;
-      if (latency > latency_max_large_ps)
+      if (latency > latency_max_large_ps) begin
         latency_max_large_ps = latency;
+        latency_max_large_frame = $sformatf("port %0d frame %0d, %0d bytes in and %0d out, %s", source.port,
+                                            source.serial, source.bytes.size() + 4, frame.bytes.size() + 4,
+                                            untouched ? "untouched" : "rewritten");
+      end
       if (latency_bound && latency >= LATENCY_BOUND_PS)
-        fail($sformatf("port %0d: %0d-byte frame took %0.2f us", egress, frame.bytes.size() + 4,
+        fail($sformatf("port %0d: %0d-byte frame took %0.2f us", egress, source.bytes.size() + 4,
                        latency / 1.0e6));
     end
   endfunction
@@ -357,10 +422,10 @@ module tb_top;
     matched[port]++;
     if (frame.fcs_state == FCS_INVERTED)
       inverted[port]++;
-    if (frame.fcs_state == FCS_GOOD) begin
+    if (frame.fcs_state == FCS_GOOD)
       tx_good_bytes[port] += frame.bytes.size();
-      record_latency(port, frame, want.first_bit_ps >= 0 ? want : ingress_copy(port, frame));
-    end
+    if (frame.fcs_state == FCS_GOOD || tags_required)
+      record_latency(port, frame, source_of(port, frame, want));
   endfunction
 
   initial begin
@@ -371,6 +436,152 @@ module tb_top;
           check_frame(port, received[port].pop_front());
     end
   end
+
+  // PIPE PROBES
+  // Eligibility, grant, descriptor, first TX FIFO write and start token of every frame, for the
+  // directed worst case of the latency budget.
+  localparam real PIPE_CYCLE_NS = 80.0 / 7.0;
+
+  typedef struct {
+    int     eligible_cycle;
+    longint eligible_ps;
+    int     grant_cycle;
+    longint grant_ps;
+  } grant_t;
+
+  typedef struct {
+    int     cycle;
+    longint ps;
+  } event_t;
+
+  bit     probe_grants;
+  grant_t grants[8][$];
+  int     eligible_cycle[8] = '{default: -1};
+  longint eligible_ps[8];
+  event_t descriptors[8][$];       // by ingress port
+  event_t first_writes[8][$];      // by egress port
+  event_t tokens[8][$];            // by egress port
+
+  function automatic void probe_pipe(int pipe, logic [3:0] eligible, logic [3:0] grant, logic [31:0] cycle,
+                                     csid_pkg::beat_t walker_in, logic [3:0] write, logic [3:0] sop, logic [3:0] token);
+    event_t now = '{int'(cycle), $time};
+    for (int port = 0; port < 4; port++) begin
+      int ingress = 4 * pipe + port;
+      int egress = 4 * (1 - pipe) + port;
+      if (eligible[port] && eligible_cycle[ingress] < 0) begin
+        eligible_cycle[ingress] = int'(cycle);
+        eligible_ps[ingress] = $time;
+      end
+      if (grant[port]) begin
+        grants[ingress].push_back('{eligible_cycle[ingress], eligible_ps[ingress], int'(cycle), $time});
+        eligible_cycle[ingress] = -1;
+      end
+      if (write[port] && sop[port])
+        first_writes[egress].push_back(now);
+      if (token[port])
+        tokens[egress].push_back(now);
+    end
+    if (walker_in.valid && walker_in.desc)
+      descriptors[int'(walker_in.data[2:0])].push_back(now);
+  endfunction
+
+  always @(posedge dut.pipe_a.clk)
+    if (probe_grants)
+      probe_pipe(0, dut.pipe_a.eligible, dut.pipe_a.grant, dut.pipe_a.cycle_count, dut.pipe_a.walker_in,
+                 dut.pipe_a.tx_wr_en, {dut.pipe_a.tx_word[3].sop, dut.pipe_a.tx_word[2].sop,
+                 dut.pipe_a.tx_word[1].sop, dut.pipe_a.tx_word[0].sop}, dut.pipe_a.tx_token);
+
+  always @(posedge dut.pipe_b.clk)
+    if (probe_grants)
+      probe_pipe(1, dut.pipe_b.eligible, dut.pipe_b.grant, dut.pipe_b.cycle_count, dut.pipe_b.walker_in,
+                 dut.pipe_b.tx_wr_en, {dut.pipe_b.tx_word[3].sop, dut.pipe_b.tx_word[2].sop,
+                 dut.pipe_b.tx_word[1].sop, dut.pipe_b.tx_word[0].sop}, dut.pipe_b.tx_token);
+
+  function automatic void show_step(int port, string step, longint from_ps, longint to_ps);
+    $display("worst case, port %0d: %-36s %8.3f us %7.1f pipe cycles", port, step, (to_ps - from_ps) / 1.0e6,
+             (to_ps - from_ps) / 1.0e3 / PIPE_CYCLE_NS);
+  endfunction
+
+  // The first frame of the port must become eligible in the same cycle as the first frame of
+  // each other port of its pipe, be granted after all of them and stay within the budget.
+  function automatic void check_served_last(int port, longint budget_ns);
+    int       first = port / 4 * 4;
+    int       egress = (port + 4) % 8;
+    eth_frame frame;
+    grant_t   own;
+    longint   total_ps;
+    if (grants[port].size() == 0 || sent_log[port].size() == 0) begin
+      fail($sformatf("port %0d: no grant seen for the frame to be served last", port));
+      return;
+    end
+    frame = sent_log[port][0];
+    own = grants[port][0];
+    for (int other = first; other < first + 4; other++) begin
+      if (other == port)
+        continue;
+      if (grants[other].size() == 0) begin
+        fail($sformatf("port %0d: no grant seen", other));
+        continue;
+      end
+      note($sformatf("port %0d: eligible at cycle %0d, granted at %0d", other, grants[other][0].eligible_cycle,
+                     grants[other][0].grant_cycle));
+      if (grants[other][0].eligible_cycle != own.eligible_cycle)
+        fail($sformatf("port %0d: eligible at cycle %0d, port %0d at %0d, not in the same cycle", other,
+                       grants[other][0].eligible_cycle, port, own.eligible_cycle));
+      if (grants[other][0].grant_cycle >= own.grant_cycle)
+        fail($sformatf("port %0d: granted at cycle %0d, not before port %0d at %0d", other,
+                       grants[other][0].grant_cycle, port, own.grant_cycle));
+    end
+    note($sformatf("port %0d: eligible at cycle %0d, granted at %0d", port, own.eligible_cycle, own.grant_cycle));
+    if (frame.egress_first_bit_ps < 0) begin
+      fail($sformatf("port %0d: the frame to be served last was not measured", port));
+      return;
+    end
+    total_ps = frame.egress_first_bit_ps - frame.first_bit_ps;
+    if (descriptors[port].size() == 0 || first_writes[egress].size() == 0 || tokens[egress].size() == 0) begin
+      fail($sformatf("port %0d: descriptor, first TX FIFO write or start token not seen", port));
+      return;
+    end
+    $display("worst case, port %0d: %0d bytes in, first DA bit in to first DA bit out %0.3f us against the budget of %0.3f us",
+             port, frame.bytes.size() + 4, total_ps / 1.0e6, budget_ns / 1.0e3);
+    show_step(port, "first DA bit in to eligible", frame.first_bit_ps, own.eligible_ps);
+    show_step(port, "eligible to grant", own.eligible_ps, own.grant_ps);
+    show_step(port, "grant to descriptor", own.grant_ps, descriptors[port][0].ps);
+    show_step(port, "descriptor to first TX FIFO write", descriptors[port][0].ps, first_writes[egress][0].ps);
+    show_step(port, "first TX FIFO write to start token", first_writes[egress][0].ps, tokens[egress][0].ps);
+    show_step(port, "start token to first DA bit out", tokens[egress][0].ps, frame.egress_first_bit_ps);
+    if (budget_ns > 0 && total_ps > budget_ns * 1000)
+      fail($sformatf("port %0d: %0.3f us exceeds the budget of %0.3f us", port, total_ps / 1.0e6, budget_ns / 1.0e3));
+  endfunction
+
+  // RUN TIME
+  // Read from the process's own entry in /proc, so that every log records how long it ran.
+  function automatic void report_run_time();
+    int    file;
+    string line;
+    string words[$];
+    real   uptime;
+    real   ticks = 100.0;   // USER_HZ of the /proc times
+    file = $fopen("/proc/uptime", "r");
+    if (file == 0 || $fgets(line, file) == 0 || $sscanf(line, "%f", uptime) != 1) begin
+      $display("run time: unknown");
+      return;
+    end
+    $fclose(file);
+    file = $fopen("/proc/self/stat", "r");
+    if (file == 0 || $fgets(line, file) == 0) begin
+      $display("run time: unknown");
+      return;
+    end
+    $fclose(file);
+    split_words(line, words);
+    if (words.size() < 22) begin
+      $display("run time: unknown");
+      return;
+    end
+    $display("run time: %0.1f s wall clock, %0.1f s CPU", uptime - words[21].atoi() / ticks,
+             (words[13].atoi() + words[14].atoi()) / ticks);
+  endfunction
 
   // TRAFFIC
   int frame_serial;
@@ -583,11 +794,12 @@ module tb_top;
         $display("port %0d: %0d frames checked, %0d lost, %0d cut", port, matched[port], lost[port],
                  cut_frames[port]);
     if (latency_samples > 0)
-      $display("latency: %0d frames, first DA bit in to first DA bit out at most %0.3f us, RFC 1242 last bit in to first bit out at most %0.3f us",
-               latency_samples, latency_max_ps / 1.0e6, last_in_first_out_max_ps / 1.0e6);
+      $display("latency: %0d frames (%0d rewritten), first DA bit in to first DA bit out at most %0.3f us, RFC 1242 last bit in to first bit out at most %0.3f us",
+               latency_samples, latency_rewritten, latency_max_ps / 1.0e6, last_in_first_out_max_ps / 1.0e6);
     if (latency_large_samples > 0)
-      $display("latency: %0d frames of 1,518 bytes or more, at most %0.3f us against the 20 us bound",
-               latency_large_samples, latency_max_large_ps / 1.0e6);
+      $display("latency: %0d frames of 1,518 bytes or more on the receive pins, at most %0.3f us against the 20 us bound (%s)",
+               latency_large_samples, latency_max_large_ps / 1.0e6, latency_max_large_frame);
+    report_run_time();
     if (errors == 0)
       $display("RESULT %s PASS", scenario);
     else

@@ -1,0 +1,90 @@
+from model import image
+from model.casefile import Case, read_case, read_expect
+from model.gen_cases import LONG, main as generate
+from model.layout import (BROADCAST_BASE, CAUSES, CNT_EXC_DROPPED,
+                          CNT_EXC_FORWARDED, CNT_NEXT_CSID, CNT_PIPE_BASE, CNT_PIPE_STRIDE, CNT_PSP,
+                          CNT_REPLACE_CSID, CUT_THROUGH_OFF, PIPE_CUT_THROUGH)
+
+FRAMES = 60
+
+
+def generated(tmp_path, name, frames=FRAMES):
+    generate(["--long", "--frames", str(frames), "--only", name, "--out", str(tmp_path)])
+    case = read_case(tmp_path / f"{name}.case")
+    return case, read_expect(tmp_path / f"{name}.expect")
+
+
+def pipe_count(expect, index):
+    return sum(expect.counters[CNT_PIPE_BASE + CNT_PIPE_STRIDE * pipe + index] for pipe in (0, 1))
+
+
+def tag(data):
+    return data[6:12]
+
+
+def test_every_egress_frame_carries_the_tag_of_one_ingress_frame(tmp_path):
+    for name in LONG:
+        case, expect = generated(tmp_path, name, 20)
+        tags = {}
+        for frame in case.frames:
+            assert tag(frame.data)[:2] == bytes([0x02, frame.port]), name
+            assert tag(frame.data) not in tags, name
+            tags[tag(frame.data)] = frame
+        for egress, _, data in expect.frames:
+            source = tags[tag(data)]
+            assert image.egress_of(source.port) == egress, name
+
+
+def test_the_output_does_not_depend_on_the_grant_time(tmp_path):
+    # Cut-through off makes every frame granted late, which the model otherwise never assumes.
+    for name in LONG:
+        case, expect = generated(tmp_path, name, 30)
+        late = image.run(Case(case.writes + [(BROADCAST_BASE + PIPE_CUT_THROUGH, CUT_THROUGH_OFF)],
+                              case.frames))
+        assert late.frames == expect.frames, name
+        assert late.counters == expect.counters, name
+
+
+def test_minimum_frames_are_mostly_csid_shifts(tmp_path):
+    case, expect = generated(tmp_path, "long_min")
+    assert {len(frame.data) for frame in case.frames} == {60}
+    assert pipe_count(expect, CNT_NEXT_CSID) > len(case.frames) // 2
+    assert pipe_count(expect, CNT_PSP) == 0 and pipe_count(expect, CNT_REPLACE_CSID) == 0
+
+
+def test_mixed_runs_reach_every_cause_under_both_settings(tmp_path):
+    for name, counter in (("long_mixed_drop", CNT_EXC_DROPPED), ("long_mixed_forward", CNT_EXC_FORWARDED)):
+        case, expect = generated(tmp_path, name)
+        causes = {cause for _, cause, _, _ in expect.exceptions}
+        assert causes == set(range(1, CAUSES)), (name, causes)
+        assert pipe_count(expect, counter) == len(expect.exceptions)
+        actions = {action for _, _, _, action in expect.exceptions}
+        assert actions == ({"D"} if counter == CNT_EXC_DROPPED else {"F"})
+        for index in (CNT_NEXT_CSID, CNT_REPLACE_CSID, CNT_PSP):
+            assert pipe_count(expect, index) > 0, (name, index)
+        lengths = [len(frame.data) for frame in case.frames]
+        assert min(lengths) == 60 and max(lengths) == 1522
+
+
+def test_mixed_runs_rewrite_on_every_locator(tmp_path):
+    case, expect = generated(tmp_path, "long_mixed_drop")
+    rewritten = set()
+    for frame in case.frames:
+        data = frame.data
+        l3 = 18 if data[12:14] == b"\x81\x00" else 14
+        if data[l3 - 2:l3] != b"\x86\xdd":
+            continue
+        single = image.run(Case(case.writes, [frame]))
+        if single.frames and single.frames[0][2] != data:
+            rewritten.add(data[l3 + 24:l3 + 27].hex())
+    assert {"20010d", "fd0000", "fc0000"} <= rewritten, rewritten
+
+
+def test_the_largest_srh_is_deleted(tmp_path):
+    for name in ("long_mixed_drop", "long_max"):
+        case, expect = generated(tmp_path, name, 150 if name == "long_mixed_drop" else 30)
+        largest = [frame for frame in case.frames if frame.data[12:14] == b"\x86\xdd"
+                   and frame.data[20] == 43 and frame.data[55] == 181]
+        assert largest, name
+        outputs = {tag(data): data for _, _, data in expect.frames}
+        assert all(len(outputs[tag(frame.data)]) == 60 for frame in largest), name
