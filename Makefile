@@ -21,12 +21,12 @@ SEEDS := 1 2 3 4
 GOLDEN_ADDRESS := 0x00400000
 
 .PHONY: all ci release smoke-netlist lint elab pipe mac regs mutants mutants-top model-test unit sim sim-full smoke synth pack ooc full pins pins-selftest \
-        gray-selftest timing-selftest hold-probe pack-selftest floorplan-selftest globals-selftest clean coverage FORCE
+        gray-selftest timing-selftest hold-probe pack-selftest floorplan-selftest globals-selftest crossings-selftest clean coverage FORCE
 
 all: ci
 
 CI_STAGES := lint model-test unit pipe mac regs sim smoke synth pack pins-selftest pack-selftest \
-             timing-selftest gray-selftest floorplan-selftest globals-selftest mutants
+             timing-selftest gray-selftest floorplan-selftest globals-selftest crossings-selftest mutants
 
 # Make stops at the first stage that fails, so reaching the recipe means every stage passed.
 ci: $(CI_STAGES)
@@ -231,6 +231,8 @@ $(FULL)/seed%/verdict: $(FULL)/seed%/routed.ok
 	   && python3 flow/check_timing.py --report $(@D)/report.json --log $(@D)/nextpnr.log \
 	     --cells $(TRELLIS_DB)/ECP5/timing/speed_8/cells.json --clocks 11 > $(@D)/timing.txt \
 	   && python3 flow/check_gray.py --report $(@D)/report.json > $(@D)/gray.txt \
+	   && python3 flow/check_crossings.py --netlist $(@D)/routed.json --delays $(@D)/net_delays.tsv \
+	     --cells $(TRELLIS_DB)/ECP5/timing/speed_8/cells.json > $(@D)/crossings.txt \
 	   && python3 flow/check_globals.py --netlist $(@D)/routed.json --globals $(GLOBAL_NETS) > $(@D)/globals.txt \
 	   && { python3 flow/check_floorplan.py --netlist $(@D)/routed.json > $(@D)/floorplan.txt \
 	        || ! $(FLOORPLAN_GATE); }; then \
@@ -286,6 +288,13 @@ globals-selftest:
 	python3 flow/selftest.py --cases tests/cases/pins --prefix globals_ \
 	  --default routed.json=tests/cases/pins/globals_good.json -- \
 	  python3 flow/check_globals.py --netlist {routed_json} --globals 3
+
+crossings-selftest:
+	python3 flow/selftest.py --cases tests/cases/pins --prefix crossings_ \
+	  --default routed.json=tests/cases/pins/crossings_good.json --default net_delays.tsv=tests/cases/pins/crossings_good.tsv \
+	  --default clocks.rst=doc/clocks.rst -- \
+	  python3 flow/check_crossings.py --netlist {routed_json} --delays {net_delays_tsv} --table {clocks_rst} \
+	  --cells $(TRELLIS_DB)/ECP5/timing/speed_8/cells.json
 
 floorplan-selftest:
 	python3 flow/selftest.py --cases tests/cases/pins --prefix floorplan_ \

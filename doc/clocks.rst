@@ -183,7 +183,8 @@ of a two-flop synchronizer, on a register that a synchronized request loads, on
 a RAM read behind a synchronized pointer, or on an asynchronous reset input.
 ``flow/check_crossings.py`` finds every crossing in the routed netlist and
 checks it against the table below, which the script reads. Nothing in it is
-decided by a net or cell name.
+decided by a net or cell name, except the pins that the interface-budget rows
+name.
 
 A crossing is any path, direct or through LUTs, from a flop, a RAM output, an
 I/O register, a pin or a PLL LOCK output to a flop, RAM write port or I/O
@@ -191,24 +192,33 @@ register clocked by another domain. The domain of a cell is the global buffer
 that drives its clock. The PLL outputs are told apart by frequency, and the
 oscillator is the pin clock that feeds the PLLs. A pad that reaches its own
 I/O register (RGMII receive) is covered by the RGMII receive budget in the
-timing budgets and is not counted.
+timing budgets and is not counted. A block RAM whose write and read ports are on
+different clocks (the TX FIFOs) crosses inside the RAM, so it is counted as a RAM
+read with no routed delay.
 
 The methods are recognised from the structure:
 
-- two flops. The crossing lands on the data input of a flop, with no logic,
-  and that flop drives only data inputs of flops on the same clock.
+- two flops. The crossing lands on the data input of a flop without a clock
+  enable, and that flop drives only data inputs of flops on the same clock.
 - held data. The crossing lands on the data input of a flop whose enable comes,
-  through logic and at most three flops of its own clock, from the second flop
-  of a synchronizer.
+  through logic only, from the second flop of a synchronizer on the same clock.
 - RAM read. The crossing starts at a RAM output (LUT RAM or block RAM) and lands
   on the data input of a flop.
 - asynchronous reset. The crossing lands on the LSR input of a flop set to
-  asynchronous reset.
+  asynchronous reset. Any LUT on its path must depend on one input only (an
+  inverter, from an active-low reset), because a gate that joins two signals
+  can glitch and reset a domain.
+- interface budget. A pin named in the Signal column is sampled straight by a
+  register of the domain that clocks its interface. The flash bridge takes MISO
+  this way, because the flash moves MISO on an SCK edge that the register clock
+  made.
 
 The LUTs column gives the most LUTs that may sit between the source and the
-first destination flop. The routed delay is the sum of the routed net delays
-from the detailed net timings plus, for every LUT on the path, the slowest
-combinational arc of that slice mode in the speed-grade timing database.
+first destination flop. The routed delay of a crossing is the sum of the routed
+delays of the nets on its path plus, for every LUT on the path, the slowest
+combinational arc of that slice mode in the speed-8 database (0.31 ns for logic,
+0.50 ns for carry and 0.18 ns for LUT RAM). It starts at the output pin of the
+source, so the clock-to-output delay of the source flop is left to the bounds.
 
 ===================== ================ ========================================= ================== ==== ========
 From                  To               Signal                                    Method             LUTs Bound
@@ -230,25 +240,72 @@ reg                   pipe             bus address and write data               
 pipe                  reg              bus read data                             held data          2    79.3 ns
 rx[i]                 pipe             receive FIFO memory                       RAM read           0    11.4 ns
 pipe                  tx               TX FIFO memory                            RAM read           0    8.0 ns
-reg                   pipe             reset requests                            asynchronous reset 1    11.4 ns
-reg                   tx               reset request                             asynchronous reset 1    8.0 ns
-reg                   rx[i]            reset requests                            asynchronous reset 3    8.0 ns
-pipe                  rx[i]            rx_lost, card reset of the pipe domain    asynchronous reset 2    8.0 ns
-PLL LOCK              reg              lock filter                               asynchronous reset 1    40 ns
-PLL LOCK              pipe, tx         loss of lock                              asynchronous reset 1    8.0 ns
+pins                  reg              flash MISO (``flash_miso``)               interface budget   0    9.0 ns
+reg                   pipe             reset requests, rx request into rx_port   asynchronous reset 1    11.4 ns
+reg                   tx               reset request                             asynchronous reset 0    8.0 ns
+pipe                  rx[i]            rx reset request, card reset of the pipe  asynchronous reset 1    8.0 ns
+                                       domain
+PLL LOCK              reg              lock filter, request flops                asynchronous reset 1    40 ns
 ===================== ================ ========================================= ================== ==== ========
 
-The check is not yet part of the verdict. On seeds 1 to 4 of run 26 it finds
-the same crossings of every class on every seed but fails with 104 findings,
-for two reasons:
+The net delays come from ``net_delays.tsv``, which ``flow/net_delays.py``
+writes beside the routed netlist after routing, with nextpnr's routed delay of
+every net arc. The check fails when the file is missing, a line does not parse,
+an arc of the netlist has no line or a line names an arc that the netlist does
+not have. nextpnr's detailed net timings are not used, because they give the
+arrival time at each endpoint from its clocked startpoint rather than the delay
+of the net, and they leave out every net that no clocked startpoint reaches
+(PLL LOCK, the pins and the reset requests).
 
-- nextpnr's detailed net timings carry no delay for a net that no clocked
-  startpoint times, so the crossings from PLL LOCK, the reset requests and the
-  bus read data have no routed delay to compare.
-- The reset requests reach their LSR inputs through one to three LUTs (for
-  example rx_lost with the soft-reset bit), not straight from a flop as the
-  resets section states, so a glitch on those gates could reset a domain.
+``make crossings-selftest`` runs the check on a routed netlist with at least one
+crossing of every class, which must pass, and on sixteen broken copies of it,
+each of which must fail. The good case has exactly the LUT allowance of every
+row and its slowest crossing of each class at 0.15 of the bound, so that a
+tighter table fails it. When the table changes, the cases are built again by
+``tests/cases/pins/crossings_make.py``, which routes a small probe
+(``crossings_probe.v``) and writes the good case and its broken copies.
+``flow/check_gray.py`` stays beside this check for the spread between the bits
+of a Gray bus.
 
-The held-data bound of one destination period is not yet derived against the
-request's synchronizer. ``flow/check_gray.py`` stays beside this check for the
-spread between the bits of a Gray bus.
+Bounds
+~~~~~~
+
+The two-flop and asynchronous-reset bounds are the shorter of the two clock
+periods, 8.0 ns where either side runs at 125 MHz and 11.4 ns between the pipe
+and register domains. Within it, every change of a Gray-coded pointer arrives
+before the next one leaves, so the destination sees the pointer move one bit at
+a time, and a flag or a reset request is seen within one cycle of either clock.
+Pins and PLL LOCK have no clock, so their bound is the destination period (40 ns
+into the register domain, and 8.0 ns for LOCK into pipe and tx, the shorter of
+those two).
+
+The interface-budget bound of MISO is the 10 ns pin-to-register figure of the
+flash budget in the timing budgets, less the slowest pad-to-fabric delay of a
+speed-8 input buffer (0.97 ns), so the routed check also holds that assumed
+figure.
+
+A RAM read is bound by the destination period, because the read address and the
+register behind the RAM are in the destination domain. The word itself was
+written before its pointer left the source domain, at least two destination
+cycles before the read register samples it.
+
+Held data is loaded by an enable that the request's synchronizer drives, so its
+bound is set against the request's path through that synchronizer, and the data
+must be stable before the request can be seen. The request must leave its flop
+at the same edge as the data or later. ``reg_bridge`` moves its request
+sequence one register cycle after the held address and data, and its pipe side
+loads the read data at least one pipe cycle before it moves the response
+sequence.
+
+The first synchronizer flop takes the new request at the first destination edge
+after it arrives, or at an edge up to one hold window before it arrives, when
+that flop goes metastable and resolves to the new value. The second flop takes
+it one destination period T later, and the held register loads one period after
+that, 2T after the first edge. The request's own routed delay only moves these
+edges later, so it is taken as zero, and so is the lead of the source side,
+which the check cannot see. The data must therefore arrive within 2T of its
+launch, less the clock-to-output delay of its flop (0.40 ns) and one
+setup-and-hold window of a slice flop (0.23 ns), which covers both the early
+capture of the request and the setup of the held register. The bound is
+2T - 0.63 ns, that is 22.2 ns into the pipe (T = 11.43 ns) and 79.3 ns into the
+register domain (T = 40 ns).

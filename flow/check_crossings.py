@@ -9,15 +9,32 @@ SEQUENTIAL_TYPES = {"TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW", "DP16KD", "IOL
                     "DCCA", "EHXPLLL", "USRMCLK"}
 DATA_PINS = {"M", "DI"}
 LUT_DELAY = {None: "SLOGICB", "LOGIC": "SLOGICB", "CCU2": "SCCU2C", "DPRAM": "SDPRAME"}
+DELAY_COLUMNS = ["net", "driver", "driver_port", "user", "user_port", "delay_ns"]
+METHODS = {"two flops", "held data", "RAM read", "asynchronous reset", "interface budget"}
 
 
 class Unparsed(Exception):
     pass
 
 
+def read_text(path, what):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except (OSError, UnicodeDecodeError) as error:
+        raise Unparsed(f"{what} {path} cannot be read: {error}")
+
+
+def read_json(path, what):
+    try:
+        return json.loads(read_text(path, what))
+    except json.JSONDecodeError as error:
+        raise Unparsed(f"{what} {path} is not complete JSON: {error}")
+
+
 # CROSSING TABLE
 def read_table(path):
-    text = open(path).read()
+    text = read_text(path, "crossing table")
     section = re.search(r"^Clock crossings\n-+\n(.*?)(?=^\S.*\n-+\n|\Z)", text, re.M | re.S)
     if not section:
         raise Unparsed(f"{path} has no Clock crossings section")
@@ -46,22 +63,20 @@ def read_table(path):
             rows.append(cells)
     classes = []
     for source, destination, signal, method, luts, bound in rows:
-        match = re.fullmatch(r"([0-9.]+) ns", bound)
+        match = re.fullmatch(r"([0-9]+(?:\.[0-9]+)?) ns", bound)
         if not match or not luts.isdigit() or method not in METHODS:
             raise Unparsed(f"{path}: crossing table row does not parse: {source} | {destination} | {method} | "
                            f"{luts} | {bound}")
         classes.append({"from": source, "to": destination, "signal": signal, "method": method,
-                        "luts": int(luts), "bound": float(match.group(1)), "count": 0, "longest": 0.0})
+                        "luts": int(luts), "bound": float(match.group(1)), "count": 0, "longest": 0.0,
+                        "most_luts": 0, "failed": False})
     return classes
-
-
-METHODS = {"two flops", "held data", "RAM read", "asynchronous reset"}
 
 
 # NETLIST
 class Netlist:
     def __init__(self, path):
-        modules = json.load(open(path)).get("modules", {})
+        modules = read_json(path, "netlist").get("modules", {})
         if len(modules) != 1:
             raise Unparsed(f"{path}: expected one flattened module, found {len(modules)}")
         self.cells = next(iter(modules.values())).get("cells")
@@ -87,6 +102,8 @@ class Netlist:
                         self.driver[bit] = (name, port)
                     elif direction == "input":
                         self.sinks[bit].append((name, port))
+        self.arcs_routed = {self.driver[bit] + sink for bit, sinks in self.sinks.items()
+                            if bit in self.driver for sink in sinks}
         self.domains = self.clock_domains()
 
     def bit(self, name, port):
@@ -95,6 +112,24 @@ class Netlist:
 
     def mode(self, name):
         return self.cells[name]["parameters"].get("MODE")
+
+    # A LUT whose function depends on one input is an inverter or a buffer and cannot glitch.
+    # Any other cell on a path is a gate.
+    def gate(self, name):
+        cell = self.cells[name]
+        if cell["type"] != "TRELLIS_COMB" or self.mode(name) not in (None, "LOGIC"):
+            return True
+        table = cell["parameters"].get("INITVAL", "")
+        if not re.fullmatch(r"[01]{16}", table):
+            raise Unparsed(f"{name} has no 16-bit INITVAL")
+        values = [int(bit) for bit in reversed(table)]
+        used = 0
+        for index, port in enumerate("ABCD"):
+            if self.bit(name, port) is None:
+                continue
+            if any(values[row] != values[row ^ (1 << index)] for row in range(16)):
+                used += 1
+        return used > 1
 
     # A domain is the global buffer that drives the clock pin. The PLL outputs are told apart by
     # frequency, and the oscillator is the pin clock that feeds the PLLs.
@@ -196,26 +231,40 @@ class Netlist:
 
 
 # ROUTED DELAYS
+# nextpnr writes one line per net arc after routing (flow/net_delays.py). Every arc of the
+# netlist must be there, and nothing else, so that a cut file or one from another run fails.
 def read_delays(path, netlist):
-    report = json.load(open(path))
-    nets = report.get("detailed_net_timings")
-    if not nets:
-        raise Unparsed(f"{path} has no detailed_net_timings section (run nextpnr with --detailed-timing-report)")
+    text = read_text(path, "net delay file")
+    if not text.endswith("\n"):
+        raise Unparsed(f"{path} ends inside a line, so it is truncated")
+    lines = text[:-1].split("\n")
+    if lines[0].split("\t") != DELAY_COLUMNS:
+        raise Unparsed(f"{path} does not begin with the header line {' '.join(DELAY_COLUMNS)}")
     delays = {}
-    for net in nets:
-        try:
-            driver = (net["driver"], net["port"])
-            for endpoint in net["endpoints"]:
-                delays[driver + (endpoint["cell"], endpoint["port"])] = float(endpoint["delay"][1])
-        except (KeyError, TypeError, IndexError, ValueError):
-            raise Unparsed(f"{path}: net timing entry does not parse: {str(net)[:120]}")
-        if net["driver"] not in netlist.cells:
-            raise Unparsed(f"{path}: net {net.get('net')} is driven by {net['driver']}, which is not in the netlist")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(DELAY_COLUMNS) or not re.fullmatch(r"[0-9]+\.[0-9]{3}", fields[5]):
+            raise Unparsed(f"{path}:{number}: line does not parse: {line[:160]!r}")
+        net, driver, driver_port, user, user_port, delay = fields
+        if driver == "-":
+            continue
+        arc = (driver, driver_port, user, user_port)
+        if arc in delays:
+            raise Unparsed(f"{path}:{number}: arc {driver}.{driver_port} -> {user}.{user_port} is listed twice")
+        if arc not in netlist.arcs_routed:
+            raise Unparsed(f"{path}:{number}: net {net}, arc {driver}.{driver_port} -> {user}.{user_port} "
+                           f"is not in the netlist")
+        delays[arc] = float(delay)
+    missing = sorted(netlist.arcs_routed - delays.keys())
+    if missing:
+        driver, driver_port, user, user_port = missing[0]
+        raise Unparsed(f"{path} has no routed delay for {len(missing)} arcs of the netlist, "
+                       f"such as {driver}.{driver_port} -> {user}.{user_port}")
     return delays
 
 
 def lut_delays(path):
-    cells = json.load(open(path))
+    cells = read_json(path, "cell timing")
     delays = {}
     for mode, name in LUT_DELAY.items():
         arcs = [max(arc["rising"] + arc["falling"]) for arc in cells.get(name, [])
@@ -227,6 +276,8 @@ def lut_delays(path):
 
 
 # ARRIVALS THROUGH LOGIC
+# The longest delay and the most LUTs are kept apart for each source domain and kind, because
+# the path with the most LUTs need not be the slowest.
 def arrivals(netlist, delays, luts):
     arrive = collections.defaultdict(dict)
     for name, cell in netlist.cells.items():
@@ -234,7 +285,7 @@ def arrivals(netlist, delays, luts):
             if bits and isinstance(bits[0], int) and cell["port_directions"][port] == "output":
                 found = netlist.source(name, port)
                 if found:
-                    arrive[bits[0]][found[0]] = (0.0, 0, found[1], name, [])
+                    arrive[bits[0]][found] = (0.0, 0, name, 0)
 
     combinational = {name for name in netlist.cells if netlist.arcs(name)}
     waiting = dict.fromkeys(combinational, 0)
@@ -252,20 +303,33 @@ def arrivals(netlist, delays, luts):
         done += 1
         inputs, outputs, is_lut = netlist.arcs(name)
         step = luts[netlist.mode(name)] if is_lut else 0.0
+        gate = is_lut and netlist.gate(name)
         merged = {}
         for port in inputs:
             bit = netlist.bit(name, port)
-            for domain, (delay, count, kind, origin, missing) in arrive.get(bit, {}).items():
-                route = delays.get(netlist.driver[bit] + (name, port))
-                lost = missing + ([(netlist.driver[bit], name, port)] if route is None else [])
-                candidate = (delay + (route or 0.0) + step, count + is_lut, kind, origin, lost)
-                if domain not in merged or candidate[:2] > merged[domain][:2]:
-                    merged[domain] = candidate
+            for key, (delay, count, origin, gates) in arrive.get(bit, {}).items():
+                delay += delays[netlist.driver[bit] + (name, port)] + step
+                count += is_lut
+                gates += gate
+                if key in merged:
+                    longest, most, slowest, most_gates = merged[key]
+                    if delay > longest:
+                        longest, slowest = delay, origin
+                    merged[key] = (longest, max(most, count), slowest, max(most_gates, gates))
+                else:
+                    merged[key] = (delay, count, origin, gates)
         for port in outputs:
             bit = netlist.bit(name, port)
-            for domain, value in merged.items():
-                if bit is not None and (domain not in arrive[bit] or value[:2] > arrive[bit][domain][:2]):
-                    arrive[bit][domain] = value
+            if bit is None:
+                continue
+            for key, (delay, count, origin, gates) in merged.items():
+                if key in arrive[bit]:
+                    longest, most, slowest, most_gates = arrive[bit][key]
+                    if delay > longest:
+                        longest, slowest = delay, origin
+                    arrive[bit][key] = (longest, max(most, count), slowest, max(most_gates, gates))
+                else:
+                    arrive[bit][key] = (delay, count, origin, gates)
         for after in feeds[name]:
             waiting[after] -= 1
             if waiting[after] == 0:
@@ -275,7 +339,7 @@ def arrivals(netlist, delays, luts):
     return arrive
 
 
-# CLASSES BY STRUCTURE
+# CROSSINGS
 def crossings(netlist, delays, arrive):
     found = []
     for name, cell in netlist.cells.items():
@@ -286,23 +350,35 @@ def crossings(netlist, delays, arrive):
                 continue
             bit = bits[0]
             destination = netlist.domain(name, port)
-            for source, (delay, count, kind, origin, missing) in arrive.get(bit, {}).items():
+            for (source, kind), (delay, count, origin, gates) in arrive.get(bit, {}).items():
                 if source == destination:
                     continue
-                route = delays.get(netlist.driver[bit] + (name, port))
-                lost = missing + ([(netlist.driver[bit], name, port)] if route is None else [])
                 found.append({"from": source, "to": destination, "kind": kind, "origin": origin, "cell": name,
-                              "port": port, "luts": count, "delay": delay + (route or 0.0), "missing": lost})
+                              "port": port, "luts": count, "gates": gates,
+                              "delay": delay + delays[netlist.driver[bit] + (name, port)]})
+
+    # A block RAM with its ports on two clocks crosses inside the RAM, on no routed net.
+    for name, cell in netlist.cells.items():
+        if cell["type"] != "DP16KD":
+            continue
+        used = [port for port, bits in cell["connections"].items() if any(isinstance(bit, int) for bit in bits)]
+        written = {netlist.domain(name, port) for port in used if port.startswith("DI")}
+        read = {netlist.domain(name, port) for port in used if port.startswith("DO")}
+        for source in written:
+            for destination in read - {source}:
+                found.append({"from": source, "to": destination, "kind": "RAM", "origin": name, "cell": name,
+                              "port": "inside", "luts": 0, "gates": 0, "delay": 0.0, "method": "RAM read"})
     return found
 
 
+# CLASSES BY STRUCTURE
 def classify(netlist, found):
     def data_sinks(name):
         return netlist.sinks.get(netlist.bit(name, "Q"), [])
 
     def first_stage(crossing):
         name = crossing["cell"]
-        if crossing["port"] not in DATA_PINS or crossing["kind"] == "RAM":
+        if crossing["port"] not in DATA_PINS or crossing["kind"] == "RAM" or netlist.bit(name, "CE") is not None:
             return False
         sinks = data_sinks(name)
         clock = netlist.bit(name, "CLK")
@@ -312,27 +388,28 @@ def classify(netlist, found):
     first = {crossing["cell"] for crossing in found if first_stage(crossing)}
     second = {sink for name in first for sink, _ in data_sinks(name)}
 
-    # A held register is loaded by an enable that comes, through logic and at most three flops of
-    # its own clock, from the second flop of a synchronizer.
+    # A held register is loaded by an enable that comes, through logic only, from the second flop
+    # of a synchronizer on its own clock. An enable from further flops would reach some synchronizer
+    # in most control logic and prove nothing.
     def synchronized_enable(name):
-        start = netlist.bit(name, "CE")
+        clock = netlist.bit(name, "CLK")
         seen = set()
-        frontier = [(start, 0)]
+        frontier = [netlist.bit(name, "CE")]
         while frontier:
-            bit, depth = frontier.pop()
+            bit = frontier.pop()
             if bit is None or bit in seen or bit not in netlist.driver:
                 continue
             seen.add(bit)
-            driver, port = netlist.driver[bit]
-            if driver in second:
+            driver = netlist.driver[bit][0]
+            if driver in second and netlist.bit(driver, "CLK") == clock:
                 return True
-            if netlist.cells[driver]["type"] == "TRELLIS_FF" and depth < 3:
-                frontier += [(netlist.bit(driver, pin), depth + 1) for pin in ("M", "DI", "CE")]
-            elif netlist.arcs(driver) and netlist.cells[driver]["type"] == "TRELLIS_COMB":
-                frontier += [(netlist.bit(driver, pin), depth) for pin in netlist.arcs(driver)[0]]
+            if netlist.cells[driver]["type"] == "TRELLIS_COMB" and netlist.arcs(driver):
+                frontier += [netlist.bit(driver, pin) for pin in netlist.arcs(driver)[0]]
         return False
 
     for crossing in found:
+        if "method" in crossing:
+            continue
         cell = netlist.cells[crossing["cell"]]
         if crossing["port"] == "LSR" and cell["parameters"].get("SRMODE") == "ASYNC":
             crossing["method"] = "asynchronous reset"
@@ -340,56 +417,76 @@ def classify(netlist, found):
             crossing["method"] = "RAM read"
         elif crossing["cell"] in first:
             crossing["method"] = "two flops"
-        elif crossing["port"] in DATA_PINS and synchronized_enable(crossing["cell"]):
+        elif (crossing["port"] in DATA_PINS and cell["type"] == "TRELLIS_FF"
+              and synchronized_enable(crossing["cell"])):
             crossing["method"] = "held data"
         else:
             crossing["method"] = "unsynchronized"
 
 
+# A pin sampled straight by a register of the domain that clocks its interface is timed by
+# that interface's budget, so the table names the pin.
+def budget_pins(found, classes):
+    named = [row["signal"] for row in classes if row["method"] == "interface budget"]
+    for crossing in found:
+        if crossing["method"] == "unsynchronized" and crossing["kind"] == "pin":
+            pin = crossing["origin"].removesuffix("$tr_io")
+            if any(f"``{pin}``" in signal for signal in named):
+                crossing["method"] = "interface budget"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="routed JSON written by nextpnr --write")
-    parser.add_argument("--report", required=True, help="nextpnr report with --detailed-timing-report")
+    parser.add_argument("--delays", required=True, help="net_delays.tsv written by flow/net_delays.py")
     parser.add_argument("--table", default="doc/clocks.rst")
     parser.add_argument("--cells", required=True, help="Trellis cell timing of the speed grade")
+    parser.add_argument("--list", action="store_true", help="print every crossing")
     args = parser.parse_args()
 
     classes = read_table(args.table)
     netlist = Netlist(args.netlist)
-    delays = read_delays(args.report, netlist)
+    delays = read_delays(args.delays, netlist)
     found = crossings(netlist, delays, arrivals(netlist, delays, lut_delays(args.cells)))
     classify(netlist, found)
+    budget_pins(found, classes)
 
+    # AGAINST THE TABLE
     failures = []
-    for crossing in found:
+    for crossing in sorted(found, key=lambda item: (item["cell"], item["port"], item["from"])):
         what = (f"{crossing['origin']} ({crossing['from'][1]}) -> {crossing['cell']}.{crossing['port']} "
                 f"({crossing['to'][1]})")
         rows = [row for row in classes if crossing["from"][0] in row["from"].split(", ")
                 and crossing["to"][0] in row["to"].split(", ") and row["method"] == crossing["method"]]
+        if args.list:
+            print(f"crossing: {crossing['method']}, {crossing['luts']} LUTs, {crossing['delay']:.3f} ns: {what}")
         if not rows:
             failures.append(f"unlisted crossing {crossing['from'][0]} -> {crossing['to'][0]}, "
                             f"{crossing['method']}, {crossing['luts']} LUTs: {what}")
             continue
         row = rows[0]
         row["count"] += 1
-        if crossing["missing"]:
-            driver, cell, port = crossing["missing"][0]
-            failures.append(f"no routed delay in the report from {driver[0]}.{driver[1]} to {cell}.{port}: {what}")
-            continue
         row["longest"] = max(row["longest"], crossing["delay"])
+        row["most_luts"] = max(row["most_luts"], crossing["luts"])
         if crossing["luts"] > row["luts"]:
+            row["failed"] = True
             failures.append(f"{crossing['luts']} LUTs where {row['method']} allows {row['luts']}: {what}")
+        if crossing["method"] == "asynchronous reset" and crossing["gates"]:
+            row["failed"] = True
+            failures.append(f"a gate on an asynchronous reset path, which can glitch: {what}")
         if crossing["delay"] > row["bound"]:
-            failures.append(f"{crossing['delay']:.2f} ns over the {row['bound']} ns bound of {row['method']}: {what}")
+            row["failed"] = True
+            failures.append(f"{crossing['delay']:.3f} ns over the {row['bound']} ns bound of {row['method']}: {what}")
 
-    print(f"{'from':<9} {'to':<16} {'method':<19} {'count':>5} {'longest':>8} {'bound':>8}")
+    print(f"{'from':<9} {'to':<9} {'method':<19} {'count':>6} {'LUTs':>4} {'longest':>9} {'bound':>8}  result")
     for row in classes:
-        print(f"{row['from']:<9} {row['to']:<16} {row['method']:<19} {row['count']:>5} "
-              f"{row['longest']:>5.2f} ns {row['bound']:>5.1f} ns")
-    for failure in sorted(set(failures))[:20]:
+        result = "fail" if row["failed"] else "pass"
+        print(f"{row['from']:<9} {row['to']:<9} {row['method']:<19} {row['count']:>6} {row['most_luts']:>4} "
+              f"{row['longest']:>6.3f} ns {row['bound']:>5.1f} ns  {result}")
+    for failure in failures:
         print(f"FAIL: {failure}")
     if failures:
-        print(f"crossings: fail, {len(failures)} findings")
+        print(f"crossings: fail, {len(failures)} findings in {len(found)} crossings")
         return 1
     print(f"crossings: pass, {len(found)} crossings")
     return 0
@@ -401,6 +498,6 @@ if __name__ == "__main__":
     except Unparsed as error:
         print(f"FAIL: {error}")
         sys.exit(1)
-    except (OSError, KeyError, ValueError, IndexError, TypeError, AttributeError) as error:
-        print(f"ERROR: check_crossings could not run: {error}")
+    except (KeyError, ValueError, IndexError, TypeError, AttributeError) as error:
+        print(f"ERROR: check_crossings could not run: {error!r}")
         sys.exit(2)

@@ -32,11 +32,11 @@ for folder in folders:
     verdict_file = folder / "verdict"
     verdicts[folder.name] = verdict_file.read_text().strip() if verdict_file.exists() else "missing"
     print(f"{folder.name}: {verdicts[folder.name]}")
-    for name in ("timing.txt", "gray.txt", "floorplan.txt"):
+    for name in ("timing.txt", "gray.txt", "crossings.txt", "floorplan.txt"):
         path = folder / name
         if path.exists():
             for line in path.read_text().splitlines():
-                if line.startswith(("FAIL", "ERROR", "hold", "check_gray", "tightest", "pipe cells", "floorplan")):
+                if line.startswith(("FAIL", "ERROR", "hold", "check_gray", "tightest", "crossings", "pipe cells", "floorplan")):
                     print(f"  {line}")
 if committed is not None:
     others = [name for name, verdict in verdicts.items() if name != committed and verdict == "pass"]

@@ -92,6 +92,24 @@ def _lpf_site(line):
     return line[:match.start(2)] + str(int(match.group(2)) + 1) + line[match.end(2):]
 
 
+# A row of the crossing table ends in its LUT allowance and its bound in ns.
+CROSSING_ROW = re.compile(r"^(\S.*?)\s+(\d+)(\s+)([0-9]+(?:\.[0-9]+)?) ns\s*$")
+
+
+def _bound_tenth(line):
+    match = CROSSING_ROW.match(line)
+    if not match:
+        return None
+    return line[:match.start(4)] + f"{float(match.group(4)) / 10:g}" + line[match.end(4):]
+
+
+def _allowance_minus_one(line):
+    match = CROSSING_ROW.match(line)
+    if not match or int(match.group(2)) == 0:
+        return None
+    return line[:match.start(2)] + str(int(match.group(2)) - 1) + line[match.end(2):]
+
+
 OPERATORS = {
     "eq-to-ne": _swap(r"==", "!="),
     "ne-to-eq": _swap(r"!=", "=="),
@@ -103,10 +121,13 @@ OPERATORS = {
     "flip-bit-constant": _flip_bit_constant,
     "lpf-io-type": _lpf_io_type,
     "lpf-site": _lpf_site,
+    "bound-tenth": _bound_tenth,
+    "allowance-minus-one": _allowance_minus_one,
 }
 RTL_OPERATORS = ["eq-to-ne", "ne-to-eq", "and-to-or", "or-to-and", "negate-condition",
                  "constant-plus-one", "flip-bit-constant"]
 LPF_OPERATORS = ["lpf-io-type", "lpf-site"]
+TABLE_OPERATORS = ["bound-tenth", "allowance-minus-one"]
 
 # POPULATION
 # Each entry is a file group, the check that must catch a fault in it, and the operators.
@@ -116,6 +137,7 @@ POPULATION = [
     ("rtl/match/*.sv", "unit-match", RTL_OPERATORS),
     ("rtl/engine/csid_engine.sv", "unit-engine", RTL_OPERATORS),
     ("constraints/*.lpf", "pins", LPF_OPERATORS),
+    ("doc/clocks.rst", "crossings", TABLE_OPERATORS),
 ]
 
 
@@ -148,14 +170,17 @@ def candidates(pattern, operators):
     return found
 
 
-def draw(table, count, seed):
+def draw(table, count, seed, check=None):
+    population = [entry for entry in POPULATION if check in (None, entry[1])]
+    if not population:
+        sys.exit(f"no file group is caught by {check}")
     rows = read_table(table)
     taken = {(row["file"], row["anchor"], row["occurrence"]) for row in rows}
     generator = random.Random(seed)
     new_rows = []
     for group in range(count):
-        pattern, check, operators = POPULATION[group % len(POPULATION)] if group < len(POPULATION) \
-            else generator.choice(POPULATION)
+        pattern, catcher, operators = population[group % len(population)] if group < len(population) \
+            else generator.choice(population)
         pool = [item for item in candidates(pattern, operators)
                 if (item[0], item[1], str(item[2])) not in taken]
         if not pool:
@@ -164,7 +189,7 @@ def draw(table, count, seed):
         operator = generator.choice(usable)
         identifier = "M%02d" % (len(rows) + len(new_rows) + 1)
         new_rows.append({"id": identifier, "file": path, "occurrence": str(occurrence),
-                         "operator": operator, "check": check, "anchor": anchor})
+                         "operator": operator, "check": catcher, "anchor": anchor})
         taken.add((path, anchor, str(occurrence)))
     new_file = not table.exists() or table.stat().st_size == 0
     with table.open("a") as handle:
@@ -208,13 +233,14 @@ def main():
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("--count", type=int, required=True)
     draw_parser.add_argument("--seed", type=int, required=True)
+    draw_parser.add_argument("--check", help="draw only from the file groups that this check catches")
     apply_parser = sub.add_parser("apply")
     apply_parser.add_argument("id")
     apply_parser.add_argument("tree")
     sub.add_parser("list")
     arguments = parser.parse_args()
     if arguments.command == "draw":
-        draw(arguments.table, arguments.count, arguments.seed)
+        draw(arguments.table, arguments.count, arguments.seed, arguments.check)
     elif arguments.command == "apply":
         apply(arguments.table, arguments.id, arguments.tree)
     else:

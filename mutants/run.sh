@@ -45,6 +45,7 @@ while IFS=$'\t' read -r id file occurrence operator check anchor; do
     unit-match)   command=(make -C "$tree/tb/unit" run-locator_match) ;;
     unit-engine)  command=(make -C "$tree/tb/unit" run-csid_engine) ;;
     pins)         command=(make -C "$tree" pins) ;;
+    crossings)    command=(make -C "$tree" crossings-selftest) ;;
     top-*)        command=(make -C "$tree/tb/top" -j2 scenario SCENARIO="${check#top-}") ;;
     *) echo "$id: unknown check $check"; exit 2 ;;
   esac

@@ -1,0 +1,267 @@
+#!/usr/bin/env python3
+import argparse
+import copy
+import json
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[2]
+sys.path.insert(0, str(ROOT / "flow"))
+import check_crossings  # noqa: E402
+
+
+# PROBE
+def route(build):
+    build.mkdir(parents=True, exist_ok=True)
+    subprocess.run(["yosys", "-q", "-p", f"read_verilog {HERE / 'crossings_probe.v'}; "
+                    f"synth_ecp5 -nowidelut -top crossings_probe -json {build / 'probe.json'}"], check=True)
+    subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8",
+                    "--json", str(build / "probe.json"), "--lpf", str(HERE / "crossings_probe.lpf"), "--seed", "1",
+                    "--post-route", str(ROOT / "flow" / "net_delays.py"), "--write", str(build / "routed.json"),
+                    "--log", str(build / "nextpnr.log")],
+                   env=dict(os.environ, NET_DELAYS=str(build / "net_delays.tsv")), check=True,
+                   stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+
+
+def trimmed_cells(path):
+    module = next(iter(json.load(open(path))["modules"].values()))
+    cells = {}
+    for name, cell in module["cells"].items():
+        connections = {port: bits for port, bits in cell["connections"].items() if bits}
+        cells[name] = {"type": cell["type"], "parameters": cell["parameters"],
+                       "attributes": {key: value for key, value in cell["attributes"].items()
+                                      if key.startswith("FREQUENCY_PIN")},
+                       "port_directions": {port: cell["port_directions"][port] for port in connections},
+                       "connections": connections}
+    return cells
+
+
+# FILES
+def write_netlist(path, cells):
+    items = sorted(cells.items())
+    lines = ['{\n "creator": "nextpnr-0.11.1, tests/cases/pins/crossings_probe.v routed and trimmed",\n',
+             ' "modules": {\n  "crossings_probe": {\n   "cells": {\n']
+    for index, (name, cell) in enumerate(items):
+        lines.append(f"    {json.dumps(name)}: {json.dumps(cell)}{',' if index + 1 < len(items) else ''}\n")
+    lines.append("   }\n  }\n }\n}\n")
+    Path(path).write_text("".join(lines))
+
+
+def write_delays(path, lines):
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def line_of(lines, arc):
+    for index, line in enumerate(lines):
+        if tuple(line.split("\t")[1:5]) == arc:
+            return index
+    sys.exit(f"no delay line for {arc}")
+
+
+def set_delay(lines, arc, delay):
+    index = line_of(lines, arc)
+    fields = lines[index].split("\t")
+    lines[index] = "\t".join(fields[:5] + [f"{delay:.3f}"])
+
+
+def case(name, files):
+    folder = HERE / name
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir()
+    for filename, write in files.items():
+        write(folder / filename)
+
+
+# CROSSINGS OF THE GOOD CASE
+class Probe:
+    def __init__(self, netlist, delays, table, cells):
+        self.classes = check_crossings.read_table(table)
+        self.netlist = check_crossings.Netlist(str(netlist))
+        found_delays = check_crossings.read_delays(str(delays), self.netlist)
+        self.found = check_crossings.crossings(self.netlist, found_delays, check_crossings.arrivals(
+            self.netlist, found_delays, check_crossings.lut_delays(cells)))
+        check_crossings.classify(self.netlist, self.found)
+        check_crossings.budget_pins(self.found, self.classes)
+
+    def row(self, crossing):
+        for row in self.classes:
+            if (crossing["from"][0] in row["from"].split(", ") and crossing["to"][0] in row["to"].split(", ")
+                    and row["method"] == crossing["method"]):
+                return row
+        sys.exit(f"the probe has an unlisted crossing into {crossing['cell']}.{crossing['port']}")
+
+    def first(self, method, source, destination):
+        return next(crossing for crossing in self.found if crossing["method"] == method
+                    and crossing["from"][0] == source and crossing["to"][0] == destination)
+
+    def last_arc(self, crossing):
+        bit = self.netlist.bit(crossing["cell"], crossing["port"])
+        return self.netlist.driver[bit] + (crossing["cell"], crossing["port"])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("build", type=Path, help="folder for the routed probe")
+    parser.add_argument("--cells", default="/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json")
+    args = parser.parse_args()
+    table = str(ROOT / "doc" / "clocks.rst")
+
+    route(args.build)
+    cells = trimmed_cells(args.build / "routed.json")
+    lines = (args.build / "net_delays.tsv").read_text().splitlines()
+    good_netlist = HERE / "crossings_good.json"
+    good_delays = HERE / "crossings_good.tsv"
+    write_netlist(good_netlist, cells)
+    write_delays(good_delays, lines)
+
+    # The slowest crossing of every class is slowed to 0.15 of its bound, so that a bound
+    # moved one decimal place down fails the good case.
+    probe = Probe(good_netlist, good_delays, table, args.cells)
+    slowest = {}
+    for crossing in probe.found:
+        row = probe.row(crossing)
+        key = id(row)
+        if crossing["port"] != "inside" and (key not in slowest or crossing["delay"] > slowest[key][0]["delay"]):
+            slowest[key] = (crossing, row)
+    for crossing, row in slowest.values():
+        if crossing["delay"] < 0.15 * row["bound"]:
+            arc = probe.last_arc(crossing)
+            delay = float(lines[line_of(lines, arc)].split("\t")[5])
+            set_delay(lines, arc, delay + 0.15 * row["bound"] - crossing["delay"] + 0.05)
+    write_delays(good_delays, lines)
+    probe = Probe(good_netlist, good_delays, table, args.cells)
+    covered = {id(probe.row(crossing)) for crossing in probe.found}
+    if len(covered) != len(probe.classes):
+        sys.exit(f"the probe covers {len(covered)} of the {len(probe.classes)} rows of the table")
+
+    def changed(netlist=None, delays=None):
+        files = {}
+        if netlist is not None:
+            files["routed.json"] = lambda path: write_netlist(path, netlist)
+        if delays is not None:
+            files["net_delays.tsv"] = lambda path: write_delays(path, delays)
+        return files
+
+    # UNLISTED
+    # The register-to-rx synchronizer moved onto the tx clock gives reg to tx, two flops.
+    moved = probe.first("two flops", "reg", "rx[i]")["cell"]
+    second = probe.netlist.sinks[probe.netlist.bit(moved, "Q")][0][0]
+    tx_clock = probe.netlist.bit(probe.first("two flops", "pipe", "tx")["cell"], "CLK")
+    tx_buffer = probe.netlist.driver[tx_clock]
+    tx_net = lines[line_of(lines, tx_buffer + (probe.first("two flops", "pipe", "tx")["cell"], "CLK"))].split("\t")[0]
+    bad = copy.deepcopy(cells)
+    delays = list(lines)
+    for name in (moved, second):
+        index = line_of(delays, probe.netlist.driver[probe.netlist.bit(name, "CLK")] + (name, "CLK"))
+        delays[index] = "\t".join([tx_net, *tx_buffer, name, "CLK", "0.000"])
+        bad[name]["connections"]["CLK"] = [tx_clock]
+    case("crossings_unlisted", changed(bad, delays))
+
+    # LOGIC BEFORE A SYNCHRONIZER
+    driver, driver_port, user, user_port = probe.last_arc(probe.first("two flops", "reg", "pipe"))
+    bad = copy.deepcopy(cells)
+    into = probe.netlist.bit(user, user_port)
+    out = max(bit for cell in cells.values() for bits in cell["connections"].values() for bit in bits
+              if isinstance(bit, int)) + 1
+    bad["request_invert_LUT4"] = {"type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC", "INITVAL": "0101010101010101"},
+                                  "attributes": {}, "port_directions": {"A": "input", "F": "output"},
+                                  "connections": {"A": [into], "F": [out]}}
+    bad[user]["connections"][user_port] = [out]
+    delays = list(lines)
+    index = line_of(delays, (driver, driver_port, user, user_port))
+    net = delays[index].split("\t")[0]
+    delays[index:index + 1] = ["\t".join([net, driver, driver_port, "request_invert_LUT4", "A", "0.412"]),
+                               "\t".join(["request_invert", "request_invert_LUT4", "F", user, user_port, "0.118"])]
+    case("crossings_logic_before_synchronizer", changed(bad, delays))
+
+    # A GATE ON A RESET PATH
+    # The inverter in front of the pipe reset becomes an XOR with a second register bit.
+    inverter = probe.last_arc(probe.first("asynchronous reset", "reg", "pipe"))[0]
+    other = probe.first("two flops", "reg", "rx[i]")["origin"]
+    used = next(port for port in "ABCD" if probe.netlist.bit(inverter, port) is not None)
+    spare = next(port for port in "ABCD" if probe.netlist.bit(inverter, port) is None)
+    table = [((row >> "ABCD".index(used)) ^ (row >> "ABCD".index(spare))) & 1 for row in range(16)]
+    bad = copy.deepcopy(cells)
+    bad[inverter]["parameters"]["INITVAL"] = "".join(str(bit) for bit in reversed(table))
+    bad[inverter]["port_directions"][spare] = "input"
+    bad[inverter]["connections"][spare] = [probe.netlist.bit(other, "Q")]
+    net = lines[[line.split("\t")[1:3] for line in lines].index([other, "Q"])].split("\t")[0]
+    delays = lines + ["\t".join([net, other, "Q", inverter, spare, "0.287"])]
+    case("crossings_gate_on_reset", changed(bad, delays))
+
+    # FIRST FLOP FEEDS LOGIC
+    first = probe.first("two flops", "pipe", "reg")["cell"]
+    bad = copy.deepcopy(cells)
+    bad["ack_used_early_LUT4"] = {"type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC", "INITVAL": "0101010101010101"},
+                                  "attributes": {}, "port_directions": {"A": "input"},
+                                  "connections": {"A": [probe.netlist.bit(first, "Q")]}}
+    delays = lines + ["\t".join(["ack_seen", first, "Q", "ack_used_early_LUT4", "A", "0.301"])]
+    case("crossings_not_first_flop", changed(bad, delays))
+
+    # HELD DATA WITHOUT A SYNCHRONIZED ENABLE
+    held = probe.first("held data", "reg", "pipe")["cell"]
+    plain = probe.first("two flops", "pipe", "tx")["origin"]
+    bad = copy.deepcopy(cells)
+    bad[held]["connections"]["CE"] = [probe.netlist.bit(plain, "Q")]
+    delays = list(lines)
+    index = line_of(delays, probe.netlist.driver[probe.netlist.bit(held, "CE")] + (held, "CE"))
+    net = lines[[line.split("\t")[1:3] for line in lines].index([plain, "Q"])].split("\t")[0]
+    delays[index] = "\t".join([net, plain, "Q", held, "CE", delays[index].split("\t")[5]])
+    case("crossings_held_without_request", changed(bad, delays))
+
+    # DELAYS OVER THE BOUND
+    delays = list(lines)
+    set_delay(delays, probe.last_arc(probe.first("two flops", "rx[i]", "pipe")), 8.214)
+    case("crossings_delay_over_bound", changed(delays=delays))
+
+    slow = probe.first("held data", "pipe", "reg")
+    arc = probe.last_arc(slow)
+    delays = list(lines)
+    set_delay(delays, arc, float(lines[line_of(lines, arc)].split("\t")[5]) + probe.row(slow)["bound"]
+              - slow["delay"] + 0.2)
+    case("crossings_held_data_too_slow", changed(delays=delays))
+
+    # BROKEN DELAY FILES
+    text = good_delays.read_text()
+    cut = text[:len(text) // 2]
+    cut = cut[:cut.rindex("\t") + 3]
+    case("crossings_delays_truncated", {"net_delays.tsv": lambda path: path.write_text(cut)})
+
+    case("crossings_delays_short", changed(delays=lines[:-7]))
+
+    delays = list(lines)
+    delays[40] = "\t".join(delays[40].split("\t")[:5] + ["unrouted"])
+    case("crossings_delay_line_unparsed", changed(delays=delays))
+
+    delays = list(lines)
+    del delays[line_of(delays, probe.last_arc(probe.first("asynchronous reset", "reg", "tx")))]
+    case("crossings_delay_arc_missing", changed(delays=delays))
+
+    delays = list(lines)
+    index = line_of(delays, probe.last_arc(probe.first("two flops", "tx", "reg")))
+    fields = delays[index].split("\t")
+    delays[index] = "\t".join(fields[:3] + [fields[3] + "_9"] + fields[4:])
+    case("crossings_delays_other_netlist", changed(delays=delays))
+
+    # A dangling link stands for a delay file that nextpnr never wrote.
+    case("crossings_delays_missing", {"net_delays.tsv": lambda path: os.symlink("absent/net_delays.tsv", path)})
+
+    # BROKEN NETLISTS AND TABLE
+    text = good_netlist.read_text()
+    case("crossings_netlist_truncated", {"routed.json": lambda path: path.write_text(text[:len(text) * 2 // 3])})
+
+    bad = copy.deepcopy(cells)
+    bad[held]["connections"]["DI"] = ["held_data"]
+    case("crossings_net_unparsed", changed(bad))
+
+    case("crossings_table_missing", {"clocks.rst": lambda path: path.write_text(
+        "Clocks and resets\n=================\n\nClocks\n------\n\nThe crossing section is not here.\n")})
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,88 @@
+// One crossing of every class of the crossing table, for the crossing check's own cases.
+module crossings_probe (
+  input  wire        clk25,
+  input  wire        rxc0,
+  input  wire        rxc1,
+  input  wire        pin_a,
+  input  wire        pin_b,
+  input  wire        flash_miso,
+  output wire [15:0] dout
+);
+  wire tx_clk, pipe_clk, tx_locked, pipe_locked, tx_feedback, pipe_feedback, rx0, rx1;
+
+  // CLOCKS
+  (* FREQUENCY_PIN_CLKI = "25" *) (* FREQUENCY_PIN_CLKOP = "125" *)
+  EHXPLLL #(.CLKI_DIV(1), .CLKFB_DIV(5), .CLKOP_DIV(5), .CLKOP_CPHASE(4), .CLKOP_ENABLE("ENABLED"),
+            .FEEDBK_PATH("INT_OP"), .OUTDIVIDER_MUXA("DIVA")) tx_pll (
+    .CLKI(clk25), .CLKFB(tx_feedback), .CLKINTFB(tx_feedback), .CLKOP(tx_clk), .LOCK(tx_locked),
+    .RST(1'b0), .STDBY(1'b0), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
+    .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0));
+
+  (* FREQUENCY_PIN_CLKI = "25" *) (* FREQUENCY_PIN_CLKOP = "87.5" *)
+  EHXPLLL #(.CLKI_DIV(2), .CLKFB_DIV(7), .CLKOP_DIV(8), .CLKOP_CPHASE(7), .CLKOP_ENABLE("ENABLED"),
+            .FEEDBK_PATH("INT_OP"), .OUTDIVIDER_MUXA("DIVA")) pipe_pll (
+    .CLKI(clk25), .CLKFB(pipe_feedback), .CLKINTFB(pipe_feedback), .CLKOP(pipe_clk), .LOCK(pipe_locked),
+    .RST(1'b0), .STDBY(1'b0), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0),
+    .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0), .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0));
+
+  DCCA rx0_buffer (.CLKI(rxc0), .CE(1'b1), .CLKO(rx0));
+  DCCA rx1_buffer (.CLKI(rxc1), .CE(1'b1), .CLKO(rx1));
+
+  // SOURCES
+  reg [23:0] reg_q;  always @(posedge clk25)    reg_q  <= {reg_q[22:0], ~reg_q[23]};
+  reg [7:0]  pipe_q; always @(posedge pipe_clk) pipe_q <= {pipe_q[6:0], ~pipe_q[7]};
+  reg [7:0]  tx_q;   always @(posedge tx_clk)   tx_q   <= {tx_q[6:0], ~tx_q[7]};
+  reg [7:0]  rx0_q;  always @(posedge rx0)      rx0_q  <= {rx0_q[6:0], ~rx0_q[7]};
+
+  // TWO FLOPS
+  (* keep *) reg [1:0] rx_to_pipe;   always @(posedge pipe_clk) rx_to_pipe   <= {rx_to_pipe[0], rx0_q[0]};
+  (* keep *) reg [1:0] pipe_to_rx;   always @(posedge rx0)      pipe_to_rx   <= {pipe_to_rx[0], pipe_q[0]};
+  (* keep *) reg [1:0] pipe_to_tx;   always @(posedge tx_clk)   pipe_to_tx   <= {pipe_to_tx[0], pipe_q[1]};
+  (* keep *) reg [1:0] tx_to_pipe;   always @(posedge pipe_clk) tx_to_pipe   <= {tx_to_pipe[0], tx_q[0]};
+  (* keep *) reg [1:0] reg_to_rx;    always @(posedge rx1)      reg_to_rx    <= {reg_to_rx[0], reg_q[0]};
+  (* keep *) reg [1:0] reg_to_pipe;  always @(posedge pipe_clk) reg_to_pipe  <= {reg_to_pipe[0], reg_q[1]};
+  (* keep *) reg [1:0] pipe_to_reg;  always @(posedge clk25)    pipe_to_reg  <= {pipe_to_reg[0], pipe_q[2]};
+  (* keep *) reg [1:0] tx_to_reg;    always @(posedge clk25)    tx_to_reg    <= {tx_to_reg[0], tx_q[1]};
+  (* keep *) reg [1:0] pins_to_reg;  always @(posedge clk25)    pins_to_reg  <= {pins_to_reg[0], pin_a ^ pin_b};
+
+  // HELD DATA
+  reg [7:0] hold_reg;  always @(posedge clk25) if (reg_q[2]) hold_reg <= reg_q[10:3];
+  reg held_in_pipe;    always @(posedge pipe_clk) if (reg_to_pipe[1] ^ pipe_q[3]) held_in_pipe <= ^hold_reg;
+
+  reg [7:0] hold_pipe; always @(posedge pipe_clk) if (pipe_q[4]) hold_pipe <= {pipe_q, pipe_q[5:4]} >> 1;
+  reg held_in_reg;     always @(posedge clk25) if (pipe_to_reg[1] ^ reg_q[11]) held_in_reg <= ^hold_pipe;
+
+  // RAM READS
+  reg [3:0] rx_ram [0:15];
+  always @(posedge rx0) if (rx0_q[1]) rx_ram[rx0_q[5:2]] <= rx0_q[7:4];
+  reg [3:0] rx_ram_q; always @(posedge pipe_clk) rx_ram_q <= rx_ram[pipe_q[7:4]];
+
+  reg [3:0] tx_ram [0:15];
+  always @(posedge pipe_clk) if (pipe_q[2]) tx_ram[pipe_q[6:3]] <= pipe_q[3:0];
+  reg [3:0] tx_ram_q; always @(posedge tx_clk) tx_ram_q <= tx_ram[tx_q[7:4]];
+
+  reg [35:0] block [0:511];
+  always @(posedge pipe_clk) if (pipe_q[5]) block[{pipe_q, pipe_q[0]}] <= {4{pipe_q, pipe_q[0]}};
+  reg [35:0] block_q; always @(posedge tx_clk) block_q <= block[{tx_q, tx_q[0]}];
+
+  // INTERFACE BUDGET
+  reg [7:0] miso_shift; always @(posedge clk25) if (reg_q[16]) miso_shift <= {miso_shift[6:0], flash_miso};
+
+  // ASYNCHRONOUS RESETS
+  // Each request reaches its reset straight or through an inverter, as in the image.
+  wire pipe_request = ~reg_q[12];
+  reg pipe_reset;  always @(posedge pipe_clk or posedge pipe_request) if (pipe_request) pipe_reset <= 0; else pipe_reset <= pipe_q[6];
+
+  wire tx_request = reg_q[14];
+  reg tx_reset;    always @(posedge tx_clk or posedge tx_request) if (tx_request) tx_reset <= 0; else tx_reset <= tx_q[2];
+
+  wire rx_lost = ~pipe_q[0];
+  reg lost_reset;  always @(posedge rx0 or posedge rx_lost) if (rx_lost) lost_reset <= 0; else lost_reset <= ~lost_reset;
+
+  wire lock_low = ~tx_locked;
+  reg lock_reg;    always @(posedge clk25 or posedge lock_low) if (lock_low) lock_reg <= 0; else lock_reg <= 1;
+
+  assign dout = {rx_to_pipe[1], pipe_to_rx[1], pipe_to_tx[1], tx_to_pipe[1], reg_to_rx[1],
+                 pins_to_reg[1] ^ tx_to_reg[1], held_in_pipe, held_in_reg, ^rx_ram_q, ^block_q ^ ^tx_ram_q,
+                 pipe_reset, tx_reset, lost_reset, lock_reg, ^miso_shift ^ pipe_locked, 1'b0};
+endmodule
