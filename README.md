@@ -41,7 +41,7 @@ full-size flow needs ImageMagick (`apt-get install imagemagick`).
 | `make smoke` | the four-state Icarus smoke test on the elaborated RTL |
 | `make synth`, `make pack` | synthesis with a utilisation report, and packing for the device |
 | `make mutants` | plants every fault of `mutants/table.tsv` and fails unless each is caught |
-| `make mutants-top` | the same for `mutants/top.tsv`, one fault for each of six top-level scenarios (outside CI) |
+| `make mutants-top` | the same for `mutants/top.tsv`, faults against seven top-level scenarios (outside CI) |
 | `make release` | everything below, from a clean checkout, for a release |
 | `make -j4 full` | place and route on seeds 1 to 4, timing, hold, Gray-bus and floorplan checks, bitstreams; `FLOORPLAN=strips` (default, the pipes in the middle half), `ports`, `middle` or `halves`, and `PLACE=sa` for the annealing placer on a region flow (`doc/floorplan.rst`) |
 | `make sim-full` | full-length runs at line rate |
@@ -76,23 +76,24 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 | clk25 | 25 MHz | 95.9 to 105.2 MHz | commit 13d1f73, run 24 |
 | Every global net routed | 11 of 11 | 11 of 11 on every seed | commit 13d1f73, run 24 |
 | Hold | met | no violation reported by nextpnr on seeds 1 to 4; worst estimate +0.090 ns | commit 3e03572, run 26 (read by the check of 8d55295) |
-| Gray-bus routed delay | under one destination period | 40 buses on every seed, longest 1.85 ns of 8 ns | commit 13d1f73, run 24 |
+| Gray-bus routed delay | under one destination period | 40 buses on every seed, longest 1.64 ns of 8 ns | commit 42550c0, run 27 |
+| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | 1,152 crossings on every seed in 18 classes, each within its LUT allowance and bound, no gate on a reset path (per-class figures in `runs/27`) | commit 42550c0, run 27, read by the check of commit 2979372 |
 | Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit 13d1f73, run 24 |
 | Other seeds of the release flow | | seeds 31 to 40 also met every clock and check | commit 13d1f73, run 24 |
 | Port-only floorplan (`FLOORPLAN=ports`) | every clock | seeds 1 to 3 met every check (pipe_clk 107.1 to 114.3 MHz); seed 4 missed tx_clk, 124.58 MHz | commit 67cdadd, run 24 |
-| Full-length runs, no loss | no loss, latency under 20 us | 24,000 minimum, 3,200 mixed and 1,200 maximum frames, no loss, worst 1,518-byte latency 17.80 us | commit 8845561, run 22 (runs 07 and 16 before); 20 of 20 again, worst 17.801 us, at commit eb5ff03, run 25 |
+| Full-length runs with the model's traffic, no loss | no loss, latency under 20 us | 24,000 minimum, 2 x 3,200 mixed (exceptions dropped, then forwarded) and 1,200 maximum frames from the model, every frame and counter checked, latency on every frame by its tag, no loss, worst latency of a 1,518-byte ingress frame 19.493 us (largest SRH deleted); directed worst case 19.52 us against the corrected budget of 19.61 us | `make sim-full` on the working tree of commit 8230815, 23 of 23 |
 | `make release` from a clean checkout | passes | passes: seeds 1 to 4, full-length runs, netlist smoke test, coverage 97.4 %, 88 min | commit eb5ff03, run 25 |
-| Top-level testbench, short set | pass | 44 passed, 0 failed | commit 13d1f73, `.ci/run` |
-| Pipe testbench, with the receive stage's own testbench | pass | 41 passed, 0 failed | commit 13d1f73, `.ci/run` |
+| Top-level testbench, short set | pass | 45 passed, 0 failed | commit 8230815 (working tree), `make sim` |
+| Pipe testbench, with the receive stage's own testbench | pass | 47 passed, 0 failed | commit b754831, `make pipe` |
 | Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit 13d1f73, `.ci/run` |
-| MAC, register and statistics testbenches | pass | 14 of 14, 15 of 15 | commit 13d1f73, `.ci/run` |
-| Model tests | pass | 83 passed | commit 13d1f73, `.ci/run` |
+| MAC, register and statistics testbenches | pass | 14 of 14, 16 of 16 | commits b754831 and cda4c12 |
+| Model tests | pass | 110 passed | commit b754831 with the generator of 8230815 |
 | CI time | 20 min | 7 min 42 s on an idle machine (commit afb4bd0), 15 min 42 s beside 13 nextpnr runs (commit 13d1f73), 18 min 18 s beside 7 nextpnr runs and a release run (commit eb5ff03), 17 of 17 stages | `.ci/run` |
 | Line coverage, all testbenches | 90 % | 97.4 % (2,578 of 2,647 lines at commit ef13f5f) | commit ef13f5f, `make coverage`; 97.4 % again at commit eb5ff03, run 25 |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` |
 | Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit 13d1f73, `.ci/run` |
 | Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 67cdadd (the netlist of run 24), `make smoke-netlist`; commit eb5ff03, run 25 |
-| Planted faults | every fault caught | M02 to M06 caught, M01 shown equivalent; T01 to T06 caught by the six newest top-level scenarios | commit eb5ff03, `.ci/run` (M01 shown at commit 7091320); commit 3e01cdb with the table of c4936dc, run 21 |
+| Planted faults | every fault caught | M02 to M07 caught (M07 in the crossing table), M01 shown equivalent; T01 to T06 caught by the six newest top-level scenarios, T08 to T10 by `flash_refusals`, `table_after_reset` and `pull_early`, T07 shown equivalent | M02 to M06 at commit eb5ff03, `.ci/run`, M07 by `mutants/run.sh` on commit 2979372's tree (M01 shown at commit 7091320); T01 to T06 at commit 3e01cdb, run 21; T07 to T10 by `mutants/run.sh` on the tree of commit cda4c12 |
 
 Out-of-context figures of each unit, seed 1, from `make ooc` at commit
 acc6199 (synthesis with `-nowidelut -cmp2softlogic`, static placer, both
@@ -143,15 +144,17 @@ known weakness, with its reason.
    takes the delay between fabric-related clocks with the wrong sign
    (`doc/clocks.rst`). The image has no fabric-derived clock, and neither
    check covers the skew of the primary clock network.
-4. Only the Gray-coded buses (40) are bound-checked in the verdict.
-   `flow/check_crossings.py` finds every crossing of the routed netlist by
-   the clocks of the cells at both ends and classes it by structure against
-   the table in `doc/clocks.rst`, but it is in no make target and has no
-   self-test yet. On seeds 1 to 4 of run 26 it fails with 104 findings:
-   nextpnr's report has no delay for the LOCK, reset-request and bus
-   read-data crossings, and the reset requests pass through one to three
-   LUTs before the asynchronous inputs, which is a glitch hazard not yet
-   removed from the RTL. The held-data bound is not yet derived.
+4. The crossing check (`flow/check_crossings.py`) is part of every seed's
+   verdict since commit 2979372. It finds crossings by the clocks of the cells at
+   both ends, classes them by structure and reads the routed delay of every net
+   arc from `net_delays.tsv`, which nextpnr writes after routing. Three limits
+   remain. The flash MISO pin is sampled without a synchronizer and is matched
+   by its pin name against the flash budget, not by structure. The bounds
+   start at the source's output pin and leave clock-to-output and clock skew
+   to the margin of each bound, and nextpnr gives the global clock network no
+   delay (item 5). The held-data bounds assume that the request leaves its
+   flop no earlier than the data, which `reg_bridge` does by design but the
+   check cannot see.
 5. The receive data delay (DELAYG, 56 taps) rests on an assumed RXC insertion
    delay of 1.6 ns and an assumed 25 ps tap, marked in `doc/budgets.rst`.
    nextpnr models the global clock network without delay, so the flow cannot
@@ -165,10 +168,14 @@ known weakness, with its reason.
    `reload_during_erase`, `table_after_reset`, `mdio`, `watchdog`,
    `watchdog_kicks`) each caught a planted fault (`make mutants-top`, run
    21), but that set is not part of CI, because each fault needs its own
-   build. `flash_refusals` never addresses the jump sector, whose protection
-   only the register-unit testbench checks, and `table_after_reset` would miss
-   a scrub that stops one entry short if its first access after the scrub
-   were the table command rather than a data write.
+   build. Faults T08 to T10, added with the checks of the jump sector in
+   `flash_refusals`, of the first pipe access after a scrub in
+   `table_after_reset` and of the receive-error count in `pull_early`, were
+   each caught by `mutants/run.sh` on a table of these rows (commit cda4c12),
+   and T07 is equivalent (`mutants/equivalent.tsv`). The whole table has not
+   been run since run 21. The rows T07 to T10 were written in the draw
+   script's format by hand, because the script draws only unit and pin
+   checks.
 8. The line coverage of the top-level testbench alone (95.0 %, commit
    e5ff3b4) leaves out the two watchdog scenarios, which run on their own
    build. `match/secded.sv` shows 63.6 % because its constant function runs
@@ -183,22 +190,31 @@ known weakness, with its reason.
     2,500). The whole image, 46,686 LUT sites taken after packing (run 24),
     is below the 52,000 LUT estimate. The image uses 119 block RAMs against the estimated
     128, because the statistics unit needs 3 rather than 12.
-11. The statistics carry past 2^32 has not been run at a legal event rate
-    (about 540 million cycles).
-12. A frame cut by a receive-clock loss or a receive reset before its grant
-    counts as a receive error since commit 3e03572, and the pipe testbench
-    expects it (commit 3e5c703). The model has no clock-loss event, the MAC
-    testbench has no port buffer, and the top-level `pull_early` scenario was
-    not changed or rerun for it, so these three do not yet check the count.
-    The same commit also counts a word that cannot continue a frame (a new
-    sop, an overlong frame) as a receive error, which no test covers.
+11. The statistics carry past 2^32 is shown only from counts written into the
+    counter RAM by the statistics testbench (test `carry`, commit cda4c12). It
+    has not been run at a legal event rate (about 540 million cycles).
+12. A frame cut before its grant by a receive-clock loss, a receive reset, a
+    sop word inside it or an overlong run counts as a receive error since
+    commit 3e03572. The pipe testbench checks each of these cuts (commits
+    3e5c703 and b754831), `pull_early` expects one receive error and
+    `pull_granted` none (commit cda4c12), and the MAC testbench checks that
+    the receive port hands the port buffer an open frame and a cut of at
+    least three cycles. The model has a port outage event with its own tests,
+    but no case file can carry one yet, so no testbench takes this expectation
+    from the model. An overlong frame is counted both as a receive error and
+    by the status of its end word, as a received frame if that word is good,
+    and its byte count wraps above 255 words (2,040 bytes).
 13. The free-space check of the arbiter asks for 193 free TX FIFO words rather
     than 192, because it is registered. This is one word more conservative
     than the specification.
 14. The model takes every frame longer than the cut-through threshold as
     granted early. Cases with aligned long frames are staggered so that this
     holds, and a frame that turns out granted late would be reported as a
-    mismatch.
+    mismatch. The full-length runs do not depend on this: every frame over
+    1,280 bytes in them is good and its payload length agrees with its size,
+    so its output is the same whenever it is granted
+    (`model/tests/test_long_runs.py` reruns each generator with cut-through
+    off).
 15. A port at 10 or 100 Mb/s is held in receive-clock loss, because a 25 MHz
     RXC never counts as steady. Only gigabit is supported.
 16. The second VLAN tag in the walker and the drop counters per C-SID flavor
@@ -226,12 +242,12 @@ known weakness, with its reason.
     against 32,465) because nothing is shared across module boundaries, and
     the floorplan check fails a cell from a pipe source under another name
     (commit f9868c3).
-20. The full-length runs of `make sim-full` send frames that the testbench
-    makes itself, with empty tables, so every frame passes untouched. No
-    full-length run rewrites a C-SID, deletes an SRH or drops an exception
-    under load, and latency is measured only on frames that leave as they
-    came in, with the 20 us bound applied by egress size. The 1,518-byte
-    frame whose SRH is deleted in case `r8_largest_srh` is not measured, and
-    no directed case builds the worst case of the latency budget (served
-    last of four aligned maximum frames). The model's generators
-    `long_min` and `long_mixed` exist but no target runs them.
+20. The full-length runs carry the model's traffic but no receive errors,
+    pulled clocks or resets, which stay with the short scenarios. The
+    directed worst case (`worst_latency`) measured 19.52 us against the
+    19.47 us that the latency budget gave. The derivation missed two cycles of
+    descriptor delay and ten of the token wait and is corrected to 19.61 us
+    (`doc/latency.rst`). The 20 us target is unchanged. The run relies on
+    seed 106 for same-cycle eligibility with the last port youngest, and fails
+    otherwise. Small cases other than `r8_worst_latency` are untagged and pair
+    only frames that leave as they came in.
