@@ -166,6 +166,9 @@ r7_cut_through_length       1,518-byte frames whose payload length disagrees, gr
                             (inverted FCS) and not (forwarded by its action bit)
 r8_largest_srh              the 1,456-byte SRH in a 1,518-byte frame, deleted by PSP, sent last
                             of four aligned maximum frames
+r8_worst_latency            the latency budget's worst case: the 1,518-byte frame with the
+                            largest SRH eligible with three 1,522-byte frames on each pipe
+                            and granted last
 =========================== ==================================================================
 
 Full-length runs

@@ -110,6 +110,31 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 | Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 5e7f356, run 28 |
 | Planted faults | every fault caught | M02 to M07 caught (M07 in the crossing table), M01 shown equivalent; T01 to T06 caught by the six newest top-level scenarios, T08 to T10 by `flash_refusals`, `table_after_reset` and `pull_early`, T07 shown equivalent | M02 to M07 at commit 5e7f356, `.ci/run` (M01 shown at commit 7091320); T01 to T06 at commit 3e01cdb, run 21; T07 to T10 by `mutants/run.sh` on the tree of commit cda4c12 |
 
+Clock crossings per class on seeds 1 to 4 of run 28 (commit 5e7f356), longest
+routed delay in ns against the bound of the crossing table in `doc/clocks.rst`.
+The TX FIFO block RAMs cross inside the RAM, on no routed net.
+
+| From | To | Method | Count | LUTs | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Bound |
+|---|---|---|---|---|---|---|---|---|---|
+| rx[i] | pipe | two flops | 64 | 0 | 0.98 | 0.82 | 0.95 | 1.67 | 8.0 |
+| pipe | rx[i] | two flops | 56 | 0 | 1.08 | 1.42 | 1.10 | 1.23 | 8.0 |
+| pipe | tx | two flops | 160 | 0 | 0.96 | 1.24 | 1.01 | 1.01 | 8.0 |
+| tx | pipe | two flops | 96 | 0 | 0.98 | 1.22 | 1.06 | 1.01 | 8.0 |
+| reg | rx[i] | two flops | 8 | 0 | 3.56 | 3.53 | 4.01 | 3.32 | 8.0 |
+| reg | pipe | two flops | 2 | 0 | 0.73 | 0.53 | 0.72 | 0.53 | 11.4 |
+| pipe | reg | two flops | 15 | 0 | 3.82 | 3.55 | 3.54 | 3.44 | 11.4 |
+| tx | reg | two flops | 1 | 0 | 0.58 | 0.83 | 0.52 | 0.52 | 8.0 |
+| pins | reg | two flops | 8 | 1 | 4.43 | 4.96 | 5.15 | 4.70 | 40.0 |
+| reg | pipe | held data | 50 | 2 | 2.08 | 2.13 | 1.55 | 1.71 | 22.2 |
+| pipe | reg | held data | 33 | 2 | 2.58 | 2.82 | 2.57 | 2.05 | 79.3 |
+| rx[i] | pipe | RAM read | 576 | 0 | 0.12 | 0.12 | 0.12 | 0.12 | 11.4 |
+| pipe | tx | RAM read | 16 | 0 | 0.00 | 0.00 | 0.00 | 0.00 | 8.0 |
+| pins | reg | interface budget | 1 | 0 | 3.06 | 3.51 | 3.44 | 4.56 | 9.0 |
+| reg | pipe | asynchronous reset | 24 | 1 | 1.29 | 2.00 | 2.75 | 2.70 | 11.4 |
+| reg | tx | asynchronous reset | 2 | 0 | 0.46 | 0.45 | 0.29 | 0.46 | 8.0 |
+| pipe | rx[i] | asynchronous reset | 32 | 1 | 5.56 | 5.51 | 5.50 | 4.81 | 8.0 |
+| PLL LOCK | reg | asynchronous reset | 8 | 1 | 7.05 | 6.17 | 6.49 | 5.49 | 40.0 |
+
 Out-of-context figures of each unit, seed 1, from `make ooc` at commit
 acc6199 (synthesis with `-nowidelut -cmp2softlogic`, static placer, both
 clocks of a two-clock unit at the one target):
