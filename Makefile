@@ -21,7 +21,7 @@ SEEDS := 1 2 3 4
 GOLDEN_ADDRESS := 0x00400000
 
 .PHONY: all ci release smoke-netlist lint elab pipe mac regs mutants mutants-top model-test unit sim sim-full smoke synth pack ooc full pins pins-selftest \
-        gray-selftest timing-selftest hold-probe pack-selftest floorplan-selftest globals-selftest crossings-selftest clean coverage FORCE
+        gray-selftest timing-selftest hold-probe pack-selftest floorplan-selftest globals-selftest crossings-selftest sizes clean coverage FORCE
 
 all: ci
 
@@ -143,6 +143,10 @@ $(BUILD)/synth/$(TOP)_netlist.v: $(BUILD)/synth/$(TOP).json
 	yosys -q -p "read_json $<; write_verilog -noattr $@"
 
 synth: $(BUILD)/synth/$(TOP).json $(BUILD)/synth/$(TOP)_netlist.v
+
+# Cells by unit instance in the full-size netlist, for the growth of each unit.
+sizes: synth
+	python3 flow/instance_sizes.py $(BUILD)/synth/$(TOP).json | tee $(BUILD)/synth/instance_sizes.txt
 
 # PACKING
 # CI packs the netlist for the device without placement. The bitstream itself comes from `full`.

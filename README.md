@@ -194,7 +194,12 @@ known weakness, with its reason.
    to the margin of each bound, and nextpnr gives the global clock network no
    delay (item 5). The held-data bounds assume that the request leaves its
    flop no earlier than the data, which `reg_bridge` does by design but the
-   check cannot see.
+   check cannot see. `flow/check_gray.py`, which stays beside it for the
+   spread between the bits of a Gray bus, still reads nextpnr's detailed net
+   timings, whose figures are arrival times from the clocked source (clock to
+   output included), not net delays. Its longest figure is therefore
+   conservative, while its spread compares arrivals of paths that may differ
+   before the source flop.
 5. The receive data delay (DELAYG, 56 taps) rests on an assumed RXC insertion
    delay of 1.6 ns and an assumed 25 ps tap, marked in `doc/budgets.rst`.
    nextpnr models the global clock network without delay, so the flow cannot
