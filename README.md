@@ -69,11 +69,13 @@ runs with the model's traffic pass with no loss and every 1,518-byte frame
 under 20 us, the smoke test of the synthesized netlist passes and line
 coverage is 97.4 %. `.ci/run` passed all 18 stages at the same commit.
 
-Open at release 1.0, each with its reason under known issues: the interface
-budgets rest on assumed figures (items 5 and 6), the flash MISO input is
-matched by its pin name (item 4), the statistics carry has not been run at a
-legal event rate (item 11), the overlong-frame count (item 12), and the second
-VLAN tag and per-flavor drop counters of the next milestone (item 16).
+What is open at release 1.0 is the known-issues list below, each item with
+its reason. The main ones are the interface budgets that rest on assumed
+figures (items 5 and 6), the flash MISO input matched by its pin name (item 4),
+the statistics carry not run at a legal event rate (item 11), the double count
+of an overlong frame (item 12), the worst-latency run's dependence on one seed
+(item 20), and the second VLAN tag and per-flavor drop counters, not yet built
+(item 16).
 
 Figures name the commit and the run record under `runs/` that produced them.
 Every full-size result up to run 17 came from a bitstream in which pipe_clk,
