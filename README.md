@@ -54,7 +54,8 @@ inputs changes. `build/` may be a link to a cache folder. `.ci/run` in a fresh
 clone at commit 6089d5a passed all 17 stages in 16 min 54 s on the 15-core
 machine, idle but for the last minutes of stopped runs at its start, and at
 commit 13d1f73 in 15 min 42 s beside 13 nextpnr runs. At commit 5e7f356 it
-passed all 18 stages in 21 min 16 s beside a release run. It installs pytest from apt where the system Python refuses pip (checked at
+passed all 18 stages in 21 min 16 s beside a release run, and at commit
+549b434 in 18 min 23 s on an otherwise idle machine. It installs pytest from apt where the system Python refuses pip (checked at
 commit f594755 with the distribution's Python and an empty HOME).
 
 ## Status
@@ -105,7 +106,7 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 | Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit 5e7f356, `.ci/run` |
 | MAC, register and statistics testbenches | pass | 14 of 14, 16 of 16 | commit 5e7f356, `.ci/run` |
 | Model tests | pass | 110 passed | commit 5e7f356, `.ci/run` |
-| CI time | 20 min | 21 min 16 s beside a release run (commit 5e7f356, 18 of 18 stages), 7 min 42 s on an idle machine (commit afb4bd0), 15 min 42 s beside 13 nextpnr runs (commit 13d1f73), 18 min 18 s beside 7 nextpnr runs and a release run (commit eb5ff03), 17 of 17 stages before the crossing self-test | `.ci/run` |
+| CI time | 20 min | 18 min 23 s on an otherwise idle machine (commit 549b434, 18 of 18 stages), 21 min 16 s beside a release run (commit 5e7f356, 18 of 18 stages), 7 min 42 s on an idle machine (commit afb4bd0), 15 min 42 s beside 13 nextpnr runs (commit 13d1f73), 18 min 18 s beside 7 nextpnr runs and a release run (commit eb5ff03), 17 of 17 stages before the crossing self-test | `.ci/run` |
 | Line coverage, all testbenches | 90 % | 97.4 % (2,578 of 2,647 lines at commit ef13f5f) | commit ef13f5f, `make coverage`; 97.4 % again at commit 5e7f356, run 28 |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` |
 | Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit 5e7f356, `.ci/run` |
