@@ -3,6 +3,7 @@ import argparse
 import hashlib
 import random
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -136,6 +137,7 @@ POPULATION = [
     ("rtl/walker/*.sv", "unit-walker", RTL_OPERATORS),
     ("rtl/match/*.sv", "unit-match", RTL_OPERATORS),
     ("rtl/engine/csid_engine.sv", "unit-engine", RTL_OPERATORS),
+    ("rtl/stats/statistics.sv", "unit-statistics", RTL_OPERATORS),
     ("constraints/*.lpf", "pins", LPF_OPERATORS),
     ("doc/clocks.rst", "crossings", TABLE_OPERATORS),
 ]
@@ -155,14 +157,30 @@ def read_table(table):
     return rows
 
 
-def candidates(pattern, operators):
+def changed_lines(path, revision):
+    """Line numbers of path that differ from revision, or None for every line."""
+    if revision is None:
+        return None
+    diff = subprocess.run(["git", "diff", "-U0", revision, "--", str(path)], cwd=ROOT,
+                          capture_output=True, text=True, check=True).stdout
+    lines = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff, flags=re.M):
+        start, count = int(match.group(1)), int(match.group(2) or 1)
+        lines.update(range(start, start + count))
+    return lines
+
+
+def candidates(pattern, operators, since=None):
     found = []
     for path in sorted(ROOT.glob(pattern)):
         seen = {}
-        for line in path.read_text().splitlines():
+        changed = changed_lines(path, since)
+        for number, line in enumerate(path.read_text().splitlines(), 1):
             anchor = line.strip()
             seen[anchor] = seen.get(anchor, 0) + 1
             if not anchor or anchor.startswith("//"):
+                continue
+            if changed is not None and number not in changed:
                 continue
             usable = [name for name in operators if OPERATORS[name](line) is not None]
             if usable:
@@ -170,7 +188,7 @@ def candidates(pattern, operators):
     return found
 
 
-def draw(table, count, seed, check=None):
+def draw(table, count, seed, check=None, since=None):
     population = [entry for entry in POPULATION if check in (None, entry[1])]
     if not population:
         sys.exit(f"no file group is caught by {check}")
@@ -181,7 +199,7 @@ def draw(table, count, seed, check=None):
     for group in range(count):
         pattern, catcher, operators = population[group % len(population)] if group < len(population) \
             else generator.choice(population)
-        pool = [item for item in candidates(pattern, operators)
+        pool = [item for item in candidates(pattern, operators, since)
                 if (item[0], item[1], str(item[2])) not in taken]
         if not pool:
             sys.exit(f"no line left to draw in {pattern}")
@@ -234,13 +252,14 @@ def main():
     draw_parser.add_argument("--count", type=int, required=True)
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--check", help="draw only from the file groups that this check catches")
+    draw_parser.add_argument("--since", help="draw only from lines changed since this git revision")
     apply_parser = sub.add_parser("apply")
     apply_parser.add_argument("id")
     apply_parser.add_argument("tree")
     sub.add_parser("list")
     arguments = parser.parse_args()
     if arguments.command == "draw":
-        draw(arguments.table, arguments.count, arguments.seed, arguments.check)
+        draw(arguments.table, arguments.count, arguments.seed, arguments.check, arguments.since)
     elif arguments.command == "apply":
         apply(arguments.table, arguments.id, arguments.tree)
     else:

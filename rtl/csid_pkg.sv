@@ -88,8 +88,7 @@ package csid_pkg;
     logic [10:0]  length;
     logic [31:0]  timestamp;
     logic         ipv6;            // EtherType 0x86DD and version 6
-    logic         vlan;            // one 802.1Q tag
-    logic         second_tag;      // a second tag follows, frame passes untouched
+    logic [1:0]   tags;            // VLAN tags in front of the EtherType, 0 to 2
     logic [127:0] da;
     logic [7:0]   hop_limit;
     logic [15:0]  payload_length;
@@ -134,10 +133,11 @@ package csid_pkg;
     action_t      action;
     cause_t       cause;
     logic         flavor;
+    logic         flavor_known;   // format entry read, valid and matched
     logic         psp_done;       // SRH deleted
     logic         length_check;   // payload length is checked at the last beat
     logic [10:0]  expect_length;  // frame length implied by the payload length
-    logic [7:0]   l3_offset;      // 14, or 18 with a tag
+    logic [7:0]   l3_offset;      // 14, 18 or 22 by tag count
     logic [127:0] new_da;
     logic [7:0]   new_hop_limit;
     logic [15:0]  new_payload_length;
@@ -197,6 +197,8 @@ package csid_pkg;
   localparam int CNT_ECC_CORRECTED  = 12;
   localparam int CNT_EXC_FORWARDED  = 13;
   localparam int CNT_EXC_DROPPED    = 14;
+  localparam int CNT_NEXT_DROPPED   = 15;       // dropped under NEXT-C-SID
+  localparam int CNT_REPLACE_DROPPED = 16;      // dropped under REPLACE-C-SID
   localparam int COUNTERS           = 192;
   localparam logic [11:0] STATS_CLEAR  = 12'hF00;  // write 1 clears every counter
   localparam logic [11:0] STATS_STATUS = 12'hF04;
@@ -217,15 +219,16 @@ package csid_pkg;
     logic        tx_error;        // frame written with err
   } port_events_t;
 
+  // One outcome per frame at the patch stage, decoded by the statistics unit
   typedef struct packed {
-    logic        passed;          // not addressed to this node
-    logic [CAUSES-1:0] exception; // one-hot by cause code, bit 0 unused
-    logic        next_csid;
-    logic        replace_csid;
-    logic        psp;
-    logic        ecc_corrected;
-    logic        exc_forwarded;
-    logic        exc_dropped;
+    logic        frame;           // a frame ended, the fields up to psp belong to it
+    logic        rewritten;
+    logic        dropped;         // dropped, or ended with err by the last-beat length check
+    cause_t      cause;           // final cause
+    logic        flavor_known;
+    logic        flavor;
+    logic        psp;             // SRH deleted
+    logic        ecc_corrected;   // pulse of its own from the match
   } pipe_events_t;
 
   // PIPE-DOMAIN REGISTER BUS

@@ -23,8 +23,7 @@ module csid_engine
     logic         length_valid;
     logic [10:0]  length;
     logic         ipv6;
-    logic         vlan;
-    logic         second_tag;
+    logic [1:0]   tags;
     logic [127:0] da;
     logic [7:0]   hop_limit;
     logic [15:0]  payload_length;
@@ -76,8 +75,7 @@ module csid_engine
     incoming.length_valid       = record.length_valid;
     incoming.length             = record.length;
     incoming.ipv6               = record.ipv6;
-    incoming.vlan               = record.vlan;
-    incoming.second_tag         = record.second_tag;
+    incoming.tags               = record.tags;
     incoming.da                 = record.da;
     incoming.hop_limit          = record.hop_limit;
     incoming.payload_length     = record.payload_length;
@@ -158,7 +156,7 @@ module csid_engine
   logic [11:0]   srh_bytes;
   logic [3:0]    argument_group;
 
-  assign l3_offset      = s1.vlan ? 8'd18 : 8'd14;
+  assign l3_offset      = 8'd14 + {4'd0, s1.tags, 2'd0};
   assign expect_length  = 17'(l3_offset) + 17'd40 + 17'(s1.payload_length);
   assign srh_bytes      = {1'b0, s1.srh_hdr_ext_len, 3'd0} + 12'd8;
   assign argument_group = {1'b0, s1_match.block_length[6:4]} + (s1_match.csid32 ? 4'd2 : 4'd1);
@@ -169,8 +167,9 @@ module csid_engine
     s2_l3_offset <= l3_offset;
     s2_expect    <= expect_length;
 
+    // Frames up to 60 + 4 x tags bytes may carry padding
     s2_length_mismatch <= expect_length > 17'(s1.length)
-                       || (expect_length < 17'(s1.length) && s1.length > 11'd60);
+                       || (expect_length < 17'(s1.length) && s1.length > 11'(l3_offset) + 11'd46);
     s2_truncated       <= {1'b0, s1.srh_last_entry} + 9'd1 > {2'b0, s1.srh_hdr_ext_len[7:1]}
                        || 17'(s1.srh_offset) + 17'(srh_bytes) > expect_length;
     s2_hop_low         <= s1.hop_limit <= 8'd1;
@@ -305,7 +304,7 @@ module csid_engine
   /* verilator lint_on UNUSEDSIGNAL */
   action_t       s5_action;
   cause_t        s5_cause;
-  logic          s5_replace, s5_srh_path, s5_delete, s5_length_check;
+  logic          s5_replace, s5_srh_path, s5_delete, s5_length_check, s5_flavor_known;
   logic [7:0]    s5_l3_offset;
   logic [10:0]   s5_expect;
   logic [11:0]   s5_delete_length;
@@ -313,7 +312,7 @@ module csid_engine
   logic [49:0]   s5_field;
 
   cause_t        cause;
-  logic          replace, srh_path, delete_srh, reached_flavor;
+  logic          replace, srh_path, delete_srh, reached_flavor, flavor_known;
   logic [34:0]   field;
 
   always_comb begin
@@ -322,8 +321,9 @@ module csid_engine
     srh_path       = 1'b0;
     delete_srh     = 1'b0;
     reached_flavor = 1'b0;
+    flavor_known   = s4.ipv6 && s4_match.local_hit && !s4_match.ecc_fatal && s4_match.entry_hit;
 
-    if (!s4.ipv6 || s4.second_tag || !s4_match.local_hit) begin
+    if (!s4.ipv6 || !s4_match.local_hit) begin
       cause = CAUSE_NONE;
     end else if (s4_match.ecc_fatal) begin
       cause = CAUSE_TABLE_ECC;
@@ -381,7 +381,7 @@ module csid_engine
     s5       <= s4;
     s5_match <= s4_match;
     s5_cause <= cause;
-    if (!s4.ipv6 || s4.second_tag || !s4_match.local_hit)
+    if (!s4.ipv6 || !s4_match.local_hit)
       s5_action <= ACTION_PASS;
     else if (cause == CAUSE_NONE)
       s5_action <= ACTION_REWRITE;
@@ -392,6 +392,7 @@ module csid_engine
     // otherwise be recounted by the patch under PAYLOAD_LENGTH instead of its own cause.
     s5_length_check <= reached_flavor && !s4.length_valid && cause == CAUSE_NONE;
 
+    s5_flavor_known  <= flavor_known;
     s5_replace       <= replace;
     s5_srh_path      <= srh_path;
     s5_delete        <= delete_srh;
@@ -414,6 +415,7 @@ module csid_engine
     result.action        <= s5_action;
     result.cause         <= s5_cause;
     result.flavor        <= s5_match.flavor;
+    result.flavor_known  <= s5_flavor_known;
     result.length_check  <= s5_length_check;
     result.expect_length <= s5_expect;
     result.l3_offset     <= s5_l3_offset;

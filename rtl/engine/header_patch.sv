@@ -83,47 +83,54 @@ module header_patch
   engine_result_t frame;             // new_da is used through da_window
   descriptor_t    descriptor;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [255:0]   da_window;         // bytes 32 to 63 of the frame with the new DA
+  logic [255:0]   da_window;         // bytes 32 to 63, or 40 to 71 with two tags, with the new DA
+  logic           window_late;       // two tags, window one beat later
   logic           rewrite;
-  logic [7:0]     length_at, hop_at, da_start, da_end, sl_at;
+  logic [7:0]     length_at, hop_at, da_start, da_end, sl_at, padded_limit;
   logic           capturing;
   logic           armed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame      <= '0;
-      da_window  <= '0;
-      rewrite    <= 1'b0;
-      length_at  <= '0;
-      hop_at     <= '0;
-      da_start   <= '0;
-      da_end     <= '0;
-      sl_at      <= '0;
-      descriptor <= '0;
-      capturing  <= 1'b0;
+      frame        <= '0;
+      da_window    <= '0;
+      window_late  <= 1'b0;
+      rewrite      <= 1'b0;
+      length_at    <= '0;
+      hop_at       <= '0;
+      da_start     <= '0;
+      da_end       <= '0;
+      sl_at        <= '0;
+      padded_limit <= '0;
+      descriptor   <= '0;
+      capturing    <= 1'b0;
     end else if (take) begin
-      frame      <= head;
-      da_window  <= head.l3_offset == 8'd18 ? {80'd0, head.new_da, 48'd0} : {48'd0, head.new_da, 80'd0};
-      rewrite    <= head.action == ACTION_REWRITE;
-      length_at  <= head.l3_offset + 8'd4;
-      hop_at     <= head.l3_offset + 8'd7;
-      da_start   <= head.l3_offset + 8'd24;
-      da_end     <= head.l3_offset + 8'd40;
-      sl_at      <= head.srh_offset + 8'd3;
-      descriptor <= descriptor_t'(in_beat.data);
-      capturing  <= armed && (head.cause != CAUSE_NONE || head.length_check);
+      frame        <= head;
+      da_window    <= head.l3_offset == 8'd18 ? {80'd0, head.new_da, 48'd0} : {48'd0, head.new_da, 80'd0};
+      window_late  <= head.l3_offset == 8'd22;
+      rewrite      <= head.action == ACTION_REWRITE;
+      length_at    <= head.l3_offset + 8'd4;
+      hop_at       <= head.l3_offset + 8'd7;
+      da_start     <= head.l3_offset + 8'd24;
+      da_end       <= head.l3_offset + 8'd40;
+      sl_at        <= head.srh_offset + 8'd3;
+      padded_limit <= head.l3_offset + 8'd46;
+      descriptor   <= descriptor_t'(in_beat.data);
+      capturing    <= armed && (head.cause != CAUSE_NONE || head.length_check);
     end
   end
 
   // STAGE A: INPUT AND BEAT INDEX
   beat_t      a_beat;
   logic [7:0] a_index;
+  logic [1:0] a_slot;               // word of da_window for this beat
   logic [7:0] next_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_beat     <= '0;
       a_index    <= '0;
+      a_slot     <= '0;
       next_index <= '0;
     end else begin
       a_beat <= in_beat;
@@ -131,6 +138,7 @@ module header_patch
         next_index <= '0;
       end else if (in_beat.valid) begin
         a_index <= next_index;
+        a_slot  <= next_index[1:0] - {1'b0, window_late};
         if (next_index != 8'hFF) next_index <= next_index + 8'd1;
       end
     end
@@ -142,7 +150,7 @@ module header_patch
   logic        in_window;
 
   assign in_window   = a_index < 8'd32;
-  assign window_word = da_window[255 - 64 * a_index[1:0] -: 64];
+  assign window_word = da_window[255 - 64 * a_slot -: 64];
 
   // Byte offsets are added up at the descriptor to keep the lane compares short.
   always_comb begin
@@ -166,7 +174,8 @@ module header_patch
 
   // LENGTH CHECK
   // An early frame is checked here at its last beat. A frame that already
-  // carries err was cut short and is left to the port counters.
+  // carries err was cut short and is left to the port counters. Frames up to
+  // 60 + 4 x tags bytes may carry padding.
   logic [10:0] frame_bytes;
   logic        length_wrong;
   logic        frame_end;
@@ -176,7 +185,7 @@ module header_patch
   assign frame_end    = a_beat.valid && !a_beat.desc && a_beat.eop;
   assign length_wrong = frame.length_check && !a_beat.err
                      && (frame_bytes < frame.expect_length
-                         || (frame_bytes > frame.expect_length && frame_bytes > 11'd60));
+                         || (frame_bytes > frame.expect_length && frame_bytes > 11'(padded_limit)));
   assign final_cause  = cause_t'(length_wrong ? CAUSE_PAYLOAD_LENGTH : frame.cause);
 
   // STAGE B: OUTPUT
@@ -214,13 +223,13 @@ module header_patch
       end
 
       if (frame_end) begin
-        events.passed                 <= frame.action == ACTION_PASS && frame.cause == CAUSE_NONE && !length_wrong;
-        events.exception              <= (final_cause != CAUSE_NONE) ? CAUSES'(1) << final_cause : '0;
-        events.next_csid              <= rewrite && frame.flavor == FLAVOR_NEXT;
-        events.replace_csid           <= rewrite && frame.flavor == FLAVOR_REPLACE;
-        events.psp                    <= rewrite && frame.psp_done;
-        events.exc_forwarded          <= frame.action == ACTION_PASS && frame.cause != CAUSE_NONE && !length_wrong;
-        events.exc_dropped            <= frame.action == ACTION_DROP || length_wrong;
+        events.frame        <= 1'b1;
+        events.rewritten    <= rewrite;
+        events.dropped      <= frame.action == ACTION_DROP || length_wrong;
+        events.cause        <= final_cause;
+        events.flavor_known <= frame.flavor_known;
+        events.flavor       <= frame.flavor;
+        events.psp          <= rewrite && frame.psp_done;
       end
     end
   end

@@ -35,15 +35,15 @@ module statistics (
   );
   import csid_pkg::*;
 
-  localparam int EVENT_BITS = 7;   // one event a cycle over a drain period of 119 cycles
-  localparam int BYTE_BITS  = 12;  // 1,522 + 8 x 119 bytes
+  localparam int EVENT_BITS = 7;   // one event a cycle over a drain period of 123 cycles
+  localparam int BYTE_BITS  = 12;  // 1,522 + 8 x 123 bytes
   localparam int PORT_USED  = CNT_TX_ERRORS + 1;
-  localparam int PIPE_USED  = CNT_EXC_DROPPED + 1;
+  localparam int PIPE_USED  = CNT_REPLACE_DROPPED + 1;
   localparam int SLOTS      = PORTS * PORT_USED + 2 * PIPE_USED;
   localparam int GROUP_SIZE = 16;
   localparam int GROUPS     = (SLOTS + GROUP_SIZE - 1) / GROUP_SIZE;
 
-  // Only the 118 counters that have events are drained, in increasing order.
+  // Only the 122 counters that have events are drained, in increasing order.
   function automatic int counter_of_slot(input int k);
     if (k < PORTS * PORT_USED)
       return CNT_PORT_STRIDE * (k / PORT_USED) + k % PORT_USED;
@@ -56,7 +56,26 @@ module statistics (
   endfunction
 
   // INCREMENTS
-  logic [10:0] increment [COUNTERS];
+  // A frame counts under its flavor when its format entry was read, valid and
+  // matched, both when rewritten and when dropped.
+  logic [10:0]   increment [COUNTERS];
+  pipe_events_t  outcome [2];
+  logic [1:0]    rewritten_under [2];
+  logic [1:0]    dropped_under [2];
+
+  function automatic int pipe_counter(input int q, input int k);
+    return CNT_PIPE_BASE + CNT_PIPE_STRIDE * q + k;
+  endfunction
+
+  always_comb
+    for (int q = 0; q < 2; q++) begin
+      outcome[q] = pipe_events[q];
+      for (int f = 0; f < 2; f++) begin
+        rewritten_under[q][f] = outcome[q].frame && outcome[q].rewritten && outcome[q].flavor == 1'(f);
+        dropped_under[q][f]   = outcome[q].frame && outcome[q].dropped && outcome[q].flavor_known
+                             && outcome[q].flavor == 1'(f);
+      end
+    end
 
   always_comb begin
     for (int n = 0; n < COUNTERS; n++)
@@ -77,15 +96,19 @@ module statistics (
     end
 
     for (int q = 0; q < 2; q++) begin
-      increment[CNT_PIPE_BASE + CNT_PIPE_STRIDE * q + CNT_PASSED] = 11'(pipe_events[q].passed);
+      increment[pipe_counter(q, CNT_PASSED)]          = 11'(outcome[q].frame && !outcome[q].rewritten
+                                                            && outcome[q].cause == CAUSE_NONE);
       for (int cause = 1; cause < CAUSES; cause++)
-        increment[CNT_PIPE_BASE + CNT_PIPE_STRIDE * q + cause] = 11'(pipe_events[q].exception[cause]);
-      increment[CNT_PIPE_BASE + CNT_PIPE_STRIDE * q + CNT_NEXT_CSID]     = 11'(pipe_events[q].next_csid);
-      increment[CNT_PIPE_BASE + CNT_PIPE_STRIDE * q + CNT_REPLACE_CSID]  = 11'(pipe_events[q].replace_csid);
-      increment[CNT_PIPE_BASE + CNT_PIPE_STRIDE * q + CNT_PSP]           = 11'(pipe_events[q].psp);
-      increment[CNT_PIPE_BASE + CNT_PIPE_STRIDE * q + CNT_ECC_CORRECTED] = 11'(pipe_events[q].ecc_corrected);
-      increment[CNT_PIPE_BASE + CNT_PIPE_STRIDE * q + CNT_EXC_FORWARDED] = 11'(pipe_events[q].exc_forwarded);
-      increment[CNT_PIPE_BASE + CNT_PIPE_STRIDE * q + CNT_EXC_DROPPED]   = 11'(pipe_events[q].exc_dropped);
+        increment[pipe_counter(q, cause)]             = 11'(outcome[q].frame && outcome[q].cause == cause_t'(cause));
+      increment[pipe_counter(q, CNT_NEXT_CSID)]       = 11'(rewritten_under[q][FLAVOR_NEXT]);
+      increment[pipe_counter(q, CNT_REPLACE_CSID)]    = 11'(rewritten_under[q][FLAVOR_REPLACE]);
+      increment[pipe_counter(q, CNT_PSP)]             = 11'(outcome[q].frame && outcome[q].psp);
+      increment[pipe_counter(q, CNT_ECC_CORRECTED)]   = 11'(outcome[q].ecc_corrected);
+      increment[pipe_counter(q, CNT_EXC_FORWARDED)]   = 11'(outcome[q].frame && !outcome[q].dropped
+                                                            && outcome[q].cause != CAUSE_NONE);
+      increment[pipe_counter(q, CNT_EXC_DROPPED)]     = 11'(outcome[q].frame && outcome[q].dropped);
+      increment[pipe_counter(q, CNT_NEXT_DROPPED)]    = 11'(dropped_under[q][FLAVOR_NEXT]);
+      increment[pipe_counter(q, CNT_REPLACE_DROPPED)] = 11'(dropped_under[q][FLAVOR_REPLACE]);
     end
   end
 

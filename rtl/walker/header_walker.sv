@@ -103,7 +103,7 @@ module header_walker
   endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
-  // Entry bytes 0 to 15 from lane 6 (no tag) or lane 2 (one tag) of the first beat
+  // Entry bytes 0 to 15 from lane 2 (one tag) or lane 6 (none or two) of the first beat
   function automatic logic [127:0] first_part(input logic [127:0] entry, input logic [63:0] data,
                                               input logic one_tag);
     logic [127:0] result = entry;
@@ -146,7 +146,7 @@ module header_walker
   /* verilator lint_off UNUSEDSIGNAL */
   descriptor_t     descriptor;     // reserved and dropped bits unused
   /* verilator lint_on UNUSEDSIGNAL */
-  logic            vlan, second_tag, ipv6, da_done;
+  logic            outer_tag, inner_tag, lane2, ipv6, da_done;
   logic [127:0]    da;
   logic [7:0]      hop_limit;
   logic [15:0]     payload_length;
@@ -172,24 +172,24 @@ module header_walker
   logic            sl_valid, slm1_valid;
   logic [127:0]    sl_container, slm1_container;
 
-  // Chain header lanes, from lane 6 without a tag or lane 2 with one
+  // Chain header lanes, from lane 2 with one tag, else lane 6
   logic [7:0] byte_p0, byte_p1, byte_p2, byte_p3, byte_p4;
   logic [7:0] segments_left_now;
   logic       hop_by_hop_ok, routing_head_ok, fixed_tail_ok;
   logic       is_srh_now;
 
-  assign byte_p0 = vlan ? lane(word.data, 2) : lane(word.data, 6);
-  assign byte_p1 = vlan ? lane(word.data, 3) : lane(word.data, 7);
+  assign byte_p0 = lane2 ? lane(word.data, 2) : lane(word.data, 6);
+  assign byte_p1 = lane2 ? lane(word.data, 3) : lane(word.data, 7);
   assign byte_p2 = lane(word.data, 4);
   assign byte_p3 = lane(word.data, 5);
   assign byte_p4 = lane(word.data, 6);
 
-  assign hop_by_hop_ok     = vlan ? lanes_to_3 : lanes_to_7;
-  assign routing_head_ok   = vlan ? lanes_to_5 : lanes_to_7;
-  assign fixed_tail_ok     = vlan ? lanes_to_1 : lanes_to_5;
-  assign segments_left_now = vlan ? srh_segments_left : lane(word.data, 1);
+  assign hop_by_hop_ok     = lane2 ? lanes_to_3 : lanes_to_7;
+  assign routing_head_ok   = lane2 ? lanes_to_5 : lanes_to_7;
+  assign fixed_tail_ok     = lane2 ? lanes_to_1 : lanes_to_5;
+  assign segments_left_now = lane2 ? srh_segments_left : lane(word.data, 1);
   assign is_srh_now        = routing_tail && fixed_tail_ok
-                           && (vlan ? routing_type : lane(word.data, 0)) == 8'd4;
+                           && (lane2 ? routing_type : lane(word.data, 0)) == 8'd4;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,8 +198,9 @@ module header_walker
       lookup_fire       <= 1'b0;
       close_fire        <= 1'b0;
       descriptor        <= '0;
-      vlan              <= 1'b0;
-      second_tag        <= 1'b0;
+      outer_tag         <= 1'b0;
+      inner_tag         <= 1'b0;
+      lane2             <= 1'b0;
       ipv6              <= 1'b0;
       da_done           <= 1'b0;
       hop_limit         <= '0;
@@ -241,8 +242,9 @@ module header_walker
         frame_open     <= 1'b1;
         lookup_done    <= 1'b0;
         descriptor     <= word_descriptor;
-        vlan           <= 1'b0;
-        second_tag     <= 1'b0;
+        outer_tag      <= 1'b0;
+        inner_tag      <= 1'b0;
+        lane2          <= 1'b0;
         ipv6           <= 1'b0;
         da_done        <= 1'b0;
         walking        <= 1'b0;
@@ -260,29 +262,33 @@ module header_walker
       end
 
       if (data_word) begin
-        // Ethernet and IPv6 headers at fixed beats
+        // Tag stack and IPv6 header at fixed beats. Two tags put the IPv6
+        // header in the untagged lanes one beat later.
         if (word_at[1]) begin
-          vlan <= word.data[31:16] == 16'h8100;
-          ipv6 <= word.data[31:16] == 16'h86DD && word.data[15:12] == 4'd6;
+          outer_tag <= word.data[31:16] == 16'h8100 || word.data[31:16] == 16'h88A8;
+          ipv6      <= word.data[31:16] == 16'h86DD && word.data[15:12] == 4'd6;
         end
 
-        if (word_at[2]) begin
-          if (vlan) begin
-            second_tag     <= word.data[63:48] == 16'h8100 || word.data[63:48] == 16'h88A8;
-            ipv6           <= word.data[63:48] == 16'h86DD && word.data[47:44] == 4'd6;
-            payload_length <= {lane(word.data, 6), lane(word.data, 7)};
-          end else begin
-            payload_length <= {lane(word.data, 2), lane(word.data, 3)};
-            hop_limit      <= lane(word.data, 5);
-            header_type    <= lane(word.data, 4);
-            walking        <= ipv6 && chain_type(lane(word.data, 4));
-            last_nh_offset <= 8'd20;
-            beats_left     <= 8'd3;
-            start_now      <= 1'b0;
-          end
+        if (word_at[2] && outer_tag) begin
+          inner_tag      <= word.data[63:48] == 16'h8100;
+          lane2          <= word.data[63:48] != 16'h8100;
+          ipv6           <= word.data[63:48] == 16'h8100
+                          ? word.data[31:16] == 16'h86DD && word.data[15:12] == 4'd6
+                          : word.data[63:48] == 16'h86DD && word.data[47:44] == 4'd6;
+          payload_length <= {lane(word.data, 6), lane(word.data, 7)};
         end
 
-        if (word_at[3] && vlan) begin
+        if (outer_tag ? word_at[3] && inner_tag : word_at[2]) begin
+          payload_length <= {lane(word.data, 2), lane(word.data, 3)};
+          hop_limit      <= lane(word.data, 5);
+          header_type    <= lane(word.data, 4);
+          walking        <= ipv6 && chain_type(lane(word.data, 4));
+          last_nh_offset <= inner_tag ? 8'd28 : 8'd20;
+          beats_left     <= 8'd3;
+          start_now      <= 1'b0;
+        end
+
+        if (word_at[3] && lane2) begin
           hop_limit      <= lane(word.data, 1);
           header_type    <= lane(word.data, 0);
           walking        <= ipv6 && chain_type(lane(word.data, 0));
@@ -291,8 +297,8 @@ module header_walker
           start_now      <= 1'b0;
         end
 
-        // Destination address, bytes 38 to 53 or 42 to 57
-        if (vlan) begin
+        // Destination address, bytes 38 to 53, 42 to 57 or 46 to 61
+        if (lane2) begin
           if (word_at[5]) da[127:80] <= word.data[47:0];
           if (word_at[6]) da[79:16]  <= word.data;
           if (word_at[7]) begin
@@ -300,9 +306,9 @@ module header_walker
             da_done  <= lanes_to_1;
           end
         end else begin
-          if (word_at[4]) da[127:112] <= word.data[15:0];
-          if (word_at[5]) da[111:48]  <= word.data;
-          if (word_at[6]) begin
+          if (outer_tag ? word_at[5] : word_at[4]) da[127:112] <= word.data[15:0];
+          if (outer_tag ? word_at[6] : word_at[5]) da[111:48]  <= word.data;
+          if (outer_tag ? word_at[7] : word_at[6]) begin
             da[47:0] <= word.data[63:16];
             da_done  <= lanes_to_5;
           end
@@ -321,18 +327,18 @@ module header_walker
               walking           <= 1'b0;
               srh               <= 1'b1;
               srh_segments_left <= segments_left_now;
-              if (!vlan) srh_last_entry <= lane(word.data, 2);
-            end else if (!vlan && lanes_to_1 && lane(word.data, 0) != 8'd4) begin
+              if (!lane2) srh_last_entry <= lane(word.data, 2);
+            end else if (!lane2 && lanes_to_1 && lane(word.data, 0) != 8'd4) begin
               walking <= 1'b0;
             end
           end else if (start_now) begin
             start_now <= 1'b0;
             if (header_type == 8'd43) begin
-              srh_offset      <= {word_index, vlan ? 3'd2 : 3'd6};
+              srh_offset      <= {word_index, lane2 ? 3'd2 : 3'd6};
               nh_offset       <= last_nh_offset;
               srh_next_header <= byte_p0;
               srh_hdr_ext_len <= byte_p1;
-              if (vlan) begin
+              if (lane2) begin
                 routing_type      <= byte_p2;
                 srh_segments_left <= byte_p3;
                 srh_last_entry    <= byte_p4;
@@ -340,13 +346,13 @@ module header_walker
               // A routing header of another type ends the walk once its
               // four fixed bytes are seen, which can happen in the last beat.
               if (routing_head_ok) begin
-                if (vlan && byte_p2 != 8'd4)
+                if (lane2 && byte_p2 != 8'd4)
                   walking <= 1'b0;
                 else
                   routing_tail <= 1'b1;
               end
             end else if (hop_by_hop_ok) begin
-              last_nh_offset <= {word_index, vlan ? 3'd2 : 3'd6};
+              last_nh_offset <= {word_index, lane2 ? 3'd2 : 3'd6};
               header_type    <= byte_p0;
               walking        <= chain_type(byte_p0);
               beats_left     <= byte_p1;
@@ -359,8 +365,8 @@ module header_walker
         end
 
         // Segment list. Entry i starts 2 i beats after the beat that ends the
-        // fixed header, in the same lane, and spans three beats. Without a
-        // tag Segments Left arrives in that same beat, so it is compared
+        // fixed header, in the same lane, and spans three beats. In lane 6
+        // Segments Left arrives in that same beat, so it is compared
         // directly for the first beat and counted down from the next.
         take_m1_first  <= 1'b0;
         take_m1_middle <= 1'b0;
@@ -372,8 +378,8 @@ module header_walker
           sl_distance    <= signed'({1'b0, segments_left_now, 1'b0}) - 10'sd1;
           take_m1_middle <= segments_left_now == 8'd1;
           take_sl_middle <= segments_left_now == 8'd0;
-          if (segments_left_now == 8'd0) sl_container <= first_part(sl_container, word.data, vlan);
-          if (segments_left_now == 8'd1) slm1_container      <= first_part(slm1_container, word.data, vlan);
+          if (segments_left_now == 8'd0) sl_container <= first_part(sl_container, word.data, lane2);
+          if (segments_left_now == 8'd1) slm1_container      <= first_part(slm1_container, word.data, lane2);
         end else if (capturing) begin
           sl_distance    <= sl_distance - 10'sd1;
           take_m1_first  <= sl_distance == 10'sd3;
@@ -381,16 +387,16 @@ module header_walker
           take_shared    <= sl_distance == 10'sd1;
           take_sl_middle <= sl_distance == 10'sd0;
           take_sl_last   <= sl_distance == -10'sd1;
-          if (take_m1_first)  slm1_container <= first_part(slm1_container, word.data, vlan);
-          if (take_m1_middle) slm1_container <= middle_part(slm1_container, word.data, vlan);
+          if (take_m1_first)  slm1_container <= first_part(slm1_container, word.data, lane2);
+          if (take_m1_middle) slm1_container <= middle_part(slm1_container, word.data, lane2);
           if (take_shared) begin
-            slm1_container <= last_part(slm1_container, word.data, vlan);
+            slm1_container <= last_part(slm1_container, word.data, lane2);
             slm1_valid     <= fixed_tail_ok;
-            sl_container   <= first_part(sl_container, word.data, vlan);
+            sl_container   <= first_part(sl_container, word.data, lane2);
           end
-          if (take_sl_middle) sl_container <= middle_part(sl_container, word.data, vlan);
+          if (take_sl_middle) sl_container <= middle_part(sl_container, word.data, lane2);
           if (take_sl_last) begin
-            sl_container <= last_part(sl_container, word.data, vlan);
+            sl_container <= last_part(sl_container, word.data, lane2);
             sl_valid     <= fixed_tail_ok;
             capturing    <= 1'b0;
           end
@@ -440,8 +446,7 @@ module header_walker
         record.length_valid      <= descriptor.length_valid;
         record.length            <= descriptor.length;
         record.timestamp         <= descriptor.timestamp;
-        record.vlan              <= vlan;
-        record.second_tag        <= second_tag;
+        record.tags              <= {inner_tag, lane2};
         if (ipv6_found) begin
           record.ipv6            <= 1'b1;
           record.da              <= da;
