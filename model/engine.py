@@ -2,7 +2,8 @@ from .frame import field, set_field
 from .layout import (ACTION_DROP, ACTION_PASS, ACTION_REWRITE, CAUSE_BEYOND_WINDOW,
                      CAUSE_HOP_LIMIT, CAUSE_INDEX_BEYOND, CAUSE_PAYLOAD_LENGTH,
                      CAUSE_SL_ZERO, CAUSE_TABLE_ECC, CAUSE_TRUNCATED, CAUSE_UNKNOWN_LOC,
-                     ENGINE_RESULT, FLAVOR_REPLACE, MIN_FRAME)
+                     ENGINE_RESULT, FLAVOR_REPLACE, MIN_FRAME, TAG_BYTES)
+from .walker import ETHERNET_HEADER
 
 
 class Fault(Exception):
@@ -15,8 +16,10 @@ def _raise(cause):
     raise Fault(cause)
 
 
-def length_disagrees(expect_length, length):
-    return expect_length > length or (expect_length < length and length > MIN_FRAME)
+def length_disagrees(expect_length, length, l3_offset):
+    # A frame up to 60 bytes plus its tags may carry padding that a bridge kept when it pushed a tag.
+    padded = MIN_FRAME + l3_offset - ETHERNET_HEADER
+    return expect_length > length or (expect_length < length and length > padded)
 
 
 def csid(container, j, bits):
@@ -29,13 +32,13 @@ def process(rec, match, exc_forward=0):
     Besides the engine_result_t fields, the returned dict holds "care" (the fields a
     testbench compares) and "sl_keep" (write_sl may be set only to the old Segments Left).
     """
-    l3 = 18 if rec["vlan"] else 14
+    l3 = ETHERNET_HEADER + TAG_BYTES * rec["tags"]
     result = {name: 0 for name, _ in ENGINE_RESULT}
-    result.update(l3_offset=l3, care={"action", "cause", "length_check"}, sl_keep=False,
-                  reached_flavor=False)
+    result.update(l3_offset=l3, care={"action", "cause", "length_check", "flavor_known"},
+                  sl_keep=False)
 
     # PASSED FRAMES
-    if not rec["ipv6"] or rec["second_tag"] or not match["local_hit"]:
+    if not rec["ipv6"] or not match["local_hit"]:
         return result
 
     try:
@@ -43,14 +46,18 @@ def process(rec, match, exc_forward=0):
             _raise(CAUSE_TABLE_ECC)
         if not match["entry_hit"]:
             _raise(CAUSE_UNKNOWN_LOC)
+
+        # FLAVOR KNOWN
+        result.update(flavor_known=1, flavor=match["flavor"])
+        result["care"].add("flavor")
+
         expect_length = l3 + 40 + rec["payload_length"]
         if rec["length_valid"]:
-            if length_disagrees(expect_length, rec["length"]):
+            if length_disagrees(expect_length, rec["length"], l3):
                 _raise(CAUSE_PAYLOAD_LENGTH)
         else:
             # expect_length has 11 bits, so it saturates. Every value above 1,522 disagrees anyway.
             result.update(length_check=1, expect_length=min(expect_length, 2047))
-        result["reached_flavor"] = True
         if match["flavor"] == FLAVOR_REPLACE:
             _replace(rec, match, result)
         else:
@@ -66,11 +73,10 @@ def process(rec, match, exc_forward=0):
 
     # REWRITE FIELDS
     result["action"] = ACTION_REWRITE
-    result["flavor"] = match["flavor"]
     result["new_hop_limit"] = rec["hop_limit"] - 1
     result["new_payload_length"] = rec["payload_length"] - result["delete_length"]
-    care = {"action", "cause", "flavor", "psp_done", "length_check", "l3_offset", "new_da",
-            "new_hop_limit", "new_payload_length", "write_nh", "delete_length"}
+    care = {"action", "cause", "flavor", "flavor_known", "psp_done", "length_check", "l3_offset",
+            "new_da", "new_hop_limit", "new_payload_length", "write_nh", "delete_length"}
     if result["length_check"]:
         care.add("expect_length")
     if result["psp_done"]:

@@ -383,6 +383,175 @@ def r8_worst_latency():
     return b, "the budget's worst case: the largest SRH with PSP, last of four maximum frames"
 
 
+
+# TWO TAGS
+# The S-tag stack (0x88A8 outside 0x8100) and the C-tag stack (0x8100 twice) alternate over the
+# shapes, so each flavor step sees both.
+QINQ = packets.double(300, 400, outer=packets.ETH_QINQ)
+CTAG_CTAG = packets.double(301, 401, outer=packets.ETH_VLAN)
+TWO_TAG_SHAPES = [
+    dict(tags=QINQ),
+    dict(tags=CTAG_CTAG),
+    dict(tags=QINQ, extension_before=[(packets.NH_HOP_BY_HOP, 0)]),
+    dict(tags=CTAG_CTAG, extension_before=[(packets.NH_HOP_BY_HOP, 1), (packets.NH_DEST_OPTIONS, 0)]),
+    dict(tags=CTAG_CTAG, extension_before=[(packets.NH_DEST_OPTIONS, 2)], extension_after=[1]),
+]
+LIST16 = [container([0x0301, 0x0302, 0x0303, 0x0304, 0x0305, 0x0306, 0x0307, 0x0308]),
+          container([0x0401, 0x0402, 0x0403, 0x0404, 0x0405, 0x0406, 0x0407, 0x0408]),
+          container([0x0501, 0x0502, 0x0503])]
+
+# With two tags and an 8-byte Hop-by-Hop header the SRH starts at byte 70, so Segment List[10]
+# ends at byte 254 inside the window and Segment List[11] runs from 254 to 270.
+EDGE_SHAPE = dict(extension_before=[(packets.NH_HOP_BY_HOP, 0)])
+EDGE_INSIDE = 10
+
+
+def edge_list(count=13):
+    return [container([0x0900 + 16 * i + j for j in range(1, 9)]) for i in range(count)]
+
+
+def two_tags_next():
+    b = Builder()
+    for shape in TWO_TAG_SHAPES:
+        b.srv6(da16(0x0101), [SEGMENT_A, SEGMENT_B, SEGMENT_C], 2, **shape)
+        b.srv6(da16(0x0100), [SEGMENT_A, SEGMENT_B], 1, **shape)
+        b.srv6(da16(0x0101), [SEGMENT_A, SEGMENT_B], 1, **shape)
+        b.srv6(da16(0x0101, 0x0200_0300 << 48), [SEGMENT_A], 1, **shape)
+    b.plain(da16(0x0101, 0x0200_0300_0400 << 32), tags=QINQ)
+    b.plain(da16(0x0107, 0x0300 << 64), tags=CTAG_CTAG)
+    b.srv6(da32(0x00AA0001), [SEGMENT_B, SEGMENT_A], 1, tags=QINQ)
+    segments = [address(f"2001:db8:e00:{i:x}::") for i in range(14)]
+    for stack in (QINQ, CTAG_CTAG):
+        for segments_left in (EDGE_INSIDE + 1, EDGE_INSIDE + 2):
+            b.srv6(da16(0x0101), segments, segments_left, tags=stack, **EDGE_SHAPE)
+    return b, "NEXT-C-SID with two tags: shift, SRH step, PSP and Segment List at the window edge"
+
+
+def two_tags_replace():
+    b = Builder()
+    short = [container([0x0601, 0x0602])] + LIST16[1:]
+    for shape in TWO_TAG_SHAPES:
+        b.srv6(da16(0x0103, index=5), LIST16, 1, **shape)
+        b.srv6(da16(0x0103, index=0), LIST16, 2, **shape)
+        b.srv6(da16(0x0102, index=1), LIST16, 0, **shape)
+        b.srv6(da16(0x0102, index=0), short, 1, **shape)
+    b.srv6(da16(0x0103, index=1), LIST16, 0, tags=QINQ)
+    b.srv6((0xFC000000 << 96) | (0x0100 << 80) | (3 << 77), LIST16, 0, tags=CTAG_CTAG)
+    list32 = [container([0x11110001, 0x11110002, 0x11110003, 0x11110004], 32),
+              container([0x22220001, 0x22220002], 32)]
+    b.srv6(da32(0x00AA0003, index=3), list32, 1, tags=QINQ)
+    b.srv6(da32(0x00AA0002, index=1), list32, 0, tags=CTAG_CTAG)
+    for stack in (QINQ, CTAG_CTAG):
+        for segments_left in (EDGE_INSIDE, EDGE_INSIDE + 1):
+            b.srv6(da16(0x0103, index=2), edge_list(), segments_left, tags=stack, **EDGE_SHAPE)
+    return b, "REPLACE-C-SID with two tags: index step, next container, PSP and the window edge"
+
+
+def tag_stack():
+    b = Builder()
+    third = [QINQ + [(packets.ETH_VLAN, 500)], CTAG_CTAG + [(packets.ETH_QINQ, 501)]]
+    inner = [[(packets.ETH_VLAN, 10), (packets.ETH_QINQ, 11)],
+             [(packets.ETH_QINQ, 12), (packets.ETH_QINQ, 13)]]
+    for stack in third + inner:
+        b.srv6(da16(0x0100), [SEGMENT_A, SEGMENT_B], 1, tags=stack)
+        b.plain(da16(0x0101, 0x0200 << 64), tags=stack)
+    b.plain(da16(0x0101, 0x0200 << 64), tags=[(packets.ETH_QINQ, 14)])
+    b.srv6(da16(0x0102, index=1), LIST16, 0, tags=[(packets.ETH_QINQ, 15)])
+    b.add(packets.plain_frame(1522, 1, tags=QINQ))
+    b.add(packets.plain_frame(60, 2, tags=CTAG_CTAG))
+
+    # PADDING
+    # A one-byte payload padded to 60, 64 and 68 bytes and to one byte past the limit of each
+    # tag count. A doubly tagged frame of 60 bytes ends inside its IPv6 header.
+    for tags, lengths in ((None, (60, 61, 64, 68)), ([(packets.ETH_VLAN, 20)], (60, 64, 65, 68)),
+                          (QINQ, (64, 68, 69))):
+        for length in lengths:
+            b.plain(da16(0x0101, 0x0200 << 64), tags=tags, payload=1, next_header=packets.NH_NONE,
+                    pad_to=length)
+    cut = packets.ipv6_frame(da16(0x0101, 0x0200 << 64), payload=1, next_header=packets.NH_NONE,
+                             tags=QINQ)
+    b.add(cut[:60])
+    return b, "a third tag and an inner 0x88A8 pass untouched, 0x88A8 alone is a tag, padding"
+
+
+def two_tags_exception_frames(b):
+    shapes = [dict(tags=QINQ), dict(tags=CTAG_CTAG),
+              dict(tags=QINQ, extension_before=[(packets.NH_DEST_OPTIONS, 0)]),
+              dict(tags=CTAG_CTAG, extension_before=[(packets.NH_DEST_OPTIONS, 0)])]
+    for shape in shapes:
+        plain = dict(tags=shape["tags"])
+        # segments left at zero
+        b.plain(da16(0x0101), **plain)
+        b.srv6(da16(0x0101), [SEGMENT_A], 0, **shape)
+        b.srv6(da16(0x0103, index=0), [SEGMENT_A], 0, **shape)
+        b.srv6(da16(0x0103, index=2), [container([0x0701, 0x0702, 0x0703, 0x0704, 0x0705, 0x0706, 0, 0])],
+               0, **shape)
+        # truncated list
+        b.srv6(da16(0x0101), [SEGMENT_A, SEGMENT_B], 1, last_entry=2, **shape)
+        b.srv6(da16(0x0103, index=2), [SEGMENT_A, SEGMENT_B], 1, hdr_ext_len=8, payload=8, **shape)
+        # container index beyond the list
+        b.srv6(da16(0x0101), [SEGMENT_A, SEGMENT_B], 3, **shape)
+        b.srv6(da16(0x0103, index=4), [SEGMENT_A, SEGMENT_B], 2, **shape)
+        # unknown locator
+        b.plain(da16(0x0105, 1), **plain)
+        b.plain(da16(0x0104, 1), **plain)
+        b.plain(da16(0x010D, 1), **plain)
+        # hop limit, beyond the window, uncorrectable entry, payload length
+        b.plain(da16(0x0101, 1), hop_limit=1, **plain)
+        b.srv6(da16(0x0103, index=1), LIST16, 0, hop_limit=1, **shape)
+        b.srv6(da16(0x0101), edge_list(), EDGE_INSIDE + 2, **shape)
+        b.srv6(da16(0x0103, index=2), edge_list(), EDGE_INSIDE + 1, **shape)
+        b.plain(da16(0x0106, 1), **plain)
+        b.srv6(da16(0x0101), [SEGMENT_A, SEGMENT_B], 1, payload_length=300, **shape)
+        b.srv6(da16(0x0103), [SEGMENT_A, SEGMENT_B], 2, payload=80, payload_length=50, **shape)
+
+
+def two_tags_exceptions(forward):
+    writes = configure({0x006: (0x0000_0005, 0, 0)})
+    if forward:
+        writes.append((BROADCAST_BASE + PIPE_EXC_ACTION, 0x1FE))
+    b = Builder(writes, seed=5 + forward)
+    two_tags_exception_frames(b)
+    return b, "every exception cause with two tags under both flavors, " + \
+        ("forwarded untouched" if forward else "dropped")
+
+
+def largest_srh_two_tags(da=None, tags=QINQ):
+    """A 1,518-byte doubly tagged frame whose 1,448-byte SRH (Hdr Ext Len 180) is deleted by PSP."""
+    segments = [address(f"2001:db8:f00:{i:x}::") for i in range(90)]
+    routing = packets.srh(packets.NH_NONE, segments, 1)
+    assert len(routing) == 1448
+    frame = packets.ethernet(packets.ETH_IPV6,
+                             packets.ipv6(da16(0x0100) if da is None else da, packets.NH_ROUTING,
+                                          routing + bytes(8)), tags=tags)
+    assert len(frame) == 1518
+    return frame
+
+
+def two_tags_largest_srh():
+    b = Builder()
+    for first, stack in ((0, QINQ), (4, CTAG_CTAG)):
+        for port in range(first, first + 3):
+            b.add(packets.plain_frame(1514, port), port=port)
+        b.add(largest_srh_two_tags(tags=stack), port=first + 3)
+    return b, "the largest SRH that fits a 1,518-byte frame with two tags, deleted by PSP, last of four"
+
+
+def two_tags_cut_through_length():
+    b = Builder()
+    full = dict(payload=1518 - 102, tags=QINQ)
+    # Ports 0, 1 and 5 are timed as in r7_cut_through_length, so port 1 ends while port 0 holds
+    # the early grant and is checked before its own grant. Ports 2 and 3 start 400 and 800 bytes
+    # later and are granted early.
+    b.srv6(da16(0x0101), [SEGMENT_A, SEGMENT_B], 1, payload_length=1000, port=0, **full)
+    b.srv6(da16(0x0103), [SEGMENT_A, SEGMENT_B], 2, payload_length=1000, kind="S", port=1, gap=22,
+           **full)
+    b.srv6(da16(0x0103), [SEGMENT_A, SEGMENT_B], 2, payload_length=1600,
+           port=5, **dict(full, tags=CTAG_CTAG))
+    b.srv6(da16(0x0101), [SEGMENT_A, SEGMENT_B], 1, port=2, gap=412, **full)
+    b.srv6(da16(0x0100), [SEGMENT_A, SEGMENT_B], 1, port=3, kind="B", gap=812, **full)
+    return b, "1,518-byte doubly tagged frames whose payload length disagrees, granted early and not"
+
 SMALL = {
     "passthrough_min": passthrough_min,
     "passthrough_max": passthrough_max,
@@ -402,6 +571,13 @@ SMALL = {
     "r7_cut_through_length": r7_cut_through_length,
     "r8_largest_srh": r8_largest_srh,
     "r8_worst_latency": r8_worst_latency,
+    "two_tags_next": two_tags_next,
+    "two_tags_replace": two_tags_replace,
+    "tag_stack": tag_stack,
+    "two_tags_exceptions_drop": lambda: two_tags_exceptions(False),
+    "two_tags_exceptions_forward": lambda: two_tags_exceptions(True),
+    "two_tags_largest_srh": two_tags_largest_srh,
+    "two_tags_cut_through_length": two_tags_cut_through_length,
 }
 
 
@@ -410,6 +586,7 @@ SMALL = {
 # its output is the same whether it is granted early or late. The payload-length cause is
 # therefore only drawn on frames up to CUT_THROUGH_MIN.
 ECC_FLIPS = {0x006: (0x0000_0005, 0, 0)}
+DOUBLE_SHARE = 0.4          # of the frames left without a tag in the mixed runs
 EXC_FORWARD_ALL = 0x1FE
 TRANSIT = [address("2001:db8:200::"), address("fd00:0:ab::"), address("2001:db9:100::")]
 
@@ -428,14 +605,27 @@ def minimum_ipv6(da, vlan=None, hop_limit=64, payload_length=None):
 
 
 class Traffic:
-    def __init__(self, rng):
+    def __init__(self, rng, double=0.0):
         self.rng = rng
+        self.double = double
 
     def shape(self):
         return dict(self.rng.choice(SHAPES))
 
     def vlan(self):
         return self.rng.choice([None, None, 30])
+
+    def stack(self, options):
+        """Tags of a frame whose shape sets none: no tag, one tag or, in the double share, two."""
+        # Draw the single tag first in every case, so that runs without two tags keep their frames.
+        vlan = self.vlan()
+        if "vlan" in options or "tags" in options:
+            return options
+        if vlan is None and self.double and self.rng.random() < self.double:
+            options["tags"] = self.rng.choice([QINQ, CTAG_CTAG])
+        else:
+            options["vlan"] = vlan
+        return options
 
     def addresses(self, count):
         return [address("2001:db8:e00::") | self.rng.getrandbits(64) for _ in range(count)]
@@ -445,19 +635,22 @@ class Traffic:
 
     def srv6(self, length, da, segments, segments_left, **options):
         seed = self.rng.randrange(1 << 16)
-        options.setdefault("vlan", self.vlan())
+        self.stack(options)
         return sized(lambda payload: packets.srv6_frame(da, segments, segments_left, payload=payload,
                                                         seed=seed, pad_to=0, **options), length)
 
     def ipv6(self, length, da, **options):
         seed = self.rng.randrange(1 << 16)
-        options.setdefault("vlan", self.vlan())
+        self.stack(options)
         return sized(lambda payload: packets.ipv6_frame(da, payload=payload, seed=seed, pad_to=0,
                                                         **options), length)
 
     def most_segments(self, length, shape):
         """Segments of the largest list that leaves a UDP header in length bytes."""
         used = 14 + 40 + 8 + 8 + (4 if shape.get("vlan") is not None else 0)
+        if shape.get("vlan") is None and self.double:
+            # the tags are drawn later, so leave room for two
+            used += 8
         used += sum((size + 1) * 8 for _, size in shape.get("extension_before", []))
         used += sum((size + 1) * 8 for size in shape.get("extension_after", []))
         return max(1, (length - used) // 16)
@@ -465,6 +658,9 @@ class Traffic:
     # GOOD FRAMES
     def plain(self, length):
         vlan = self.vlan() if length >= 64 else None
+        if vlan is None and length >= 64 and self.double and self.rng.random() < self.double:
+            return packets.plain_frame(length, self.rng.randrange(1 << 16),
+                                       tags=self.rng.choice([QINQ, CTAG_CTAG]))
         return packets.plain_frame(length, self.rng.randrange(1 << 16), vlan=vlan)
 
     def transit(self, length):
@@ -496,6 +692,11 @@ class Traffic:
         return self.srv6(length, da, self.addresses(count), 1, **shape)
 
     def largest_psp(self, length):
+        if length >= 1518 and self.double:
+            frame = bytearray(largest_srh_two_tags(self.rng.choice([da16(0x0100), da16(0x0107)]),
+                                                   self.rng.choice([QINQ, CTAG_CTAG])))
+            frame[22 + 7] = self.rng.randint(2, 255)
+            return bytes(frame)
         vlan = 30 if length >= 1518 else None
         frame = bytearray(largest_srh_frame(self.rng.choice([da16(0x0100), da16(0x0107)]), vlan))
         frame[14 + (4 if vlan else 0) + 7] = self.rng.randint(2, 255)
@@ -584,8 +785,8 @@ EXCEPTIONS = ["sl_zero", "truncated", "index_beyond", "unknown_locator", "hop_li
               "beyond_window", "table_ecc", "payload_length"]
 
 
-def product_traffic(b, frames_per_port, lengths, exception_share, largest_share):
-    traffic = Traffic(b.rng)
+def product_traffic(b, frames_per_port, lengths, exception_share, largest_share, double=0.0):
+    traffic = Traffic(b.rng, double)
     for _ in range(frames_per_port):
         for port in range(8):
             length = lengths(b.rng)
@@ -645,7 +846,7 @@ def long_mixed(frames_per_port, forward):
     if forward:
         writes.append((BROADCAST_BASE + PIPE_EXC_ACTION, EXC_FORWARD_ALL))
     b = Builder(writes, seed=12 + forward, tag=True)
-    return product_traffic(b, frames_per_port, any_length, 0.16, 0.04)
+    return product_traffic(b, frames_per_port, any_length, 0.16, 0.04, DOUBLE_SHARE)
 
 
 def long_max(frames_per_port):

@@ -4,12 +4,13 @@ from . import engine, walker
 from .casefile import Expect
 from .layout import (ACTION_DROP, ACTION_PASS, BEAT_BYTES, BROADCAST_BASE, CAUSE_PAYLOAD_LENGTH,
                      CNT_ECC_CORRECTED, CNT_EXC_DROPPED, CNT_EXC_FORWARDED, CNT_NEXT_CSID,
-                     CNT_PASSED, CNT_PIPE_BASE, CNT_PIPE_STRIDE, CNT_PORT_STRIDE, CNT_PSP,
-                     CNT_REPLACE_CSID, CNT_RX_ABORTED, CNT_RX_BYTES, CNT_RX_CLOCK_LOSS,
-                     CNT_RX_ERRORS, CNT_RX_FCS_ERRORS, CNT_RX_FRAMES, CNT_RX_FULL_DROPS,
-                     CNT_RX_LEN_ERRORS, CNT_TX_BYTES, CNT_TX_ERRORS, CNT_TX_FRAMES, COUNTERS,
-                     CUT_THROUGH_OFF, FLAVOR_REPLACE, MAX_FRAME, MIN_FRAME, PIPE_A_BASE,
-                     PIPE_B_BASE, PORTS, REG_IRQ_ENABLE, REG_SCRATCH, STATS_BASE, STATS_CLEAR)
+                     CNT_NEXT_DROPPED, CNT_PASSED, CNT_PIPE_BASE, CNT_PIPE_STRIDE, CNT_PORT_STRIDE,
+                     CNT_PSP, CNT_REPLACE_CSID, CNT_REPLACE_DROPPED, CNT_RX_ABORTED, CNT_RX_BYTES,
+                     CNT_RX_CLOCK_LOSS, CNT_RX_ERRORS, CNT_RX_FCS_ERRORS, CNT_RX_FRAMES,
+                     CNT_RX_FULL_DROPS, CNT_RX_LEN_ERRORS, CNT_TX_BYTES, CNT_TX_ERRORS,
+                     CNT_TX_FRAMES, COUNTERS, CUT_THROUGH_OFF, FLAVOR_REPLACE, MAX_FRAME,
+                     MIN_FRAME, PIPE_A_BASE, PIPE_B_BASE, PORTS, REG_IRQ_ENABLE, REG_SCRATCH,
+                     STATS_BASE, STATS_CLEAR)
 from .match import ModelError, PipeTables
 
 PREAMBLE_SFD = 8
@@ -142,6 +143,11 @@ def run(case, missing=(), outages=()):
     def count_pipe(pipe, index, amount=1):
         counters[CNT_PIPE_BASE + CNT_PIPE_STRIDE * pipe + index] += amount
 
+    def count_flavor_drop(pipe, result):
+        if result["flavor_known"]:
+            count_pipe(pipe, CNT_REPLACE_DROPPED if result["flavor"] == FLAVOR_REPLACE
+                       else CNT_NEXT_DROPPED)
+
     for outage in outages:
         if outage.kind == "lost":
             count(outage.port, CNT_RX_CLOCK_LOSS)
@@ -193,7 +199,7 @@ def run(case, missing=(), outages=()):
         # WALKER, MATCH AND ENGINE
         rec = walker.record(data, ingress=ingress, egress=egress, early=int(early),
                             length_valid=int(not early))
-        match, _ = tables.lookup(rec["da"], rec["ipv6"] and not rec["second_tag"])
+        match, _ = tables.lookup(rec["da"], rec["ipv6"])
         if match["ecc_corrected"]:
             count_pipe(pipe_index, CNT_ECC_CORRECTED)
         result = engine.process(rec, match, tables.exc_action)
@@ -211,16 +217,19 @@ def run(case, missing=(), outages=()):
             if result["psp_done"]:
                 count_pipe(pipe_index, CNT_PSP)
         if result["action"] == ACTION_DROP:
+            count_flavor_drop(pipe_index, result)
             continue
 
         # PATCH, SHIFTER AND TRANSMIT
         out = engine.apply(data, result)
         error = bool(faults)
-        if result["length_check"] and engine.length_disagrees(result["expect_length"], length):
+        if result["length_check"] and engine.length_disagrees(result["expect_length"], length,
+                                                              result["l3_offset"]):
             # A late payload-length mismatch ends the frame with err and counts as a drop.
             error = True
             count_pipe(pipe_index, CAUSE_PAYLOAD_LENGTH)
             count_pipe(pipe_index, CNT_EXC_DROPPED)
+            count_flavor_drop(pipe_index, result)
             expect.exceptions.append((pipe_index, CAUSE_PAYLOAD_LENGTH, ingress, "D"))
         if error:
             count(egress, CNT_TX_ERRORS)

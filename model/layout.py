@@ -5,6 +5,7 @@ BEAT_BYTES = 8
 WINDOW_BYTES = 256
 MAX_FRAME = 1522
 MIN_FRAME = 60
+TAG_BYTES = 4
 FORMAT_ENTRIES = 4096
 BLOCK_ENTRIES = 16
 CUT_THROUGH_MIN = 1280
@@ -67,6 +68,8 @@ CNT_PSP = 11
 CNT_ECC_CORRECTED = 12
 CNT_EXC_FORWARDED = 13
 CNT_EXC_DROPPED = 14
+CNT_NEXT_DROPPED = 15
+CNT_REPLACE_DROPPED = 16
 COUNTERS = 192
 
 # REGISTER MAP
@@ -110,8 +113,8 @@ DESCRIPTOR = [
 
 HEADER_RECORD = [
     ("ingress", 3), ("egress", 3), ("early", 1), ("length_valid", 1),
-    ("length", 11), ("timestamp", 32), ("ipv6", 1), ("vlan", 1),
-    ("second_tag", 1), ("da", 128), ("hop_limit", 8), ("payload_length", 16),
+    ("length", 11), ("timestamp", 32), ("ipv6", 1), ("tags", 2),
+    ("da", 128), ("hop_limit", 8), ("payload_length", 16),
     ("srh", 1), ("chain_beyond", 1), ("nh_offset", 8), ("srh_offset", 8),
     ("srh_next_header", 8), ("srh_hdr_ext_len", 8), ("srh_segments_left", 8),
     ("srh_last_entry", 8), ("sl_valid", 1), ("sl_container", 128),
@@ -124,8 +127,8 @@ MATCH_RESULT = [
 ]
 
 ENGINE_RESULT = [
-    ("action", 2), ("cause", 4), ("flavor", 1), ("psp_done", 1),
-    ("length_check", 1), ("expect_length", 11), ("l3_offset", 8),
+    ("action", 2), ("cause", 4), ("flavor", 1), ("flavor_known", 1),
+    ("psp_done", 1), ("length_check", 1), ("expect_length", 11), ("l3_offset", 8),
     ("new_da", 128), ("new_hop_limit", 8), ("new_payload_length", 16),
     ("write_sl", 1), ("srh_offset", 8), ("new_segments_left", 8),
     ("write_nh", 1), ("nh_offset", 8), ("new_next_header", 8),

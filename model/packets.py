@@ -16,12 +16,30 @@ DST_MAC = bytes.fromhex("020000000001")
 SRC_MAC = bytes.fromhex("020000000002")
 
 
-def ethernet(ethertype, payload, vlan=None, second_tag=None):
-    header = DST_MAC + SRC_MAC
+def stack(vlan=None, second_tag=None, tags=None):
+    """Tag stack as (TPID, VID) pairs, outermost first.
+
+    vlan is the VID of one 0x8100 tag and second_tag the TPID of a tag behind it (VID 100).
+    tags gives the whole stack instead.
+    """
+    if tags is not None:
+        return list(tags)
+    pairs = []
     if vlan is not None:
-        header += ETH_VLAN.to_bytes(2, "big") + vlan.to_bytes(2, "big")
+        pairs.append((ETH_VLAN, vlan))
     if second_tag is not None:
-        header += second_tag.to_bytes(2, "big") + (0x0064).to_bytes(2, "big")
+        pairs.append((second_tag, 0x0064))
+    return pairs
+
+
+def double(outer_vid=200, inner_vid=300, outer=ETH_QINQ, inner=ETH_VLAN):
+    return [(outer, outer_vid), (inner, inner_vid)]
+
+
+def ethernet(ethertype, payload, vlan=None, second_tag=None, tags=None):
+    header = DST_MAC + SRC_MAC
+    for tpid, vid in stack(vlan, second_tag, tags):
+        header += tpid.to_bytes(2, "big") + vid.to_bytes(2, "big")
     return header + ethertype.to_bytes(2, "big") + payload
 
 
@@ -85,8 +103,8 @@ def chain(headers, last_next_header):
 
 def srv6_frame(destination, segments, segments_left, extension_before=(), extension_after=(),
                payload=64, vlan=None, hop_limit=64, last_entry=None, hdr_ext_len=None,
-               payload_length=None, routing_type=4, seed=0, pad_to=60):
-    """Ethernet, optional tag, IPv6, extension headers, SRH, more extension headers, UDP."""
+               payload_length=None, routing_type=4, seed=0, pad_to=60, tags=None):
+    """Ethernet, optional tags, IPv6, extension headers, SRH, more extension headers, UDP."""
     upper = udp(payload, seed)
     after_nh, after = chain([(NH_DEST_OPTIONS, lambda nh, l=l: options_header(nh, l))
                              for l in extension_after], NH_UDP)
@@ -94,20 +112,22 @@ def srv6_frame(destination, segments, segments_left, extension_before=(), extens
     before = [(kind, lambda nh, k=kind, l=l: options_header(nh, l)) for kind, l in extension_before]
     first_nh, before_bytes = chain(before, NH_ROUTING)
     body = before_bytes + routing + after + upper
-    frame = ethernet(ETH_IPV6, ipv6(destination, first_nh, body, hop_limit, payload_length), vlan)
+    frame = ethernet(ETH_IPV6, ipv6(destination, first_nh, body, hop_limit, payload_length), vlan,
+                     tags=tags)
     return pad(frame, pad_to)
 
 
-def plain_frame(length, seed=0, ethertype=0x0800, vlan=None):
+def plain_frame(length, seed=0, ethertype=0x0800, vlan=None, tags=None):
     rng = random.Random(seed)
-    header = ethernet(ethertype, b"", vlan)
+    header = ethernet(ethertype, b"", vlan, tags=tags)
     return header + bytes(rng.randrange(256) for _ in range(length - len(header)))
 
 
 def ipv6_frame(destination, payload=64, vlan=None, hop_limit=64, seed=0, next_header=NH_UDP,
-               payload_length=None, pad_to=60):
+               payload_length=None, pad_to=60, tags=None):
     body = udp(payload, seed) if next_header == NH_UDP else bytes(payload)
-    frame = ethernet(ETH_IPV6, ipv6(destination, next_header, body, hop_limit, payload_length), vlan)
+    frame = ethernet(ETH_IPV6, ipv6(destination, next_header, body, hop_limit, payload_length), vlan,
+                     tags=tags)
     return pad(frame, pad_to)
 
 

@@ -1,10 +1,14 @@
-from .layout import WINDOW_BYTES
+from .layout import TAG_BYTES, WINDOW_BYTES
 
 NH_HOP_BY_HOP = 0
 NH_ROUTING = 43
 NH_DEST_OPTIONS = 60
 SRH_FIXED = 8
 OPTIONS_FIXED = 2
+ETHERNET_HEADER = 14
+IPV6_HEADER = 40
+OUTER_TPIDS = (0x8100, 0x88A8)
+INNER_TPID = 0x8100
 
 
 def _byte(frame, offset):
@@ -19,20 +23,22 @@ def record(frame, ingress=0, egress=4, early=0, length_valid=1, timestamp=0):
     """Header record of a frame as the walker builds it from the first 256 bytes."""
     rec = dict(ingress=ingress, egress=egress, early=early, length_valid=length_valid,
                length=len(frame) if length_valid else 0, timestamp=timestamp,
-               ipv6=0, vlan=0, second_tag=0, da=0, hop_limit=0, payload_length=0,
+               ipv6=0, tags=0, da=0, hop_limit=0, payload_length=0,
                srh=0, chain_beyond=0, nh_offset=0, srh_offset=0, srh_next_header=0,
                srh_hdr_ext_len=0, srh_segments_left=0, srh_last_entry=0,
                sl_valid=0, sl_container=0, slm1_valid=0, slm1_container=0)
 
-    # L2 HEADER
-    l3 = 14
-    if _bytes(frame, 12, 2) == 0x8100:
-        rec["vlan"] = 1
-        l3 = 18
-        if _bytes(frame, 16, 2) in (0x8100, 0x88A8):
-            rec["second_tag"] = 1
-            return rec
+    # TAG STACK
+    # An inner 0x88A8 or a third tag lands where the EtherType is read, so the frame is not IPv6.
+    if _bytes(frame, 12, 2) in OUTER_TPIDS:
+        rec["tags"] = 1
+        if _bytes(frame, 16, 2) == INNER_TPID:
+            rec["tags"] = 2
+    l3 = ETHERNET_HEADER + TAG_BYTES * rec["tags"]
     if _bytes(frame, l3 - 2, 2) != 0x86DD or _byte(frame, l3) >> 4 != 6:
+        return rec
+    # Only a doubly tagged frame of 60 or 61 bytes can end inside its IPv6 header.
+    if len(frame) < l3 + IPV6_HEADER:
         return rec
 
     # IPV6 HEADER
@@ -44,7 +50,7 @@ def record(frame, ingress=0, egress=4, early=0, length_valid=1, timestamp=0):
     # EXTENSION CHAIN
     nh_offset = l3 + 6
     next_header = _byte(frame, nh_offset)
-    offset = l3 + 40
+    offset = l3 + IPV6_HEADER
     while next_header in (NH_HOP_BY_HOP, NH_DEST_OPTIONS):
         if offset + OPTIONS_FIXED > WINDOW_BYTES:
             rec["chain_beyond"] = 1

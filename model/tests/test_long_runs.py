@@ -1,9 +1,9 @@
-from model import image
+from model import image, walker
 from model.casefile import Case, read_case, read_expect
 from model.gen_cases import LONG, main as generate
-from model.layout import (BROADCAST_BASE, CAUSES, CNT_EXC_DROPPED,
-                          CNT_EXC_FORWARDED, CNT_NEXT_CSID, CNT_PIPE_BASE, CNT_PIPE_STRIDE, CNT_PSP,
-                          CNT_REPLACE_CSID, CUT_THROUGH_OFF, PIPE_CUT_THROUGH)
+from model.layout import (BROADCAST_BASE, CAUSES, CNT_EXC_DROPPED, CNT_EXC_FORWARDED,
+                          CNT_NEXT_CSID, CNT_NEXT_DROPPED, CNT_PIPE_BASE, CNT_PIPE_STRIDE, CNT_PSP,
+                          CNT_REPLACE_CSID, CNT_REPLACE_DROPPED, CUT_THROUGH_OFF, PIPE_CUT_THROUGH)
 
 FRAMES = 60
 
@@ -71,8 +71,9 @@ def test_mixed_runs_rewrite_on_every_locator(tmp_path):
     rewritten = set()
     for frame in case.frames:
         data = frame.data
-        l3 = 18 if data[12:14] == b"\x81\x00" else 14
-        if data[l3 - 2:l3] != b"\x86\xdd":
+        rec = walker.record(data)
+        l3 = 14 + 4 * rec["tags"]
+        if not rec["ipv6"]:
             continue
         single = image.run(Case(case.writes, [frame]))
         if single.frames and single.frames[0][2] != data:
@@ -88,3 +89,28 @@ def test_the_largest_srh_is_deleted(tmp_path):
         assert largest, name
         outputs = {tag(data): data for _, _, data in expect.frames}
         assert all(len(outputs[tag(frame.data)]) == 60 for frame in largest), name
+
+
+def test_only_the_mixed_runs_carry_two_tags(tmp_path):
+    for name in LONG:
+        case, expect = generated(tmp_path, name, LONG[name][1] if name.startswith("long_mixed") else 20)
+        double = [frame for frame in case.frames if walker.record(frame.data)["tags"] == 2]
+        if not name.startswith("long_mixed"):
+            assert double == [], name
+            continue
+        assert 0.1 < len(double) / len(case.frames) < 0.3, name
+        assert {frame.data[12:14].hex() for frame in double} == {"88a8", "8100"}, name
+
+        # doubly tagged frames of 1,514 bytes or more, rewritten ones and the largest SRH among them
+        outputs = {tag(data): data for _, _, data in expect.frames}
+        large = [frame for frame in double if len(frame.data) >= 1514]
+        rewritten = [frame for frame in large if outputs.get(tag(frame.data), frame.data) != frame.data]
+        largest = [frame for frame in large if frame.data[62:64] == bytes([59, 180])]
+        assert len(large) >= 20 and len(rewritten) >= 5 and largest, name
+        assert all(len(outputs[tag(frame.data)]) == 70 for frame in largest), name
+
+        flavor_drops = pipe_count(expect, CNT_NEXT_DROPPED), pipe_count(expect, CNT_REPLACE_DROPPED)
+        if name == "long_mixed_drop":
+            assert min(flavor_drops) > 0, flavor_drops
+        else:
+            assert flavor_drops == (0, 0)

@@ -8,7 +8,7 @@ SEG1 = address("2001:db8:b::")
 def test_untagged_srh_directly_after_ipv6():
     frame = packets.srv6_frame("2001:db8:101::", [SEG0, SEG1], 1, hop_limit=9)
     rec = walker.record(frame)
-    assert (rec["ipv6"], rec["vlan"], rec["second_tag"], rec["srh"]) == (1, 0, 0, 1)
+    assert (rec["ipv6"], rec["tags"], rec["srh"]) == (1, 0, 1)
     assert rec["da"] == address("2001:db8:101::")
     assert rec["hop_limit"] == 9
     assert rec["payload_length"] == 40 + 64
@@ -24,13 +24,14 @@ def test_tag_and_two_options_headers():
     frame = packets.srv6_frame("2001:db8:101::", [SEG0], 1, vlan=3,
                                extension_before=[(0, 1), (60, 0)])
     rec = walker.record(frame)
-    assert rec["vlan"] == 1
+    assert rec["tags"] == 1
     assert rec["nh_offset"] == 74 and rec["srh_offset"] == 82
 
 
-def test_second_tag_and_not_ipv6():
+def test_inner_88a8_and_not_ipv6():
     frame = packets.ethernet(0x86DD, bytes(60), vlan=1, second_tag=0x88A8)
-    assert walker.record(frame)["second_tag"] == 1
+    rec = walker.record(frame)
+    assert (rec["tags"], rec["ipv6"]) == (1, 0)
     assert walker.record(packets.plain_frame(60))["ipv6"] == 0
 
 
