@@ -155,6 +155,16 @@ module csid_engine
   logic [16:0]   expect_length;
   logic [11:0]   srh_bytes;
   logic [3:0]    argument_group;
+  logic          padded;
+
+  // Frames up to 60 + 4 x tags bytes may carry padding. Compares with
+  // constants stay in soft logic, a compare with l3_offset + 46 would not.
+  always_comb
+    case (s1.tags)
+      2'd0:    padded = s1.length <= 11'd60;
+      2'd1:    padded = s1.length <= 11'd64;
+      default: padded = s1.length <= 11'd68;
+    endcase
 
   assign l3_offset      = 8'd14 + {4'd0, s1.tags, 2'd0};
   assign expect_length  = 17'(l3_offset) + 17'd40 + 17'(s1.payload_length);
@@ -167,9 +177,8 @@ module csid_engine
     s2_l3_offset <= l3_offset;
     s2_expect    <= expect_length;
 
-    // Frames up to 60 + 4 x tags bytes may carry padding
     s2_length_mismatch <= expect_length > 17'(s1.length)
-                       || (expect_length < 17'(s1.length) && s1.length > 11'(l3_offset) + 11'd46);
+                       || (expect_length < 17'(s1.length) && !padded);
     s2_truncated       <= {1'b0, s1.srh_last_entry} + 9'd1 > {2'b0, s1.srh_hdr_ext_len[7:1]}
                        || 17'(s1.srh_offset) + 17'(srh_bytes) > expect_length;
     s2_hop_low         <= s1.hop_limit <= 8'd1;

@@ -84,9 +84,9 @@ module header_patch
   descriptor_t    descriptor;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [255:0]   da_window;         // bytes 32 to 63, or 40 to 71 with two tags, with the new DA
-  logic           window_late;       // two tags, window one beat later
   logic           rewrite;
-  logic [7:0]     length_at, hop_at, da_start, da_end, sl_at, padded_limit;
+  logic [7:0]     length_at, hop_at, da_start, da_end, sl_at;
+  logic [1:0]     tags;              // two tags take the DA window one beat later
   logic           capturing;
   logic           armed;
 
@@ -94,27 +94,25 @@ module header_patch
     if (!rst_n) begin
       frame        <= '0;
       da_window    <= '0;
-      window_late  <= 1'b0;
       rewrite      <= 1'b0;
       length_at    <= '0;
       hop_at       <= '0;
       da_start     <= '0;
       da_end       <= '0;
       sl_at        <= '0;
-      padded_limit <= '0;
+      tags         <= '0;
       descriptor   <= '0;
       capturing    <= 1'b0;
     end else if (take) begin
       frame        <= head;
       da_window    <= head.l3_offset == 8'd18 ? {80'd0, head.new_da, 48'd0} : {48'd0, head.new_da, 80'd0};
-      window_late  <= head.l3_offset == 8'd22;
       rewrite      <= head.action == ACTION_REWRITE;
       length_at    <= head.l3_offset + 8'd4;
       hop_at       <= head.l3_offset + 8'd7;
       da_start     <= head.l3_offset + 8'd24;
       da_end       <= head.l3_offset + 8'd40;
       sl_at        <= head.srh_offset + 8'd3;
-      padded_limit <= head.l3_offset + 8'd46;
+      tags         <= head.l3_offset[4] ? {head.l3_offset[2], !head.l3_offset[2]} : 2'd0;  // 14, 18, 22
       descriptor   <= descriptor_t'(in_beat.data);
       capturing    <= armed && (head.cause != CAUSE_NONE || head.length_check);
     end
@@ -138,7 +136,7 @@ module header_patch
         next_index <= '0;
       end else if (in_beat.valid) begin
         a_index <= next_index;
-        a_slot  <= next_index[1:0] - {1'b0, window_late};
+        a_slot  <= next_index[1:0] - {1'b0, tags[1]};
         if (next_index != 8'hFF) next_index <= next_index + 8'd1;
       end
     end
@@ -177,15 +175,18 @@ module header_patch
   // carries err was cut short and is left to the port counters. Frames up to
   // 60 + 4 x tags bytes may carry padding.
   logic [10:0] frame_bytes;
+  logic        padded;
   logic        length_wrong;
   logic        frame_end;
   cause_t      final_cause;
 
   assign frame_bytes  = {a_index[7:0], 3'd0} + 11'd8 - 11'(a_beat.empty);
   assign frame_end    = a_beat.valid && !a_beat.desc && a_beat.eop;
+  assign padded       = frame_bytes <= 11'd60 || (frame_bytes <= 11'd64 && tags != 2'd0)
+                     || (frame_bytes <= 11'd68 && tags == 2'd2);
   assign length_wrong = frame.length_check && !a_beat.err
                      && (frame_bytes < frame.expect_length
-                         || (frame_bytes > frame.expect_length && frame_bytes > 11'(padded_limit)));
+                         || (frame_bytes > frame.expect_length && !padded));
   assign final_cause  = cause_t'(length_wrong ? CAUSE_PAYLOAD_LENGTH : frame.cause);
 
   // STAGE B: OUTPUT
