@@ -47,8 +47,12 @@ Rules
 ~~~~~
 
 The exception order of the specification is applied in stage 5 as one
-priority chain. A frame that is not IPv6, carries a second tag or misses every
-block passes with cause ``CAUSE_NONE``. A cause whose bit in ``exc_forward`` is
+priority chain. A frame that is not IPv6 or misses every block passes with
+cause ``CAUSE_NONE``. The L2 header length ``l3_offset`` is 14 + 4 x ``tags``,
+and the padding limit of the payload-length check is ``l3_offset`` + 46 (60,
+64 or 68 bytes). ``flavor_known`` is set from the match alone (local hit, no
+uncorrectable error, entry hit), so it stays set when a later step drops the
+frame. A cause whose bit in ``exc_forward`` is
 set gives ``ACTION_PASS`` with that cause, otherwise ``ACTION_DROP``.
 
 The record has no ``err`` bit, so step 1 of the exception order does not see
@@ -87,34 +91,42 @@ Segments Left       ``srh_offset`` + 3, when ``write_sl``
 Next Header         ``nh_offset``, when ``write_nh``
 =================== =============================================================
 
+The window holds bytes 32 to 63 of the frame with the new DA in place, with
+the DA at byte 38 (no tag) or 42 (one tag). Two tags put the DA at byte 46,
+which is the untagged alignment one beat later, so the patch keeps the
+untagged window and selects its words one beat late (``window_late``) rather
+than building a third alignment. Every other position is an offset from
+``l3_offset`` added up at the descriptor.
+
 Fields are written only for ``ACTION_REWRITE`` and only in the first 256 bytes.
 A dropped frame leaves as its descriptor with ``dropped`` set, and its data
 beats become bubbles. ``span_offset`` and ``span_length`` are non-zero only with
 the descriptor of a frame with ``psp_done``.
 
-Events are raised in the cycle after the input ``eop`` of the frame, one set per
-frame. For a ``length_check`` frame the length counted at the last beat is
+The outcome is raised in the cycle after the input ``eop`` of the frame, one
+per frame. For a ``length_check`` frame the length counted at the last beat is
 compared with ``expect_length`` with the padding rule of the specification. On
 a mismatch the last beat gets ``err``, the cause becomes ``PAYLOAD_LENGTH`` and
-the frame is counted as dropped, because it leaves with an inverted FCS. A
-frame whose last beat already carries ``err`` is not checked.
+the frame is marked dropped, because it leaves with an inverted FCS. A frame
+whose last beat already carries ``err`` is not checked.
 
 =================== =========================================================
-Event               Raised for
+Outcome field       Value
 =================== =========================================================
-passed              ``ACTION_PASS`` with ``CAUSE_NONE``
-exception[c]        final cause c
-next_csid           rewrite with NEXT-C-SID and no length mismatch
-replace_csid        rewrite with REPLACE-C-SID and no length mismatch
-psp                 rewrite with ``psp_done`` and no length mismatch
-exc_forwarded       ``ACTION_PASS`` with a cause and no length mismatch
-exc_dropped         ``ACTION_DROP``, or a length mismatch
+frame               set for one cycle, the fields below belong to it
+rewritten           ``ACTION_REWRITE``
+dropped             ``ACTION_DROP``, or a length mismatch at the last beat
+cause               final cause, ``PAYLOAD_LENGTH`` after a mismatch
+flavor_known        from the engine result
+flavor              from the engine result
+psp                 rewrite with ``psp_done``
 ecc_corrected       never here, see below
 =================== =========================================================
 
-The engine result carries no ECC flag, so the patch cannot raise
-``ecc_corrected``. The pipe raises it from the match result
-(``result_valid`` and ``result.ecc_corrected``).
+The statistics unit decodes the pipe counters from the outcome (see the
+counter table in :doc:`interface`). The engine result carries no ECC flag, so
+the patch cannot raise ``ecc_corrected``. The pipe raises it from the match
+result (``result_valid`` and ``result.ecc_corrected``).
 
 Exception capture
 ~~~~~~~~~~~~~~~~~
@@ -143,17 +155,20 @@ Results
 Item                Engine           Patch            Command
 =================== ================ ================ =====================
 Latency             6 cycles         2 cycles
-LUT4 (yosys)        2,361            1,360            synthesis below
-CCU2C               75               90
+LUT4 (yosys)        2,361            1,365            synthesis below
+CCU2C               80               99
 TRELLIS_DPR16X4     124              73
-Flip-flops          3,329            631
+Flip-flops          3,333            637
 Block RAM           0                0
-Fmax, routed        147.08 MHz       124.67 MHz       static placer, 117 MHz
+Fmax, routed        147.69 MHz       119.80 MHz       static placer, 117 MHz
 =================== ================ ================ =====================
 
 The figures come from ``make ooc UNIT=csid_engine FREQ=117`` and ``make ooc
-UNIT=header_patch FREQ=117`` at commit acc6199 (synthesis with ``-nowidelut
--cmp2softlogic``, seed 1).
+UNIT=header_patch FREQ=117`` at commit 75df4a2 (synthesis with ``-nowidelut
+-cmp2softlogic``, seed 1), which walks two tags. At commit acc6199, before
+the second tag, they were 2,361 and 1,360 LUT4, 75 and 90 CCU2C and 147.08
+and 124.67 MHz. The growth against the tenth of the walker is in
+:doc:`walker`.
 
 The patch's critical path runs from the beat index through the lane compares into
 ``out_beat`` and leaves only a small margin over 117 MHz.

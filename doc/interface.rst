@@ -257,10 +257,17 @@ k   Port counter          k   Pipe counter
 6   receive-clock losses  13  exceptions forwarded
 7   aborted (closed in    14  exceptions dropped
     place)
-8   transmitted frames
-9   transmitted bytes
+8   transmitted frames    15  dropped under NEXT-C-SID
+9   transmitted bytes     16  dropped under REPLACE-C-SID
 10  transmit errors
 === ===================== === ==========================================
+
+A frame counts under k = 15 or 16 by the flavor of its format entry when the
+entry was read, is valid and matched, and the pipe drops the frame or ends it
+with an inverted FCS after a late payload-length check (see "Drops per flavor"
+in :doc:`specification`). Such a frame also counts under its cause and as
+dropped (k = 14), so k = 15 and 16 together never exceed k = 14. A frame with
+a third VLAN tag or an inner TPID other than 0x8100 counts as passed (k = 0).
 
 A receive error (k = 4) is counted
 
@@ -289,7 +296,8 @@ addresses of the unit are not answered and time out.
 Statistics drain
 ~~~~~~~~~~~~~~~~
 
-Events arrive as pipe-domain pulses. Each of the 118 counters that has events
+Events arrive as pipe-domain pulses, and each pipe gives one outcome per frame
+from which the unit decodes its pipe counters. Each of the 122 counters that has events
 owns a small wrapping accumulator in flops. A sequencer visits one of them per
 cycle in a fixed round, reads the counter word from block RAM, adds the
 difference between the accumulator and the value it saw on its last visit, and
@@ -299,29 +307,29 @@ unit uses three DP16KD.
 
 A CPU read of a low word takes the RAM read port for one cycle, so the round
 stalls by one cycle. It waits while the counter it wants is being written in
-the same cycle. A counter visit is therefore at most 118 + 1 = 119 cycles
+the same cycle. A counter visit is therefore at most 122 + 1 = 123 cycles
 after the previous one, because reads are far apart (a register read over SPI
 takes 12.8 us). The difference is exact while fewer than 2 to the width
 events land between two visits:
 
-- an event field is one bit a cycle, so at most 119 events land, which fits a
+- an event field is one bit a cycle, so at most 123 events land, which fits a
   7-bit accumulator (127);
 - a byte count is credited with the frame's last word, and the port's buffer
   writer or the pipe's egress moves at most one 8-byte word a cycle. The bytes
   credited between two visits are at most those of one frame started earlier
-  (1,522) and 8 x 119 more, 2,474 in all, which fits a 12-bit accumulator
+  (1,522) and 8 x 123 more, 2,506 in all, which fits a 12-bit accumulator
   (4,095).
 
 The bound holds for any traffic, so minimum frames on all eight ports lose no
-event. A read lags the events by at most 119 cycles plus 5 pipeline cycles
-(1.4 us).
+event. An event reaches its RAM word at most 123 + 5 = 128 cycles (1.46 us)
+after it lands, so a read lags the events by at most that.
 
 Clear sweep
 ~~~~~~~~~~~
 
 STATS_CLEAR restarts the round at the first counter in clear mode. In clear
 mode a visit writes a count of zero with the current accumulator value, so
-counter n is cleared in the cycle that the round reaches it, at most 119
+counter n is cleared in the cycle that the round reaches it, at most 123
 cycles after the write. Events of counter n before that cycle are discarded,
 and an event in that cycle or later is counted. Until the round has written
 counter n, a read of it returns zero. The same sweep runs once after the
@@ -337,8 +345,12 @@ Case                               Outcome
 Counter clear and increment in     counted after the clear (see the clear sweep)
 the same cycle
 Counter read and increment         the read returns the count from RAM, the
-                                   increment appears within 1.4 us, never a torn
-                                   64-bit value
+                                   increment appears within 1.46 us, never a
+                                   torn 64-bit value
+Counter clear and a flavor drop    as for any counter, the drop is counted under
+                                   its flavor, its cause and k = 14 exactly when
+                                   it lands in or after the cycle that the sweep
+                                   reaches each of them
 Snapshot and clear                 the clear zeroes the snapshot register
 Snapshot and later low-word read   the later read replaces the snapshot
 of another counter

@@ -136,12 +136,18 @@ reads back from it. It decodes at most the first 256 bytes of a frame (the
 window) and fills a header record (``header_record_t``), which is ready before
 the frame's first beat leaves the delay line.
 
-- EtherType 0x8100 at bytes 12 and 13 is one VLAN tag. The IPv6 header then
-  starts at byte 18 (lane 2), otherwise at byte 14 (lane 6). A second 0x8100
-  or 0x88A8 tag behind the first sets ``second_tag``, and such a frame passes
-  untouched.
+- A frame carries no VLAN tag, one or two. The outer tag has TPID 0x8100 or
+  0x88A8 at bytes 12 and 13, and an inner tag behind it has TPID 0x8100 at
+  bytes 16 and 17. The EtherType follows the last tag, and the record holds
+  the number of tags (``tags``).
 - The frame is IPv6 when the EtherType is 0x86DD and the version field is 6.
-  The record holds the destination address, hop limit and payload length.
+  The IPv6 header then starts at byte 14, 18 or 22 (lanes 6, 2 and 6), and the
+  record holds the destination address, hop limit and payload length.
+- A third tag (TPID 0x8100 or 0x88A8 at bytes 20 and 21 behind two tags) or an
+  inner TPID of 0x88A8 is not an EtherType of IPv6, so such a frame leaves
+  untouched and counts as passed, like any frame that is not IPv6. Release
+  1.0 walked only a single tag of TPID 0x8100, and passed frames with a
+  single 0x88A8 tag untouched.
 - The walker follows Next Header values 0 (Hop-by-Hop Options) and 60
   (Destination Options). Each such header is (Hdr Ext Len + 1) x 8 bytes long,
   so every header in the chain starts in the same lane as the IPv6 header.
@@ -310,8 +316,8 @@ Exceptions
 The engine checks a frame in this order and reports the first cause that
 applies.
 
-1. The frame is not IPv6, carries a second tag, or has ``err`` set: it passes
-   untouched.
+1. The frame is not IPv6 (a third tag or an inner TPID other than 0x8100
+   included), or has ``err`` set: it passes untouched.
 2. The destination hits no block-table entry: it passes untouched.
 3. An uncorrectable format-table entry: ``TABLE_ECC``.
 4. No valid entry with an equal C-SID, or an index out of range:
@@ -327,17 +333,20 @@ The walker never sets ``chain_beyond`` together with ``srh``. Should a record
 carry both, the engine ignores ``chain_beyond`` and decides from the SRH
 fields, as RFC 8754, section 4.3.1.1 does.
 
-The IPv6 payload length disagrees with the frame when the L2 header (14 or 18
-bytes) plus 40 plus the payload length is larger than the frame length, or
-smaller than it while the frame is longer than 60 bytes (shorter frames carry
-Ethernet padding).
+The IPv6 payload length disagrees with the frame when the L2 header (14, 18 or
+22 bytes) plus 40 plus the payload length is larger than the frame length, or
+smaller than it while the frame is longer than 60 + 4 x tags bytes. A frame of
+at most 60, 64 or 68 bytes may carry Ethernet padding, because a bridge that
+pushes a tag onto a padded frame can keep the pad. Release 1.0 allowed padding
+only up to 60 bytes, so it dropped a padded one-tag frame of 61 to 64 bytes as
+``PAYLOAD_LENGTH``, which now leaves processed.
 
 For an early-started frame the length is not known when the engine decides.
 The engine then processes the frame as if the length agreed, and the patch
 stage compares the lengths at the last beat. On a mismatch the frame ends with
-``err`` and is counted under ``PAYLOAD_LENGTH`` and as dropped, its flavor
-counter has already counted it, and the forward-untouched setting cannot
-apply. The expected length (L2 header, 40 and the payload length) saturates at
+``err`` and is counted under ``PAYLOAD_LENGTH``, as dropped and as dropped
+under its flavor. Its flavor counter of processed frames has already counted
+it, and the forward-untouched setting cannot apply. The expected length (L2 header, 40 and the payload length) saturates at
 2,047, so a large payload length can never wrap onto a real frame length. The model assumes that every frame longer than the
 cut-through threshold is granted early unless its case says otherwise.
 
@@ -345,8 +354,10 @@ Only a frame that the engine rewrites is checked at its last beat, so
 ``length_check`` is never set with another action. An early frame that a
 flavor step drops or forwards untouched is counted once, under that step's
 cause, even when its payload length turns out wrong. When the action is not
-``ACTION_REWRITE``, the engine result defines only the action, the cause and
-``length_check``, and the patch stage reads no other field.
+``ACTION_REWRITE``, the engine result defines only the action, the cause,
+``length_check``, ``flavor_known`` and ``flavor``, and the patch stage reads no
+other field. ``flavor_known`` is set when the format entry was read, is valid
+and matched the C-SID, whatever the outcome, and ``flavor`` is defined with it.
 
 Each cause has a counter per pipe and a bit in the pipe's exception-action
 register. With the bit clear (the default) the frame is dropped, and with it
@@ -354,6 +365,21 @@ set the frame leaves untouched. Either way the first 128 bytes of the frame as
 it arrived, with its cause, ingress port, length and timestamp, are captured
 if the capture buffer of the pipe is armed. The buffer holds one frame and is
 re-armed by the CPU.
+
+Drops per flavor
+~~~~~~~~~~~~~~~~
+
+Each pipe counts the frames that it drops under NEXT-C-SID and under
+REPLACE-C-SID. A frame counts under the flavor of its format entry when that
+entry was read, is valid and matched the C-SID, and the pipe then drops the
+frame or ends it with ``err``. That is a flavor step's cause with the drop
+setting, a ``PAYLOAD_LENGTH`` found before the grant with the drop setting, or
+a payload length found wrong at the last beat of an early frame. A frame
+dropped before its flavor is known (``TABLE_ECC``, ``UNKNOWN_LOC``) counts under
+its cause only, and a frame forwarded untouched never counts here. The patch
+stage hands the statistics unit one outcome per frame (rewritten, dropped,
+final cause, flavor known, flavor, SRH deleted), and the statistics unit
+decodes every pipe counter from it.
 
 Resets
 ------

@@ -87,8 +87,8 @@ below. Each one is a rule that the RTL must follow too.
   has. An early frame with a fault is processed as usual, leaves with an
   inverted FCS, and is counted as aborted as well. An oversize frame leaves as
   its first 1,522 bytes.
-- A frame that is not IPv6, carries a second tag, or hits no block entry is
-  counted as passed.
+- A frame that is not IPv6, a third tag or an inner TPID of 0x88A8 included,
+  or that hits no block entry, is counted as passed.
 - The counters for NEXT-C-SID, REPLACE-C-SID and PSP count rewritten frames.
   The corrected-error counter counts every lookup that read a corrected entry.
   A corrected entry is not written back.
@@ -96,8 +96,12 @@ below. Each one is a rule that the RTL must follow too.
   MAC pads a short frame to 60 bytes.
 - An early frame whose payload length disagrees at its last beat keeps its
   rewrite, leaves with an inverted FCS and counts once under
-  ``PAYLOAD_LENGTH`` and once as dropped (``X ... D``), whatever its action
-  bit. The flavor counter has already counted it.
+  ``PAYLOAD_LENGTH``, once as dropped (``X ... D``) and once as dropped under
+  its flavor, whatever its action bit. The flavor counter of rewritten frames
+  has already counted it.
+- A dropped frame counts under its flavor only when its format entry was read,
+  valid and matched. ``TABLE_ECC`` and ``UNKNOWN_LOC`` count under no flavor,
+  and a forwarded exception never does.
 - ``expect_length`` saturates at 2,047, because the length implied by a large
   payload length does not fit its 11 bits.
 - The walker reads the fixed fields of an options header as its first two
@@ -169,6 +173,21 @@ r8_largest_srh              the 1,456-byte SRH in a 1,518-byte frame, deleted by
 r8_worst_latency            the latency budget's worst case: the 1,518-byte frame with the
                             largest SRH eligible with three 1,522-byte frames on each pipe
                             and granted last
+two_tags_next               0x88A8/0x8100 and 0x8100/0x8100 under NEXT-C-SID: shift, SRH step,
+                            PSP and not, options in front of the SRH, Segment List[10] ending
+                            at byte 254 (rewritten) and Segment List[11] across the window
+                            edge (``BEYOND_WINDOW``)
+two_tags_replace            the same shapes under REPLACE-C-SID, 16 and 32-bit C-SIDs
+tag_stack                   a third tag and an inner 0x88A8 pass untouched, 0x88A8 alone is one
+                            tag, padded frames at 60, 64 and 68 bytes per tag count and one
+                            byte above each
+two_tags_exceptions_drop    every cause with two tags under both flavors, dropped, and the
+                            flavor drop counters
+two_tags_exceptions_forward the same frames forwarded untouched, no flavor drop
+two_tags_largest_srh        the 1,448-byte SRH (Hdr Ext Len 180) of a doubly tagged 1,518-byte
+                            frame deleted by PSP, sent last of four maximum frames
+two_tags_cut_through_length late payload-length faults of early doubly tagged frames, counted
+                            as drops under NEXT-C-SID and REPLACE-C-SID
 =========================== ==================================================================
 
 Full-length runs
@@ -192,7 +211,9 @@ long_min            3,000  60-byte frames: NEXT-C-SID shifts of the DA alone on 
 long_mixed_drop     400    60 to 1,522 bytes: passed, transit, NEXT-C-SID shifts, SRH steps and
                            PSP deletions up to the 1,456-byte SRH, REPLACE-C-SID on the 16-bit
                            locators 2001:db8:100::/44 and fc00:0:100::/44 and the 32-bit
-                           locator fd00:0:aa::/48, and every exception cause, each dropped
+                           locator fd00:0:aa::/48, and every exception cause, each dropped.
+                           About a fifth of the frames carry two tags, 1,518-byte frames
+                           with the 1,448-byte SRH among them
 long_mixed_forward  400    the same mix with another seed and every cause forwarded
                            untouched (``PIPE_EXC_ACTION`` 0x1FE)
 long_max            150    1,518 and 1,526-byte frames on the wire, a quarter of them with

@@ -32,21 +32,32 @@ its number in the frame (0 to 31, the 256-byte window) and flags for the lanes
 of a last beat that lie inside the frame. Every decision then takes one beat
 of registered state and the current beat.
 
-============================ ===================== =====================
-Field                        No tag (beat, lane)   One tag (beat, lane)
-============================ ===================== =====================
-EtherType (bytes 12, 13)     1, 4 to 5             1, 4 to 5 (0x8100)
-Inner EtherType or tag       none                  2, 0 to 1
-IPv6 version                 1, 6                  2, 2
-Payload length               2, 2 to 3             2, 6 to 7
-Next Header                  2, 4                  3, 0
-Hop limit                    2, 5                  3, 1
-Destination address          4, 6 to 6, 5          5, 2 to 7, 1
-First extension header       6, 6 (byte 54)        7, 2 (byte 58)
-============================ ===================== =====================
+=========================== ============ ============ ============
+Field                       No tag       One tag      Two tags
+=========================== ============ ============ ============
+Outer TPID or EtherType     1, 4 to 5    1, 4 to 5    1, 4 to 5
+Inner TPID or EtherType     none         2, 0 to 1    2, 0 to 1
+EtherType behind two tags   none         none         2, 4 to 5
+IPv6 version                1, 6         2, 2         2, 6
+Payload length              2, 2 to 3    2, 6 to 7    3, 2 to 3
+Next Header                 2, 4         3, 0         3, 4
+Hop limit                   2, 5         3, 1         3, 5
+Destination address         4, 6 to 6, 5 5, 2 to 7, 1 5, 6 to 7, 5
+First extension header      6, 6         7, 2         7, 6
+=========================== ============ ============ ============
+
+Each entry is the beat and the lane. The outer tag is 0x8100 or 0x88A8 and the
+inner tag 0x8100. Two tags put the IPv6 header in the lanes of an untagged
+frame one beat later, so the walker keeps two lane phases. A flag
+``lane2`` (exactly one tag) selects the phase for the whole chain, and the
+fixed fields of the IPv6 header are taken one beat later when the inner tag
+is present. An inner TPID of 0x88A8, or a third tag behind two, fails the
+EtherType compare, so the frame is not IPv6 and is not walked. The record
+carries the tag count as ``tags``.
 
 IPv6 extension headers are whole multiples of 8 bytes, so every header of the
-chain starts in lane 6 without a tag and in lane 2 with one. Header starts
+chain starts in the lane of the IPv6 header, lane 2 with one tag and lane 6
+otherwise. Header starts
 are tracked by counting beats. On a Hop-by-Hop or Destination Options header
 the walker loads its Hdr Ext Len into a down counter of beats, and a
 registered flag marks the next start one beat ahead. The offset of a header is
@@ -55,9 +66,9 @@ its beat number followed by the lane (6 or 2), so no adder is needed.
 Routing header
 --------------
 
-The fixed part of a routing header is 8 bytes. Without a tag it ends in the
-beat after the start (lanes 6 and 7, then lanes 0 to 5), and with a tag in the
-beat after as well (lanes 2 to 7, then lanes 0 and 1). The walker takes the
+The fixed part of a routing header is 8 bytes. In lane 6 it ends in the beat
+after the start (lanes 6 and 7, then lanes 0 to 5), and in lane 2 in the beat
+after as well (lanes 2 to 7, then lanes 0 and 1). The walker takes the
 header as the SRH on the beat that holds its last fixed byte if the Routing
 Type is 4. A routing header of another type ends the walk without an SRH once
 its first four bytes are seen.
@@ -71,8 +82,8 @@ part, and entry i starts 2 i beats later. Entry Segments Left and entry
 Segments Left - 1 share one beat, which is the last beat of the one and the
 first of the other.
 
-Without a tag Segments Left (lane 1) arrives in that same beat, where entry 0
-starts in lane 6. The walker therefore compares Segments Left with 0 and 1
+In lane 6 Segments Left (lane 1) arrives in that same beat, where entry 0
+starts. The walker therefore compares Segments Left with 0 and 1
 directly for this beat. From the next beat on a registered distance
 (2 x Segments Left less the beats since entry 0 began) counts down, and its
 compares set the capture flags for the following beat. Each container is
@@ -82,7 +93,9 @@ Window and frame end
 --------------------
 
 The window is the first 256 bytes of the frame, or the whole frame if it is
-shorter. A byte past the end of the frame is treated like a byte past the
+shorter. It counts from the first byte of the frame whatever the tags, so a
+doubly tagged frame has 4 bytes less of its chain inside the window than a
+frame with one tag. A byte past the end of the frame is treated like a byte past the
 window.
 
 - ``chain_beyond`` is set when the walk has not ended at the end of the window.
@@ -94,7 +107,7 @@ window.
 - ``ipv6`` needs the whole 40-byte IPv6 header inside the frame.
 
 Fields that do not apply to a frame are zero. Without ``ipv6`` this is
-everything but the descriptor fields, ``vlan`` and ``second_tag``. Without
+everything but the descriptor fields and ``tags``. Without
 ``srh`` it is all SRH fields and containers, and a container whose valid bit is
 clear is zero. The lookup DA is zero when ``lookup_ipv6`` is low.
 
@@ -106,7 +119,7 @@ Cycles are counted from the cycle in which the descriptor is on ``in_beat``.
 ============== ========= ========= ================================================
 Output         Cycle     Limit     Trigger
 ============== ========= ========= ================================================
-``lookup_*``   11        12        data beat 7 (last DA byte with a tag), or an
+``lookup_*``   11        12        data beat 7 (last DA byte with tags), or an
                                    earlier last beat
 ``record``     35 or     36        data beat 31 (end of the window), or the frame's
                earlier             last beat
@@ -135,7 +148,7 @@ Port             Dir    Width   Use
 ``in_beat``      in     72      beats from the arbiter
 ``out_beat``     out    72      ``in_beat`` delayed by DELAY cycles
 ``lookup_valid`` out    1       one-cycle pulse per frame
-``lookup_ipv6``  out    1       IPv6 frame without a second tag
+``lookup_ipv6``  out    1       IPv6 frame with its whole DA
 ``lookup_da``    out    128     destination address, first byte in bits 127:120
 ``record_valid`` out    1       one-cycle pulse per frame
 ``record``       out    ---     ``header_record_t``
@@ -148,20 +161,56 @@ Timing and size
 ---------------
 
 The walker was placed and routed alone (out of context) with ``make ooc
-UNIT=header_walker FREQ=117`` at commit acc6199 (synthesis with ``-nowidelut
--cmp2softlogic``, static placer, seed 1).
+UNIT=header_walker FREQ=117`` at commit 75df4a2, whose walker is the one that
+takes two tags (synthesis with ``-nowidelut -cmp2softlogic``, static placer,
+seed 1).
 
-=========================== ===========
-Figure                      Value
-=========================== ===========
-LUT4                        1,171
-Flip-flops                  1,558
-Block RAM                   2
-Fmax, seed 1                166.39 MHz
-Target (pipe clock + 1/3)   117 MHz
-=========================== ===========
+=========================== =========== ===========
+Figure                      acc6199     75df4a2
+=========================== =========== ===========
+LUT4 + 2 x CCU2C            1,171       1,194
+TRELLIS_COMB after packing  1,201       1,224
+Flip-flops                  1,558       1,559
+Block RAM                   2           2
+Fmax, seed 1                166.39 MHz  164.77 MHz
+Target (pipe clock + 1/3)   117 MHz     117 MHz
+=========================== =========== ===========
 
-The LUT count includes the 30 carry cells. The worst path (6.0 ns) runs
-through six LUT levels of the decode stage into a clock enable of the frame
-state. The chain arithmetic is not on it, because the next header start is a
-registered flag.
+The worst path (about 6 ns) runs through six LUT levels of the decode stage
+into a clock enable of the frame state. The chain arithmetic is not on it,
+because the next header start is a registered flag.
+
+Growth of the tag stack
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements bound the growth of each unit to under a tenth. Every LUT
+that the second tag adds, in the walker, the engine and the patch stage, is
+charged to a tenth of the walker before the change. That is 117 LUT4 + 2 x
+CCU2C per pipe in the full-size netlist (1,175 in release 1.0) and 120
+TRELLIS_COMB out of context (1,201). The full-size figures come from ``make
+sizes`` (cells by instance of the synthesized image) on release 1.0 (commit
+5e7f356, run 29) and on commit 06c342e, and the out-of-context ones from
+``make ooc UNIT=<unit> FREQ=117``, all with the release synthesis settings.
+
+============================ ============ ============ ============ ============
+Unit                         Pipe A       Pipe B       OOC, LUT4 +  OOC,
+                             LUT4 +       LUT4 +       2 x CCU2C    TRELLIS_COMB
+                             2 x CCU2C    2 x CCU2C
+============================ ============ ============ ============ ============
+``header_walker``            +21          +21          +23          +23
+``csid_engine``              +15          +14          +17          +21
+``header_patch``             +17          +72          -5           -5
+Tag stack, sum               +53          +107         +35          +39
+Bar (a tenth of the walker)  117          117          117          120
+============================ ============ ============ ============ ============
+
+The patch figures also hold the decode of the counter events, which moved to
+the statistics unit (see :doc:`statistics`). Built without the tag stack, the
+out-of-context patch is 1,527 LUT4 + 2 x CCU2C and 2,071 TRELLIS_COMB, so the
+tag stack alone adds 8 and 4 to it, and the tag stack sum out of context is
+48 and 48 without that credit. In the full-size netlist the two pipes' patch
+instances differed by 50 in release 1.0 (1,545 and 1,495) with the same RTL,
+and by 5 now, so the pipe B figure holds about 50 of synthesis scatter. The
+first build of the tag stack compared the padding limit through a carry
+chain and added 48 and 119, so pipe B missed the bar by 2. Constant compares
+(commit 06c342e) brought it to 107.

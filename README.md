@@ -21,7 +21,7 @@ The design is described in `doc/`:
 | `doc/latency.rst` | the latency budget to the cycle |
 | `doc/design_review.rst` | review cases, fixes and the tests that cover them |
 | `doc/verification.rst` | model, cases and testbenches |
-| `doc/mac.rst`, `doc/pipe.rst`, `doc/walker.rst`, `doc/shifter.rst`, `doc/match.rst`, `doc/engine.rst` | unit notes |
+| `doc/mac.rst`, `doc/pipe.rst`, `doc/walker.rst`, `doc/shifter.rst`, `doc/match.rst`, `doc/engine.rst`, `doc/statistics.rst` | unit notes |
 
 ## Building and testing
 
