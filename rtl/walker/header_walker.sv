@@ -446,7 +446,7 @@ module header_walker
         record.length_valid      <= descriptor.length_valid;
         record.length            <= descriptor.length;
         record.timestamp         <= descriptor.timestamp;
-        record.tags              <= {inner_tag, lane2};
+        record.tags              <= {inner_tag, outer_tag && !inner_tag};
         if (ipv6_found) begin
           record.ipv6            <= 1'b1;
           record.da              <= da;
