@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work started by reviewers who had no part
 in it, working concrete cases through it. A second set of cases (S1 to S5) was
-raised later against the same plan. Every case below held for the plan, and
-the plan and the specification were fixed for it. The last column names the
+raised later against the same plan, and cases V1 to V3 against the plan of
+the second VLAN tag and the drop counters per flavor. Every case below held
+for the plan, and the plan and the specification were fixed for it. The last column names the
 test or run that covers the case. Test names are scenario names of the
 testbenches in ``tb/``, case names are files in ``tests/cases/``, and runs are
 records in ``runs/``.
@@ -147,3 +148,39 @@ records in ``runs/``.
      - Scrub and refusal checks of the ``locator_match`` unit testbench, top
        scenario ``table_after_reset`` (a write to the last entry right after
        a card reset).
+   * - V1
+     - low
+     - An untagged IPv6 frame with payload length 0 to a local NEXT-C-SID
+       address is padded to 60 bytes, then two bridges push two tags and keep
+       the pad. The image sees 68 bytes against 22 + 40 + 0 = 62 and drops it
+       as ``PAYLOAD_LENGTH``, and release 1.0 did the same to a padded one-tag
+       frame of 64 bytes.
+     - A frame of at most 60 + 4 x tags bytes may carry padding, in the
+       engine, the patch stage and the model alike.
+     - Case ``tag_stack`` (60, 64 and 68-byte padded frames per tag count and
+       one byte above each), the padding vectors of the ``csid_engine`` unit
+       testbench, ``model/tests/test_tags.py``.
+   * - V2
+     - low
+     - With 122 counters and a stolen cycle, an event on the last slot just
+       after its visit reaches RAM 123 + 5 = 128 cycles (1.46 us) later,
+       against the 1.4 us that the interface gave, and the statistics
+       testbench hard-coded the bounds of 118 counters.
+     - The interface states 128 cycles (1.46 us) and the clear sweep bound,
+       and the testbenches derive their bounds from the counter count.
+     - Statistics testbench tests ``clear_scan``, ``clear_flavor`` and
+       ``clear_read``, top scenario ``clear_drops``.
+   * - V3
+     - medium
+     - Deciding the flavor drops in the patch stage and building a third DA
+       window alignment there would cost about 96 LUT4, which with the
+       walker's own share makes about 11 % of the walker, while a bar on
+       ``header_walker`` alone would read about 3 %.
+     - Every LUT of the tag stack, in the walker, the engine and the patch,
+       is charged to a tenth of the walker. The statistics unit decodes the
+       flavor from one outcome per frame. Two tags reuse the untagged DA
+       window one beat later.
+     - Size tables in :doc:`walker` and :doc:`statistics` (run 30), cases
+       ``two_tags_next`` and ``two_tags_replace`` (DA written through the late
+       window).
+

@@ -327,10 +327,14 @@ after it lands, so a read lags the events by at most that.
 Clear sweep
 ~~~~~~~~~~~
 
-STATS_CLEAR restarts the round at the first counter in clear mode. In clear
-mode a visit writes a count of zero with the current accumulator value, so
-counter n is cleared in the cycle that the round reaches it, at most 123
-cycles after the write. Events of counter n before that cycle are discarded,
+STATS_CLEAR restarts the round at the first counter in clear mode, two cycles
+after the write reaches the unit (its input register and the registered clear
+request). In clear mode a visit writes a count of zero with the current
+accumulator value, so counter n is cleared in the cycle that the round reaches
+it. The round visits the counter in slot s (0 to 121, in increasing counter
+order) at most s + 1 cycles after it starts, because a read can take one
+cycle, so the whole sweep takes at most 123 cycles and the last counter is
+cleared at most 2 + 121 + 1 = 124 cycles after the write. Events of counter n before that cycle are discarded,
 and an event in that cycle or later is counted. Until the round has written
 counter n, a read of it returns zero. The same sweep runs once after the
 statistics reset. Since a register read over SPI follows the clear write by

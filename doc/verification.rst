@@ -252,14 +252,19 @@ deletion_shifter    every offset 0 to 31 with every length 1 to 40, 300 random s
 header_walker       out_beat equal to in_beat 44 cycles earlier, every lookup within 12 cycles and
                     every record within 36 cycles of its descriptor, in order, with the record
                     compared field by field; the SRH is slid across the window edge with 0 to 25
-                    Hop-by-Hop units, with and without a tag, plus random chains
+                    Hop-by-Hop units with no tag, one 0x8100 or 0x88A8 tag and two tags
+                    (0x8100/0x8100, 0x88A8/0x8100), plus random chains, an inner 0x88A8 or
+                    0x9100, a third tag, doubly tagged frames of 60 to 62 bytes and runts that
+                    end inside the tag stack
 locator_match       scrub and ``table_ready`` after two card resets, writes through the pipe base
                     and the broadcast base, no answer to the other pipe's base, hits, transit
                     misses, unknown locators, index past the slice, prefix lengths 0 and 64,
                     injected single and double errors in data, check and parity bits; results in
                     order within 20 cycles
-csid_engine         records and matches from every small case plus 6,000 random header records,
-                    all causes and both flavors, every action mask; record and match arrive up to
+csid_engine         records and matches from every small case plus 6,000 random header records
+                    with 0 to 2 tags, all causes and both flavors, every action mask, the padding
+                    limit at 60, 64 and 68 bytes and one above per tag count, ``flavor_known``
+                    on every action; record and match arrive up to
                     five cycles apart in either order, and the result must come by the later of 6
                     cycles after the record and 10 after the match
 =================== ==============================================================================
@@ -635,9 +640,13 @@ Statistics unit
 ~~~~~~~~~~~~~~~
 
 ``tb_statistics`` keeps the expected value of all 192 counters and drives the
-events from the clock edge, as the pipe units do. Every check reads all
-counters low word first after 134 idle cycles (the 124-cycle drain bound and
-margin), and a counter without events must read zero.
+events from the clock edge, as the pipe units do. A pipe's events are one
+outcome per frame, and the testbench decodes the pipe counters from the
+outcome by the counter table of :doc:`interface`. Every bound comes from the
+number of counters with events (122): a visit every 123 cycles, an event in
+RAM within 128, and the clear sweep's last counter within 124 cycles of the
+write. Every check reads all counters low word first after the drain bound and
+a margin, and a counter without events must read zero.
 
 ================= ===============================================================
 Test              What it shows
@@ -646,12 +655,21 @@ counters          zero after reset, 30,000 cycles of random events on every port
                   and pipe every 9 cycles, 5,000 cycles of every event field every
                   cycle
 clear             STATS_STATUS during a clear, then a clear under events in every
-                  cycle: from the final counts, each counter is cleared once, in
-                  one round of 118 slots at one slot a cycle, starting at the
-                  first counter, within 124 cycles of the write
-clear_scan        one event 0 to 127 cycles after a clear, for the first, a middle
-                  and the last counter: lost before one offset, counted once from
-                  it on
+                  cycle, repeated over ten outcome patterns so that every pipe
+                  counter is measured: from the final counts, each counter is
+                  cleared once, in one round of 122 slots at one slot a cycle,
+                  starting at the first counter, within the sweep bound
+clear_scan        one event at every offset up to the sweep bound after a clear,
+                  for the first, a middle and the last counter and both flavor
+                  drop counters: lost before one offset, counted once from it on,
+                  offsets apart by the slots apart
+decode            every pipe counter from outcomes: flavor drops with and without
+                  ``flavor_known``, forwarded exceptions, late length faults,
+                  rewrites and passed frames, with the fields that do not belong
+                  to an outcome random
+clear_flavor      a clear while flavor drop outcomes flow on both pipes
+clear_read        a clear with a low-word read of the last counter during the
+                  sweep, which takes one cycle of the round
 bus_and_reset     addresses that must not answer, a statistics reset in traffic
                   with a read in its first cycle, counts after the post-reset
                   sweep

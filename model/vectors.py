@@ -6,8 +6,9 @@ import sys
 from . import engine, gen_cases, packets, walker
 from .casefile import read_case
 from .frame import address
-from .layout import (BEAT, DESCRIPTOR, ENGINE_RESULT, HEADER_RECORD, MATCH_RESULT,
-                     PIPE_A_BASE, PIPE_B_BASE, BROADCAST_BASE, mask, pack)
+from .layout import (ACTION_DROP, ACTION_PASS, ACTION_REWRITE, BEAT, DESCRIPTOR, ENGINE_RESULT,
+                     HEADER_RECORD, MATCH_RESULT, PIPE_A_BASE, PIPE_B_BASE, BROADCAST_BASE, mask,
+                     pack)
 from .match import PipeTables, block_words
 
 DELAY = 44
@@ -88,41 +89,71 @@ def shifter_vectors(rng):
 
 
 # HEADER WALKER
+ONE_TAG = [(packets.ETH_VLAN, 10)]
+ONE_SERVICE_TAG = [(packets.ETH_QINQ, 14)]
+TWO_TAGS = [(packets.ETH_VLAN, 10), (packets.ETH_VLAN, 11)]
+SERVICE_AND_CUSTOMER = packets.double(12, 13)
+STACKS = ([], ONE_TAG, ONE_SERVICE_TAG, TWO_TAGS, SERVICE_AND_CUSTOMER)
+
+
 def walker_frames(rng):
     seg = [address(f"2001:db8:e00:{i:x}::") for i in range(20)]
     frames = []
-    for tag in (None, 10):
+
+    # Chains and containers across the window end, for every tag stack
+    for tags in STACKS:
         for hop_by_hop in range(0, 26):
             for segments_left in (0, 1, 2, 11, 12, 13):
                 frames.append(packets.srv6_frame("2001:db8:101::", seg[:14], segments_left,
-                                                 vlan=tag, payload=8,
+                                                 tags=tags, payload=8,
                                                  extension_before=[(0, hop_by_hop)]))
         for count in range(0, 5):
             before = [(rng.choice([0, 60]), rng.randrange(0, 4)) for _ in range(count)]
             after = [rng.randrange(0, 3) for _ in range(rng.randrange(0, 3))]
             frames.append(packets.srv6_frame("2001:db8:102::", seg[:rng.randrange(1, 8)],
-                                             rng.randrange(0, 4), vlan=tag,
+                                             rng.randrange(0, 4), tags=tags,
                                              extension_before=before, extension_after=after))
-        frames.append(packets.srv6_frame("2001:db8:103::", seg[:3], 1, vlan=tag, routing_type=3))
-        frames.append(packets.ipv6_frame("2001:db8:104::1", vlan=tag))
-        frames.append(packets.ipv6_frame("2001:db8:104::1", vlan=tag, next_header=59, payload=0))
-        frames.append(packets.plain_frame(60, rng.randrange(99), vlan=tag))
-    for second in (0x8100, 0x88A8):
-        frames.append(packets.ethernet(0x86DD, packets.ipv6("2001:db8:101::", 17, bytes(30)),
-                                       vlan=1, second_tag=second))
-    frames.append(packets.ethernet(0x86DD, packets.ipv6("2001:db8:101::", 17, bytes(30), version=4)))
-    frames.append(packets.ethernet(0x88A8, packets.ipv6("2001:db8:101::", 17, bytes(30))))
-    for _ in range(200):
+        frames.append(packets.srv6_frame("2001:db8:103::", seg[:3], 1, tags=tags, routing_type=3))
+        frames.append(packets.ipv6_frame("2001:db8:104::1", tags=tags))
+        frames.append(packets.ipv6_frame("2001:db8:104::1", tags=tags, next_header=59, payload=0))
+        frames.append(packets.plain_frame(60, rng.randrange(99), tags=tags))
+        frames.append(packets.ethernet(0x86DD, packets.ipv6("2001:db8:101::", 17, bytes(30), version=4),
+                                       tags=tags))
+
+    # Stacks that are not walked: an inner 0x88A8 or other TPID, a third tag
+    udp = packets.ipv6("2001:db8:101::", 17, bytes(30))
+    for outer in (packets.ETH_VLAN, packets.ETH_QINQ):
+        for inner in (packets.ETH_QINQ, 0x9100):
+            frames.append(packets.ethernet(0x86DD, udp, tags=[(outer, 1), (inner, 2)]))
+        for third in (packets.ETH_VLAN, packets.ETH_QINQ):
+            frames.append(packets.ethernet(0x86DD, udp, tags=[(outer, 1), (packets.ETH_VLAN, 2), (third, 3)]))
+            frames.append(packets.srv6_frame("2001:db8:106::", seg[:4], 2,
+                                             tags=[(outer, 1), (packets.ETH_VLAN, 2), (third, 3)]))
+
+    # Two tags and the frame end inside the IPv6 header or at its last byte
+    for tags in (TWO_TAGS, SERVICE_AND_CUSTOMER):
+        header = packets.ethernet(0x86DD, packets.ipv6("2001:db8:107::1", 59, b""), tags=tags)
+        for length in (60, 61, 62):
+            frames.append(header[:length] + bytes(max(0, length - len(header))))
+
+    for _ in range(300):
         frames.append(packets.srv6_frame(
             "2001:db8:105::", seg[:rng.randrange(1, 16)], rng.randrange(0, 16),
-            vlan=rng.choice([None, 20]), payload=rng.randrange(8, 300),
+            tags=rng.choice(STACKS), payload=rng.randrange(8, 300),
             extension_before=[(rng.choice([0, 60]), rng.randrange(0, 12))
                               for _ in range(rng.randrange(0, 3))]))
-    return [packets.pad(frame, 60) for frame in frames]
+    frames = [packets.pad(frame, 60) for frame in frames]
+
+    # Runts that end inside the tag stack or the EtherType behind it
+    for tags in (ONE_TAG, TWO_TAGS, SERVICE_AND_CUSTOMER):
+        whole = packets.ethernet(0x86DD, udp, tags=tags)
+        for length in range(14, 14 + 4 * len(tags) + 2, 2):
+            frames.append(whole[:length])
+    return frames
 
 
-RECORD_ALWAYS = {"ingress", "egress", "early", "length_valid", "timestamp", "vlan", "second_tag"}
-RECORD_IPV6 = {"ipv6", "da", "hop_limit", "payload_length", "srh", "chain_beyond"}
+RECORD_ALWAYS = {"ingress", "egress", "early", "length_valid", "timestamp", "ipv6", "tags"}
+RECORD_IPV6 = {"da", "hop_limit", "payload_length", "srh", "chain_beyond"}
 RECORD_SRH = {"nh_offset", "srh_offset", "srh_next_header", "srh_hdr_ext_len",
               "srh_segments_left", "srh_last_entry", "sl_valid", "slm1_valid"}
 
@@ -131,20 +162,19 @@ def record_mask(rec):
     names = set(RECORD_ALWAYS)
     if rec["length_valid"]:
         names.add("length")
-    if not rec["second_tag"]:
-        names.add("ipv6")
-        if rec["ipv6"]:
-            names |= RECORD_IPV6
-            if rec["srh"]:
-                names |= RECORD_SRH
-                for name in ("sl", "slm1"):
-                    if rec[name + "_valid"]:
-                        names.add(name + "_container")
+    if rec["ipv6"]:
+        names |= RECORD_IPV6
+        if rec["srh"]:
+            names |= RECORD_SRH
+            for name in ("sl", "slm1"):
+                if rec[name + "_valid"]:
+                    names.add(name + "_container")
     return mask(HEADER_RECORD, names)
 
 
 def walker_vectors(rng):
     stimulus, lookups, records = [], [], []
+    stacks = {}
     for number, frame in enumerate(walker_frames(rng)):
         early = int(len(frame) > 1280 and rng.random() < 0.5)
         ingress = number % 4
@@ -153,11 +183,17 @@ def walker_vectors(rng):
             stimulus.append(0)
         stimulus.append(desc)
         stimulus += data_beats(frame)
+        # frames come at least a minimum frame apart, runts too
+        stimulus += [0] * max(0, 8 - (len(frame) + 7) // 8)
         rec = walker.record(frame, ingress=ingress, egress=ingress + 4, early=early,
                             length_valid=int(not early), timestamp=number)
-        lookup_ipv6 = int(rec["ipv6"] and not rec["second_tag"])
-        lookups.append(f"{lookup_ipv6} {rec['da']:032x}")
+        stacks[rec["tags"], rec["ipv6"], rec["srh"]] = stacks.get((rec["tags"], rec["ipv6"], rec["srh"]), 0) + 1
+        lookups.append(f"{rec['ipv6']} {rec['da']:032x}")
         records.append(f"{pack(HEADER_RECORD, rec):0129x} {record_mask(rec):0129x}")
+    missing = [key for key in ((tags, ipv6, srh) for tags in range(3) for ipv6 in (0, 1)
+                               for srh in ((0, 1) if ipv6 else (0,))) if key not in stacks]
+    if missing:
+        raise SystemExit(f"walker vectors: no frame with (tags, ipv6, srh) in {missing}")
     stimulus += [0] * 200
     return [f"{beat:018x}" for beat in stimulus], lookups, records
 
@@ -235,6 +271,32 @@ def match_vectors(rng):
 
 
 # C-SID ENGINE
+def padding_cases():
+    """Frames around the padding limit of each tag count, with the length known and not.
+
+    The DA carries a NEXT-C-SID argument, so a frame whose length passes is rewritten
+    without an SRH. The same frames under REPLACE-C-SID stop at the missing SRH.
+    """
+    pairs = []
+    da = gen_cases.da16(0x0101, 0x5A5A)
+    for tags, stack in enumerate(([], ONE_TAG, SERVICE_AND_CUSTOMER)):
+        l3 = 14 + 4 * tags
+        limit = 60 + 4 * tags
+        for length in sorted({60, limit - 1, limit, limit + 1, limit + 4}):
+            if length < 60:
+                continue
+            for payload_length in range(0, length - l3 - 40 + 2):
+                frame = packets.ipv6_frame(da, payload=0, next_header=59, tags=stack,
+                                           payload_length=payload_length, pad_to=length)
+                for early in ((0, 1) if length == limit else (0,)):
+                    rec = walker.record(frame, early=early, length_valid=1 - early)
+                    for flavor in (0, 1):
+                        match = dict(local_hit=1, entry_hit=1, ecc_corrected=0, ecc_fatal=0, block=1,
+                                     block_length=32, flavor=flavor, csid32=0, psp=0)
+                        pairs.append((rec, match))
+    return pairs
+
+
 def engine_cases(rng):
     """(record, match) pairs from the generated cases and from random header fields."""
     pairs = []
@@ -249,20 +311,21 @@ def engine_cases(rng):
             early = int(len(frame.data) > 1280 and frame.kind != "S")
             rec = walker.record(frame.data[:1522], ingress=frame.port % 4,
                                 egress=frame.port % 4 + 4, early=early, length_valid=1 - early)
-            match, _ = tables.lookup(rec["da"], rec["ipv6"] and not rec["second_tag"])
+            match, _ = tables.lookup(rec["da"], rec["ipv6"])
             pairs.append((rec, match))
+    pairs += padding_cases()
     for _ in range(6000):
         rec = {name: rng.getrandbits(bits) for name, bits in HEADER_RECORD}
-        rec.update(ipv6=int(rng.random() < 0.97), second_tag=int(rng.random() < 0.03),
+        rec.update(ipv6=int(rng.random() < 0.97), tags=rng.choice([0, 1, 2, 2]),
                    srh=int(rng.random() < 0.85), chain_beyond=int(rng.random() < 0.05),
                    sl_valid=int(rng.random() < 0.9), slm1_valid=int(rng.random() < 0.9),
                    length_valid=int(rng.random() < 0.8), hop_limit=rng.choice([0, 1, 2, 64, 255]))
         hdr_ext_len = rng.choice([0, 1, 2, 4, 6, 8, 30, 181, 255])
         last_entry = max(0, hdr_ext_len // 2 - 1 + rng.choice([-1, 0, 0, 0, 1]))
+        l3 = 14 + 4 * rec["tags"]
         rec.update(srh_hdr_ext_len=hdr_ext_len, srh_last_entry=last_entry & 0xFF,
                    srh_segments_left=max(0, last_entry + rng.choice([-2, -1, 0, 0, 1, 2])) & 0xFF,
-                   srh_offset=rng.choice([54, 58, 62, 70, 246, 254]))
-        l3 = 18 if rec["vlan"] else 14
+                   srh_offset=rng.choice([54, 58, 62, 66, 70, 246, 254]))
         end = rec["srh_offset"] + (hdr_ext_len + 1) * 8
         rec["payload_length"] = max(0, end - l3 - 40 + rng.choice([-8, 0, 0, 0, 16, 100]))
         rec["length"] = min(2047, l3 + 40 + rec["payload_length"] + rng.choice([0, 0, 0, 1, -1]))
@@ -285,15 +348,25 @@ def engine_cases(rng):
 
 def engine_vectors(rng):
     lines = []
+    seen = set()
     for rec, match in engine_cases(rng):
         forward = rng.choice([0, 0, 0x1FE, rng.getrandbits(9) & 0x1FE])
         result = engine.process(rec, match, forward)
         fields = {name: result[name] for name, _ in ENGINE_RESULT}
+        seen.add((rec["tags"], result["action"], result["flavor_known"]))
         skew = rng.choice([-4, -1, 0, 0, 0, 2, 5])
         lines.append(f"{pack(HEADER_RECORD, rec):0129x} {pack(MATCH_RESULT, match):05x} "
                      f"{forward:03x} {pack(ENGINE_RESULT, fields):057x} "
                      f"{mask(ENGINE_RESULT, result['care']):057x} {int(result['sl_keep'])} "
                      f"{skew & 0xF:x}")
+
+    # every action with and without a known flavor, for every tag count
+    wanted = {(tags, action, known) for tags in range(3)
+              for action, known in ((ACTION_PASS, 0), (ACTION_PASS, 1), (ACTION_DROP, 0),
+                                    (ACTION_DROP, 1), (ACTION_REWRITE, 1))}
+    if wanted - seen:
+        raise SystemExit(f"engine vectors: no vector with (tags, action, flavor_known) in "
+                         f"{sorted(wanted - seen)}")
     return lines
 
 

@@ -1,7 +1,7 @@
 ROOT  := $(abspath ../..)
-BUILD := $(ROOT)/build/tb_regs
+BUILD ?= $(ROOT)/build/tb_regs
 
-STATS_TESTS := counters clear clear_scan bus_and_reset carry
+STATS_TESTS := counters clear clear_scan bus_and_reset carry decode clear_flavor clear_read
 UNIT_TESTS  := registers cut_transfer bridge watchdog kicks reload reload_busy reload_stuck flash mdio phy_reset
 RUNS := $(addprefix statistics.,$(STATS_TESTS)) $(addprefix reg_unit.,$(UNIT_TESTS))
 

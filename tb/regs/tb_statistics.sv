@@ -44,15 +44,29 @@ module tb_statistics;
   // Events are driven from this block so that they change with the clock edge
   // like the units that send them. Each event is added to the expected count
   // in the cycle it is driven, and the cycle is kept for the lag checks.
-  localparam int LAG_CYCLES = 124;         // drain round and pipeline bound
+  localparam int PORT_USED    = CNT_TX_ERRORS + 1;
+  localparam int PIPE_USED    = CNT_REPLACE_DROPPED + 1;
+  localparam int ROUND        = 8 * PORT_USED + 2 * PIPE_USED;   // counters with events
+  localparam int VISIT_CYCLES = ROUND + 1;                       // one cycle taken by a read
+  localparam int LAG_CYCLES   = VISIT_CYCLES + 5;                // event to its RAM word
+  localparam int CLEAR_START  = 2;                               // input register and clear request
+  localparam int CLEAR_CYCLES = CLEAR_START + VISIT_CYCLES - 1;  // clear write to the last counter
 
-  typedef enum int {QUIET, FRAMES, DENSE, BYTES, SINGLE} traffic_t;
+  typedef enum int {QUIET, FRAMES, DENSE, BYTES, SINGLE, FLAVOR, SCRIPT} traffic_t;
 
   traffic_t    traffic = QUIET;
   int          period = 9;
   int          single_counter = 0;
+  int          dense_pattern [2] = '{-1, -1};    // fixed pipe outcome under DENSE, -1 for random
   logic [63:0] expected [COUNTERS];
-  bit          counting = 1'b1;            // events during a statistics reset are lost
+  typedef struct {
+    int index;
+    int cycle;
+  } stamp_t;
+  stamp_t      history [$];                      // pipe counter events while recording
+  bit          recording = 1'b0;
+  pipe_events_t script [2][$];                   // outcomes under SCRIPT, one a cycle
+  bit          counting = 1'b1;                  // events during a statistics reset are lost
 
   function automatic int port_counter(input int port, input int field);
     return CNT_PORT_STRIDE * port + field;
@@ -64,7 +78,108 @@ module tb_statistics;
 
   function automatic bit event_counter(input int index);
     if (index < CNT_PIPE_BASE) return index % CNT_PORT_STRIDE <= CNT_TX_ERRORS;
-    return (index - CNT_PIPE_BASE) % CNT_PIPE_STRIDE <= CNT_EXC_DROPPED;
+    return (index - CNT_PIPE_BASE) % CNT_PIPE_STRIDE <= CNT_REPLACE_DROPPED;
+  endfunction
+
+  // Pipe counters hit by one outcome
+  function automatic logic [PIPE_USED-1:0] decode(input pipe_events_t outcome);
+    logic [PIPE_USED-1:0] hits = '0;
+    hits[CNT_PASSED] = outcome.frame && !outcome.rewritten && outcome.cause == CAUSE_NONE;
+    for (int cause = 1; cause < CAUSES; cause++)
+      hits[cause] = outcome.frame && int'(outcome.cause) == cause;
+    hits[CNT_NEXT_CSID]       = outcome.frame && outcome.rewritten && outcome.flavor == FLAVOR_NEXT;
+    hits[CNT_REPLACE_CSID]    = outcome.frame && outcome.rewritten && outcome.flavor == FLAVOR_REPLACE;
+    hits[CNT_PSP]             = outcome.frame && outcome.psp;
+    hits[CNT_ECC_CORRECTED]   = outcome.ecc_corrected;
+    hits[CNT_EXC_FORWARDED]   = outcome.frame && !outcome.dropped && outcome.cause != CAUSE_NONE;
+    hits[CNT_EXC_DROPPED]     = outcome.frame && outcome.dropped;
+    hits[CNT_NEXT_DROPPED]    = outcome.frame && outcome.dropped && outcome.flavor_known
+                                && outcome.flavor == FLAVOR_NEXT;
+    hits[CNT_REPLACE_DROPPED] = outcome.frame && outcome.dropped && outcome.flavor_known
+                                && outcome.flavor == FLAVOR_REPLACE;
+    return hits;
+  endfunction
+
+  // OUTCOMES
+  // Fields that do not belong to the outcome keep random values: every field
+  // without frame, and the flavor without flavor_known. A table error or an
+  // unknown locator stops the frame before its flavor is known.
+  typedef enum int {IDLE, PASSED, REWRITTEN, LATE_FAULT, DROPPED, FORWARDED} outcome_kind_t;
+
+  function automatic pipe_events_t outcome(input outcome_kind_t kind, input cause_t cause, input bit known,
+                                           input bit flavor, input bit psp);
+    pipe_events_t result = pipe_events_t'($urandom);
+    result.frame = kind != IDLE;
+    if (kind == IDLE) return result;
+    result.rewritten    = kind inside {REWRITTEN, LATE_FAULT};
+    result.dropped      = kind inside {LATE_FAULT, DROPPED};
+    result.cause        = kind inside {DROPPED, FORWARDED} ? cause :
+                          kind == LATE_FAULT ? CAUSE_PAYLOAD_LENGTH : CAUSE_NONE;
+    result.flavor_known = kind inside {REWRITTEN, LATE_FAULT} ||
+                          (kind inside {DROPPED, FORWARDED} && known &&
+                           !(cause inside {CAUSE_UNKNOWN_LOC, CAUSE_TABLE_ECC}));
+    if (result.flavor_known) result.flavor = flavor;
+    result.psp = kind inside {REWRITTEN, LATE_FAULT} && psp;
+    return result;
+  endfunction
+
+  function automatic pipe_events_t random_outcome();
+    pipe_events_t result = outcome(outcome_kind_t'($urandom_range(FORWARDED)), cause_t'($urandom_range(CAUSES - 1, 1)),
+                                   1'($urandom), 1'($urandom), 1'($urandom));
+    result.ecc_corrected = $urandom_range(3) == 0;
+    return result;
+  endfunction
+
+  // Rewrites and flavor drops only, for the clear under flavor traffic
+  function automatic pipe_events_t flavor_outcome();
+    pipe_events_t result;
+    case ($urandom_range(3))
+      0:       result = outcome(REWRITTEN, CAUSE_NONE, 1'b1, 1'($urandom), 1'($urandom));
+      1:       result = outcome(LATE_FAULT, CAUSE_NONE, 1'b1, 1'($urandom), 1'($urandom));
+      default: result = outcome(DROPPED, cause_t'($urandom_range(CAUSES - 1, 1)), 1'b1, 1'($urandom), 1'b0);
+    endcase
+    result.ecc_corrected = 1'b0;
+    return result;
+  endfunction
+
+  // Fixed outcomes for the clear sweep, every pipe counter in at least one of them
+  localparam int PATTERNS = 10;
+
+  function automatic pipe_events_t pattern_outcome(input int pattern);
+    pipe_events_t result;
+    case (pattern)
+      0:       result = outcome(PASSED, CAUSE_NONE, 1'b0, 1'b0, 1'b0);
+      1:       result = outcome(REWRITTEN, CAUSE_NONE, 1'b1, FLAVOR_NEXT, 1'b1);
+      2:       result = outcome(LATE_FAULT, CAUSE_NONE, 1'b1, FLAVOR_REPLACE, 1'b0);
+      3:       result = outcome(DROPPED, CAUSE_SL_ZERO, 1'b1, FLAVOR_NEXT, 1'b0);
+      4:       result = outcome(FORWARDED, CAUSE_TRUNCATED, 1'b1, FLAVOR_REPLACE, 1'b0);
+      5:       result = outcome(DROPPED, CAUSE_INDEX_BEYOND, 1'b1, FLAVOR_REPLACE, 1'b0);
+      6:       result = outcome(DROPPED, CAUSE_UNKNOWN_LOC, 1'b0, 1'b0, 1'b0);
+      7:       result = outcome(FORWARDED, CAUSE_HOP_LIMIT, 1'b1, FLAVOR_NEXT, 1'b0);
+      8:       result = outcome(DROPPED, CAUSE_BEYOND_WINDOW, 1'b1, FLAVOR_NEXT, 1'b0);
+      default: result = outcome(DROPPED, CAUSE_TABLE_ECC, 1'b0, 1'b0, 1'b0);
+    endcase
+    result.ecc_corrected = 1'b1;
+    return result;
+  endfunction
+
+  // One outcome that hits pipe counter k, and the fewest others
+  function automatic pipe_events_t single_outcome(input int field);
+    pipe_events_t result = outcome(IDLE, CAUSE_NONE, 1'b0, 1'b0, 1'b0);
+    case (field)
+      CNT_PASSED:          result = outcome(PASSED, CAUSE_NONE, 1'b0, 1'b0, 1'b0);
+      CNT_NEXT_CSID:       result = outcome(REWRITTEN, CAUSE_NONE, 1'b1, FLAVOR_NEXT, 1'b0);
+      CNT_REPLACE_CSID:    result = outcome(REWRITTEN, CAUSE_NONE, 1'b1, FLAVOR_REPLACE, 1'b0);
+      CNT_PSP:             result = outcome(REWRITTEN, CAUSE_NONE, 1'b1, FLAVOR_NEXT, 1'b1);
+      CNT_ECC_CORRECTED:   result.ecc_corrected = 1'b1;
+      CNT_EXC_FORWARDED:   result = outcome(FORWARDED, CAUSE_SL_ZERO, 1'b0, 1'b0, 1'b0);
+      CNT_EXC_DROPPED:     result = outcome(DROPPED, CAUSE_SL_ZERO, 1'b0, 1'b0, 1'b0);
+      CNT_NEXT_DROPPED:    result = outcome(DROPPED, CAUSE_SL_ZERO, 1'b1, FLAVOR_NEXT, 1'b0);
+      CNT_REPLACE_DROPPED: result = outcome(DROPPED, CAUSE_SL_ZERO, 1'b1, FLAVOR_REPLACE, 1'b0);
+      default:             result = outcome(FORWARDED, cause_t'(field), 1'b0, 1'b0, 1'b0);
+    endcase
+    if (field != CNT_ECC_CORRECTED) result.ecc_corrected = 1'b0;
+    return result;
   endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -74,8 +189,9 @@ module tb_statistics;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always @(posedge clk) begin
-    port_events_t port_next;
-    pipe_events_t pipe_next;
+    port_events_t         port_next;
+    pipe_events_t         pipe_next;
+    logic [PIPE_USED-1:0] hits;
     cycle++;
 
     for (int port = 0; port < 8; port++) begin
@@ -125,25 +241,28 @@ module tb_statistics;
     end
 
     for (int pipe = 0; pipe < 2; pipe++) begin
-      pipe_next = '0;
+      pipe_next = outcome(IDLE, CAUSE_NONE, 1'b0, 1'b0, 1'b0);
+      pipe_next.ecc_corrected = 1'b0;
       case (traffic)
-        FRAMES: if ((cycle + 3 * pipe) % period == 0) pipe_next = pipe_events_t'($urandom);
-        DENSE:  pipe_next = '1;
-        SINGLE: if (single_counter == pipe_counter(pipe, CNT_EXC_DROPPED)) pipe_next.exc_dropped = 1'b1;
+        FRAMES: if ((cycle + 3 * pipe) % period == 0) pipe_next = random_outcome();
+        DENSE: begin
+          pipe_next = dense_pattern[pipe] < 0 ? random_outcome() : pattern_outcome(dense_pattern[pipe]);
+          pipe_next.ecc_corrected = 1'b1;
+        end
+        SINGLE: for (int field = 0; field < PIPE_USED; field++)
+          if (single_counter == pipe_counter(pipe, field)) pipe_next = single_outcome(field);
+        FLAVOR: if ($urandom_range(2) == 0) pipe_next = flavor_outcome();
+        SCRIPT: if (script[pipe].size() > 0) pipe_next = script[pipe].pop_front();
         default: ;
       endcase
-      pipe_next.exception[0] = 1'b0;
       pipe_events[pipe] <= pipe_next;
 
-      if (pipe_next.passed) credit(pipe_counter(pipe, CNT_PASSED), 1);
-      for (int cause = 1; cause < CAUSES; cause++)
-        if (pipe_next.exception[cause]) credit(pipe_counter(pipe, cause), 1);
-      if (pipe_next.next_csid)     credit(pipe_counter(pipe, CNT_NEXT_CSID), 1);
-      if (pipe_next.replace_csid)  credit(pipe_counter(pipe, CNT_REPLACE_CSID), 1);
-      if (pipe_next.psp)           credit(pipe_counter(pipe, CNT_PSP), 1);
-      if (pipe_next.ecc_corrected) credit(pipe_counter(pipe, CNT_ECC_CORRECTED), 1);
-      if (pipe_next.exc_forwarded) credit(pipe_counter(pipe, CNT_EXC_FORWARDED), 1);
-      if (pipe_next.exc_dropped)   credit(pipe_counter(pipe, CNT_EXC_DROPPED), 1);
+      hits = decode(pipe_next);
+      for (int field = 0; field < PIPE_USED; field++)
+        if (hits[field]) begin
+          credit(pipe_counter(pipe, field), 1);
+          if (recording) history.push_back('{pipe_counter(pipe, field), cycle});
+        end
     end
   end
 
@@ -383,44 +502,48 @@ module tb_statistics;
 
   // Every field fires on every cycle across a clear. Counter n keeps the events
   // from the cycle the sweep reached it, so the sweep cycles follow from the
-  // final counts. They must rise by one per slot of the fixed round of 118,
-  // starting at the first counter.
-  localparam int ROUND = 8 * (CNT_TX_ERRORS + 1) + 2 * (CNT_EXC_DROPPED + 1);
+  // final counts. They must rise by one per slot of the fixed round, starting
+  // at the first counter. One pipe outcome cannot hit every pipe counter, so
+  // the clear is repeated with each pipe on every pattern, and each run checks
+  // the pipe counters that its patterns hit on every cycle.
   function automatic int slot_of(input int index);
-    if (index < CNT_PIPE_BASE) return (CNT_TX_ERRORS + 1) * (index / CNT_PORT_STRIDE) + index % CNT_PORT_STRIDE;
-    return 8 * (CNT_TX_ERRORS + 1) + (CNT_EXC_DROPPED + 1) * ((index - CNT_PIPE_BASE) / CNT_PIPE_STRIDE)
+    if (index < CNT_PIPE_BASE) return PORT_USED * (index / CNT_PORT_STRIDE) + index % CNT_PORT_STRIDE;
+    return 8 * PORT_USED + PIPE_USED * ((index - CNT_PIPE_BASE) / CNT_PIPE_STRIDE)
            + (index - CNT_PIPE_BASE) % CNT_PIPE_STRIDE;
   endfunction
 
-  task automatic test_clear();
-    logic [63:0] value;
-    int clear_cycle;
-    int end_cycle;
-    int sweep;
-    int phase;
-    int first_phase = -1;
-    int wrapped = 0;
-    int wrap_slot = ROUND;
-    int checked = 0;
-    logic [31:0] status;
-    bit busy_seen = 1'b0;
+  // One clear under DENSE traffic with the given pipe patterns. With a read of
+  // the last counter right after the write, the round may step one cycle later
+  // at the slot of the read, and never more.
+  bit pattern_seen [COUNTERS];                  // pipe counters hit by a clear run
 
-    write(STATS_BASE + 16'(STATS_CLEAR), 32'd1);
-    for (int i = 0; i < 8; i++) begin
-      read(STATS_BASE + 16'(STATS_STATUS), status);
-      if (status == 32'd1) busy_seen = 1'b1;
-      else if (status != 32'd0) fail($sformatf("STATS_STATUS reads %h", status));
-    end
-    if (!busy_seen) fail("STATS_STATUS bit 0 never seen during a clear");
-    idle(400);
-    read(STATS_BASE + 16'(STATS_STATUS), status);
-    if (status != 32'd0) fail($sformatf("STATS_STATUS reads %h 400 cycles after a clear", status));
+  task automatic clear_run(input int run, input bit read_during);
+    logic [63:0]          value;
+    logic [31:0]          word;
+    logic [PIPE_USED-1:0] hits [2];
+    int                   clear_cycle;
+    int                   end_cycle;
+    int                   sweep;
+    int                   phase;
+    int                   first_phase = -1;
+    int                   stepped = 0;
+    int                   wrapped = 0;
+    int                   wrap_slot = ROUND;
+    int                   checked = 0;
+    int                   latest = 0;
 
+    for (int pipe = 0; pipe < 2; pipe++) hits[pipe] = decode(pattern_outcome(dense_pattern[pipe]));
+    clear_all();
+    idle(LAG_CYCLES + 10);
     traffic = DENSE;
     idle(1000);
     write(STATS_BASE + 16'(STATS_CLEAR), 32'd1);
     clear_cycle = request_cycle;
-    idle(300);
+    if (read_during) begin
+      read(STATS_BASE + 16'(8 * pipe_counter(1, CNT_REPLACE_DROPPED)), word);
+      if (word !== 32'd0) fail($sformatf("run %0d: last counter reads %h before the sweep reached it", run, word));
+    end
+    idle(CLEAR_CYCLES + 200);
     traffic = QUIET;
     end_cycle = cycle;
     idle(LAG_CYCLES + 10);
@@ -433,36 +556,89 @@ module tb_statistics;
       end
       if (index < CNT_PIPE_BASE && index % CNT_PORT_STRIDE inside {CNT_RX_FRAMES, CNT_RX_BYTES, CNT_TX_FRAMES, CNT_TX_BYTES})
         continue;
+      if (index >= CNT_PIPE_BASE) begin
+        if (!hits[(index - CNT_PIPE_BASE) / CNT_PIPE_STRIDE][(index - CNT_PIPE_BASE) % CNT_PIPE_STRIDE]) begin
+          if (value !== 64'd0)
+            fail($sformatf("run %0d: counter %0d reads %0d with no event after the clear", run, index, value));
+          continue;
+        end
+        pattern_seen[index] = 1'b1;
+      end
       sweep = end_cycle - int'(value);
-      if (sweep < clear_cycle || sweep > clear_cycle + LAG_CYCLES)
-        fail($sformatf("counter %0d cleared %0d cycles after the clear write", index, sweep - clear_cycle));
+      if (sweep - clear_cycle > latest) latest = sweep - clear_cycle;
+      if (sweep < clear_cycle || sweep > clear_cycle + CLEAR_CYCLES)
+        fail($sformatf("run %0d: counter %0d cleared %0d cycles after the clear write, bound %0d", run, index,
+                       sweep - clear_cycle, CLEAR_CYCLES));
       phase = sweep - slot_of(index);
       if (first_phase < 0) first_phase = phase;
       if (phase == first_phase - ROUND) begin
         wrapped++;
         if (wrap_slot == ROUND) wrap_slot = slot_of(index);
-      end else if (phase != first_phase)
-        fail($sformatf("counter %0d cleared %0d cycles off the round", index, phase - first_phase));
+      end else if (read_during && phase == first_phase + 1 && stepped >= 0) begin
+        stepped = 1;
+      end else if (phase != first_phase + stepped)
+        fail($sformatf("run %0d: counter %0d cleared %0d cycles off the round", run, index, phase - first_phase));
       checked++;
     end
     if (wrapped > 0)
-      fail($sformatf("clear sweep started at slot %0d of the round, not at the first counter", wrap_slot));
-    $display("%s: %0d counters cleared, round phase %0d cycles after the write, %0d counters in the wrapped part",
-             test_name, checked, first_phase - clear_cycle, wrapped);
+      fail($sformatf("run %0d: clear sweep started at slot %0d of the round, not at the first counter", run,
+                     wrap_slot));
+    $display("%s: run %0d, %0d counters cleared, round phase %0d cycles after the write, last counter at %0d",
+             test_name, run, checked, first_phase - clear_cycle, latest);
+  endtask
+
+  task automatic test_clear();
+    logic [31:0] status;
+    bit          busy_seen = 1'b0;
+
+    write(STATS_BASE + 16'(STATS_CLEAR), 32'd1);
+    for (int i = 0; i < 8; i++) begin
+      read(STATS_BASE + 16'(STATS_STATUS), status);
+      if (status == 32'd1) busy_seen = 1'b1;
+      else if (status != 32'd0) fail($sformatf("STATS_STATUS reads %h", status));
+    end
+    if (!busy_seen) fail("STATS_STATUS bit 0 never seen during a clear");
+    idle(400);
+    read(STATS_BASE + 16'(STATS_STATUS), status);
+    if (status != 32'd0) fail($sformatf("STATS_STATUS reads %h 400 cycles after a clear", status));
+
+    foreach (pattern_seen[i]) pattern_seen[i] = 1'b0;
+    for (int run = 0; run < PATTERNS; run++) begin
+      dense_pattern[0] = run;
+      dense_pattern[1] = (run + PATTERNS / 2) % PATTERNS;
+      clear_run(run, 1'b0);
+    end
+    dense_pattern = '{-1, -1};
+    for (int index = CNT_PIPE_BASE; index < COUNTERS; index++)
+      if (event_counter(index) && !pattern_seen[index]) fail($sformatf("no clear run hit counter %0d", index));
+  endtask
+
+  // A low-word read during the sweep takes the one cycle that the bound allows
+  // for, so the sweep must still reach every counter within the bound.
+  task automatic test_clear_read();
+    for (int run = 0; run < 4; run++) begin
+      dense_pattern[0] = 2 * run;
+      dense_pattern[1] = 2 * run + 1;
+      clear_run(run, 1'b1);
+    end
+    dense_pattern = '{-1, -1};
   endtask
 
   // One event at a chosen offset from the clear write, for the first, a middle
   // and the last counter of the round. The event must be lost before one
-  // offset and counted once from it on.
+  // offset, counted once from it on, and counted from the sweep bound at the
+  // latest.
   task automatic test_clear_scan();
-    int counters[3];
+    int counters[4];
+    int steps[4];
     logic [63:0] value;
     counters[0] = port_counter(0, CNT_RX_FRAMES);
     counters[1] = port_counter(5, CNT_TX_ERRORS);
-    counters[2] = pipe_counter(1, CNT_EXC_DROPPED);
+    counters[2] = pipe_counter(0, CNT_NEXT_DROPPED);
+    counters[3] = pipe_counter(1, CNT_REPLACE_DROPPED);
     foreach (counters[k]) begin
       int step = -1;
-      for (int offset = 0; offset < LAG_CYCLES + 4; offset++) begin
+      for (int offset = 0; offset < CLEAR_CYCLES + 4; offset++) begin
         clear_all();
         idle(LAG_CYCLES + 10);
         @(posedge clk);
@@ -489,13 +665,216 @@ module tb_statistics;
                                                      counters[k], offset, step));
       end
       if (step < 0) fail($sformatf("counter %0d never counted an event after a clear", counters[k]));
+      else if (step > CLEAR_CYCLES)
+        fail($sformatf("counter %0d lost an event %0d cycles after the clear write, bound %0d", counters[k], step - 1,
+                       CLEAR_CYCLES));
+      steps[k] = step;
+      if (k > 0 && steps[0] >= 0 && step >= 0 && step - steps[0] != slot_of(counters[k]) - slot_of(counters[0]))
+        fail($sformatf("counter %0d cleared %0d cycles after counter %0d, %0d slots apart in the round", counters[k],
+                       step - steps[0], counters[0], slot_of(counters[k]) - slot_of(counters[0])));
       $display("%s: counter %0d counts events from %0d cycles after the clear write", test_name, counters[k], step);
     end
+  endtask
+
+  // DECODE OF THE PIPE OUTCOMES
+  // Each phase sends one kind of outcome on both pipes, back to back and with
+  // gaps of frame-less outcomes, and counts by hand what each counter must read.
+  int tally [2][PIPE_USED];
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  task automatic queue_outcome(input int pipe, input pipe_events_t value, input bit ecc);
+    pipe_events_t gap;
+    if ($urandom_range(1) == 0)
+      repeat ($urandom_range(1, 3)) begin
+        gap = outcome(IDLE, CAUSE_NONE, 1'b0, 1'b0, 1'b0);
+        gap.ecc_corrected = 1'b0;
+        script[pipe].push_back(gap);
+      end
+    value.ecc_corrected = ecc;
+    script[pipe].push_back(value);
+    if (ecc) tally[pipe][CNT_ECC_CORRECTED]++;
+  endtask
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  task automatic run_phase(input string phase);
+    logic [63:0] value;
+    traffic = SCRIPT;
+    while (script[0].size() > 0 || script[1].size() > 0) idle(1);
+    traffic = QUIET;
+    idle(LAG_CYCLES + 10);
+    for (int pipe = 0; pipe < 2; pipe++)
+      for (int field = 0; field < PIPE_USED; field++) begin
+        read_counter(pipe_counter(pipe, field), value);
+        if (value !== 64'(tally[pipe][field]))
+          fail($sformatf("%s: pipe %0d counter k = %0d reads %0d, expected %0d", phase, pipe, field, value,
+                         tally[pipe][field]));
+      end
+    $display("%s: %s, pipe 0 k = 13 to 16 read %0d %0d %0d %0d", test_name, phase, tally[0][CNT_EXC_FORWARDED],
+             tally[0][CNT_EXC_DROPPED], tally[0][CNT_NEXT_DROPPED], tally[0][CNT_REPLACE_DROPPED]);
+    check_all(phase);
+    clear_all();
+    idle(LAG_CYCLES + 10);
+    foreach (tally[pipe, field]) tally[pipe][field] = 0;
+  endtask
+
+  task automatic test_decode();
+    cause_t flavor_causes[] = '{CAUSE_SL_ZERO, CAUSE_TRUNCATED, CAUSE_INDEX_BEYOND, CAUSE_HOP_LIMIT,
+                                CAUSE_BEYOND_WINDOW, CAUSE_PAYLOAD_LENGTH};
+    cause_t cause;
+    bit flavor;
+    bit psp;
+    bit ecc;
+    foreach (tally[pipe, field]) tally[pipe][field] = 0;
+
+    // flavor drops, flavor known
+    for (int pipe = 0; pipe < 2; pipe++)
+      for (int i = 0; i < 60; i++) begin
+        cause = flavor_causes[$urandom_range(flavor_causes.size() - 1)];
+        flavor = 1'($urandom);
+        queue_outcome(pipe, outcome(DROPPED, cause, 1'b1, flavor, 1'b0), 1'b0);
+        tally[pipe][int'(cause)]++;
+        tally[pipe][CNT_EXC_DROPPED]++;
+        tally[pipe][flavor == FLAVOR_REPLACE ? CNT_REPLACE_DROPPED : CNT_NEXT_DROPPED]++;
+      end
+    run_phase("drops with the flavor known");
+
+    // drops before the flavor is known, flavor field random
+    for (int pipe = 0; pipe < 2; pipe++)
+      for (int i = 0; i < 60; i++) begin
+        cause = cause_t'($urandom_range(CAUSES - 1, 1));
+        queue_outcome(pipe, outcome(DROPPED, cause, 1'b0, 1'b0, 1'b0), 1'b0);
+        tally[pipe][int'(cause)]++;
+        tally[pipe][CNT_EXC_DROPPED]++;
+      end
+    run_phase("drops with the flavor unknown");
+
+    // forwarded exceptions of both flavors
+    for (int pipe = 0; pipe < 2; pipe++)
+      for (int i = 0; i < 60; i++) begin
+        cause = cause_t'($urandom_range(CAUSES - 1, 1));
+        queue_outcome(pipe, outcome(FORWARDED, cause, 1'b1, 1'($urandom), 1'b0), 1'b0);
+        tally[pipe][int'(cause)]++;
+        tally[pipe][CNT_EXC_FORWARDED]++;
+      end
+    run_phase("forwarded exceptions");
+
+    // rewritten frames that fail the last-beat length check
+    for (int pipe = 0; pipe < 2; pipe++)
+      for (int i = 0; i < 60; i++) begin
+        flavor = 1'($urandom);
+        psp = 1'($urandom);
+        queue_outcome(pipe, outcome(LATE_FAULT, CAUSE_NONE, 1'b1, flavor, psp), 1'b0);
+        tally[pipe][int'(CAUSE_PAYLOAD_LENGTH)]++;
+        tally[pipe][flavor == FLAVOR_REPLACE ? CNT_REPLACE_CSID : CNT_NEXT_CSID]++;
+        tally[pipe][CNT_EXC_DROPPED]++;
+        tally[pipe][flavor == FLAVOR_REPLACE ? CNT_REPLACE_DROPPED : CNT_NEXT_DROPPED]++;
+        if (psp) tally[pipe][CNT_PSP]++;
+      end
+    run_phase("late length faults");
+
+    // rewrites, passed frames, corrected table errors without a frame
+    for (int pipe = 0; pipe < 2; pipe++)
+      for (int i = 0; i < 90; i++) begin
+        flavor = 1'($urandom);
+        psp = 1'($urandom);
+        ecc = 1'($urandom);
+        case (i % 3)
+          0: begin
+            queue_outcome(pipe, outcome(REWRITTEN, CAUSE_NONE, 1'b1, flavor, psp), ecc);
+            tally[pipe][flavor == FLAVOR_REPLACE ? CNT_REPLACE_CSID : CNT_NEXT_CSID]++;
+            if (psp) tally[pipe][CNT_PSP]++;
+          end
+          1: begin
+            queue_outcome(pipe, outcome(PASSED, CAUSE_NONE, 1'b0, 1'b0, 1'b0), ecc);
+            tally[pipe][CNT_PASSED]++;
+          end
+          default: queue_outcome(pipe, outcome(IDLE, CAUSE_NONE, 1'b0, 1'b0, 1'b0), ecc);
+        endcase
+      end
+    run_phase("rewrites, passed frames and idle cycles");
+  endtask
+
+  // CLEAR UNDER FLAVOR TRAFFIC
+  // Rewrites and flavor drops arrive on a third of the cycles while the
+  // counters are cleared. Each pipe counter must read its events from one
+  // cycle on, that cycle no later than the sweep bound and in step with the
+  // round.
+  function automatic int count_from(input int index, input int first);
+    int count = 0;
+    foreach (history[i]) if (history[i].index == index && history[i].cycle >= first) count++;
+    return count;
+  endfunction
+
+  task automatic test_clear_flavor();
+    logic [63:0] value;
+    int          clear_cycle;
+    int          since_write;
+    int          after_bound;
+    int          earliest;
+    int          latest;
+    int          phase_low;
+    int          phase_high;
+    int          slot_cycle;
+
+    traffic = FLAVOR;
+    recording = 1'b1;
+    idle(500);
+    for (int round = 0; round < 8; round++) begin
+      history.delete();
+      write(STATS_BASE + 16'(STATS_CLEAR), 32'd1);
+      clear_cycle = request_cycle;
+      idle($urandom_range(300, 1500));
+      traffic = QUIET;
+      idle(LAG_CYCLES + 10);
+
+      // phases of the round that fit every counter so far
+      phase_low = -2 * ROUND;
+      phase_high = 2 * ROUND;
+      for (int index = CNT_PIPE_BASE; index < COUNTERS; index++) begin
+        if (!event_counter(index)) continue;
+        read_counter(index, value);
+        since_write = count_from(index, clear_cycle + 1);
+        after_bound = count_from(index, clear_cycle + CLEAR_CYCLES + 1);
+        if (value > 64'(since_write))
+          fail($sformatf("round %0d: counter %0d reads %0d, only %0d events since the clear write", round, index,
+                         value, since_write));
+        else if (value < 64'(after_bound))
+          fail($sformatf("round %0d: counter %0d reads %0d, %0d events after the sweep bound", round, index, value,
+                         after_bound));
+        earliest = -1;
+        latest = -1;
+        for (int first = clear_cycle + 1; first <= clear_cycle + 2 * ROUND; first++)
+          if (64'(count_from(index, first)) == value) begin
+            if (earliest < 0) earliest = first;
+            latest = first;
+          end
+        if (earliest < 0) begin
+          fail($sformatf("round %0d: counter %0d reads %0d, not the events from any one cycle on", round, index,
+                         value));
+          continue;
+        end
+        slot_cycle = clear_cycle + 1 + slot_of(index);
+        if (earliest - slot_cycle > phase_low) phase_low = earliest - slot_cycle;
+        if (latest - slot_cycle < phase_high) phase_high = latest - slot_cycle;
+      end
+      if (phase_low > phase_high)
+        fail($sformatf("round %0d: the pipe counters were not cleared in one round", round));
+      $display("%s: round %0d, %0d cycles of traffic, round phase %0d to %0d cycles after the write", test_name,
+               round, cycle - clear_cycle, phase_low, phase_high);
+      traffic = FLAVOR;
+    end
+    traffic = QUIET;
+    recording = 1'b0;
+    idle(LAG_CYCLES + 10);
+    clear_all();
+    idle(LAG_CYCLES + 10);
+    check_all("clear after flavor traffic");
   endtask
 
   // Addresses that the unit must not answer, and a reset of the unit alone.
   task automatic test_bus_and_reset();
     logic [63:0] early [COUNTERS];
+    int          release_cycle;
     logic [15:0] silent[] = '{16'h3600, 16'h3EFC, 16'h3F08, 16'h3FFC, 16'h1000, 16'h2000, 16'h4000, 16'h0008};
     foreach (silent[i]) begin
       access(1'b0, silent[i], 32'd0);
@@ -507,8 +886,8 @@ module tb_statistics;
     idle(3000);
 
     // The access is issued in the first cycle after the release. Events of
-    // counter n before the sweep reaches it are discarded, so the first 124
-    // cycles of events after the release may or may not count.
+    // counter n before the sweep reaches it are discarded, so events up to the
+    // sweep bound after the release may or may not count.
     rst_n = 1'b0;
     counting = 1'b0;
     idle(50);
@@ -519,6 +898,7 @@ module tb_statistics;
     foreach (expected[i]) expected[i] = '0;
     counting = 1'b1;
     rst_n = 1'b1;
+    release_cycle = cycle;
     bus_req = 1'b1;
     bus_addr = STATS_BASE + 16'(8 * port_counter(4, CNT_RX_FRAMES));
     @(posedge clk);
@@ -535,7 +915,7 @@ module tb_statistics;
       end
     end
     if (!answered) fail("read in the first cycle after the reset not answered");
-    idle(LAG_CYCLES + 5);
+    while (cycle < release_cycle + CLEAR_CYCLES) idle(1);
     early = expected;
     idle(2000);
     traffic = QUIET;
@@ -566,6 +946,9 @@ module tb_statistics;
       "carry":          test_carry();
       "clear":          test_clear();
       "clear_scan":     test_clear_scan();
+      "decode":         test_decode();
+      "clear_flavor":   test_clear_flavor();
+      "clear_read":     test_clear_read();
       "bus_and_reset":  test_bus_and_reset();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase

@@ -1,5 +1,5 @@
 ROOT   := $(abspath ../..)
-BUILD  := $(ROOT)/build/unit
+BUILD  ?= $(ROOT)/build/unit
 UNITS  := deletion_shifter header_walker locator_match csid_engine
 PYTHON ?= python3
 

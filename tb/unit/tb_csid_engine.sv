@@ -108,9 +108,17 @@ module tb_csid_engine;
       if (next_result >= count) begin
         fail("result without a vector");
       end else begin
-        int k;
-        int deadline;
+        int             k;
+        int             deadline;
+        /* verilator lint_off UNUSEDSIGNAL */
+        engine_result_t want;
+        /* verilator lint_on UNUSEDSIGNAL */
         k = next_result;
+        want = vector_result[k];
+        if (result.flavor_known != want.flavor_known ||
+            (want.flavor_known && result.flavor != want.flavor))
+          fail($sformatf("vector %0d: flavor_known %0d flavor %0d, expected flavor_known %0d flavor %0d", k,
+                         result.flavor_known, result.flavor, want.flavor_known, want.flavor));
         deadline = record_cycle[k] + 6 > match_cycle[k] + 10 ? record_cycle[k] + 6
                                                                : match_cycle[k] + 10;
         if (((result ^ vector_result[k]) & vector_mask[k]) != 0)

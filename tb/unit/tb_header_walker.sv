@@ -90,6 +90,9 @@ module tb_header_walker;
   int    record_index = 0;
 
   always @(posedge clk) begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    header_record_t want;
+    /* verilator lint_on UNUSEDSIGNAL */
     if (rst_n) begin
       cycle++;
       for (int k = DELAY; k > 0; k--) history[k] = history[k-1];
@@ -118,6 +121,8 @@ module tb_header_walker;
           if (expected_ipv6[lookup_index] && lookup_da != expected_da[lookup_index])
             fail($sformatf("frame %0d: lookup_da %h, expected %h", lookup_index, lookup_da,
                            expected_da[lookup_index]));
+          if (!expected_ipv6[lookup_index] && lookup_da != '0)
+            fail($sformatf("frame %0d: lookup_da %h without lookup_ipv6", lookup_index, lookup_da));
           lookups_checked++;
         end
         lookup_index++;
@@ -131,6 +136,10 @@ module tb_header_walker;
           if (cycle - desc_cycle[record_index] > RECORD_LIMIT)
             fail($sformatf("frame %0d: record %0d cycles after its descriptor", record_index,
                            cycle - desc_cycle[record_index]));
+          want = expected_record[record_index];
+          if (record.tags != want.tags || record.ipv6 != want.ipv6)
+            fail($sformatf("frame %0d: tags %0d ipv6 %0d, expected tags %0d ipv6 %0d", record_index,
+                           record.tags, record.ipv6, want.tags, want.ipv6));
           if (((record ^ expected_record[record_index]) & expected_mask[record_index]) != 0)
             fail($sformatf("frame %0d: record differs in %h", record_index,
                            (record ^ expected_record[record_index]) & expected_mask[record_index]));
