@@ -744,15 +744,12 @@ module tb_pipe;
         descriptor = patch_out.data;
         patch_ingress = int'(descriptor.ingress) - FIRST_PORT;
       end
-      if (events.exception != '0) begin
+      if (events.frame && events.cause != CAUSE_NONE) begin
         int  cause;
         byte action;
-        cause = 0;
-        for (int c = 1; c < CAUSES; c++) if (events.exception[c]) cause = c;
-        if ($countones(events.exception) != 1 || events.exception[0])
-          fail($sformatf("exception vector %b", events.exception));
-        if (events.exc_forwarded == events.exc_dropped) fail("exception without exactly one of forwarded and dropped");
-        action = events.exc_forwarded ? "F" : "D";
+        cause = int'(events.cause);
+        if (cause >= CAUSES) fail($sformatf("outcome with cause %0d", cause));
+        action = events.dropped ? "D" : "F";
         if (patch_ingress < 0 || patch_ingress >= PIPE_PORTS) begin
           fail($sformatf("exception %0d for ingress %0d", cause, patch_ingress));
         end else if (expected_cause[patch_ingress].size() == 0) begin
@@ -766,9 +763,11 @@ module tb_pipe;
             fail($sformatf("port %0d: exception %0d %s, expected %0d %s", FIRST_PORT + patch_ingress, cause, action,
                            want_cause, want_action));
         end
-      end else if (events.exc_forwarded || events.exc_dropped) begin
-        fail("forwarded or dropped without a cause");
+      end else if (events.frame && events.dropped) begin
+        fail("dropped without a cause");
       end
+      if (!events.frame && (events.rewritten || events.dropped || events.cause != CAUSE_NONE || events.psp))
+        fail("outcome fields without a frame");
     end
   end
 
@@ -795,14 +794,19 @@ module tb_pipe;
         count(tx_base + CNT_TX_BYTES,      tx_events[p].tx_frame, longint'(tx_events[p].tx_bytes));
         count(tx_base + CNT_TX_ERRORS,     tx_events[p].tx_error);
       end
-      count(PIPE_COUNTERS + CNT_PASSED, events.passed);
-      for (int c = 1; c < CAUSES; c++) count(PIPE_COUNTERS + c, events.exception[c]);
-      count(PIPE_COUNTERS + CNT_NEXT_CSID,     events.next_csid);
-      count(PIPE_COUNTERS + CNT_REPLACE_CSID,  events.replace_csid);
-      count(PIPE_COUNTERS + CNT_PSP,           events.psp);
-      count(PIPE_COUNTERS + CNT_ECC_CORRECTED, events.ecc_corrected);
-      count(PIPE_COUNTERS + CNT_EXC_FORWARDED, events.exc_forwarded);
-      count(PIPE_COUNTERS + CNT_EXC_DROPPED,   events.exc_dropped);
+      // pipe counters by the counter table of the interface
+      count(PIPE_COUNTERS + CNT_PASSED,          events.frame && !events.rewritten && events.cause == CAUSE_NONE);
+      for (int c = 1; c < CAUSES; c++) count(PIPE_COUNTERS + c, events.frame && int'(events.cause) == c);
+      count(PIPE_COUNTERS + CNT_NEXT_CSID,       events.frame && events.rewritten && events.flavor == FLAVOR_NEXT);
+      count(PIPE_COUNTERS + CNT_REPLACE_CSID,    events.frame && events.rewritten && events.flavor == FLAVOR_REPLACE);
+      count(PIPE_COUNTERS + CNT_PSP,             events.frame && events.psp);
+      count(PIPE_COUNTERS + CNT_ECC_CORRECTED,   events.ecc_corrected);
+      count(PIPE_COUNTERS + CNT_EXC_FORWARDED,   events.frame && !events.dropped && events.cause != CAUSE_NONE);
+      count(PIPE_COUNTERS + CNT_EXC_DROPPED,     events.frame && events.dropped);
+      count(PIPE_COUNTERS + CNT_NEXT_DROPPED,    events.frame && events.dropped && events.flavor_known
+                                                 && events.flavor == FLAVOR_NEXT);
+      count(PIPE_COUNTERS + CNT_REPLACE_DROPPED, events.frame && events.dropped && events.flavor_known
+                                                 && events.flavor == FLAVOR_REPLACE);
     end
   end
 
@@ -1075,7 +1079,7 @@ module tb_pipe;
       for (int k = CNT_RX_FRAMES; k <= CNT_RX_ABORTED; k++) check_counter(CNT_PORT_STRIDE * (FIRST_PORT + p) + k);
       for (int k = CNT_TX_FRAMES; k <= CNT_TX_ERRORS; k++) check_counter(CNT_PORT_STRIDE * (FIRST_EGRESS + p) + k);
     end
-    for (int k = CNT_PASSED; k <= CNT_EXC_DROPPED; k++) check_counter(PIPE_COUNTERS + k);
+    for (int k = CNT_PASSED; k <= CNT_REPLACE_DROPPED; k++) check_counter(PIPE_COUNTERS + k);
 
     $display("%s pipe %0d: %0d frames checked, latency at most %0d cycles, TX FIFO peak %0d %0d %0d %0d words, %0d frames off the model's cut-through assumption",
              case_name, INDEX, frames_checked, most_latency, most_words[0], most_words[1], most_words[2], most_words[3],
