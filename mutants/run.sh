@@ -44,7 +44,7 @@ while IFS=$'\t' read -r id file occurrence operator check anchor; do
     unit-walker)  command=(make -C "$tree/tb/unit" run-header_walker) ;;
     unit-match)   command=(make -C "$tree/tb/unit" run-locator_match) ;;
     unit-engine)  command=(make -C "$tree/tb/unit" run-csid_engine) ;;
-    unit-statistics) command=(make -C "$tree/tb/regs" all UNIT_TESTS=) ;;
+    unit-statistics) command=(make -C "$tree/tb/regs" all UNIT_TESTS= BENCHES=statistics) ;;
     pins)         command=(make -C "$tree" pins) ;;
     crossings)    command=(make -C "$tree" crossings-selftest) ;;
     top-*)        command=(make -C "$tree/tb/top" -j2 scenario SCENARIO="${check#top-}") ;;

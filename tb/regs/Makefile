@@ -28,15 +28,19 @@ all: build
 long: build
 	$(MAKE) --no-print-directory run-statistics.wide
 
-# A failed build leaves no simulator, so its tests count as failed.
+# A failed build leaves no simulator, so its tests count as failed. BENCHES=statistics
+# with UNIT_TESTS= builds and runs the statistics bench alone, for planted faults.
+BENCHES ?= statistics reg_unit
+
 build:
 	mkdir -p $(BUILD)
 	-test -f $(ROOT)/rtl/stats/statistics.sv && \
 	  verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/statistics --top-module tb_statistics $(STATS_RTL) \
 	    tb_statistics.sv > $(BUILD)/statistics.log 2>&1 || tail -30 $(BUILD)/statistics.log
-	-test -f $(ROOT)/rtl/regs/reg_unit.sv && \
+	-if test -n "$(filter reg_unit,$(BENCHES))"; then \
+	  test -f $(ROOT)/rtl/regs/reg_unit.sv && \
 	  verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/reg_unit --top-module tb_reg_unit $(UNIT_RTL) \
-	    tb_reg_unit.sv > $(BUILD)/reg_unit.log 2>&1 || tail -30 $(BUILD)/reg_unit.log
+	    tb_reg_unit.sv > $(BUILD)/reg_unit.log 2>&1 || tail -30 $(BUILD)/reg_unit.log; fi
 
 $(addprefix run-,$(RUNS) statistics.wide): run-%:
 	@bench=$(word 1,$(subst ., ,$*)); test=$(word 2,$(subst ., ,$*)); \
