@@ -40,7 +40,8 @@ SHORT_RUNS := \
   "flash_refusals +scenario=flash_refusals +seed=30" \
   "reload_during_erase +scenario=reload_during_erase +seed=31" \
   "table_after_reset +scenario=table_after_reset +seed=32" \
-  "mdio +scenario=mdio +seed=33"
+  "mdio +scenario=mdio +seed=33" \
+  "clear_drops +scenario=clear_drops +seed=36"
 
 # A run that names a binary with @ uses it instead of the main build.
 WDOG_RUNS := \

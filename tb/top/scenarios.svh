@@ -14,6 +14,11 @@ function automatic void check_tail(int port, longint after_ps, string what);
     fail($sformatf("port %0d: %0d frames offered after the %s were lost", port, tail, what));
 endfunction
 
+function automatic bit flavor_drop_counter(int index);
+  int k = (index - CNT_PIPE_BASE) % CNT_PIPE_STRIDE;
+  return index >= CNT_PIPE_BASE && (k == CNT_NEXT_DROPPED || k == CNT_REPLACE_DROPPED);
+endfunction
+
 // CASE FILES
 task automatic run_case(string path);
   case_file test = new;
@@ -23,6 +28,7 @@ task automatic run_case(string path);
   longint budget_ns = 0;
   int expected_frames = 0;
   int checked = 0;
+  bit listed[192];
   void'($value$plusargs("served_last=%h", served_last));
   void'($value$plusargs("budget_ns=%d", budget_ns));
   probe_grants = served_last != 0;
@@ -54,10 +60,19 @@ task automatic run_case(string path);
       check_served_last(port, budget_ns);
 
   // The short set reads only the counters that the model expects to move,
-  // because each read takes 27 us over SPI.
-  foreach (test.counters[i])
-    if (all_counters || test.counters[i].value != 0)
-      expect_counter(test.counters[i].index, test.counters[i].value, "case");
+  // because each read takes 27 us over SPI. The flavor drop counters are read
+  // in every case, so that a drop counted under the wrong flavor shows.
+  foreach (test.counters[i]) begin
+    int index = test.counters[i].index;
+    if (listed[index])
+      fail($sformatf("case: counter %0d listed twice", index));
+    listed[index] = 1'b1;
+    if (all_counters || test.counters[i].value != 0 || flavor_drop_counter(index))
+      expect_counter(index, test.counters[i].value, "case");
+  end
+  foreach (listed[index])
+    if (!listed[index])
+      fail($sformatf("case: counter %0d missing from the expected counts", index));
 
   // The exception list must agree with the per-cause counters it implies.
   foreach (test.exceptions[i])
@@ -795,6 +810,250 @@ task automatic run_watchdog_kicks();
   #(WDOG_CYCLES * 40ns);
 endtask
 
+// CLEAR WHILE FLAVOR DROPS FLOW
+// Frames to this node's C-SIDs 0x0101 (entry 1, NEXT-C-SID) and 0x0103 (entry 3,
+// REPLACE-C-SID) with hop limit 1 are dropped under the flavor of their entry.
+// STATS_CLEAR is written while they flow on three ports of each pipe. The write
+// cannot act before its last data bit, and the sweep has reached every counter
+// one visit period after the posted write arrives, so a counter then holds at
+// least the drops after that bound and at most the drops after the last bit.
+localparam int     EVENT_COUNTERS  = 8 * (CNT_TX_ERRORS + 1) + 2 * (CNT_REPLACE_DROPPED + 1);
+localparam int     VISIT_CYCLES    = EVENT_COUNTERS + 1;     // one cycle stolen by a CPU read
+localparam int     DRAIN_CYCLES    = VISIT_CYCLES + 5;       // event to its RAM word
+localparam longint POSTED_WRITE_PS = 64'd1_300_000;          // last data bit to the pipe domain
+localparam int     FLOW_FRAMES     = 40;
+localparam int     BURST_FRAMES    = 6;
+localparam int     WATCHED[6]      = '{CNT_PASSED, CAUSE_HOP_LIMIT, CNT_EXC_FORWARDED, CNT_EXC_DROPPED,
+                                       CNT_NEXT_DROPPED, CNT_REPLACE_DROPPED};
+localparam int     WATCHED_HOP_LIMIT = 1;
+localparam int     WATCHED_DROPPED   = 3;
+localparam int     WATCHED_NEXT      = 4;
+localparam int     WATCHED_REPLACE   = 5;
+
+logic [63:0] watched_reads[3][2][6];
+
+// Pipe counter k as the statistics unit decodes a frame outcome.
+function automatic bit counts_under(int k, outcome_t outcome);
+  case (k)
+    CNT_PASSED:          return !outcome.rewritten && outcome.cause == 0;
+    CNT_EXC_FORWARDED:   return !outcome.dropped && outcome.cause != 0;
+    CNT_EXC_DROPPED:     return outcome.dropped;
+    CNT_NEXT_DROPPED:    return outcome.dropped && outcome.flavor_known && !outcome.flavor;
+    CNT_REPLACE_DROPPED: return outcome.dropped && outcome.flavor_known && outcome.flavor;
+    default:             return k >= 1 && k <= 8 && outcome.cause == k;
+  endcase
+endfunction
+
+task automatic configure_flavor_drops();
+  logic [2:0]  outcome[3];
+  logic [31:0] words[4] = '{32'h2001_0DB8, 32'h0100_0000, 32'hAC20_2C04, 32'h000C_0000};
+  write_entry(BROADCAST_BASE, 12'h001, 64'h8000_0000_0000_0101, outcome);
+  if (outcome[0] != 3'b000 || outcome[1] != 3'b000)
+    fail("broadcast write of format entry 1 not accepted");
+  write_entry(BROADCAST_BASE, 12'h003, 64'hC000_0000_0000_0103, outcome);
+  if (outcome[0] != 3'b000 || outcome[1] != 3'b000)
+    fail("broadcast write of format entry 3 not accepted");
+
+  // block entry 0: 2001:db8:100::/44, 16-bit C-SIDs after a 32-bit block, index in bits 44 to 47
+  foreach (words[k])
+    cpu.write(BROADCAST_BASE + PIPE_BLOCK_TABLE + 16'(4 * k), words[k]);
+  #2us;
+endtask
+
+// The NEXT-C-SID frame has no SRH and a non-zero argument, and the REPLACE-C-SID
+// frame has C-SID index 1 and an SRH with Segments Left 1. Both stop at the hop limit.
+function automatic eth_frame make_drop_frame(int port, bit replace, int tags);
+  int           length = $urandom_range(110, 250);
+  eth_frame     frame = make_frame(port, length, 1'b0);
+  int           l3 = 14 + 4 * tags;
+  int           payload = length - l3 - 40;
+  logic [127:0] da = replace ? {32'h2001_0DB8, 16'h0103, 3'd1, 77'd0} : {32'h2001_0DB8, 16'h0101, 80'd1};
+
+  if (tags > 0) begin
+    frame.bytes[12] = port % 2 ? 8'h88 : 8'h81;
+    frame.bytes[13] = port % 2 ? 8'hA8 : 8'h00;
+    frame.bytes[14] = 8'h00;
+    frame.bytes[15] = 8'(port + 1);
+  end
+  if (tags > 1) begin
+    frame.bytes[16] = 8'h81;
+    frame.bytes[17] = 8'h00;
+    frame.bytes[18] = 8'h00;
+    frame.bytes[19] = 8'd100;
+  end
+  frame.bytes[l3 - 2] = 8'h86;
+  frame.bytes[l3 - 1] = 8'hDD;
+
+  frame.bytes[l3] = 8'h60;
+  frame.bytes[l3 + 1] = 8'h00;
+  frame.bytes[l3 + 2] = 8'h00;
+  frame.bytes[l3 + 3] = 8'h00;
+  frame.bytes[l3 + 4] = 8'(payload >> 8);
+  frame.bytes[l3 + 5] = 8'(payload);
+  frame.bytes[l3 + 6] = replace ? 8'd43 : 8'd59;
+  frame.bytes[l3 + 7] = 8'd1;
+  for (int i = 0; i < 16; i++)
+    frame.bytes[l3 + 24 + i] = da[127 - 8 * i -: 8];
+
+  if (replace) begin
+    int srh = l3 + 40;
+    frame.bytes[srh] = 8'd59;
+    frame.bytes[srh + 1] = 8'd4;
+    frame.bytes[srh + 2] = 8'd4;
+    frame.bytes[srh + 3] = 8'd1;
+    frame.bytes[srh + 4] = 8'd1;
+    frame.bytes[srh + 5] = 8'd0;
+    frame.bytes[srh + 6] = 8'd0;
+    frame.bytes[srh + 7] = 8'd0;
+  end
+  return frame;
+endfunction
+
+// Pipe A sees mostly NEXT-C-SID drops and pipe B mostly REPLACE-C-SID drops, so
+// that two swapped counters cannot agree. Every flavor meets every tag count.
+task automatic offer_drops(bit [7:0] ports, int frames, ref int offered[2][2]);
+  for (int port = 0; port < 8; port++) begin
+    int pipe = port / 4;
+    if (!ports[port])
+      continue;
+    for (int i = 0; i < frames; i++) begin
+      bit replace = pipe == 0 ? i % 3 == 0 : i % 3 != 0;
+      offer_queue[port].push_back(make_drop_frame(port, replace, (i / 3 + port) % 3));
+      offered[pipe][replace]++;
+    end
+  end
+endtask
+
+task automatic read_watched(int round);
+  for (int pipe = 0; pipe < 2; pipe++)
+    foreach (WATCHED[w])
+      cpu.read_counter(CNT_PIPE_BASE + CNT_PIPE_STRIDE * pipe + WATCHED[w], watched_reads[round][pipe][w]);
+endtask
+
+task automatic wait_sent(bit [7:0] ports);
+  for (int port = 0; port < 8; port++)
+    if (ports[port])
+      wait (offer_queue[port].size() == 0);
+endtask
+
+task automatic run_clear_drops();
+  bit [7:0]    ports = 8'b1110_0111;
+  int          offered[2][2];
+  int          burst[2][2];
+  int          earliest[2][6];
+  int          latest[2][6];
+  int          before_clear[2];
+  int          wrong[2];
+  int          seen[2][2];
+  longint      last_bit_ps;
+  longint      bound_ps;
+  logic [31:0] status;
+
+  note($sformatf("%0d counters with events, visit bound %0d cycles, event to RAM %0d cycles", EVENT_COUNTERS,
+                 VISIT_CYCLES, DRAIN_CYCLES));
+  configure_flavor_drops();
+  probe_outcomes = 1'b1;
+  offer_drops(ports, FLOW_FRAMES, offered);
+  start_traffic(ports);
+
+  // clear in mid-flow
+  #20us;
+  cpu.write(STATS_CLEAR, 32'h1);
+  last_bit_ps = cpu.rise_ps;
+  bound_ps = last_bit_ps + POSTED_WRITE_PS + longint'(VISIT_CYCLES * PIPE_CYCLE_NS * 1000.0);
+  cpu.read(STATS_STATUS, status);
+  if (status[0])
+    fail("STATS_STATUS shows the clear running at the read after it");
+  wait_sent(ports);
+  #(DRAIN_CYCLES * PIPE_CYCLE_NS * 1ns + 20us);
+
+  // bounds from the drops on either side of the sweep
+  for (int pipe = 0; pipe < 2; pipe++) begin
+    foreach (outcomes[pipe][i]) begin
+      outcome_t outcome = outcomes[pipe][i];
+      if (outcome.ps < last_bit_ps)
+        before_clear[pipe]++;
+      foreach (WATCHED[w])
+        if (counts_under(WATCHED[w], outcome)) begin
+          if (outcome.ps >= bound_ps)
+            earliest[pipe][w]++;
+          if (outcome.ps >= last_bit_ps)
+            latest[pipe][w]++;
+        end
+    end
+    note($sformatf("pipe %0d: %0d drops before the clear's last bit, %0d inside the sweep bound, %0d after it", pipe,
+                   before_clear[pipe], latest[pipe][WATCHED_DROPPED] - earliest[pipe][WATCHED_DROPPED],
+                   earliest[pipe][WATCHED_DROPPED]));
+    if (before_clear[pipe] == 0 || earliest[pipe][WATCHED_DROPPED] == 0)
+      fail($sformatf("pipe %0d: the drops did not span the clear", pipe));
+  end
+
+  read_watched(0);
+  for (int pipe = 0; pipe < 2; pipe++) begin
+    int          window = latest[pipe][WATCHED_DROPPED] - earliest[pipe][WATCHED_DROPPED];
+    logic [63:0] dropped = watched_reads[0][pipe][WATCHED_DROPPED];
+    logic [63:0] flavors = watched_reads[0][pipe][WATCHED_NEXT] + watched_reads[0][pipe][WATCHED_REPLACE];
+    logic [63:0] hop_limit = watched_reads[0][pipe][WATCHED_HOP_LIMIT];
+    note($sformatf("pipe %0d after the clear: %0d NEXT-C-SID and %0d REPLACE-C-SID drops, %0d dropped", pipe,
+                   watched_reads[0][pipe][WATCHED_NEXT], watched_reads[0][pipe][WATCHED_REPLACE], dropped));
+    foreach (WATCHED[w]) begin
+      logic [63:0] value = watched_reads[0][pipe][w];
+      int          index = CNT_PIPE_BASE + CNT_PIPE_STRIDE * pipe + WATCHED[w];
+      if (value < 64'(earliest[pipe][w]) || value > 64'(latest[pipe][w]))
+        fail($sformatf("after the clear: counter %0d reads %0d, expected %0d to %0d", index, value,
+                       earliest[pipe][w], latest[pipe][w]));
+    end
+
+    // Counters of one pipe are cleared within one sweep, so they differ by at most its drops.
+    if (flavors > dropped + 64'(window) || dropped > flavors + 64'(window))
+      fail($sformatf("pipe %0d: %0d flavor drops against %0d dropped, %0d drops inside the sweep", pipe, flavors,
+                     dropped, window));
+    if (hop_limit > dropped + 64'(window) || dropped > hop_limit + 64'(window))
+      fail($sformatf("pipe %0d: %0d hop-limit exceptions against %0d dropped, %0d drops inside the sweep", pipe,
+                     hop_limit, dropped, window));
+  end
+
+  // quiet period, nothing may move
+  #50us;
+  read_watched(1);
+  for (int pipe = 0; pipe < 2; pipe++)
+    foreach (WATCHED[w])
+      if (watched_reads[1][pipe][w] != watched_reads[0][pipe][w])
+        fail($sformatf("quiet period: counter %0d moved from %0d to %0d", CNT_PIPE_BASE + CNT_PIPE_STRIDE * pipe
+                       + WATCHED[w], watched_reads[0][pipe][w], watched_reads[1][pipe][w]));
+
+  // burst after the clear, counted exactly
+  offer_drops(ports, BURST_FRAMES, burst);
+  wait_sent(ports);
+  #(DRAIN_CYCLES * PIPE_CYCLE_NS * 1ns + 20us);
+  read_watched(2);
+  for (int pipe = 0; pipe < 2; pipe++) begin
+    int added[6] = '{0, burst[pipe][0] + burst[pipe][1], 0, burst[pipe][0] + burst[pipe][1], burst[pipe][0],
+                     burst[pipe][1]};   // in the order of WATCHED
+    foreach (WATCHED[w])
+      if (watched_reads[2][pipe][w] != watched_reads[1][pipe][w] + 64'(added[w]))
+        fail($sformatf("burst: counter %0d reads %0d, expected %0d + %0d", CNT_PIPE_BASE + CNT_PIPE_STRIDE * pipe
+                       + WATCHED[w], watched_reads[2][pipe][w], watched_reads[1][pipe][w], added[w]));
+  end
+
+  // every offered frame dropped once under its flavor
+  for (int pipe = 0; pipe < 2; pipe++) begin
+    foreach (outcomes[pipe][i]) begin
+      outcome_t outcome = outcomes[pipe][i];
+      if (!outcome.dropped || !outcome.flavor_known || outcome.cause != CAUSE_HOP_LIMIT)
+        wrong[pipe]++;
+      else
+        seen[pipe][outcome.flavor]++;
+    end
+    if (wrong[pipe] > 0)
+      fail($sformatf("pipe %0d: %0d frame outcomes other than a hop-limit drop of known flavor", pipe, wrong[pipe]));
+    for (int flavor = 0; flavor < 2; flavor++)
+      if (seen[pipe][flavor] != offered[pipe][flavor] + burst[pipe][flavor])
+        fail($sformatf("pipe %0d: %0d drops under flavor %0d, %0d frames offered", pipe, seen[pipe][flavor], flavor,
+                       offered[pipe][flavor] + burst[pipe][flavor]));
+  end
+endtask
+
 // SELECTION
 initial begin
   string scenario;
@@ -848,6 +1107,7 @@ initial begin
     "reload_during_erase": fork run_reload_during_erase(); join
     "table_after_reset": fork run_table_after_reset(); join
     "mdio":           fork run_mdio(); join
+    "clear_drops":    fork run_clear_drops(); join
     "watchdog":       fork run_watchdog(); join
     "watchdog_kicks": fork run_watchdog_kicks(); join
     default: begin

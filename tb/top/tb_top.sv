@@ -29,6 +29,10 @@ module tb_top;
   localparam logic [15:0] PIPE_FMT_DATA1   = 16'h0024;
   localparam logic [15:0] PIPE_FMT_CHECK   = 16'h0028;
   localparam logic [15:0] PIPE_FMT_CMD     = 16'h002C;
+  localparam logic [15:0] PIPE_BLOCK_TABLE = 16'h0100;
+  localparam logic [15:0] BROADCAST_BASE   = 16'h4000;
+  localparam logic [15:0] STATS_CLEAR      = 16'h3F00;
+  localparam logic [15:0] STATS_STATUS     = 16'h3F04;
   localparam logic [31:0] ID_VALUE         = 32'hC51D_0008;
   localparam logic [31:0] WDOG_KEY         = 32'h5A17_C0DE;
   localparam logic [31:0] RELOAD_KEY       = 32'hB007_60D0;
@@ -54,6 +58,16 @@ module tb_top;
   localparam int CNT_TX_FRAMES     = 8;
   localparam int CNT_TX_BYTES      = 9;
   localparam int CNT_TX_ERRORS     = 10;
+
+  // pipe q counts at 128 + 32 q + k, causes at k = 1 to 8
+  localparam int CNT_PIPE_BASE       = 128;
+  localparam int CNT_PIPE_STRIDE     = 32;
+  localparam int CNT_PASSED          = 0;
+  localparam int CNT_EXC_FORWARDED   = 13;
+  localparam int CNT_EXC_DROPPED     = 14;
+  localparam int CNT_NEXT_DROPPED    = 15;
+  localparam int CNT_REPLACE_DROPPED = 16;
+  localparam int CAUSE_HOP_LIMIT     = 5;
 
   localparam longint LATENCY_BOUND_PS = 64'd20_000_000;
 
@@ -251,6 +265,8 @@ module tb_top;
   int       latency_rewritten;
   bit       latency_bound = 1'b1;     // cleared where the egress is held on purpose
   int       latency_large_samples;
+  longint   latency_large_by_tags_ps[3] = '{default: -1};
+  int       latency_large_by_tags_samples[3];
 
   // TAGS
   // A case whose frames carry distinct tags in the source MAC, with the ingress port in its
@@ -324,6 +340,18 @@ module tb_top;
     return ingress_copy(egress, frame);
   endfunction
 
+  // VLAN tags that the walker takes: an outer 0x8100 or 0x88A8, then an inner 0x8100.
+  function automatic int vlan_tags(eth_frame frame);
+    int tags = 0;
+    for (int offset = 12; tags < 2 && offset + 1 < frame.bytes.size(); offset += 4) begin
+      logic [15:0] tpid = {frame.bytes[offset], frame.bytes[offset + 1]};
+      if (!(tpid == 16'h8100 || (tags == 0 && tpid == 16'h88A8)))
+        break;
+      tags++;
+    end
+    return tags;
+  endfunction
+
   // The bound applies by the size of the frame on the receive pins, so a frame that loses its
   // SRH is still held to it.
   function automatic void record_latency(int egress, eth_frame frame, eth_frame source);
@@ -348,7 +376,11 @@ module tb_top;
     if (last_in > last_in_first_out_max_ps)
       last_in_first_out_max_ps = last_in;
     if (source.bytes.size() >= 1514) begin
+      int tags = vlan_tags(source);
       latency_large_samples++;
+      latency_large_by_tags_samples[tags]++;
+      if (latency > latency_large_by_tags_ps[tags])
+        latency_large_by_tags_ps[tags] = latency;
       if (latency > latency_max_large_ps) begin
         latency_max_large_ps = latency;
         latency_max_large_frame = $sformatf("port %0d frame %0d, %0d bytes in and %0d out, %s", source.port,
@@ -496,6 +528,33 @@ module tb_top;
       probe_pipe(1, dut.pipe_b.eligible, dut.pipe_b.grant, dut.pipe_b.cycle_count, dut.pipe_b.walker_in,
                  dut.pipe_b.tx_wr_en, {dut.pipe_b.tx_word[3].sop, dut.pipe_b.tx_word[2].sop,
                  dut.pipe_b.tx_word[1].sop, dut.pipe_b.tx_word[0].sop}, dut.pipe_b.tx_token);
+
+  // PIPE OUTCOMES
+  // Every frame end that a pipe reports to the statistics unit, with its time, so that a counter
+  // can be bounded by the drops before and after a clear.
+  typedef struct {
+    longint ps;
+    bit     rewritten;
+    bit     dropped;
+    bit     flavor_known;
+    bit     flavor;
+    int     cause;
+  } outcome_t;
+
+  bit       probe_outcomes;
+  outcome_t outcomes[2][$];
+
+  function automatic void record_outcome(int pipe, csid_pkg::pipe_events_t events);
+    if (events.frame)
+      outcomes[pipe].push_back('{$time, events.rewritten, events.dropped, events.flavor_known, events.flavor,
+                                 int'(events.cause)});
+  endfunction
+
+  always @(posedge dut.pipe_a.clk)
+    if (probe_outcomes) begin
+      record_outcome(0, dut.pipe_events[0]);
+      record_outcome(1, dut.pipe_events[1]);
+    end
 
   function automatic void show_step(int port, string step, longint from_ps, longint to_ps);
     $display("worst case, port %0d: %-36s %8.3f us %7.1f pipe cycles", port, step, (to_ps - from_ps) / 1.0e6,
@@ -799,6 +858,10 @@ module tb_top;
     if (latency_large_samples > 0)
       $display("latency: %0d frames of 1,518 bytes or more on the receive pins, at most %0.3f us against the 20 us bound (%s)",
                latency_large_samples, latency_max_large_ps / 1.0e6, latency_max_large_frame);
+    for (int tags = 0; tags < 3; tags++)
+      if (latency_large_by_tags_samples[tags] > 0)
+        $display("latency: %0d of them with %0d VLAN tags, at most %0.3f us", latency_large_by_tags_samples[tags],
+                 tags, latency_large_by_tags_ps[tags] / 1.0e6);
     report_run_time();
     if (errors == 0)
       $display("RESULT %s PASS", scenario);
