@@ -15,27 +15,30 @@ fi
 rm -rf "$work"
 mkdir -p "$work"
 
-caught=0
-missed=0
-unbuilt=0
-while IFS=$'\t' read -r id file occurrence operator check anchor; do
-  [[ "$id" == "id" || -z "$id" || "$id" == \#* ]] && continue
-  if cut -f1 mutants/equivalent.tsv | grep -qx "$id"; then
-    echo "$id: equivalent, listed in mutants/equivalent.tsv"
-    continue
-  fi
-  tree="$work/$id"
+# Rows run side by side, each in its own tree. A top-level row builds two simulators, so
+# that table runs one row at a time unless MUTANT_JOBS says otherwise.
+if [[ "$table" == mutants/table.tsv ]]; then
+  jobs=${MUTANT_JOBS:-4}
+else
+  jobs=${MUTANT_JOBS:-1}
+fi
+
+# ONE ROW
+# Writes one line to $work/$id.result: caught, missed or unbuilt, then the message.
+plant() {
+  local id=$1 file=$2 operator=$3 check=$4
+  local tree="$work/$id" start built status timing command
   mkdir -p "$tree"
   git ls-files -z | tar --null -T - -cf - | tar -xf - -C "$tree"
-  python3 mutants/draw.py --table "$table" apply "$id" "$tree"
+  python3 mutants/draw.py --table "$table" apply "$id" "$tree" > "$work/$id.apply.log" 2>&1 \
+    || { echo "unbuilt $id: cannot be planted, see $work/$id.apply.log" > "$work/$id.result"; return; }
 
   # A top-level check builds both testbench binaries in the copy first, so that a fault that
   # does not compile is reported as such instead of as caught.
   start=$SECONDS
   if [[ "$check" == top-* ]] && ! make -C "$tree/tb/top" -j2 build > "$work/$id.build.log" 2>&1; then
-    echo "$id: does not build, see $work/$id.build.log"
-    unbuilt=$((unbuilt + 1))
-    continue
+    echo "unbuilt $id: does not build, see $work/$id.build.log" > "$work/$id.result"
+    return
   fi
   built=$((SECONDS - start))
 
@@ -48,7 +51,7 @@ while IFS=$'\t' read -r id file occurrence operator check anchor; do
     pins)         command=(make -C "$tree" pins) ;;
     crossings)    command=(make -C "$tree" crossings-selftest) ;;
     top-*)        command=(make -C "$tree/tb/top" -j2 scenario SCENARIO="${check#top-}") ;;
-    *) echo "$id: unknown check $check"; exit 2 ;;
+    *) echo "unbuilt $id: unknown check $check" > "$work/$id.result"; return ;;
   esac
 
   start=$SECONDS
@@ -57,13 +60,47 @@ while IFS=$'\t' read -r id file occurrence operator check anchor; do
   timing="$((SECONDS - start)) s"
   [[ "$check" == top-* ]] && timing="build $built s, scenario $timing"
   if [[ $status -eq 0 ]]; then
-    echo "$id: NOT CAUGHT by $check ($operator in $file), $timing"
-    missed=$((missed + 1))
+    echo "missed $id: NOT CAUGHT by $check ($operator in $file), $timing" > "$work/$id.result"
   else
-    echo "$id: caught by $check, $timing"
-    caught=$((caught + 1))
+    echo "caught $id: caught by $check, $timing" > "$work/$id.result"
   fi
+}
+
+# ALL ROWS
+ids=()
+while IFS=$'\t' read -r id file occurrence operator check anchor; do
+  [[ "$id" == "id" || -z "$id" || "$id" == \#* ]] && continue
+  ids+=("$id")
+  if cut -f1 mutants/equivalent.tsv | grep -qx "$id"; then
+    echo "equivalent $id: equivalent, listed in mutants/equivalent.tsv" > "$work/$id.result"
+    continue
+  fi
+  while (( $(jobs -rp | wc -l) >= jobs )); do
+    wait -n || true
+  done
+  plant "$id" "$file" "$operator" "$check" &
 done < "$table"
+wait
+
+# TALLY
+caught=0
+missed=0
+unbuilt=0
+for id in "${ids[@]}"; do
+  if [[ ! -f "$work/$id.result" ]]; then
+    echo "$id: no result"
+    unbuilt=$((unbuilt + 1))
+    continue
+  fi
+  read -r outcome message < "$work/$id.result"
+  echo "$message"
+  case "$outcome" in
+    caught) caught=$((caught + 1)) ;;
+    missed) missed=$((missed + 1)) ;;
+    equivalent) ;;
+    *) unbuilt=$((unbuilt + 1)) ;;
+  esac
+done
 
 echo "mutants: $caught caught, $missed not caught, $unbuilt not built"
 test "$caught" -ge 3
