@@ -48,9 +48,9 @@ Size
 The requirements bound the growth of each unit to under a tenth, 249 LUT4 + 2
 x CCU2C in the full-size netlist (2,490 in release 1.0) and 297 TRELLIS_COMB
 out of context (2,973). The figures come from ``make sizes`` on release 1.0
-(commit 5e7f356, run 29) and on commit 06c342e, and from ``make ooc
-UNIT=statistics FREQ=117`` at commits 7e87b60 and 75df4a2, whose statistics
-unit is the same as at 06c342e.
+(commit 5e7f356, run 29) and on the netlist of run 30 (commit 8042d24), and
+from ``make ooc UNIT=statistics FREQ=117`` at commits 7e87b60 and 75df4a2,
+whose statistics unit is the same as at 8042d24.
 
 =========================== ============ ============ ========
 Figure                      Release 1.0  Now          Growth

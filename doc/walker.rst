@@ -161,18 +161,17 @@ Timing and size
 ---------------
 
 The walker was placed and routed alone (out of context) with ``make ooc
-UNIT=header_walker FREQ=117`` at commit 75df4a2, whose walker is the one that
-takes two tags (synthesis with ``-nowidelut -cmp2softlogic``, static placer,
-seed 1).
+UNIT=header_walker FREQ=117`` at commit 8042d24, whose walker takes two tags
+(synthesis with ``-nowidelut -cmp2softlogic``, static placer, seed 1).
 
 =========================== =========== ===========
-Figure                      acc6199     75df4a2
+Figure                      acc6199     8042d24
 =========================== =========== ===========
-LUT4 + 2 x CCU2C            1,171       1,194
-TRELLIS_COMB after packing  1,201       1,224
+LUT4 + 2 x CCU2C            1,171       1,191
+TRELLIS_COMB after packing  1,201       1,221
 Flip-flops                  1,558       1,559
 Block RAM                   2           2
-Fmax, seed 1                166.39 MHz  164.77 MHz
+Fmax, seed 1                166.39 MHz  176.80 MHz
 Target (pipe clock + 1/3)   117 MHz     117 MHz
 =========================== =========== ===========
 
@@ -189,7 +188,8 @@ charged to a tenth of the walker before the change. That is 117 LUT4 + 2 x
 CCU2C per pipe in the full-size netlist (1,175 in release 1.0) and 120
 TRELLIS_COMB out of context (1,201). The full-size figures come from ``make
 sizes`` (cells by instance of the synthesized image) on release 1.0 (commit
-5e7f356, run 29) and on commit 06c342e, and the out-of-context ones from
+5e7f356, run 29) and on the netlist of run 30 (commit 8042d24), and the
+out-of-context ones from
 ``make ooc UNIT=<unit> FREQ=117``, all with the release synthesis settings.
 
 ============================ ============ ============ ============ ============
@@ -197,10 +197,10 @@ Unit                         Pipe A       Pipe B       OOC, LUT4 +  OOC,
                              LUT4 +       LUT4 +       2 x CCU2C    TRELLIS_COMB
                              2 x CCU2C    2 x CCU2C
 ============================ ============ ============ ============ ============
-``header_walker``            +21          +21          +23          +23
+``header_walker``            +23          +23          +20          +20
 ``csid_engine``              +15          +14          +17          +21
 ``header_patch``             +17          +72          -5           -5
-Tag stack, sum               +53          +107         +35          +39
+Tag stack, sum               +55          +109         +32          +36
 Bar (a tenth of the walker)  117          117          117          120
 ============================ ============ ============ ============ ============
 
@@ -208,9 +208,11 @@ The patch figures also hold the decode of the counter events, which moved to
 the statistics unit (see :doc:`statistics`). Built without the tag stack, the
 out-of-context patch is 1,527 LUT4 + 2 x CCU2C and 2,071 TRELLIS_COMB, so the
 tag stack alone adds 8 and 4 to it, and the tag stack sum out of context is
-48 and 48 without that credit. In the full-size netlist the two pipes' patch
+45 and 45 without that credit. The engine and patch figures out of context
+are those of commit 06c342e, whose engine and patch are final. In the full-size netlist the two pipes' patch
 instances differed by 50 in release 1.0 (1,545 and 1,495) with the same RTL,
 and by 5 now, so the pipe B figure holds about 50 of synthesis scatter. The
 first build of the tag stack compared the padding limit through a carry
 chain and added 48 and 119, so pipe B missed the bar by 2. Constant compares
-(commit 06c342e) brought it to 107.
+(commit 06c342e) brought it to 107, and the tag count of a runt's record
+(commit 8042d24) added 2 to the walker.

@@ -265,8 +265,20 @@ known weakness, with its reason.
     off).
 15. A port at 10 or 100 Mb/s is held in receive-clock loss, because a 25 MHz
     RXC never counts as steady. Only gigabit is supported.
-16. The second VLAN tag in the walker and the drop counters per C-SID flavor
-    are not built. A frame with two tags passes untouched.
+16. The second VLAN tag and the drop counters per C-SID flavor are built
+    (`runs/30`). The tag stack grows the walker, engine and patch of pipe B by
+    109 LUT4 + 2 x CCU2C against the bar of 117 in the full-size netlist, and
+    pipe A by 55. The two pipes' patch instances differed by 50 in release 1.0
+    with the same RTL, so the margin of pipe B lies within the scatter of
+    synthesis. The first build missed the bar by 2 (119) and was changed to
+    constant compares. `full_max` carries no doubly tagged frames, so doubly
+    tagged maximum frames are timed only in the mixed full-length runs, at
+    most 15.285 us. The latency budget's worst case stays the untagged one,
+    whose deletion wait is longer. A TPID of 0x9100 is not taken as a tag.
+    The top-level scenario `clear_drops` takes its sweep deadline from the
+    nominal pipe clock, and checks the sums among the flavor, cause and
+    dropped counters exactly only on the burst after the clear, because the
+    sweep clears them some cycles apart.
 17. Icarus cannot read the RTL's SystemVerilog, so the four-state smoke test
     runs on the design as yosys elaborates it (`make elab`). The smoke test of
     the synthesized netlist runs two-state in Verilator (item 1).
