@@ -25,10 +25,13 @@ GOLDEN_ADDRESS := 0x00400000
 
 all: ci
 
-CI_STAGES := lint model-test unit pipe mac regs sim smoke synth pack pins-selftest pack-selftest \
+CI_STAGES := synth lint model-test unit pipe mac regs sim smoke pack pins-selftest pack-selftest \
              timing-selftest gray-selftest floorplan-selftest globals-selftest crossings-selftest mutants
 
 # Make stops at the first stage that fails, so reaching the recipe means every stage passed.
+# .ci/run uses make -j2, so that synthesis, which holds one core for about eight minutes, runs
+# beside the simulation stages. The stages' own makes and scripts are started without the
+# job server (MAKEFLAGS cleared), so that their Verilator builds keep their own job counts.
 ci: $(CI_STAGES)
 	@echo "ci: $(words $(CI_STAGES)) passed, 0 failed"
 
@@ -60,16 +63,16 @@ model-test:
 	python3 -m pytest -q model
 
 unit:
-	$(MAKE) -C tb/unit
+	MAKEFLAGS= $(MAKE) -C tb/unit
 
 pipe:
-	$(MAKE) -C tb/pipe all
+	MAKEFLAGS= $(MAKE) -C tb/pipe all
 
 mac:
-	$(MAKE) -C tb/mac all
+	MAKEFLAGS= $(MAKE) -C tb/mac all
 
 regs:
-	$(MAKE) -C tb/regs all
+	MAKEFLAGS= $(MAKE) -C tb/regs all
 
 # LINE COVERAGE
 # Each testbench runs its own set on a coverage build under build/cov_<name>/. The script fails on
@@ -84,7 +87,7 @@ coverage:
 # PLANTED FAULTS
 # The table is drawn once and only grows (mutants/draw.py draw); each fault must be caught.
 mutants:
-	mutants/run.sh
+	MAKEFLAGS= mutants/run.sh
 
 # One fault for each top-level scenario that the CI table leaves alone, chosen by hand. It stays
 # outside CI, because each fault takes its own build of the top-level testbench.
@@ -92,14 +95,14 @@ mutants-top:
 	mutants/run.sh mutants/top.tsv
 
 sim:
-	$(MAKE) -C tb/top -j2 build
-	$(MAKE) -C tb/top sim
+	MAKEFLAGS= $(MAKE) -C tb/top -j2 build
+	MAKEFLAGS= $(MAKE) -C tb/top sim
 
 sim-full:
 	$(MAKE) -C tb/top sim-full
 
 smoke:
-	$(MAKE) -C tb/top smoke-rtl
+	MAKEFLAGS= $(MAKE) -C tb/top smoke-rtl
 
 smoke-netlist: synth
 	$(MAKE) -C tb/top smoke-netlist
