@@ -60,23 +60,47 @@ commit f594755 with the distribution's Python and an empty HOME).
 
 ## Status
 
+### Release 1.1
+
+Release 1.1 is commit 6fc0c98. It adds the second VLAN tag to the walker
+(outer TPID 0x8100 or 0x88A8, inner 0x8100) and, per pipe, counters of the
+frames dropped under NEXT-C-SID and under REPLACE-C-SID, on the frozen pins,
+clocks and floorplan of release 1.0. `make -j6 release` from a clean clone of
+it, with an empty build folder and HOME, passed in 105 minutes (run 31), beside a full-size run of the same netlist.
+Seeds 1 to 4 meet every clock and every check of the verdict (timing, nextpnr
+hold, global routing, Gray buses, clock crossings, floorplan). The 30
+full-length and case runs with the model's traffic pass with no loss and
+every 1,518-byte frame under 20 us, the smoke test of the synthesized netlist
+passes and line coverage is 97.4 %. `.ci/run` passed all 18 stages at commit 1c60b2a in 24 min 42 s.
+
+The requirements bound the growth of each unit to under a tenth. The figures
+are LUT4 + 2 x CCU2C by instance of the synthesized image (`make sizes`) and
+TRELLIS_COMB of `make ooc`, against release 1.0 (runs 29 and 30):
+
+| Change | Units | Bar | Pipe A | Pipe B | Out of context |
+|---|---|---|---|---|---|
+| Tag stack | walker, engine and patch together, against a tenth of the walker | 117 (OOC 120) | +55 | +109 | +36 |
+| Drop counters per flavor | statistics unit | 249 (OOC 297) | +81 (one instance) | | +105 |
+| Every other unit | | | locator match -11 and +1 (RTL unchanged), the rest unchanged | | |
+
+Both bars are met. Pipe B's margin (8) is smaller than the scatter between
+the two pipes' identical patch instances in release 1.0 (50), so it rests on
+synthesis (known issue 16). The tables by unit are in `doc/walker.rst` and
+`doc/statistics.rst`.
+
+What is open at release 1.1 is the known-issues list below, each item with its
+reason. The main ones are the interface budgets that rest on assumed figures
+(items 5 and 6), the flash MISO input matched by its pin name (item 4), the
+statistics carry not run at a legal event rate (item 11), the double count of
+an overlong frame (item 12), the worst-latency run's dependence on one seed
+(item 20), and the narrow margin of the tag stack on pipe B with no doubly
+tagged frames in `full_max` (item 16).
+
 ### Release 1.0
 
-Release 1.0 is commit 5e7f356. `make -j6 release` from a clean clone of it,
-with an empty build folder, passed in 73 minutes (run 28): seeds 1 to 4 meet
-every clock and every check of the verdict (timing, nextpnr hold, global
-routing, Gray buses, clock crossings, floorplan), the 23 full-length and case
-runs with the model's traffic pass with no loss and every 1,518-byte frame
-under 20 us, the smoke test of the synthesized netlist passes and line
-coverage is 97.4 %. `.ci/run` passed all 18 stages at the same commit.
-
-What is open at release 1.0 is the known-issues list below, each item with
-its reason. The main ones are the interface budgets that rest on assumed
-figures (items 5 and 6), the flash MISO input matched by its pin name (item 4),
-the statistics carry not run at a legal event rate (item 11), the double count
-of an overlong frame (item 12), the worst-latency run's dependence on one seed
-(item 20), and the second VLAN tag and per-flavor drop counters, not yet built
-(item 16).
+Release 1.0 is commit 5e7f356 (run 28). `make -j6 release` from a clean clone
+passed in 73 minutes, with seeds 1 to 4 meeting every clock and check and
+pipe_clk at 100.7, 105.2, 98.6 and 93.8 MHz.
 
 Figures name the commit and the run record under `runs/` that produced them.
 Every full-size result up to run 17 came from a bitstream in which pipe_clk,
@@ -113,33 +137,35 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 | Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 5e7f356, run 28 |
 | Planted faults | every fault caught | M02 to M07 caught (M07 in the crossing table), M01 shown equivalent; T01 to T06 caught by the six newest top-level scenarios, T08 to T10 by `flash_refusals`, `table_after_reset` and `pull_early`, T07 shown equivalent | M02 to M07 at commit 5e7f356, `.ci/run` (M01 shown at commit 7091320); T01 to T06 at commit 3e01cdb, run 21; T07 to T10 by `mutants/run.sh` on the tree of commit cda4c12 |
 
-Clock crossings per class on seeds 1 to 4 of run 28 (commit 5e7f356), longest
-routed delay in ns against the bound of the crossing table in `doc/clocks.rst`.
-The TX FIFO block RAMs cross inside the RAM, on no routed net.
+Clock crossings per class on seeds 1 to 4 of run 30 (commit 8042d24, the RTL
+of release 1.1), longest routed delay in ns against the bound of the crossing
+table in `doc/clocks.rst`. The TX FIFO block RAMs cross inside the RAM, on no
+routed net.
 
 | From | To | Method | Count | LUTs | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Bound |
 |---|---|---|---|---|---|---|---|---|---|
-| rx[i] | pipe | two flops | 64 | 0 | 0.98 | 0.82 | 0.95 | 1.67 | 8.0 |
-| pipe | rx[i] | two flops | 56 | 0 | 1.08 | 1.42 | 1.10 | 1.23 | 8.0 |
-| pipe | tx | two flops | 160 | 0 | 0.96 | 1.24 | 1.01 | 1.01 | 8.0 |
-| tx | pipe | two flops | 96 | 0 | 0.98 | 1.22 | 1.06 | 1.01 | 8.0 |
-| reg | rx[i] | two flops | 8 | 0 | 3.56 | 3.53 | 4.01 | 3.32 | 8.0 |
-| reg | pipe | two flops | 2 | 0 | 0.73 | 0.53 | 0.72 | 0.53 | 11.4 |
-| pipe | reg | two flops | 15 | 0 | 3.82 | 3.55 | 3.54 | 3.44 | 11.4 |
-| tx | reg | two flops | 1 | 0 | 0.58 | 0.83 | 0.52 | 0.52 | 8.0 |
-| pins | reg | two flops | 8 | 1 | 4.43 | 4.96 | 5.15 | 4.70 | 40.0 |
-| reg | pipe | held data | 50 | 2 | 2.08 | 2.13 | 1.55 | 1.71 | 22.2 |
-| pipe | reg | held data | 33 | 2 | 2.58 | 2.82 | 2.57 | 2.05 | 79.3 |
+| rx[i] | pipe | two flops | 64 | 0 | 1.04 | 1.00 | 1.29 | 1.06 | 8.0 |
+| pipe | rx[i] | two flops | 56 | 0 | 1.13 | 1.30 | 1.25 | 1.45 | 8.0 |
+| pipe | tx | two flops | 160 | 0 | 1.06 | 1.05 | 1.45 | 1.24 | 8.0 |
+| tx | pipe | two flops | 96 | 0 | 1.09 | 1.06 | 1.73 | 1.04 | 8.0 |
+| reg | rx[i] | two flops | 8 | 0 | 3.43 | 3.63 | 3.35 | 3.54 | 8.0 |
+| reg | pipe | two flops | 2 | 0 | 0.57 | 0.78 | 0.72 | 0.66 | 11.4 |
+| pipe | reg | two flops | 15 | 0 | 3.52 | 3.95 | 3.71 | 4.13 | 11.4 |
+| tx | reg | two flops | 1 | 0 | 0.75 | 1.21 | 1.12 | 0.71 | 8.0 |
+| pins | reg | two flops | 8 | 1 | 4.86 | 5.28 | 4.87 | 4.37 | 40.0 |
+| reg | pipe | held data | 50 | 2 | 1.66 | 1.91 | 1.92 | 1.90 | 22.2 |
+| pipe | reg | held data | 33 | 2 | 3.00 | 2.60 | 2.69 | 2.37 | 79.3 |
 | rx[i] | pipe | RAM read | 576 | 0 | 0.12 | 0.12 | 0.12 | 0.12 | 11.4 |
 | pipe | tx | RAM read | 16 | 0 | 0.00 | 0.00 | 0.00 | 0.00 | 8.0 |
-| pins | reg | interface budget | 1 | 0 | 3.06 | 3.51 | 3.44 | 4.56 | 9.0 |
-| reg | pipe | asynchronous reset | 24 | 1 | 1.29 | 2.00 | 2.75 | 2.70 | 11.4 |
-| reg | tx | asynchronous reset | 2 | 0 | 0.46 | 0.45 | 0.29 | 0.46 | 8.0 |
-| pipe | rx[i] | asynchronous reset | 32 | 1 | 5.56 | 5.51 | 5.50 | 4.81 | 8.0 |
-| PLL LOCK | reg | asynchronous reset | 8 | 1 | 7.05 | 6.17 | 6.49 | 5.49 | 40.0 |
+| pins | reg | interface budget | 1 | 0 | 4.00 | 3.18 | 3.55 | 4.44 | 9.0 |
+| reg | pipe | asynchronous reset | 24 | 1 | 2.70 | 2.88 | 2.87 | 2.45 | 11.4 |
+| reg | tx | asynchronous reset | 2 | 0 | 0.92 | 0.29 | 0.27 | 0.78 | 8.0 |
+| pipe | rx[i] | asynchronous reset | 32 | 1 | 5.51 | 3.84 | 5.51 | 5.05 | 8.0 |
+| PLL LOCK | reg | asynchronous reset | 8 | 1 | 6.17 | 6.51 | 5.98 | 7.48 | 40.0 |
 
 Out-of-context figures of each unit, seed 1, from `make ooc` at commit
-acc6199 (synthesis with `-nowidelut -cmp2softlogic`, static placer, both
+acc6199, or at the commit named for the four units that the second tag and the
+flavor counters changed (synthesis with `-nowidelut -cmp2softlogic`, static placer, both
 clocks of a two-clock unit at the one target):
 
 | Unit | Clock target | Fmax |
@@ -149,12 +175,12 @@ clocks of a two-clock unit at the one target):
 | port_buffer | 117 MHz | 157.8 MHz |
 | pipe_arbiter | 117 MHz | 217.4 MHz |
 | pipe_egress | 117 MHz | 142.8 MHz |
-| header_walker | 117 MHz | 166.4 MHz |
+| header_walker | 117 MHz | 176.8 MHz (commit 8042d24) |
 | deletion_shifter | 117 MHz | 191.0 MHz |
 | locator_match | 117 MHz | 149.2 MHz (heap placer; the static placer does not converge on it) |
-| csid_engine | 117 MHz | 147.1 MHz |
-| header_patch | 117 MHz | 124.7 MHz |
-| statistics | 117 MHz | 137.7 MHz |
+| csid_engine | 117 MHz | 147.3 MHz (commit 06c342e) |
+| header_patch | 117 MHz | 126.9 MHz (commit 06c342e) |
+| statistics | 117 MHz | 134.4 MHz (commit 75df4a2) |
 | reg_unit | 117 MHz | pipe_clk 323.9 MHz; its 25 MHz clock reaches 105.0 MHz against 33 MHz |
 
 ## Known issues
