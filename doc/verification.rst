@@ -483,6 +483,12 @@ watchdog                no CPU access at all: RELOAD_N falls at the time-out and
 watchdog_kicks          keyed kicks hold the watchdog off for four time-outs, then it
                         fires one time-out after the last kick; the golden image takes
                         the key without effect
+clear_drops             a counter clear while NEXT-C-SID and REPLACE-C-SID drops flow
+                        on both pipes with 0 to 2 tags: each flavor drop, cause and
+                        dropped counter lies between the drops after the sweep's
+                        bound and those after the write, a second read after a quiet
+                        period is the same, and a burst after the clear adds exactly
+                        its drops
 case_<name>             every case of ``tests/cases`` with its expected frames,
                         exceptions and counters
 ======================= ===============================================================
@@ -492,7 +498,8 @@ case_<name>             every case of ``tests/cases`` with its expected frames,
 (``worst_latency``, :doc:`latency`) and every case with a long time limit. Each
 run reads all 192 counters and checks them against the model, and its log ends
 with the frames checked per port, the worst latency of a 1,518-byte frame
-with the frame it belongs to, and the run time.
+with the frame it belongs to, the same split by the frame's VLAN tags, and the
+run time.
 
 The scenarios from ``flash_refusals`` to ``watchdog_kicks`` were added last.
 They pass (44 passed, 0 failed, with the cases). Each has one fault, chosen by
@@ -687,10 +694,13 @@ The bus monitor fails an ack without a request and read data without an ack.
 Results
 ~~~~~~~
 
-All 14 MAC tests pass, and all 15 register and statistics tests pass. Two
-faults of the RTL against :doc:`interface` were found by these tests and fixed:
-a refused MDIO command did not set REG_ERROR bit 2, and a statistics clear did
-not restart its round at the first counter.
+All 14 MAC tests pass, and all 19 register and statistics tests pass (commit
+1c60b2a). Two faults of the RTL against :doc:`interface` were found by these
+tests and fixed: a refused MDIO command did not set REG_ERROR bit 2, and a
+statistics clear did not restart its round at the first counter. The test
+``clear_read`` then found the clear sweep's bound stated from the sweep's
+start rather than from the write, which is two cycles earlier, and the
+interface was corrected.
 
 The checks were shown to fail on bad input with two faults planted in copies
 of ``rgmii_tx`` under ``build/tb_mac/``: a gap of 11 bytes, and ``err`` ignored

@@ -55,7 +55,10 @@ clone at commit 6089d5a passed all 17 stages in 16 min 54 s on the 15-core
 machine, idle but for the last minutes of stopped runs at its start, and at
 commit 13d1f73 in 15 min 42 s beside 13 nextpnr runs. At commit 5e7f356 it
 passed all 18 stages in 21 min 16 s beside a release run, and at commit
-549b434 in 18 min 23 s on an otherwise idle machine. It installs pytest from apt where the system Python refuses pip (checked at
+549b434 in 18 min 23 s on an otherwise idle machine. With the tests of the
+second tag it took 24 min 42 s at commit 1c60b2a, and since commit db2a101
+`.ci/run` runs `make -j2 ci`, with synthesis beside the simulation stages,
+which passed all 18 stages at commit 90953fa in 17 min 38 s on an idle machine. It installs pytest from apt where the system Python refuses pip (checked at
 commit f594755 with the distribution's Python and an empty HOME).
 
 ## Status
@@ -110,32 +113,33 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 
 | Item | Target | Result | Source |
 |---|---|---|---|
-| Whole image at full size | every unit, real I/O | 46,628 TRELLIS_COMB, 36,570 FF, 119 DP16KD, 11 global clocks, 2 PLLs, 115 I/O | commit 5e7f356, run 28 |
-| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | 0 of 58,201 pipe cells outside on seeds 1 to 4, every clock and check met | commit 5e7f356, run 28; seeds 31 to 40 also met at commit 13d1f73, run 24 |
-| pipe_clk | 87.5 MHz | 100.7, 105.2, 98.6, 93.8 MHz on seeds 1 to 4 | commit 5e7f356, run 28 |
-| tx_clk | 125 MHz | 141.3 to 157.0 MHz | commit 5e7f356, run 28 |
-| rx clocks 0 to 7 | 125 MHz | 165.2 MHz or more on every seed | commit 5e7f356, run 28 |
-| clk25 | 25 MHz | 92.6 to 96.2 MHz | commit 5e7f356, run 28 |
-| Every global net routed | 11 of 11 | 11 of 11 on every seed | commit 5e7f356, run 28 |
-| Hold | met | no violation reported by nextpnr on seeds 1 to 4; worst estimate +0.090 ns (seed 4) | commit 5e7f356, run 28 |
-| Gray-bus routed delay | under one destination period | 40 buses on every seed, longest 1.64 ns of 8 ns | commit 5e7f356, run 28 |
-| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | 1,152 crossings on every seed in 18 classes, each within its LUT allowance and bound, no gate on a reset path (per-class figures in `runs/27`, the same in run 28) | commit 5e7f356, run 28 |
-| Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit 5e7f356, run 28 |
+| Whole image at full size | every unit, real I/O | 46,879 TRELLIS_COMB, 36,614 FF, 119 DP16KD, 11 global clocks, 2 PLLs, 115 I/O | commit 6fc0c98, run 31 |
+| Second VLAN tag and drops per flavor | built, each unit grown by under a tenth | built; tag stack +55 and +109 against 117, statistics +81 against 249 (LUT4 + 2 x CCU2C by instance) | commit 8042d24, runs 29 and 30 |
+| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | 0 of 58,367 pipe cells outside on seeds 1 to 4, every clock and check met | commit 6fc0c98, run 31; seeds 31 to 40 also met at commit 13d1f73, run 24 |
+| pipe_clk | 87.5 MHz | 105.2, 105.6, 106.6, 105.8 MHz on seeds 1 to 4 | commit 6fc0c98, run 31 (the same in run 30) |
+| tx_clk | 125 MHz | 148.8 to 152.9 MHz | commit 6fc0c98, run 31 |
+| rx clocks 0 to 7 | 125 MHz | 165.5 MHz or more on every seed | commit 6fc0c98, run 31 |
+| clk25 | 25 MHz | 97.7 to 103.9 MHz | commit 6fc0c98, run 31 |
+| Every global net routed | 11 of 11 | 11 of 11 on every seed | commit 6fc0c98, run 31 |
+| Hold | met | no violation reported by nextpnr on seeds 1 to 4; worst estimate +0.090 ns (seeds 1 and 3) | commit 6fc0c98, run 31 |
+| Gray-bus routed delay | under one destination period | 40 buses on every seed, longest 1.65 ns of 8 ns | commit 6fc0c98, run 31 |
+| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | 1,152 crossings on every seed in 18 classes, each within its LUT allowance and bound, no gate on a reset path (per class below) | commit 6fc0c98, run 31 |
+| Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit 6fc0c98, run 31 |
 | Other seeds of the release flow | | seeds 31 to 40 met every clock and check | commit 13d1f73, run 24 (not rerun since) |
-| Port-only floorplan (`FLOORPLAN=ports`) | every clock | seeds 1 to 3 met every check (pipe_clk 107.1 to 114.3 MHz); seed 4 missed tx_clk, 124.58 MHz | commit 67cdadd, run 24 |
-| Full-length runs with the model's traffic, no loss | no loss, latency under 20 us | 24,000 minimum, 2 x 3,200 mixed (exceptions dropped, then forwarded) and 1,200 maximum frames from the model, every frame and counter checked, latency on every frame by its tag, no loss, worst latency of a 1,518-byte ingress frame 19.493 us (largest SRH deleted); directed worst case 19.52 us against the corrected budget of 19.61 us | commit 5e7f356, run 28, 23 of 23 |
-| `make release` from a clean checkout | passes | passes: seeds 1 to 4, full-length runs, netlist smoke test, coverage 97.4 %, 73 min | commit 5e7f356, run 28 (commit eb5ff03 before, run 25) |
-| Top-level testbench, short set | pass | 45 passed, 0 failed | commit 5e7f356, `.ci/run` |
-| Pipe testbench, with the receive stage's own testbench | pass | 47 passed, 0 failed | commit 5e7f356, `.ci/run` |
-| Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit 5e7f356, `.ci/run` |
-| MAC, register and statistics testbenches | pass | 14 of 14, 16 of 16 | commit 5e7f356, `.ci/run` |
-| Model tests | pass | 110 passed | commit 5e7f356, `.ci/run` |
-| CI time | 20 min | 18 min 23 s on an otherwise idle machine (commit 549b434, 18 of 18 stages), 21 min 16 s beside a release run (commit 5e7f356, 18 of 18 stages), 7 min 42 s on an idle machine (commit afb4bd0), 15 min 42 s beside 13 nextpnr runs (commit 13d1f73), 18 min 18 s beside 7 nextpnr runs and a release run (commit eb5ff03), 17 of 17 stages before the crossing self-test | `.ci/run` |
-| Line coverage, all testbenches | 90 % | 97.4 % (2,578 of 2,647 lines at commit ef13f5f) | commit ef13f5f, `make coverage`; 97.4 % again at commit 5e7f356, run 28 |
-| Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` |
-| Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit 5e7f356, `.ci/run` |
-| Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 5e7f356, run 28 |
-| Planted faults | every fault caught | M02 to M07 caught (M07 in the crossing table), M01 shown equivalent; T01 to T06 caught by the six newest top-level scenarios, T08 to T10 by `flash_refusals`, `table_after_reset` and `pull_early`, T07 shown equivalent | M02 to M07 at commit 5e7f356, `.ci/run` (M01 shown at commit 7091320); T01 to T06 at commit 3e01cdb, run 21; T07 to T10 by `mutants/run.sh` on the tree of commit cda4c12 |
+| Port-only floorplan (`FLOORPLAN=ports`) | every clock | seeds 1 to 3 met every check (pipe_clk 107.1 to 114.3 MHz); seed 4 missed tx_clk, 124.58 MHz | commit 67cdadd, run 24 (not rerun since) |
+| Full-length runs with the model's traffic, no loss | no loss, latency under 20 us | 24,000 minimum, 2 x 3,200 mixed (exceptions dropped, then forwarded; about a fifth doubly tagged) and 1,200 maximum frames from the model, every frame and counter checked, latency on every frame by its tag, no loss, worst latency of a 1,518-byte ingress frame 19.493 us (largest SRH deleted), of a doubly tagged one 15.285 us; directed worst case 19.525 us against the budget of 19.614 us | commit 6fc0c98, run 31, 30 of 30 |
+| `make release` from a clean checkout | passes | passes: seeds 1 to 4, full-length runs, netlist smoke test, coverage 97.4 %, 105 min beside another full-size run | commit 6fc0c98, run 31 (commit 5e7f356 before, run 28) |
+| Top-level testbench, short set | pass | 53 passed, 0 failed | commit 1c60b2a, `.ci/run` |
+| Pipe testbench, with the receive stage's own testbench | pass | 61 passed, 0 failed | commit 1c60b2a, `.ci/run` |
+| Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit 1c60b2a, `.ci/run` |
+| MAC, register and statistics testbenches | pass | 14 of 14, 19 of 19 | commit 1c60b2a, `.ci/run` |
+| Model tests | pass | 184 passed | commit 1c60b2a, `.ci/run` |
+| CI time | 20 min | 17 min 38 s on an idle machine with synthesis beside the simulation stages (commit 90953fa, 18 of 18 stages); 24 min 42 s with every stage in turn (commit 1c60b2a); 18 min 23 s at release 1.0 (commit 549b434) | `.ci/run` |
+| Line coverage, all testbenches | 90 % | 97.4 % | commit 6fc0c98, run 31 (`make coverage`) |
+| Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` (not rerun since) |
+| Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit 1c60b2a, `.ci/run` |
+| Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 6fc0c98, run 31 |
+| Planted faults | every fault caught | M02 to M12 caught (M07 in the crossing table, M08 to M12 in the new walker and counter logic), M01 shown equivalent; T01 to T06 caught by the six newest top-level scenarios, T08 to T10 by `flash_refusals`, `table_after_reset` and `pull_early`, T07 shown equivalent | M02 to M12 at commit 1c60b2a, `.ci/run`; T01 to T06 at commit 3e01cdb, run 21; T07 to T10 by `mutants/run.sh` on the tree of commit cda4c12 |
 
 Clock crossings per class on seeds 1 to 4 of run 30 (commit 8042d24, the RTL
 of release 1.1), longest routed delay in ns against the bound of the crossing
@@ -189,7 +193,8 @@ Each entry is a missed target, a failing or missing test, an unbuilt part or a
 known weakness, with its reason.
 
 1. `make -j6 release` passed as one run from a clean checkout of commit
-   5e7f356 (run 28, 73 minutes), beside a CI run for its first 21 minutes.
+   6fc0c98 (run 31, 105 minutes), beside the full-size run 30 of the same
+   netlist, and before it from commit 5e7f356 (run 28, 73 minutes).
    The netlist smoke test runs in Verilator, which has no unknown state,
    because Icarus had not finished compiling the netlist after 28 minutes
    (run 09). The four-state check runs on the elaborated RTL only.
@@ -261,7 +266,7 @@ known weakness, with its reason.
     pipe: port buffers, receive stages and arbiter about 4,200 against 2,500, locator match
     about 3,100 against 2,500, engine and patch about 3,700 against 3,500,
     from `make ooc` at commit acc6199; statistics about 3,000 against
-    2,500). The whole image, 46,686 LUT sites taken after packing (run 24),
+    2,500). The whole image, 46,879 LUT sites taken after packing (run 31),
     is below the 52,000 LUT estimate. The image uses 119 block RAMs against the estimated
     128, because the statistics unit needs 3 rather than 12.
 11. The statistics carry past 2^32 is shown only from counts written into the
