@@ -71,8 +71,8 @@ engine and patch are final, and the statistics unit from 75df4a2.
 
 ## Faults found by the new tests
 
-- The walker testbench, written from the specification by another hand, sent
-  runts that end inside the outer tag. The record said no tag where the model
+- The walker testbench, whose expectations come from the model and not from
+  the RTL, sent runts that end inside the outer tag. The record said no tag where the model
   says one, because the one-tag lane flag is set only in the third data beat.
   Commit 8042d24 takes the record's tag count from the tag flags. Such runts
   cannot reach the walker in the image, since the port buffer rewinds length
