@@ -65,16 +65,19 @@ commit f594755 with the distribution's Python and an empty HOME).
 
 ### Release 1.1
 
-Release 1.1 is commit 6fc0c98. It adds the second VLAN tag to the walker
+Release 1.1 is commit cbd7da6. It adds the second VLAN tag to the walker
 (outer TPID 0x8100 or 0x88A8, inner 0x8100) and, per pipe, counters of the
 frames dropped under NEXT-C-SID and under REPLACE-C-SID, on the frozen pins,
 clocks and floorplan of release 1.0. `make -j6 release` from a clean clone of
-it, with an empty build folder and HOME, passed in 105 minutes (run 31), beside a full-size run of the same netlist.
+it, with an empty build folder and HOME, passed in 110 minutes (run 32), with
+the netlist of runs 30 and 31 and the same figures. Run 31 had passed the
+same from commit 6fc0c98, whose RTL, model and tests are those of cbd7da6.
 Seeds 1 to 4 meet every clock and every check of the verdict (timing, nextpnr
 hold, global routing, Gray buses, clock crossings, floorplan). The 30
 full-length and case runs with the model's traffic pass with no loss and
 every 1,518-byte frame under 20 us, the smoke test of the synthesized netlist
-passes and line coverage is 97.4 %. `.ci/run` passed all 18 stages at commit 1c60b2a in 24 min 42 s.
+passes and line coverage is 97.4 %. `.ci/run` passed all 18 stages at commit
+90953fa in 17 min 38 s on an idle machine.
 
 The requirements bound the growth of each unit to under a tenth. The figures
 are LUT4 + 2 x CCU2C by instance of the synthesized image (`make sizes`) and
@@ -113,32 +116,32 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 
 | Item | Target | Result | Source |
 |---|---|---|---|
-| Whole image at full size | every unit, real I/O | 46,879 TRELLIS_COMB, 36,614 FF, 119 DP16KD, 11 global clocks, 2 PLLs, 115 I/O | commit 6fc0c98, run 31 |
+| Whole image at full size | every unit, real I/O | 46,879 TRELLIS_COMB, 36,614 FF, 119 DP16KD, 11 global clocks, 2 PLLs, 115 I/O | commit cbd7da6, run 32 |
 | Second VLAN tag and drops per flavor | built, each unit grown by under a tenth | built; tag stack +55 and +109 against 117, statistics +81 against 249 (LUT4 + 2 x CCU2C by instance) | commit 8042d24, runs 29 and 30 |
-| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | 0 of 58,367 pipe cells outside on seeds 1 to 4, every clock and check met | commit 6fc0c98, run 31; seeds 31 to 40 also met at commit 13d1f73, run 24 |
-| pipe_clk | 87.5 MHz | 105.2, 105.6, 106.6, 105.8 MHz on seeds 1 to 4 | commit 6fc0c98, run 31 (the same in run 30) |
-| tx_clk | 125 MHz | 148.8 to 152.9 MHz | commit 6fc0c98, run 31 |
-| rx clocks 0 to 7 | 125 MHz | 165.5 MHz or more on every seed | commit 6fc0c98, run 31 |
-| clk25 | 25 MHz | 97.7 to 103.9 MHz | commit 6fc0c98, run 31 |
-| Every global net routed | 11 of 11 | 11 of 11 on every seed | commit 6fc0c98, run 31 |
-| Hold | met | no violation reported by nextpnr on seeds 1 to 4; worst estimate +0.090 ns (seeds 1 and 3) | commit 6fc0c98, run 31 |
-| Gray-bus routed delay | under one destination period | 40 buses on every seed, longest 1.65 ns of 8 ns | commit 6fc0c98, run 31 |
-| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | 1,152 crossings on every seed in 18 classes, each within its LUT allowance and bound, no gate on a reset path (per class below) | commit 6fc0c98, run 31 |
-| Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit 6fc0c98, run 31 |
+| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | 0 of 58,367 pipe cells outside on seeds 1 to 4, every clock and check met | commit cbd7da6, run 32; seeds 31 to 40 also met at commit 13d1f73, run 24 |
+| pipe_clk | 87.5 MHz | 105.2, 105.6, 106.6, 105.8 MHz on seeds 1 to 4 | commit cbd7da6, run 32 (the same in runs 30 and 31) |
+| tx_clk | 125 MHz | 148.8 to 152.9 MHz | commit cbd7da6, run 32 |
+| rx clocks 0 to 7 | 125 MHz | 165.5 MHz or more on every seed | commit cbd7da6, run 32 |
+| clk25 | 25 MHz | 97.7 to 103.9 MHz | commit cbd7da6, run 32 |
+| Every global net routed | 11 of 11 | 11 of 11 on every seed | commit cbd7da6, run 32 |
+| Hold | met | no violation reported by nextpnr on seeds 1 to 4; worst estimate +0.090 ns (seeds 1 and 3) | commit cbd7da6, run 32 |
+| Gray-bus routed delay | under one destination period | 40 buses on every seed, longest 1.65 ns of 8 ns | commit cbd7da6, run 32 |
+| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | 1,152 crossings on every seed in 18 classes, each within its LUT allowance and bound, no gate on a reset path (per class below) | commit cbd7da6, run 32 |
+| Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met, all packed | commit cbd7da6, run 32 |
 | Other seeds of the release flow | | seeds 31 to 40 met every clock and check | commit 13d1f73, run 24 (not rerun since) |
 | Port-only floorplan (`FLOORPLAN=ports`) | every clock | seeds 1 to 3 met every check (pipe_clk 107.1 to 114.3 MHz); seed 4 missed tx_clk, 124.58 MHz | commit 67cdadd, run 24 (not rerun since) |
-| Full-length runs with the model's traffic, no loss | no loss, latency under 20 us | 24,000 minimum, 2 x 3,200 mixed (exceptions dropped, then forwarded; about a fifth doubly tagged) and 1,200 maximum frames from the model, every frame and counter checked, latency on every frame by its tag, no loss, worst latency of a 1,518-byte ingress frame 19.493 us (largest SRH deleted), of a doubly tagged one 15.285 us; directed worst case 19.525 us against the budget of 19.614 us | commit 6fc0c98, run 31, 30 of 30 |
-| `make release` from a clean checkout | passes | passes: seeds 1 to 4, full-length runs, netlist smoke test, coverage 97.4 %, 105 min beside another full-size run | commit 6fc0c98, run 31 (commit 5e7f356 before, run 28) |
+| Full-length runs with the model's traffic, no loss | no loss, latency under 20 us | 24,000 minimum, 2 x 3,200 mixed (exceptions dropped, then forwarded; about a fifth doubly tagged) and 1,200 maximum frames from the model, every frame and counter checked, latency on every frame by its tag, no loss, worst latency of a 1,518-byte ingress frame 19.493 us (largest SRH deleted), of a doubly tagged one 15.285 us; directed worst case 19.525 us against the budget of 19.614 us | commit cbd7da6, run 32, 30 of 30 (the same in run 31) |
+| `make release` from a clean checkout | passes | passes: seeds 1 to 4, full-length runs, netlist smoke test, coverage 97.4 %, 110 min | commit cbd7da6, run 32 (commit 6fc0c98, run 31, and commit 5e7f356, run 28, before) |
 | Top-level testbench, short set | pass | 53 passed, 0 failed | commit 1c60b2a, `.ci/run` |
 | Pipe testbench, with the receive stage's own testbench | pass | 61 passed, 0 failed | commit 1c60b2a, `.ci/run` |
 | Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit 1c60b2a, `.ci/run` |
 | MAC, register and statistics testbenches | pass | 14 of 14, 19 of 19 | commit 1c60b2a, `.ci/run` |
 | Model tests | pass | 184 passed | commit 1c60b2a, `.ci/run` |
 | CI time | 20 min | 17 min 38 s on an idle machine with synthesis beside the simulation stages (commit 90953fa, 18 of 18 stages); 24 min 42 s with every stage in turn (commit 1c60b2a); 18 min 23 s at release 1.0 (commit 549b434) | `.ci/run` |
-| Line coverage, all testbenches | 90 % | 97.4 % | commit 6fc0c98, run 31 (`make coverage`) |
+| Line coverage, all testbenches | 90 % | 97.4 % | commit cbd7da6, run 32 (`make coverage`) |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` (not rerun since) |
 | Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit 1c60b2a, `.ci/run` |
-| Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 6fc0c98, run 31 |
+| Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit cbd7da6, run 32 |
 | Planted faults | every fault caught | M02 to M12 caught (M07 in the crossing table, M08 to M12 in the new walker and counter logic), M01 shown equivalent; T01 to T06 caught by the six newest top-level scenarios, T08 to T10 by `flash_refusals`, `table_after_reset` and `pull_early`, T07 shown equivalent | M02 to M12 at commit 1c60b2a, `.ci/run`; T01 to T06 at commit 3e01cdb, run 21; T07 to T10 by `mutants/run.sh` on the tree of commit cda4c12 |
 
 Clock crossings per class on seeds 1 to 4 of run 30 (commit 8042d24, the RTL
@@ -193,8 +196,9 @@ Each entry is a missed target, a failing or missing test, an unbuilt part or a
 known weakness, with its reason.
 
 1. `make -j6 release` passed as one run from a clean checkout of commit
-   6fc0c98 (run 31, 105 minutes), beside the full-size run 30 of the same
-   netlist, and before it from commit 5e7f356 (run 28, 73 minutes).
+   cbd7da6 (run 32, 110 minutes), of commit 6fc0c98 (run 31, 105 minutes,
+   beside the full-size run 30 of the same netlist), and for release 1.0 of
+   commit 5e7f356 (run 28, 73 minutes).
    The netlist smoke test runs in Verilator, which has no unknown state,
    because Icarus had not finished compiling the netlist after 28 minutes
    (run 09). The four-state check runs on the elaborated RTL only.
@@ -310,6 +314,8 @@ known weakness, with its reason.
     nominal pipe clock, and checks the sums among the flavor, cause and
     dropped counters exactly only on the burst after the clear, because the
     sweep clears them some cycles apart.
+    The generator of the two-tag exception cases repeats the six lines of
+    the one-tag generator's setup with another frame list and seed.
 17. Icarus cannot read the RTL's SystemVerilog, so the four-state smoke test
     runs on the design as yosys elaborates it (`make elab`). The smoke test of
     the synthesized netlist runs two-state in Verilator (item 1).
