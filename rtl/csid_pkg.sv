@@ -187,6 +187,9 @@ package csid_pkg;
   localparam int CNT_TX_FRAMES      = 8;
   localparam int CNT_TX_BYTES       = 9;
   localparam int CNT_TX_ERRORS      = 10;
+  localparam int CNT_TEST_GOOD      = 11;       // test frames received good
+  localparam int CNT_TEST_BAD       = 12;       // other frames received in test mode
+  localparam int CNT_TEST_DROPS     = 13;       // dropped for the paired port's test mode
   localparam int CNT_PIPE_BASE      = 128;      // pipe q at 128 + 32 q
   localparam int CNT_PIPE_STRIDE    = 32;
   localparam int CNT_PASSED         = 0;        // not for this node
@@ -219,6 +222,13 @@ package csid_pkg;
     logic        tx_error;        // frame written with err
   } port_events_t;
 
+  // Test-mode events of a port, pipe-domain pulses from the receive port itself
+  typedef struct packed {
+    logic        good;            // test frame received good
+    logic        bad;             // any other frame received in test mode
+    logic        drop;            // dropped for the paired port's test mode
+  } test_events_t;
+
   // One outcome per frame at the patch stage, decoded by the statistics unit
   typedef struct packed {
     logic        frame;           // a frame ended, the fields up to psp belong to it
@@ -245,6 +255,7 @@ package csid_pkg;
   localparam logic [15:0] REG_IRQ_STATUS    = 16'h0018;
   localparam logic [15:0] REG_IRQ_ENABLE    = 16'h001C;
   localparam logic [15:0] REG_PORT_ENABLE   = 16'h0020;
+  localparam logic [15:0] REG_TEST_MODE     = 16'h0024;
   localparam logic [15:0] REG_PHY_CONTROL   = 16'h0030;
   localparam logic [15:0] REG_PHY_STATUS    = 16'h0034;
   localparam logic [15:0] REG_MDIO_FRONT    = 16'h0040;
@@ -255,6 +266,8 @@ package csid_pkg;
   localparam logic [15:0] REG_FLASH_CMD     = 16'h0060;
   localparam logic [15:0] REG_FLASH_ADDR    = 16'h0064;
   localparam logic [15:0] REG_FLASH_STATUS  = 16'h0068;
+  localparam logic [15:0] REG_RX_DELAY      = 16'h0080;  // port p at + 4 p
+  localparam logic [15:0] REG_TEST_SOURCE   = 16'h00A0;  // port p at + 4 p
   localparam logic [15:0] REG_FLASH_BUFFER  = 16'h0100;  // 64 words, 256 bytes
 
   localparam logic [15:0] PIPE_A_BASE       = 16'h1000;
@@ -281,6 +294,13 @@ package csid_pkg;
   localparam logic [31:0] ID_VALUE          = 32'hC51D_0008;
   localparam logic [31:0] WDOG_KEY          = 32'h5A17_C0DE;
   localparam logic [31:0] RELOAD_KEY        = 32'hB007_60D0;
+
+  // RECEIVE DELAY AND PORT TEST MODE
+  localparam int          DELAY_DEFAULT     = 56;        // DELAYF taps after configuration and LOADN
+  localparam int          DELAY_TAPS        = 128;
+  localparam logic [15:0] TEST_ETHERTYPE    = 16'h88B5;
+  localparam int          TEST_MIN_LENGTH   = 64;        // bytes with FCS
+  localparam int          TEST_MAX_LENGTH   = 1518;
 
   // SPI OPCODES
   localparam logic [7:0] SPI_WRITE = 8'h02;
