@@ -174,14 +174,19 @@ def run(case, missing=(), outages=()):
             continue
 
         # RECEIVE CHECKS
+        # The MAC cuts an overlong frame after MAX_FRAME bytes, and it counts one
+        # length error whatever its FCS or RX_ER.
         faults = []
-        if frame.kind == "B":
-            faults.append(CNT_RX_FCS_ERRORS)
-        if frame.kind == "E":
-            faults.append(CNT_RX_ERRORS)
-        if length < MIN_FRAME or length > MAX_FRAME:
+        if length > MAX_FRAME:
             faults.append(CNT_RX_LEN_ERRORS)
             data = data[:MAX_FRAME]
+        else:
+            if frame.kind == "B":
+                faults.append(CNT_RX_FCS_ERRORS)
+            if frame.kind == "E":
+                faults.append(CNT_RX_ERRORS)
+            if length < MIN_FRAME:
+                faults.append(CNT_RX_LEN_ERRORS)
         for index in faults:
             count(ingress, index)
         if not faults:

@@ -60,16 +60,28 @@ module pipe_arbiter
   end
 
   // OLDEST ELIGIBLE FRAME
-  // Ages are compared modulo 2^32 cycles. Equal ages go to the lower port.
-  logic [3:0] candidate;
-  logic [3:0] winner;
-  logic       beats [PIPE_PORTS][PIPE_PORTS];
+  // A head that has waited 2^31 cycles (24.5 s) or more is late and beats every
+  // other head, because ages compared modulo 2^32 alone can form a cycle when a
+  // held transmit domain spreads three heads that far, and then no port wins.
+  // Between two late or two other heads the modulo comparison is exact. Equal
+  // ages go to the lower port.
+  logic [3:0]  candidate;
+  logic [3:0]  winner;
+  logic [31:0] waiting [PIPE_PORTS];
+  logic [3:0]  late;
+  logic        beats [PIPE_PORTS][PIPE_PORTS];
 
   always_comb begin
     candidate = eligible & room_ok & ready;
+    for (int port = 0; port < PIPE_PORTS; port++) begin
+      waiting[port] = cycle_count - head_age[port];
+      late[port]    = waiting[port][31];
+    end
     for (int first = 0; first < PIPE_PORTS; first++)
       for (int second = 0; second < PIPE_PORTS; second++)
-        if (second > first)
+        if (late[first] != late[second])
+          beats[first][second] = late[first];
+        else if (second > first)
           beats[first][second] = !(head_age[second] - head_age[first] >= 32'h8000_0000);
         else if (second < first)
           beats[first][second] = head_age[first] - head_age[second] >= 32'h8000_0000;

@@ -40,7 +40,8 @@ module port_buffer
   typedef enum logic [1:0] {
     WRITE_IDLE,
     WRITE_OPEN,
-    WRITE_DISCARD
+    WRITE_DISCARD,                          // to the eop, which counts by its status
+    WRITE_SKIP                              // to the eop, counted already
   } write_state_t;
 
   function automatic logic [7:0] words_of(input logic [10:0] bytes);
@@ -96,12 +97,14 @@ module port_buffer
   logic         data_close;
   logic         data_first;
   logic         rx_lost_seen;
+  logic         rx_lost_known;                     // rx_lost shows the FIFO's own level
   logic         space_ok;
 
   // WRITER
   logic        word_ready;
   logic        word_bad;
   logic        input_cut;
+  logic        overlong;                           // the 191st word of a frame is not its eop
   logic        open_head;
   logic        grant_open;
   logic        granted_now;
@@ -116,6 +119,7 @@ module port_buffer
   logic        event_full_drop;
   logic        event_abort;
   logic        event_cut;
+  logic        event_long;
 
   // an overlong frame still has words to drop after the cut
   write_state_t cut_state;
@@ -124,11 +128,12 @@ module port_buffer
     if (input_cut || rx_word.sop)
       cut_state = WRITE_IDLE;
     else
-      cut_state = WRITE_DISCARD;
+      cut_state = WRITE_SKIP;
 
   assign word_ready = rx_valid && rx_ready && !rx_lost;
   assign word_bad   = rx_word.fcs_err || rx_word.len_err || rx_word.rx_err;
   assign input_cut  = rx_lost || !rx_ready;
+  assign overlong   = word_ready && !rx_word.sop && !rx_word.eop && frame_words == 8'(LAST_OPEN_WORD);
 
   assign open_head  = !streaming && !head_valid && committed_frames == 8'd0 &&
                       write_state == WRITE_OPEN && !granted_open && withdraw == 2'd0;
@@ -161,6 +166,7 @@ module port_buffer
     event_full_drop     = 1'b0;
     event_abort         = 1'b0;
     event_cut           = 1'b0;
+    event_long          = 1'b0;
 
     if (header_pending) begin
       write_enable  = 1'b1;
@@ -207,14 +213,18 @@ module port_buffer
               if (rx_word.eop) begin
                 event_eop        = 1'b1;
                 write_state_next = WRITE_IDLE;
+              end else if (overlong) begin
+                event_long       = 1'b1;
+                write_state_next = WRITE_SKIP;
               end
             end else if (input_cut || word_ready) begin
               write_state_next = WRITE_IDLE;
             end
 
-          end else if (input_cut || (word_ready && rx_word.sop) ||
-                       (word_ready && !rx_word.eop && frame_words == 8'(LAST_OPEN_WORD))) begin
+          end else if (input_cut || (word_ready && rx_word.sop) || overlong) begin
             // frame cut short
+            // An overlong frame counts one length error, as the MAC's own cut
+            // does, and the rest of it up to its eop counts nothing.
             if (granted_now) begin
               write_enable       = 1'b1;
               write_data         = CLOSE_WORD;
@@ -223,11 +233,15 @@ module port_buffer
               end_address_next   = write_pointer;
               granted_open_next  = 1'b0;
               event_abort        = 1'b1;
+              event_long         = overlong;
               write_state_next   = cut_state;
             end else if (withdraw == 2'd2) begin
               write_pointer_next = frame_start;
-              event_cut          = 1'b1;
               write_state_next   = cut_state;
+              if (overlong)
+                event_long         = 1'b1;
+              else
+                event_cut          = 1'b1;
             end else begin
               withdraw_next = withdraw + 2'd1;
             end
@@ -269,7 +283,7 @@ module port_buffer
           end
         end
 
-        default: begin
+        WRITE_DISCARD: begin
           if (input_cut || (word_ready && rx_word.sop)) begin
             write_state_next = WRITE_IDLE;
           end else if (word_ready) begin
@@ -278,7 +292,20 @@ module port_buffer
             if (rx_word.eop) begin
               event_eop        = 1'b1;
               write_state_next = WRITE_IDLE;
+            end else if (overlong) begin
+              event_long       = 1'b1;
+              write_state_next = WRITE_SKIP;
             end
+          end
+        end
+
+        default: begin
+          if (input_cut || (word_ready && rx_word.sop)) begin
+            write_state_next = WRITE_IDLE;
+          end else if (word_ready) begin
+            rx_read = 1'b1;
+            if (rx_word.eop)
+              write_state_next = WRITE_IDLE;
           end
         end
       endcase
@@ -466,18 +493,29 @@ module port_buffer
   end
 
   // STATISTICS EVENTS
+  // The MAC cuts an overlong frame at its 191st word with len_err, and can add
+  // rx_err. Such an end counts the length error alone.
+  logic long_end;
+
+  assign long_end = rx_word.len_err && event_words == 8'(MAX_BEATS);
+
+  // The receive stage shows rx_lost low for one cycle after a reset, so the
+  // edge detector starts as if rx_lost were high and follows it from the second
+  // cycle. A loss that began before a pipe reset is then not counted again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      events       <= '0;
-      rx_lost_seen <= 1'b0;
+      events        <= '0;
+      rx_lost_seen  <= 1'b1;
+      rx_lost_known <= 1'b0;
     end else begin
-      rx_lost_seen           <= rx_lost;
+      rx_lost_known          <= 1'b1;
+      rx_lost_seen           <= rx_lost || !rx_lost_known;
       events                 <= '0;
       events.rx_frame        <= event_eop && !word_bad;
       events.rx_bytes        <= (event_eop && !word_bad) ? {event_words, 3'd0} - 11'(rx_word.empty) : 11'd0;
-      events.rx_fcs_error    <= event_eop && rx_word.fcs_err;
-      events.rx_length_error <= event_eop && rx_word.len_err;
-      events.rx_error        <= (event_eop && rx_word.rx_err) || event_cut;
+      events.rx_fcs_error    <= event_eop && rx_word.fcs_err && !long_end;
+      events.rx_length_error <= (event_eop && rx_word.len_err) || event_long;
+      events.rx_error        <= (event_eop && rx_word.rx_err && !long_end) || event_cut;
       events.rx_full_drop    <= event_full_drop;
       events.rx_clock_loss   <= rx_lost && !rx_lost_seen;
       events.rx_aborted      <= event_abort || underrun;

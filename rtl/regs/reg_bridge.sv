@@ -45,6 +45,9 @@ module reg_bridge #(
   logic        response_answered;         // pipe side
   logic        launch;
   logic [5:0]  wait_count;
+  logic [31:0] answer;                    // loaded only from a synchronized answer
+  logic        answered;
+  logic        gave_up;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -56,7 +59,11 @@ module reg_bridge #(
     end
 
   // The sequence number moves one cycle after the held address and data, so
-  // the pipe side never samples them while they change.
+  // the pipe side never samples them while they change. An access is launched
+  // only when the pipe side has answered the one before, and otherwise times
+  // out at once. The request sequence is then never more than one step ahead,
+  // so it cannot wrap onto an old answer, and the held address and data stay
+  // put while a stopped or reset pipe side still owes an answer.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       hold_addr   <= '0;
@@ -67,13 +74,17 @@ module reg_bridge #(
       busy        <= 1'b0;
       wait_count  <= '0;
       done        <= 1'b0;
-      rdata       <= '0;
-      timeout     <= 1'b0;
+      answer      <= '0;
+      answered    <= 1'b0;
+      gave_up     <= 1'b0;
     end else begin
       done   <= 1'b0;
       launch <= 1'b0;
 
-      if (start && !busy) begin
+      if (start && !busy && response_sync[1] != request_seq) begin
+        done    <= 1'b1;
+        gave_up <= 1'b1;
+      end else if (start && !busy) begin
         hold_addr  <= addr;
         hold_wdata <= wdata;
         hold_write <= write;
@@ -88,24 +99,35 @@ module reg_bridge #(
       if (busy && !launch) begin
         wait_count <= wait_count + 6'd1;
         if (response_sync[1] == request_seq) begin
-          busy    <= 1'b0;
-          done    <= 1'b1;
-          rdata   <= response_answered ? response_rdata : 32'hFFFF_FFFF;
-          timeout <= !response_answered;
+          busy     <= 1'b0;
+          done     <= 1'b1;
+          gave_up  <= 1'b0;
+          answer   <= response_rdata;
+          answered <= response_answered;
         end else if (wait_count == 6'(TIMEOUT_CYCLES - 1)) begin
           busy    <= 1'b0;
           done    <= 1'b1;
-          rdata   <= 32'hFFFF_FFFF;
-          timeout <= 1'b1;
+          gave_up <= 1'b1;
         end
       end
     end
 
+  // The answer flops take pipe-domain data under one enable from the response
+  // synchronizer alone, so the crossing stays held data. A time-out is applied
+  // after them.
+  assign timeout = gave_up || !answered;
+  assign rdata   = timeout ? 32'hFFFF_FFFF : answer;
+
   // PIPE SIDE
-  typedef enum logic [1:0] {IDLE, WAIT, ANSWER} pipe_state_t;
+  // An access made while the pipe side is in card reset times out but moves the
+  // request sequence on. After the release the pipe side therefore steps its
+  // response sequence up to the request sequence without serving, one Gray step
+  // a cycle, so that no timed-out access is performed later.
+  typedef enum logic [1:0] {START, IDLE, WAIT, ANSWER} pipe_state_t;
 
   pipe_state_t pipe_state;
   logic [1:0]  request_sync [2];
+  logic [1:0]  request_filled;           // synchronizer stages loaded since the release
   logic [1:0]  serving_seq;
   logic [4:0]  window_count;
   logic        broadcast_write;
@@ -115,7 +137,8 @@ module reg_bridge #(
     if (!pipe_card_rst_n) begin
       request_sync[0]   <= 2'b00;
       request_sync[1]   <= 2'b00;
-      pipe_state        <= IDLE;
+      request_filled    <= 2'b00;
+      pipe_state        <= START;
       serving_seq       <= 2'b00;
       response_seq      <= 2'b00;
       response_rdata    <= '0;
@@ -130,9 +153,18 @@ module reg_bridge #(
     end else begin
       request_sync[0] <= request_seq;
       request_sync[1] <= request_sync[0];
+      request_filled  <= {request_filled[0], 1'b1};
       bus_req         <= 1'b0;
 
       case (pipe_state)
+        START:
+          if (request_filled[1]) begin
+            if (request_sync[1] != response_seq)
+              response_seq <= gray_next(response_seq);
+            else
+              pipe_state <= IDLE;
+          end
+
         IDLE:
           if (request_sync[1] != response_seq) begin
             serving_seq     <= request_sync[1];

@@ -15,10 +15,15 @@ RX_STAGE_RTL := $(ROOT)/rtl/csid_pkg.sv $(ROOT)/rtl/pipe/rx_stage.sv
 RX_STAGE_SIM := $(BUILD)/rx_stage/obj/Vtb_rx_stage
 RX_STAGE_LOG := $(BUILD)/rx_stage/run.log
 
+ARBITER_RTL := $(ROOT)/rtl/csid_pkg.sv $(ROOT)/rtl/pipe/pipe_arbiter.sv
+ARBITER_SIM := $(BUILD)/arbiter/obj/Vtb_pipe_arbiter
+ARBITER_LOG := $(BUILD)/arbiter/run.log
+
 # RUNS
 # Each run is "pipe case options". The directed runs cut an ingress port in
-# mid-frame (rewound and closed in place) and stop an egress until its TX FIFO
-# is full.
+# mid-frame (rewound and closed in place), stop an egress until its TX FIFO
+# is full, run a frame past its largest length, and reset the pipe while a
+# port has no RXC.
 CASE_RUNS := $(foreach case,$(CASES),"0 $(case)" "1 $(case)")
 DIRECTED_RUNS := \
   "0 passthrough_mixed +cut_port=1 +cut_frame=1 +cut_word=3 +cut_mode=lost" \
@@ -30,9 +35,15 @@ DIRECTED_RUNS := \
   "0 passthrough_mixed +break_port=2 +break_frame=1 +break_word=5 +break_mode=sop" \
   "0 passthrough_mixed +break_port=3 +break_frame=0 +break_mode=long +store_and_forward" \
   "1 passthrough_mixed +break_port=6 +break_frame=1 +break_word=3 +break_mode=sop" \
-  "1 passthrough_mixed +break_port=5 +break_frame=2 +break_mode=long +store_and_forward"
+  "1 passthrough_mixed +break_port=5 +break_frame=2 +break_mode=long +store_and_forward" \
+  "0 passthrough_mixed +break_port=2 +break_frame=1 +break_mode=long +break_words=300 +store_and_forward" \
+  "1 passthrough_mixed +break_port=7 +break_frame=0 +break_mode=long +break_words=300 +store_and_forward" \
+  "0 rx_errors +overlong_rx_err" \
+  "1 rx_errors +overlong_rx_err" \
+  "0 passthrough_mixed +dead_port=1 +dead_resets=3" \
+  "1 passthrough_mixed +dead_port=6 +dead_resets=2"
 
-.PHONY: all build expect lint lint-0 lint-1 lint-rx-stage rx-stage coverage
+.PHONY: all build expect lint lint-0 lint-1 lint-rx-stage lint-arbiter rx-stage arbiter coverage
 
 all: build expect
 	@pass=0; fail=0; \
@@ -40,6 +51,11 @@ all: build expect
 	  pass=1; echo "rx_stage: pass"; \
 	else \
 	  fail=1; echo "rx_stage: FAIL ($(RX_STAGE_LOG))"; grep -m 12 "cycle\|FAIL\|Error\|error" $(RX_STAGE_LOG); \
+	fi; \
+	if $(ARBITER_SIM) > $(ARBITER_LOG) 2>&1 && grep -q "tb_pipe_arbiter all: PASS" $(ARBITER_LOG); then \
+	  pass=$$((pass + 1)); echo "arbiter: pass"; \
+	else \
+	  fail=$$((fail + 1)); echo "arbiter: FAIL ($(ARBITER_LOG))"; grep -m 12 "trial\|FAIL\|Error\|error" $(ARBITER_LOG); \
 	fi; \
 	for run in $(CASE_RUNS) $(DIRECTED_RUNS); do \
 	  set -- $$run; index=$$1; case=$$2; shift 2; \
@@ -56,7 +72,7 @@ all: build expect
 	echo "$$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
-build: $(BUILD)/pipe0/obj/Vtb_pipe $(BUILD)/pipe1/obj/Vtb_pipe $(RX_STAGE_SIM)
+build: $(BUILD)/pipe0/obj/Vtb_pipe $(BUILD)/pipe1/obj/Vtb_pipe $(RX_STAGE_SIM) $(ARBITER_SIM)
 
 $(BUILD)/pipe%/obj/Vtb_pipe: tb_pipe.sv $(PIPE_RTL) $(ENGINE_RTL)
 	mkdir -p $(BUILD)/pipe$*
@@ -70,6 +86,16 @@ $(RX_STAGE_SIM): tb_rx_stage.sv $(RX_STAGE_RTL)
 	  $(RX_STAGE_RTL) tb_rx_stage.sv > $(BUILD)/rx_stage/build.log 2>&1 \
 	  || { tail -30 $(BUILD)/rx_stage/build.log; exit 1; }
 
+$(ARBITER_SIM): tb_pipe_arbiter.sv $(ARBITER_RTL)
+	mkdir -p $(BUILD)/arbiter
+	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/arbiter/obj --top-module tb_pipe_arbiter \
+	  $(ARBITER_RTL) tb_pipe_arbiter.sv > $(BUILD)/arbiter/build.log 2>&1 \
+	  || { tail -30 $(BUILD)/arbiter/build.log; exit 1; }
+
+arbiter: $(ARBITER_SIM)
+	$(ARBITER_SIM) > $(ARBITER_LOG) 2>&1; status=$$?; tail -4 $(ARBITER_LOG); \
+	  test $$status -eq 0 && grep -q "tb_pipe_arbiter all: PASS" $(ARBITER_LOG)
+
 rx-stage: $(RX_STAGE_SIM)
 	$(RX_STAGE_SIM) > $(RX_STAGE_LOG) 2>&1; status=$$?; tail -4 $(RX_STAGE_LOG); \
 	  test $$status -eq 0 && grep -q "rx_stage: PASS" $(RX_STAGE_LOG)
@@ -81,13 +107,16 @@ expect:
 	cp $(ROOT)/tests/cases/*.case $(BUILD)/cases/
 	cd $(ROOT) && $(PYTHON) -m model.run $(BUILD)/cases/*.case
 
-lint: lint-0 lint-1 lint-rx-stage
+lint: lint-0 lint-1 lint-rx-stage lint-arbiter
 
 lint-0 lint-1: lint-%:
 	verilator $(LINT_FLAGS) -GINDEX=$* --top-module tb_pipe lint.vlt $(PIPE_RTL) $(ENGINE_RTL) tb_pipe.sv
 
 lint-rx-stage:
 	verilator $(LINT_FLAGS) --top-module tb_rx_stage lint.vlt $(RX_STAGE_RTL) tb_rx_stage.sv
+
+lint-arbiter:
+	verilator $(LINT_FLAGS) --top-module tb_pipe_arbiter lint.vlt $(ARBITER_RTL) tb_pipe_arbiter.sv
 
 # LINE COVERAGE
 # The runs of all, on a coverage build of each pipe. A failing run ends in $fatal and writes

@@ -174,6 +174,11 @@ module tb_pipe;
     return address[15:12] == OWN_BASE[15:12] || address[15:12] == BROADCAST_BASE[15:12];
   endfunction
 
+  // An O line takes its port down from the stop byte to the back byte, at most once a port.
+  byte outage_kind [PIPE_PORTS];     // L or R, zero for none
+  int  outage_stop [PIPE_PORTS];
+  int  outage_back [PIPE_PORTS];
+
   task automatic read_case();
     int      fd, number;
     string   line;
@@ -213,11 +218,22 @@ module tb_pipe;
         frame.start_tick = (clock[frame.port] + frame.gap) * BYTE_TICKS;
         clock[frame.port] += frame.gap + PREAMBLE_BYTES + frame.data.size() + FCS_BYTES;
         frames[frame.port].push_back(frame);
+      end else if (words[0] == "O" && words.size() == 5 && parse_hex(words[1], value[0]) && int'(value[0]) < PORTS
+                   && (words[2] == "L" || words[2] == "R") && parse_hex(words[3], value[1]) && parse_hex(words[4], value[2])
+                   && value[2] > value[1]) begin
+        int p;
+        if (int'(value[0]) / PIPE_PORTS != INDEX) continue;
+        p = int'(value[0]) - FIRST_PORT;
+        if (outage_kind[p] != 0) $fatal(1, "%s:%0d: a second outage on port %0d", case_path, number, value[0]);
+        outage_kind[p] = words[2].getc(0);
+        outage_stop[p] = int'(value[1]);
+        outage_back[p] = int'(value[2]);
       end else begin
         $fatal(1, "%s:%0d: cannot parse %s", case_path, number, line);
       end
     end
     $fclose(fd);
+    check_outages();
     foreach (frames[p, i])
       frames[p][i].early = frames[p][i].kind != "S" && cut_through < 2047 && frames[p][i].data.size() > cut_through;
   endtask
@@ -264,6 +280,9 @@ module tb_pipe;
   // +break_port, +break_frame, +break_mode (sop or long): one frame cannot be continued. With sop it stops
   // after +break_word words and the next frame starts inside it, with long it runs to +break_words words.
   // +store_and_forward: the testbench turns cut-through off.
+  // +dead_port, +dead_resets: before the traffic one port loses RXC and the pipe is reset that many times
+  // while rx_lost stays high.
+  // +overlong_rx_err: the MAC's cut of every overlong frame also carries rx_err, which changes no count.
   int    cut_port = -1;
   int    cut_frame = 0;
   int    cut_word = 4;
@@ -277,6 +296,8 @@ module tb_pipe;
   int    break_word = 4;
   int    break_words = 200;
   string break_mode = "sop";
+  int    dead_port = -1;
+  int    dead_resets = 3;
 
   // INGRESS PORT MODELS
   rx_word_t timeline_word [PIPE_PORTS][$];
@@ -289,6 +310,58 @@ module tb_pipe;
   bit       hold_active [PIPE_PORTS];
   int       hold_frame [PIPE_PORTS];
   bit       port_down [PIPE_PORTS];
+  bit       port_dead [PIPE_PORTS];
+
+  // OUTAGES FROM THE CASE
+  // From the stop byte the MAC writes no word of a frame that starts before the port is back.
+  // rx_lost rises 91 cycles later (1,042 ns measured at the MAC), or fifo_ready falls 6 cycles
+  // after an rx reset, and the port stays down until the back byte.
+  localparam int LOSS_DETECT_CYCLES  = 91;
+  localparam int RESET_DETECT_CYCLES = 6;
+  bit outage_stopped [PIPE_PORTS];
+  bit outage_down [PIPE_PORTS];
+
+  function automatic void check_outages();
+    foreach (frames[p]) begin
+      if (outage_kind[p] == 0) continue;
+      if (FIRST_PORT + p inside {cut_port, break_port, dead_port})
+        $fatal(1, "port %0d: an outage from the case and a directed cut", FIRST_PORT + p);
+      foreach (frames[p][i])
+        if (frames[p][i].kind == "S") $fatal(1, "port %0d: an outage and an S frame", FIRST_PORT + p);
+    end
+  endfunction
+
+  task automatic outage_step(input int p, input int now);
+    int stop_tick, down_tick;
+    if (outage_kind[p] == 0) return;
+    stop_tick = outage_stop[p] * BYTE_TICKS + MAC_TICKS;
+    down_tick = stop_tick + PIPE_TICKS * (outage_kind[p] == "L" ? LOSS_DETECT_CYCLES : RESET_DETECT_CYCLES);
+    if (!outage_stopped[p] && now >= stop_tick) begin
+      outage_stopped[p] = 1'b1;
+      note($sformatf("port %0d %s at byte %0d, back at byte %0d", FIRST_PORT + p,
+                     outage_kind[p] == "L" ? string'("loses RXC") : string'("goes into rx reset"), outage_stop[p],
+                     outage_back[p]));
+      while (timeline_word[p].size() != 0 && frames[p][timeline_frame[p][0]].start_tick < outage_back[p] * BYTE_TICKS) begin
+        offered_frame gone;
+        gone = frames[p][timeline_frame[p][0]];
+        if (!gone.lost) begin
+          gone.lost = 1'b1;
+          gone.closed_cycle = cycle;
+        end
+        void'(timeline_word[p].pop_front());
+        void'(timeline_tick[p].pop_front());
+        void'(timeline_frame[p].pop_front());
+      end
+    end
+    if (!outage_down[p] && now >= down_tick && now < outage_back[p] * BYTE_TICKS) begin
+      outage_down[p] = 1'b1;
+      while (rx_fifo[p].size() != 0) begin
+        void'(rx_fifo[p].pop_front());
+        void'(rx_fifo_frame[p].pop_front());
+      end
+    end
+    if (outage_down[p] && now >= outage_back[p] * BYTE_TICKS) outage_down[p] = 1'b0;
+  endtask
 
   task automatic build_timeline(input int p);
     int shift;
@@ -329,7 +402,7 @@ module tb_pipe;
         if (word.eop) begin
           word.empty   = 3'(BEAT_BYTES * words - delivered);
           word.fcs_err = frame.kind == "B";
-          word.rx_err  = frame.kind == "E";
+          word.rx_err  = frame.kind == "E" || (length > MAX_FRAME && $test$plusargs("overlong_rx_err"));
           word.len_err = (length < MIN_FRAME || length > MAX_FRAME) && !broken;
           known = start + PREAMBLE_BYTES + (length > MAX_FRAME ? MAX_FRAME + 1 : delivered) + FCS_BYTES;
         end else begin
@@ -443,9 +516,10 @@ module tb_pipe;
         void'(timeline_tick[p].pop_front());
         void'(timeline_frame[p].pop_front());
       end
+      if (traffic_on) outage_step(p, now);
 
-      rx_ready[p] <= !port_down[p];
-      rx_lost[p]  <= port_down[p] && cut_mode == "lost";
+      rx_ready[p] <= !port_down[p] && !port_dead[p] && !outage_down[p];
+      rx_lost[p]  <= (port_down[p] && cut_mode == "lost") || port_dead[p] || (outage_down[p] && outage_kind[p] == "L");
       rx_valid[p] <= rx_fifo[p].size() != 0;
       rx_word[p]  <= rx_fifo[p].size() != 0 ? rx_fifo[p][0] : '0;
     end
@@ -894,9 +968,9 @@ module tb_pipe;
     if (lost == 0) fail("the cut never happened");
   endtask
 
-  // The broken frame is rewound under one receive error. An overlong frame's good
-  // eop still counts a received frame of 8 bytes a word, which is the rule for
-  // every eop word read without error bits.
+  // The broken frame is rewound under one count, a receive error when a sop word
+  // cuts it and a length error when it runs past its 191st word. The rest of an
+  // overlong frame moves no counter, whatever its eop word says.
   task automatic adjust_for_break();
     int           p, rx_counters, egress_counters;
     offered_frame frame, next;
@@ -909,11 +983,8 @@ module tb_pipe;
     length = longint'(frame.data.size());
     expected_counter[rx_counters + CNT_RX_FRAMES] -= 1;
     expected_counter[rx_counters + CNT_RX_BYTES]  -= length;
-    expected_counter[rx_counters + CNT_RX_ERRORS] += 1;
-    if (break_mode == "long") begin
-      expected_counter[rx_counters + CNT_RX_FRAMES] += 1;
-      expected_counter[rx_counters + CNT_RX_BYTES]  += longint'(BEAT_BYTES * break_words);
-    end
+    if (break_mode == "long") expected_counter[rx_counters + CNT_RX_LEN_ERRORS] += 1;
+    else                      expected_counter[rx_counters + CNT_RX_ERRORS] += 1;
     expected_counter[egress_counters + CNT_TX_FRAMES] -= 1;
     expected_counter[egress_counters + CNT_TX_BYTES]  -= length;
     expected_counter[PIPE_COUNTERS + CNT_PASSED]      -= 1;
@@ -926,6 +997,40 @@ module tb_pipe;
                      FIRST_EGRESS + p, frames_absent[p], frames_cut[p]));
     if (!next.granted) fail($sformatf("port %0d: frame %0d after the broken one was never granted", break_port,
                                       break_frame + 1));
+  endtask
+
+  // The loss counts once when rx_lost rises. Each pipe reset after it, with
+  // rx_lost still high, must count nothing.
+  task automatic reset_dead_port();
+    int          p, counter;
+    longint      counted;
+    logic [31:0] value;
+    p = dead_port - FIRST_PORT;
+    counter = CNT_PORT_STRIDE * dead_port + CNT_RX_CLOCK_LOSS;
+    port_dead[p] = 1'b1;
+    repeat (16) @(negedge clk);
+    if (observed_counter[counter] != 1)
+      fail($sformatf("port %0d: %0d clock losses counted when RXC stopped, expected 1", dead_port,
+                     observed_counter[counter]));
+
+    for (int i = 0; i < dead_resets; i++) begin
+      counted = observed_counter[counter];
+      rst_n = 1'b0;
+      repeat (4) @(negedge clk);
+      rst_n = 1'b1;
+      bus_access(1'b0, {OWN_BASE[15:12], PIPE_STATUS}, '0, value);
+      if (!value[4 + p]) fail($sformatf("PIPE_STATUS %h after pipe reset %0d does not show rx_lost", value, i + 1));
+      repeat (16) @(negedge clk);
+      if (observed_counter[counter] != counted)
+        fail($sformatf("port %0d: pipe reset %0d with rx_lost high counted %0d clock losses", dead_port, i + 1,
+                       observed_counter[counter] - counted));
+    end
+
+    port_dead[p] = 1'b0;
+    repeat (16) @(negedge clk);
+    expected_counter[counter] += 1;
+    $display("%s pipe %0d: port %0d dead through %0d pipe resets, %0d clock losses counted", case_name, INDEX,
+             dead_port, dead_resets, observed_counter[counter]);
   endtask
 
   initial begin
@@ -953,11 +1058,15 @@ module tb_pipe;
     void'($value$plusargs("break_word=%d", break_word));
     void'($value$plusargs("break_words=%d", break_words));
     void'($value$plusargs("break_mode=%s", break_mode));
+    void'($value$plusargs("dead_port=%d", dead_port));
+    void'($value$plusargs("dead_resets=%d", dead_resets));
     if (cut_mode != "lost" && cut_mode != "ready") $fatal(1, "+cut_mode is lost or ready");
     if (break_mode != "sop" && break_mode != "long") $fatal(1, "+break_mode is sop or long");
     if (break_port >= 0 && cut_port >= 0) $fatal(1, "+break_port and +cut_port do not go together");
-    if (break_mode == "long" && (break_words <= MAX_BEATS || break_words > 255))
-      $fatal(1, "+break_words must be from %0d to 255", MAX_BEATS + 1);
+    if (dead_port >= 0 && (dead_port < FIRST_PORT || dead_port >= FIRST_PORT + PIPE_PORTS || dead_resets < 1))
+      $fatal(1, "+dead_port %0d is not a port of pipe %0d, or +dead_resets is under 1", dead_port, INDEX);
+    if (break_mode == "long" && (break_words <= MAX_BEATS || break_words > 2 * MAX_BEATS))
+      $fatal(1, "+break_words must be from %0d to %0d", MAX_BEATS + 1, 2 * MAX_BEATS);
 
     read_case();
     read_expect();
@@ -1008,6 +1117,7 @@ module tb_pipe;
     rst_n      = 1'b1;
     card_rst_n = 1'b1;
     bus_access(1'b0, {OWN_BASE[15:12], PIPE_STATUS}, '0, value);
+    if (dead_port >= 0) reset_dead_port();
 
     // format-table scrub
     limit = cycle + SCRUB_LIMIT;
