@@ -133,6 +133,11 @@ statistics domain reads as in reset until its own released reset has come back
 through two register-domain flops, so an access never reaches a domain that has
 not released.
 
+The receive delays (DELAYF) have no reset input and keep their taps through
+every reset. The delay stepper of the register unit holds LOADN low while the
+register domain is in reset and for one cycle after it, so a card reset returns
+every delay to its default of 56 taps together with the tap counters.
+
 Release order
 ~~~~~~~~~~~~~
 
@@ -187,10 +192,13 @@ decided by a net or cell name, except the pins that the interface-budget rows
 name.
 
 A crossing is any path, direct or through LUTs, from a flop, a RAM output, an
-I/O register, a pin or a PLL LOCK output to a flop, RAM write port or I/O
-register clocked by another domain. The domain of a cell is the global buffer
-that drives its clock. The PLL outputs are told apart by frequency, and the
-oscillator is the pin clock that feeds the PLLs. A pad that reaches its own
+I/O register, a pin, a PLL LOCK output or a DELAYF flag to a flop, RAM write
+port, I/O register or DELAYF control clocked by another domain. The domain of
+a cell is the global buffer that drives its clock. A receive delay (DELAYF,
+packed into the IOLOGIC of its pin) has no clock, so its LOADN, MOVE and
+DIRECTION inputs and its CFLAG output form a domain of their own, DELAYF, and
+every path into or out of one is a crossing. The PLL outputs are told apart by
+frequency, and the oscillator is the pin clock that feeds the PLLs. A pad that reaches its own
 I/O register (RGMII receive) is covered by the RGMII receive budget in the
 timing budgets and is not counted. A block RAM whose write and read ports are on
 different clocks (the TX FIFOs) crosses inside the RAM, so it is counted as a RAM
@@ -208,6 +216,10 @@ The methods are recognised from the structure:
   asynchronous reset. Any LUT on its path must depend on one input only (an
   inverter, from an active-low reset), because a gate that joins two signals
   can glitch and reset a domain.
+- delay control. The crossing lands on LOADN, MOVE or DIRECTION of a DELAYF.
+  It must come straight from a flop, because the cell acts on any edge of
+  these inputs and a gate on the path can glitch. The check fails any LUT
+  that joins two signals on such a path and any source that is not a flop.
 - interface budget. A pin named in the Signal column is sampled straight by a
   register of the domain that clocks its interface. The flash bridge takes MISO
   this way, because the flash moves MISO on an SCK edge that the register clock
@@ -224,19 +236,25 @@ source, so the clock-to-output delay of the source flop is left to the bounds.
 From                  To               Signal                                    Method             LUTs Bound
 ===================== ================ ========================================= ================== ==== ========
 rx[i]                 pipe             receive FIFO write pointer, side out of   two flops          0    8.0 ns
-                                       reset, RXC activity toggle
+                                       reset, RXC activity toggle, test event
+                                       counts
 pipe                  rx[i]            receive FIFO read pointer, side out of    two flops          0    8.0 ns
                                        reset
 pipe                  tx               TX FIFO write pointer, start-token count, two flops          0    8.0 ns
                                        side out of reset
 tx                    pipe             TX FIFO read pointer, side out of reset   two flops          0    8.0 ns
-reg                   rx[i]            port enable                               two flops          0    8.0 ns
+reg                   rx[i]            port enable, test bit, paired test bit,   two flops          0    8.0 ns
+                                       test length
+reg                   tx               test bit, test start toggle               two flops          0    8.0 ns
 reg                   pipe             bus request                               two flops          0    11.4 ns
 pipe                  reg              bus acknowledge, rx_lost, scrubber done,  two flops          0    11.4 ns
                                        released resets for status
-tx                    reg              released reset for status                 two flops          0    8.0 ns
+tx                    reg              released reset for status, test done      two flops          0    8.0 ns
+                                       toggle
+DELAYF                reg              receive delay flag (CFLAG)                two flops          0    40 ns
 pins                  reg              SPI, CARD_RESET_N, PHY interrupts, MDIO   two flops          1    40 ns
 reg                   pipe             bus address and write data                held data          2    22.2 ns
+reg                   tx               test length and frame count               held data          1    15.3 ns
 pipe                  reg              bus read data                             held data          2    79.3 ns
 rx[i]                 pipe             receive FIFO memory                       RAM read           0    11.4 ns
 pipe                  tx               TX FIFO memory                            RAM read           0    8.0 ns
@@ -246,6 +264,7 @@ reg                   tx               reset request                            
 pipe                  rx[i]            rx reset request, card reset of the pipe  asynchronous reset 1    8.0 ns
                                        domain
 PLL LOCK              reg              lock filter, request flops                asynchronous reset 1    40 ns
+reg                   DELAYF           receive delay LOADN, MOVE and DIRECTION   delay control      0    20 ns
 ===================== ================ ========================================= ================== ==== ========
 
 The net delays come from ``net_delays.tsv``, which ``flow/net_delays.py``
@@ -258,7 +277,7 @@ of the net, and they leave out every net that no clocked startpoint reaches
 (PLL LOCK, the pins and the reset requests).
 
 ``make crossings-selftest`` runs the check on a routed netlist with at least one
-crossing of every class, which must pass, and on sixteen broken copies of it,
+crossing of every class, which must pass, and on eighteen broken copies of it,
 each of which must fail. The good case has exactly the LUT allowance of every
 row and its slowest crossing of each class at 0.15 of the bound, so that a
 tighter table fails it. When the table changes, the cases are built again by
@@ -275,9 +294,19 @@ periods, 8.0 ns where either side runs at 125 MHz and 11.4 ns between the pipe
 and register domains. Within it, every change of a Gray-coded pointer arrives
 before the next one leaves, so the destination sees the pointer move one bit at
 a time, and a flag or a reset request is seen within one cycle of either clock.
-Pins and PLL LOCK have no clock, so their bound is the destination period (40 ns
-into the register domain, and 8.0 ns for LOCK into pipe and tx, the shorter of
-those two).
+Pins, PLL LOCK and the DELAYF flag have no clock, so their bound is the
+destination period (40 ns into the register domain, and 8.0 ns for LOCK into
+pipe and tx, the shorter of those two).
+
+The delay controls have no destination clock either. The stepper in the
+register domain moves DIRECTION one register cycle (40 ns) before MOVE rises
+and holds it one cycle after MOVE falls, so the order at the cell holds while
+the routed delays of DIRECTION and MOVE differ by less than 40 ns. We bound
+each path at 20 ns, which leaves 20 ns on each side for the set-up and hold of
+DIRECTION against MOVE inside the cell. That figure is assumed (A) and must be
+confirmed against the ECP5 High-Speed I/O Interface note. MOVE and LOADN pulses
+are two register cycles wide and pass one net each, so routing does not
+shorten them.
 
 The interface-budget bound of MISO is the 10 ns pin-to-register figure of the
 flash budget in the timing budgets, less the slowest pad-to-fabric delay of a
@@ -295,7 +324,9 @@ must be stable before the request can be seen. The request must leave its flop
 at the same edge as the data or later. ``reg_bridge`` moves its request
 sequence one register cycle after the held address and data, and its pipe side
 loads the read data at least one pipe cycle before it moves the response
-sequence.
+sequence. The register unit moves the start toggle of a test run one register
+cycle after the length and count of the run, and holds them until the run is
+done.
 
 The first synchronizer flop takes the new request at the first destination edge
 after it arrives, or at an edge up to one hold window before it arrives, when
@@ -307,5 +338,5 @@ which the check cannot see. The data must therefore arrive within 2T of its
 launch, less the clock-to-output delay of its flop (0.40 ns) and one
 setup-and-hold window of a slice flop (0.23 ns), which covers both the early
 capture of the request and the setup of the held register. The bound is
-2T - 0.63 ns, that is 22.2 ns into the pipe (T = 11.43 ns) and 79.3 ns into the
-register domain (T = 40 ns).
+2T - 0.63 ns, that is 22.2 ns into the pipe (T = 11.43 ns), 15.3 ns into tx
+(T = 8.0 ns) and 79.3 ns into the register domain (T = 40 ns).

@@ -164,6 +164,94 @@ In ``tx_port`` the write side is reset by ``pipe_rst_n`` and the read side
 by the resampled ``tx_rst_n``. The token counts are cleared by the same
 handshake pulses as the pointers.
 
+Port test mode
+--------------
+
+Each port has a test checker in its ``rx_clk`` domain and a test source in
+``tx_clk``. Both sit beside the MAC, outside the pipes, so a port can be
+calibrated while it is disabled or while its pipe is held in reset. The test
+frame and the classification rules are those of the interface document
+(port test mode), and ``model/testmode.py`` is their reference.
+
+The test bit of the port, the test bit of its paired port (``drop_mode``) and
+the length field each pass two flops without reset in ``rx_clk``. One more
+flop samples the enable and both bits together, and the MAC sees the enable
+low whenever either bit is set. At the SFD the MAC therefore sends a frame to
+exactly one place:
+
+============================ ==============================================
+Bits at the SFD              Frame goes to
+============================ ==============================================
+test set                     checker, whatever ``rx_enable`` and the FIFO
+test clear, drop set         discarded, one ``test_drop`` event
+both clear                   receive FIFO as before (enable and FIFO rules)
+============================ ==============================================
+
+Test frames and drops leave the MAC in DISCARD. The CRC register also runs
+in that state, and the checker takes its residue at the end of the frame. We
+keep the MAC byte count out of DISCARD, because it lengthened the path to
+the FIFO word below 167 MHz, so the checker counts bytes itself. No FIFO word
+is written for either kind of frame, so neither reaches a port counter, an
+exception cause or the capture.
+
+Checker
+~~~~~~~
+
+The checker follows the frame from byte 0 to the first byte without RX_DV.
+It compares the EtherType, keeps the sequence number and compares every
+byte from 16 on with its own PRBS-31 generator. A compare counts only once
+four more bytes have arrived, so the FCS is never compared and the checker
+needs no end position. The verdict is a ``good`` or ``bad`` pulse two
+``rx_clk`` cycles after the last byte.
+
+- The first test frame after an SFD with the test bit clear skips the
+  sequence check, even when its FCS is bad.
+- A test frame numbered 0 passes the sequence check whatever number was
+  expected, because every run of the source starts at 0.
+- Every test frame with a good FCS and EtherType 0x88B5 sets the expected
+  number to its own plus one.
+- An rx reset or a receive-clock loss clears the checker. The frame in
+  flight is not counted, and the next one is again a first frame.
+
+Test events
+~~~~~~~~~~~
+
+Each of the three events (good, bad, drop) steps a two-bit Gray count in
+``rx_clk``. The pipe side synchronizes the six bits with two flops and gives
+one ``pipe_clk`` pulse per step. The counts are reset by ``monitor_rst_n``
+only, so an rx reset, a clock loss or a pipe reset never makes a count step,
+and events keep flowing while the pipe side of the FIFO is in reset.
+
+The MAC needs at least an idle byte, a preamble byte and the SFD between two
+frames, so events of one kind are at least three ``rx_clk`` cycles (24 ns)
+apart. That is well above the 8 ns skew bound of a Gray bus into
+``pipe_clk``. The pipe side takes one step per 11.4 ns cycle, so it never
+falls more than one step behind, and a two-bit count covers three.
+
+Source
+~~~~~~
+
+The test bit and the start toggle pass two flops without reset in
+``tx_clk``. When the toggle moves, the source takes the count and the
+length, which the register unit holds until done, and waits for the MAC.
+The MAC starts a test frame from IDLE like a FIFO frame and takes its bytes
+one at a time into the top byte of its shift register, so the preamble, the
+FCS and the 12-byte gap are those of every frame. When a test frame and a
+FIFO frame both wait, the one that did not go last goes next.
+
+- A frame is started only while the test bit is set. When the bit is clear
+  between frames, the run stops and ``test_done`` moves.
+- A run ends after its N frames, and ``test_done`` moves.
+- A tx reset stops the run, restarts the sequence at 0 and sets
+  ``test_done`` equal to the start toggle, so a busy run ends as stopped.
+  The frame in flight ends at once with an inverted FCS.
+- A reset of the pipe side of the TX FIFO does not touch a test frame.
+
+The sequence number is set to 0 when the start toggle moves, so a run of N
+frames is numbered 0 to N - 1. Frames damaged at a failing tap therefore do
+not put the checker out of step for the next run. A start with N = 0 would
+send 65,536 frames, which the register unit prevents by refusing it.
+
 Clock crossings
 ---------------
 
@@ -182,19 +270,29 @@ Source register                           From       To         Kind
 ``rx_arst_n`` (input)                     any        rx_clk     async reset
 ``monitor_rst_n`` (input)                 pipe_clk   rx_clk     async reset
 ``rx_enable`` (input)                     reg_clk    rx_clk     level
+``test_mode``, ``drop_mode`` (inputs)     reg_clk    rx_clk     level
+``test_length`` (input)                   reg_clk    rx_clk     level
+``event_count[2:0][1:0]``                 rx_clk     pipe_clk   Gray bus
 ``fifo.write_gray[9:0]``                  pipe_clk   tx_clk     Gray bus
 ``fifo.read_gray[9:0]``                   tx_clk     pipe_clk   Gray bus
 ``issued_gray[7:0]``                      pipe_clk   tx_clk     Gray bus
 ``fifo.write_handshake.{up,run}``         pipe_clk   tx_clk     flags
 ``fifo.read_handshake.{up,run}``          tx_clk     pipe_clk   flags
 ``tx_rst_n`` (input)                      any        tx_clk     level
+``test_mode``, ``test_start`` (inputs)    reg_clk    tx_clk     level
+``test_count``, ``test_length`` (inputs)  reg_clk    tx_clk     held data
+``source.done``                           tx_clk     reg_clk    toggle
 RAM write port to read register           wr_clk     rd_clk     RAM
 ========================================= ========== ========== ==========
 
 The Gray buses are the ones whose routed skew must stay under one period of
 the receiving clock (8 ns for rx_clk and tx_clk, 11.4 ns for pipe_clk). They
-land on ``sync_write_gray.meta``, ``sync_read_gray.meta`` and
-``sync_tokens.meta``. The ``up`` and ``run`` flags change one at a time except
+land on ``sync_write_gray.meta``, ``sync_read_gray.meta``,
+``sync_tokens.meta`` and ``sync_events.meta``. The test length is not Gray
+coded. The checker takes it at the SFD, so a write caught in mid-change can
+only make the frame that arrives with it count as bad. The count and length
+of the source are loaded when the synchronized start toggle moves, at least
+one register cycle after they settled. The ``up`` and ``run`` flags change one at a time except
 when a running side goes down, and any mix seen then is also a stopped
 state. The RAM path needs no bound, because a word is read only after its
 pointer has crossed.
@@ -202,15 +300,34 @@ pointer has crossed.
 Results
 -------
 
-Out of context, seed 1, from ``make ooc UNIT=<unit> FREQ=167`` at commit
-acc6199, so every clock, ``pipe_clk`` too, is constrained at 167 MHz:
+Out of context, seed 1, from ``make ooc UNIT=<unit> FREQ=167``, so every
+clock, ``pipe_clk`` too, is constrained at 167 MHz. LUT4, CCU2C and FF are
+counted after synthesis. The release 1.1 rows are the same run on commit
+e5e06a7, before the test mode.
 
-========= ======= ====== ============ ======== ============ ============
-Unit      LUT4    CCU2C  FF           RAM      Fmax rx/tx   Fmax pipe
-========= ======= ====== ============ ======== ============ ============
-rx_port   413     32     494          18 DPR   170.5 MHz    240.1 MHz
-tx_port   414     26     366          2 DP16KD 193.8 MHz    222.3 MHz
-========= ======= ====== ============ ======== ============ ============
+========= =========== ===== ===== === ======== ============ ============
+Unit      Build       LUT4  CCU2C FF  RAM      Fmax rx/tx   Fmax pipe
+========= =========== ===== ===== === ======== ============ ============
+rx_port   release 1.1 421   32    496 18 DPR   169.8 MHz    260.0 MHz
+rx_port   test mode   585   44    659 18 DPR   182.0 MHz    256.7 MHz
+tx_port   release 1.1 414   26    366 2 DP16KD 193.8 MHz    222.3 MHz
+tx_port   test mode   568   48    472 2 DP16KD 186.9 MHz    222.0 MHz
+rx_port   run restart 585   46    660 18 DPR   175.1 MHz    265.4 MHz
+tx_port   run restart 575   48    472 2 DP16KD 178.4 MHz    232.0 MHz
+========= =========== ===== ===== === ======== ============ ============
+
+The run-restart rows add the restart of the sequence number at every start
+and the check of frame 0. A 16-bit compare of the whole number with 0 cost
+45 more logic cells in nextpnr and took ``rx_clk`` down to 164.6 MHz on
+seed 1, so the checker instead sets a flag from bytes 14 and 15 as they
+arrive. The other seeds were not run for
+these rows.
+
+nextpnr counts 781 LUT4 for ``rx_port`` and 664 for ``tx_port`` with the
+carry cells (593 and 466 in release 1.1), so the test mode costs about 390
+LUT4 per port. On seeds 2 to 4 the line clocks reach 172.0 to 185.4 MHz
+(``rx_port``) and 171.6 to 184.8 MHz (``tx_port``). The ``rx_clk`` figure
+of release 1.1 moves as much between seeds (165.2 MHz on seed 3).
 
 With the synthesis before commit acc6199 (no ``-cmp2softlogic``) and
 ``pipe_clk`` at 117 MHz, ``rx_port`` reached 193.7 MHz and ``tx_port``

@@ -9,9 +9,11 @@ inside of the unit and its size.
 Events
 ------
 
-Each port gives its receive and transmit pulses directly. Each pipe gives one
-outcome per frame from its patch stage (see :doc:`engine`), and the unit
-decodes its pipe counters from it.
+Each port gives its receive and transmit pulses directly, and three pulses of
+its test mode (``test_events``: good, bad and drop) that the receive port
+crosses into the pipe domain itself. Each pipe gives one outcome per frame
+from its patch stage (see :doc:`engine`), and the unit decodes its pipe
+counters from it.
 
 =============================== =============================================
 Pipe counter                    Counted for an outcome with ``frame`` set and
@@ -34,16 +36,47 @@ one instance, so the growth of the counters is measured on it alone.
 Drain
 -----
 
-The 122 counters that have events each own a wrapping accumulator, 12 bits for
-byte counts and 7 bits for events. A one-hot sequencer visits one slot a
-cycle. The drain pipeline reads the counter's RAM word, subtracts the
+The 146 counters that have events (14 per port, 17 per pipe) each own a
+wrapping accumulator, 12 bits for byte counts and 8 bits for events. A one-hot
+sequencer visits one slot a cycle, and an 8-bit slot number looks up the
+counter index of the next slot. The drain pipeline reads the counter's RAM word, subtracts the
 accumulator value that the previous visit stored beside the count, adds the
 difference to the 64-bit count in two 32-bit halves and writes both back five
 cycles after the visit. A CPU read of a low word takes the RAM read port for
 one cycle and stalls the round for that cycle.
 
+The RTL derives every width from the slot count: the visit interval is the
+round plus the stolen cycle, the event width holds one event per cycle of
+that interval, and the byte width holds one frame started earlier and eight
+bytes per cycle of it. The testbench derives its bounds (visit interval,
+event-to-RAM delay, clear sweep) from the same count. The figures are in
+:doc:`interface`.
+
 Size
 ----
+
+Release 1.2 adds the three test counters of every port, 24 slots in all. The
+figures come from ``make ooc UNIT=statistics FREQ=117`` (seed 1) on commit
+e5e06a7, whose statistics unit is that of release 1.1, and on the same tree
+with the new statistics unit. The
+full-size netlist was not synthesized for this change.
+
+=========================== ============ ============ ========
+Out of context              Release 1.1  Release 1.2  Growth
+=========================== ============ ============ ========
+LUT4 + 2 x CCU2C            2,564        3,004        +440
+TRELLIS_COMB                3,078        3,614        +536
+Flip-flops                  1,812        2,157        +345
+DP16KD                      3            3            0
+Fmax at seed 1              134.35 MHz   141.42 MHz
+=========================== ============ ============ ========
+
+Most of the flip-flops are the 24 new 8-bit accumulators and their one-hot
+slots (216) and the eighth bit of the 106 event accumulators of release 1.1.
+The RAM keeps its 192 words of 76 bits.
+
+Release 1.1
+~~~~~~~~~~~
 
 The requirements bound the growth of each unit to under a tenth, 249 LUT4 + 2
 x CCU2C in the full-size netlist (2,490 in release 1.0) and 297 TRELLIS_COMB
@@ -53,7 +86,7 @@ from ``make ooc UNIT=statistics FREQ=117`` at commits 7e87b60 and 75df4a2,
 whose statistics unit is the same as at 8042d24.
 
 =========================== ============ ============ ========
-Figure                      Release 1.0  Now          Growth
+Figure                      Release 1.0  Release 1.1  Growth
 =========================== ============ ============ ========
 Full size, LUT4 + 2 x CCU2C 2,490        2,571        +81
 Full size, flip-flops       1,811        1,843        +32

@@ -10,7 +10,11 @@ SEQUENTIAL_TYPES = {"TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW", "DP16KD", "IOL
 DATA_PINS = {"M", "DI"}
 LUT_DELAY = {None: "SLOGICB", "LOGIC": "SLOGICB", "CCU2": "SCCU2C", "DPRAM": "SDPRAME"}
 DELAY_COLUMNS = ["net", "driver", "driver_port", "user", "user_port", "delay_ns"]
-METHODS = {"two flops", "held data", "RAM read", "asynchronous reset", "interface budget"}
+METHODS = {"two flops", "held data", "RAM read", "asynchronous reset", "interface budget", "delay control"}
+# A DELAYF packed into an IOLOGIC has no clock. Its controls are asynchronous inputs and its flag
+# an output of no domain, so both sides count as the domain of the delay cell itself.
+DELAY_CONTROLS = {"LOADN", "MOVE", "DIRECTION"}
+DELAY_DOMAIN = ("DELAYF", "DELAYF")
 
 
 class Unparsed(Exception):
@@ -174,10 +178,15 @@ class Netlist:
         raise Unparsed(f"{name}.{port} has no clock pin")
 
     def domain(self, name, port):
+        if self.delay_control(name, port):
+            return DELAY_DOMAIN
         clock = self.bit(name, self.clock_pin(name, port))
         if clock not in self.domains:
             raise Unparsed(f"{name} is clocked by net {clock}, which is not a global clock")
         return self.domains[clock]
+
+    def delay_control(self, name, port):
+        return self.cells[name]["type"] == "IOLOGIC" and port in DELAY_CONTROLS
 
     def source(self, name, port):
         cell = self.cells[name]
@@ -190,6 +199,8 @@ class Netlist:
             return self.domain(name, port), "RAM"
         if kind == "IOLOGIC" and (port.startswith("RXDATA") or port == "INFF"):
             return self.domain(name, port), "I/O register"
+        if kind == "IOLOGIC" and port == "CFLAG":
+            return DELAY_DOMAIN, "delay flag"
         if kind == "TRELLIS_IO" and port == "O":
             return ("pins", "pins"), "pin"
         if kind == "EHXPLLL" and port == "LOCK":
@@ -208,7 +219,7 @@ class Netlist:
         # The pad reaches its own I/O register on a dedicated path that the interface budget
         # covers, so only the fabric side of IOLOGIC counts.
         if kind == "IOLOGIC":
-            return port.startswith("TXDATA") or port in ("CE", "LSR")
+            return port.startswith("TXDATA") or port in ("CE", "LSR") or port in DELAY_CONTROLS
         return False
 
     def arcs(self, name):
@@ -351,7 +362,7 @@ def crossings(netlist, delays, arrive):
             bit = bits[0]
             destination = netlist.domain(name, port)
             for (source, kind), (delay, count, origin, gates) in arrive.get(bit, {}).items():
-                if source == destination:
+                if source == destination and destination != DELAY_DOMAIN:
                     continue
                 found.append({"from": source, "to": destination, "kind": kind, "origin": origin, "cell": name,
                               "port": port, "luts": count, "gates": gates,
@@ -411,7 +422,9 @@ def classify(netlist, found):
         if "method" in crossing:
             continue
         cell = netlist.cells[crossing["cell"]]
-        if crossing["port"] == "LSR" and cell["parameters"].get("SRMODE") == "ASYNC":
+        if netlist.delay_control(crossing["cell"], crossing["port"]):
+            crossing["method"] = "delay control"
+        elif crossing["port"] == "LSR" and cell["parameters"].get("SRMODE") == "ASYNC":
             crossing["method"] = "asynchronous reset"
         elif crossing["kind"] == "RAM" and crossing["port"] in DATA_PINS:
             crossing["method"] = "RAM read"
@@ -474,6 +487,9 @@ def main():
         if crossing["method"] == "asynchronous reset" and crossing["gates"]:
             row["failed"] = True
             failures.append(f"a gate on an asynchronous reset path, which can glitch: {what}")
+        if crossing["method"] == "delay control" and (crossing["gates"] or crossing["kind"] != "flop"):
+            row["failed"] = True
+            failures.append(f"a delay control not driven from a flop without gates, so it can glitch: {what}")
         if crossing["delay"] > row["bound"]:
             row["failed"] = True
             failures.append(f"{crossing['delay']:.3f} ns over the {row['bound']} ns bound of {row['method']}: {what}")

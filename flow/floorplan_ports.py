@@ -23,7 +23,7 @@ for name, (x0, y0, x1, y1) in REGIONS.items():
 
 counts = {name: 0 for name in REGIONS}
 for cell_name, cell in ctx.cells:
-    if cell.type in ("TRELLIS_IO", "IDDRX1F", "ODDRX1F", "DELAYG", "EHXPLLL", "DCCA", "USRMCLK"):
+    if cell.type in ("TRELLIS_IO", "IDDRX1F", "ODDRX1F", "DELAYF", "EHXPLLL", "DCCA", "USRMCLK"):
         continue
     for pattern, region in RULES:
         if pattern.search(cell_name):

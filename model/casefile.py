@@ -15,9 +15,19 @@ class Offered:
 
 
 @dataclass
+class PortOutage:
+    port: int
+    kind: str       # "L" receive clock lost, "R" rx reset
+    stop: int
+    back: int
+    line: int = 0
+
+
+@dataclass
 class Case:
     writes: list = field(default_factory=list)
     frames: list = field(default_factory=list)
+    outages: list = field(default_factory=list)
 
 
 @dataclass
@@ -48,6 +58,12 @@ def read_case(path):
                         raise ValueError("port or gap out of range")
                     case.frames.append(Offered(port, gap, words[3], bytes.fromhex(words[4]), number))
                     continue
+                if words[0] == "O" and len(words) == 5 and words[2] in ("L", "R"):
+                    port, stop, back = int(words[1], 16), int(words[3], 16), int(words[4], 16)
+                    if port > 7 or back <= stop:
+                        raise ValueError("port out of range or back not after stop")
+                    case.outages.append(PortOutage(port, words[2], stop, back, number))
+                    continue
             except ValueError as error:
                 raise CaseError(f"{path}:{number}: {error}") from None
             raise CaseError(f"{path}:{number}: cannot parse {line.strip()!r}")
@@ -62,6 +78,8 @@ def write_case(path, case, header):
             handle.write(f"W {address:04x} {data:08x}\n")
         for frame in case.frames:
             handle.write(f"F {frame.port:x} {frame.gap:x} {frame.kind} {frame.data.hex()}\n")
+        for outage in case.outages:
+            handle.write(f"O {outage.port:x} {outage.kind} {outage.stop:x} {outage.back:x}\n")
 
 
 def write_expect(path, expect, header=()):

@@ -3,8 +3,8 @@ import os
 import random
 import sys
 
-from . import image, packets, secded
-from .casefile import Case, Offered, write_case, write_expect
+from . import packets, secded
+from .casefile import Case, Offered, PortOutage, write_case, write_expect
 from .frame import address
 from .layout import (BROADCAST_BASE, CUT_THROUGH_MIN, CUT_THROUGH_OFF, ECC_INJECT_ARM,
                      FMT_CMD_WRITE, MAX_FRAME, MIN_FRAME, PIPE_A_BASE, PIPE_BLOCK_TABLE,
@@ -12,6 +12,7 @@ from .layout import (BROADCAST_BASE, CUT_THROUGH_MIN, CUT_THROUGH_OFF, ECC_INJEC
                      PIPE_EXC_ACTION, PIPE_FMT_CHECK, PIPE_FMT_CMD, PIPE_FMT_DATA0,
                      PIPE_FMT_DATA1)
 from .match import block_words, format_entry
+from .run import RECOVER_BYTES, expect
 
 NEXT, REPLACE = 0, 1
 COMMAND = "python3 -m model.gen_cases"
@@ -102,14 +103,30 @@ class Builder:
         self.ports = [0, 1, 2, 3, 4, 5, 6, 7]
         self.turn = 0
         self.tag = tag
+        self.clock = [0] * 8
 
     def add(self, data, kind="G", port=None, gap=12):
+        """Offers a frame and gives the byte time of its first preamble byte."""
         if port is None:
             port = self.ports[self.turn % len(self.ports)]
             self.turn += 1
         if self.tag:
             data = tagged(data, port, len(self.case.frames))
         self.case.frames.append(Offered(port, gap, kind, bytes(data)))
+        start = self.clock[port] + gap
+        self.clock[port] = start + 8 + len(data) + 4
+        return start
+
+    def add_at(self, start, data, kind="G", port=0):
+        return self.add(data, kind, port, start - self.clock[port])
+
+    def lose_clock(self, port, data, byte, rxc_off, kind="G"):
+        """Offers a frame whose RXC stops before the given byte, and gives the byte times at
+        which RXC returns and the port is released."""
+        stop = self.add(data, kind, port) + 8 + byte
+        back = stop + rxc_off + RECOVER_BYTES
+        self.case.outages.append(PortOutage(port, "L", stop, back))
+        return stop + rxc_off, back
 
     def srv6(self, da, segments, segments_left, kind="G", port=None, gap=12, **options):
         options.setdefault("seed", self.rng.randrange(1 << 16))
@@ -190,6 +207,39 @@ def store_forward():
     b.add(packets.plain_frame(1600, 3), port=1)
     b.add(packets.plain_frame(1400, 4), port=5)
     return b, "cut-through off: long bad frames are rewound, not aborted"
+
+
+# PORT OUTAGES
+# Each cut frame has words in the port buffer when RXC stops and is short of its grant. A frame
+# that starts after RXC returns but before the port is released never reaches the buffer.
+def port_outages():
+    b = Builder(seed=17)
+    frame = lambda length: packets.plain_frame(length, b.rng.randrange(1 << 16))
+
+    # port 1: a bad frame granted early, then a 1,500-byte frame cut at byte 600 for 3 us
+    b.add(frame(1500), "B", port=1)
+    b.add(frame(200), port=1)
+    back_on, released = b.lose_clock(1, frame(1500), 600, 375)
+    b.add_at(back_on + 600, frame(300), port=1)
+    b.add_at(released + 300, frame(500), port=1)
+    for length in (64, 1400, 100):
+        b.add(frame(length), port=1)
+
+    # port 5: a frame with RX_ER, then a 700-byte frame cut at byte 300 for 5 us
+    b.add(frame(100), port=5)
+    b.add(frame(200), "E", port=5)
+    back_on, released = b.lose_clock(5, frame(700), 300, 625)
+    b.add_at(back_on + 100, frame(120), port=5)
+    b.add_at(released + 300, frame(400), port=5)
+    for length in (60, 60, 60):
+        b.add(frame(length), port=5)
+
+    # The other ports send frames of up to 256 bytes, so that the bad frame of port 1 is
+    # still granted before its end.
+    for port in (0, 2, 3, 4, 6, 7):
+        for _ in range(16):
+            b.add(frame(b.rng.randint(60, 256)), port=port, gap=b.rng.randint(12, 300))
+    return b, "RXC lost in a frame before its grant on ports 1 and 5, frames gone and after the release"
 
 
 # NEXT-C-SID
@@ -558,6 +608,7 @@ SMALL = {
     "passthrough_mixed": passthrough_mixed,
     "rx_errors": rx_errors,
     "store_forward": store_forward,
+    "port_outages": port_outages,
     "next_shift": next_shift,
     "next_srh": next_srh,
     "next_psp": next_psp,
@@ -587,6 +638,7 @@ SMALL = {
 # therefore only drawn on frames up to CUT_THROUGH_MIN.
 ECC_FLIPS = {0x006: (0x0000_0005, 0, 0)}
 DOUBLE_SHARE = 0.4          # of the frames left without a tag in the mixed runs
+DOUBLE_MAXIMUM_SHARE = 0.15  # of the frames of long_max
 EXC_FORWARD_ALL = 0x1FE
 TRANSIT = [address("2001:db8:200::"), address("fd00:0:ab::"), address("2001:db9:100::")]
 
@@ -702,6 +754,18 @@ class Traffic:
         frame[14 + (4 if vlan else 0) + 7] = self.rng.randint(2, 255)
         return bytes(frame)
 
+    def double_maximum(self, length):
+        """A 1,522-byte frame with two tags, passed, shifted, stepped or cut by PSP."""
+        options = dict(tags=self.rng.choice([QINQ, CTAG_CTAG]))
+        pick = self.rng.randrange(4)
+        if pick == 0:
+            return packets.plain_frame(MAX_FRAME, self.rng.randrange(1 << 16), **options)
+        if pick == 1:
+            return self.ipv6(MAX_FRAME, da16(0x0101, self.rng.randrange(1, 1 << 80)), **options)
+        if pick == 2:
+            return self.srv6(MAX_FRAME, da16(0x0101), self.addresses(3), 2, **options)
+        return self.srv6(MAX_FRAME, da16(0x0100), self.addresses(2), 1, **options)
+
     def replace(self, length):
         """REPLACE-C-SID on 16-bit C-SIDs under two locators and on 32-bit C-SIDs."""
         choice = self.rng.randrange(3)
@@ -785,7 +849,8 @@ EXCEPTIONS = ["sl_zero", "truncated", "index_beyond", "unknown_locator", "hop_li
               "beyond_window", "table_ecc", "payload_length"]
 
 
-def product_traffic(b, frames_per_port, lengths, exception_share, largest_share, double=0.0):
+def product_traffic(b, frames_per_port, lengths, exception_share, largest_share, double=0.0,
+                    double_maximum=0.0):
     traffic = Traffic(b.rng, double)
     for _ in range(frames_per_port):
         for port in range(8):
@@ -795,6 +860,8 @@ def product_traffic(b, frames_per_port, lengths, exception_share, largest_share,
                 kind = b.rng.choice(EXCEPTIONS)
             elif draw < exception_share + largest_share and length >= 1514:
                 kind = "largest_psp"
+            elif draw < exception_share + largest_share + double_maximum:
+                kind = "double_maximum"
             else:
                 kind = b.rng.choice(GOOD)
             frame = getattr(traffic, kind)(length)
@@ -851,7 +918,8 @@ def long_mixed(frames_per_port, forward):
 
 def long_max(frames_per_port):
     b = Builder(configure(ECC_FLIPS), seed=14, tag=True)
-    return product_traffic(b, frames_per_port, lambda rng: rng.choice([1514, MAX_FRAME]), 0.0, 0.25)
+    return product_traffic(b, frames_per_port, lambda rng: rng.choice([1514, MAX_FRAME]), 0.0, 0.25,
+                           double_maximum=DOUBLE_MAXIMUM_SHARE)
 
 
 LONG = {
@@ -867,7 +935,7 @@ LONG = {
 def emit(directory, name, builder, description, command):
     path = os.path.join(directory, name + ".case")
     write_case(path, builder.case, [f"generated by {command}", description])
-    write_expect(path[:-5] + ".expect", image.run(builder.case),
+    write_expect(path[:-5] + ".expect", expect(builder.case),
                  [f"generated by {command}", f"model output for {name}.case"])
 
 

@@ -2,15 +2,42 @@ import argparse
 import sys
 
 from . import image
-from .casefile import CaseError, compare, read_case, read_expect, write_expect
+from .casefile import Case, CaseError, Offered, compare, read_case, read_expect, write_expect
 from .match import ModelError
+
+# OUTAGES
+# RXC of a lost port returns RECOVER_BYTES (10 us) before back. The receive-clock monitor
+# releases the port 9.9 to 11 us after RXC returns, so no frame of the port may start from
+# EDGE_BYTES before back to RELEASE_SPREAD after it.
+KINDS = {"L": "lost", "R": "reset"}
+RECOVER_BYTES = 1250
+RELEASE_SPREAD = 125 + image.EDGE_BYTES
+
+
+def outages(case):
+    """The outage lines of a case as the model's events."""
+    for item in case.outages:
+        if item.kind != "L":
+            continue
+        for start, frame in image.arrival_times(case.frames):
+            if frame.port == item.port and -image.EDGE_BYTES < start - item.back < RELEASE_SPREAD:
+                raise CaseError(f"line {item.line}: frame of line {frame.line} starts while the "
+                                "receive-clock monitor may release the port")
+    return [image.Outage(item.port, KINDS[item.kind], item.stop, item.back) for item in case.outages]
+
+
+def expect(case, missing=()):
+    return image.run(case, missing, outages(case))
 
 
 def missing_frames(case, expected, observed):
     """Offered frames whose output is absent from observed, found per egress in order."""
+    # Each frame runs alone at its own start time, so that the outages of its port meet it as
+    # they do in the whole case.
     outputs = {}
-    for frame in image.arrival_order(case.frames):
-        single = image.run(type(case)(case.writes, [frame]))
+    for start, frame in image.arrival_times(case.frames):
+        alone = Offered(frame.port, start, frame.kind, frame.data, frame.line)
+        single = expect(Case(case.writes, [alone], [o for o in case.outages if o.port == frame.port]))
         outputs[id(frame)] = [f for f in single.frames]
     missing = []
     for egress in range(8):
@@ -42,8 +69,8 @@ def main(argv=None):
             observed = read_expect(args.check)
             missing = []
             if args.allow_missing:
-                missing = missing_frames(case, image.run(case), observed)
-            problems = compare(image.run(case, missing), observed)
+                missing = missing_frames(case, expect(case), observed)
+            problems = compare(expect(case, missing), observed)
             for problem in problems:
                 print(problem)
             print(f"{args.check}: {len(missing)} frames taken as dropped, "
@@ -52,8 +79,7 @@ def main(argv=None):
         for path in args.cases:
             if not path.endswith(".case"):
                 parser.error(f"{path} is not a .case file")
-            expect = image.run(read_case(path))
-            write_expect(path[:-len(".case")] + ".expect", expect,
+            write_expect(path[:-len(".case")] + ".expect", expect(read_case(path)),
                          [f"written by python3 -m model.run from {path.split('/')[-1]}"])
     except (CaseError, ModelError, OSError) as error:
         print(f"error: {error}", file=sys.stderr)

@@ -91,13 +91,15 @@ def test_the_largest_srh_is_deleted(tmp_path):
         assert all(len(outputs[tag(frame.data)]) == 60 for frame in largest), name
 
 
-def test_only_the_mixed_runs_carry_two_tags(tmp_path):
-    for name in LONG:
-        case, expect = generated(tmp_path, name, LONG[name][1] if name.startswith("long_mixed") else 20)
+def test_min_carries_one_tag_at_most(tmp_path):
+    case, _ = generated(tmp_path, "long_min", 20)
+    assert all(walker.record(frame.data)["tags"] < 2 for frame in case.frames)
+
+
+def test_mixed_runs_carry_two_tags(tmp_path):
+    for name in ("long_mixed_drop", "long_mixed_forward"):
+        case, expect = generated(tmp_path, name, LONG[name][1])
         double = [frame for frame in case.frames if walker.record(frame.data)["tags"] == 2]
-        if not name.startswith("long_mixed"):
-            assert double == [], name
-            continue
         assert 0.1 < len(double) / len(case.frames) < 0.3, name
         assert {frame.data[12:14].hex() for frame in double} == {"88a8", "8100"}, name
 
@@ -114,3 +116,17 @@ def test_only_the_mixed_runs_carry_two_tags(tmp_path):
             assert min(flavor_drops) > 0, flavor_drops
         else:
             assert flavor_drops == (0, 0)
+
+
+def test_max_carries_doubly_tagged_maximum_frames_on_every_port(tmp_path):
+    case, expect = generated(tmp_path, "long_max", LONG["long_max"][1])
+    outputs = {tag(data): data for _, _, data in expect.frames}
+    for port in range(8):
+        frames = [frame for frame in case.frames if frame.port == port]
+        tags = [walker.record(frame.data)["tags"] for frame in frames]
+        double = [frame for frame, count in zip(frames, tags) if count == 2]
+        rewritten = [frame for frame in double if outputs.get(tag(frame.data), frame.data) != frame.data]
+        assert len(double) >= 10 and len(rewritten) >= 5, port
+        assert {len(frame.data) for frame in double} == {1522}, port
+        assert {frame.data[12:14].hex() for frame in double} == {"88a8", "8100"}, port
+        assert {0, 1} <= set(tags), port

@@ -9,10 +9,22 @@ module rgmii_rx
   input  logic       rx_ctl_rise,
   input  logic       rx_ctl_fall,
   input  logic       enable,         // synchronized to clk
+  input  logic       test,           // synchronized, sampled with enable
+  input  logic       drop,
   input  logic       fifo_ready,
   input  logic [4:0] fifo_free,      // registered, lags this block's last write
   output logic       fifo_write,
-  output rx_word_t   fifo_word
+  output rx_word_t   fifo_word,
+
+  // CHECKER TAP
+  output logic        check_start,   // byte 0 of a test frame is in line_byte
+  output logic        plain_start,   // SFD seen with the test bit clear
+  output logic        drop_frame,    // frame discarded for the paired port
+  output logic [7:0]  line_byte,
+  output logic        line_dv,
+  output logic        line_er,
+  output logic        line_error,    // RX_ER seen in the preamble or the SFD
+  output logic        line_fcs_good
 );
 
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB_20E3;
@@ -65,10 +77,12 @@ module rgmii_rx
   logic        close_pending;   // overflow, an eop word with rx_err is owed
 
   logic        release_byte;
+  logic        sfd;
   logic [7:0]  released;
   logic        can_write;
 
   assign release_byte = state == DATA && rx_dv && hold_count == 3'd4;
+  assign sfd          = state == PREAMBLE && rx_dv && rx_byte == 8'hD5;
   assign released     = hold[31:24];
   assign can_write    = fifo_free > 5'(fifo_write);
 
@@ -199,11 +213,38 @@ module rgmii_rx
           end
         end
 
-        DISCARD: if (!rx_dv) state <= IDLE;
+        // The CRC also runs here, because test frames are discarded and the
+        // checker takes its residue. The byte count stays out, because it
+        // lengthens the path to the FIFO word.
+        DISCARD: begin
+          if (rx_dv) crc <= crc_byte(crc, rx_byte);
+          else       state <= IDLE;
+        end
 
         default: state <= WAIT_IDLE;
       endcase
     end
   end
+
+  // TEST FRAMES AND PAIRED-PORT DROPS
+  // The port feeds enable low whenever test or drop is set, so both kinds of
+  // frame go to DISCARD at their SFD.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_start <= 1'b0;
+      plain_start <= 1'b0;
+      drop_frame  <= 1'b0;
+    end else begin
+      check_start <= sfd && test;
+      plain_start <= sfd && !test;
+      drop_frame  <= sfd && drop && !test;
+    end
+  end
+
+  assign line_byte     = rx_byte;
+  assign line_dv       = rx_dv;
+  assign line_er       = rx_er;
+  assign line_error    = error_seen;
+  assign line_fcs_good = crc == CRC_RESIDUE;
 
 endmodule

@@ -1,4 +1,4 @@
-// RGMII transmit MAC: preamble, padding, FCS and inter-frame gap.
+// RGMII transmit MAC: preamble, padding, FCS and inter-frame gap, for FIFO and test frames.
 module rgmii_tx
   import csid_pkg::*;
 (
@@ -11,6 +11,11 @@ module rgmii_tx
   input  logic       fifo_more,
   input  tx_word_t   fifo_word,
   output logic       fifo_pop,
+  input  logic       test_ready,      // a test frame is waiting
+  output logic       test_take,       // test frame starts with test_byte
+  output logic       test_next,       // test_byte taken
+  input  logic [7:0] test_byte,
+  input  logic       test_last,       // test_byte is the last before the FCS
   output logic [3:0] txd_rise,
   output logic [3:0] txd_fall,
   output logic       tx_ctl_rise,
@@ -45,10 +50,13 @@ module rgmii_tx
   logic [31:0] crc;
   logic        bad;             // FCS goes out inverted
   logic        discard;         // underrun, drop the rest of the frame's words
+  logic        testing;         // frame from the test source
+  logic        test_turn;       // a waiting test frame goes before the FIFO
+  logic        byte_last;       // shift[63:56] is the last test byte
   logic [7:0]  out_byte;
   logic        out_enable;
 
-  logic start_ok, start, load, abort;
+  logic start_ok, start, load, abort, cut, test_go;
   logic unused_spare;
 
   assign unused_spare = fifo_word.spare ^ fifo_word.spare2;
@@ -56,11 +64,19 @@ module rgmii_tx
   // Start conditions are registered for timing. They are one cycle old when
   // used, which is safe because only this block pops the head word.
   always_ff @(posedge clk)
-    start_ok <= !discard && token_ready && fifo_valid && fifo_word.sop && (fifo_more || fifo_word.eop);
+    start_ok <= !discard && token_ready && fifo_valid && fifo_word.sop && (fifo_more || fifo_word.eop) &&
+                !(test_ready && test_turn);
 
   assign start = state == IDLE && start_ok && fifo_valid && !abort;
   assign load  = state == DATA && lanes_left == 3'd0 && !word_eop && fifo_valid && !abort;
   assign abort = reset || !fifo_ready;
+
+  // A test frame depends on the tx domain alone, so only a tx reset cuts it.
+  assign cut     = reset || (!testing && !fifo_ready);
+  assign test_go = state == IDLE && test_ready && !reset && !start;
+
+  assign test_take = test_go;
+  assign test_next = state == DATA && testing && !byte_last;
 
   // POP
   // Idle pops drop words of an underrun frame and any word out of place.
@@ -83,8 +99,9 @@ module rgmii_tx
 
     case (state)
       IDLE: begin
-        count <= '0;
-        bad   <= 1'b0;
+        count   <= '0;
+        bad     <= 1'b0;
+        testing <= 1'b0;
         if (start) begin
           state       <= PREAMBLE;
           shift       <= fifo_word.data;
@@ -93,6 +110,17 @@ module rgmii_tx
           word_err    <= fifo_word.err;
           frame_bytes <= '0;
           crc         <= '1;
+          test_turn   <= 1'b1;
+        end else if (test_go) begin
+          // word_eop keeps load low, so the FIFO is left alone
+          state        <= PREAMBLE;
+          testing      <= 1'b1;
+          shift[63:56] <= test_byte;
+          byte_last    <= test_last;
+          word_eop     <= 1'b1;
+          frame_bytes  <= '0;
+          crc          <= '1;
+          test_turn    <= 1'b0;
         end
       end
 
@@ -100,7 +128,7 @@ module rgmii_tx
         out_enable <= 1'b1;
         out_byte   <= count == 4'd7 ? 8'hD5 : 8'h55;
         count      <= count + 1'b1;
-        if (abort) begin
+        if (cut) begin
           // no SFD yet, so the PHY sees no frame
           out_enable <= 1'b0;
           state      <= GAP;
@@ -119,9 +147,13 @@ module rgmii_tx
         count      <= '0;
         if (frame_bytes != '1) frame_bytes <= frame_bytes + 1'b1;
 
-        if (abort) begin
+        if (cut) begin
           state <= FCS;
           bad   <= 1'b1;
+        end else if (testing) begin
+          shift[63:56] <= test_byte;
+          byte_last    <= test_last;
+          if (byte_last) state <= FCS;
         end else if (lanes_left == 3'd0) begin
           if (word_eop) begin
             if (frame_bytes < 6'(MIN_FRAME - 1)) state <= PAD;
@@ -145,7 +177,7 @@ module rgmii_tx
         out_enable  <= 1'b1;
         crc         <= crc_byte(crc, 8'h00);
         frame_bytes <= frame_bytes + 1'b1;
-        if (abort) begin
+        if (cut) begin
           state <= FCS;
           bad   <= 1'b1;
         end else if (frame_bytes == 6'(MIN_FRAME - 1)) begin
@@ -173,7 +205,8 @@ module rgmii_tx
     endcase
 
     if (reset) begin
-      discard <= 1'b0;
+      discard   <= 1'b0;
+      test_turn <= 1'b0;
       case (state)
         PREAMBLE, DATA, PAD, FCS, GAP: ;
         default: state <= IDLE;

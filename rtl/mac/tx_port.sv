@@ -1,21 +1,29 @@
-// Transmit port: TX FIFO, start-token crossing and RGMII transmit MAC.
+// Transmit port: TX FIFO, start-token crossing, test source and RGMII transmit MAC.
 module tx_port
   import csid_pkg::*;
-(
-  input  logic       pipe_clk,
-  input  logic       pipe_rst_n,
-  input  logic       wr_en,
-  input  tx_word_t   wr_word,
-  output logic [9:0] wr_free,
-  output logic       wr_ready,
-  input  logic       token,
+#(
+  parameter int PORT = 0                // source address of test frames
+) (
+  input  logic        pipe_clk,
+  input  logic        pipe_rst_n,
+  input  logic        wr_en,
+  input  tx_word_t    wr_word,
+  output logic [9:0]  wr_free,
+  output logic        wr_ready,
+  input  logic        token,
 
-  input  logic       tx_clk,
-  input  logic       tx_rst_n,
-  output logic [3:0] txd_rise,
-  output logic [3:0] txd_fall,
-  output logic       tx_ctl_rise,
-  output logic       tx_ctl_fall
+  input  logic        test_mode,        // register domain, quasi-static
+  input  logic [10:0] test_length,      // register domain, held while a run lasts
+  input  logic [15:0] test_count,
+  input  logic        test_start,       // register domain, toggle
+  output logic        test_done,        // toggle
+
+  input  logic        tx_clk,
+  input  logic        tx_rst_n,
+  output logic [3:0]  txd_rise,
+  output logic [3:0]  txd_fall,
+  output logic        tx_ctl_rise,
+  output logic        tx_ctl_fall
 );
 
   localparam int TOKEN_WIDTH = 8;     // more than the 64 minimum frames a FIFO holds
@@ -112,6 +120,38 @@ module tx_port
   // because the MAC looks for the next one only after the frame and its gap.
   always_ff @(posedge tx_clk) token_ready <= read_ready && issued_gray_sync != taken_gray;
 
+  // TEST SOURCE
+  // The test bit and the start toggle are synchronized without reset, like
+  // the tx reset itself, and the source acts on them only outside reset.
+  logic [1:0] test_sync;
+  logic       test_ready;
+  logic       test_take;
+  logic       test_next;
+  logic [7:0] test_byte;
+  logic       test_last;
+
+  sync_bits #(.WIDTH(2)) sync_test (
+    .clk   (tx_clk),
+    .rst_n (1'b1),
+    .d     ({test_mode, test_start}),
+    .q     (test_sync)
+  );
+
+  test_source #(.PORT(PORT)) source (
+    .clk    (tx_clk),
+    .reset  (!tx_side_rst_n),
+    .test   (test_sync[1]),
+    .start  (test_sync[0]),
+    .count  (test_count),
+    .length (test_length),
+    .done   (test_done),
+    .ready  (test_ready),
+    .take   (test_take),
+    .next   (test_next),
+    .data   (test_byte),
+    .last   (test_last)
+  );
+
   // TRANSMIT MAC
   rgmii_tx mac (
     .clk         (tx_clk),
@@ -123,6 +163,11 @@ module tx_port
     .fifo_more   (read_more),
     .fifo_word   (read_word),
     .fifo_pop    (read_pop),
+    .test_ready  (test_ready),
+    .test_take   (test_take),
+    .test_next   (test_next),
+    .test_byte   (test_byte),
+    .test_last   (test_last),
     .txd_rise    (txd_rise),
     .txd_fall    (txd_fall),
     .tx_ctl_rise (tx_ctl_rise),

@@ -1,7 +1,7 @@
 // Register unit with the SPI port, register file, pipe bus bridge, PHY management and reload.
 module reg_unit #(
   parameter bit          GOLDEN                = 1'b0,
-  parameter logic [15:0] BUILD                 = 16'd1,
+  parameter logic [15:0] BUILD                 = 16'd2,
   parameter int          WDOG_CYCLES           = 50_000_000,  // 2.0 s
   parameter int          PHY_HOLD_CYCLES       = 250_000,     // 10 ms
   parameter int          RELOAD_TIMEOUT_CYCLES = 75_000_000,  // 3.0 s
@@ -34,6 +34,17 @@ module reg_unit #(
   output logic        stats_soft_reset,
   output logic [7:0]  rx_soft_reset,
   output logic [7:0]  rx_enable,
+
+  output logic [7:0]  test_mode,
+  output logic [10:0] test_length [8],
+  output logic [15:0] test_count [8],
+  output logic [7:0]  test_start,      // toggles once per accepted start
+  input  logic [7:0]  test_done,       // tx-domain toggles
+
+  output logic [7:0]  delay_loadn,
+  output logic [7:0]  delay_move,
+  output logic [7:0]  delay_direction,
+  input  logic [7:0]  delay_cflag,
 
   output logic        phy_front_reset_n,
   output logic        phy_host_reset_n,
@@ -83,6 +94,7 @@ module reg_unit #(
   wire [23:0] status_word     = {status_sync[23:16], status_sync[15:8], status_sync[7:0]};
   wire [1:0]  table_ready_now = status_sync[3:2];
   wire [1:0]  pipe_reset_now  = status_sync[5:4];
+  wire        tx_reset_now    = status_sync[6];
   wire [7:0]  rx_lost_now     = status_sync[23:16];
   wire        front_interrupt = status_sync[24];
   wire        host_interrupt  = status_sync[25];
@@ -220,6 +232,77 @@ module reg_unit #(
     .flash_cs_n, .flash_clk, .flash_mosi, .flash_miso
   );
 
+  // RECEIVE DELAY
+  logic [6:0] delay_tap [8];
+  logic [7:0] delay_busy;
+  logic [7:0] delay_flag;
+
+  wire       delay_space = access_addr[15:5] == REG_RX_DELAY[15:5] && access_addr[1:0] == 2'b00;
+  wire       source_space = access_addr[15:5] == REG_TEST_SOURCE[15:5] && access_addr[1:0] == 2'b00;
+  wire [2:0] port_index = access_addr[4:2];
+
+  delay_stepper stepper (
+    .clk, .rst_n,
+    .write      (local_write && delay_space),
+    .write_port (port_index),
+    .write_load (access_wdata[31]),
+    .write_tap  (access_wdata[6:0]),
+    .tap        (delay_tap),
+    .busy       (delay_busy),
+    .cflag      (delay_flag),
+    .delay_loadn,
+    .delay_move,
+    .delay_direction,
+    .delay_cflag
+  );
+
+  // TEST SOURCE HANDSHAKE
+  // The held fields change only while the port is idle, and the start toggle moves one
+  // cycle after them, because the tx side loads them on the synchronized toggle. A start
+  // is refused while the tx domain is in reset, which would end the run at once.
+  logic [7:0] done_sync;
+  logic [7:0] start_pending;
+  logic [7:0] source_run;            // a run has been accepted since reset
+  logic [7:0] source_busy;
+
+  sync_bits #(.WIDTH(8)) sync_done (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (test_done),
+    .q     (done_sync)
+  );
+
+  assign source_busy = (test_start ^ done_sync) | start_pending;
+
+  wire [15:0] source_count  = access_wdata[15:0];
+  wire [10:0] source_length = access_wdata[26:16];
+  wire        source_valid  = source_count != '0 && source_length >= 11'(TEST_MIN_LENGTH)
+                              && source_length <= 11'(TEST_MAX_LENGTH) && !tx_reset_now;
+  wire        source_idle   = !source_busy[port_index];
+  wire        source_refused = access_wdata[31] && source_idle && !source_valid;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      test_start    <= '0;
+      start_pending <= '0;
+      source_run    <= '0;
+      for (int p = 0; p < PORTS; p++) begin
+        test_length[p] <= '0;
+        test_count[p]  <= '0;
+      end
+    end else begin
+      test_start    <= test_start ^ start_pending;
+      start_pending <= '0;
+      if (local_write && source_space && source_idle && !source_refused) begin
+        test_count[port_index]  <= source_count;
+        test_length[port_index] <= source_length;
+        if (access_wdata[31]) begin
+          start_pending[port_index] <= 1'b1;
+          source_run[port_index]    <= 1'b1;
+        end
+      end
+    end
+
   // LOCAL READ AND REFUSAL
   logic [31:0] local_value;
   logic        local_mapped, local_refused;
@@ -231,6 +314,12 @@ module reg_unit #(
     if (buffer_space) begin
       local_value   = buffer_rdata;
       local_refused = flash_busy;
+    end else if (delay_space)
+      local_value = {14'd0, delay_flag[port_index], delay_busy[port_index], 9'd0, delay_tap[port_index]};
+    else if (source_space) begin
+      local_value   = {source_busy[port_index], source_run[port_index] && !source_busy[port_index], 3'd0,
+                       test_length[port_index], test_count[port_index]};
+      local_refused = access_write && source_refused;
     end else
       case (access_addr)
         REG_ID:           local_value = ID_VALUE;
@@ -242,6 +331,7 @@ module reg_unit #(
         REG_IRQ_STATUS:   local_value = {27'd0, irq_status};
         REG_IRQ_ENABLE:   local_value = {27'd0, irq_enable};
         REG_PORT_ENABLE:  local_value = {24'd0, port_enable};
+        REG_TEST_MODE:    local_value = {24'd0, test_mode};
         REG_PHY_CONTROL:  local_value = {30'd0, phy_control};
         REG_PHY_STATUS:   local_value = {26'd0, !phy_host_reset_n, !phy_front_reset_n, 1'b0,
                                          phy_hold, host_interrupt, front_interrupt};
@@ -286,6 +376,7 @@ module reg_unit #(
       irq_latched     <= '0;
       irq_enable      <= '0;
       port_enable     <= 8'hFF;
+      test_mode       <= '0;
       phy_control     <= '0;
       phy_hold_count  <= 18'(PHY_HOLD_CYCLES);
       rx_lost_last    <= '0;
@@ -299,6 +390,7 @@ module reg_unit #(
       if (write_to(REG_SOFT_RESET))  soft_reset  <= {access_wdata[15:8], 4'd0, access_wdata[3:0]};
       if (write_to(REG_IRQ_ENABLE))  irq_enable  <= access_wdata[4:0];
       if (write_to(REG_PORT_ENABLE)) port_enable <= access_wdata[7:0];
+      if (write_to(REG_TEST_MODE))   test_mode   <= access_wdata[7:0];
       if (write_to(REG_PHY_CONTROL)) phy_control <= access_wdata[1:0];
       if (mdio_start[0])             mdio_command[0] <= access_wdata[29:0];
       if (mdio_start[1])             mdio_command[1] <= access_wdata[29:0];

@@ -4,6 +4,7 @@ module statistics (
   input  logic                   rst_n,
   input  csid_pkg::port_events_t port_events [8],
   input  csid_pkg::pipe_events_t pipe_events [2],
+  input  csid_pkg::test_events_t test_events [8],
   input  logic                   bus_req,
   input  logic                   bus_write,
   input  logic [15:0]            bus_addr,
@@ -35,15 +36,17 @@ module statistics (
   );
   import csid_pkg::*;
 
-  localparam int EVENT_BITS = 7;   // one event a cycle over a drain period of 123 cycles
-  localparam int BYTE_BITS  = 12;  // 1,522 + 8 x 123 bytes
-  localparam int PORT_USED  = CNT_TX_ERRORS + 1;
+  localparam int PORT_USED  = CNT_TEST_DROPS + 1;
   localparam int PIPE_USED  = CNT_REPLACE_DROPPED + 1;
   localparam int SLOTS      = PORTS * PORT_USED + 2 * PIPE_USED;
+  localparam int VISIT      = SLOTS + 1;                          // cycles between visits, one lost to a read
+  localparam int SLOT_BITS  = $clog2(SLOTS);
+  localparam int EVENT_BITS = $clog2(VISIT + 1);                  // one event a cycle
+  localparam int BYTE_BITS  = $clog2(MAX_FRAME + 8 * VISIT + 1);  // one older frame, then 8 bytes a cycle
   localparam int GROUP_SIZE = 16;
   localparam int GROUPS     = (SLOTS + GROUP_SIZE - 1) / GROUP_SIZE;
 
-  // Only the 122 counters that have events are drained, in increasing order.
+  // Only the counters that have events are drained, in increasing order.
   function automatic int counter_of_slot(input int k);
     if (k < PORTS * PORT_USED)
       return CNT_PORT_STRIDE * (k / PORT_USED) + k % PORT_USED;
@@ -93,6 +96,9 @@ module statistics (
       increment[CNT_PORT_STRIDE * p + CNT_TX_FRAMES]     = 11'(port_events[p].tx_frame);
       increment[CNT_PORT_STRIDE * p + CNT_TX_BYTES]      = port_events[p].tx_frame ? port_events[p].tx_bytes : 11'd0;
       increment[CNT_PORT_STRIDE * p + CNT_TX_ERRORS]     = 11'(port_events[p].tx_error);
+      increment[CNT_PORT_STRIDE * p + CNT_TEST_GOOD]     = 11'(test_events[p].good);
+      increment[CNT_PORT_STRIDE * p + CNT_TEST_BAD]      = 11'(test_events[p].bad);
+      increment[CNT_PORT_STRIDE * p + CNT_TEST_DROPS]    = 11'(test_events[p].drop);
     end
 
     for (int q = 0; q < 2; q++) begin
@@ -113,29 +119,29 @@ module statistics (
   end
 
   // DRAIN SEQUENCER
-  logic [SLOTS-1:0] slot;            // one-hot, the slot drained this cycle
-  logic [6:0]       slot_number;
-  logic [7:0]       slot_counter;    // counter index of that slot
-  logic             advance;
-  logic             clear_start;
-  logic             clear_active;
-  logic             clear_round;     // visits started now are clear visits
-  logic [8:0]       cleared_limit;   // counters below it are written by the clear sweep
-  logic             steal;
-  logic             sweep;
+  logic [SLOTS-1:0]     slot;            // one-hot, the slot drained this cycle
+  logic [SLOT_BITS-1:0] slot_number;
+  logic [7:0]           slot_counter;    // counter index of that slot
+  logic                 advance;
+  logic                 clear_start;
+  logic                 clear_active;
+  logic                 clear_round;     // visits started now are clear visits
+  logic [8:0]           cleared_limit;   // counters below it are written by the clear sweep
+  logic                 steal;
+  logic                 sweep;
 
   assign advance = !steal && !clear_start;
 
-  function automatic logic [7:0] counter_lookup(input logic [6:0] k);
+  function automatic logic [7:0] counter_lookup(input logic [SLOT_BITS-1:0] k);
     logic [7:0] result;
     result = '0;
     for (int i = 0; i < SLOTS; i++)
-      if (k == 7'(i))
+      if (k == SLOT_BITS'(i))
         result = 8'(counter_of_slot(i));
     return result;
   endfunction
 
-  wire [6:0] next_number = (slot_number == 7'(SLOTS - 1)) ? 7'd0 : slot_number + 7'd1;
+  wire [SLOT_BITS-1:0] next_number = (slot_number == SLOT_BITS'(SLOTS - 1)) ? '0 : slot_number + 1'b1;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -237,7 +243,7 @@ module statistics (
     s2_value <= s2_value_next;
     s2_data  <= ram_rdata;
 
-    // event accumulators wrap at 7 bits, byte accumulators at 12
+    // differences wrap at the accumulator width
     s3_index      <= s2_index;
     s3_clear      <= s2_clear;
     s3_sweep      <= s2_sweep;

@@ -110,6 +110,16 @@ module csid_top
   logic [9:0]  tx_free [8];
   logic [7:0]  tx_ready;
   logic [7:0]  tx_token;
+  logic [7:0]  test_mode;
+  logic [10:0] test_length [8];
+  logic [15:0] test_count [8];
+  logic [7:0]  test_start;
+  logic [7:0]  test_done;
+  logic [7:0]  delay_loadn;
+  logic [7:0]  delay_move;
+  logic [7:0]  delay_direction;
+  logic [7:0]  delay_cflag;
+  test_events_t test_events [8];
 
   for (genvar port = 0; port < PORTS; port++) begin : g_port
     localparam bit FRONT = port < PIPE_PORTS;
@@ -139,21 +149,25 @@ module csid_top
     );
 
     rgmii_io io (
-      .rgmii_rxc    (rx_clk),
-      .rgmii_rx_ctl (rgmii_rx_ctl[port]),
-      .rgmii_rxd    (rgmii_rxd[4*port +: 4]),
-      .rxd_rise     (rxd_rise),
-      .rxd_fall     (rxd_fall),
-      .rx_ctl_rise  (rx_ctl_rise),
-      .rx_ctl_fall  (rx_ctl_fall),
-      .tx_clk       (tx_clk),
-      .txd_rise     (txd_rise),
-      .txd_fall     (txd_fall),
-      .tx_ctl_rise  (tx_ctl_rise),
-      .tx_ctl_fall  (tx_ctl_fall),
-      .rgmii_txc    (rgmii_txc[port]),
-      .rgmii_tx_ctl (rgmii_tx_ctl[port]),
-      .rgmii_txd    (rgmii_txd[4*port +: 4])
+      .rgmii_rxc       (rx_clk),
+      .rgmii_rx_ctl    (rgmii_rx_ctl[port]),
+      .rgmii_rxd       (rgmii_rxd[4*port +: 4]),
+      .rxd_rise        (rxd_rise),
+      .rxd_fall        (rxd_fall),
+      .rx_ctl_rise     (rx_ctl_rise),
+      .rx_ctl_fall     (rx_ctl_fall),
+      .delay_loadn     (delay_loadn[port]),
+      .delay_move      (delay_move[port]),
+      .delay_direction (delay_direction[port]),
+      .delay_cflag     (delay_cflag[port]),
+      .tx_clk          (tx_clk),
+      .txd_rise        (txd_rise),
+      .txd_fall        (txd_fall),
+      .tx_ctl_rise     (tx_ctl_rise),
+      .tx_ctl_fall     (tx_ctl_fall),
+      .rgmii_txc       (rgmii_txc[port]),
+      .rgmii_tx_ctl    (rgmii_tx_ctl[port]),
+      .rgmii_txd       (rgmii_txd[4*port +: 4])
     );
 
     rx_port rx (
@@ -164,6 +178,9 @@ module csid_top
       .rx_ctl_rise   (rx_ctl_rise),
       .rx_ctl_fall   (rx_ctl_fall),
       .rx_enable     (port_enable[port]),
+      .test_mode     (test_mode[port]),
+      .drop_mode     (test_mode[port ^ 4]),
+      .test_length   (test_length[port]),
       .pipe_clk      (pipe_clk),
       .pipe_rst_n    (FRONT ? pipe_a_rst_n : pipe_b_rst_n),
       .monitor_rst_n (pipe_card_rst_n),
@@ -171,10 +188,13 @@ module csid_top
       .fifo_ready    (rx_ready[port]),
       .fifo_valid    (rx_valid[port]),
       .fifo_read     (rx_read[port]),
-      .fifo_word     (rx_word[port])
+      .fifo_word     (rx_word[port]),
+      .test_good     (test_events[port].good),
+      .test_bad      (test_events[port].bad),
+      .test_drop     (test_events[port].drop)
     );
 
-    tx_port tx (
+    tx_port #(.PORT(port)) tx (
       .pipe_clk    (pipe_clk),
       .pipe_rst_n  (FRONT ? pipe_b_rst_n : pipe_a_rst_n),
       .wr_en       (tx_wr_en[port]),
@@ -182,6 +202,11 @@ module csid_top
       .wr_free     (tx_free[port]),
       .wr_ready    (tx_ready[port]),
       .token       (tx_token[port]),
+      .test_mode   (test_mode[port]),
+      .test_length (test_length[port]),
+      .test_count  (test_count[port]),
+      .test_start  (test_start[port]),
+      .test_done   (test_done[port]),
       .tx_clk      (tx_clk),
       .tx_rst_n    (tx_rst_n),
       .txd_rise    (txd_rise),
@@ -331,6 +356,7 @@ module csid_top
     .rst_n       (stats_rst_n),
     .port_events (port_events),
     .pipe_events (pipe_events),
+    .test_events (test_events),
     .bus_req     (target_req[2]),
     .bus_write   (target_write[2]),
     .bus_addr    (target_addr[2]),
@@ -373,6 +399,15 @@ module csid_top
     .stats_soft_reset  (stats_soft_reset),
     .rx_soft_reset     (rx_soft_reset),
     .rx_enable         (port_enable),
+    .test_mode         (test_mode),
+    .test_length       (test_length),
+    .test_count        (test_count),
+    .test_start        (test_start),
+    .test_done         (test_done),
+    .delay_loadn       (delay_loadn),
+    .delay_move        (delay_move),
+    .delay_direction   (delay_direction),
+    .delay_cflag       (delay_cflag),
     .phy_front_reset_n (phy_reset_front_n),
     .phy_host_reset_n  (phy_reset_host_n),
     .phy_front_int_n   (phy_int_front_n),

@@ -1,6 +1,6 @@
 // RGMII double-data-rate I/O cells of one port.
 module rgmii_io #(
-  parameter int DATA_DELAY = 56    // DELAYG taps on RXD and RX_CTL, matched to the RXC insertion delay
+  parameter int DATA_DELAY = csid_pkg::DELAY_DEFAULT  // DELAYF taps after configuration and LOADN
 ) (
   // RECEIVE PINS AND NIBBLES
   input  logic       rgmii_rxc,
@@ -10,6 +10,13 @@ module rgmii_io #(
   output logic [3:0] rxd_fall,
   output logic       rx_ctl_rise,
   output logic       rx_ctl_fall,
+
+  // RECEIVE DELAY CONTROLS
+  // Asynchronous inputs of the DELAYF cells, driven straight from register-domain flops.
+  input  logic       delay_loadn,
+  input  logic       delay_move,
+  input  logic       delay_direction,
+  output logic       delay_cflag,     // RX_CTL cell
 
   // TRANSMIT NIBBLES AND PINS
   input  logic       tx_clk,
@@ -26,6 +33,9 @@ module rgmii_io #(
   logic [4:0] rx_delayed;
   logic [4:0] rx_rise;
   logic [4:0] rx_fall;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [4:0] rx_cflag;     // the five cells move together, so the RX_CTL flag stands for all
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [4:0] tx_rise;
   logic [4:0] tx_fall;
   logic [4:0] tx_pin;
@@ -34,12 +44,16 @@ module rgmii_io #(
   assign rx_pin = {rgmii_rx_ctl, rgmii_rxd};
 
   for (genvar i = 0; i < 5; i++) begin : g_rx
-    DELAYG #(
+    DELAYF #(
       .DEL_MODE  ("USER_DEFINED"),
       .DEL_VALUE (DATA_DELAY)
     ) delay (
-      .A (rx_pin[i]),
-      .Z (rx_delayed[i])
+      .A         (rx_pin[i]),
+      .LOADN     (delay_loadn),
+      .MOVE      (delay_move),
+      .DIRECTION (delay_direction),
+      .Z         (rx_delayed[i]),
+      .CFLAG     (rx_cflag[i])
     );
 
     IDDRX1F capture (
@@ -55,6 +69,7 @@ module rgmii_io #(
   assign rxd_fall    = rx_fall[3:0];
   assign rx_ctl_rise = rx_rise[4];
   assign rx_ctl_fall = rx_fall[4];
+  assign delay_cflag = rx_cflag[4];
 
   // TRANSMIT LAUNCH
   assign tx_rise = {tx_ctl_rise, txd_rise};

@@ -71,6 +71,21 @@ module tb_mac;
   logic       tx_ctl_rise;
   logic       tx_ctl_fall;
 
+  // register-domain levels and toggles of the test mode
+  localparam int SOURCE_PORT = 5;
+  logic        rx_enable      = 1'b1;
+  logic        rx_test_mode   = 1'b0;
+  logic        rx_drop_mode   = 1'b0;
+  logic [10:0] rx_test_length = '0;
+  logic        good_pulse;
+  logic        bad_pulse;
+  logic        drop_pulse;
+  logic        tx_test_mode   = 1'b0;
+  logic [10:0] tx_test_length = '0;
+  logic [15:0] tx_test_count  = '0;
+  logic        tx_test_start  = 1'b0;
+  logic        tx_test_done;
+
   rx_port receive (
     .rx_clk        (rx_clk),
     .rx_arst_n     (rx_arst_n),
@@ -78,7 +93,10 @@ module tb_mac;
     .rxd_fall      (rxd_fall),
     .rx_ctl_rise   (rx_ctl_rise),
     .rx_ctl_fall   (rx_ctl_fall),
-    .rx_enable     (1'b1),
+    .rx_enable     (rx_enable),
+    .test_mode     (rx_test_mode),
+    .drop_mode     (rx_drop_mode),
+    .test_length   (rx_test_length),
     .pipe_clk      (pipe_clk),
     .pipe_rst_n    (rx_pipe_rst_n),
     .monitor_rst_n (monitor_rst_n),
@@ -86,10 +104,13 @@ module tb_mac;
     .fifo_ready    (fifo_ready),
     .fifo_valid    (fifo_valid),
     .fifo_read     (fifo_read),
-    .fifo_word     (fifo_word)
+    .fifo_word     (fifo_word),
+    .test_good     (good_pulse),
+    .test_bad      (bad_pulse),
+    .test_drop     (drop_pulse)
   );
 
-  tx_port transmit (
+  tx_port #(.PORT(SOURCE_PORT)) transmit (
     .pipe_clk    (pipe_clk),
     .pipe_rst_n  (tx_pipe_rst_n),
     .wr_en       (wr_en),
@@ -97,6 +118,11 @@ module tb_mac;
     .wr_free     (wr_free),
     .wr_ready    (wr_ready),
     .token       (token),
+    .test_mode   (tx_test_mode),
+    .test_length (tx_test_length),
+    .test_count  (tx_test_count),
+    .test_start  (tx_test_start),
+    .test_done   (tx_test_done),
     .tx_clk      (tx_clk),
     .tx_rst_n    (tx_rst_n),
     .txd_rise    (txd_rise),
@@ -215,7 +241,8 @@ module tb_mac;
 
   // kind: "G" good, "B" bad FCS, "E" RX_ER on one byte in the middle
   task automatic rx_send(input frame_record frame, input byte kind, input int gap, input int preamble,
-                         input int pause_at = -1, input real pause_ns = 0.0, input bit release_reset = 1'b0);
+                         input int pause_at = -1, input real pause_ns = 0.0, input bit release_reset = 1'b0,
+                         input bit deliver = 1'b1);
     logic [7:0] wire_bytes[$];
     logic [31:0] fcs;
     int length = frame.bytes.size();
@@ -234,7 +261,7 @@ module tb_mac;
 
     rx_idle(gap);
     if (rx_window) frame.optional = 1'b1;
-    rx_expected.push_back(frame);
+    if (deliver) rx_expected.push_back(frame);
     for (int i = 0; i < preamble; i++) begin
       rx_drive(1'b1, 1'b0, 8'h55);
       if (i == 0 && release_reset) begin
@@ -357,6 +384,10 @@ module tb_mac;
   int   short_cuts = 0;
   int   receive_errors = 0;
   int   clock_losses = 0;
+  int   good_frames = 0;
+  int   good_bytes = 0;
+  int   fcs_errors = 0;
+  int   length_errors = 0;
   int   cut_ids[$];
   int   error_ids[$];
   logic lost_before = 1'b0;
@@ -399,6 +430,12 @@ module tb_mac;
                 receive_errors++;
                 error_ids.push_back(buffer_id);
               end
+              if (!fifo_word.fcs_err && !fifo_word.len_err && !fifo_word.rx_err) begin
+                good_frames++;
+                good_bytes += 8 * buffer_words - int'(fifo_word.empty);
+              end
+              if (fifo_word.fcs_err) fcs_errors++;
+              if (fifo_word.len_err) length_errors++;
               buffer_open = 1'b0;
             end
           end
@@ -525,6 +562,7 @@ module tb_mac;
   logic [7:0] wire_bytes[$];
   int         wire_count = 0;       // bytes of the frame on the wire so far
   int         wire_frames = 0;
+  string      wire_kinds = "";      // F for a FIFO frame, T for a test frame, in wire order
 
   task automatic tx_frame_done(input logic [7:0] bytes[$]);
     int preamble = 0;
@@ -556,6 +594,12 @@ module tb_mac;
     end
     tx_seen++;
     if (inverted) tx_seen_bad++;
+    if (data.size() >= 14 && data[12] == TEST_ETHERTYPE[15:8] && data[13] == TEST_ETHERTYPE[7:0]) begin
+      wire_kinds = {wire_kinds, "T"};
+      source_frame_done(data, fcs, inverted);
+      return;
+    end
+    wire_kinds = {wire_kinds, "F"};
 
     while (tx_expected.size() > 0) begin
       head = tx_expected[0];
@@ -612,6 +656,217 @@ module tb_mac;
       idle_count++;
     end
   end
+
+
+  // TEST MODE: MODEL FRAMES
+  // Test frames are built from the payload of the longest frame in the model's
+  // test_frames.vec, and every frame of that file must come out of the same
+  // construction byte for byte.
+  string      vector_dir = "../../tests/cases";
+  logic [7:0] model_payload[$];
+  int         model_frames = 0;
+
+  function automatic void hex_bytes(input string text, output logic [7:0] bytes[$]);
+    int value;
+    bytes.delete();
+    for (int i = 0; i + 1 < text.len(); i += 2) begin
+      void'($sscanf(text.substr(i, i + 1), "%h", value));
+      bytes.push_back(8'(value));
+    end
+  endfunction
+
+  // Frame without its FCS, as the MAC bench handles frames.
+  function automatic void test_frame_data(input int port, input int sequence_number, input int length,
+                                          output logic [7:0] bytes[$]);
+    bytes.delete();
+    repeat (6) bytes.push_back(8'hFF);
+    bytes.push_back(8'h02);
+    repeat (4) bytes.push_back(8'h00);
+    bytes.push_back(8'(port));
+    bytes.push_back(TEST_ETHERTYPE[15:8]);
+    bytes.push_back(TEST_ETHERTYPE[7:0]);
+    bytes.push_back(8'(sequence_number >> 8));
+    bytes.push_back(8'(sequence_number));
+    for (int i = 0; i < length - 20; i++) bytes.push_back(model_payload[i]);
+  endfunction
+
+  task automatic load_model_frames();
+    int         file;
+    string      line;
+    string      text;
+    int         port, sequence_number, length;
+    logic [7:0] bytes[$];
+    logic [7:0] built[$];
+    logic [31:0] fcs;
+    int         ports[$];
+    int         sequences[$];
+    int         frame_lengths[$];
+    string      texts[$];
+
+    file = $fopen({vector_dir, "/test_frames.vec"}, "r");
+    if (file == 0) begin
+      fail({"cannot open ", vector_dir, "/test_frames.vec"});
+      return;
+    end
+    while ($fgets(line, file)) begin
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n") continue;
+      if ($sscanf(line, "T %h %h %h %s", port, sequence_number, length, text) != 4) begin
+        fail({"test_frames.vec: line not understood: ", line});
+        continue;
+      end
+      ports.push_back(port);
+      sequences.push_back(sequence_number);
+      frame_lengths.push_back(length);
+      texts.push_back(text);
+      if (length == TEST_MAX_LENGTH) begin
+        hex_bytes(text, bytes);
+        model_payload.delete();
+        for (int i = 16; i < TEST_MAX_LENGTH - 4; i++) model_payload.push_back(bytes[i]);
+      end
+    end
+    $fclose(file);
+    if (model_payload.size() != TEST_MAX_LENGTH - 20) begin
+      fail("test_frames.vec holds no frame of the largest length");
+      return;
+    end
+    foreach (texts[i]) begin
+      hex_bytes(texts[i], bytes);
+      test_frame_data(ports[i], sequences[i], frame_lengths[i], built);
+      fcs = fcs_of(built);
+      for (int k = 0; k < 4; k++) built.push_back(fcs[8 * k +: 8]);
+      if (!same(bytes, built))
+        fail($sformatf("test_frames.vec: port %0d sequence %0d length %0d differs from the bench (%s)",
+                       ports[i], sequences[i], frame_lengths[i], describe(built, bytes)));
+      model_frames++;
+    end
+    $display("%s: %0d model test frames read and matched", test_name, model_frames);
+  endtask
+
+  // TEST MODE: EVENTS IN THE PIPE DOMAIN
+  int good_count = 0;
+  int bad_count  = 0;
+  int drop_count = 0;
+
+  always @(posedge pipe_clk) begin
+    if (good_pulse) good_count++;
+    if (bad_pulse)  bad_count++;
+    if (drop_pulse) drop_count++;
+  end
+
+  task automatic expect_counts(input int good, input int bad, input int drops, input string what);
+    if (good_count != good || bad_count != bad || drop_count != drops)
+      fail($sformatf("%s: good %0d bad %0d drops %0d, expected %0d %0d %0d", what,
+                     good_count, bad_count, drop_count, good, bad, drops));
+  endtask
+
+  // Send a frame that must stay out of the receive FIFO.
+  task automatic rx_send_held(input logic [7:0] bytes[$], input byte kind, input int gap = 12,
+                              input int pause_at = -1, input real pause_ns = 0.0);
+    frame_record frame = new();
+    frame.id = next_id++;
+    frame.bytes = bytes;
+    rx_send(frame, kind, gap, 7, pause_at, pause_ns, 1'b0, 1'b0);
+  endtask
+
+  task automatic rx_send_plain(input int length, input byte kind = "G", input int gap = 12);
+    frame_record frame = make_frame(length);
+    rx_send_held(frame.bytes, kind, gap);
+  endtask
+
+  task automatic rx_send_test(input int sequence_number, input int length, input byte kind = "G");
+    logic [7:0] bytes[$];
+    test_frame_data(SOURCE_PORT, sequence_number, length, bytes);
+    rx_send_held(bytes, kind);
+  endtask
+
+  // Wait for the last event to cross and compare.
+  task automatic settle_counts(input int good, input int bad, input int drops, input string what);
+    rx_idle(40);
+    expect_counts(good, bad, drops, what);
+  endtask
+
+  // TEST MODE: SOURCE
+  // The register side is modelled by levels and a start toggle. The count and
+  // length settle one register cycle before the toggle moves.
+  int  source_sequence = 0;       // sequence of the next test frame on the wire
+  int  source_lengths[$];         // lengths of the test frames still to come
+  int  source_frames = 0;
+  int  source_cuts = 0;
+  bit  source_cut_allowed = 1'b0;
+  bit  source_loop = 1'b0;        // return test frames to the receive side
+  byte loop_kind = "G";           // kind of the returned frames
+  int  done_flips = 0;
+  int  run_base = 0;              // frames seen before the current run
+  logic [7:0] loop_frames[$][$];
+
+  always @(tx_test_done) if ($realtime > 0.0) done_flips++;
+
+  function automatic bit source_busy();
+    return tx_test_start != tx_test_done;
+  endfunction
+
+  task automatic source_start(input int count, input int length);
+    if (source_busy()) fail("source: start while busy");
+    tx_test_count  = 16'(count);
+    tx_test_length = 11'(length);
+    #(40.0);
+    tx_test_start = !tx_test_start;
+    run_base = source_frames + source_cuts;
+    source_sequence = 0;
+    repeat (count) source_lengths.push_back(length);
+  endtask
+
+  // Wait for done, then give up the frames of the run that never left.
+  task automatic source_wait(input real limit_us, output int sent);
+    realtime stop = $realtime + limit_us * 1000.0;
+    while (source_busy() && $realtime < stop) #(10.0);
+    if (source_busy()) fail("source: done never came");
+    wait_us(2.0);
+    sent = source_frames + source_cuts - run_base;
+    source_lengths.delete();
+  endtask
+
+  task automatic source_frame_done(input logic [7:0] data[$], input logic [31:0] fcs, input bit inverted);
+    logic [7:0] want[$];
+    if (source_lengths.size() == 0) begin
+      fail($sformatf("tx: %0d-byte test frame that no run asked for", data.size()));
+      return;
+    end
+    test_frame_data(SOURCE_PORT, source_sequence, source_lengths[0], want);
+    if (!inverted && same(data, want)) begin
+      source_frames++;
+      if (source_loop) begin
+        for (int k = 0; k < 4; k++) data.push_back(fcs[8 * k +: 8]);
+        loop_frames.push_back(data);
+      end
+    end else if (inverted && source_cut_allowed && is_prefix(data, want)) begin
+      source_cuts++;
+    end else begin
+      fail($sformatf("tx: test frame %0d of %0d bytes sent wrong (%s, FCS %s)", source_sequence,
+                     source_lengths[0] - 4, describe(data, want), inverted ? string'("inverted") : string'("good")));
+    end
+    void'(source_lengths.pop_front());
+    source_sequence = (source_sequence + 1) % 65536;
+  endtask
+
+  // Looped frames go out on the receive PHY with their own FCS. Nothing else
+  // may drive the PHY until loop_wait returns.
+  bit loop_busy = 1'b0;
+
+  initial forever begin
+    logic [7:0] bytes[$];
+    while (loop_frames.size() == 0) #(10.0);
+    loop_busy = 1'b1;
+    bytes = loop_frames.pop_front();
+    repeat (4) void'(bytes.pop_back());
+    rx_send_held(bytes, loop_kind);
+    rx_idle(1);
+    if (loop_frames.size() == 0) loop_busy = 1'b0;
+  end
+
+  task automatic loop_wait();
+    while (loop_frames.size() > 0 || loop_busy) #(10.0);
+  endtask
 
   // RESET AND LOSS CHECKS
   realtime lost_rise = 0.0;
@@ -699,6 +954,7 @@ module tb_mac;
     foreach (tx_expected[i])
       if (!tx_expected[i].optional) fail($sformatf("tx: frame %0d never sent", tx_expected[i].id));
     if (tx_pending.size() > 0 || writing != null) fail("tx: frames still waiting to be written");
+    if (source_lengths.size() > 0) fail($sformatf("tx: %0d test frames never sent", source_lengths.size()));
     if (ready_while_lost > 0) fail($sformatf("rx: fifo_ready high in %0d cycles of a clock loss", ready_while_lost));
     if (ready_in_rx_reset > 0) fail($sformatf("rx: fifo_ready high in %0d cycles of a reset", ready_in_rx_reset));
     if (wr_ready_in_tx_reset > 0) fail($sformatf("tx: wr_ready high in %0d cycles of a reset", wr_ready_in_tx_reset));
@@ -709,6 +965,203 @@ module tb_mac;
     if (errors == 0) $display("%s: PASS", test_name);
     else $display("%s: FAIL", test_name);
     $finish;
+  endtask
+
+  // CASE FILES
+  // +test=case drives the frames and the outage of one port of a case file (+case, +port, by
+  // default the first port with an outage) and checks the port buffer view against the receive
+  // counters of that port in the expect file beside it. Byte times count from the start of the
+  // port's first gap.
+  localparam longint RECOVER_BYTES  = 1250;   // RXC returns 10 us before a lost port is back
+  localparam longint OUTAGE_MARGIN  = 32;     // frames this close to an outage may be lost
+  localparam longint RELEASE_SPREAD = 157;    // the monitor may release a lost port this much after back
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  class case_frame;
+    longint     gap;
+    byte        kind;
+    logic [7:0] bytes[$];
+  endclass
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  case_frame   case_frames[8][$];
+  byte         case_outage_kind[8];       // L or R, zero for none
+  longint      case_outage_stop[8];
+  longint      case_outage_back[8];
+  logic [63:0] case_counter[8];           // receive counters 0 to 7 of the port
+  bit          case_counter_given[8];
+  int          case_port = -1;
+  longint      case_now = 0;
+
+  function automatic void case_split(input string line, ref string words[$]);
+    int start = -1;
+    words.delete();
+    for (int i = 0; i <= line.len(); i++) begin
+      byte c = i < line.len() ? line.getc(i) : " ";
+      bit  space = c == " " || c == "\t" || c == "\n" || c == "\r" || c == "#";
+      if (space && start >= 0) begin
+        words.push_back(line.substr(start, i - 1));
+        start = -1;
+      end else if (!space && start < 0) begin
+        start = i;
+      end
+      if (c == "#") break;
+    end
+  endfunction
+
+  function automatic bit case_hex(input string text, output longint value);
+    value = 0;
+    if (text.len() == 0 || text.len() > 15) return 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      byte c = text.getc(i);
+      if (c >= "0" && c <= "9") value = value * 16 + longint'(c) - longint'("0");
+      else if (c >= "a" && c <= "f") value = value * 16 + longint'(c) - longint'("a") + 10;
+      else return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Every line must parse, so that a damaged file fails instead of running short.
+  task automatic read_case_file(input string path, input bit expect_file);
+    int     file;
+    int     number = 0;
+    string  line;
+    string  words[$];
+    longint value[3];
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      number++;
+      case_split(line, words);
+      if (words.size() == 0) continue;
+      if (!expect_file && words[0] == "W" && words.size() == 3) continue;
+      if (!expect_file && words[0] == "F" && words.size() == 5 && case_hex(words[1], value[0]) && value[0] < 8
+          && case_hex(words[2], value[1]) && words[3].len() == 1 && words[3].getc(0) inside {"G", "B", "E", "S"}
+          && words[4].len() % 2 == 0) begin
+        case_frame frame = new();
+        frame.gap = value[1];
+        frame.kind = words[3].getc(0);
+        for (int i = 0; i < words[4].len(); i += 2) begin
+          if (!case_hex(words[4].substr(i, i + 1), value[2])) fail($sformatf("%s:%0d: bad frame bytes", path, number));
+          frame.bytes.push_back(8'(value[2]));
+        end
+        case_frames[int'(value[0])].push_back(frame);
+      end else if (!expect_file && words[0] == "O" && words.size() == 5 && case_hex(words[1], value[0]) && value[0] < 8
+                   && (words[2] == "L" || words[2] == "R") && case_hex(words[3], value[1]) && case_hex(words[4], value[2])
+                   && value[2] > value[1]) begin
+        int port = int'(value[0]);
+        if (case_outage_kind[port] != 0) fail($sformatf("%s:%0d: a second outage on port %0d", path, number, port));
+        case_outage_kind[port] = words[2].getc(0);
+        case_outage_stop[port] = value[1];
+        case_outage_back[port] = value[2];
+      end else if (expect_file && words[0] inside {"E", "X"}) begin
+        continue;
+      end else if (expect_file && words[0] == "C" && words.size() == 3 && case_hex(words[2], value[1])) begin
+        int index = words[1].atoi();
+        if (index >= 16 * case_port && index < 16 * case_port + 8) begin
+          case_counter[index - 16 * case_port] = 64'(value[1]);
+          case_counter_given[index - 16 * case_port] = 1'b1;
+        end
+      end else begin
+        fail($sformatf("%s:%0d: cannot parse %s", path, number, line));
+      end
+    end
+    $fclose(file);
+  endtask
+
+  // One byte time on the wire. A lost RXC stops after the byte driven at the stop time, so
+  // that byte and the rest of its frame are never received.
+  task automatic case_byte(input logic dv, input logic er, input logic [7:0] value, output bit stopped);
+    byte    kind = case_outage_kind[case_port];
+    longint rxc_off = case_outage_back[case_port] - RECOVER_BYTES - case_outage_stop[case_port];
+    stopped = kind == "L" && case_now == case_outage_stop[case_port];
+    if (stopped) rx_pause = 8.0 * real'(rxc_off);
+    rx_drive(dv, er, value);
+    case_now += stopped ? 1 + rxc_off : 1;
+    if (kind == "R" && case_now == case_outage_stop[case_port]) rx_arst_n = 1'b0;
+    if (kind == "R" && case_now == case_outage_back[case_port]) rx_arst_n = 1'b1;
+  endtask
+
+  task automatic case_check(input int index, input int observed, input string what);
+    if (!case_counter_given[index]) fail($sformatf("case: counter %0d missing from the expect file", 16 * case_port + index));
+    else if (case_counter[index] != 64'(observed))
+      fail($sformatf("case: port %0d %s: %0d in the port buffer view, %0d in the model", case_port, what, observed,
+                     case_counter[index]));
+  endtask
+
+  task automatic test_case();
+    string  path;
+    longint clock = 0;
+    longint start;
+    bit     stopped;
+    if (!$value$plusargs("case=%s", path)) begin
+      fail("no +case given");
+      return;
+    end
+    read_case_file(path, 1'b0);
+    if (!$value$plusargs("port=%d", case_port))
+      for (int port = 7; port >= 0; port--) if (case_outage_kind[port] != 0) case_port = port;
+    if (case_port < 0 || case_port > 7) begin
+      fail("no port with an outage in the case and no +port given");
+      return;
+    end
+    read_case_file({path.substr(0, path.len() - 6), ".expect"}, 1'b1);
+    $display("%s: port %0d, %0d frames, outage %s from byte %0d to %0d", test_name, case_port,
+             case_frames[case_port].size(), case_outage_kind[case_port] == 0 ? string'("none") : string'(case_outage_kind[case_port]),
+             case_outage_stop[case_port], case_outage_back[case_port]);
+    rx_drift = 1'b1;
+    loop = 1'b0;
+
+    foreach (case_frames[case_port][i]) begin
+      case_frame   frame = case_frames[case_port][i];
+      frame_record record = new();
+      logic [7:0]  on_wire[$];
+      logic [31:0] fcs;
+      int          length = frame.bytes.size();
+
+      // expected delivery, optional where the outage may reach the frame
+      start = clock + frame.gap;
+      clock = start + 12 + longint'(length);
+      record.id = next_id++;
+      record.bytes = frame.bytes;
+      while (record.bytes.size() > MAX_FRAME) void'(record.bytes.pop_back());
+      record.fcs_err = frame.kind == "B";
+      record.rx_err = frame.kind == "E";
+      record.fcs_any = frame.kind == "E" || length > MAX_FRAME;
+      record.len_err = length + 4 < 64 || length > MAX_FRAME;
+      record.optional = case_outage_kind[case_port] != 0
+                        && start < case_outage_back[case_port] + RELEASE_SPREAD
+                        && clock > case_outage_stop[case_port] - OUTAGE_MARGIN;
+      if (case_now > start) fail($sformatf("case: frame %0d of port %0d starts before RXC is back", i, case_port));
+      rx_expected.push_back(record);
+
+      // wire
+      fcs = fcs_of(frame.bytes);
+      if (frame.kind == "B") fcs ^= 32'h0000_0100;
+      on_wire = frame.bytes;
+      for (int k = 0; k < 4; k++) on_wire.push_back(fcs[8 * k +: 8]);
+      while (case_now < start) case_byte(1'b0, 1'b0, 8'h00, stopped);
+      stopped = 1'b0;
+      for (int k = 0; k < 8 && !stopped; k++) case_byte(1'b1, 1'b0, k == 7 ? 8'hD5 : 8'h55, stopped);
+      foreach (on_wire[k]) begin
+        if (stopped) break;
+        case_byte(1'b1, frame.kind == "E" && k == length / 2, on_wire[k], stopped);
+      end
+    end
+    while (case_now < clock + 2000) case_byte(1'b0, 1'b0, 8'h00, stopped);
+    drain(400.0);
+
+    $display("%s: port buffer view: %0d frames of %0d bytes, %0d FCS, %0d length and %0d receive errors, %0d clock losses",
+             test_name, good_frames, good_bytes, fcs_errors, length_errors, receive_errors, clock_losses);
+    case_check(0, good_frames, "received frames");
+    case_check(1, good_bytes, "received bytes");
+    case_check(2, fcs_errors, "FCS errors");
+    case_check(3, length_errors, "length errors");
+    case_check(4, receive_errors, "receive errors");
+    case_check(6, clock_losses, "clock losses");
   endtask
 
   // SCENARIOS
@@ -1046,10 +1499,382 @@ module tb_mac;
     wait_us(60.0);
   endtask
 
+
+  // TEST MODE SCENARIOS
+  // Runs of the source are looped back to the receive side, whose checker
+  // must count every frame good. Gaps inside the first run must be 12 bytes.
+  // Runs 4 and 5 come back with a bad FCS, as at a failing calibration tap,
+  // and the runs after them must still count good from their first frame.
+  task automatic test_source();
+    int counts[]  = '{5, 3, 2, 4, 3, 2, 6};
+    int lengths[] = '{64, 65, 1518, 127, 64, 64, 64};
+    int sent;
+    int good = 0;
+    int bad = 0;
+    loop = 1'b0;
+    load_model_frames();
+    source_loop  = 1'b1;
+    rx_test_mode = 1'b1;
+    tx_test_mode = 1'b1;
+    foreach (counts[i]) begin
+      rx_test_length = 11'(lengths[i]);
+      wait_us(0.2);
+      source_start(counts[i], lengths[i]);
+      if (i == 0) begin
+        wait (source_frames == 1);
+        gap_window = 1'b1;
+      end
+      source_wait(50.0, sent);
+      gap_window = 1'b0;
+      if (sent != counts[i]) fail($sformatf("source: run %0d sent %0d frames, %0d asked", i, sent, counts[i]));
+      loop_wait();
+      if (loop_kind == "B") bad += counts[i];
+      else good += counts[i];
+      settle_counts(good, bad, 0, $sformatf("checker after run %0d", i));
+      loop_kind = i == 3 || i == 4 ? "B" : "G";
+    end
+    if (min_gap != 12 || max_gap != 12) fail($sformatf("source: gaps from %0d to %0d bytes in a run", min_gap, max_gap));
+    if (done_flips != counts.size()) fail($sformatf("source: done moved %0d times for %0d runs", done_flips, counts.size()));
+    $display("%s: %0d test frames sent, %0d counted good, sequence now %0d", test_name, source_frames, good_count,
+             source_sequence);
+  endtask
+
+  // Eight FIFO frames with their tokens and a run of twelve test frames must
+  // alternate until the FIFO is empty.
+  task automatic test_interleave();
+    string want = "";
+    int sent;
+    loop = 1'b0;
+    write_hold = 1'b1;
+    load_model_frames();
+    for (int i = 0; i < 8; i++) begin
+      frame_record frame = make_frame(60 + 40 * i);
+      tx_expected.push_back(frame);
+      write_words(frame, 0, (frame.bytes.size() + 7) / 8 - 1, 1'b0);
+    end
+    tx_test_mode = 1'b1;
+    wait_us(0.2);
+    repeat (8) give_token();
+    source_start(12, 64);
+    source_wait(100.0, sent);
+    if (sent != 12) fail($sformatf("source: %0d frames sent, 12 asked", sent));
+    repeat (8) want = {want, "FT"};
+    want = {want, "TTTT"};
+    if (wire_kinds != want) fail($sformatf("tx: frames left as %s, %s expected", wire_kinds, want));
+    $display("%s: wire order %s", test_name, wire_kinds);
+    write_hold = 1'b0;
+  endtask
+
+  // The test bit changes in mid-frame on the transmit side, a start comes with
+  // the bit clear, and both tx resets hit a test frame.
+  task automatic test_tx_mode();
+    frame_record frame;
+    int sent;
+    int runs = 0;
+    loop = 1'b0;
+    load_model_frames();
+
+    // set during a FIFO frame
+    frame = make_frame(1500);
+    frame.token_with_first = 1'b1;
+    tx_pending.push_back(frame);
+    wait (in_frame && wire_count == 300);
+    tx_test_mode = 1'b1;
+    source_start(3, 100);
+    source_wait(30.0, sent);
+    runs++;
+    if (sent != 3 || wire_kinds != "FTTT")
+      fail($sformatf("tx: %0d test frames after the FIFO frame, wire order %s", sent, wire_kinds));
+
+    // cleared during the second frame of a run
+    source_start(10, 1518);
+    wait (source_frames == 4);
+    wait (in_frame && wire_count == 600);
+    tx_test_mode = 1'b0;
+    source_wait(50.0, sent);
+    runs++;
+    if (sent != 2) fail($sformatf("source: %0d frames after the test bit was cleared in the second, 2 expected", sent));
+
+    // started with the bit clear
+    source_start(4, 64);
+    source_wait(5.0, sent);
+    runs++;
+    if (sent != 0) fail($sformatf("source: %0d frames sent with the test bit clear", sent));
+
+    // pipe-side reset of the TX FIFO
+    tx_test_mode = 1'b1;
+    source_start(3, 1518);
+    wait (in_frame && wire_count == 500);
+    tx_pipe_rst_n = 1'b0;
+    wait_us(1.0);
+    @(posedge pipe_clk);
+    #(0.5);
+    tx_pipe_rst_n = 1'b1;
+    source_wait(60.0, sent);
+    runs++;
+    if (sent != 3 || source_cuts != 0) fail($sformatf("source: %0d frames, %0d cut, around a pipe-side reset", sent, source_cuts));
+
+    // tx reset in mid-run
+    source_cut_allowed = 1'b1;
+    source_start(5, 1518);
+    wait (source_frames == 9);
+    wait (in_frame && wire_count == 500);
+    tx_rst_n = 1'b0;
+    wait_us(1.0);
+    @(posedge tx_clk);
+    #(0.5);
+    tx_rst_n = 1'b1;
+    source_wait(60.0, sent);
+    runs++;
+    if (sent != 2 || source_cuts != 1) fail($sformatf("source: %0d frames, %0d cut, around a tx reset", sent, source_cuts));
+    source_cut_allowed = 1'b0;
+    wait_us(2.0);
+    source_start(2, 64);
+    source_wait(10.0, sent);
+    runs++;
+    if (sent != 2) fail($sformatf("source: %0d frames after the tx reset, 2 expected", sent));
+
+    if (done_flips != runs) fail($sformatf("source: done moved %0d times for %0d runs", done_flips, runs));
+    $display("%s: %0d test frames, %0d cut, %0d runs, wire order %s", test_name, source_frames, source_cuts, runs,
+             wire_kinds);
+  endtask
+
+  // Frames and outcomes of the model's test_checker.vec, one at a time.
+  task automatic test_vectors();
+    int    file;
+    string line;
+    string text;
+    string kind;
+    string outcome;
+    int    test, drop, length, gap;
+    int    good, bad, drops;
+    int    frames = 0;
+    bit    totals = 1'b0;
+    logic [7:0] bytes[$];
+
+    loop = 1'b0;
+    file = $fopen({vector_dir, "/test_checker.vec"}, "r");
+    if (file == 0) begin
+      fail({"cannot open ", vector_dir, "/test_checker.vec"});
+      return;
+    end
+    while ($fgets(line, file)) begin
+      if (line.len() == 0 || line[0] == "#" || line[0] == "\n") continue;
+      if (line[0] == "M" && $sscanf(line, "M %h %h %h", test, drop, length) == 3) begin
+        rx_test_mode   = test[0];
+        rx_drop_mode   = drop[0];
+        rx_test_length = 11'(length);
+        rx_idle(8);
+      end else if (line[0] == "R" && $sscanf(line, "R %h %s %s %s", gap, kind, outcome, text) == 4) begin
+        good  = good_count + (outcome == "G" ? 1 : 0);
+        bad   = bad_count + (outcome == "B" ? 1 : 0);
+        drops = drop_count + (outcome == "D" ? 1 : 0);
+        hex_bytes(text, bytes);
+        if (outcome == "P") begin
+          frame_record frame = new();
+          frame.id = next_id++;
+          frame.bytes = bytes;
+          rx_send(frame, kind[0], gap, 7);
+        end else begin
+          rx_send_held(bytes, kind[0], gap);
+        end
+        frames++;
+        settle_counts(good, bad, drops, $sformatf("vector frame %0d (kind %s, outcome %s)", frames, kind, outcome));
+      end else if (line[0] == "C" && $sscanf(line, "C %h %h %h", good, bad, drops) == 3) begin
+        expect_counts(good, bad, drops, "totals of test_checker.vec");
+        totals = 1'b1;
+      end else begin
+        fail({"test_checker.vec: line not understood: ", line});
+      end
+    end
+    $fclose(file);
+    if (!totals) fail("test_checker.vec has no totals");
+    $display("%s: %0d vector frames, good %0d bad %0d drops %0d", test_name, frames, good_count, bad_count, drop_count);
+  endtask
+
+  // The checker and the drop while the port is disabled and while the pipe
+  // side of its FIFO is held in reset.
+  task automatic test_idle();
+    loop = 1'b0;
+    load_model_frames();
+    rx_enable      = 1'b0;
+    rx_test_mode   = 1'b1;
+    rx_test_length = 11'd64;
+    rx_idle(8);
+    for (int i = 0; i < 4; i++) rx_send_test(i, 64);
+    rx_send_test(4, 64, "B");
+    settle_counts(4, 1, 0, "disabled port");
+
+    rx_pipe_rst_n = 1'b0;
+    rx_enable = 1'b1;
+    for (int i = 4; i < 8; i++) rx_send_test(i, 64);
+    rx_send_test(8, 64, "E");
+    settle_counts(8, 2, 0, "pipe side in reset");
+
+    rx_test_mode = 1'b0;
+    rx_drop_mode = 1'b1;
+    rx_idle(8);
+    repeat (3) rx_send_plain(mixed_length());
+    rx_enable = 1'b0;
+    repeat (2) rx_send_plain(mixed_length());
+    settle_counts(8, 2, 5, "drops with the pipe side in reset");
+
+    @(posedge pipe_clk);
+    #(0.5);
+    rx_pipe_rst_n = 1'b1;
+    rx_drop_mode = 1'b0;
+    rx_enable = 1'b1;
+    rx_idle(20);
+    send_mixed(10, 12);
+    settle_counts(8, 2, 5, "after the pipe-side reset");
+  endtask
+
+  // Every frame of the port counts one drop while the paired port tests,
+  // whatever its kind and whether or not the port is enabled.
+  task automatic test_drop();
+    int drops = 0;
+    loop = 1'b0;
+    load_model_frames();
+    rx_drop_mode = 1'b1;
+    rx_idle(8);
+    repeat (20) begin
+      int pick = $urandom_range(4);
+      rx_send_plain(pick == 0 ? 30 + $urandom_range(29) : pick == 1 ? 1523 + $urandom_range(200) : mixed_length(),
+                    pick == 2 ? "B" : pick == 3 ? "E" : "G", 1 + $urandom_range(11));
+      drops++;
+    end
+    settle_counts(0, 0, drops, "enabled port");
+    rx_enable = 1'b0;
+    repeat (5) begin
+      rx_send_plain(mixed_length());
+      drops++;
+    end
+    settle_counts(0, 0, drops, "disabled port");
+
+    rx_enable = 1'b1;
+    rx_drop_mode = 1'b0;
+    rx_idle(8);
+    send_mixed(10, 12);
+    settle_counts(0, 0, drops, "after the drop");
+
+    // the port's own test mode comes first
+    rx_test_mode   = 1'b1;
+    rx_drop_mode   = 1'b1;
+    rx_test_length = 11'd64;
+    rx_idle(8);
+    for (int i = 0; i < 3; i++) rx_send_test(i, 64);
+    settle_counts(3, 0, drops, "test and drop modes together");
+    rx_test_mode = 1'b0;
+    rx_drop_mode = 1'b0;
+    rx_idle(8);
+    send_mixed(5, 12);
+  endtask
+
+  // Test and drop bits set and cleared while a frame arrives. The frame in
+  // flight keeps the mode of its SFD.
+  task automatic change_at(input int at_byte, input bit drop, input logic value, input frame_record frame,
+                           input bit deliver);
+    rx_mark = 1'b0;
+    rx_mark_byte = at_byte;
+    fork
+      rx_send(frame, "G", 12, 7, -1, 0.0, 1'b0, deliver);
+      begin
+        wait (rx_mark);
+        if (drop) rx_drop_mode = value;
+        else rx_test_mode = value;
+      end
+    join
+    rx_mark_byte = -1;
+    rx_mark = 1'b0;
+  endtask
+
+  task automatic test_rx_mode();
+    frame_record frame;
+    loop = 1'b0;
+    load_model_frames();
+    rx_test_length = 11'd1518;
+
+    // set while an ordinary frame arrives
+    change_at(400, 1'b0, 1'b1, make_frame(1000), 1'b1);
+    for (int i = 0; i < 2; i++) rx_send_test(i, 1518);
+    settle_counts(2, 0, 0, "test bit set in mid-frame");
+
+    // cleared while a test frame arrives
+    frame = new();
+    frame.id = next_id++;
+    test_frame_data(SOURCE_PORT, 2, 1518, frame.bytes);
+    change_at(400, 1'b0, 1'b0, frame, 1'b0);
+    send_mixed(2, 12);
+    settle_counts(3, 0, 0, "test bit cleared in mid-frame");
+
+    // drop bit cleared, then set, in mid-frame
+    rx_drop_mode = 1'b1;
+    rx_idle(8);
+    change_at(400, 1'b1, 1'b0, make_frame(1000), 1'b0);
+    send_mixed(2, 12);
+    settle_counts(3, 0, 1, "drop bit cleared in mid-frame");
+    change_at(400, 1'b1, 1'b1, make_frame(1000), 1'b1);
+    rx_send_plain(200);
+    settle_counts(3, 0, 2, "drop bit set in mid-frame");
+    rx_drop_mode = 1'b0;
+    rx_idle(8);
+    send_mixed(5, 12);
+  endtask
+
+  // A test frame cut by a receive-clock loss, and another by an rx reset,
+  // counts nothing.
+  task automatic test_rx_loss();
+    loop = 1'b0;
+    load_model_frames();
+    rx_test_mode   = 1'b1;
+    rx_test_length = 11'd1518;
+    rx_idle(8);
+    for (int i = 0; i < 2; i++) rx_send_test(i, 1518);
+    settle_counts(2, 0, 0, "before the clock loss");
+
+    begin
+      logic [7:0] bytes[$];
+      test_frame_data(SOURCE_PORT, 2, 1518, bytes);
+      rx_send_held(bytes, "G", 12, 600, 3000.0);
+    end
+    while (lost_rises == 0 || rx_lost) rx_idle(100);
+    rx_idle(100);
+    settle_counts(2, 0, 0, "test frame cut by a clock loss");
+    if (lost_rises != 1) fail($sformatf("rx_lost rose %0d times, once expected", lost_rises));
+
+    // the checker restarts after an rx reset, so the cut sequence can come again
+    for (int i = 2; i < 4; i++) rx_send_test(i, 1518);
+    settle_counts(4, 0, 0, "after the clock loss");
+
+    begin
+      frame_record frame = new();
+      frame.id = next_id++;
+      test_frame_data(SOURCE_PORT, 4, 1518, frame.bytes);
+      rx_mark = 1'b0;
+      rx_mark_byte = 400;
+      fork
+        rx_send(frame, "G", 12, 7, -1, 0.0, 1'b0, 1'b0);
+        begin
+          wait (rx_mark);
+          #(1.7);
+          rx_arst_n = 1'b0;
+        end
+      join
+      rx_mark_byte = -1;
+      rx_idle(20);
+      rx_arst_n = 1'b1;
+      rx_idle(20);
+    end
+    settle_counts(4, 0, 0, "test frame cut by an rx reset");
+    for (int i = 4; i < 6; i++) rx_send_test(i, 1518);
+    settle_counts(6, 0, 0, "after the rx reset");
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "frames";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    void'($value$plusargs("vectors=%s", vector_dir));
     start_up();
     settle();
     case (test_name)
@@ -1067,6 +1892,15 @@ module tb_mac;
       "pad":            test_pad();
       "back_to_back":   test_back_to_back();
       "fill":           test_fill();
+      "test_source":    test_source();
+      "test_interleave": test_interleave();
+      "test_tx_mode":   test_tx_mode();
+      "test_vectors":   test_vectors();
+      "test_idle":      test_idle();
+      "test_drop":      test_drop();
+      "test_rx_mode":   test_rx_mode();
+      "test_rx_loss":   test_rx_loss();
+      "case":           test_case();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     drain(400.0);

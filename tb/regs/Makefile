@@ -2,12 +2,19 @@ ROOT  := $(abspath ../..)
 BUILD ?= $(ROOT)/build/tb_regs
 
 STATS_TESTS := counters clear clear_scan bus_and_reset carry decode clear_flavor clear_read
-UNIT_TESTS  := registers cut_transfer bridge watchdog kicks reload reload_busy reload_stuck flash mdio phy_reset
-RUNS := $(addprefix statistics.,$(STATS_TESTS)) $(addprefix reg_unit.,$(UNIT_TESTS))
+UNIT_TESTS  := registers cut_transfer bridge watchdog kicks reload reload_busy reload_stuck flash mdio phy_reset \
+               source delay
+STEPPER_TESTS := steps saturation round_robin write_busy load_busy reset
+BRIDGE_TESTS := window release
+RUNS := $(addprefix statistics.,$(STATS_TESTS)) $(addprefix reg_unit.,$(UNIT_TESTS)) \
+        $(addprefix delay_stepper.,$(STEPPER_TESTS)) $(addprefix reg_bridge.,$(BRIDGE_TESTS))
 
 STATS_RTL := $(ROOT)/rtl/csid_pkg.sv $(ROOT)/rtl/common/bus_stage.sv $(ROOT)/rtl/stats/statistics.sv
 UNIT_RTL  := $(ROOT)/rtl/csid_pkg.sv $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) \
              $(ROOT)/rtl/regs/reg_unit.sv $(filter-out %/reg_unit.sv,$(sort $(wildcard $(ROOT)/rtl/regs/*.sv)))
+STEPPER_RTL := $(ROOT)/rtl/csid_pkg.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/regs/delay_stepper.sv \
+               $(ROOT)/tb/models/DELAYF.v
+BRIDGE_RTL := $(ROOT)/rtl/csid_pkg.sv $(ROOT)/rtl/regs/reg_bridge.sv
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style
 LINT_FLAGS := --lint-only -Wall --timing --timescale 1ns/1ps -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-INITIALDLY \
@@ -29,8 +36,8 @@ long: build
 	$(MAKE) --no-print-directory run-statistics.wide
 
 # A failed build leaves no simulator, so its tests count as failed. BENCHES=statistics
-# with UNIT_TESTS= builds and runs the statistics bench alone, for planted faults.
-BENCHES ?= statistics reg_unit
+# with UNIT_TESTS= STEPPER_TESTS= builds and runs the statistics bench alone, for planted faults.
+BENCHES ?= statistics reg_unit delay_stepper reg_bridge
 
 build:
 	mkdir -p $(BUILD)
@@ -41,6 +48,14 @@ build:
 	  test -f $(ROOT)/rtl/regs/reg_unit.sv && \
 	  verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/reg_unit --top-module tb_reg_unit $(UNIT_RTL) \
 	    tb_reg_unit.sv > $(BUILD)/reg_unit.log 2>&1 || tail -30 $(BUILD)/reg_unit.log; fi
+	-if test -n "$(filter delay_stepper,$(BENCHES))"; then \
+	  test -f $(ROOT)/rtl/regs/delay_stepper.sv && \
+	  verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/delay_stepper --top-module tb_delay_stepper $(STEPPER_RTL) \
+	    tb_delay_stepper.sv > $(BUILD)/delay_stepper.log 2>&1 || tail -30 $(BUILD)/delay_stepper.log; fi
+	-if test -n "$(filter reg_bridge,$(BENCHES))"; then \
+	  test -f $(ROOT)/rtl/regs/reg_bridge.sv && \
+	  verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/reg_bridge --top-module tb_reg_bridge $(BRIDGE_RTL) \
+	    tb_reg_bridge.sv > $(BUILD)/reg_bridge.log 2>&1 || tail -30 $(BUILD)/reg_bridge.log; fi
 
 $(addprefix run-,$(RUNS) statistics.wide): run-%:
 	@bench=$(word 1,$(subst ., ,$*)); test=$(word 2,$(subst ., ,$*)); \
@@ -52,9 +67,11 @@ $(addprefix run-,$(RUNS) statistics.wide): run-%:
 lint:
 	verilator $(LINT_FLAGS) --top-module tb_statistics lint.vlt $(STATS_RTL) tb_statistics.sv
 	verilator $(LINT_FLAGS) --top-module tb_reg_unit lint.vlt $(UNIT_RTL) tb_reg_unit.sv
+	verilator $(LINT_FLAGS) --top-module tb_delay_stepper lint.vlt $(STEPPER_RTL) tb_delay_stepper.sv
+	verilator $(LINT_FLAGS) --top-module tb_reg_bridge lint.vlt $(BRIDGE_RTL) tb_reg_bridge.sv
 
 # LINE COVERAGE
-# The runs of all without the long one. Both benches end with $finish on a failure too,
+# The runs of all without the long one. Every bench ends with $finish on a failure too,
 # so every run writes its data.
 COV_BUILD := $(ROOT)/build/cov_regs
 COV_JOBS  ?= 2
@@ -68,6 +85,12 @@ coverage:
 	verilator $(VERILATOR_FLAGS) --coverage-line -j $(COV_JOBS) --build-jobs $(COV_JOBS) -Mdir $(COV_BUILD)/reg_unit \
 	  --top-module tb_reg_unit $(UNIT_RTL) tb_reg_unit.sv > $(COV_BUILD)/reg_unit.log 2>&1 \
 	  || (tail -30 $(COV_BUILD)/reg_unit.log; exit 1)
+	verilator $(VERILATOR_FLAGS) --coverage-line -j $(COV_JOBS) --build-jobs $(COV_JOBS) -Mdir $(COV_BUILD)/delay_stepper \
+	  --top-module tb_delay_stepper $(STEPPER_RTL) tb_delay_stepper.sv > $(COV_BUILD)/delay_stepper.log 2>&1 \
+	  || (tail -30 $(COV_BUILD)/delay_stepper.log; exit 1)
+	verilator $(VERILATOR_FLAGS) --coverage-line -j $(COV_JOBS) --build-jobs $(COV_JOBS) -Mdir $(COV_BUILD)/reg_bridge \
+	  --top-module tb_reg_bridge $(BRIDGE_RTL) tb_reg_bridge.sv > $(COV_BUILD)/reg_bridge.log 2>&1 \
+	  || (tail -30 $(COV_BUILD)/reg_bridge.log; exit 1)
 	@pass=0; fail=0; \
 	for run in $(RUNS); do \
 	  bench=$${run%%.*}; test=$${run#*.}; \

@@ -58,6 +58,15 @@ module tb_reg_unit;
   logic [31:0] bus_wdata;
   logic        bus_ack = 1'b0;
   logic [31:0] bus_rdata = '0;
+  logic [7:0]  test_mode;
+  logic [10:0] test_length [8];
+  logic [15:0] test_count [8];
+  logic [7:0]  test_start;
+  logic [7:0]  test_done;
+  logic [7:0]  delay_loadn;
+  logic [7:0]  delay_move;
+  logic [7:0]  delay_direction;
+  logic [7:0]  delay_cflag = 8'h00;
 
   reg_unit #(
     .GOLDEN                (1'b0),
@@ -88,6 +97,15 @@ module tb_reg_unit;
     .stats_soft_reset  (stats_soft_reset),
     .rx_soft_reset     (rx_soft_reset),
     .rx_enable         (rx_enable),
+    .test_mode         (test_mode),
+    .test_length       (test_length),
+    .test_count        (test_count),
+    .test_start        (test_start),
+    .test_done         (test_done),
+    .delay_loadn       (delay_loadn),
+    .delay_move        (delay_move),
+    .delay_direction   (delay_direction),
+    .delay_cflag       (delay_cflag),
     .phy_front_reset_n (phy_front_reset_n),
     .phy_host_reset_n  (phy_host_reset_n),
     .phy_front_int_n   (phy_front_int_n),
@@ -509,6 +527,81 @@ module tb_reg_unit;
   end
   always @(posedge reload_n) if (rst_n) reload_rose = $realtime;
 
+  // TEST SOURCE STAND-IN
+  // The tx side of each port takes the start toggle and the test bit through two flops
+  // of a 125 MHz clock, runs for four cycles a frame and answers with its done toggle.
+  // Clearing the test bit ends a run at once.
+  localparam int CYCLES_PER_FRAME = 4;
+
+  logic tx_clk = 1'b0;
+  always #4.0 tx_clk = ~tx_clk;
+
+  int      source_runs [8];
+  int      source_count [8];
+  int      source_length [8];
+  realtime fields_changed [8];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_source
+    logic [1:0] start_sync = '0;
+    logic [1:0] mode_sync = '0;
+    logic       start_seen = 1'b0;
+    logic       done = 1'b0;
+    logic       running = 1'b0;
+    int         cycles_left = 0;
+
+    initial begin
+      source_runs[p]    = 0;
+      fields_changed[p] = 0.0;
+    end
+
+    always @(posedge tx_clk) begin
+      start_sync <= {start_sync[0], test_start[p]};
+      mode_sync  <= {mode_sync[0], test_mode[p]};
+      if (!running && start_sync[1] != start_seen) begin
+        start_seen       <= start_sync[1];
+        running          <= 1'b1;
+        cycles_left      <= CYCLES_PER_FRAME * int'(test_count[p]);
+        source_runs[p]   <= source_runs[p] + 1;
+        source_count[p]  <= int'(test_count[p]);
+        source_length[p] <= int'(test_length[p]);
+      end else if (running) begin
+        if (!mode_sync[1] || cycles_left <= 1) begin
+          running <= 1'b0;
+          done    <= !done;
+        end else
+          cycles_left <= cycles_left - 1;
+      end
+    end
+
+    assign test_done[p] = done;
+
+    // The held fields may move only while the port is idle, and at least one register
+    // cycle before its start toggle.
+    always @(test_count[p] or test_length[p]) if (rst_n) begin
+      fields_changed[p] = $realtime;
+      if (test_start[p] !== done)
+        fail($sformatf("port %0d: held fields changed to %0d, %0d during a run", p, test_count[p], test_length[p]));
+    end
+
+    always @(test_start[p]) if (rst_n)
+      if ($realtime - fields_changed[p] < 40.0)
+        fail($sformatf("port %0d: start toggle %.0f ns after the held fields moved", p,
+                       $realtime - fields_changed[p]));
+  end
+
+  // DELAY CONTROL COUNTS
+  int move_pulses [8];
+  int load_pulses [8];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_delay
+    initial begin
+      move_pulses[p] = 0;
+      load_pulses[p] = 0;
+    end
+    always @(posedge delay_move[p]) if (rst_n) move_pulses[p]++;
+    always @(negedge delay_loadn[p]) if (rst_n) load_pulses[p]++;
+  end
+
   // COMMON TASKS
   task automatic wait_us(input real microseconds);
     #(microseconds * 1000.0);
@@ -545,7 +638,7 @@ module tb_reg_unit;
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] patterns[] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h1234_5678, 32'h8000_0001};
-    logic [15:0] unmapped[] = '{16'h0024, 16'h0038, 16'h006C, 16'h00FC, 16'h0200, 16'h0FFC, 16'h5000, 16'hFFFC};
+    logic [15:0] unmapped[] = '{16'h0028, 16'h0038, 16'h0082, 16'h00C0, 16'h006C, 16'h00FC, 16'h0200, 16'h0FFC, 16'h5000, 16'hFFFC};
 
     spi_hold = 1'b1;
     expect_read(REG_ID, ID_VALUE, "ID");
@@ -933,6 +1026,165 @@ module tb_reg_unit;
     if (!phy_host_reset_n) fail("host PHY reset not released");
   endtask
 
+  // REG_TEST_MODE and REG_TEST_SOURCE with the start and done toggles.
+  function automatic logic [31:0] source_word(input bit start, input int length, input int count);
+    return {start, 4'd0, 11'(length), 16'(count)};
+  endfunction
+
+  task automatic wait_source_idle(input int port, input real limit_us);
+    logic [31:0] value;
+    realtime started;
+    started = $realtime;
+    do read(REG_TEST_SOURCE + 16'(4 * port), value);
+    while (value[31] && $realtime - started < limit_us * 1000.0);
+    if (value[31]) fail($sformatf("port %0d source still busy after %.0f us", port, limit_us));
+  endtask
+
+  task automatic test_source();
+    logic [31:0] value;
+    logic [7:0]  starts;
+    int          bad_lengths[] = '{63, 1519, 2047, 0, 1000};
+    int          bad_counts[]  = '{5, 5, 5, 5, 0};
+    spi_hold = 1'b1;
+
+    // reset values
+    expect_read(REG_TEST_MODE, 32'd0, "TEST_MODE reset");
+    if (test_mode !== 8'h00) fail($sformatf("test_mode %h after reset", test_mode));
+    for (int p = 0; p < PORTS; p++) expect_read(REG_TEST_SOURCE + 16'(4 * p), 32'd0, "TEST_SOURCE reset");
+    if (test_start !== 8'h00) fail($sformatf("test_start %h after reset", test_start));
+
+    write(REG_TEST_MODE, 32'hFFFF_FF5A);
+    expect_read(REG_TEST_MODE, 32'h0000_005A, "TEST_MODE");
+    if (test_mode !== 8'h5A) fail($sformatf("test_mode %h", test_mode));
+    write(REG_TEST_MODE, 32'h0000_00FF);
+
+    // fields without a start
+    write(REG_TEST_SOURCE + 16'h8, source_word(1'b0, 100, 3));
+    expect_read(REG_TEST_SOURCE + 16'h8, source_word(1'b0, 100, 3), "fields without a start");
+    if (test_count[2] !== 16'd3 || test_length[2] !== 11'd100) fail("held fields do not follow the write");
+    if (test_start !== 8'h00 || source_runs[2] != 0) fail("a write without bit 31 started the source");
+
+    // accepted start, then a start and a plain write while busy
+    clear_error();
+    write(REG_TEST_SOURCE + 16'h8, source_word(1'b1, 64, 20000));
+    expect_read(REG_TEST_SOURCE + 16'h8, 32'h8000_0000 | source_word(1'b0, 64, 20000), "busy after a start");
+    expect_status(3'b000, "accepted start");
+    if (test_start !== 8'h04) fail($sformatf("test_start %h after one start of port 2", test_start));
+    write(REG_TEST_SOURCE + 16'h8, source_word(1'b1, 1518, 5));
+    expect_status(3'b000, "start while busy");
+    write(REG_TEST_SOURCE + 16'h8, source_word(1'b1, 10, 0));
+    expect_status(3'b000, "bad start while busy");
+    write(REG_TEST_SOURCE + 16'h8, source_word(1'b0, 200, 7));
+    expect_read(REG_TEST_SOURCE + 16'h8, 32'h8000_0000 | source_word(1'b0, 64, 20000), "fields after writes while busy");
+    expect_read(REG_ERROR, 32'd0, "ERROR after writes while busy");
+    if (test_start !== 8'h04) fail("a start while busy moved the toggle");
+    wait_source_idle(2, 1000.0);
+    expect_read(REG_TEST_SOURCE + 16'h8, 32'h4000_0000 | source_word(1'b0, 64, 20000), "done");
+    if (source_runs[2] != 1 || source_count[2] != 20000 || source_length[2] != 64)
+      fail($sformatf("tx side ran %0d times, last with N %0d and length %0d", source_runs[2], source_count[2],
+                     source_length[2]));
+
+    // refused starts leave everything as it was
+    foreach (bad_lengths[i]) begin
+      clear_error();
+      write(REG_TEST_SOURCE + 16'h8, source_word(1'b1, bad_lengths[i], bad_counts[i]));
+      expect_status(3'b100, $sformatf("start with length %0d and N %0d", bad_lengths[i], bad_counts[i]));
+      expect_read(REG_ERROR, 32'h4, "ERROR after a refused start");
+      expect_read(REG_TEST_SOURCE + 16'h8, 32'h4000_0000 | source_word(1'b0, 64, 20000), "fields after a refused start");
+    end
+    tx_in_reset = 1'b1;
+    #(200.0);
+    clear_error();
+    write(REG_TEST_SOURCE + 16'h8, source_word(1'b1, 64, 5));
+    expect_status(3'b100, "start with the tx domain in reset");
+    tx_in_reset = 1'b0;
+    #(200.0);
+    clear_error();
+    if (test_start !== 8'h04 || source_runs[2] != 1) fail("a refused start reached the tx side");
+
+    // both ends of the range, done cleared by the start, stopped by the test bit
+    write(REG_TEST_SOURCE + 16'h8, source_word(1'b1, 1518, 1));
+    wait_source_idle(2, 20.0);
+    expect_read(REG_TEST_SOURCE + 16'h8, 32'h4000_0000 | source_word(1'b0, 1518, 1), "length 1518, N 1");
+    write(REG_TEST_SOURCE + 16'h8, source_word(1'b1, 64, 65535));
+    read(REG_TEST_SOURCE + 16'h8, value);
+    if (value[31:30] !== 2'b10) fail($sformatf("TEST_SOURCE %h right after a start from done", value));
+    write(REG_TEST_MODE, 32'h0000_00FB);
+    wait_source_idle(2, 20.0);
+    expect_read(REG_TEST_SOURCE + 16'h8, 32'h4000_0000 | source_word(1'b0, 64, 65535), "stopped by the test bit");
+    expect_status(3'b000, "starts at the ends of the range");
+    if (source_runs[2] != 3) fail($sformatf("port 2 ran %0d times, expected 3", source_runs[2]));
+
+    // two ports together, the others untouched
+    write(REG_TEST_MODE, 32'h0000_00FF);
+    write(REG_TEST_SOURCE + 16'h0, source_word(1'b1, 300, 2000));
+    write(REG_TEST_SOURCE + 16'h1C, source_word(1'b1, 1000, 1500));
+    read(REG_TEST_SOURCE + 16'h0, value);
+    if (!value[31]) fail("port 0 not busy while port 7 starts");
+    wait_source_idle(0, 200.0);
+    wait_source_idle(7, 200.0);
+    expect_read(REG_TEST_SOURCE + 16'h1C, 32'h4000_0000 | source_word(1'b0, 1000, 1500), "port 7 done");
+    expect_read(REG_TEST_SOURCE + 16'h0, 32'h4000_0000 | source_word(1'b0, 300, 2000), "port 0 done");
+    for (int p = 1; p < 7; p++)
+      if (p != 2) expect_read(REG_TEST_SOURCE + 16'(4 * p), 32'd0, "untouched port");
+    if (test_start !== 8'h85) fail($sformatf("test_start %h, expected 85 after three starts of port 2", test_start));
+  endtask
+
+  // REG_RX_DELAY through the stepper.
+  task automatic wait_delay_idle(input int port, output logic [31:0] value);
+    realtime started;
+    started = $realtime;
+    do read(REG_RX_DELAY + 16'(4 * port), value);
+    while (value[16] && $realtime - started < 200_000.0);
+    if (value[16]) fail($sformatf("port %0d delay still busy after 200 us", port));
+  endtask
+
+  task automatic test_delay();
+    logic [31:0] value;
+    spi_hold = 1'b1;
+    for (int p = 0; p < PORTS; p++) expect_read(REG_RX_DELAY + 16'(4 * p), 32'd56, "RX_DELAY reset");
+    if (delay_loadn !== 8'hFF || delay_move !== 8'h00) fail("delay controls not idle after reset");
+
+    // a long move is seen busy half-way
+    write(REG_RX_DELAY + 16'hC, 32'h7FFF_FF7F);
+    read(REG_RX_DELAY + 16'hC, value);
+    if (!value[16] || value[6:0] <= 7'd56 || value[6:0] >= 7'd127 || value[31:17] != '0 || value[15:7] != '0)
+      fail($sformatf("RX_DELAY %h during a move from 56 to 127", value));
+    wait_delay_idle(3, value);
+    if (value !== 32'd127) fail($sformatf("RX_DELAY %h after the move to 127", value));
+    if (move_pulses[3] != 71) fail($sformatf("%0d MOVE pulses from 56 to 127", move_pulses[3]));
+
+    // CFLAG of the port, synchronized
+    delay_cflag = 8'h08;
+    #(200.0);
+    expect_read(REG_RX_DELAY + 16'hC, 32'h0002_007F, "RX_DELAY with CFLAG");
+    expect_read(REG_RX_DELAY + 16'h10, 32'h0000_0038, "RX_DELAY of port 4 beside it");
+    delay_cflag = 8'h00;
+
+    // a new target while busy, then LOADN while busy with the data bits ignored
+    write(REG_RX_DELAY + 16'hC, 32'd0);
+    write(REG_RX_DELAY + 16'hC, 32'd100);
+    wait_delay_idle(3, value);
+    if (value !== 32'd100) fail($sformatf("RX_DELAY %h after a new target while busy", value));
+    write(REG_RX_DELAY + 16'hC, 32'd5);
+    write(REG_RX_DELAY + 16'hC, 32'h8000_0011);
+    wait_delay_idle(3, value);
+    if (value !== 32'd56) fail($sformatf("RX_DELAY %h after LOADN", value));
+    if (load_pulses[3] != 1) fail($sformatf("%0d LOADN pulses on port 3", load_pulses[3]));
+
+    // another port, with no delay write ever refused
+    clear_error();
+    write(REG_RX_DELAY + 16'h1C, 32'd40);
+    expect_status(3'b000, "delay write");
+    wait_delay_idle(7, value);
+    if (value !== 32'd40) fail($sformatf("RX_DELAY of port 7 %h", value));
+    for (int p = 0; p < PORTS; p++)
+      if (p != 3 && p != 7 && (move_pulses[p] != 0 || load_pulses[p] != 0))
+        fail($sformatf("port %0d delay controls moved", p));
+    if (move_pulses[7] != 16) fail($sformatf("%0d MOVE pulses on port 7 from 56 to 40", move_pulses[7]));
+  endtask
+
+
   initial begin
     foreach (front_phy.registers[i]) front_phy.registers[i] = 16'(i);
     foreach (host_phy.registers[i]) host_phy.registers[i] = 16'(i);
@@ -951,6 +1203,8 @@ module tb_reg_unit;
       "flash":         test_flash();
       "mdio":          test_mdio();
       "phy_reset":     test_phy_reset();
+      "source":        test_source();
+      "delay":         test_delay();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d transfers, %0d errors", test_name, transfers, errors);

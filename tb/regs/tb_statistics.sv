@@ -11,6 +11,7 @@ module tb_statistics;
   // DEVICE UNDER TEST
   port_events_t port_events [8];
   pipe_events_t pipe_events [2];
+  test_events_t test_events [8];
   logic         bus_req = 1'b0;
   logic         bus_write = 1'b0;
   logic [15:0]  bus_addr = '0;
@@ -23,6 +24,7 @@ module tb_statistics;
     .rst_n       (rst_n),
     .port_events (port_events),
     .pipe_events (pipe_events),
+    .test_events (test_events),
     .bus_req     (bus_req),
     .bus_write   (bus_write),
     .bus_addr    (bus_addr),
@@ -44,7 +46,7 @@ module tb_statistics;
   // Events are driven from this block so that they change with the clock edge
   // like the units that send them. Each event is added to the expected count
   // in the cycle it is driven, and the cycle is kept for the lag checks.
-  localparam int PORT_USED    = CNT_TX_ERRORS + 1;
+  localparam int PORT_USED    = CNT_TEST_DROPS + 1;
   localparam int PIPE_USED    = CNT_REPLACE_DROPPED + 1;
   localparam int ROUND        = 8 * PORT_USED + 2 * PIPE_USED;   // counters with events
   localparam int VISIT_CYCLES = ROUND + 1;                       // one cycle taken by a read
@@ -77,7 +79,7 @@ module tb_statistics;
   endfunction
 
   function automatic bit event_counter(input int index);
-    if (index < CNT_PIPE_BASE) return index % CNT_PORT_STRIDE <= CNT_TX_ERRORS;
+    if (index < CNT_PIPE_BASE) return index % CNT_PORT_STRIDE <= CNT_TEST_DROPS;
     return (index - CNT_PIPE_BASE) % CNT_PIPE_STRIDE <= CNT_REPLACE_DROPPED;
   endfunction
 
@@ -190,20 +192,24 @@ module tb_statistics;
 
   always @(posedge clk) begin
     port_events_t         port_next;
+    test_events_t         test_next;
     pipe_events_t         pipe_next;
     logic [PIPE_USED-1:0] hits;
     cycle++;
 
     for (int port = 0; port < 8; port++) begin
       port_next = '0;
+      test_next = '0;
       case (traffic)
         FRAMES: if ((cycle + port) % period == 0) begin
           port_next = port_events_t'({$urandom, $urandom});
           port_next.rx_bytes = 11'(60 + $urandom_range(12));
           port_next.tx_bytes = 11'(60 + $urandom_range(12));
+          test_next = test_events_t'($urandom);
         end
         DENSE: begin
           port_next = '1;
+          test_next = '1;
           port_next.rx_frame = cycle % 9 == 0;
           port_next.tx_frame = cycle % 9 == 4;
           port_next.rx_bytes = 11'd72;
@@ -215,13 +221,34 @@ module tb_statistics;
           port_next.tx_frame = 1'b1;
           port_next.tx_bytes = 11'd2047;
         end
-        SINGLE: begin
-          if (single_counter == port_counter(port, CNT_RX_FRAMES)) port_next.rx_frame = 1'b1;
-          if (single_counter == port_counter(port, CNT_TX_ERRORS)) port_next.tx_error = 1'b1;
-        end
+        SINGLE: if (single_counter / CNT_PORT_STRIDE == port)
+          case (single_counter % CNT_PORT_STRIDE)
+            CNT_RX_FRAMES:     port_next.rx_frame = 1'b1;
+            CNT_RX_BYTES: begin
+              port_next.rx_frame = 1'b1;
+              port_next.rx_bytes = 11'd64;
+            end
+            CNT_RX_FCS_ERRORS: port_next.rx_fcs_error = 1'b1;
+            CNT_RX_LEN_ERRORS: port_next.rx_length_error = 1'b1;
+            CNT_RX_ERRORS:     port_next.rx_error = 1'b1;
+            CNT_RX_FULL_DROPS: port_next.rx_full_drop = 1'b1;
+            CNT_RX_CLOCK_LOSS: port_next.rx_clock_loss = 1'b1;
+            CNT_RX_ABORTED:    port_next.rx_aborted = 1'b1;
+            CNT_TX_FRAMES:     port_next.tx_frame = 1'b1;
+            CNT_TX_BYTES: begin
+              port_next.tx_frame = 1'b1;
+              port_next.tx_bytes = 11'd64;
+            end
+            CNT_TX_ERRORS:     port_next.tx_error = 1'b1;
+            CNT_TEST_GOOD:     test_next.good = 1'b1;
+            CNT_TEST_BAD:      test_next.bad = 1'b1;
+            CNT_TEST_DROPS:    test_next.drop = 1'b1;
+            default: ;
+          endcase
         default: ;
       endcase
       port_events[port] <= port_next;
+      test_events[port] <= test_next;
 
       if (port_next.rx_frame) begin
         credit(port_counter(port, CNT_RX_FRAMES), 1);
@@ -238,6 +265,9 @@ module tb_statistics;
         credit(port_counter(port, CNT_TX_BYTES), int'(port_next.tx_bytes));
       end
       if (port_next.tx_error)        credit(port_counter(port, CNT_TX_ERRORS), 1);
+      if (test_next.good)            credit(port_counter(port, CNT_TEST_GOOD), 1);
+      if (test_next.bad)             credit(port_counter(port, CNT_TEST_BAD), 1);
+      if (test_next.drop)            credit(port_counter(port, CNT_TEST_DROPS), 1);
     end
 
     for (int pipe = 0; pipe < 2; pipe++) begin
@@ -361,10 +391,36 @@ module tb_statistics;
   endtask
 
   // SCENARIOS
-  // Every counter from reset, then random frame events on every port every
-  // nine cycles, then every event field on every cycle.
+  // Each counter with events takes its own number of single events, in the
+  // order of the round. A slot that drains into the word of another counter,
+  // or is never drained, shows in the counts. The slots from 128 up need the
+  // full width of the slot number and the counter lookup.
+  function automatic int counter_of_slot(input int slot);
+    if (slot < 8 * PORT_USED) return port_counter(slot / PORT_USED, slot % PORT_USED);
+    return pipe_counter((slot - 8 * PORT_USED) / PIPE_USED, (slot - 8 * PORT_USED) % PIPE_USED);
+  endfunction
+
+  task automatic test_slots();
+    for (int slot = 0; slot < ROUND; slot++) begin
+      single_counter = counter_of_slot(slot);
+      repeat (1 + slot % 5) begin
+        traffic = SINGLE;
+        idle(1);
+        traffic = QUIET;
+        idle(1);
+      end
+    end
+    idle(LAG_CYCLES + 10);
+    check_all("a count of its own in each slot");
+    clear_all();
+    idle(LAG_CYCLES + 10);
+  endtask
+
+  // Every counter from reset, one count per slot, then random frame events on
+  // every port every nine cycles, then every event field on every cycle.
   task automatic test_counters();
     check_all("after reset");
+    test_slots();
     traffic = FRAMES;
     period = 9;
     idle(30000);
@@ -624,18 +680,20 @@ module tb_statistics;
     dense_pattern = '{-1, -1};
   endtask
 
-  // One event at a chosen offset from the clear write, for the first, a middle
-  // and the last counter of the round. The event must be lost before one
-  // offset, counted once from it on, and counted from the sweep bound at the
-  // latest.
+  // One event at a chosen offset from the clear write, for the first counter
+  // of the round, the last port counter, counters on either side of slot 128
+  // and the last counter. The event must be lost before one offset, counted
+  // once from it on, and counted from the sweep bound at the latest.
   task automatic test_clear_scan();
-    int counters[4];
-    int steps[4];
+    int counters[6];
+    int steps[6];
     logic [63:0] value;
     counters[0] = port_counter(0, CNT_RX_FRAMES);
     counters[1] = port_counter(5, CNT_TX_ERRORS);
-    counters[2] = pipe_counter(0, CNT_NEXT_DROPPED);
-    counters[3] = pipe_counter(1, CNT_REPLACE_DROPPED);
+    counters[2] = port_counter(7, CNT_TEST_DROPS);
+    counters[3] = pipe_counter(0, CNT_NEXT_DROPPED);
+    counters[4] = pipe_counter(1, CNT_PASSED);
+    counters[5] = pipe_counter(1, CNT_REPLACE_DROPPED);
     foreach (counters[k]) begin
       int step = -1;
       for (int offset = 0; offset < CLEAR_CYCLES + 4; offset++) begin
@@ -935,6 +993,7 @@ module tb_statistics;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "counters";
     foreach (port_events[i]) port_events[i] = '0;
+    foreach (test_events[i]) test_events[i] = '0;
     foreach (pipe_events[i]) pipe_events[i] = '0;
     foreach (expected[i]) expected[i] = '0;
     idle(20);
@@ -942,6 +1001,7 @@ module tb_statistics;
     idle(LAG_CYCLES + 10);
     case (test_name)
       "counters":       test_counters();
+      "slots":          test_slots();
       "wide":           test_wide();
       "carry":          test_carry();
       "clear":          test_clear();

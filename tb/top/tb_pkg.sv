@@ -98,6 +98,16 @@ package tb_pkg;
     logic [63:0] value;
   } counter_t;
 
+  typedef struct {
+    int   port;
+    byte  kind;
+    int   stop;
+    int   back;
+    int   line;
+  } outage_t;
+
+  localparam int RECOVER_BYTES = 1250;   // RXC returns 10 us before a lost port is released
+
   class case_file;
     string            name;
     register_write_t  writes[$];
@@ -105,6 +115,7 @@ package tb_pkg;
     eth_frame         expected[8][$];
     exception_t       exceptions[$];
     counter_t         counters[$];
+    outage_t          outages[$];
     int               frame_count;
   endclass
 
@@ -168,12 +179,42 @@ package tb_pkg;
     return 1;
   endfunction
 
+  // An outage line arms the PHY of its port, which stops RXC inside the frame that holds
+  // the stop byte. The PHY has one pull a port and cannot place an rx reset.
+  function automatic void arm_outage(string path, case_file test, outage_t outage);
+    int start;
+    int clock = 0;
+    foreach (test.outages[i])
+      if (test.outages[i].port == outage.port) begin
+        fail($sformatf("%s:%0d: a second outage on port %0d", path, outage.line, outage.port));
+        return;
+      end
+    test.outages.push_back(outage);
+    if (outage.kind != "L") begin
+      fail($sformatf("%s:%0d: the top-level testbench takes only a lost RXC", path, outage.line));
+      return;
+    end
+    foreach (test.frames[outage.port][i]) begin
+      eth_frame frame = test.frames[outage.port][i];
+      start = clock + frame.gap + 8;
+      clock = start + frame.bytes.size() + 4;
+      if (outage.stop >= start && outage.stop < clock) begin
+        pull_frame[outage.port] = i;
+        pull_byte[outage.port] = outage.stop - start;
+        pull_length_ps[outage.port] = 64'(outage.back - RECOVER_BYTES - outage.stop) * 64'd8000;
+        return;
+      end
+    end
+    fail($sformatf("%s:%0d: RXC does not stop inside a frame", path, outage.line));
+  endfunction
+
   // Every line must parse, so that a damaged file fails instead of running short.
   function automatic bit read_case(string path, case_file result);
-    int    file;
-    string line;
-    string words[$];
-    int    line_number = 0;
+    int      file;
+    string   line;
+    string   words[$];
+    int      line_number = 0;
+    outage_t outages[$];
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -247,11 +288,26 @@ package tb_pkg;
           counter.value = {counter.value[59:0], 4'(digit)};
         end
         result.counters.push_back(counter);
+      end else if (words[0] == "O" && words.size() == 5) begin
+        outage_t outage;
+        outage.port = hex_value(words[1]);
+        outage.kind = words[2][0];
+        outage.stop = hex_value(words[3]);
+        outage.back = hex_value(words[4]);
+        outage.line = line_number;
+        if (outage.port < 0 || outage.port > 7 || words[2].len() != 1 || !(outage.kind inside {"L", "R"})
+            || words[3].len() > 7 || words[4].len() > 7 || outage.stop < 0 || outage.back <= outage.stop) begin
+          fail($sformatf("%s:%0d: bad outage line", path, line_number));
+          continue;
+        end
+        outages.push_back(outage);
       end else begin
         fail($sformatf("%s:%0d: unparsed line: %s", path, line_number, line));
       end
     end
     $fclose(file);
+    foreach (outages[i])
+      arm_outage(path, result, outages[i]);
     return 1;
   endfunction
 

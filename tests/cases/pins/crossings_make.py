@@ -148,8 +148,8 @@ def main():
         return files
 
     # UNLISTED
-    # The register-to-rx synchronizer moved onto the tx clock gives reg to tx, two flops.
-    moved = probe.first("two flops", "reg", "rx[i]")["cell"]
+    # The rx-to-pipe synchronizer moved onto the tx clock gives rx to tx, two flops.
+    moved = probe.first("two flops", "rx[i]", "pipe")["cell"]
     second = probe.netlist.sinks[probe.netlist.bit(moved, "Q")][0][0]
     tx_clock = probe.netlist.bit(probe.first("two flops", "pipe", "tx")["cell"], "CLK")
     tx_buffer = probe.netlist.driver[tx_clock]
@@ -194,6 +194,28 @@ def main():
     delays = lines + ["\t".join([net, other, "Q", inverter, spare, "0.287"])]
     case("crossings_gate_on_reset", changed(bad, delays))
 
+    # A GATE ON A DELAY CONTROL
+    # MOVE of the delay cell becomes an XOR of its register flop and a tx flop.
+    control = next(crossing for crossing in probe.found if crossing["method"] == "delay control"
+                   and crossing["port"] == "MOVE")
+    driver, driver_port, user, user_port = probe.last_arc(control)
+    other = probe.first("two flops", "tx", "reg")["origin"]
+    bad = copy.deepcopy(cells)
+    gate_out = out + 1
+    bad["move_gate_LUT4"] = {"type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC", "INITVAL": "0110011001100110"},
+                             "attributes": {}, "port_directions": {"A": "input", "B": "input", "F": "output"},
+                             "connections": {"A": [probe.netlist.bit(user, user_port)],
+                                             "B": [probe.netlist.bit(other, "Q")], "F": [gate_out]}}
+    bad[user]["connections"][user_port] = [gate_out]
+    delays = list(lines)
+    index = line_of(delays, (driver, driver_port, user, user_port))
+    net = delays[index].split("\t")[0]
+    other_net = lines[[line.split("\t")[1:3] for line in lines].index([other, "Q"])].split("\t")[0]
+    delays[index:index + 1] = ["\t".join([net, driver, driver_port, "move_gate_LUT4", "A", "0.356"]),
+                               "\t".join([other_net, other, "Q", "move_gate_LUT4", "B", "0.644"]),
+                               "\t".join(["move_gate", "move_gate_LUT4", "F", user, user_port, "0.203"])]
+    case("crossings_delay_control_gate", changed(bad, delays))
+
     # FIRST FLOP FEEDS LOGIC
     first = probe.first("two flops", "pipe", "reg")["cell"]
     bad = copy.deepcopy(cells)
@@ -202,6 +224,15 @@ def main():
                                   "connections": {"A": [probe.netlist.bit(first, "Q")]}}
     delays = lines + ["\t".join(["ack_seen", first, "Q", "ack_used_early_LUT4", "A", "0.301"])]
     case("crossings_not_first_flop", changed(bad, delays))
+
+    # DELAY FLAG USED BEFORE ITS SECOND FLOP
+    first = probe.first("two flops", "DELAYF", "reg")["cell"]
+    bad = copy.deepcopy(cells)
+    bad["flag_used_early_LUT4"] = {"type": "TRELLIS_COMB", "parameters": {"MODE": "LOGIC", "INITVAL": "0101010101010101"},
+                                   "attributes": {}, "port_directions": {"A": "input"},
+                                   "connections": {"A": [probe.netlist.bit(first, "Q")]}}
+    delays = lines + ["\t".join(["flag_seen", first, "Q", "flag_used_early_LUT4", "A", "0.287"])]
+    case("crossings_delay_flag_one_flop", changed(bad, delays))
 
     # HELD DATA WITHOUT A SYNCHRONIZED ENABLE
     held = probe.first("held data", "reg", "pipe")["cell"]

@@ -7,6 +7,8 @@ LOCATE COMP "pin_b" SITE "A13";
 IOBUF PORT "pin_b" IO_TYPE=LVCMOS33;
 LOCATE COMP "flash_miso" SITE "V2";
 IOBUF PORT "flash_miso" IO_TYPE=LVCMOS33;
+LOCATE COMP "rxd0" SITE "H5";
+IOBUF PORT "rxd0" IO_TYPE=LVCMOS25;
 FREQUENCY PORT "rxc0" 125 MHZ;
 LOCATE COMP "rxc0" SITE "F2";
 IOBUF PORT "rxc0" IO_TYPE=LVCMOS25;

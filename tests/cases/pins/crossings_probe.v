@@ -6,6 +6,7 @@ module crossings_probe (
   input  wire        pin_a,
   input  wire        pin_b,
   input  wire        flash_miso,
+  input  wire        rxd0,
   output wire [15:0] dout
 );
   wire tx_clk, pipe_clk, tx_locked, pipe_locked, tx_feedback, pipe_feedback, rx0, rx1;
@@ -29,7 +30,7 @@ module crossings_probe (
   DCCA rx1_buffer (.CLKI(rxc1), .CE(1'b1), .CLKO(rx1));
 
   // SOURCES
-  reg [23:0] reg_q;  always @(posedge clk25)    reg_q  <= {reg_q[22:0], ~reg_q[23]};
+  reg [27:0] reg_q;  always @(posedge clk25)    reg_q  <= {reg_q[26:0], ~reg_q[27]};
   reg [7:0]  pipe_q; always @(posedge pipe_clk) pipe_q <= {pipe_q[6:0], ~pipe_q[7]};
   reg [7:0]  tx_q;   always @(posedge tx_clk)   tx_q   <= {tx_q[6:0], ~tx_q[7]};
   reg [7:0]  rx0_q;  always @(posedge rx0)      rx0_q  <= {rx0_q[6:0], ~rx0_q[7]};
@@ -40,6 +41,7 @@ module crossings_probe (
   (* keep *) reg [1:0] pipe_to_tx;   always @(posedge tx_clk)   pipe_to_tx   <= {pipe_to_tx[0], pipe_q[1]};
   (* keep *) reg [1:0] tx_to_pipe;   always @(posedge pipe_clk) tx_to_pipe   <= {tx_to_pipe[0], tx_q[0]};
   (* keep *) reg [1:0] reg_to_rx;    always @(posedge rx1)      reg_to_rx    <= {reg_to_rx[0], reg_q[0]};
+  (* keep *) reg [1:0] reg_to_tx;    always @(posedge tx_clk)   reg_to_tx    <= {reg_to_tx[0], reg_q[24]};
   (* keep *) reg [1:0] reg_to_pipe;  always @(posedge pipe_clk) reg_to_pipe  <= {reg_to_pipe[0], reg_q[1]};
   (* keep *) reg [1:0] pipe_to_reg;  always @(posedge clk25)    pipe_to_reg  <= {pipe_to_reg[0], pipe_q[2]};
   (* keep *) reg [1:0] tx_to_reg;    always @(posedge clk25)    tx_to_reg    <= {tx_to_reg[0], tx_q[1]};
@@ -48,6 +50,8 @@ module crossings_probe (
   // HELD DATA
   reg [7:0] hold_reg;  always @(posedge clk25) if (reg_q[2]) hold_reg <= reg_q[10:3];
   reg held_in_pipe;    always @(posedge pipe_clk) if (reg_to_pipe[1] ^ pipe_q[3]) held_in_pipe <= ^hold_reg;
+
+  reg held_in_tx;      always @(posedge tx_clk) if (reg_to_tx[1] ^ tx_q[3]) held_in_tx <= reg_q[17] ^ tx_q[4];
 
   reg [7:0] hold_pipe; always @(posedge pipe_clk) if (pipe_q[4]) hold_pipe <= {pipe_q, pipe_q[5:4]} >> 1;
   reg held_in_reg;     always @(posedge clk25) if (pipe_to_reg[1] ^ reg_q[11]) held_in_reg <= ^hold_pipe;
@@ -68,6 +72,15 @@ module crossings_probe (
   // INTERFACE BUDGET
   reg [7:0] miso_shift; always @(posedge clk25) if (reg_q[16]) miso_shift <= {miso_shift[6:0], flash_miso};
 
+  // RECEIVE DELAY
+  // The controls come straight from register flops and the flag goes back through two.
+  wire delayed, delay_flag, rise, fall;
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(56)) delay (
+    .A(rxd0), .LOADN(reg_q[25]), .MOVE(reg_q[26]), .DIRECTION(reg_q[27]), .Z(delayed), .CFLAG(delay_flag));
+  IDDRX1F capture (.D(delayed), .SCLK(rx0), .RST(1'b0), .Q0(rise), .Q1(fall));
+  reg [1:0] captured; always @(posedge rx0) captured <= {rise, fall};
+  (* keep *) reg [1:0] flag_to_reg;  always @(posedge clk25)    flag_to_reg  <= {flag_to_reg[0], delay_flag};
+
   // ASYNCHRONOUS RESETS
   // Each request reaches its reset straight or through an inverter, as in the image.
   wire pipe_request = ~reg_q[12];
@@ -84,5 +97,6 @@ module crossings_probe (
 
   assign dout = {rx_to_pipe[1], pipe_to_rx[1], pipe_to_tx[1], tx_to_pipe[1], reg_to_rx[1],
                  pins_to_reg[1] ^ tx_to_reg[1], held_in_pipe, held_in_reg, ^rx_ram_q, ^block_q ^ ^tx_ram_q,
-                 pipe_reset, tx_reset, lost_reset, lock_reg, ^miso_shift ^ pipe_locked, 1'b0};
+                 pipe_reset, tx_reset, lost_reset, lock_reg, ^miso_shift ^ pipe_locked,
+                 ^captured ^ flag_to_reg[1] ^ held_in_tx};
 endmodule
