@@ -21,12 +21,13 @@ SEEDS := 1 2 3 4
 GOLDEN_ADDRESS := 0x00400000
 
 .PHONY: all ci release smoke-netlist lint elab pipe mac regs mutants mutants-top model-test unit sim sim-full smoke synth pack ooc full pins pins-selftest \
-        gray-selftest timing-selftest hold-probe pack-selftest floorplan-selftest globals-selftest crossings-selftest sizes clean coverage FORCE
+        gray-selftest timing-selftest hold-probe pack-selftest floorplan-selftest globals-selftest crossings-selftest sizes clean coverage \
+        regs-header regs-header-selftest FORCE
 
 all: ci
 
 CI_STAGES := synth lint model-test unit pipe mac regs sim smoke pack pins-selftest pack-selftest \
-             timing-selftest gray-selftest floorplan-selftest globals-selftest crossings-selftest mutants
+             timing-selftest gray-selftest floorplan-selftest globals-selftest crossings-selftest regs-header-selftest mutants
 
 # Make stops at the first stage that fails, so reaching the recipe means every stage passed.
 # .ci/run uses make -j2, so that synthesis, which holds one core for about eight minutes, runs
@@ -150,6 +151,52 @@ synth: $(BUILD)/synth/$(TOP).json $(BUILD)/synth/$(TOP)_netlist.v
 # Cells by unit instance in the full-size netlist, for the growth of each unit.
 sizes: synth
 	python3 flow/instance_sizes.py $(BUILD)/synth/$(TOP).json | tee $(BUILD)/synth/instance_sizes.txt
+
+# C REGISTER HEADER
+# The CPU software takes its offsets and fields from include/csid_regs.h, which the script
+# writes from the package and the register tables of doc/interface.rst and refuses to write
+# when they disagree. The committed copy must equal a fresh one, and a probe compiled as C99
+# checks the value of every macro.
+HEADER_BUILD := $(BUILD)/regs_header
+
+regs-header:
+	@mkdir -p $(HEADER_BUILD)
+	python3 flow/reg_header.py --package $(PACKAGE) --doc doc/interface.rst --out $(HEADER_BUILD)/csid_regs.h \
+	  --probe $(HEADER_BUILD)/probe.c
+	diff -u include/csid_regs.h $(HEADER_BUILD)/csid_regs.h
+	gcc -std=c99 -Wall -Wextra -Werror -pedantic -I include -o $(HEADER_BUILD)/probe $(HEADER_BUILD)/probe.c
+	$(HEADER_BUILD)/probe
+
+# Each case is a copy of the document or the package with one disagreement planted by sed.
+# A pattern that no longer matches leaves a good copy, which the self-test then reports.
+HEADER_CASES := $(HEADER_BUILD)/cases
+
+regs-header-selftest: regs-header
+	rm -rf $(HEADER_CASES)
+	mkdir -p $(addprefix $(HEADER_CASES)/header_,offset_moved package_offset field_moved field_unknown \
+	  capture_fields key_changed ethertype_changed counter_moved layout_changed cause_moved base_moved \
+	  row_missing blank_in_table doc_empty)
+	sed 's/^\(REG_TEST_MODE  *\)0x024/\10x028/' doc/interface.rst > $(HEADER_CASES)/header_offset_moved/interface.rst
+	sed "s/REG_TEST_SOURCE   = 16'h00A0/REG_TEST_SOURCE   = 16'h00C0/" $(PACKAGE) > $(HEADER_CASES)/header_package_offset/csid_pkg.sv
+	sed 's/tap applied, 16 busy/tap applied, 18 busy/' doc/interface.rst > $(HEADER_CASES)/header_field_moved/interface.rst
+	sed 's/7:0 test bit per port /7:0 test bit per port, 8 all ports/' doc/interface.rst \
+	  > $(HEADER_CASES)/header_field_unknown/interface.rst
+	sed 's/Read: 0 armed, 1 frame held, 7:4/Read: 0 armed, 1 frame held, 27:24/' doc/interface.rst \
+	  > $(HEADER_CASES)/header_capture_fields/interface.rst
+	sed 's/WDOG_KEY 0x5A17C0DE/WDOG_KEY 0x5A17C0DF/' doc/interface.rst > $(HEADER_CASES)/header_key_changed/interface.rst
+	sed 's/EtherType 0x88B5 (TEST_ETHERTYPE)/EtherType 0x88B6 (TEST_ETHERTYPE)/' doc/interface.rst \
+	  > $(HEADER_CASES)/header_ethertype_changed/interface.rst
+	sed 's/^12  test frames bad/12  test drops     /; s/^13  test drops/13  test frames bad/' doc/interface.rst \
+	  > $(HEADER_CASES)/header_counter_moved/interface.rst
+	sed 's/has counters 16 p + k/has counters 20 p + k/' doc/interface.rst > $(HEADER_CASES)/header_layout_changed/interface.rst
+	sed 's/^5    HOP_LIMIT/6    HOP_LIMIT/' doc/interface.rst > $(HEADER_CASES)/header_cause_moved/interface.rst
+	sed 's/^\(STATS_BASE  *\)0x3000/\10x3800/' doc/interface.rst > $(HEADER_CASES)/header_base_moved/interface.rst
+	sed '/^REG_FLASH_ADDR /d' doc/interface.rst > $(HEADER_CASES)/header_row_missing/interface.rst
+	sed '/^REG_ERROR  /a\\' doc/interface.rst > $(HEADER_CASES)/header_blank_in_table/interface.rst
+	: > $(HEADER_CASES)/header_doc_empty/interface.rst
+	python3 flow/selftest.py --cases $(HEADER_CASES) --prefix header_ \
+	  --default interface.rst=doc/interface.rst --default csid_pkg.sv=$(PACKAGE) -- \
+	  python3 flow/reg_header.py --package {csid_pkg_sv} --doc {interface_rst} --out $(HEADER_BUILD)/selftest.h
 
 # PACKING
 # CI packs the netlist for the device without placement. The bitstream itself comes from `full`.

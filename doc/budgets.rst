@@ -12,9 +12,10 @@ RGMII receive
 The PHYs add the receive clock skew (RGMII with internal delay), so RXC arrives
 centred in the data eye. RXD and RX_CTL are captured by IDDRX1F on both RXC
 edges. RXC reaches the IDDRX1F through its input buffer and the primary clock
-network, while each data input passes its input buffer and a DELAYG. The delay
-setting makes the data path as long as the clock path, so the eye stays
-centred at the capture register.
+network, while each data input passes its input buffer and a DELAYF of 128
+taps. The five cells of a port share one setting, which starts at 56 taps
+after configuration and is then set per port by the receive calibration of
+:doc:`interface`.
 
 ============================================== ========== ======
 Figure                                         Value      Source
@@ -27,23 +28,69 @@ LVCMOS25 input buffer, clock and data          0.83 to    timing database
                                                0.88 ns
 Data routing, pad to IOLOGIC                   0.15 ns    nextpnr
 RXC insertion, buffer output to IOLOGIC        1.6 ns     (A) primary network, not modelled
-DELAYG step                                    25 ps      (A) ECP5 High-Speed I/O Interface
-DELAYG setting (``DATA_DELAY``)                56 taps    chosen, 1.40 ns
+DELAYF step                                    25 ps      (A) ECP5 High-Speed I/O Interface
+DELAYF setting after configuration             56 taps    chosen, 1.40 ns
 ============================================== ========== ======
 
-The input buffers of clock and data match within 0.05 ns, so they cancel. The
-data then arrives 0.15 + 1.40 - 1.6 = -0.05 ns against the clock, which gives
-these margins at each RXC edge:
+Default setting
+~~~~~~~~~~~~~~~
 
-- setup: 1.0 - 0.305 + 0.05 = 0.745 ns,
-- hold: 1.0 - 0.197 - 0.05 = 0.753 ns.
+The input buffers of clock and data match within 0.05 ns, so they cancel.
+With a setting of t taps the data then arrives s = 0.15 + 0.025 t - 1.6 ns
+against the clock, -0.05 ns at 56 taps. The margins at each RXC edge are
 
-The eye is centred within 10 ps and the buffer mismatch takes 0.05 ns of
-either side, so the insertion and tap figures may be off by 0.7 ns together
-before a margin reaches zero. That covers a tap of 12 to 38 ps at 56 taps. The
-falling edge sees the same margins, because both edges carry the same eye. If
-bring-up measures a different insertion delay, ``DATA_DELAY`` in ``rgmii_io``
-is changed to (insertion - 0.2 ns) / tap, and no pin moves.
+- setup: 1.0 - 0.305 - s = 0.745 ns,
+- hold: 1.0 - 0.197 + s = 0.753 ns.
+
+The falling edge sees the same margins, because both edges carry the same
+eye. Without calibration the insertion and tap figures may be off by 0.7 ns
+together before a margin reaches zero, which covers a tap of 12 to 38 ps at
+56 taps.
+
+Tap range and eye
+~~~~~~~~~~~~~~~~~
+
+A capture passes while -(1.0 - 0.197) < s < 1.0 - 0.305, that is for s from
+-0.803 to +0.695 ns. The eye at the capture register is therefore 1.498 ns
+wide, about 60 taps, and its centre lies at s = -0.054 ns.
+
+- The range of 0 to 127 taps moves the data from s = 0.15 - 1.6 = -1.45 ns
+  (before the clock) to 0.15 + 3.175 - 1.6 = +1.725 ns (after it).
+- The centre is reached at t = (I - 0.15 - 0.054) / 0.025 for an RXC
+  insertion delay I, so the range covers I from 0.2 to 3.4 ns. At the assumed
+  1.6 ns the centre is tap 55.8 and taps 26 to 85 pass.
+- Both edges of the eye lie inside the range while I is between 0.95 and
+  2.63 ns. Outside that, and still within 0.2 to 3.4 ns, the end of the range
+  cuts one side of the passing run, and its middle then lies off the centre
+  but inside the eye.
+
+The calibration tries every fourth tap, so it finds each edge of the passing
+run to within 4 taps, and the middle tap it takes lies within 2 taps (50 ps)
+of the centre of the eye as the card sees it.
+
+What the calibration removes and what stays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The calibration measures the eye at the capture register of each port. It
+removes the figures that only shift the eye, as long as the shift stays
+within the tap range:
+
+- the RXC insertion delay (assumed 1.6 ns),
+- the skew of the PHY's internal delay and its clock-to-data timing,
+- the board skew between RXC and the data lines of a port.
+
+These figures stay and are carried by the margin of about 0.75 ns on each
+side of the centre:
+
+- the size and linearity of a tap (25 ps assumed). A tap of another size
+  changes the width of the eye in taps, but not the middle of the passing
+  run,
+- the setup and hold of the capture cell, and their drift with voltage and
+  temperature after the calibration,
+- jitter of RXC and the data, of which 32 frames per tap sample only a short
+  time,
+- the skew between the five data lines of a port, because they share one
+  setting.
 
 RGMII transmit
 --------------

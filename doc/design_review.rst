@@ -3,9 +3,14 @@ Design review
 
 The plan was reviewed before design work started by reviewers who had no part
 in it, working concrete cases through it. A second set of cases (S1 to S5) was
-raised later against the same plan, and cases V1 to V3 against the plan of
-the second VLAN tag and the drop counters per flavor. Every case below held
-for the plan, and the plan and the specification were fixed for it. The last column names the
+raised later against the same plan, cases V1 to V3 against the plan of
+the second VLAN tag and the drop counters per flavor, and cases C1 to C6
+against the plan of release 1.2 (receive delay per port, port test mode,
+bring-up). Every case below held for the plan, and the plan and the
+specification were fixed for it. Cases F1 to F4 are faults that a reading of
+the RTL and the testbenches of release 1.1 found in the built design. For each
+of them a test was written first and seen to fail on the release 1.1 RTL, and
+the RTL was then fixed. The last column names the
 test or run that covers the case. Test names are scenario names of the
 testbenches in ``tb/``, case names are files in ``tests/cases/``, and runs are
 records in ``runs/``.
@@ -183,4 +188,111 @@ records in ``runs/``.
      - Size tables in :doc:`walker` and :doc:`statistics` (run 30), cases
        ``two_tags_next`` and ``two_tags_replace`` (DA written through the late
        window).
-
+   * - C1
+     - high
+     - Three test counters per port take the statistics round from 122 to
+       146 slots (147 cycles). The slot number, the counter lookup and the
+       event accumulators had 7 bits and reach 128 at most, and the
+       interface's 123 cycles, 1.46 us and 124-cycle clear no longer held.
+     - The slot number and the event accumulators have 8 bits. The visit
+       interval (147 cycles), the delay from event to RAM (152 cycles,
+       1.74 us) and the clear sweep (148 cycles from the write) are derived
+       from the counter count, in the interface and in the testbench.
+     - Statistics testbench tests ``counters`` (with ``slots``) and
+       ``clear_scan``, which failed on the release 1.1 unit (24, 72 and 5
+       errors) and fail on a 7-bit slot number, lookup or accumulator.
+   * - C2
+     - medium
+     - The receive MAC takes a frame only when the port is enabled and its
+       receive FIFO's pipe side is out of reset, so a CPU that calibrates
+       before it enables the ports, or while pipe A is in soft reset, sees no
+       good frame at any tap.
+     - While the test bit is set, the MAC hands every frame to the checker
+       whatever the enable and the FIFO state.
+     - MAC testbench ``test_idle`` (disabled port, pipe side in reset),
+       top scenario ``calibrate_front`` (the port is disabled while it is
+       calibrated).
+   * - C3
+     - medium
+     - Pipe counters 1 to 8 are exception causes and 9 counts NEXT-C-SID
+       frames, so a ninth cause for the paired-port drop would land on 9. A
+       frame dropped before the buffer never reaches the patch stage, whose
+       outcome drives the cause counters.
+     - The drop is counted by the receive port itself under port counter 13
+       of the ingress port, outside the exception causes, PIPE_EXC_ACTION and
+       the capture.
+     - MAC testbench ``test_drop`` and ``test_rx_mode``, top scenario
+       ``test_edges``.
+   * - C4
+     - high
+     - Register 0 resets to 0x1140, so setting bit 14 alone leaves
+       auto-negotiation on, and with no partner the PHY may loop back at 10 or
+       100 Mb/s, where every tap fails. Set before the test bit, the loopback
+       would send customer frames from the host port back through the image.
+     - The CPU sets the test bit and lets the TX FIFO drain, then writes
+       0x4140. On exit it restores register 0 with an auto-negotiation restart
+       and waits for link before it clears the test bit
+       (:doc:`interface`, receive calibration).
+     - The MDIO PHY model loops back only at 1000 Mb/s with auto-negotiation
+       off, and top scenarios ``calibrate_front``, ``calibrate_host`` and
+       ``bring_up`` follow the sequence.
+   * - C5
+     - medium
+     - The PHY model changed each nibble 2.0 ns before its edge and held it
+       4 ns, the capture model had no setup or hold window and RXC had no
+       insertion delay. With the data moved by 1 ns, tap 56 still passed, and
+       the passing runs were 40 and 120 taps wide.
+     - The PHY model drives random data outside +/-1.0 ns of each RXC edge,
+       the IDDRX1F model checks setup (0.305 ns) and hold (0.197 ns) and
+       returns random data on a violation, and the capture takes RXC 1.6 ns
+       late. Taps 26 to 85 pass with no offset, and a tap more than half the
+       eye from its centre fails.
+     - Top scenarios ``calibrate_front`` (+1 ns) and ``calibrate_host``
+       (-1 ns), in which tap 56 fails.
+   * - C6
+     - low
+     - 32 taps x 32 frames + 1,000 frames at 12.3 us take 24.9 ms per port,
+       not 15 ms.
+     - The interface gives about 25 ms of traffic per port, and 28.6 ms with
+       the register accesses of the sequence.
+     - :doc:`interface` (receive calibration).
+   * - F1
+     - low
+     - A port without RXC holds ``rx_lost`` high. Each set and clear of the
+       pipe's soft-reset bit cleared the port buffer's edge detector, which
+       then counted one more receive-clock loss, for every dead port.
+     - The detector starts in the state that cannot count and follows
+       ``rx_lost`` from the second cycle after the reset, so a loss already
+       present at the release is not counted again.
+     - Pipe testbench runs ``+dead_port`` on both pipes (3 and 2 resets),
+       which failed on release 1.1 with 3 and 2 extra losses.
+   * - F2
+     - high
+     - A write to a pipe register in the 256 or more register cycles between
+       CARD_RESET_N and the pipe's release timed out and was reported as
+       failed, but the pipe side performed it at its release, and an access
+       started in that cycle could land twice or with new data.
+     - The pipe side takes up the request sequence at its release without
+       serving it, and the register side issues an access only once the
+       previous one was answered, otherwise it times out at once.
+     - Register testbench ``reg_bridge`` tests ``window`` and ``release``
+       (1 and 162 errors on release 1.1), top scenario ``bridge_window``.
+   * - F3
+     - high
+     - With the transmit domain held in reset for about 30 s, heads of 0, 13
+       and 26 s compared in a cycle modulo 2^32 cycles, no port won, and the
+       whole pipe stalled until a reset.
+     - A head that has waited 2^31 cycles (24.5 s) or more beats every other
+       head, and heads of one group compare modulo 2^32, which orders them
+       by waiting time.
+     - Arbiter testbench ``tb_pipe_arbiter`` (ages loaded across the wrap,
+       995 of 4,024 trials without a grant on release 1.1), top runs
+       ``worst_latency`` on seeds 105 to 108.
+   * - F4
+     - medium
+     - An overlong frame counted a receive error and, with a good end word,
+       a received frame, and its byte count wrapped above 255 words.
+     - An overlong frame counts one length error, and the words after the cut
+       move no counter, in the port buffer and in the model.
+     - Pipe testbench runs ``+break_mode=long`` of 200 and 300 words and
+       ``rx_errors +overlong_rx_err``, which failed on release 1.1.

@@ -5,9 +5,11 @@ The management CPU reaches the image through one SPI slave port in the 25 MHz
 register domain. Registers at 0x0000 to 0x0FFF live in that domain and answer
 at once. Addresses 0x1000 to 0x4FFF belong to the pipes and the statistics
 unit in the 87.5 MHz pipe domain and are reached through a bridge. Everything
-that configures the receive and transmit domains (port enables, soft resets)
-is held in register-domain flops and used there as a quasi-static level, so
-no access ever waits on a receive clock.
+that configures the receive and transmit domains (port enables, test bits,
+the test source's count and length, soft resets) is held in register-domain
+flops and used there as a quasi-static level, so no access ever waits on a
+receive clock. The receive delay cells take their controls straight from
+register-domain flops.
 
 Pins
 ----
@@ -136,50 +138,74 @@ in reset until their clock is back, so such an access is ignored.
 Register map
 ------------
 
-Offsets of the register domain are in the package ``csid_pkg``. All registers
-are 32 bits. Unused bits read zero and ignore writes. A write to a read-only
-register is ignored without an error. Addresses not listed are unmapped.
+Offsets and keys are in the package ``csid_pkg``, and the CPU software takes
+them, with the fields of the tables below, from the C header
+``include/csid_regs.h``. ``flow/reg_header.py`` writes that header from the
+package and these tables, and it stops on any disagreement between them
+(``make regs-header``). All registers are 32 bits. Unused bits read zero and
+ignore writes. A write to a read-only register is ignored without an error.
+Addresses not listed are unmapped.
 
-================ ====== ====== ============================================ ==========
-Register         Offset Access Bits                                         Reset
-================ ====== ====== ============================================ ==========
-REG_ID           0x000  R      0xC51D0008                                   0xC51D0008
-REG_VERSION      0x004  R      31 golden image, 15:0 build number           build
-REG_SCRATCH      0x008  RW     31:0                                         0
-REG_STATUS       0x00C  R      23:16 rx_lost, 15:8 rx in reset, 7           \-
-                               statistics in reset, 6 tx in reset, 5:4 pipe B, A in
-                               reset, 3:2 table_ready B, A, 1 pipe PLL
-                               lock, 0 tx PLL lock
-REG_ERROR        0x010  W1C    2 refused, 1 unmapped, 0 time-out            0
-REG_SOFT_RESET   0x014  RW     15:8 rx[7:0], 3 statistics, 2 tx, 1 pipe B,  0
-                               0 pipe A
-REG_IRQ_STATUS   0x018  R/W1C  4 flash done, 3 watchdog warning, 2 rx_lost  0
-                               changed (all W1C), 1 host PHY interrupt,
-                               0 front PHY interrupt (live levels)
-REG_IRQ_ENABLE   0x01C  RW     4:0, one per REG_IRQ_STATUS bit              0
-REG_PORT_ENABLE  0x020  RW     7:0 receive enable per port                  0xFF
-REG_PHY_CONTROL  0x030  RW     1 host PHY reset, 0 front PHY reset          0
-REG_PHY_STATUS   0x034  R      5 host PHY in reset, 4 front PHY in reset,   \-
-                               2 power-on hold, 1 host, 0 front interrupt
-MDIO front cmd   0x040  RW     29:28 op (01 write, 10 read), 25:21 PHY      0
-                               address, 20:16 register, 15:0 write data
-MDIO front data  0x044  R      31 busy, 15:0 read data                      0
-MDIO host cmd    0x048  RW     as 0x040                                     0
-MDIO host data   0x04C  R      as 0x044                                     0
-REG_WDOG_KICK    0x050  W      WDOG_KEY 0x5A17C0DE restarts the watchdog    \-
-REG_WDOG_STATUS  0x054  R      31 armed, 30 past half time, 25:0 register   armed
-                               cycles left
-REG_RELOAD       0x058  RW     write RELOAD_KEY 0xB00760D0 to reload.       0
-                               Read: 31 requested, 30 RELOAD_N pulse given,
-                               29 requested by the watchdog
-REG_FLASH_CMD    0x060  RW     7:0 opcode, 15:8 bytes minus one (0x03,      0
-                               0x02). A write starts the command
-REG_FLASH_ADDR   0x064  RW     23:0 flash byte address                      0
-REG_FLASH_STATUS 0x068  R      31 busy, 30 last command refused, 29 closed  0
-                               for reload, 7:0 last flash status byte
-REG_FLASH_BUFFER 0x100  RW     64 words, byte 4k of a transfer in bits      \-
-                               31:24 of word k
-================ ====== ====== ============================================ ==========
+============== ====== =========================================================
+Space          Base   Contents
+============== ====== =========================================================
+Local          0x0000 registers of the register domain, answered at once
+PIPE_A_BASE    0x1000 pipe A registers, through the bridge
+PIPE_B_BASE    0x2000 pipe B registers, through the bridge
+STATS_BASE     0x3000 statistics unit, through the bridge
+BROADCAST_BASE 0x4000 writes reach both pipes, reads are answered by pipe A
+============== ====== =========================================================
+
+==================== =========== ====== ============================================ ==========
+Register             Offset      Access Bits                                         Reset
+==================== =========== ====== ============================================ ==========
+REG_ID               0x000       R      ID_VALUE 0xC51D0008                          ID_VALUE
+REG_VERSION          0x004       R      31 golden image, 15:0 build number (2 in     build
+                                        release 1.2)
+REG_SCRATCH          0x008       RW     any value                                    0
+REG_STATUS           0x00C       R      23:16 rx_lost, 15:8 rx in reset, 7           \-
+                                        statistics in reset, 6 tx in reset, 5:4
+                                        pipe B, A in reset, 3:2 table_ready B, A,
+                                        1 pipe PLL lock, 0 tx PLL lock
+REG_ERROR            0x010       W1C    2 refused, 1 unmapped, 0 time-out            0
+REG_SOFT_RESET       0x014       RW     15:8 rx[7:0], 3 statistics, 2 tx, 1 pipe B,  0
+                                        0 pipe A
+REG_IRQ_STATUS       0x018       R/W1C  4 flash done, 3 watchdog warning, 2 rx_lost  0
+                                        changed (all W1C), 1 host PHY interrupt,
+                                        0 front PHY interrupt (live levels)
+REG_IRQ_ENABLE       0x01C       RW     4:0 enable, one per REG_IRQ_STATUS bit       0
+REG_PORT_ENABLE      0x020       RW     7:0 receive enable per port                  0xFF
+REG_TEST_MODE        0x024       RW     7:0 test bit per port                        0
+REG_PHY_CONTROL      0x030       RW     1 host PHY reset, 0 front PHY reset          0
+REG_PHY_STATUS       0x034       R      5 host PHY in reset, 4 front PHY in reset,   \-
+                                        2 power-on hold, 1 host PHY interrupt,
+                                        0 front PHY interrupt
+REG_MDIO_FRONT       0x040       RW     29:28 op, 25:21 PHY address, 20:16           0
+                                        register, 15:0 write data. Op 01 writes
+                                        and op 10 reads
+REG_MDIO_FRONT + 4   0x044       R      31 busy, 15:0 read data                      0
+REG_MDIO_HOST        0x048       RW     as REG_MDIO_FRONT                            0
+REG_MDIO_HOST + 4    0x04C       R      as REG_MDIO_FRONT + 4                        0
+REG_WDOG_KICK        0x050       W      WDOG_KEY 0x5A17C0DE restarts the watchdog    \-
+REG_WDOG_STATUS      0x054       R      31 armed, 30 past half time, 25:0 register   armed
+                                        cycles left
+REG_RELOAD           0x058       RW     Write: RELOAD_KEY 0xB00760D0 reloads.        0
+                                        Read: 31 requested, 30 RELOAD_N pulse
+                                        given, 29 requested by the watchdog
+REG_FLASH_CMD        0x060       RW     7:0 opcode, 15:8 bytes minus one (0x03,      0
+                                        0x02). A write starts the command
+REG_FLASH_ADDR       0x064       RW     23:0 flash byte address                      0
+REG_FLASH_STATUS     0x068       R      31 busy, 30 last command refused, 29 closed  0
+                                        for reload, 7:0 last flash status byte
+REG_RX_DELAY         0x080 + 4 p RW     Write: 6:0 target tap, 31 LOADN. Read: 6:0   tap 56
+                                        tap applied, 16 busy, 17 CFLAG
+REG_TEST_SOURCE      0x0A0 + 4 p RW     Write: 15:0 frame count, 26:16 frame length  0
+                                        with FCS, 31 start. Read: 15:0 frame count,
+                                        26:16 frame length, 30 done, 31 busy
+REG_FLASH_BUFFER     0x100 + 4 k RW     31:24 byte 4k, 23:16 byte 4k+1, 15:8 byte    \-
+                                        4k+2, 7:0 byte 4k+3 of a transfer, k from
+                                        0 to 63
+==================== =========== ====== ============================================ ==========
 
 A soft-reset bit holds its domain in reset for as long as it is set. The PHY
 reset outputs are asserted while the PHY_CONTROL bit is set or during the
@@ -188,62 +214,129 @@ the hold. ``irq_n`` is low while any bit of REG_IRQ_STATUS is set together with
 its enable bit.
 
 An MDIO command is written to the command register and runs a clause 22 frame
-with a 32-bit preamble at 2.08 MHz (a twelfth of the register clock). Data is
-driven as MDC falls and read data are taken as MDC rises, at least 360 ns after
-the previous rising edge. A command written while busy, or with op 00 or 11,
-is refused.
+with a 32-bit preamble at 2.08 MHz (a twelfth of the register clock), 64 MDC
+periods or 30.7 us in all. Data is driven as MDC falls and read data are taken
+as MDC rises, at least 360 ns after the previous rising edge. A command
+written while busy, or with op 00 or 11, is refused.
+
+Receive delay
+~~~~~~~~~~~~~
+
+Each of the five receive inputs of a port (RXD[3:0] and RX_CTL) passes a
+DELAYF of 128 taps. After configuration every cell sits at the default tap
+(DELAY_DEFAULT, 56), so a card that never calibrates receives as release 1.1
+did. The five cells of a port share one set of LOADN, MOVE and DIRECTION
+controls, driven by one stepper in the register domain that serves the ports
+in turn, one pulse at a time, starting after the port it served last.
+
+A write of REG_RX_DELAY(p) with bit 31 clear sets the target tap of port p,
+and the stepper moves the port one tap per MOVE pulse until the tap applied
+equals the target. A write with bit 31 set returns the port to tap 56 through
+LOADN and ignores bits 6:0. Bit 16 reads 1 while the port has a move or a
+LOADN pending or in progress. The tap applied counts in the register domain
+and saturates at 0 and 127, and bit 17 is the CFLAG of the RX_CTL cell
+through a two-flop synchronizer. No delay write is ever refused.
+
+The pulse timing below is *assumed*, because the ECP5 high-speed I/O guide was
+not at hand for the minimum widths of these asynchronous controls.
+
+================================================ ===================
+Item                                             Value
+================================================ ===================
+DIRECTION (0 adds a tap, 1 removes one) settled  1 cycle (40 ns)
+before MOVE rises, *assumed* sense
+MOVE high                                        2 cycles (80 ns)
+MOVE low between pulses                          3 cycles (120 ns)
+DIRECTION held after MOVE falls                  1 cycle
+LOADN low                                        2 cycles (80 ns)
+One tap step of one port                         5 cycles (200 ns)
+================================================ ===================
+
+A move of n taps therefore takes 200 ns x n when one port moves, and up to
+1.6 us x n when all eight move at once. The longest single move (127 taps)
+takes 25.4 us alone. While the delay moves, the captured data can be wrong for
+a few bits, so the frame in flight can fail its FCS or framing check and is
+counted as such. The CPU moves the delay of a port only while the port is in
+test mode or otherwise carries no traffic. Writes while the stepper is busy
+are covered in "Requests that meet".
+
+Test source
+~~~~~~~~~~~
+
+Each port has a test source in the transmit domain (see "Port test mode"). A
+write of REG_TEST_SOURCE(p) with bit 31 set starts it on port p, which then
+sends the given number of frames (1 to 65,535) of the given length
+(TEST_MIN_LENGTH, 64, to TEST_MAX_LENGTH, 1,518 bytes with FCS). The start
+sets busy and clears done. Done is set, and busy cleared, once the source has
+sent all its frames or has stopped because the port's test bit was cleared. A
+start while the port's test bit is clear is accepted and ends at once with
+done, having sent nothing.
+
+- A start with a frame count of 0 or a length outside 64 to 1,518 is refused.
+  REG_ERROR bit 2 is set and nothing changes.
+- A write with bit 31 clear while the source is idle sets the count and the
+  length without starting. The length is also the one that the port's checker
+  expects.
+- Writes while the source is busy are covered in "Requests that meet".
 
 Pipe registers
 ~~~~~~~~~~~~~~
 
 Pipe A answers at 0x1000 plus the offset and pipe B at 0x2000. Writes at
 0x4000 plus the offset reach both pipes, and reads there are answered by
-pipe A. These registers are built in the pipe units. The table lists what the
-specification and ``csid_pkg`` fix, and anything else is left to those units.
+pipe A. The bits are those of the pipe units (see :doc:`pipe`,
+:doc:`match` and :doc:`engine`).
 
-=================== ============== ====== =======================================
-Register            Offset         Access Contents
-=================== ============== ====== =======================================
-PIPE_STATUS         0x000          R      ``table_ready`` (bit assignment set by
-                                          the pipe unit)
-PIPE_CUT_THROUGH    0x004          RW     cut-through threshold in bytes, reset
-                                          1,280, reads 1,280 when set below it,
-                                          2,047 or more waits for the commit
-PIPE_EXC_ACTION     0x008          RW     bit c for cause c (1 to 8), 1 forwards
-                                          untouched, reset 0 (drop)
-PIPE_ECC_INJECT0    0x010          RW     flip mask of data bits 31:0
-PIPE_ECC_INJECT1    0x014          RW     flip mask of data bits 63:32
-PIPE_ECC_INJECT2    0x018          RW     7:0 flip mask of the check bits, 31
+===================== ============ ====== =======================================
+Register              Offset       Access Contents
+===================== ============ ====== =======================================
+PIPE_STATUS           0x000        R      0 table_ready, 7:4 rx_lost of the
+                                          ingress ports, 11:8 tx_ready of the
+                                          egress ports
+PIPE_CUT_THROUGH      0x004        RW     10:0 threshold in bytes, reset 1,280.
+                                          A write below 1,280 stores 1,280, and
+                                          a write of 2,047 or more stores 2,047,
+                                          which waits for the commit
+PIPE_EXC_ACTION       0x008        RW     8:1 forward untouched, bit c for cause
+                                          c, reset 0 (drop)
+PIPE_ECC_INJECT0      0x010        RW     31:0 flip mask of data bits 31:0
+PIPE_ECC_INJECT1      0x014        RW     31:0 flip mask of data bits 63:32
+PIPE_ECC_INJECT2      0x018        RW     7:0 flip mask of the check bits, 31
                                           arms the masks for one table write
-PIPE_FMT_DATA0      0x020          RW     entry bits 31:0
-PIPE_FMT_DATA1      0x024          RW     entry bits 63:32
-PIPE_FMT_CHECK      0x028          R      the 8 stored check bits of the entry
+PIPE_FMT_DATA0        0x020        RW     31:0 entry bits 31:0
+PIPE_FMT_DATA1        0x024        RW     31:0 entry bits 63:32
+PIPE_FMT_CHECK        0x028        R      7:0 stored check bits of the entry
                                           last loaded
-PIPE_FMT_CMD        0x02C          W      31 write, 11:0 entry. A write stores
-                                          DATA1:DATA0 with the computed check
-                                          bits XOR the armed masks. A read
+PIPE_FMT_CMD          0x02C        RW     31 write, 11:0 entry. A write command
+                                          stores DATA1:DATA0 with the computed
+                                          check bits XOR the armed masks. A read
                                           command loads the raw stored word
                                           into DATA0, DATA1 and CHECK
-PIPE_ECC_STATUS     0x030          R      set by the match unit
-PIPE_BLOCK_TABLE    0x100 + 16 n   RW     entry n (0 to 15): +0 prefix bits
-                                          127:96, +4 prefix bits 95:64, +8 31
-                                          valid, 30:24 prefix length, 22:16
+PIPE_ECC_STATUS       0x030        R/W1C  11:0 last corrected or uncorrectable
+                                          entry, 16 corrected seen, 17
+                                          uncorrectable seen
+PIPE_BLOCK_TABLE      0x100 + 16 n RW     prefix bits 127:96 of entry n (0 to
+                                          15)
+PIPE_BLOCK_TABLE + 4  0x104 + 16 n RW     prefix bits 95:64
+PIPE_BLOCK_TABLE + 8  0x108 + 16 n RW     31 valid, 30:24 prefix length, 22:16
                                           block length, 14:8 index msb, 3:0
-                                          index width, +C 11:0 base, 28:16 size
-PIPE_CAPTURE        0x200          R      31 full, 27:24 cause, 18:16 ingress,
-                                          10:0 length
-PIPE_CAPTURE + 4    0x204          R      timestamp
-PIPE_CAPTURE + 8    0x208          W      write 1 to re-arm
-PIPE_CAPTURE_DATA   0x280 + 4 k    R      bytes 4k to 4k+3 of the frame, byte
+                                          index width
+PIPE_BLOCK_TABLE + 12 0x10C + 16 n RW     11:0 base, 28:16 size
+PIPE_CAPTURE          0x200        RW     Read: 0 armed, 1 frame held, 7:4
+                                          cause, 10:8 ingress, 26:16 length in
+                                          bytes. Write: 0 armed, and the held
+                                          frame is released
+PIPE_CAPTURE + 4      0x204        R      descriptor timestamp
+PIPE_CAPTURE_DATA     0x280 + 4 k  R      bytes 4k to 4k+3 of the frame, byte
                                           4k in bits 31:24, k from 0 to 31
-=================== ============== ====== =======================================
+===================== ============ ====== =======================================
 
 Counters
 ~~~~~~~~
 
-The statistics unit answers at 0x3000. Counter n is 64 bits at
-0x3000 + 8 n, low word first. Port p (0 to 7) has counters 16 p + k and pipe
-q (0 for A, 1 for B) has counters 128 + 32 q + k.
+The statistics unit answers at 0x3000. Counter n is 64 bits at 0x3000 + 8 n,
+low word first. Port p (0 to 7) has counters 16 p + k and pipe q (0 for A, 1
+for B) has counters 128 + 32 q + k.
 
 === ===================== === ==========================================
 k   Port counter          k   Pipe counter
@@ -260,7 +353,26 @@ k   Port counter          k   Pipe counter
 8   transmitted frames    15  dropped under NEXT-C-SID
 9   transmitted bytes     16  dropped under REPLACE-C-SID
 10  transmit errors
+11  test frames good
+12  test frames bad
+13  test drops
 === ===================== === ==========================================
+
+==== ================ ===========================================================
+Code Cause            Meaning
+==== ================ ===========================================================
+1    SL_ZERO          Segments Left of zero, or the argument exhausted
+2    TRUNCATED        segment list longer than the SRH or the packet
+3    INDEX_BEYOND     container or C-SID index beyond the list
+4    UNKNOWN_LOC      local locator without a valid format entry
+5    HOP_LIMIT        hop limit of one or less
+6    BEYOND_WINDOW    a needed field past the 256-byte window
+7    TABLE_ECC        uncorrectable format-table entry
+8    PAYLOAD_LENGTH   IPv6 payload length against the frame length
+==== ================ ===========================================================
+
+The cause code is also the pipe counter k, the bit of PIPE_EXC_ACTION and the
+cause field of PIPE_CAPTURE. The rules are in :doc:`specification`.
 
 A frame counts under k = 15 or 16 by the flavor of its format entry when the
 entry was read, is valid and matched, and the pipe drops the frame or ends it
@@ -285,44 +397,57 @@ no word reached the port buffer before its FIFO went down is not counted, and
 the loss itself counts under k = 6. A pipe reset empties the port buffers
 without counting.
 
+The port counters 11 to 13 come from the port test mode. A frame that the
+port's checker takes counts once, under k = 11 or 12, and a frame dropped for
+the paired port's test mode counts once under k = 13 of the port that received
+it. None of them moves another counter.
+
 Other indices read zero. A read of a low word returns it and keeps the high
 word of the same counter in a snapshot register, and a read of any high word
 returns that snapshot. A 64-bit read is therefore atomic when the low word is
 read first and the high word next. Counter writes are acknowledged and
-ignored. Writing 1 to bit 0 of STATS_CLEAR (0x3F00) clears every counter.
-STATS_STATUS (0x3F04) bit 0 is set while a clear is in progress. Other
-addresses of the unit are not answered and time out.
+ignored. Other addresses of the unit are not answered and time out.
+
+============ ====== ====== ==============================================
+Register     Offset Access Bits
+============ ====== ====== ==============================================
+STATS_CLEAR  0xF00  W      0 clears every counter (write 1)
+STATS_STATUS 0xF04  R      0 clear in progress
+============ ====== ====== ==============================================
 
 Statistics drain
 ~~~~~~~~~~~~~~~~
 
 Events arrive as pipe-domain pulses, and each pipe gives one outcome per frame
-from which the unit decodes its pipe counters. Each of the 122 counters that has events
-owns a small wrapping accumulator in flops. A sequencer visits one of them per
-cycle in a fixed round, reads the counter word from block RAM, adds the
-difference between the accumulator and the value it saw on its last visit, and
-writes back the new count with the new accumulator value. The RAM word is
+from which the unit decodes its pipe counters. Each of the 146 counters that
+have events (8 x 14 port counters and 2 x 17 pipe counters) owns a small
+wrapping accumulator in flops. A sequencer visits one of them per cycle in a
+fixed round of 146 slots, reads the counter word from block RAM, adds the
+difference between the accumulator and the value it saw on its last visit,
+and writes back the new count with the new accumulator value. The RAM word is
 therefore 76 bits (a 64-bit count and a 12-bit accumulator copy), and the
 unit uses three DP16KD.
 
 A CPU read of a low word takes the RAM read port for one cycle, so the round
 stalls by one cycle. It waits while the counter it wants is being written in
-the same cycle. A counter visit is therefore at most 122 + 1 = 123 cycles
+the same cycle. A counter visit is therefore at most 146 + 1 = 147 cycles
 after the previous one, because reads are far apart (a register read over SPI
 takes 12.8 us). The difference is exact while fewer than 2 to the width
 events land between two visits:
 
-- an event field is one bit a cycle, so at most 123 events land, which fits a
-  7-bit accumulator (127);
+- an event field is one bit a cycle, so at most 147 events land, which needs
+  an 8-bit accumulator (255),
 - a byte count is credited with the frame's last word, and the port's buffer
   writer or the pipe's egress moves at most one 8-byte word a cycle. The bytes
   credited between two visits are at most those of one frame started earlier
-  (1,522) and 8 x 123 more, 2,506 in all, which fits a 12-bit accumulator
+  (1,522) and 8 x 147 more, 2,698 in all, which fits a 12-bit accumulator
   (4,095).
 
-The bound holds for any traffic, so minimum frames on all eight ports lose no
-event. An event reaches its RAM word at most 123 + 5 = 128 cycles (1.46 us)
-after it lands, so a read lags the events by at most that.
+The slot number is 8 bits, since 146 slots no longer fit the 7 bits of
+release 1.1. The bound holds for any traffic, so minimum frames on all eight
+ports lose no event. An event reaches its RAM word at most 147 + 5 = 152
+cycles (1.74 us at 87.5 MHz) after it lands, so a read lags the events by at
+most that.
 
 Clear sweep
 ~~~~~~~~~~~
@@ -331,14 +456,132 @@ STATS_CLEAR restarts the round at the first counter in clear mode, two cycles
 after the write reaches the unit (its input register and the registered clear
 request). In clear mode a visit writes a count of zero with the current
 accumulator value, so counter n is cleared in the cycle that the round reaches
-it. The round visits the counter in slot s (0 to 121, in increasing counter
+it. The round visits the counter in slot s (0 to 145, in increasing counter
 order) at most s + 1 cycles after it starts, because a read can take one
-cycle, so the whole sweep takes at most 123 cycles and the last counter is
-cleared at most 2 + 121 + 1 = 124 cycles after the write. Events of counter n before that cycle are discarded,
-and an event in that cycle or later is counted. Until the round has written
-counter n, a read of it returns zero. The same sweep runs once after the
-statistics reset. Since a register read over SPI follows the clear write by
-several microseconds, the CPU always sees the clear complete.
+cycle, so the whole sweep takes at most 147 cycles and the last counter is
+cleared at most 2 + 145 + 1 = 148 cycles (1.69 us) after the write. Events of
+counter n before that cycle are discarded, and an event in that cycle or
+later is counted. Until the round has written counter n, a read of it returns
+zero. The same sweep runs once after the statistics reset. Since a register
+read over SPI follows the clear write by several microseconds, the CPU always
+sees the clear complete.
+
+Port test mode
+--------------
+
+A bit per port in REG_TEST_MODE takes the port out of service for a test of
+its receive path. While the bit of port p is set:
+
+- every frame received on port p goes to the port's checker and never to the
+  receive FIFO, whatever REG_PORT_ENABLE, the FIFO or the pipe state,
+- every frame received on the paired port p ^ 4, which would leave on port p,
+  is discarded before the receive FIFO of p ^ 4 and counted as a test drop of
+  p ^ 4, whatever REG_PORT_ENABLE, unless p ^ 4 is itself in test mode,
+- the test source of port p may send frames, between the frames of its TX
+  FIFO.
+
+With the PHY in MAC-side loopback the source and the checker of one port test
+the receive timing of that port (see "Receive calibration"). Every test bit is
+synchronized into the receive and transmit domains, and a change takes effect
+only at a frame boundary, so that no frame is cut by it. On the receive side
+the bit is sampled at each SFD. On the transmit side the source starts a frame
+only while the bit is set, and a frame once started always completes.
+
+Test frame
+~~~~~~~~~~
+
+A test frame is L bytes long with its FCS (64 <= L <= 1,518). Bytes are
+numbered from the first byte after the SFD.
+
+=============== =================================================================
+Bytes           Contents
+=============== =================================================================
+0 to 5          destination FF:FF:FF:FF:FF:FF
+6 to 11         source 02:00:00:00:00:0p, where p is the sending port
+12 and 13       EtherType 0x88B5 (TEST_ETHERTYPE)
+14 and 15       sequence number, most significant byte first
+16 to L-5       PRBS-31 payload
+L-4 to L-1      FCS
+=============== =================================================================
+
+The payload is the PRBS x^31 + x^28 + 1. Its 31-bit state s is set to all
+ones at byte 16 of every frame, and each payload bit is b = s[30] ^ s[27],
+after which s becomes {s[29:0], b}. Eight successive bits form a byte, the
+first in bit 7. The sequence number is a 16-bit count per port in the source.
+Every accepted start sets it to 0, and it goes up by one after every frame
+sent, so a run of N frames is numbered 0 to N - 1 and never wraps. A tx reset
+also sets it to 0.
+
+Checker
+~~~~~~~
+
+Each frame that the checker takes counts exactly once. It is good (k = 11)
+when all of these hold, and bad (k = 12) otherwise:
+
+- its FCS is correct and RX_ER was never seen,
+- its length with FCS equals the length field of the port's own
+  REG_TEST_SOURCE,
+- its EtherType is 0x88B5,
+- its sequence number is the expected one or 0,
+- every payload byte matches the PRBS.
+
+After every frame with a correct FCS and EtherType 0x88B5, good or bad, the
+expected sequence number becomes that frame's number plus one. A frame
+numbered 0 starts a new run, so the first frame of a run is in sequence even
+when the frames of the run before it came back with a bad FCS. The first
+frame after the test bit is set takes any sequence number, and so does the
+first after an rx reset. A frame cut by a receive-clock loss or an rx reset
+is not counted.
+
+Source
+~~~~~~
+
+After an accepted start the source sends its frames, each with the normal
+preamble, SFD and FCS and an inter-frame gap of at least 12 bytes. When both
+a TX FIFO frame and a test frame wait, they alternate. Clearing the test bit
+stops the source after the frame in flight and sets done. A frame of 1,518
+bytes takes 1,538 byte times with its preamble and gap, 12.3 us at 1 Gb/s.
+
+Outcomes
+~~~~~~~~
+
+Frames that arrive while the test bit is clear are ordinary frames, test
+frames included, so a test frame from another card passes through the pipe as
+a frame that is not IPv6 (pipe counter k = 0).
+
+====================================== ==========================================
+Case                                   Outcome
+====================================== ==========================================
+Test bit of p set while p receives a   the frame goes its usual way, and the
+frame                                  checker takes frames from the next SFD
+Test bit of p cleared while the        the checker finishes the frame and
+checker takes a frame                  counts it, and the next frame goes to the
+                                       receive FIFO
+Test bit of p ^ 4 set or cleared       the frame in flight on p is kept or
+while p receives a frame               dropped as decided at its SFD
+Test bit of p set while p sends a      the frame completes, and the source can
+FIFO frame                             start at the next frame boundary
+Test bit of p cleared while the        the test frame completes, the source
+source sends                           stops and sets done, and the frames not
+                                       yet sent are never sent
+Both p and p ^ 4 in test mode          each checker takes its own frames, and
+                                       neither port counts a test drop
+Receive-clock loss on p during a test  the frame cut by the loss is not counted,
+frame                                  the loss counts under k = 6, and after
+                                       recovery the next test frame takes any
+                                       sequence number
+rx reset of p during a test frame      the frame is not counted, and the next
+                                       test frame takes any sequence number
+Pipe reset during a test               the checker, the paired drop and the
+                                       source go on and count as without the
+                                       reset. Test events cross outside the
+                                       pipe units, and a pipe reset clears no
+                                       counter
+tx reset during a run                  the frame in flight ends with an
+                                       inverted FCS and counts bad, and the
+                                       source stops with done set. The next
+                                       run is numbered from 0 as usual
+====================================== ==========================================
 
 Requests that meet
 ------------------
@@ -349,7 +592,7 @@ Case                               Outcome
 Counter clear and increment in     counted after the clear (see the clear sweep)
 the same cycle
 Counter read and increment         the read returns the count from RAM, the
-                                   increment appears within 1.46 us, never a
+                                   increment appears within 1.74 us, never a
                                    torn 64-bit value
 Counter clear and a flavor drop    as for any counter, the drop is counted under
                                    its flavor, its cause and k = 14 exactly when
@@ -391,6 +634,19 @@ the same cycle
 New error and REG_ERROR W1C in     the new error stays set
 the same cycle
 MDIO command while busy            refused
+Target write to REG_RX_DELAY(p)    the new target replaces the old one, and the
+while the stepper is busy with p   port moves on from the tap it has reached.
+or another port                    Never refused
+LOADN write to REG_RX_DELAY(p)     LOADN is pulsed for p as soon as a MOVE
+while the stepper is busy          pulse in progress has ended, ahead of every
+                                   pending move. The port's pending move is
+                                   cancelled and its tap reads 56
+Write to REG_TEST_SOURCE(p) while  ignored without an error, start or not, so
+its source is busy                 the count and length that the transmit side
+                                   reads never change during a run
+Test bit change and a frame on the the change applies from the next SFD on
+same port or its paired port       receive and from the next frame start on
+                                   transmit
 ================================== =============================================
 
 Watchdog and reload
@@ -463,3 +719,165 @@ device runs the golden image. A reload of the production image, by key or by
 watchdog, also lands in the golden image. The golden image is packed with
 next-boot address 0, so a reload from it tries the production image again. GOLDEN_BASE, GOLDEN_SIZE and the flash
 size are parameters of the register unit and should stay multiples of 64 KiB.
+
+Receive calibration
+-------------------
+
+The receive delay of each port is calibrated once after bring-up, on the card,
+because the RXC insertion delay and the PHY and board skews are only assumed
+in :doc:`budgets`. The CPU puts the port in test mode, loops its own test
+frames back in the PHY and looks for the taps at which every frame arrives
+good. In the steps below, p is the port, MDIO is REG_MDIO_FRONT for ports 0
+to 3 and REG_MDIO_HOST for ports 4 to 7, and a is the PHY address of the port.
+Every counter read is of the low word only, and every count is taken as the
+difference from the previous read of the same counter.
+
+1. Read REG_TEST_MODE and write it back with bit p set. From the next SFD the
+   frames of port p go to its checker, and frames on port p ^ 4 are dropped.
+2. Wait 250 us, so that frames already buffered for port p leave. A full port
+   buffer of minimum frames (227 frames, 9 words each) and a full TX FIFO (64
+   frames) take 291 x 672 ns = 196 us at line rate.
+3. Write MDIO with op 01, PHY address a, register 0 and data 0x4140
+   (MAC-side loopback, auto-negotiation off, 1000 Mb/s full duplex), then read
+   MDIO + 4 until bit 31 clears. The PHY then never loops a customer's frame
+   back and never falls to a lower speed.
+4. Read port p's counters k = 11 and 12 (16 p + 11 and 16 p + 12).
+5. For each tap t from 0 to 124 in steps of 4:
+
+   a. write t to REG_RX_DELAY(p) and read it until bit 16 clears,
+   b. write REG_TEST_SOURCE(p) with bit 31 set, length 1,518 and count 32,
+   c. wait 394 us (32 frames of 12.3 us), then read REG_TEST_SOURCE(p) until
+      bit 30 (done) is set,
+   d. read the counters k = 11 and 12. Tap t passes when k = 11 rose by 32
+      and k = 12 did not move,
+   e. write WDOG_KEY to REG_WDOG_KICK.
+
+6. Take the longest run of passing taps and write its middle tap (the mean of
+   its first and last tap, rounded down) to REG_RX_DELAY(p), and read it until
+   bit 16 clears. When no tap passes, write bit 31 (LOADN) instead, which
+   returns the port to tap 56, and report the port as failed.
+7. Kick the watchdog, start the source with count 1,000 and length 1,518, wait
+   12.3 ms and read until done. The tap is confirmed when k = 11 rose by 1,000
+   and k = 12 did not move.
+8. Write MDIO with register 0 and data 0x1340 (auto-negotiation enabled and
+   restarted, 1000 Mb/s full duplex) and read until not busy. Then read PHY
+   register 1 every 100 ms until its bit 2 (link status) is set, and write
+   WDOG_KEY to REG_WDOG_KICK with every read, because auto-negotiation can take
+   longer than the 2.0 s watchdog time-out.
+9. Read REG_TEST_MODE and write it back with bit p clear. The port returns to
+   service at the next SFD.
+
+The counters are read at least one register read (12.8 us) after done. By
+then the last frame has passed the PHY loopback, the checker and the
+statistics drain (1.74 us), as long as the PHY's loopback delay is under
+10 us (*assumed*, no figure of the final PHY at hand).
+
+Time per port
+~~~~~~~~~~~~~
+
+The time follows from the SPI timing at 5 MHz. A write is 56 bits (11.2 us),
+a read 64 bits (12.8 us), and each takes 1.8 us more for the first SCK edge
+and the high time of SPI_CS_N, so 13.0 us and 14.6 us in all. An MDIO access
+takes one write and three reads, because its frame lasts 30.7 us. The first
+move (56 to 0 taps, 11.2 us) costs one more read, and every later move of 4
+taps (0.8 us) ends before the first read of it. A frame of 1,518 bytes takes
+12.3 us on the wire.
+
+=============================== =========== ============================== ========
+Step                            Accesses    Traffic or wait                Time
+=============================== =========== ============================== ========
+Steps 1 to 4                    2 W, 6 R    250 us                         0.36 ms
+Step 5, 32 taps                 96 W, 129 R 1,024 frames, 12.60 ms         15.73 ms
+Step 6                          1 W, 1 R                                   0.03 ms
+Step 7                          2 W, 3 R    1,000 frames, 12.30 ms         12.37 ms
+Steps 8 and 9, without the link 2 W, 4 R                                   0.08 ms
+wait
+Total                           103 W,      2,024 frames, 24.90 ms         28.6 ms
+                                143 R
+=============================== =========== ============================== ========
+
+The register accesses take 3.43 ms of the 28.6 ms, so a port is calibrated in
+about 29 ms plus its wait for link, and all eight ports in turn in about
+0.23 s plus the link waits.
+
+Bring-up
+--------
+
+The management CPU brings the card from CARD_RESET_N to traffic with the
+register sequence below.
+
+1. Release CARD_RESET_N. The register domain runs at once, and the pipe side
+   leaves reset once the pipe PLL has been seen locked (at least 256 register
+   cycles). Read REG_STATUS until bits 1:0 (both PLLs locked) are set and
+   bits 15:4 (domains in reset) are clear.
+2. Read REG_ID, which must be ID_VALUE, and REG_VERSION. Bits 15:0 give the
+   build (2 for release 1.2). Bit 31 set means that the golden image runs,
+   because the production image failed its CRC or a reload landed there (see
+   "Field update").
+3. Write WDOG_KEY to REG_WDOG_KICK, and from then on at least once a second.
+   The watchdog of the production image is armed at reset with 2.0 s, and
+   REG_IRQ_STATUS bit 3 is set at half time.
+4. Write 0 to REG_PORT_ENABLE, so that no frame passes before the tables are
+   loaded (the reset value 0xFF lets the empty tables pass every frame).
+5. Read REG_PHY_STATUS until bit 2 (power-on hold, 10 ms) clears. For each
+   PHY on both MDIO buses, read its registers 2 and 3 (PHY identifier) and
+   write its own setup, in particular RGMII with both internal delays, through
+   MDIO and MDIO + 4 as in calibration step 3. Register 0 stays at its reset
+   value 0x1140 (auto-negotiation, 1000 Mb/s full duplex).
+6. Read REG_STATUS until bits 3:2 (table_ready of both pipes) are set. The
+   scrub takes 4,096 pipe cycles (47 us).
+7. Load both pipes through the broadcast space (0x4000 plus the offset):
+
+   a. block-table entry n as PIPE_BLOCK_TABLE + 16 n words +0, +4 and +12,
+      then the control word +8 with its valid bit, so that an entry never
+      hits with half of its prefix,
+   b. each format entry as PIPE_FMT_DATA0, PIPE_FMT_DATA1 and then
+      PIPE_FMT_CMD with bit 31 set and the entry number,
+   c. PIPE_EXC_ACTION and PIPE_CUT_THROUGH.
+
+   Read REG_ERROR after each group and write it back to clear it. It must
+   read 0. The tables can be read back from each pipe (0x1000 and 0x2000) with
+   a read command (PIPE_FMT_CMD bit 31 clear) and PIPE_FMT_DATA0, DATA1 and
+   CHECK.
+8. Calibrate the receive delay of every port in turn (see "Receive
+   calibration"), kicking the watchdog as given there.
+9. Write 1 to STATS_CLEAR and read STATS_STATUS until bit 0 clears, then
+   write REG_ERROR and REG_IRQ_STATUS with ones to clear them and set
+   REG_IRQ_ENABLE.
+10. Write 0xFF to REG_PORT_ENABLE. Traffic flows from the next SFD on each
+    port.
+
+In service the CPU kicks the watchdog at least once a second, reads the
+counters low word first, and re-arms the exception capture after reading it.
+
+Field update
+~~~~~~~~~~~~
+
+A new production image is written while the card carries traffic, and the
+golden image stays untouched throughout.
+
+1. For each 64 KiB block of 0x000000 to 0x3FFFFF that the new image needs:
+   write the block address to REG_FLASH_ADDR, write REG_FLASH_CMD 0x06 (write
+   enable), then REG_FLASH_CMD 0xD8 (block erase). Poll with REG_FLASH_CMD
+   0x05 (read status) and REG_FLASH_STATUS until bit 31 (busy) is clear and
+   status bit 0 (write in progress) is clear, kicking the watchdog while it
+   polls, because an erase can take 2 s (*assumed*).
+2. For each 256-byte page: write the 64 words of REG_FLASH_BUFFER, the page
+   address to REG_FLASH_ADDR, 0x06 to REG_FLASH_CMD, then 0xFF02 (page
+   program of 256 bytes), and poll as above.
+3. Read every page back with REG_FLASH_CMD 0xFF03 (read of 256 bytes) and
+   compare REG_FLASH_BUFFER. REG_ERROR bit 2 or REG_FLASH_STATUS bit 30 set
+   means a command was refused.
+4. Write RELOAD_KEY to REG_RELOAD. The production image was packed with
+   next-boot address 0x400000, so the device loads the golden image, and the
+   CPU reads REG_VERSION bit 31 set. It kicks the watchdog and writes
+   RELOAD_KEY again, and the golden image, packed with next-boot address 0,
+   loads the new production image.
+5. The CPU repeats steps 1 to 3 of "Bring-up" and finds bit 31 of
+   REG_VERSION clear.
+
+If the new image fails its CRC, the device loads the golden image through
+the jump sector, and the CPU reads bit 31 set after step 4. If the new image
+loads but never answers, the CPU cannot kick the watchdog, which reloads the
+golden image after 2.0 s and the flash wait. Either way the card comes back
+on the golden image and the update can be repeated.

@@ -381,6 +381,23 @@ stage hands the statistics unit one outcome per frame (rewritten, dropped,
 final cause, flavor known, flavor, SRH deleted), and the statistics unit
 decodes every pipe counter from it.
 
+Port test mode
+--------------
+
+A port can be taken out of service to test its receive path, which the
+receive calibration of each port uses with its PHY in loopback. While the
+port's test bit is set, a checker in its rx domain takes every frame it
+receives in place of the receive FIFO, a test source in its tx domain sends
+numbered frames with a PRBS payload between the frames of its TX FIFO, and
+frames that arrive on the paired port are dropped at that port's ingress.
+All of it sits in the port logic at the sides of the die. No test frame, test
+drop or test count reaches a port buffer, the engine, PIPE_EXC_ACTION or the
+capture, and the pipes never see the test bits. Each checked frame and each
+drop counts once under one of three new port counters. A test bit takes
+effect only at frame boundaries, so that no frame is cut by setting or
+clearing it. The frame format, the checker's rules and the outcome of every
+case that can meet a test, resets included, are given in :doc:`interface`.
+
 Resets
 ------
 
@@ -394,14 +411,16 @@ Domain reset     Effect
 rx[i]            The MAC drops its frame. Both sides of the port's receive
                  FIFO are cleared. An open frame in the port buffer is rewound,
                  or closed in place if it was granted. Counters keep their
-                 values.
+                 values. A frame in the port's test checker is not counted.
 pipe A or B      All frames in the pipe's port buffers and units are lost. Both
                  sides of the pipe's receive FIFOs and TX FIFOs are cleared. A
                  transmit MAC that is sending a frame of this pipe ends it with
                  an inverted FCS. Table contents and counters are kept, the
                  block table and pipe registers return to their reset values.
+                 The port test mode goes on unchanged.
 tx               Every transmit MAC ends its frame with an inverted FCS, and
-                 both sides of all TX FIFOs are cleared. Frames of both pipes
+                 both sides of all TX FIFOs are cleared. The test sources stop
+                 and their sequence numbers restart at 0. Frames of both pipes
                  wait in the port buffers, since no frame is eligible while the
                  tx domain is in reset.
 statistics       The counters are cleared. Events during the reset are lost.

@@ -47,11 +47,64 @@ Record                                    Meaning
 ``W <addr> <data>``                       register write by the CPU before the traffic, in order
 ``F <port> <gap> <kind> <bytes>``         frame offered on a port (0 to 7) after ``gap`` idle bytes
                                           counted on the transmit clock, without preamble and FCS
+``O <port> <L|R> <stop> <back>``          port outage from byte time ``stop`` until the port is
+                                          back at byte time ``back``, ``L`` for a lost RXC and
+                                          ``R`` for an rx reset
 ========================================= ==========================================================
 
 The kind of a frame is ``G`` (good FCS), ``B`` (bad FCS), ``E`` (RX_ER
 asserted on one byte in the middle) or ``S`` (good FCS, not granted before its
 end).
+
+Port outages
+~~~~~~~~~~~~
+
+Byte times of an ``O`` line count on the port's own wire from the start of its
+first gap. A frame's preamble starts after the gaps, the 8 preamble bytes, the
+frame bytes and the 4 FCS bytes of the frames before it, plus its own gap, and
+an outage moves no later frame. Under ``L`` RXC stops before byte time
+``stop`` and runs again 1,250 byte times (10 us) before ``back``, because the
+receive-clock monitor wants 10 us of steady RXC before it releases the port.
+Under ``R`` the rx reset is asserted from ``stop`` to ``back``.
+
+The model takes a frame with words in the port buffer at ``stop`` as cut: it
+is rewound and counts one receive error, and nothing else. A frame that starts
+after ``stop`` and before ``back`` never reaches the buffer and counts nowhere.
+An ``L`` outage also counts one clock loss. The model refuses an outage that
+cannot be predicted:
+
+- ``stop`` or ``back`` within 32 bytes of a frame boundary of the port;
+- a cut that may come after the frame's early grant, because the model does
+  not follow a frame closed in place;
+- an ``L`` outage shorter than 1,375 byte times, the detection time plus 10 us;
+- an ``L`` outage with a frame start from 32 byte times before ``back`` to 157
+  after it, because the monitor releases the port 9.9 to 11 us after RXC
+  returns.
+
+Each testbench that reads case files acts on the outage as follows.
+
+=============== ===================================================================
+Testbench       Use of the ``O`` line
+=============== ===================================================================
+pipe            From ``stop`` the ingress model drops every word of a frame that
+                starts before ``back``. ``rx_lost`` rises 91 cycles later under
+                ``L`` (1,042 ns as measured at the MAC), or ``rx_ready`` falls 6
+                cycles later under ``R``, until ``back``. Frames, exceptions and
+                all counters of the pipe are compared with the expect file as
+                for any case.
+MAC             ``+test=case +case=FILE`` drives the frames of one port (``+port``,
+                by default the first port with an outage) at their byte times,
+                stops RXC or asserts ``rx_arst_n``, and compares the port buffer
+                view's received frames and bytes, FCS, length and receive errors
+                and clock losses with the port's counters in the expect file.
+                Aborted frames and buffer-full drops are the pipe's and are not
+                checked there.
+top-level       The reader stops RXC in the PHY of the port at ``stop`` for
+                ``back - stop - 1,250`` byte times. It takes one ``L`` outage a
+                port with ``stop`` inside a frame and fails on any other, because
+                an rx reset is a register write that cannot be placed on a byte.
+                Frames and counters are checked as for any case.
+=============== ===================================================================
 
 The model writes ``NAME.expect``.
 
@@ -152,6 +205,10 @@ passthrough_mixed           mixed lengths and gaps of 1 to 40 bytes on all ports
 rx_errors                   bad FCS, runts, oversize and RX_ER, below and above the cut-through
                             threshold (rewound or aborted)
 store_forward               cut-through off: long bad frames are rewound, not aborted
+port_outages                RXC lost for 3 and 5 us in frames of ports 1 and 5 before their grant
+                            (one receive error each, beside an early bad frame and an RX_ER
+                            frame), a frame sent before the release is gone, the frames after
+                            it and on the other ports pass
 next_shift                  NEXT-C-SID argument shift, with and without SRH, tag and options
 next_srh                    NEXT-C-SID SRH step without deletion, in six header shapes
 next_psp                    NEXT-C-SID PSP deletion against the same step without PSP,
@@ -217,7 +274,8 @@ long_mixed_drop     400    60 to 1,522 bytes: passed, transit, NEXT-C-SID shifts
 long_mixed_forward  400    the same mix with another seed and every cause forwarded
                            untouched (``PIPE_EXC_ACTION`` 0x1FE)
 long_max            150    1,518 and 1,526-byte frames on the wire, a quarter of them with
-                           the largest SRH deleted by PSP
+                           the largest SRH deleted by PSP and 15 % with two tags (1,526
+                           bytes, passed, shifted, stepped or cut by PSP) on every port
 =================== ====== ===================================================================
 
 Each frame carries a tag in its source MAC: 02, the ingress port, then a
@@ -233,6 +291,117 @@ when it is granted, and the payload-length cause is drawn only on frames up to
 1,280 bytes. ``model/tests/test_long_runs.py`` checks this by running each
 generator again with cut-through off, and also checks the tags, the causes
 under both settings, the locators and the largest deletion.
+
+Port test mode
+--------------
+
+``model/testmode.py`` predicts the port test mode from the specification
+alone: the frames of each port's test source, the checker's outcome for every
+frame received in test mode, the paired-port drop and the three test counters
+of each port (``CNT_TEST_GOOD``, ``CNT_TEST_BAD`` and ``CNT_TEST_DROPS`` at
+16p + 11, 12 and 13). It takes its events in the order of their SFDs, so a
+test bit written between two SFDs of a port is seen by the second one. Frames
+that pass as ordinary frames go to the image model, and the scenario's expected
+output joins both. ``python3 -m model.gen_testmode`` writes the files below
+into ``tests/cases/``, and a test fails when a committed file differs from its
+output.
+
+Where the specification leaves a point open, the model takes the reading below.
+
+- The checker does not compare the DA or the SA, because the good-frame
+  conditions do not name them. A frame from another port's source can count
+  as good.
+- A frame with RX_ER, a correct FCS and EtherType 0x88B5 is bad and still sets
+  the expected sequence to its own plus one.
+- The first frame after the test bit is set, and every frame numbered 0 (the
+  first of a run), take any sequence number. A first frame with a bad FCS
+  leaves the expected sequence where it was, and the next frame is compared
+  with it.
+- A receive-clock loss holds the rx domain in reset, as an rx reset does. Both
+  clear the checker, so the next frame in test mode takes any sequence number.
+  The frame that they cut is not counted.
+- A frame taken by the checker or dropped for the paired port moves no other
+  counter. A source frame moves no counter, because ``TX_FRAMES`` and
+  ``TX_BYTES`` count TX FIFO frames.
+
+The model refuses, with an error, what it cannot predict: a test frame with a
+correct FCS that is shorter than 20 bytes or longer than 1,526 bytes with its
+FCS (its sequence overlaps the FCS, or the MAC cuts it first), a cut frame on
+a port that is not in test mode, a write to a busy source, a refused start, a
+tx reset during a run and a run while the test bit is clear.
+
+Vector files
+~~~~~~~~~~~~
+
+======================= ===============================================================
+File                    Contents
+======================= ===============================================================
+test_frames.vec         source frames of 64, 65, 127, 128, 1,517 and 1,518 bytes on
+                        every port, sequence numbers 0, 1, 2, 0x00FF, 0x1234, 0x8000,
+                        0xFFFE and 0xFFFF
+test_checker.vec        frames received by one port with their outcome: mode off,
+                        paired drops of good, bad and RX_ER frames, then every check
+                        of the checker failing once, the sequence rules, a new run
+                        numbered 0 after a run that came back bad, frame 0 in
+                        mid-run, a change of the length field, the first-frame rule
+                        after the mode was off, a bad first frame, and a length
+                        field never written
+test_receive.vec        top level, ports 1 and 5: the test bit of port 1 set and
+                        cleared during frames of port 1 and of port 5
+test_transmit.vec       top level, port 2 looped back: runs of 1,518 and 64 bytes, each
+                        numbered from 0, a
+                        run stopped by clearing the test bit in its second frame, the
+                        done bit, and a run after the loopback is removed
+test_outage.vec         top level, ports 3 and 7 looped back: a receive-clock loss and
+                        an rx reset cut a test frame, and the next run counts good
+test_mode_off.case      test frames of every port with the mode off, an ordinary case
+                        that the pipe and top-level testbenches run with the others
+======================= ===============================================================
+
+Numbers are hexadecimal as in case files, and frame bytes run from the DA.
+In ``test_checker.vec`` the kind of a frame is that of a case file (``B``
+inverts one FCS bit, ``E`` asserts RX_ER on one byte and keeps the FCS
+correct).
+
+=================================== ==================================================
+Record                              Meaning
+=================================== ==================================================
+``T <port> <seq> <length> <bytes>`` test frame of the port's source with its FCS, in
+                                    the order sent
+``M <test> <paired> <length>``      test bit of the port, test bit of its paired port
+                                    and the port's length field, from the next ``R``
+``R <gap> <kind> <out> <bytes>``    frame received without its FCS, with the outcome
+                                    ``G`` good, ``B`` bad, ``D`` paired drop or ``P``
+                                    passed to the receive FIFO
+``C <good> <bad> <drops>``          totals of ``test_checker.vec``, last line
+=================================== ==================================================
+
+A top-level file is run line by line, one frame at a time. Besides ``T`` it
+holds the ``F``, ``E``, ``X`` and ``C`` records of case and expect files, and
+its ``C`` lines give all 192 counters after the last event. Its ``O`` line
+names the frame that it cuts and carries no byte times, unlike the outage line
+of a case file.
+
+=================================== ==================================================
+Record                              Meaning
+=================================== ==================================================
+``W <addr> <data>``                 register write once everything above has finished
+``D <port> <addr> <data>``          register write that lands during the next frame of
+                                    the port, after its SFD (on both sides of a
+                                    loopback) and before its end
+``K <port> <0|1>``                  MAC-side loopback of the port's PHY off or on
+``O <port> <L|R>``                  a receive-clock loss (``L``) or an rx reset
+                                    (``R``) cuts the next frame received on the port
+``Q <addr> <data>``                 register read once everything above has finished,
+                                    polled until it matches, because done crosses
+                                    from the tx domain
+=================================== ==================================================
+
+The model's tests compare the PRBS-31 payload with a bit-serial reference of
+x^31 + x^28 + 1, the FCS with ``zlib.crc32``, and each classification rule
+with frames built to break it. Each of those tests failed on at least one of
+31 faults planted in copies of the model, its generator and
+``test_checker.vec``.
 
 Unit testbenches
 ----------------
@@ -650,8 +819,8 @@ Statistics unit
 events from the clock edge, as the pipe units do. A pipe's events are one
 outcome per frame, and the testbench decodes the pipe counters from the
 outcome by the counter table of :doc:`interface`. Every bound comes from the
-number of counters with events (122): a visit every 123 cycles, an event in
-RAM within 128, and the clear sweep's last counter within 124 cycles of the
+number of counters with events (146): a visit every 147 cycles, an event in
+RAM within 152, and the clear sweep's last counter within 148 cycles of the
 write. Every check reads all counters low word first after the drain bound and
 a margin, and a counter without events must read zero.
 
@@ -660,11 +829,13 @@ Test              What it shows
 ================= ===============================================================
 counters          zero after reset, 30,000 cycles of random events on every port
                   and pipe every 9 cycles, 5,000 cycles of every event field every
-                  cycle
+                  cycle, then a number of events of its own for every counter
+                  (``slots``, also a run of its own), so that slots above 127 are
+                  told apart
 clear             STATS_STATUS during a clear, then a clear under events in every
                   cycle, repeated over ten outcome patterns so that every pipe
                   counter is measured: from the final counts, each counter is
-                  cleared once, in one round of 122 slots at one slot a cycle,
+                  cleared once, in one round of 146 slots at one slot a cycle,
                   starting at the first counter, within the sweep bound
 clear_scan        one event at every offset up to the sweep bound after a clear,
                   for the first, a middle and the last counter and both flavor
