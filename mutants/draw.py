@@ -9,6 +9,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "mutants" / "table.tsv"
+TOP_TABLE = ROOT / "mutants" / "top.tsv"
 COLUMNS = ["id", "file", "occurrence", "operator", "check", "anchor"]
 
 # OPERATORS
@@ -116,6 +117,7 @@ OPERATORS = {
     "ne-to-eq": _swap(r"!=", "=="),
     "and-to-or": _swap(r"&&", "||"),
     "or-to-and": _swap(r"\|\|", "&&"),
+    "gt-to-lt": _swap(r"(?<![<>=-])>(?![>=])", "<"),
     "negate-condition": _negate_condition,
     "constant-plus-one": _constant_plus_one,
     "constant-minus-one": _constant_minus_one,
@@ -141,6 +143,25 @@ POPULATION = [
     ("constraints/*.lpf", "pins", LPF_OPERATORS),
     ("doc/clocks.rst", "crossings", TABLE_OPERATORS),
 ]
+
+# Top-level rows name the scenario that must catch them, as top-<scenario>. Any scenario of
+# the short, watchdog or worst-latency set can be the check of rows drawn with --files.
+TOP_POPULATION = [
+    ("rtl/regs/reg_flash.sv", "top-flash_refusals", RTL_OPERATORS),
+    ("rtl/regs/reg_mdio.sv", "top-mdio", RTL_OPERATORS),
+    ("rtl/match/locator_match.sv", "top-table_after_reset", RTL_OPERATORS),
+    ("rtl/regs/reg_bridge.sv", "top-bridge_window", RTL_OPERATORS),
+    ("rtl/mac/rx_clock_monitor.sv", "top-pull_granted", RTL_OPERATORS),
+    ("rtl/pipe/pipe_arbiter.sv", "top-worst_latency_106", RTL_OPERATORS),
+]
+
+
+def operators_for(path):
+    if path.endswith(".lpf"):
+        return LPF_OPERATORS
+    if path.endswith(".rst"):
+        return TABLE_OPERATORS
+    return RTL_OPERATORS
 
 
 def read_table(table):
@@ -170,7 +191,7 @@ def changed_lines(path, revision):
     return lines
 
 
-def candidates(pattern, operators, since=None):
+def candidates(pattern, operators, since=None, only_line=None):
     found = []
     for path in sorted(ROOT.glob(pattern)):
         seen = {}
@@ -182,30 +203,48 @@ def candidates(pattern, operators, since=None):
                 continue
             if changed is not None and number not in changed:
                 continue
+            if only_line is not None and number != only_line:
+                continue
             usable = [name for name in operators if OPERATORS[name](line) is not None]
             if usable:
                 found.append((str(path.relative_to(ROOT)), anchor, seen[anchor], usable))
     return found
 
 
-def draw(table, count, seed, check=None, since=None):
-    population = [entry for entry in POPULATION if check in (None, entry[1])]
+def draw(table, count, seed, check=None, since=None, files=None, line=None, operator_name=None):
+    rows = read_table(table)
+    top = table.resolve() == TOP_TABLE or (check or "").startswith("top-") or \
+        (rows != [] and rows[0]["id"].startswith("T"))
+    if files is not None:
+        if check is None:
+            sys.exit("--files needs --check to name the check that must catch the faults")
+        population = [(files, check, operators_for(files))]
+    else:
+        population = [entry for entry in (TOP_POPULATION if top else POPULATION) if check in (None, entry[1])]
     if not population:
         sys.exit(f"no file group is caught by {check}")
-    rows = read_table(table)
+    if line is not None and (files is None or len(list(ROOT.glob(files))) != 1):
+        sys.exit("--line needs --files naming exactly one file")
+    if operator_name is not None and operator_name not in OPERATORS:
+        sys.exit(f"no operator {operator_name}")
+    prefix = "T" if top else "M"
+    if any(not row["id"].startswith(prefix) for row in rows):
+        sys.exit(f"{table} holds rows that are not {prefix} rows")
     taken = {(row["file"], row["anchor"], row["occurrence"]) for row in rows}
     generator = random.Random(seed)
     new_rows = []
     for group in range(count):
         pattern, catcher, operators = population[group % len(population)] if group < len(population) \
             else generator.choice(population)
-        pool = [item for item in candidates(pattern, operators, since)
+        if operator_name is not None:
+            operators = [operator_name]
+        pool = [item for item in candidates(pattern, operators, since, line)
                 if (item[0], item[1], str(item[2])) not in taken]
         if not pool:
             sys.exit(f"no line left to draw in {pattern}")
         path, anchor, occurrence, usable = generator.choice(pool)
         operator = generator.choice(usable)
-        identifier = "M%02d" % (len(rows) + len(new_rows) + 1)
+        identifier = "%s%02d" % (prefix, len(rows) + len(new_rows) + 1)
         new_rows.append({"id": identifier, "file": path, "occurrence": str(occurrence),
                          "operator": operator, "check": catcher, "anchor": anchor})
         taken.add((path, anchor, str(occurrence)))
@@ -253,13 +292,17 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--check", help="draw only from the file groups that this check catches")
     draw_parser.add_argument("--since", help="draw only from lines changed since this git revision")
+    draw_parser.add_argument("--files", help="draw from these files (a glob from the top of the tree) for --check")
+    draw_parser.add_argument("--line", type=int, help="draw only from this line of the one file named by --files")
+    draw_parser.add_argument("--operator", help="apply this operator instead of one drawn from the list")
     apply_parser = sub.add_parser("apply")
     apply_parser.add_argument("id")
     apply_parser.add_argument("tree")
     sub.add_parser("list")
     arguments = parser.parse_args()
     if arguments.command == "draw":
-        draw(arguments.table, arguments.count, arguments.seed, arguments.check, arguments.since)
+        draw(arguments.table, arguments.count, arguments.seed, arguments.check, arguments.since, arguments.files,
+             arguments.line, arguments.operator)
     elif arguments.command == "apply":
         apply(arguments.table, arguments.id, arguments.tree)
     else:

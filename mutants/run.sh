@@ -12,6 +12,7 @@ work=build/mutants
 if [[ "$table" != mutants/table.tsv ]]; then
   work=build/mutants_$(basename "$table" .tsv)
 fi
+work=${MUTANT_WORK:-$work}
 rm -rf "$work"
 mkdir -p "$work"
 

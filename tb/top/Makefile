@@ -41,7 +41,23 @@ SHORT_RUNS := \
   "reload_during_erase +scenario=reload_during_erase +seed=31" \
   "table_after_reset +scenario=table_after_reset +seed=32" \
   "mdio +scenario=mdio +seed=33" \
-  "clear_drops +scenario=clear_drops +seed=36"
+  "clear_drops +scenario=clear_drops +seed=36" \
+  "bridge_window +scenario=bridge_window +seed=41"
+
+# TEST MODE AND RECEIVE CALIBRATION
+# The calibration runs scan every eighth tap instead of every fourth, send 2 frames a tap
+# instead of 32, confirm with 16 instead of 1,000 and poll the link every 20 us, against the
+# model PHY's 100 us of auto-negotiation. The eye run drives noise outside the data window
+# on all eight ports, which the other runs do only on the ports whose eye they test,
+# because it more than doubles the run time.
+SHORT_RUNS += \
+  "calibrate_front +scenario=calibrate_front +case=$(ROOT)/tests/cases/tag_stack.case +nonzero_counters +cal_step=8 +cal_frames=2 +cal_confirm=16 +cal_link_poll_us=20 +seed=51" \
+  "calibrate_host +scenario=calibrate_host +case=$(ROOT)/tests/cases/tag_stack.case +nonzero_counters +cal_step=8 +cal_frames=2 +cal_confirm=16 +cal_link_poll_us=20 +seed=52" \
+  "test_receive +scenario=test_vectors +vectors=$(ROOT)/tests/cases/test_receive.vec +seed=61" \
+  "test_transmit +scenario=test_vectors +vectors=$(ROOT)/tests/cases/test_transmit.vec +seed=62" \
+  "test_outage +scenario=test_vectors +vectors=$(ROOT)/tests/cases/test_outage.vec +seed=63" \
+  "test_edges +scenario=test_edges +seed=64" \
+  "eye_line_max +scenario=line_max +frames=4 +eye_noise +seed=65"
 
 # A run that names a binary with @ uses it instead of the main build.
 WDOG_RUNS := \
@@ -50,20 +66,32 @@ WDOG_RUNS := \
 
 # FULL-LENGTH RUNS
 # Their case and expect files come from the model at build time and are not committed.
-# worst_latency checks the budget's worst case on both pipes (ports 3 and 7, mask 88). Its
-# four frames of a pipe start together, and seed 106 puts the receive clocks where all four
-# become eligible in the same cycle with the last port youngest. The run fails if they do not.
+# The worst_latency runs check the budget's worst case on both pipes (ports 3 and 7, mask 88).
+# The testbench brings the four receive clocks of a pipe to one frequency and phase, so that
+# the four frames become eligible in the same cycle with equal ages, and each seed sets
+# another frequency and phase against the pipe clock. A run fails unless the last port is
+# served last.
 LONG_DIR   := $(BUILD)/long
 LONG_NAMES := long_min long_mixed_drop long_mixed_forward long_max
 LONG_FILES := $(foreach name,$(LONG_NAMES),$(LONG_DIR)/$(name).case)
 WORST_CASE := $(ROOT)/tests/cases/r8_worst_latency.case
+WORST_SEEDS := 105 106 107 108
+WORST_RUNS  := $(foreach seed,$(WORST_SEEDS),"worst_latency_$(seed) +scenario=case +case=$(WORST_CASE) +tagged +served_last=88 +budget_ns=19614 +seed=$(seed)")
 
 FULL_RUNS := \
   "full_min +scenario=case +case=$(LONG_DIR)/long_min.case +tagged +seed=101 +limit_us=3000000" \
   "full_mixed_drop +scenario=case +case=$(LONG_DIR)/long_mixed_drop.case +tagged +seed=102 +limit_us=3000000" \
   "full_mixed_forward +scenario=case +case=$(LONG_DIR)/long_mixed_forward.case +tagged +seed=104 +limit_us=3000000" \
   "full_max +scenario=case +case=$(LONG_DIR)/long_max.case +tagged +seed=103 +limit_us=3000000" \
-  "worst_latency +scenario=case +case=$(WORST_CASE) +tagged +served_last=88 +budget_ns=19614 +seed=106"
+  $(WORST_RUNS)
+
+# Calibration at full scale: 32 frames a tap and 1,000 to confirm, about 29 ms each. The
+# bring-up waits out the 10 ms PHY hold and calibrates all eight ports with 1 frame a tap
+# and 4 to confirm, 50 ms in all.
+FULL_RUNS += \
+  "calibrate_front_full +scenario=calibrate_front +case=$(ROOT)/tests/cases/tag_stack.case +nonzero_counters +cal_link_poll_us=20 +seed=151 +limit_us=80000" \
+  "calibrate_host_full +scenario=calibrate_host +case=$(ROOT)/tests/cases/tag_stack.case +nonzero_counters +cal_link_poll_us=20 +seed=152 +limit_us=80000" \
+  "bringup +scenario=bringup +cal_frames=1 +cal_confirm=4 +cal_link_poll_us=20 +seed=153 +limit_us=100000"
 
 $(LONG_DIR)/%.case: $(wildcard $(ROOT)/model/*.py)
 	mkdir -p $(LONG_DIR)
@@ -82,14 +110,14 @@ build: $(SIM) $(SIM_WDOG)
 # each build compiling one file at a time under make -j2, so the recipes clear MAKEFLAGS.
 # Grouping of the .cpp files is off because it merged most of the scenario code into one job.
 # OPT_FAST=-O1 compiles about 15% faster than Verilator's default -Os and simulates no slower.
-$(SIM): $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) $(TB)/scenarios.svh
+$(SIM): $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) $(TB)/scenarios.svh $(TB)/scenarios_test_mode.svh
 	mkdir -p $(BUILD)
 	MAKEFLAGS= verilator --binary --timing --no-sched-zero-delay -j $(BUILD_JOBS) --build-jobs $(BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --output-groups 0 -MAKEFLAGS OPT_FAST=-O1 --timescale 1ns/1ps --top-module tb_top -DTB_USRMCLK_PROBE -I$(TB) \
 	  -Mdir $(BUILD)/obj -o Vtb_top $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) > $(BUILD)/verilator.log 2>&1 \
 	  || { tail -40 $(BUILD)/verilator.log; exit 1; }
 
-$(SIM_WDOG): $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) $(TB)/scenarios.svh
+$(SIM_WDOG): $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) $(TB)/scenarios.svh $(TB)/scenarios_test_mode.svh
 	mkdir -p $(BUILD)
 	MAKEFLAGS= verilator --binary --timing --no-sched-zero-delay -j $(BUILD_JOBS) --build-jobs $(BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --output-groups 0 -MAKEFLAGS OPT_FAST=-O1 --timescale 1ns/1ps --top-module tb_top -DTB_USRMCLK_PROBE -DTB_WATCHDOG_CYCLES=$(WDOG_CYCLES) -I$(TB) \
@@ -106,8 +134,8 @@ sim-full: $(SIM) $(LONG_FILES)
 SCENARIO ?=
 
 scenario: $(SIM) $(SIM_WDOG)
-	printf '%s\n' $(SHORT_RUNS) $(WDOG_RUNS) | awk '$$1 == "$(SCENARIO)"' > $(BUILD)/scenario.txt
-	test -s $(BUILD)/scenario.txt || { echo "FAIL: no scenario $(SCENARIO) in the short or watchdog set"; exit 1; }
+	printf '%s\n' $(SHORT_RUNS) $(WDOG_RUNS) $(WORST_RUNS) | awk '$$1 == "$(SCENARIO)"' > $(BUILD)/scenario.txt
+	test -s $(BUILD)/scenario.txt || { echo "FAIL: no scenario $(SCENARIO) in the short, watchdog or worst-latency set"; exit 1; }
 	$(TB)/run_scenarios.sh $(SIM) $(BUILD)/scenario < $(BUILD)/scenario.txt
 
 # LINE COVERAGE

@@ -16,6 +16,47 @@ module rgmii_phy #(
 
   localparam longint BYTE_PS = 8000;   // one byte time on the transmit clock
   localparam longint SKEW_PS = 2000;   // RXC delay added in the PHY
+  localparam longint VALID_PS = 1000;  // data valid either side of each RXC edge
+  localparam longint OFFSET_LIMIT_PS = 1000;
+
+  // DATA WINDOW
+  // Each nibble is driven from VALID_PS before its RXC edge, and with
+  // eye_noise set the lines carry noise from VALID_PS after it, so that a
+  // receiver sampling outside that window takes wrong data. data_offset_ps
+  // moves the window against RXC. The noise doubles the events on the receive
+  // pins and more than doubles the run time, so a scenario sets it on the
+  // ports whose eye it tests, and +eye_noise sets it on every port.
+  int          data_offset_ps;
+  bit          eye_noise;
+  int unsigned noise_state = 32'h2545_F491 ^ 32'(PORT);
+
+  function automatic logic [4:0] noise();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return noise_state[4:0];
+  endfunction
+
+  task automatic set_data_offset(int offset_ps);
+    if (offset_ps > OFFSET_LIMIT_PS || offset_ps < -OFFSET_LIMIT_PS) begin
+      fail($sformatf("port %0d: data offset of %0d ps is outside +/-%0d ps", PORT, offset_ps, OFFSET_LIMIT_PS));
+      return;
+    end
+    data_offset_ps = offset_ps;
+    note($sformatf("port %0d: receive data moved by %0d ps against RXC", PORT, offset_ps));
+  endtask
+
+  initial begin
+    int offset_ps;
+    eye_noise = $test$plusargs("eye_noise");
+    if ($value$plusargs($sformatf("data_offset_ps%0d=%%d", PORT), offset_ps))
+      set_data_offset(offset_ps);
+  end
+
+  task automatic wait_until(longint at_ps);
+    if (at_ps > $time)
+      #((at_ps - $time) * 1ps);
+  endtask
 
   // RECEIVE CLOCK
   // The period is kept in femtoseconds and issued in whole picoseconds, so a
@@ -43,19 +84,33 @@ module rgmii_phy #(
   task automatic send_byte(input logic valid, input logic error, input byte unsigned value,
                            output longint rise_ps, output longint fall_ps);
     longint period_ps = next_period_ps();
-    longint first_half = period_ps / 2;
+    longint start_ps = $time;
+    longint rise_at = start_ps + SKEW_PS;
+    longint fall_at = start_ps + period_ps / 2 + SKEW_PS;
+
+    wait_until(rise_at - VALID_PS + data_offset_ps);
     rxd = value[3:0];
     rx_ctl = valid;
-    #(SKEW_PS * 1ps);
+    wait_until(rise_at);
     rxc = 1'b1;
     rise_ps = $time;
-    #((first_half - SKEW_PS) * 1ps);
+    if (eye_noise) begin
+      wait_until(rise_at + VALID_PS + data_offset_ps);
+      {rx_ctl, rxd} = noise();
+    end
+
+    wait_until(fall_at - VALID_PS + data_offset_ps);
     rxd = value[7:4];
     rx_ctl = valid ^ error;
-    #(SKEW_PS * 1ps);
+    wait_until(fall_at);
     rxc = 1'b0;
     fall_ps = $time;
-    #((period_ps - first_half - SKEW_PS) * 1ps);
+    if (eye_noise) begin
+      wait_until(fall_at + VALID_PS + data_offset_ps);
+      {rx_ctl, rxd} = noise();
+    end
+
+    wait_until(start_ps + period_ps);
   endtask
 
   // A pulled clock leaves RXC low and the data lines as they were.
@@ -64,6 +119,97 @@ module rgmii_phy #(
     #(pull_length_ps[PORT] * 1ps);
     pull_end_ps[PORT] = $time;
     note($sformatf("port %0d: RXC running again", PORT));
+  endtask
+
+  // TEST FRAMES
+  // Frames of the port's test source, looped back or sent to the line, go to
+  // their own list while a scenario expects them. Otherwise a frame for the
+  // line goes to the scoreboard, where a test frame fails as unexpected.
+  bit       test_frames_expected;
+  eth_frame test_frames[$];
+  int       line_sfds;                   // SFDs sent to the image from the line
+  int       tx_sfds;                     // SFDs received from the image
+
+  function automatic bit is_test_frame(eth_frame frame);
+    byte unsigned header[14] = '{8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF, 8'hFF,
+                                 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'(PORT), 8'h88, 8'hB5};
+    if (frame.bytes.size() < 16)
+      return 0;
+    foreach (header[i])
+      if (frame.bytes[i] != header[i])
+        return 0;
+    return 1;
+  endfunction
+
+  // LOOPBACK
+  // The MDIO model decides when MAC-side loopback is on. Every byte that the
+  // image transmits is then sent back on RXC, RXD and RX_CTL, preamble and FCS
+  // as received, LOOP_BYTES behind, and nothing goes to the line in either
+  // direction. The margin covers the drift between TXC and this PHY's RXC over
+  // a maximum frame.
+  localparam int LOOP_BYTES = 8;
+
+  typedef struct {
+    byte unsigned value;
+    bit           valid;                 // clear for the gap after a frame
+    bit           error;
+  } loop_symbol_t;
+
+  loop_symbol_t loop_symbols[$];
+  bit           loop_in_frame;
+  int           looped_frames;
+  int           loop_pull_byte = -1;     // byte of the next looped frame where RXC stops
+
+  function automatic bit loopback();
+    if (PORT < 4)
+      return tb_top.front_phy.loopback[PORT % 4];
+    return tb_top.host_phy.loopback[PORT % 4];
+  endfunction
+
+  function automatic void loop_byte(byte unsigned value, logic enable, logic error);
+    if (enable)
+      loop_symbols.push_back('{value, 1'b1, error});
+    else if (loop_in_frame)
+      loop_symbols.push_back('{8'h00, 1'b0, 1'b0});
+    loop_in_frame = enable;
+  endfunction
+
+  function automatic bit loop_ready();
+    foreach (loop_symbols[i])
+      if (i >= LOOP_BYTES - 1 || !loop_symbols[i].valid)
+        return 1;
+    return 0;
+  endfunction
+
+  // A pull inside a looped frame cuts it, and the rest of it is dropped.
+  task automatic send_looped();
+    longint rise_ps;
+    longint fall_ps;
+    int     index = 0;
+    bit     cut = 0;
+    forever begin
+      loop_symbol_t symbol;
+      if (loop_symbols.size() == 0) begin
+        if (!cut)
+          fail($sformatf("port %0d: loopback ran out of bytes inside a frame", PORT));
+        send_byte(1'b0, 1'b0, 8'h00, rise_ps, fall_ps);
+        continue;
+      end
+      symbol = loop_symbols.pop_front();
+      if (!symbol.valid)
+        break;
+      if (cut)
+        continue;
+      if (index == loop_pull_byte) begin
+        loop_pull_byte = -1;
+        pull_clock();
+        cut = 1;
+        continue;
+      end
+      send_byte(1'b1, symbol.error, symbol.value, rise_ps, fall_ps);
+      index++;
+    end
+    looped_frames++;
   endtask
 
   // TRANSMIT TO THE DUT
@@ -96,7 +242,15 @@ module rgmii_phy #(
         idle_bytes = 0;
       end
 
-      if (phy_enable[PORT] && offer_queue[PORT].size() > 0) begin
+      while (loop_symbols.size() > 0 && !loop_symbols[0].valid)
+        void'(loop_symbols.pop_front());
+      if (loop_ready()) begin
+        send_looped();
+        idle_bytes = 0;
+        continue;
+      end
+
+      if (!loopback() && phy_enable[PORT] && offer_queue[PORT].size() > 0) begin
         frame = offer_queue[PORT][0];
         if (next_start_ps < 0)
           next_start_ps = traffic_start_ps + frame.gap * BYTE_PS;
@@ -114,6 +268,7 @@ module rgmii_phy #(
 
           repeat (7) send_byte(1'b1, 1'b0, 8'h55, rise_ps, fall_ps);
           send_byte(1'b1, 1'b0, 8'hD5, rise_ps, fall_ps);
+          line_sfds++;
           foreach (on_wire[i]) begin
             if (i == stop_byte || (pull_at_ps[PORT] != 0 && $time >= pull_at_ps[PORT])) begin
               frame.cut = 1'b1;
@@ -159,6 +314,7 @@ module rgmii_phy #(
   longint     frame_last_ps;
   bit         in_frame;
   bit         saw_error;
+  bit         frame_looped;
   int         idle_count;
 
   initial begin
@@ -180,15 +336,20 @@ module rgmii_phy #(
 
   function automatic void receive_byte(byte unsigned value, logic enable, logic error,
                                        longint rise_ps, longint fall_ps);
+    if (loopback() || loop_in_frame)
+      loop_byte(value, enable, error);
     if (enable) begin
       if (!in_frame) begin
         if (idle_count < 12)
           ifg_short[PORT]++;
         in_frame = 1'b1;
         saw_error = 1'b0;
+        frame_looped = loopback();
         collected.delete();
         frame_first_ps = rise_ps;
       end
+      if (value == 8'hD5 && collected.size() == 7)
+        tx_sfds++;
       if (collected.size() == 8)
         frame_first_ps = rise_ps;
       collected.push_back(value);
@@ -242,7 +403,10 @@ module rgmii_phy #(
     frame.preamble_bytes = preamble;
     frame.first_bit_ps = frame_first_ps;
     frame.last_bit_ps = frame_last_ps;
-    received[PORT].push_back(frame);
+    if (test_frames_expected && is_test_frame(frame))
+      test_frames.push_back(frame);
+    else if (!frame_looped)
+      received[PORT].push_back(frame);
   endfunction
 
 endmodule

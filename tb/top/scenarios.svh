@@ -14,10 +14,114 @@ function automatic void check_tail(int port, longint after_ps, string what);
     fail($sformatf("port %0d: %0d frames offered after the %s were lost", port, tail, what));
 endfunction
 
+// Receive counters 0 to 7 of a port that the case cuts with an outage.
+function automatic bit outage_receive_counter(case_file test, int index);
+  foreach (test.outages[i])
+    if (index / 16 == test.outages[i].port && index % 16 < 8)
+      return 1'b1;
+  return 1'b0;
+endfunction
+
 function automatic bit flavor_drop_counter(int index);
   int k = (index - CNT_PIPE_BASE) % CNT_PIPE_STRIDE;
   return index >= CNT_PIPE_BASE && (k == CNT_NEXT_DROPPED || k == CNT_REPLACE_DROPPED);
 endfunction
+
+// ALIGNED RECEIVE CLOCKS
+// The worst case of the latency budget needs the four frames of a pipe to become eligible in
+// one cycle with the last port no older than the others. The four receive clocks of such a
+// pipe are set to one frequency, then the low phase of each is stretched once so that their
+// bytes start together. Their frames then take the same cycles into the pipe, the ages tie
+// and the last port loses the tie. The seed picks the common frequency and the phase
+// against the pipe clock.
+localparam longint BYTE_PS = 64'd8000;
+localparam longint RXC_SKEW_PS = 64'd2000;   // RXC rise after the byte's data change in the PHY
+
+longint rxc_rise_ps[8];
+
+for (genvar port = 0; port < 8; port++) begin : g_rise
+  always @(posedge rgmii_rxc[port])
+    rxc_rise_ps[port] = $time;
+end
+
+// The PHY takes its frequency at the start of each byte.
+function automatic void set_receive_clock(int port, int ppm);
+  case (port)
+    0: begin g_phy[0].phy.ppm = ppm; g_phy[0].phy.carry_fs = 0; end
+    1: begin g_phy[1].phy.ppm = ppm; g_phy[1].phy.carry_fs = 0; end
+    2: begin g_phy[2].phy.ppm = ppm; g_phy[2].phy.carry_fs = 0; end
+    3: begin g_phy[3].phy.ppm = ppm; g_phy[3].phy.carry_fs = 0; end
+    4: begin g_phy[4].phy.ppm = ppm; g_phy[4].phy.carry_fs = 0; end
+    5: begin g_phy[5].phy.ppm = ppm; g_phy[5].phy.carry_fs = 0; end
+    6: begin g_phy[6].phy.ppm = ppm; g_phy[6].phy.carry_fs = 0; end
+    default: begin g_phy[7].phy.ppm = ppm; g_phy[7].phy.carry_fs = 0; end
+  endcase
+endfunction
+
+task automatic align_receive_clocks(bit [7:0] served_last);
+  bit [7:0] ports;
+  int       ppm[2];
+  longint   start_ps[2];
+  longint   settle_ps;
+  longint   now_ps;
+  longint   byte_end_ps[8];
+  bit       on_edge;
+
+  for (int pipe = 0; pipe < 2; pipe++)
+    if (served_last[4 * pipe +: 4] != 0)
+      ports[4 * pipe +: 4] = 4'hF;
+  wander = 1'b0;
+  for (int port = 0; port < 8; port++)
+    if (ports[port])
+      set_receive_clock(port, 0);
+
+  // Bytes are exactly 8 ns from here, so every byte end lies on the grid of the last rise. A
+  // byte end at this very time may already have been passed, so the time moves on by 1 ps.
+  #100ns;
+  do begin
+    now_ps = $time;
+    on_edge = 1'b0;
+    for (int port = 0; port < 8; port++) begin
+      byte_end_ps[port] = rxc_rise_ps[port] - RXC_SKEW_PS + BYTE_PS;
+      while (byte_end_ps[port] <= now_ps)
+        byte_end_ps[port] += BYTE_PS;
+      if (ports[port] && byte_end_ps[port] == now_ps + BYTE_PS)
+        on_edge = 1'b1;
+    end
+    if (on_edge)
+      #1ps;
+  end while (on_edge);
+
+  // one stretch per PHY, taken at its next byte end
+  for (int pipe = 0; pipe < 2; pipe++) begin
+    ppm[pipe] = $urandom_range(200) - 100;
+    start_ps[pipe] = now_ps + BYTE_PS + 1 + $urandom_range(int'(BYTE_PS) - 1);
+  end
+  for (int port = 0; port < 8; port++)
+    if (ports[port])
+      pull_length_ps[port] = start_ps[port / 4] - byte_end_ps[port];
+  for (int port = 0; port < 8; port++)
+    if (ports[port])
+      pull_at_ps[port] = now_ps;
+
+  // common frequency, taken at the same byte start by every PHY of the pipe
+  settle_ps = (start_ps[0] > start_ps[1] ? start_ps[0] : start_ps[1]) + 2 * BYTE_PS + BYTE_PS / 2;
+  #((settle_ps - $time) * 1ps);
+  for (int port = 0; port < 8; port++)
+    if (ports[port])
+      set_receive_clock(port, ppm[port / 4]);
+  #1us;
+  for (int pipe = 0; pipe < 2; pipe++) begin
+    if (ports[4 * pipe +: 4] == 0)
+      continue;
+    note($sformatf("pipe %0d: receive clocks of ports %0d to %0d at %0d ppm, bytes aligned from %0t", pipe, 4 * pipe,
+                   4 * pipe + 3, ppm[pipe], start_ps[pipe]));
+    for (int port = 4 * pipe + 1; port < 4 * pipe + 4; port++)
+      if (rxc_rise_ps[port] != rxc_rise_ps[4 * pipe])
+        fail($sformatf("port %0d: RXC rises at %0t, port %0d at %0t, not aligned", port, rxc_rise_ps[port],
+                       4 * pipe, rxc_rise_ps[4 * pipe]));
+  end
+endtask
 
 // CASE FILES
 task automatic run_case(string path);
@@ -48,6 +152,8 @@ task automatic run_case(string path);
     expected[port] = test.expected[port];
     expected_frames += test.expected[port].size();
   end
+  if (served_last != 0)
+    align_receive_clocks(served_last);
   start_traffic();
   drain();
   for (int port = 0; port < 8; port++)
@@ -61,13 +167,15 @@ task automatic run_case(string path);
 
   // The short set reads only the counters that the model expects to move,
   // because each read takes 27 us over SPI. The flavor drop counters are read
-  // in every case, so that a drop counted under the wrong flavor shows.
+  // in every case, so that a drop counted under the wrong flavor shows, and so
+  // are the receive counters of a port with an outage.
   foreach (test.counters[i]) begin
     int index = test.counters[i].index;
     if (listed[index])
       fail($sformatf("case: counter %0d listed twice", index));
     listed[index] = 1'b1;
-    if (all_counters || test.counters[i].value != 0 || flavor_drop_counter(index))
+    if (all_counters || test.counters[i].value != 0 || flavor_drop_counter(index)
+        || outage_receive_counter(test, index))
       expect_counter(index, test.counters[i].value, "case");
   end
   foreach (listed[index])
@@ -155,13 +263,16 @@ endtask
 // itself and the other ports lose nothing. The cut comes at byte 1,460, past
 // the 1,280-byte cut-through threshold, or at byte 600, short of it, where
 // the frame is rewound and counted as a receive error. The frame after it
-// starts while the port is held in reset and is never received at all.
+// starts while the port is held in reset and is never received at all, so
+// exactly two frames are missing after a rewind and one after a granted cut.
 task automatic run_pulled_clock(bit granted);
   int  victim = 1;
   int  egress = 5;
   int  victim_frame = 6;
   int  cut_before_grant = granted ? 0 : 1;
   int  cut_count = 0;
+  int  missing = granted ? 1 : 2;
+  longint pull_start_ps;
   logic [63:0] value;
   tolerant[egress] = 1'b1;
   for (int port = 0; port < 8; port++)
@@ -173,8 +284,29 @@ task automatic run_pulled_clock(bit granted);
   start_traffic();
   drain();
 
-  if (matched[egress] < 20 - victim_frame - 3)
-    fail($sformatf("port %0d: only %0d frames delivered, the port did not recover", victim, matched[egress]));
+  // frames lost on the egress, counted exactly
+  pull_start_ps = pull_end_ps[victim] - pull_length_ps[victim];
+  foreach (lost_frames[egress][i]) begin
+    eth_frame frame = lost_frames[egress][i];
+    int       index = -1;
+    string    what = frame.cut ? "the cut frame" : "sent whole";
+    foreach (sent_log[victim][k])
+      if (sent_log[victim][k] == frame)
+        index = k;
+    note($sformatf("port %0d: frame %0d lost, %s, %0.3f to %0.3f us, RXC stopped %0.3f to %0.3f us", victim,
+                   index, what, frame.first_bit_ps / 1.0e6, frame.last_bit_ps / 1.0e6, pull_start_ps / 1.0e6,
+                   pull_end_ps[victim] / 1.0e6));
+    if (!frame.cut && frame.last_bit_ps < pull_start_ps)
+      fail($sformatf("port %0d: frame %0d ended before RXC stopped and never left", victim, index));
+  end
+  if (lost[egress] != missing)
+    fail($sformatf("port %0d: %0d frames lost, expected %0d", egress, lost[egress], missing));
+  if (expected[egress].size() != 0)
+    fail($sformatf("port %0d: %0d frames never left, first %s", egress, expected[egress].size(),
+                   expected[egress][0].summary()));
+  if (matched[egress] + lost[egress] + cut_frames[egress] != 20)
+    fail($sformatf("port %0d: %0d frames delivered, %0d lost and %0d cut of 20", egress, matched[egress],
+                   lost[egress], cut_frames[egress]));
   check_tail(egress, pull_end_ps[victim] + 64'd15_000_000, "recovery");
   if (granted && cut_frames[egress] != 1)
     fail($sformatf("port %0d: %0d frames with an inverted FCS, expected the cut one", egress, cut_frames[egress]));
@@ -224,17 +356,46 @@ task automatic run_pulled_registers();
 endtask
 
 // ONE DOMAIN RESET IN MID-TRAFFIC
-// The reset bit is set for 10 us while every port sends. A register of the
-// domain is read straight after the bit clears. Ports behind the domain may
-// lose frames and cut them with an inverted FCS, never repeat or corrupt one,
-// and every frame offered count_after the reset must arrive.
+// The reset bit is set for 10 us while every port sends. The first access
+// after the bit clears reaches the domain or what it counts. Ports behind the
+// domain may lose frames and cut them with an inverted FCS, never repeat or
+// corrupt one, and every frame offered after the reset must arrive.
+localparam logic [31:0] PIPE_RUNNING = 32'h0000_0F01;   // every TX FIFO ready, table ready
+localparam logic [31:0] PIPE_TX_HELD = 32'h0000_0001;
+localparam logic [31:0] SCRATCH_MARK = 32'h5CA7_C400;
+
+// Receive frames that a port must have counted by read_ps: every good frame that ended well
+// before the reset or started well after the release, and at most those that ended up to
+// 1 us after the reset or started after the release.
+function automatic void rx_frame_bounds(int port, longint reset_ps, longint release_ps, longint read_ps,
+                                        output int low, output int high);
+  low = 0;
+  high = 0;
+  foreach (sent_log[port][i]) begin
+    eth_frame frame = sent_log[port][i];
+    int       length = frame.bytes.size();
+    if (frame.cut || frame.kind != "G" || length < 60 || length > 1522)
+      continue;
+    if (frame.last_bit_ps < reset_ps - 64'd1_000_000
+        || (frame.first_bit_ps > release_ps + 64'd1_000_000 && frame.last_bit_ps < read_ps))
+      low++;
+    if (frame.last_bit_ps < reset_ps + 64'd1_000_000
+        || (frame.first_bit_ps > release_ps && frame.last_bit_ps < read_ps + 64'd6_000_000))
+      high++;
+  end
+endfunction
+
 task automatic run_domain_reset(string domain);
   logic [31:0] bit_mask;
   bit   [7:0]  egress_hit;
+  longint      reset_ps;
   longint      release_ps;
-  logic [31:0] value;
+  longint      release_bit_ps;
+  longint      read_ps;
   logic [63:0] counter;
   int          rx_port = -1;
+  int          low;
+  int          high;
 
   if (domain == "pipe_a") begin
     bit_mask = 32'h1;
@@ -257,32 +418,50 @@ task automatic run_domain_reset(string domain);
     tolerant[port] = egress_hit[port];
   latency_bound = 1'b0;
 
+  if (rx_port >= 0)
+    cpu.write(REG_SCRATCH, SCRATCH_MARK | 32'(rx_port));
   for (int port = 0; port < 8; port++)
     for (int i = 0; i < 16; i++)
       offer(make_frame(port, random_length(), i % 4 == 0));
   start_traffic();
   #40us;
   cpu.write(REG_SOFT_RESET, bit_mask);
-  #10us;
+  reset_ps = cpu.rise_ps;
+
+  // The tx_ready bits of PIPE_STATUS are the write side of the TX FIFO handshake, which
+  // completes only once the transmit clock has taken its side of every FIFO out of reset.
+  if (domain == "tx")
+    expect_register(PIPE_A_BASE + PIPE_STATUS, PIPE_TX_HELD, "tx in reset");
+  else
+    #10us;
   cpu.write(REG_SOFT_RESET, 32'h0);
+  release_bit_ps = cpu.rise_ps;
   release_ps = $time;
 
   if (domain == "pipe_a")
-    expect_register(PIPE_A_BASE + PIPE_CUT_THROUGH, 32'd1280, "count_after the pipe A reset");
+    expect_register(PIPE_A_BASE + PIPE_CUT_THROUGH, 32'd1280, "after the pipe A reset");
   else if (domain == "pipe_b")
-    expect_register(PIPE_B_BASE + PIPE_CUT_THROUGH, 32'd1280, "count_after the pipe B reset");
+    expect_register(PIPE_B_BASE + PIPE_CUT_THROUGH, 32'd1280, "after the pipe B reset");
   else if (domain == "stats") begin
     cpu.read_counter(CNT_RX_FRAMES, counter);
     if (counter > 64'd4)
       fail($sformatf("statistics reset: port 0 still counts %0d frames", counter));
-  end else if (domain == "tx")
-    expect_register(REG_ID, ID_VALUE, "count_after the tx reset");
-  else begin
-    cpu.read(REG_SCRATCH, value);
+  end else if (domain == "tx") begin
+    expect_register(PIPE_A_BASE + PIPE_STATUS, PIPE_RUNNING, "first access after the tx reset");
+    expect_register(PIPE_B_BASE + PIPE_STATUS, PIPE_RUNNING, "after the tx reset");
+  end else begin
+    read_ps = $time;
     cpu.read_counter(16 * rx_port + CNT_RX_FRAMES, counter);
+    rx_frame_bounds(rx_port, reset_ps, release_bit_ps, read_ps, low, high);
+    note($sformatf("port %0d: %0d frames counted after the rx reset, %0d to %0d expected", rx_port, counter, low,
+                   high));
+    if (counter < 64'(low) || counter > 64'(high))
+      fail($sformatf("port %0d: %0d frames counted right after the rx reset, expected %0d to %0d", rx_port, counter,
+                     low, high));
+    expect_register(REG_SCRATCH, SCRATCH_MARK | 32'(rx_port), "after the rx reset");
   end
 
-  // Frames that start well count_after the release must all arrive.
+  // Frames that start well after the release must all arrive.
   #30us;
   for (int port = 0; port < 8; port++)
     for (int i = 0; i < 4; i++)
@@ -1054,6 +1233,67 @@ task automatic run_clear_drops();
   end
 endtask
 
+// PIPE ACCESS BEFORE THE PIPE LEAVES CARD RESET
+// After a card reset the register domain runs at once, while the pipe side of the bridge
+// stays in reset until the pipe PLL has held LOCK for 256 register cycles. LOCK is held low
+// here for the length of the accesses, as after configuration, where the PLL locks long
+// after the register domain starts. A write, a read and a second write of PIPE_CUT_THROUGH
+// in that window must all time out, and neither write may land once the pipe is released.
+// The bridge holds the address and data of either the first or the last access it
+// launched, so a write comes first and last.
+task automatic run_bridge_window();
+  logic [31:0] value;
+  logic [31:0] error_bits;
+  logic [2:0]  outcome[3];
+  bit          running = 1'b0;
+
+  force dut.pipe_locked = 1'b0;
+  card_reset_n = 1'b0;
+  #2us;
+  card_reset_n = 1'b1;
+  #1us;
+  expect_register(REG_ID, ID_VALUE, "card reset with the pipe PLL unlocked");
+  cpu.read(REG_STATUS, value);
+  if (value[1] || value[5:4] != 2'b11)
+    fail($sformatf("REG_STATUS %08x with the pipe PLL unlocked", value));
+
+  // accesses in the window, each reported by the status byte of the next transfer
+  cpu.write(PIPE_A_BASE + PIPE_CUT_THROUGH, 32'd1600);
+  #2us;
+  cpu.read(PIPE_A_BASE + PIPE_CUT_THROUGH, value);
+  outcome[0] = cpu.last_status[2:0];
+  if (value != 32'hFFFF_FFFF)
+    fail($sformatf("pipe read in the window returned %08x", value));
+  cpu.write(PIPE_A_BASE + PIPE_CUT_THROUGH, 32'd1700);
+  outcome[1] = cpu.last_status[2:0];
+  #2us;
+  cpu.read(REG_ERROR, error_bits);
+  outcome[2] = cpu.last_status[2:0];
+  note($sformatf("accesses in the window: status %03b %03b %03b, REG_ERROR %08x", outcome[0], outcome[1],
+                 outcome[2], error_bits));
+  foreach (outcome[i])
+    if (outcome[i] != 3'b001)
+      fail($sformatf("access %0d in the window has status %03b, expected a time-out", i, outcome[i]));
+  if (error_bits[2:0] != 3'b001)
+    fail($sformatf("REG_ERROR %08x after the accesses in the window", error_bits));
+
+  // pipe released
+  release dut.pipe_locked;
+  for (int poll = 0; poll < 10 && !running; poll++) begin
+    cpu.read(REG_STATUS, value);
+    running = value[1] && value[5:4] == 2'b00;
+  end
+  if (!running) begin
+    fail($sformatf("pipe still in reset after LOCK returned, REG_STATUS %08x", value));
+    return;
+  end
+  cpu.write(REG_ERROR, 32'h7);
+  expect_register(PIPE_A_BASE + PIPE_CUT_THROUGH, 32'd1280, "after the pipe left card reset");
+  cpu.read(REG_ERROR, error_bits);
+  if (cpu.last_status[2:0] != 3'b000 || error_bits[2:0] != 3'b000)
+    fail($sformatf("pipe read after the release: status %03b, REG_ERROR %08x", cpu.last_status[2:0], error_bits));
+endtask
+
 // SELECTION
 initial begin
   string scenario;
@@ -1108,11 +1348,14 @@ initial begin
     "table_after_reset": fork run_table_after_reset(); join
     "mdio":           fork run_mdio(); join
     "clear_drops":    fork run_clear_drops(); join
+    "bridge_window":  fork run_bridge_window(); join
     "watchdog":       fork run_watchdog(); join
     "watchdog_kicks": fork run_watchdog_kicks(); join
     default: begin
       if (scenario.len() > 6 && scenario.substr(0, 5) == "reset_")
         fork run_domain_reset(scenario.substr(6, scenario.len() - 1)); join
+      else if (test_mode_scenario(scenario))
+        fork run_test_mode_scenario(scenario); join
       else
         fail($sformatf("unknown scenario %s", scenario));
     end

@@ -253,6 +253,7 @@ module tb_top;
   bit       tolerant[8];
   int       matched[8];
   int       lost[8];
+  eth_frame lost_frames[8][$];        // expected frames skipped on a tolerant port
   int       cut_frames[8];
   int       inverted[8];              // expected frames with an inverted FCS
   int       tx_good_bytes[8];
@@ -393,6 +394,12 @@ module tb_top;
     end
   endfunction
 
+  function automatic void skip_lost(int port, int count);
+    for (int i = 0; i < count; i++)
+      lost_frames[port].push_back(expected[port][i]);
+    lost[port] += count;
+  endfunction
+
   function automatic void check_frame(int port, eth_frame frame);
     eth_frame want;
     if (frame.fcs_state == FCS_BAD) begin
@@ -429,7 +436,7 @@ module tb_top;
         fail($sformatf("port %0d: good frame out of order, repeated or stale: %s", port, frame.summary()));
         return;
       end
-      lost[port] += found;
+      skip_lost(port, found);
       repeat (found + 1) want = expected[port].pop_front();
     end else begin
       int found = -1;
@@ -445,7 +452,7 @@ module tb_top;
         fail($sformatf("port %0d: frame with an inverted FCS matches no expected frame: %s", port, frame.summary()));
         return;
       end
-      lost[port] += found;
+      skip_lost(port, found);
       cut_frames[port]++;
       repeat (found + 1) want = expected[port].pop_front();
       return;
@@ -871,5 +878,6 @@ module tb_top;
   endtask
 
   `include "scenarios.svh"
+  `include "scenarios_test_mode.svh"
 
 endmodule
