@@ -80,7 +80,12 @@ egress of each pipe. It fails unless the four frames of a pipe become eligible
 in the same cycle and the last port is granted after the other three, and it
 fails if the latency exceeds the total above. Ages decide before the port
 number, so the last port is granted last only when its frame is no older than
-the others. Seed 106 gives that on both pipes, and seeds 105 and 107 do not.
+the others. The testbench sets the four receive clocks of a pipe to one
+frequency and stretches one low phase of each so that their bytes start
+together, so the four frames become eligible in the same cycle with equal
+ages and the last port loses the tie. Seeds 105 to 108 set the frequency and
+the phase against the pipe clock, and gave 19.518 to 19.523 us on the tree
+of release 1.2 before its release run.
 
 The steps of port 3 with seed 106, against the budget:
 

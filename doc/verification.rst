@@ -606,11 +606,36 @@ replaced by behavioural models (``tb/models``). Eight PHY models drive RGMII
 on receive clocks that start at a random offset of -100 to +100 ppm and
 drift, decode the transmit pins and check every frame against the model's
 expectation from the case. A CPU model drives the SPI bus at 5 MHz, a flash
-model stands for the configuration flash and two MDIO PHY models answer at
-addresses 1 (front) and 5 (host). ``make sim`` builds two Verilator binaries
+model stands for the configuration flash and two MDIO PHY models, one a bus,
+answer for four PHYs each, port p at address p + 1 of its bus. ``make sim`` builds two Verilator binaries
 side by side and runs the short set with ``SIM_JOBS`` runs at a time. Each run
 ends with a ``RESULT`` line, and a run without one, or that exceeds its time
 limit, fails.
+
+The receive models can fail a wrong delay tap. The PHY drives each nibble from
+1.0 ns before its RXC edge to 1.0 ns after it, and noise outside that window
+on the ports that a scenario names (``eye_noise``, or ``+eye_noise`` for all),
+because noise on every port costs about three times the CPU time. A per-port
+offset (``+data_offset_ps<P>=``, at most 1 ns either way) moves the window.
+The IDDRX1F model samples D at the RXC edge plus the assumed insertion delay of
+1.6 ns less 0.15 ns of pad routing, and returns a pseudo-random value when D
+moved inside its setup (0.305 ns) or hold (0.197 ns) window. The DELAYF model
+delays every change by 25 ps a tap. The data at the pin is then valid at the
+capture for 0.647 - o <= 0.025 n <= 2.145 - o ns, for tap n and offset o:
+
+========== ============= =========== ========
+Offset     Passing taps  Eye centre  Tap 56
+========== ============= =========== ========
+0          26 to 85      55.8        passes
++1 ns      0 to 45       15.8        fails
+-1 ns      66 to 125     95.8        fails
+========== ============= =========== ========
+
+A sweep of every tap in a testbench of its own matched this to the tap, also
+at +/-0.5 ns. The MDIO PHY model resets register 0 to 0x1140, loops the
+port's transmit side back to its receive side only while register 0 reads
+1000 Mb/s with auto-negotiation off (0x4140), and shows link 100 us after an
+auto-negotiation restart.
 
 The second binary is built with ``TB_WATCHDOG_CYCLES`` set to 2,500, so that
 the watchdog times out in 100 us instead of 2 s, and carries a golden image
@@ -658,13 +683,46 @@ clear_drops             a counter clear while NEXT-C-SID and REPLACE-C-SID drops
                         bound and those after the write, a second read after a quiet
                         period is the same, and a burst after the clear adds exactly
                         its drops
+bridge_window           a pipe-register write, a read and a write while the pipe side
+                        is still in card reset: each reports a time-out, and none of
+                        the writes lands after the release
+calibrate_front,        the receive calibration of :doc:`interface` on a disabled
+calibrate_host          port whose PHY data is moved by +1 ns (port 1) and -1 ns
+                        (port 6): tap 56 fails, every scanned tap passes or fails as
+                        the eye above says, the chosen tap lies within 4 taps of the
+                        eye centre, the PHY leaves loopback with link, and
+                        ``tag_stack`` then passes against the model. The short set
+                        scans every eighth tap with 2 frames and confirms with 16
+test_receive,           the model's vector files ``test_*.vec`` replayed at the pins,
+test_transmit,          with every test frame compared byte for byte and every test
+test_outage             counter checked against the model
+test_edges              a delay target changed in mid-move and LOADN while busy, the
+                        tap read back against the DELAYF cells, a looped test through
+                        resets of both pipes, and paired-port drops that move no
+                        other counter
+eye_line_max            ``line_max`` with noise outside the data window on every port
 case_<name>             every case of ``tests/cases`` with its expected frames,
                         exceptions and counters
 ======================= ===============================================================
 
+``reset_rx0`` to ``reset_rx7`` compare REG_SCRATCH and the first counter read
+after the release with what they must be, and ``reset_tx`` makes its first
+access PIPE_STATUS of both pipes, whose TX FIFO handshake bits come from the
+transmit side. ``pull_early`` and ``pull_granted`` require every frame of the
+pulled port that ended before the pull to leave, and exactly two and one frames
+lost.
+
 ``make sim-full`` runs the full-length runs (``full_min``, ``full_mixed_drop``,
-``full_mixed_forward``, ``full_max``), the worst case of the latency budget
-(``worst_latency``, :doc:`latency`) and every case with a long time limit. Each
+``full_mixed_forward``, ``full_max``), the worst case of the latency budget on
+seeds 105 to 108 (``worst_latency``, :doc:`latency`), the calibration of both
+ports at full scale (``calibrate_front_full``, ``calibrate_host_full``: every
+fourth tap with 32 frames, 1,000 to confirm), the bring-up sequence
+(``bringup``: all eight ports calibrated in turn against offsets of 0, +/-0.5
+and +/-1 ns, then traffic and the field update up to the RELOAD_N pulse) and
+every case with a long time limit. For ``worst_latency`` the testbench sets
+the four receive clocks of a pipe to one frequency and stretches one low phase
+of each, so that the four frames become eligible in the same cycle and the
+last port loses the tie; the run asserts that its frame was served last. Each
 run reads all 192 counters and checks them against the model, and its log ends
 with the frames checked per port, the worst latency of a 1,518-byte frame
 with the frame it belongs to, the same split by the frame's VLAN tags, and the
@@ -684,6 +742,14 @@ T08, T09 and T10 were each caught. The scenarios as they stood before these
 checks pass with T09 or T10 planted. With seed 32 the first part of
 ``table_after_reset`` also catches T08, but it would miss it if one of its
 table write commands met the end of the scrub.
+
+Faults T11 to T19 were drawn by ``mutants/draw.py``, which now writes top-level
+rows itself and can pin a row to one line and operator: the bridge's start
+state (``bridge_window``), the arbiter's tie (``worst_latency_106``), the tx
+soft-reset bit (``reset_tx``), the received-frame event (``reset_rx1``), the
+stepper's direction, tap count and busy flag (``calibrate_front``,
+``test_edges``), the checker's verdict (``test_receive``) and the source's
+sequence number (``test_transmit``).
 
 MAC and register unit testbenches
 ---------------------------------
