@@ -530,7 +530,9 @@ expected sequence number becomes that frame's number plus one. A frame
 numbered 0 starts a new run, so the first frame of a run is in sequence even
 when the frames of the run before it came back with a bad FCS. The first
 frame after the test bit is set takes any sequence number, and so does the
-first after an rx reset. A frame cut by a receive-clock loss or an rx reset
+first after an rx reset. The checker sees the test bit only at an SFD, so a
+test bit cleared and set again with no frame in between does not make the
+next frame a first frame. A frame cut by a receive-clock loss or an rx reset
 is not counted.
 
 Source

@@ -238,27 +238,42 @@ known weakness, with its reason.
    output included), not net delays. Its longest figure is therefore
    conservative, while its spread compares arrivals of paths that may differ
    before the source flop.
-5. The receive data delay (DELAYG, 56 taps) rests on an assumed RXC insertion
-   delay of 1.6 ns and an assumed 25 ps tap, marked in `doc/budgets.rst`.
-   nextpnr models the global clock network without delay, so the flow cannot
-   check it.
+5. The receive data delay is set per port by the CPU since release 1.2
+   (DELAYF, 56 taps after configuration, `REG_RX_DELAY`), and the receive
+   calibration of `doc/interface.rst` centres it on the card through the
+   PHY's loopback and the port test mode. Calibration removes the assumed
+   RXC insertion delay (1.6 ns) and the PHY and board skew, within a range
+   that centres the eye for an insertion delay of about 0.2 to 3.4 ns
+   (`doc/budgets.rst`). What stays assumed: the 25 ps tap and its linearity,
+   the setup and hold of the capture cell, the MOVE and LOADN pulse widths
+   and the sense of DIRECTION (0 moves the delay up), which follow the ECP5
+   high-speed I/O guide as recalled because its DELAYF section was not found
+   in the reference search, and the bound of 20 ns for the delay controls in
+   the crossing table. A card that never calibrates relies on the 1.6 ns as
+   release 1.1 did. nextpnr models the global clock network without delay, so
+   the flow cannot check the receive eye. The testbench shows calibration
+   against models of these figures only (`doc/verification.rst`), with noise
+   outside the data window on the ports a scenario names, no 0.05 ns
+   input-buffer mismatch, a PHY model that ignores its reset pin and has no
+   RGMII delay register, and the short set scanning every eighth tap with
+   2 frames and confirming with 16 (the full procedure runs in `make
+   sim-full`).
 6. The flash layout and boot order in `doc/interface.rst` (golden image at
    0x400000, next-boot address packed with `ecppack --bootaddr`) follow the
    ECP5 sysCONFIG Usage Guide as recalled, not as read here, because the
    guide was not found in the reference search. The PROGRAMN pulse width and
    the slowest erase time are assumed figures.
-7. The six top-level scenarios added last (`flash_refusals`,
-   `reload_during_erase`, `table_after_reset`, `mdio`, `watchdog`,
-   `watchdog_kicks`) each caught a planted fault (`make mutants-top`, run
-   21), but that set is not part of CI, because each fault needs its own
-   build. Faults T08 to T10, added with the checks of the jump sector in
-   `flash_refusals`, of the first pipe access after a scrub in
-   `table_after_reset` and of the receive-error count in `pull_early`, were
-   each caught by `mutants/run.sh` on a table of these rows (commit cda4c12),
-   and T07 is equivalent (`mutants/equivalent.tsv`). The whole table has not
-   been run since run 21. The rows T07 to T10 were written in the draw
-   script's format by hand, because the script draws only unit and pin
-   checks.
+7. The top-level faults of `mutants/top.tsv` need a build of the testbench
+   each, so `make mutants-top` stays outside CI. `mutants/draw.py` now draws
+   these rows itself (check `top-<scenario>`, ids T) and can pin a row to a
+   line and an operator. Rows T11 to T19 cover `bridge_window`,
+   `worst_latency_106`, `reset_tx`, `reset_rx1`, `calibrate_front`,
+   `test_edges`, `test_receive` and `test_transmit`; T07 to T10 were written
+   by hand in the script's format before it could. T07 is equivalent
+   (`mutants/equivalent.tsv`). The whole table's run at this release is
+   recorded in `runs/34`. Two faults planted by hand in the pulled-clock
+   scenarios (a longer recovery, a committed frame dropped) cannot be written
+   with the script's operators and have no rows.
 8. The line coverage of the top-level testbench alone (95.0 %, commit
    e5ff3b4) leaves out the two watchdog scenarios, which run on their own
    build. `match/secded.sv` shows 63.6 % because its constant function runs
@@ -277,16 +292,20 @@ known weakness, with its reason.
     counter RAM by the statistics testbench (test `carry`, commit cda4c12). It
     has not been run at a legal event rate (about 540 million cycles).
 12. A frame cut before its grant by a receive-clock loss, a receive reset, a
-    sop word inside it or an overlong run counts as a receive error since
-    commit 3e03572. The pipe testbench checks each of these cuts (commits
-    3e5c703 and b754831), `pull_early` expects one receive error and
-    `pull_granted` none (commit cda4c12), and the MAC testbench checks that
-    the receive port hands the port buffer an open frame and a cut of at
-    least three cycles. The model has a port outage event with its own tests,
-    but no case file can carry one yet, so no testbench takes this expectation
-    from the model. An overlong frame is counted both as a receive error and
-    by the status of its end word, as a received frame if that word is good,
-    and its byte count wraps above 255 words (2,040 bytes).
+    sop word inside it or an overlong run counts as a receive error, and since
+    release 1.2 an overlong frame counts one length error and nothing else.
+    Case files carry the model's port outage as an `O` line
+    (`doc/verification.rst`), and `port_outages` cuts a frame before its grant
+    on ports 1 and 5 by a lost RXC. The pipe and top-level testbenches take
+    the receive-error, clock-loss and aborted counts of these ports from the
+    model, and the MAC testbench (test `case`) takes the receive counters its
+    view of the port buffer can see. The model refuses a cut after the grant,
+    and the top-level testbench cannot place an rx reset on a byte, so
+    neither is in a committed case. A runt with a bad FCS or RX_ER still
+    counts under both the FCS or receive error and the length error, in the
+    RTL and in the model. The overlong paths of the port buffer that close a
+    granted frame in place, underrun or drop for a full buffer are not driven
+    by any test.
 13. The free-space check of the arbiter asks for 193 free TX FIFO words rather
     than 192, because it is registered. This is one word more conservative
     than the specification.
@@ -344,7 +363,9 @@ known weakness, with its reason.
     directed worst case (`worst_latency`) measured 19.52 us against the
     19.47 us that the latency budget gave. The derivation missed two cycles of
     descriptor delay and ten of the token wait and is corrected to 19.61 us
-    (`doc/latency.rst`). The 20 us target is unchanged. The run relies on
-    seed 106 for same-cycle eligibility with the last port youngest, and fails
-    otherwise. Small cases other than `r8_worst_latency` are untagged and pair
+    (`doc/latency.rst`). The 20 us target is unchanged. Since release 1.2 the
+    testbench brings the four receive clocks of each pipe to one frequency
+    and phase, so the four frames become eligible in the same cycle whatever
+    the seed, and `make sim-full` runs the case on seeds 105 to 108, each
+    asserting that the last port was served last. Small cases other than `r8_worst_latency` are untagged and pair
     only frames that leave as they came in.
