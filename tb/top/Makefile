@@ -127,8 +127,10 @@ $(SIM_WDOG): $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) $(TB)/scenarios.svh $(TB)/s
 sim: $(SIM) $(SIM_WDOG)
 	printf '%s\n' $(SHORT_RUNS) $(WDOG_RUNS) $(CASE_RUNS) | $(TB)/run_scenarios.sh $(SIM) $(BUILD)/sim
 
+# The bring-up run calibrates all eight ports and takes about 45 minutes of wall
+# time on an idle core, past the 30 minutes that every other run is held to.
 sim-full: $(SIM) $(LONG_FILES)
-	printf '%s\n' $(FULL_RUNS) $(FULL_CASE_RUNS) | $(TB)/run_scenarios.sh $(SIM) $(BUILD)/sim-full
+	printf '%s\n' $(FULL_RUNS) $(FULL_CASE_RUNS) | WALL_LIMIT=7200 $(TB)/run_scenarios.sh $(SIM) $(BUILD)/sim-full
 
 # ONE SCENARIO
 SCENARIO ?=

@@ -12,7 +12,7 @@ run_one() {
   case ${1:-} in
     @*) binary=${1#@}; shift ;;
   esac
-  timeout 1800 "$binary" "$@" > "$log_dir/$name.log" 2>&1
+  timeout "${WALL_LIMIT:-1800}" "$binary" "$@" > "$log_dir/$name.log" 2>&1
   status=$?
   # A run that ends without its RESULT line counts as failed.
   if grep -q "^RESULT .* PASS$" "$log_dir/$name.log" && [ $status -eq 0 ]; then
@@ -23,7 +23,7 @@ run_one() {
   fi
 }
 export -f run_one
-export simulator log_dir
+export simulator log_dir WALL_LIMIT
 
 grep -v '^ *$' | xargs -P "${SIM_JOBS:-2}" -L 1 bash -c 'run_one "$@"' _ | tee "$log_dir/summary.txt"
 
