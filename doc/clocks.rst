@@ -189,7 +189,8 @@ a RAM read behind a synchronized pointer, or on an asynchronous reset input.
 ``flow/check_crossings.py`` finds every crossing in the routed netlist and
 checks it against the table below, which the script reads. Nothing in it is
 decided by a net or cell name, except the pins that the interface-budget rows
-name.
+name and the grouping of synchronizer flops into buses (see "Buses through two
+flops").
 
 A crossing is any path, direct or through LUTs, from a flop, a RAM output, an
 I/O register, a pin, a PLL LOCK output or a DELAYF flag to a flop, RAM write
@@ -244,7 +245,7 @@ pipe                  tx               TX FIFO write pointer, start-token count,
                                        side out of reset
 tx                    pipe             TX FIFO read pointer, side out of reset   two flops          0    8.0 ns
 reg                   rx[i]            port enable, test bit, paired test bit,   two flops          0    8.0 ns
-                                       test length
+                                       test start toggle
 reg                   tx               test bit, test start toggle               two flops          0    8.0 ns
 reg                   pipe             bus request                               two flops          0    11.4 ns
 pipe                  reg              bus acknowledge, rx_lost, scrubber done,  two flops          0    11.4 ns
@@ -255,6 +256,7 @@ DELAYF                reg              receive delay flag (CFLAG)               
 pins                  reg              SPI, CARD_RESET_N, PHY interrupts, MDIO   two flops          1    40 ns
 reg                   pipe             bus address and write data                held data          2    22.2 ns
 reg                   tx               test length and frame count               held data          1    15.3 ns
+reg                   rx[i]            test length                               held data          0    15.3 ns
 pipe                  reg              bus read data                             held data          2    79.3 ns
 rx[i]                 pipe             receive FIFO memory                       RAM read           0    11.4 ns
 pipe                  tx               TX FIFO memory                            RAM read           0    8.0 ns
@@ -277,14 +279,93 @@ of the net, and they leave out every net that no clocked startpoint reaches
 (PLL LOCK, the pins and the reset requests).
 
 ``make crossings-selftest`` runs the check on a routed netlist with at least one
-crossing of every class, which must pass, and on eighteen broken copies of it,
-each of which must fail. The good case has exactly the LUT allowance of every
+crossing of every class, a Gray bus and a listed bus, which must pass, and on
+25 broken copies of it, each of which must fail. The good case has exactly the LUT allowance of every
 row and its slowest crossing of each class at 0.15 of the bound, so that a
 tighter table fails it. When the table changes, the cases are built again by
 ``tests/cases/pins/crossings_make.py``, which routes a small probe
 (``crossings_probe.v``) and writes the good case and its broken copies.
 ``flow/check_gray.py`` stays beside this check for the spread between the bits
 of a Gray bus.
+
+Buses through two flops
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A value wider than one bit that passes two-flop synchronizers bit by bit can be
+caught in mid-change, and the destination then sees a value that the source
+never held. The check fails every such bus unless it is a Gray bus, whose
+routed skew ``flow/check_gray.py`` judges, or it is listed in the table below
+with the rule that makes it safe.
+
+Buses are found from the names that synthesis gives the flops. A flop is named
+after the net that it drives, with ``_TRELLIS_FF_Q`` and a number added, so
+the bits of one register share a stem. Two first synchronizer flops on one
+clock carry bits of one value when
+
+- they share a stem, because they sit in one synchronizer,
+- their sources share a stem, because they are bits of one register, or
+- their sources are flops loaded by one clock-enable net.
+
+Flops linked in this way form one bus, however many synchronizers it spans. It
+is a Gray bus when all of its first flops fall under the cell-name pattern of
+``check_gray`` with the same bus name. A listing names the synchronizer with
+``[i]`` for any index and ``*`` for any part of a name between dots, and its
+width must equal that of the bus. Two rules can make a listed bus safe:
+
+- quasi-static. The source changes only while the destination does not use
+  the value, and the listing says what guarantees that.
+- independent bits. Each bit is used on its own, or every mix of old and new
+  bits is a setting that the destination handles as a legal one.
+
+The check names every listing that matches no bus, because a stale listing
+would otherwise go unnoticed. The Gray buses are the FIFO pointers
+(``sync_write_gray``, ``sync_read_gray``), the transmit start tokens
+(``sync_tokens``), the test event counts (``sync_event_gray``) and the request
+and response sequences of the register bridge (``request_sync``,
+``response_sync``).
+
+=========================================== ==== ================ ==============================================
+Synchronizer                                Bits Rule             Reason
+=========================================== ==== ================ ==============================================
+``g_port[i].rx.sync_mode``                  2    independent bits The MAC takes the test bit and the paired
+                                                                  test bit from one sample at the SFD, and every
+                                                                  mix of the two is a legal setting (the test
+                                                                  bit wins). A write caught between the bits
+                                                                  decides only the frame at that SFD, as if the
+                                                                  two bits had been written apart.
+``g_port[i].tx.sync_test``                  16   independent bits Each source uses only its own test bit and
+                                                                  start toggle. The two are written by different
+                                                                  registers and never change in one register
+                                                                  cycle, except at a card reset, which holds the
+                                                                  source in reset.
+``g_port[i].*.fifo.*_handshake.sync_other`` 2    independent bits The up and run flags of the other FIFO side
+                                                                  change one at a time, except when a running
+                                                                  side goes down, and any mix seen then is also
+                                                                  a stopped state.
+``registers.stepper.sync_cflag``            8    independent bits One CFLAG per port, each read only as bit 17
+                                                                  of its own REG_RX_DELAY.
+``registers.sync_done``                     8    independent bits One done toggle per port, each compared only
+                                                                  with its own start toggle.
+``registers.status_meta``                   12   independent bits Flags of separate sources (rx_lost of every
+                                                                  port, table_ready of each pipe and the two PHY
+                                                                  interrupt pins), which never change as one
+                                                                  value. Each is used on its own, except that a
+                                                                  broadcast table write waits for both
+                                                                  table_ready bits, and any mix of those is a
+                                                                  state that the two pipes can be in.
+=========================================== ==== ================ ==============================================
+
+Seven of the broken copies of the self-test cover the buses:
+
+- the probe's Gray bus renamed as an 11-bit register of the register domain
+  through one synchronizer into rx[i], which is how the test length crossed
+  before it became held data,
+- the same bus with a synchronizer of its own for every bit, found once by its
+  source register and once by the clock enable of its sources,
+- the listed bus unlisted, with its sources named apart and loaded without an
+  enable, so that only its synchronizer links the bits,
+- a listing of the wrong width, a listing without a reason and a table
+  without this subsection.
 
 Bounds
 ~~~~~~
@@ -324,9 +405,12 @@ must be stable before the request can be seen. The request must leave its flop
 at the same edge as the data or later. ``reg_bridge`` moves its request
 sequence one register cycle after the held address and data, and its pipe side
 loads the read data at least one pipe cycle before it moves the response
-sequence. The register unit moves the start toggle of a test run one register
-cycle after the length and count of the run, and holds them until the run is
-done.
+sequence. The register unit writes the length and count of a test run in the
+cycle of the accepted write and moves the start toggle one register cycle
+later. It takes no further write of them until the run is done. The tx side
+and the rx side both load on their own synchronized copy of the toggle, and a
+write that does not start a run moves no toggle, so neither side loads while
+the length changes.
 
 The first synchronizer flop takes the new request at the first destination edge
 after it arrives, or at an edge up to one hold window before it arrives, when
@@ -339,4 +423,4 @@ launch, less the clock-to-output delay of its flop (0.40 ns) and one
 setup-and-hold window of a slice flop (0.23 ns), which covers both the early
 capture of the request and the setup of the held register. The bound is
 2T - 0.63 ns, that is 22.2 ns into the pipe (T = 11.43 ns), 15.3 ns into tx
-(T = 8.0 ns) and 79.3 ns into the register domain (T = 40 ns).
+and rx[i] (T = 8.0 ns) and 79.3 ns into the register domain (T = 40 ns).

@@ -5,6 +5,8 @@ import json
 import re
 import sys
 
+from check_gray import GRAY_SINK
+
 SEQUENTIAL_TYPES = {"TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW", "DP16KD", "IOLOGIC", "TRELLIS_IO",
                     "DCCA", "EHXPLLL", "USRMCLK"}
 DATA_PINS = {"M", "DI"}
@@ -15,6 +17,8 @@ METHODS = {"two flops", "held data", "RAM read", "asynchronous reset", "interfac
 # an output of no domain, so both sides count as the domain of the delay cell itself.
 DELAY_CONTROLS = {"LOADN", "MOVE", "DIRECTION"}
 DELAY_DOMAIN = ("DELAYF", "DELAYF")
+BUS_RULES = {"quasi-static", "independent bits"}
+BUS_SECTION = "Buses through two flops"
 
 
 class Unparsed(Exception):
@@ -36,16 +40,13 @@ def read_json(path, what):
         raise Unparsed(f"{what} {path} is not complete JSON: {error}")
 
 
-# CROSSING TABLE
-def read_table(path):
-    text = read_text(path, "crossing table")
-    section = re.search(r"^Clock crossings\n-+\n(.*?)(?=^\S.*\n-+\n|\Z)", text, re.M | re.S)
-    if not section:
-        raise Unparsed(f"{path} has no Clock crossings section")
-    lines = section.group(1).splitlines()
+# TABLES
+# A simple table of the crossing section, with continuation lines joined to the row above.
+def simple_table(text, expected, where):
+    lines = text.splitlines()
     borders = [number for number, line in enumerate(lines) if re.fullmatch(r"=+( +=+)+", line)]
     if len(borders) != 3:
-        raise Unparsed(f"{path}: the crossing table is not a simple table with a header")
+        raise Unparsed(f"{where} is not a simple table with a header")
     spans = [match.span() for match in re.finditer(r"=+", lines[borders[0]])]
 
     def cut(line):
@@ -53,9 +54,8 @@ def read_table(path):
                 for index, (start, end) in enumerate(spans)]
 
     header = [cell.lower() for cell in cut(lines[borders[0] + 1])]
-    expected = ["from", "to", "signal", "method", "luts", "bound"]
     if header != expected:
-        raise Unparsed(f"{path}: crossing table columns are {header}, expected {expected}")
+        raise Unparsed(f"{where} has the columns {header}, expected {expected}")
     rows = []
     for line in lines[borders[1] + 1:borders[2]]:
         cells = cut(line)
@@ -65,6 +65,21 @@ def read_table(path):
                     rows[-1][index] += " " + cell
         else:
             rows.append(cells)
+    return rows
+
+
+def crossing_section(path):
+    text = read_text(path, "crossing table")
+    section = re.search(r"^Clock crossings\n-+\n(.*?)(?=^\S.*\n-+\n|\Z)", text, re.M | re.S)
+    if not section:
+        raise Unparsed(f"{path} has no Clock crossings section")
+    parts = re.split(r"^(\S.*)\n~+\n", section.group(1), flags=re.M)
+    return parts[0], dict(zip(parts[1::2], parts[2::2]))
+
+
+def read_table(path):
+    text, _ = crossing_section(path)
+    rows = simple_table(text, ["from", "to", "signal", "method", "luts", "bound"], f"{path}: the crossing table")
     classes = []
     for source, destination, signal, method, luts, bound in rows:
         match = re.fullmatch(r"([0-9]+(?:\.[0-9]+)?) ns", bound)
@@ -75,6 +90,26 @@ def read_table(path):
                         "luts": int(luts), "bound": float(match.group(1)), "count": 0, "longest": 0.0,
                         "most_luts": 0, "failed": False})
     return classes
+
+
+# A listed synchronizer is written as in the netlist, with [i] for any index and * for any part
+# of a name between dots.
+def read_buses(path):
+    _, subsections = crossing_section(path)
+    if BUS_SECTION not in subsections:
+        raise Unparsed(f"{path} has no subsection {BUS_SECTION} in its Clock crossings section")
+    rows = simple_table(subsections[BUS_SECTION], ["synchronizer", "bits", "rule", "reason"],
+                        f"{path}: the table of {BUS_SECTION}")
+    listings = []
+    for name, bits, rule, reason in rows:
+        match = re.fullmatch(r"``([^`]+)``", name)
+        if not match or not bits.isdigit() or rule not in BUS_RULES or len(reason.split()) < 3:
+            raise Unparsed(f"{path}: bus row does not parse or gives no reason: {name} | {bits} | {rule} | "
+                           f"{reason}")
+        pattern = re.escape(match.group(1)).replace(r"\[i\]", r"\[[0-9]+\]").replace(r"\*", r"[^.]*")
+        listings.append({"name": match.group(1), "pattern": re.compile(pattern + r"(\..*)?"),
+                         "bits": int(bits), "rule": rule, "count": 0})
+    return listings
 
 
 # NETLIST
@@ -448,6 +483,82 @@ def budget_pins(found, classes):
                 crossing["method"] = "interface budget"
 
 
+# BUSES THROUGH TWO FLOPS
+# Synthesis names a flop after the net it drives and adds _TRELLIS_FF_Q and a number, so the
+# bits of one register share a stem. Two first synchronizer flops on one clock carry bits of one
+# value when they share a stem (one synchronizer), when their sources share one (one register),
+# or when their sources are flops loaded by one clock-enable net.
+def stem(name):
+    return re.sub(r"(\[[0-9]+\])?(_TRELLIS_FF_Q(_[0-9]+)?)?$", "", name)
+
+
+def buses(netlist, found):
+    firsts = {}
+    for crossing in found:
+        if crossing["method"] == "two flops":
+            firsts.setdefault(crossing["cell"], set()).add(crossing["origin"])
+    parent = {name: name for name in firsts}
+
+    def root(name):
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    linked = {}
+    for name, origins in sorted(firsts.items()):
+        clock = netlist.bit(name, "CLK")
+        keys = [("synchronizer", stem(name), clock)]
+        for origin in origins:
+            if netlist.cells[origin]["type"] != "TRELLIS_FF":
+                continue
+            keys.append(("register", stem(origin), clock))
+            enable = netlist.bit(origin, "CE")
+            if enable is not None:
+                keys.append(("enable", enable, netlist.bit(origin, "CLK"), clock))
+        for key in keys:
+            if key in linked:
+                parent[root(name)] = root(linked[key])
+            else:
+                linked[key] = name
+
+    groups = collections.defaultdict(list)
+    for name in firsts:
+        groups[root(name)].append(name)
+    return [{"cells": sorted(cells), "origins": sorted(set().union(*(firsts[cell] for cell in cells)))}
+            for cells in groups.values() if len(cells) > 1]
+
+
+# A bus passes when check_gray judges it, that is when every first flop falls under its pattern
+# with the same bus name, or when a listing names every first flop with the same width.
+def judge_buses(groups, listings):
+    gray = re.compile(GRAY_SINK)
+    failures = []
+    for group in groups:
+        names = sorted({stem(cell) for cell in group["cells"]})
+        matches = [gray.match(cell) for cell in group["cells"]]
+        width = len(group["cells"])
+        what = (f"{width} bits into {', '.join(names[:3])}{' ...' if len(names) > 3 else ''} "
+                f"from {', '.join(sorted({stem(origin) for origin in group['origins']})[:3])}")
+        group["what"] = what
+        if all(matches) and len({match.group(1) for match in matches}) == 1:
+            group["verdict"] = "Gray, judged by check_gray"
+            continue
+        listed = [listing for listing in listings if all(listing["pattern"].fullmatch(name) for name in names)]
+        if listed and listed[0]["bits"] == width:
+            listed[0]["count"] += 1
+            group["verdict"] = f"listed, {listed[0]['rule']}"
+        elif listed:
+            group["verdict"] = "fail"
+            failures.append(f"a bus of {what} where its listing {listed[0]['name']} gives "
+                            f"{listed[0]['bits']} bits")
+        else:
+            group["verdict"] = "fail"
+            failures.append(f"a bus of {what} crosses through two-flop synchronizers, and it is neither a "
+                            f"Gray bus of check_gray nor listed under {BUS_SECTION}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="routed JSON written by nextpnr --write")
@@ -458,6 +569,7 @@ def main():
     args = parser.parse_args()
 
     classes = read_table(args.table)
+    listings = read_buses(args.table)
     netlist = Netlist(args.netlist)
     delays = read_delays(args.delays, netlist)
     found = crossings(netlist, delays, arrivals(netlist, delays, lut_delays(args.cells)))
@@ -494,11 +606,23 @@ def main():
             row["failed"] = True
             failures.append(f"{crossing['delay']:.3f} ns over the {row['bound']} ns bound of {row['method']}: {what}")
 
+    groups = buses(netlist, found)
+    failures += judge_buses(groups, listings)
+    if args.list:
+        for group in groups:
+            print(f"bus: {group['verdict']}: {group['what']}")
+
     print(f"{'from':<9} {'to':<9} {'method':<19} {'count':>6} {'LUTs':>4} {'longest':>9} {'bound':>8}  result")
     for row in classes:
         result = "fail" if row["failed"] else "pass"
         print(f"{row['from']:<9} {row['to']:<9} {row['method']:<19} {row['count']:>6} {row['most_luts']:>4} "
               f"{row['longest']:>6.3f} ns {row['bound']:>5.1f} ns  {result}")
+    gray = sum(group["verdict"].startswith("Gray") for group in groups)
+    print(f"buses through two flops: {len(groups)}, {gray} Gray, "
+          f"{sum(listing['count'] for listing in listings)} listed")
+    for listing in listings:
+        if not listing["count"]:
+            print(f"note: the listing {listing['name']} matches no bus of this netlist")
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures:

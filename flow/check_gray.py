@@ -4,11 +4,16 @@ import json
 import re
 import sys
 
+# The first synchronizer stage of a Gray-coded bus, by cell name, with the bus name as group 1.
+# The register bridge keeps its request and response sequences in plain synchronizer registers.
+GRAY_SINK = (r"^(.*\.sync_\w*(?:gray|tokens)(?=\.meta)"
+             r"|.*\.bridge\.(?:request|response)_sync(?=_TRELLIS_FF_Q|\[|$))")
+
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True)
-    parser.add_argument("--sink", default=r"^(.*\.sync_\w*(gray|tokens))\.meta",
+    parser.add_argument("--sink", default=GRAY_SINK,
                         help="first synchronizer stage of a Gray-coded bus, by cell name")
     args = parser.parse_args()
     errors = []

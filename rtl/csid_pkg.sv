@@ -302,6 +302,16 @@ package csid_pkg;
   localparam int          TEST_MIN_LENGTH   = 64;        // bytes with FCS
   localparam int          TEST_MAX_LENGTH   = 1518;
 
+  // Eight steps of the PRBS-31 generator x^31 + x^28 + 1, one payload byte
+  function automatic logic [30:0] prbs_step(input logic [30:0] state);
+    logic [30:0] value;
+    value = state;
+    for (int i = 0; i < 8; i++) value = {value[29:0], value[30] ^ value[27]};
+    return value;
+  endfunction
+
+  localparam logic [30:0] PRBS_FIRST = prbs_step('1);   // state after the first payload byte
+
   // SPI OPCODES
   localparam logic [7:0] SPI_WRITE = 8'h02;
   localparam logic [7:0] SPI_READ  = 8'h03;

@@ -11,7 +11,8 @@ module rx_port
   input  logic        rx_enable,       // register domain, quasi-static
   input  logic        test_mode,       // register domain, quasi-static
   input  logic        drop_mode,
-  input  logic [10:0] test_length,
+  input  logic [10:0] test_length,     // register domain, held
+  input  logic        test_start,      // register domain, toggle
 
   input  logic        pipe_clk,
   input  logic        pipe_rst_n,
@@ -59,6 +60,16 @@ module rx_port
     else             pipe_side_rst_n <= !rx_lost;
   end
 
+  // The test events and the test length follow only the card reset, because a
+  // run goes on through an rx reset or a clock loss of its port.
+  logic card_rst_n;
+
+  reset_sync card_reset (
+    .clk    (rx_clk),
+    .arst_n (monitor_rst_n),
+    .rst_n  (card_rst_n)
+  );
+
   // RECEIVE MAC
   logic        enable;
   logic [1:0]  mode;
@@ -96,14 +107,29 @@ module rx_port
     .q     (mode)
   );
 
-  // The length is sampled by the checker at the SFD only, so a bus that is
-  // caught in mid-change affects at most the frame that arrives with it.
-  sync_bits #(.WIDTH(11)) sync_length (
+  // TEST LENGTH
+  // The length crosses as held data. The register unit moves the start toggle
+  // one register cycle after it writes the length, so the length has settled
+  // when the synchronized toggle loads it.
+  logic start_sync;
+  logic start_seen;
+
+  sync_bits #(.WIDTH(1)) sync_start (
     .clk   (rx_clk),
-    .rst_n (1'b1),
-    .d     (test_length),
-    .q     (length)
+    .rst_n (card_rst_n),
+    .d     (test_start),
+    .q     (start_sync)
   );
+
+  always_ff @(posedge rx_clk or negedge card_rst_n) begin
+    if (!card_rst_n) begin
+      start_seen <= 1'b0;
+      length     <= '0;
+    end else begin
+      start_seen <= start_sync;
+      if (start_sync != start_seen) length <= test_length;
+    end
+  end
 
   // One sample for the MAC and the checker, so that a frame at the SFD goes
   // to exactly one of the FIFO, the checker and the drop.
@@ -162,7 +188,6 @@ module rx_port
   // Events of one port are at least three rx cycles apart (24 ns), more
   // than the routed skew bound of a Gray bus, and the pipe side takes one
   // step per cycle, so it never falls more than one step behind.
-  logic       event_rst_n;
   logic [2:0] event_fire;
   logic [1:0] event_count [3];
   logic [5:0] event_sync;
@@ -171,21 +196,15 @@ module rx_port
 
   assign event_fire = {check_good, check_bad, drop_frame};
 
-  reset_sync event_reset (
-    .clk    (rx_clk),
-    .arst_n (monitor_rst_n),
-    .rst_n  (event_rst_n)
-  );
-
-  always_ff @(posedge rx_clk or negedge event_rst_n) begin
-    if (!event_rst_n) begin
+  always_ff @(posedge rx_clk or negedge card_rst_n) begin
+    if (!card_rst_n) begin
       for (int k = 0; k < 3; k++) event_count[k] <= '0;
     end else begin
       for (int k = 0; k < 3; k++) if (event_fire[k]) event_count[k] <= {event_count[k][0], !event_count[k][1]};
     end
   end
 
-  sync_bits #(.WIDTH(6)) sync_events (
+  sync_bits #(.WIDTH(6)) sync_event_gray (
     .clk   (pipe_clk),
     .rst_n (monitor_rst_n),
     .d     ({event_count[2], event_count[1], event_count[0]}),

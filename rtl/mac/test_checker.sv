@@ -4,7 +4,7 @@ module test_checker
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [10:0] length,          // synchronized, bytes with FCS
+  input  logic [10:0] length,          // held, bytes with FCS
   input  logic        start,
   input  logic        plain_start,     // SFD with the test bit clear
   input  logic [7:0]  line_byte,
@@ -15,16 +15,6 @@ module test_checker
   output logic        good,            // one-cycle pulses
   output logic        bad
 );
-
-  function automatic logic [30:0] prbs_step(input logic [30:0] state);
-    logic [30:0] value;
-    value = state;
-    for (int i = 0; i < 8; i++) value = {value[29:0], value[30] ^ value[27]};
-    return value;
-  endfunction
-
-  // The state after the first payload byte, whose low byte is that byte.
-  localparam logic [30:0] PRBS_FIRST = prbs_step('1);
 
   // FRAME
   logic        active;

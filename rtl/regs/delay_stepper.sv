@@ -1,4 +1,4 @@
-// Receive-delay stepper that moves the DELAYF taps of the eight ports one pulse at a time.
+// Receive-delay stepper that climbs the DELAYF taps of the eight ports one pulse at a time.
 module delay_stepper
   import csid_pkg::*;
 (
@@ -15,12 +15,11 @@ module delay_stepper
 
   output logic [7:0] delay_loadn,
   output logic [7:0] delay_move,
-  output logic [7:0] delay_direction,
   input  logic [7:0] delay_cflag
 );
 
   // Pulse widths in register cycles. Both are assumed figures, not taken from the ECP5
-  // high-speed I/O guide, and so is the order of DIRECTION around MOVE below.
+  // high-speed I/O guide.
   localparam int MOVE_CYCLES = 2;
   localparam int LOAD_CYCLES = 2;
 
@@ -35,7 +34,7 @@ module delay_stepper
   logic       starting;
   logic [6:0] target [8];
   logic [7:0] load_pending;
-  logic [7:0] move_pending;
+  logic [7:0] climb_pending;
 
   // CFLAG SYNCHRONIZER
   sync_bits #(.WIDTH(8)) sync_cflag (
@@ -48,20 +47,19 @@ module delay_stepper
   // WORK AND STATUS
   always_comb
     for (int p = 0; p < PORTS; p++) begin
-      move_pending[p] = tap[p] != target[p];
-      busy[p]         = load_pending[p] || move_pending[p] || (state != IDLE && port == 3'(p));
+      climb_pending[p] = tap[p] != target[p];
+      busy[p]          = load_pending[p] || climb_pending[p] || (state != IDLE && port == 3'(p));
     end
 
   // ROUND ROBIN
-  // A pending LOADN goes ahead of every move, so it follows its write after at most the
-  // pulse in progress. A pulse is chosen only while the tap differs from a target inside
-  // 0 to 127, so the count saturates at both ends without a limit of its own.
+  // A pending LOADN write goes ahead of every climb, so it follows its write after at most
+  // the pulse in progress.
   logic [7:0] request;
   logic       found;
   logic [2:0] next;
 
   always_comb begin
-    request = |load_pending ? load_pending : move_pending;
+    request = |load_pending ? load_pending : climb_pending;
     found   = 1'b0;
     next    = last;
     for (int step = 1; step <= PORTS; step++)
@@ -71,22 +69,27 @@ module delay_stepper
       end
   end
 
+  // LOADN OR CLIMB
+  // The cells only ever add taps, so a port above its target is sent through LOADN to 0 and
+  // climbs from there. Deciding this when the port is served, not when the target is
+  // written, also covers a write that lands while its port is in mid-pulse.
+  wire load_port = load_pending[port] || tap[port] > target[port];
+
   // SEQUENCE
-  // LOADN is held low through the register reset and one cycle after it, so a card reset
-  // returns every cell to the default tap together with its counter.
+  // LOADN is held low through the register reset and one cycle after it, because a card
+  // reset does not reconfigure the cells. Every count then starts at 0 and climbs to 56.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state           <= IDLE;
-      port            <= '0;
-      last            <= 3'(PORTS - 1);
-      count           <= '0;
-      starting        <= 1'b1;
-      load_pending    <= '0;
-      delay_loadn     <= '0;
-      delay_move      <= '0;
-      delay_direction <= '0;
+      state        <= IDLE;
+      port         <= '0;
+      last         <= 3'(PORTS - 1);
+      count        <= '0;
+      starting     <= 1'b1;
+      load_pending <= '0;
+      delay_loadn  <= '0;
+      delay_move   <= '0;
       for (int p = 0; p < PORTS; p++) begin
-        tap[p]    <= DEFAULT_TAP;
+        tap[p]    <= '0;
         target[p] <= DEFAULT_TAP;
       end
     end else begin
@@ -97,32 +100,33 @@ module delay_stepper
       case (state)
         IDLE:
           if (found && !starting) begin
-            port <= next;
-            last <= next;
-            if (load_pending[next]) begin
-              load_pending[next] <= 1'b0;
-              delay_loadn[next]  <= 1'b0;
-              count              <= 2'(LOAD_CYCLES - 1);
-              state              <= LOAD;
-            end else begin
-              delay_direction[next] <= tap[next] > target[next];
-              state                 <= SETUP;
-            end
+            port  <= next;
+            last  <= next;
+            state <= SETUP;
           end
 
-        // DIRECTION settles one cycle before MOVE rises
-        SETUP: begin
-          delay_move[port] <= 1'b1;
-          count            <= 2'(MOVE_CYCLES - 1);
-          state            <= PULSE;
-        end
+        // a cycle for the choice, which also keeps MOVE low for three cycles between pulses
+        SETUP:
+          if (load_port) begin
+            load_pending[port] <= 1'b0;
+            delay_loadn[port]  <= 1'b0;
+            tap[port]          <= '0;
+            count              <= 2'(LOAD_CYCLES - 1);
+            state              <= LOAD;
+          end else if (climb_pending[port]) begin
+            delay_move[port] <= 1'b1;
+            count            <= 2'(MOVE_CYCLES - 1);
+            state            <= PULSE;
+          end else
+            state <= IDLE;
 
+        // the cell steps as MOVE falls
         PULSE:
           if (count != '0)
             count <= count - 2'd1;
           else begin
             delay_move[port] <= 1'b0;
-            tap[port]        <= delay_direction[port] ? tap[port] - 7'd1 : tap[port] + 7'd1;
+            tap[port]        <= tap[port] + 7'd1;
             state            <= HOLD;
           end
 
@@ -131,11 +135,9 @@ module delay_stepper
             count <= count - 2'd1;
           else begin
             delay_loadn[port] <= 1'b1;
-            tap[port]         <= DEFAULT_TAP;
             state             <= HOLD;
           end
 
-        // one quiet cycle, with DIRECTION held, before the next choice
         HOLD:
           state <= IDLE;
 

@@ -13,6 +13,7 @@ module reg_bridge #(
   output logic        done,
   output logic [31:0] rdata,
   output logic        timeout,
+  input  logic        pipe_reset,         // pipe side held in card reset, register domain
 
   input  logic        pipe_clk,
   input  logic        pipe_card_rst_n,
@@ -64,6 +65,10 @@ module reg_bridge #(
   // out at once. The request sequence is then never more than one step ahead,
   // so it cannot wrap onto an old answer, and the held address and data stay
   // put while a stopped or reset pipe side still owes an answer.
+  //
+  // The card reset clears both bits of the response sequence at once, so a synchronizer can
+  // pass a transient 10 from 11 to 00. While the pipe side is in card reset, the access in
+  // flight therefore times out at once and no answer is taken.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       hold_addr   <= '0;
@@ -81,7 +86,7 @@ module reg_bridge #(
       done   <= 1'b0;
       launch <= 1'b0;
 
-      if (start && !busy && response_sync[1] != request_seq) begin
+      if (start && !busy && (pipe_reset || response_sync[1] != request_seq)) begin
         done    <= 1'b1;
         gave_up <= 1'b1;
       end else if (start && !busy) begin
@@ -96,7 +101,11 @@ module reg_bridge #(
       if (launch)
         request_seq <= gray_next(request_seq);
 
-      if (busy && !launch) begin
+      if (busy && pipe_reset) begin
+        busy    <= 1'b0;
+        done    <= 1'b1;
+        gave_up <= 1'b1;
+      end else if (busy && !launch) begin
         wait_count <= wait_count + 6'd1;
         if (response_sync[1] == request_seq) begin
           busy     <= 1'b0;

@@ -1,7 +1,7 @@
 // Register unit with the SPI port, register file, pipe bus bridge, PHY management and reload.
 module reg_unit #(
   parameter bit          GOLDEN                = 1'b0,
-  parameter logic [15:0] BUILD                 = 16'd2,
+  parameter logic [15:0] BUILD                 = 16'd3,
   parameter int          WDOG_CYCLES           = 50_000_000,  // 2.0 s
   parameter int          PHY_HOLD_CYCLES       = 250_000,     // 10 ms
   parameter int          RELOAD_TIMEOUT_CYCLES = 75_000_000,  // 3.0 s
@@ -39,11 +39,11 @@ module reg_unit #(
   output logic [10:0] test_length [8],
   output logic [15:0] test_count [8],
   output logic [7:0]  test_start,      // toggles once per accepted start
+  output logic [7:0]  test_load,       // toggles once per accepted write of the length
   input  logic [7:0]  test_done,       // tx-domain toggles
 
   output logic [7:0]  delay_loadn,
   output logic [7:0]  delay_move,
-  output logic [7:0]  delay_direction,
   input  logic [7:0]  delay_cflag,
 
   output logic        phy_front_reset_n,
@@ -92,6 +92,7 @@ module reg_unit #(
     end
 
   wire [23:0] status_word     = {status_sync[23:16], status_sync[15:8], status_sync[7:0]};
+  wire        pipe_lock_now   = status_sync[1];
   wire [1:0]  table_ready_now = status_sync[3:2];
   wire [1:0]  pipe_reset_now  = status_sync[5:4];
   wire        tx_reset_now    = status_sync[6];
@@ -155,7 +156,6 @@ module reg_unit #(
   assign tx_soft_reset     = soft_reset[2];
   assign stats_soft_reset  = soft_reset[3];
   assign rx_soft_reset     = soft_reset[15:8];
-  assign rx_enable         = port_enable;
 
   // MDIO MASTERS
   logic        mdio_busy [2];
@@ -252,9 +252,23 @@ module reg_unit #(
     .cflag      (delay_flag),
     .delay_loadn,
     .delay_move,
-    .delay_direction,
     .delay_cflag
   );
+
+  // RECEIVE HOLD-OFF
+  // A card reset need not reset the PHYs, so frames can arrive while the cells climb back to
+  // their tap. Each port receives only once its own first climb after the reset has ended,
+  // and REG_PORT_ENABLE still reads what was written.
+  logic [7:0] climbed;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      climbed   <= '0;
+      rx_enable <= '0;
+    end else begin
+      climbed   <= climbed | ~delay_busy;
+      rx_enable <= port_enable & climbed;
+    end
 
   // TEST SOURCE HANDSHAKE
   // The held fields change only while the port is idle, and the start toggle moves one
@@ -262,6 +276,7 @@ module reg_unit #(
   // is refused while the tx domain is in reset, which would end the run at once.
   logic [7:0] done_sync;
   logic [7:0] start_pending;
+  logic [7:0] load_pending;
   logic [7:0] source_run;            // a run has been accepted since reset
   logic [7:0] source_busy;
 
@@ -285,6 +300,8 @@ module reg_unit #(
     if (!rst_n) begin
       test_start    <= '0;
       start_pending <= '0;
+      test_load     <= '0;
+      load_pending  <= '0;
       source_run    <= '0;
       for (int p = 0; p < PORTS; p++) begin
         test_length[p] <= '0;
@@ -293,9 +310,12 @@ module reg_unit #(
     end else begin
       test_start    <= test_start ^ start_pending;
       start_pending <= '0;
+      test_load     <= test_load ^ load_pending;
+      load_pending  <= '0;
       if (local_write && source_space && source_idle && !source_refused) begin
         test_count[port_index]  <= source_count;
         test_length[port_index] <= source_length;
+        load_pending[port_index] <= 1'b1;
         if (access_wdata[31]) begin
           start_pending[port_index] <= 1'b1;
           source_run[port_index]    <= 1'b1;
@@ -445,6 +465,17 @@ module reg_unit #(
   logic        bridge_start, bridge_busy, bridge_done, bridge_timeout;
   logic [31:0] bridge_rdata;
   logic        broadcast_short;
+  logic        pipe_card_reset;
+
+  // The pipe side of the bridge is held in card reset from the register reset until the
+  // first pipe PLL lock, and this flop follows it from the lock status. It clears only near
+  // the real release, which is harmless because the reset moves the response sequence only
+  // as it asserts.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      pipe_card_reset <= 1'b1;
+    else if (pipe_lock_now)
+      pipe_card_reset <= 1'b0;
 
   reg_bridge bridge (
     .clk, .rst_n,
@@ -456,6 +487,7 @@ module reg_unit #(
     .done    (bridge_done),
     .rdata   (bridge_rdata),
     .timeout (bridge_timeout),
+    .pipe_reset (pipe_card_reset),
     .pipe_clk, .pipe_card_rst_n,
     .bus_req, .bus_write, .bus_addr, .bus_wdata, .bus_ack, .bus_rdata
   );

@@ -114,10 +114,10 @@ module csid_top
   logic [10:0] test_length [8];
   logic [15:0] test_count [8];
   logic [7:0]  test_start;
+  logic [7:0]  test_load;
   logic [7:0]  test_done;
   logic [7:0]  delay_loadn;
   logic [7:0]  delay_move;
-  logic [7:0]  delay_direction;
   logic [7:0]  delay_cflag;
   test_events_t test_events [8];
 
@@ -158,7 +158,6 @@ module csid_top
       .rx_ctl_fall     (rx_ctl_fall),
       .delay_loadn     (delay_loadn[port]),
       .delay_move      (delay_move[port]),
-      .delay_direction (delay_direction[port]),
       .delay_cflag     (delay_cflag[port]),
       .tx_clk          (tx_clk),
       .txd_rise        (txd_rise),
@@ -181,6 +180,7 @@ module csid_top
       .test_mode     (test_mode[port]),
       .drop_mode     (test_mode[port ^ 4]),
       .test_length   (test_length[port]),
+      .test_start    (test_load[port]),
       .pipe_clk      (pipe_clk),
       .pipe_rst_n    (FRONT ? pipe_a_rst_n : pipe_b_rst_n),
       .monitor_rst_n (pipe_card_rst_n),
@@ -403,10 +403,10 @@ module csid_top
     .test_length       (test_length),
     .test_count        (test_count),
     .test_start        (test_start),
+    .test_load         (test_load),
     .test_done         (test_done),
     .delay_loadn       (delay_loadn),
     .delay_move        (delay_move),
-    .delay_direction   (delay_direction),
     .delay_cflag       (delay_cflag),
     .phy_front_reset_n (phy_reset_front_n),
     .phy_host_reset_n  (phy_reset_host_n),

@@ -1,7 +1,5 @@
 // RGMII double-data-rate I/O cells of one port.
-module rgmii_io #(
-  parameter int DATA_DELAY = csid_pkg::DELAY_DEFAULT  // DELAYF taps after configuration and LOADN
-) (
+module rgmii_io (
   // RECEIVE PINS AND NIBBLES
   input  logic       rgmii_rxc,
   input  logic       rgmii_rx_ctl,
@@ -15,7 +13,6 @@ module rgmii_io #(
   // Asynchronous inputs of the DELAYF cells, driven straight from register-domain flops.
   input  logic       delay_loadn,
   input  logic       delay_move,
-  input  logic       delay_direction,
   output logic       delay_cflag,     // RX_CTL cell
 
   // TRANSMIT NIBBLES AND PINS
@@ -43,15 +40,18 @@ module rgmii_io #(
   // RECEIVE CAPTURE
   assign rx_pin = {rgmii_rx_ctl, rgmii_rxd};
 
+  // DIRECTION is tied to 0 because a step takes the DIRECTION latched at the MOVE fall
+  // before, so a reversal leaves the cell two taps from the count. A lower tap is reached
+  // through LOADN to DEL_VALUE 0 and a climb.
   for (genvar i = 0; i < 5; i++) begin : g_rx
     DELAYF #(
       .DEL_MODE  ("USER_DEFINED"),
-      .DEL_VALUE (DATA_DELAY)
+      .DEL_VALUE (0)
     ) delay (
       .A         (rx_pin[i]),
       .LOADN     (delay_loadn),
       .MOVE      (delay_move),
-      .DIRECTION (delay_direction),
+      .DIRECTION (1'b0),
       .Z         (rx_delayed[i]),
       .CFLAG     (rx_cflag[i])
     );

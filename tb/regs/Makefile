@@ -3,11 +3,18 @@ BUILD ?= $(ROOT)/build/tb_regs
 
 STATS_TESTS := counters clear clear_scan bus_and_reset carry decode clear_flavor clear_read
 UNIT_TESTS  := registers cut_transfer bridge watchdog kicks reload reload_busy reload_stuck flash mdio phy_reset \
-               source delay
-STEPPER_TESTS := steps saturation round_robin write_busy load_busy reset
-BRIDGE_TESTS := window release
+               source delay hold_off
+STEPPER_TESTS := reset_climb lower calibration flag_check load round_robin write_busy load_busy reset
+BRIDGE_TESTS := window release card_reset
 RUNS := $(addprefix statistics.,$(STATS_TESTS)) $(addprefix reg_unit.,$(UNIT_TESTS)) \
-        $(addprefix delay_stepper.,$(STEPPER_TESTS)) $(addprefix reg_bridge.,$(BRIDGE_TESTS))
+        $(foreach lag,lag1 lag0,$(addsuffix .$(lag),$(addprefix delay_stepper.,$(STEPPER_TESTS)))) \
+        delay_stepper.flag_check.short $(addprefix reg_bridge.,$(BRIDGE_TESTS))
+
+# Every stepper test runs with and without the one-pulse lag of the DELAYF direction latch.
+# The short run gives the cells a shortest MOVE pulse above the stepper's 80 ns.
+RUN_ARGS.lag1  := +delayf_lag=1
+RUN_ARGS.lag0  := +delayf_lag=0
+RUN_ARGS.short := +delayf_min_move_ns=100
 
 STATS_RTL := $(ROOT)/rtl/csid_pkg.sv $(ROOT)/rtl/common/bus_stage.sv $(ROOT)/rtl/stats/statistics.sv
 UNIT_RTL  := $(ROOT)/rtl/csid_pkg.sv $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) \
@@ -60,7 +67,8 @@ build:
 $(addprefix run-,$(RUNS) statistics.wide): run-%:
 	@bench=$(word 1,$(subst ., ,$*)); test=$(word 2,$(subst ., ,$*)); \
 	  test -x $(BUILD)/$$bench/Vtb_$$bench || { echo "$$bench: no simulator, build failed"; exit 1; }; \
-	  $(BUILD)/$$bench/Vtb_$$bench +test=$$test > $(BUILD)/$*.log 2>&1; status=$$?; \
+	  $(BUILD)/$$bench/Vtb_$$bench +test=$$test $(RUN_ARGS.$(word 3,$(subst ., ,$*))) > $(BUILD)/$*.log 2>&1; \
+	  status=$$?; \
 	  grep -E "ERROR|^$$test:" $(BUILD)/$*.log | head -12; \
 	  test $$status -eq 0 && grep -q "^$$test: PASS" $(BUILD)/$*.log
 
@@ -95,7 +103,9 @@ coverage:
 	for run in $(RUNS); do \
 	  bench=$${run%%.*}; test=$${run#*.}; \
 	  echo $(COV_BUILD)/$$run.dat >> $(COV_BUILD)/runs.txt; \
-	  if $(COV_BUILD)/$$bench/Vtb_$$bench +test=$$test +verilator+coverage+file+$(COV_BUILD)/$$run.dat \
+	  test=$${test%%.*}; variant=$${run##*.}; args=; \
+	  case $$variant in lag1) args=+delayf_lag=1;; lag0) args=+delayf_lag=0;; short) args=+delayf_min_move_ns=100;; esac; \
+	  if $(COV_BUILD)/$$bench/Vtb_$$bench +test=$$test $$args +verilator+coverage+file+$(COV_BUILD)/$$run.dat \
 	       > $(COV_BUILD)/$$run.log 2>&1 && grep -q "^$$test: PASS" $(COV_BUILD)/$$run.log; then \
 	    pass=$$((pass + 1)); \
 	  else \

@@ -27,8 +27,17 @@ module tb_reg_bridge;
   logic [31:0] bus_wdata;
   logic        bus_ack;
   logic [31:0] bus_rdata;
+  logic        pipe_reset;
 
   reg_bridge dut (.*);
+
+  // The register unit's view of the pipe card reset rises before the pipe side enters reset,
+  // and falls once the pipe release has crossed two flops.
+  logic       reset_asserted = 1'b1;
+  logic [1:0] release_sync = '0;
+
+  always @(posedge clk) release_sync <= {release_sync[0], pipe_card_rst_n};
+  assign pipe_reset = reset_asserted || !release_sync[1];
 
   always #20 clk = ~clk;              // 25 MHz
   always #5.714 pipe_clk = ~pipe_clk; // 87.5 MHz
@@ -50,6 +59,7 @@ module tb_reg_bridge;
   logic [31:0] target_value;
   logic        target_pending;
   logic [31:0] landed [$];
+  bit          target_silent = 1'b0;   // requests are neither performed nor answered
 
   always @(posedge pipe_clk or negedge pipe_card_rst_n) begin
     if (!pipe_card_rst_n) begin
@@ -60,7 +70,7 @@ module tb_reg_bridge;
     end else begin
       bus_ack   <= 1'b0;
       bus_rdata <= '0;
-      if (bus_req) begin
+      if (bus_req && !target_silent) begin
         if (bus_addr != TARGET) fail($sformatf("request to %h", bus_addr));
         if (bus_write) begin
           landed.push_back(bus_wdata);
@@ -123,8 +133,15 @@ module tb_reg_bridge;
       fail($sformatf("%s: write %h reported done, landed %0d times", what, data, copies));
   endtask
 
+  task automatic pipe_release();
+    @(negedge pipe_clk);
+    pipe_card_rst_n = 1'b1;
+    reset_asserted  = 1'b0;
+  endtask
+
   task automatic card_reset();
     rst_n           = 1'b0;
+    reset_asserted  = 1'b1;
     pipe_card_rst_n = 1'b0;
     repeat (4) @(negedge clk);
     landed.delete();
@@ -171,8 +188,7 @@ module tb_reg_bridge;
     card_reset();
     window_accesses(1, written, outcome);
     repeat (WINDOW_CYCLES) @(negedge clk);
-    @(negedge pipe_clk);
-    pipe_card_rst_n = 1'b1;
+    pipe_release();
     repeat (SETTLE_CYCLES) @(negedge clk);
     check_write(written[0], outcome[0], "window");
     check_running("window");
@@ -204,8 +220,7 @@ module tb_reg_bridge;
             begin
               repeat (RELEASE_CYCLES) @(negedge clk);
               repeat (phase) @(negedge pipe_clk);
-              @(negedge pipe_clk);
-              pipe_card_rst_n = 1'b1;
+              pipe_release();
             end
             begin
               repeat (RELEASE_CYCLES + offset) @(negedge clk);
@@ -224,12 +239,100 @@ module tb_reg_bridge;
         end
   endtask
 
+  // card_reset: a read in flight when the register unit asserts the pipe card reset, 0 to 3
+  // register cycles after its start. The asynchronous reset clears both bits of the response
+  // sequence, and the half-cleared 10 is held with the old answer for three register cycles.
+  // The read must time out at once, and no access may take an answer before the release.
+  localparam int AT_ONCE_CYCLES = 1;
+
+  bit in_pipe_reset = 1'b0;
+
+  always @(negedge clk)
+    if (in_pipe_reset && done && !timeout)
+      fail($sformatf("an access took an answer (%h) while the pipe side was in card reset", rdata));
+
+  task automatic launch(input bit write_access, input logic [31:0] data);
+    if (busy) fail("busy before a start");
+    start = 1'b1;
+    write = write_access;
+    addr  = TARGET;
+    wdata = data;
+    @(negedge clk);
+    start = 1'b0;
+  endtask
+
+  task automatic expect_timeout(input string what, input int limit_cycles);
+    int cycles;
+    cycles = 0;
+    while (!done && cycles < DONE_CYCLES) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (!done)
+      fail($sformatf("%s: no done within %0d cycles", what, DONE_CYCLES));
+    else if (!timeout)
+      fail($sformatf("%s: answered with %h instead of a time-out", what, rdata));
+    else if (cycles > limit_cycles)
+      fail($sformatf("%s: took %0d cycles to time out", what, cycles));
+    if (done && timeout && rdata != 32'hFFFF_FFFF) fail($sformatf("%s: timed-out access returns %h", what, rdata));
+    @(negedge clk);
+  endtask
+
+  task automatic test_card_reset();
+    for (int lead = 0; lead < 4; lead++) begin
+      string what;
+      what = $sformatf("card reset %0d cycles after the start", lead);
+      card_reset();
+      pipe_release();
+      repeat (SETTLE_CYCLES) @(negedge clk);
+      check_running(what);
+
+      target_silent = 1'b1;
+      launch(1'b0, '0);
+      repeat (lead) @(negedge clk);
+      if (done) fail($sformatf("%s: done before the reset from a silent target", what));
+      reset_asserted = 1'b1;
+      @(posedge clk);
+      #1;
+      in_pipe_reset   = 1'b1;
+      pipe_card_rst_n = 1'b0;
+      force dut.response_seq      = 2'b10;
+      force dut.response_answered = 1'b1;
+      force dut.response_rdata    = 32'hBAD0_0000 + lead;
+      fork
+        begin
+          repeat (3) @(posedge clk);
+          #1;
+          release dut.response_seq;
+          release dut.response_answered;
+          release dut.response_rdata;
+        end
+        begin
+          expect_timeout({what, ": the read in flight"}, AT_ONCE_CYCLES);
+          launch(1'b0, '0);
+          expect_timeout({what, ": a read during the transient"}, DONE_CYCLES);
+        end
+      join
+      repeat (10) @(negedge clk);
+      launch(1'b1, 32'hD00D_0000 + lead);
+      expect_timeout({what, ": a write in the pipe reset"}, DONE_CYCLES);
+
+      target_silent = 1'b0;
+      pipe_release();
+      in_pipe_reset = 1'b0;
+      repeat (SETTLE_CYCLES) @(negedge clk);
+      if (landed.size() != 1) fail($sformatf("%s: %0d writes landed, only the one before the reset", what, landed.size()));
+      check_running(what);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) $fatal(1, "no +test=");
     repeat (2) @(negedge clk);
     case (test_name)
       "window":  test_window();
       "release": test_release();
+      "card_reset": test_card_reset();
       default:   $fatal(1, "no test %s", test_name);
     endcase
     if (test_name == "release")

@@ -7,7 +7,7 @@ module tb_reg_unit;
   localparam int RELOAD_TIMEOUT = 5_000;     // 200 us
   localparam int RELOAD_PULSE   = 250;
   localparam int PHY_HOLD       = 500;
-  localparam logic [15:0] BUILD = 16'h0123;
+  localparam logic [15:0] BUILD = 16'd3;      // release 1.3
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -65,12 +65,10 @@ module tb_reg_unit;
   logic [7:0]  test_done;
   logic [7:0]  delay_loadn;
   logic [7:0]  delay_move;
-  logic [7:0]  delay_direction;
   logic [7:0]  delay_cflag = 8'h00;
 
   reg_unit #(
     .GOLDEN                (1'b0),
-    .BUILD                 (BUILD),
     .WDOG_CYCLES           (WDOG_CYCLES),
     .PHY_HOLD_CYCLES       (PHY_HOLD),
     .RELOAD_TIMEOUT_CYCLES (RELOAD_TIMEOUT),
@@ -104,7 +102,6 @@ module tb_reg_unit;
     .test_done         (test_done),
     .delay_loadn       (delay_loadn),
     .delay_move        (delay_move),
-    .delay_direction   (delay_direction),
     .delay_cflag       (delay_cflag),
     .phy_front_reset_n (phy_front_reset_n),
     .phy_host_reset_n  (phy_host_reset_n),
@@ -602,6 +599,50 @@ module tb_reg_unit;
     always @(negedge delay_loadn[p]) if (rst_n) load_pulses[p]++;
   end
 
+  function automatic bit climb_over();
+    for (int p = 0; p < PORTS; p++)
+      if (move_pulses[p] < DELAY_DEFAULT) return 1'b0;
+    return delay_move == '0;
+  endfunction
+
+  task automatic clear_delay_counts();
+    for (int p = 0; p < PORTS; p++) begin
+      move_pulses[p] = 0;
+      load_pulses[p] = 0;
+    end
+  endtask
+
+  // RECEIVE HOLD-OFF MONITOR
+  // A port may receive only after the last MOVE pulse of its climb from the register reset
+  // has ended, and must do so within a few register cycles of it.
+  localparam int ENABLE_CYCLES = 4;
+
+  bit      climbing = 1'b1;           // from every register reset to the end of its climb
+  bit      hold_reported [8];
+  realtime climb_end [8];
+  realtime enable_rise [8];
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_hold
+    initial begin
+      hold_reported[p] = 1'b0;
+      climb_end[p]     = 0.0;
+      enable_rise[p]   = 0.0;
+    end
+
+    always @(negedge delay_move[p])
+      if (rst_n && move_pulses[p] == DELAY_DEFAULT) climb_end[p] = $realtime;
+
+    always @(posedge rx_enable[p]) enable_rise[p] = $realtime;
+
+    always @(negedge clk)
+      if (climbing && rx_enable[p] && (!rst_n || move_pulses[p] < DELAY_DEFAULT || delay_move[p])) begin
+        if (!hold_reported[p])
+          fail($sformatf("port %0d: rx_enable set after %0d MOVE pulses of its climb to %0d", p, move_pulses[p],
+                         DELAY_DEFAULT));
+        hold_reported[p] = 1'b1;
+      end
+  end
+
   // COMMON TASKS
   task automatic wait_us(input real microseconds);
     #(microseconds * 1000.0);
@@ -610,6 +651,8 @@ module tb_reg_unit;
   task automatic card_reset();
     rst_n = 1'b0;
     pipe_card_rst_n = 1'b0;
+    clear_delay_counts();
+    climbing = 1'b1;
     #(200.0);
     rst_n = 1'b1;
     pipe_card_rst_n = 1'b1;
@@ -1139,6 +1182,70 @@ module tb_reg_unit;
     if (value[16]) fail($sformatf("port %0d delay still busy after 200 us", port));
   endtask
 
+  // Every port climbs from tap 0 to the default after the register reset and receives only
+  // after its own climb, whatever REG_PORT_ENABLE reads. A later LOADN does not hold it off.
+  task automatic wait_climb(input string what);
+    realtime started;
+    started = $realtime;
+    while (!climb_over() && $realtime - started < 200_000.0) #(200.0);
+    if (!climb_over()) fail($sformatf("%s: the reset climb of the receive delay is not over after 200 us", what));
+    #(ENABLE_CYCLES * 40.0 + 40.0);
+    climbing = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      if (load_pulses[p] != 0 || move_pulses[p] != DELAY_DEFAULT)
+        fail($sformatf("%s: port %0d took %0d MOVE and %0d LOADN pulses in the reset climb", what, p, move_pulses[p],
+                       load_pulses[p]));
+  endtask
+
+  task automatic check_enable_rise(input logic [7:0] enabled, input string what);
+    for (int p = 0; p < PORTS; p++)
+      if (enabled[p] && (!rx_enable[p] || enable_rise[p] < climb_end[p] ||
+                         enable_rise[p] - climb_end[p] > ENABLE_CYCLES * 40.0))
+        fail($sformatf("%s: port %0d climb ended at %.0f ns, rx_enable %b rose at %.0f ns", what, p, climb_end[p],
+                       rx_enable[p], enable_rise[p]));
+  endtask
+
+  task automatic test_hold_off();
+    logic [31:0] value;
+    spi_hold = 1'b1;
+    if (rx_enable !== 8'h00) fail($sformatf("rx_enable %h at the reset release", rx_enable));
+
+    expect_read(REG_PORT_ENABLE, 32'h0000_00FF, "PORT_ENABLE in the reset climb");
+    for (int p = 0; p < PORTS; p += 3) begin
+      read(REG_RX_DELAY + 16'(4 * p), value);
+      if (!value[16] || value[6:0] >= 7'(DELAY_DEFAULT) || value[31:17] != '0 || value[15:7] != '0)
+        fail($sformatf("RX_DELAY(%0d) reads %h in the reset climb", p, value));
+    end
+    wait_climb("first climb");
+    check_enable_rise(8'hFF, "first climb");
+    if (rx_enable !== 8'hFF) fail($sformatf("rx_enable %h after the climb", rx_enable));
+    for (int p = 0; p < PORTS; p++) expect_read(REG_RX_DELAY + 16'(4 * p), 32'd56, "RX_DELAY after the climb");
+
+    // a later LOADN and climb leaves the port receiving
+    clear_delay_counts();
+    write(REG_RX_DELAY + 16'h8, 32'd10);
+    for (int cycle = 0; cycle < 200 && (move_pulses[2] < 10 || delay_move[2]); cycle++) begin
+      if (!rx_enable[2]) fail("port 2 held off by a LOADN after its climb");
+      #(40.0);
+    end
+    if (!rx_enable[2]) fail("port 2 held off by a LOADN after its climb");
+    if (load_pulses[2] != 1 || move_pulses[2] != 10)
+      fail($sformatf("port 2 took %0d LOADN and %0d MOVE pulses from 56 to 10", load_pulses[2], move_pulses[2]));
+
+    // a reset with some ports disabled
+    write(REG_PORT_ENABLE, 32'h0000_00A5);
+    card_reset();
+    if (rx_enable !== 8'h00) fail($sformatf("rx_enable %h after the second reset", rx_enable));
+    write(REG_PORT_ENABLE, 32'h0000_0F3C);
+    expect_read(REG_PORT_ENABLE, 32'h0000_003C, "PORT_ENABLE written in the reset climb");
+    wait_climb("second climb");
+    check_enable_rise(8'h3C, "second climb");
+    if (rx_enable !== 8'h3C) fail($sformatf("rx_enable %h after the second climb with 3C enabled", rx_enable));
+    write(REG_PORT_ENABLE, 32'h0000_00FF);
+    #(ENABLE_CYCLES * 40.0);
+    if (rx_enable !== 8'hFF) fail($sformatf("rx_enable %h after enabling every port", rx_enable));
+  endtask
+
   task automatic test_delay();
     logic [31:0] value;
     spi_hold = 1'b1;
@@ -1170,7 +1277,9 @@ module tb_reg_unit;
     write(REG_RX_DELAY + 16'hC, 32'h8000_0011);
     wait_delay_idle(3, value);
     if (value !== 32'd56) fail($sformatf("RX_DELAY %h after LOADN", value));
-    if (load_pulses[3] != 1) fail($sformatf("%0d LOADN pulses on port 3", load_pulses[3]));
+    if (load_pulses[3] != 3) fail($sformatf("%0d LOADN pulses on port 3 for 0, 5 and bit 31", load_pulses[3]));
+    if (move_pulses[3] != 71 + 100 + 5 + 56)
+      fail($sformatf("%0d MOVE pulses on port 3, expected %0d", move_pulses[3], 71 + 100 + 5 + 56));
 
     // another port, with no delay write ever refused
     clear_error();
@@ -1181,7 +1290,8 @@ module tb_reg_unit;
     for (int p = 0; p < PORTS; p++)
       if (p != 3 && p != 7 && (move_pulses[p] != 0 || load_pulses[p] != 0))
         fail($sformatf("port %0d delay controls moved", p));
-    if (move_pulses[7] != 16) fail($sformatf("%0d MOVE pulses on port 7 from 56 to 40", move_pulses[7]));
+    if (move_pulses[7] != 40 || load_pulses[7] != 1)
+      fail($sformatf("%0d MOVE and %0d LOADN pulses on port 7 from 56 to 40", move_pulses[7], load_pulses[7]));
   endtask
 
 
@@ -1190,7 +1300,11 @@ module tb_reg_unit;
     foreach (host_phy.registers[i]) host_phy.registers[i] = 16'(i);
     if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
     card_reset();
-    if (test_name != "watchdog" && test_name != "phy_reset") wait_us(25.0);
+    if (test_name != "watchdog" && test_name != "phy_reset" && test_name != "hold_off") begin
+      wait_us(25.0);
+      wait_climb("reset");
+      clear_delay_counts();
+    end
     case (test_name)
       "registers":     test_registers();
       "cut_transfer":  test_cut_transfer();
@@ -1205,6 +1319,7 @@ module tb_reg_unit;
       "phy_reset":     test_phy_reset();
       "source":        test_source();
       "delay":         test_delay();
+      "hold_off":      test_hold_off();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d transfers, %0d errors", test_name, transfers, errors);

@@ -3,6 +3,7 @@ import argparse
 import copy
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -66,6 +67,40 @@ def set_delay(lines, arc, delay):
     index = line_of(lines, arc)
     fields = lines[index].split("\t")
     lines[index] = "\t".join(fields[:5] + [f"{delay:.3f}"])
+
+
+# Renamed cells keep their connections, so only the names that the bus rules read change.
+def renamed(cells, lines, names):
+    cells = {names.get(name, name): copy.deepcopy(cell) for name, cell in cells.items()}
+    delays = []
+    for line in lines:
+        fields = line.split("\t")
+        fields[1] = names.get(fields[1], fields[1])
+        fields[3] = names.get(fields[3], fields[3])
+        delays.append("\t".join(fields))
+    return cells, delays
+
+
+# The rows of the bus table, each as the list of its lines, and the column spans.
+def bus_table(text):
+    lines = text.split("\n")
+    start = lines.index(check_crossings.BUS_SECTION)
+    borders = [number for number in range(start, len(lines)) if lines[number].startswith("====")][:3]
+    spans = [match.span() for match in re.finditer(r"=+", lines[borders[0]])]
+    rows = []
+    for number in range(borders[1] + 1, borders[2]):
+        if lines[number][:spans[0][1]].strip():
+            rows.append([number])
+        else:
+            rows[-1].append(number)
+    return lines, rows, spans
+
+
+def edit_bus_row(text, name, edit):
+    lines, rows, spans = bus_table(text)
+    row = next(row for row in rows if lines[row[0]].startswith(f"``{name}``"))
+    replacement = edit([lines[number] for number in row], spans)
+    return "\n".join(lines[:row[0]] + replacement + lines[row[-1] + 1:])
 
 
 def case(name, files):
@@ -292,6 +327,73 @@ def main():
 
     case("crossings_table_missing", {"clocks.rst": lambda path: path.write_text(
         "Clocks and resets\n=================\n\nClocks\n------\n\nThe crossing section is not here.\n")})
+
+    # BUSES THROUGH TWO FLOPS
+    # The probe's Gray bus into rx1 has the structure of the release 1.2 test length: an 11-bit
+    # register loaded by one enable, each bit through a two-flop synchronizer of one instance.
+    # Under the names of that release it is no Gray bus of check_gray and is not listed.
+    gray = "g_port[1].rx.sync_probe_gray"
+    first = sorted(name for name in cells if name.startswith(gray + ".meta"))
+    second = sorted(name for name in cells if name.startswith(gray + ".q"))
+    sources = sorted({probe.netlist.driver[probe.netlist.bit(name, "M") or probe.netlist.bit(name, "DI")][0]
+                      for name in first})
+    if len(first) != 11 or len(sources) != 11 or any(probe.netlist.bit(name, "CE") is None for name in sources):
+        sys.exit("the probe's Gray bus is not eleven synchronizers from flops loaded by an enable")
+    release = {name: name.replace(gray, "g_port[1].rx.sync_length") for name in first + second}
+    release.update({name: f"registers.test_length_TRELLIS_FF_Q_{index}" for index, name in enumerate(sources)})
+    case("crossings_bus_test_length", changed(*renamed(cells, lines, release)))
+
+    # With one synchronizer a bit, the bus is found by its source register once the sources lose
+    # their common enable, and by that enable once the sources are named apart as well.
+    apart = {name: f"g_port[1].rx.sync_bit_{index}.meta_TRELLIS_FF_Q" for index, name in enumerate(first)}
+    apart.update({name: f"registers.test_length_TRELLIS_FF_Q_{index}" for index, name in enumerate(sources)})
+    bad, delays = renamed(cells, lines, apart)
+    for name in sources:
+        enable = probe.netlist.driver[probe.netlist.bit(name, "CE")]
+        del delays[line_of(delays, enable + (apart[name], "CE"))]
+        del bad[apart[name]]["connections"]["CE"]
+        del bad[apart[name]]["port_directions"]["CE"]
+    case("crossings_bus_by_register", changed(bad, delays))
+    apart.update({name: f"count_bit_{index}_TRELLIS_FF_Q" for index, name in enumerate(sources)})
+    case("crossings_bus_by_enable", changed(*renamed(cells, lines, apart)))
+
+    # Faults in the bus table, on the probe's listed bus and on other rows.
+    # The listed bus, unlisted, with its sources named apart and loaded without an enable, is
+    # found by its synchronizer alone.
+    text = (ROOT / "doc" / "clocks.rst").read_text()
+    unlisted = edit_bus_row(text, "g_port[i].rx.sync_mode", lambda row, spans: [])
+    mode = sorted(name for name in cells if name.startswith("g_port[1].rx.sync_mode.meta"))
+    mode_sources = sorted({probe.netlist.driver[probe.netlist.bit(name, "M") or probe.netlist.bit(name, "DI")][0]
+                           for name in mode})
+    if len(mode) != 2 or len(mode_sources) != 2:
+        sys.exit("the probe's listed bus is not two synchronizers from two flops")
+    apart = {name: f"mode_{index}_TRELLIS_FF_Q" for index, name in enumerate(mode_sources)}
+    bad, delays = renamed(cells, lines, apart)
+    for name in mode_sources:
+        if probe.netlist.bit(name, "CE") is not None:
+            del delays[line_of(delays, probe.netlist.driver[probe.netlist.bit(name, "CE")] + (apart[name], "CE"))]
+            del bad[apart[name]]["connections"]["CE"]
+            del bad[apart[name]]["port_directions"]["CE"]
+    case("crossings_bus_unlisted", {"clocks.rst": lambda path: path.write_text(unlisted),
+                                    **changed(bad, delays)})
+
+    def wider(row, spans):
+        start, end = spans[1]
+        return [row[0][:start] + "3".ljust(end - start) + row[0][end:]] + row[1:]
+
+    narrow = edit_bus_row(text, "g_port[i].rx.sync_mode", wider)
+    case("crossings_bus_width_differs", {"clocks.rst": lambda path: path.write_text(narrow)})
+
+    def unreasoned(row, spans):
+        return [row[0][:spans[3][0]].rstrip()]
+
+    silent = edit_bus_row(text, "registers.sync_done", unreasoned)
+    case("crossings_bus_without_reason", {"clocks.rst": lambda path: path.write_text(silent)})
+
+    lines_of_text = text.split("\n")
+    heading = lines_of_text.index(check_crossings.BUS_SECTION)
+    no_section = "\n".join(lines_of_text[:heading] + ["Buses", "~~~~~"] + lines_of_text[heading + 2:])
+    case("crossings_bus_section_missing", {"clocks.rst": lambda path: path.write_text(no_section)})
 
 
 if __name__ == "__main__":

@@ -56,6 +56,29 @@ module crossings_probe (
   reg [7:0] hold_pipe; always @(posedge pipe_clk) if (pipe_q[4]) hold_pipe <= {pipe_q, pipe_q[5:4]} >> 1;
   reg held_in_reg;     always @(posedge clk25) if (pipe_to_reg[1] ^ reg_q[11]) held_in_reg <= ^hold_pipe;
 
+  // BUSES AND HELD DATA INTO RX1
+  // Each source is a register of its own, because bits of one register that cross into one
+  // clock form a bus.
+  reg        start_toggle; always @(posedge clk25) if (reg_q[22]) start_toggle <= ~start_toggle;
+  reg [10:0] length_q;     always @(posedge clk25) if (reg_q[22]) length_q <= reg_q[26:16];
+  reg [1:0]  mode_q;       always @(posedge clk25) if (reg_q[21]) mode_q <= reg_q[20:19];
+  reg [10:0] count_bin, count_gray;
+  always @(posedge clk25) if (reg_q[23]) begin
+    count_bin  <= count_bin + 1'b1;
+    count_gray <= (count_bin + 1'b1) ^ ((count_bin + 1'b1) >> 1);
+  end
+
+  wire [10:0] rx_length, rx_gray;
+  wire [1:0]  rx_mode;
+
+  genvar port;
+  generate
+    for (port = 1; port < 2; port = port + 1) begin : g_port
+      probe_rx rx (.clk(rx1), .start(start_toggle), .length_in(length_q), .mode_in(mode_q), .gray_in(count_gray),
+                   .length(rx_length), .mode(rx_mode), .gray(rx_gray));
+    end
+  endgenerate
+
   // RAM READS
   reg [3:0] rx_ram [0:15];
   always @(posedge rx0) if (rx0_q[1]) rx_ram[rx0_q[5:2]] <= rx0_q[7:4];
@@ -98,5 +121,45 @@ module crossings_probe (
   assign dout = {rx_to_pipe[1], pipe_to_rx[1], pipe_to_tx[1], tx_to_pipe[1], reg_to_rx[1],
                  pins_to_reg[1] ^ tx_to_reg[1], held_in_pipe, held_in_reg, ^rx_ram_q, ^block_q ^ ^tx_ram_q,
                  pipe_reset, tx_reset, lost_reset, lock_reg, ^miso_shift ^ pipe_locked,
-                 ^captured ^ flag_to_reg[1] ^ held_in_tx};
+                 ^captured ^ flag_to_reg[1] ^ held_in_tx ^ ^rx_length ^ ^rx_mode ^ ^rx_gray};
+endmodule
+
+// Receive side of the probe, named as in the image: a start toggle loading a held length,
+// a listed two-bit bus and a Gray bus.
+module probe_rx (
+  input  wire        clk,
+  input  wire        start,
+  input  wire [10:0] length_in,
+  input  wire [1:0]  mode_in,
+  input  wire [10:0] gray_in,
+  output reg  [10:0] length,
+  output wire [1:0]  mode,
+  output wire [10:0] gray
+);
+  wire start_sync;
+  reg  start_seen;
+
+  probe_sync #(.WIDTH(1))  sync_start      (.clk(clk), .d(start),   .q(start_sync));
+  probe_sync #(.WIDTH(2))  sync_mode       (.clk(clk), .d(mode_in), .q(mode));
+  probe_sync #(.WIDTH(11)) sync_probe_gray (.clk(clk), .d(gray_in), .q(gray));
+
+  always @(posedge clk) begin
+    start_seen <= start_sync;
+    if (start_sync != start_seen) length <= length_in;
+  end
+endmodule
+
+module probe_sync #(
+  parameter WIDTH = 1
+) (
+  input  wire             clk,
+  input  wire [WIDTH-1:0] d,
+  output reg  [WIDTH-1:0] q
+);
+  (* keep *) reg [WIDTH-1:0] meta;
+
+  always @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
 endmodule
