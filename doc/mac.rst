@@ -97,7 +97,12 @@ popped and dropped up to its eop word. A frame cut by a tx reset or by a
 reset of the pipe side also gets an inverted FCS. A frame that is still in
 its preamble is simply stopped, because the PHY has seen no SFD. ``tx_rst_n``
 is resampled by two flops without reset, so the MAC and the read side of the
-FIFO see the reset synchronously in ``tx_clk``.
+FIFO see the reset synchronously in ``tx_clk``. The MAC and the test source
+take it from one more flop (``mac_reset``), which is set asynchronously with
+the FIFO's read side and released one cycle after it. Their start logic then
+begins at a flop rather than at an inverter. The FIFO shows no word for
+several cycles after its reset ends, so the later release is never seen on
+the wire.
 
 Asynchronous FIFO
 -----------------
@@ -252,6 +257,35 @@ frames is numbered 0 to N - 1. Frames damaged at a failing tap therefore do
 not put the checker out of step for the next run. A start with N = 0 would
 send 65,536 frames, which the register unit prevents by refusing it.
 
+The payload is the PRBS-31 sequence of ``prbs_step`` in the package (eight
+steps of x^31 + x^28 + 1 a byte), which the checker also uses.
+
+The MAC and the source are joined by flops in both directions, because the
+placer can put the source some distance from the MAC:
+
+================ ========= ================================================
+Signal           Driver    Meaning
+================ ========= ================================================
+``test_ready``   source    a frame waits (state WAITING and the test bit)
+``test_byte``    source    the next byte, a flop
+``test_last``    source    ``test_byte`` is the last before the FCS, a flop
+``test_take``    MAC       a test frame started with ``test_byte`` one
+                           cycle before
+``test_next``    MAC       ``test_byte`` is taken in this cycle
+================ ========= ================================================
+
+``test_ready`` is the only one with logic behind the flops (one LUT).
+``test_take`` reaches the source one cycle after the MAC took the first
+byte. The MAC is then in its preamble, which asks nothing of the source for
+eight cycles. ``test_next`` is computed a cycle ahead from the MAC's state,
+the preamble count, ``byte_last`` and ``test_last``, so it equals the DATA
+condition of release 1.2 cycle for cycle. In the source, both strobes drive
+only the enables. The frame restart and the header and first-payload flags
+are in the data inputs, and the length compare is made one byte ahead into
+``last``. In IDLE the MAC loads its frame registers in every cycle, choosing
+the FIFO word or the test byte by the FIFO's own start condition, so that
+``start`` and ``test_go`` drive only the state, the turn bit and the strobes.
+
 Clock crossings
 ---------------
 
@@ -271,7 +305,8 @@ Source register                           From       To         Kind
 ``monitor_rst_n`` (input)                 pipe_clk   rx_clk     async reset
 ``rx_enable`` (input)                     reg_clk    rx_clk     level
 ``test_mode``, ``drop_mode`` (inputs)     reg_clk    rx_clk     level
-``test_length`` (input)                   reg_clk    rx_clk     level
+``test_length`` (input)                   reg_clk    rx_clk     held data
+``test_start`` (input)                    reg_clk    rx_clk     toggle
 ``event_count[2:0][1:0]``                 rx_clk     pipe_clk   Gray bus
 ``fifo.write_gray[9:0]``                  pipe_clk   tx_clk     Gray bus
 ``fifo.read_gray[9:0]``                   tx_clk     pipe_clk   Gray bus
@@ -288,9 +323,10 @@ RAM write port to read register           wr_clk     rd_clk     RAM
 The Gray buses are the ones whose routed skew must stay under one period of
 the receiving clock (8 ns for rx_clk and tx_clk, 11.4 ns for pipe_clk). They
 land on ``sync_write_gray.meta``, ``sync_read_gray.meta``,
-``sync_tokens.meta`` and ``sync_events.meta``. The test length is not Gray
-coded. The checker takes it at the SFD, so a write caught in mid-change can
-only make the frame that arrives with it count as bad. The count and length
+``sync_tokens.meta`` and ``sync_event_gray.meta``. The test length crosses
+as held data. The receive side loads it when its synchronized toggle moves,
+one register cycle after every accepted REG_TEST_SOURCE write, and the checker
+takes it at the SFD, so a frame never sees a mix of old and new bits. The count and length
 of the source are loaded when the synchronized start toggle moves, at least
 one register cycle after they settled. The ``up`` and ``run`` flags change one at a time except
 when a running side goes down, and any mix seen then is also a stopped
@@ -314,6 +350,8 @@ tx_port   release 1.1 414   26    366 2 DP16KD 193.8 MHz    222.3 MHz
 tx_port   test mode   568   48    472 2 DP16KD 186.9 MHz    222.0 MHz
 rx_port   run restart 585   46    660 18 DPR   175.1 MHz    265.4 MHz
 tx_port   run restart 575   48    472 2 DP16KD 178.4 MHz    232.0 MHz
+tx_port   registered  587   48    478 2 DP16KD 194.0 MHz    210.1 MHz
+          source
 ========= =========== ===== ===== === ======== ============ ============
 
 The run-restart rows add the restart of the sequence number at every start
@@ -332,3 +370,64 @@ of release 1.1 moves as much between seeds (165.2 MHz on seed 3).
 With the synthesis before commit acc6199 (no ``-cmp2softlogic``) and
 ``pipe_clk`` at 117 MHz, ``rx_port`` reached 193.7 MHz and ``tx_port``
 196.2 MHz on their line clocks.
+
+Transmit clock margin
+~~~~~~~~~~~~~~~~~~~~~
+
+In the full device of release 1.2 (run 34) the worst ``tx_clk`` path was the
+same chain on all four seeds, seven LUTs from the reset synchronizer of one
+port to the synchronous reset of the source's byte register:
+
+``sync_reset.q``, inverter, ``mac.start``, ``token_take``, ``mac.test_take``,
+``source.advance``, two LUTs of ``source.last``, ``source.data`` LSR.
+
+==== ============ ========== ========= ========= ============================
+Seed tx_clk       Path       Logic     Routing   Port
+==== ============ ========== ========= ========= ============================
+1    137.55 MHz   7.27 ns    1.94 ns   5.33 ns   6
+2    144.15 MHz   6.94 ns    1.94 ns   4.99 ns   4
+3    134.44 MHz   7.44 ns    1.94 ns   5.50 ns   5
+4    129.50 MHz   7.72 ns    1.94 ns   5.78 ns   5
+==== ============ ========== ========= ========= ============================
+
+Routing is three quarters of the path, because the placer spreads the
+source away from the MAC and the strobes cross that gap in mid-chain. The
+arrival times of the same reports put the FIFO pops next, at 6.5 to 6.8 ns
+into ``rd_valid`` and the DP16KD clock enables, close to the 148.8 to
+152.9 MHz of release 1.1.
+
+We made these changes, none of which moves a byte or a cycle on the wire:
+
+- ``test_take`` and ``test_next`` are flops in the MAC, and the source
+  drives ``test_byte`` and ``test_last`` from flops, as described for the
+  source above.
+- The source's frame restart is in the data inputs, so ``advance`` drives
+  only enables and no LSR.
+- The MAC and the source take their reset from ``mac_reset``.
+- In IDLE the frame registers load unconditionally, so ``start`` and
+  ``test_go`` no longer drive their enables and resets.
+- ``lane_last`` holds ``lanes_left == 0``, so the pop into the FIFO no
+  longer decodes ``lanes_left``.
+
+The LUT levels in front of the ``tx_clk`` endpoints of the out-of-context
+netlist (flops, DP16KD inputs and the ODDRX1F data) show the effect.
+
+============================ ======= ======= ======= =====================
+Build                        6 LUTs  5 LUTs  4 LUTs  Deepest paths
+============================ ======= ======= ======= =====================
+release 1.1                  0       180     21      FIFO pop
+release 1.2 (run restart)    20      120     266     MAC to source
+registered source            0       92      128     MAC data state, CRC
+============================ ======= ======= ======= =====================
+
+The five-LUT paths left lie inside the MAC's DATA state, the CRC and the
+source's own byte logic, each within one small group of cells. Out of
+context ``tx_clk`` is now limited by the DP16KD output (4.26 ns clock to
+output) into ``rd_data`` and reaches 193.9 to 195.1 MHz on seeds 1 to 4,
+with ``pipe_clk`` at 205.2 to 224.5 MHz. That figure no longer shows the
+change, so the full device decides the margin.
+
+A side-by-side simulation of the release 1.2 ``tx_port`` and this one, with
+random FIFO frames, test runs, test-bit changes, pipe-side resets and tx
+resets, showed the same wire and the same ``test_done`` cycle for cycle.
+

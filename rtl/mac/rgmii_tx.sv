@@ -12,8 +12,8 @@ module rgmii_tx
   input  tx_word_t   fifo_word,
   output logic       fifo_pop,
   input  logic       test_ready,      // a test frame is waiting
-  output logic       test_take,       // test frame starts with test_byte
-  output logic       test_next,       // test_byte taken
+  output logic       test_take,       // a test frame started with test_byte the cycle before
+  output logic       test_next,       // test_byte taken in this cycle
   input  logic [7:0] test_byte,
   input  logic       test_last,       // test_byte is the last before the FCS
   output logic [3:0] txd_rise,
@@ -44,6 +44,7 @@ module rgmii_tx
   logic [3:0]  count;           // preamble, FCS and gap bytes
   logic [63:0] shift;
   logic [2:0]  lanes_left;      // bytes of the word after the current one
+  logic        lane_last;       // lanes_left is 0
   logic        word_eop;
   logic        word_err;
   logic [5:0]  frame_bytes;     // saturates at 63, only the 60-byte minimum matters
@@ -56,7 +57,7 @@ module rgmii_tx
   logic [7:0]  out_byte;
   logic        out_enable;
 
-  logic start_ok, start, load, abort, cut, test_go;
+  logic start_ok, fifo_first, start, load, abort, cut, test_go;
   logic unused_spare;
 
   assign unused_spare = fifo_word.spare ^ fifo_word.spare2;
@@ -67,16 +68,25 @@ module rgmii_tx
     start_ok <= !discard && token_ready && fifo_valid && fifo_word.sop && (fifo_more || fifo_word.eop) &&
                 !(test_ready && test_turn);
 
-  assign start = state == IDLE && start_ok && fifo_valid && !abort;
-  assign load  = state == DATA && lanes_left == 3'd0 && !word_eop && fifo_valid && !abort;
-  assign abort = reset || !fifo_ready;
+  assign fifo_first = start_ok && fifo_valid && fifo_ready;
+  assign start      = state == IDLE && fifo_first && !reset;
+  assign load       = state == DATA && lane_last && !word_eop && fifo_valid && !abort;
+  assign abort      = reset || !fifo_ready;
 
   // A test frame depends on the tx domain alone, so only a tx reset cuts it.
   assign cut     = reset || (!testing && !fifo_ready);
-  assign test_go = state == IDLE && test_ready && !reset && !start;
+  assign test_go = state == IDLE && test_ready && !reset && !fifo_first;
 
-  assign test_take = test_go;
-  assign test_next = state == DATA && testing && !byte_last;
+  // TEST SOURCE STROBES
+  // Both strobes are flops, because the source is placed apart from the MAC.
+  // The source sees a take one cycle late, which the preamble covers.
+  // test_next is the DATA condition of the following cycle, so the source
+  // still moves on in the cycle in which its byte is taken.
+  always_ff @(posedge clk) begin
+    test_take <= test_go;
+    test_next <= testing && !reset && !byte_last &&
+                 ((state == PREAMBLE && count == 4'd7) || (state == DATA && !test_last));
+  end
 
   // POP
   // Idle pops drop words of an underrun frame and any word out of place.
@@ -98,29 +108,33 @@ module rgmii_tx
     else if (discard && fifo_pop && fifo_word.eop) discard <= 1'b0;
 
     case (state)
+      // The frame registers load in every IDLE cycle, chosen by fifo_first
+      // alone, since they matter only once a frame starts. This keeps start
+      // and test_go off their enables. A test frame sets word_eop, which
+      // keeps load low, so the FIFO is left alone.
       IDLE: begin
-        count   <= '0;
-        bad     <= 1'b0;
-        testing <= 1'b0;
-        if (start) begin
-          state       <= PREAMBLE;
-          shift       <= fifo_word.data;
-          lanes_left  <= fifo_word.eop ? 3'd7 - fifo_word.empty : 3'd7;
-          word_eop    <= fifo_word.eop;
-          word_err    <= fifo_word.err;
-          frame_bytes <= '0;
-          crc         <= '1;
-          test_turn   <= 1'b1;
-        end else if (test_go) begin
-          // word_eop keeps load low, so the FIFO is left alone
-          state        <= PREAMBLE;
-          testing      <= 1'b1;
+        count       <= '0;
+        bad         <= 1'b0;
+        frame_bytes <= '0;
+        crc         <= '1;
+        testing     <= !fifo_first;
+        shift       <= fifo_word.data;
+        lanes_left  <= fifo_word.eop ? 3'd7 - fifo_word.empty : 3'd7;
+        lane_last   <= fifo_word.eop && fifo_word.empty == 3'd7;
+        word_eop    <= fifo_word.eop;
+        word_err    <= fifo_word.err;
+        byte_last   <= test_last;
+        if (!fifo_first) begin
           shift[63:56] <= test_byte;
-          byte_last    <= test_last;
           word_eop     <= 1'b1;
-          frame_bytes  <= '0;
-          crc          <= '1;
-          test_turn    <= 1'b0;
+        end
+
+        if (start) begin
+          state     <= PREAMBLE;
+          test_turn <= 1'b1;
+        end else if (test_go) begin
+          state     <= PREAMBLE;
+          test_turn <= 1'b0;
         end
       end
 
@@ -144,6 +158,7 @@ module rgmii_tx
         crc        <= crc_byte(crc, shift[63:56]);
         shift      <= {shift[55:0], 8'h00};
         lanes_left <= lanes_left - 1'b1;
+        lane_last  <= lanes_left == 3'd1;
         count      <= '0;
         if (frame_bytes != '1) frame_bytes <= frame_bytes + 1'b1;
 
@@ -154,7 +169,7 @@ module rgmii_tx
           shift[63:56] <= test_byte;
           byte_last    <= test_last;
           if (byte_last) state <= FCS;
-        end else if (lanes_left == 3'd0) begin
+        end else if (lane_last) begin
           if (word_eop) begin
             if (frame_bytes < 6'(MIN_FRAME - 1)) state <= PAD;
             else                                 state <= FCS;
@@ -162,6 +177,7 @@ module rgmii_tx
           end else if (load) begin
             shift      <= fifo_word.data;
             lanes_left <= fifo_word.eop ? 3'd7 - fifo_word.empty : 3'd7;
+            lane_last  <= fifo_word.eop && fifo_word.empty == 3'd7;
             word_eop   <= fifo_word.eop;
             word_err   <= fifo_word.err;
           end else begin

@@ -12,21 +12,11 @@ module test_source
   input  logic [10:0] length,
   output logic        done,           // toggle, equal to start when idle
   output logic        ready,
-  input  logic        take,
-  input  logic        next,
+  input  logic        take,           // the MAC took data as a first byte the cycle before
+  input  logic        next,           // the MAC takes data in this cycle
   output logic [7:0]  data,
   output logic        last
 );
-
-  function automatic logic [30:0] prbs_step(input logic [30:0] state);
-    logic [30:0] value;
-    value = state;
-    for (int i = 0; i < 8; i++) value = {value[29:0], value[30] ^ value[27]};
-    return value;
-  endfunction
-
-  // The state after the first payload byte, whose low byte is that byte.
-  localparam logic [30:0] PRBS_FIRST = prbs_step('1);
 
   typedef enum logic [1:0] {
     STOPPED,
@@ -39,6 +29,8 @@ module test_source
   logic [15:0] remaining;
   logic [10:0] frame_length;
   logic [10:0] position;        // index of the byte in data plus 6
+  logic        header;          // position below 21
+  logic        payload_first;   // position 21
   logic [15:0] sequence_number;
   logic [30:0] prbs;
   logic        advance;
@@ -50,6 +42,9 @@ module test_source
   // The length and count are taken when the start toggle moves, because the
   // register side holds them from before that until done. Every run numbers
   // its frames from 0, which the checker takes as a new run.
+  // take comes one cycle after the MAC saw ready. The source is still
+  // WAITING then, because it leaves WAITING on the test bit only while
+  // ready is low.
   always_ff @(posedge clk) begin
     if (reset) begin
       state           <= STOPPED;
@@ -94,39 +89,51 @@ module test_source
   // FRAME BYTES
   // The position runs six ahead of the byte index, so the last data byte of
   // an L-byte frame (index L - 5) follows position L with no subtraction.
+  // Every flop here is enabled by advance alone and the frame restart is in
+  // its data input, so that the strobes from the MAC pass a single LUT.
   always_ff @(posedge clk) begin
-    if (reset || (advance && last)) begin
-      position <= 11'd6;
-      data     <= 8'hFF;
-      last     <= 1'b0;
+    if (reset) begin
+      position      <= 11'd6;
+      header        <= 1'b1;
+      payload_first <= 1'b0;
+      data          <= 8'hFF;
+      last          <= 1'b0;
     end else if (advance) begin
-      position <= position + 1'b1;
-      last     <= position == frame_length;
-
-      if (position < 11'd21) begin
-        case (position[4:0])
-          5'd11:   data <= 8'h02;
-          5'd12, 5'd13, 5'd14, 5'd15:
-                   data <= 8'h00;
-          5'd16:   data <= 8'(PORT);
-          5'd17:   data <= TEST_ETHERTYPE[15:8];
-          5'd18:   data <= TEST_ETHERTYPE[7:0];
-          5'd19:   data <= sequence_number[15:8];
-          5'd20:   data <= sequence_number[7:0];
-          default: data <= 8'hFF;
-        endcase
-      end else if (position == 11'd21) begin
-        data <= PRBS_FIRST[7:0];
+      if (last) begin
+        position      <= 11'd6;
+        header        <= 1'b1;
+        payload_first <= 1'b0;
+        data          <= 8'hFF;
+        last          <= 1'b0;
       end else begin
-        data <= prbs_step(prbs)[7:0];
+        position      <= position + 1'b1;
+        header        <= position < 11'd20;
+        payload_first <= position == 11'd20;
+        last          <= position == frame_length;
+
+        if (header) begin
+          case (position[4:0])
+            5'd11:   data <= 8'h02;
+            5'd12, 5'd13, 5'd14, 5'd15:
+                     data <= 8'h00;
+            5'd16:   data <= 8'(PORT);
+            5'd17:   data <= TEST_ETHERTYPE[15:8];
+            5'd18:   data <= TEST_ETHERTYPE[7:0];
+            5'd19:   data <= sequence_number[15:8];
+            5'd20:   data <= sequence_number[7:0];
+            default: data <= 8'hFF;
+          endcase
+        end else if (payload_first) begin
+          data <= PRBS_FIRST[7:0];
+        end else begin
+          data <= prbs_step(prbs)[7:0];
+        end
       end
     end
   end
 
-  // The constant load maps onto the flops' set and reset inputs.
   always_ff @(posedge clk) begin
-    if (advance && position == 11'd21) prbs <= PRBS_FIRST;
-    else if (advance)                  prbs <= prbs_step(prbs);
+    if (advance) prbs <= payload_first ? PRBS_FIRST : prbs_step(prbs);
   end
 
 endmodule

@@ -36,6 +36,7 @@ module tx_port
   // Assertion is made synchronous as well, so that the MAC can close its
   // frame with an inverted FCS instead of stopping in mid-byte.
   logic tx_side_rst_n;
+  logic mac_reset;
 
   sync_bits #(.WIDTH(1)) sync_reset (
     .clk   (tx_clk),
@@ -43,6 +44,15 @@ module tx_port
     .d     (tx_rst_n),
     .q     (tx_side_rst_n)
   );
+
+  // The MAC and the test source take the reset from a flop of their own, to
+  // keep an inverter off the head of their start logic. It is set together
+  // with the FIFO's read side and released one cycle after it, which is safe
+  // because the FIFO shows no word for several cycles after its reset.
+  always_ff @(posedge tx_clk or negedge tx_side_rst_n) begin
+    if (!tx_side_rst_n) mac_reset <= 1'b1;
+    else                mac_reset <= 1'b0;
+  end
 
   // TX FIFO
   logic     write_clear;
@@ -139,7 +149,7 @@ module tx_port
 
   test_source #(.PORT(PORT)) source (
     .clk    (tx_clk),
-    .reset  (!tx_side_rst_n),
+    .reset  (mac_reset),
     .test   (test_sync[1]),
     .start  (test_sync[0]),
     .count  (test_count),
@@ -155,7 +165,7 @@ module tx_port
   // TRANSMIT MAC
   rgmii_tx mac (
     .clk         (tx_clk),
-    .reset       (!tx_side_rst_n),
+    .reset       (mac_reset),
     .token_ready (token_ready),
     .token_take  (token_take),
     .fifo_ready  (read_ready),
