@@ -13,9 +13,9 @@ The PHYs add the receive clock skew (RGMII with internal delay), so RXC arrives
 centred in the data eye. RXD and RX_CTL are captured by IDDRX1F on both RXC
 edges. RXC reaches the IDDRX1F through its input buffer and the primary clock
 network, while each data input passes its input buffer and a DELAYF of 128
-taps. The five cells of a port share one setting, which starts at 56 taps
-after configuration and is then set per port by the receive calibration of
-:doc:`interface`.
+taps. The five cells of a port share one setting. The cells load tap 0, the
+stepper climbs every port to 56 taps after each register reset, and the
+receive calibration of :doc:`interface` then sets each port.
 
 ============================================== ========== ======
 Figure                                         Value      Source
@@ -27,9 +27,11 @@ IDDRX1F hold                                   0.197 ns   timing database
 LVCMOS25 input buffer, clock and data          0.83 to    timing database
                                                0.88 ns
 Data routing, pad to IOLOGIC                   0.15 ns    nextpnr
-RXC insertion, buffer output to IOLOGIC        1.6 ns     (A) primary network, not modelled
+RXC insertion, buffer output to IOLOGIC        1.6 ns     (A) primary network, not modelled,
+                                               (0.2 to    range covered by calibration
+                                               3.4 ns)
 DELAYF step                                    25 ps      (A) ECP5 High-Speed I/O Interface
-DELAYF setting after configuration             56 taps    chosen, 1.40 ns
+DELAYF setting after reset                     56 taps    chosen, 1.40 ns
 ============================================== ========== ======
 
 Default setting
@@ -57,16 +59,40 @@ wide, about 60 taps, and its centre lies at s = -0.054 ns.
 - The range of 0 to 127 taps moves the data from s = 0.15 - 1.6 = -1.45 ns
   (before the clock) to 0.15 + 3.175 - 1.6 = +1.725 ns (after it).
 - The centre is reached at t = (I - 0.15 - 0.054) / 0.025 for an RXC
-  insertion delay I, so the range covers I from 0.2 to 3.4 ns. At the assumed
-  1.6 ns the centre is tap 55.8 and taps 26 to 85 pass.
+  insertion delay I, so it lies inside the range for I from 0.20 to 3.38 ns.
+  At the assumed 1.6 ns the centre is tap 55.8 and taps 26 to 85 pass.
 - Both edges of the eye lie inside the range while I is between 0.95 and
-  2.63 ns. Outside that, and still within 0.2 to 3.4 ns, the end of the range
-  cuts one side of the passing run, and its middle then lies off the centre
-  but inside the eye.
+  2.63 ns. Outside that the end of the range cuts one side of the passing
+  run, and the calibration places the tap half the eye width inside the
+  run's other end (:doc:`interface`, "Placement").
 
-The calibration tries every fourth tap, so it finds each edge of the passing
-run to within 4 taps, and the middle tap it takes lies within 2 taps (50 ps)
-of the centre of the eye as the card sees it.
+We take the stated RXC insertion range as 0.2 to 3.4 ns. At its ends the
+centre lies 0.2 tap below tap 0 and 0.8 tap above tap 127, and the tap placed
+at the end of the range keeps 745 ps and 728 ps of the 749 ps that the centre
+would give. Beyond 3.4 ns, or below 0.2 ns, the margin on one side falls by
+25 ps for every further tap.
+
+The calibration tries every fourth tap, so it finds each end of a passing run
+to within 2 taps with the halfway rule. An unclipped run is placed within
+2 taps (50 ps) of the centre. A clipped run is placed within 4 taps, because
+the eye width that it borrows from another port is known to 4 taps.
+
+The top-level scenarios judge the placed tap against the centre computed from
+the inequalities above, with the PHY data moved by d (s grows by d):
+
+====== ========= ======== ========= ============ ====== ==========
+Data   RXC       Computed Passing   Run scanned  Placed Margin
+moved  insertion centre   taps      every 4th           of 749 ps
+====== ========= ======== ========= ============ ====== ==========
+0      1.6 ns    55.8     26 to 85  28 to 84     56     745 ps
++1 ns  1.6 ns    15.8     0 to 45   0 to 44      16     745 ps
+-1 ns  1.6 ns    95.8     66 to 125 68 to 124    96     745 ps
+0      0.2 ns    -0.2     0 to 29   0 to 28      0      745 ps
+0      3.4 ns    127.8    98 to 127 100 to 127   127    728 ps
+====== ========= ======== ========= ============ ====== ==========
+
+Release 1.2 took the middle of every run, tap 22 at +1 ns, with a setup
+margin of 595 ps, and tap 14 at 0.2 ns, with about half the margin.
 
 What the calibration removes and what stays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -45,14 +45,20 @@ SHORT_RUNS := \
   "bridge_window +scenario=bridge_window +seed=41"
 
 # TEST MODE AND RECEIVE CALIBRATION
-# The calibration runs scan every eighth tap instead of every fourth, send 2 frames a tap
-# instead of 32, confirm with 16 instead of 1,000 and poll the link every 20 us, against the
-# model PHY's 100 us of auto-negotiation. The eye run drives noise outside the data window
-# on all eight ports, which the other runs do only on the ports whose eye they test,
-# because it more than doubles the run time.
+# The short calibration scans every eighth tap instead of every fourth, sends 2 frames a
+# tap instead of 32, confirms with 16 instead of 1,000 and polls the link every 100 us,
+# the model PHY's time of auto-negotiation. In CI it calibrates ports 3, 4 and 5 only
+# (+1 ns with a settling loopback, an RXC loss mid-eye, and the insertion of 3.4 ns),
+# because the register accesses of every tap grow with the ports. The DELAYF model
+# takes the step direction latched at the MOVE fall before (+delayf_lag=1) unless a
+# run says otherwise. The eye run drives noise outside the data window on all eight
+# ports, which the other runs do only on the ports whose eye they test.
+CAL_SHORT := +cal_step=8 +cal_frames=2 +cal_confirm=16 +cal_link_poll_us=100
+
 SHORT_RUNS += \
-  "calibrate_front +scenario=calibrate_front +case=$(ROOT)/tests/cases/tag_stack.case +nonzero_counters +cal_step=8 +cal_frames=2 +cal_confirm=16 +cal_link_poll_us=20 +seed=51" \
-  "calibrate_host +scenario=calibrate_host +case=$(ROOT)/tests/cases/tag_stack.case +nonzero_counters +cal_step=8 +cal_frames=2 +cal_confirm=16 +cal_link_poll_us=20 +seed=52" \
+  "placement +scenario=placement +seed=50" \
+  "calibrate +scenario=calibrate $(CAL_SHORT) +cal_ports=38 +seed=51 +limit_us=40000" \
+  "cflag_short_move +scenario=cflag_short_move +delayf_min_move_ns=100 +seed=53" \
   "test_receive +scenario=test_vectors +vectors=$(ROOT)/tests/cases/test_receive.vec +seed=61" \
   "test_transmit +scenario=test_vectors +vectors=$(ROOT)/tests/cases/test_transmit.vec +seed=62" \
   "test_outage +scenario=test_vectors +vectors=$(ROOT)/tests/cases/test_outage.vec +seed=63" \
@@ -85,13 +91,16 @@ FULL_RUNS := \
   "full_max +scenario=case +case=$(LONG_DIR)/long_max.case +tagged +seed=103 +limit_us=3000000" \
   $(WORST_RUNS)
 
-# Calibration at full scale: 32 frames a tap and 1,000 to confirm, about 29 ms each. The
-# bring-up waits out the 10 ms PHY hold and calibrates all eight ports with 1 frame a tap
-# and 4 to confirm, 50 ms in all.
+# Calibration of all eight ports at full scale (32 frames a tap, 1,000 to confirm) with
+# a PHY on port 7 that corrupts every fifth frame, then the short calibration of all
+# eight ports and test_edges without the direction lag. The bring-up waits out the
+# 10 ms PHY hold and calibrates all eight ports side by side with 4 frames a tap and
+# 64 to confirm.
 FULL_RUNS += \
-  "calibrate_front_full +scenario=calibrate_front +case=$(ROOT)/tests/cases/tag_stack.case +nonzero_counters +cal_link_poll_us=20 +seed=151 +limit_us=80000" \
-  "calibrate_host_full +scenario=calibrate_host +case=$(ROOT)/tests/cases/tag_stack.case +nonzero_counters +cal_link_poll_us=20 +seed=152 +limit_us=80000" \
-  "bringup +scenario=bringup +cal_frames=1 +cal_confirm=4 +cal_link_poll_us=20 +seed=153 +limit_us=100000"
+  "calibrate_full +scenario=calibrate +cal_bad_port +cal_link_poll_us=20 +seed=151 +limit_us=150000" \
+  "calibrate_lag0 +scenario=calibrate $(CAL_SHORT) +delayf_lag=0 +seed=152 +limit_us=40000" \
+  "test_edges_lag0 +scenario=test_edges +delayf_lag=0 +seed=164" \
+  "bringup +scenario=bringup +cal_frames=4 +cal_confirm=64 +cal_link_poll_us=20 +seed=153 +limit_us=150000"
 
 $(LONG_DIR)/%.case: $(wildcard $(ROOT)/model/*.py)
 	mkdir -p $(LONG_DIR)
@@ -127,8 +136,8 @@ $(SIM_WDOG): $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) $(TB)/scenarios.svh $(TB)/s
 sim: $(SIM) $(SIM_WDOG)
 	printf '%s\n' $(SHORT_RUNS) $(WDOG_RUNS) $(CASE_RUNS) | $(TB)/run_scenarios.sh $(SIM) $(BUILD)/sim
 
-# The bring-up run calibrates all eight ports and takes about 45 minutes of wall
-# time on an idle core, past the 30 minutes that every other run is held to.
+# calibrate_full takes about 50 minutes of wall time and bringup about 23, past the
+# 30 minutes that every other run is held to.
 sim-full: $(SIM) $(LONG_FILES)
 	printf '%s\n' $(FULL_RUNS) $(FULL_CASE_RUNS) | WALL_LIMIT=7200 $(TB)/run_scenarios.sh $(SIM) $(BUILD)/sim-full
 

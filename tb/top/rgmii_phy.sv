@@ -21,14 +21,26 @@ module rgmii_phy #(
 
   // DATA WINDOW
   // Each nibble is driven from VALID_PS before its RXC edge, and with
-  // eye_noise set the lines carry noise from VALID_PS after it, so that a
-  // receiver sampling outside that window takes wrong data. data_offset_ps
-  // moves the window against RXC. The noise doubles the events on the receive
-  // pins and more than doubles the run time, so a scenario sets it on the
-  // ports whose eye it tests, and +eye_noise sets it on every port.
+  // eye_noise set the lines carry noise from VALID_PS after it inside a frame,
+  // so that a receiver sampling outside that window takes wrong data. Idle
+  // bytes carry no noise, because a constant line cannot be misread and the
+  // noise events cost simulation time. data_offset_ps moves the window against
+  // RXC. The noise doubles the events on the receive pins, so a scenario sets
+  // it on the ports whose eye it tests, and +eye_noise sets it on every port.
   int          data_offset_ps;
   bit          eye_noise;
   int unsigned noise_state = 32'h2545_F491 ^ 32'(PORT);
+
+  // RXC INSERTION
+  // The IDDRX1F model folds a fixed insertion of CAPTURE_INSERTION_PS into
+  // its capture instant. Another insertion is modelled here by moving both
+  // RXC edges against the data by the difference, which the capture cannot
+  // tell from a longer clock path.
+  localparam int CAPTURE_INSERTION_PS = 1600;
+  localparam int INSERTION_MIN_PS     = 200;
+  localparam int INSERTION_MAX_PS     = 3400;
+
+  int clock_shift_ps;
 
   function automatic logic [4:0] noise();
     noise_state ^= noise_state << 13;
@@ -46,11 +58,24 @@ module rgmii_phy #(
     note($sformatf("port %0d: receive data moved by %0d ps against RXC", PORT, offset_ps));
   endtask
 
+  task automatic set_insertion(int insertion_ps);
+    if (insertion_ps < INSERTION_MIN_PS || insertion_ps > INSERTION_MAX_PS) begin
+      fail($sformatf("port %0d: RXC insertion of %0d ps is outside %0d to %0d ps", PORT, insertion_ps,
+                     INSERTION_MIN_PS, INSERTION_MAX_PS));
+      return;
+    end
+    clock_shift_ps = insertion_ps - CAPTURE_INSERTION_PS;
+    note($sformatf("port %0d: RXC insertion of %0d ps", PORT, insertion_ps));
+  endtask
+
   initial begin
     int offset_ps;
+    int insertion_ps;
     eye_noise = $test$plusargs("eye_noise");
     if ($value$plusargs($sformatf("data_offset_ps%0d=%%d", PORT), offset_ps))
       set_data_offset(offset_ps);
+    if ($value$plusargs($sformatf("insertion_ps%0d=%%d", PORT), insertion_ps))
+      set_insertion(insertion_ps);
   end
 
   task automatic wait_until(longint at_ps);
@@ -81,33 +106,39 @@ module rgmii_phy #(
     return period_ps;
   endfunction
 
+  // The six events of a byte are issued in time order, because an offset and
+  // an insertion shift together can move a data change past its RXC edge.
+  // With both inside their limits every event stays inside the byte period.
   task automatic send_byte(input logic valid, input logic error, input byte unsigned value,
                            output longint rise_ps, output longint fall_ps);
     longint period_ps = next_period_ps();
     longint start_ps = $time;
     longint rise_at = start_ps + SKEW_PS;
     longint fall_at = start_ps + period_ps / 2 + SKEW_PS;
+    longint event_ps[6];
+    bit     done[6];
+    bit     noisy = eye_noise && valid;
 
-    wait_until(rise_at - VALID_PS + data_offset_ps);
-    rxd = value[3:0];
-    rx_ctl = valid;
-    wait_until(rise_at);
-    rxc = 1'b1;
-    rise_ps = $time;
-    if (eye_noise) begin
-      wait_until(rise_at + VALID_PS + data_offset_ps);
-      {rx_ctl, rxd} = noise();
-    end
-
-    wait_until(fall_at - VALID_PS + data_offset_ps);
-    rxd = value[7:4];
-    rx_ctl = valid ^ error;
-    wait_until(fall_at);
-    rxc = 1'b0;
-    fall_ps = $time;
-    if (eye_noise) begin
-      wait_until(fall_at + VALID_PS + data_offset_ps);
-      {rx_ctl, rxd} = noise();
+    event_ps[0] = rise_at - VALID_PS + data_offset_ps;
+    event_ps[1] = rise_at + clock_shift_ps;
+    event_ps[2] = rise_at + VALID_PS + data_offset_ps;
+    event_ps[3] = fall_at - VALID_PS + data_offset_ps;
+    event_ps[4] = fall_at + clock_shift_ps;
+    event_ps[5] = fall_at + VALID_PS + data_offset_ps;
+    for (int step = 0; step < 6; step++) begin
+      int next = -1;
+      for (int k = 0; k < 6; k++)
+        if (!done[k] && (next < 0 || event_ps[k] < event_ps[next]))
+          next = k;
+      done[next] = 1'b1;
+      wait_until(event_ps[next]);
+      case (next)
+        0: begin rxd = value[3:0]; rx_ctl = valid; end
+        1: begin rxc = 1'b1; rise_ps = $time; end
+        3: begin rxd = value[7:4]; rx_ctl = valid ^ error; end
+        4: begin rxc = 1'b0; fall_ps = $time; end
+        default: if (noisy) {rx_ctl, rxd} = noise();
+      endcase
     end
 
     wait_until(start_ps + period_ps);
@@ -181,12 +212,24 @@ module rgmii_phy #(
     return 0;
   endfunction
 
-  // A pull inside a looped frame cuts it, and the rest of it is dropped.
+  // A pull inside a looped frame cuts it, and the rest of it is dropped. A
+  // corrupted frame comes back with one payload bit flipped, so that it fails
+  // its FCS.
+  localparam int CORRUPT_BYTE = 30;
+
   task automatic send_looped();
     longint rise_ps;
     longint fall_ps;
     int     index = 0;
     bit     cut = 0;
+    bit     corrupt = 0;
+
+    if (loop_corrupt_frames[PORT] > 0) begin
+      loop_corrupt_frames[PORT]--;
+      corrupt = 1;
+    end
+    if (loop_corrupt_every[PORT] > 0 && looped_frames % loop_corrupt_every[PORT] == loop_corrupt_every[PORT] - 1)
+      corrupt = 1;
     forever begin
       loop_symbol_t symbol;
       if (loop_symbols.size() == 0) begin
@@ -206,6 +249,8 @@ module rgmii_phy #(
         cut = 1;
         continue;
       end
+      if (corrupt && index == CORRUPT_BYTE)
+        symbol.value ^= 8'h10;
       send_byte(1'b1, symbol.error, symbol.value, rise_ps, fall_ps);
       index++;
     end

@@ -65,6 +65,8 @@ package tb_pkg;
   int       ifg_short[8];          // transmit gaps under 12 bytes
   int       tx_idle_errors[8];
   int       preamble_cuts[8];   // bare preambles left by a reset
+  int       loop_corrupt_frames[8];  // next looped frames to corrupt
+  int       loop_corrupt_every[8];   // every n-th looped frame corrupted, 0 for none
 
   // ERRORS
   int errors;

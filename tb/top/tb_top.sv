@@ -767,6 +767,7 @@ module tb_top;
 
   task automatic power_up();
     logic [31:0] id;
+    logic [31:0] delay;
     card_reset_n = 1'b0;
     #2us;
     card_reset_n = 1'b1;
@@ -780,8 +781,17 @@ module tb_top;
     cpu.write(REG_WDOG_KICK, WDOG_KEY);
     cpu.write(REG_PORT_ENABLE, 32'h0000_00FF);
 
-    // The format-table scrubber needs 4,096 pipe cycles after a card reset.
+    // The format-table scrubber needs 4,096 pipe cycles after a card reset, and
+    // every port receives only once the stepper has climbed it to tap 56, which
+    // takes about 90 us. Port 7 is served last in each round, so it ends last.
     #50us;
+    for (int reads = 0; reads < 20; reads++) begin
+      cpu.read(16'h0080 + 16'd28, delay);
+      if (!delay[16])
+        break;
+    end
+    if (delay[16] || delay[6:0] != 7'd56)
+      fail($sformatf("REG_RX_DELAY(7) reads %08x after reset", delay));
     note("power-up done");
   endtask
 
