@@ -10,7 +10,10 @@ bring-up). Every case below held for the plan, and the plan and the
 specification were fixed for it. Cases F1 to F4 are faults that a reading of
 the RTL and the testbenches of release 1.1 found in the built design. For each
 of them a test was written first and seen to fail on the release 1.1 RTL, and
-the RTL was then fixed. The last column names the
+the RTL was then fixed. Cases E1 to E4 were found the same way in release 1.2,
+with the stepper read against the rules of the vendor's simulation model of
+DELAYF, and cases D1 to D5 were raised against the plan of release 1.3
+(a delay that only climbs, calibration of a clipped eye). The last column names the
 test or run that covers the case. Test names are scenario names of the
 testbenches in ``tb/``, case names are files in ``tests/cases/``, and runs are
 records in ``runs/``.
@@ -296,3 +299,125 @@ records in ``runs/``.
        move no counter, in the port buffer and in the model.
      - Pipe testbench runs ``+break_mode=long`` of 200 and 300 words and
        ``rx_errors +overlong_rx_err``, which failed on release 1.1.
+   * - E1
+     - high
+     - Against the DELAYF rules of the vendor's simulation model (a step as
+       MOVE falls, the direction latched at the fall before, MOVE ignored
+       while CFLAG is set), the release 1.2 stepper left a port moved from 60
+       to 40 at tap 42 with the register at 40, left the first calibration
+       move from 56 to 0 at tap 2, and left a port written to 127 and then 70
+       at 127. The project's own model stepped on the MOVE rise and let MOVE
+       through at CFLAG, so the stepper tests passed by construction.
+     - DEL_VALUE 0 and DIRECTION tied to 0, so the stepper only climbs. A
+       port above its target goes through LOADN to 0 and climbs again, which
+       the stepper decides when it serves the port. No port is asked past
+       127, and CFLAG reads 0 at 126 and 1 at 127. The testbench model of
+       DELAYF takes the vendor rules with and without the lag.
+     - Register testbench ``delay_stepper`` (nine tests under both lag
+       settings, all failing on the release 1.2 stepper, for example
+       ``lower.lag1`` "the register count is 40 and the cell sits at tap 42"),
+       ``delay_stepper.flag_check.short``, top scenario ``test_edges`` ("the
+       DELAYF cells of port 1 sit at taps 127 and 127, the register at 70" on
+       release 1.2, under both lag settings).
+   * - E2
+     - medium
+     - With the PHY data moved by +1 ns the passing run is taps 0 to 44 and
+       the midpoint rule picked 22, while the eye from the model's setup and
+       hold inequalities is centred at 15.8 (595 of 749 ps of setup margin).
+       At an RXC insertion of 0.2 ns the run is 0 to 28 and the rule picked
+       14. The scenario judged the tap against the clipped run, so it could
+       not fail.
+     - A run clipped at exactly one end is placed half the card's eye width
+       inside its inner edge, never past its last passing tap. The testbench
+       judges every chosen tap against the centre computed from the PHY,
+       insertion, setup and hold figures, within 4 taps or at the clamp.
+     - Top scenarios ``placement`` (the midpoint rule fails with 6 errors,
+       for example "clipped at 0: port 0 placed at tap 22, expected 16"),
+       ``calibrate`` and ``calibrate_full`` (ports at +1 ns placed at 16
+       against a centre of 15.8, the port at 0.2 ns at 0, the port at 3.4 ns
+       at 127).
+   * - E3
+     - low
+     - The 11-bit test length reached each rx domain through independent
+       two-flop synchronizers, which the crossing check counted as 11
+       crossings of one bit, so a length write that lands on an SFD could give
+       that frame a mix of old and new bits.
+     - The length crosses as held data. The rx side loads it when a
+       synchronized toggle moves, and the toggle moves one register cycle
+       after every accepted REG_TEST_SOURCE write, start or not, because a
+       receive-only test sets the length without starting the source. The
+       crossing check fails a value wider than one bit through two-flop
+       synchronizers unless ``check_gray`` judges it or the clock notes list
+       it with its rule.
+     - Crossing check with its bus rule on the release 1.2 netlists of run 34
+       (seeds 1 to 4, 16 findings each: 8 test lengths and 8 event counts
+       that ``check_gray`` did not match by name), ``crossings-selftest``
+       (``crossings_bus_*`` cases), MAC testbench ``test_length_sfd``, the
+       crossing check of every seed of ``make full``.
+   * - E4
+     - low
+     - The pipe card reset is asynchronous and moves the bridge's response
+       sequence from 11 to 00, both bits at once, so an access in flight could
+       take a transient 10 as its answer with data that was being cleared.
+     - The register unit tells the bridge that the pipe side is in card
+       reset, from the register reset until the synchronized pipe PLL lock is
+       first seen. Meanwhile an access in flight and every new access time
+       out at once, and no answer is taken.
+     - Register testbench ``reg_bridge card_reset`` (forces the sequence to
+       10 with a read in flight, 8 errors on release 1.2, for example "the
+       read in flight: answered with bad00000 instead of a time-out").
+   * - D1
+     - high
+     - The ports were calibrated one after another, so a port at +1 ns (run 0
+       to 44) had to be placed before any unclipped width existed on the
+       card, and the result depended on the port order.
+     - All eight ports are scanned first in test mode and PHY loopback, side
+       by side, then placed, confirmed and restored with one link wait for
+       all.
+     - Top scenarios ``calibrate``, ``calibrate_full``, ``bringup``.
+   * - D2
+     - medium
+     - A loopback still settling after the 0x4140 write, or an RXC loss,
+       fails taps that are inside the eye. With taps 0 and 8 failing, the run
+       of the +1 ns port became 16 to 40, counted as unclipped, and tap 28
+       was chosen (445 ps of margin).
+     - A tap during whose frames the port counted an RXC loss is scanned
+       again, and the first two and last two taps are scanned again after the
+       whole scan, before clipping is judged.
+     - Top scenario ``calibrate`` (port 3 with a settling loopback, port 4
+       with an RXC loss in its eye). Without the end-tap rescan, port 3 was
+       placed at 28 and refused; without the rescan after a loss, port 4 was
+       placed at 40 and refused.
+   * - D3
+     - medium
+     - An eye of 124 taps or more passes every tap, and the clipped rule would
+       place the tap 30 taps from one end, 0.8 ns from the centre.
+     - A run that touches both ends takes the middle of the scan (tap 63).
+     - Top scenario ``placement`` (case "both ends").
+   * - D4
+     - low
+     - The scan stopped at 124 while placement was clamped at 127, so a
+       narrow eye ending at 125 could be placed on an untested tap, and the
+       procedure said nothing after a failed confirmation.
+     - Tap 127 is scanned, placement stays inside the passing run, and a port
+       that fails confirmation twice is left disabled at tap 56 and reported
+       as not calibrated.
+     - Top scenarios ``placement`` (a narrow eye ending at 125, a run clamped
+       at 127; without the clamp it placed taps 128 and -1) and
+       ``calibrate_full`` (the port with a bad PHY is left disabled,
+       REG_PORT_ENABLE 0x7F).
+   * - D5
+     - low
+     - A card reset does not reconfigure the cells. Without LOADN through it,
+       a port calibrated at tap 80 would climb 56 more and stick at 127 while
+       reading 56, and frames could arrive during the climb because
+       REG_PORT_ENABLE resets to 0xFF and a card reset need not reset the
+       PHYs. The release 1.2 stepper read tap 56, not busy, at the reset
+       release.
+     - LOADN is held low through the register reset and one cycle after it,
+       every count starts at 0 and climbs to 56 (89.6 us for eight ports),
+       and each port's receive is held off until its own climb ends.
+     - Register testbench ``delay_stepper`` ``reset_climb`` and ``reset``
+       (both lag settings), ``reg_unit hold_off``, top scenario
+       ``test_edges`` (without the hold-off, 4 unexpected frames).
+
