@@ -112,6 +112,17 @@ def _allowance_minus_one(line):
     return line[:match.start(2)] + str(int(match.group(2)) - 1) + line[match.end(2):]
 
 
+# A listing of a bus through two flops names its synchronizer, its width and its rule.
+BUS_LISTING = re.compile(r"^``\S+``\s+(\d+)\s+(quasi-static|independent bits)\b")
+
+
+def _listing_width_plus_one(line):
+    match = BUS_LISTING.match(line)
+    if not match:
+        return None
+    return line[:match.start(1)] + str(int(match.group(1)) + 1) + line[match.end(1):]
+
+
 OPERATORS = {
     "eq-to-ne": _swap(r"==", "!="),
     "ne-to-eq": _swap(r"!=", "=="),
@@ -126,11 +137,12 @@ OPERATORS = {
     "lpf-site": _lpf_site,
     "bound-tenth": _bound_tenth,
     "allowance-minus-one": _allowance_minus_one,
+    "listing-width-plus-one": _listing_width_plus_one,
 }
 RTL_OPERATORS = ["eq-to-ne", "ne-to-eq", "and-to-or", "or-to-and", "negate-condition",
                  "constant-plus-one", "flip-bit-constant"]
 LPF_OPERATORS = ["lpf-io-type", "lpf-site"]
-TABLE_OPERATORS = ["bound-tenth", "allowance-minus-one"]
+TABLE_OPERATORS = ["bound-tenth", "allowance-minus-one", "listing-width-plus-one"]
 
 # POPULATION
 # Each entry is a file group, the check that must catch a fault in it, and the operators.
@@ -140,6 +152,7 @@ POPULATION = [
     ("rtl/match/*.sv", "unit-match", RTL_OPERATORS),
     ("rtl/engine/csid_engine.sv", "unit-engine", RTL_OPERATORS),
     ("rtl/stats/statistics.sv", "unit-statistics", RTL_OPERATORS),
+    ("rtl/regs/delay_stepper.sv", "unit-stepper", RTL_OPERATORS),
     ("constraints/*.lpf", "pins", LPF_OPERATORS),
     ("doc/clocks.rst", "crossings", TABLE_OPERATORS),
 ]
@@ -153,6 +166,7 @@ TOP_POPULATION = [
     ("rtl/regs/reg_bridge.sv", "top-bridge_window", RTL_OPERATORS),
     ("rtl/mac/rx_clock_monitor.sv", "top-pull_granted", RTL_OPERATORS),
     ("rtl/pipe/pipe_arbiter.sv", "top-worst_latency_106", RTL_OPERATORS),
+    ("tb/top/scenarios_test_mode.svh", "top-placement", RTL_OPERATORS),
 ]
 
 

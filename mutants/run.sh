@@ -48,7 +48,8 @@ plant() {
     unit-walker)  command=(make -C "$tree/tb/unit" run-header_walker) ;;
     unit-match)   command=(make -C "$tree/tb/unit" run-locator_match) ;;
     unit-engine)  command=(make -C "$tree/tb/unit" run-csid_engine) ;;
-    unit-statistics) command=(make -C "$tree/tb/regs" all UNIT_TESTS= BENCHES=statistics) ;;
+    unit-statistics) command=(make -C "$tree/tb/regs" all BENCHES=statistics) ;;
+    unit-stepper) command=(make -C "$tree/tb/regs" all BENCHES=delay_stepper) ;;
     pins)         command=(make -C "$tree" pins) ;;
     crossings)    command=(make -C "$tree" crossings-selftest) ;;
     top-*)        command=(make -C "$tree/tb/top" -j2 scenario SCENARIO="${check#top-}") ;;

@@ -31,7 +31,7 @@ LINT_FLAGS := --lint-only -Wall --timing --timescale 1ns/1ps -Wno-BLKSEQ -Wno-PR
 
 all: build
 	@pass=0; fail=0; \
-	for run in $(RUNS); do \
+	for run in $(filter $(addsuffix .%,$(BENCHES)),$(RUNS)); do \
 	  if $(MAKE) --no-print-directory run-$$run; then pass=$$((pass + 1)); \
 	  else fail=$$((fail + 1)); echo "$$run: FAIL"; fi; \
 	done; \
@@ -42,8 +42,9 @@ all: build
 long: build
 	$(MAKE) --no-print-directory run-statistics.wide
 
-# A failed build leaves no simulator, so its tests count as failed. BENCHES=statistics
-# with UNIT_TESTS= STEPPER_TESTS= builds and runs the statistics bench alone, for planted faults.
+# A failed build leaves no simulator, so its tests count as failed. BENCHES names the
+# benches that are built and run (BENCHES=statistics runs the statistics bench alone, for
+# planted faults).
 BENCHES ?= statistics reg_unit delay_stepper reg_bridge
 
 build:
