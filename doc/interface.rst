@@ -197,7 +197,7 @@ REG_FLASH_CMD        0x060       RW     7:0 opcode, 15:8 bytes minus one (0x03, 
 REG_FLASH_ADDR       0x064       RW     23:0 flash byte address                      0
 REG_FLASH_STATUS     0x068       R      31 busy, 30 last command refused, 29 closed  0
                                         for reload, 7:0 last flash status byte
-REG_RX_DELAY         0x080 + 4 p RW     Write: 6:0 target tap, 31 LOADN. Read: 6:0   tap 56
+REG_RX_DELAY         0x080 + 4 p RW     Write: 6:0 target tap, 31 LOADN. Read: 6:0   tap 0, busy
                                         tap applied, 16 busy, 17 CFLAG
 REG_TEST_SOURCE      0x0A0 + 4 p RW     Write: 15:0 frame count, 26:16 frame length  0
                                         with FCS, 31 start. Read: 15:0 frame count,
@@ -223,19 +223,29 @@ Receive delay
 ~~~~~~~~~~~~~
 
 Each of the five receive inputs of a port (RXD[3:0] and RX_CTL) passes a
-DELAYF of 128 taps. After configuration every cell sits at the default tap
-(DELAY_DEFAULT, 56), so a card that never calibrates receives as release 1.1
-did. The five cells of a port share one set of LOADN, MOVE and DIRECTION
-controls, driven by one stepper in the register domain that serves the ports
-in turn, one pulse at a time, starting after the port it served last.
+DELAYF of 128 taps of 25 ps. The cells load DEL_VALUE 0 and DIRECTION is tied
+to 0 on every cell, so a step only ever adds a tap. The five cells of a port
+share one LOADN and one MOVE, driven by one stepper in the register domain
+that serves the ports in turn, one pulse at a time, starting after the port it
+served last.
 
-A write of REG_RX_DELAY(p) with bit 31 clear sets the target tap of port p,
-and the stepper moves the port one tap per MOVE pulse until the tap applied
-equals the target. A write with bit 31 set returns the port to tap 56 through
-LOADN and ignores bits 6:0. Bit 16 reads 1 while the port has a move or a
-LOADN pending or in progress. The tap applied counts in the register domain
-and saturates at 0 and 127, and bit 17 is the CFLAG of the RX_CTL cell
-through a two-flop synchronizer. No delay write is ever refused.
+The stepper counts the tap applied to each port in the register domain. A
+target above the count is reached by a climb of one tap per MOVE pulse. A
+target below it is reached by LOADN, which puts the cells and the count at 0,
+and a climb from there. The stepper makes this choice when it turns to the
+port, so a target written while that port is in mid-pulse is handled like any
+other. A port is never asked past tap 127, so MOVE never meets a set CFLAG,
+and the count equals the tap of the cells whether or not a step uses the
+DIRECTION latched at the MOVE fall before it.
+
+A write of REG_RX_DELAY(p) with bit 31 clear sets the target tap of port p
+from bits 6:0. A write with bit 31 set ignores bits 6:0 and returns the port
+to tap 56 (DELAY_DEFAULT) through LOADN and a climb. Bit 16 reads 1 while the
+port has a LOADN or a climb pending or in progress. Bit 17 is the CFLAG of the
+RX_CTL cell through a two-flop synchronizer. It reads 0 at tap 126 and 1 at
+tap 127, which lets the card check that its MOVE pulses really step the cells
+(LOADN, climb to 126, CFLAG clear, one more step, CFLAG set). No delay write
+is ever refused.
 
 The pulse timing below is *assumed*, because the ECP5 high-speed I/O guide was
 not at hand for the minimum widths of these asynchronous controls.
@@ -243,22 +253,30 @@ not at hand for the minimum widths of these asynchronous controls.
 ================================================ ===================
 Item                                             Value
 ================================================ ===================
-DIRECTION (0 adds a tap, 1 removes one) settled  1 cycle (40 ns)
-before MOVE rises, *assumed* sense
 MOVE high                                        2 cycles (80 ns)
 MOVE low between pulses                          3 cycles (120 ns)
-DIRECTION held after MOVE falls                  1 cycle
 LOADN low                                        2 cycles (80 ns)
-One tap step of one port                         5 cycles (200 ns)
+One tap step or one LOADN of one port            5 cycles (200 ns)
 ================================================ ===================
 
-A move of n taps therefore takes 200 ns x n when one port moves, and up to
-1.6 us x n when all eight move at once. The longest single move (127 taps)
-takes 25.4 us alone. While the delay moves, the captured data can be wrong for
-a few bits, so the frame in flight can fail its FCS or framing check and is
-counted as such. The CPU moves the delay of a port only while the port is in
-test mode or otherwise carries no traffic. Writes while the stepper is busy
-are covered in "Requests that meet".
+A climb of n taps therefore takes 200 ns x n when one port moves, and up to
+1.6 us x n when all eight move at once. The longest climb (127 taps) takes
+25.4 us alone. While the delay moves, the captured data can be wrong for a few
+bits, so the frame in flight can fail its FCS or framing check and is counted
+as such. A lower target sweeps the cells through tap 0 on the way. The CPU
+moves the delay of a port only while the port is in test mode or otherwise
+carries no traffic. Writes while the stepper is busy are covered in "Requests
+that meet".
+
+The register reset does not reconfigure the cells. LOADN is therefore held low
+through the reset and for one cycle after it, every count starts at 0 and every
+target is 56. The stepper then climbs all eight ports to 56, which takes
+8 x 56 x 200 ns = 89.6 us, so REG_RX_DELAY reads tap 0 with bit 16 set just
+after the reset. A card reset need not reset the PHYs, and frames can arrive
+during the climb. Each port's receive is held off, as if its REG_PORT_ENABLE
+bit were clear, until its own first climb after the reset has ended. Port 7
+is the last to finish, about 89.6 us after the reset. REG_PORT_ENABLE still
+reads what was written (0xFF after the reset).
 
 Test source
 ~~~~~~~~~~~
@@ -276,7 +294,8 @@ done, having sent nothing.
   REG_ERROR bit 2 is set and nothing changes.
 - A write with bit 31 clear while the source is idle sets the count and the
   length without starting. The length is also the one that the port's checker
-  expects.
+  expects, from the first SFD after the write has reached the receive side
+  (within 100 ns).
 - Writes while the source is busy are covered in "Requests that meet".
 
 Pipe registers
@@ -381,21 +400,39 @@ in :doc:`specification`). Such a frame also counts under its cause and as
 dropped (k = 14), so k = 15 and 16 together never exceed k = 14. A frame with
 a third VLAN tag or an inner TPID other than 0x8100 counts as passed (k = 0).
 
-A receive error (k = 4) is counted
+The port buffer counts a frame by the status bits of its eop word.
 
-- for every frame whose eop word carries ``rx_err``, and
-- for every frame cut in the port buffer before its grant, because its receive
-  FIFO went down (receive-clock loss or rx reset), a ``sop`` word arrived
-  before its eop, or its 191st word is not an eop.
+- With no status bit set it counts as received (k = 0) with its bytes (k = 1).
+- With ``len_err`` it counts one length error (k = 3) and nothing else. The
+  MAC sets ``len_err`` on a frame shorter than 64 bytes with its FCS, and on
+  the word where it cuts a frame after 1,522 bytes. A fragment (a short frame
+  with a bad FCS or RX_ER) therefore counts once, as a length error, and so
+  does an overlong frame.
+- Otherwise ``fcs_err`` counts an FCS error (k = 2) and ``rx_err`` a receive
+  error (k = 4).
 
-A cut frame is rewound. A frame cut after its grant is closed in place and
-counts as aborted (k = 7) instead. The rest of an overlong frame is discarded
-up to its eop word, which is still counted by its status bits (k = 0 to 4),
-so an overlong frame is counted both as a receive error and by the status of
-its end. Words outside a frame are dropped without a count. A frame of which
-no word reached the port buffer before its FIFO went down is not counted, and
-the loss itself counts under k = 6. A pipe reset empties the port buffers
-without counting.
+A frame that is cut in the port buffer before its grant is rewound. It counts
+one receive error (k = 4) when its receive FIFO went down (receive-clock loss
+or rx reset) or a ``sop`` word arrived before its eop, and one length error
+(k = 3) when its 191st word is not an eop. The MAC cuts every frame at 1,522
+bytes, so that limit of the buffer is only reached when a MAC passes a longer
+run. The words after such a cut up to the next eop count nothing.
+
+A frame granted before its end (cut-through) cannot be rewound. If it is cut,
+it is closed where it stands with an err word of eight zero bytes, leaves with
+an inverted FCS and counts as aborted (k = 7), with the length error as well
+when the cut is the 191st-word limit. The same happens when the pipe reads up
+to the last word written before more arrive (an underrun, after the receive
+clock stops), and the rest of such a frame, if any, is discarded up to its
+eop, which still counts by its status bits. A granted frame whose eop carries
+a status bit counts as aborted and by that bit.
+
+A frame whose ``sop`` finds less than 193 free words in the 2,048-word buffer
+is discarded and counts as a buffer-full drop (k = 5). Its eop still counts by
+its status bits. Words outside a frame are dropped without a count. A frame of
+which no word reached the port buffer before its FIFO went down is not
+counted, and the loss itself counts under k = 6. A pipe reset empties the port
+buffers without counting.
 
 The port counters 11 to 13 come from the port test mode. A frame that the
 port's checker takes counts once, under k = 11 or 12, and a frame dropped for
@@ -622,6 +659,12 @@ Soft reset and an access           reset bits act on the next register cycle. A
 Access in the first cycle after a  answered by the pipe units (their own
 reset ends                         reset release), the bridge has no state of
                                    that domain
+Pipe access in flight when the     times out at once (REG_ERROR bit 0). The
+card reset of the pipe side        card reset moves both bits of the response
+asserts                            sequence together, so the register side
+                                   takes no answer until the pipe side has
+                                   left reset. Accesses made meanwhile time
+                                   out at once
 Format-table access before the     refused by the register unit while
 scrub has finished                 ``table_ready`` of that pipe is low (both
                                    pipes for a broadcast write), and for up to
@@ -636,19 +679,31 @@ the same cycle
 New error and REG_ERROR W1C in     the new error stays set
 the same cycle
 MDIO command while busy            refused
-Target write to REG_RX_DELAY(p)    the new target replaces the old one, and the
-while the stepper is busy with p   port moves on from the tap it has reached.
-or another port                    Never refused
+Target write to REG_RX_DELAY(p)    the new target replaces the old one. Above
+while the stepper is busy with p   the tap reached, the port climbs on from
+or another port                    there. Below it, or equal to it while a
+                                   pulse of p is in progress, the port goes
+                                   through LOADN and climbs from 0. A LOADN
+                                   still pending from an earlier write is
+                                   kept. Never refused
 LOADN write to REG_RX_DELAY(p)     LOADN is pulsed for p as soon as a MOVE
 while the stepper is busy          pulse in progress has ended, ahead of every
-                                   pending move. The port's pending move is
-                                   cancelled and its tap reads 56
+                                   pending climb. The target becomes 56 and
+                                   the port climbs to it from 0
+Register reset during a climb      LOADN is held low through the reset. Every
+                                   count restarts at 0 and climbs to 56, and
+                                   receive is held off until then
 Write to REG_TEST_SOURCE(p) while  ignored without an error, start or not, so
 its source is busy                 the count and length that the transmit side
                                    reads never change during a run
 Test bit change and a frame on the the change applies from the next SFD on
 same port or its paired port       receive and from the next frame start on
                                    transmit
+Test length write and a frame on   the frame keeps the length that the checker
+the same port                      took at its SFD, and the new length applies
+                                   from a later SFD. The receive side loads
+                                   the length whole, so no frame is judged
+                                   against a mix of the old and new lengths
 ================================== =============================================
 
 Watchdog and reload
@@ -725,82 +780,137 @@ size are parameters of the register unit and should stay multiples of 64 KiB.
 Receive calibration
 -------------------
 
-The receive delay of each port is calibrated once after bring-up, on the card,
-because the RXC insertion delay and the PHY and board skews are only assumed
-in :doc:`budgets`. The CPU puts the port in test mode, loops its own test
-frames back in the PHY and looks for the taps at which every frame arrives
-good. In the steps below, p is the port, MDIO is REG_MDIO_FRONT for ports 0
-to 3 and REG_MDIO_HOST for ports 4 to 7, and a is the PHY address of the port.
-Every counter read is of the low word only, and every count is taken as the
-difference from the previous read of the same counter.
+The receive delay of every port is calibrated once after bring-up, on the
+card, because the RXC insertion delay and the PHY and board skews are only
+assumed in :doc:`budgets`. The CPU puts all eight ports in test mode, loops
+each port's own test frames back in its PHY and looks for the taps at which
+every frame arrives good. Every port has its own source and checker, so one
+tap is tried on all ports at once. All ports are scanned before any is placed,
+because the placement of a clipped eye needs the widest unclipped eye on the
+card, and the ports return to service together after one wait for link.
 
-1. Read REG_TEST_MODE and write it back with bit p set. From the next SFD the
-   frames of port p go to its checker, and frames on port p ^ 4 are dropped.
-2. Wait 250 us, so that frames already buffered for port p leave. A full port
-   buffer of minimum frames (227 frames, 9 words each) and a full TX FIFO (64
-   frames) take 291 x 672 ns = 196 us at line rate.
-3. Write MDIO with op 01, PHY address a, register 0 and data 0x4140
-   (MAC-side loopback, auto-negotiation off, 1000 Mb/s full duplex), then read
-   MDIO + 4 until bit 31 clears. The PHY then never loops a customer's frame
-   back and never falls to a lower speed.
-4. Read port p's counters k = 11 and 12 (16 p + 11 and 16 p + 12).
-5. For each tap t from 0 to 124 in steps of 4:
+In the steps below MDIO is REG_MDIO_FRONT for ports 0 to 3 and REG_MDIO_HOST
+for ports 4 to 7, and a is the PHY address of a port. A write to MDIO is
+followed by reads of MDIO + 4 until bit 31 clears. The two buses run side by
+side, so a front port and a host port are served in one round. Every counter
+read is of the low word only, and every count is the difference from the
+previous read of the same counter.
 
-   a. write t to REG_RX_DELAY(p) and read it until bit 16 clears,
-   b. write REG_TEST_SOURCE(p) with bit 31 set, length 1,518 and count 32,
-   c. wait 394 us (32 frames of 12.3 us), then read REG_TEST_SOURCE(p) until
-      bit 30 (done) is set,
-   d. read the counters k = 11 and 12. Tap t passes when k = 11 rose by 32
-      and k = 12 did not move,
-   e. write WDOG_KEY to REG_WDOG_KICK.
+1. Read REG_TEST_MODE and write it back with bits 7:0 set. From the next SFD
+   the frames of every port go to its own checker.
+2. Wait 250 us, so that frames already buffered leave. A full port buffer of
+   minimum frames (227 frames, 9 words each) and a full TX FIFO (64 frames)
+   take 291 x 672 ns = 196 us at line rate.
+3. For every port write MDIO with op 01, PHY address a, register 0 and data
+   0x4140 (MAC-side loopback, auto-negotiation off, 1000 Mb/s full duplex).
+   The PHY then never loops a customer's frame back and never falls to a lower
+   speed.
+4. Read the counters k = 6 (RXC losses), 11 and 12 of every port
+   (16 p + k).
+5. Scan taps 0 to 124 in steps of 4 and then tap 127, 33 taps. For each tap t:
 
-6. Take the longest run of passing taps and write its middle tap (the mean of
-   its first and last tap, rounded down) to REG_RX_DELAY(p), and read it until
-   bit 16 clears. When no tap passes, write bit 31 (LOADN) instead, which
-   returns the port to tap 56, and report the port as failed.
-7. Kick the watchdog, start the source with count 1,000 and length 1,518, wait
-   12.3 ms and read until done. The tap is confirmed when k = 11 rose by 1,000
-   and k = 12 did not move.
-8. Write MDIO with register 0 and data 0x1340 (auto-negotiation enabled and
-   restarted, 1000 Mb/s full duplex) and read until not busy. Then read PHY
-   register 1 every 100 ms until its bit 2 (link status) is set, and write
-   WDOG_KEY to REG_WDOG_KICK with every read, because auto-negotiation can take
-   longer than the 2.0 s watchdog time-out.
-9. Read REG_TEST_MODE and write it back with bit p clear. The port returns to
-   service at the next SFD.
+   a. write t to REG_RX_DELAY(p) of every port, then read REG_RX_DELAY(7)
+      until bit 16 clears. Every port makes the same move and the stepper
+      serves the ports in turn, so port 7 is the last to finish,
+   b. write 0x4 to REG_IRQ_STATUS to clear bit 2 (rx_lost changed),
+   c. write REG_TEST_SOURCE(p) of every port with bit 31 set, length 1,518 and
+      count 32,
+   d. wait 394 us (32 frames of 12.3 us), then read REG_TEST_SOURCE(7) until
+      bit 30 (done) is set. Every source runs on the transmit clock with the
+      same count, so the one started last finishes last,
+   e. read REG_IRQ_STATUS. If bit 2 is set, read k = 6 of every port. A port
+      whose k = 6 moved lost RXC during the frames, and steps a to f are
+      repeated on tap t for those ports alone, at most three times,
+   f. read k = 11 and 12 of every port. Tap t passes on port p when k = 11
+      rose by 32, k = 12 did not move and no RXC loss was counted.
+
+   After the last tap, write WDOG_KEY to REG_WDOG_KICK.
+6. Scan taps 0, 4, 124 and 127 again as in step 5, and keep the new results.
+   A loopback that is still settling after the 0x4140 write can fail the first
+   taps for a reason other than timing, and would make a run clipped at tap 0
+   look unclipped.
+7. Place the tap of every port from its longest run of passing taps, as
+   described below, write it to REG_RX_DELAY(p) and read each port until
+   bit 16 clears. A port with no passing tap gets bit 31 (LOADN) instead.
+8. Kick the watchdog, start every source with count 1,000 and length 1,518,
+   wait 12.3 ms and read REG_TEST_SOURCE(7) until done. A port is confirmed
+   when k = 11 rose by 1,000 and k = 12 did not move.
+9. Repeat steps 5 to 8 for the ports that were not confirmed, alone. The
+   width of step 7 is taken from the runs of all ports. A port that fails its
+   confirmation again gets bit 31 (LOADN, tap 56), its bit of REG_PORT_ENABLE
+   is cleared, and the CPU reports it to its log as not calibrated.
+10. For every port write MDIO with register 0 and data 0x1340
+    (auto-negotiation enabled and restarted, 1000 Mb/s full duplex). Then
+    read PHY register 1 of every port still without link every 100 ms until
+    its bit 2 (link status) is set, and kick the watchdog with every round,
+    because auto-negotiation can take longer than the 2.0 s watchdog time-out.
+11. Read REG_TEST_MODE and write it back with bits 7:0 clear. The ports return
+    to service at the next SFD.
 
 The counters are read at least one register read (12.8 us) after done. By
 then the last frame has passed the PHY loopback, the checker and the
 statistics drain (1.74 us), as long as the PHY's loopback delay is under
 10 us (*assumed*, no figure of the final PHY at hand).
 
+Placement
+~~~~~~~~~
+
+A run is a series of scanned taps that all pass. The longest run of a port
+(the largest difference between its last and first tap) is placed as follows.
+
+- A run that holds neither tap 0 nor tap 127 is unclipped. Its middle tap,
+  the mean of its first and last tap rounded down, is written.
+- A run that holds exactly one of tap 0 and tap 127 is clipped. The eye goes
+  on beyond the end of the range, so the middle of the run is not the centre
+  of the eye. The tap is placed half the eye width inside the other end of
+  the run, rounded to the nearest tap and never outside the run, and the CPU
+  records the port as clipped.
+- A run that holds both tap 0 and tap 127 is wider than the range, and tap 63
+  is written.
+
+Each end of a run is taken halfway between its outermost passing tap and the
+failing tap scanned next to it. The eye width is that of the widest unclipped
+run on the card, measured between its two ends. When every port is clipped,
+the nominal width of 60 taps is used (*assumed*, the eye of 1.5 ns in
+:doc:`budgets` at 25 ps a tap).
+
+For example, a port whose data arrive 1 ns late passes taps 0 to 44, so its
+run ends at 46. With an unclipped run of 28 to 84 on another port (ends at 26
+and 86, width 60) the tap is 46 - 30 = 16, where the middle of the run would
+be 22. A run of 100 to 127 has its inner end at 98 and would be placed at
+128, so it takes tap 127, its last passing tap.
+
 Time per port
 ~~~~~~~~~~~~~
 
 The time follows from the SPI timing at 5 MHz. A write is 56 bits (11.2 us),
 a read 64 bits (12.8 us), and each takes 1.8 us more for the first SCK edge
-and the high time of SPI_CS_N, so 13.0 us and 14.6 us in all. An MDIO access
-takes one write and three reads, because its frame lasts 30.7 us. The first
-move (56 to 0 taps, 11.2 us) costs one more read, and every later move of 4
-taps (0.8 us) ends before the first read of it. A frame of 1,518 bytes takes
-12.3 us on the wire.
+and the high time of SPI_CS_N, so 13.0 us (W) and 14.6 us (R) in all. An MDIO
+round serves a front and a host port with 2 W and 3 R (70 us), because an MDIO
+frame lasts 30.7 us, so the eight ports take four rounds. A tap of step 5
+takes 17 W and 19 R (0.50 ms) besides its frames. The climb of 4 taps on eight
+ports (6.4 us) ends long before the read of step 5a, and the climb from 4 to
+124 in step 6 (192 us) costs about six more reads. A frame of 1,518 bytes
+takes 12.3 us on the wire.
 
-=============================== =========== ============================== ========
-Step                            Accesses    Traffic or wait                Time
-=============================== =========== ============================== ========
-Steps 1 to 4                    2 W, 6 R    250 us                         0.36 ms
-Step 5, 32 taps                 96 W, 129 R 1,024 frames, 12.60 ms         15.73 ms
-Step 6                          1 W, 1 R                                   0.03 ms
-Step 7                          2 W, 3 R    1,000 frames, 12.30 ms         12.37 ms
-Steps 8 and 9, without the link 2 W, 4 R                                   0.08 ms
-wait
-Total                           103 W,      2,024 frames, 24.90 ms         28.6 ms
-                                143 R
-=============================== =========== ============================== ========
+=============================== ============ ============================== ========
+Step                            Accesses     Traffic or wait                Time
+=============================== ============ ============================== ========
+1 to 4                          9 W, 37 R    250 us                         0.91 ms
+5, 33 taps                      561 W, 627 R 1,056 frames, 13.00 ms         29.45 ms
+6, 4 taps                       68 W, 82 R   128 frames, 1.58 ms            3.66 ms
+7                               8 W, 8 R     climbs of up to 25 us          0.25 ms
+8                               9 W, 17 R    1,000 frames, 12.30 ms         12.67 ms
+10 and 11 with one round of     18 W, 25 R                                  0.60 ms
+link reads, without the wait
+Total                           673 W,       2,184 frames, 27.13 ms         47.5 ms
+                                796 R
+=============================== ============ ============================== ========
 
-The register accesses take 3.43 ms of the 28.6 ms, so a port is calibrated in
-about 29 ms plus its wait for link, and all eight ports in turn in about
-0.23 s plus the link waits.
+The register accesses take 20.4 ms of the 47.5 ms. All eight ports are
+calibrated in about 48 ms plus one wait for link, 6 ms a port, against 29 ms a
+port one after another. A port that fails its confirmation adds steps 5 to 8
+for itself alone, about 4.3 ms of accesses and 27 ms of frames.
 
 Bring-up
 --------
@@ -813,7 +923,7 @@ register sequence below.
    cycles). Read REG_STATUS until bits 1:0 (both PLLs locked) are set and
    bits 15:4 (domains in reset) are clear.
 2. Read REG_ID, which must be ID_VALUE, and REG_VERSION. Bits 15:0 give the
-   build (2 for release 1.2). Bit 31 set means that the golden image runs,
+   build (3 for release 1.3). Bit 31 set means that the golden image runs,
    because the production image failed its CRC or a reload landed there (see
    "Field update").
 3. Write WDOG_KEY to REG_WDOG_KICK, and from then on at least once a second.
@@ -821,14 +931,20 @@ register sequence below.
    REG_IRQ_STATUS bit 3 is set at half time.
 4. Write 0 to REG_PORT_ENABLE, so that no frame passes before the tables are
    loaded (the reset value 0xFF lets the empty tables pass every frame).
-5. Read REG_PHY_STATUS until bit 2 (power-on hold, 10 ms) clears. For each
+5. Check the delay cells of every port while the PHYs are still held in
+   reset. Write 0 to REG_RX_DELAY(p) of every port, which goes through LOADN,
+   then 126, and read each port until bit 16 clears. Bit 17 (CFLAG) must read
+   0. Then write 127 and read each port until bit 16 clears. Bit 17 must now
+   read 1. The climb of eight ports to 126 takes 0.2 ms and the whole check
+   about 0.6 ms, well inside the 10 ms hold.
+6. Read REG_PHY_STATUS until bit 2 (power-on hold, 10 ms) clears. For each
    PHY on both MDIO buses, read its registers 2 and 3 (PHY identifier) and
    write its own setup, in particular RGMII with both internal delays, through
    MDIO and MDIO + 4 as in calibration step 3. Register 0 stays at its reset
    value 0x1140 (auto-negotiation, 1000 Mb/s full duplex).
-6. Read REG_STATUS until bits 3:2 (table_ready of both pipes) are set. The
+7. Read REG_STATUS until bits 3:2 (table_ready of both pipes) are set. The
    scrub takes 4,096 pipe cycles (47 us).
-7. Load both pipes through the broadcast space (0x4000 plus the offset):
+8. Load both pipes through the broadcast space (0x4000 plus the offset):
 
    a. block-table entry n as PIPE_BLOCK_TABLE + 16 n words +0, +4 and +12,
       then the control word +8 with its valid bit, so that an entry never
@@ -841,13 +957,20 @@ register sequence below.
    read 0. The tables can be read back from each pipe (0x1000 and 0x2000) with
    a read command (PIPE_FMT_CMD bit 31 clear) and PIPE_FMT_DATA0, DATA1 and
    CHECK.
-8. Calibrate the receive delay of every port in turn (see "Receive
+9. Calibrate the receive delay of all ports together (see "Receive
    calibration"), kicking the watchdog as given there.
-9. Write 1 to STATS_CLEAR and read STATS_STATUS until bit 0 clears, then
-   write REG_ERROR and REG_IRQ_STATUS with ones to clear them and set
-   REG_IRQ_ENABLE.
-10. Write 0xFF to REG_PORT_ENABLE. Traffic flows from the next SFD on each
-    port.
+10. Write 1 to STATS_CLEAR and read STATS_STATUS until bit 0 clears, then
+    write REG_ERROR and REG_IRQ_STATUS with ones to clear them and set
+    REG_IRQ_ENABLE.
+11. Write REG_PORT_ENABLE with the bits of every port that passed step 5 and
+    was calibrated. Traffic flows from the next SFD on each port.
+
+A port that fails step 5 has cells that do not follow the stepper, so the tap
+that REG_RX_DELAY reads is not the tap of the cell, and no calibration of it
+can be trusted. The CPU reports the port to its log, leaves it out of step 9
+and keeps its enable bit clear. Note that the stepper gives the same MOVE
+pulse to every cell, so a failure on every port points at a pulse too short
+for the device rather than at one cell.
 
 In service the CPU kicks the watchdog at least once a second, reads the
 counters low word first, and re-arms the exception capture after reading it.

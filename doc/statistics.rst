@@ -15,6 +15,33 @@ crosses into the pipe domain itself. Each pipe gives one outcome per frame
 from its patch stage (see :doc:`engine`), and the unit decodes its pipe
 counters from it.
 
+The receive pulses come from the port buffer, one cycle after the word that
+decides them. The status bits are those of the frame's eop word.
+
+=============================== =============================================
+Port counter                    Pulse from the port buffer
+=============================== =============================================
+received frames (k = 0)         ``rx_frame``, an eop with no status bit
+received bytes (k = 1)          ``rx_bytes`` with ``rx_frame``
+FCS errors (k = 2)              ``rx_fcs_error``, an eop with ``fcs_err`` and
+                                without ``len_err``
+length errors (k = 3)           ``rx_length_error``, an eop with ``len_err``,
+                                or the cut at a 191st word that is not an eop
+receive errors (k = 4)          ``rx_error``, an eop with ``rx_err`` and
+                                without ``len_err``, or a frame rewound
+                                because its FIFO went down or a ``sop`` came
+                                inside it
+buffer-full drops (k = 5)       ``rx_full_drop``, a ``sop`` refused for room
+receive-clock losses (k = 6)    ``rx_clock_loss``, a rise of ``rx_lost``
+aborted (k = 7)                 ``rx_aborted``, a granted frame closed in
+                                place or underrun, or one with a status bit
+=============================== =============================================
+
+Because ``len_err`` hides the other two bits, a fragment (a runt with a bad
+FCS or RX_ER) counts once, under k = 3, as the RMON counters keep fragments
+apart from FCS errors. Release 1.2 counted it under k = 2 or 4 as well. The
+rules of every counter are in :doc:`interface`.
+
 =============================== =============================================
 Pipe counter                    Counted for an outcome with ``frame`` set and
 =============================== =============================================

@@ -613,29 +613,41 @@ ends with a ``RESULT`` line, and a run without one, or that exceeds its time
 limit, fails.
 
 The receive models can fail a wrong delay tap. The PHY drives each nibble from
-1.0 ns before its RXC edge to 1.0 ns after it, and noise outside that window
-on the ports that a scenario names (``eye_noise``, or ``+eye_noise`` for all),
-because noise on every port costs about three times the CPU time. A per-port
+1.0 ns before its RXC edge to 1.0 ns after it, and inside frames noise outside
+that window on the ports that a scenario names (``eye_noise``, or
+``+eye_noise`` for all). Idle bytes carry no noise, because a constant line
+cannot be misread and the noise events cost simulation time. A per-port
 offset (``+data_offset_ps<P>=``, at most 1 ns either way) moves the window.
 The IDDRX1F model samples D at the RXC edge plus the assumed insertion delay of
 1.6 ns less 0.15 ns of pad routing, and returns a pseudo-random value when D
-moved inside its setup (0.305 ns) or hold (0.197 ns) window. The DELAYF model
-delays every change by 25 ps a tap. The data at the pin is then valid at the
-capture for 0.647 - o <= 0.025 n <= 2.145 - o ns, for tap n and offset o:
+moved inside its setup (0.305 ns) or hold (0.197 ns) window. Another
+insertion I of 0.2 to 3.4 ns (``+insertion_ps<P>=``) is modelled in the PHY,
+which moves both RXC edges by I - 1.6 ns against the data. The DELAYF model
+takes the vendor's step rules, with the direction latched at the MOVE fall
+before (``+delayf_lag=1``, the default) or at the same fall
+(``+delayf_lag=0``), and delays every change by 25 ps a tap. The data at the
+pin is then valid at the capture for 0.647 + (I - 1.6) - o <= 0.025 n <=
+2.145 + (I - 1.6) - o ns, for tap n and offset o. The testbench computes the
+centre of this eye for every port in one function and judges every placed
+tap against it (within 4 taps, or exactly at tap 0 or 127 when the centre lies
+beyond the range):
 
-========== ============= =========== ========
-Offset     Passing taps  Eye centre  Tap 56
-========== ============= =========== ========
-0          26 to 85      55.8        passes
-+1 ns      0 to 45       15.8        fails
--1 ns      66 to 125     95.8        fails
-========== ============= =========== ========
+========== ========= ============= =========== ========
+Offset     Insertion Passing taps  Eye centre  Tap 56
+========== ========= ============= =========== ========
+0          1.6 ns    26 to 85      55.8        passes
++1 ns      1.6 ns    0 to 45       15.8        fails
+-1 ns      1.6 ns    66 to 125     95.8        fails
+0          0.2 ns    0 to 29       -0.2        fails
+0          3.4 ns    98 to 127     127.8       fails
+========== ========= ============= =========== ========
 
 A sweep of every tap in a testbench of its own matched this to the tap, also
 at +/-0.5 ns. The MDIO PHY model resets register 0 to 0x1140, loops the
 port's transmit side back to its receive side only while register 0 reads
 1000 Mb/s with auto-negotiation off (0x4140), and shows link 100 us after an
-auto-negotiation restart.
+auto-negotiation restart. A PHY can corrupt the next n looped frames (a
+loopback still settling) or every n-th one (a bad port).
 
 The second binary is built with ``TB_WATCHDOG_CYCLES`` set to 2,500, so that
 the watchdog times out in 100 us instead of 2 s, and carries a golden image
@@ -686,20 +698,31 @@ clear_drops             a counter clear while NEXT-C-SID and REPLACE-C-SID drops
 bridge_window           a pipe-register write, a read and a write while the pipe side
                         is still in card reset: each reports a time-out, and none of
                         the writes lands after the release
-calibrate_front,        the receive calibration of :doc:`interface` on a disabled
-calibrate_host          port whose PHY data is moved by +1 ns (port 1) and -1 ns
-                        (port 6): tap 56 fails, every scanned tap passes or fails as
-                        the eye above says, the chosen tap lies within 4 taps of the
-                        eye centre, the PHY leaves loopback with link, and
-                        ``tag_stack`` then passes against the model. The short set
-                        scans every eighth tap with 2 frames and confirms with 16
+placement               the placement of :doc:`interface` on synthetic scans: a run
+                        clipped at 0 and at 127, both ends, unclipped, a narrow eye
+                        ending at 125, runs clamped at 0 and 127, every port
+                        clipped (nominal width), no passing tap and two runs, and
+                        the judge refusing tap 22 at +1 ns
+calibrate               the receive calibration of :doc:`interface` on ports 3, 4
+                        and 5 side by side: +1 ns with a loopback that corrupts the
+                        frames of the first two taps, an RXC loss at tap 56, and an
+                        insertion of 3.4 ns. Every placed tap is judged against the
+                        computed centre, every cell against REG_RX_DELAY, the RXC
+                        loss is scanned again, the ports leave loopback with link
+                        and then carry frames. Every eighth tap, 2 frames a tap and
+                        16 to confirm
+cflag_short_move        the CFLAG check of the bring-up with MOVE pulses under
+                        100 ns ignored by the cells: the check reports every port
+                        while REG_RX_DELAY reads 127 and the cells sit at 0
 test_receive,           the model's vector files ``test_*.vec`` replayed at the pins,
 test_transmit,          with every test frame compared byte for byte and every test
 test_outage             counter checked against the model
-test_edges              a delay target changed in mid-move and LOADN while busy, the
-                        tap read back against the DELAYF cells, a looped test through
-                        resets of both pipes, and paired-port drops that move no
-                        other counter
+test_edges              the climb to tap 56 after a card reset with frames that
+                        arrive during it held off, a lower target and LOADN in
+                        mid-climb, moves down from 127, 70 and 56 through LOADN,
+                        the tap read back against the DELAYF cells, a looped test
+                        through resets of both pipes, and paired-port drops that
+                        move no other counter
 eye_line_max            ``line_max`` with noise outside the data window on every port
 case_<name>             every case of ``tests/cases`` with its expected frames,
                         exceptions and counters
@@ -714,12 +737,21 @@ lost.
 
 ``make sim-full`` runs the full-length runs (``full_min``, ``full_mixed_drop``,
 ``full_mixed_forward``, ``full_max``), the worst case of the latency budget on
-seeds 105 to 108 (``worst_latency``, :doc:`latency`), the calibration of both
-ports at full scale (``calibrate_front_full``, ``calibrate_host_full``: every
-fourth tap with 32 frames, 1,000 to confirm), the bring-up sequence
-(``bringup``: all eight ports calibrated in turn against offsets of 0, +/-0.5
-and +/-1 ns, then traffic and the field update up to the RELOAD_N pulse) and
-every case with a long time limit. For ``worst_latency`` the testbench sets
+seeds 105 to 108 (``worst_latency``, :doc:`latency`), the calibration of all
+eight ports at full scale (``calibrate_full``: every fourth tap with 32
+frames, 1,000 to confirm, ports 0 and 7 nominal, port 1 at +1 ns, port 2 at an
+insertion of 0.2 ns, port 6 at -1 ns and the ports of ``calibrate``, with
+port 7 corrupting every fifth frame, so that it must end disabled and not
+calibrated), the short calibration of all eight ports and ``test_edges`` with
+``+delayf_lag=0`` (``calibrate_lag0``, ``test_edges_lag0``), the bring-up
+sequence (``bringup``: the CFLAG check of every port, all eight ports
+calibrated side by side against offsets of 0, +/-0.5 and +/-1 ns with 4 frames
+a tap, then traffic and the field update up to the RELOAD_N pulse) and every
+case with a long time limit. In ``calibrate_full`` the scan and its second
+pass over the end taps ended 33 ms after the run began, against 34 ms in the
+table of :doc:`interface`, whose accesses are slower than the CPU model's,
+and the whole calibration with the second scan of port 7 took 77.5 ms. The
+CFLAG check of ``bringup`` took 0.65 ms. For ``worst_latency`` the testbench sets
 the four receive clocks of a pipe to one frequency and stretches one low phase
 of each, so that the four frames become eligible in the same cycle and the
 last port loses the tie; the run asserts that its frame was served last. Each
@@ -747,9 +779,33 @@ Faults T11 to T19 were drawn by ``mutants/draw.py``, which now writes top-level
 rows itself and can pin a row to one line and operator: the bridge's start
 state (``bridge_window``), the arbiter's tie (``worst_latency_106``), the tx
 soft-reset bit (``reset_tx``), the received-frame event (``reset_rx1``), the
-stepper's direction, tap count and busy flag (``calibrate_front``,
+stepper's direction, tap count and busy flag (``calibrate``,
 ``test_edges``), the checker's verdict (``test_receive``) and the source's
 sequence number (``test_transmit``).
+
+Each check of the calibration scenarios was seen to fail once on a fault
+planted in a copy of the tree:
+
+- the middle of every run as the placed tap, the rule of release 1.2:
+  ``placement`` fails six cases (tap 22 at +1 ns where 16 is expected), and
+  ``calibrate`` places port 3 at 20 and port 5 at 115, both refused by the
+  judge,
+- the placement not kept inside the run: ``placement`` gets taps 128 and -1,
+- no second scan of the end taps: the settling loopback of port 3 leaves the
+  run 16 to 40 unclipped, and tap 28 (445 ps of margin) is refused,
+- no second scan after an RXC loss: port 4 keeps the run 32 to 48 and is
+  placed at 40, and the widths borrowed from it move ports 3 and 5 as well,
+- receive not held off during the climb after reset: ``test_edges`` sees four
+  frames leave that arrived during the climb,
+- the stepper and register unit of release 1.2 with the vendor-rule DELAYF:
+  ``test_edges`` and ``calibrate`` find the cells at other taps than
+  REG_RX_DELAY (2 for 0 after the first move down, 127 for every lower target
+  after a climb to 127),
+- a CFLAG check that stops at tap 126: ``cflag_short_move`` fails.
+
+A check that reads the busy bit in place of CFLAG also reports every port in
+``cflag_short_move``, because both bits read 0 at tap 127 on a cell that does
+not move. ``bringup`` fails on it instead, where healthy cells set CFLAG.
 
 MAC and register unit testbenches
 ---------------------------------

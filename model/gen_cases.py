@@ -6,12 +6,13 @@ import sys
 from . import packets, secded
 from .casefile import Case, Offered, PortOutage, write_case, write_expect
 from .frame import address
-from .layout import (BROADCAST_BASE, CUT_THROUGH_MIN, CUT_THROUGH_OFF, ECC_INJECT_ARM,
+from .layout import (BEAT_BYTES, BROADCAST_BASE, CUT_THROUGH_MIN, CUT_THROUGH_OFF, ECC_INJECT_ARM,
                      FMT_CMD_WRITE, MAX_FRAME, MIN_FRAME, PIPE_A_BASE, PIPE_BLOCK_TABLE,
                      PIPE_CUT_THROUGH, PIPE_ECC_INJECT0, PIPE_ECC_INJECT1, PIPE_ECC_INJECT2,
                      PIPE_EXC_ACTION, PIPE_FMT_CHECK, PIPE_FMT_CMD, PIPE_FMT_DATA0,
                      PIPE_FMT_DATA1)
 from .match import block_words, format_entry
+from .image import STOP_LAG_BYTES
 from .run import RECOVER_BYTES, expect
 
 NEXT, REPLACE = 0, 1
@@ -196,6 +197,9 @@ def rx_errors():
     b.add(frame(1600, 11), port=6, gap=412)
     b.add(frame(61, 12), "B", port=7)
     b.add(frame(61, 13), port=7)
+    # bad runts, one of them a single word
+    b.add(frame(60, 14)[:8], "B", port=0)
+    b.add(frame(40, 15), "E", port=2)
     return b, "bad FCS, runts, oversize and RX_ER, before and after the cut-through threshold"
 
 
@@ -240,6 +244,54 @@ def port_outages():
         for _ in range(16):
             b.add(frame(b.rng.randint(60, 256)), port=port, gap=b.rng.randint(12, 300))
     return b, "RXC lost in a frame before its grant on ports 1 and 5, frames gone and after the release"
+
+
+# CUTS AFTER THE GRANT
+# RXC stops inside a 1,522-byte frame after its early grant, 6 or 25 words past the threshold
+# and half a word from the MAC's next write. At 6 words the reader is still far behind, so the frame is
+# closed in place when the loss is detected. At 25 words it catches the writer first and
+# closes the frame there. Either way the frame leaves with the words written before the stop
+# and an err word. Each pipe has one of each, far enough apart to find the pipe idle.
+def granted_cuts():
+    b = Builder(seed=19)
+    frame = lambda length: packets.plain_frame(length, b.rng.randrange(1 << 16))
+    closing = {1: (0, 166), 2: (2600, 185), 5: (0, 185), 6: (2600, 166)}
+    for port, (delay, words) in closing.items():
+        b.add(frame(200), port=port, gap=12 + delay)
+        if port in (2, 5):
+            cut = packets.srv6_frame(da16(0x0100 if port == 5 else 0x0101), [SEGMENT_A, SEGMENT_B], 1,
+                                     payload=1428, seed=port)
+        else:
+            cut = packets.plain_frame(MAX_FRAME, port, vlan=9)
+        _, released = b.lose_clock(port, cut, BEAT_BYTES * words + 8 + STOP_LAG_BYTES, 375)
+        b.add_at(released + 300, frame(1000), port=port)
+        b.add(frame(64), port=port)
+    for port in (0, 3, 4, 7):
+        for _ in range(4):
+            b.add(frame(b.rng.randint(60, 256)), port=port, gap=b.rng.randint(12, 100))
+    return b, "RXC lost in a frame after its early grant on ports 1, 2, 5 and 6, closed in place and underrun"
+
+
+# PORT BUFFER LIMITS
+# Ports 1 and 6 send a burst of maximum frames and ports 2 and 5 a 2,000-byte frame just
+# before it. On their own they test nothing new. The pipe testbench also runs them with the
+# egress ports 5 and 2 stalled until byte LIMITS_STALL, so that each buffer fills and drops
+# the last two frames of the burst, and with MACs that pass overlong frames whole, so that
+# the port buffer itself cuts the 2,000-byte frames, after their grant or in a drop.
+LIMITS_STALL = 26000
+
+
+def buffer_limits():
+    b = Builder(seed=23)
+    for long_port, burst_port in ((2, 1), (5, 6)):
+        b.add(packets.plain_frame(2000, long_port), port=long_port)
+        for index in range(14):
+            length = 2000 if index == 12 else MAX_FRAME
+            b.add(packets.plain_frame(length, 16 * burst_port + index), port=burst_port,
+                  gap=3000 if index == 0 else 12)
+        b.add_at(LIMITS_STALL + 20000, packets.plain_frame(64, burst_port), port=burst_port)
+        b.add(packets.plain_frame(1000, burst_port + 1), port=burst_port)
+    return b, "maximum-frame bursts after a 2,000-byte frame, for a stalled egress and overlong runs"
 
 
 # NEXT-C-SID
@@ -609,6 +661,8 @@ SMALL = {
     "rx_errors": rx_errors,
     "store_forward": store_forward,
     "port_outages": port_outages,
+    "granted_cuts": granted_cuts,
+    "buffer_limits": buffer_limits,
     "next_shift": next_shift,
     "next_srh": next_srh,
     "next_psp": next_psp,

@@ -26,8 +26,17 @@ def outages(case):
     return [image.Outage(item.port, KINDS[item.kind], item.stop, item.back) for item in case.outages]
 
 
-def expect(case, missing=()):
-    return image.run(case, missing, outages(case))
+def expect(case, missing=(), stalls=(), uncut=()):
+    return image.run(case, missing, outages(case), stalls, uncut)
+
+
+def stall(text):
+    """EGRESS:BYTES, an egress port that starts no frame before that byte time."""
+    try:
+        egress, until = (int(item, 0) for item in text.split(":"))
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text!r} is not EGRESS:BYTES") from None
+    return image.Stall(egress, until)
 
 
 def missing_frames(case, expected, observed):
@@ -60,17 +69,23 @@ def main(argv=None):
                         help="compare an observed file against the model instead of writing")
     parser.add_argument("--allow-missing", action="store_true",
                         help="frames absent from OBSERVED are taken as buffer-full drops")
+    parser.add_argument("--stall", type=stall, action="append", default=[], metavar="EGRESS:BYTES",
+                        help="the egress port starts no frame before this byte time of the case")
+    parser.add_argument("--uncut", type=int, action="append", default=[], metavar="PORT",
+                        help="the MAC of this port passes overlong frames whole")
+    parser.add_argument("--expect", metavar="PATH",
+                        help="write the expect file of the one case here instead of beside it")
     args = parser.parse_args(argv)
+    if (args.expect or args.check) and len(args.cases) != 1:
+        parser.error("--check and --expect take exactly one case")
     try:
         if args.check:
-            if len(args.cases) != 1:
-                parser.error("--check takes exactly one case")
             case = read_case(args.cases[0])
             observed = read_expect(args.check)
             missing = []
             if args.allow_missing:
                 missing = missing_frames(case, expect(case), observed)
-            problems = compare(expect(case, missing), observed)
+            problems = compare(expect(case, missing, args.stall, set(args.uncut)), observed)
             for problem in problems:
                 print(problem)
             print(f"{args.check}: {len(missing)} frames taken as dropped, "
@@ -79,8 +94,11 @@ def main(argv=None):
         for path in args.cases:
             if not path.endswith(".case"):
                 parser.error(f"{path} is not a .case file")
-            write_expect(path[:-len(".case")] + ".expect", expect(read_case(path)),
-                         [f"written by python3 -m model.run from {path.split('/')[-1]}"])
+            options = "".join(f" --stall {item.egress}:{item.until}" for item in args.stall)
+            options += "".join(f" --uncut {port}" for port in args.uncut)
+            write_expect(args.expect or path[:-len(".case")] + ".expect",
+                         expect(read_case(path), (), args.stall, set(args.uncut)),
+                         [f"written by python3 -m model.run{options} from {path.split('/')[-1]}"])
     except (CaseError, ModelError, OSError) as error:
         print(f"error: {error}", file=sys.stderr)
         return 2

@@ -132,10 +132,10 @@ def test_no_outage_changes_nothing():
 
 
 # REFUSED EVENTS
-def test_cut_that_may_follow_the_grant_is_refused():
+def test_cut_that_may_come_with_the_grant_is_refused():
     frames, starts = traffic([1500])
     with pytest.raises(ModelError, match="granted"):
-        run(Case([], frames), outages=[loss(word_written(starts[0], 170))])
+        run(Case([], frames), outages=[loss(word_written(starts[0], 162) + 4)])
 
 
 @pytest.mark.parametrize("offset", [-EDGE_BYTES + 1, 0, EDGE_BYTES - 1])

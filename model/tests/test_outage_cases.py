@@ -23,7 +23,7 @@ def fates(case):
     events = runner.outages(case)
     result = {}
     for start, frame in image.arrival_times(case.frames):
-        fate = image.outage_fate(start, frame, None, events) if frame.port in (1, 5) else None
+        fate = image.outage_fate(start, frame, None, events)[0] if frame.port in (1, 5) else None
         result.setdefault(frame.port, []).append((fate, frame))
     return result
 

@@ -493,12 +493,6 @@ module port_buffer
   end
 
   // STATISTICS EVENTS
-  // The MAC cuts an overlong frame at its 191st word with len_err, and can add
-  // rx_err. Such an end counts the length error alone.
-  logic long_end;
-
-  assign long_end = rx_word.len_err && event_words == 8'(MAX_BEATS);
-
   // The receive stage shows rx_lost low for one cycle after a reset, so the
   // edge detector starts as if rx_lost were high and follows it from the second
   // cycle. A loss that began before a pipe reset is then not counted again.
@@ -513,9 +507,12 @@ module port_buffer
       events                 <= '0;
       events.rx_frame        <= event_eop && !word_bad;
       events.rx_bytes        <= (event_eop && !word_bad) ? {event_words, 3'd0} - 11'(rx_word.empty) : 11'd0;
-      events.rx_fcs_error    <= event_eop && rx_word.fcs_err && !long_end;
+
+      // An end with len_err (a runt or the MAC's cut of an overlong frame)
+      // counts the length error alone, whatever else it carries.
+      events.rx_fcs_error    <= event_eop && rx_word.fcs_err && !rx_word.len_err;
       events.rx_length_error <= (event_eop && rx_word.len_err) || event_long;
-      events.rx_error        <= (event_eop && rx_word.rx_err && !long_end) || event_cut;
+      events.rx_error        <= (event_eop && rx_word.rx_err && !rx_word.len_err) || event_cut;
       events.rx_full_drop    <= event_full_drop;
       events.rx_clock_loss   <= rx_lost && !rx_lost_seen;
       events.rx_aborted      <= event_abort || underrun;

@@ -2,13 +2,16 @@ ROOT  := $(abspath ../..)
 BUILD := $(ROOT)/build/tb_mac
 TESTS := frames errors line_rate clock_loss_3us clock_loss_20us rx_reset rx_pipe_reset \
          tx_reset tx_pipe_reset token underrun pad back_to_back fill \
-         test_source test_interleave test_tx_mode test_vectors test_idle test_drop test_rx_mode test_rx_loss
+         test_source test_interleave test_tx_mode test_vectors test_idle test_drop test_rx_mode test_rx_loss test_length_sfd
 
 VECTORS := $(ROOT)/tests/cases
 
-# The port outage case, on a front and a host port, with the counts taken from the model.
+# The port outage case, on a front and a host port, and the receive error case on the ports
+# of its bad runts, with the counts taken from the model.
 OUTAGE_CASE := $(ROOT)/tests/cases/port_outages.case
+ERROR_CASE  := $(ROOT)/tests/cases/rx_errors.case
 CASE_RUNS   := case-1 case-5
+ERROR_RUNS  := errors-case-0 errors-case-2
 
 RTL := $(ROOT)/rtl/csid_pkg.sv $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) \
        $(ROOT)/rtl/mac/rx_port.sv $(ROOT)/rtl/mac/tx_port.sv \
@@ -17,11 +20,11 @@ RTL := $(ROOT)/rtl/csid_pkg.sv $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) \
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1fs -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style
 LINT_FLAGS := --lint-only -Wall --timescale 1ns/1fs -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-INITIALDLY -Wno-SYNCASYNCNET --timing
 
-.PHONY: all build lint coverage $(addprefix run-,$(TESTS) $(CASE_RUNS))
+.PHONY: all build lint coverage $(addprefix run-,$(TESTS) $(CASE_RUNS) $(ERROR_RUNS))
 
 all: build
 	@pass=0; fail=0; \
-	for test in $(TESTS) $(CASE_RUNS); do \
+	for test in $(TESTS) $(CASE_RUNS) $(ERROR_RUNS); do \
 	  if $(MAKE) --no-print-directory run-$$test; then pass=$$((pass + 1)); \
 	  else fail=$$((fail + 1)); echo "$$test: FAIL"; fi; \
 	done; \
@@ -46,6 +49,12 @@ $(addprefix run-,$(CASE_RUNS)): run-case-%:
 	@$(BUILD)/obj/Vtb_mac +test=case +case=$(OUTAGE_CASE) +port=$* > $(BUILD)/case_$*.log 2>&1; status=$$?; \
 	  grep -E "ERROR|^case:" $(BUILD)/case_$*.log | head -12; \
 	  test $$status -eq 0 && grep -q "^case: PASS" $(BUILD)/case_$*.log
+
+$(addprefix run-,$(ERROR_RUNS)): run-errors-case-%:
+	@test -x $(BUILD)/obj/Vtb_mac || { echo "no simulator, build failed"; exit 1; }
+	@$(BUILD)/obj/Vtb_mac +test=case +case=$(ERROR_CASE) +port=$* > $(BUILD)/errors_case_$*.log 2>&1; status=$$?; \
+	  grep -E "ERROR|^case:" $(BUILD)/errors_case_$*.log | head -12; \
+	  test $$status -eq 0 && grep -q "^case: PASS" $(BUILD)/errors_case_$*.log
 
 lint:
 	verilator $(LINT_FLAGS) --top-module tb_mac lint.vlt $(RTL) tb_mac.sv

@@ -77,6 +77,7 @@ module tb_mac;
   logic        rx_test_mode   = 1'b0;
   logic        rx_drop_mode   = 1'b0;
   logic [10:0] rx_test_length = '0;
+  logic        rx_test_start  = 1'b0;
   logic        good_pulse;
   logic        bad_pulse;
   logic        drop_pulse;
@@ -97,6 +98,7 @@ module tb_mac;
     .test_mode     (rx_test_mode),
     .drop_mode     (rx_drop_mode),
     .test_length   (rx_test_length),
+    .test_start    (rx_test_start),
     .pipe_clk      (pipe_clk),
     .pipe_rst_n    (rx_pipe_rst_n),
     .monitor_rst_n (monitor_rst_n),
@@ -374,8 +376,9 @@ module tb_mac;
   // PORT BUFFER VIEW
   // The port buffer rewinds its open frame once rx_lost or a low fifo_ready has
   // held for three pipe cycles, or when a sop word arrives inside it, and counts
-  // a receive error. An eop word with rx_err counts one as well. A pipe reset
-  // clears the buffer without a count.
+  // a receive error. An eop word with rx_err counts one as well, unless it also
+  // carries len_err, which then counts alone. A pipe reset clears the buffer
+  // without a count.
   localparam int REWIND_HOLD = 3;
   bit   buffer_open = 1'b0;
   int   buffer_words = 0;
@@ -426,7 +429,7 @@ module tb_mac;
             buffer_words++;
             if (buffer_words == 2) buffer_id = int'({fifo_word.data[15:8], fifo_word.data[7:0]});
             if (fifo_word.eop) begin
-              if (fifo_word.rx_err) begin
+              if (fifo_word.rx_err && !fifo_word.len_err) begin
                 receive_errors++;
                 error_ids.push_back(buffer_id);
               end
@@ -434,7 +437,7 @@ module tb_mac;
                 good_frames++;
                 good_bytes += 8 * buffer_words - int'(fifo_word.empty);
               end
-              if (fifo_word.fcs_err) fcs_errors++;
+              if (fifo_word.fcs_err && !fifo_word.len_err) fcs_errors++;
               if (fifo_word.len_err) length_errors++;
               buffer_open = 1'b0;
             end
@@ -804,6 +807,15 @@ module tb_mac;
   function automatic bit source_busy();
     return tx_test_start != tx_test_done;
   endfunction
+
+  // The receive side loads the length when its start toggle moves, one
+  // register cycle after the length, as the register unit does it.
+  task automatic rx_load_length(input int length);
+    rx_test_length = 11'(length);
+    #(40.0);
+    rx_test_start = !rx_test_start;
+    #(40.0);
+  endtask
 
   task automatic source_start(input int count, input int length);
     if (source_busy()) fail("source: start while busy");
@@ -1517,7 +1529,7 @@ module tb_mac;
     rx_test_mode = 1'b1;
     tx_test_mode = 1'b1;
     foreach (counts[i]) begin
-      rx_test_length = 11'(lengths[i]);
+      rx_load_length(lengths[i]);
       wait_us(0.2);
       source_start(counts[i], lengths[i]);
       if (i == 0) begin
@@ -1663,7 +1675,7 @@ module tb_mac;
       if (line[0] == "M" && $sscanf(line, "M %h %h %h", test, drop, length) == 3) begin
         rx_test_mode   = test[0];
         rx_drop_mode   = drop[0];
-        rx_test_length = 11'(length);
+        rx_load_length(length);
         rx_idle(8);
       end else if (line[0] == "R" && $sscanf(line, "R %h %s %s %s", gap, kind, outcome, text) == 4) begin
         good  = good_count + (outcome == "G" ? 1 : 0);
@@ -1699,7 +1711,7 @@ module tb_mac;
     load_model_frames();
     rx_enable      = 1'b0;
     rx_test_mode   = 1'b1;
-    rx_test_length = 11'd64;
+    rx_load_length(64);
     rx_idle(8);
     for (int i = 0; i < 4; i++) rx_send_test(i, 64);
     rx_send_test(4, 64, "B");
@@ -1760,7 +1772,7 @@ module tb_mac;
     // the port's own test mode comes first
     rx_test_mode   = 1'b1;
     rx_drop_mode   = 1'b1;
-    rx_test_length = 11'd64;
+    rx_load_length(64);
     rx_idle(8);
     for (int i = 0; i < 3; i++) rx_send_test(i, 64);
     settle_counts(3, 0, drops, "test and drop modes together");
@@ -1792,7 +1804,7 @@ module tb_mac;
     frame_record frame;
     loop = 1'b0;
     load_model_frames();
-    rx_test_length = 11'd1518;
+    rx_load_length(1518);
 
     // set while an ordinary frame arrives
     change_at(400, 1'b0, 1'b1, make_frame(1000), 1'b1);
@@ -1821,13 +1833,43 @@ module tb_mac;
     send_mixed(5, 12);
   endtask
 
+  // A length written at the SFD of a test frame. The frame keeps the length
+  // that the checker took at its SFD, and the next frames are judged against
+  // the new one.
+  task automatic test_length_sfd();
+    logic [7:0] bytes[$];
+    loop = 1'b0;
+    load_model_frames();
+    rx_test_mode = 1'b1;
+    rx_load_length(64);
+    rx_idle(8);
+    rx_send_test(0, 64);
+
+    test_frame_data(SOURCE_PORT, 1, 64, bytes);
+    rx_mark = 1'b0;
+    rx_mark_byte = 0;
+    fork
+      rx_send_held(bytes, "G");
+      begin
+        wait (rx_mark);
+        rx_load_length(1518);
+      end
+    join
+    rx_mark_byte = -1;
+    rx_mark = 1'b0;
+
+    rx_send_test(2, 1518);
+    rx_send_test(3, 64);
+    settle_counts(3, 1, 0, "length written at an SFD");
+  endtask
+
   // A test frame cut by a receive-clock loss, and another by an rx reset,
   // counts nothing.
   task automatic test_rx_loss();
     loop = 1'b0;
     load_model_frames();
     rx_test_mode   = 1'b1;
-    rx_test_length = 11'd1518;
+    rx_load_length(1518);
     rx_idle(8);
     for (int i = 0; i < 2; i++) rx_send_test(i, 1518);
     settle_counts(2, 0, 0, "before the clock loss");
@@ -1900,6 +1942,7 @@ module tb_mac;
       "test_drop":      test_drop();
       "test_rx_mode":   test_rx_mode();
       "test_rx_loss":   test_rx_loss();
+      "test_length_sfd": test_length_sfd();
       "case":           test_case();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase

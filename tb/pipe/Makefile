@@ -22,8 +22,9 @@ ARBITER_LOG := $(BUILD)/arbiter/run.log
 # RUNS
 # Each run is "pipe case options". The directed runs cut an ingress port in
 # mid-frame (rewound and closed in place), stop an egress until its TX FIFO
-# is full, run a frame past its largest length, and reset the pipe while a
-# port has no RXC.
+# is full, run a frame past its largest length, reset the pipe while a port
+# has no RXC, and take the port buffer paths that close a granted frame, drop
+# for a full buffer or cut an overlong run.
 CASE_RUNS := $(foreach case,$(CASES),"0 $(case)" "1 $(case)")
 DIRECTED_RUNS := \
   "0 passthrough_mixed +cut_port=1 +cut_frame=1 +cut_word=3 +cut_mode=lost" \
@@ -41,7 +42,21 @@ DIRECTED_RUNS := \
   "0 rx_errors +overlong_rx_err" \
   "1 rx_errors +overlong_rx_err" \
   "0 passthrough_mixed +dead_port=1 +dead_resets=3" \
-  "1 passthrough_mixed +dead_port=6 +dead_resets=2"
+  "1 passthrough_mixed +dead_port=6 +dead_resets=2" \
+  "0 granted_cuts +paths=cut_close,underrun" \
+  "1 granted_cuts +paths=cut_close,underrun"
+
+# Options that begin with -- go to the model, which writes the run's own expect file from
+# the case. The stall ends at byte 26,000 of buffer_limits (LIMITS_STALL of its generator),
+# after both bursts, and the MACs of the burst ports and the ports of the 2,000-byte
+# frames pass overlong frames whole.
+UNCUT := --uncut=1 --uncut=2 --uncut=5 --uncut=6 +uncut_mask=66
+STALL := --stall=5:26000 --stall=2:26000 +stall_mask=24 +stall_bytes=26000
+DIRECTED_RUNS += \
+  "0 buffer_limits $(UNCUT) +paths=long_close" \
+  "1 buffer_limits $(UNCUT) +paths=long_close" \
+  "0 buffer_limits $(STALL) $(UNCUT) +paths=full_drop,drop_long" \
+  "1 buffer_limits $(STALL) $(UNCUT) +paths=full_drop,drop_long"
 
 .PHONY: all build expect lint lint-0 lint-1 lint-rx-stage lint-arbiter rx-stage arbiter coverage
 
@@ -60,9 +75,18 @@ all: build expect
 	for run in $(CASE_RUNS) $(DIRECTED_RUNS); do \
 	  set -- $$run; index=$$1; case=$$2; shift 2; \
 	  name=$$case$$(printf '%s' "$$*" | tr -c 'a-z0-9=\n' '_' | tr -d '+='); \
-	  log=$(BUILD)/pipe$$index/$$name.log; \
+	  log=$(BUILD)/pipe$$index/$$name.log; : > $$log; \
+	  expect=$(BUILD)/cases/$$case.expect; model=; bench=; \
+	  for option in "$$@"; do \
+	    case $$option in --*) model="$$model $$option" ;; *) bench="$$bench $$option" ;; esac; \
+	  done; \
+	  if [ -n "$$model" ]; then \
+	    expect=$(BUILD)/cases/$$name.expect; \
+	    (cd $(ROOT) && $(PYTHON) -m model.run $(BUILD)/cases/$$case.case --expect $$expect $$model) >> $$log 2>&1 \
+	      || expect=$(BUILD)/cases/missing.expect; \
+	  fi; \
 	  if $(BUILD)/pipe$$index/obj/Vtb_pipe +case=$(BUILD)/cases/$$case.case \
-	       +expect=$(BUILD)/cases/$$case.expect "$$@" > $$log 2>&1 \
+	       +expect=$$expect $$bench >> $$log 2>&1 \
 	     && grep -q "pipe $$index: PASS" $$log; then \
 	    pass=$$((pass + 1)); echo "pipe $$index $$case $$*: pass"; \
 	  else \
@@ -138,10 +162,19 @@ coverage:
 	for run in $(CASE_RUNS) $(DIRECTED_RUNS); do \
 	  set -- $$run; index=$$1; case=$$2; shift 2; \
 	  name=pipe$$index.$$case$$(printf '%s' "$$*" | tr -c 'a-z0-9=\n' '_' | tr -d '+='); \
-	  echo $(COV_BUILD)/dat/$$name.dat >> $(COV_BUILD)/runs.txt; \
+	  echo $(COV_BUILD)/dat/$$name.dat >> $(COV_BUILD)/runs.txt; : > $(COV_BUILD)/log/$$name.log; \
+	  expect=$(COV_BUILD)/cases/$$case.expect; model=; bench=; \
+	  for option in "$$@"; do \
+	    case $$option in --*) model="$$model $$option" ;; *) bench="$$bench $$option" ;; esac; \
+	  done; \
+	  if [ -n "$$model" ]; then \
+	    expect=$(COV_BUILD)/cases/$$name.expect; \
+	    (cd $(ROOT) && $(PYTHON) -m model.run $(COV_BUILD)/cases/$$case.case --expect $$expect $$model) \
+	      >> $(COV_BUILD)/log/$$name.log 2>&1 || expect=$(COV_BUILD)/cases/missing.expect; \
+	  fi; \
 	  if $(COV_BUILD)/pipe$$index/Vtb_pipe +case=$(COV_BUILD)/cases/$$case.case \
-	       +expect=$(COV_BUILD)/cases/$$case.expect "$$@" +verilator+coverage+file+$(COV_BUILD)/dat/$$name.dat \
-	       > $(COV_BUILD)/log/$$name.log 2>&1 && grep -q "pipe $$index: PASS" $(COV_BUILD)/log/$$name.log; then \
+	       +expect=$$expect $$bench +verilator+coverage+file+$(COV_BUILD)/dat/$$name.dat \
+	       >> $(COV_BUILD)/log/$$name.log 2>&1 && grep -q "pipe $$index: PASS" $(COV_BUILD)/log/$$name.log; then \
 	    pass=$$((pass + 1)); \
 	  else \
 	    fail=$$((fail + 1)); echo "pipe $$index $$case $$*: FAIL ($(COV_BUILD)/log/$$name.log)"; \

@@ -283,6 +283,9 @@ module tb_pipe;
   // +dead_port, +dead_resets: before the traffic one port loses RXC and the pipe is reset that many times
   // while rx_lost stays high.
   // +overlong_rx_err: the MAC's cut of every overlong frame also carries rx_err, which changes no count.
+  // +uncut_mask: the MACs of these ports (hex, bit per port) pass overlong frames whole, with a good eop.
+  // +stall_mask, +stall_bytes: these egress ports (hex) start no frame before that byte time of the case.
+  // +paths: port buffer paths (cut_close, long_close, underrun, full_drop, drop_long) that must be taken.
   int    cut_port = -1;
   int    cut_frame = 0;
   int    cut_word = 4;
@@ -298,6 +301,19 @@ module tb_pipe;
   string break_mode = "sop";
   int    dead_port = -1;
   int    dead_resets = 3;
+  logic [7:0] uncut_mask = '0;
+  logic [7:0] stall_mask = '0;
+  int    stall_bytes = 0;
+  string required_paths = "";
+
+  // Absolute tick before which an egress of this pipe starts no frame.
+  function automatic int stalled_until(input int p);
+    int release_tick;
+    release_tick = 0;
+    if (FIRST_EGRESS + p == stop_port) release_tick = (traffic_start + stop_cycles) * PIPE_TICKS;
+    if (stall_mask[FIRST_EGRESS + p]) release_tick = traffic_start * PIPE_TICKS + stall_bytes * BYTE_TICKS;
+    return release_tick;
+  endfunction
 
   // INGRESS PORT MODELS
   rx_word_t timeline_word [PIPE_PORTS][$];
@@ -311,11 +327,14 @@ module tb_pipe;
   int       hold_frame [PIPE_PORTS];
   bit       port_down [PIPE_PORTS];
   bit       port_dead [PIPE_PORTS];
+  int       sop_frames [PIPE_PORTS][$];     // frames whose sop went to the pipe, in order
 
   // OUTAGES FROM THE CASE
-  // From the stop byte the MAC writes no word of a frame that starts before the port is back.
-  // rx_lost rises 91 cycles later (1,042 ns measured at the MAC), or fifo_ready falls 6 cycles
-  // after an rx reset, and the port stays down until the back byte.
+  // The MAC writes no word after the stop byte less the bytes that a stopped RXC leaves in its
+  // input registers, as the model counts them, and no word of a frame that starts before the
+  // port is back. rx_lost rises 91 cycles after the stop (1,042 ns measured at the MAC), or
+  // fifo_ready falls 6 cycles after an rx reset, and the port stays down until the back byte.
+  localparam int STOP_LAG_BYTES      = 6;
   localparam int LOSS_DETECT_CYCLES  = 91;
   localparam int RESET_DETECT_CYCLES = 6;
   bit outage_stopped [PIPE_PORTS];
@@ -334,8 +353,9 @@ module tb_pipe;
   task automatic outage_step(input int p, input int now);
     int stop_tick, down_tick;
     if (outage_kind[p] == 0) return;
-    stop_tick = outage_stop[p] * BYTE_TICKS + MAC_TICKS;
-    down_tick = stop_tick + PIPE_TICKS * (outage_kind[p] == "L" ? LOSS_DETECT_CYCLES : RESET_DETECT_CYCLES);
+    stop_tick = (outage_stop[p] - STOP_LAG_BYTES) * BYTE_TICKS + MAC_TICKS;
+    down_tick = outage_stop[p] * BYTE_TICKS + MAC_TICKS
+                + PIPE_TICKS * (outage_kind[p] == "L" ? LOSS_DETECT_CYCLES : RESET_DETECT_CYCLES);
     if (!outage_stopped[p] && now >= stop_tick) begin
       outage_stopped[p] = 1'b1;
       note($sformatf("port %0d %s at byte %0d, back at byte %0d", FIRST_PORT + p,
@@ -369,11 +389,12 @@ module tb_pipe;
     foreach (frames[p][i]) begin
       offered_frame frame;
       int           length, delivered, words, sent, start;
-      bit           broken;
+      bit           broken, cut;
       frame = frames[p][i];
       frame.start_tick += shift * BYTE_TICKS;
       length = frame.data.size();
-      delivered = length > MAX_FRAME ? MAX_FRAME : length;
+      cut = length > MAX_FRAME && !uncut_mask[FIRST_PORT + p];
+      delivered = cut ? MAX_FRAME : length;
       words = (delivered + BEAT_BYTES - 1) / BEAT_BYTES;
       start = frame.start_tick / BYTE_TICKS;
       broken = FIRST_PORT + p == break_port && i == break_frame;
@@ -402,9 +423,9 @@ module tb_pipe;
         if (word.eop) begin
           word.empty   = 3'(BEAT_BYTES * words - delivered);
           word.fcs_err = frame.kind == "B";
-          word.rx_err  = frame.kind == "E" || (length > MAX_FRAME && $test$plusargs("overlong_rx_err"));
-          word.len_err = (length < MIN_FRAME || length > MAX_FRAME) && !broken;
-          known = start + PREAMBLE_BYTES + (length > MAX_FRAME ? MAX_FRAME + 1 : delivered) + FCS_BYTES;
+          word.rx_err  = frame.kind == "E" || (cut && $test$plusargs("overlong_rx_err"));
+          word.len_err = (length < MIN_FRAME || cut) && !broken;
+          known = start + PREAMBLE_BYTES + (cut ? MAX_FRAME + 1 : delivered) + FCS_BYTES;
         end else begin
           known = start + PREAMBLE_BYTES + BEAT_BYTES * (k + 1) + FCS_BYTES;
         end
@@ -475,6 +496,9 @@ module tb_pipe;
           if (FIRST_PORT + p == break_port && break_mode == "long" && frame.number == break_frame
               && frame.popped == MAX_BEATS)
             frame.closed_cycle = cycle;
+          if (uncut_mask[FIRST_PORT + p] && frame.data.size() > BEAT_BYTES * MAX_BEATS && frame.popped == MAX_BEATS)
+            frame.closed_cycle = cycle;
+          if (word.sop) sop_frames[p].push_back(frame.number);
         end
       end
 
@@ -524,6 +548,81 @@ module tb_pipe;
       rx_word[p]  <= rx_fifo[p].size() != 0 ? rx_fifo[p][0] : '0;
     end
   end
+
+  // PORT BUFFER PATHS
+  // Each port buffer takes every sop in order, so the frame that a buffer-full drop
+  // refuses is the next one whose sop went in. The other counts show which paths a
+  // run takes.
+  localparam int PATHS = 5;
+  localparam string PATH_NAMES [PATHS] = '{"cut_close", "long_close", "underrun", "full_drop", "drop_long"};
+  int path_count [PIPE_PORTS][PATHS];
+
+  for (genvar g = 0; g < PIPE_PORTS; g++) begin : path_probes
+    always @(posedge clk) begin
+      bit closing, overlong, abort;
+      if (rst_n) begin
+        closing  = dut.buffers[g].buffer.write_enable && dut.buffers[g].buffer.write_data == dut.buffers[g].buffer.CLOSE_WORD;
+        overlong = dut.buffers[g].buffer.event_long;
+        abort    = dut.buffers[g].buffer.event_abort;
+        if (closing && !overlong) path_count[g][0]++;
+        if (closing && overlong) path_count[g][1]++;
+        if (dut.buffers[g].buffer.underrun) path_count[g][2]++;
+        if (overlong && !abort && dut.buffers[g].buffer.withdraw != 2'd2) path_count[g][4]++;
+        if (dut.buffers[g].buffer.rx_read && dut.buffers[g].buffer.rx_word.sop) begin
+          int i;
+          i = sop_frames[g].size() != 0 ? sop_frames[g].pop_front() : -1;
+          if (dut.buffers[g].buffer.event_full_drop) begin
+            path_count[g][3]++;
+            if (i < 0) fail($sformatf("port %0d: buffer-full drop of a frame the testbench never sent", FIRST_PORT + g));
+            else frames[g][i].closed_cycle = cycle;
+          end
+        end
+      end
+    end
+  end
+
+  function automatic bit path_required(input string name);
+    string item;
+    item = "";
+    for (int i = 0; i <= required_paths.len(); i++) begin
+      if (i == required_paths.len() || required_paths.getc(i) == ",") begin
+        if (item == name) return 1'b1;
+        item = "";
+      end else begin
+        item = {item, string'(required_paths.getc(i))};
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic check_paths();
+    for (int k = 0; k < PATHS; k++) begin
+      int total;
+      string counts;
+      total = 0;
+      counts = "";
+      for (int p = 0; p < PIPE_PORTS; p++) begin
+        total += path_count[p][k];
+        counts = {counts, $sformatf(" %0d", path_count[p][k])};
+      end
+      $display("%s pipe %0d: port buffer path %s taken%s times by ports %0d to %0d", case_name, INDEX,
+               PATH_NAMES[k], counts, FIRST_PORT, FIRST_PORT + PIPE_PORTS - 1);
+      if (path_required(PATH_NAMES[k]) && total == 0) fail($sformatf("port buffer path %s never taken", PATH_NAMES[k]));
+    end
+    for (int i = 0; i < required_paths.len(); ) begin
+      string item;
+      bit    known;
+      item = "";
+      while (i < required_paths.len() && required_paths.getc(i) != ",") begin
+        item = {item, string'(required_paths.getc(i))};
+        i++;
+      end
+      i++;
+      known = 1'b0;
+      foreach (PATH_NAMES[k]) if (PATH_NAMES[k] == item) known = 1'b1;
+      if (!known) $fatal(1, "+paths names %s, which is not a port buffer path", item);
+    end
+  endtask
 
   // EGRESS TX FIFO MODELS
   tx_word_t     tx_fifo [PIPE_PORTS][$];
@@ -638,7 +737,7 @@ module tb_pipe;
         if (!mac_busy[p]) begin
           int start;
           if (tx_fifo[p].size() == 0 || token_visible[p].size() == 0) break;
-          if (FIRST_EGRESS + p == stop_port && cycle < traffic_start + stop_cycles) break;
+          if (now < stalled_until(p)) break;
           if (!tx_fifo[p][0].sop) begin
             fail($sformatf("egress %0d: TX FIFO head is not a frame start", FIRST_EGRESS + p));
             void'(tx_fifo[p].pop_front());
@@ -651,8 +750,7 @@ module tb_pipe;
           if (token_visible[p][0] > start) start = token_visible[p][0];
           if (tx_visible[p][0] > start) start = tx_visible[p][0];
           if (!tx_fifo[p][0].eop && tx_visible[p][1] > start) start = tx_visible[p][1];
-          if (FIRST_EGRESS + p == stop_port && start < (traffic_start + stop_cycles) * PIPE_TICKS)
-            start = (traffic_start + stop_cycles) * PIPE_TICKS;
+          if (start < stalled_until(p)) start = stalled_until(p);
           start = (start + BYTE_TICKS - 1) / BYTE_TICKS * BYTE_TICKS;
           if (start > now) break;
           void'(token_visible[p].pop_front());
@@ -1060,6 +1158,11 @@ module tb_pipe;
     void'($value$plusargs("break_mode=%s", break_mode));
     void'($value$plusargs("dead_port=%d", dead_port));
     void'($value$plusargs("dead_resets=%d", dead_resets));
+    void'($value$plusargs("uncut_mask=%h", uncut_mask));
+    void'($value$plusargs("stall_mask=%h", stall_mask));
+    void'($value$plusargs("stall_bytes=%d", stall_bytes));
+    void'($value$plusargs("paths=%s", required_paths));
+    if (stall_mask != '0 && (stall_bytes <= 0 || stop_port >= 0)) $fatal(1, "+stall_mask needs +stall_bytes and no +stop_port");
     if (cut_mode != "lost" && cut_mode != "ready") $fatal(1, "+cut_mode is lost or ready");
     if (break_mode != "sop" && break_mode != "long") $fatal(1, "+break_mode is sop or long");
     if (break_port >= 0 && cut_port >= 0) $fatal(1, "+break_port and +cut_port do not go together");
@@ -1140,7 +1243,7 @@ module tb_pipe;
     traffic_start = cycle;
     traffic_on    = 1'b1;
     activity      = cycle;
-    limit = traffic_start + limit / PIPE_TICKS + stop_cycles + cut_cycles + 40000;
+    limit = traffic_start + limit / PIPE_TICKS + stop_cycles + stall_bytes * BYTE_TICKS / PIPE_TICKS + cut_cycles + 40000;
     @(negedge clk);
     while (!all_done() && cycle < limit) @(negedge clk);
     if (!all_done()) fail("time-out with traffic still in the pipe");
@@ -1170,7 +1273,8 @@ module tb_pipe;
     foreach (frames[p, i]) begin
       offered_frame frame;
       frame = frames[p][i];
-      if (frame.lost || frame.early == (frame.granted && frame.granted_early)) continue;
+      // Behind a stalled egress the model itself tells early grants from late ones.
+      if (frame.lost || frame.early == (frame.granted && frame.granted_early) || stall_mask[FIRST_EGRESS + p]) continue;
       early_differs++;
       outcome = "was granted after its end";
       if (!frame.granted) outcome = "was never granted";
@@ -1190,6 +1294,7 @@ module tb_pipe;
       for (int k = CNT_TX_FRAMES; k <= CNT_TX_ERRORS; k++) check_counter(CNT_PORT_STRIDE * (FIRST_EGRESS + p) + k);
     end
     for (int k = CNT_PASSED; k <= CNT_REPLACE_DROPPED; k++) check_counter(PIPE_COUNTERS + k);
+    check_paths();
 
     $display("%s pipe %0d: %0d frames checked, latency at most %0d cycles, TX FIFO peak %0d %0d %0d %0d words, %0d frames off the model's cut-through assumption",
              case_name, INDEX, frames_checked, most_latency, most_words[0], most_words[1], most_words[2], most_words[3],
