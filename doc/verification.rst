@@ -209,6 +209,13 @@ port_outages                RXC lost for 3 and 5 us in frames of ports 1 and 5 b
                             (one receive error each, beside an early bad frame and an RX_ER
                             frame), a frame sent before the release is gone, the frames after
                             it and on the other ports pass
+granted_cuts                RXC lost 6 and 25 words past the cut-through threshold on ports 1,
+                            2, 5 and 6, so one frame of each pipe is closed in place after its
+                            grant and one underruns
+buffer_limits               2,000-byte frames and bursts of 14 maximum frames on ports 1 and 6,
+                            run in the pipe testbench with MACs that pass overlong frames whole
+                            (cut at the 191st word after the grant) and with an egress stalled
+                            up to byte 26,000 (buffer-full drops)
 next_shift                  NEXT-C-SID argument shift, with and without SRH, tag and options
 next_srh                    NEXT-C-SID SRH step without deletion, in six header shapes
 next_psp                    NEXT-C-SID PSP deletion against the same step without PSP,
@@ -451,9 +458,12 @@ from initial blocks, so ``BLKSEQ``, ``INITIALDLY``, ``PROCASSINIT`` and
 Not covered
 -----------
 
-The model does not predict anything that depends on timing. Buffer-full drops,
-receive-clock loss, resets in mid-traffic, drift, latency and the start token
-are left to the top-level testbench. For those runs the checker takes
+The model does not predict anything that depends on timing, apart from the
+outages, overlong runs and stalled egress ports that a case or a run names
+(``O`` lines, ``model.run --uncut`` and ``--stall``), where it refuses every
+timing that it cannot decide. Other buffer-full drops, receive-clock loss,
+resets in mid-traffic, drift, latency and the start token are left to the
+top-level testbench. For those runs the checker takes
 ``--allow-missing``. It then finds the frames absent from each transmit port
 in order, takes them as buffer-full drops and compares every counter against
 the model rerun with those drops. A frame that the model drops by exception
@@ -587,6 +597,16 @@ condition as a cut. An overlong frame needs ``+store_and_forward``, which turns
 cut-through off, because the buffer would otherwise grant it early after 160
 words and close it in place. That setting leaves the expected output of a
 passthrough case unchanged.
+
+The paths that close a granted frame, underrun or drop for a full buffer are
+driven against the model. ``+uncut_mask`` gives the named ports a MAC that
+passes overlong frames whole, ``+stall_mask`` and ``+stall_bytes`` hold an
+egress, and a run's options that begin with ``--`` go to the model, which
+writes that run's own expect file and fails the run where it refuses the
+timing. Probes in each port buffer count the paths taken (``cut_close``,
+``long_close``, ``underrun``, ``full_drop``, ``drop_long``), and ``+paths``
+fails a run in which a named path was not taken. The runs of ``granted_cuts``
+and ``buffer_limits`` on both pipes use them.
 
 Limits
 ~~~~~~
