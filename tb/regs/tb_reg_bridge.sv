@@ -92,13 +92,7 @@ module tb_reg_bridge;
   task automatic access(input bit write_access, input logic [31:0] data, output bit timed_out,
                         output logic [31:0] value);
     bit finished;
-    if (busy) fail("busy before a start");
-    start = 1'b1;
-    write = write_access;
-    addr  = TARGET;
-    wdata = data;
-    @(negedge clk);
-    start    = 1'b0;
+    launch(write_access, data);
     finished = 1'b0;
     for (int i = 0; i < DONE_CYCLES && !finished; i++) begin
       write = 1'($urandom);
