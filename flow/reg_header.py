@@ -205,8 +205,12 @@ def read_package(path):
     constants = {}
     widths = {}
     text = re.sub(r"//[^\n]*", "", open(path).read())
+    functions = set(re.findall(r"\bfunction\s+automatic\s+[^;(]*?(\w+)\s*\(", text))
     for kind, name, value in re.findall(r"localparam\s+(int|logic(?:\s*\[\d+:0\])?)\s+(\w+)\s*=\s*([^;]+);", text):
         value = value.strip()
+        # A value that a package function computes (the PRBS seed state) is no register-map
+        # constant and stays out of the header.
+        call = re.fullmatch(r"(\w+)\(.*\)", value)
         width = re.search(r"\[(\d+):0\]", kind)
         widths[name] = int(width.group(1)) + 1 if width else None
         literal = re.fullmatch(r"(?:\d+)?'([hdb])([0-9A-Fa-f_]+)", value)
@@ -218,6 +222,8 @@ def read_package(path):
             constants[name] = constants[value]
         elif re.fullmatch(r"\w+ \+ \d+", value) and value.split()[0] in constants:
             constants[name] = constants[value.split()[0]] + int(value.split()[2])
+        elif call and call.group(1) in functions:
+            continue
         else:
             fail(f"{path}: value of {name} does not parse: {value}")
     causes = {}
