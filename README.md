@@ -66,6 +66,68 @@ commit f594755 with the distribution's Python and an empty HOME).
 
 ## Status
 
+### Release 1.3
+
+Release 1.3 makes the receive delay follow the DELAYF cell under either
+reading of its direction latch, and calibrates an eye that the tap range
+clips. The cells load DEL_VALUE 0 with DIRECTION tied to 0, so the stepper
+only climbs and reaches a lower tap through LOADN. The register reset holds
+LOADN, every port climbs back to tap 56 (89.6 us) and each port receives only
+once its own climb has ended. The CPU's calibration (`doc/interface.rst`)
+scans all eight ports side by side, rescans the end taps and any tap with an
+RXC loss, places a run clipped at one end half the card's eye width inside
+its inner edge, and checks at bring-up that CFLAG reads 0 at tap 126 and 1 at
+127. It also fixes the faults of release 1.2 that a reading against the
+vendor's simulation model of DELAYF found (`doc/design_review.rst`, E1 to E4,
+and D1 to D5 of the plan): the stepper's moves down and off tap 127, the
+midpoint rule for a clipped eye, the test length through independent
+synchronizers (now held data, and the crossing check fails any unlisted bus
+through two-flop synchronizers), and an answer taken at the pipe card reset.
+A fragment now counts once, the port buffer's granted close, underrun and
+full drop are tested against the model, the test source is off the transmit
+clock's critical path, and the PRBS-31 step lives once in `csid_pkg`. Pins,
+constraints, clocks, the strips floorplan and the seeds are unchanged.
+
+Run 35, a trial of `make -j4 full` on the working tree before the last
+integration commits, met every clock and every check of the verdict on seeds
+1 to 4 (pipe_clk 100.6 to 107.9 MHz, tx_clk 147.5 to 156.9 MHz, clk25 95.3 to
+99.5 MHz). The release run from a clean checkout of commit 3017efd is run 36,
+which had not finished at this commit. `.ci/run` of commit 3017efd failed its
+register-header stage on the PRBS seed constant in the package, which commit
+fb0434e fixes.
+
+| Finding | Test and what it showed on release 1.2 | Fix |
+|---|---|---|
+| E1 | `delay_stepper` `lower.lag1`: "the register count is 40 and the cell sits at tap 42"; `calibration.lag1`: cell at 2 for 0; `flag_check`: "MOVE rose with the cell at tap 127"; top `test_edges`: cells at 127, register 70 | climb only, LOADN for a lower target |
+| E2 | `placement`: the midpoint rule placed the +1 ns port at 22 against a centre of 15.8 (595 of 749 ps) | half the card's eye width inside the inner edge |
+| E3 | crossing check on the run 34 netlists: 16 findings a seed (8 test lengths, 8 event counts not matched by `check_gray`) | held data under a toggle; bus rule |
+| E4 | `reg_bridge card_reset`: "the read in flight: answered with bad00000 instead of a time-out" (8 errors) | time-out and no answer during the card reset |
+| D5 | `delay_stepper reset_climb`: "port 0 reads tap 56, busy 0 at the reset release" | LOADN through reset, climb, hold-off |
+| Fragments | `tb_pipe rx_errors` pipe 0: counter 2 observed 2, expected 1; model tests 7 of 19 failed | an end with `len_err` counts the length error alone |
+
+Calibration in the top-level testbench (`calibrate_full`, every fourth tap,
+32 frames a tap, 1,000 to confirm; the centre is computed from the PHY,
+insertion, setup and hold figures of the models):
+
+| Port | Data moved, RXC insertion | Eye centre | Passing run | Chosen | Setup margin |
+|---|---|---|---|---|---|
+| 0, 4 | 0, 1.6 ns | 55.8 | 28 to 84 | 56 | 745 of 749 ps |
+| 1, 3 | +1 ns, 1.6 ns | 15.8 | 0 to 44, clipped | 16 | 745 ps |
+| 2 | 0, 0.2 ns | -0.2 | 0 to 28, clipped | 0 | 745 ps |
+| 5 | 0, 3.4 ns | 127.8 | 100 to 127, clipped | 127 | 728 ps |
+| 6 | -1 ns, 1.6 ns | 95.8 | 68 to 124 | 96 | 745 ps |
+| 7 | PHY corrupts every fifth frame | | | left disabled at 56, reported | |
+
+The eye is 60 taps wide with every fourth tap scanned. The bring-up scenario
+ran the whole procedure on all eight ports and placed them at 56, 16, 56, 76,
+36, 56, 96 and 56, with the CFLAG check on every port.
+
+What is open at release 1.3 is the known-issues list below: the figures that
+calibration leaves assumed (item 5), the growth of the port logic and the
+register unit beyond the plan (item 21), the bridge's card-reset path seen
+only at unit level (item 26) and the receive port's out-of-context margin
+(item 27).
+
 ### Release 1.2
 
 Release 1.2 lets the management CPU set and calibrate the receive delay of
@@ -299,32 +361,41 @@ known weakness, with its reason.
    to the margin of each bound, and nextpnr gives the global clock network no
    delay (item 5). The held-data bounds assume that the request leaves its
    flop no earlier than the data, which `reg_bridge` does by design but the
-   check cannot see. `flow/check_gray.py`, which stays beside it for the
+   check cannot see. Since release 1.3 it also fails a value wider than one
+   bit that crosses through two-flop synchronizers, unless `check_gray`
+   judges it as a Gray bus or `doc/clocks.rst` lists it with its rule
+   (independent bits or quasi-static, each listing with its reason). It finds
+   the bits of one value from the names that synthesis gives the flops, so a
+   bus whose bits share neither a synchronizer, a source register nor a
+   clock enable would escape it. `flow/check_gray.py`, which stays beside it for the
    spread between the bits of a Gray bus, still reads nextpnr's detailed net
    timings, whose figures are arrival times from the clocked source (clock to
    output included), not net delays. Its longest figure is therefore
    conservative, while its spread compares arrivals of paths that may differ
    before the source flop.
-5. The receive data delay is set per port by the CPU since release 1.2
-   (DELAYF, 56 taps after configuration, `REG_RX_DELAY`), and the receive
-   calibration of `doc/interface.rst` centres it on the card through the
-   PHY's loopback and the port test mode. Calibration removes the assumed
-   RXC insertion delay (1.6 ns) and the PHY and board skew, within a range
-   that centres the eye for an insertion delay of about 0.2 to 3.4 ns
-   (`doc/budgets.rst`). What stays assumed: the 25 ps tap and its linearity,
-   the setup and hold of the capture cell, the MOVE and LOADN pulse widths
-   and the sense of DIRECTION (0 moves the delay up), which follow the ECP5
-   high-speed I/O guide as recalled because its DELAYF section was not found
-   in the reference search, and the bound of 20 ns for the delay controls in
-   the crossing table. A card that never calibrates relies on the 1.6 ns as
-   release 1.1 did. nextpnr models the global clock network without delay, so
-   the flow cannot check the receive eye. The testbench shows calibration
-   against models of these figures only (`doc/verification.rst`), with noise
-   outside the data window on the ports a scenario names, no 0.05 ns
-   input-buffer mismatch, a PHY model that ignores its reset pin and has no
-   RGMII delay register, and the short set scanning every eighth tap with
-   2 frames and confirming with 16 (the full procedure runs in `make
-   sim-full`).
+5. The receive data delay is set per port by the CPU (DELAYF, `REG_RX_DELAY`).
+   Since release 1.3 the cells start at tap 0, only climb, and reach a lower
+   tap through LOADN, so the register count equals the cell's tap whether or
+   not the cell's direction latch lags one pulse, as the vendor's simulation
+   model of DELAYF has it. The 25 ps tap, the sense of DIRECTION, the step at
+   the MOVE fall and CFLAG are taken from that model. What stays assumed: the
+   MOVE and LOADN pulse widths (80 ns each, 200 ns a step), which the bring-up
+   sequence checks on the card once per port (CFLAG 0 at tap 126, 1 at 127),
+   the linearity of the tap, the setup and hold of the capture cell, the
+   1.6 ns RXC insertion on a card that never calibrates, the nominal eye width
+   of 60 taps used when every port's eye is clipped, and the bound of 20 ns
+   for the delay controls in the crossing table. The calibration of
+   `doc/interface.rst` centres the eye for an RXC insertion of 0.20 to 3.38 ns
+   and places an eye clipped at one end from the card's widest unclipped eye.
+   nextpnr models the global clock network without delay, so the flow cannot
+   check the receive eye. The testbench shows calibration against models of
+   these figures only (`doc/verification.rst`): noise inside frames outside the
+   data window on the ports a scenario names, no 0.05 ns input-buffer
+   mismatch, a PHY model that ignores its reset pin and has no RGMII delay
+   register. The placement rule is tested as the testbench's own copy of the
+   CPU's procedure, because the CPU software is not part of the image. The
+   short set calibrates three ports with every eighth tap, 2 frames and 16 to
+   confirm; the full procedure runs in `make sim-full`.
 6. The flash layout and boot order in `doc/interface.rst` (golden image at
    0x400000, next-boot address packed with `ecppack --bootaddr`) follow the
    ECP5 sysCONFIG Usage Guide as recalled, not as read here, because the
@@ -337,8 +408,12 @@ known weakness, with its reason.
    `worst_latency_106`, `reset_tx`, `reset_rx1`, `calibrate_front`,
    `test_edges`, `test_receive` and `test_transmit`; T07 to T10 were written
    by hand in the script's format before it could. T07 is equivalent
-   (`mutants/equivalent.tsv`). The whole table's run at this release is
-   recorded in `runs/34`. Two faults planted by hand in the pulled-clock
+   (`mutants/equivalent.tsv`). The whole table's run of release 1.2 is
+   recorded in `runs/34`. In release 1.3, T15 to T17 follow their lines into
+   the climbing stepper (T15 and T16 against `calibrate`, which replaced
+   `calibrate_front`), and T20 covers the placement of a clipped run
+   (`placement`). Only these four rows were run for release 1.3 (`runs/36`),
+   not the whole table. Two faults planted by hand in the pulled-clock
    scenarios (a longer recovery, a committed frame dropped) cannot be written
    with the script's operators and have no rows.
 8. The line coverage of the top-level testbench alone (95.0 %, commit
@@ -358,21 +433,29 @@ known weakness, with its reason.
 11. The statistics carry past 2^32 is shown only from counts written into the
     counter RAM by the statistics testbench (test `carry`, commit cda4c12). It
     has not been run at a legal event rate (about 540 million cycles).
-12. A frame cut before its grant by a receive-clock loss, a receive reset, a
-    sop word inside it or an overlong run counts as a receive error, and since
-    release 1.2 an overlong frame counts one length error and nothing else.
-    Case files carry the model's port outage as an `O` line
-    (`doc/verification.rst`), and `port_outages` cuts a frame before its grant
-    on ports 1 and 5 by a lost RXC. The pipe and top-level testbenches take
-    the receive-error, clock-loss and aborted counts of these ports from the
-    model, and the MAC testbench (test `case`) takes the receive counters its
-    view of the port buffer can see. The model refuses a cut after the grant,
-    and the top-level testbench cannot place an rx reset on a byte, so
-    neither is in a committed case. A runt with a bad FCS or RX_ER still
-    counts under both the FCS or receive error and the length error, in the
-    RTL and in the model. The overlong paths of the port buffer that close a
-    granted frame in place, underrun or drop for a full buffer are not driven
-    by any test.
+12. A frame cut before its grant by a receive-clock loss, an rx reset or a
+    sop word inside it counts one receive error, and a run whose 191st word is
+    not an eop counts one length error. Since release 1.3 an end with
+    `len_err` counts the length error alone, so a fragment (a runt with a bad
+    FCS or RX_ER) and an overlong frame each count once. The model predicts a
+    cut after the grant: `granted_cuts` loses RXC 6 and 25 words past the
+    cut-through threshold on two ports of each pipe, which closes one frame in
+    place and underruns the other, and the pipe and top-level testbenches
+    compare those frames and counts with the model. The pipe testbench also
+    runs `buffer_limits` with a stalled egress (buffer-full drops, one of them
+    an overlong run) and with MACs that pass overlong frames whole (the
+    191st-word cut of a granted frame), and fails a run whose named
+    port-buffer paths are not taken. Untested: an underrun in the same cycle
+    as a further word or a cut (the MAC never pauses inside a frame, and the
+    model cannot predict the kept words without following the cycles), the
+    skip state left by a cut or a sop, a cut after the grant by an rx reset
+    (the same RTL lines as the clock-loss close, and the top-level testbench
+    cannot place a reset on a byte), and full drops and overlong runs at the
+    top level, where the testbench has no stalled egress and no MAC that
+    passes an overlong frame. The model refuses a closed frame whose pipe is
+    not idle around its grant, a stop within 3 bytes of a word write (taking
+    the 6-byte input lag of a stopped RXC) and, for a stall, a sop within 2
+    words of the buffer limit or a start while the buffer drains.
 13. The free-space check of the arbiter asks for 193 free TX FIFO words rather
     than 192, because it is registered. This is one word more conservative
     than the specification.
@@ -446,23 +529,41 @@ known weakness, with its reason.
     of context against 217.4 before, target 117) and each port buffer by 29.
     The image takes 51,830 TRELLIS_COMB after packing, below the 52,000 LUT
     estimate of the requirements but 62 % of the device.
-22. The transmit clock keeps less margin than before: 129.5 to 144.2 MHz on
-    seeds 1 to 4 of run 34 against 148.8 to 152.9 MHz in release 1.1, 3.6 %
-    over 125 MHz on seed 4. The pipe-to-rx reset crossings reach 6.87 ns of
-    their 8.0 ns bound (5.51 ns in release 1.1), since the test-event counters
-    added 16 of them.
+22. The transmit clock is back above a tenth over 125 MHz: the test source
+    left the path from the TX FIFO to the ODDRX1F, and run 35 reached 147.5 to
+    156.9 MHz on seeds 1 to 4 (129.5 to 144.2 in run 34). tx_port reaches
+    194.0 MHz out of context (seed 1). The pipe-to-rx reset crossings reach
+    5.37 to 6.45 ns of their 8.0 ns bound in run 35 (6.87 in run 34).
 23. The test-frame checker sees the test bit only at an SFD, so a bit cleared
     and set again with no frame in between does not restart the sequence
-    check (`doc/interface.rst`). A length write that lands during a test
-    frame's SFD can make that one frame count as bad. The stepper's pulse
-    widths, the sense of DIRECTION and the 20 ns bound of the delay controls
-    are assumed (item 5).
+    check (`doc/interface.rst`). The test length reaches the receive side as
+    held data since release 1.3, loaded when a toggle that follows every
+    accepted REG_TEST_SOURCE write moves, so a write during a frame takes
+    effect from the next SFD. A zero-delay simulation cannot show the
+    mid-change capture of release 1.2 itself, so the fix is covered by the
+    crossing check's structure and by the MAC test `test_length_sfd`.
 24. The bring-up scenario ends at the production image's RELOAD_N pulse,
     because the production build carries no golden image, so the golden half
-    of the field update is left to the watchdog scenarios. It takes about 45
-    minutes of wall time, the longest run of `make sim-full`, which now
-    allows two hours a run.
-25. The PRBS-31 step function is written twice, in the test checker and in
-    the test source. Moving it into `csid_pkg` changed the synthesized netlist
-    by synthesis scatter (10 LUT4), so it waits for the next full-size run
-    rather than leave release 1.2 without its own figures.
+    of the field update is left to the watchdog scenarios. It runs the whole
+    calibration on all eight ports with 4 frames a tap and 64 to confirm, not
+    the 32 and 1,000 of the procedure, and took 1,389 s of wall time beside
+    other runs; `calibrate_full` (all eight ports at full scale) took 2,958 s.
+25. The PRBS-31 step function lives once, in `csid_pkg`, since release 1.3.
+    The register header script skips package constants that a package
+    function computes, such as the PRBS seed state.
+26. The bridge's time-out at the pipe card reset (E4) is checked only in the
+    register testbench (`reg_bridge card_reset`), because in the full image
+    that reset asserts only inside the register reset, so the path cannot be
+    reached at the top level.
+27. rx_port reaches 163.1 MHz on its receive clock out of context on seed 1
+    against the 167 MHz third over 125 MHz (169.9, 163.6 and 177.1 on seeds 2
+    to 4, 175.1 in release 1.2). The longest path runs from the FIFO's
+    synchronized read pointer through the full compare into the MAC's FIFO
+    word, logic that release 1.3 does not change, and the receive clocks of
+    the full device reach 159.1 MHz or more in run 35.
+28. Planted faults that the nearest check misses: a CFLAG check that reads the
+    busy bit in place of CFLAG passes `cflag_short_move`, because both bits
+    read 0 on a cell that does not move, and only `bringup` catches it. A
+    transmit handshake without `!test_last` in `test_next` is masked by the
+    source's own state in a side-by-side simulation against release 1.2, which
+    is not committed because it needs the release 1.2 RTL beside the new.
