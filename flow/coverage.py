@@ -122,7 +122,11 @@ def main():
             continue
         text = re.sub(r"/\*.*?\*/", "", path.read_text(errors="replace"), flags=re.S)
         text = re.sub(r"//.*", "", text)
-        if re.search(r"\b(always\w*|initial|final|function|task)\b", text):
+        # Verilator inlines the functions of a package into their callers and places no
+        # line point in them, so a package with no process of its own has nothing to measure.
+        package_only = re.search(r"^\s*package\b", text, flags=re.M) \
+            and not re.search(r"\b(always\w*|initial|final)\b", text)
+        if re.search(r"\b(always\w*|initial|final|function|task)\b", text) and not package_only:
             absent.append(relative)
         else:
             empty.append(relative)

@@ -520,15 +520,16 @@ known weakness, with its reason.
     asserting that the last port was served last. Small cases other than
     `r8_worst_latency` are untagged and pair only frames that leave as they
     came in.
-21. The port test mode costs about 360 LUT4 + 2 x CCU2C a port (147 in the
-    receive port, 217 in the transmit port) against the plan's 300, and the
-    register unit grows by 815, about 480 of them the stepper, so the logic
-    outside the pipe strips grows by 4,128 against the plan's 2,500. The
-    register unit (2,339) was already above the requirement table's 1,500.
-    The fixes of faults F1, F3 and F4 grow each arbiter by 136 (165.1 MHz out
-    of context against 217.4 before, target 117) and each port buffer by 29.
-    The image takes 51,830 TRELLIS_COMB after packing, below the 52,000 LUT
-    estimate of the requirements but 62 % of the device.
+21. The port test mode costs about 360 LUT4 + 2 x CCU2C a port against the
+    plan's 300 (863 and 691 in the receive and transmit port of release 1.3,
+    857 and 696 in release 1.2), and the register unit (2,331) stays above the
+    requirement table's 1,500. Release 1.3 was planned to shrink the stepper,
+    but the register unit loses only 8 against release 1.2: the hold-off flops
+    and the load toggle of the test length take most of what the direction
+    logic gave back. Each port buffer loses 12 to the counting fix, and the
+    whole image 72 (`make sizes` of run 36 against run 34). The image takes
+    about 51,700 TRELLIS_COMB after packing (51,717 in run 35), below the
+    52,000 LUT estimate of the requirements but 62 % of the device.
 22. The transmit clock is back above a tenth over 125 MHz: the test source
     left the path from the TX FIFO to the ODDRX1F, and run 35 reached 147.5 to
     156.9 MHz on seeds 1 to 4 (129.5 to 144.2 in run 34). tx_port reaches
