@@ -61,7 +61,11 @@ second tag it took 24 min 42 s at commit 1c60b2a, and since commit db2a101
 `.ci/run` runs `make -j2 ci`, with synthesis beside the simulation stages,
 which passed all 18 stages at commit 90953fa in 17 min 38 s on an idle machine.
 With the stages of release 1.2 (the register header's self-test is the 19th)
-it passed all 19 at commit 1be743f in 16 min 55 s beside a release run. It installs pytest from apt where the system Python refuses pip (checked at
+it passed all 19 at commit 1be743f in 16 min 55 s beside a release run, and
+at commit fb0434e (release 1.3) in 25 min 13 s beside the release run 36, two
+builds of planted top-level faults and six out-of-context runs. The stages
+of release 1.3 add the stepper tests under both lag settings and the new
+planted faults, so CI on an idle machine has not been timed at release 1.3. It installs pytest from apt where the system Python refuses pip (checked at
 commit f594755 with the distribution's Python and an empty HOME).
 
 ## Status
@@ -93,8 +97,8 @@ integration commits, met every clock and every check of the verdict on seeds
 1 to 4 (pipe_clk 100.6 to 107.9 MHz, tx_clk 147.5 to 156.9 MHz, clk25 95.3 to
 99.5 MHz). The release run from a clean checkout of commit 3017efd is run 36,
 which had not finished at this commit. `.ci/run` of commit 3017efd failed its
-register-header stage on the PRBS seed constant in the package, which commit
-fb0434e fixes.
+register-header stage on the PRBS seed constant in the package, and passed all
+19 stages at commit fb0434e, which fixes it.
 
 | Finding | Test and what it showed on release 1.2 | Fix |
 |---|---|---|
