@@ -92,13 +92,22 @@ full drop are tested against the model, the test source is off the transmit
 clock's critical path, and the PRBS-31 step lives once in `csid_pkg`. Pins,
 constraints, clocks, the strips floorplan and the seeds are unchanged.
 
-Run 35, a trial of `make -j4 full` on the working tree before the last
-integration commits, met every clock and every check of the verdict on seeds
-1 to 4 (pipe_clk 100.6 to 107.9 MHz, tx_clk 147.5 to 156.9 MHz, clk25 95.3 to
-99.5 MHz). The release run from a clean checkout of commit 3017efd is run 36,
-which had not finished at this commit. `.ci/run` of commit 3017efd failed its
-register-header stage on the PRBS seed constant in the package, and passed all
-19 stages at commit fb0434e, which fixes it.
+`make -j6 -k release` from a clean clone of commit 3017efd (run 36) met every
+clock and every check of the verdict on seeds 1 to 4 (pipe_clk 102.1 to
+110.6 MHz, tx_clk 155.9 to 158.0 MHz against 129.5 to 144.2 in release 1.2
+and the bar of 137.5, rx_clk 162.9 MHz or more, clk25 93.7 to 100.5 MHz),
+passed all 41 `sim-full` runs and the smoke test of the synthesized netlist.
+Its coverage stage failed on the package's PRBS function, which Verilator
+gives no line point. Commit 621d6d6 fixes the script, which then gives 97.6 %
+on the run's data. `.ci/run` of commit 3017efd failed its register-header
+stage on the same function, and passed all 19 stages at commit fb0434e,
+which fixes it. Release 1.3 is the commit that records run 36. Its RTL, model
+and cases are those of 3017efd, and after it only the two scripts, a
+testbench refactoring and documents changed. The trial run 35 on the working
+tree had met every check as well. Sizes against release 1.2 (`runs/36`,
+LUT4 + 2 x CCU2C by instance): receive port +6, transmit port -5, register
+unit -8, each port buffer -12, whole image -72 (45,317). tx_port reaches
+194.0 MHz out of context against 167.
 
 | Finding | Test and what it showed on release 1.2 | Fix |
 |---|---|---|
@@ -238,65 +247,66 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 
 | Item | Target | Result | Source |
 |---|---|---|---|
-| Whole image at full size | every unit, real I/O | 51,830 TRELLIS_COMB, 39,575 FF, 119 DP16KD, 40 DELAYF, 11 global clocks, 2 PLLs, 115 I/O | commit 6f746f9, run 34 |
-| Receive delay per port and port test mode | built, calibrated on a card by the CPU, closed on the same pins, clocks and seeds | built; calibration shown in the top-level testbench on a front and a host port at +1 and -1 ns and on all eight ports in `bringup`; every clock met | commit 6f746f9, run 34 |
-| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | 0 of 58,910 pipe cells outside on seeds 1, 2, 3, 4, every clock and check met | commit 6f746f9, run 34 |
-| pipe_clk | 87.5 MHz | 109.0, 109.5, 102.2, 107.3 MHz on seeds 1, 2, 3, 4 | commit 6f746f9, run 34 |
-| tx_clk | 125 MHz | 137.6, 144.2, 134.4, 129.5 MHz | commit 6f746f9, run 34 |
-| rx clocks 0 to 7 | 125 MHz | 160.7 MHz or more on every seed | commit 6f746f9, run 34 |
-| clk25 | 25 MHz | 64.6 to 70.2 MHz | commit 6f746f9, run 34 |
-| Every global net routed | 11 of 11 | 11 of 11 on every seed | commit 6f746f9, run 34 |
-| Hold | met | no violation reported by nextpnr; worst estimate +0.090 ns | commit 6f746f9, run 34 |
-| Gray-bus routed delay | under one destination period | 40 buses on every seed, longest 2.19 ns of 8 ns | commit 6f746f9, run 34 |
-| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | 1,688 crossings on every seed in 22 classes, each within its LUT allowance and bound (per class below) | commit 6f746f9, run 34 |
-| Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met every clock and check, all packed | commit 6f746f9, run 34 |
+| Whole image at full size | every unit, real I/O | 51,754 TRELLIS_COMB, 39,584 FF, 119 DP16KD, 40 DELAYF, 11 global clocks, 2 PLLs, 115 I/O | commit 3017efd, run 36 |
+| Receive delay per port and port test mode | built, calibrated on a card by the CPU, closed on the same pins, clocks and seeds | built; the delay only climbs and follows the vendor model of DELAYF with and without the direction latch's lag; calibration of clipped eyes shown in the top-level testbench at +1 and -1 ns and at RXC insertions of 0.2 and 3.4 ns, judged against the models' eye centre, and on all eight ports in `bringup` with the CFLAG check; every clock met | commit 3017efd, run 36 |
+| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | 0 of 58,815 pipe cells outside on seeds 1, 2, 3, 4, every clock and check met | commit 3017efd, run 36 |
+| pipe_clk | 87.5 MHz | 103.4, 106.2, 110.6, 102.1 MHz on seeds 1, 2, 3, 4 | commit 3017efd, run 36 |
+| tx_clk | 125 MHz | 156.7, 155.9, 158.0, 157.1 MHz (bar of release 1.3: 137.5) | commit 3017efd, run 36 |
+| rx clocks 0 to 7 | 125 MHz | 162.9 MHz or more on every seed | commit 3017efd, run 36 |
+| clk25 | 25 MHz | 93.7 to 100.5 MHz | commit 3017efd, run 36 |
+| Every global net routed | 11 of 11 | 11 of 11 on every seed | commit 3017efd, run 36 |
+| Hold | met | no violation reported by nextpnr; worst estimate +0.273 ns | commit 3017efd, run 36 |
+| Gray-bus routed delay | under one destination period | 50 buses on every seed, longest 2.07 ns of 8 ns | commit 3017efd, run 36 |
+| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | 1,656 crossings on every seed in 23 classes, each within its LUT allowance and bound (per class below); 94 buses through two-flop synchronizers, 50 Gray and 44 listed | commit 3017efd, run 36 |
+| Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met every clock and check, all packed | commit 3017efd, run 36 |
 | Other seeds of the release flow | | seeds 31 to 40 met every clock and check | commit 13d1f73, run 24 (not rerun since) |
 | Port-only floorplan (`FLOORPLAN=ports`) | every clock | seeds 1 to 3 met every check; seed 4 missed tx_clk, 124.58 MHz | commit 67cdadd, run 24 (not rerun since) |
-| Full-length runs with the model's traffic, no loss | no loss, latency under 20 us | 24,000 minimum, 2 x 3,200 mixed and 1,200 maximum frames (15 % of them doubly tagged 1,522-byte frames), no loss; worst 1,518-byte latency 19.493 us (untagged, largest SRH deleted), doubly tagged maximum frames at most 17.676 us; `worst_latency` 19.520 to 19.523 us on seeds 105 to 108 against the budget of 19.614 us | commit 6f746f9, run 34 |
-| Calibration at full scale | the chosen tap within a few taps of the eye centre, tap 56 failing at +/-1 ns | tap 22 (centre 22.5) at +1 ns, tap 96 (centre 95.5) at -1 ns, 1,000 of 1,000 good; `bringup` all eight ports | commit 6f746f9 and commit d5020a8 (`bringup`), run 34 |
-| `make release` from a clean checkout | passes | every check but `bringup`, which hit the runner's 30-minute wall limit; `bringup` passed from a clean clone of d5020a8 with a two-hour limit | commit 6f746f9, run 34 |
-| Top-level testbench, short set | pass | 63 passed, 0 failed | commit 1be743f, `.ci/run` |
-| Pipe testbench, with the receive-stage and arbiter testbenches | pass | 72 passed, 0 failed | commit 1be743f, `.ci/run` |
-| Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit 1be743f, `.ci/run` |
-| MAC, register, stepper, bridge and statistics testbenches | pass | 24 of 24, 29 of 29 | commit 1be743f, `.ci/run` |
-| Model tests | pass | 259 passed | commit 1be743f, `.ci/run` |
-| C register header | agrees with the package and the interface tables | 296 macros, self-test 15 of 15 | commit 1be743f, `.ci/run` |
-| CI time | 20 min | 16 min 55 s beside the release run (commit 1be743f, 19 of 19 stages) | `.ci/run` |
-| Line coverage, all testbenches | 90 % | 97.5 % | commit 6f746f9, run 34 |
+| Full-length runs with the model's traffic, no loss | no loss, latency under 20 us | 24,000 minimum, 2 x 3,200 mixed and 1,200 maximum frames (15 % of them doubly tagged 1,522-byte frames), no loss; worst 1,518-byte latency 19.501 us (untagged, largest SRH deleted), doubly tagged maximum frames at most 17.739 us; `worst_latency` 19.525 to 19.527 us on seeds 105 to 108 against the budget of 19.614 us | commit 3017efd, run 36 |
+| Calibration at full scale | the chosen tap within a few taps of the eye centre, tap 56 failing at +/-1 ns | `calibrate_full`: every port within a tap of the models' eye centre (16 for 15.8 at +1 ns, 0 for -0.2 at 0.2 ns, 127 for 127.8 at 3.4 ns, 96 for 95.8 at -1 ns), 1,000 of 1,000 good, a bad port left disabled; `bringup` all eight ports | commit 3017efd, run 36 |
+| `make release` from a clean checkout | passes | every check but coverage, whose script failed on the package's PRBS function; fixed in commit 621d6d6, 97.6 % on the run's data | commit 3017efd, run 36 |
+| Top-level testbench, short set | pass | 66 passed, 0 failed | commit fb0434e, `.ci/run` |
+| Pipe testbench, with the receive-stage and arbiter testbenches | pass | 82 passed, 0 failed | commit fb0434e, `.ci/run` |
+| Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit fb0434e, `.ci/run` |
+| MAC, register, stepper, bridge and statistics testbenches | pass | 27 of 27, 44 of 44 (stepper tests under both lag settings) | commit fb0434e, `.ci/run` |
+| Model tests | pass | 315 passed | commit fb0434e, `.ci/run` |
+| C register header | agrees with the package and the interface tables | 296 macros, self-test 15 of 15 | commit fb0434e, `.ci/run` |
+| CI time | 20 min | 25 min 13 s beside the release run, two top-level fault builds and six out-of-context runs (commit fb0434e, 19 of 19 stages); not timed on an idle machine at release 1.3 | `.ci/run` |
+| Line coverage, all testbenches | 90 % | 97.6 % | commit 3017efd, run 36, script of commit 621d6d6 |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` (not rerun since) |
-| Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit 1be743f, `.ci/run` |
-| Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 6f746f9, run 34 |
-| Planted faults | every fault caught | M02 to M12 caught, M01 equivalent; T01 to T06 and T08 to T19 caught by the top-level scenarios, T07 equivalent | M rows at commit 1be743f, `.ci/run`; T rows at commit 1be743f, run 34 |
+| Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit fb0434e, `.ci/run` |
+| Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 3017efd, run 36 |
+| Planted faults | every fault caught | M02 to M15 caught, M01 equivalent; T15 to T17 and T20 caught by the top-level scenarios; T01 to T14, T18, T19 caught at release 1.2 and not rerun, T07 equivalent | M rows at commit fb0434e, `.ci/run`; T15 to T17 and T20 at commit 45ab0ae, run 36; the other T rows at commit 1be743f, run 34 |
 
-Clock crossings per class on seeds 1 to 4 of run 34 (commit 6f746f9, the RTL
-of release 1.2), longest routed delay in ns against the bound of the crossing
+Clock crossings per class on seeds 1 to 4 of run 36 (commit 3017efd, the RTL
+of release 1.3), longest routed delay in ns against the bound of the crossing
 table in `doc/clocks.rst`. The TX FIFO block RAMs cross inside the RAM, on no
 routed net.
 
 | From | To | Method | Count | LUTs | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Bound |
 |---|---|---|---|---|---|---|---|---|---|
-| rx[i] | pipe | two flops | 112 | 0 | 3.52 | 1.20 | 1.04 | 1.24 | 8.0 |
-| pipe | rx[i] | two flops | 56 | 0 | 3.10 | 1.25 | 1.24 | 1.39 | 8.0 |
-| pipe | tx | two flops | 160 | 0 | 1.46 | 1.39 | 1.65 | 1.17 | 8.0 |
-| tx | pipe | two flops | 96 | 0 | 1.74 | 1.27 | 1.68 | 1.19 | 8.0 |
-| reg | rx[i] | two flops | 112 | 0 | 3.91 | 4.47 | 4.26 | 4.37 | 8.0 |
-| reg | tx | two flops | 16 | 0 | 3.44 | 3.35 | 3.18 | 3.30 | 8.0 |
-| reg | pipe | two flops | 2 | 0 | 0.56 | 0.54 | 0.53 | 0.72 | 11.4 |
-| pipe | reg | two flops | 15 | 0 | 4.31 | 3.90 | 4.24 | 3.48 | 11.4 |
-| tx | reg | two flops | 9 | 0 | 3.02 | 3.04 | 3.03 | 3.08 | 8.0 |
-| DELAYF | reg | two flops | 8 | 0 | 4.22 | 4.36 | 4.43 | 4.45 | 40.0 |
-| pins | reg | two flops | 8 | 1 | 4.66 | 4.58 | 4.50 | 5.03 | 40.0 |
-| reg | pipe | held data | 50 | 2 | 1.69 | 2.17 | 1.76 | 1.68 | 22.2 |
-| reg | tx | held data | 216 | 1 | 3.69 | 3.67 | 3.63 | 3.75 | 15.3 |
-| pipe | reg | held data | 33 | 0 | 1.26 | 1.34 | 1.20 | 1.20 | 79.3 |
+| rx[i] | pipe | two flops | 112 | 0 | 1.30 | 1.26 | 1.43 | 1.77 | 8.0 |
+| pipe | rx[i] | two flops | 56 | 0 | 1.36 | 1.32 | 1.68 | 1.30 | 8.0 |
+| pipe | tx | two flops | 160 | 0 | 1.18 | 1.27 | 1.24 | 1.44 | 8.0 |
+| tx | pipe | two flops | 96 | 0 | 1.26 | 1.17 | 1.25 | 1.29 | 8.0 |
+| reg | rx[i] | two flops | 32 | 0 | 4.44 | 3.75 | 3.90 | 3.53 | 8.0 |
+| reg | tx | two flops | 16 | 0 | 3.77 | 3.20 | 3.20 | 3.41 | 8.0 |
+| reg | pipe | two flops | 2 | 0 | 0.62 | 0.52 | 0.51 | 0.84 | 11.4 |
+| pipe | reg | two flops | 15 | 0 | 3.95 | 4.71 | 4.38 | 4.04 | 11.4 |
+| tx | reg | two flops | 9 | 0 | 3.04 | 3.00 | 3.08 | 3.23 | 8.0 |
+| DELAYF | reg | two flops | 8 | 0 | 4.26 | 4.41 | 4.22 | 4.24 | 40.0 |
+| pins | reg | two flops | 8 | 1 | 4.87 | 5.06 | 4.87 | 4.80 | 40.0 |
+| reg | pipe | held data | 50 | 2 | 1.85 | 1.89 | 1.77 | 2.38 | 22.2 |
+| reg | tx | held data | 216 | 1 | 4.02 | 3.75 | 3.83 | 3.75 | 15.3 |
+| reg | rx[i] | held data | 88 | 0 | 3.68 | 3.48 | 3.75 | 3.66 | 15.3 |
+| pipe | reg | held data | 33 | 0 | 1.29 | 1.37 | 1.68 | 1.25 | 79.3 |
 | rx[i] | pipe | RAM read | 576 | 0 | 0.12 | 0.12 | 0.12 | 0.12 | 11.4 |
 | pipe | tx | RAM read | 16 | 0 | 0.00 | 0.00 | 0.00 | 0.00 | 8.0 |
-| pins | reg | interface budget | 1 | 0 | 3.16 | 2.97 | 3.18 | 3.10 | 9.0 |
-| reg | pipe | asynchronous reset | 24 | 1 | 1.34 | 1.41 | 1.19 | 1.16 | 11.4 |
-| reg | tx | asynchronous reset | 2 | 0 | 0.66 | 1.17 | 0.46 | 0.98 | 8.0 |
-| pipe | rx[i] | asynchronous reset | 48 | 1 | 6.73 | 6.75 | 6.70 | 6.87 | 8.0 |
-| PLL LOCK | reg | asynchronous reset | 8 | 1 | 6.90 | 5.85 | 6.73 | 5.42 | 40.0 |
-| reg | DELAYF | delay control | 120 | 0 | 5.22 | 5.37 | 5.52 | 5.67 | 20.0 |
+| pins | reg | interface budget | 1 | 0 | 3.14 | 2.92 | 3.37 | 3.33 | 9.0 |
+| reg | pipe | asynchronous reset | 24 | 1 | 1.33 | 1.09 | 1.21 | 1.12 | 11.4 |
+| reg | tx | asynchronous reset | 2 | 0 | 1.47 | 0.97 | 1.20 | 0.71 | 8.0 |
+| pipe | rx[i] | asynchronous reset | 48 | 1 | 6.15 | 7.10 | 6.63 | 5.72 | 8.0 |
+| PLL LOCK | reg | asynchronous reset | 8 | 1 | 6.18 | 5.38 | 6.05 | 6.93 | 40.0 |
+| reg | DELAYF | delay control | 80 | 0 | 4.55 | 4.51 | 4.50 | 4.58 | 20.0 |
 
 Out-of-context figures of each unit, seed 1, from `make ooc` at commit
 acc6199, or at the commit named for the units that later releases changed
@@ -305,29 +315,31 @@ two-clock unit at the one target):
 
 | Unit | Clock target | Fmax |
 |---|---|---|
-| rx_port | 167 MHz | rx_clk 175.1, pipe_clk 265.4 MHz (commit 6f746f9, run 34) |
-| tx_port | 167 MHz | tx_clk 178.4, pipe_clk 232.0 MHz (commit 6f746f9, run 34) |
-| port_buffer | 117 MHz | 150.4 MHz (commit 6f746f9, run 34) |
-| pipe_arbiter | 117 MHz | 165.1 MHz (commit 6f746f9, run 34) |
+| rx_port | 167 MHz | rx_clk 163.1 (missed, known issue 27), pipe_clk 249.5 MHz (commit 3017efd, run 36) |
+| tx_port | 167 MHz | tx_clk 194.0, pipe_clk 210.1 MHz (commit 3017efd, run 36) |
+| port_buffer | 117 MHz | 153.4 MHz (commit 3017efd, run 36) |
+| pipe_arbiter | 117 MHz | 165.1 MHz (commit 3017efd, run 36) |
 | pipe_egress | 117 MHz | 142.8 MHz |
 | header_walker | 117 MHz | 176.8 MHz (commit 8042d24) |
 | deletion_shifter | 117 MHz | 191.0 MHz |
 | locator_match | 117 MHz | 149.2 MHz (heap placer; the static placer does not converge on it) |
 | csid_engine | 117 MHz | 147.3 MHz (commit 06c342e) |
 | header_patch | 117 MHz | 126.9 MHz (commit 06c342e) |
-| statistics | 117 MHz | 134.4 MHz (commit 6f746f9, run 34) |
-| reg_unit | 117 MHz | pipe_clk 325.6 MHz; its 25 MHz clock reaches 69.4 MHz against 33 MHz (commit 6f746f9, run 34) |
+| statistics | 117 MHz | 134.4 MHz (commit 3017efd, run 36) |
+| reg_unit | 117 MHz | pipe_clk 349.3 MHz; its 25 MHz clock reaches 96.1 MHz against 33 MHz (commit 3017efd, run 36) |
 
 ## Known issues
 
 Each entry is a missed target, a failing or missing test, an unbuilt part or a
 known weakness, with its reason.
 
-1. `make -j6 release` from a clean checkout of commit 6f746f9 (run 34) passed
-   every check but `bringup`, which the runner's 30-minute wall limit stopped;
-   with the limit raised (commit d5020a8) `bringup` passed from a clean clone
-   of it, and the verdicts of the four seeds were taken with the verdict
-   rule's commands after the release target had stopped. It passed as one run
+1. `make -j6 -k release` from a clean checkout of commit 3017efd (run 36)
+   passed every stage in 116 minutes but coverage, whose script took the
+   package's PRBS function for an untested file; with the script of commit
+   621d6d6 the same data gives 97.6 %, but the release target has not yet
+   passed as one run at release 1.3. At release 1.2 (commit 6f746f9, run 34)
+   `bringup` hit the runner's 30-minute wall limit, which commit d5020a8
+   raised. The release target passed as one run
    from a clean checkout of commit
    cbd7da6 (run 32, 110 minutes), of commit 6fc0c98 (run 31, 105 minutes,
    beside the full-size run 30 of the same netlist), and for release 1.0 of
@@ -514,7 +526,8 @@ known weakness, with its reason.
     (commit f9868c3).
 20. The full-length runs carry the model's traffic but no receive errors,
     pulled clocks or resets, which stay with the short scenarios. The
-    directed worst case (`worst_latency`) measured 19.52 us against the
+    directed worst case (`worst_latency`) measured 19.52 us (19.525 to 19.527
+    us in run 36) against the
     19.47 us that the latency budget gave. The derivation missed two cycles of
     descriptor delay and ten of the token wait and is corrected to 19.61 us
     (`doc/latency.rst`). The 20 us target is unchanged. Since release 1.2 the
