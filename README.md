@@ -548,10 +548,11 @@ known weakness, with its reason.
     about 51,700 TRELLIS_COMB after packing (51,717 in run 35), below the
     52,000 LUT estimate of the requirements but 62 % of the device.
 22. The transmit clock is back above a tenth over 125 MHz: the test source
-    left the path from the TX FIFO to the ODDRX1F, and run 35 reached 147.5 to
-    156.9 MHz on seeds 1 to 4 (129.5 to 144.2 in run 34). tx_port reaches
-    194.0 MHz out of context (seed 1). The pipe-to-rx reset crossings reach
-    5.37 to 6.45 ns of their 8.0 ns bound in run 35 (6.87 in run 34).
+    left the path from the TX FIFO to the ODDRX1F, and run 36 reached 155.9 to
+    158.0 MHz on seeds 1 to 4 (129.5 to 144.2 in run 34, 147.5 to 156.9 in
+    the trial run 35). tx_port reaches 194.0 MHz out of context (seed 1). The
+    pipe-to-rx reset crossings still reach 7.10 ns of their 8.0 ns bound on
+    seed 2 of run 36 (6.87 in run 34), the tightest crossing class.
 23. The test-frame checker sees the test bit only at an SFD, so a bit cleared
     and set again with no frame in between does not restart the sequence
     check (`doc/interface.rst`). The test length reaches the receive side as
@@ -564,8 +565,8 @@ known weakness, with its reason.
     because the production build carries no golden image, so the golden half
     of the field update is left to the watchdog scenarios. It runs the whole
     calibration on all eight ports with 4 frames a tap and 64 to confirm, not
-    the 32 and 1,000 of the procedure, and took 1,389 s of wall time beside
-    other runs; `calibrate_full` (all eight ports at full scale) took 2,958 s.
+    the 32 and 1,000 of the procedure, and took 1,305 s of wall time in run
+    36; `calibrate_full` (all eight ports at full scale) took 3,119 s.
 25. The PRBS-31 step function lives once, in `csid_pkg`, since release 1.3.
     The register header script skips package constants that a package
     function computes, such as the PRBS seed state.
