@@ -65,7 +65,8 @@ it passed all 19 at commit 1be743f in 16 min 55 s beside a release run, and
 at commit fb0434e (release 1.3) in 25 min 13 s beside the release run 36, two
 builds of planted top-level faults and six out-of-context runs. The stages
 of release 1.3 add the stepper tests under both lag settings and the new
-planted faults, so CI on an idle machine has not been timed at release 1.3. It installs pytest from apt where the system Python refuses pip (checked at
+planted faults, and on an idle machine `.ci/run` of commit 2c70ae0 passed
+all 19 stages in 24 min 29 s, over the aim of twenty minutes (known issue 29). It installs pytest from apt where the system Python refuses pip (checked at
 commit f594755 with the distribution's Python and an empty HOME).
 
 ## Status
@@ -270,7 +271,7 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 | MAC, register, stepper, bridge and statistics testbenches | pass | 27 of 27, 44 of 44 (stepper tests under both lag settings) | commit fb0434e, `.ci/run` |
 | Model tests | pass | 315 passed | commit fb0434e, `.ci/run` |
 | C register header | agrees with the package and the interface tables | 296 macros, self-test 15 of 15 | commit fb0434e, `.ci/run` |
-| CI time | 20 min | 25 min 13 s beside the release run, two top-level fault builds and six out-of-context runs (commit fb0434e, 19 of 19 stages); not timed on an idle machine at release 1.3 | `.ci/run` |
+| CI time | 20 min | missed: 24 min 29 s on an idle machine (commit 2c70ae0, 19 of 19 stages), 25 min 13 s beside the release run (commit fb0434e) | `.ci/run` |
 | Line coverage, all testbenches | 90 % | 97.6 % | commit 3017efd, run 36, script of commit 621d6d6 |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` (not rerun since) |
 | Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit fb0434e, `.ci/run` |
@@ -586,3 +587,9 @@ known weakness, with its reason.
     transmit handshake without `!test_last` in `test_next` is masked by the
     source's own state in a side-by-side simulation against release 1.2, which
     is not committed because it needs the release 1.2 RTL beside the new.
+29. `.ci/run` takes 24 min 29 s on an idle machine at release 1.3 (commit
+    2c70ae0) against the aim of twenty minutes (16 min 55 s at release 1.2).
+    The growth is in the stepper bench, which runs every test under both lag
+    settings, its two planted faults (about 4 minutes each), and the new
+    pipe and top-level runs of the port buffer paths and calibration. The
+    stages have not yet been rebalanced.
