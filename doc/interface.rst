@@ -163,10 +163,11 @@ REG_ID               0x000       R      ID_VALUE 0xC51D0008                     
 REG_VERSION          0x004       R      31 golden image, 15:0 build number (2 in     build
                                         release 1.2)
 REG_SCRATCH          0x008       RW     any value                                    0
-REG_STATUS           0x00C       R      23:16 rx_lost, 15:8 rx in reset, 7           \-
-                                        statistics in reset, 6 tx in reset, 5:4
-                                        pipe B, A in reset, 3:2 table_ready B, A,
-                                        1 pipe PLL lock, 0 tx PLL lock
+REG_STATUS           0x00C       R      25:24 counter sweep B, A, 23:16 rx_lost,     \-
+                                        15:8 rx in reset, 7 statistics in reset,
+                                        6 tx in reset, 5:4 pipe B, A in reset, 3:2
+                                        table_ready B, A, 1 pipe PLL lock, 0 tx
+                                        PLL lock
 REG_ERROR            0x010       W1C    2 refused, 1 unmapped, 0 time-out            0
 REG_SOFT_RESET       0x014       RW     15:8 rx[7:0], 3 statistics, 2 tx, 1 pipe B,  0
                                         0 pipe A
@@ -334,6 +335,16 @@ PIPE_FMT_CMD          0x02C        RW     31 write, 11:0 entry. A write command
 PIPE_ECC_STATUS       0x030        R/W1C  11:0 last corrected or uncorrectable
                                           entry, 16 corrected seen, 17
                                           uncorrectable seen
+PIPE_CNT_COMMAND      0x040        RW     Write: 11:0 entry, 17:16 operation
+                                          (0 read, 1 read and clear, 2 clear
+                                          all, 3 ignored). Read: entry and
+                                          operation of the last command
+                                          performed, 31 sweep in progress
+PIPE_CNT_PACKETS      0x044        R      31:0 packet count of the last
+                                          snapshot
+PIPE_CNT_BYTES        0x048        R      31:0 byte count of the last snapshot
+PIPE_CNT_BYTES_HIGH   0x04C        R      7:0 byte count bits 39:32 of the last
+                                          snapshot
 PIPE_BLOCK_TABLE      0x100 + 16 n RW     prefix bits 127:96 of entry n (0 to
                                           15)
 PIPE_BLOCK_TABLE + 4  0x104 + 16 n RW     prefix bits 95:64
@@ -502,6 +513,134 @@ later is counted. Until the round has written counter n, a read of it returns
 zero. The same sweep runs once after the statistics reset. Since a register
 read over SPI follows the clear write by several microseconds, the CPU always
 sees the clear complete.
+
+Counters per local SID
+----------------------
+
+Every entry of the format table is a local SID of the card, so each pipe
+keeps a packet count and a byte count for each of its 4,096 entries. They
+are the per-SID counters of RFC 8986 (SRv6 Network Programming), section
+"Counters", and map onto the image as follows.
+
+======= ======================================================================
+Counter Where it is kept
+======= ======================================================================
+CNT-1   the entry's packet and byte counts below
+CNT-2   not kept. It counts traffic steered into a policy at its headend, and
+        the card is an endpoint only
+CNT-3   pipe counter k = 4 (UNKNOWN_LOC), a local locator without a valid
+        format entry
+======= ======================================================================
+
+What counts
+~~~~~~~~~~~
+
+A frame counts in entry e of pipe p exactly when all of these hold:
+
+- its lookup in pipe p read entry e (the format-table entry of the block's
+  base plus the index, as PIPE_FMT_CMD numbers it), and the entry was valid,
+  had no uncorrectable error and matched the C-SID,
+- the engine applied the entry's flavor (NEXT-C-SID or REPLACE-C-SID), so the
+  frame counts under pipe counter k = 9 or 10,
+- the frame left the pipe with a good end. It was not dropped, not closed in
+  place, not underrun, not discarded for a transmit port that was not ready,
+  and not marked to leave with an inverted FCS (the late payload-length check
+  included).
+
+A frame that hits an entry and then takes an exception counts under its cause
+as before, whether it is dropped or forwarded untouched, and not in the entry.
+The byte count adds the frame's length as received, without FCS, as the port
+counters count it (k = 1). For a frame whose SRH is deleted (PSP) that is the
+length before the deletion. The descriptor of a frame granted before its end
+carries no length, and the egress sees the length after the deletion, so
+neither is used. The length is taken at the header patch from the frame's
+last beat and travels beside that beat through the shifter's fixed delay of 5
+cycles.
+
+When no frame that the engine rewrote ends with an inverted FCS, the packet
+counts of a pipe's entries sum to its pipe counters k = 9 and 10.
+
+Updates
+~~~~~~~
+
+The egress gives one update record (entry, bytes) with the write of a counted
+frame's last word into its TX FIFO. Records come at least 10
+pipe cycles apart. A frame without FCS has at least 60 bytes, so it takes at
+least 8 data beats, and with its descriptor beat and the idle cycle that the
+arbiter leaves between frames, a frame takes at least 10 cycles at the walker.
+The walker, match, engine, patch, shifter and egress all have a fixed latency
+and never stall, and a dropped frame writes no end, so frame ends leave the
+egress at least 10 cycles apart. Every testbench that runs a pipe asserts
+this spacing.
+
+The counter unit applies a record as a read-modify-write of the entry's
+72-bit word (32-bit packet count, 40-bit byte count) that takes at most 9
+cycles. It holds at most one record and one CPU command waiting. The counts
+wrap to zero silently.
+
+Registers
+~~~~~~~~~
+
+The counter registers PIPE_CNT_COMMAND, PIPE_CNT_PACKETS, PIPE_CNT_BYTES and
+PIPE_CNT_BYTES_HIGH are in the pipe page ("Pipe registers" above).
+
+A read or a read-and-clear loads the entry's two counts into the snapshot
+registers, and the command's write is acknowledged on the pipe bus when they
+are loaded, within 16 pipe cycles of the access reaching the pipe. A snapshot
+is therefore never torn, and since a posted write finishes within 1.3 us of
+its last bit, the CPU's next transfer always reads the new snapshot. A
+read-and-clear writes zero in place of the word it read as one
+read-modify-write. Only the card reset clears the snapshot and command
+registers.
+
+A clear-all is acknowledged at once and starts a sweep that writes zero to
+words 0 to 4,095 in increasing order, one in each cycle in which no update
+writes. Bit 31 of PIPE_CNT_COMMAND and bits 25:24 of REG_STATUS (pipe B, A)
+show the sweep. While it runs, the sweep yields the write port to an update
+of a word it has already cleared, which is applied as usual, and it drops an
+update of a word it has not reached, because it will clear that word. At the
+minimum record spacing at most 456 updates take the write port in 4,552
+cycles, so a sweep ends within 4,096 + 456 = 4,552 cycles (52.0 us). Every
+update is either cleared or kept whole.
+
+A PIPE_CNT_COMMAND write is refused (REG_ERROR bit 2) while the register unit
+sees that pipe's sweep in progress (either pipe's for a broadcast write) and
+for up to 3 register cycles after it ends. A command that still reaches a pipe
+during its sweep is acknowledged at once and does nothing. A broadcast write
+(0x4040) reaches both pipes, so a broadcast clear-all sweeps both. A broadcast
+read or read-and-clear loads each pipe's own snapshot, and reads at 0x4044 to
+0x404C return pipe A's.
+
+Resets
+~~~~~~
+
+The card reset starts a sweep with the format table's scrub, so every count
+is zero 4,096 cycles after the release, when table_ready rises. No frame can
+hit an entry before that. The sweep, its status bit, the counts and the
+snapshot follow only the card reset, as the scrubber does. A pipe soft reset
+keeps every count, lets a sweep in progress run on with its status bit set,
+and completes an update or command that has already reached the counter
+unit. A counter access made while the pipe is in reset times out like any
+pipe access, and an access in the first cycle after the reset ends is served
+normally.
+
+Wrap and polling
+~~~~~~~~~~~~~~~~
+
+The packet count of one entry grows fastest when a whole pipe of minimum
+frames hits it. Four ports of 64-byte frames (84 byte times with preamble and
+gap) give 4 x 1,488,095 = 5.95 million frames a second, so 2^32 packets take
+721.6 s. The byte count grows fastest with 1,518-byte frames (1,538 byte
+times), 4 x 81,274 = 325,098 frames a second of 1,514 counted bytes, which is
+492.2 MB/s, so 2^40 bytes take 2,234 s (37.2 minutes).
+
+A poll of one entry is one command write and three reads. At the SPI timing
+above (5 MHz, 200 ns from SPI_CS_N to SCK and 1.6 us between transfers), a
+write of 56 bits takes 11.2 + 0.2 + 1.6 = 13.0 us and a read of 64 bits
+12.8 + 0.2 + 1.6 = 14.6 us, so an entry takes 56.8 us and all 8,192 entries
+of both pipes 465 ms, about 0.47 s. The CPU reads every entry with
+read-and-clear into 64-bit counters of its own at least every 10 minutes,
+which is well inside the 721.6 s wrap and costs under 0.1 % of the SPI bus.
 
 Port test mode
 --------------
@@ -699,6 +838,30 @@ its source is busy                 the count and length that the transmit side
 Test bit change and a frame on the the change applies from the next SFD on
 same port or its paired port       receive and from the next frame start on
                                    transmit
+Counter read-and-clear and an       the update is in the snapshot or stays in
+update of the same entry, in any   the cleared word, never lost and never
+cycle                              counted twice
+Counter read and an update of the  the snapshot holds the count before or
+same entry                         after the update (order free), never a
+                                   torn value
+Clear-all under traffic            an update of a word already swept is kept,
+                                   one of a word not yet reached is dropped.
+                                   The sweep ends within 4,552 cycles
+Counter command during a sweep     refused by the register unit. A command
+                                   that reaches the pipe during the sweep is
+                                   acknowledged at once and does nothing
+Broadcast clear-all                both pipes sweep, each at its own pace
+Pipe soft reset during a sweep     the sweep runs on and its status bit
+                                   stays set until it ends. The counts are
+                                   kept
+Counter command while the pipe is  times out (REG_ERROR bit 0) and does
+in reset                           nothing. A command in the first cycle
+                                   after the reset ends is served normally
+Counter command when the pipe      the command completes inside the pipe.
+reset asserts                      The access times out, and the snapshot
+                                   and PIPE_CNT_COMMAND, which only the card
+                                   reset clears, show the command if it was
+                                   performed
 Test length write and a frame on   the frame keeps the length that the checker
 the same port                      took at its SFD, and the new length applies
                                    from a later SFD. The receive side loads
