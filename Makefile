@@ -212,12 +212,16 @@ pack: pins $(BUILD)/pack/pack.ok
 # OUT OF CONTEXT
 UNIT ?=
 FREQ ?=
+SEED ?= 1
+# Units with many block RAMs (the match, the counter unit) need PLACER=heap, because the
+# static placer does not resolve their RAM overlap.
+PLACER ?= static
 ooc:
 	@test -n "$(UNIT)" -a -n "$(FREQ)" || { echo "usage: make ooc UNIT=<module> FREQ=<MHz>"; exit 1; }
 	@mkdir -p $(BUILD)/ooc
 	yosys -q -p "read_slang $(CELLS_BB) $(RTL) --top $(UNIT); synth_ecp5 $(SYNTH_OPTIONS) -top $(UNIT) -json $(BUILD)/ooc/$(UNIT).json"
-	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/ooc/$(UNIT).json --out-of-context --placer static --freq $(FREQ) \
-	  --seed 1 --report $(BUILD)/ooc/$(UNIT)_report.json > $(BUILD)/ooc/$(UNIT)_pnr.log 2>&1
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/ooc/$(UNIT).json --out-of-context --placer $(PLACER) --freq $(FREQ) \
+	  --seed $(SEED) --report $(BUILD)/ooc/$(UNIT)_report.json > $(BUILD)/ooc/$(UNIT)_pnr.log 2>&1
 	grep "Max frequency for clock" $(BUILD)/ooc/$(UNIT)_pnr.log | tail -n +1
 
 # FULL IMAGE

@@ -51,6 +51,12 @@ an eop word with ``rx_err``, which goes out as soon as there is room. This
 cannot happen while the pipe keeps reading, because the pipe drains a word in
 11.4 ns and the MAC fills one every 64 ns.
 
+We load the MAC's FIFO word register in every cycle from the frame state and
+let the free-space compare decide only the write strobe. Outside DATA the
+register holds the owed eop word, the only word that can be written there.
+With the compare in front of all 71 word inputs, ``rx_port`` missed its
+167 MHz out-of-context target on ``rx_clk``.
+
 Receive-clock monitor
 ---------------------
 

@@ -80,11 +80,13 @@ module rgmii_rx
   logic        sfd;
   logic [7:0]  released;
   logic        can_write;
+  logic        at_limit;
 
   assign release_byte = state == DATA && rx_dv && hold_count == 3'd4;
   assign sfd          = state == PREAMBLE && rx_dv && rx_byte == 8'hD5;
   assign released     = hold[31:24];
   assign can_write    = fifo_free > 5'(fifo_write);
+  assign at_limit     = data_count == 11'(MAX_FRAME);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,7 +103,6 @@ module rgmii_rx
       first_word     <= 1'b0;
       close_pending  <= 1'b0;
       fifo_write     <= 1'b0;
-      fifo_word      <= '0;
     end else begin
       fifo_write <= 1'b0;
 
@@ -109,12 +110,8 @@ module rgmii_rx
       if (!fifo_ready) begin
         close_pending <= 1'b0;
       end else if (close_pending && can_write) begin
-        close_pending    <= 1'b0;
-        fifo_write       <= 1'b1;
-        fifo_word        <= '0;
-        fifo_word.sop    <= first_word;
-        fifo_word.eop    <= 1'b1;
-        fifo_word.rx_err <= 1'b1;
+        close_pending <= 1'b0;
+        fifo_write    <= 1'b1;
       end
 
       case (state)
@@ -160,31 +157,18 @@ module rgmii_rx
 
             if (release_byte) begin
               data_count <= data_count + 1'b1;
-              if (data_count == 11'(MAX_FRAME)) begin
+              if (at_limit) begin
                 // oversize, cut after MAX_FRAME bytes
                 state <= DISCARD;
-                if (can_write) begin
-                  fifo_write        <= 1'b1;
-                  fifo_word         <= '0;
-                  fifo_word.data    <= word;
-                  fifo_word.sop     <= first_word;
-                  fifo_word.eop     <= 1'b1;
-                  fifo_word.empty   <= 3'(8 - lanes);
-                  fifo_word.len_err <= 1'b1;
-                  fifo_word.rx_err  <= error_seen || rx_er;
-                end else begin
-                  close_pending <= 1'b1;
-                end
+                if (can_write) fifo_write    <= 1'b1;
+                else           close_pending <= 1'b1;
               end else if (lanes == 4'd8) begin
                 // complete word goes out once more data follows
                 word  <= {released, 56'd0};
                 lanes <= 4'd1;
                 if (can_write) begin
-                  fifo_write     <= 1'b1;
-                  fifo_word      <= '0;
-                  fifo_word.data <= word;
-                  fifo_word.sop  <= first_word;
-                  first_word     <= 1'b0;
+                  fifo_write <= 1'b1;
+                  first_word <= 1'b0;
                 end else begin
                   state         <= DISCARD;
                   close_pending <= 1'b1;
@@ -197,19 +181,8 @@ module rgmii_rx
           end else begin
             // end of frame, the hold-back contains the FCS
             state <= IDLE;
-            if (can_write) begin
-              fifo_write        <= 1'b1;
-              fifo_word         <= '0;
-              fifo_word.data    <= word;
-              fifo_word.sop     <= first_word;
-              fifo_word.eop     <= 1'b1;
-              fifo_word.empty   <= lanes == 4'd0 ? 3'd7 : 3'(8 - lanes);
-              fifo_word.fcs_err <= crc != CRC_RESIDUE;
-              fifo_word.len_err <= byte_count < 11'(MIN_WIRE) || lanes == 4'd0;
-              fifo_word.rx_err  <= error_seen;
-            end else begin
-              close_pending <= 1'b1;
-            end
+            if (can_write) fifo_write    <= 1'b1;
+            else           close_pending <= 1'b1;
           end
         end
 
@@ -223,6 +196,29 @@ module rgmii_rx
 
         default: state <= WAIT_IDLE;
       endcase
+    end
+  end
+
+  // FIFO WORD
+  // The word is loaded in every cycle and only fifo_write waits for the free-space
+  // compare, because that compare in front of all 71 word inputs limited rx_clk.
+  // Outside DATA the only word that can be written is the owed eop word with rx_err.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_word <= '0;
+    end else begin
+      fifo_word        <= '0;
+      fifo_word.sop    <= first_word;
+      fifo_word.eop    <= 1'b1;
+      fifo_word.rx_err <= 1'b1;
+      if (state == DATA) begin
+        fifo_word.data    <= word;
+        fifo_word.eop     <= !rx_dv || at_limit;
+        fifo_word.empty   <= lanes == 4'd0 ? 3'd7 : 3'(8 - lanes);
+        fifo_word.fcs_err <= !rx_dv && crc != CRC_RESIDUE;
+        fifo_word.len_err <= rx_dv ? at_limit : byte_count < 11'(MIN_WIRE) || lanes == 4'd0;
+        fifo_word.rx_err  <= rx_dv ? at_limit && (error_seen || rx_er) : error_seen;
+      end
     end
   end
 
