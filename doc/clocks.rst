@@ -249,7 +249,7 @@ reg                   rx[i]            port enable, test bit, paired test bit,  
 reg                   tx               test bit, test start toggle               two flops          0    8.0 ns
 reg                   pipe             bus request                               two flops          0    11.4 ns
 pipe                  reg              bus acknowledge, rx_lost, scrubber done,  two flops          0    11.4 ns
-                                       released resets for status
+                                       counter sweep, released resets for status
 tx                    reg              released reset for status, test done      two flops          0    8.0 ns
                                        toggle
 DELAYF                reg              receive delay flag (CFLAG)                two flops          0    40 ns
@@ -346,13 +346,14 @@ Synchronizer                                Bits Rule             Reason
                                                                   of its own REG_RX_DELAY.
 ``registers.sync_done``                     8    independent bits One done toggle per port, each compared only
                                                                   with its own start toggle.
-``registers.status_meta``                   12   independent bits Flags of separate sources (rx_lost of every
-                                                                  port, table_ready of each pipe and the two PHY
-                                                                  interrupt pins), which never change as one
-                                                                  value. Each is used on its own, except that a
-                                                                  broadcast table write waits for both
-                                                                  table_ready bits, and any mix of those is a
-                                                                  state that the two pipes can be in.
+``registers.status_meta``                   14   independent bits Flags of separate sources (rx_lost of every
+                                                                  port, table_ready and the counter sweep of
+                                                                  each pipe and the two PHY interrupt pins),
+                                                                  which never change as one value. Each is used
+                                                                  on its own, except that a broadcast table or
+                                                                  counter write looks at the bits of both
+                                                                  pipes, and any mix of those is a state that
+                                                                  the two pipes can be in.
 =========================================== ==== ================ ==============================================
 
 Seven of the broken copies of the self-test cover the buses:

@@ -72,6 +72,7 @@ with an SRH, REPLACE with I = 0) and the SRH stays. With PSP it sets
 ``psp_done``, ``delete_length`` = (Hdr Ext Len + 1) x 8, the new payload length
 and the Next Header write. ``length_check`` is set for every frame with an
 unknown length that reached step 6, and ``expect_length`` saturates at 2,047.
+The match's ``entry`` is copied into the result for every frame.
 
 Patch
 -----
@@ -109,6 +110,13 @@ compared with ``expect_length`` with the padding rule of the specification. On
 a mismatch the last beat gets ``err``, the cause becomes ``PAYLOAD_LENGTH`` and
 the frame is marked dropped, because it leaves with an inverted FCS. A frame
 whose last beat already carries ``err`` is not checked.
+
+With the outcome the patch gives the per-SID count record (``count_out``),
+which is valid for a rewritten frame without a length mismatch. It carries the
+result's ``entry`` and the length counted at the last beat, which is the
+received length before any deletion. The pipe delays it by the shifter's 5
+cycles, so that it reaches the egress beside the frame's last beat (see
+:doc:`pipe`).
 
 =================== =========================================================
 Outcome field       Value

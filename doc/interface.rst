@@ -557,8 +557,9 @@ neither is used. The length is taken at the header patch from the frame's
 last beat and travels beside that beat through the shifter's fixed delay of 5
 cycles.
 
-When no frame that the engine rewrote ends with an inverted FCS, the packet
-counts of a pipe's entries sum to its pipe counters k = 9 and 10.
+When no frame that the engine rewrote ends with an inverted FCS or is
+discarded for a transmit port that is not ready, the packet counts of a pipe's
+entries sum to its pipe counters k = 9 and 10.
 
 Updates
 ~~~~~~~

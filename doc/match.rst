@@ -57,6 +57,11 @@ upper half. An entry hits when it decodes without a fatal error, its valid bit
 is set and its C-SID matches. An index outside ``size`` gives ``local_hit`` with
 no ``entry_hit`` and no ECC flags.
 
+The result also carries the format-table address that the lookup read
+(``entry``). It is zero when the lookup read no entry (no local hit, an index
+outside ``size``, or a lookup that was not live). The per-SID counters of the
+pipe are kept by this address.
+
 Format table
 ------------
 

@@ -215,6 +215,23 @@ Event                   Counted when
 ``tx_error``            the ``eop`` word is written with ``err``
 ======================= ====================================================
 
+Count record
+~~~~~~~~~~~~
+
+The patch's count record (entry and received length) is delayed in the pipe by
+5 registers, the shifter's latency, and the egress registers it with the beat
+it came with. The egress passes it to the counter unit as ``update`` exactly
+when the beat is the last data beat of an open frame and is written without
+``err``, which is the condition of ``tx_frame``. A frame whose last word is
+lost to a transmit port that is not ready is therefore never counted.
+
+The record meets the shifter's last beat only because every span is a whole
+number of words. The shifter moves a frame's ``eop`` one beat earlier when
+the lanes of the last input beat do not exceed the span's lane shift, and an
+SRH is always (Hdr Ext Len + 1) x 8 bytes long, so that shift is zero. A
+simulation assertion in the egress reports a record that does not arrive with
+the last beat of an open frame.
+
 Start token
 ~~~~~~~~~~~
 
@@ -240,6 +257,143 @@ first word. A token that is still pending at the ``eop`` goes with it.
 
 For the largest deletion (a 1,456-byte SRH behind 54 bytes) the margin moves
 the token 4 cycles later, which adds 46 ns to that frame's latency.
+
+Counter unit
+------------
+
+Each pipe keeps a packet count and a byte count for every format-table entry
+in a RAM of 4,096 words of 72 bits (``counter_memory``). A word holds the byte
+count in bits 71:32 and the packet count in bits 31:0. The RAM has one write
+port and one read port, and yosys maps it to 16 DP16KD. Its contents and
+everything that leads to a write follow the card reset only. The pipe reset
+clears the bus side of the unit.
+
+================ ====== ======================================================
+Port             Dir    Use
+================ ====== ======================================================
+``clk``          in     pipe clock
+``rst_n``        in     pipe reset, bus input stage and ack
+``card_rst_n``   in     card reset, RAM pipeline, sweep, snapshot and command
+                        register
+``update``       in     ``count_record_t`` from the egress, at least 10 cycles
+                        apart
+``bus_*``        in/out pipe register bus
+``sweep_active`` out    a sweep is in progress, to ``REG_STATUS`` bits 25:24
+================ ====== ======================================================
+
+Read-modify-write
+~~~~~~~~~~~~~~~~~
+
+An update or a CPU command waits in a hold register of its own (one each) and
+is issued from there into a four-stage pipeline.
+
+===== ======================================================================
+Stage Work
+===== ======================================================================
+1     entry registered, RAM read address
+2     RAM output
+3     word registered in the fabric, snapshot loaded for a command
+4     sum registered (packets + 1, bytes + length) or zero for a clear,
+      written at the end of the stage
+===== ======================================================================
+
+The word is registered between the RAM and the adders, and the sum between
+the adders and the RAM, so neither the block-RAM output delay nor the 40-bit
+carry chain shares a cycle with the other. An update that finds its entry
+free enters the hold in the cycle it arrives, stage 1 two cycles later, and is
+written at the end of stage 4, 5 cycles after it arrived.
+
+An operation is held while an operation on the same entry is in stage 1, 2
+or 3. An operation that enters stage 1 while the other is in stage 4 reads the
+RAM in the cycle after the write, so it sees the new word. The RAM therefore
+never reads and writes one address in the same cycle and carries
+``no_rw_check``, which keeps yosys from adding a bypass. Updates go before
+commands. Since updates are at least 10 cycles apart and an update stays
+in the pipeline for 4 cycles, an update waits at most 3 cycles (behind a
+command of the same entry) and is written at most 8 cycles after it reaches
+the unit, inside the 9 that the specification allows.
+
+A plain read goes through the pipeline but writes nothing. A read-and-clear
+writes zero in stage 4. An update of the same entry that reaches the unit in
+any cycle is therefore either in the word that the snapshot took or in the
+word after the clear.
+
+Commands and snapshot
+~~~~~~~~~~~~~~~~~~~~~
+
+===================== ====== =================================================
+Register              Offset Content
+===================== ====== =================================================
+PIPE_CNT_COMMAND      0x040  write: bits 11:0 entry, bits 17:16 operation.
+                             Read: entry and operation of the last command
+                             performed, bit 31 sweep in progress
+PIPE_CNT_PACKETS      0x044  packet count of the snapshot
+PIPE_CNT_BYTES        0x048  byte count bits 31:0 of the snapshot
+PIPE_CNT_BYTES_HIGH   0x04C  bits 7:0, byte count bits 39:32 of the snapshot
+===================== ====== =================================================
+
+A read (operation 0) or read-and-clear (1) is acknowledged in the cycle after
+stage 3 has loaded the snapshot and the command register. The ack comes 5
+cycles after ``bus_req``, or up to 9 when an update of the same entry is
+issued just ahead of the command. A clear-all (2), a reserved operation (3) and
+any command while a sweep runs are acknowledged one cycle after ``bus_req``,
+like every other access of the unit. The reserved operation and a command
+during a sweep change nothing, and the command register keeps the last
+command performed.
+Writes to the three snapshot registers are acknowledged and ignored.
+
+The ack that a command owes is kept on the pipe reset. A command already in
+its hold when the pipe reset asserts is still performed, but its ack is
+dropped, so it can never answer a later access.
+
+Sweep
+~~~~~
+
+The sweep writes zero to words 0 to 4,095 in that order, one in each cycle in
+which stage 4 does not write. It starts at the release of the card reset and
+at a clear-all, and ``sweep_active`` is set from the reset or from the
+clear-all's ack until the last word is written.
+
+- An update issued while the sweep runs is applied when its entry is below the
+  sweep's next word, which has been cleared already, and dropped otherwise,
+  because the sweep will clear that word.
+- A clear-all cancels the writes of the operations in stages 1 to 3 and stops
+  the issue in its own cycle. Those writes would otherwise land behind the
+  sweep and bring back counts it had cleared. The write in stage 4 completes
+  before the sweep's first word.
+- Every applied update takes one write cycle from the sweep, and nothing else
+  delays it, so a sweep under traffic at the minimum spacing meets the bound
+  of the interface (see "Counters per local SID" in :doc:`interface`).
+
+The card reset's sweep runs beside the format table's scrub and ends in the
+same cycle, 4,096 cycles after the release. No frame can hit an entry before
+``table_ready`` rises, so no update meets it. A pipe reset does not touch the
+sweep, and a sweep in progress runs on with its status bit set.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+The unit was synthesized and placed alone with the pipe clock target of
+117 MHz. ``make ooc UNIT=counter_unit FREQ=117`` synthesizes it (with
+``-nowidelut -cmp2softlogic``), but its static placer does not converge on the
+16 RAMs, as with the locator match (the RAM overlap stayed at 50 % for about
+8 minutes before we stopped it). The netlist was therefore placed with
+``--placer heap``.
+
+===================== ========================================
+Figure                Value
+===================== ========================================
+LUT4                  388
+CCU2C                 48
+Flip-flops            445
+Block RAM             16 DP16KD
+Fmax, routed, seed 1  174.73 MHz against 117 MHz
+Fmax, seeds 2 and 3   181.16 and 169.95 MHz
+===================== ========================================
+
+The worst path runs from the update hold through the entry compares against
+stages 1 to 3 into the enable of the hold. The adders and the RAM output
+have more slack.
 
 Registers
 ---------
@@ -270,6 +424,7 @@ Sizes
 Quantity                          Size
 ================================= ===========================================
 Buffer                            2,048 x 72 bits, 8 DP16KD per port
+Per-SID counters                  4,096 x 72 bits, 16 DP16KD per pipe
 Entries per maximum frame         192 (header slot and 191 words)
 Frames in a buffer                at most 227 (9 entries per minimum frame),
                                   so the committed count has 8 bits

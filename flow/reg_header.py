@@ -32,6 +32,7 @@ FIELDS = {
         ("", 31, 31, "golden image", "GOLDEN"),
         ("", 15, 0, "build number", "BUILD")]),
     "REG_STATUS": ("REG_STATUS", [
+        ("", 25, 24, "counter sweep", "COUNTER_SWEEP"),
         ("", 23, 16, "rx_lost", "RX_LOST"),
         ("", 15, 8, "rx in reset", "RX_RESET"),
         ("", 7, 7, "statistics in reset", "STATS_RESET"),
@@ -144,6 +145,16 @@ FIELDS = {
         ("", 11, 0, "last corrected or uncorrectable entry", "ENTRY"),
         ("", 16, 16, "corrected seen", "CORRECTED"),
         ("", 17, 17, "uncorrectable seen", "FATAL")]),
+    "PIPE_CNT_COMMAND": ("PIPE_CNT_COMMAND", [
+        ("write", 11, 0, "entry", "ENTRY"),
+        ("write", 17, 16, "operation", "OP"),
+        ("read", 31, 31, "sweep in progress", "SWEEP")]),
+    "PIPE_CNT_PACKETS": ("PIPE_CNT_PACKETS", [
+        ("", 31, 0, "packet count", "COUNT")]),
+    "PIPE_CNT_BYTES": ("PIPE_CNT_BYTES", [
+        ("", 31, 0, "byte count", "COUNT")]),
+    "PIPE_CNT_BYTES_HIGH": ("PIPE_CNT_BYTES_HIGH", [
+        ("", 7, 0, "byte count bits 39:32", "COUNT")]),
     "PIPE_BLOCK_TABLE + 8": ("PIPE_BLOCK_CONTROL", [
         ("", 31, 31, "valid", "VALID"),
         ("", 30, 24, "prefix length", "PREFIX_LENGTH"),
@@ -186,7 +197,8 @@ PORT_COUNTERS = ["CNT_RX_FRAMES", "CNT_RX_BYTES", "CNT_RX_FCS_ERRORS", "CNT_RX_L
 STATED = ["ID_VALUE", "WDOG_KEY", "RELOAD_KEY", "DELAY_DEFAULT", "TEST_ETHERTYPE", "TEST_MIN_LENGTH",
           "TEST_MAX_LENGTH"]
 CONSTANTS = ["PORTS", "COUNTERS", "DELAY_DEFAULT", "DELAY_TAPS", "TEST_ETHERTYPE", "TEST_MIN_LENGTH",
-             "TEST_MAX_LENGTH", "SPI_WRITE", "SPI_READ", "FMT_VALID", "FMT_FLAVOR", "FMT_CSID32", "FMT_PSP"]
+             "TEST_MAX_LENGTH", "SPI_WRITE", "SPI_READ", "FMT_VALID", "FMT_FLAVOR", "FMT_CSID32", "FMT_PSP",
+             "CNT_OP_READ", "CNT_OP_READ_CLEAR", "CNT_OP_CLEAR_ALL"]
 
 errors = []
 
@@ -285,13 +297,29 @@ def find_table(tables, header):
     return found[0]
 
 
+# A list in parentheses belongs to the item before it (an operation's codes).
+def split_items(section):
+    items, depth, start = [], 0, 0
+    for match in re.finditer(r"[()]|,\s+|\.\s+|\.$", section):
+        token = match.group(0)
+        if token == "(":
+            depth += 1
+        elif token == ")":
+            depth = max(depth - 1, 0)
+        elif depth == 0:
+            items.append(section[start:match.start()])
+            start = match.end()
+    items.append(section[start:])
+    return items
+
+
 # (access, high bit, low bit, description) of every item of a Bits cell that starts with bits
 def field_items(text):
     items = []
     parts = re.split(r"\b(Write|Read):\s*", text)
     sections = [("", parts[0])] + [(parts[i].lower(), parts[i + 1]) for i in range(1, len(parts), 2)]
     for access, section in sections:
-        for item in re.split(r",\s+|\.\s+|\.$", section):
+        for item in split_items(section):
             match = re.match(r"(\d+)(?::(\d+))?(?:\s+(.*))?$", item.strip())
             if match and int(match.group(1)) <= 31:
                 high = int(match.group(1))

@@ -15,6 +15,8 @@ package csid_pkg;
   localparam int TX_RESERVE     = MAX_BEATS + 1; // room asked of a TX FIFO at grant
   localparam int FORMAT_ENTRIES = 4096;
   localparam int BLOCK_ENTRIES  = 16;
+  localparam int SHIFTER_LATENCY = 5;            // deletion shifter, cycles
+  localparam int UPDATE_SPACING = 10;            // minimum cycles between counter updates
 
   // BEAT ON THE PIPE
   // Lane 0 is the first byte on the wire and sits in data[63:56].
@@ -117,6 +119,7 @@ package csid_pkg;
     logic         flavor;          // 0 NEXT-C-SID, 1 REPLACE-C-SID
     logic         csid32;          // C-SID length 32, else 16
     logic         psp;
+    logic [11:0]  entry;           // format-table entry read, 0 outside the table
   } match_result_t;
 
   localparam logic FLAVOR_NEXT    = 1'b0;
@@ -148,7 +151,19 @@ package csid_pkg;
     logic [7:0]   nh_offset;
     logic [7:0]   new_next_header;
     logic [11:0]  delete_length;  // bytes from srh_offset, zero for none
+    logic [11:0]  entry;          // format-table entry of the match
   } engine_result_t;
+
+  // PER-SID COUNTER UPDATE (patch to egress to counter unit)
+  typedef struct packed {
+    logic        valid;
+    logic [11:0] entry;
+    logic [10:0] bytes;          // received length without FCS
+  } count_record_t;
+
+  localparam logic [1:0] CNT_OP_READ       = 2'd0;
+  localparam logic [1:0] CNT_OP_READ_CLEAR = 2'd1;
+  localparam logic [1:0] CNT_OP_CLEAR_ALL  = 2'd2;
 
 
   // BLOCK-TABLE ENTRY, four words at PIPE_BLOCK_TABLE + 16 n
@@ -287,6 +302,10 @@ package csid_pkg;
   localparam logic [11:0] PIPE_FMT_CHECK    = 12'h028;
   localparam logic [11:0] PIPE_FMT_CMD      = 12'h02C;
   localparam logic [11:0] PIPE_ECC_STATUS   = 12'h030;
+  localparam logic [11:0] PIPE_CNT_COMMAND  = 12'h040;
+  localparam logic [11:0] PIPE_CNT_PACKETS  = 12'h044;
+  localparam logic [11:0] PIPE_CNT_BYTES    = 12'h048;
+  localparam logic [11:0] PIPE_CNT_BYTES_HIGH = 12'h04C;
   localparam logic [11:0] PIPE_BLOCK_TABLE  = 12'h100;  // 16 entries of 16 bytes
   localparam logic [11:0] PIPE_CAPTURE      = 12'h200;
   localparam logic [11:0] PIPE_CAPTURE_DATA = 12'h280;  // 32 words, 128 bytes

@@ -428,6 +428,7 @@ module csid_engine
     result.length_check  <= s5_length_check;
     result.expect_length <= s5_expect;
     result.l3_offset     <= s5_l3_offset;
+    result.entry         <= s5_match.entry;
 
     if (s5_action == ACTION_REWRITE) begin
       result.new_da             <= s5_replace ? (s5_region & placed) | (~s5_region & s5.da) : s5_other_da;

@@ -15,6 +15,7 @@ module header_patch
   output logic [7:0]     span_offset,
   output logic [11:0]    span_length,
   output pipe_events_t   events,
+  output count_record_t  count_out,
 
   input  logic           bus_req,
   input  logic           bus_write,
@@ -203,11 +204,13 @@ module header_patch
       span_offset <= '0;
       span_length <= '0;
       events      <= '0;
+      count_out   <= '0;
     end else begin
       out_beat    <= a_beat;
       span_offset <= '0;
       span_length <= '0;
       events      <= '0;
+      count_out   <= '0;
 
       if (a_beat.valid && a_beat.desc) begin
         out_beat.data <= marked;
@@ -231,6 +234,9 @@ module header_patch
         events.flavor_known <= frame.flavor_known;
         events.flavor       <= frame.flavor;
         events.psp          <= rewrite && frame.psp_done;
+        count_out.valid     <= rewrite && !length_wrong;
+        count_out.entry     <= frame.entry;
+        count_out.bytes     <= frame_bytes;
       end
     end
   end

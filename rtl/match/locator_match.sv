@@ -457,6 +457,7 @@ module locator_match
         result.flavor        <= decoded_entry[FMT_FLAVOR];
         result.csid32        <= decoded_entry[FMT_CSID32];
         result.psp           <= decoded_entry[FMT_PSP];
+        result.entry         <= s11_address;
       end
     end
   end

@@ -34,15 +34,16 @@ module pipe
   output port_events_t rx_events [PIPE_PORTS],
   output port_events_t tx_events [PIPE_PORTS],
   output pipe_events_t events,
-  output logic         table_ready
+  output logic         table_ready,
+  output logic         counter_sweep
 );
 
   // SETTINGS
   logic              cut_through_enable;
   logic [8:0]        cut_through_words;
   logic [CAUSES-1:0] exc_forward;
-  logic              regs_ack, match_ack, patch_ack;
-  logic [31:0]       regs_rdata, match_rdata, patch_rdata;
+  logic              regs_ack, match_ack, patch_ack, counters_ack;
+  logic [31:0]       regs_rdata, match_rdata, patch_rdata, counters_rdata;
 
   pipe_regs #(.INDEX(INDEX)) regs (
     .clk                (clk),
@@ -180,6 +181,7 @@ module pipe
   logic           engine_valid;
   engine_result_t engine_result;
   beat_t          patch_out;
+  count_record_t  count_out;
   logic [7:0]     span_offset;
   logic [11:0]    span_length;
 
@@ -213,6 +215,7 @@ module pipe
     .span_offset  (span_offset),
     .span_length  (span_length),
     .events       (patch_events),
+    .count_out    (count_out),
     .bus_req      (bus_req),
     .bus_write    (bus_write),
     .bus_addr     (bus_addr),
@@ -222,8 +225,11 @@ module pipe
   );
 
   // DELETION SHIFTER AND EGRESS
-  beat_t      shifter_out;
-  logic [8:0] bubbles_left;
+  beat_t         shifter_out;
+  logic [8:0]    bubbles_left;
+  count_record_t count_delay [SHIFTER_LATENCY];
+  count_record_t count_delayed;
+  count_record_t count_update;
 
   deletion_shifter shifter (
     .clk          (clk),
@@ -235,11 +241,29 @@ module pipe
     .bubbles_left (bubbles_left)
   );
 
+  // The count record travels beside the frame's last beat through the shifter. The
+  // shifter ends a frame one beat early only for a span that is not a whole number
+  // of words, and the engine's spans are whole SRHs, so the two always meet.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < SHIFTER_LATENCY; stage++)
+        count_delay[stage] <= '0;
+    end else begin
+      count_delay[0] <= count_out;
+      for (int stage = 1; stage < SHIFTER_LATENCY; stage++)
+        count_delay[stage] <= count_delay[stage - 1];
+    end
+  end
+
+  assign count_delayed = count_delay[SHIFTER_LATENCY - 1];
+
   pipe_egress egress (
     .clk           (clk),
     .rst_n         (rst_n),
     .in_beat       (shifter_out),
     .bubbles_left  (bubbles_left),
+    .count_in      (count_delayed),
+    .update        (count_update),
     .tx_wr_en      (tx_wr_en),
     .tx_word       (tx_word),
     .tx_ready      (tx_ready),
@@ -248,8 +272,23 @@ module pipe
     .events        (tx_events)
   );
 
+  // PER-SID COUNTERS
+  counter_unit #(.INDEX(INDEX)) counters (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .card_rst_n   (card_rst_n),
+    .update       (count_update),
+    .bus_req      (bus_req),
+    .bus_write    (bus_write),
+    .bus_addr     (bus_addr),
+    .bus_wdata    (bus_wdata),
+    .bus_ack      (counters_ack),
+    .bus_rdata    (counters_rdata),
+    .sweep_active (counter_sweep)
+  );
+
   // BUS ANSWER
-  assign bus_ack   = regs_ack | match_ack | patch_ack;
-  assign bus_rdata = regs_rdata | match_rdata | patch_rdata;
+  assign bus_ack   = regs_ack | match_ack | patch_ack | counters_ack;
+  assign bus_rdata = regs_rdata | match_rdata | patch_rdata | counters_rdata;
 
 endmodule

@@ -2,19 +2,21 @@
 module pipe_egress
   import csid_pkg::*;
 (
-  input  logic         clk,
-  input  logic         rst_n,
+  input  logic          clk,
+  input  logic          rst_n,
 
-  input  beat_t        in_beat,
-  input  logic [8:0]   bubbles_left,
+  input  beat_t         in_beat,
+  input  logic [8:0]    bubbles_left,
+  input  count_record_t count_in,
+  output count_record_t update,
 
-  output logic [3:0]   tx_wr_en,
-  output tx_word_t     tx_word [PIPE_PORTS],
-  input  logic [3:0]   tx_ready,
-  output logic [3:0]   tx_token,
+  output logic [3:0]    tx_wr_en,
+  output tx_word_t      tx_word [PIPE_PORTS],
+  input  logic [3:0]    tx_ready,
+  output logic [3:0]    tx_token,
 
-  output logic [7:0]   release_words [PIPE_PORTS],
-  output port_events_t events [PIPE_PORTS]
+  output logic [7:0]    release_words [PIPE_PORTS],
+  output port_events_t  events [PIPE_PORTS]
 );
 
   // The token waits until 10 x (bubbles + TOKEN_MARGIN) < 7 x (8 + bytes
@@ -24,18 +26,21 @@ module pipe_egress
   localparam int TOKEN_MARGIN = 4;
 
   // INPUT REGISTER
-  beat_t       beat;
-  logic [13:0] bubble_time;     // 10 x (bubbles_left + TOKEN_MARGIN)
-  logic [13:0] bubbles_margin;
+  beat_t         beat;
+  count_record_t count;
+  logic [13:0]   bubble_time;     // 10 x (bubbles_left + TOKEN_MARGIN)
+  logic [13:0]   bubbles_margin;
 
   assign bubbles_margin = 14'(bubbles_left) + 14'(TOKEN_MARGIN);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat        <= '0;
+      count       <= '0;
       bubble_time <= '0;
     end else begin
       beat        <= in_beat;
+      count       <= count_in;
       bubble_time <= (bubbles_margin << 3) + (bubbles_margin << 1);
     end
   end
@@ -158,5 +163,23 @@ module pipe_egress
       end
     end
   end
+
+  // PER-SID COUNT UPDATE
+  // A counted frame updates its entry only when its last word enters the TX
+  // FIFO without err, exactly when the port's tx_frame event is given.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) update <= '0;
+    else begin
+      update       <= count;
+      update.valid <= count.valid && data_beat && beat.eop && accept && !beat.err;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && count.valid && !(data_beat && beat.eop))
+      $error("pipe_egress: count record for entry %0d without the last beat of an open frame", count.entry);
+  end
+`endif
 
 endmodule

@@ -24,6 +24,7 @@ module reg_unit #(
   input  logic        pipe_pll_lock,
   input  logic [7:0]  rx_lost,
   input  logic [1:0]  table_ready,
+  input  logic [1:0]  counter_sweep,
   input  logic [1:0]  pipe_in_reset,
   input  logic        tx_in_reset,
   input  logic        stats_in_reset,
@@ -77,7 +78,7 @@ module reg_unit #(
   import csid_pkg::*;
 
   // STATUS SYNCHRONIZERS
-  localparam int SYNC_BITS = 26;
+  localparam int SYNC_BITS = 28;
 
   logic [SYNC_BITS-1:0] status_meta, status_sync;
 
@@ -86,8 +87,8 @@ module reg_unit #(
       status_meta <= '0;
       status_sync <= '0;
     end else begin
-      status_meta <= {~phy_host_int_n, ~phy_front_int_n, rx_lost, rx_in_reset, stats_in_reset,
-                      tx_in_reset, pipe_in_reset, table_ready, pipe_pll_lock, tx_pll_lock};
+      status_meta <= {counter_sweep, ~phy_host_int_n, ~phy_front_int_n, rx_lost, rx_in_reset,
+                      stats_in_reset, tx_in_reset, pipe_in_reset, table_ready, pipe_pll_lock, tx_pll_lock};
       status_sync <= status_meta;
     end
 
@@ -99,6 +100,7 @@ module reg_unit #(
   wire [7:0]  rx_lost_now     = status_sync[23:16];
   wire        front_interrupt = status_sync[24];
   wire        host_interrupt  = status_sync[25];
+  wire [1:0]  sweep_now       = status_sync[27:26];
 
   // SPI PORT
   logic        access_req, access_write, access_done;
@@ -117,13 +119,24 @@ module reg_unit #(
   wire pipe_space  = access_addr[15:12] >= PIPE_A_BASE[15:12] && access_addr[15:12] <= BROADCAST_BASE[15:12];
   wire format_reg  = access_addr[11:4] == PIPE_FMT_DATA0[11:4] && access_addr[15:12] != STATS_BASE[15:12];
   wire broadcast   = access_addr[15:12] == BROADCAST_BASE[15:12];
+  wire counter_command = access_addr[11:2] == PIPE_CNT_COMMAND[11:2] && access_addr[15:12] != STATS_BASE[15:12]
+                         && access_write;
 
-  logic format_closed;
+  logic format_closed, counter_closed;
   always_comb
     case (access_addr[15:12])
-      PIPE_A_BASE[15:12]: format_closed = !table_ready_now[0];
-      PIPE_B_BASE[15:12]: format_closed = !table_ready_now[1];
-      default:            format_closed = access_write ? !(&table_ready_now) : !table_ready_now[0];
+      PIPE_A_BASE[15:12]: begin
+        format_closed  = !table_ready_now[0];
+        counter_closed = sweep_now[0];
+      end
+      PIPE_B_BASE[15:12]: begin
+        format_closed  = !table_ready_now[1];
+        counter_closed = sweep_now[1];
+      end
+      default: begin
+        format_closed  = access_write ? !(&table_ready_now) : !table_ready_now[0];
+        counter_closed = |sweep_now;
+      end
     endcase
 
   wire local_write = access_req && local_space && access_write;
@@ -345,7 +358,7 @@ module reg_unit #(
         REG_ID:           local_value = ID_VALUE;
         REG_VERSION:      local_value = {GOLDEN, 15'd0, BUILD};
         REG_SCRATCH:      local_value = scratch;
-        REG_STATUS:       local_value = {8'd0, status_word};
+        REG_STATUS:       local_value = {6'd0, sweep_now, status_word};
         REG_ERROR:        local_value = {29'd0, error_bits};
         REG_SOFT_RESET:   local_value = {16'd0, soft_reset};
         REG_IRQ_STATUS:   local_value = {27'd0, irq_status};
@@ -509,7 +522,8 @@ module reg_unit #(
           access_done   <= 1'b1;
           access_rdata  <= local_mapped && !local_refused ? local_value : 32'hFFFF_FFFF;
           access_status <= {local_mapped && local_refused, !local_mapped, 1'b0};
-        end else if (pipe_space && !(format_reg && format_closed) && !bridge_busy && !bridge_start) begin
+        end else if (pipe_space && !(format_reg && format_closed) && !(counter_command && counter_closed)
+                     && !bridge_busy && !bridge_start) begin
           bridge_start    <= 1'b1;
           broadcast_short <= broadcast && access_write && |pipe_reset_now;
         end else begin

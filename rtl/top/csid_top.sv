@@ -265,6 +265,7 @@ module csid_top
   pipe_events_t pipe_events [2];
 
   logic [1:0] table_ready;
+  logic [1:0] counter_sweep;
 
   pipe #(.INDEX(0)) pipe_a (
     .clk        (pipe_clk),
@@ -289,7 +290,8 @@ module csid_top
     .rx_events  (pipe_rx_events[0]),
     .tx_events  (pipe_tx_events[0]),
     .events     (pipe_events[0]),
-    .table_ready (table_ready[0])
+    .table_ready (table_ready[0]),
+    .counter_sweep (counter_sweep[0])
   );
 
   pipe #(.INDEX(1)) pipe_b (
@@ -315,7 +317,8 @@ module csid_top
     .rx_events  (pipe_rx_events[1]),
     .tx_events  (pipe_tx_events[1]),
     .events     (pipe_events[1]),
-    .table_ready (table_ready[1])
+    .table_ready (table_ready[1]),
+    .counter_sweep (counter_sweep[1])
   );
 
   // STATISTICS
@@ -390,6 +393,7 @@ module csid_top
     .pipe_pll_lock     (pipe_lock_good),
     .rx_lost           (rx_lost),
     .table_ready       (table_ready),
+    .counter_sweep     (counter_sweep),
     .pipe_in_reset     (pipe_in_reset),
     .tx_in_reset       (tx_in_reset),
     .stats_in_reset    (stats_in_reset),
