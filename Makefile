@@ -20,13 +20,13 @@ DEVICE := --85k --package CABGA381 --speed 8
 SEEDS := 1 2 3 4
 GOLDEN_ADDRESS := 0x00400000
 
-.PHONY: all ci release smoke-netlist lint elab pipe mac regs mutants mutants-top model-test unit sim sim-full smoke synth pack ooc full pins pins-selftest \
+.PHONY: all ci release smoke-netlist lint elab pipe counter mac regs mutants mutants-top model-test unit sim sim-full smoke synth pack ooc full pins pins-selftest \
         gray-selftest timing-selftest hold-probe pack-selftest floorplan-selftest globals-selftest crossings-selftest sizes clean coverage \
         regs-header regs-header-selftest FORCE
 
 all: ci
 
-CI_STAGES := synth lint model-test unit pipe mac regs sim smoke pack pins-selftest pack-selftest \
+CI_STAGES := synth lint model-test unit pipe counter mac regs sim smoke pack pins-selftest pack-selftest \
              timing-selftest gray-selftest floorplan-selftest globals-selftest crossings-selftest regs-header-selftest mutants
 
 # Make stops at the first stage that fails, so reaching the recipe means every stage passed.
@@ -75,10 +75,13 @@ mac:
 regs:
 	MAKEFLAGS= $(MAKE) -C tb/regs all
 
+counter:
+	MAKEFLAGS= $(MAKE) -C tb/counter all
+
 # LINE COVERAGE
 # Each testbench runs its own set on a coverage build under build/cov_<name>/. The script fails on
 # a missing run and when the total over rtl/ is under 90 %.
-COVERAGE_BENCHES := top pipe unit mac regs
+COVERAGE_BENCHES := top pipe unit counter mac regs
 
 coverage:
 	$(foreach bench,$(COVERAGE_BENCHES),$(MAKE) -C tb/$(bench) coverage;)
@@ -213,14 +216,14 @@ pack: pins $(BUILD)/pack/pack.ok
 UNIT ?=
 FREQ ?=
 SEED ?= 1
-# Units with many block RAMs (the match, the counter unit) need PLACER=heap, because the
+# Units with many block RAMs (the match, the counter unit) need OOC_PLACER=heap, because the
 # static placer does not resolve their RAM overlap.
-PLACER ?= static
+OOC_PLACER ?= static
 ooc:
 	@test -n "$(UNIT)" -a -n "$(FREQ)" || { echo "usage: make ooc UNIT=<module> FREQ=<MHz>"; exit 1; }
 	@mkdir -p $(BUILD)/ooc
 	yosys -q -p "read_slang $(CELLS_BB) $(RTL) --top $(UNIT); synth_ecp5 $(SYNTH_OPTIONS) -top $(UNIT) -json $(BUILD)/ooc/$(UNIT).json"
-	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/ooc/$(UNIT).json --out-of-context --placer $(PLACER) --freq $(FREQ) \
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/ooc/$(UNIT).json --out-of-context --placer $(OOC_PLACER) --freq $(FREQ) \
 	  --seed $(SEED) --report $(BUILD)/ooc/$(UNIT)_report.json > $(BUILD)/ooc/$(UNIT)_pnr.log 2>&1
 	grep "Max frequency for clock" $(BUILD)/ooc/$(UNIT)_pnr.log | tail -n +1
 

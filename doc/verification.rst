@@ -16,19 +16,19 @@ top-level testbench.
 Using the model
 ---------------
 
-=============================================== =====================================================
-Command                                         Result
-=============================================== =====================================================
-``python3 -m model.gen_cases``                  writes the small cases and their expect files to
-                                                ``tests/cases/``
-``python3 -m model.gen_cases --long --out DIR``  writes the full-length runs into DIR, ``--frames N``
-                                                for N frames per port, ``--only NAME`` for one run
-``python3 -m model.run CASE...``                writes ``NAME.expect`` beside each ``NAME.case``
-``python3 -m model.run CASE --check OBSERVED``   compares an observed file with the model, exits 1
-                                                on any mismatch and 2 on a file it cannot parse
-``python3 -m pytest model/tests``               the model's own tests
-``make -C tb/unit all``                         builds and runs the four unit testbenches
-=============================================== =====================================================
+================================================= =====================================================
+Command                                           Result
+================================================= =====================================================
+``python3 -m model.gen_cases``                    writes the small cases and their expect files to
+                                                  ``tests/cases/``
+``python3 -m model.gen_cases --long --out DIR``   writes the full-length runs into DIR, ``--frames N``
+                                                  for N frames per port, ``--only NAME`` for one run
+``python3 -m model.run CASE...``                  writes ``NAME.expect`` beside each ``NAME.case``
+``python3 -m model.run CASE --check OBSERVED``    compares an observed file with the model, exits 1
+                                                  on any mismatch and 2 on a file it cannot parse
+``python3 -m pytest model/tests``                 the model's own tests
+``make -C tb/unit all``                           builds and runs the four unit testbenches
+================================================= =====================================================
 
 The committed cases must match the generator. A test regenerates them and
 fails on any difference, so a change to the model or the generator must be
@@ -115,10 +115,14 @@ Record                                    Meaning
                                           FCS, padded to 60 bytes as on the wire
 ``X <pipe> <cause> <ingress> <D|F>``      exception, ``D`` dropped and ``F`` forwarded untouched
 ``C <index> <value>``                     statistics counter (decimal index, hexadecimal value)
+``S <pipe> <entry> <packets> <bytes>``    counts of one format-table entry of a pipe, one line for
+                                          every entry with a packet count above zero, sorted by
+                                          pipe and entry
 ========================================= ==========================================================
 
 The checker compares frames per transmit port in order, exceptions per pipe
-and receive port in order, and all 192 counters exactly. The order of
+and receive port in order, all 192 counters and the counts of every entry
+exactly. An entry without an ``S`` line is expected at zero. The order of
 exceptions between receive ports of one pipe depends on arbitration, so it is
 not compared. The model lists them by the time the first byte of each frame
 reaches the pins.
@@ -167,6 +171,12 @@ below. Each one is a rule that the RTL must follow too.
   are skipped, and the frame reaches ``BEYOND_WINDOW``.
 - A forwarded exception keeps the cause in the engine result with the
   ``PASS`` action.
+- The entry counts follow "What counts" under "Counters per local SID" in
+  :doc:`interface`. A frame that the buffer drops, or that the checker takes
+  as missing, counts in no entry. Whenever no rewritten frame ends with
+  an inverted FCS, the packet counts of a pipe's entries sum to its NEXT-C-SID
+  and REPLACE-C-SID counters, and ``model/tests/test_sid_counters.py`` checks
+  this over every small case.
 
 Registers
 ~~~~~~~~~
@@ -187,8 +197,9 @@ PIPE_BLOCK_TABLE     four words per entry as in ``csid_pkg``
 ==================== =============================================================================
 
 Writes to ``PIPE_FMT_CHECK`` and the capture registers are accepted and
-ignored. A case writes the format table only after ``table_ready``, which is
-the top-level testbench's job.
+ignored. The counter commands are not modelled, so a case cannot clear the
+entry counts. A case writes the format table only after ``table_ready``,
+which is the top-level testbench's job.
 
 Small cases
 -----------
@@ -252,6 +263,16 @@ two_tags_largest_srh        the 1,448-byte SRH (Hdr Ext Len 180) of a doubly tag
                             frame deleted by PSP, sent last of four maximum frames
 two_tags_cut_through_length late payload-length faults of early doubly tagged frames, counted
                             as drops under NEXT-C-SID and REPLACE-C-SID
+counter_psp_early           frames of 1,400 to 1,518 bytes granted early on ports 0 and 4 that
+                            hit entries and lose their SRH to PSP (the 1,514-byte frame with a
+                            40-byte SRH among them), so an entry counts the received length,
+                            which neither the early descriptor nor the egress has. Short hits
+                            of both flavors on the other ports share entries with them, and a
+                            forwarded and a dropped exception after a hit, an early frame
+                            whose payload length disagrees and an early bad frame closed in
+                            place count in no entry
+counter_min_spacing         60-byte frames that hit entries on all eight ports at once, so that
+                            update records of each pipe come at the minimum of 10 cycles
 =========================== ==================================================================
 
 Full-length runs
@@ -290,6 +311,9 @@ Each frame carries a tag in its source MAC: 02, the ingress port, then a
 frame comes after it, so the testbench pairs every egress frame with its
 ingress frame by the tag and measures the latency of rewritten frames too. The
 20 us bound applies to every frame of 1,518 bytes or more on the receive pins.
+
+Their expect files carry the entry counts (``S`` lines) like those of the
+small cases, for the top-level testbench to read back at the end of a run.
 
 The model takes every frame longer than the cut-through threshold as granted
 early. The runs keep that harmless: every such frame is good and has a
@@ -436,11 +460,11 @@ locator_match       scrub and ``table_ready`` after two card resets, writes thro
                     and the broadcast base, no answer to the other pipe's base, hits, transit
                     misses, unknown locators, index past the slice, prefix lengths 0 and 64,
                     injected single and double errors in data, check and parity bits; results in
-                    order within 20 cycles
+                    order within 20 cycles, with the format-table entry read (0 outside the table)
 csid_engine         records and matches from every small case plus 6,000 random header records
                     with 0 to 2 tags, all causes and both flavors, every action mask, the padding
                     limit at 60, 64 and 68 bytes and one above per tag count, ``flavor_known``
-                    on every action; record and match arrive up to
+                    and the match's entry copied on every action; record and match arrive up to
                     five cycles apart in either order, and the result must come by the later of 6
                     cycles after the record and 10 after the match
 =================== ==============================================================================
@@ -484,7 +508,7 @@ than the top-level testbench, because it has no MACs, SPI or clock crossings.
 ``make -C tb/pipe all`` builds it for both pipes, has the model write the
 expect file of every case into ``build/tb_pipe/cases/``, runs every case on
 both pipes and the directed runs below, and prints ``N passed, M failed`` as
-its last line. It exits non-zero on any failure. A run takes about 75 s on two
+its last line. It exits non-zero on any failure. A run takes about 90 s on two
 cores, almost all of it the two Verilator builds.
 
 Port models
@@ -541,6 +565,12 @@ Start token                  never ahead of its frame's first word, never after 
                              one per frame
 Register bus                 ``bus_ack`` within 16 cycles and for one cycle, ``bus_rdata``
                              zero without it, an access in the first cycle after reset
+Entry counts                 after the traffic, every entry of the pipe's S lines read with
+                             read-and-clear equals its line, then reads zero, and at least 16
+                             untouched entries read zero
+Update records               ``count_update`` valid at least 10 cycles after the record before,
+                             in every run, and as many records as the S lines' packets
+Counter sweep                ``counter_sweep`` low once ``table_ready`` has risen
 ============================ =================================================================
 
 The idle check needs to know when a frame is eligible. The testbench takes a
@@ -549,6 +579,18 @@ the cut-through threshold of it has been read, while its egress is out of
 reset and ``tx_free`` less 192 words for each frame granted to that egress and
 not yet written is at least 192. The 12 cycles cover the buffer commit, the
 registered grant and the three cycles from grant to descriptor.
+
+An entry is read by a write of its number with operation 1 (read and clear)
+to ``PIPE_CNT_COMMAND``, a read of that register, which must return the
+command, and reads of the three snapshot registers. A plain read (operation 0)
+follows, so that a clear that does not take is seen. The untouched sample
+holds the neighbours of every counted entry, which catch a count in the wrong
+word, and 16 entries spread over the table (257 k - 1 modulo 4,096, skipping
+counted ones). The spacing check looks at the record that the egress gives
+the counter unit, through the hierarchical name ``dut.count_update``, and the
+run's log gives the closest spacing seen. A cut or broken port loses frames
+that the model counts, so those runs need a case that counts in no entry of
+their pipe, and the testbench refuses any other.
 
 The model takes every frame longer than the cut-through threshold as granted
 early. The testbench reports each frame where the pipe did otherwise. Such a
@@ -617,6 +659,9 @@ Limits
   the pipe and of the tx domain in mid-traffic are left to the top-level
   testbench.
 - The long runs of ``model.gen_cases --long`` are not part of ``make all``.
+- The entry counts are read once, after the traffic. Commands that meet
+  updates, the clear-all sweep and the pipe reset around a command are left
+  to the counter unit and top-level testbenches.
 
 Top-level testbench
 -------------------
@@ -718,6 +763,12 @@ clear_drops             a counter clear while NEXT-C-SID and REPLACE-C-SID drops
 bridge_window           a pipe-register write, a read and a write while the pipe side
                         is still in card reset: each reports a time-out, and none of
                         the writes lands after the release
+sid_counters            ``counter_psp_early`` as a case and its frames once more, then
+                        counter commands over SPI: a timed read, a command while pipe
+                        A is in reset and one in the first cycle after it, a
+                        read-and-clear, clear-all of pipe A and a broadcast clear-all
+                        with commands refused during the sweeps and a pipe B reset in
+                        mid-sweep
 placement               the placement of :doc:`interface` on synthetic scans: a run
                         clipped at 0 and at 127, both ends, unclipped, a narrow eye
                         ending at 125, runs clamped at 0 and 127, every port
@@ -745,7 +796,7 @@ test_edges              the climb to tap 56 after a card reset with frames that
                         move no other counter
 eye_line_max            ``line_max`` with noise outside the data window on every port
 case_<name>             every case of ``tests/cases`` with its expected frames,
-                        exceptions and counters
+                        exceptions, counters and per-SID counts
 ======================= ===============================================================
 
 ``reset_rx0`` to ``reset_rx7`` compare REG_SCRATCH and the first counter read
@@ -826,6 +877,102 @@ planted in a copy of the tree:
 A check that reads the busy bit in place of CFLAG also reports every port in
 ``cflag_short_move``, because both bits read 0 at tap 127 on a cell that does
 not move. ``bringup`` fails on it instead, where healthy cells set CFLAG.
+
+Per-SID counters
+~~~~~~~~~~~~~~~~
+
+Every case run ends with the per-SID counts. The testbench reads each entry of
+the model's ``S`` lines over SPI with read-and-clear and compares its packets
+and bytes exactly. It then reads entries that no frame hit, which must be zero:
+entry 0 first, because a lookup that misses the table reads it, then entry
+4,095 and random ones, one a pipe in the short set and 16 a pipe in the
+full-length runs. Last, the packets of each pipe's entries must sum to its
+NEXT-C-SID and REPLACE-C-SID processed counters (k = 9 and 10). A rewritten
+frame that ends with an inverted FCS counts there and in no entry, so the sum
+may fall short of the counters by exactly as much as the model's own lines
+show.
+
+A counter access is a write of ``PIPE_CNT_COMMAND`` and reads of the three
+snapshot registers, and SPI_CS_N stays high for 1.6 us after each transfer, as
+:doc:`interface` asks. The status byte of the first read reports the command.
+
+Every top-level run also asserts two bounds of the counter unit, on the update
+records (``count_update`` of ``pipe_a`` and ``pipe_b``) and on each pipe's
+sweep signal:
+
+- the update records of one pipe come at least 10 pipe cycles apart,
+- a sweep ends within 4,552 pipe cycles of the card reset release or of the
+  clear-all.
+
+The log of a run gives the number of records of each pipe and the closest
+spacing seen.
+
+``sid_counters`` runs ``counter_psp_early`` as a case, which compares and clears
+its 15 entries, and then offers the same frames again, so that the counts stand
+at the ``S`` lines once more. The steps below work on those counts.
+
+=============================================== ================================================
+Step                                            Check
+=============================================== ================================================
+read of the first entry of pipe A               the snapshot equals its ``S`` line, and the
+                                                four transfers take 56.8 us within 1 %
+soft reset of pipe A, read-and-clear of its     the command times out (status byte and
+second entry                                    REG_ERROR bit 0)
+release of pipe A, read-and-clear of the same   the command reaches the counter unit in the
+entry                                           first cycle after the reset and returns the
+                                                ``S`` line, so the command in reset did nothing
+read of both entries                            the second reads zero, the first still its
+                                                ``S`` line
+clear-all of pipe A, a command during the       REG_STATUS bit 24 and PIPE_CNT_COMMAND bit 31
+sweep                                           are set, the command is refused (status byte
+                                                and REG_ERROR bit 2) and is not shown in
+                                                PIPE_CNT_COMMAND afterwards, the entry reads
+                                                zero and pipe B keeps its count
+broadcast clear-all, a broadcast command,       bits 25:24 are both set, the command is
+soft reset of pipe B in mid-sweep               refused, bit 25 stays set with pipe B in reset
+                                                and clears before the reset ends, and both
+                                                entries of pipe B read zero
+=============================================== ================================================
+
+The first access over SPI after a reset bit is cleared reaches the pipe about
+13 us after the release. To meet the first cycle, the scenario holds
+``pipe_a_rst_n`` low by a force past the clear of its bit and lets it go in the
+cycle in which the register stage raises the pipe's ``bus_req``. It then
+checks that the counter unit's bus stage took the command at the next clock
+edge.
+
+The CPU model holds SPI_CS_N low 100 ns longer in every transfer than the
+count of :doc:`interface`, so the timed read takes 57.2 us and 8,192 entries
+0.469 s.
+
+============ ===================== ================================ ============== ========
+Run          Entries hit (A, B)    Packets of the entries against   Closest        Wall
+                                   k = 9 + 10 (A, B)                records        time
+============ ===================== ================================ ============== ========
+full_min     4, 4                  6,565 = 6,565, 6,614 = 6,614     10 cycles      231 s
+full_max     10, 10                447 = 384 + 63, 461 = 406 + 55   192 cycles     249 s
+============ ===================== ================================ ============== ========
+
+Both runs passed with 16 untouched entries a pipe reading zero. In
+``full_min`` the update records come exactly at the 10-cycle bound.
+
+The checks were each seen to fail once on a bad input:
+
+- an ``S`` line of ``counter_psp_early`` with one packet more and another
+  with one byte more: ``SID count: pipe A entry 0x003 reads 3 packets and 522
+  bytes, expected 4 and 522``, ``SID count: pipe B entry 0x800 reads 1
+  packets and 1460 bytes, expected 1 and 1461`` and ``pipe A: entries sum to
+  22 packets and 24 frames were processed, the model has 23 and 24``,
+- an ``S`` line for pipe 2 and one out of order, which the reader refuses
+  with a bad or out-of-order SID count line,
+- a copy of the testbench with the spacing bound at 20 cycles, the sweep
+  bound at 4,000 cycles and the poll figure at 50 us, which fails
+  ``sid_counters`` on all three.
+
+Not covered at the top level: updates that meet a sweep (the clear-alls of
+``sid_counters`` run without traffic), a command that reaches a pipe during
+its sweep (the register unit refuses it first), a command in flight when the
+pipe reset asserts, and the wrap of the counts.
 
 MAC and register unit testbenches
 ---------------------------------
@@ -1029,3 +1176,135 @@ rate is above the one 8-byte word a cycle that the drain bound assumes, so it
 shows nothing about the RTL. The ``rx_enable`` input of
 ``rx_port``, the MDIO timing at the 300 ns limit of the PHY output and the
 interrupt bits other than the front PHY are not checked.
+
+Counter unit testbench
+----------------------
+
+``tb_counter_unit`` places two ``counter_unit`` instances, ``INDEX`` 0 and 1,
+on one pipe bus and checks them against "Counters per local SID" and the
+counter rows of "Requests that meet" in :doc:`interface`, without the model.
+``make -C tb/counter all`` builds into ``build/tb_counter/``, runs each test
+below as its own run with ``+test=NAME`` and prints one line per test and
+``N passed, M failed`` last. A test passes only when its run prints
+``NAME: PASS``. The counter RAM starts from random contents
+(``+verilator+rand+reset+2``), so the sweep after the first card reset has
+real work to do.
+
+Stimulus
+~~~~~~~~
+
+Each test plans its update records by cycle on a grid of 10 cycles, with
+random byte counts from 60 to 2,047. In the cycles between records the entry
+and byte fields carry random values with ``valid`` low. The bench logs every
+record it drives under its word, with the cycle, and keeps the last value read
+from each word. A monitor fails a record less than 10 cycles after the one before or during
+either reset. ``bus_req`` is a one-cycle pulse. Every access is decoded in the
+monitor from the address map, and an ack from a unit that does not own the
+address, an ack later than 16 cycles after ``bus_req``, an ack while
+``rst_n`` is low and ``bus_rdata`` other than zero without an ack all fail.
+Commands carry random values in their unused bits.
+
+Rules of the checks
+~~~~~~~~~~~~~~~~~~~
+
+- A snapshot must equal the word's last known value plus a whole prefix of
+  the updates logged since. The packet count gives the length of the prefix,
+  and the byte count must then match exactly.
+- The prefix holds every update made more than 9 cycles before the command's
+  ``bus_req`` and none made in or after its ack cycle. In between, either
+  order passes.
+- After a read-and-clear the word must hold exactly the updates that the
+  snapshot did not take.
+- After a clear-all a word must hold zero or the whole sum of a suffix of its
+  updates. An update made more than 9 cycles before the clear-all must be
+  gone.
+- The sweep writes at most one word a cycle from the request, and at least
+  one a cycle from the ack less one for every update since the request. An
+  update of a word at least 20 words behind the slower bound must be kept,
+  and one at least 20 words ahead of the faster bound must be dropped.
+- A command that does nothing (operation 3, or any command during a sweep)
+  must be answered at once, which we take as within 3 cycles of ``bus_req``
+  (input register, decode and ack register).
+
+Tests
+~~~~~
+
+================= ===============================================================
+Test              What it shows
+================= ===============================================================
+spacing           25,000 updates of one entry at every slot on unit 0 and another
+                  on unit 1, with 537 plain reads under way, then 10,000 updates on
+                  each unit over eight entries one bit apart with gaps of 10 to 13
+                  cycles. Every count is exact
+clear_offsets     read-and-clear and plain read of entries 0xAAA, 0 and 0xFFF
+                  against an update of the same entry at every offset from -9 to
+                  +9 cycles, alone or with three more updates of the entry on each
+                  side at the minimum spacing, while 13 neighbouring entries take
+                  the other slots. The line of each run shows per offset whether
+                  the update went to the snapshot (S) or stayed in the word (W)
+clear_all_traffic 19 clear-alls, with an update of entry 0 at each offset from -9
+                  to +9 cycles of the request and updates of entries 1 and 2 ten
+                  cycles after and before it. Traffic at every slot goes to
+                  entries 0 to 3, to the top of the table, near the sweep front and
+                  anywhere. The sweep bit must rise with the ack and fall 4,096 to
+                  4,552 cycles later. A read, a read-and-clear, a clear-all and
+                  operation 3 during the sweep must leave the snapshot, the command
+                  register and every word as they were. All 4,096 words are read in
+                  the first and last rounds, the touched words and 64 others in the
+                  rest
+reset_mid_sweep   words 3,800 to 4,095 hold counts, then a clear-all under the same
+                  traffic with a 40-cycle pipe reset 1,500 cycles into the sweep,
+                  right after an update of entry 0. The sweep bit stays set, a read
+                  in the first cycle after the release is served, a command then
+                  does nothing, and every word is checked
+wrap              both counts of a word wrap together, packets alone (no carry
+                  into the bytes), bytes across 2^32 into PIPE_CNT_BYTES_HIGH, and
+                  bytes from 2^40 - 1 to zero, then a read-and-clear of a wrapped
+                  word
+after_reset       no answer and no effect for a command or read during a pipe
+                  reset, a read-and-clear in the first cycle after the release,
+                  the snapshot and command register kept through a pipe reset, a
+                  read-and-clear with the reset asserted 0 to 8 cycles after its
+                  request (done whole or not at all), updates in the cycle before
+                  and the first cycle after a pipe reset, no answer during a card
+                  reset, a command during its sweep that does nothing and one in
+                  the first cycle after the sweep that is served
+broadcast         broadcast read and read-and-clear load each unit's own snapshot,
+                  broadcast reads answered by ``INDEX`` 0 only, commands to the
+                  other pipe's page ignored, 16 addresses of other targets read and
+                  written without an answer or effect, writes to the snapshot
+                  registers answered and ignored, operation 3 ignored, and a
+                  broadcast clear-all that sweeps both units
+card_reset        every word of unit 0 and every fourth of unit 1 hold a count, then
+                  a card reset in traffic with a read-and-clear in flight. The
+                  sweep bit must be set in the cycle after the release and fall
+                  4,096 to 4,098 cycles after it, the snapshot and command register
+                  read zero, and every word reads zero afterwards
+================= ===============================================================
+
+The wrap test preloads the words through a hierarchical write into the array
+``counter_memory`` of each unit, with no operation in flight, because 2^32
+packets would take over 40 million update slots. It shows that the adders
+wrap, not that traffic gets there.
+
+Not covered
+~~~~~~~~~~~
+
+:doc:`interface` gives no cycle bound beyond which an update is certainly in a
+snapshot or certainly cleared, and no figure for "at once". The 9 cycles and 3
+cycles above are our reading, from the read-modify-write of at most 9 cycles
+and the registered bus stage. Records closer than 10 cycles are never driven,
+so the unit's behaviour on them is not checked. No test makes a snapshot take
+an update made after the command's ack, so that half of the prefix rule has
+not been seen to fail.
+
+Results
+~~~~~~~
+
+All eight tests pass on the RTL of release 1.4. The build takes about 26 s
+and the eight runs about 30 s on two cores, most of it ``clear_all_traffic``
+(17 s) and ``spacing`` (8 s). The longest ack seen was 10 cycles, in the two
+tests where commands meet updates of their own entry. In ``clear_offsets`` every run
+found the update in the snapshot up to an offset of +1 cycle and in the word
+from +2 cycles on. The sweep bit fell exactly 4,096 cycles after a card reset
+release, and a clear-all under traffic took 4,398 to 4,440 cycles.

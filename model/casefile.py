@@ -1,5 +1,7 @@
 from dataclasses import dataclass, field
 
+from .layout import FORMAT_ENTRIES
+
 
 class CaseError(Exception):
     pass
@@ -35,6 +37,7 @@ class Expect:
     frames: list = field(default_factory=list)      # (egress, "G" or "B", bytes)
     exceptions: list = field(default_factory=list)  # (pipe, cause, ingress, "D" or "F")
     counters: dict = field(default_factory=dict)
+    sid_counts: dict = field(default_factory=dict)  # (pipe, entry): (packets, bytes)
 
 
 def _fields(line):
@@ -92,6 +95,9 @@ def write_expect(path, expect, header=()):
             handle.write(f"X {pipe:x} {cause:x} {ingress:x} {action}\n")
         for index in sorted(expect.counters):
             handle.write(f"C {index} {expect.counters[index]:x}\n")
+        for (pipe, entry), (packets, octets) in sorted(expect.sid_counts.items()):
+            if packets:
+                handle.write(f"S {pipe:x} {entry:x} {packets:x} {octets:x}\n")
 
 
 def read_expect(path):
@@ -114,6 +120,14 @@ def read_expect(path):
                     if index in expect.counters:
                         raise ValueError(f"counter {index} given twice")
                     expect.counters[index] = int(words[2], 16)
+                    continue
+                if words[0] == "S" and len(words) == 5:
+                    pipe, entry, packets, octets = (int(word, 16) for word in words[1:])
+                    if pipe > 1 or entry >= FORMAT_ENTRIES or packets == 0:
+                        raise ValueError("pipe or entry out of range, or no packets")
+                    if (pipe, entry) in expect.sid_counts:
+                        raise ValueError(f"entry {entry:#x} of pipe {pipe} given twice")
+                    expect.sid_counts[(pipe, entry)] = (packets, octets)
                     continue
             except ValueError as error:
                 raise CaseError(f"{path}:{number}: {error}") from None
@@ -160,4 +174,12 @@ def compare(expected, observed):
         elif expected.counters[index] != observed.counters[index]:
             problems.append(f"counter {index}: expected {expected.counters[index]:#x}, "
                             f"observed {observed.counters[index]:#x}")
+
+    # COUNTS PER LOCAL SID
+    for pipe, entry in sorted(set(expected.sid_counts) | set(observed.sid_counts)):
+        want = expected.sid_counts.get((pipe, entry), (0, 0))
+        got = observed.sid_counts.get((pipe, entry), (0, 0))
+        if want != got:
+            problems.append(f"pipe {pipe} entry {entry:#05x}: expected {want[0]} packets "
+                            f"{want[1]} bytes, observed {got[0]} packets {got[1]} bytes")
     return problems

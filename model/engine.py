@@ -34,8 +34,8 @@ def process(rec, match, exc_forward=0):
     """
     l3 = ETHERNET_HEADER + TAG_BYTES * rec["tags"]
     result = {name: 0 for name, _ in ENGINE_RESULT}
-    result.update(l3_offset=l3, care={"action", "cause", "length_check", "flavor_known"},
-                  sl_keep=False)
+    result.update(l3_offset=l3, entry=match.get("entry", 0),
+                  care={"action", "cause", "length_check", "flavor_known", "entry"}, sl_keep=False)
 
     # PASSED FRAMES
     if not rec["ipv6"] or not match["local_hit"]:
@@ -76,7 +76,7 @@ def process(rec, match, exc_forward=0):
     result["new_hop_limit"] = rec["hop_limit"] - 1
     result["new_payload_length"] = rec["payload_length"] - result["delete_length"]
     care = {"action", "cause", "flavor", "flavor_known", "psp_done", "length_check", "l3_offset",
-            "new_da", "new_hop_limit", "new_payload_length", "write_nh", "delete_length"}
+            "new_da", "new_hop_limit", "new_payload_length", "write_nh", "delete_length", "entry"}
     if result["length_check"]:
         care.add("expect_length")
     if result["psp_done"]:

@@ -654,6 +654,76 @@ def two_tags_cut_through_length():
     b.srv6(da16(0x0100), [SEGMENT_A, SEGMENT_B], 1, port=3, kind="B", gap=812, **full)
     return b, "1,518-byte doubly tagged frames whose payload length disagrees, granted early and not"
 
+
+# COUNTS PER LOCAL SID
+# Ports 0 and 4 send frames over the cut-through threshold that hit an entry and lose their SRH
+# to PSP. An early descriptor has no length and the egress sees the length after the deletion,
+# so only the length taken before the shifter gives the received length that the entry counts.
+# Short hits of both flavors on the other ports share some of these entries. None of these count:
+# an early frame whose payload length disagrees, a hop-limit exception forwarded by bit 5 of
+# PIPE_EXC_ACTION, a dropped SL_ZERO, and the last frame of each pipe, which has a bad FCS and is
+# closed in place long after the rest, so that it is granted early on a quiet pipe.
+def counter_psp_early():
+    writes = configure() + [(BROADCAST_BASE + PIPE_EXC_ACTION, 1 << 5)]
+    b = Builder(writes, seed=29)
+    other = lambda csid, index=0: (0xFC000000 << 96) | (csid << 80) | (index << 77)
+    list32 = [container([0x11110001, 0x11110002, 0x11110003, 0x11110004], 32),
+              container([0x22220001, 0x22220002], 32)]
+    early = {
+        0: [(1514, da16(0x0100), [SEGMENT_A, SEGMENT_B], 1, {}),
+            (1518, da16(0x0107), [SEGMENT_A, SEGMENT_B], 1, dict(vlan=11)),
+            (1400, da16(0x0102, index=1), LIST16, 0, {}),
+            (1514, da16(0x0101), [SEGMENT_A, SEGMENT_B], 1, dict(payload_length=1000)),
+            (1514, da16(0x0100), [SEGMENT_A, SEGMENT_B], 1, {})],
+        4: [(1514, da16(0x0100), [SEGMENT_A, SEGMENT_B], 1, {}),
+            (1460, other(0x0100, 1), LIST16[:1], 0, {}),
+            (1500, da32(0x00AA0002, index=1), list32, 0, {}),
+            (1514, da32(0x00AA0001), [SEGMENT_B, SEGMENT_A], 1, dict(vlan=12)),
+            (1514, da16(0x0100), [SEGMENT_A, SEGMENT_B], 1, {})],
+    }
+    for port, frames in early.items():
+        for length, da, segments, segments_left, options in frames:
+            seed = b.rng.randrange(1 << 16)
+            b.add(sized(lambda payload: packets.srv6_frame(da, segments, segments_left, payload=payload,
+                                                           seed=seed, **options), length), port=port)
+
+    # short hits, and a forwarded and a dropped exception after a hit
+    short = [
+        lambda seed: packets.ipv6_frame(da16(0x0101, 0x0200 << 64), seed=seed),
+        lambda seed: packets.srv6_frame(da16(0x0101), [SEGMENT_A, SEGMENT_B, SEGMENT_C], 2, seed=seed),
+        lambda seed: packets.srv6_frame(da16(0x0103, index=5), LIST16, 1, seed=seed),
+        lambda seed: packets.srv6_frame(da16(0x0100), [SEGMENT_A, SEGMENT_B], 1, seed=seed),
+        lambda seed: packets.srv6_frame(da32(0x00AA0003, index=3), list32, 1, seed=seed),
+        lambda seed: packets.srv6_frame(other(0x0101), [SEGMENT_A, container([0x0801, 0x0802])], 2,
+                                        seed=seed),
+        lambda seed: packets.ipv6_frame(da16(0x0101, 1), hop_limit=1, seed=seed),
+        lambda seed: packets.srv6_frame(da16(0x0101), [SEGMENT_A], 0, seed=seed),
+    ]
+    for port in (1, 2, 3, 5, 6, 7):
+        for make in b.rng.sample(short, len(short)):
+            b.add(make(b.rng.randrange(1 << 16)), port=port, gap=b.rng.randint(12, 300))
+
+    for first in (0, 4):
+        quiet = max(b.clock[first:first + 4]) + 1000
+        frame = packets.srv6_frame(da16(0x0100), [SEGMENT_A, SEGMENT_B], 1, payload=1514 - 94, seed=first)
+        b.add_at(quiet, frame, "B", port=first)
+    return b, "frames granted early with PSP and short hits of both flavors, counted per entry"
+
+
+# Minimum frames start together on all four ports of a pipe and hit entries, most of them the same
+# one, so that their ends and update records leave the egress at the minimum spacing.
+def counter_min_spacing():
+    b = Builder(seed=31)
+    for _ in range(24):
+        for port in range(8):
+            if port % 4 == 3:
+                da = da32(0x00AA0001, b.rng.randrange(1, 1 << 64))
+            else:
+                da = da16(b.rng.choice([0x0101, 0x0101, 0x0101, 0x0100, 0x0107]), b.rng.randrange(1, 1 << 80))
+            b.add(minimum_ipv6(da, b.rng.choice([None, 30])), port=port)
+    return b, "minimum frames that hit entries on all ports at line rate, updates at the minimum spacing"
+
+
 SMALL = {
     "passthrough_min": passthrough_min,
     "passthrough_max": passthrough_max,
@@ -683,6 +753,8 @@ SMALL = {
     "two_tags_exceptions_forward": lambda: two_tags_exceptions(True),
     "two_tags_largest_srh": two_tags_largest_srh,
     "two_tags_cut_through_length": two_tags_cut_through_length,
+    "counter_psp_early": counter_psp_early,
+    "counter_min_spacing": counter_min_spacing,
 }
 
 

@@ -2,16 +2,16 @@ from dataclasses import dataclass
 
 from . import engine, walker
 from .casefile import Expect
-from .layout import (ACTION_DROP, ACTION_PASS, BEAT_BYTES, BROADCAST_BASE, CAUSE_PAYLOAD_LENGTH,
-                     CNT_ECC_CORRECTED, CNT_EXC_DROPPED, CNT_EXC_FORWARDED, CNT_NEXT_CSID,
-                     CNT_NEXT_DROPPED, CNT_PASSED, CNT_PIPE_BASE, CNT_PIPE_STRIDE, CNT_PORT_STRIDE,
-                     CNT_PSP, CNT_REPLACE_CSID, CNT_REPLACE_DROPPED, CNT_RX_ABORTED, CNT_RX_BYTES,
-                     CNT_RX_CLOCK_LOSS, CNT_RX_ERRORS, CNT_RX_FCS_ERRORS, CNT_RX_FRAMES,
-                     CNT_RX_FULL_DROPS, CNT_RX_LEN_ERRORS, CNT_TX_BYTES, CNT_TX_ERRORS,
-                     CNT_TX_FRAMES, COUNTERS, CUT_THROUGH_OFF, FLAVOR_REPLACE, MAX_BEATS,
-                     MAX_FRAME, MIN_FRAME, PIPE_A_BASE, PIPE_B_BASE, PIPE_PORTS, PORTS,
-                     REG_IRQ_ENABLE, REG_SCRATCH, STATS_BASE, STATS_CLEAR, BUFFER_WORDS,
-                     TX_FIFO_WORDS, TX_RESERVE)
+from .layout import (ACTION_DROP, ACTION_PASS, ACTION_REWRITE, BEAT_BYTES, BROADCAST_BASE,
+                     CAUSE_PAYLOAD_LENGTH, CNT_ECC_CORRECTED, CNT_EXC_DROPPED, CNT_EXC_FORWARDED,
+                     CNT_NEXT_CSID, CNT_NEXT_DROPPED, CNT_PASSED, CNT_PIPE_BASE, CNT_PIPE_STRIDE,
+                     CNT_PORT_STRIDE, CNT_PSP, CNT_REPLACE_CSID, CNT_REPLACE_DROPPED,
+                     CNT_RX_ABORTED, CNT_RX_BYTES, CNT_RX_CLOCK_LOSS, CNT_RX_ERRORS,
+                     CNT_RX_FCS_ERRORS, CNT_RX_FRAMES, CNT_RX_FULL_DROPS, CNT_RX_LEN_ERRORS,
+                     CNT_TX_BYTES, CNT_TX_ERRORS, CNT_TX_FRAMES, COUNTERS, CUT_THROUGH_OFF,
+                     FLAVOR_REPLACE, MAX_BEATS, MAX_FRAME, MIN_FRAME, PIPE_A_BASE, PIPE_B_BASE,
+                     PIPE_PORTS, PORTS, REG_IRQ_ENABLE, REG_SCRATCH, STATS_BASE, STATS_CLEAR,
+                     BUFFER_WORDS, TX_FIFO_WORDS, TX_RESERVE)
 from .match import ModelError, PipeTables
 
 PREAMBLE_SFD = 8
@@ -332,6 +332,12 @@ def run(case, missing=(), outages=(), stalls=(), uncut=()):
     def count_pipe(pipe, index, amount=1):
         counters[CNT_PIPE_BASE + CNT_PIPE_STRIDE * pipe + index] += amount
 
+    # A rewritten frame with a good end counts in the entry that it hit, with its length as
+    # received, before any deletion.
+    def count_sid(pipe, entry, length):
+        packets, octets = expect.sid_counts.get((pipe, entry), (0, 0))
+        expect.sid_counts[(pipe, entry)] = (packets + 1, octets + length)
+
     def count_flavor_drop(pipe, result):
         if result["flavor_known"]:
             count_pipe(pipe, CNT_REPLACE_DROPPED if result["flavor"] == FLAVOR_REPLACE
@@ -444,6 +450,8 @@ def run(case, missing=(), outages=(), stalls=(), uncut=()):
         else:
             count(egress, CNT_TX_FRAMES)
             count(egress, CNT_TX_BYTES, len(out))
+            if result["action"] == ACTION_REWRITE:
+                count_sid(pipe_index, result["entry"], length)
         wire = out + bytes(max(0, MIN_FRAME - len(out)))
         expect.frames.append((egress, "B" if error else "G", wire))
 

@@ -128,6 +128,7 @@ HEADER_RECORD = [
 MATCH_RESULT = [
     ("local_hit", 1), ("entry_hit", 1), ("ecc_corrected", 1), ("ecc_fatal", 1),
     ("block", 4), ("block_length", 7), ("flavor", 1), ("csid32", 1), ("psp", 1),
+    ("entry", 12),
 ]
 
 ENGINE_RESULT = [
@@ -136,7 +137,7 @@ ENGINE_RESULT = [
     ("new_da", 128), ("new_hop_limit", 8), ("new_payload_length", 16),
     ("write_sl", 1), ("srh_offset", 8), ("new_segments_left", 8),
     ("write_nh", 1), ("nh_offset", 8), ("new_next_header", 8),
-    ("delete_length", 12),
+    ("delete_length", 12), ("entry", 12),
 ]
 
 

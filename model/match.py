@@ -89,7 +89,7 @@ class PipeTables:
     def lookup(self, da, ipv6=True):
         """Match result, plus the table address read (or None) for the testbench."""
         result = dict(local_hit=0, entry_hit=0, ecc_corrected=0, ecc_fatal=0, block=0,
-                      block_length=0, flavor=0, csid32=0, psp=0)
+                      block_length=0, flavor=0, csid32=0, psp=0, entry=0)
         if not ipv6:
             return result, None
         for n in range(BLOCK_ENTRIES):
@@ -105,6 +105,7 @@ class PipeTables:
         if index >= entry["size"]:
             return result, None
         address = (entry["base"] + index) % FORMAT_ENTRIES
+        result["entry"] = address
         status, data = secded.decode(*self.table[address])
         if status == "fatal":
             result["ecc_fatal"] = 1

@@ -8,10 +8,12 @@ from .casefile import read_case
 from .frame import address
 from .layout import (ACTION_DROP, ACTION_PASS, ACTION_REWRITE, BEAT, DESCRIPTOR, ENGINE_RESULT,
                      HEADER_RECORD, MATCH_RESULT, PIPE_A_BASE, PIPE_B_BASE, BROADCAST_BASE, mask,
-                     pack)
+                     pack, width)
 from .match import PipeTables, block_words
 
 DELAY = 44
+MATCH_DIGITS = -(-width(MATCH_RESULT) // 4)
+RESULT_DIGITS = -(-width(ENGINE_RESULT) // 4)
 
 
 # BEATS
@@ -201,7 +203,7 @@ def walker_vectors(rng):
 # LOCATOR MATCH
 
 def match_mask(result, address):
-    names = {"local_hit"}
+    names = {"local_hit", "entry"}
     if result["local_hit"]:
         names |= {"block", "block_length", "ecc_fatal", "entry_hit"}
         if address is not None and not result["ecc_fatal"]:
@@ -239,8 +241,8 @@ def match_vectors(rng):
             ipv6 = int(rng.random() < 0.95)
             result, address = tables.lookup(da, ipv6)
             gap = rng.choice([0, 0, 1, 3])
-            lines.append(f"L {ipv6} {da:032x} {pack(MATCH_RESULT, result):05x} "
-                         f"{match_mask(result, address):05x} {gap}")
+            lines.append(f"L {ipv6} {da:032x} {pack(MATCH_RESULT, result):0{MATCH_DIGITS}x} "
+                         f"{match_mask(result, address):0{MATCH_DIGITS}x} {gap}")
 
     # configuration as in the generated cases, with correctable and fatal flips
     flips = {0x001: (1 << 9, 0, 0), 0x002: (0, 0, 0x10), 0x003: (0, 0, 0x80),
@@ -292,7 +294,7 @@ def padding_cases():
                     rec = walker.record(frame, early=early, length_valid=1 - early)
                     for flavor in (0, 1):
                         match = dict(local_hit=1, entry_hit=1, ecc_corrected=0, ecc_fatal=0, block=1,
-                                     block_length=32, flavor=flavor, csid32=0, psp=0)
+                                     block_length=32, flavor=flavor, csid32=0, psp=0, entry=0x101)
                         pairs.append((rec, match))
     return pairs
 
@@ -341,7 +343,7 @@ def engine_cases(rng):
         match = dict(local_hit=int(rng.random() < 0.95), entry_hit=int(rng.random() < 0.9),
                      ecc_corrected=int(rng.random() < 0.1), ecc_fatal=int(rng.random() < 0.05),
                      block=rng.randrange(16), block_length=block, flavor=rng.getrandbits(1),
-                     csid32=int(csid32), psp=rng.getrandbits(1))
+                     csid32=int(csid32), psp=rng.getrandbits(1), entry=rec["timestamp"] & 0xFFF)
         pairs.append((rec, match))
     return pairs
 
@@ -355,9 +357,9 @@ def engine_vectors(rng):
         fields = {name: result[name] for name, _ in ENGINE_RESULT}
         seen.add((rec["tags"], result["action"], result["flavor_known"]))
         skew = rng.choice([-4, -1, 0, 0, 0, 2, 5])
-        lines.append(f"{pack(HEADER_RECORD, rec):0129x} {pack(MATCH_RESULT, match):05x} "
-                     f"{forward:03x} {pack(ENGINE_RESULT, fields):057x} "
-                     f"{mask(ENGINE_RESULT, result['care']):057x} {int(result['sl_keep'])} "
+        lines.append(f"{pack(HEADER_RECORD, rec):0129x} {pack(MATCH_RESULT, match):0{MATCH_DIGITS}x} "
+                     f"{forward:03x} {pack(ENGINE_RESULT, fields):0{RESULT_DIGITS}x} "
+                     f"{mask(ENGINE_RESULT, result['care']):0{RESULT_DIGITS}x} {int(result['sl_keep'])} "
                      f"{skew & 0xF:x}")
 
     # every action with and without a known flavor, for every tag count

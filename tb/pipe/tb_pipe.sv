@@ -49,6 +49,7 @@ module tb_pipe;
   port_events_t tx_events [PIPE_PORTS];
   pipe_events_t events;
   logic         table_ready;   // connected only where the pipe brings it out
+  logic         counter_sweep;
 
   pipe #(.INDEX(INDEX)) dut (.*);
 
@@ -90,6 +91,8 @@ module tb_pipe;
   longint        expected_counter [COUNTERS];
   bit            counter_given [COUNTERS];
   longint        observed_counter [COUNTERS];
+  longint        sid_packets [int];         // S lines of this pipe by entry
+  longint        sid_bytes [int];
   logic [15:0]   write_address [$];
   logic [31:0]   write_data [$];
 
@@ -242,7 +245,7 @@ module tb_pipe;
     int      fd, number;
     string   line;
     string   words [$];
-    longint  value [3];
+    longint  value [4];
     fd = $fopen(expect_path, "r");
     if (fd == 0) $fatal(1, "cannot open %s", expect_path);
     number = 0;
@@ -267,6 +270,14 @@ module tb_pipe;
       end else if (words[0] == "C" && words.size() == 3 && words[1].atoi() < COUNTERS && parse_hex(words[2], value[1])) begin
         expected_counter[words[1].atoi()] = value[1];
         counter_given[words[1].atoi()] = 1'b1;
+      end else if (words[0] == "S" && words.size() == 5 && parse_hex(words[1], value[0]) && parse_hex(words[2], value[1])
+                   && parse_hex(words[3], value[2]) && parse_hex(words[4], value[3]) && value[0] < 2
+                   && value[1] < longint'(FORMAT_ENTRIES) && value[2] != 0) begin
+        if (int'(value[0]) == INDEX) begin
+          if (sid_packets.exists(int'(value[1]))) $fatal(1, "%s:%0d: entry %0h given twice", expect_path, number, value[1]);
+          sid_packets[int'(value[1])] = value[2];
+          sid_bytes[int'(value[1])]   = value[3];
+        end
       end else begin
         $fatal(1, "%s:%0d: cannot parse %s", expect_path, number, line);
       end
@@ -982,6 +993,90 @@ module tb_pipe;
     end
   end
 
+  // UPDATE RECORD SPACING
+  int update_edge = 0;
+  int last_update = 0;
+  int updates_seen = 0;
+  int closest_update = 0;
+
+  always @(posedge clk) begin
+    int since;
+    update_edge++;
+    if (dut.count_update.valid) begin
+      since = update_edge - last_update;
+      if (updates_seen != 0 && since < UPDATE_SPACING)
+        fail($sformatf("update record of entry %03h %0d cycles after the one before, the minimum is %0d",
+                       dut.count_update.entry, since, UPDATE_SPACING));
+      if (updates_seen != 0 && (closest_update == 0 || since < closest_update)) closest_update = since;
+      last_update = update_edge;
+      updates_seen++;
+    end
+  end
+
+  // COUNTS PER LOCAL SID
+  localparam int SAMPLE_ENTRIES = 16;
+  int sid_checked = 0;
+  int sid_untouched = 0;
+
+  task automatic read_sid_count(input int entry, input logic [1:0] operation, output longint packets,
+                                output longint octets);
+    logic [31:0] command, value, low, high;
+    command = {14'd0, operation, 4'd0, 12'(entry)};
+    bus_access(1'b1, {OWN_BASE[15:12], PIPE_CNT_COMMAND}, command, value);
+    bus_access(1'b0, {OWN_BASE[15:12], PIPE_CNT_COMMAND}, '0, value);
+    if (value != command) fail($sformatf("PIPE_CNT_COMMAND reads %h after writing %h", value, command));
+    bus_access(1'b0, {OWN_BASE[15:12], PIPE_CNT_PACKETS}, '0, value);
+    bus_access(1'b0, {OWN_BASE[15:12], PIPE_CNT_BYTES}, '0, low);
+    bus_access(1'b0, {OWN_BASE[15:12], PIPE_CNT_BYTES_HIGH}, '0, high);
+    if (high[31:8] != '0) fail($sformatf("PIPE_CNT_BYTES_HIGH reads %h for entry %03h", high, entry));
+    packets = longint'(value);
+    octets  = longint'({high[7:0], low});
+  endtask
+
+  // Each entry of the S lines is read with read-and-clear and then read again, which must give
+  // zero. The untouched sample takes the neighbours of those entries, to catch a wrong address,
+  // and entries spread over the table.
+  task automatic check_sid_counts();
+    int     sample [$];
+    longint packets, octets, total;
+    total = 0;
+    foreach (sid_packets[entry]) begin
+      total += sid_packets[entry];
+      for (int side = -1; side <= 1; side += 2)
+        if (entry + side >= 0 && entry + side < FORMAT_ENTRIES && !sid_packets.exists(entry + side)
+            && !(entry + side inside {sample}))
+          sample.push_back(entry + side);
+    end
+    for (int k = 0, spread = 0; spread < SAMPLE_ENTRIES; k++) begin
+      int entry;
+      entry = (k * 257 + FORMAT_ENTRIES - 1) % FORMAT_ENTRIES;
+      if (sid_packets.exists(entry) || entry inside {sample}) continue;
+      sample.push_back(entry);
+      spread++;
+    end
+    if (longint'(updates_seen) != total)
+      fail($sformatf("%0d update records, expected %0d counted frames", updates_seen, total));
+
+    foreach (sid_packets[entry]) begin
+      read_sid_count(entry, CNT_OP_READ_CLEAR, packets, octets);
+      if (packets != sid_packets[entry] || octets != sid_bytes[entry])
+        fail($sformatf("entry %03h: observed %0d packets %0d bytes, expected %0d packets %0d bytes", entry,
+                       packets, octets, sid_packets[entry], sid_bytes[entry]));
+      read_sid_count(entry, CNT_OP_READ, packets, octets);
+      if (packets != 0 || octets != 0)
+        fail($sformatf("entry %03h: %0d packets %0d bytes left after read-and-clear", entry, packets, octets));
+      sid_checked++;
+    end
+    foreach (sample[i]) begin
+      read_sid_count(sample[i], CNT_OP_READ_CLEAR, packets, octets);
+      if (packets != 0 || octets != 0)
+        fail($sformatf("untouched entry %03h: observed %0d packets %0d bytes", sample[i], packets, octets));
+      sid_untouched++;
+    end
+    $display("%s pipe %0d: %0d entries counted as the model and %0d untouched entries zero, %0d update records, closest %0d cycles apart",
+             case_name, INDEX, sid_checked, sid_untouched, updates_seen, closest_update);
+  endtask
+
   // REGISTER BUS
   int bus_pending = 0;
 
@@ -1182,6 +1277,9 @@ module tb_pipe;
       foreach (frames[p, i]) frames[p][i].early = 1'b0;
     end
 
+    if ((cut_port >= 0 || break_port >= 0) && sid_packets.num() != 0)
+      $fatal(1, "a cut or broken frame needs a case that counts in no entry of pipe %0d", INDEX);
+
     // a cut or broken port must carry only frames that leave whole, so that each maps to one expected frame
     foreach (frames[p]) begin
       string what;
@@ -1229,6 +1327,7 @@ module tb_pipe;
       repeat (16) @(negedge clk);
     end while (!value[0] && cycle < limit);
     if (!value[0]) fail("table_ready never rose");
+    if (counter_sweep) fail("counter sweep still running after table_ready rose");
     expect_register(PIPE_STATUS, 32'h0000_0FF0, 32'h0000_0F00, "PIPE_STATUS");
 
     // register writes of the case
@@ -1295,6 +1394,7 @@ module tb_pipe;
     end
     for (int k = CNT_PASSED; k <= CNT_REPLACE_DROPPED; k++) check_counter(PIPE_COUNTERS + k);
     check_paths();
+    check_sid_counts();
 
     $display("%s pipe %0d: %0d frames checked, latency at most %0d cycles, TX FIFO peak %0d %0d %0d %0d words, %0d frames off the model's cut-through assumption",
              case_name, INDEX, frames_checked, most_latency, most_words[0], most_words[1], most_words[2], most_words[3],

@@ -39,8 +39,8 @@ module tb_locator_match;
   always @(posedge clk) cycle++;
 
   // RESULT CHECK
-  logic [17:0] expected_result [$];
-  logic [17:0] expected_mask [$];
+  logic [$bits(match_result_t)-1:0] expected_result [$];
+  logic [$bits(match_result_t)-1:0] expected_mask [$];
   int          issued_cycle [$];
   logic [127:0] issued_da [$];
 
@@ -49,8 +49,8 @@ module tb_locator_match;
       if (expected_result.size() == 0) begin
         fail("result without a lookup");
       end else begin
-        logic [17:0]  want;
-        logic [17:0]  care;
+        logic [$bits(match_result_t)-1:0]  want;
+        logic [$bits(match_result_t)-1:0]  care;
         logic [127:0] da;
         int           latency;
         want    = expected_result.pop_front();
@@ -126,8 +126,8 @@ module tb_locator_match;
     logic [31:0]  data;
     int           ipv6;
     logic [127:0] da;
-    logic [17:0]  want;
-    logic [17:0]  care;
+    logic [$bits(match_result_t)-1:0]  want;
+    logic [$bits(match_result_t)-1:0]  care;
     int           gap;
     if (!$value$plusargs("dir=%s", directory)) $fatal(1, "no +dir=");
     fd = $fopen({directory, "/commands.txt"}, "r");
