@@ -123,6 +123,40 @@ def _listing_width_plus_one(line):
     return line[:match.start(1)] + str(int(match.group(1)) + 1) + line[match.end(1):]
 
 
+def _drop_last_term(line):
+    code, _, comment = line.partition("//")
+    end = code.rfind(";")
+    if end < 0:
+        return None
+    depth = 0
+    for index in range(end - 1, 0, -1):
+        if code[index] == ")":
+            depth += 1
+        elif code[index] == "(":
+            depth -= 1
+            if depth < 0:
+                return None
+        elif depth == 0 and code[index - 1:index + 1] in ("&&", "||"):
+            head = code[:index - 1].rstrip()
+            if head.endswith(("=", "(", "?", ":")) or not head.strip() or any(c in code[index:end] for c in "?:"):
+                return None
+            return head + code[end:] + (("//" + comment) if comment else "")
+    return None
+
+
+# Signals of the same meaning taken at another point of the data path.
+SIBLINGS = [("count.bytes", "frame_bytes")]
+
+
+def _swap_signal(line):
+    code, _, comment = line.partition("//")
+    for name, other in SIBLINGS:
+        match = re.search(r"(?<![\w.])" + re.escape(name) + r"(?![\w])", code)
+        if match and "<=" in code[:match.start()]:
+            return code[:match.start()] + other + code[match.end():] + (("//" + comment) if comment else "")
+    return None
+
+
 OPERATORS = {
     "eq-to-ne": _swap(r"==", "!="),
     "ne-to-eq": _swap(r"!=", "=="),
@@ -138,9 +172,11 @@ OPERATORS = {
     "bound-tenth": _bound_tenth,
     "allowance-minus-one": _allowance_minus_one,
     "listing-width-plus-one": _listing_width_plus_one,
+    "drop-last-term": _drop_last_term,
+    "swap-signal": _swap_signal,
 }
 RTL_OPERATORS = ["eq-to-ne", "ne-to-eq", "and-to-or", "or-to-and", "negate-condition",
-                 "constant-plus-one", "flip-bit-constant"]
+                 "constant-plus-one", "flip-bit-constant", "drop-last-term", "swap-signal"]
 LPF_OPERATORS = ["lpf-io-type", "lpf-site"]
 TABLE_OPERATORS = ["bound-tenth", "allowance-minus-one", "listing-width-plus-one"]
 
@@ -153,6 +189,8 @@ POPULATION = [
     ("rtl/engine/csid_engine.sv", "unit-engine", RTL_OPERATORS),
     ("rtl/stats/statistics.sv", "unit-statistics", RTL_OPERATORS),
     ("rtl/regs/delay_stepper.sv", "unit-stepper", RTL_OPERATORS),
+    ("rtl/pipe/counter_unit.sv", "unit-counter", RTL_OPERATORS),
+    ("rtl/pipe/pipe_egress.sv", "pipe-counter_psp_early", RTL_OPERATORS),
     ("constraints/*.lpf", "pins", LPF_OPERATORS),
     ("doc/clocks.rst", "crossings", TABLE_OPERATORS),
 ]

@@ -50,6 +50,8 @@ plant() {
     unit-engine)  command=(make -C "$tree/tb/unit" run-csid_engine) ;;
     unit-statistics) command=(make -C "$tree/tb/regs" all BENCHES=statistics) ;;
     unit-stepper) command=(make -C "$tree/tb/regs" all BENCHES=delay_stepper) ;;
+    unit-counter) command=(make -C "$tree/tb/counter" all) ;;
+    pipe-*)       command=(make -C "$tree/tb/pipe" all CASES="${check#pipe-}" DIRECTED_RUNS=) ;;
     pins)         command=(make -C "$tree" pins) ;;
     crossings)    command=(make -C "$tree" crossings-selftest) ;;
     top-*)        command=(make -C "$tree/tb/top" -j2 scenario SCENARIO="${check#top-}") ;;

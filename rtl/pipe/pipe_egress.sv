@@ -170,8 +170,9 @@ module pipe_egress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) update <= '0;
     else begin
-      update       <= count;
       update.valid <= count.valid && data_beat && beat.eop && accept && !beat.err;
+      update.entry <= count.entry;
+      update.bytes <= count.bytes;
     end
   end
 
