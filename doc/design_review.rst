@@ -13,7 +13,9 @@ of them a test was written first and seen to fail on the release 1.1 RTL, and
 the RTL was then fixed. Cases E1 to E4 were found the same way in release 1.2,
 with the stepper read against the rules of the vendor's simulation model of
 DELAYF, and cases D1 to D5 were raised against the plan of release 1.3
-(a delay that only climbs, calibration of a clipped eye). The last column names the
+(a delay that only climbs, calibration of a clipped eye). Cases G1 to G5 were
+raised against the plan of release 1.4 (a packet and byte counter for every
+local SID). The last column names the
 test or run that covers the case. Test names are scenario names of the
 testbenches in ``tb/``, case names are files in ``tests/cases/``, and runs are
 records in ``runs/``.
@@ -420,4 +422,58 @@ records in ``runs/``.
      - Register testbench ``delay_stepper`` ``reset_climb`` and ``reset``
        (both lag settings), ``reg_unit hold_off``, top scenario
        ``test_edges`` (without the hold-off, 4 unexpected frames).
-
+   * - G1
+     - high
+     - A 1,514-byte frame (without FCS) with NEXT-C-SID, PSP and a 40-byte
+       SRH is granted at 1,280 bytes. Its descriptor carries no length, and
+       the egress writes 1,474 bytes, so the entry would get 0 or 1,474 bytes
+       where 1,514 are due.
+     - The patch's byte count at the frame's last beat, before the shifter,
+       travels beside the end beat through the shifter's fixed delay of 5
+       cycles.
+     - Case ``counter_psp_early`` on both pipes (pipe bench). With the
+       descriptor's length it failed with "entry 000: observed 5 packets 474
+       bytes, expected 5 packets 3502 bytes" and 3 (pipe A) and 4 (pipe B)
+       mismatches, and with the egress's count with "entry 011: ... 1474 of
+       1514". Planted fault M20.
+   * - G2
+     - medium
+     - The counter RAM has one write port. A clear-all that writes a word
+       every cycle while four ports send minimum frames to a swept entry
+       either overflows the one-deep update hold or takes 4,552 cycles, not
+       the 4,096 stated.
+     - The sweep yields to every update of a swept word and drops an update
+       of an unreached word. The bound is 4,096 + 456 = 4,552 cycles
+       (52.0 us).
+     - Counter-unit test ``clear_all_traffic`` (sweeps of 4,398 to 4,440
+       cycles under traffic), planted fault M18, top scenario
+       ``sid_counters``.
+   * - G3
+     - medium
+     - With an 8-cycle read-modify-write, a read-and-clear served 5 cycles
+       after an update of the same entry read its word puts the count before
+       the update in the snapshot and then loses the update or counts it
+       twice. A bypass that compares three stages passes a test at -3 to +3.
+     - The entry of a waiting operation is compared with every stage between
+       read and write (stages 1 to 3), and the operation is held.
+     - Counter-unit test ``clear_offsets`` (every offset from -9 to +9 with
+       the other updates at the minimum spacing), planted fault M16 at the
+       deepest compared stage.
+   * - G4
+     - low
+     - A pipe soft reset 20 us into a clear-all resets the sweep and its
+       status bit, so words from about 1,750 up keep their counts while the
+       CPU reads the sweep as done.
+     - The sweep, its status bit, the counts and the snapshot follow the card
+       reset only, as the scrubber does.
+     - Counter-unit test ``reset_mid_sweep``, top scenario ``sid_counters``.
+   * - G5
+     - low
+     - A full poll is a command write of 13.0 us and three reads of 14.6 us
+       for each of 8,192 entries, 0.47 s by the interface's SPI timing, not
+       0.4 s.
+     - Stated as 0.47 s in the interface, with the 10-minute poll against
+       the 721.6 s wrap.
+     - Top scenario ``sid_counters`` measures one entry's four accesses
+       (57.2 us against 56.8 us, the test CPU holding SPI_CS_N 100 ns
+       longer per transfer), 0.469 s for 8,192 entries.

@@ -949,8 +949,8 @@ count of :doc:`interface`, so the timed read takes 57.2 us and 8,192 entries
 Run          Entries hit (A, B)    Packets of the entries against   Closest        Wall
                                    k = 9 + 10 (A, B)                records        time
 ============ ===================== ================================ ============== ========
-full_min     4, 4                  6,565 = 6,565, 6,614 = 6,614     10 cycles      231 s
-full_max     10, 10                447 = 384 + 63, 461 = 406 + 55   192 cycles     249 s
+full_min     4, 4                  6,565 = 6,565, 6,614 = 6,614     10 cycles      232 s
+full_max     10, 10                447 = 384 + 63, 461 = 406 + 55   192 cycles     227 s
 ============ ===================== ================================ ============== ========
 
 Both runs passed with 16 untouched entries a pipe reading zero. In
@@ -967,7 +967,12 @@ The checks were each seen to fail once on a bad input:
   with a bad or out-of-order SID count line,
 - a copy of the testbench with the spacing bound at 20 cycles, the sweep
   bound at 4,000 cycles and the poll figure at 50 us, which fails
-  ``sid_counters`` on all three.
+  ``sid_counters`` on all three (records 17 and 19 cycles apart, sweeps of
+  4,096 cycles, a poll of 57.2 us),
+- a copy that lets the pipe A reset go one cycle after the register stage
+  raised ``bus_req``: the command misses the pipe and times out, the snapshot
+  still holds the entry read before, and the read after it finds the count
+  that the command should have cleared.
 
 Not covered at the top level: updates that meet a sweep (the clear-alls of
 ``sid_counters`` run without traffic), a command that reaches a pipe during

@@ -44,6 +44,9 @@ SHORT_RUNS := \
   "clear_drops +scenario=clear_drops +seed=36" \
   "bridge_window +scenario=bridge_window +seed=41"
 
+SHORT_RUNS += \
+  "sid_counters +scenario=sid_counters +case=$(ROOT)/tests/cases/counter_psp_early.case +nonzero_counters +seed=37"
+
 # TEST MODE AND RECEIVE CALIBRATION
 # The short calibration scans every eighth tap instead of every fourth, sends 2 frames a
 # tap instead of 32, confirms with 16 instead of 1,000 and polls the link every 100 us,
@@ -132,6 +135,8 @@ $(SIM_WDOG): $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) $(TB)/scenarios.svh $(TB)/s
 	  --output-groups 0 -MAKEFLAGS OPT_FAST=-O1 --timescale 1ns/1ps --top-module tb_top -DTB_USRMCLK_PROBE -DTB_WATCHDOG_CYCLES=$(WDOG_CYCLES) -I$(TB) \
 	  -Mdir $(BUILD)/obj_wdog -o Vtb_top $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) > $(BUILD)/verilator_wdog.log 2>&1 \
 	  || { tail -40 $(BUILD)/verilator_wdog.log; exit 1; }
+
+$(SIM) $(SIM_WDOG): $(TB)/scenarios_counters.svh
 
 sim: $(SIM) $(SIM_WDOG)
 	printf '%s\n' $(SHORT_RUNS) $(WDOG_RUNS) $(CASE_RUNS) | $(TB)/run_scenarios.sh $(SIM) $(BUILD)/sim

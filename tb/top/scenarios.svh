@@ -141,6 +141,7 @@ task automatic run_case(string path);
   expect_path = {path.substr(0, path.len() - 6), ".expect"};
   if (!read_case(expect_path, test))
     return;
+  last_case = test;
   note($sformatf("%s: %0d frames, %0d register writes", path, test.frame_count, test.writes.size()));
   index_tags(test, $test$plusargs("tagged"));
 
@@ -169,6 +170,7 @@ task automatic run_case(string path);
   // because each read takes 27 us over SPI. The flavor drop counters are read
   // in every case, so that a drop counted under the wrong flavor shows, and so
   // are the receive counters of a port with an outage.
+  counter_reads.delete();
   foreach (test.counters[i]) begin
     int index = test.counters[i].index;
     if (listed[index])
@@ -191,6 +193,8 @@ task automatic run_case(string path);
         && test.counters[i].value != 64'(pipe_exceptions[(index - 128) / 32][(index - 128) % 32]))
       fail($sformatf("case: counter %0d and the exception list disagree", index));
   end
+
+  check_sid_counts(test, all_counters ? 16 : 1);
 endtask
 
 // LINE RATE
@@ -1349,6 +1353,7 @@ initial begin
     "mdio":           fork run_mdio(); join
     "clear_drops":    fork run_clear_drops(); join
     "bridge_window":  fork run_bridge_window(); join
+    "sid_counters":   fork run_sid_counters(); join
     "watchdog":       fork run_watchdog(); join
     "watchdog_kicks": fork run_watchdog_kicks(); join
     default: begin

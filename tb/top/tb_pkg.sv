@@ -108,6 +108,13 @@ package tb_pkg;
     int   line;
   } outage_t;
 
+  typedef struct {
+    int          pipe;
+    int          entry;
+    logic [31:0] packets;
+    logic [39:0] bytes;
+  } sid_count_t;
+
   localparam int RECOVER_BYTES = 1250;   // RXC returns 10 us before a lost port is released
 
   class case_file;
@@ -118,6 +125,7 @@ package tb_pkg;
     exception_t       exceptions[$];
     counter_t         counters[$];
     outage_t          outages[$];
+    sid_count_t       sid_counts[$];    // sorted by pipe, then entry
     int               frame_count;
   endclass
 
@@ -165,6 +173,20 @@ package tb_pkg;
     if (c >= "A" && c <= "F")
       return c - "A" + 10;
     return -1;
+  endfunction
+
+  // Up to 16 digits, for values that do not fit an int.
+  function automatic bit hex_wide(string text, int digits, output logic [63:0] value);
+    value = '0;
+    if (text.len() == 0 || text.len() > digits)
+      return 0;
+    for (int i = 0; i < text.len(); i++) begin
+      int digit = hex_digit(text[i]);
+      if (digit < 0)
+        return 0;
+      value = {value[59:0], 4'(digit)};
+    end
+    return 1;
   endfunction
 
   function automatic bit parse_bytes(string text, ref byte unsigned bytes[$]);
@@ -290,6 +312,24 @@ package tb_pkg;
           counter.value = {counter.value[59:0], 4'(digit)};
         end
         result.counters.push_back(counter);
+      end else if (words[0] == "S" && words.size() == 5) begin
+        sid_count_t  count;
+        logic [63:0] pipe;
+        logic [63:0] entry;
+        logic [63:0] packets;
+        logic [63:0] bytes;
+        if (!hex_wide(words[1], 1, pipe) || !hex_wide(words[2], 3, entry) || !hex_wide(words[3], 8, packets)
+            || !hex_wide(words[4], 10, bytes) || pipe > 1 || packets == 0) begin
+          fail($sformatf("%s:%0d: bad SID count line", path, line_number));
+          continue;
+        end
+        count = '{int'(pipe), int'(entry), packets[31:0], bytes[39:0]};
+        if (result.sid_counts.size() > 0 && 4096 * count.pipe + count.entry
+            <= 4096 * result.sid_counts[$].pipe + result.sid_counts[$].entry) begin
+          fail($sformatf("%s:%0d: SID count line out of order", path, line_number));
+          continue;
+        end
+        result.sid_counts.push_back(count);
       end else if (words[0] == "O" && words.size() == 5) begin
         outage_t outage;
         outage.port = hex_value(words[1]);

@@ -29,6 +29,10 @@ module tb_top;
   localparam logic [15:0] PIPE_FMT_DATA1   = 16'h0024;
   localparam logic [15:0] PIPE_FMT_CHECK   = 16'h0028;
   localparam logic [15:0] PIPE_FMT_CMD     = 16'h002C;
+  localparam logic [15:0] PIPE_CNT_COMMAND = 16'h0040;
+  localparam logic [15:0] PIPE_CNT_PACKETS = 16'h0044;
+  localparam logic [15:0] PIPE_CNT_BYTES   = 16'h0048;
+  localparam logic [15:0] PIPE_CNT_BYTES_HIGH = 16'h004C;
   localparam logic [15:0] PIPE_BLOCK_TABLE = 16'h0100;
   localparam logic [15:0] BROADCAST_BASE   = 16'h4000;
   localparam logic [15:0] STATS_CLEAR      = 16'h3F00;
@@ -63,6 +67,8 @@ module tb_top;
   localparam int CNT_PIPE_BASE       = 128;
   localparam int CNT_PIPE_STRIDE     = 32;
   localparam int CNT_PASSED          = 0;
+  localparam int CNT_NEXT_CSID       = 9;
+  localparam int CNT_REPLACE_CSID    = 10;
   localparam int CNT_EXC_FORWARDED   = 13;
   localparam int CNT_EXC_DROPPED     = 14;
   localparam int CNT_NEXT_DROPPED    = 15;
@@ -563,6 +569,54 @@ module tb_top;
       record_outcome(1, dut.pipe_events[1]);
     end
 
+  // UPDATE RECORDS AND SWEEPS
+  // The egress of each pipe gives its counter update records at least UPDATE_SPACING pipe
+  // cycles apart, and a counter sweep ends within 4,552 cycles. Both hold in every run.
+  localparam int SWEEP_LIMIT_CYCLES = 4552;
+
+  longint pipe_cycle[2];
+  longint last_update[2] = '{default: -1};
+  longint closest_update[2] = '{default: -1};
+  int     update_records[2];
+  longint sweep_cycles[2] = '{default: -1};    // -1 while no sweep runs
+  longint last_sweep_cycles[2] = '{default: -1};
+  int     sweeps[2];
+
+  function automatic void probe_counters(int pipe, csid_pkg::count_record_t update, logic sweep, logic card_rst_n);
+    pipe_cycle[pipe]++;
+    if (update.valid) begin
+      if (last_update[pipe] >= 0) begin
+        longint spacing = pipe_cycle[pipe] - last_update[pipe];
+        if (closest_update[pipe] < 0 || spacing < closest_update[pipe])
+          closest_update[pipe] = spacing;
+        if (spacing < csid_pkg::UPDATE_SPACING)
+          fail($sformatf("pipe %0d: update record of entry 0x%03x %0d cycles after the one before, %0d at least", pipe,
+                         update.entry, spacing, csid_pkg::UPDATE_SPACING));
+      end
+      last_update[pipe] = pipe_cycle[pipe];
+      update_records[pipe]++;
+    end
+
+    // A card reset restarts the sweep, so its length counts from the release.
+    if (!card_rst_n)
+      sweep_cycles[pipe] = -1;
+    else if (sweep) begin
+      sweep_cycles[pipe] = sweep_cycles[pipe] < 0 ? 1 : sweep_cycles[pipe] + 1;
+      if (sweep_cycles[pipe] == SWEEP_LIMIT_CYCLES + 1)
+        fail($sformatf("pipe %0d: counter sweep still running after %0d cycles", pipe, SWEEP_LIMIT_CYCLES));
+    end else if (sweep_cycles[pipe] >= 0) begin
+      last_sweep_cycles[pipe] = sweep_cycles[pipe];
+      sweep_cycles[pipe] = -1;
+      sweeps[pipe]++;
+    end
+  endfunction
+
+  always @(posedge dut.pipe_a.clk)
+    probe_counters(0, dut.pipe_a.count_update, dut.pipe_a.counter_sweep, dut.pipe_a.card_rst_n);
+
+  always @(posedge dut.pipe_b.clk)
+    probe_counters(1, dut.pipe_b.count_update, dut.pipe_b.counter_sweep, dut.pipe_b.card_rst_n);
+
   function automatic void show_step(int port, string step, longint from_ps, longint to_ps);
     $display("worst case, port %0d: %-36s %8.3f us %7.1f pipe cycles", port, step, (to_ps - from_ps) / 1.0e6,
              (to_ps - from_ps) / 1.0e3 / PIPE_CYCLE_NS);
@@ -758,9 +812,12 @@ module tb_top;
       fail($sformatf("%s: register %04x read %08x, expected %08x", what, address, data, value));
   endtask
 
+  logic [63:0] counter_reads[int];    // last value read of each counter
+
   task automatic expect_counter(int index, logic [63:0] value, string what);
     logic [63:0] data;
     cpu.read_counter(index, data);
+    counter_reads[index] = data;
     if (data !== value)
       fail($sformatf("%s: counter %0d read %0d, expected %0d", what, index, data, value));
   endtask
@@ -879,6 +936,12 @@ module tb_top;
       if (latency_large_by_tags_samples[tags] > 0)
         $display("latency: %0d of them with %0d VLAN tags, at most %0.3f us", latency_large_by_tags_samples[tags],
                  tags, latency_large_by_tags_ps[tags] / 1.0e6);
+    for (int pipe = 0; pipe < 2; pipe++)
+      if (update_records[pipe] > 1)
+        $display("pipe %0d: %0d counter update records, closest %0d cycles apart, %0d sweeps", pipe,
+                 update_records[pipe], closest_update[pipe], sweeps[pipe]);
+      else
+        $display("pipe %0d: %0d counter update records, %0d sweeps", pipe, update_records[pipe], sweeps[pipe]);
     report_run_time();
     if (errors == 0)
       $display("RESULT %s PASS", scenario);
@@ -887,6 +950,7 @@ module tb_top;
     $finish;
   endtask
 
+  `include "scenarios_counters.svh"
   `include "scenarios.svh"
   `include "scenarios_test_mode.svh"
 
