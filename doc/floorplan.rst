@@ -17,7 +17,8 @@ block-RAM sites, 27 in each of the four block-RAM rows (rows 22, 46, 70 and
 each format table and 2 for each walker) and about 30,000 LUT sites (29,836 on
 the netlist of commit 67cdadd), so the
 middle half is about seven tenths full of pipe logic. The middle third
-(columns 42 to 84) holds too few of either.
+(columns 42 to 84) holds too few of either. The counter RAMs of the two pipes
+(32 more) do not fit in the middle half and are placed beside it (below).
 
 Regions
 -------
@@ -53,7 +54,8 @@ Two behaviours of nextpnr 0.11 shape the regions:
   way. ``flow/floorplan_repair.py`` runs before routing
   (``nextpnr-ecp5 --pre-route``) and moves each such cell to the nearest free
   site of its type inside the middle half where both its new and its old site
-  stay legal. A cell that finds no site stays and fails the check.
+  stay legal. A cell that finds no site stays and fails the check. The repair moves
+  logic cells only, because every pipe RAM is bound before placement.
 
 Cell names
 ----------
@@ -79,14 +81,40 @@ holds about 61,000 cells.
 Block RAMs
 ----------
 
-The pipe RAMs are bound to sites before placement. Row p of the four
+The pipe RAMs are bound to sites before placement. Each of the four
+block-RAM rows has 13 sites left of the middle half (columns 4 to 31), 27 in
+it and 12 right of it (columns 96 to 120). Row p of the four
 block-RAM rows, counted from the top, holds the port buffer of front port p
 on its leftmost eight sites and that of host port 4 + p on its rightmost eight,
 so each pipe's port-buffer RAMs lie on its ingress side of the centre. Pipe A's
 format table and walker RAMs take the free sites nearest the centre in the two
 upper rows, and pipe B's in the two lower rows. The transmit FIFO RAMs are
 placed by the placer inside their port regions and the statistics RAMs where
-the placer puts them.
+the placer puts them (in the front-port region with ``strips``).
+
+The counter unit of each pipe keeps 4,096 words of 72 bits in 16 DP16KD. The
+pipes' other RAMs leave 8 sites free in the middle half, so the counter RAMs
+are bound outside it on the pipe's egress side, next to the strip that holds
+the counter unit's logic: pipe A's on the host side and pipe B's on the front
+side. The sites nearest the middle half are taken first, and in each column
+the rows nearest the middle of the die (46, 70, 22, 82). Pipe A's RAMs thus
+fill columns 96, 98, 100 and 102 and pipe B's columns 31, 28, 26 and 24, in
+all four rows. The outer sites stay free for the transmit FIFOs, whose MACs
+lie at the die's edges.
+
+The image holds 151 block RAMs of 208:
+
+====== ========== ===== ============================== ============ ====
+Side   Columns    Sites Port region                    Counter RAMs Free
+====== ========== ===== ============================== ============ ====
+front  4 to 31    52    8 transmit FIFO (ports 0 to 3) 16 (pipe B)  25
+                        and 3 statistics
+middle 32 to 95   108   100 of the pipes               none         8
+host   96 to 120  48    8 transmit FIFO (ports 4 to 7) 16 (pipe A)  24
+====== ========== ===== ============================== ============ ====
+
+``flow/floorplan.py`` counts the block RAMs held to each port region in the
+netlist and stops when the counter RAMs would leave them too few sites.
 
 The register unit is not held to the top of the die.
 
@@ -99,12 +127,12 @@ four strips of 16 columns that follow each pipe's data flow:
 =========== ========== ============================================ ============================================
 Strip       Columns    Pipe A                                       Pipe B
 =========== ========== ============================================ ============================================
-``strip_1`` 32 to 47   port buffers, receive stages, arbiter,       patch, shifter, egress, registers
-                       walker
+``strip_1`` 32 to 47   port buffers, receive stages, arbiter,       patch, shifter, egress, registers,
+                       walker                                       counter unit logic
 ``strip_2`` 48 to 63   match                                        engine
 ``strip_3`` 64 to 79   engine                                       match
-``strip_4`` 80 to 95   patch, shifter, egress, registers            port buffers, receive stages, arbiter,
-                                                                    walker
+``strip_4`` 80 to 95   patch, shifter, egress, registers, counter   port buffers, receive stages, arbiter,
+                       unit logic                                   walker
 =========== ========== ============================================ ============================================
 
 On the netlist of commit 67cdadd the pipes fill 76 % of the outer strips'
@@ -146,10 +174,14 @@ Check
 
 ``flow/check_floorplan.py`` reads the routed netlist of each seed and fails
 when a pipe cell lies outside columns 32 to 95, a port-buffer RAM lies off its
-pipe's ingress side of the centre (column 63.5), a transmit FIFO RAM lies off
-the egress side, a cell from a pipe source file has no pipe name, or a cell
-has no readable placement. ``make floorplan-selftest`` shows it rejecting
-nine bad inputs written by hand under ``tests/cases/pins/floorplan_*``. The
+pipe's ingress side of the centre (column 63.5), a transmit FIFO RAM or a
+counter RAM lies off the egress side, a pipe has no counter RAM, a cell from a
+pipe source file has no pipe name, or a cell has no readable placement. The
+counter RAMs (DP16KD cells named ``pipe_a.counters.*`` or
+``pipe_b.counters.*``) are the only pipe cells allowed outside the middle
+half. The counter unit's logic is held to it like any other pipe cell.
+``make floorplan-selftest`` shows the check rejecting thirteen bad inputs
+written by hand under ``tests/cases/pins/floorplan_*``. The
 verdict of a seed in ``make full`` with ``FLOORPLAN=strips`` (the default),
 ``middle`` or ``halves`` includes it. ``FLOORPLAN=ports`` runs the earlier
 flow, which holds only the port logic (``flow/floorplan_ports.py``, static

@@ -3,7 +3,8 @@
 
 Reads the JSON that nextpnr writes with --write and checks that
   - every cell of both pipes, and every cell on a pipe's carry chain, lies in the
-    middle half of the die,
+    middle half of the die, except the counter RAMs,
+  - each pipe's counter RAMs lie on its egress side of the centre,
   - every cell whose source is a pipe unit carries a pipe name, so that no pipe
     cell escapes the check under another name,
   - each pipe's port-buffer RAMs lie on its ingress side of the centre,
@@ -25,6 +26,8 @@ PIPE_CELL = re.compile(r"^pipe_[ab]\.")
 # pipe B the other way.
 INGRESS_LEFT = {"pipe_a": True, "pipe_b": False}
 BUFFER_RAM = re.compile(r"^(pipe_[ab])\.buffers\[\d\]\.")
+# The middle half holds too few block-RAM sites for them, so these alone may lie outside it.
+COUNTER_RAM = re.compile(r"^(pipe_[ab])\.counters\.")
 TX_FIFO_RAM = re.compile(r"^g_port\[(\d)\]\.tx\.fifo\.")
 BEL = re.compile(r"^X(\d+)/Y(\d+)/")
 # Source files of logic that exists only inside the pipes. Synthesis names each cell
@@ -78,6 +81,8 @@ def main():
 
     pipe_cells = outside = 0
     buffer_rams = tx_rams = 0
+    counter_rams = {pipe: 0 for pipe in INGRESS_LEFT}
+    counters_outside = 0
     for name, cell in cells.items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         is_pipe = bool(PIPE_CELL.search(name))
@@ -95,7 +100,15 @@ def main():
             failures.append(f"cannot parse the placement {bel} of {name}")
             continue
         x = int(match.group(1))
-        if is_pipe:
+        counter = cell.get("type") == "DP16KD" and COUNTER_RAM.search(name)
+        if counter:
+            pipe_cells += 1
+            counter_rams[counter.group(1)] += 1
+            counters_outside += not MIDDLE_X0 <= x <= MIDDLE_X1
+            egress_left = not INGRESS_LEFT[counter.group(1)]
+            if (x < CENTRE_X) != egress_left:
+                failures.append(f"{name} at column {x}, not on the egress side of the centre")
+        elif is_pipe:
             pipe_cells += 1
             if not MIDDLE_X0 <= x <= MIDDLE_X1:
                 outside += 1
@@ -120,6 +133,9 @@ def main():
         failures.append("no port-buffer RAM found")
     if tx_rams == 0:
         failures.append("no transmit FIFO RAM found")
+    for pipe, count in counter_rams.items():
+        if count == 0:
+            failures.append(f"no counter RAM of {pipe} found")
     if outside > 5:
         failures.append(f"{outside} pipe cells in all lie outside the middle half")
 
@@ -127,6 +143,8 @@ def main():
           f"outside columns {MIDDLE_X0} to {MIDDLE_X1}: {outside}")
     print(f"port-buffer RAMs checked: {buffer_rams}, transmit FIFO RAMs checked: {tx_rams}, "
           f"cells from pipe sources under other names: {misnamed}")
+    print(f"counter RAMs checked: {counter_rams['pipe_a']} of pipe_a, {counter_rams['pipe_b']} of pipe_b, "
+          f"outside columns {MIDDLE_X0} to {MIDDLE_X1}: {counters_outside}")
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures:

@@ -4,8 +4,10 @@
 # MAC, transmit FIFO and receive reset stay on the side of the port's bank. Each
 # pipe's port-buffer RAMs are bound to block-RAM sites on its ingress side of the
 # centre, one row of sites a port, and its format-table and walker RAMs to the
-# sites nearest the centre in the rows of that pipe. Other cells (receive FIFOs,
-# statistics, register unit) are left to the placer.
+# sites nearest the centre in the rows of that pipe. The middle half has too few
+# sites for the counter RAMs, so they are bound outside it on the pipe's egress
+# side, nearest the middle half. Other cells (receive FIFOs, statistics, register
+# unit) are left to the placer.
 #
 # Two behaviours of nextpnr shape this:
 #  - A region must hold every cell that the packer ties to a cell of it (a LUT
@@ -65,7 +67,7 @@ elif STRIPS:
         (re.compile(r"^pipe_a\.(buffers|arbiter|walker)"), "strip_1"),
         (re.compile(r"^pipe_a\.matcher"), "strip_2"),
         (re.compile(r"^pipe_a\.engine"), "strip_3"),
-        (re.compile(r"^pipe_a\."), "strip_4"),
+        (re.compile(r"^pipe_a\."), "strip_4"),  # with the counter unit's logic
         (re.compile(r"^pipe_b\.(buffers|arbiter|walker)"), "strip_4"),
         (re.compile(r"^pipe_b\.matcher"), "strip_3"),
         (re.compile(r"^pipe_b\.engine"), "strip_2"),
@@ -93,6 +95,9 @@ def in_regions(name, cell):
 # sites). Pipe A's other RAMs take the two upper rows, pipe B's the two lower.
 INGRESS_LEFT = {"pipe_a": True, "pipe_b": False}
 CORE_ROWS = {"pipe_a": (0, 1), "pipe_b": (2, 3)}
+# Counter RAMs fill the columns next to the middle half first, and in each column
+# the rows nearest the middle of the die (row 47).
+DIE_CENTRE_Y = 47
 
 
 def natural(name):
@@ -101,12 +106,15 @@ def natural(name):
 
 def bind_rams():
     sites = {}
+    side_sites = {True: [], False: []}
     for bel in ctx.getBels():
         if ctx.getBelType(bel) != "DP16KD":
             continue
         loc = ctx.getBelLocation(bel)
         if MIDDLE_X0 <= loc.x <= MIDDLE_X1:
             sites.setdefault(loc.y, []).append((loc.x, bel))
+        else:
+            side_sites[loc.x < MIDDLE_X0].append((loc.x, loc.y, bel))
     rows = sorted(sites)
     if len(rows) != 4:
         raise SystemExit(f"floorplan: expected 4 block-RAM rows in the middle half, found {len(rows)}")
@@ -114,9 +122,16 @@ def bind_rams():
         sites[y].sort()
     # The cell map's iterator cannot be iterated twice, so no comprehension over it.
     cells = {}
+    side_rams = {True: 0, False: 0}
     for name, cell in ctx.cells:
-        if cell.type == "DP16KD" and name.startswith("pipe_"):
+        if cell.type != "DP16KD":
+            continue
+        if name.startswith("pipe_"):
             cells[name] = cell
+            continue
+        region = next((region for pattern, region in RULES if pattern.search(name)), None)
+        if region in ("front_ports", "host_ports"):
+            side_rams[region == "front_ports"] += 1
     rams = sorted(cells, key=natural)
     used = set()
     binding = {}
@@ -129,7 +144,8 @@ def bind_rams():
             for name, (_, bel) in zip(names, row):
                 binding[name] = bel
                 used.add(bel)
-        core = [name for name in rams if name.startswith(pipe + ".") and ".buffers[" not in name]
+        core = [name for name in rams
+                if name.startswith(pipe + ".") and ".buffers[" not in name and ".counters." not in name]
         if STRIPS:
             # the strip of the pipe's match, walker RAMs first on the side of its buffers
             core.sort(key=lambda name: (".walker" not in name, natural(name)))
@@ -144,6 +160,24 @@ def bind_rams():
         for name, (_, _, _, bel) in zip(core, free):
             binding[name] = bel
             used.add(bel)
+
+        # counter RAMs beside the egress strip
+        egress_left = not left
+        counters = [name for name in rams if name.startswith(pipe + ".counters.")]
+        if not counters:
+            raise SystemExit(f"floorplan: no counter RAMs of {pipe} in the netlist")
+        edge = MIDDLE_X0 if egress_left else MIDDLE_X1
+        side = sorted((abs(x - edge), abs(y - DIE_CENTRE_Y), y, bel) for (x, y, bel) in side_sites[egress_left])
+        room = len(side) - side_rams[egress_left]
+        if len(counters) > room:
+            raise SystemExit(f"floorplan: {len(counters)} counter RAMs of {pipe}, {len(side)} sites on its egress side "
+                             f"less {side_rams[egress_left]} RAMs of the port region")
+        for name, (_, _, _, bel) in zip(counters, side):
+            binding[name] = bel
+            used.add(bel)
+        print(f"floorplan: {pipe} counter RAMs on the {'front' if egress_left else 'host'} side, "
+              f"{len(side)} sites, {len(counters)} counter RAMs, {side_rams[egress_left]} RAMs of the port region, "
+              f"{room - len(counters)} free")
     missing = [name for name in rams if name not in binding]
     if missing:
         raise SystemExit(f"floorplan: pipe RAMs without a site: {missing[:4]}")

@@ -5,14 +5,15 @@
 # when a cell without a region takes its site. Each such cell moves to the nearest
 # free site of its type inside the middle half where both its new and its old site
 # stay legal. A cell that finds no such site is reported and stays, so the floorplan
-# check of the routed netlist fails.
+# check of the routed netlist fails. Block RAMs are bound before placement and never
+# move, and the counter RAMs lie outside the middle half by design.
 MIDDLE_X0, MIDDLE_X1 = 32, 95
 SLICE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 CANDIDATES = 400
 
 outside = []
 for name, cell in ctx.cells:
-    if name.startswith("pipe_") and cell.bel:
+    if name.startswith("pipe_") and cell.type in SLICE_TYPES and cell.bel:
         x = ctx.getBelLocation(cell.bel).x
         if not MIDDLE_X0 <= x <= MIDDLE_X1:
             outside.append((name, cell))
@@ -47,7 +48,7 @@ for name, cell in outside:
         moved += 1
     else:
         print(f"floorplan repair: no legal site in the middle half for {name}")
-print(f"floorplan repair: {len(outside)} pipe cells outside columns {MIDDLE_X0} to {MIDDLE_X1}, "
+print(f"floorplan repair: {len(outside)} pipe logic cells outside columns {MIDDLE_X0} to {MIDDLE_X1}, "
       f"{moved} moved in, {len(outside) - moved} left")
 
 # OCCUPANCY
