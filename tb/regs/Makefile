@@ -47,23 +47,20 @@ long: build
 # planted faults).
 BENCHES ?= statistics reg_unit delay_stepper reg_bridge
 
-build:
+BENCH_RTL.statistics    := $(STATS_RTL)
+BENCH_RTL.reg_unit      := $(UNIT_RTL)
+BENCH_RTL.delay_stepper := $(STEPPER_RTL)
+BENCH_RTL.reg_bridge    := $(BRIDGE_RTL)
+
+.PHONY: $(addprefix build-,$(BENCHES))
+
+build: $(addprefix build-,$(BENCHES))
+
+$(addprefix build-,$(BENCHES)): build-%:
 	mkdir -p $(BUILD)
-	-test -f $(ROOT)/rtl/stats/statistics.sv && \
-	  verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/statistics --top-module tb_statistics $(STATS_RTL) \
-	    tb_statistics.sv > $(BUILD)/statistics.log 2>&1 || tail -30 $(BUILD)/statistics.log
-	-if test -n "$(filter reg_unit,$(BENCHES))"; then \
-	  test -f $(ROOT)/rtl/regs/reg_unit.sv && \
-	  verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/reg_unit --top-module tb_reg_unit $(UNIT_RTL) \
-	    tb_reg_unit.sv > $(BUILD)/reg_unit.log 2>&1 || tail -30 $(BUILD)/reg_unit.log; fi
-	-if test -n "$(filter delay_stepper,$(BENCHES))"; then \
-	  test -f $(ROOT)/rtl/regs/delay_stepper.sv && \
-	  verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/delay_stepper --top-module tb_delay_stepper $(STEPPER_RTL) \
-	    tb_delay_stepper.sv > $(BUILD)/delay_stepper.log 2>&1 || tail -30 $(BUILD)/delay_stepper.log; fi
-	-if test -n "$(filter reg_bridge,$(BENCHES))"; then \
-	  test -f $(ROOT)/rtl/regs/reg_bridge.sv && \
-	  verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/reg_bridge --top-module tb_reg_bridge $(BRIDGE_RTL) \
-	    tb_reg_bridge.sv > $(BUILD)/reg_bridge.log 2>&1 || tail -30 $(BUILD)/reg_bridge.log; fi
+	-test -f $(filter %/$*.sv,$(BENCH_RTL.$*)) && \
+	  verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/$* --top-module tb_$* $(BENCH_RTL.$*) \
+	    tb_$*.sv > $(BUILD)/$*.log 2>&1 || tail -30 $(BUILD)/$*.log
 
 $(addprefix run-,$(RUNS) statistics.wide): run-%:
 	@bench=$(word 1,$(subst ., ,$*)); test=$(word 2,$(subst ., ,$*)); \
