@@ -22,14 +22,11 @@ LINT_FLAGS := --lint-only -Wall --timescale 1ns/1fs -Wno-BLKSEQ -Wno-PROCASSINIT
 
 .PHONY: all build lint coverage $(addprefix run-,$(TESTS) $(CASE_RUNS) $(ERROR_RUNS))
 
+RUN_JOBS ?= 4
+
 all: build
-	@pass=0; fail=0; \
-	for test in $(TESTS) $(CASE_RUNS) $(ERROR_RUNS); do \
-	  if $(MAKE) --no-print-directory run-$$test; then pass=$$((pass + 1)); \
-	  else fail=$$((fail + 1)); echo "$$test: FAIL"; fi; \
-	done; \
-	echo "$$pass passed, $$fail failed"; \
-	test $$fail -eq 0
+	@printf '%s\n' $(TESTS) $(CASE_RUNS) $(ERROR_RUNS) \
+	  | $(ROOT)/flow/run_parallel.sh $(RUN_JOBS) $(BUILD)/runs $(MAKE) --no-print-directory run-{}
 
 # A missing port file fails the build, so every test counts as failed.
 build:

@@ -58,43 +58,43 @@ DIRECTED_RUNS += \
   "0 buffer_limits $(STALL) $(UNCUT) +paths=full_drop,drop_long" \
   "1 buffer_limits $(STALL) $(UNCUT) +paths=full_drop,drop_long"
 
-.PHONY: all build expect lint lint-0 lint-1 lint-rx-stage lint-arbiter rx-stage arbiter coverage
+.PHONY: all run build expect lint lint-0 lint-1 lint-rx-stage lint-arbiter rx-stage arbiter coverage
+
+RUN_JOBS ?= 4
 
 all: build expect
-	@pass=0; fail=0; \
-	if $(RX_STAGE_SIM) > $(RX_STAGE_LOG) 2>&1 && grep -q "rx_stage: PASS" $(RX_STAGE_LOG); then \
-	  pass=1; echo "rx_stage: pass"; \
-	else \
-	  fail=1; echo "rx_stage: FAIL ($(RX_STAGE_LOG))"; grep -m 12 "cycle\|FAIL\|Error\|error" $(RX_STAGE_LOG); \
-	fi; \
-	if $(ARBITER_SIM) > $(ARBITER_LOG) 2>&1 && grep -q "tb_pipe_arbiter all: PASS" $(ARBITER_LOG); then \
-	  pass=$$((pass + 1)); echo "arbiter: pass"; \
-	else \
-	  fail=$$((fail + 1)); echo "arbiter: FAIL ($(ARBITER_LOG))"; grep -m 12 "trial\|FAIL\|Error\|error" $(ARBITER_LOG); \
-	fi; \
-	for run in $(CASE_RUNS) $(DIRECTED_RUNS); do \
-	  set -- $$run; index=$$1; case=$$2; shift 2; \
-	  name=$$case$$(printf '%s' "$$*" | tr -c 'a-z0-9=\n' '_' | tr -d '+='); \
-	  log=$(BUILD)/pipe$$index/$$name.log; : > $$log; \
-	  expect=$(BUILD)/cases/$$case.expect; model=; bench=; \
-	  for option in "$$@"; do \
-	    case $$option in --*) model="$$model $$option" ;; *) bench="$$bench $$option" ;; esac; \
-	  done; \
-	  if [ -n "$$model" ]; then \
-	    expect=$(BUILD)/cases/$$name.expect; \
-	    (cd $(ROOT) && $(PYTHON) -m model.run $(BUILD)/cases/$$case.case --expect $$expect $$model) >> $$log 2>&1 \
-	      || expect=$(BUILD)/cases/missing.expect; \
-	  fi; \
-	  if $(BUILD)/pipe$$index/obj/Vtb_pipe +case=$(BUILD)/cases/$$case.case \
-	       +expect=$$expect $$bench >> $$log 2>&1 \
-	     && grep -q "pipe $$index: PASS" $$log; then \
-	    pass=$$((pass + 1)); echo "pipe $$index $$case $$*: pass"; \
-	  else \
-	    fail=$$((fail + 1)); echo "pipe $$index $$case $$*: FAIL ($$log)"; grep -m 12 "cycle\|FAIL\|Error\|error" $$log; \
-	  fi; \
-	done; \
-	echo "$$pass passed, $$fail failed"; \
-	test $$fail -eq 0
+	@{ echo rx_stage; echo arbiter; printf 'pipe %s\n' $(CASE_RUNS) $(DIRECTED_RUNS); } \
+	  | $(ROOT)/flow/run_parallel.sh $(RUN_JOBS) $(BUILD)/runs $(MAKE) --no-print-directory run RUN={}
+
+# One run of all, named by RUN: rx_stage, arbiter or "pipe index case options". A run with
+# options for the model writes its own expect file in the folder of its pipe.
+run:
+	@set -- $(RUN); \
+	case $$1 in \
+	  rx_stage) \
+	    $(RX_STAGE_SIM) > $(RX_STAGE_LOG) 2>&1 && grep -q "rx_stage: PASS" $(RX_STAGE_LOG) \
+	      || { echo "$(RX_STAGE_LOG)"; grep -m 12 "cycle\|FAIL\|Error\|error" $(RX_STAGE_LOG); exit 1; } ;; \
+	  arbiter) \
+	    $(ARBITER_SIM) > $(ARBITER_LOG) 2>&1 && grep -q "tb_pipe_arbiter all: PASS" $(ARBITER_LOG) \
+	      || { echo "$(ARBITER_LOG)"; grep -m 12 "trial\|FAIL\|Error\|error" $(ARBITER_LOG); exit 1; } ;; \
+	  pipe) \
+	    index=$$2; case=$$3; shift 3; \
+	    name=$$case$$(printf '%s' "$$*" | tr -c 'a-z0-9=\n' '_' | tr -d '+='); \
+	    log=$(BUILD)/pipe$$index/$$name.log; : > $$log; \
+	    expect=$(BUILD)/cases/$$case.expect; model=; bench=; \
+	    for option in "$$@"; do \
+	      case $$option in --*) model="$$model $$option" ;; *) bench="$$bench $$option" ;; esac; \
+	    done; \
+	    if [ -n "$$model" ]; then \
+	      expect=$(BUILD)/pipe$$index/$$name.expect; \
+	      (cd $(ROOT) && $(PYTHON) -m model.run $(BUILD)/cases/$$case.case --expect $$expect $$model) >> $$log 2>&1 \
+	        || expect=$(BUILD)/cases/missing.expect; \
+	    fi; \
+	    $(BUILD)/pipe$$index/obj/Vtb_pipe +case=$(BUILD)/cases/$$case.case +expect=$$expect $$bench >> $$log 2>&1 \
+	      && grep -q "pipe $$index: PASS" $$log \
+	      || { echo "$$log"; grep -m 12 "cycle\|FAIL\|Error\|error" $$log; exit 1; } ;; \
+	  *) echo "no run $$1"; exit 1 ;; \
+	esac
 
 build: $(BUILD)/pipe0/obj/Vtb_pipe $(BUILD)/pipe1/obj/Vtb_pipe $(RX_STAGE_SIM) $(ARBITER_SIM)
 

@@ -29,14 +29,11 @@ LINT_FLAGS := --lint-only -Wall --timing --timescale 1ns/1ps -Wno-BLKSEQ -Wno-PR
 
 .PHONY: all long build lint coverage $(addprefix run-,$(RUNS) statistics.wide)
 
+RUN_JOBS ?= 4
+
 all: build
-	@pass=0; fail=0; \
-	for run in $(filter $(addsuffix .%,$(BENCHES)),$(RUNS)); do \
-	  if $(MAKE) --no-print-directory run-$$run; then pass=$$((pass + 1)); \
-	  else fail=$$((fail + 1)); echo "$$run: FAIL"; fi; \
-	done; \
-	echo "$$pass passed, $$fail failed"; \
-	test $$fail -eq 0
+	@printf '%s\n' $(filter $(addsuffix .%,$(BENCHES)),$(RUNS)) \
+	  | $(ROOT)/flow/run_parallel.sh $(RUN_JOBS) $(BUILD)/runs $(MAKE) --no-print-directory run-{}
 
 # Byte counters through 2^32 at the highest legal rate, about 40 minutes.
 long: build

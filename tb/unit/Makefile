@@ -14,14 +14,10 @@ VERILATOR_FLAGS := --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -W
 .PHONY: all lint coverage $(addprefix run-,$(UNITS)) $(addprefix vectors-,$(UNITS)) \
         $(addprefix lint-,$(UNITS))
 
+RUN_JOBS ?= 4
+
 all:
-	@pass=0; fail=0; \
-	for unit in $(UNITS); do \
-	  if $(MAKE) --no-print-directory run-$$unit; then pass=$$((pass + 1)); \
-	  else fail=$$((fail + 1)); echo "$$unit: FAIL"; fi; \
-	done; \
-	echo "$$pass passed, $$fail failed"; \
-	test $$fail -eq 0
+	@printf '%s\n' $(UNITS) | $(ROOT)/flow/run_parallel.sh $(RUN_JOBS) $(BUILD)/runs $(MAKE) --no-print-directory run-{}
 
 $(addprefix vectors-,$(UNITS)): vectors-%:
 	mkdir -p $(BUILD)/$*
