@@ -25,9 +25,14 @@ run_one() {
 export -f run_one
 export simulator log_dir WALL_LIMIT
 
-grep -v '^ *$' | xargs -P "${SIM_JOBS:-2}" -L 1 bash -c 'run_one "$@"' _ | tee "$log_dir/summary.txt"
+# Runs that carry a time limit of their own are the long ones, so they start first.
+runs=$(grep -v '^ *$' | awk '/\+limit_us=/ { print; next } { rest[n++] = $0 } END { for (i = 0; i < n; i++) print rest[i] }')
+total=$(printf '%s\n' "$runs" | grep -c .)
+[ "$total" -gt 0 ] || { echo "no runs"; exit 1; }
+printf '%s\n' "$runs" | xargs -r -P "${SIM_JOBS:-2}" -L 1 bash -c 'run_one "$@"' _ | tee "$log_dir/summary.txt"
 
+# A run without its PASS line counts as failed.
 passed=$(grep -c '^PASS' "$log_dir/summary.txt")
-failed=$(grep -c '^FAIL' "$log_dir/summary.txt")
+failed=$((total - passed))
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
+[ "$failed" -eq 0 ]
