@@ -26,14 +26,18 @@ GOLDEN_ADDRESS := 0x00400000
 
 all: ci
 
-CI_STAGES := synth lint model-test unit pipe mac regs sim smoke pack pins-selftest pack-selftest \
-             timing-selftest gray-selftest floorplan-selftest globals-selftest crossings-selftest regs-header-selftest mutants
+CI_STAGES := synth sim mutants lint model-test unit pipe mac regs smoke pack pins-selftest pack-selftest \
+             timing-selftest gray-selftest floorplan-selftest globals-selftest crossings-selftest regs-header-selftest
 
 # Make stops at the first stage that fails, so reaching the recipe means every stage passed.
-# .ci/run uses make -j2, so that synthesis, which holds one core for about eight minutes, runs
-# beside the simulation stages. The stages' own makes and scripts are started without the
-# job server (MAKEFLAGS cleared), so that their Verilator builds keep their own job counts.
-ci: $(CI_STAGES)
+# .ci/run gives make a job slot for each core, so that every stage starts at once, the longest
+# first. The makes of the unit, pipe, MAC and register benches share these slots with their
+# Verilator builds. The top-level testbench and the planted faults run on job counts of their
+# own (MAKEFLAGS cleared), so that the longest stage never waits for a slot.
+#
+# The synthesis stamp is made before .WAIT, because make 4.4 starts the target behind a remade
+# stamp only after every later prerequisite has started, which left synthesis last under -j2.
+ci: $(BUILD)/synth/inputs.sha .WAIT $(CI_STAGES)
 	@echo "ci: $(words $(CI_STAGES)) passed, 0 failed"
 
 # LINT
@@ -64,16 +68,16 @@ model-test:
 	python3 -m pytest -q model
 
 unit:
-	MAKEFLAGS= $(MAKE) -C tb/unit
+	$(MAKE) -C tb/unit
 
 pipe:
-	MAKEFLAGS= $(MAKE) -C tb/pipe all
+	$(MAKE) -C tb/pipe all
 
 mac:
-	MAKEFLAGS= $(MAKE) -C tb/mac all
+	$(MAKE) -C tb/mac all
 
 regs:
-	MAKEFLAGS= $(MAKE) -C tb/regs all
+	$(MAKE) -C tb/regs all
 
 # LINE COVERAGE
 # Each testbench runs its own set on a coverage build under build/cov_<name>/. The script fails on
