@@ -29,14 +29,11 @@ LINT_FLAGS := --lint-only -Wall --timing --timescale 1ns/1ps -Wno-BLKSEQ -Wno-PR
 
 .PHONY: all long build lint coverage $(addprefix run-,$(RUNS) statistics.wide)
 
+RUN_JOBS ?= 4
+
 all: build
-	@pass=0; fail=0; \
-	for run in $(filter $(addsuffix .%,$(BENCHES)),$(RUNS)); do \
-	  if $(MAKE) --no-print-directory run-$$run; then pass=$$((pass + 1)); \
-	  else fail=$$((fail + 1)); echo "$$run: FAIL"; fi; \
-	done; \
-	echo "$$pass passed, $$fail failed"; \
-	test $$fail -eq 0
+	@printf '%s\n' $(filter $(addsuffix .%,$(BENCHES)),$(RUNS)) \
+	  | $(ROOT)/flow/run_parallel.sh $(RUN_JOBS) $(BUILD)/runs $(MAKE) --no-print-directory run-{}
 
 # Byte counters through 2^32 at the highest legal rate, about 40 minutes.
 long: build
@@ -47,23 +44,20 @@ long: build
 # planted faults).
 BENCHES ?= statistics reg_unit delay_stepper reg_bridge
 
-build:
+BENCH_RTL.statistics    := $(STATS_RTL)
+BENCH_RTL.reg_unit      := $(UNIT_RTL)
+BENCH_RTL.delay_stepper := $(STEPPER_RTL)
+BENCH_RTL.reg_bridge    := $(BRIDGE_RTL)
+
+.PHONY: $(addprefix build-,$(BENCHES))
+
+build: $(addprefix build-,$(BENCHES))
+
+$(addprefix build-,$(BENCHES)): build-%:
 	mkdir -p $(BUILD)
-	-test -f $(ROOT)/rtl/stats/statistics.sv && \
-	  verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/statistics --top-module tb_statistics $(STATS_RTL) \
-	    tb_statistics.sv > $(BUILD)/statistics.log 2>&1 || tail -30 $(BUILD)/statistics.log
-	-if test -n "$(filter reg_unit,$(BENCHES))"; then \
-	  test -f $(ROOT)/rtl/regs/reg_unit.sv && \
-	  verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/reg_unit --top-module tb_reg_unit $(UNIT_RTL) \
-	    tb_reg_unit.sv > $(BUILD)/reg_unit.log 2>&1 || tail -30 $(BUILD)/reg_unit.log; fi
-	-if test -n "$(filter delay_stepper,$(BENCHES))"; then \
-	  test -f $(ROOT)/rtl/regs/delay_stepper.sv && \
-	  verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/delay_stepper --top-module tb_delay_stepper $(STEPPER_RTL) \
-	    tb_delay_stepper.sv > $(BUILD)/delay_stepper.log 2>&1 || tail -30 $(BUILD)/delay_stepper.log; fi
-	-if test -n "$(filter reg_bridge,$(BENCHES))"; then \
-	  test -f $(ROOT)/rtl/regs/reg_bridge.sv && \
-	  verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/reg_bridge --top-module tb_reg_bridge $(BRIDGE_RTL) \
-	    tb_reg_bridge.sv > $(BUILD)/reg_bridge.log 2>&1 || tail -30 $(BUILD)/reg_bridge.log; fi
+	-test -f $(filter %/$*.sv,$(BENCH_RTL.$*)) && \
+	  verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/$* --top-module tb_$* $(BENCH_RTL.$*) \
+	    tb_$*.sv > $(BUILD)/$*.log 2>&1 || tail -30 $(BUILD)/$*.log
 
 $(addprefix run-,$(RUNS) statistics.wide): run-%:
 	@bench=$(word 1,$(subst ., ,$*)); test=$(word 2,$(subst ., ,$*)); \
