@@ -51,6 +51,7 @@ plant() {
     unit-statistics) command=(make -C "$tree/tb/regs" all BENCHES=statistics) ;;
     unit-stepper) command=(make -C "$tree/tb/regs" all BENCHES=delay_stepper) ;;
     unit-counter) command=(make -C "$tree/tb/counter" all) ;;
+    unit-bridge)  command=(make -C "$tree/tb/regs" all BENCHES=reg_bridge) ;;
     pipe-*)       command=(make -C "$tree/tb/pipe" all CASES="${check#pipe-}" DIRECTED_RUNS=) ;;
     pins)         command=(make -C "$tree" pins) ;;
     crossings)    command=(make -C "$tree" crossings-selftest) ;;

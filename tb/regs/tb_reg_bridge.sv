@@ -233,8 +233,9 @@ module tb_reg_bridge;
         end
   endtask
 
-  // card_reset: a read in flight when the register unit asserts the pipe card reset, 0 to 3
-  // register cycles after its start. The asynchronous reset clears both bits of the response
+  // card_reset: a read (even leads) or a write (odd leads) in flight when the register unit
+  // asserts the pipe card reset, 0 to 3 register cycles after its start. A write in flight must
+  // never land after the release, because the pipe side steps over the request it missed. The asynchronous reset clears both bits of the response
   // sequence, and the half-cleared 10 is held with the old answer for three register cycles.
   // The read must time out at once, and no access may take an answer before the release.
   localparam int AT_ONCE_CYCLES = 1;
@@ -282,7 +283,7 @@ module tb_reg_bridge;
       check_running(what);
 
       target_silent = 1'b1;
-      launch(1'b0, '0);
+      launch(1'(lead % 2), 32'hE0E0_0000 + lead);
       repeat (lead) @(negedge clk);
       if (done) fail($sformatf("%s: done before the reset from a silent target", what));
       reset_asserted = 1'b1;
@@ -302,7 +303,7 @@ module tb_reg_bridge;
           release dut.response_rdata;
         end
         begin
-          expect_timeout({what, ": the read in flight"}, AT_ONCE_CYCLES);
+          expect_timeout({what, ": the access in flight"}, AT_ONCE_CYCLES);
           launch(1'b0, '0);
           expect_timeout({what, ": a read during the transient"}, DONE_CYCLES);
         end
