@@ -26,7 +26,7 @@ The design is described in `doc/`:
 ## Building and testing
 
 The tools are yosys with `read_slang`, nextpnr-ecp5, ecppack, Verilator 5,
-Icarus Verilog 13 and Python 3 with pytest. The placement picture of the
+Icarus Verilog 13, GNU make 4.4 (for `.WAIT`) and Python 3 with pytest. The placement picture of the
 full-size flow needs ImageMagick (`apt-get install imagemagick`).
 
 | Command | What it does |
@@ -66,8 +66,46 @@ at commit fb0434e (release 1.3) in 25 min 13 s beside the release run 36, two
 builds of planted top-level faults and six out-of-context runs. The stages
 of release 1.3 add the stepper tests under both lag settings and the new
 planted faults, and on an idle machine `.ci/run` of commit 2c70ae0 passed
-all 19 stages in 24 min 29 s, over the aim of twenty minutes (known issue 29). It installs pytest from apt where the system Python refuses pip (checked at
+all 19 stages in 24 min 29 s, over the aim of twenty minutes (known issue 29).
+It installs pytest from apt where the system Python refuses pip (checked at
 commit f594755 with the distribution's Python and an empty HOME).
+
+Since commit befbed1 the stages run side by side. `.ci/run` gives make a job
+slot for each core and every stage starts at once, the top-level testbench,
+synthesis and the planted faults first. The bench makes share the slots with
+their Verilator builds, and each bench runs its list four at a time through
+`flow/run_parallel.sh`, which prints one line a run and fails a run that gives
+no result. Under `make -j2`, make 4.4 had started synthesis only after every
+other stage, 870 s into the run. We measured both on the tree of commit
+aeac335 (the code of 2c70ae0), from an empty build folder, on the 15-core
+machine while other jobs kept every core busy. `make -j2 ci` took 19 min 20 s
+(mean load average 21), and `.ci/run` with these changes passed all 19 stages
+in 11 min 26 s (mean load average 30). The long stages start within a second
+of the run, and the table gives their end times from its start. No run on an
+idle machine has been made since.
+
+| Stage | `make -j2`, start to end (s) | side by side, end (s) |
+|---|---|---|
+| Top-level testbench, two builds | 140 to 514 | 416 |
+| Top-level testbench, 66 runs | 514 to 1,059 | 686 |
+| Synthesis and packing | 865 to 1,161 | 392 |
+| Planted faults | 488 to 865 | 218 |
+| Register benches | 111 to 396 | 218 |
+| MAC bench | 39 to 140 | 230 |
+| Pipe bench | 18 to 111 | 120 |
+| Four-state smoke test | 396 to 479 | 189 |
+| Unit benches | 1 to 39 | 34 |
+| Model tests | 1 to 18 | 41 |
+| Lint | 1,059 to 1,066 | 25 |
+| Whole run | 1,160 | 686 |
+
+The top-level testbench sets the time. Each of its two builds waits on two
+scenario functions of about 9 MB of C++, which g++ takes three to four minutes
+each to compile at `-O1`. At `-O0` one of them compiles in 25 s, but the runs
+take four times as long, and 2.6 times as long with `-fno-inline`. Its 66 runs
+took 2,317 s of simulation in our first measurement, 192 s of them in
+`calibrate`, which therefore starts first (a run with its own `+limit_us`
+starts before the others).
 
 ## Status
 
@@ -271,7 +309,7 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 | MAC, register, stepper, bridge and statistics testbenches | pass | 27 of 27, 44 of 44 (stepper tests under both lag settings) | commit fb0434e, `.ci/run` |
 | Model tests | pass | 315 passed | commit fb0434e, `.ci/run` |
 | C register header | agrees with the package and the interface tables | 296 macros, self-test 15 of 15 | commit fb0434e, `.ci/run` |
-| CI time | 20 min | missed: 24 min 29 s on an idle machine (commit 2c70ae0, 19 of 19 stages), 25 min 13 s beside the release run (commit fb0434e) | `.ci/run` |
+| CI time | 20 min | met: 11 min 26 s with every core busy with other jobs (the stages of commit befbed1 on the tree of aeac335, 19 of 19 stages), against 19 min 20 s for `make -j2 ci` on the same tree and machine; not measured on an idle machine | `.ci/run` |
 | Line coverage, all testbenches | 90 % | 97.6 % | commit 3017efd, run 36, script of commit 621d6d6 |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` (not rerun since) |
 | Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit fb0434e, `.ci/run` |
@@ -587,9 +625,15 @@ known weakness, with its reason.
     transmit handshake without `!test_last` in `test_next` is masked by the
     source's own state in a side-by-side simulation against release 1.2, which
     is not committed because it needs the release 1.2 RTL beside the new.
-29. `.ci/run` takes 24 min 29 s on an idle machine at release 1.3 (commit
+29. `.ci/run` took 24 min 29 s on an idle machine at release 1.3 (commit
     2c70ae0) against the aim of twenty minutes (16 min 55 s at release 1.2).
-    The growth is in the stepper bench, which runs every test under both lag
-    settings, its two planted faults (about 4 minutes each), and the new
-    pipe and top-level runs of the port buffer paths and calibration. The
-    stages have not yet been rebalanced.
+    The growth was in the stepper bench, which runs every test under both lag
+    settings, its two planted faults (about 5 minutes each, because they also
+    built the statistics bench), and the new pipe and top-level runs of the
+    port buffer paths and calibration. With the stages side by side (commit
+    befbed1) it passed in 11 min 26 s on a machine whose cores other jobs kept
+    busy, the only figure so far, because the machine was never idle. The
+    top-level testbench is now the longest path: two builds of about four
+    minutes, set by two scenario functions that g++ compiles slowly, and then
+    its runs. Its build would shrink if the scenario tasks were kept out of
+    line (`/*verilator no_inline_task*/`), which we have not tried.
