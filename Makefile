@@ -32,8 +32,9 @@ CI_STAGES := synth sim mutants lint model-test unit pipe mac regs smoke pack pin
 # Make stops at the first stage that fails, so reaching the recipe means every stage passed.
 # .ci/run gives make a job slot for each core, so that every stage starts at once, the longest
 # first. The makes of the unit, pipe, MAC and register benches share these slots with their
-# Verilator builds. The top-level testbench and the planted faults run on job counts of their
-# own (MAKEFLAGS cleared), so that the longest stage never waits for a slot.
+# Verilator builds. The top-level testbench runs on job counts of its own (MAKEFLAGS cleared),
+# so that the longest stage never waits for a slot, and so do the planted faults (MUTANT_JOBS
+# rows at a time).
 #
 # The synthesis stamp is made before .WAIT, because make 4.4 starts the target behind a remade
 # stamp only after every later prerequisite has started, which left synthesis last under -j2.
