@@ -5,8 +5,9 @@ Lattice LFE5U-85F, speed grade 8, CABGA381. Four front ports and four host
 ports run gigabit RGMII. Two 64-bit pipes at 87.5 MHz walk the Ethernet, VLAN
 and IPv6 extension chain, match the destination against this node's locators,
 apply the NEXT-C-SID and REPLACE-C-SID flavors of the End behavior and delete
-an exhausted SRH. A management CPU configures the image over SPI, and a
-watchdog and a keyed reload fall back to a golden image in flash.
+an exhausted SRH. Every format-table entry, a local SID of the card, has its
+own packet and byte counter. A management CPU configures the image over SPI,
+and a watchdog and a keyed reload fall back to a golden image in flash.
 
 The design is described in `doc/`:
 
@@ -37,6 +38,7 @@ full-size flow needs ImageMagick (`apt-get install imagemagick`).
 | `make unit` | unit testbenches of the walker, shifter, match and engine against the model |
 | `make pipe` | one pipe at the beat level against the model, every case on both pipes |
 | `make mac`, `make regs` | unit testbenches of the MAC ports, the register unit and the statistics unit |
+| `make counter` | the testbench of the per-SID counter unit |
 | `make sim` | the top-level testbench on short frames, errors, pulled clocks, resets and drift |
 | `make smoke` | the four-state Icarus smoke test on the elaborated RTL |
 | `make synth`, `make pack` | synthesis with a utilisation report, and packing for the device |
@@ -467,8 +469,9 @@ known weakness, with its reason.
    recorded in `runs/34`. In release 1.3, T15 to T17 follow their lines into
    the climbing stepper (T15 and T16 against `calibrate`, which replaced
    `calibrate_front`), and T20 covers the placement of a clipped run
-   (`placement`). Only these four rows were run for release 1.3 (`runs/36`),
-   not the whole table. Two faults planted by hand in the pulled-clock
+   (`placement`). The whole table ran again for release 1.4 on the RTL of
+   commit 0c3504f (`runs/38`): 18 caught, T07 equivalent, and T11 missed
+   (item 32). Two faults planted by hand in the pulled-clock
    scenarios (a longer recovery, a committed frame dropped) cannot be written
    with the script's operators and have no rows.
 8. The line coverage of the top-level testbench alone (95.0 %, commit
@@ -483,8 +486,9 @@ known weakness, with its reason.
     about 3,100 against 2,500, engine and patch about 3,700 against 3,500,
     from `make ooc` at commit acc6199; statistics about 3,000 against
     2,500). The whole image, 46,879 LUT sites taken after packing (run 31),
-    is below the 52,000 LUT estimate. The image uses 119 block RAMs against the estimated
-    128, because the statistics unit needs 3 rather than 12.
+    is below the 52,000 LUT estimate. The image uses 151 block RAMs against the estimated
+    128 and the 32 of the per-SID counters, because the statistics unit needs 3 rather
+    than 12. Each counter unit takes about 500 LUT4 + 2 x CCU2C against the plan's 600.
 11. The statistics carry past 2^32 is shown only from counts written into the
     counter RAM by the statistics testbench (test `carry`, commit cda4c12). It
     has not been run at a legal event rate (about 540 million cycles).
@@ -576,16 +580,13 @@ known weakness, with its reason.
     asserting that the last port was served last. Small cases other than
     `r8_worst_latency` are untagged and pair only frames that leave as they
     came in.
-21. The port test mode costs about 360 LUT4 + 2 x CCU2C a port against the
-    plan's 300 (863 and 691 in the receive and transmit port of release 1.3,
-    857 and 696 in release 1.2), and the register unit (2,331) stays above the
-    requirement table's 1,500. Release 1.3 was planned to shrink the stepper,
-    but the register unit loses only 8 against release 1.2: the hold-off flops
-    and the load toggle of the test length take most of what the direction
-    logic gave back. Each port buffer loses 12 to the counting fix, and the
-    whole image 72 (`make sizes` of run 36 against run 34). The image takes
-    about 51,700 TRELLIS_COMB after packing (51,717 in run 35), below the
-    52,000 LUT estimate of the requirements but 62 % of the device.
+21. The register unit (2,356 LUT4 + 2 x CCU2C in release 1.4, 2,331 in
+    release 1.3) stays above the requirement table's 1,500. The ports, which
+    grew with the test mode of release 1.2, are back below the plan: since
+    release 1.4 the receive MAC loads its FIFO word every cycle, and a
+    receive port takes 557 against 863 in release 1.3 (`make sizes`,
+    `runs/38`). The image takes 50,418 TRELLIS_COMB after packing in run 37,
+    below the 52,000 LUT estimate of the requirements.
 22. The transmit clock is back above a tenth over 125 MHz: the test source
     left the path from the TX FIFO to the ODDRX1F, and run 36 reached 155.9 to
     158.0 MHz on seeds 1 to 4 (129.5 to 144.2 in run 34, 147.5 to 156.9 in
@@ -613,12 +614,11 @@ known weakness, with its reason.
     register testbench (`reg_bridge card_reset`), because in the full image
     that reset asserts only inside the register reset, so the path cannot be
     reached at the top level.
-27. rx_port reaches 163.1 MHz on its receive clock out of context on seed 1
-    against the 167 MHz third over 125 MHz (169.9, 163.6 and 177.1 on seeds 2
-    to 4, 175.1 in release 1.2). The longest path runs from the FIFO's
-    synchronized read pointer through the full compare into the MAC's FIFO
-    word, logic that release 1.3 does not change, and the receive clocks of
-    the full device reach 159.1 MHz or more in run 35.
+27. Closed in release 1.4: rx_port reaches 212.9 to 226.2 MHz on its receive
+    clock out of context on seeds 1 to 4 against the 167 MHz third over
+    125 MHz (163.1 to 177.1 in release 1.3, `runs/37`). The new RTL of the
+    receive MAC was compared with the old by a bounded formal check only (to
+    60 cycles), because the unbounded proof did not finish in 1,500 s.
 28. Planted faults that the nearest check misses: a CFLAG check that reads the
     busy bit in place of CFLAG passes `cflag_short_move`, because both bits
     read 0 on a cell that does not move, and only `bringup` catches it. A
@@ -637,3 +637,42 @@ known weakness, with its reason.
     minutes, set by two scenario functions that g++ compiles slowly, and then
     its runs. Its build would shrink if the scenario tasks were kept out of
     line (`/*verilator no_inline_task*/`), which we have not tried.
+30. The per-SID counters (release 1.4) are tested against the model on
+    every pipe case, in `full_min` and `full_max` and in the counter-unit
+    bench, with these gaps. A frame that the egress discards for a transmit
+    port that is not ready counts under k = 9 or 10 but not in its entry, and
+    neither the model nor a bench drives that case. At the top level no
+    update meets a sweep, no command is in flight when a pipe reset asserts,
+    and the first-cycle access forces pipe A's reset net rather than using
+    the register path; the counter-unit bench covers those meetings. The
+    update spacing of 10 cycles is asserted in simulation only, and in the
+    image an update that came closer would be lost without notice. The wrap
+    of both fields is shown from words preloaded near the wrap. The short set
+    reads one untouched entry a pipe after each case (16 in the full-length
+    runs). The counter-unit bench takes an update made more than 9 cycles
+    before a command as certainly in its snapshot, a bound that the
+    interface implies by the 9-cycle read-modify-write but does not state.
+    The floorplan check needs at least one counter RAM a pipe on its egress
+    side, not all 16, and accepts one inside the middle half. The register
+    header script does not compare the operation codes in the interface text
+    with the package.
+31. The egress strips now hold the counter logic too (about 950 cells a
+    pipe). In run 37 the heap placer took 6,028 s on seed 1 against 600 to
+    1,929 s on seeds 2 to 4, with the LUT sites of columns 32 to 39 and 88 to
+    95 97 and 98 % taken, on a machine with other jobs on every core. The
+    transmit clock fell to 144.2 to 154.1 MHz (155.9 to 158.0 in run 36),
+    still above the bar of 137.5 MHz. The counter RAMs take the block-RAM
+    columns next to the middle half, which puts the host transmit FIFO RAMs
+    in columns 105 to 114, and seed 1's worst transmit path ends in one of
+    them. The hold estimate's worst endpoint is a transmit FIFO RAM's read
+    address at 0.090 ns (0.273 ns in run 36).
+32. Planted top-level fault T11 (the pipe side of the bridge leaves its
+    start state without stepping over a missed request) is no longer caught
+    by `bridge_window`. Since release 1.3 an access made while the register
+    unit sees the pipe in card reset times out without launching, so that
+    scenario leaves nothing to step over. The bridge bench now launches a
+    write before the pipe card reset and checks that it never lands after
+    the release (`reg_bridge card_reset`), which catches the same fault as
+    row M21 of the CI table. The row stays in `mutants/top.tsv` as a miss.
+33. The MAC and top-level testbenches build without `--x-initial unique`,
+    which the other benches give.
