@@ -854,6 +854,26 @@ stepper's direction, tap count and busy flag (``calibrate``,
 ``test_edges``), the checker's verdict (``test_receive``) and the source's
 sequence number (``test_transmit``).
 
+For release 1.4 the whole table ran on the RTL of commit 0c3504f: 18 faults
+caught, T07 equivalent, and T11 missed. Since release 1.3 an access made
+while the register unit sees the pipe in card reset times out without
+launching, so ``bridge_window`` leaves the pipe side of the bridge no missed
+request to step over, and leaving the start state early changes nothing
+there. The bridge bench's ``card_reset`` test now launches a write to a silent
+target before the pipe card reset and fails when it lands after the release
+("2 writes landed, only the one before the reset" with T11 planted), and row
+M21 of the CI table plants the same fault against that bench.
+
+The CI table (``mutants/table.tsv``) gained M16 to M21 for release 1.4. Rows
+M16 to M18 plant faults in the counter unit (the deepest compared stage of the
+hold, the clear, the sweep's drop) against the counter-unit bench, M19 and M20
+in the egress (the good end without ``err``, the length after the deletion)
+against the pipe bench on ``counter_psp_early``, and M21 in the bridge. Two
+operators were added for them: ``drop-last-term`` removes the last term of a
+condition, and ``swap-signal`` puts a signal of the same meaning taken at
+another point of the data path in place of one (the egress's frame length for
+the patch's).
+
 Each check of the calibration scenarios was seen to fail once on a fault
 planted in a copy of the tree:
 

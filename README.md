@@ -111,6 +111,72 @@ starts before the others).
 
 ## Status
 
+### Release 1.4
+
+Release 1.4 gives every format-table entry of each pipe, a local SID of the
+card, its own packet and byte counter, the CNT-1 counter of RFC 8986 (SRv6
+Network Programming), section "Counters". CNT-3 is the existing pipe counter
+of cause UNKNOWN_LOC, and an endpoint keeps no CNT-2. A frame counts in its
+entry when its lookup hit the entry, the engine applied the entry's flavor
+and the frame left the pipe with a good end, and its bytes are the length as
+received, before any deletion (`doc/interface.rst`, "Counters per local
+SID"). The patch takes that length at the frame's last beat, and it travels
+beside the end beat through the shifter's fixed delay to the egress, which
+gives one update record at the frame's good end. Each pipe's counter unit
+keeps 4,096 words of 72 bits in 16 DP16KD with a four-stage
+read-modify-write that holds an operation while its entry is in flight. The
+CPU reads an entry, or reads and clears it atomically, through a command
+register and three snapshot registers, and a clear-all sweep yields the RAM's
+write port to updates of words it has passed and drops updates of words it
+has not reached. The sweep follows only the card reset. The counter RAMs are
+bound outside the middle half beside each pipe's egress strip
+(`doc/floorplan.rst`), and the image goes from 119 to 151 block RAMs. The
+receive MAC now loads its FIFO word every cycle, which closes the receive
+port's out-of-context margin (known issue 27), and the CI stages run side by
+side. Pins, constraints, clocks, the strips floorplan and the seeds are those
+of release 1.3.
+
+RELEASE_FIGURES
+
+| Finding | Test and what it showed | Fix |
+|---|---|---|
+| G1 | `counter_psp_early` (pipe bench, both pipes): with the descriptor's length "entry 000: observed 5 packets 474 bytes, expected 5 packets 3502 bytes", with the egress's count "3302 bytes"; planted fault M20 | the patch's length beside the end beat |
+| G2 | counter bench `clear_all_traffic`: sweeps of 4,398 to 4,440 cycles under minimum-spaced updates against 4,552; planted fault M18 | sweep yields to swept words, drops unreached ones |
+| G3 | counter bench `clear_offsets`: a read-and-clear against an update of the same entry at every offset from -9 to +9; planted fault M16 (deepest compared stage) | hold on stages 1 to 3 |
+| G4 | counter bench `reset_mid_sweep`, top scenario `sid_counters` (pipe B reset in mid-sweep, the sweep bit stays set) | sweep on the card reset only |
+| G5 | top scenario `sid_counters`: one entry's four accesses take 57.2 us (56.8 us by the interface, the test CPU holds SPI_CS_N 100 ns longer), 0.469 s for 8,192 entries | figure stated as 0.47 s |
+
+Sizes against release 1.3 (`make sizes`, LUT4 + 2 x CCU2C by instance, run
+36 against the netlist of run 38):
+
+| Instance | Run 36 | Run 38 | Change |
+|---|---|---|---|
+| receive port (port 1) | 863 | 557 | -306 |
+| transmit port (port 1) | 691 | 688 | -3 |
+| all eight ports | 12,432 | 9,965 | -2,467 |
+| register unit | 2,331 | 2,356 | +25 |
+| statistics | 2,996 | 2,996 | 0 |
+| counter unit, pipe A and B | | 499, 492 | new |
+| port buffers, four (pipe A, B) | 3,608 | 3,608, 3,610 | 0, +2 |
+| pipe A rest, pipe B rest | 9,360, 9,361 | 9,351, 9,404 | -9, +43 |
+| whole image | 45,317 | 43,902 | -1,415 |
+
+Out of context (`make ooc`, seed 1, 117 MHz unless named; the match and the
+counter unit with `OOC_PLACER=heap`):
+
+| Unit | Release 1.3 TRELLIS_COMB | Fmax | Release 1.4 TRELLIS_COMB | Fmax |
+|---|---|---|---|---|
+| rx_port (167 MHz, seeds 1 to 4) | 877 | 163.1 to 177.1 | 694 | 212.9 to 226.2 |
+| counter_unit | | | 502 | 174.7 (181.2, 170.0 on seeds 2, 3) |
+| csid_engine | 3,338 | 147.3 | 3,367 | 136.3 |
+| header_patch | 2,075 | 126.9 | 2,118 | 126.2 |
+| pipe_egress | 261 | 142.8 | 262 | 152.6 |
+| locator_match | 3,370 | not run | 3,377 | 145.8 |
+| reg_unit (clk 25 MHz) | 2,454 | clk 96.1, pipe 349.3 | 2,445 | clk 94.3, pipe 302.6 |
+
+The engine carries the entry index through its stages (72 more flops a
+pipe), which costs it 11 MHz out of context, still 16 % above 117 MHz.
+
 ### Release 1.3
 
 Release 1.3 makes the receive delay follow the DELAYF cell under either
