@@ -79,25 +79,25 @@ no result. Under `make -j2`, make 4.4 had started synthesis only after every
 other stage, 870 s into the run. We measured both on the tree of commit
 aeac335 (the code of 2c70ae0), from an empty build folder, on the 15-core
 machine while other jobs kept every core busy. `make -j2 ci` took 19 min 20 s
-(mean load average 21), and `.ci/run` with these changes passed all 19 stages
-in 11 min 26 s (mean load average 30). The long stages start within a second
-of the run, and the table gives their end times from its start. No run on an
-idle machine has been made since.
+at a mean load average of 21, and `.ci/run` with these changes passed all 19
+stages in 10 min 46 s at the same mean load average, and in 11 min 26 s at 30.
+The long stages start within a second of the run, and the table gives their
+end times from its start. No run on an idle machine has been made since.
 
 | Stage | `make -j2`, start to end (s) | side by side, end (s) |
 |---|---|---|
-| Top-level testbench, two builds | 140 to 514 | 416 |
-| Top-level testbench, 66 runs | 514 to 1,059 | 686 |
-| Synthesis and packing | 865 to 1,161 | 392 |
-| Planted faults | 488 to 865 | 218 |
-| Register benches | 111 to 396 | 218 |
-| MAC bench | 39 to 140 | 230 |
-| Pipe bench | 18 to 111 | 120 |
-| Four-state smoke test | 396 to 479 | 189 |
-| Unit benches | 1 to 39 | 34 |
-| Model tests | 1 to 18 | 41 |
-| Lint | 1,059 to 1,066 | 25 |
-| Whole run | 1,160 | 686 |
+| Top-level testbench, two builds | 140 to 514 | 378 |
+| Top-level testbench, 66 runs | 514 to 1,059 | 645 |
+| Synthesis and packing | 865 to 1,161 | 374 |
+| Planted faults | 488 to 865 | 195 |
+| Register benches | 111 to 396 | 200 |
+| MAC bench | 39 to 140 | 215 |
+| Pipe bench | 18 to 111 | 118 |
+| Four-state smoke test | 396 to 479 | 193 |
+| Unit benches | 1 to 39 | 51 |
+| Model tests | 1 to 18 | 51 |
+| Lint | 1,059 to 1,066 | 40 |
+| Whole run | 1,160 | 646 |
 
 The top-level testbench sets the time. Each of its two builds waits on two
 scenario functions of about 9 MB of C++, which g++ takes three to four minutes
@@ -309,7 +309,7 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 | MAC, register, stepper, bridge and statistics testbenches | pass | 27 of 27, 44 of 44 (stepper tests under both lag settings) | commit fb0434e, `.ci/run` |
 | Model tests | pass | 315 passed | commit fb0434e, `.ci/run` |
 | C register header | agrees with the package and the interface tables | 296 macros, self-test 15 of 15 | commit fb0434e, `.ci/run` |
-| CI time | 20 min | met: 11 min 26 s with every core busy with other jobs (the stages of commit befbed1 on the tree of aeac335, 19 of 19 stages), against 19 min 20 s for `make -j2 ci` on the same tree and machine; not measured on an idle machine | `.ci/run` |
+| CI time | 20 min | met: 10 min 46 s with every core busy with other jobs (the stages of commit befbed1 on the tree of aeac335, 19 of 19 stages, mean load average 21; 11 min 26 s at 30), against 19 min 20 s for `make -j2 ci` on the same tree and machine at 21; not measured on an idle machine | `.ci/run` |
 | Line coverage, all testbenches | 90 % | 97.6 % | commit 3017efd, run 36, script of commit 621d6d6 |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` (not rerun since) |
 | Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit fb0434e, `.ci/run` |
@@ -631,9 +631,10 @@ known weakness, with its reason.
     settings, its two planted faults (about 5 minutes each, because they also
     built the statistics bench), and the new pipe and top-level runs of the
     port buffer paths and calibration. With the stages side by side (commit
-    befbed1) it passed in 11 min 26 s on a machine whose cores other jobs kept
-    busy, the only figure so far, because the machine was never idle. The
-    top-level testbench is now the longest path: two builds of about four
-    minutes, set by two scenario functions that g++ compiles slowly, and then
-    its runs. Its build would shrink if the scenario tasks were kept out of
-    line (`/*verilator no_inline_task*/`), which we have not tried.
+    befbed1) it passed in 10 min 46 s and 11 min 26 s on a machine whose cores
+    other jobs kept busy, the only figures so far, because the machine was
+    never idle. The top-level testbench is now the longest path: two builds
+    of about four minutes, set by two scenario functions that g++ compiles
+    slowly, and then its runs. Its build would shrink if the scenario tasks
+    were kept out of line (`/*verilator no_inline_task*/`), which we have not
+    tried.
