@@ -84,7 +84,11 @@ machine while other jobs kept every core busy. `make -j2 ci` took 19 min 20 s
 at a mean load average of 21, and `.ci/run` with these changes passed all 19
 stages in 10 min 46 s at the same mean load average, and in 11 min 26 s at 30.
 The long stages start within a second of the run, and the table gives their
-end times from its start. No run on an idle machine has been made since.
+end times from its start. With the stages of release 1.4 (the counter bench
+is the 20th), `.ci/run` of commit df86795 passed all 20 stages in 7 min 7 s
+from a fresh clone, with three nextpnr runs of other work on the machine
+(load average 3.0 at the start), and at commit 7aa6e5f in 21 min 57 s beside
+the release run 38, the planted top-level faults and out-of-context runs.
 
 | Stage | `make -j2`, start to end (s) | side by side, end (s) |
 |---|---|---|
@@ -136,7 +140,21 @@ port's out-of-context margin (known issue 27), and the CI stages run side by
 side. Pins, constraints, clocks, the strips floorplan and the seeds are those
 of release 1.3.
 
-RELEASE_FIGURES
+`make -j6 -k release` from a clean clone of commit 5e276e1 (run 39) passed
+all 43 `sim-full` runs, coverage (97.9 %) and the smoke test of the
+synthesized netlist, and seeds 2 to 4 met every clock and every check of the
+verdict (pipe_clk 102.3 to 106.7 MHz, tx_clk 141.5 to 154.6 MHz against the
+bar of 137.5, rx_clk 182.8 MHz or more, clk25 94.9 to 97.1 MHz, hold estimate
+0.090 ns or more). Seed 1, the committed seed, stalled in the heap placer's
+legalisation in run 39 and in the first attempt (run 38) alike, so the
+release target has not passed as one run (known issues 1 and 31). The trial
+run 37, on an earlier netlist of the same RTL but for two lines, met every
+clock and check on all four seeds, seed 1 included (pipe_clk 99.9 MHz). The
+full-length runs match every hit entry with the model over SPI, and the
+worst latency is unchanged at 19.501 us (19.526 us in `worst_latency`),
+because the counters take no pipe cycle. `.ci/run` passes all 20 stages in
+7 min 7 s (known issue 29 closed). The whole table of planted top-level
+faults ran once (18 caught, T07 equivalent, T11 missed, known issue 32).
 
 | Finding | Test and what it showed | Fix |
 |---|---|---|
@@ -354,66 +372,67 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 
 | Item | Target | Result | Source |
 |---|---|---|---|
-| Whole image at full size | every unit, real I/O | 51,754 TRELLIS_COMB, 39,584 FF, 119 DP16KD, 40 DELAYF, 11 global clocks, 2 PLLs, 115 I/O | commit 3017efd, run 36 |
-| Receive delay per port and port test mode | built, calibrated on a card by the CPU, closed on the same pins, clocks and seeds | built; the delay only climbs and follows the vendor model of DELAYF with and without the direction latch's lag; calibration of clipped eyes shown in the top-level testbench at +1 and -1 ns and at RXC insertions of 0.2 and 3.4 ns, judged against the models' eye centre, and on all eight ports in `bringup` with the CFLAG check; every clock met | commit 3017efd, run 36 |
-| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | 0 of 58,815 pipe cells outside on seeds 1, 2, 3, 4, every clock and check met | commit 3017efd, run 36 |
-| pipe_clk | 87.5 MHz | 103.4, 106.2, 110.6, 102.1 MHz on seeds 1, 2, 3, 4 | commit 3017efd, run 36 |
-| tx_clk | 125 MHz | 156.7, 155.9, 158.0, 157.1 MHz (bar of release 1.3: 137.5) | commit 3017efd, run 36 |
-| rx clocks 0 to 7 | 125 MHz | 162.9 MHz or more on every seed | commit 3017efd, run 36 |
-| clk25 | 25 MHz | 93.7 to 100.5 MHz | commit 3017efd, run 36 |
-| Every global net routed | 11 of 11 | 11 of 11 on every seed | commit 3017efd, run 36 |
-| Hold | met | no violation reported by nextpnr; worst estimate +0.273 ns | commit 3017efd, run 36 |
-| Gray-bus routed delay | under one destination period | 50 buses on every seed, longest 2.07 ns of 8 ns | commit 3017efd, run 36 |
-| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | 1,656 crossings on every seed in 23 classes, each within its LUT allowance and bound (per class below); 94 buses through two-flop synchronizers, 50 Gray and 44 listed | commit 3017efd, run 36 |
-| Committed seed and one other | every clock | seed 1 and seeds 2, 3, 4 all met every clock and check, all packed | commit 3017efd, run 36 |
+| Whole image at full size | every unit, real I/O | 50,415 TRELLIS_COMB, 41,082 FF, 151 DP16KD, 40 DELAYF, 11 global clocks, 2 PLLs, 115 I/O | commit 5e276e1, run 39 |
+| Per-SID counters (CNT-1) | a packet and byte counter for every format-table entry of each pipe, read and cleared under traffic, closed on the same pins, clocks and seeds | built; matched with the model on every pipe case and in `full_min` and `full_max`; counter-unit bench 8 of 8; G1 to G5 each with its test; closed on seeds 2 to 4 of run 39 and on seeds 1 to 4 of the trial run 37; seed 1 of run 39 stalled in placement | commit 5e276e1, runs 37 and 39 |
+| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | 0 of 61,484 pipe cells outside but the 32 counter RAMs, which the floorplan binds beside the egress strips, on seeds 2, 3, 4 | commit 5e276e1, run 39 |
+| pipe_clk | 87.5 MHz | 102.3, 105.5, 106.7 MHz on seeds 2, 3, 4; seed 1 not finished (99.9 MHz in run 37) | commit 5e276e1, run 39 |
+| tx_clk | 125 MHz | 154.6, 141.5, 150.5 MHz (bar of release 1.3: 137.5) | commit 5e276e1, run 39 |
+| rx clocks 0 to 7 | 125 MHz | 182.8 MHz or more on every finished seed | commit 5e276e1, run 39 |
+| clk25 | 25 MHz | 94.9 to 97.1 MHz | commit 5e276e1, run 39 |
+| Every global net routed | 11 of 11 | 11 of 11 on every finished seed | commit 5e276e1, run 39 |
+| Hold | met | no violation reported by nextpnr; worst estimate +0.090 ns | commit 5e276e1, run 39 |
+| Gray-bus routed delay | under one destination period | 50 buses on every finished seed, longest 1.85 ns of 8 ns | commit 5e276e1, run 39 |
+| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | 1,658 crossings on every finished seed in 23 classes, each within its LUT allowance and bound (per class below); 94 buses through two-flop synchronizers, 50 Gray and 44 listed | commit 5e276e1, run 39 |
+| Committed seed and one other | every clock | seeds 2, 3, 4 met every clock and check and are packed; seed 1, the committed seed, stalled in the placer's legalisation (known issue 31) | commit 5e276e1, run 39 |
 | Other seeds of the release flow | | seeds 31 to 40 met every clock and check | commit 13d1f73, run 24 (not rerun since) |
 | Port-only floorplan (`FLOORPLAN=ports`) | every clock | seeds 1 to 3 met every check; seed 4 missed tx_clk, 124.58 MHz | commit 67cdadd, run 24 (not rerun since) |
-| Full-length runs with the model's traffic, no loss | no loss, latency under 20 us | 24,000 minimum, 2 x 3,200 mixed and 1,200 maximum frames (15 % of them doubly tagged 1,522-byte frames), no loss; worst 1,518-byte latency 19.501 us (untagged, largest SRH deleted), doubly tagged maximum frames at most 17.739 us; `worst_latency` 19.525 to 19.527 us on seeds 105 to 108 against the budget of 19.614 us | commit 3017efd, run 36 |
-| Calibration at full scale | the chosen tap within a few taps of the eye centre, tap 56 failing at +/-1 ns | `calibrate_full`: every port within a tap of the models' eye centre (16 for 15.8 at +1 ns, 0 for -0.2 at 0.2 ns, 127 for 127.8 at 3.4 ns, 96 for 95.8 at -1 ns), 1,000 of 1,000 good, a bad port left disabled; `bringup` all eight ports | commit 3017efd, run 36 |
-| `make release` from a clean checkout | passes | every check but coverage, whose script failed on the package's PRBS function; fixed in commit 621d6d6, 97.6 % on the run's data | commit 3017efd, run 36 |
-| Top-level testbench, short set | pass | 66 passed, 0 failed | commit fb0434e, `.ci/run` |
-| Pipe testbench, with the receive-stage and arbiter testbenches | pass | 82 passed, 0 failed | commit fb0434e, `.ci/run` |
-| Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit fb0434e, `.ci/run` |
-| MAC, register, stepper, bridge and statistics testbenches | pass | 27 of 27, 44 of 44 (stepper tests under both lag settings) | commit fb0434e, `.ci/run` |
-| Model tests | pass | 315 passed | commit fb0434e, `.ci/run` |
-| C register header | agrees with the package and the interface tables | 296 macros, self-test 15 of 15 | commit fb0434e, `.ci/run` |
-| CI time | 20 min | met: 10 min 46 s with every core busy with other jobs (the stages of commit befbed1 on the tree of aeac335, 19 of 19 stages, mean load average 21; 11 min 26 s at 30), against 19 min 20 s for `make -j2 ci` on the same tree and machine at 21; not measured on an idle machine | `.ci/run` |
-| Line coverage, all testbenches | 90 % | 97.6 % | commit 3017efd, run 36, script of commit 621d6d6 |
+| Full-length runs with the model's traffic, no loss | no loss, latency under 20 us | 24,000 minimum, 2 x 3,200 mixed and 1,200 maximum frames (15 % of them doubly tagged 1,522-byte frames), no loss, every hit entry's counts equal to the model's; worst 1,518-byte latency 19.501 us; `worst_latency` 19.526 us against the budget of 19.614 us | commit 5e276e1, run 39 |
+| Calibration at full scale | the chosen tap within a few taps of the eye centre, tap 56 failing at +/-1 ns | `calibrate_full` and `bringup` pass as in release 1.3 | commit 5e276e1, run 39 |
+| `make release` from a clean checkout | passes | every stage but seed 1 of `full`, which had not left the heap placer's legalisation when recorded; run 38 before it failed `bringup` on the old build number | commit 5e276e1, run 39 |
+| Top-level testbench, short set | pass | 69 passed, 0 failed | commit df86795, `.ci/run` |
+| Pipe testbench, with the receive-stage and arbiter testbenches | pass | 86 passed, 0 failed | commit df86795, `.ci/run` |
+| Counter-unit testbench | pass | 8 passed, 0 failed | commit df86795, `.ci/run` |
+| Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit df86795, `.ci/run` |
+| MAC, register, stepper, bridge and statistics testbenches | pass | 27 of 27, 44 of 44 | commit df86795, `.ci/run` |
+| Model tests | pass | 355 passed | commit df86795, `.ci/run` |
+| C register header | agrees with the package and the interface tables | 317 macros, self-test 15 of 15 | commit df86795, `.ci/run` |
+| CI time | 20 min | met: 20 stages in 7 min 7 s with three nextpnr runs of other work on the 15-core machine | commit df86795, `.ci/run` |
+| Line coverage, all testbenches | 90 % | 97.9 % (the counter unit and the egress 100 %) | commit 5e276e1, run 39 |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` (not rerun since) |
-| Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit fb0434e, `.ci/run` |
-| Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 3017efd, run 36 |
-| Planted faults | every fault caught | M02 to M15 caught, M01 equivalent; T15 to T17 and T20 caught by the top-level scenarios; T01 to T14, T18, T19 caught at release 1.2 and not rerun, T07 equivalent | M rows at commit fb0434e, `.ci/run`; T15 to T17 and T20 at commit 45ab0ae, run 36; the other T rows at commit 1be743f, run 34 |
+| Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit df86795, `.ci/run` |
+| Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 5e276e1, run 39 |
+| Planted faults | every fault caught | M02 to M21 caught, M01 equivalent; T01 to T06, T08 to T10, T12 to T20 caught, T07 equivalent, T11 missed (known issue 32) | M rows at commit df86795, `.ci/run`; T rows on the RTL of commit 0c3504f, `runs/39` |
 
-Clock crossings per class on seeds 1 to 4 of run 36 (commit 3017efd, the RTL
-of release 1.3), longest routed delay in ns against the bound of the crossing
-table in `doc/clocks.rst`. The TX FIFO block RAMs cross inside the RAM, on no
-routed net.
+Clock crossings per class on seeds 2 to 4 of run 39 (commit 5e276e1, the RTL
+of release 1.4; seed 1 did not finish), longest routed delay in ns against the
+bound of the crossing table in `doc/clocks.rst`. The TX FIFO block RAMs cross
+inside the RAM, on no routed net.
 
-| From | To | Method | Count | LUTs | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Bound |
-|---|---|---|---|---|---|---|---|---|---|
-| rx[i] | pipe | two flops | 112 | 0 | 1.30 | 1.26 | 1.43 | 1.77 | 8.0 |
-| pipe | rx[i] | two flops | 56 | 0 | 1.36 | 1.32 | 1.68 | 1.30 | 8.0 |
-| pipe | tx | two flops | 160 | 0 | 1.18 | 1.27 | 1.24 | 1.44 | 8.0 |
-| tx | pipe | two flops | 96 | 0 | 1.26 | 1.17 | 1.25 | 1.29 | 8.0 |
-| reg | rx[i] | two flops | 32 | 0 | 4.44 | 3.75 | 3.90 | 3.53 | 8.0 |
-| reg | tx | two flops | 16 | 0 | 3.77 | 3.20 | 3.20 | 3.41 | 8.0 |
-| reg | pipe | two flops | 2 | 0 | 0.62 | 0.52 | 0.51 | 0.84 | 11.4 |
-| pipe | reg | two flops | 15 | 0 | 3.95 | 4.71 | 4.38 | 4.04 | 11.4 |
-| tx | reg | two flops | 9 | 0 | 3.04 | 3.00 | 3.08 | 3.23 | 8.0 |
-| DELAYF | reg | two flops | 8 | 0 | 4.26 | 4.41 | 4.22 | 4.24 | 40.0 |
-| pins | reg | two flops | 8 | 1 | 4.87 | 5.06 | 4.87 | 4.80 | 40.0 |
-| reg | pipe | held data | 50 | 2 | 1.85 | 1.89 | 1.77 | 2.38 | 22.2 |
-| reg | tx | held data | 216 | 1 | 4.02 | 3.75 | 3.83 | 3.75 | 15.3 |
-| reg | rx[i] | held data | 88 | 0 | 3.68 | 3.48 | 3.75 | 3.66 | 15.3 |
-| pipe | reg | held data | 33 | 0 | 1.29 | 1.37 | 1.68 | 1.25 | 79.3 |
-| rx[i] | pipe | RAM read | 576 | 0 | 0.12 | 0.12 | 0.12 | 0.12 | 11.4 |
-| pipe | tx | RAM read | 16 | 0 | 0.00 | 0.00 | 0.00 | 0.00 | 8.0 |
-| pins | reg | interface budget | 1 | 0 | 3.14 | 2.92 | 3.37 | 3.33 | 9.0 |
-| reg | pipe | asynchronous reset | 24 | 1 | 1.33 | 1.09 | 1.21 | 1.12 | 11.4 |
-| reg | tx | asynchronous reset | 2 | 0 | 1.47 | 0.97 | 1.20 | 0.71 | 8.0 |
-| pipe | rx[i] | asynchronous reset | 48 | 1 | 6.15 | 7.10 | 6.63 | 5.72 | 8.0 |
-| PLL LOCK | reg | asynchronous reset | 8 | 1 | 6.18 | 5.38 | 6.05 | 6.93 | 40.0 |
-| reg | DELAYF | delay control | 80 | 0 | 4.55 | 4.51 | 4.50 | 4.58 | 20.0 |
+| From | To | Method | Count | LUTs | Seed 2 | Seed 3 | Seed 4 | Bound |
+|---|---|---|---|---|---|---|---|---|
+| rx[i] | pipe | two flops | 112 | 0 | 1.25 | 1.24 | 1.55 | 8.0 |
+| pipe | rx[i] | two flops | 56 | 0 | 1.16 | 1.45 | 1.42 | 8.0 |
+| pipe | tx | two flops | 160 | 0 | 1.21 | 1.23 | 1.24 | 8.0 |
+| tx | pipe | two flops | 96 | 0 | 1.45 | 1.30 | 1.22 | 8.0 |
+| reg | rx[i] | two flops | 32 | 0 | 4.10 | 4.06 | 4.11 | 8.0 |
+| reg | tx | two flops | 16 | 0 | 3.34 | 3.14 | 3.63 | 8.0 |
+| reg | pipe | two flops | 2 | 0 | 0.38 | 0.74 | 0.58 | 11.4 |
+| pipe | reg | two flops | 17 | 0 | 4.31 | 4.68 | 4.72 | 11.4 |
+| tx | reg | two flops | 9 | 0 | 3.05 | 3.04 | 3.03 | 8.0 |
+| DELAYF | reg | two flops | 8 | 0 | 4.38 | 4.44 | 4.43 | 40.0 |
+| pins | reg | two flops | 8 | 1 | 5.38 | 4.38 | 4.57 | 40.0 |
+| reg | pipe | held data | 50 | 2 | 1.86 | 1.90 | 1.85 | 22.2 |
+| reg | tx | held data | 216 | 1 | 3.55 | 3.63 | 3.58 | 15.3 |
+| reg | rx[i] | held data | 88 | 0 | 3.53 | 3.44 | 3.65 | 15.3 |
+| pipe | reg | held data | 33 | 0 | 1.45 | 1.51 | 1.13 | 79.3 |
+| rx[i] | pipe | RAM read | 576 | 0 | 0.12 | 0.12 | 0.12 | 11.4 |
+| pipe | tx | RAM read | 16 | 0 | 0.00 | 0.00 | 0.00 | 8.0 |
+| pins | reg | interface budget | 1 | 0 | 2.96 | 3.38 | 3.17 | 9.0 |
+| reg | pipe | asynchronous reset | 24 | 1 | 1.33 | 1.60 | 1.37 | 11.4 |
+| reg | tx | asynchronous reset | 2 | 0 | 0.80 | 0.95 | 0.66 | 8.0 |
+| pipe | rx[i] | asynchronous reset | 48 | 1 | 6.24 | 5.94 | 6.59 | 8.0 |
+| PLL LOCK | reg | asynchronous reset | 8 | 1 | 5.79 | 6.26 | 5.88 | 40.0 |
+| reg | DELAYF | delay control | 80 | 0 | 4.50 | 4.57 | 4.51 | 20.0 |
 
 Out-of-context figures of each unit, seed 1, from `make ooc` at commit
 acc6199, or at the commit named for the units that later releases changed
@@ -422,32 +441,32 @@ two-clock unit at the one target):
 
 | Unit | Clock target | Fmax |
 |---|---|---|
-| rx_port | 167 MHz | rx_clk 163.1 (missed, known issue 27), pipe_clk 249.5 MHz (commit 3017efd, run 36) |
+| rx_port | 167 MHz | rx_clk 212.9 to 226.2 on seeds 1 to 4, pipe_clk 221.5 to 248.6 MHz (commit 74b24de, run 37) |
 | tx_port | 167 MHz | tx_clk 194.0, pipe_clk 210.1 MHz (commit 3017efd, run 36) |
 | port_buffer | 117 MHz | 153.4 MHz (commit 3017efd, run 36) |
 | pipe_arbiter | 117 MHz | 165.1 MHz (commit 3017efd, run 36) |
-| pipe_egress | 117 MHz | 142.8 MHz |
+| pipe_egress | 117 MHz | 152.6 MHz (commit 0c3504f) |
+| counter_unit | 117 MHz | 174.7 MHz (heap placer, commit 0c3504f; 181.2 and 170.0 on seeds 2 and 3) |
 | header_walker | 117 MHz | 176.8 MHz (commit 8042d24) |
 | deletion_shifter | 117 MHz | 191.0 MHz |
-| locator_match | 117 MHz | 149.2 MHz (heap placer; the static placer does not converge on it) |
-| csid_engine | 117 MHz | 147.3 MHz (commit 06c342e) |
-| header_patch | 117 MHz | 126.9 MHz (commit 06c342e) |
+| locator_match | 117 MHz | 145.8 MHz (heap placer, commit 0c3504f; the static placer does not converge on it) |
+| csid_engine | 117 MHz | 136.3 MHz (commit 0c3504f) |
+| header_patch | 117 MHz | 126.2 MHz (commit 0c3504f) |
 | statistics | 117 MHz | 134.4 MHz (commit 3017efd, run 36) |
-| reg_unit | 117 MHz | pipe_clk 349.3 MHz; its 25 MHz clock reaches 96.1 MHz against 33 MHz (commit 3017efd, run 36) |
+| reg_unit | 117 MHz | pipe_clk 302.6 MHz; its 25 MHz clock reaches 94.3 MHz against 33 MHz (commit 0c3504f) |
 
 ## Known issues
 
 Each entry is a missed target, a failing or missing test, an unbuilt part or a
 known weakness, with its reason.
 
-1. `make -j6 -k release` from a clean checkout of commit 3017efd (run 36)
-   passed every stage in 116 minutes but coverage, whose script took the
-   package's PRBS function for an untested file; with the script of commit
-   621d6d6 the same data gives 97.6 %, but the release target has not yet
-   passed as one run at release 1.3. At release 1.2 (commit 6f746f9, run 34)
-   `bringup` hit the runner's 30-minute wall limit, which commit d5020a8
-   raised. The release target passed as one run
-   from a clean checkout of commit
+1. `make -j6 -k release` from a clean checkout of commit 5e276e1 (run 39)
+   passed every stage but seed 1 of `full`: the heap placer had not left one
+   strict legalisation after more than 80 minutes, and the same netlist and
+   seed stalled the same way in run 38 (item 31). Seeds 2 to 4 met every
+   check. Run 38, of commit 7aa6e5f, failed `bringup` on the old build
+   number. At release 1.3 (run 36) coverage failed on its script. The
+   release target passed as one run from a clean checkout of commit
    cbd7da6 (run 32, 110 minutes), of commit 6fc0c98 (run 31, 105 minutes,
    beside the full-size run 30 of the same netlist), and for release 1.0 of
    commit 5e7f356 (run 28, 73 minutes).
@@ -653,12 +672,12 @@ known weakness, with its reason.
     receive port takes 557 against 863 in release 1.3 (`make sizes`,
     `runs/38`). The image takes 50,418 TRELLIS_COMB after packing in run 37,
     below the 52,000 LUT estimate of the requirements.
-22. The transmit clock is back above a tenth over 125 MHz: the test source
-    left the path from the TX FIFO to the ODDRX1F, and run 36 reached 155.9 to
-    158.0 MHz on seeds 1 to 4 (129.5 to 144.2 in run 34, 147.5 to 156.9 in
-    the trial run 35). tx_port reaches 194.0 MHz out of context (seed 1). The
-    pipe-to-rx reset crossings still reach 7.10 ns of their 8.0 ns bound on
-    seed 2 of run 36 (6.87 in run 34), the tightest crossing class.
+22. The transmit clock stays above a tenth over 125 MHz: 141.5 to 154.6 MHz on
+    seeds 2 to 4 of run 39 (155.9 to 158.0 in run 36, 129.5 to 144.2 in run
+    34), with the host transmit FIFO RAMs moved outward by the counter RAMs
+    (item 31). tx_port reaches 194.0 MHz out of context (seed 1, run 36). The
+    pipe-to-rx reset crossings reach 6.60 ns of their 8.0 ns bound on seed 4
+    of run 39 (7.10 in run 36), the tightest crossing class.
 23. The test-frame checker sees the test bit only at an SFD, so a bit cleared
     and set again with no frame in between does not restart the sequence
     check (`doc/interface.rst`). The test length reaches the receive side as
@@ -691,19 +710,13 @@ known weakness, with its reason.
     transmit handshake without `!test_last` in `test_next` is masked by the
     source's own state in a side-by-side simulation against release 1.2, which
     is not committed because it needs the release 1.2 RTL beside the new.
-29. `.ci/run` took 24 min 29 s on an idle machine at release 1.3 (commit
-    2c70ae0) against the aim of twenty minutes (16 min 55 s at release 1.2).
-    The growth was in the stepper bench, which runs every test under both lag
-    settings, its two planted faults (about 5 minutes each, because they also
-    built the statistics bench), and the new pipe and top-level runs of the
-    port buffer paths and calibration. With the stages side by side (commit
-    befbed1) it passed in 10 min 46 s and 11 min 26 s on a machine whose cores
-    other jobs kept busy, the only figures so far, because the machine was
-    never idle. The top-level testbench is now the longest path: two builds
-    of about four minutes, set by two scenario functions that g++ compiles
-    slowly, and then its runs. Its build would shrink if the scenario tasks
-    were kept out of line (`/*verilator no_inline_task*/`), which we have not
-    tried.
+29. Closed in release 1.4: `.ci/run` passes all 20 stages in 7 min 7 s at
+    commit df86795 (three nextpnr runs of other work on the machine), against
+    24 min 29 s on an idle machine at release 1.3. The stages run side by
+    side, and the top-level testbench's two builds of about four minutes set
+    the time. Beside a release run and the planted top-level faults it took
+    21 min 57 s (commit 7aa6e5f). No run on a machine with nothing else
+    running was made.
 30. The per-SID counters (release 1.4) are tested against the model on
     every pipe case, in `full_min` and `full_max` and in the counter-unit
     bench, with these gaps. A frame that the egress discards for a transmit
@@ -723,16 +736,24 @@ known weakness, with its reason.
     side, not all 16, and accepts one inside the middle half. The register
     header script does not compare the operation codes in the interface text
     with the package.
-31. The egress strips now hold the counter logic too (about 950 cells a
-    pipe). In run 37 the heap placer took 6,028 s on seed 1 against 600 to
-    1,929 s on seeds 2 to 4, with the LUT sites of columns 32 to 39 and 88 to
-    95 97 and 98 % taken, on a machine with other jobs on every core. The
-    transmit clock fell to 144.2 to 154.1 MHz (155.9 to 158.0 in run 36),
-    still above the bar of 137.5 MHz. The counter RAMs take the block-RAM
-    columns next to the middle half, which puts the host transmit FIFO RAMs
-    in columns 105 to 114, and seed 1's worst transmit path ends in one of
-    them. The hold estimate's worst endpoint is a transmit FIFO RAM's read
-    address at 0.090 ns (0.273 ns in run 36).
+31. Seed 1 of release 1.4 does not finish placement. The egress strips now
+    hold the counter logic too (about 950 cells a pipe, with carry chains of
+    20 and 16 cells), and in run 37 the LUT sites of columns 32 to 39 and 88
+    to 95 were 97 and 98 % taken after placement. The flow switches the heap
+    placer's attempt limit off, so a cell without a legal site in its region
+    is retried without end. In runs 38 and 39 (the same netlist) seed 1
+    stayed in the strict legalisation after iteration 16 for over two hours
+    and over 80 minutes when recorded; the Makefile's limit of 4 hours ends
+    it. Seeds 2 to 4 placed in 1,886 to 3,174 s, and the trial run 37
+    (an earlier netlist of the same RTL but for two lines) placed seed 1 in
+    6,028 s and met every check. The cause is taken from the crowding and
+    not shown, because nextpnr reports nothing inside a legalisation. Not
+    yet tried: a smaller counter unit, a lighter outer strip, or an attempt
+    limit computed without nextpnr's overflow. The counter RAMs also take
+    the block-RAM columns next to the middle half, which puts the host
+    transmit FIFO RAMs in columns 105 to 114, and the transmit clock fell to
+    141.5 to 154.6 MHz. The hold estimate's worst endpoint is a transmit FIFO
+    RAM's read address at 0.090 ns (0.273 ns in run 36).
 32. Planted top-level fault T11 (the pipe side of the bridge leaves its
     start state without stepping over a missed request) is no longer caught
     by `bridge_window`. Since release 1.3 an access made while the register
