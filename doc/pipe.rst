@@ -218,9 +218,15 @@ Event                   Counted when
 Count record
 ~~~~~~~~~~~~
 
-The patch's count record (entry and received length) is delayed in the pipe by
-5 registers, the shifter's latency, and the egress registers it with the beat
-it came with. The egress passes it to the counter unit as ``update`` exactly
+The patch's count record (entry and received length) waits in one register
+while its valid bit walks 5 flops, the shifter's latency, and the egress
+registers it with the beat it came with. Records leave the patch at least 10
+cycles apart, so the held entry and length never change before the egress
+has taken them, and a simulation assertion in the pipe reports a record that
+comes within 5 cycles of the one before. The delay takes 29 flops a pipe
+instead of 120. Seed 1 of runs 38 and 39 stalled in the placer's
+legalisation of pipe A's egress strip, moving the 120 delay flops and the
+bus request flops of the targets there back and forth. The egress passes it to the counter unit as ``update`` exactly
 when the beat is the last data beat of an open frame and is written without
 ``err``, which is the condition of ``tx_frame``. A frame whose last word is
 lost to a transmit port that is not ready is therefore never counted.

@@ -227,7 +227,9 @@ module pipe
   // DELETION SHIFTER AND EGRESS
   beat_t         shifter_out;
   logic [8:0]    bubbles_left;
-  count_record_t count_delay [SHIFTER_LATENCY];
+  logic [SHIFTER_LATENCY-1:0] count_valid_delay;
+  logic [11:0]   count_entry_held;
+  logic [10:0]   count_bytes_held;
   count_record_t count_delayed;
   count_record_t count_update;
 
@@ -244,18 +246,34 @@ module pipe
   // The count record travels beside the frame's last beat through the shifter. The
   // shifter ends a frame one beat early only for a span that is not a whole number
   // of words, and the engine's spans are whole SRHs, so the two always meet.
+  // Records leave the patch at least 10 cycles apart, so the entry and length wait
+  // in one register and only the valid bit walks the shifter's latency. This keeps
+  // 91 flops out of the crowded egress strip.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int stage = 0; stage < SHIFTER_LATENCY; stage++)
-        count_delay[stage] <= '0;
-    end else begin
-      count_delay[0] <= count_out;
-      for (int stage = 1; stage < SHIFTER_LATENCY; stage++)
-        count_delay[stage] <= count_delay[stage - 1];
+    if (!rst_n) count_valid_delay <= '0;
+    else        count_valid_delay <= {count_valid_delay[SHIFTER_LATENCY-2:0], count_out.valid};
+  end
+
+  always_ff @(posedge clk) begin
+    if (count_out.valid) begin
+      count_entry_held <= count_out.entry;
+      count_bytes_held <= count_out.bytes;
     end
   end
 
-  assign count_delayed = count_delay[SHIFTER_LATENCY - 1];
+  always_comb begin
+    count_delayed.valid = count_valid_delay[SHIFTER_LATENCY-1];
+    count_delayed.entry = count_entry_held;
+    count_delayed.bytes = count_bytes_held;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && count_out.valid && |count_valid_delay)
+      $error("pipe %0d: count record of entry %0d less than %0d cycles after the one before",
+             INDEX, count_out.entry, SHIFTER_LATENCY + 1);
+  end
+`endif
 
   pipe_egress egress (
     .clk           (clk),
