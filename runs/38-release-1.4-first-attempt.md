@@ -39,7 +39,7 @@ same, since only a testbench changed.
 
 | Seed | pipe_clk | tx_clk | slowest rx_clk | clk25 | hold estimate | pipe to rx reset | HeAP | verdict |
 |---|---|---|---|---|---|---|---|---|
-| 1 | | | | | | | still legalising after 75 min at iteration 17 | not finished when recorded |
+| 1 | | | | | | | stalled in a legalisation after iteration 16, stopped after 128 min (`runs/39`) | stopped |
 | 2 | 102.28 | 154.56 | 185.46 | 97.11 | 0.140 ns | 6.24 of 8.0 ns | 3,174 s | pass |
 | 3 | 105.46 | 141.46 | 182.82 | 94.86 | 0.273 ns | 5.94 of 8.0 ns | 1,886 s | pass |
 | 4 | 106.69 | 150.47 | 187.20 | 97.06 | 0.090 ns | 6.60 of 8.0 ns | 2,322 s | pass |

@@ -14,11 +14,11 @@ reports line for line.
 | `coverage` | 97.9 % of the RTL's lines over 6 testbench builds, at least 90 % needed |
 | `smoke-netlist` | pass, no unknown control output after reset |
 | `full`, seeds 2 to 4 | every clock and every check of the verdict met |
-| `full`, seed 1 | the heap placer's legalisation stalled (below); not finished when recorded |
+| `full`, seed 1 | the heap placer's legalisation stalled (below); stopped after 83 minutes in it |
 
 | Seed | pipe_clk | tx_clk | slowest rx_clk | clk25 | hold estimate | pipe to rx reset | verdict |
 |---|---|---|---|---|---|---|---|
-| 1 | | | | | | | placing |
+| 1 | | | | | | | stopped in placement |
 | 2 | 102.28 | 154.56 | 185.46 | 97.11 | 0.140 ns | 6.24 of 8.0 ns | pass |
 | 3 | 105.46 | 141.46 | 182.82 | 94.86 | 0.273 ns | 5.94 of 8.0 ns | pass |
 | 4 | 106.69 | 150.47 | 187.20 | 97.06 | 0.090 ns | 6.60 of 8.0 ns | pass |
@@ -34,9 +34,9 @@ worst latency stayed at 19.501 us (19.526 us in `worst_latency`).
 ## Seed 1
 
 In both run 38 and run 39 seed 1 reached iteration 16 of the heap placer and
-then stayed in one strict legalisation: for over two hours in run 38 and
-over 80 minutes in run 39 when this was recorded, with no line written to
-the log. The two runs follow the same path (the same wire lengths at every
+then stayed in one strict legalisation, with no line written to the log. We
+stopped both at 03:00, after 128 minutes in it (run 38) and 83 minutes (run
+39). The two runs follow the same path (the same wire lengths at every
 iteration), so the stall belongs to this netlist and seed. The trial run 37
 (an earlier netlist of the same RTL but for two lines) placed seed 1 in
 6,028 s, with single legalisations of up to 1,156 s, and it met every check.
@@ -46,14 +46,18 @@ The flow switches off the legaliser's attempt limit (`doc/floorplan.rst`,
 without end. The egress strips now also hold the counter logic (about 950
 cells a pipe, among them carry chains of 20 and 16 cells for the byte and
 packet sums), and in run 37 their outer columns were 97 and 98 % full. We
-take this crowding as the cause, but have not shown which cell the
-legaliser is stuck on, because nextpnr reports nothing during a
-legalisation. The Makefile's wall limit of 4 hours ends the run at 05:23.
+placed the same netlist and seed once more with `--debug-placer` and
+`--no-route` on the otherwise idle machine, which followed the same wire
+lengths to iteration 14. In the last 300 kB of its log the legaliser placed
+the bus request flops of pipe A's register, patch and counter targets 320 to
+349 times each and the 120 flops of pipe A's count-record delay (the entry
+and length walking the shifter's latency in `pipe.sv`) 44 to 61 times each,
+all in pipe A's egress strip, ripping each other up in turn.
 
-Not tried yet: a smaller counter unit in the egress strip, a lighter outer
-strip (moving part of the other pipe's ingress logic inward, which run 24
-found slower), or a finite attempt limit that nextpnr computes without the
-overflow.
+Commit 19b838c holds the record's entry and length in one register and
+walks only its valid bit through the latency, since records are at least 10
+cycles apart. That takes 91 flops a pipe out of the egress strips, and run 40
+repeats the release with it.
 
 ## Planted top-level faults
 
