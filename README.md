@@ -140,19 +140,20 @@ port's out-of-context margin (known issue 27), and the CI stages run side by
 side. Pins, constraints, clocks, the strips floorplan and the seeds are those
 of release 1.3.
 
-`make -j6 -k release` from a clean clone of commit 5e276e1 (run 39) passed
+`make -j6 -k release` from a clean clone of commit 19b838c (run 40) passed
 all 43 `sim-full` runs, coverage (97.9 %) and the smoke test of the
 synthesized netlist, and seeds 2 to 4 met every clock and every check of the
-verdict (pipe_clk 102.3 to 106.7 MHz, tx_clk 141.5 to 154.6 MHz against the
-bar of 137.5, rx_clk 182.8 MHz or more, clk25 94.9 to 97.1 MHz, hold estimate
-0.090 ns or more). Seed 1, the committed seed, stalled in the heap placer's
-legalisation in run 39 and in the first attempt (run 38) alike, so the
-release target has not passed as one run (known issues 1 and 31). The trial
-run 37, on an earlier netlist of the same RTL but for two lines, met every
-clock and check on all four seeds, seed 1 included (pipe_clk 99.9 MHz). The
-full-length runs match every hit entry with the model over SPI, and the
-worst latency is unchanged at 19.501 us (19.526 us in `worst_latency`),
-because the counters take no pipe cycle. `.ci/run` passes all 20 stages in
+verdict (pipe_clk 99.9 to 106.8 MHz, tx_clk 148.9 to 151.8 MHz against the
+bar of 137.5, rx_clk 163.4 MHz or more, clk25 93.0 to 98.9 MHz, hold estimate
+0.090 ns or more). Seed 1, the committed seed, had left placement and was
+routing when this was written. In runs 38 and 39 it had stalled in the heap
+placer's legalisation, moving the count-record delay flops and the bus
+request flops of pipe A's egress strip back and forth, and commit 19b838c
+takes 91 of those flops out of each egress strip (known issues 1 and 31).
+The trial run 37 met every clock and check on all four seeds, seed 1
+included. The full-length runs match every hit entry with the model over SPI,
+and the worst latency is unchanged at 19.501 us (19.526 us in
+`worst_latency`), because the counters take no pipe cycle. `.ci/run` passes all 20 stages in
 7 min 7 s (known issue 29 closed). The whole table of planted top-level
 faults ran once (18 caught, T07 equivalent, T11 missed, known issue 32).
 
@@ -375,20 +376,20 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 | Whole image at full size | every unit, real I/O | 50,415 TRELLIS_COMB, 41,082 FF, 151 DP16KD, 40 DELAYF, 11 global clocks, 2 PLLs, 115 I/O | commit 5e276e1, run 39 |
 | Per-SID counters (CNT-1) | a packet and byte counter for every format-table entry of each pipe, read and cleared under traffic, closed on the same pins, clocks and seeds | built; matched with the model on every pipe case and in `full_min` and `full_max`; counter-unit bench 8 of 8; G1 to G5 each with its test; closed on seeds 2 to 4 of run 39 and on seeds 1 to 4 of the trial run 37; seed 1 of run 39 stalled in placement | commit 5e276e1, runs 37 and 39 |
 | Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | 0 of 61,484 pipe cells outside but the 32 counter RAMs, which the floorplan binds beside the egress strips, on seeds 2, 3, 4 | commit 5e276e1, run 39 |
-| pipe_clk | 87.5 MHz | 102.3, 105.5, 106.7 MHz on seeds 2, 3, 4; seed 1 not finished (99.9 MHz in run 37) | commit 5e276e1, run 39 |
-| tx_clk | 125 MHz | 154.6, 141.5, 150.5 MHz (bar of release 1.3: 137.5) | commit 5e276e1, run 39 |
-| rx clocks 0 to 7 | 125 MHz | 182.8 MHz or more on every finished seed | commit 5e276e1, run 39 |
-| clk25 | 25 MHz | 94.9 to 97.1 MHz | commit 5e276e1, run 39 |
+| pipe_clk | 87.5 MHz | 99.9, 106.8, 104.5 MHz on seeds 2, 3, 4; seed 1 routing when written (99.9 MHz in run 37) | commit 19b838c, run 40 |
+| tx_clk | 125 MHz | 151.8, 151.1, 148.9 MHz (bar of release 1.3: 137.5) | commit 19b838c, run 40 |
+| rx clocks 0 to 7 | 125 MHz | 163.4 MHz or more on every finished seed | commit 19b838c, run 40 |
+| clk25 | 25 MHz | 93.0 to 98.9 MHz | commit 19b838c, run 40 |
 | Every global net routed | 11 of 11 | 11 of 11 on every finished seed | commit 5e276e1, run 39 |
 | Hold | met | no violation reported by nextpnr; worst estimate +0.090 ns | commit 5e276e1, run 39 |
 | Gray-bus routed delay | under one destination period | 50 buses on every finished seed, longest 1.85 ns of 8 ns | commit 5e276e1, run 39 |
 | Clock crossings | every crossing listed, synchronized and bounded in the routed delays | 1,658 crossings on every finished seed in 23 classes, each within its LUT allowance and bound (per class below); 94 buses through two-flop synchronizers, 50 Gray and 44 listed | commit 5e276e1, run 39 |
-| Committed seed and one other | every clock | seeds 2, 3, 4 met every clock and check and are packed; seed 1, the committed seed, stalled in the placer's legalisation (known issue 31) | commit 5e276e1, run 39 |
+| Committed seed and one other | every clock | seeds 2, 3, 4 met every clock and check and are packed; seed 1, the committed seed, stalled in the placer's legalisation in run 39 and was routing in run 40 when written (known issue 31) | commits 5e276e1 and 19b838c, runs 39 and 40 |
 | Other seeds of the release flow | | seeds 31 to 40 met every clock and check | commit 13d1f73, run 24 (not rerun since) |
 | Port-only floorplan (`FLOORPLAN=ports`) | every clock | seeds 1 to 3 met every check; seed 4 missed tx_clk, 124.58 MHz | commit 67cdadd, run 24 (not rerun since) |
 | Full-length runs with the model's traffic, no loss | no loss, latency under 20 us | 24,000 minimum, 2 x 3,200 mixed and 1,200 maximum frames (15 % of them doubly tagged 1,522-byte frames), no loss, every hit entry's counts equal to the model's; worst 1,518-byte latency 19.501 us; `worst_latency` 19.526 us against the budget of 19.614 us | commit 5e276e1, run 39 |
 | Calibration at full scale | the chosen tap within a few taps of the eye centre, tap 56 failing at +/-1 ns | `calibrate_full` and `bringup` pass as in release 1.3 | commit 5e276e1, run 39 |
-| `make release` from a clean checkout | passes | every stage but seed 1 of `full`, which had not left the heap placer's legalisation when recorded; run 38 before it failed `bringup` on the old build number | commit 5e276e1, run 39 |
+| `make release` from a clean checkout | passes | every stage but seed 1 of `full`, still routing when written; run 39 before it stalled in seed 1's placement and run 38 failed `bringup` on the old build number | commit 19b838c, run 40 |
 | Top-level testbench, short set | pass | 69 passed, 0 failed | commit df86795, `.ci/run` |
 | Pipe testbench, with the receive-stage and arbiter testbenches | pass | 86 passed, 0 failed | commit df86795, `.ci/run` |
 | Counter-unit testbench | pass | 8 passed, 0 failed | commit df86795, `.ci/run` |
@@ -460,13 +461,11 @@ two-clock unit at the one target):
 Each entry is a missed target, a failing or missing test, an unbuilt part or a
 known weakness, with its reason.
 
-1. `make -j6 -k release` from a clean checkout of commit 5e276e1 (run 39)
-   passed every stage but seed 1 of `full`: the heap placer had not left one
-   strict legalisation after more than 80 minutes, and the same netlist and
-   seed stalled the same way in run 38 (item 31). Seeds 2 to 4 met every
-   check. Run 38, of commit 7aa6e5f, failed `bringup` on the old build
-   number. At release 1.3 (run 36) coverage failed on its script. The
-   release target passed as one run from a clean checkout of commit
+1. `make -j6 -k release` from a clean checkout of commit 19b838c (run 40)
+   passed every stage but seed 1 of `full`, which was still routing when
+   this was written. Runs 38 and 39 before it failed `bringup` on the old
+   build number and stalled in seed 1's placement (item 31). At release 1.3
+   (run 36) coverage failed on its script. The release target passed as one run from a clean checkout of commit
    cbd7da6 (run 32, 110 minutes), of commit 6fc0c98 (run 31, 105 minutes,
    beside the full-size run 30 of the same netlist), and for release 1.0 of
    commit 5e7f356 (run 28, 73 minutes).
@@ -672,12 +671,12 @@ known weakness, with its reason.
     receive port takes 557 against 863 in release 1.3 (`make sizes`,
     `runs/38`). The image takes 50,418 TRELLIS_COMB after packing in run 37,
     below the 52,000 LUT estimate of the requirements.
-22. The transmit clock stays above a tenth over 125 MHz: 141.5 to 154.6 MHz on
-    seeds 2 to 4 of run 39 (155.9 to 158.0 in run 36, 129.5 to 144.2 in run
+22. The transmit clock stays above a tenth over 125 MHz: 148.9 to 151.8 MHz on
+    seeds 2 to 4 of run 40 (141.5 to 154.6 MHz in run 39 (155.9 to 158.0 in run 36, 129.5 to 144.2 in run
     34), with the host transmit FIFO RAMs moved outward by the counter RAMs
-    (item 31). tx_port reaches 194.0 MHz out of context (seed 1, run 36). The
-    pipe-to-rx reset crossings reach 6.60 ns of their 8.0 ns bound on seed 4
-    of run 39 (7.10 in run 36), the tightest crossing class.
+    (item 31)). tx_port reaches 194.0 MHz out of context (seed 1, run 36). The
+    pipe-to-rx reset crossings reach 6.72 ns of their 8.0 ns bound on seed 2
+    of run 40 (7.10 in run 36), the tightest crossing class.
 23. The test-frame checker sees the test bit only at an SFD, so a bit cleared
     and set again with no frame in between does not restart the sequence
     check (`doc/interface.rst`). The test length reaches the receive side as
@@ -736,24 +735,26 @@ known weakness, with its reason.
     side, not all 16, and accepts one inside the middle half. The register
     header script does not compare the operation codes in the interface text
     with the package.
-31. Seed 1 of release 1.4 does not finish placement. The egress strips now
-    hold the counter logic too (about 950 cells a pipe, with carry chains of
-    20 and 16 cells), and in run 37 the LUT sites of columns 32 to 39 and 88
-    to 95 were 97 and 98 % taken after placement. The flow switches the heap
-    placer's attempt limit off, so a cell without a legal site in its region
-    is retried without end. In runs 38 and 39 (the same netlist) seed 1
-    stayed in the strict legalisation after iteration 16 for over two hours
-    and over 80 minutes when recorded; the Makefile's limit of 4 hours ends
-    it. Seeds 2 to 4 placed in 1,886 to 3,174 s, and the trial run 37
-    (an earlier netlist of the same RTL but for two lines) placed seed 1 in
-    6,028 s and met every check. The cause is taken from the crowding and
-    not shown, because nextpnr reports nothing inside a legalisation. Not
-    yet tried: a smaller counter unit, a lighter outer strip, or an attempt
-    limit computed without nextpnr's overflow. The counter RAMs also take
-    the block-RAM columns next to the middle half, which puts the host
-    transmit FIFO RAMs in columns 105 to 114, and the transmit clock fell to
-    141.5 to 154.6 MHz. The hold estimate's worst endpoint is a transmit FIFO
-    RAM's read address at 0.090 ns (0.273 ns in run 36).
+31. Seed 1 of release 1.4 placed slowly or not at all. In runs 38 and 39 (one
+    netlist) it stalled in the heap placer's strict legalisation after
+    iteration 16 and was stopped after 128 and 83 minutes. The flow switches
+    the placer's attempt limit off, so a cell without a legal site in its
+    region is retried without end. A placement of the same netlist and seed
+    with `--debug-placer` showed the legaliser moving the bus request flops
+    of pipe A's register, patch and counter targets and the 120 flops of
+    pipe A's count-record delay back and forth inside pipe A's egress strip,
+    which holds the counter logic too since release 1.4 (97 and 98 % of the
+    LUT sites of its outer columns taken in run 37). Commit 19b838c holds the
+    record's entry and length in one register and walks only its valid bit
+    through the shifter latency, 91 flops fewer in each egress strip. In run
+    40 seed 1 left the heap placer after 3,094 s, with legalisations of about
+    380 s each, and seed 3 placed in 653 s against 1,886 s. The egress strips
+    stay crowded, and a larger change to them may stall a seed again. The
+    counter RAMs also take the block-RAM columns next to the middle half,
+    which puts the host transmit FIFO RAMs in columns 105 to 114, and the
+    transmit clock is 141.5 to 154.6 MHz in runs 39 and 40 (155.9 to 158.0 in
+    run 36). The hold estimate's worst endpoint is 0.090 ns (0.273 ns in run
+    36).
 32. Planted top-level fault T11 (the pipe side of the bridge leaves its
     start state without stepping over a missed request) is no longer caught
     by `bridge_window`. Since release 1.3 an access made while the register
