@@ -145,8 +145,9 @@ all 43 `sim-full` runs, coverage (97.9 %) and the smoke test of the
 synthesized netlist, and seeds 2 to 4 met every clock and every check of the
 verdict (pipe_clk 99.9 to 106.8 MHz, tx_clk 148.9 to 151.8 MHz against the
 bar of 137.5, rx_clk 163.4 MHz or more, clk25 93.0 to 98.9 MHz, hold estimate
-0.090 ns or more). Seed 1, the committed seed, had left placement and was
-routing when this was written. In runs 38 and 39 it had stalled in the heap
+0.090 ns or more). Seed 1, the committed seed, routed but missed the pipe
+clock at 85.80 MHz, with pipe A's arbiter grant placed across the die from
+the port buffer it addresses, so the release target failed. In runs 38 and 39 it had stalled in the heap
 placer's legalisation, moving the count-record delay flops and the bus
 request flops of pipe A's egress strip back and forth, and commit 19b838c
 takes 91 of those flops out of each egress strip (known issues 1 and 31).
@@ -376,7 +377,7 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 | Whole image at full size | every unit, real I/O | 50,415 TRELLIS_COMB, 41,082 FF, 151 DP16KD, 40 DELAYF, 11 global clocks, 2 PLLs, 115 I/O | commit 5e276e1, run 39 |
 | Per-SID counters (CNT-1) | a packet and byte counter for every format-table entry of each pipe, read and cleared under traffic, closed on the same pins, clocks and seeds | built; matched with the model on every pipe case and in `full_min` and `full_max`; counter-unit bench 8 of 8; G1 to G5 each with its test; closed on seeds 2 to 4 of run 39 and on seeds 1 to 4 of the trial run 37; seed 1 of run 39 stalled in placement | commit 5e276e1, runs 37 and 39 |
 | Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | 0 of 61,484 pipe cells outside but the 32 counter RAMs, which the floorplan binds beside the egress strips, on seeds 2, 3, 4 | commit 5e276e1, run 39 |
-| pipe_clk | 87.5 MHz | 99.9, 106.8, 104.5 MHz on seeds 2, 3, 4; seed 1 routing when written (99.9 MHz in run 37) | commit 19b838c, run 40 |
+| pipe_clk | 87.5 MHz | 85.8 (missed), 99.9, 106.8, 104.5 MHz on seeds 1 to 4 (seed 1 99.9 MHz in run 37) | commit 19b838c, run 40 |
 | tx_clk | 125 MHz | 151.8, 151.1, 148.9 MHz (bar of release 1.3: 137.5) | commit 19b838c, run 40 |
 | rx clocks 0 to 7 | 125 MHz | 163.4 MHz or more on every finished seed | commit 19b838c, run 40 |
 | clk25 | 25 MHz | 93.0 to 98.9 MHz | commit 19b838c, run 40 |
@@ -384,12 +385,12 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 | Hold | met | no violation reported by nextpnr; worst estimate +0.090 ns | commit 5e276e1, run 39 |
 | Gray-bus routed delay | under one destination period | 50 buses on every finished seed, longest 1.85 ns of 8 ns | commit 5e276e1, run 39 |
 | Clock crossings | every crossing listed, synchronized and bounded in the routed delays | 1,658 crossings on every finished seed in 23 classes, each within its LUT allowance and bound (per class below); 94 buses through two-flop synchronizers, 50 Gray and 44 listed | commit 5e276e1, run 39 |
-| Committed seed and one other | every clock | seeds 2, 3, 4 met every clock and check and are packed; seed 1, the committed seed, stalled in the placer's legalisation in run 39 and was routing in run 40 when written (known issue 31) | commits 5e276e1 and 19b838c, runs 39 and 40 |
+| Committed seed and one other | every clock | seeds 2, 3, 4 met every clock and check and are packed; seed 1, the committed seed, stalled in the placer's legalisation in run 39 and missed pipe_clk at 85.8 MHz in run 40 (known issue 31) | commits 5e276e1 and 19b838c, runs 39 and 40 |
 | Other seeds of the release flow | | seeds 31 to 40 met every clock and check | commit 13d1f73, run 24 (not rerun since) |
 | Port-only floorplan (`FLOORPLAN=ports`) | every clock | seeds 1 to 3 met every check; seed 4 missed tx_clk, 124.58 MHz | commit 67cdadd, run 24 (not rerun since) |
 | Full-length runs with the model's traffic, no loss | no loss, latency under 20 us | 24,000 minimum, 2 x 3,200 mixed and 1,200 maximum frames (15 % of them doubly tagged 1,522-byte frames), no loss, every hit entry's counts equal to the model's; worst 1,518-byte latency 19.501 us; `worst_latency` 19.526 us against the budget of 19.614 us | commit 5e276e1, run 39 |
 | Calibration at full scale | the chosen tap within a few taps of the eye centre, tap 56 failing at +/-1 ns | `calibrate_full` and `bringup` pass as in release 1.3 | commit 5e276e1, run 39 |
-| `make release` from a clean checkout | passes | every stage but seed 1 of `full`, still routing when written; run 39 before it stalled in seed 1's placement and run 38 failed `bringup` on the old build number | commit 19b838c, run 40 |
+| `make release` from a clean checkout | passes | every stage but seed 1 of `full`, which missed pipe_clk (85.8 MHz); run 39 before it stalled in seed 1's placement and run 38 failed `bringup` on the old build number | commit 19b838c, run 40 |
 | Top-level testbench, short set | pass | 69 passed, 0 failed | commit df86795, `.ci/run` |
 | Pipe testbench, with the receive-stage and arbiter testbenches | pass | 86 passed, 0 failed | commit df86795, `.ci/run` |
 | Counter-unit testbench | pass | 8 passed, 0 failed | commit df86795, `.ci/run` |
@@ -462,8 +463,8 @@ Each entry is a missed target, a failing or missing test, an unbuilt part or a
 known weakness, with its reason.
 
 1. `make -j6 -k release` from a clean checkout of commit 19b838c (run 40)
-   passed every stage but seed 1 of `full`, which was still routing when
-   this was written. Runs 38 and 39 before it failed `bringup` on the old
+   passed every stage but seed 1 of `full`, which missed the pipe clock at
+   85.80 MHz. Runs 38 and 39 before it failed `bringup` on the old
    build number and stalled in seed 1's placement (item 31). At release 1.3
    (run 36) coverage failed on its script. The release target passed as one run from a clean checkout of commit
    cbd7da6 (run 32, 110 minutes), of commit 6fc0c98 (run 31, 105 minutes,
@@ -748,7 +749,10 @@ known weakness, with its reason.
     record's entry and length in one register and walks only its valid bit
     through the shifter latency, 91 flops fewer in each egress strip. In run
     40 seed 1 left the heap placer after 3,094 s, with legalisations of about
-    380 s each, and seed 3 placed in 653 s against 1,886 s. The egress strips
+    380 s each, and seed 3 placed in 653 s against 1,886 s, but seed 1 then
+    missed the pipe clock at 85.80 MHz: its critical path runs 10.54 ns of
+    routing from pipe A's arbiter grant at row 84 to a port-buffer address at
+    row 5. This is the first of three attempts at the seed. The egress strips
     stay crowded, and a larger change to them may stall a seed again. The
     counter RAMs also take the block-RAM columns next to the middle half,
     which puts the host transmit FIFO RAMs in columns 105 to 114, and the
