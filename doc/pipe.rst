@@ -46,6 +46,18 @@ configuration, with one write port and one read port. Yosys does
 not infer a DP16KD with a read port shared by the write side, so the buffer
 has exactly one read port and everything the reader needs goes through it.
 
+The memory carries ``no_rw_check``. A read of the word written in the same
+cycle happens only when the reader meets the writer, and that read is an
+underrun whose beat the reader replaces with its close beat. The header reads
+wait for the header write to end, and every other write goes to the open
+frame, which no header read reaches. Without the attribute yosys keeps the
+old word on such a read by delaying each write one cycle and bypassing reads
+of the delayed word. In run 40's netlist that took 146 flops and 191 LUTs
+named after the RAM's data pins in each buffer, and the read enable drove the
+clock enable of the 72 flops after the RAM. An assertion
+in ``port_buffer.sv`` fails any bench that runs a pipe if a read of the word
+being written is used.
+
 Every frame takes one header slot followed by its words. At commit the writer
 fills the slot with the frame's length in bytes (bits 10:0) and the cycle in
 which its first word was written (bits 42:11). A maximum frame therefore takes

@@ -874,6 +874,16 @@ condition, and ``swap-signal`` puts a signal of the same meaning taken at
 another point of the data path in place of one (the egress's frame length for
 the patch's).
 
+Row M22 puts the port buffer's write pointer in place of its read pointer as
+the streaming read address, so the reader reads the word being written. It
+runs against the pipe bench on ``passthrough_mixed``, where the assertion on
+the buffer's read of the word being written stops the simulation ("port_buffer:
+read of word 128 uses the write of the same cycle" in the run of
+``runs/41``). ``swap-signal`` now also takes continuous assignments for it.
+The walker's assertion on its delay line was seen to fail once with the read
+address reset to the write address in a copy of the tree ("header_walker:
+delay line reads the word it writes, 0" from the walker's unit bench).
+
 Each check of the calibration scenarios was seen to fail once on a fault
 planted in a copy of the tree:
 

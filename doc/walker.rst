@@ -15,7 +15,10 @@ The line is one 512 x 72 memory in two block RAMs in pseudo-dual-port mode
 ``sop``, ``eop``, ``empty`` and ``err`` are stored with the data and bubbles
 are carried like any other beat. Yosys reports the mapping as
 ``mapping memory header_walker.line_ram via $__PDPW16KD_`` and emits the two
-blocks as DP16KD cells with 36-bit ports.
+blocks as DP16KD cells with 36-bit ports. The memory carries ``no_rw_check``,
+because the read address trails the write address by a constant distance and
+never meets it (an assertion checks it). Without the attribute yosys added
+152 flops and 77 LUTs a walker to order a read and a write of one word.
 
 The line is written every cycle. The read address trails the write address by
 DELAY - 3 = 41 entries. The input register, the RAM read register and the

@@ -144,15 +144,17 @@ def _drop_last_term(line):
     return None
 
 
-# Signals of the same meaning taken at another point of the data path.
-SIBLINGS = [("count.bytes", "frame_bytes")]
+# Signals of the same meaning taken at another point of the data path: the
+# egress's frame length for the patch's, a port buffer's write pointer for its
+# read pointer.
+SIBLINGS = [("count.bytes", "frame_bytes"), ("read_pointer", "write_pointer")]
 
 
 def _swap_signal(line):
     code, _, comment = line.partition("//")
     for name, other in SIBLINGS:
         match = re.search(r"(?<![\w.])" + re.escape(name) + r"(?![\w])", code)
-        if match and "<=" in code[:match.start()]:
+        if match and ("<=" in code[:match.start()] or re.match(r"\s*assign\b.*=", code[:match.start()])):
             return code[:match.start()] + other + code[match.end():] + (("//" + comment) if comment else "")
     return None
 

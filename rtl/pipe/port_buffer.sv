@@ -49,7 +49,16 @@ module port_buffer
   endfunction
 
   // MEMORY
-  logic [71:0] memory [BUFFER_WORDS];
+  // A read of the word written in the same cycle is never used: the streaming
+  // read of that word is an underrun, whose beat is replaced by the close beat,
+  // and the header reads wait for the header write to end (the assertion at the
+  // end of the module checks this in every bench that runs a pipe). no_rw_check
+  // tells synthesis that such a collision may return either word, so the
+  // block RAM's own ports serve it. Without it, synthesis keeps the old word by
+  // delaying every write one cycle and bypassing reads of the delayed word:
+  // 72 flops before the RAM and 72 after it, clock-enabled by read_enable, in
+  // the strip that the buffers share with the rest of the pipe.
+  (* no_rw_check *) logic [71:0] memory [BUFFER_WORDS];
   logic        write_enable;
   logic [10:0] write_address;
   logic [71:0] write_data;
@@ -518,5 +527,24 @@ module port_buffer
       events.rx_aborted      <= event_abort || underrun;
     end
   end
+
+`ifndef SYNTHESIS
+  // READ OF THE WORD BEING WRITTEN
+  // Its data is used in the next cycle by a header fetch or by a data fetch
+  // that is not an underrun's close, which no_rw_check above does not allow.
+  // The check starts with the first reset, in which the reader is idle.
+  logic rw_check_armed;
+  initial rw_check_armed = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      rw_check_armed <= 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (rw_check_armed && write_enable && read_enable && write_address == read_address &&
+        (grant_header || prefetch || !(streaming && underrun)))
+      $error("port_buffer: read of word %0d uses the write of the same cycle", read_address);
+  end
+`endif
 
 endmodule

@@ -26,7 +26,10 @@ module header_walker
   logic [5:0]  fill;
   logic        read_good;
 
-  (* ram_style = "block" *) logic [71:0] line_ram [512];
+  // The read address trails the write address by DISTANCE, so a read never
+  // meets the write of its cycle, and no_rw_check spares the logic that
+  // synthesis would otherwise add to order the two (an assertion below).
+  (* ram_style = "block", no_rw_check *) logic [71:0] line_ram [512];
 
   // Until the line has been refilled after a reset, reads return beats from
   // before the reset, so they are masked.
@@ -54,6 +57,21 @@ module header_walker
 
   always_ff @(posedge clk)
     line_out <= line_ram[read_address];
+
+`ifndef SYNTHESIS
+  // The check starts with the first reset, which sets the distance.
+  logic rw_check_armed;
+  initial rw_check_armed = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      rw_check_armed <= 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (rw_check_armed && read_address == write_address)
+      $error("header_walker: delay line reads the word it writes, %0d", read_address);
+  end
+`endif
 
   // BEAT UNDER DECODE
   /* verilator lint_off UNUSEDSIGNAL */
