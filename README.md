@@ -140,22 +140,27 @@ port's out-of-context margin (known issue 27), and the CI stages run side by
 side. Pins, constraints, clocks, the strips floorplan and the seeds are those
 of release 1.3.
 
-`make -j6 -k release` from a clean clone of commit 19b838c (run 40) passed
-all 43 `sim-full` runs, coverage (97.9 %) and the smoke test of the
-synthesized netlist, and seeds 2 to 4 met every clock and every check of the
-verdict (pipe_clk 99.9 to 106.8 MHz, tx_clk 148.9 to 151.8 MHz against the
-bar of 137.5, rx_clk 163.4 MHz or more, clk25 93.0 to 98.9 MHz, hold estimate
-0.090 ns or more). Seed 1, the committed seed, routed but missed the pipe
-clock at 85.80 MHz, with pipe A's arbiter grant placed across the die from
-the port buffer it addresses, so the release target failed. In runs 38 and 39 it had stalled in the heap
-placer's legalisation, moving the count-record delay flops and the bus
-request flops of pipe A's egress strip back and forth, and commit 19b838c
-takes 91 of those flops out of each egress strip (known issues 1 and 31).
-The trial run 37 met every clock and check on all four seeds, seed 1
-included. The full-length runs match every hit entry with the model over SPI,
+`make -j6 -k release` from a clean clone of commit ed881e1 (run 42) passed
+as one run: all 43 `sim-full` runs, coverage (97.9 %), the smoke test of the
+synthesized netlist, and seeds 1 to 4 met every clock and every check of the
+verdict (pipe_clk 109.5, 102.6, 104.7 and 105.3 MHz, tx_clk 144.7 to
+162.3 MHz against the bar of 137.5, rx_clk 162.2 MHz or more, clk25 92.7 to
+100.7 MHz, hold estimate 0.090 ns or more). Seed 1, the committed seed, had
+stalled in the heap placer's legalisation in runs 38 and 39 and missed the
+pipe clock at 85.80 MHz in run 40, on a path from pipe A's arbiter grant
+through the read logic of a port buffer, across the die, to a flop that the
+RTL does not have. Synthesis had delayed every write of each port buffer and
+walker delay line by one cycle and bypassed reads of the delayed word, to
+keep the old word on a read of the word being written. No
+such read is used, so commit ed881e1 gives those memories `no_rw_check` with
+an assertion on the read, which takes 1,564 flops and 478 LUTs out of the
+pipes' outer strips. Seed 1 then placed in 222 s against 3,094 s in run 40
+(known issues 1 and 31). Release 1.4 is the RTL, model and tests of commit
+ed881e1, and the commits after it add run records, documents and tests. The full-length runs match every hit entry with the model over SPI,
 and the worst latency is unchanged at 19.501 us (19.526 us in
 `worst_latency`), because the counters take no pipe cycle. `.ci/run` passes all 20 stages in
-7 min 7 s (known issue 29 closed). The whole table of planted top-level
+7 min 7 s (known issue 29 closed), and in 8 min 59 s at commit ed881e1 beside
+the four seeds of the trial run 41. The whole table of planted top-level
 faults ran once (18 caught, T07 equivalent, T11 missed, known issue 32).
 
 | Finding | Test and what it showed | Fix |
@@ -180,6 +185,11 @@ Sizes against release 1.3 (`make sizes`, LUT4 + 2 x CCU2C by instance, run
 | port buffers, four (pipe A, B) | 3,608 | 3,608, 3,610 | 0, +2 |
 | pipe A rest, pipe B rest | 9,360, 9,361 | 9,351, 9,404 | -9, +43 |
 | whole image | 45,317 | 43,902 | -1,415 |
+
+Commit ed881e1 takes the synthesis bypass out of the port-buffer and walker
+RAMs (`runs/41`). Against run 40's netlist each port buffer goes from 902 to
+846 (698 to 541 flops), each walker from 1,200 to 1,186 (1,481 to 1,327
+flops), and the whole image from 43,902 to 43,424 (40,898 to 39,334 flops).
 
 Out of context (`make ooc`, seed 1, 117 MHz unless named; the match and the
 counter unit with `OOC_PLACER=heap`):
@@ -374,67 +384,67 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 
 | Item | Target | Result | Source |
 |---|---|---|---|
-| Whole image at full size | every unit, real I/O | 50,415 TRELLIS_COMB, 41,082 FF, 151 DP16KD, 40 DELAYF, 11 global clocks, 2 PLLs, 115 I/O | commit 5e276e1, run 39 |
-| Per-SID counters (CNT-1) | a packet and byte counter for every format-table entry of each pipe, read and cleared under traffic, closed on the same pins, clocks and seeds | built; matched with the model on every pipe case and in `full_min` and `full_max`; counter-unit bench 8 of 8; G1 to G5 each with its test; closed on seeds 2 to 4 of run 39 and on seeds 1 to 4 of the trial run 37; seed 1 of run 39 stalled in placement | commit 5e276e1, runs 37 and 39 |
-| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | 0 of 61,484 pipe cells outside but the 32 counter RAMs, which the floorplan binds beside the egress strips, on seeds 2, 3, 4 | commit 5e276e1, run 39 |
-| pipe_clk | 87.5 MHz | 85.8 (missed), 99.9, 106.8, 104.5 MHz on seeds 1 to 4 (seed 1 99.9 MHz in run 37) | commit 19b838c, run 40 |
-| tx_clk | 125 MHz | 151.8, 151.1, 148.9 MHz (bar of release 1.3: 137.5) | commit 19b838c, run 40 |
-| rx clocks 0 to 7 | 125 MHz | 163.4 MHz or more on every finished seed | commit 19b838c, run 40 |
-| clk25 | 25 MHz | 93.0 to 98.9 MHz | commit 19b838c, run 40 |
-| Every global net routed | 11 of 11 | 11 of 11 on every finished seed | commit 5e276e1, run 39 |
-| Hold | met | no violation reported by nextpnr; worst estimate +0.090 ns | commit 5e276e1, run 39 |
-| Gray-bus routed delay | under one destination period | 50 buses on every finished seed, longest 1.85 ns of 8 ns | commit 5e276e1, run 39 |
-| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | 1,658 crossings on every finished seed in 23 classes, each within its LUT allowance and bound (per class below); 94 buses through two-flop synchronizers, 50 Gray and 44 listed | commit 5e276e1, run 39 |
-| Committed seed and one other | every clock | seeds 2, 3, 4 met every clock and check and are packed; seed 1, the committed seed, stalled in the placer's legalisation in run 39 and missed pipe_clk at 85.8 MHz in run 40 (known issue 31) | commits 5e276e1 and 19b838c, runs 39 and 40 |
+| Whole image at full size | every unit, real I/O | 49,937 TRELLIS_COMB, 39,334 FF, 151 DP16KD, 40 DELAYF, 11 global clocks, 2 PLLs, 115 I/O | commit ed881e1, run 42 |
+| Per-SID counters (CNT-1) | a packet and byte counter for every format-table entry of each pipe, read and cleared under traffic, closed on the same pins, clocks and seeds | built; matched with the model on every pipe case and in `full_min` and `full_max`; counter-unit bench 8 of 8; G1 to G5 each with its test; closed on seeds 1 to 4 of the release run 42 and of the trial run 41 | commit ed881e1, runs 41 and 42 |
+| Pipes in the middle half (review case R10) | every pipe cell in columns 32 to 95, every clock, two seeds | 0 of 59,258 pipe cells outside but the 32 counter RAMs, which the floorplan binds beside the egress strips, on seeds 1 to 4 | commit ed881e1, run 42 |
+| pipe_clk | 87.5 MHz | 109.5, 102.6, 104.7, 105.3 MHz on seeds 1 to 4 | commit ed881e1, run 42 |
+| tx_clk | 125 MHz | 162.3, 144.7, 153.8, 154.0 MHz (bar of release 1.3: 137.5) | commit ed881e1, run 42 |
+| rx clocks 0 to 7 | 125 MHz | 162.2 MHz or more on every seed | commit ed881e1, run 42 |
+| clk25 | 25 MHz | 92.7 to 100.7 MHz | commit ed881e1, run 42 |
+| Every global net routed | 11 of 11 | 11 of 11 on every seed | commit ed881e1, run 42 |
+| Hold | met | no violation reported by nextpnr; worst estimate +0.090 ns | commit ed881e1, run 42 |
+| Gray-bus routed delay | under one destination period | 50 buses on every seed, the tightest at 2.67 ns of 8 ns | commit ed881e1, run 42 |
+| Clock crossings | every crossing listed, synchronized and bounded in the routed delays | 1,658 crossings on every seed in 23 classes, each within its LUT allowance and bound (per class below); 94 buses through two-flop synchronizers, 50 Gray and 44 listed | commit ed881e1, run 42 |
+| Committed seed and one other | every clock | seeds 1 to 4 met every clock and check and are packed; seed 1, the committed seed, had stalled in placement in run 39 and missed pipe_clk at 85.8 MHz in run 40 (known issue 31) | commit ed881e1, run 42 |
 | Other seeds of the release flow | | seeds 31 to 40 met every clock and check | commit 13d1f73, run 24 (not rerun since) |
 | Port-only floorplan (`FLOORPLAN=ports`) | every clock | seeds 1 to 3 met every check; seed 4 missed tx_clk, 124.58 MHz | commit 67cdadd, run 24 (not rerun since) |
-| Full-length runs with the model's traffic, no loss | no loss, latency under 20 us | 24,000 minimum, 2 x 3,200 mixed and 1,200 maximum frames (15 % of them doubly tagged 1,522-byte frames), no loss, every hit entry's counts equal to the model's; worst 1,518-byte latency 19.501 us; `worst_latency` 19.526 us against the budget of 19.614 us | commit 5e276e1, run 39 |
-| Calibration at full scale | the chosen tap within a few taps of the eye centre, tap 56 failing at +/-1 ns | `calibrate_full` and `bringup` pass as in release 1.3 | commit 5e276e1, run 39 |
-| `make release` from a clean checkout | passes | every stage but seed 1 of `full`, which missed pipe_clk (85.8 MHz); run 39 before it stalled in seed 1's placement and run 38 failed `bringup` on the old build number | commit 19b838c, run 40 |
-| Top-level testbench, short set | pass | 69 passed, 0 failed | commit df86795, `.ci/run` |
-| Pipe testbench, with the receive-stage and arbiter testbenches | pass | 86 passed, 0 failed | commit df86795, `.ci/run` |
-| Counter-unit testbench | pass | 8 passed, 0 failed | commit df86795, `.ci/run` |
-| Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit df86795, `.ci/run` |
-| MAC, register, stepper, bridge and statistics testbenches | pass | 27 of 27, 44 of 44 | commit df86795, `.ci/run` |
-| Model tests | pass | 355 passed | commit df86795, `.ci/run` |
-| C register header | agrees with the package and the interface tables | 317 macros, self-test 15 of 15 | commit df86795, `.ci/run` |
-| CI time | 20 min | met: 20 stages in 7 min 7 s with three nextpnr runs of other work on the 15-core machine | commit df86795, `.ci/run` |
-| Line coverage, all testbenches | 90 % | 97.9 % (the counter unit and the egress 100 %) | commit 5e276e1, run 39 |
+| Full-length runs with the model's traffic, no loss | no loss, latency under 20 us | 24,000 minimum, 2 x 3,200 mixed and 1,200 maximum frames (15 % of them doubly tagged 1,522-byte frames), no loss, every hit entry's counts equal to the model's; worst 1,518-byte latency 19.501 us; `worst_latency` 19.526 us against the budget of 19.614 us | commit ed881e1, run 42 |
+| Calibration at full scale | the chosen tap within a few taps of the eye centre, tap 56 failing at +/-1 ns | `calibrate_full` and `bringup` pass as in release 1.3 | commit ed881e1, run 42 |
+| `make release` from a clean checkout | passes | passed as one run in 3,797 s; runs 38 to 40 had failed on the build number and on seed 1 (known issue 1) | commit ed881e1, run 42 |
+| Top-level testbench, short set | pass | 69 passed, 0 failed | commit ed881e1, `.ci/run` |
+| Pipe testbench, with the receive-stage and arbiter testbenches | pass | 86 passed, 0 failed | commit ed881e1, `.ci/run` |
+| Counter-unit testbench | pass | 8 passed, 0 failed | commit ed881e1, `.ci/run` |
+| Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit ed881e1, `.ci/run` |
+| MAC, register, stepper, bridge and statistics testbenches | pass | 27 of 27, 44 of 44 | commit ed881e1, `.ci/run` |
+| Model tests | pass | 355 passed | commit ed881e1, `.ci/run` |
+| C register header | agrees with the package and the interface tables | 317 macros, self-test 15 of 15 | commit ed881e1, `.ci/run` |
+| CI time | 20 min | met: 20 stages in 7 min 7 s with three nextpnr runs of other work on the 15-core machine, and in 8 min 59 s beside the four seeds of run 41 | commits df86795 and ed881e1, `.ci/run` |
+| Line coverage, all testbenches | 90 % | 97.9 % (the counter unit and the egress 100 %) | commit ed881e1, run 42 |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` (not rerun since) |
-| Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit df86795, `.ci/run` |
-| Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit 5e276e1, run 39 |
-| Planted faults | every fault caught | M02 to M21 caught, M01 equivalent; T01 to T06, T08 to T10, T12 to T20 caught, T07 equivalent, T11 missed (known issue 32) | M rows at commit df86795, `.ci/run`; T rows on the RTL of commit 0c3504f, `runs/39` |
+| Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit ed881e1, `.ci/run` |
+| Smoke test on the synthesized netlist | passes | passes in Verilator (two-state), ID reads back | commit ed881e1, run 42 |
+| Planted faults | every fault caught | M02 to M22 caught, M01 equivalent; T01 to T06, T08 to T10, T12 to T20 caught, T07 equivalent, T11 missed (known issue 32) | M rows at commit ed881e1, `.ci/run`; T rows on the RTL of commit 0c3504f, `runs/39` |
 
-Clock crossings per class on seeds 2 to 4 of run 39 (commit 5e276e1, the RTL
-of release 1.4; seed 1 did not finish), longest routed delay in ns against the
-bound of the crossing table in `doc/clocks.rst`. The TX FIFO block RAMs cross
-inside the RAM, on no routed net.
+Clock crossings per class on seeds 1 to 4 of run 42 (commit ed881e1),
+longest routed delay in ns against the bound of the crossing table in
+`doc/clocks.rst`. The TX FIFO block RAMs cross inside the RAM, on no routed
+net.
 
-| From | To | Method | Count | LUTs | Seed 2 | Seed 3 | Seed 4 | Bound |
-|---|---|---|---|---|---|---|---|---|
-| rx[i] | pipe | two flops | 112 | 0 | 1.25 | 1.24 | 1.55 | 8.0 |
-| pipe | rx[i] | two flops | 56 | 0 | 1.16 | 1.45 | 1.42 | 8.0 |
-| pipe | tx | two flops | 160 | 0 | 1.21 | 1.23 | 1.24 | 8.0 |
-| tx | pipe | two flops | 96 | 0 | 1.45 | 1.30 | 1.22 | 8.0 |
-| reg | rx[i] | two flops | 32 | 0 | 4.10 | 4.06 | 4.11 | 8.0 |
-| reg | tx | two flops | 16 | 0 | 3.34 | 3.14 | 3.63 | 8.0 |
-| reg | pipe | two flops | 2 | 0 | 0.38 | 0.74 | 0.58 | 11.4 |
-| pipe | reg | two flops | 17 | 0 | 4.31 | 4.68 | 4.72 | 11.4 |
-| tx | reg | two flops | 9 | 0 | 3.05 | 3.04 | 3.03 | 8.0 |
-| DELAYF | reg | two flops | 8 | 0 | 4.38 | 4.44 | 4.43 | 40.0 |
-| pins | reg | two flops | 8 | 1 | 5.38 | 4.38 | 4.57 | 40.0 |
-| reg | pipe | held data | 50 | 2 | 1.86 | 1.90 | 1.85 | 22.2 |
-| reg | tx | held data | 216 | 1 | 3.55 | 3.63 | 3.58 | 15.3 |
-| reg | rx[i] | held data | 88 | 0 | 3.53 | 3.44 | 3.65 | 15.3 |
-| pipe | reg | held data | 33 | 0 | 1.45 | 1.51 | 1.13 | 79.3 |
-| rx[i] | pipe | RAM read | 576 | 0 | 0.12 | 0.12 | 0.12 | 11.4 |
-| pipe | tx | RAM read | 16 | 0 | 0.00 | 0.00 | 0.00 | 8.0 |
-| pins | reg | interface budget | 1 | 0 | 2.96 | 3.38 | 3.17 | 9.0 |
-| reg | pipe | asynchronous reset | 24 | 1 | 1.33 | 1.60 | 1.37 | 11.4 |
-| reg | tx | asynchronous reset | 2 | 0 | 0.80 | 0.95 | 0.66 | 8.0 |
-| pipe | rx[i] | asynchronous reset | 48 | 1 | 6.24 | 5.94 | 6.59 | 8.0 |
-| PLL LOCK | reg | asynchronous reset | 8 | 1 | 5.79 | 6.26 | 5.88 | 40.0 |
-| reg | DELAYF | delay control | 80 | 0 | 4.50 | 4.57 | 4.51 | 20.0 |
+| From | To | Method | Count | LUTs | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Bound |
+|---|---|---|---|---|---|---|---|---|---|
+| rx[i] | pipe | two flops | 112 | 0 | 1.05 | 1.04 | 1.44 | 1.95 | 8.0 |
+| pipe | rx[i] | two flops | 56 | 0 | 1.48 | 1.29 | 1.48 | 2.27 | 8.0 |
+| pipe | tx | two flops | 160 | 0 | 1.52 | 1.23 | 1.98 | 1.91 | 8.0 |
+| tx | pipe | two flops | 96 | 0 | 1.23 | 1.24 | 1.33 | 1.56 | 8.0 |
+| reg | rx[i] | two flops | 32 | 0 | 3.84 | 4.71 | 3.88 | 3.90 | 8.0 |
+| reg | tx | two flops | 16 | 0 | 3.40 | 3.88 | 2.99 | 3.18 | 8.0 |
+| reg | pipe | two flops | 2 | 0 | 0.97 | 0.52 | 0.54 | 0.71 | 11.4 |
+| pipe | reg | two flops | 17 | 0 | 4.10 | 4.05 | 3.62 | 4.02 | 11.4 |
+| tx | reg | two flops | 9 | 0 | 2.81 | 3.02 | 2.81 | 2.98 | 8.0 |
+| DELAYF | reg | two flops | 8 | 0 | 4.22 | 4.44 | 4.22 | 4.29 | 40.0 |
+| pins | reg | two flops | 8 | 1 | 4.83 | 4.88 | 4.98 | 5.36 | 40.0 |
+| reg | pipe | held data | 50 | 2 | 1.78 | 2.07 | 1.95 | 1.73 | 22.2 |
+| reg | tx | held data | 216 | 1 | 3.73 | 3.80 | 3.74 | 3.73 | 15.3 |
+| reg | rx[i] | held data | 88 | 0 | 3.55 | 3.53 | 3.52 | 3.71 | 15.3 |
+| pipe | reg | held data | 33 | 0 | 1.14 | 1.25 | 1.49 | 1.43 | 79.3 |
+| rx[i] | pipe | RAM read | 576 | 0 | 0.12 | 0.12 | 0.12 | 0.12 | 11.4 |
+| pipe | tx | RAM read | 16 | 0 | 0.00 | 0.00 | 0.00 | 0.00 | 8.0 |
+| pins | reg | interface budget | 1 | 0 | 3.44 | 3.62 | 3.43 | 3.38 | 9.0 |
+| reg | pipe | asynchronous reset | 24 | 1 | 1.30 | 1.61 | 1.10 | 1.31 | 11.4 |
+| reg | tx | asynchronous reset | 2 | 0 | 0.46 | 0.95 | 0.69 | 1.19 | 8.0 |
+| pipe | rx[i] | asynchronous reset | 48 | 1 | 6.17 | 5.38 | 5.33 | 5.80 | 8.0 |
+| PLL LOCK | reg | asynchronous reset | 8 | 1 | 6.45 | 5.75 | 6.11 | 6.94 | 40.0 |
+| reg | DELAYF | delay control | 80 | 0 | 4.51 | 4.58 | 4.48 | 4.47 | 20.0 |
 
 Out-of-context figures of each unit, seed 1, from `make ooc` at commit
 acc6199, or at the commit named for the units that later releases changed
@@ -445,11 +455,11 @@ two-clock unit at the one target):
 |---|---|---|
 | rx_port | 167 MHz | rx_clk 212.9 to 226.2 on seeds 1 to 4, pipe_clk 221.5 to 248.6 MHz (commit 74b24de, run 37) |
 | tx_port | 167 MHz | tx_clk 194.0, pipe_clk 210.1 MHz (commit 3017efd, run 36) |
-| port_buffer | 117 MHz | 153.4 MHz (commit 3017efd, run 36) |
+| port_buffer | 117 MHz | 156.8 MHz (commit ed881e1, run 41; 153.4 MHz with the synthesis bypass) |
 | pipe_arbiter | 117 MHz | 165.1 MHz (commit 3017efd, run 36) |
 | pipe_egress | 117 MHz | 152.6 MHz (commit 0c3504f) |
 | counter_unit | 117 MHz | 174.7 MHz (heap placer, commit 0c3504f; 181.2 and 170.0 on seeds 2 and 3) |
-| header_walker | 117 MHz | 176.8 MHz (commit 8042d24) |
+| header_walker | 117 MHz | 162.3 MHz (commit ed881e1, run 41; 176.8 MHz with the synthesis bypass; the critical path is in the tag decode) |
 | deletion_shifter | 117 MHz | 191.0 MHz |
 | locator_match | 117 MHz | 145.8 MHz (heap placer, commit 0c3504f; the static placer does not converge on it) |
 | csid_engine | 117 MHz | 136.3 MHz (commit 0c3504f) |
@@ -462,11 +472,11 @@ two-clock unit at the one target):
 Each entry is a missed target, a failing or missing test, an unbuilt part or a
 known weakness, with its reason.
 
-1. `make -j6 -k release` from a clean checkout of commit 19b838c (run 40)
-   passed every stage but seed 1 of `full`, which missed the pipe clock at
-   85.80 MHz. Runs 38 and 39 before it failed `bringup` on the old
-   build number and stalled in seed 1's placement (item 31). At release 1.3
-   (run 36) coverage failed on its script. The release target passed as one run from a clean checkout of commit
+1. `make -j6 -k release` passed as one run from a clean checkout of commit
+   ed881e1 (run 42, 63 minutes). Runs 38 to 40 before it failed, on the old
+   build number in `bringup` and on seed 1 of `full` (item 31), and at
+   release 1.3 (run 36) coverage failed on its script. The release target
+   also passed as one run from a clean checkout of commit
    cbd7da6 (run 32, 110 minutes), of commit 6fc0c98 (run 31, 105 minutes,
    beside the full-size run 30 of the same netlist), and for release 1.0 of
    commit 5e7f356 (run 28, 73 minutes).
@@ -670,14 +680,15 @@ known weakness, with its reason.
     grew with the test mode of release 1.2, are back below the plan: since
     release 1.4 the receive MAC loads its FIFO word every cycle, and a
     receive port takes 557 against 863 in release 1.3 (`make sizes`,
-    `runs/38`). The image takes 50,418 TRELLIS_COMB after packing in run 37,
+    `runs/38`). The image takes 49,937 TRELLIS_COMB after packing in run 42,
     below the 52,000 LUT estimate of the requirements.
-22. The transmit clock stays above a tenth over 125 MHz: 148.9 to 151.8 MHz on
-    seeds 2 to 4 of run 40 (141.5 to 154.6 MHz in run 39 (155.9 to 158.0 in run 36, 129.5 to 144.2 in run
-    34), with the host transmit FIFO RAMs moved outward by the counter RAMs
-    (item 31)). tx_port reaches 194.0 MHz out of context (seed 1, run 36). The
-    pipe-to-rx reset crossings reach 6.72 ns of their 8.0 ns bound on seed 2
-    of run 40 (7.10 in run 36), the tightest crossing class.
+22. The transmit clock stays above a tenth over 125 MHz: 144.7 to 162.3 MHz on
+    seeds 1 to 4 of run 42 (148.9 to 151.8 on seeds 2 to 4 of run 40, 155.9
+    to 158.0 in run 36, 129.5 to 144.2 in run 34), with the host transmit
+    FIFO RAMs moved outward by the counter RAMs (item 31). tx_port reaches
+    194.0 MHz out of context (seed 1, run 36). The pipe-to-rx reset crossings
+    reach 6.17 ns of their 8.0 ns bound on seed 1 of run 42 (6.72 in run 40,
+    7.10 in run 36), the tightest crossing class.
 23. The test-frame checker sees the test bit only at an SFD, so a bit cleared
     and set again with no frame in between does not restart the sequence
     check (`doc/interface.rst`). The test length reaches the receive side as
@@ -736,29 +747,27 @@ known weakness, with its reason.
     side, not all 16, and accepts one inside the middle half. The register
     header script does not compare the operation codes in the interface text
     with the package.
-31. Seed 1 of release 1.4 placed slowly or not at all. In runs 38 and 39 (one
+31. Seed 1 of release 1.4 took three attempts. In runs 38 and 39 (one
     netlist) it stalled in the heap placer's strict legalisation after
-    iteration 16 and was stopped after 128 and 83 minutes. The flow switches
-    the placer's attempt limit off, so a cell without a legal site in its
-    region is retried without end. A placement of the same netlist and seed
-    with `--debug-placer` showed the legaliser moving the bus request flops
-    of pipe A's register, patch and counter targets and the 120 flops of
-    pipe A's count-record delay back and forth inside pipe A's egress strip,
-    which holds the counter logic too since release 1.4 (97 and 98 % of the
-    LUT sites of its outer columns taken in run 37). Commit 19b838c holds the
-    record's entry and length in one register and walks only its valid bit
-    through the shifter latency, 91 flops fewer in each egress strip. In run
-    40 seed 1 left the heap placer after 3,094 s, with legalisations of about
-    380 s each, and seed 3 placed in 653 s against 1,886 s, but seed 1 then
-    missed the pipe clock at 85.80 MHz: its critical path runs 10.54 ns of
-    routing from pipe A's arbiter grant at row 84 to a port-buffer address at
-    row 5. This is the first of three attempts at the seed. The egress strips
-    stay crowded, and a larger change to them may stall a seed again. The
-    counter RAMs also take the block-RAM columns next to the middle half,
-    which puts the host transmit FIFO RAMs in columns 105 to 114, and the
-    transmit clock is 141.5 to 154.6 MHz in runs 39 and 40 (155.9 to 158.0 in
-    run 36). The hold estimate's worst endpoint is 0.090 ns (0.273 ns in run
-    36).
+    iteration 16, where a `--debug-placer` placement showed the legaliser
+    moving the bus request flops of pipe A's targets and the flops of pipe
+    A's count-record delay back and forth in pipe A's egress strip. Commit
+    19b838c took 91 flops out of each egress strip, and in run 40 seed 1
+    placed in 3,094 s but missed the pipe clock at 85.80 MHz, on 10.54 ns of
+    routing from pipe A's arbiter grant at row 84 through port buffer 0's
+    read logic, which ran through rows 4 to 57 to a flop that the RTL does not
+    have: synthesis had delayed every write of each port buffer and
+    walker delay line one cycle and bypassed reads of the delayed word (146
+    flops and 191 LUTs a buffer, 152 flops and 77 LUTs a walker), to keep the
+    old word on a read of the word being written, which the design never
+    uses. Commit ed881e1 gives those memories `no_rw_check` and an assertion
+    on such a read (`runs/41`), and seed 1 placed in 222 s and met every
+    check at 109.5 MHz in runs 41 and 42. The outer strips still hold the
+    buffers, arbiter, walker and the counter logic, and the placer's attempt
+    limit stays off, so a later change that crowds them may stall a seed
+    again. The counter RAMs take the block-RAM columns next to the middle
+    half, which puts the host transmit FIFO RAMs in columns 105 to 114 (item
+    22). The hold estimate's worst endpoint is 0.090 ns (0.273 ns in run 36).
 32. Planted top-level fault T11 (the pipe side of the bridge leaves its
     start state without stepping over a missed request) is no longer caught
     by `bridge_window`. Since release 1.3 an access made while the register
@@ -769,3 +778,9 @@ known weakness, with its reason.
     row M21 of the CI table. The row stays in `mutants/top.tsv` as a miss.
 33. The MAC and top-level testbenches build without `--x-initial unique`,
     which the other benches give.
+34. The port buffer's memory carries `no_rw_check`, and its assertion fails
+    a simulation that uses a read of the word written in the same cycle. A
+    probe over the 86 runs of the pipe bench at commit ed881e1 (`runs/41`)
+    counted no read of the word being written at all, so the one such read
+    that the buffer allows (an underrun) has not been met in simulation, and
+    the idle header read had not been reached.
