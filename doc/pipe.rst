@@ -117,7 +117,9 @@ gets them in one of three ways:
 
 The first two cover every case in normal traffic, so a port with a backlog is
 ready for its next grant in the cycle its current frame ends. The third case
-happens only when a commit and a grant meet in the same cycle.
+happens only when a grant meets the header write of the frame behind it, in
+the cycle after that frame's commit, so the header is not yet counted and
+cannot be read at the grant.
 
 An uncommitted head is eligible once ``cut_through_words`` words of it are
 written. The reader then follows the writer and ends the frame at the address

@@ -646,9 +646,16 @@ passes overlong frames whole, ``+stall_mask`` and ``+stall_bytes`` hold an
 egress, and a run's options that begin with ``--`` go to the model, which
 writes that run's own expect file and fails the run where it refuses the
 timing. Probes in each port buffer count the paths taken (``cut_close``,
-``long_close``, ``underrun``, ``full_drop``, ``drop_long``), and ``+paths``
-fails a run in which a named path was not taken. The runs of ``granted_cuts``
-and ``buffer_limits`` on both pipes use them.
+``long_close``, ``underrun``, ``full_drop``, ``drop_long``) and the header slot
+reads at a grant and while the reader is idle (``header_at_grant``,
+``header_idle``), and ``+paths`` fails a run in which a named path was not
+taken. The directed runs of ``granted_cuts``, ``buffer_limits`` and
+``counter_min_spacing`` on both pipes use them. The idle read needs a grant in
+the cycle in which the next frame's header slot is written. The
+``counter_min_spacing`` runs stop every egress of the pipe with ``+stop_mask``.
+Once a TX FIFO holds more than 128 words, each grant waits for the frame before
+it to be written, and the grants fall behind the commits until one meets a
+header write at a cycle set by the exact timing of the buffer and arbiter.
 
 Limits
 ~~~~~~

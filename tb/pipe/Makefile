@@ -46,6 +46,15 @@ DIRECTED_RUNS := \
   "0 granted_cuts +paths=cut_close,underrun" \
   "1 granted_cuts +paths=cut_close,underrun"
 
+# With every egress of the pipe stopped, a grant waits for the eop of the frame before it once
+# its TX FIFO holds more than 128 words, so the grants of minimum frames fall behind the commits.
+# One of them meets the header write of the next frame, whose header is then read while the
+# reader is idle. The meeting rests on the exact cycle timing, so +paths fails the run if a change
+# of the buffer or arbiter moves it.
+DIRECTED_RUNS += \
+  "0 counter_min_spacing +stop_mask=f0 +stop_cycles=6000 +paths=header_at_grant,header_idle" \
+  "1 counter_min_spacing +stop_mask=0f +stop_cycles=6000 +paths=header_at_grant,header_idle"
+
 # Options that begin with -- go to the model, which writes the run's own expect file from
 # the case. The stall ends at byte 26,000 of buffer_limits (LIMITS_STALL of its generator),
 # after both bursts, and the MACs of the burst ports and the ports of the 2,000-byte

@@ -288,6 +288,7 @@ module tb_pipe;
   // DIRECTED OPTIONS
   // +cut_port, +cut_frame, +cut_word, +cut_mode (lost or ready), +cut_cycles: one port goes down mid-frame.
   // +stop_port, +stop_cycles: one egress does not start frames for a while and fills up.
+  // +stop_mask: these egress ports (hex, bit per port) stop for +stop_cycles as +stop_port does.
   // +break_port, +break_frame, +break_mode (sop or long): one frame cannot be continued. With sop it stops
   // after +break_word words and the next frame starts inside it, with long it runs to +break_words words.
   // +store_and_forward: the testbench turns cut-through off.
@@ -296,7 +297,8 @@ module tb_pipe;
   // +overlong_rx_err: the MAC's cut of every overlong frame also carries rx_err, which changes no count.
   // +uncut_mask: the MACs of these ports (hex, bit per port) pass overlong frames whole, with a good eop.
   // +stall_mask, +stall_bytes: these egress ports (hex) start no frame before that byte time of the case.
-  // +paths: port buffer paths (cut_close, long_close, underrun, full_drop, drop_long) that must be taken.
+  // +paths: port buffer paths (cut_close, long_close, underrun, full_drop, drop_long, header_at_grant,
+  // header_idle) that must be taken.
   int    cut_port = -1;
   int    cut_frame = 0;
   int    cut_word = 4;
@@ -305,6 +307,7 @@ module tb_pipe;
   int    cut_release = -1;
   int    stop_port = -1;
   int    stop_cycles = 0;
+  logic [7:0] stop_mask = '0;
   int    break_port = -1;
   int    break_frame = 0;
   int    break_word = 4;
@@ -321,7 +324,8 @@ module tb_pipe;
   function automatic int stalled_until(input int p);
     int release_tick;
     release_tick = 0;
-    if (FIRST_EGRESS + p == stop_port) release_tick = (traffic_start + stop_cycles) * PIPE_TICKS;
+    if (FIRST_EGRESS + p == stop_port || stop_mask[FIRST_EGRESS + p])
+      release_tick = (traffic_start + stop_cycles) * PIPE_TICKS;
     if (stall_mask[FIRST_EGRESS + p]) release_tick = traffic_start * PIPE_TICKS + stall_bytes * BYTE_TICKS;
     return release_tick;
   endfunction
@@ -564,8 +568,9 @@ module tb_pipe;
   // Each port buffer takes every sop in order, so the frame that a buffer-full drop
   // refuses is the next one whose sop went in. The other counts show which paths a
   // run takes.
-  localparam int PATHS = 5;
-  localparam string PATH_NAMES [PATHS] = '{"cut_close", "long_close", "underrun", "full_drop", "drop_long"};
+  localparam int PATHS = 7;
+  localparam string PATH_NAMES [PATHS] = '{"cut_close", "long_close", "underrun", "full_drop", "drop_long",
+                                           "header_at_grant", "header_idle"};
   int path_count [PIPE_PORTS][PATHS];
 
   for (genvar g = 0; g < PIPE_PORTS; g++) begin : path_probes
@@ -579,6 +584,8 @@ module tb_pipe;
         if (closing && overlong) path_count[g][1]++;
         if (dut.buffers[g].buffer.underrun) path_count[g][2]++;
         if (overlong && !abort && dut.buffers[g].buffer.withdraw != 2'd2) path_count[g][4]++;
+        if (dut.buffers[g].buffer.grant_header) path_count[g][5]++;
+        if (dut.buffers[g].buffer.prefetch) path_count[g][6]++;
         if (dut.buffers[g].buffer.rx_read && dut.buffers[g].buffer.rx_word.sop) begin
           int i;
           i = sop_frames[g].size() != 0 ? sop_frames[g].pop_front() : -1;
@@ -1246,6 +1253,7 @@ module tb_pipe;
     void'($value$plusargs("cut_mode=%s", cut_mode));
     void'($value$plusargs("stop_port=%d", stop_port));
     void'($value$plusargs("stop_cycles=%d", stop_cycles));
+    void'($value$plusargs("stop_mask=%h", stop_mask));
     void'($value$plusargs("break_port=%d", break_port));
     void'($value$plusargs("break_frame=%d", break_frame));
     void'($value$plusargs("break_word=%d", break_word));
@@ -1257,7 +1265,10 @@ module tb_pipe;
     void'($value$plusargs("stall_mask=%h", stall_mask));
     void'($value$plusargs("stall_bytes=%d", stall_bytes));
     void'($value$plusargs("paths=%s", required_paths));
-    if (stall_mask != '0 && (stall_bytes <= 0 || stop_port >= 0)) $fatal(1, "+stall_mask needs +stall_bytes and no +stop_port");
+    if (stall_mask != '0 && (stall_bytes <= 0 || stop_port >= 0 || stop_mask != '0))
+      $fatal(1, "+stall_mask needs +stall_bytes and no +stop_port or +stop_mask");
+    if (stop_mask != '0 && (stop_cycles <= 0 || stop_mask[FIRST_EGRESS +: PIPE_PORTS] == '0))
+      $fatal(1, "+stop_mask needs +stop_cycles and an egress port of pipe %0d", INDEX);
     if (cut_mode != "lost" && cut_mode != "ready") $fatal(1, "+cut_mode is lost or ready");
     if (break_mode != "sop" && break_mode != "long") $fatal(1, "+break_mode is sop or long");
     if (break_port >= 0 && cut_port >= 0) $fatal(1, "+break_port and +cut_port do not go together");
