@@ -402,7 +402,7 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 | Calibration at full scale | the chosen tap within a few taps of the eye centre, tap 56 failing at +/-1 ns | `calibrate_full` and `bringup` pass as in release 1.3 | commit ed881e1, run 42 |
 | `make release` from a clean checkout | passes | passed as one run in 3,797 s; runs 38 to 40 had failed on the build number and on seed 1 (known issue 1) | commit ed881e1, run 42 |
 | Top-level testbench, short set | pass | 69 passed, 0 failed | commit ed881e1, `.ci/run` |
-| Pipe testbench, with the receive-stage and arbiter testbenches | pass | 86 passed, 0 failed | commit ed881e1, `.ci/run` |
+| Pipe testbench, with the receive-stage and arbiter testbenches | pass | 86 passed, 0 failed (88 with the runs of known issue 34) | commit ed881e1, `.ci/run` |
 | Counter-unit testbench | pass | 8 passed, 0 failed | commit ed881e1, `.ci/run` |
 | Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit ed881e1, `.ci/run` |
 | MAC, register, stepper, bridge and statistics testbenches | pass | 27 of 27, 44 of 44 | commit ed881e1, `.ci/run` |
@@ -782,5 +782,14 @@ known weakness, with its reason.
     a simulation that uses a read of the word written in the same cycle. A
     probe over the 86 runs of the pipe bench at commit ed881e1 (`runs/41`)
     counted no read of the word being written at all, so the one such read
-    that the buffer allows (an underrun) has not been met in simulation, and
-    the idle header read had not been reached.
+    that the buffer allows (an underrun) has not been met in simulation. The
+    same probe found the idle header read never taken. Two directed runs on
+    `counter_min_spacing`, with every egress of the pipe stopped, now require
+    it and the header read at a grant (`+paths`), and take it once a pipe, on
+    one port, because a grant falls on the header write of the next frame at
+    a cycle set by the exact timing of the buffer and arbiter. A change of
+    that timing can move it, which fails those runs. The idle read after a
+    grant that finds two counted frames and a header write in the same cycle
+    is not reached, and the probe does not tell the two apart. The bench
+    does not check `+stop_port` against the pipe, so a port of the other pipe
+    is ignored without notice.
