@@ -159,8 +159,8 @@ pipes' outer strips. Seed 1 then placed in 222 s against 3,094 s in run 40
 ed881e1, and the commits after it add run records, documents and tests. The full-length runs match every hit entry with the model over SPI,
 and the worst latency is unchanged at 19.501 us (19.526 us in
 `worst_latency`), because the counters take no pipe cycle. `.ci/run` passes all 20 stages in
-7 min 7 s (known issue 29 closed), and in 8 min 59 s at commit ed881e1 beside
-the four seeds of the trial run 41. The whole table of planted top-level
+7 min 7 s (known issue 29 closed), in 8 min 59 s at commit ed881e1 beside
+the four seeds of the trial run 41, and in 7 min 19 s at commit 2bc1ef5. The whole table of planted top-level
 faults ran once (18 caught, T07 equivalent, T11 missed, known issue 32).
 
 | Finding | Test and what it showed | Fix |
@@ -402,13 +402,13 @@ tx_clk and clk25 had no routing (known issue 18), and every result up to run
 | Calibration at full scale | the chosen tap within a few taps of the eye centre, tap 56 failing at +/-1 ns | `calibrate_full` and `bringup` pass as in release 1.3 | commit ed881e1, run 42 |
 | `make release` from a clean checkout | passes | passed as one run in 3,797 s; runs 38 to 40 had failed on the build number and on seed 1 (known issue 1) | commit ed881e1, run 42 |
 | Top-level testbench, short set | pass | 69 passed, 0 failed | commit ed881e1, `.ci/run` |
-| Pipe testbench, with the receive-stage and arbiter testbenches | pass | 86 passed, 0 failed (88 with the runs of known issue 34) | commit ed881e1, `.ci/run` |
+| Pipe testbench, with the receive-stage and arbiter testbenches | pass | 88 passed, 0 failed (86 before the runs of known issue 34) | commit 2bc1ef5, `.ci/run` |
 | Counter-unit testbench | pass | 8 passed, 0 failed | commit ed881e1, `.ci/run` |
 | Unit testbenches (walker, shifter, match, engine) | pass | 4 passed, 0 failed | commit ed881e1, `.ci/run` |
 | MAC, register, stepper, bridge and statistics testbenches | pass | 27 of 27, 44 of 44 | commit ed881e1, `.ci/run` |
 | Model tests | pass | 355 passed | commit ed881e1, `.ci/run` |
 | C register header | agrees with the package and the interface tables | 317 macros, self-test 15 of 15 | commit ed881e1, `.ci/run` |
-| CI time | 20 min | met: 20 stages in 7 min 7 s with three nextpnr runs of other work on the 15-core machine, and in 8 min 59 s beside the four seeds of run 41 | commits df86795 and ed881e1, `.ci/run` |
+| CI time | 20 min | met: 20 stages in 7 min 19 s from a fresh clone with no other work on the 15-core machine, and in 8 min 59 s beside the four seeds of run 41 | commits 2bc1ef5 and ed881e1, `.ci/run` |
 | Line coverage, all testbenches | 90 % | 97.9 % (the counter unit and the egress 100 %) | commit ed881e1, run 42 |
 | Line coverage, top-level testbench alone | 90 % | 95.0 % (2,486 of 2,618 lines, 42 runs) | commit e5ff3b4, `make -C tb/top coverage` (not rerun since) |
 | Four-state smoke test, elaborated RTL | no unknown control output | passes, ID reads back | commit ed881e1, `.ci/run` |
