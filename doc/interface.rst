@@ -171,10 +171,11 @@ REG_STATUS           0x00C       R      25:24 counter sweep B, A, 23:16 rx_lost,
 REG_ERROR            0x010       W1C    2 refused, 1 unmapped, 0 time-out            0
 REG_SOFT_RESET       0x014       RW     15:8 rx[7:0], 3 statistics, 2 tx, 1 pipe B,  0
                                         0 pipe A
-REG_IRQ_STATUS       0x018       R/W1C  4 flash done, 3 watchdog warning, 2 rx_lost  0
+REG_IRQ_STATUS       0x018       R/W1C  5 integrity error (live level), 4 flash      0
+                                        done, 3 watchdog warning, 2 rx_lost
                                         changed (all W1C), 1 host PHY interrupt,
                                         0 front PHY interrupt (live levels)
-REG_IRQ_ENABLE       0x01C       RW     4:0 enable, one per REG_IRQ_STATUS bit       0
+REG_IRQ_ENABLE       0x01C       RW     5:0 enable, one per REG_IRQ_STATUS bit       0
 REG_PORT_ENABLE      0x020       RW     7:0 receive enable per port                  0xFF
 REG_TEST_MODE        0x024       RW     7:0 test bit per port                        0
 REG_PHY_CONTROL      0x030       RW     1 host PHY reset, 0 front PHY reset          0
@@ -361,6 +362,159 @@ PIPE_CAPTURE_DATA     0x280 + 4 k  R      bytes 4k to 4k+3 of the frame, byte
                                           4k in bits 31:24, k from 0 to 31
 ===================== ============ ====== =======================================
 
+Frame integrity
+~~~~~~~~~~~~~~~
+
+The parity rule, the word layouts and the framing rules are in
+:doc:`specification`. Each pipe reports the errors of its own receive FIFOs
+(ingress ports), port buffers, walker and TX FIFOs (egress ports) in its
+integrity status, and counts them in the statistics unit (port counter 14 and
+pipe counter 17).
+
+===================== ====== ====== ==========================================
+Register              Offset Access Bits
+===================== ====== ====== ==========================================
+PIPE_INTEGRITY        0x050  R/W1C  0 receive FIFO, 1 port buffer, 2 header
+                                    double error, 3 walker, 4 TX FIFO (all
+                                    W1C). 10:8 point and 14:12 port of the
+                                    first error, 15 first error held
+PIPE_HEADER_CORRECTED 0x054  R      31:0 header single errors corrected,
+                                    wrapping. A write clears it
+PIPE_INJECT           0x058  RW     2:0 point, 5:4 port, 7:6 word, 15:8
+                                    index, 19:16 kind, 25:20 bit, 31 armed
+===================== ====== ====== ==========================================
+
+The first-error fields are loaded by an error that finds bits 4:0 all clear,
+and read zero while bits 4:0 are all clear. Of two errors in one cycle the
+lower point number is taken. The port is the card port (0 to 7): the ingress
+port for the receive FIFO, the port buffer and its header, the ingress port
+of the frame for the walker, and the egress port for the TX FIFO. A pipe reset
+clears the status, the corrected count and the injection register.
+
+REG_IRQ_STATUS bit 5 is a live level, set while any of bits 4:0 of either
+pipe's PIPE_INTEGRITY is set, and REG_IRQ_ENABLE bit 5 is its enable. It
+follows the pipe bits within four register cycles.
+
+Injection
+~~~~~~~~~
+
+PIPE_INJECT flips one stored bit, or two adjacent header bits, as an upset
+would. The flip is made after the parity is made, in the pipe domain: at the
+memory's write for the port buffer, its header slots, the walker's delay line
+and the TX FIFO, and at the read for the receive FIFO, whose write side is in
+the rx domain. Writing the register with bit 31 set arms it, and bit 31 reads
+one until the flip is made. Writing it with bit 31 clear disarms it.
+
+===== ========== =============================================================
+Point Name       Words that the point sees
+===== ========== =============================================================
+0     none       no injection
+1     RX FIFO    words that the rx stage of ingress port ``port`` takes
+2     buffer     data words written into the buffer of ingress port ``port``,
+                 close words included
+3     header     header slots written for ingress port ``port``
+4     walker     beats of frames from ingress port ``port`` entering the delay
+                 line, the descriptor beat included
+5     TX FIFO    words written into the TX FIFO of egress port ``port``
+===== ========== =============================================================
+
+Points 6 and 7 act as 0. The port is 0 to 3 of the pipe's side: card port
+4 q + ``port`` for the ingress ports of pipe q and 4 (1 - q) + ``port`` for
+its egress ports.
+
+==== =========================================================================
+Word Selected word
+==== =========================================================================
+0    next first word of a frame (``sop`` set as written or read)
+1    next last word of a frame (``eop`` set)
+2    next word (at the walker, the next descriptor beat when armed between
+     frames)
+3    data word ``index`` of the next frame to start, counted from 0 at its
+     first word
+==== =========================================================================
+
+The header point flips the next header slot written for the port, whatever
+the word field says.
+
+==== ============== ===========================================================
+Kind Flipped bit    Where
+==== ============== ===========================================================
+0    data bit       data[``bit``], lane 7 - ``bit`` / 8, every point but the
+                    header
+1    valid          walker
+2    desc           walker
+3    sop            every point but the header
+4    eop            every point but the header
+5    empty[0]       every point but the header
+6    err            ``err`` (``fcs_err`` at the receive FIFO), every point but
+                    the header
+7    parity_even    every point but the header
+8    parity_odd     every point but the header
+9    copy 1 of a    walker: ``bit`` 0 valid, 1 desc, 2 sop, 3 eop, 4 empty[0],
+     framing bit    5 egress[0]. TX FIFO: ``bit`` 2 sop, 3 eop, 4 empty[0]
+10   one header bit header slot bit ``bit`` (0 to 49)
+11   two header     header slot bits ``bit`` and ``bit`` + 1 (0 to 48)
+     bits
+==== ============== ===========================================================
+
+A kind that the point's word does not hold flips nothing, and the register
+disarms at the selected word all the same.
+
+Outcome of an injection
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame that "leaves B" leaves with an inverted FCS. "Processed as flipped"
+means that the walker and the engine see the frame with the bit flipped, so
+its rewrite, exception and counts are those of that frame. Port counters are
+named by k (see "Counters"). In every row the next frame of the port is
+unaffected, and the port's framing, start tokens, reserved TX FIFO words and
+free buffer space afterwards are those of the same traffic without the flip.
+
+======== ================== ================================= ======================= ======
+Point    Kind               Frame that holds the word         Counters                Status
+======== ================== ================================= ======================= ======
+RX FIFO  data, sop, eop,    dropped. If it was granted early, ingress k = 14 + 1.     0
+         empty[0], err,     closed in place at the failing    When closed in place,
+         either parity      word: the words before it and the egress k = 10 + 1
+                            close word leave B
+buffer   data               leaves B, processed as flipped,   pipe 17 + 1, egress     1
+                            or dropped as the engine decides  k = 10 + 1 when it
+                                                              leaves, no SID count
+buffer   sop, eop,          leaves B with its own framing     pipe 17 + 1, egress     1
+         empty[0], err,     and data                          k = 10 + 1, no SID
+         either parity                                        count
+header   one bit            unchanged, the slot is corrected  PIPE_HEADER_CORRECTED   \-
+                                                              + 1
+header   two bits           lost, with every other committed  pipe 17 + frames lost   2
+                            frame of the port not yet granted
+walker   data               leaves B, processed as received,  pipe 17 + 1, egress     3
+                            with the bit flipped unless the   k = 10 + 1 when it
+                            patch rewrote or the shifter      leaves, no SID count
+                            deleted its byte. On a descriptor
+                            beat it leaves B unchanged
+walker   valid, desc, sop,  leaves B with voted framing and   as walker data          3
+         eop, empty[0],     unchanged data
+         err, either parity
+walker   copy               unchanged                         none                    \-
+TX FIFO  data               leaves B with the bit flipped     egress k = 14 + 1.      4
+                                                              k = 8, 9 and the SID
+                                                              entry were counted
+TX FIFO  sop, eop,          leaves B with voted framing and   as TX FIFO data         4
+         empty[0], err,     unchanged data
+         either parity
+TX FIFO  copy               unchanged                         none                    \-
+======== ================== ================================= ======================= ======
+
+A flip in a word that is never read has no effect: a buffer word of a frame
+that is later rewound or dropped, and a header slot of a frame that becomes
+the head straight from its commit, whose slot is written but not read. A
+frame that the engine drops at the walker or buffer still counts its pipe
+internal error. A header double error is the one outcome that can cost more
+than two frames, and it needs two flipped bits in one slot.
+
+With no injection and no upset, every integrity count, status bit and the
+corrected count stay zero, which every bench asserts at the end of each run.
+
 Counters
 ~~~~~~~~
 
@@ -382,10 +536,11 @@ k   Port counter          k   Pipe counter
     place)
 8   transmitted frames    15  dropped under NEXT-C-SID
 9   transmitted bytes     16  dropped under REPLACE-C-SID
-10  transmit errors
+10  transmit errors     17  internal errors (buffers, walker)
 11  test frames good
 12  test frames bad
 13  test drops
+14  internal errors
 === ===================== === ==========================================
 
 ==== ================ ===========================================================
@@ -449,6 +604,13 @@ The port counters 11 to 13 come from the port test mode. A frame that the
 port's checker takes counts once, under k = 11 or 12, and a frame dropped for
 the paired port's test mode counts once under k = 13 of the port that received
 it. None of them moves another counter.
+
+Port counter 14 counts the words of the port that fail their check at the
+read of its receive FIFO and at the read of its TX FIFO, and pipe counter 17
+the words that fail at a port-buffer read or at the walker's delay-line
+output, and the frames lost to header double errors (see "Frame integrity").
+Both are kept in accumulators as wide as those of the byte counters, so a
+flush that loses many frames at once is counted whole.
 
 Other indices read zero. A read of a low word returns it and keeps the high
 word of the same counter in a snapshot register, and a read of any high word

@@ -45,6 +45,7 @@ eop        1      last data beat of a frame
 empty      3      unused lanes at the end of the eop beat, 0 to 7
 err        1      the frame must leave with an inverted FCS, set on eop
 data       64     lane 0 (the first byte on the wire) in data[63:56]
+parity     2      even and odd parity over the beat (see "Frame integrity")
 ========== ====== ==========================================================
 
 A frame of n bytes takes ceil(n/8) data beats, so a minimum frame takes 8 data
@@ -71,20 +72,23 @@ The unused bits are zero. The package ``csid_pkg`` holds the same layout as
 Receive FIFO and buffer word
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The receive MAC writes one 71-bit word per 8 bytes into its clock-domain FIFO:
+The receive MAC writes one 74-bit word per 8 bytes into its clock-domain FIFO:
 the 64 data bits in beat order, ``sop``, ``eop``, ``empty`` and three status
 bits that are valid on the eop word. ``fcs_err`` marks a bad FCS, ``len_err``
 a frame shorter than 64 or longer than 1,526 bytes with FCS, and ``rx_err`` a
 frame with RX_ER asserted or one that overflowed the FIFO. An oversize frame
 is cut after 1,522 bytes, its eop word carries ``len_err``, and the rest is
-discarded up to the next idle. The port buffer stores the same word.
+discarded up to the next idle. The last two bits are the word's parity. The
+port buffer stores the same word with one ``err`` bit in place of the three
+status bits (see "Frame integrity").
 
 Transmit FIFO word
 ~~~~~~~~~~~~~~~~~~
 
-The pipe writes 72-bit words into the TX FIFO of the egress port: the 64 data
-bits, ``sop``, ``eop``, ``empty`` and ``err``. Descriptor beats and bubbles are
-not written.
+The pipe writes 82-bit words into the TX FIFO of the egress port: the 64 data
+bits, ``sop``, ``eop``, ``empty``, ``err``, two parity bits and two more
+copies of ``sop``, ``eop`` and ``empty`` (see "Frame integrity"). Descriptor
+beats and bubbles are not written.
 
 Port buffer and arbiter
 -----------------------
@@ -397,6 +401,154 @@ drop counts once under one of three new port counters. A test bit takes
 effect only at frame boundaries, so that no frame is cut by setting or
 clearing it. The frame format, the checker's rules and the outcome of every
 case that can meet a test, resets included, are given in :doc:`interface`.
+
+Frame integrity
+---------------
+
+The receive MAC strips the FCS and the transmit MAC makes a new one, so a bit
+that flips inside the image would leave in a frame with a good FCS. Every word
+is therefore protected from the receive MAC's FCS check to the transmit MAC's
+FCS generation. Each frame passes four memories: the receive FIFO, the port
+buffer, the walker's delay line and the TX FIFO. A word that fails its check
+makes its frame leave with an inverted FCS or be dropped, and the error is
+counted and reported. A single flipped stored bit costs at most the frame that
+holds the word and the next frame of the same port. Afterwards the port's
+framing, start tokens, reserved TX FIFO words and free buffer space are
+exactly as they would have been without the error.
+
+Parity rule
+~~~~~~~~~~~
+
+Each protected word carries two parity bits. ``parity_even`` makes the XOR of
+all even-numbered bits of the word zero, and ``parity_odd`` the XOR of all
+odd-numbered bits, the parity bits included and the bits numbered as in the
+word's table. Every bit of the word takes part, ``valid`` and ``desc`` of a
+beat as well. A word of zeros is good, and any single flipped bit or two
+adjacent flipped bits are found.
+
+Word layouts
+~~~~~~~~~~~~
+
+============================ ======= =========================================
+Word                         Bits    Layout (high to low)
+============================ ======= =========================================
+Beat                         74      73 parity_odd, 72 parity_even, 71 valid,
+                                     70 desc, 69 sop, 68 eop, 67:65 empty,
+                                     64 err, 63:0 data
+Receive FIFO word            74      73 parity_odd, 72 parity_even, 71 sop,
+                                     70 eop, 69:67 empty, 66 fcs_err,
+                                     65 len_err, 64 rx_err, 63:0 data
+Port-buffer data word        72      71 sop, 70 eop, 69:67 empty, 66 err,
+                                     65 parity_odd, 64 parity_even, 63:0 data
+Port-buffer header slot      72      71:50 zero, 49:43 check, 42:11 age,
+                                     10:0 length
+Walker delay-line word       94      93:84 copy 2, 83:74 copy 1, 73:0 beat
+TX FIFO word                 82      81:77 copy 2, 76:72 copy 1,
+                                     71 parity_odd, 70 sop, 69 eop,
+                                     68:66 empty, 65 err, 64 parity_even,
+                                     63:0 data
+============================ ======= =========================================
+
+A walker copy is {valid, desc, sop, eop, empty, data[6:4]}, 10 bits, where
+data[6:4] is the egress field of a descriptor beat. A TX FIFO copy is {sop,
+eop, empty}, 5 bits. The copies are not covered by the parity, since the vote
+corrects them. The delay line's third block RAM holds bits 93:72 of its word,
+and the TX FIFO's third block RAM bits 81:72.
+
+The port buffer stores ``err`` (the OR of ``fcs_err``, ``len_err`` and
+``rx_err``) in place of the three status bits, because the reader uses nothing
+else, and the two freed bits hold the parity. The counts by status bit are
+made by the writer from the receive FIFO word.
+
+The header slot's check bits are an extended Hamming code over its 43 data
+bits. Data bit i goes to the i-th codeword position, counted from 1, that is
+not a power of two (positions 3 to 49). Check bit j (0 to 5) is the XOR of the
+data bits whose position has bit j set, and check bit 6 is the XOR of all data
+bits and check bits 0 to 5. Odd overall parity is a single error, which is
+corrected at the position that the 6-bit syndrome names (no data bit for a
+zero syndrome or a power of two). A non-zero syndrome with even overall parity
+is a double error.
+
+Generators and checks
+~~~~~~~~~~~~~~~~~~~~~
+
+A unit that makes or changes a word gives it new parity, from data that was
+checked.
+
+=============================== =============================================
+Parity is made                  Parity is checked
+=============================== =============================================
+receive MAC, after its FCS      receive FIFO read, as the rx stage takes the
+check, on every FIFO word       word (pipe domain)
+port-buffer writer, from the    port-buffer read, on every data word that
+checked receive FIFO word, and  is streamed
+on its close word
+port-buffer reader, on the      walker delay-line output, on every beat
+beats it forms from a checked   once the line has refilled after a reset
+word
+arbiter, on the descriptor beat
+deletion shifter, on its output TX FIFO read in the transmit MAC, on every
+beat, carried into the TX FIFO  word it pops
+word by the egress
+=============================== =============================================
+
+The header patch and the deletion shifter rewrite bytes and move bytes between
+words. They hold no RAM, only flops, and are the one span of the data path that
+parity does not cover.
+
+Only reads whose data is never used are not checked: the delay line before it
+has refilled after a reset, the underrun read of the word being written, whose
+beat is replaced by the close beat, and a receive FIFO word that the rx stage
+drops because the FIFO stopped. A word that fails its check and is then
+dropped for its own ``sop`` or ``eop`` still counts.
+
+Framing after a failed check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No unit takes a frame boundary from a stored bit that can fail alone.
+
+- The port-buffer writer ends the open frame at a failing receive FIFO word.
+  A frame that is not granted is rewound, after the same two-cycle hold as a
+  bad end, and a frame that was granted early is closed in place with its
+  close word. The writer then drops words until the next good word with
+  ``sop``. A failing word outside an open frame is dropped.
+- The port-buffer reader makes ``sop``, ``eop`` and ``empty`` of every beat
+  from its own word count and the frame's length in its header slot, or for a
+  frame granted early from the writer's end address and end length. It never
+  uses the stored bits. It sets ``err`` on the eop beat when any word of the
+  frame failed, or when the stored ``err`` of the last word is set.
+- A header slot with a single error is corrected and counted. A header slot
+  with a double error flushes the port's buffer up to the open frame. Every
+  committed frame of the port that is not yet granted, the one whose header
+  failed included, is lost and counted. The open frame goes on.
+- The walker's delay line votes its three copies of ``valid``, ``desc``,
+  ``sop``, ``eop`` and ``empty``, and on a descriptor beat of the egress
+  field, two of three at its output. A beat that fails its check marks its
+  frame, and the frame's voted eop beat leaves with ``err``.
+- The transmit MAC votes its three copies of ``sop``, ``eop`` and ``empty``.
+  It starts exactly one frame for each start token, and a frame with a
+  failing word ends with an inverted FCS.
+
+What an error does
+~~~~~~~~~~~~~~~~~~
+
+- At the receive FIFO read the frame is dropped as one with a bad FCS is, or
+  closed in place when it was granted early. The word counts as an internal
+  error of the ingress port (port counter 14), and the frame counts nothing
+  else on that port, neither received nor as an FCS, length or receive error,
+  nor as aborted.
+- At the port buffer or the walker the frame leaves with its own framing and
+  an inverted FCS (``err`` on its last beat). The word counts as an internal
+  error of the pipe (pipe counter 17). Since the frame does not end good, it
+  counts as a transmit error and not in its per-SID entry.
+- At the TX FIFO read the transmit MAC ends the frame with an inverted FCS,
+  and the word counts as an internal error of the egress port. The frame was
+  counted as transmitted (port counters 8 and 9) and in its per-SID entry when
+  its last word entered the TX FIFO, and those counts stand.
+
+Each error also sets the bit of its point in the pipe's integrity status. The
+registers, the injection of errors for test and the outcome of each injection
+are in :doc:`interface`.
 
 Resets
 ------
