@@ -243,13 +243,15 @@ pipe                  rx[i]            receive FIFO read pointer, side out of   
                                        reset
 pipe                  tx               TX FIFO write pointer, start-token count, two flops          0    8.0 ns
                                        side out of reset
-tx                    pipe             TX FIFO read pointer, side out of reset   two flops          0    8.0 ns
+tx                    pipe             TX FIFO read pointer, side out of reset,  two flops          0    8.0 ns
+                                       transmit integrity error count
 reg                   rx[i]            port enable, test bit, paired test bit,   two flops          0    8.0 ns
                                        test start toggle
 reg                   tx               test bit, test start toggle               two flops          0    8.0 ns
 reg                   pipe             bus request                               two flops          0    11.4 ns
 pipe                  reg              bus acknowledge, rx_lost, scrubber done,  two flops          0    11.4 ns
-                                       counter sweep, released resets for status
+                                       counter sweep, integrity alarm, released
+                                       resets for status
 tx                    reg              released reset for status, test done      two flops          0    8.0 ns
                                        toggle
 DELAYF                reg              receive delay flag (CFLAG)                two flops          0    40 ns
@@ -263,6 +265,7 @@ pipe                  tx               TX FIFO memory                           
 pins                  reg              flash MISO (``flash_miso``)               interface budget   0    9.0 ns
 reg                   pipe             reset requests, rx request into rx_port   asynchronous reset 1    11.4 ns
 reg                   tx               reset request                             asynchronous reset 0    8.0 ns
+tx                    pipe             tx reset of the integrity error count     asynchronous reset 1    8.0 ns
 pipe                  rx[i]            rx reset request, card reset of the pipe  asynchronous reset 1    8.0 ns
                                        domain
 PLL LOCK              reg              lock filter, request flops                asynchronous reset 1    40 ns
@@ -320,7 +323,8 @@ width must equal that of the bus. Two rules can make a listed bus safe:
 The check names every listing that matches no bus, because a stale listing
 would otherwise go unnoticed. The Gray buses are the FIFO pointers
 (``sync_write_gray``, ``sync_read_gray``), the transmit start tokens
-(``sync_tokens``), the test event counts (``sync_event_gray``) and the request
+(``sync_tokens``), the test event counts (``sync_event_gray``), the transmit
+integrity error counts (``sync_error_gray``) and the request
 and response sequences of the register bridge (``request_sync``,
 ``response_sync``).
 
@@ -346,9 +350,10 @@ Synchronizer                                Bits Rule             Reason
                                                                   of its own REG_RX_DELAY.
 ``registers.sync_done``                     8    independent bits One done toggle per port, each compared only
                                                                   with its own start toggle.
-``registers.status_meta``                   14   independent bits Flags of separate sources (rx_lost of every
-                                                                  port, table_ready and the counter sweep of
-                                                                  each pipe and the two PHY interrupt pins),
+``registers.status_meta``                   16   independent bits Flags of separate sources (rx_lost of every
+                                                                  port, table_ready, the counter sweep and the
+                                                                  integrity alarm of each pipe and the two PHY
+                                                                  interrupt pins),
                                                                   which never change as one value. Each is used
                                                                   on its own, except that a broadcast table or
                                                                   counter write looks at the bits of both

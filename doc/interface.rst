@@ -346,6 +346,14 @@ PIPE_CNT_PACKETS      0x044        R      31:0 packet count of the last
 PIPE_CNT_BYTES        0x048        R      31:0 byte count of the last snapshot
 PIPE_CNT_BYTES_HIGH   0x04C        R      7:0 byte count bits 39:32 of the last
                                           snapshot
+PIPE_INTEGRITY        0x050        R/W1C  0 receive FIFO, 1 port buffer, 2 header
+                                          double error, 3 walker, 4 TX FIFO (all
+                                          W1C), 10:8 first-error point, 14:12
+                                          first-error port, 15 first error held
+PIPE_HEADER_CORRECTED 0x054        R      31:0 header single errors corrected,
+                                          wrapping. A write clears it
+PIPE_INJECT           0x058        RW     2:0 point, 5:4 port, 7:6 word, 15:8
+                                          index, 19:16 kind, 25:20 bit, 31 armed
 PIPE_BLOCK_TABLE      0x100 + 16 n RW     prefix bits 127:96 of entry n (0 to
                                           15)
 PIPE_BLOCK_TABLE + 4  0x104 + 16 n RW     prefix bits 95:64
@@ -369,20 +377,8 @@ The parity rule, the word layouts and the framing rules are in
 :doc:`specification`. Each pipe reports the errors of its own receive FIFOs
 (ingress ports), port buffers, walker and TX FIFOs (egress ports) in its
 integrity status, and counts them in the statistics unit (port counter 14 and
-pipe counter 17).
-
-===================== ====== ====== ==========================================
-Register              Offset Access Bits
-===================== ====== ====== ==========================================
-PIPE_INTEGRITY        0x050  R/W1C  0 receive FIFO, 1 port buffer, 2 header
-                                    double error, 3 walker, 4 TX FIFO (all
-                                    W1C). 10:8 point and 14:12 port of the
-                                    first error, 15 first error held
-PIPE_HEADER_CORRECTED 0x054  R      31:0 header single errors corrected,
-                                    wrapping. A write clears it
-PIPE_INJECT           0x058  RW     2:0 point, 5:4 port, 7:6 word, 15:8
-                                    index, 19:16 kind, 25:20 bit, 31 armed
-===================== ====== ====== ==========================================
+pipe counter 17). PIPE_INTEGRITY, PIPE_HEADER_CORRECTED and PIPE_INJECT are
+listed with the other pipe registers.
 
 The first-error fields are loaded by an error that finds bits 4:0 all clear,
 and read zero while bits 4:0 are all clear. Of two errors in one cycle the
@@ -404,6 +400,12 @@ memory's write for the port buffer, its header slots, the walker's delay line
 and the TX FIFO, and at the read for the receive FIFO, whose write side is in
 the rx domain. Writing the register with bit 31 set arms it, and bit 31 reads
 one until the flip is made. Writing it with bit 31 clear disarms it.
+
+At the receive FIFO the rx stage inverts the stored result of the check
+instead of the bit itself. Any single flipped bit fails the check, and the
+writer uses no bit of a failing word, so the outcome is the same as for the
+flip, without a 74-bit mask in each of the eight stages. The parity tree of
+the check is tested on its own in the rx-stage testbench.
 
 ===== ========== =============================================================
 Point Name       Words that the point sees
@@ -429,8 +431,8 @@ Word Selected word
 1    next last word of a frame (``eop`` set)
 2    next word (at the walker, the next descriptor beat when armed between
      frames)
-3    data word ``index`` of the next frame to start, counted from 0 at its
-     first word
+3    data word ``index`` of the next frame to start that has at least
+     ``index`` + 1 words, counted from 0 at its first word
 ==== =========================================================================
 
 The header point flips the next header slot written for the port, whatever
@@ -536,7 +538,7 @@ k   Port counter          k   Pipe counter
     place)
 8   transmitted frames    15  dropped under NEXT-C-SID
 9   transmitted bytes     16  dropped under REPLACE-C-SID
-10  transmit errors     17  internal errors (buffers, walker)
+10  transmit errors       17  internal errors (buffers, walker)
 11  test frames good
 12  test frames bad
 13  test drops
@@ -629,10 +631,10 @@ Statistics drain
 ~~~~~~~~~~~~~~~~
 
 Events arrive as pipe-domain pulses, and each pipe gives one outcome per frame
-from which the unit decodes its pipe counters. Each of the 146 counters that
-have events (8 x 14 port counters and 2 x 17 pipe counters) owns a small
+from which the unit decodes its pipe counters. Each of the 156 counters that
+have events (8 x 15 port counters and 2 x 18 pipe counters) owns a small
 wrapping accumulator in flops. A sequencer visits one of them per cycle in a
-fixed round of 146 slots, reads the counter word from block RAM, adds the
+fixed round of 156 slots, reads the counter word from block RAM, adds the
 difference between the accumulator and the value it saw on its last visit,
 and writes back the new count with the new accumulator value. The RAM word is
 therefore 76 bits (a 64-bit count and a 12-bit accumulator copy), and the
@@ -640,24 +642,27 @@ unit uses three DP16KD.
 
 A CPU read of a low word takes the RAM read port for one cycle, so the round
 stalls by one cycle. It waits while the counter it wants is being written in
-the same cycle. A counter visit is therefore at most 146 + 1 = 147 cycles
+the same cycle. A counter visit is therefore at most 156 + 1 = 157 cycles
 after the previous one, because reads are far apart (a register read over SPI
 takes 12.8 us). The difference is exact while fewer than 2 to the width
 events land between two visits:
 
-- an event field is one bit a cycle, so at most 147 events land, which needs
+- an event field is one bit a cycle, so at most 157 events land, which needs
   an 8-bit accumulator (255),
 - a byte count is credited with the frame's last word, and the port's buffer
   writer or the pipe's egress moves at most one 8-byte word a cycle. The bytes
   credited between two visits are at most those of one frame started earlier
-  (1,522) and 8 x 147 more, 2,698 in all, which fits a 12-bit accumulator
-  (4,095).
+  (1,522) and 8 x 157 more, 2,778 in all, which fits a 12-bit accumulator
+  (4,095),
+- the internal-error counters (port 14 and pipe 17) have the byte width too,
+  because a port has two sources and a header flush can lose up to 227 frames
+  in one cycle. The bound, 1,761 between two visits, is derived in
+  :doc:`statistics`.
 
-The slot number is 8 bits, since 146 slots no longer fit the 7 bits of
-release 1.1. The bound holds for any traffic, so minimum frames on all eight
-ports lose no event. An event reaches its RAM word at most 147 + 5 = 152
-cycles (1.74 us at 87.5 MHz) after it lands, so a read lags the events by at
-most that.
+The slot number is 8 bits, since 156 slots do not fit 7 bits. The bound
+holds for any traffic, so minimum frames on all eight ports lose no event. An
+event reaches its RAM word at most 157 + 5 = 162 cycles (1.85 us at 87.5 MHz)
+after it lands, so a read lags the events by at most that.
 
 Clear sweep
 ~~~~~~~~~~~
@@ -666,10 +671,10 @@ STATS_CLEAR restarts the round at the first counter in clear mode, two cycles
 after the write reaches the unit (its input register and the registered clear
 request). In clear mode a visit writes a count of zero with the current
 accumulator value, so counter n is cleared in the cycle that the round reaches
-it. The round visits the counter in slot s (0 to 145, in increasing counter
+it. The round visits the counter in slot s (0 to 155, in increasing counter
 order) at most s + 1 cycles after it starts, because a read can take one
-cycle, so the whole sweep takes at most 147 cycles and the last counter is
-cleared at most 2 + 145 + 1 = 148 cycles (1.69 us) after the write. Events of
+cycle, so the whole sweep takes at most 157 cycles and the last counter is
+cleared at most 2 + 155 + 1 = 158 cycles (1.81 us) after the write. Events of
 counter n before that cycle are discarded, and an event in that cycle or
 later is counted. Until the round has written counter n, a read of it returns
 zero. The same sweep runs once after the statistics reset. Since a register

@@ -20,16 +20,19 @@ Receive up to the cut-through threshold (1,280 B)   1,280 B    10.240 us
 FCS hold-back in the receive MAC                    4 B        0.032 us
 Gearbox, receive FIFO crossing, buffer write        13 pipe    0.149 us
 Three frames ahead, 192 beats and one idle each     579 pipe   6.617 us
-Own grant, descriptor at the walker input           4 pipe     0.046 us
+Own grant, descriptor at the walker input           5 pipe     0.057 us
 Walker, patch and shifter (cap)                     56 pipe    0.640 us
 Egress write and TX FIFO crossing                   4 pipe     0.046 us
 Start in the transmit MAC (two words, token)        4 tx       0.032 us
 Preamble and SFD                                    8 B        0.064 us
-**Total**                                                      **17.87 us**
+**Total**                                                      **17.88 us**
 =================================================== ========== ==========
 
 The grant is registered one cycle after the frame is seen eligible, and the
-descriptor beat reaches the walker three cycles after the grant.
+descriptor beat reaches the walker four cycles after the grant. One of those
+cycles is the port buffer's register after its RAM, from which it checks
+every word it reads, and the arbiter holds the descriptor one cycle more to
+keep it just ahead of the first beat. That check costs 11.4 ns.
 
 The crossing terms are bounds of the design: a Gray pointer or token count is
 seen in the other domain at most three destination cycles after it changes,
@@ -61,12 +64,12 @@ word.
 ================================ ============
 Term                             Time
 ================================ ============
-Total without a deletion         17.865 us
+Total without a deletion         17.877 us
 Deletion wait, 153 pipe cycles   1.749 us
-**Total with that deletion**     **19.614 us**
+**Total with that deletion**     **19.625 us**
 ================================ ============
 
-The totals are summed in cycles and bytes before rounding. That leaves 0.39 us
+The totals are summed in cycles and bytes before rounding. That leaves 0.37 us
 of margin.
 
 Measured worst case
@@ -87,7 +90,9 @@ ages and the last port loses the tie. Seeds 105 to 108 set the frequency and
 the phase against the pipe clock, and gave 19.518 to 19.523 us on the tree
 of release 1.2 before its release run.
 
-The steps of port 3 with seed 106, against the budget:
+The steps of port 3 with seed 106, against the budget of that release. The
+port buffer's word check has since added one cycle to the grant-to-descriptor
+step and its budget, which this measurement does not include.
 
 ====================================== ============ ============ ============
 Step                                   Budget       Measured     Difference

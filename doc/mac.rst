@@ -2,9 +2,9 @@ MACs and clock-domain FIFOs
 ===========================
 
 Each of the eight ports has a receive side (``rx_port``) and a transmit side
-(``tx_port``). The receive side turns RGMII bytes into 71-bit receive words
+(``tx_port``). The receive side turns RGMII bytes into 74-bit receive words
 and hands them to the pipe through a 16-word asynchronous FIFO. The transmit
-side takes 72-bit words from the pipe into a 512-word asynchronous FIFO and
+side takes 82-bit words from the pipe into a 512-word asynchronous FIFO and
 sends them as RGMII bytes. The crossing and reset primitives in
 ``rtl/common`` are shared by the rest of the image.
 
@@ -54,8 +54,20 @@ cannot happen while the pipe keeps reading, because the pipe drains a word in
 We load the MAC's FIFO word register in every cycle from the frame state and
 let the free-space compare decide only the write strobe. Outside DATA the
 register holds the owed eop word, the only word that can be written there.
-With the compare in front of all 71 word inputs, ``rx_port`` missed its
+With the compare in front of all the word inputs, ``rx_port`` missed its
 167 MHz out-of-context target on ``rx_clk``.
+
+Word parity
+~~~~~~~~~~~
+
+The MAC is the first generator of parity on the way through the card. The two
+parity bits are folded from the FIFO word register, status bits included, and
+go straight into the FIFO's write data, so that they cover the word exactly as
+it is written and exactly after the FCS check. The register itself holds
+zeros in its parity field. We keep the fold out of the register's input
+because the FCS compare already sets the register's slowest path, and the
+fold from the register to the LUT RAM is three LUT levels. The check is made
+on the pipe side, when the rx stage takes the word.
 
 Receive-clock monitor
 ---------------------
@@ -110,6 +122,64 @@ begins at a flop rather than at an inverter. The FIFO shows no word for
 several cycles after its reset ends, so the later release is never seen on
 the wire.
 
+Framing vote and word check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TX FIFO word holds ``sop``, ``eop`` and ``empty`` three times, in the word
+and in ``copy1`` and ``copy2``. The MAC votes each bit two of three as the word
+leaves the FIFO and uses only the voted bits, for the start condition, the
+lane count, the end of the frame and the pops that drop words. One flipped
+framing bit therefore neither starts an extra frame nor loses a start token,
+and the MAC starts exactly one frame for each token.
+
+Every popped word is checked with ``parity_fold`` over bits 71:0, the copies
+left out. The fold of the head word and the pop are registered separately and
+joined one cycle later:
+
+- A failing word of the frame being sent (the first word at the start or a
+  word loaded in DATA) sets ``bad``, so the frame ends with an inverted FCS.
+  The eop word spends at least one cycle in DATA, so ``bad`` is set before the
+  first FCS byte.
+- Every failing word, dropped words included, gives one ``check_error``
+  pulse in ``tx_clk``.
+
+A dropped word that fails is counted but marks no frame.
+
+Integrity errors to the pipe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``check_error`` pulse steps a two-bit Gray count (``error_gray``) in
+``tx_clk``. The pipe side synchronizes it with two flops (``sync_error_gray``)
+and gives one ``integrity_error`` pulse in ``pipe_clk`` per step, one step
+per cycle.
+
+A failing word is normally at least 8 ``tx_clk`` cycles after the previous
+one, because words of a frame are popped once per 8 bytes. Words dropped after
+an underrun, however, are popped in back-to-back cycles, so two upsets could
+make failing words one cycle apart. The pulses are therefore held in an owed
+count of up to three, and a step is made at most every second cycle. Steps
+are then at least 16 ns apart. That is more than the 8 ns bound on the
+routed skew of the bus, so every sample is an old or a new value, and more
+than one ``pipe_clk`` period (11.4 ns), so the pipe side never falls more
+than one step behind. The two-bit count would cover up to three steps. More
+than six failing words in a row would saturate the owed count and be
+undercounted.
+
+The count and its pipe side both follow the tx reset:
+
+- The count is reset by the resampled tx reset (``tx_side_rst_n``).
+- The pipe side (``sync_error_gray``, the seen count and the pulse) is reset
+  by the same signal through ``error_reset``, asserted asynchronously and
+  released on ``pipe_clk``.
+- A pipe reset does not touch the crossing, so failing words popped while the
+  pipe side of the FIFO is down are still counted.
+
+A cleared count needs two ``pipe_clk`` edges to make a pulse, longer than the
+8 ns bound of the reset path, so a tx reset never makes a false step. The
+pipe side leaves its reset two ``pipe_clk`` edges after the count, which stays
+at zero until the FIFO runs again. A word that fails in the last cycles
+before a tx reset may go uncounted.
+
 Asynchronous FIFO
 -----------------
 
@@ -122,8 +192,8 @@ code.
 ====== =========== ============ ==========================================
 FIFO   Words       RAM_STYLE    Mapping (synthesis log)
 ====== =========== ============ ==========================================
-rx     16 x 71     distributed  18 TRELLIS_DPR16X4
-tx     512 x 72    block        2 DP16KD in 36-bit mode, via
+rx     16 x 74     distributed  19 TRELLIS_DPR16X4
+tx     512 x 82    block        3 DP16KD in 36-bit mode, via
                                 ``$__PDPW16KD_``
 ====== =========== ============ ==========================================
 
@@ -314,6 +384,8 @@ Source register                           From       To         Kind
 ``test_length`` (input)                   reg_clk    rx_clk     held data
 ``test_start`` (input)                    reg_clk    rx_clk     toggle
 ``event_count[2:0][1:0]``                 rx_clk     pipe_clk   Gray bus
+``error_gray[1:0]``                       tx_clk     pipe_clk   Gray bus
+``sync_reset.q``                          tx_clk     pipe_clk   async reset
 ``fifo.write_gray[9:0]``                  pipe_clk   tx_clk     Gray bus
 ``fifo.read_gray[9:0]``                   tx_clk     pipe_clk   Gray bus
 ``issued_gray[7:0]``                      pipe_clk   tx_clk     Gray bus
@@ -329,8 +401,8 @@ RAM write port to read register           wr_clk     rd_clk     RAM
 The Gray buses are the ones whose routed skew must stay under one period of
 the receiving clock (8 ns for rx_clk and tx_clk, 11.4 ns for pipe_clk). They
 land on ``sync_write_gray.meta``, ``sync_read_gray.meta``,
-``sync_tokens.meta`` and ``sync_event_gray.meta``. The test length crosses
-as held data. The receive side loads it when its synchronized toggle moves,
+``sync_tokens.meta``, ``sync_event_gray.meta`` and ``sync_error_gray.meta``.
+The test length crosses as held data. The receive side loads it when its synchronized toggle moves,
 one register cycle after every accepted REG_TEST_SOURCE write, and the checker
 takes it at the SFD, so a frame never sees a mix of old and new bits. The count and length
 of the source are loaded when the synchronized start toggle moves, at least
@@ -358,7 +430,31 @@ rx_port   run restart 585   46    660 18 DPR   175.1 MHz    265.4 MHz
 tx_port   run restart 575   48    472 2 DP16KD 178.4 MHz    232.0 MHz
 tx_port   registered  587   48    478 2 DP16KD 194.0 MHz    210.1 MHz
           source
+rx_port   release 1.4 452   46    652 18 DPR   212.9 MHz    247.9 MHz
+rx_port   integrity   477   44    656 19 DPR   216.3 MHz    227.8 MHz
+tx_port   release 1.4 587   48    478 2 DP16KD 194.0 MHz    210.1 MHz
+tx_port   integrity   637   48    507 3 DP16KD 194.0 MHz    214.2 MHz
 ========= =========== ===== ===== === ======== ============ ============
+
+The release 1.4 rows are the same run on the RTL of commit ed399c2, and the
+integrity rows add the word parity, the vote, the check and the error count.
+On all four seeds the line clocks reach:
+
+======== ============================= =============================
+Unit     Release 1.4, seeds 1 to 4     Integrity, seeds 1 to 4
+======== ============================= =============================
+rx_port  212.9, 219.3, 221.0, 226.2    216.3, 216.1, 212.6, 207.4
+tx_port  194.0, 195.1, 194.0, 194.0    194.0, 190.9, 189.1, 197.0
+======== ============================= =============================
+
+The parity fold is on no critical path. ``rx_clk`` is limited by the receive
+FIFO's free-space compare and the test checker as before, with 3.3 to 3.7 ns
+of the 4.6 to 4.8 ns in routing, and ``tx_clk`` by the DP16KD clock to output
+into ``rd_data``. The third block RAM of the TX FIFO widens the fan-out of the
+write enable and address, and ``pipe_clk`` of ``tx_port`` drops to 192.3 MHz
+on seed 4 (224.5 MHz before), which is far above its 87.5 MHz in the image.
+nextpnr counts 717 logic cells for ``rx_port`` and 771 for ``tx_port``
+(694 and 721 before).
 
 The run-restart rows add the restart of the sequence number at every start
 and the check of frame 0. A 16-bit compare of the whole number with 0 cost

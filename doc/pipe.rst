@@ -37,11 +37,30 @@ Its stored words have no reset, so ``rx_word`` is unknown in a four-state
 simulation until the first word arrives. The writer looks at it only while
 ``rx_valid`` is set.
 
+The stage also makes the receive FIFO's check. As it takes a word, it folds
+all 74 bits, and a word whose fold is not zero fails. The result is stored
+beside the word in its entry and reaches the port buffer as ``rx_fail``
+together with ``rx_word``. A word taken in the cycle in which the FIFO stops
+is dropped unchecked, since its data is never used.
+
+Injection point 1 selects among the words that the stage keeps, by the
+``sop`` and ``eop`` of the word as read and by a count of words since the last
+``sop``. The index word belongs to the first frame that starts after the arm
+and has that many words. The stage flips the stored check rather than the
+bit itself. A single flipped bit changes exactly the fold bit of its own
+position, and the port buffer drops a failing word without using any of its
+bits, so nothing downstream can tell the two apart, and each stage saves a
+74-bit decoder. ``inject_done`` is a one-cycle pulse in the cycle after the
+word is taken. The stage then ignores the register until ``armed`` has
+cleared, so one arm never flips two words.
+
 Port buffer
 -----------
 
-The buffer of a port is 2,048 words of 72 bits, which is one receive FIFO word
-(``rx_word_t``) per entry. Yosys maps it to eight DP16KD in the 2048 x 9
+The buffer of a port is 2,048 words of 72 bits. A data word
+(``buffer_word_t``) is the receive FIFO word with its three status bits
+replaced by their OR, ``err``, and the two freed bits hold its parity (see
+"Word checks" below). Yosys maps the buffer to eight DP16KD in the 2048 x 9
 configuration, with one write port and one read port. Yosys does
 not infer a DP16KD with a read port shared by the write side, so the buffer
 has exactly one read port and everything the reader needs goes through it.
@@ -59,8 +78,9 @@ in ``port_buffer.sv`` fails any bench that runs a pipe if a read of the word
 being written is used.
 
 Every frame takes one header slot followed by its words. At commit the writer
-fills the slot with the frame's length in bytes (bits 10:0) and the cycle in
-which its first word was written (bits 42:11). A maximum frame therefore takes
+fills the slot with the frame's length in bytes (bits 10:0), the cycle in
+which its first word was written (bits 42:11) and a 7-bit SECDED code over
+those 43 bits (bits 49:43). A maximum frame therefore takes
 192 entries, which is the same figure as ``TX_RESERVE``.
 
 The writer reads the receive FIFO whenever it has a word. The only pause is
@@ -77,6 +97,9 @@ the one cycle after a commit, in which the header slot is written, and the
 - A frame is cut when ``rx_lost`` is set, when ``rx_ready`` drops, when a
   ``sop`` word arrives before the ``eop``, or when its 191st word is not an
   ``eop``. A cut frame is rewound, or closed in place if it was granted.
+- A frame in which a word fails its receive FIFO check ends at that word.
+  It is rewound, or closed in place if it was granted, and the writer drops
+  words up to the next good ``sop`` word.
 - Words that arrive outside a frame are dropped.
 
 Before a rewind the writer withdraws the frame from the arbiter and waits two
@@ -87,19 +110,21 @@ reach a frame that no longer exists.
 Close in place
 ~~~~~~~~~~~~~~
 
-A granted frame is never rewound. It ends in one of three ways when it goes
+A granted frame is never rewound. It ends in one of four ways when it goes
 wrong.
 
 - Its ``eop`` word carries an error bit. The writer stores it as it came, and
   the reader sends it into the pipe with ``err``.
-- It is cut. The writer stores an ``eop`` word with ``rx_err`` and zero data
-  at the write pointer.
+- It is cut. The writer stores a close word (``eop`` and ``err`` with zero
+  data) at the write pointer.
+- A word fails its receive FIFO check. The writer takes the failing word and
+  stores the close word in its place.
 - The reader needs a word that has not been written. The reader ends the frame
   itself with an ``eop`` beat with ``err`` and zero data, and frees the buffer
   up to that address. The writer suppresses any write in that cycle and drops
   the rest of the frame up to its ``eop``.
 
-Each of these counts ``rx_aborted`` once. The reader compares its address with
+Each of these but the failed check counts ``rx_aborted`` once. The reader compares its address with
 the registered write pointer, so it can never read a word in the cycle in
 which it is written and never returns a stale word.
 
@@ -123,7 +148,113 @@ cannot be read at the grant.
 
 An uncommitted head is eligible once ``cut_through_words`` words of it are
 written. The reader then follows the writer and ends the frame at the address
-of its ``eop`` word, which the writer reports when it stores it.
+of its ``eop`` word, which the writer reports with the word's ``empty`` when
+it stores it.
+
+Word checks
+~~~~~~~~~~~
+
+The layouts of the data word and the header slot, and the parity rule, are
+in :doc:`specification`.
+
+The writer does not fold the 70 other bits of a data word again. It derives
+the new parity from the receive FIFO word's own:
+
+- ``parity_odd`` = FIFO ``parity_odd`` ^ ``len_err``,
+- ``parity_even`` = FIFO ``parity_even`` ^ ``fcs_err`` ^ ``rx_err`` ^ ``err``.
+
+These equal the folds of the stored word whenever the FIFO word passed its
+check, and a word that failed is never stored. The derivation keeps a
+70-input XOR tree out of the write data, which already waits for the writer's
+decision. The close word's two set bits, ``eop`` and ``err``, are both even,
+so its parity bits are zero.
+
+A word with ``rx_fail`` ends the open frame. If the frame is not granted,
+the writer holds it for the same two cycles as a bad end and rewinds it. If
+it was granted, the writer stores the close word at the failing word's
+address. Either way the writer takes the failing word and then drops words up
+to the next good ``sop`` word. A failing word outside an open frame is
+dropped. Each failing word that the writer takes pulses
+``events.internal_error``, and its frame counts nothing else.
+
+The reader registers the RAM output once more in the fabric (``read_word``)
+and makes its checks and beats from that register. This keeps the DP16KD's
+output delay apart from the XOR trees and adds one cycle from a read to its
+beat.
+
+- ``sop`` is set on the first read of a stream and ``eop`` on the last, which
+  the reader finds from the header's length or, for a frame granted early,
+  from the end address. ``empty`` of the last beat comes from the length or
+  from the end ``empty`` that the writer reported. The stored framing bits
+  are never used.
+- Every data word that is streamed is checked. The underrun read is not,
+  since its beat is replaced by the close beat.
+- A failing word pulses ``read_error`` and marks its frame. The frame's eop
+  beat leaves with ``err``, as it does when the stored ``err`` of the last
+  word is set.
+- The beat's parity is folded from the checked word's data and the beat's
+  own bits, with ``valid`` set and ``desc`` clear. A word that failed
+  therefore leaves as a good beat of a frame that ends with ``err``, and the
+  walker does not count it a second time.
+
+A header slot is decoded from the same register, one cycle after its read. A
+single error is corrected and pulses ``header_corrected``. A double error
+flushes the port's committed frames in the next cycle without a commit:
+
+- every committed frame that is not yet granted is lost, the one whose header
+  failed included, and so is a frame whose header write is pending,
+- ``header_double`` pulses with ``frames_lost``, the number lost,
+- the head moves to the first slot that is not committed, which is the open
+  frame's slot or else the write pointer, and the committed count goes to zero,
+- the free pointer moves there at once when the reader is idle. A stream in
+  progress finishes normally, and the free pointer moves at its end.
+
+The port then runs on with exactly the free space that it would have had if
+the lost frames had been read. The extra cycle of a header read does not
+delay a backlog, because the read at a grant ends three cycles later and
+every frame takes at least eight.
+
+Injection
+~~~~~~~~~
+
+Point 2 flips a bit of a data word, the close word included, at the RAM
+write after its parity is made. Word 0 is the first word of a frame, written
+from idle, word 1 an ``eop`` or close word, word 2 any data word, and word 3
+data word ``index`` (0 at the first word) of the first frame that starts
+after the arm and reaches that index. Point 3 flips bit ``bit`` (kind 10) or
+bits ``bit`` and ``bit`` + 1 (kind 11) of the next header slot written, after
+its code is made. A kind that the word does not hold flips nothing, and the
+buffer disarms at the selected word all the same.
+
+One decoder makes the flip mask for both points, and the mask is applied
+after the write mux, so the writer's decision does not pass through it twice.
+``inject_done`` pulses in the cycle after the write. The buffer then ignores
+the register until ``armed`` has cleared.
+
+Note that a flipped header slot of a frame that becomes the head straight
+from its commit is never read and has no effect.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+The three units were synthesized alone and placed out of context with
+``make ooc`` at 117 MHz. The sizes are cells of the synthesized netlist
+(LUT4 + 2 x CCU2C), against the same flow on the units of release 1.4.
+
+================ =============== ============ ================================
+Unit             LUT4 + 2 CCU2C  Flip-flops   Fmax routed
+================ =============== ============ ================================
+``port_buffer``  770 -> 1,247    391 -> 500   132.1, 126.3 and 132.3 MHz
+                                              (seeds 1 to 3)
+``rx_stage``     84 -> 171       150 -> 167   243.3 MHz (seed 1)
+``pipe_arbiter`` 759 -> 780      277 -> 330   158.9 MHz (seed 1)
+================ =============== ============ ================================
+
+Of the buffer's 477 added cells, about 190 are the injection, 110 the header
+decode and the rest the checks, the header code and the writer's new
+paths. The worst path of the buffer runs from the read pointer through the
+underrun compare and the writer's decision into the RAM's write data, with
+one LUT for the flip at its end. Release 1.4 reached 156.8 MHz on seed 1.
 
 Cut-through threshold
 ~~~~~~~~~~~~~~~~~~~~~
@@ -151,7 +282,9 @@ Event                   Counted when
                         before its grant
 ``rx_full_drop``        a first word finds the buffer full
 ``rx_clock_loss``       ``rx_lost`` rises
-``rx_aborted``          a granted frame ends with ``err`` from the buffer
+``rx_aborted``          a granted frame ends with ``err`` from the buffer,
+                        unless a failed check ended it
+``internal_error``      a word that failed its receive FIFO check is taken
 ======================= ====================================================
 
 A frame is cut when its receive FIFO goes down (clock loss or receive reset),
@@ -169,11 +302,18 @@ earliest. The ages are 32-bit cycle counts compared modulo 2^32, and equal
 ages go to the lower port.
 
 A grant is registered in the cycle after the channel is free and a candidate
-exists. The descriptor leaves three cycles after the grant and the first data
+exists. The descriptor leaves four cycles after the grant and the first data
 beat follows it. The channel frees in the cycle the buffer issues the read of
-the frame's last word, two cycles before that word leaves the arbiter. A
+the frame's last word, three cycles before that word leaves the arbiter. A
 successor that is ready at that point therefore follows its predecessor after
-exactly one idle beat.
+exactly one idle beat. The descriptor waits one cycle more than it did
+before the port buffer registered its RAM output for the word check, so that
+it still leaves just ahead of the first beat.
+
+The arbiter makes the descriptor beat's parity in that extra cycle, from the
+registered beat with ``valid`` and ``desc`` set. Port beats pass with the
+parity that their buffer made. A port that is not granted drives a beat of
+zeros, whose parity is zero, so the OR of the four beats keeps it.
 
 ================= ============================================================
 Descriptor field  Value
@@ -228,6 +368,36 @@ Event                   Counted when
 ``tx_bytes``            with ``tx_frame``, 8 x words - ``empty``
 ``tx_error``            the ``eop`` word is written with ``err``
 ======================= ====================================================
+
+TX FIFO word
+~~~~~~~~~~~~
+
+The egress writes the 82-bit ``tx_word_t``. The beat's data, ``sop``,
+``eop``, ``empty`` and ``err`` go into bits 70:0 apart from bit 64, and both
+copies (bits 76:72 and 81:77) are {``sop``, ``eop``, ``empty``} of the same
+beat.
+
+The two parity bits are carried over from the beat that the shifter made,
+not folded again from the data, so a data bit that flips between the shifter
+and the TX FIFO still fails the check in the transmit MAC. Only the sideband
+differs between the two words. ``valid`` (odd) and ``desc`` (even) are not
+written, and each of ``sop``, ``eop``, ``empty[2:0]`` and ``err`` sits at a
+position of the other class in the TX FIFO word. With m the XOR of those six
+bits:
+
+- ``parity_odd`` (bit 71) = beat ``parity[1]`` ^ ``valid`` ^ m,
+- ``parity_even`` (bit 64) = beat ``parity[0]`` ^ ``desc`` ^ m.
+
+Injection point 5 flips a bit of the word as it is written. Only words that
+are written count, for egress port ``port`` of the pipe. Word 0 is the next
+``sop`` word, word 1 the next ``eop`` word, word 2 the next word written, and
+word 3 data word ``index`` (0 at ``sop``) of a frame whose descriptor came
+while armed. The data, ``sop``, ``eop``, ``empty[0]``, ``err`` and both
+parity kinds flip that bit of the word. The copy kind flips a bit of copy 1
+(``bit`` 2 ``sop``, 3 ``eop``, 4 ``empty[0]``, other values nothing). The
+``valid``, ``desc`` and header kinds flip nothing. ``inject_done`` is high
+for one cycle with the write, and the egress ignores the injection register
+in that cycle, because the register clears ``armed`` one cycle later.
 
 Count record
 ~~~~~~~~~~~~
@@ -450,6 +620,6 @@ Frames in a buffer                at most 227 (9 entries per minimum frame),
                                   so the committed count has 8 bits
 Reserved words per egress port    at most 512, since a grant needs room of 192
                                   on a FIFO of 512
-Pipe cycles from grant to         3
+Pipe cycles from grant to         4
 descriptor
 ================================= ===========================================

@@ -49,7 +49,7 @@ Stage Register                  Work
 3     ``current``               beat held until its successor is in ``ahead``
 4     ``stage_beat``            two-beat lane select, sop, eop, empty, err,
                                 bubble count, head beat captured
-5     ``out_beat``              kept head lanes merged into the merge beat
+5     ``out_beat``              kept head lanes merged into the merge beat, parity
 ===== ========================= ==================================================
 
 Every beat, including the descriptor, leaves 5 cycles after it entered. The
@@ -69,6 +69,18 @@ not zero.
 A span that runs past the end of the frame simply ends the frame early. If the
 last input beat arrives while the head beat is still held, the held head beat
 is sent as the last beat with its O - 8h kept lanes.
+
+Output parity
+-------------
+
+The patch rewrites bytes and the shifter moves them between beats, so the
+parity that comes in with a beat does not hold for the beat that leaves. The
+shifter ignores the input parity and makes new parity for every output beat,
+bubbles and descriptors included, as the fold of the finished beat with its
+parity bits at zero. The fold sits behind the head merge, in front of the
+``out_beat`` register, so the latency stays at 5 cycles (``SHIFTER_LATENCY``
+in the package, which the pipe's count record also waits). The patch and the
+shifter are therefore the one span of the beat that no parity covers.
 
 Bubble count
 ------------
@@ -103,10 +115,10 @@ Port             Dir    Width   Use
 ================ ====== ======= ====================================================
 ``clk``          in     1       pipe clock, 87.5 MHz
 ``rst_n``        in     1       pipe reset, asynchronous assert
-``in_beat``      in     72      beats from the header patch
+``in_beat``      in     74      beats from the header patch, parity ignored
 ``span_offset``  in     8       first byte of the span, sampled with the descriptor
 ``span_length``  in     12      bytes to remove, zero for none, same sample
-``out_beat``     out    72      beats with the span removed
+``out_beat``     out    74      beats with the span removed and good parity
 ``bubbles_left`` out    9       bubbles of the frame still to come, at most 256
 ================ ====== ======= ====================================================
 
@@ -114,21 +126,24 @@ Timing and size
 ---------------
 
 The shifter was placed and routed alone (out of context) with ``make ooc
-UNIT=deletion_shifter FREQ=117`` at commit acc6199 (synthesis with
-``-nowidelut -cmp2softlogic``, static placer, seed 1). The figures match those
-of the earlier synthesis without ``-cmp2softlogic``.
+UNIT=deletion_shifter FREQ=117 SEED=1`` (synthesis with ``-nowidelut
+-cmp2softlogic``, static placer), at commit 71df153 of release 1.4 and with
+the output parity of release 1.5. The figures of 71df153 are those of commit
+acc6199.
 
-=========================== ===========
-Figure                      Value
-=========================== ===========
-LUT4                        625
-Flip-flops                  568
-Block RAM                   0
-Fmax, seed 1                190.95 MHz
-Target (pipe clock + 1/3)   117 MHz
-Latency                     5 cycles
-=========================== ===========
+=========================== =========== ===========
+Figure                      71df153     1.5
+=========================== =========== ===========
+LUT4 + 2 x CCU2C            625         662
+TRELLIS_COMB after packing  651         688
+Flip-flops                  568         570
+Block RAM                   0           0
+Fmax, seed 1                190.95 MHz  185.77 MHz
+Target (pipe clock + 1/3)   117 MHz     117 MHz
+Latency                     5 cycles    5 cycles
+=========================== =========== ===========
 
-The LUT count includes the 27 carry cells. The worst path runs from the frame
-registers (h, h + D and the beat number) through the compares to the
-registered beat control. The byte select itself is shorter.
+The parity costs 37 LUTs and the two parity flops. The worst path runs from
+the frame registers (h, h + D and the beat number) through the compares to
+the registered beat control, as before. The byte select and the parity tree
+behind it are shorter.

@@ -10,22 +10,91 @@ order, for every frame, including frames that are not IPv6.
 Delay line
 ----------
 
-The line is one 512 x 72 memory in two block RAMs in pseudo-dual-port mode
-(PDPW16KD, 36 bits each). A beat is exactly 72 bits, so ``valid``, ``desc``,
-``sop``, ``eop``, ``empty`` and ``err`` are stored with the data and bubbles
-are carried like any other beat. Yosys reports the mapping as
-``mapping memory header_walker.line_ram via $__PDPW16KD_`` and emits the two
-blocks as DP16KD cells with 36-bit ports. The memory carries ``no_rw_check``,
-because the read address trails the write address by a constant distance and
-never meets it (an assertion checks it). Without the attribute yosys added
-152 flops and 77 LUTs a walker to order a read and a write of one word.
+The line is one 512 x 94 memory in three block RAMs in pseudo-dual-port mode
+(PDPW16KD, 36 bits each). A word holds the 74-bit beat (bits 73:0) and two
+copies of its framing, each {``valid``, ``desc``, ``sop``, ``eop``,
+``empty``, ``data[6:4]``} (copy 1 in bits 83:74, copy 2 in bits 93:84). Bubbles
+are carried like any other beat. The third block holds bits 93:72, so it
+carries the parity and both copies. Yosys reports the mapping as ``mapping
+memory header_walker.line_ram via $__PDPW16KD_`` and emits three DP16KD cells.
+The memory carries ``no_rw_check``, because the read address trails the write
+address by a constant distance and never meets it (an assertion checks it).
+Without the attribute yosys added 152 flops and 77 LUTs a walker to order a
+read and a write of one word, when the word was 72 bits.
 
 The line is written every cycle. The read address trails the write address by
-DELAY - 3 = 41 entries. The input register, the RAM read register and the
-output register make up the other three cycles, so ``out_beat`` is ``in_beat``
-of exactly DELAY cycles before. After a reset the RAM still holds beats from
-before it, so the output is forced to zero until 41 new beats have been
+DELAY - 5 = 39 entries. Five registers make up the other cycles, so
+``out_beat`` is ``in_beat`` of exactly DELAY cycles before.
+
+===== ============== ========================================================
+Stage Register       Work
+===== ============== ========================================================
+1     ``line_in``    beat and its two copies, injection flip, RAM write
+2     ``line_out``   RAM read
+3     ``read_word``  RAM output in fabric flops
+4     ``voted``      two-of-three vote of the framing, parity fold
+5     ``out_beat``   frame mark, ``err`` on the voted eop, ``line_error``
+===== ============== ========================================================
+
+The read register in stage 3 is there for timing. The block RAM's
+clock-to-output time and the routing from it leave too little of the cycle
+for a 74-bit parity tree. After a reset the RAM still holds words from before
+it, so stage 4 loads zero and nothing is checked until 39 new words have been
 written.
+
+Frame integrity
+~~~~~~~~~~~~~~~
+
+The walker is the third check point of a frame. Stage 4 votes ``valid``,
+``desc``, ``sop``, ``eop`` and ``empty`` of the stored beat and its two
+copies, and on a voted descriptor beat also the egress field (``data[6:4]``).
+Everything else leaves as stored, parity included. The same stage folds the
+stored 74-bit beat with ``parity_fold`` and registers a failure when the
+result is not zero.
+
+A failing beat marks its frame. The mark is held from that beat to the
+frame's voted eop beat, and a failing descriptor marks the frame it starts.
+The eop beat then leaves with ``err``, so the frame ends with an inverted FCS
+and its framing and data otherwise as stored. ``err`` is driven only on a
+voted eop beat, so a flipped ``err`` on another beat does not leave the
+walker. Each failing beat also gives one ``line_error`` pulse, in the cycle
+the beat is on ``out_beat``.
+
+``line_error_port`` is the card ingress port of the frame, taken as {INDEX,
+egress bits 1:0} of its voted descriptor. The arbiter pairs ingress port p of
+a pipe with egress port p, and the ingress field has no copies, so the port
+stays right when a bit of that field is flipped. A failing bubble between
+frames is reported with the port of the frame before it.
+
+The parse of the walker reads ``in_beat``, which has not been through the
+line, so the header record of a frame with a failing beat is the record of
+the frame as it was received.
+
+Injection
+~~~~~~~~~
+
+The walker is injection point 4. It flips a bit of the word written into the
+line, at stage 1, for beats of frames whose descriptor ingress is
+4 x INDEX + ``port``. The ingress of data beats is held from the descriptor as
+it enters.
+
+==== =============================================================================
+Word Beat that takes the flip
+==== =============================================================================
+0    next ``sop`` beat of such a frame
+1    next ``eop`` beat
+2    next beat of such a frame, which is the descriptor when armed between frames
+3    data beat ``index`` (0 at ``sop``) of a frame whose descriptor entered armed
+==== =============================================================================
+
+The data, ``valid``, ``desc``, ``sop``, ``eop``, ``empty[0]``, ``err`` and
+both parity kinds flip the bit in the beat. The copy kind flips a bit of copy
+1, chosen by ``bit`` (0 ``valid``, 1 ``desc``, 2 ``sop``, 3 ``eop``, 4
+``empty[0]``, 5 egress bit 0). A copy bit is outvoted and passes no check, so
+it changes nothing at the output. The header kinds flip nothing. In every case
+``inject_done`` is high for one cycle with the written word. The register
+clears ``armed`` one cycle later, so the walker ignores the injection register
+while ``inject_done`` is high.
 
 Decode
 ------
@@ -148,39 +217,50 @@ Port             Dir    Width   Use
 ================ ====== ======= ===================================================
 ``clk``          in     1       pipe clock, 87.5 MHz
 ``rst_n``        in     1       pipe reset, asynchronous assert
-``in_beat``      in     72      beats from the arbiter
-``out_beat``     out    72      ``in_beat`` delayed by DELAY cycles
+``in_beat``      in     74      beats from the arbiter
+``out_beat``     out    74      ``in_beat`` delayed by DELAY cycles, framing
+                                voted, ``err`` set on the eop of a marked frame
 ``lookup_valid`` out    1       one-cycle pulse per frame
 ``lookup_ipv6``  out    1       IPv6 frame with its whole DA
 ``lookup_da``    out    128     destination address, first byte in bits 127:120
 ``record_valid`` out    1       one-cycle pulse per frame
 ``record``       out    ---     ``header_record_t``
+``inject``       in     32      PIPE_INJECT as held by the register block
+``inject_done``  out    1       one-cycle pulse with the flipped word
+``line_error``   out    1       one-cycle pulse per beat that failed its check
+``line_error_port`` out 3       card ingress port, valid with ``line_error``
 ================ ====== ======= ===================================================
 
-The delay line accepts DELAY from 4 to 66, the range of its fill counter. The
-pipe uses 44.
+The delay line accepts DELAY from 6 to 68, the range of its fill counter. The
+pipe uses 44, and INDEX is 0 in pipe A and 1 in pipe B.
 
 Timing and size
 ---------------
 
 The walker was placed and routed alone (out of context) with ``make ooc
-UNIT=header_walker FREQ=117`` at commit 8042d24, whose walker takes two tags
-(synthesis with ``-nowidelut -cmp2softlogic``, static placer, seed 1).
+UNIT=header_walker FREQ=117 SEED=1`` (synthesis with ``-nowidelut
+-cmp2softlogic``, static placer). Commit 8042d24 is the first walker that
+takes two tags, 71df153 is release 1.4 with ``no_rw_check`` on the line, and
+the last column is the walker of release 1.5.
 
-=========================== =========== ===========
-Figure                      acc6199     8042d24
-=========================== =========== ===========
-LUT4 + 2 x CCU2C            1,171       1,191
-TRELLIS_COMB after packing  1,201       1,221
-Flip-flops                  1,558       1,559
-Block RAM                   2           2
-Fmax, seed 1                166.39 MHz  176.80 MHz
-Target (pipe clock + 1/3)   117 MHz     117 MHz
-=========================== =========== ===========
+=========================== =========== =========== =========== ===========
+Figure                      acc6199     8042d24     71df153     1.5
+=========================== =========== =========== =========== ===========
+LUT4 + 2 x CCU2C            1,171       1,191       1,177       1,369
+TRELLIS_COMB after packing  1,201       1,221       1,207       1,403
+Flip-flops                  1,558       1,559       1,405       1,673
+Block RAM                   2           2           2           3
+Fmax, seed 1                166.39 MHz  176.80 MHz  162.26 MHz  166.42 MHz
+Target (pipe clock + 1/3)   117 MHz     117 MHz     117 MHz     117 MHz
+=========================== =========== =========== =========== ===========
 
-The worst path (about 6 ns) runs through six LUT levels of the decode stage
-into a clock enable of the frame state. The chain arithmetic is not on it,
-because the next header start is a registered flag.
+Release 1.5 adds 192 LUTs and 268 flops. Most of the flops are the 94-bit
+read register, the 74-bit check register, the copies and the line's input
+register. Synthesis used to merge that register with the decode register,
+which holds the same beat, but it now carries the injection flip. The worst path (about 6 ns) still runs through six
+LUT levels of the decode stage into a clock enable of the frame state. The
+chain arithmetic is not on it, because the next header start is a registered
+flag, and the parity tree of the check stage is not on it either.
 
 Growth of the tag stack
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -11,6 +11,9 @@ PIPE_HEADER = ["Register", "Offset", "Access", "Contents"]
 STATS_HEADER = ["Register", "Offset", "Access", "Bits"]
 COUNTER_HEADER = ["k", "Port counter", "k", "Pipe counter"]
 CAUSE_HEADER = ["Code", "Cause", "Meaning"]
+POINT_HEADER = ["Point", "Name", "Words that the point sees"]
+WORD_HEADER = ["Word", "Selected word"]
+KIND_HEADER = ["Kind", "Flipped bit", "Where"]
 
 # Names in the header of the rows that sit at a package offset plus a word
 ALIASES = {
@@ -52,13 +55,14 @@ FIELDS = {
         ("", 1, 1, "pipe B", "PIPE_B"),
         ("", 0, 0, "pipe A", "PIPE_A")]),
     "REG_IRQ_STATUS": ("IRQ", [
+        ("", 5, 5, "integrity error", "INTEGRITY"),
         ("", 4, 4, "flash done", "FLASH_DONE"),
         ("", 3, 3, "watchdog warning", "WDOG_WARNING"),
         ("", 2, 2, "rx_lost changed", "RX_LOST_CHANGED"),
         ("", 1, 1, "host PHY interrupt", "HOST_PHY"),
         ("", 0, 0, "front PHY interrupt", "FRONT_PHY")]),
     "REG_IRQ_ENABLE": ("REG_IRQ_ENABLE", [
-        ("", 4, 0, "enable", "BITS")]),
+        ("", 5, 0, "enable", "BITS")]),
     "REG_PORT_ENABLE": ("REG_PORT_ENABLE", [
         ("", 7, 0, "receive enable", "PORTS")]),
     "REG_TEST_MODE": ("REG_TEST_MODE", [
@@ -155,6 +159,25 @@ FIELDS = {
         ("", 31, 0, "byte count", "COUNT")]),
     "PIPE_CNT_BYTES_HIGH": ("PIPE_CNT_BYTES_HIGH", [
         ("", 7, 0, "byte count bits 39:32", "COUNT")]),
+    "PIPE_INTEGRITY": ("PIPE_INTEGRITY", [
+        ("", 0, 0, "receive FIFO", "RX_FIFO"),
+        ("", 1, 1, "port buffer", "BUFFER"),
+        ("", 2, 2, "header double error", "HEADER"),
+        ("", 3, 3, "walker", "WALKER"),
+        ("", 4, 4, "TX FIFO", "TX_FIFO"),
+        ("", 10, 8, "first-error point", "FIRST_POINT"),
+        ("", 14, 12, "first-error port", "FIRST_PORT"),
+        ("", 15, 15, "first error held", "HELD")]),
+    "PIPE_HEADER_CORRECTED": ("PIPE_HEADER_CORRECTED", [
+        ("", 31, 0, "header single errors corrected", "COUNT")]),
+    "PIPE_INJECT": ("PIPE_INJECT", [
+        ("", 2, 0, "point", "POINT"),
+        ("", 5, 4, "port", "PORT"),
+        ("", 7, 6, "word", "WORD"),
+        ("", 15, 8, "index", "INDEX"),
+        ("", 19, 16, "kind", "KIND"),
+        ("", 25, 20, "bit", "BIT"),
+        ("", 31, 31, "armed", "ARMED")]),
     "PIPE_BLOCK_TABLE + 8": ("PIPE_BLOCK_CONTROL", [
         ("", 31, 31, "valid", "VALID"),
         ("", 30, 24, "prefix length", "PREFIX_LENGTH"),
@@ -183,15 +206,27 @@ COUNTER_WORDS = {
     "CNT_RX_LEN_ERRORS": "length errors", "CNT_RX_ERRORS": "receive errors", "CNT_RX_FULL_DROPS": "buffer-full drops",
     "CNT_RX_CLOCK_LOSS": "receive-clock losses", "CNT_RX_ABORTED": "aborted", "CNT_TX_FRAMES": "transmitted frames",
     "CNT_TX_BYTES": "transmitted bytes", "CNT_TX_ERRORS": "transmit errors", "CNT_TEST_GOOD": "test frames good",
-    "CNT_TEST_BAD": "test frames bad", "CNT_TEST_DROPS": "test drops",
+    "CNT_TEST_BAD": "test frames bad", "CNT_TEST_DROPS": "test drops", "CNT_INTERNAL": "internal errors",
     "CNT_PASSED": "passed", "CNT_NEXT_CSID": "NEXT-C-SID processed", "CNT_REPLACE_CSID": "REPLACE-C-SID processed",
     "CNT_PSP": "SRH deleted", "CNT_ECC_CORRECTED": "corrected table errors",
     "CNT_EXC_FORWARDED": "exceptions forwarded", "CNT_EXC_DROPPED": "exceptions dropped",
     "CNT_NEXT_DROPPED": "dropped under NEXT-C-SID", "CNT_REPLACE_DROPPED": "dropped under REPLACE-C-SID",
+    "CNT_PIPE_INTERNAL": "internal errors",
 }
 PORT_COUNTERS = ["CNT_RX_FRAMES", "CNT_RX_BYTES", "CNT_RX_FCS_ERRORS", "CNT_RX_LEN_ERRORS", "CNT_RX_ERRORS",
                  "CNT_RX_FULL_DROPS", "CNT_RX_CLOCK_LOSS", "CNT_RX_ABORTED", "CNT_TX_FRAMES", "CNT_TX_BYTES",
-                 "CNT_TX_ERRORS", "CNT_TEST_GOOD", "CNT_TEST_BAD", "CNT_TEST_DROPS"]
+                 "CNT_TX_ERRORS", "CNT_TEST_GOOD", "CNT_TEST_BAD", "CNT_TEST_DROPS", "CNT_INTERNAL"]
+
+# Injection codes, by the table that gives them and the words that each row starts with
+POINT_WORDS = {"POINT_NONE": "none", "POINT_RX_FIFO": "RX FIFO", "POINT_BUFFER": "buffer",
+               "POINT_HEADER": "header", "POINT_WALKER": "walker", "POINT_TX_FIFO": "TX FIFO"}
+WORD_WORDS = {"WORD_FIRST": "next first word", "WORD_LAST": "next last word", "WORD_NEXT": "next word",
+              "WORD_INDEX": "data word"}
+KIND_WORDS = {"KIND_DATA": "data bit", "KIND_VALID": "valid", "KIND_DESC": "desc", "KIND_SOP": "sop",
+              "KIND_EOP": "eop", "KIND_EMPTY": "empty[0]", "KIND_ERR": "err", "KIND_PARITY_EVEN": "parity_even",
+              "KIND_PARITY_ODD": "parity_odd", "KIND_COPY": "copy 1", "KIND_HEADER_ONE": "one header bit",
+              "KIND_HEADER_TWO": "two header bits"}
+CODES = [(POINT_HEADER, POINT_WORDS), (WORD_HEADER, WORD_WORDS), (KIND_HEADER, KIND_WORDS)]
 
 # Constants that the document must state with their value
 STATED = ["ID_VALUE", "WDOG_KEY", "RELOAD_KEY", "DELAY_DEFAULT", "TEST_ETHERTYPE", "TEST_MIN_LENGTH",
@@ -453,6 +488,24 @@ def check_counters(path, tables, text, constants, causes):
             fail(f"{path}:{line}: cause {short} is not in the package")
 
 
+def check_codes(path, tables, constants):
+    for header, words in CODES:
+        rows = {}
+        for line, cells in find_table(tables, header):
+            rows[cells[0]] = (line, cells[1])
+        for name, start in words.items():
+            code = str(constants[name])
+            if code not in rows:
+                fail(f"{path}: {name} ({code}) has no row in the {header[0].lower()} table")
+            elif not rows[code][1].startswith(start):
+                fail(f"{path}:{rows[code][0]}: {header[0].lower()} {code} is '{rows[code][1]}', "
+                     f"the header expects {name}")
+        known = {str(constants[name]) for name in words}
+        for code, (line, text) in rows.items():
+            if code not in known:
+                fail(f"{path}:{line}: {header[0].lower()} {code} ({text}) is not in the package")
+
+
 def check_spaces(path, tables, constants):
     seen = set()
     for line, cells in find_table(tables, SPACE_HEADER):
@@ -546,6 +599,11 @@ def header_lines(constants, causes, registers, package, doc, tool):
     macros.append(("CSID_COUNTER_LOW(CSID_CNT_PIPE(0u, CSID_CNT_PASSED))", stats + 8 * base))
     macros.append(("CSID_COUNTER_HIGH(CSID_CNT_PIPE(0u, CSID_CNT_PASSED))", stats + 4 + 8 * base))
 
+    lines += ["", "/* PIPE_INJECT CODES */"]
+    for _, words in CODES:
+        for name in words:
+            define(name, constants[name], f"{constants[name]}u")
+
     lines += ["", "/* EXCEPTION CAUSES, ALSO THE PIPE COUNTER k */"]
     for name, code in sorted(causes.items(), key=lambda item: item[1]):
         define(name, code, f"{code}u")
@@ -584,7 +642,8 @@ def main():
         return 1
 
     for name in ("PIPE_A_BASE", "STATS_BASE", "CNT_PORT_STRIDE", "CNT_PIPE_BASE", "CNT_PIPE_STRIDE",
-                 "SPI_WRITE", "SPI_READ", *STATED, *CONSTANTS, *COUNTER_WORDS):
+                 "SPI_WRITE", "SPI_READ", *STATED, *CONSTANTS, *COUNTER_WORDS,
+                 *(name for _, words in CODES for name in words)):
         if name not in constants:
             fail(f"{args.package}: {name} is missing")
     if errors:
@@ -600,6 +659,7 @@ def main():
     registers += read_registers(args.doc, tables, stats, STATS_HEADER, "STATS_")
     check_spaces(args.doc, tables, constants)
     check_counters(args.doc, tables, text, constants, causes)
+    check_codes(args.doc, tables, constants)
     check_stated(args.doc, text, constants)
     check_opcodes(args.doc, text, constants)
     for row in FIELDS:

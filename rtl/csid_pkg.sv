@@ -21,6 +21,7 @@ package csid_pkg;
   // BEAT ON THE PIPE
   // Lane 0 is the first byte on the wire and sits in data[63:56].
   typedef struct packed {
+    logic [1:0]  parity;     // odd (bit 73) and even (bit 72)
     logic        valid;
     logic        desc;       // descriptor beat, precedes every frame
     logic        sop;        // first data beat
@@ -44,8 +45,9 @@ package csid_pkg;
     logic [2:0]  ingress;
   } descriptor_t;
 
-  // RECEIVE FIFO WORD (rx[i] to pipe) AND PORT BUFFER WORD
+  // RECEIVE FIFO WORD (rx[i] to pipe)
   typedef struct packed {
+    logic [1:0]  parity;     // odd (bit 73) and even (bit 72)
     logic        sop;
     logic        eop;
     logic [2:0]  empty;
@@ -55,16 +57,140 @@ package csid_pkg;
     logic [63:0] data;
   } rx_word_t;
 
-  // TRANSMIT FIFO WORD (pipe to tx)
+  // PORT BUFFER DATA WORD
   typedef struct packed {
-    logic        spare;
+    logic        sop;
+    logic        eop;
+    logic [2:0]  empty;
+    logic        err;        // fcs_err, len_err or rx_err, on eop only
+    logic [1:0]  parity;     // odd (bit 65) and even (bit 64)
+    logic [63:0] data;
+  } buffer_word_t;
+
+  // TRANSMIT FIFO WORD (pipe to tx)
+  // The copies sit outside the parity and are voted with the bits of the word.
+  typedef struct packed {
+    logic        sop;
+    logic        eop;
+    logic [2:0]  empty;
+  } tx_copy_t;
+
+  typedef struct packed {
+    tx_copy_t    copy2;
+    tx_copy_t    copy1;
+    logic        parity_odd;
     logic        sop;
     logic        eop;
     logic [2:0]  empty;
     logic        err;
-    logic        spare2;
+    logic        parity_even;
     logic [63:0] data;
   } tx_word_t;
+
+  // WALKER DELAY-LINE COPIES, egress is data[6:4] of a descriptor beat
+  typedef struct packed {
+    logic        valid;
+    logic        desc;
+    logic        sop;
+    logic        eop;
+    logic [2:0]  empty;
+    logic [2:0]  egress;
+  } line_copy_t;
+
+  // PARITY
+  // Bit 1 is the XOR of the odd-numbered bits and bit 0 that of the even-numbered
+  // bits. A word is good when both are zero, and a generator sets the word's two
+  // parity bits, at an odd and an even position, to the fold of the rest.
+  function automatic logic [1:0] parity_fold(input logic [127:0] word);
+    logic [1:0] fold;
+    fold = '0;
+    for (int i = 0; i < 128; i++) fold[i % 2] ^= word[i];
+    return fold;
+  endfunction
+
+  // HEADER SLOT CODE
+  // Extended Hamming code over the 43 bits {age, length}: data bit i at the i-th
+  // codeword position from 1 that is not a power of two, six check bits and an
+  // overall parity bit.
+  localparam int HEADER_BITS = 43;
+
+  function automatic logic [5:0] header_position(input int i);
+    int found;
+    header_position = '0;
+    found = 0;
+    for (int p = 3; p < 64; p++) begin
+      if ((p & (p - 1)) != 0) begin
+        if (found == i) header_position = 6'(p);
+        found++;
+      end
+    end
+  endfunction
+
+  function automatic logic [5:0] header_hamming(input logic [HEADER_BITS-1:0] data);
+    logic [5:0] check;
+    check = '0;
+    for (int i = 0; i < HEADER_BITS; i++)
+      if (data[i]) check ^= header_position(i);
+    return check;
+  endfunction
+
+  function automatic logic [6:0] header_check(input logic [HEADER_BITS-1:0] data);
+    logic [5:0] hamming;
+    hamming = header_hamming(data);
+    return {^{data, hamming}, hamming};
+  endfunction
+
+  // {double, single, corrected data}
+  function automatic logic [HEADER_BITS+1:0] header_decode(input logic [HEADER_BITS-1:0] data,
+                                                         input logic [6:0] check);
+    logic [5:0]             syndrome;
+    logic                   odd;
+    logic [HEADER_BITS-1:0] fixed;
+    syndrome = header_hamming(data) ^ check[5:0];
+    odd      = ^{data, check};
+    fixed    = data;
+    for (int i = 0; i < HEADER_BITS; i++)
+      if (odd && syndrome == header_position(i)) fixed[i] = !fixed[i];
+    return {!odd && syndrome != 6'd0, odd, fixed};
+  endfunction
+
+  // ERROR INJECTION (PIPE_INJECT)
+  localparam logic [2:0] POINT_NONE    = 3'd0;
+  localparam logic [2:0] POINT_RX_FIFO = 3'd1;
+  localparam logic [2:0] POINT_BUFFER  = 3'd2;
+  localparam logic [2:0] POINT_HEADER  = 3'd3;
+  localparam logic [2:0] POINT_WALKER  = 3'd4;
+  localparam logic [2:0] POINT_TX_FIFO = 3'd5;
+
+  localparam logic [1:0] WORD_FIRST = 2'd0;
+  localparam logic [1:0] WORD_LAST  = 2'd1;
+  localparam logic [1:0] WORD_NEXT  = 2'd2;
+  localparam logic [1:0] WORD_INDEX = 2'd3;
+
+  localparam logic [3:0] KIND_DATA        = 4'd0;
+  localparam logic [3:0] KIND_VALID       = 4'd1;
+  localparam logic [3:0] KIND_DESC        = 4'd2;
+  localparam logic [3:0] KIND_SOP         = 4'd3;
+  localparam logic [3:0] KIND_EOP         = 4'd4;
+  localparam logic [3:0] KIND_EMPTY       = 4'd5;
+  localparam logic [3:0] KIND_ERR         = 4'd6;
+  localparam logic [3:0] KIND_PARITY_EVEN = 4'd7;
+  localparam logic [3:0] KIND_PARITY_ODD  = 4'd8;
+  localparam logic [3:0] KIND_COPY        = 4'd9;
+  localparam logic [3:0] KIND_HEADER_ONE  = 4'd10;
+  localparam logic [3:0] KIND_HEADER_TWO  = 4'd11;
+
+  typedef struct packed {
+    logic        armed;      // 31
+    logic [4:0]  reserved2;
+    logic [5:0]  bit_number; // 25:20
+    logic [3:0]  kind;       // 19:16
+    logic [7:0]  index;      // 15:8
+    logic [1:0]  word;       // 7:6
+    logic [1:0]  port;       // 5:4
+    logic        reserved;
+    logic [2:0]  point;      // 2:0
+  } inject_t;
 
   // EXCEPTION CAUSES
   typedef enum logic [3:0] {
@@ -205,6 +331,7 @@ package csid_pkg;
   localparam int CNT_TEST_GOOD      = 11;       // test frames received good
   localparam int CNT_TEST_BAD       = 12;       // other frames received in test mode
   localparam int CNT_TEST_DROPS     = 13;       // dropped for the paired port's test mode
+  localparam int CNT_INTERNAL       = 14;       // failed checks at the RX FIFO and TX FIFO reads
   localparam int CNT_PIPE_BASE      = 128;      // pipe q at 128 + 32 q
   localparam int CNT_PIPE_STRIDE    = 32;
   localparam int CNT_PASSED         = 0;        // not for this node
@@ -217,6 +344,7 @@ package csid_pkg;
   localparam int CNT_EXC_DROPPED    = 14;
   localparam int CNT_NEXT_DROPPED   = 15;       // dropped under NEXT-C-SID
   localparam int CNT_REPLACE_DROPPED = 16;      // dropped under REPLACE-C-SID
+  localparam int CNT_PIPE_INTERNAL  = 17;       // failed buffer and walker checks, frames lost to header errors
   localparam int COUNTERS           = 192;
   localparam logic [11:0] STATS_CLEAR  = 12'hF00;  // write 1 clears every counter
   localparam logic [11:0] STATS_STATUS = 12'hF04;
@@ -235,6 +363,7 @@ package csid_pkg;
     logic        tx_frame;        // frame written to the TX FIFO with a good end
     logic [10:0] tx_bytes;
     logic        tx_error;        // frame written with err
+    logic        internal_error;  // RX FIFO word failed its check
   } port_events_t;
 
   // Test-mode events of a port, pipe-domain pulses from the receive port itself
@@ -254,6 +383,7 @@ package csid_pkg;
     logic        flavor;
     logic        psp;             // SRH deleted
     logic        ecc_corrected;   // pulse of its own from the match
+    logic [8:0]  internal_errors; // failed buffer and walker checks and frames lost, this cycle
   } pipe_events_t;
 
   // PIPE-DOMAIN REGISTER BUS
@@ -306,6 +436,9 @@ package csid_pkg;
   localparam logic [11:0] PIPE_CNT_PACKETS  = 12'h044;
   localparam logic [11:0] PIPE_CNT_BYTES    = 12'h048;
   localparam logic [11:0] PIPE_CNT_BYTES_HIGH = 12'h04C;
+  localparam logic [11:0] PIPE_INTEGRITY    = 12'h050;
+  localparam logic [11:0] PIPE_HEADER_CORRECTED = 12'h054;
+  localparam logic [11:0] PIPE_INJECT       = 12'h058;
   localparam logic [11:0] PIPE_BLOCK_TABLE  = 12'h100;  // 16 entries of 16 bytes
   localparam logic [11:0] PIPE_CAPTURE      = 12'h200;
   localparam logic [11:0] PIPE_CAPTURE_DATA = 12'h280;  // 32 words, 128 bytes

@@ -201,25 +201,35 @@ module rgmii_rx
 
   // FIFO WORD
   // The word is loaded in every cycle and only fifo_write waits for the free-space
-  // compare, because that compare in front of all 71 word inputs limited rx_clk.
+  // compare, because that compare in front of all the word inputs limited rx_clk.
   // Outside DATA the only word that can be written is the owed eop word with rx_err.
+  rx_word_t out_word;            // parity field stays zero
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_word <= '0;
+      out_word <= '0;
     end else begin
-      fifo_word        <= '0;
-      fifo_word.sop    <= first_word;
-      fifo_word.eop    <= 1'b1;
-      fifo_word.rx_err <= 1'b1;
+      out_word        <= '0;
+      out_word.sop    <= first_word;
+      out_word.eop    <= 1'b1;
+      out_word.rx_err <= 1'b1;
       if (state == DATA) begin
-        fifo_word.data    <= word;
-        fifo_word.eop     <= !rx_dv || at_limit;
-        fifo_word.empty   <= lanes == 4'd0 ? 3'd7 : 3'(8 - lanes);
-        fifo_word.fcs_err <= !rx_dv && crc != CRC_RESIDUE;
-        fifo_word.len_err <= rx_dv ? at_limit : byte_count < 11'(MIN_WIRE) || lanes == 4'd0;
-        fifo_word.rx_err  <= rx_dv ? at_limit && (error_seen || rx_er) : error_seen;
+        out_word.data    <= word;
+        out_word.eop     <= !rx_dv || at_limit;
+        out_word.empty   <= lanes == 4'd0 ? 3'd7 : 3'(8 - lanes);
+        out_word.fcs_err <= !rx_dv && crc != CRC_RESIDUE;
+        out_word.len_err <= rx_dv ? at_limit : byte_count < 11'(MIN_WIRE) || lanes == 4'd0;
+        out_word.rx_err  <= rx_dv ? at_limit && (error_seen || rx_er) : error_seen;
       end
     end
+  end
+
+  // WORD PARITY
+  // The parity is folded from the word register into the FIFO's write data rather
+  // than into the register itself, which keeps the tree off the FCS compare.
+  always_comb begin
+    fifo_word        = out_word;
+    fifo_word.parity = parity_fold(128'(out_word));
   end
 
   // TEST FRAMES AND PAIRED-PORT DROPS

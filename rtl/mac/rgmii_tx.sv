@@ -16,6 +16,7 @@ module rgmii_tx
   output logic       test_next,       // test_byte taken in this cycle
   input  logic [7:0] test_byte,
   input  logic       test_last,       // test_byte is the last before the FCS
+  output logic       check_error,     // a popped word failed its parity check
   output logic [3:0] txd_rise,
   output logic [3:0] txd_fall,
   output logic       tx_ctl_rise,
@@ -58,14 +59,20 @@ module rgmii_tx
   logic        out_enable;
 
   logic start_ok, fifo_first, start, load, abort, cut, test_go;
-  logic unused_spare;
 
-  assign unused_spare = fifo_word.spare ^ fifo_word.spare2;
+  // FRAMING VOTE
+  // Every framing decision takes sop, eop and empty as two of three of the word
+  // and its copies, so that one flipped bit can neither lose nor add a frame.
+  tx_copy_t framing;
+
+  assign framing = (fifo_word.copy1 & fifo_word.copy2) |
+                   (fifo_word.copy1 & {fifo_word.sop, fifo_word.eop, fifo_word.empty}) |
+                   (fifo_word.copy2 & {fifo_word.sop, fifo_word.eop, fifo_word.empty});
 
   // Start conditions are registered for timing. They are one cycle old when
   // used, which is safe because only this block pops the head word.
   always_ff @(posedge clk)
-    start_ok <= !discard && token_ready && fifo_valid && fifo_word.sop && (fifo_more || fifo_word.eop) &&
+    start_ok <= !discard && token_ready && fifo_valid && framing.sop && (fifo_more || framing.eop) &&
                 !(test_ready && test_turn);
 
   assign fifo_first = start_ok && fifo_valid && fifo_ready;
@@ -93,11 +100,30 @@ module rgmii_tx
   always_comb begin
     fifo_pop = 1'b0;
     if (start || load) fifo_pop = 1'b1;
-    else if (state != PREAMBLE && state != DATA && fifo_valid && (discard || (state == IDLE && !fifo_word.sop)))
+    else if (state != PREAMBLE && state != DATA && fifo_valid && (discard || (state == IDLE && !framing.sop)))
       fifo_pop = 1'b1;
   end
 
   assign token_take = start;
+
+  // PARITY CHECK
+  // The fold of the head word and the pop are registered apart and joined a cycle
+  // later, when the word is already in the shift register. A failing word of the
+  // frame in flight still reaches bad before the FCS, because the eop word spends
+  // at least one cycle in DATA.
+  logic fold_bad;
+  logic popped;
+  logic frame_popped;
+  logic frame_failing;
+
+  always_ff @(posedge clk) begin
+    fold_bad     <= |parity_fold(128'(fifo_word[71:0]));
+    popped       <= fifo_pop;
+    frame_popped <= start || load;
+  end
+
+  assign check_error   = popped && fold_bad;
+  assign frame_failing = frame_popped && fold_bad;
 
   // FRAME
   always_ff @(posedge clk) begin
@@ -105,7 +131,7 @@ module rgmii_tx
     out_byte   <= 8'h00;
 
     if (!fifo_ready) discard <= 1'b0;
-    else if (discard && fifo_pop && fifo_word.eop) discard <= 1'b0;
+    else if (discard && fifo_pop && framing.eop) discard <= 1'b0;
 
     case (state)
       // The frame registers load in every IDLE cycle, chosen by fifo_first
@@ -119,9 +145,9 @@ module rgmii_tx
         crc         <= '1;
         testing     <= !fifo_first;
         shift       <= fifo_word.data;
-        lanes_left  <= fifo_word.eop ? 3'd7 - fifo_word.empty : 3'd7;
-        lane_last   <= fifo_word.eop && fifo_word.empty == 3'd7;
-        word_eop    <= fifo_word.eop;
+        lanes_left  <= framing.eop ? 3'd7 - framing.empty : 3'd7;
+        lane_last   <= framing.eop && framing.empty == 3'd7;
+        word_eop    <= framing.eop;
         word_err    <= fifo_word.err;
         byte_last   <= test_last;
         if (!fifo_first) begin
@@ -176,9 +202,9 @@ module rgmii_tx
             bad   <= bad || word_err;
           end else if (load) begin
             shift      <= fifo_word.data;
-            lanes_left <= fifo_word.eop ? 3'd7 - fifo_word.empty : 3'd7;
-            lane_last  <= fifo_word.eop && fifo_word.empty == 3'd7;
-            word_eop   <= fifo_word.eop;
+            lanes_left <= framing.eop ? 3'd7 - framing.empty : 3'd7;
+            lane_last  <= framing.eop && framing.empty == 3'd7;
+            word_eop   <= framing.eop;
             word_err   <= fifo_word.err;
           end else begin
             // underrun
@@ -219,6 +245,10 @@ module rgmii_tx
 
       default: state <= IDLE;
     endcase
+
+    // A frame pop is followed by PREAMBLE or DATA, never IDLE, so this cannot
+    // mark the next frame.
+    if (frame_failing) bad <= 1'b1;
 
     if (reset) begin
       discard   <= 1'b0;

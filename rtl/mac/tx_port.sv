@@ -11,6 +11,7 @@ module tx_port
   output logic [9:0]  wr_free,
   output logic        wr_ready,
   input  logic        token,
+  output logic        integrity_error,  // one pulse per TX FIFO word that failed its check
 
   input  logic        test_mode,        // register domain, quasi-static
   input  logic [10:0] test_length,      // register domain, held while a run lasts
@@ -163,6 +164,8 @@ module tx_port
   );
 
   // TRANSMIT MAC
+  logic check_error;
+
   rgmii_tx mac (
     .clk         (tx_clk),
     .reset       (mac_reset),
@@ -178,10 +181,69 @@ module tx_port
     .test_next   (test_next),
     .test_byte   (test_byte),
     .test_last   (test_last),
+    .check_error (check_error),
     .txd_rise    (txd_rise),
     .txd_fall    (txd_fall),
     .tx_ctl_rise (tx_ctl_rise),
     .tx_ctl_fall (tx_ctl_fall)
   );
+
+  // INTEGRITY ERRORS TO PIPE_CLK
+  // Each failing word steps a two-bit Gray count. Steps are kept two tx cycles
+  // apart, more than the 8 ns skew bound of the bus and one pipe period, so the
+  // pipe side is never more than one step behind. Words popped back to back
+  // while a frame is dropped could otherwise fail in adjacent cycles, and they
+  // wait in the owed count.
+  logic [1:0] error_owed;
+  logic       error_step;
+  logic       error_spaced;
+  logic [1:0] error_gray;
+
+  assign error_step = error_owed != 2'd0 && !error_spaced;
+
+  always_ff @(posedge tx_clk or negedge tx_side_rst_n) begin
+    if (!tx_side_rst_n) begin
+      error_owed   <= '0;
+      error_spaced <= 1'b0;
+      error_gray   <= '0;
+    end else begin
+      error_spaced <= error_step;
+      if (error_step) error_gray <= {error_gray[0], !error_gray[1]};
+      if (check_error && !error_step && error_owed != 2'd3) error_owed <= error_owed + 1'b1;
+      else if (!check_error && error_step)                  error_owed <= error_owed - 1'b1;
+    end
+  end
+
+  // The pipe side is reset asynchronously by the same reset that clears the
+  // count. A cleared count needs two pipe edges to make a pulse, longer than
+  // the 8 ns bound of the reset path, so a tx reset never makes a step. A pipe
+  // reset leaves the crossing alone, so failing words are still counted while
+  // the pipe side of the FIFO is down.
+  logic       error_rst_n;
+  logic [1:0] error_sync;
+  logic [1:0] error_seen;
+
+  reset_sync error_reset (
+    .clk    (pipe_clk),
+    .arst_n (tx_side_rst_n),
+    .rst_n  (error_rst_n)
+  );
+
+  sync_bits #(.WIDTH(2)) sync_error_gray (
+    .clk   (pipe_clk),
+    .rst_n (error_rst_n),
+    .d     (error_gray),
+    .q     (error_sync)
+  );
+
+  always_ff @(posedge pipe_clk or negedge error_rst_n) begin
+    if (!error_rst_n) begin
+      error_seen      <= '0;
+      integrity_error <= 1'b0;
+    end else begin
+      integrity_error <= error_sync != error_seen;
+      if (error_sync != error_seen) error_seen <= {error_seen[0], !error_seen[1]};
+    end
+  end
 
 endmodule

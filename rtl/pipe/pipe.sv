@@ -21,6 +21,7 @@ module pipe
   input  logic [9:0]   tx_free [PIPE_PORTS],
   input  logic [3:0]   tx_ready,
   output logic [3:0]   tx_token,
+  input  logic [3:0]   tx_fifo_error,   // failed TX FIFO reads, from the transmit MACs
 
   // REGISTER BUS
   input  logic         bus_req,
@@ -35,7 +36,8 @@ module pipe
   output port_events_t tx_events [PIPE_PORTS],
   output pipe_events_t events,
   output logic         table_ready,
-  output logic         counter_sweep
+  output logic         counter_sweep,
+  output logic         integrity_alarm
 );
 
   // SETTINGS
@@ -44,6 +46,23 @@ module pipe
   logic [CAUSES-1:0] exc_forward;
   logic              regs_ack, match_ack, patch_ack, counters_ack;
   logic [31:0]       regs_rdata, match_rdata, patch_rdata, counters_rdata;
+
+  // INTEGRITY AND INJECTION
+  inject_t    inject;
+  logic       inject_done;
+  logic [3:0] stage_done;
+  logic [3:0] buffer_done;
+  logic       walker_done;
+  logic       egress_done;
+  logic [3:0] rx_fifo_error;
+  logic [3:0] buffer_error;
+  logic [3:0] header_corrected;
+  logic [3:0] header_double;
+  logic [7:0] frames_lost [PIPE_PORTS];
+  logic       walker_error;
+  logic [2:0] walker_port;
+
+  assign inject_done = |stage_done || |buffer_done || walker_done || egress_done;
 
   pipe_regs #(.INDEX(INDEX)) regs (
     .clk                (clk),
@@ -59,7 +78,17 @@ module pipe
     .tx_ready           (tx_ready),
     .cut_through_enable (cut_through_enable),
     .cut_through_words  (cut_through_words),
-    .exc_forward        (exc_forward)
+    .exc_forward        (exc_forward),
+    .rx_fifo_error      (rx_fifo_error),
+    .buffer_error       (buffer_error),
+    .header_corrected   (header_corrected),
+    .header_double      (header_double),
+    .walker_error       (walker_error),
+    .walker_port        (walker_port),
+    .tx_fifo_error      (tx_fifo_error),
+    .inject             (inject),
+    .inject_done        (inject_done),
+    .integrity_alarm    (integrity_alarm)
   );
 
   // PORT BUFFERS
@@ -78,8 +107,9 @@ module pipe
     logic     stage_lost;
     logic     stage_read;
     rx_word_t stage_word;
+    logic     stage_fail;
 
-    rx_stage stage (
+    rx_stage #(.PORT(port)) stage (
       .clk        (clk),
       .rst_n      (rst_n),
       .fifo_ready (rx_ready[port]),
@@ -91,10 +121,13 @@ module pipe
       .rx_valid   (stage_valid),
       .rx_lost    (stage_lost),
       .rx_read    (stage_read),
-      .rx_word    (stage_word)
+      .rx_word    (stage_word),
+      .rx_fail    (stage_fail),
+      .inject     (inject),
+      .inject_done (stage_done[port])
     );
 
-    port_buffer buffer (
+    port_buffer #(.PORT(port)) buffer (
       .clk                (clk),
       .rst_n              (rst_n),
       .rx_ready           (stage_ready),
@@ -102,6 +135,7 @@ module pipe
       .rx_lost            (stage_lost),
       .rx_read            (stage_read),
       .rx_word            (stage_word),
+      .rx_fail            (stage_fail),
       .cut_through_enable (cut_through_enable),
       .cut_through_words  (cut_through_words),
       .cycle_count        (cycle_count),
@@ -112,8 +146,16 @@ module pipe
       .granted_length     (granted_length[port]),
       .ending             (ending[port]),
       .out_beat           (port_beat[port]),
-      .events             (rx_events[port])
+      .events             (rx_events[port]),
+      .inject             (inject),
+      .inject_done        (buffer_done[port]),
+      .read_error         (buffer_error[port]),
+      .header_corrected   (header_corrected[port]),
+      .header_double      (header_double[port]),
+      .frames_lost        (frames_lost[port])
     );
+
+    assign rx_fifo_error[port] = rx_events[port].internal_error;
   end
 
   // ARBITER
@@ -147,9 +189,13 @@ module pipe
   logic           match_valid;
   match_result_t  match;
 
-  header_walker walker (
+  header_walker #(.INDEX(INDEX)) walker (
     .clk          (clk),
     .rst_n        (rst_n),
+    .inject       (inject),
+    .inject_done  (walker_done),
+    .line_error   (walker_error),
+    .line_error_port (walker_port),
     .in_beat      (walker_in),
     .out_beat     (walker_out),
     .lookup_valid (lookup_valid),
@@ -199,10 +245,22 @@ module pipe
 
   // The engine result carries no ECC flag, so corrected entries are counted at the match.
   pipe_events_t patch_events;
+  logic [10:0]  internal_sum;
 
   always_comb begin
-    events               = patch_events;
-    events.ecc_corrected = match_valid && match.ecc_corrected;
+    internal_sum = 11'(walker_error);
+    for (int port = 0; port < PIPE_PORTS; port++) begin
+      internal_sum += 11'(buffer_error[port]);
+      if (header_double[port]) internal_sum += 11'(frames_lost[port]);
+    end
+  end
+
+  // Two flushes in one cycle could pass the field's 511, so the sum saturates there
+  // rather than wrap.
+  always_comb begin
+    events                 = patch_events;
+    events.ecc_corrected   = match_valid && match.ecc_corrected;
+    events.internal_errors = internal_sum > 11'd511 ? 9'd511 : internal_sum[8:0];
   end
 
   header_patch #(.INDEX(INDEX)) patch (
@@ -287,7 +345,9 @@ module pipe
     .tx_ready      (tx_ready),
     .tx_token      (tx_token),
     .release_words (release_words),
-    .events        (tx_events)
+    .events        (tx_events),
+    .inject        (inject),
+    .inject_done   (egress_done)
   );
 
   // PER-SID COUNTERS

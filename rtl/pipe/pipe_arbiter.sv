@@ -114,11 +114,15 @@ module pipe_arbiter
   end
 
   // DESCRIPTOR
+  // The buffers register their RAM output once more for the word check, so
+  // the descriptor waits one cycle more to stay just ahead of the first beat.
   logic        described;
   logic [1:0]  granted_port;
   logic [31:0] grant_time;
   logic        descriptor_valid;
+  logic        descriptor_ready;
   beat_t       descriptor_beat;
+  beat_t       descriptor_out;
   descriptor_t descriptor;
 
   always_comb begin
@@ -137,7 +141,9 @@ module pipe_arbiter
       granted_port     <= '0;
       grant_time       <= '0;
       descriptor_valid <= 1'b0;
+      descriptor_ready <= 1'b0;
       descriptor_beat  <= '0;
+      descriptor_out   <= '0;
     end else begin
       described <= grant != 4'd0;
       if (grant != 4'd0) begin
@@ -149,6 +155,9 @@ module pipe_arbiter
       descriptor_beat.valid <= 1'b1;
       descriptor_beat.desc  <= 1'b1;
       descriptor_beat.data  <= descriptor;
+      descriptor_ready      <= descriptor_valid;
+      descriptor_out        <= descriptor_beat;
+      descriptor_out.parity <= parity_fold(128'(descriptor_beat[71:0]));
     end
   end
 
@@ -156,8 +165,8 @@ module pipe_arbiter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       out_beat <= '0;
-    else if (descriptor_valid)
-      out_beat <= descriptor_beat;
+    else if (descriptor_ready)
+      out_beat <= descriptor_out;
     else
       out_beat <= port_beat[0] | port_beat[1] | port_beat[2] | port_beat[3];
   end

@@ -16,7 +16,12 @@ module pipe_egress
   output logic [3:0]    tx_token,
 
   output logic [7:0]    release_words [PIPE_PORTS],
-  output port_events_t  events [PIPE_PORTS]
+  output port_events_t  events [PIPE_PORTS],
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  inject_t       inject,         // reserved bits unused
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic          inject_done
 );
 
   // The token waits until 10 x (bubbles + TOKEN_MARGIN) < 7 x (8 + bytes
@@ -99,6 +104,79 @@ module pipe_egress
     end
   end
 
+  // TX FIFO WORD
+  // The word's parity is carried over from the beat's, never made again, so a
+  // data bit that flips between the shifter and the TX FIFO still fails. Both
+  // sums drop valid and desc and take sop, eop, empty and err at their new
+  // positions, where each of them changes between odd and even.
+  tx_word_t entering;
+  logic     moved;
+
+  assign moved = beat.sop ^ beat.eop ^ (^beat.empty) ^ beat.err;
+
+  always_comb begin
+    entering.sop         = beat.sop;
+    entering.eop         = beat.eop;
+    entering.empty       = beat.empty;
+    entering.err         = beat.err;
+    entering.data        = beat.data;
+    entering.parity_odd  = beat.parity[1] ^ beat.valid ^ moved;
+    entering.parity_even = beat.parity[0] ^ beat.desc ^ moved;
+    entering.copy1       = {beat.sop, beat.eop, beat.empty};
+    entering.copy2       = entering.copy1;
+  end
+
+  // INJECTION AT THE TX FIFO WRITE
+  logic     frame_armed;        // armed when the frame's descriptor came
+  logic     word_picked;
+  logic     inject_now;
+  tx_word_t flip;
+
+  always_comb begin
+    case (inject.word)
+      WORD_FIRST: word_picked = beat.sop;
+      WORD_LAST:  word_picked = beat.eop;
+      WORD_NEXT:  word_picked = 1'b1;
+      default:    word_picked = frame_armed && words == inject.index;
+    endcase
+  end
+
+  // inject_done doubles as the guard, because the register clears armed one
+  // cycle after it.
+  assign inject_now = inject.armed && !inject_done && inject.point == POINT_TX_FIFO
+                   && accept && port == inject.port && word_picked;
+
+  always_comb begin
+    flip = '0;
+    case (inject.kind)
+      KIND_DATA:        flip.data[inject.bit_number] = 1'b1;
+      KIND_SOP:         flip.sop = 1'b1;
+      KIND_EOP:         flip.eop = 1'b1;
+      KIND_EMPTY:       flip.empty[0] = 1'b1;
+      KIND_ERR:         flip.err = 1'b1;
+      KIND_PARITY_EVEN: flip.parity_even = 1'b1;
+      KIND_PARITY_ODD:  flip.parity_odd = 1'b1;
+      KIND_COPY:
+        case (inject.bit_number)
+          6'd2:    flip.copy1.sop = 1'b1;
+          6'd3:    flip.copy1.eop = 1'b1;
+          6'd4:    flip.copy1.empty[0] = 1'b1;
+          default: ;
+        endcase
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_armed <= 1'b0;
+      inject_done <= 1'b0;
+    end else begin
+      inject_done <= inject_now;
+      frame_armed <= (beat.valid && beat.desc) ? inject.armed : frame_armed && inject.armed;
+    end
+  end
+
   // TX FIFO WRITE
   tx_word_t word;
 
@@ -112,13 +190,7 @@ module pipe_egress
       tx_token       <= '0;
       tx_wr_en[port] <= accept;
       tx_token[port] <= token_now;
-      word.spare     <= 1'b0;
-      word.sop       <= beat.sop;
-      word.eop       <= beat.eop;
-      word.empty     <= beat.empty;
-      word.err       <= beat.err;
-      word.spare2    <= 1'b0;
-      word.data      <= beat.data;
+      word           <= entering ^ (inject_now ? flip : '0);
     end
   end
 

@@ -1,7 +1,9 @@
-// Frame buffer of one ingress port with commit, rewind, cut-through and close in place.
+// Frame buffer of one ingress port with commit, rewind, cut-through, close in place and word checks.
 module port_buffer
   import csid_pkg::*;
-(
+#(
+  parameter int PORT = 0
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -11,6 +13,7 @@ module port_buffer
   input  logic         rx_lost,
   output logic         rx_read,
   input  rx_word_t     rx_word,
+  input  logic         rx_fail,           // rx_word failed its check
 
   // CONFIGURATION
   input  logic         cut_through_enable,
@@ -26,14 +29,25 @@ module port_buffer
   output logic         ending,            // last word of the frame is read this cycle
 
   output beat_t        out_beat,
-  output port_events_t events
+  output port_events_t events,
+
+  // INTEGRITY
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  inject_t      inject,            // reserved bits unused
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         inject_done,
+  output logic         read_error,        // a streamed word failed its check
+  output logic         header_corrected,
+  output logic         header_double,
+  output logic [7:0]   frames_lost        // valid with header_double
 );
 
   // A frame takes one header slot ahead of its words. The slot is written at
   // commit with the frame's first-word cycle and length.
   localparam int FRAME_SLOTS = TX_RESERVE;
   localparam int LAST_OPEN_WORD = MAX_BEATS - 1;
-  localparam rx_word_t CLOSE_WORD = {2'b01, 3'd0, 3'b001, 64'd0};   // eop with rx_err
+  // eop and err sit at even bits 70 and 66, so the close word's parity is zero
+  localparam buffer_word_t CLOSE_WORD = {1'b0, 1'b1, 3'd0, 1'b1, 2'b00, 64'd0};
 
   typedef logic [11:0] pointer_t;           // 2,048 words and a wrap bit
 
@@ -49,10 +63,10 @@ module port_buffer
   endfunction
 
   // MEMORY
-  // A read of the word written in the same cycle is never used: the streaming
-  // read of that word is an underrun, whose beat is replaced by the close beat,
-  // and the header reads wait for the header write to end (the assertion at the
-  // end of the module checks this in every bench that runs a pipe). no_rw_check
+  // No read meets the write of its own word. The writer writes nothing in an
+  // underrun cycle, whose read is of the word not yet written, and the header
+  // reads wait for the header write to end (the assertion at the end of the
+  // module checks this in every bench that runs a pipe). no_rw_check
   // tells synthesis that such a collision may return either word, so the
   // block RAM's own ports serve it. Without it, synthesis keeps the old word by
   // delaying every write one cycle and bypassing reads of the delayed word:
@@ -66,13 +80,20 @@ module port_buffer
   logic [10:0] read_address;
   logic [71:0] read_data;
 
+  logic [71:0] read_word;                          // read_data one cycle later, in the fabric
+  logic [71:0] flip_mask;
+  logic        flip_enable;
+
   always_ff @(posedge clk)
     if (write_enable)
-      memory[write_address] <= write_data;
+      memory[write_address] <= write_data ^ (flip_enable ? flip_mask : '0);
 
   always_ff @(posedge clk)
     if (read_enable)
       read_data <= memory[read_address];
+
+  always_ff @(posedge clk)
+    read_word <= read_data;
 
   // STATE
   write_state_t write_state, write_state_next;
@@ -84,6 +105,7 @@ module port_buffer
   logic         granted_open, granted_open_next;   // the open frame is being read
   logic         end_known, end_known_next;         // last word of the read frame is written
   pointer_t     end_address, end_address_next;
+  logic [2:0]   end_empty, end_empty_next;
   logic         header_pending, header_pending_next;
   logic [42:0]  header_info, header_info_next;     // {age, length}
   pointer_t     header_address, header_address_next;
@@ -93,6 +115,7 @@ module port_buffer
   logic         streaming;
   logic         stream_open;                       // reading the frame still being written
   logic         stream_first;
+  logic [2:0]   stream_empty;                      // of the last word of a committed frame
   pointer_t     read_pointer;
   logic [7:0]   words_left;
   logic         head_valid;
@@ -102,9 +125,21 @@ module port_buffer
   pointer_t     following_address;                 // header slot of the frame after it
   logic         head_address_known;
   logic         header_fetch;
+  logic         header_fetched;                    // header slot in read_word
+  logic         flush_wait;
+  logic         flush;
+  pointer_t     boundary;                          // header slot of the first frame not committed
   logic         data_fetch;
   logic         data_close;
   logic         data_first;
+  logic         data_last;
+  logic [2:0]   data_empty;
+  logic         beat_fetch;
+  logic         beat_close;
+  logic         beat_first;
+  logic         beat_last;
+  logic [2:0]   beat_empty;
+  logic         frame_bad;                         // a word of the streamed frame failed
   logic         rx_lost_seen;
   logic         rx_lost_known;                     // rx_lost shows the FIFO's own level
   logic         space_ok;
@@ -112,6 +147,9 @@ module port_buffer
   // WRITER
   logic        word_ready;
   logic        word_bad;
+  logic        word_failed;
+  buffer_word_t stored;
+  logic [71:0] header_word;
   logic        input_cut;
   logic        overlong;                           // the 191st word of a frame is not its eop
   logic        open_head;
@@ -134,15 +172,97 @@ module port_buffer
   write_state_t cut_state;
 
   always_comb
-    if (input_cut || rx_word.sop)
+    if (input_cut || rx_word.sop || rx_fail)
       cut_state = WRITE_IDLE;
     else
       cut_state = WRITE_SKIP;
 
-  assign word_ready = rx_valid && rx_ready && !rx_lost;
-  assign word_bad   = rx_word.fcs_err || rx_word.len_err || rx_word.rx_err;
-  assign input_cut  = rx_lost || !rx_ready;
-  assign overlong   = word_ready && !rx_word.sop && !rx_word.eop && frame_words == 8'(LAST_OPEN_WORD);
+  assign word_ready  = rx_valid && rx_ready && !rx_lost;
+  assign word_bad    = rx_word.fcs_err || rx_word.len_err || rx_word.rx_err;
+  assign word_failed = word_ready && rx_fail;
+  assign input_cut   = rx_lost || !rx_ready;
+  assign overlong    = word_ready && !rx_fail && !rx_word.sop && !rx_word.eop &&
+                       frame_words == 8'(LAST_OPEN_WORD);
+
+  // STORED WORD
+  // The new parity is derived from the FIFO word's own. It equals the parity
+  // of the stored word whenever the FIFO word passed its check, and a word
+  // that failed is never stored. This keeps a 70-input tree out of the path
+  // into the RAM.
+  always_comb begin
+    stored        = '0;
+    stored.sop    = rx_word.sop;
+    stored.eop    = rx_word.eop;
+    stored.empty  = rx_word.empty;
+    stored.err    = word_bad;
+    stored.parity = rx_word.parity ^ {rx_word.len_err, rx_word.fcs_err ^ rx_word.rx_err ^ word_bad};
+    stored.data   = rx_word.data;
+  end
+
+  assign header_word = {22'd0, header_check(header_info), header_info};
+
+  // INJECTION
+  // The flip is made after the parity or check bits, at the RAM write. The
+  // first word is the one written from idle and the last an eop or close
+  // word. The selection is made from the writer's state and the word alone,
+  // not from its decision, which is already the longest path into the RAM.
+  // A close word can only be written from an open frame that is cut, fails
+  // or reaches its last word. The selection stays blocked from the flip until
+  // the register disarms.
+  logic        armed;
+  logic        data_armed;
+  logic        header_armed;
+  logic        index_selected;
+  logic        word_selected;
+  logic        data_selected;
+  logic        header_selected;
+  logic        index_started;
+  logic [6:0]  flip_position;
+  logic        flip_data;                          // a kind that the data word holds
+  logic        flip_header;                        // a kind that the header slot holds
+  logic        done_hold;
+
+  assign armed          = inject.armed && inject.port == 2'(PORT) && !done_hold;
+  assign data_armed     = armed && inject.point == POINT_BUFFER;
+  assign header_armed   = armed && inject.point == POINT_HEADER;
+  assign index_selected = write_state == WRITE_IDLE ? inject.index == 8'd0
+                                                    : index_started && frame_words == inject.index;
+
+  always_comb
+    case (inject.word)
+      WORD_FIRST: word_selected = write_state == WRITE_IDLE;
+      WORD_LAST:  word_selected = rx_word.eop ||
+                                  (write_state == WRITE_OPEN &&
+                                   (input_cut || rx_word.sop || rx_fail ||
+                                    frame_words == 8'(LAST_OPEN_WORD)));
+      WORD_NEXT:  word_selected = 1'b1;
+      default:    word_selected = index_selected;
+    endcase
+
+  // One decoder serves both points. A header kind flips bit_number, and
+  // the two-bit kind its upper neighbour too.
+  always_comb begin
+    flip_data = 1'b1;
+    case (inject.kind)
+      KIND_SOP:         flip_position = 7'd71;
+      KIND_EOP:         flip_position = 7'd70;
+      KIND_EMPTY:       flip_position = 7'd67;
+      KIND_ERR:         flip_position = 7'd66;
+      KIND_PARITY_ODD:  flip_position = 7'd65;
+      KIND_PARITY_EVEN: flip_position = 7'd64;
+      KIND_DATA:        flip_position = {1'b0, inject.bit_number};
+      default: begin
+        flip_position = {1'b0, inject.bit_number};
+        flip_data     = 1'b0;
+      end
+    endcase
+    flip_header = inject.kind == KIND_HEADER_ONE || inject.kind == KIND_HEADER_TWO;
+    for (int i = 0; i < 72; i++)
+      flip_mask[i] = flip_position == 7'(i) ||
+                     (i != 0 && flip_position == 7'(i - 1) && inject.kind == KIND_HEADER_TWO);
+  end
+
+  assign flip_enable = header_pending ? header_armed && flip_header : data_armed && flip_data && word_selected;
 
   assign open_head  = !streaming && !head_valid && committed_frames == 8'd0 &&
                       write_state == WRITE_OPEN && !granted_open && withdraw == 2'd0;
@@ -158,6 +278,7 @@ module port_buffer
     granted_open_next   = granted_open || grant_open;
     end_known_next      = end_known && !ending && !grant;
     end_address_next    = end_address;
+    end_empty_next      = end_empty;
     header_pending_next = 1'b0;
     header_info_next    = header_info;
     header_address_next = header_address;
@@ -165,7 +286,7 @@ module port_buffer
     rx_read             = 1'b0;
     write_enable        = 1'b0;
     write_address       = write_pointer[10:0];
-    write_data          = rx_word;
+    write_data          = stored;
     commit              = 1'b0;
     commit_length       = '0;
     commit_age          = frame_age;
@@ -180,7 +301,7 @@ module port_buffer
     if (header_pending) begin
       write_enable  = 1'b1;
       write_address = header_address[10:0];
-      write_data    = {29'd0, header_info};
+      write_data    = header_word;
     end else begin
       case (write_state)
 
@@ -189,7 +310,9 @@ module port_buffer
           if (word_ready) begin
             rx_read     = 1'b1;
             event_words = 8'd1;
-            if (rx_word.sop && rx_word.eop) begin
+            if (rx_fail) begin
+              // dropped, and only counted as an internal error
+            end else if (rx_word.sop && rx_word.eop) begin
               // Words shorter than a minimum frame always carry len_err, so a
               // one-word frame is counted and never stored.
               event_eop = 1'b1;
@@ -216,7 +339,7 @@ module port_buffer
             // nothing more of it is written.
             granted_open_next = 1'b0;
             write_state_next  = WRITE_DISCARD;
-            if (word_ready && !rx_word.sop) begin
+            if (word_ready && !rx_word.sop && !rx_fail) begin
               rx_read          = 1'b1;
               frame_words_next = frame_words + 8'd1;
               if (rx_word.eop) begin
@@ -230,27 +353,29 @@ module port_buffer
               write_state_next = WRITE_IDLE;
             end
 
-          end else if (input_cut || (word_ready && rx_word.sop) || overlong) begin
+          end else if (input_cut || (word_ready && (rx_word.sop || rx_fail)) || overlong) begin
             // frame cut short
             // An overlong frame counts one length error, as the MAC's own cut
-            // does, and the rest of it up to its eop counts nothing.
+            // does, and the rest of it up to its eop counts nothing. A failing
+            // word is taken and ends the frame, which then counts nothing.
             if (granted_now) begin
               write_enable       = 1'b1;
               write_data         = CLOSE_WORD;
               write_pointer_next = write_pointer + 12'd1;
               end_known_next     = 1'b1;
               end_address_next   = write_pointer;
+              end_empty_next     = 3'd0;
               granted_open_next  = 1'b0;
-              event_abort        = 1'b1;
+              rx_read            = word_failed;
+              event_abort        = !word_failed;
               event_long         = overlong;
               write_state_next   = cut_state;
             end else if (withdraw == 2'd2) begin
               write_pointer_next = frame_start;
               write_state_next   = cut_state;
-              if (overlong)
-                event_long         = 1'b1;
-              else
-                event_cut          = 1'b1;
+              rx_read            = word_failed;
+              event_long         = overlong;
+              event_cut          = !overlong && !word_failed;
             end else begin
               withdraw_next = withdraw + 2'd1;
             end
@@ -274,6 +399,7 @@ module port_buffer
                   write_pointer_next = write_pointer + 12'd1;
                   end_known_next     = 1'b1;
                   end_address_next   = write_pointer;
+                  end_empty_next     = rx_word.empty;
                   granted_open_next  = 1'b0;
                   event_abort        = word_bad;
                 end else if (word_bad) begin
@@ -292,8 +418,9 @@ module port_buffer
           end
         end
 
+        // A failing word goes back to idle, which drops it.
         WRITE_DISCARD: begin
-          if (input_cut || (word_ready && rx_word.sop)) begin
+          if (input_cut || (word_ready && (rx_word.sop || rx_fail))) begin
             write_state_next = WRITE_IDLE;
           end else if (word_ready) begin
             rx_read          = 1'b1;
@@ -309,7 +436,7 @@ module port_buffer
         end
 
         default: begin
-          if (input_cut || (word_ready && rx_word.sop)) begin
+          if (input_cut || (word_ready && (rx_word.sop || rx_fail))) begin
             write_state_next = WRITE_IDLE;
           end else if (word_ready) begin
             rx_read = 1'b1;
@@ -318,6 +445,25 @@ module port_buffer
           end
         end
       endcase
+    end
+  end
+
+  // DONE PULSE
+  assign data_selected   = data_armed && write_enable && !header_pending && word_selected;
+  assign header_selected = header_armed && header_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_done   <= 1'b0;
+      done_hold     <= 1'b0;
+      index_started <= 1'b0;
+    end else begin
+      inject_done <= data_selected || header_selected;
+      done_hold   <= data_selected || header_selected || (done_hold && inject.armed);
+      if (!data_armed)
+        index_started <= 1'b0;
+      else if (write_enable && !header_pending && write_state == WRITE_IDLE)
+        index_started <= 1'b1;
     end
   end
 
@@ -336,6 +482,7 @@ module port_buffer
       granted_open     <= 1'b0;
       end_known        <= 1'b0;
       end_address      <= '0;
+      end_empty        <= '0;
       header_pending   <= 1'b0;
       header_info      <= '0;
       header_address   <= '0;
@@ -350,13 +497,34 @@ module port_buffer
       granted_open   <= granted_open_next;
       end_known      <= end_known_next;
       end_address    <= end_address_next;
+      end_empty      <= end_empty_next;
       header_pending <= header_pending_next;
       header_info    <= header_info_next;
       header_address <= header_address_next;
       withdraw       <= withdraw_next;
-      committed_frames <= committed_frames + 8'(header_pending) - 8'(grant && head_valid);
+      if (flush)
+        committed_frames <= '0;
+      else
+        committed_frames <= committed_frames + 8'(header_pending) - 8'(grant && head_valid);
     end
   end
+
+  // HEADER CHECK
+  // A double error loses every committed frame of the port that is not yet
+  // granted. The flush waits out a commit in its cycle, so that the frame's
+  // header write comes first and is counted with the others.
+  logic [HEADER_BITS+1:0] decoded;
+  logic                   decoded_double;
+  logic                   decoded_single;
+  logic [HEADER_BITS-1:0] decoded_info;
+
+  assign decoded        = header_decode(read_word[42:0], read_word[49:43]);
+  assign decoded_double = decoded[HEADER_BITS+1];
+  assign decoded_single = decoded[HEADER_BITS];
+  assign decoded_info   = decoded[HEADER_BITS-1:0];
+
+  assign flush    = flush_wait && !commit;
+  assign boundary = write_state == WRITE_OPEN ? frame_start : write_pointer;
 
   // READER
   logic grant_header;
@@ -369,8 +537,8 @@ module port_buffer
   assign ending    = streaming && last_word;
 
   assign grant_header = grant && head_valid && committed_frames > 8'd1 && !header_pending;
-  assign prefetch     = !streaming && !grant && !head_valid && !header_fetch && !header_pending &&
-                        head_address_known && committed_frames != 8'd0;
+  assign prefetch     = !streaming && !grant && !head_valid && !header_fetch && !header_fetched &&
+                        !flush_wait && !header_pending && head_address_known && committed_frames != 8'd0;
 
   assign read_enable  = streaming || grant_header || prefetch;
   assign read_address = streaming    ? read_pointer[10:0] :
@@ -381,6 +549,7 @@ module port_buffer
       streaming          <= 1'b0;
       stream_open        <= 1'b0;
       stream_first       <= 1'b0;
+      stream_empty       <= '0;
       read_pointer       <= '0;
       words_left         <= '0;
       free_pointer       <= '0;
@@ -391,17 +560,41 @@ module port_buffer
       following_address  <= '0;
       head_address_known <= 1'b1;
       header_fetch       <= 1'b0;
+      header_fetched     <= 1'b0;
+      flush_wait         <= 1'b0;
       data_fetch         <= 1'b0;
       data_close         <= 1'b0;
       data_first         <= 1'b0;
+      data_last          <= 1'b0;
+      data_empty         <= '0;
+      beat_fetch         <= 1'b0;
+      beat_close         <= 1'b0;
+      beat_first         <= 1'b0;
+      beat_last          <= 1'b0;
+      beat_empty         <= '0;
       granted_early      <= 1'b0;
       granted_length     <= '0;
+      header_corrected   <= 1'b0;
+      header_double      <= 1'b0;
+      frames_lost        <= '0;
     end else begin
       header_fetch      <= grant_header || prefetch;
+      header_fetched    <= header_fetch;
+      flush_wait        <= (header_fetched && decoded_double) || (flush_wait && commit);
       data_fetch        <= streaming;
       data_close        <= underrun;
       data_first        <= stream_first;
+      data_last         <= last_word;
+      data_empty        <= stream_open ? end_empty : stream_empty;
+      beat_fetch        <= data_fetch;
+      beat_close        <= data_close;
+      beat_first        <= data_first;
+      beat_last         <= data_last;
+      beat_empty        <= data_empty;
       following_address <= head_address + 12'd1 + 12'(words_of(head_length));
+      header_corrected  <= header_fetched && decoded_single;
+      header_double     <= flush;
+      frames_lost       <= committed_frames + 8'(header_pending);
 
       if (streaming) begin
         read_pointer <= read_pointer + 12'd1;
@@ -412,15 +605,26 @@ module port_buffer
           if (stream_open) begin
             head_address       <= underrun ? read_pointer : read_pointer + 12'd1;
             head_address_known <= 1'b1;
+            free_pointer       <= underrun ? read_pointer : read_pointer + 12'd1;
+          end else begin
+            // The head's slot follows a committed frame, unless a flush
+            // during the stream has moved it past the frames lost.
+            free_pointer       <= flush ? boundary : head_address;
           end
-          free_pointer <= underrun ? read_pointer : read_pointer + 12'd1;
         end
       end
 
-      if (header_fetch) begin
+      if (header_fetched && !decoded_double) begin
         head_valid     <= 1'b1;
-        head_length    <= read_data[10:0];
-        head_age_value <= read_data[42:11];
+        head_length    <= decoded_info[10:0];
+        head_age_value <= decoded_info[42:11];
+      end
+
+      // flush up to the open frame
+      if (flush) begin
+        head_address <= boundary;
+        if (!streaming)
+          free_pointer <= boundary;
       end
 
       if (grant) begin
@@ -432,6 +636,7 @@ module port_buffer
           words_left     <= words_of(head_length);
           head_valid     <= 1'b0;
           head_address   <= following_address;
+          stream_empty   <= 3'd0 - head_length[2:0];
           granted_early  <= 1'b0;
           granted_length <= head_length;
         end else begin
@@ -476,28 +681,46 @@ module port_buffer
   end
 
   // OUTPUT BEAT
-  rx_word_t fetched;
-  assign fetched = read_data;
+  // sop, eop and empty come from the reader's own count, never from the
+  // stored bits. The beat's parity is made from the word that was checked.
+  buffer_word_t word;
+  beat_t        beat;
+  logic [1:0]   data_fold;
+  logic         word_fail;
+  logic         bad;
+
+  assign word      = read_word;
+  assign data_fold = parity_fold(128'(word.data));
+  assign word_fail = beat_fetch && !beat_close && (data_fold ^ parity_fold(128'(word[71:64]))) != 2'b00;
+  assign bad       = word_fail || (frame_bad && !beat_first);
+
+  always_comb begin
+    beat = '0;
+    if (beat_fetch) begin
+      beat.valid = 1'b1;
+      beat.sop   = beat_first;
+      beat.eop   = beat_last;
+      if (beat_close) begin
+        beat.err = 1'b1;
+      end else begin
+        beat.empty = beat_last ? beat_empty : 3'd0;
+        beat.err   = beat_last && (bad || word.err);
+        beat.data  = word.data;
+      end
+    end
+    beat.parity = parity_fold(128'(beat[71:64])) ^ (beat_fetch && !beat_close ? data_fold : 2'b00);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_beat <= '0;
-    end else if (!data_fetch) begin
-      out_beat <= '0;
-    end else if (data_close) begin
-      out_beat       <= '0;
-      out_beat.valid <= 1'b1;
-      out_beat.sop   <= data_first;
-      out_beat.eop   <= 1'b1;
-      out_beat.err   <= 1'b1;
+      out_beat   <= '0;
+      frame_bad  <= 1'b0;
+      read_error <= 1'b0;
     end else begin
-      out_beat.valid <= 1'b1;
-      out_beat.desc  <= 1'b0;
-      out_beat.sop   <= fetched.sop;
-      out_beat.eop   <= fetched.eop;
-      out_beat.empty <= fetched.empty;
-      out_beat.err   <= fetched.eop && (fetched.fcs_err || fetched.len_err || fetched.rx_err);
-      out_beat.data  <= fetched.data;
+      out_beat   <= beat;
+      read_error <= word_fail;
+      if (beat_fetch && !beat_close)
+        frame_bad <= bad;
     end
   end
 
@@ -525,14 +748,14 @@ module port_buffer
       events.rx_full_drop    <= event_full_drop;
       events.rx_clock_loss   <= rx_lost && !rx_lost_seen;
       events.rx_aborted      <= event_abort || underrun;
+      events.internal_error  <= rx_read && rx_fail;
     end
   end
 
 `ifndef SYNTHESIS
   // READ OF THE WORD BEING WRITTEN
-  // Its data is used in the next cycle by a header fetch or by a data fetch
-  // that is not an underrun's close, which no_rw_check above does not allow.
-  // The check starts with the first reset, in which the reader is idle.
+  // no_rw_check above leaves its data undefined. The check starts with the
+  // first reset, in which the reader is idle.
   logic rw_check_armed;
   initial rw_check_armed = 1'b0;
 
@@ -541,9 +764,8 @@ module port_buffer
       rw_check_armed <= 1'b1;
 
   always_ff @(posedge clk) begin
-    if (rw_check_armed && write_enable && read_enable && write_address == read_address &&
-        (grant_header || prefetch || !(streaming && underrun)))
-      $error("port_buffer: read of word %0d uses the write of the same cycle", read_address);
+    if (rw_check_armed && write_enable && read_enable && write_address == read_address)
+      $error("port_buffer: read of word %0d meets the write of the same cycle", read_address);
   end
 `endif
 

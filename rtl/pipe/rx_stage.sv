@@ -1,7 +1,9 @@
-// Register stage between a receive FIFO and its port buffer.
+// Register stage between a receive FIFO and its port buffer, with the FIFO word's parity check.
 module rx_stage
   import csid_pkg::*;
-(
+#(
+  parameter int PORT = 0
+) (
   input  logic     clk,
   input  logic     rst_n,
 
@@ -17,7 +19,14 @@ module rx_stage
   output logic     rx_valid,
   output logic     rx_lost,
   input  logic     rx_read,
-  output rx_word_t rx_word
+  output rx_word_t rx_word,
+  output logic     rx_fail,     // rx_word failed its check
+
+  // INJECTION
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  inject_t  inject,      // reserved bits unused
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic     inject_done
 );
 
   // The FIFO lies beside its bank and the port buffer mid-die. Every signal
@@ -26,6 +35,7 @@ module rx_stage
   // each cycle in which the FIFO shows one with it.
   (* ram_style = "logic" *)
   rx_word_t   entry [2];   // flops, because LUT RAM takes the scarcer LUT sites
+  logic [1:0] entry_fail;
   logic       head;        // entry of the oldest word
   logic [1:0] count;       // words held, 0 to 2
   logic       take;
@@ -61,10 +71,79 @@ module rx_stage
     end
   end
 
+  // INJECTION
+  // The word is chosen by its own sop and eop as read, before any flip. The
+  // selection stays blocked from the flip until the register disarms.
+  logic       selected;
+  logic       done_hold;
+  logic       armed;
+  logic       started;         // the frame that the index counts in has begun
+  logic [7:0] word_count;      // words since the last sop, saturating
+  logic [7:0] position;
+  logic [1:0] flip_fold;       // fold bit that the flip moves
+
+  assign armed    = inject.armed && inject.point == POINT_RX_FIFO && inject.port == 2'(PORT) && !done_hold;
+  assign position = fifo_word.sop ? 8'd0 : word_count;
+
+  always_comb begin
+    selected = 1'b0;
+    if (take && fifo_ready && armed)
+      case (inject.word)
+        WORD_FIRST: selected = fifo_word.sop;
+        WORD_LAST:  selected = fifo_word.eop;
+        WORD_NEXT:  selected = 1'b1;
+        default:    selected = (started || fifo_word.sop) && position == inject.index;
+      endcase
+  end
+
+  // bits 71 sop, 70 eop, 67 empty[0], 66 fcs_err, 72 and 73 parity
+  always_comb
+    case (inject.kind)
+      KIND_DATA:        flip_fold = inject.bit_number[0] ? 2'b10 : 2'b01;
+      KIND_SOP:         flip_fold = 2'b10;
+      KIND_EOP:         flip_fold = 2'b01;
+      KIND_EMPTY:       flip_fold = 2'b10;
+      KIND_ERR:         flip_fold = 2'b01;
+      KIND_PARITY_EVEN: flip_fold = 2'b01;
+      KIND_PARITY_ODD:  flip_fold = 2'b10;
+      default:          flip_fold = 2'b00;
+    endcase
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_done <= 1'b0;
+      done_hold   <= 1'b0;
+      started     <= 1'b0;
+      word_count  <= '0;
+    end else begin
+      inject_done <= selected;
+      done_hold   <= selected || (done_hold && inject.armed);
+      if (!armed)
+        started <= 1'b0;
+      else if (take && fifo_ready && fifo_word.sop)
+        started <= 1'b1;
+      if (take && fifo_ready)
+        word_count <= position == 8'hFF ? position : position + 8'd1;
+    end
+  end
+
+  // CHECK AT THE TAKE
+  // A flipped bit moves exactly the fold bit of its own position, and the
+  // port buffer drops a failing word unread, so the flip is made in the
+  // check alone. The stored word keeps the bit as read, which saves a
+  // 74-bit decoder in each stage.
+  logic [1:0] fold;
+
+  assign fold = parity_fold(128'(fifo_word)) ^ (selected ? flip_fold : 2'b00);
+
   always_ff @(posedge clk)
-    if (take) entry[head ^ count[0]] <= fifo_word;
+    if (take) begin
+      entry[head ^ count[0]]      <= fifo_word;
+      entry_fail[head ^ count[0]] <= fold != 2'b00;
+    end
 
   assign rx_valid = count != 2'd0;
   assign rx_word  = entry[head];
+  assign rx_fail  = entry_fail[head];
 
 endmodule

@@ -25,6 +25,7 @@ module reg_unit #(
   input  logic [7:0]  rx_lost,
   input  logic [1:0]  table_ready,
   input  logic [1:0]  counter_sweep,
+  input  logic [1:0]  integrity_alarm, // pipe-domain levels
   input  logic [1:0]  pipe_in_reset,
   input  logic        tx_in_reset,
   input  logic        stats_in_reset,
@@ -78,7 +79,7 @@ module reg_unit #(
   import csid_pkg::*;
 
   // STATUS SYNCHRONIZERS
-  localparam int SYNC_BITS = 28;
+  localparam int SYNC_BITS = 30;
 
   logic [SYNC_BITS-1:0] status_meta, status_sync;
 
@@ -87,7 +88,7 @@ module reg_unit #(
       status_meta <= '0;
       status_sync <= '0;
     end else begin
-      status_meta <= {counter_sweep, ~phy_host_int_n, ~phy_front_int_n, rx_lost, rx_in_reset,
+      status_meta <= {integrity_alarm, counter_sweep, ~phy_host_int_n, ~phy_front_int_n, rx_lost, rx_in_reset,
                       stats_in_reset, tx_in_reset, pipe_in_reset, table_ready, pipe_pll_lock, tx_pll_lock};
       status_sync <= status_meta;
     end
@@ -101,6 +102,7 @@ module reg_unit #(
   wire        front_interrupt = status_sync[24];
   wire        host_interrupt  = status_sync[25];
   wire [1:0]  sweep_now       = status_sync[27:26];
+  wire        integrity_now   = |status_sync[29:28];
 
   // SPI PORT
   logic        access_req, access_write, access_done;
@@ -150,7 +152,7 @@ module reg_unit #(
   logic [2:0]  error_bits;
   logic [15:0] soft_reset;
   logic [4:2]  irq_latched;
-  logic [4:0]  irq_enable;
+  logic [5:0]  irq_enable;
   logic [7:0]  port_enable;
   logic [1:0]  phy_control;
   logic [17:0] phy_hold_count;
@@ -163,7 +165,7 @@ module reg_unit #(
   wire  phy_hold   = phy_hold_count != '0;
   wire  reload_request = reload_by_key | reload_by_watchdog;
   wire  wdog_armed = !GOLDEN && !reload_request;
-  wire  [4:0] irq_status = {irq_latched[4:2], host_interrupt, front_interrupt};
+  wire  [5:0] irq_status = {integrity_now, irq_latched[4:2], host_interrupt, front_interrupt};
 
   assign pipe_soft_reset   = soft_reset[1:0];
   assign tx_soft_reset     = soft_reset[2];
@@ -361,8 +363,8 @@ module reg_unit #(
         REG_STATUS:       local_value = {6'd0, sweep_now, status_word};
         REG_ERROR:        local_value = {29'd0, error_bits};
         REG_SOFT_RESET:   local_value = {16'd0, soft_reset};
-        REG_IRQ_STATUS:   local_value = {27'd0, irq_status};
-        REG_IRQ_ENABLE:   local_value = {27'd0, irq_enable};
+        REG_IRQ_STATUS:   local_value = {26'd0, irq_status};
+        REG_IRQ_ENABLE:   local_value = {26'd0, irq_enable};
         REG_PORT_ENABLE:  local_value = {24'd0, port_enable};
         REG_TEST_MODE:    local_value = {24'd0, test_mode};
         REG_PHY_CONTROL:  local_value = {30'd0, phy_control};
@@ -421,7 +423,7 @@ module reg_unit #(
 
       if (write_to(REG_SCRATCH))     scratch     <= access_wdata;
       if (write_to(REG_SOFT_RESET))  soft_reset  <= {access_wdata[15:8], 4'd0, access_wdata[3:0]};
-      if (write_to(REG_IRQ_ENABLE))  irq_enable  <= access_wdata[4:0];
+      if (write_to(REG_IRQ_ENABLE))  irq_enable  <= access_wdata[5:0];
       if (write_to(REG_PORT_ENABLE)) port_enable <= access_wdata[7:0];
       if (write_to(REG_TEST_MODE))   test_mode   <= access_wdata[7:0];
       if (write_to(REG_PHY_CONTROL)) phy_control <= access_wdata[1:0];

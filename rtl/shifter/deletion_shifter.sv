@@ -286,14 +286,23 @@ module deletion_shifter
                                                                    : stage_data[63 - 8 * lane -: 8];
   end
 
+  // OUTPUT PARITY
+  beat_t merged_beat;
+
+  always_comb begin
+    merged_beat        = stage_beat;
+    merged_beat.data   = merged_data;
+    merged_beat.parity = '0;
+    merged_beat.parity = parity_fold(128'(merged_beat));
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_beat     <= '0;
       bubbles_left <= '0;
     end else begin
-      out_beat      <= stage_beat;
-      out_beat.data <= merged_data;
-      bubbles_left  <= stage_bubbles;
+      out_beat     <= merged_beat;
+      bubbles_left <= stage_bubbles;
     end
   end
 

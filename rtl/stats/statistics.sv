@@ -5,6 +5,7 @@ module statistics (
   input  csid_pkg::port_events_t port_events [8],
   input  csid_pkg::pipe_events_t pipe_events [2],
   input  csid_pkg::test_events_t test_events [8],
+  input  logic [7:0]             tx_internal,   // failed TX FIFO reads, by card port
   input  logic                   bus_req,
   input  logic                   bus_write,
   input  logic [15:0]            bus_addr,
@@ -36,8 +37,8 @@ module statistics (
   );
   import csid_pkg::*;
 
-  localparam int PORT_USED  = CNT_TEST_DROPS + 1;
-  localparam int PIPE_USED  = CNT_REPLACE_DROPPED + 1;
+  localparam int PORT_USED  = CNT_INTERNAL + 1;
+  localparam int PIPE_USED  = CNT_PIPE_INTERNAL + 1;
   localparam int SLOTS      = PORTS * PORT_USED + 2 * PIPE_USED;
   localparam int VISIT      = SLOTS + 1;                          // cycles between visits, one lost to a read
   localparam int SLOT_BITS  = $clog2(SLOTS);
@@ -54,8 +55,13 @@ module statistics (
     return CNT_PIPE_BASE + CNT_PIPE_STRIDE * (k / PIPE_USED) + k % PIPE_USED;
   endfunction
 
+  // The internal-error counters take the byte width too, because a header flush
+  // can land a few hundred frames in one cycle.
   function automatic bit byte_counter(input int n);
-    return n < CNT_PIPE_BASE && (n % CNT_PORT_STRIDE == CNT_RX_BYTES || n % CNT_PORT_STRIDE == CNT_TX_BYTES);
+    if (n >= CNT_PIPE_BASE)
+      return (n - CNT_PIPE_BASE) % CNT_PIPE_STRIDE == CNT_PIPE_INTERNAL;
+    return n % CNT_PORT_STRIDE == CNT_RX_BYTES || n % CNT_PORT_STRIDE == CNT_TX_BYTES
+        || n % CNT_PORT_STRIDE == CNT_INTERNAL;
   endfunction
 
   // INCREMENTS
@@ -99,6 +105,7 @@ module statistics (
       increment[CNT_PORT_STRIDE * p + CNT_TEST_GOOD]     = 11'(test_events[p].good);
       increment[CNT_PORT_STRIDE * p + CNT_TEST_BAD]      = 11'(test_events[p].bad);
       increment[CNT_PORT_STRIDE * p + CNT_TEST_DROPS]    = 11'(test_events[p].drop);
+      increment[CNT_PORT_STRIDE * p + CNT_INTERNAL]      = 11'(port_events[p].internal_error) + 11'(tx_internal[p]);
     end
 
     for (int q = 0; q < 2; q++) begin
@@ -115,6 +122,7 @@ module statistics (
       increment[pipe_counter(q, CNT_EXC_DROPPED)]     = 11'(outcome[q].frame && outcome[q].dropped);
       increment[pipe_counter(q, CNT_NEXT_DROPPED)]    = 11'(dropped_under[q][FLAVOR_NEXT]);
       increment[pipe_counter(q, CNT_REPLACE_DROPPED)] = 11'(dropped_under[q][FLAVOR_REPLACE]);
+      increment[pipe_counter(q, CNT_PIPE_INTERNAL)]   = 11'(outcome[q].internal_errors);
     end
   end
 
@@ -214,7 +222,9 @@ module statistics (
       s2_value_next |= group_value[g];
   end
 
-  wire s2_bytes = !s2_index[7] && (s2_index[3:0] == 4'(CNT_RX_BYTES) || s2_index[3:0] == 4'(CNT_TX_BYTES));
+  wire s2_bytes = s2_index[7] ? s2_index[4:0] == 5'(CNT_PIPE_INTERNAL)
+                              : s2_index[3:0] == 4'(CNT_RX_BYTES) || s2_index[3:0] == 4'(CNT_TX_BYTES)
+                                || s2_index[3:0] == 4'(CNT_INTERNAL);
   wire [BYTE_BITS-1:0] s2_difference = s2_value - s2_data[WORD_BITS-1:64];
 
   always_ff @(posedge clk or negedge rst_n)

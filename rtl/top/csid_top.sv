@@ -110,6 +110,7 @@ module csid_top
   logic [9:0]  tx_free [8];
   logic [7:0]  tx_ready;
   logic [7:0]  tx_token;
+  logic [7:0]  tx_integrity_error;
   logic [7:0]  test_mode;
   logic [10:0] test_length [8];
   logic [15:0] test_count [8];
@@ -202,6 +203,7 @@ module csid_top
       .wr_free     (tx_free[port]),
       .wr_ready    (tx_ready[port]),
       .token       (tx_token[port]),
+      .integrity_error (tx_integrity_error[port]),
       .test_mode   (test_mode[port]),
       .test_length (test_length[port]),
       .test_count  (test_count[port]),
@@ -266,6 +268,7 @@ module csid_top
 
   logic [1:0] table_ready;
   logic [1:0] counter_sweep;
+  logic [1:0] integrity_alarm;
 
   pipe #(.INDEX(0)) pipe_a (
     .clk        (pipe_clk),
@@ -281,6 +284,7 @@ module csid_top
     .tx_free    (tx_free[4:7]),
     .tx_ready   (tx_ready[7:4]),
     .tx_token   (tx_token[7:4]),
+    .tx_fifo_error (tx_integrity_error[7:4]),
     .bus_req    (target_req[0]),
     .bus_write  (target_write[0]),
     .bus_addr   (target_addr[0]),
@@ -291,7 +295,8 @@ module csid_top
     .tx_events  (pipe_tx_events[0]),
     .events     (pipe_events[0]),
     .table_ready (table_ready[0]),
-    .counter_sweep (counter_sweep[0])
+    .counter_sweep (counter_sweep[0]),
+    .integrity_alarm (integrity_alarm[0])
   );
 
   pipe #(.INDEX(1)) pipe_b (
@@ -308,6 +313,7 @@ module csid_top
     .tx_free    (tx_free[0:3]),
     .tx_ready   (tx_ready[3:0]),
     .tx_token   (tx_token[3:0]),
+    .tx_fifo_error (tx_integrity_error[3:0]),
     .bus_req    (target_req[1]),
     .bus_write  (target_write[1]),
     .bus_addr   (target_addr[1]),
@@ -318,7 +324,8 @@ module csid_top
     .tx_events  (pipe_tx_events[1]),
     .events     (pipe_events[1]),
     .table_ready (table_ready[1]),
-    .counter_sweep (counter_sweep[1])
+    .counter_sweep (counter_sweep[1]),
+    .integrity_alarm (integrity_alarm[1])
   );
 
   // STATISTICS
@@ -349,6 +356,7 @@ module csid_top
       merged.rx_full_drop    = rx_side.rx_full_drop;
       merged.rx_clock_loss   = rx_side.rx_clock_loss;
       merged.rx_aborted      = rx_side.rx_aborted;
+      merged.internal_error  = rx_side.internal_error;
     end
 
     assign port_events[port] = merged;
@@ -360,6 +368,7 @@ module csid_top
     .port_events (port_events),
     .pipe_events (pipe_events),
     .test_events (test_events),
+    .tx_internal (tx_integrity_error),
     .bus_req     (target_req[2]),
     .bus_write   (target_write[2]),
     .bus_addr    (target_addr[2]),
@@ -394,6 +403,7 @@ module csid_top
     .rx_lost           (rx_lost),
     .table_ready       (table_ready),
     .counter_sweep     (counter_sweep),
+    .integrity_alarm   (integrity_alarm),
     .pipe_in_reset     (pipe_in_reset),
     .tx_in_reset       (tx_in_reset),
     .stats_in_reset    (stats_in_reset),

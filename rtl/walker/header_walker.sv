@@ -2,7 +2,8 @@
 module header_walker
   import csid_pkg::*;
 #(
-  parameter int DELAY = 44
+  parameter int DELAY = 44,
+  parameter int INDEX = 0
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -12,27 +13,120 @@ module header_walker
   output logic           lookup_ipv6,
   output logic [127:0]   lookup_da,
   output logic           record_valid,
-  output header_record_t record
+  output header_record_t record,
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  inject_t        inject,           // reserved bits unused
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic           inject_done,
+  output logic           line_error,       // a beat failed its check at the line output
+  output logic [2:0]     line_error_port   // card ingress port of that beat's frame
 );
 
   // DELAY LINE
-  // Input register, RAM and output register take three of the DELAY cycles.
-  localparam int DISTANCE = DELAY - 3;
+  // The input register, the RAM, the read register, the check register and
+  // the output register take five of the DELAY cycles.
+  localparam int DISTANCE = DELAY - 5;
 
-  beat_t       line_in;
-  logic [71:0] line_out;
-  logic [8:0]  write_address;
-  logic [8:0]  read_address;
-  logic [5:0]  fill;
-  logic        read_good;
+  typedef struct packed {
+    line_copy_t copy2;
+    line_copy_t copy1;
+    beat_t      beat;
+  } line_word_t;
 
+  localparam int LINE_BITS = $bits(line_word_t);
+
+  line_word_t            entering;
+  line_word_t            line_in;
+  logic [LINE_BITS-1:0]  line_out;
+  logic [8:0]            write_address;
+  logic [8:0]            read_address;
+  logic [5:0]            fill;
+  logic                  read_good;
+
+  assign entering.beat  = in_beat;
+  assign entering.copy1 = {in_beat.valid, in_beat.desc, in_beat.sop, in_beat.eop, in_beat.empty,
+                           in_beat.data[6:4]};
+  assign entering.copy2 = entering.copy1;
+
+  // INJECTION AT THE LINE WRITE
+  logic [2:0]  frame_ingress;      // of the frame entering the line
+  logic [7:0]  data_number;        // its data beats so far
+  logic        frame_armed;        // armed when its descriptor entered
+  logic [2:0]  beat_ingress;
+  logic        word_picked;
+  logic        inject_now;
+  line_word_t  flip;
+
+  assign beat_ingress = in_beat.desc ? in_beat.data[2:0] : frame_ingress;
+
+  always_comb begin
+    case (inject.word)
+      WORD_FIRST: word_picked = in_beat.sop;
+      WORD_LAST:  word_picked = in_beat.eop;
+      WORD_NEXT:  word_picked = 1'b1;
+      default:    word_picked = !in_beat.desc && frame_armed && data_number == inject.index;
+    endcase
+  end
+
+  // inject_done doubles as the guard, because the register clears armed one
+  // cycle after it.
+  assign inject_now = inject.armed && !inject_done && inject.point == POINT_WALKER
+                   && in_beat.valid && beat_ingress == {1'(INDEX), inject.port} && word_picked;
+
+  always_comb begin
+    flip = '0;
+    case (inject.kind)
+      KIND_DATA:        flip.beat.data[inject.bit_number] = 1'b1;
+      KIND_VALID:       flip.beat.valid = 1'b1;
+      KIND_DESC:        flip.beat.desc = 1'b1;
+      KIND_SOP:         flip.beat.sop = 1'b1;
+      KIND_EOP:         flip.beat.eop = 1'b1;
+      KIND_EMPTY:       flip.beat.empty[0] = 1'b1;
+      KIND_ERR:         flip.beat.err = 1'b1;
+      KIND_PARITY_EVEN: flip.beat.parity[0] = 1'b1;
+      KIND_PARITY_ODD:  flip.beat.parity[1] = 1'b1;
+      KIND_COPY:
+        case (inject.bit_number)
+          6'd0:    flip.copy1.valid = 1'b1;
+          6'd1:    flip.copy1.desc = 1'b1;
+          6'd2:    flip.copy1.sop = 1'b1;
+          6'd3:    flip.copy1.eop = 1'b1;
+          6'd4:    flip.copy1.empty[0] = 1'b1;
+          6'd5:    flip.copy1.egress[0] = 1'b1;
+          default: ;
+        endcase
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_ingress <= '0;
+      data_number   <= '0;
+      frame_armed   <= 1'b0;
+      inject_done   <= 1'b0;
+    end else begin
+      inject_done <= inject_now;
+      frame_armed <= frame_armed && inject.armed;
+      if (in_beat.valid && in_beat.desc) begin
+        frame_ingress <= in_beat.data[2:0];
+        data_number   <= '0;
+        frame_armed   <= inject.armed;
+      end else if (in_beat.valid && data_number != 8'hFF) begin
+        data_number <= data_number + 8'd1;
+      end
+    end
+  end
+
+  // LINE WRITE AND READ
   // The read address trails the write address by DISTANCE, so a read never
   // meets the write of its cycle, and no_rw_check spares the logic that
   // synthesis would otherwise add to order the two (an assertion below).
-  (* ram_style = "block", no_rw_check *) logic [71:0] line_ram [512];
+  (* ram_style = "block", no_rw_check *) logic [LINE_BITS-1:0] line_ram [512];
 
-  // Until the line has been refilled after a reset, reads return beats from
-  // before the reset, so they are masked.
+  // Until the line has been refilled after a reset, reads return words from
+  // before the reset, so they are masked and not checked.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_in       <= '0;
@@ -40,15 +134,13 @@ module header_walker
       read_address  <= 9'(-DISTANCE);
       fill          <= '0;
       read_good     <= 1'b0;
-      out_beat      <= '0;
     end else begin
-      line_in       <= in_beat;
+      line_in       <= entering ^ (inject_now ? flip : '0);
       write_address <= write_address + 9'd1;
       read_address  <= read_address + 9'd1;
       if (fill != 6'(DISTANCE))
         fill <= fill + 6'd1;
       read_good     <= fill == 6'(DISTANCE);
-      out_beat      <= read_good ? beat_t'(line_out) : '0;
     end
   end
 
@@ -72,6 +164,86 @@ module header_walker
       $error("header_walker: delay line reads the word it writes, %0d", read_address);
   end
 `endif
+
+  // VOTE AND CHECK
+  // The RAM output is registered once before the parity tree, because the
+  // block RAM's clock-to-output time leaves too little of the cycle for it.
+  line_word_t read_word;
+  logic       word_good;
+  beat_t      vote;
+  beat_t      voted;
+  logic       voted_fail;
+
+  function automatic logic majority(input logic first, input logic second, input logic third);
+    return (first && second) || (first && third) || (second && third);
+  endfunction
+
+  always_ff @(posedge clk)
+    read_word <= line_word_t'(line_out);
+
+  always_comb begin
+    vote       = read_word.beat;
+    vote.valid = majority(read_word.beat.valid, read_word.copy1.valid, read_word.copy2.valid);
+    vote.desc  = majority(read_word.beat.desc, read_word.copy1.desc, read_word.copy2.desc);
+    vote.sop   = majority(read_word.beat.sop, read_word.copy1.sop, read_word.copy2.sop);
+    vote.eop   = majority(read_word.beat.eop, read_word.copy1.eop, read_word.copy2.eop);
+    for (int i = 0; i < 3; i++)
+      vote.empty[i] = majority(read_word.beat.empty[i], read_word.copy1.empty[i],
+                               read_word.copy2.empty[i]);
+    if (vote.desc)
+      for (int i = 0; i < 3; i++)
+        vote.data[4 + i] = majority(read_word.beat.data[4 + i], read_word.copy1.egress[i],
+                                    read_word.copy2.egress[i]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_good  <= 1'b0;
+      voted      <= '0;
+      voted_fail <= 1'b0;
+    end else begin
+      word_good  <= read_good;
+      voted      <= word_good ? vote : '0;
+      voted_fail <= word_good && parity_fold(128'(read_word.beat)) != 2'b00;
+    end
+  end
+
+  // FRAME MARK
+  // The error port comes from the voted egress field, since egress port p of a
+  // pipe always carries ingress port p, and the ingress bits have no copies.
+  logic       frame_bad;           // a beat of the frame at the output failed
+  logic [1:0] frame_port;
+  logic       beat_bad;
+  logic [1:0] beat_port;
+
+  assign beat_bad  = frame_bad || voted_fail;
+  assign beat_port = voted.desc ? voted.data[5:4] : frame_port;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_bad       <= 1'b0;
+      frame_port      <= '0;
+      out_beat        <= '0;
+      line_error      <= 1'b0;
+      line_error_port <= '0;
+    end else begin
+      out_beat     <= voted;
+      out_beat.err <= voted.eop && (voted.err || beat_bad);
+
+      if (voted.valid && voted.desc) begin
+        frame_bad  <= voted_fail;
+        frame_port <= voted.data[5:4];
+      end else if (voted.valid && voted.eop) begin
+        frame_bad <= 1'b0;
+      end else if (voted_fail) begin
+        frame_bad <= 1'b1;
+      end
+
+      line_error <= voted_fail;
+      if (voted_fail)
+        line_error_port <= {1'(INDEX), beat_port};
+    end
+  end
 
   // BEAT UNDER DECODE
   /* verilator lint_off UNUSEDSIGNAL */

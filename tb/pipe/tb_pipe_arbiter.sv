@@ -19,9 +19,7 @@ module tb_pipe_arbiter;
   logic [9:0]  tx_free [PIPE_PORTS];
   logic [3:0]  tx_ready = '1;
   logic [7:0]  release_words [PIPE_PORTS];
-  /* verilator lint_off UNUSEDSIGNAL */
-  beat_t       out_beat;                       // only the descriptor's ingress is checked
-  /* verilator lint_on UNUSEDSIGNAL */
+  beat_t       out_beat;
   logic [31:0] cycle_count;
 
   pipe_arbiter #(.INDEX(0)) dut (.*);
@@ -90,6 +88,8 @@ module tb_pipe_arbiter;
         if (out_beat.valid && out_beat.desc) begin
           described  = 1'b1;
           descriptor = out_beat.data;
+          if (parity_fold(128'(out_beat)) != 2'b00)
+            fail($sformatf("%s: descriptor beat %h with bad parity", what, out_beat));
           if (int'(descriptor.ingress) != granted)
             fail($sformatf("%s: descriptor with ingress %0d after a grant to port %0d", what, descriptor.ingress, granted));
         end

@@ -22,6 +22,11 @@ module tb_rx_stage;
   logic     rx_lost;
   logic     rx_read;
   rx_word_t rx_word;
+  logic     rx_fail;
+  inject_t  inject = '0;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic     inject_done;                 // never armed here
+  /* verilator lint_on UNUSEDSIGNAL */
 
   rx_stage dut (.*);
 
@@ -81,7 +86,7 @@ module tb_rx_stage;
 
   function automatic rx_word_t random_word();
     rx_word_t word;
-    word = rx_word_t'(72'({$urandom, $urandom, $urandom}));
+    word = rx_word_t'(74'({$urandom, $urandom, $urandom}));
     return word;
   endfunction
 
@@ -131,6 +136,8 @@ module tb_rx_stage;
     if (rx_valid !== (held.size() != 0)) fail($sformatf("rx_valid %b with %0d words held", rx_valid, held.size()));
     if (held.size() != 0 && rx_word !== held[0])
       fail($sformatf("rx_word %h, expected %h", rx_word, held[0]));
+    if (held.size() != 0 && rx_fail !== (parity_fold(128'(held[0])) != 2'b00))
+      fail($sformatf("rx_fail %b for word %h", rx_fail, held[0]));
 
     // The pop is only defined while the FIFO runs.
     if (pop_checked && fifo_pop !== (held.size() < 2))

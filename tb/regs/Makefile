@@ -6,9 +6,11 @@ UNIT_TESTS  := registers cut_transfer bridge watchdog kicks reload reload_busy r
                source delay hold_off
 STEPPER_TESTS := reset_climb lower calibration flag_check load round_robin write_busy load_busy reset
 BRIDGE_TESTS := window release card_reset
+PIPE_REGS_TESTS := integrity corrected inject
 RUNS := $(addprefix statistics.,$(STATS_TESTS)) $(addprefix reg_unit.,$(UNIT_TESTS)) \
         $(foreach lag,lag1 lag0,$(addsuffix .$(lag),$(addprefix delay_stepper.,$(STEPPER_TESTS)))) \
-        delay_stepper.flag_check.short $(addprefix reg_bridge.,$(BRIDGE_TESTS))
+        delay_stepper.flag_check.short $(addprefix reg_bridge.,$(BRIDGE_TESTS)) \
+        $(addprefix pipe_regs.,$(PIPE_REGS_TESTS))
 
 # Every stepper test runs with and without the one-pulse lag of the DELAYF direction latch.
 # The short run gives the cells a shortest MOVE pulse above the stepper's 80 ns.
@@ -22,6 +24,7 @@ UNIT_RTL  := $(ROOT)/rtl/csid_pkg.sv $(sort $(wildcard $(ROOT)/rtl/common/*.sv))
 STEPPER_RTL := $(ROOT)/rtl/csid_pkg.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/rtl/regs/delay_stepper.sv \
                $(ROOT)/tb/models/DELAYF.v
 BRIDGE_RTL := $(ROOT)/rtl/csid_pkg.sv $(ROOT)/rtl/regs/reg_bridge.sv
+PIPE_REGS_RTL := $(ROOT)/rtl/csid_pkg.sv $(ROOT)/rtl/common/bus_stage.sv $(ROOT)/rtl/pipe/pipe_regs.sv
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style
 LINT_FLAGS := --lint-only -Wall --timing --timescale 1ns/1ps -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-INITIALDLY \
@@ -42,12 +45,13 @@ long: build
 # A failed build leaves no simulator, so its tests count as failed. BENCHES names the
 # benches that are built and run (BENCHES=statistics runs the statistics bench alone, for
 # planted faults).
-BENCHES ?= statistics reg_unit delay_stepper reg_bridge
+BENCHES ?= statistics reg_unit delay_stepper reg_bridge pipe_regs
 
 BENCH_RTL.statistics    := $(STATS_RTL)
 BENCH_RTL.reg_unit      := $(UNIT_RTL)
 BENCH_RTL.delay_stepper := $(STEPPER_RTL)
 BENCH_RTL.reg_bridge    := $(BRIDGE_RTL)
+BENCH_RTL.pipe_regs     := $(PIPE_REGS_RTL)
 
 .PHONY: $(addprefix build-,$(BENCHES))
 
@@ -72,6 +76,7 @@ lint:
 	verilator $(LINT_FLAGS) --top-module tb_reg_unit lint.vlt $(UNIT_RTL) tb_reg_unit.sv
 	verilator $(LINT_FLAGS) --top-module tb_delay_stepper lint.vlt $(STEPPER_RTL) tb_delay_stepper.sv
 	verilator $(LINT_FLAGS) --top-module tb_reg_bridge lint.vlt $(BRIDGE_RTL) tb_reg_bridge.sv
+	verilator $(LINT_FLAGS) --top-module tb_pipe_regs lint.vlt $(PIPE_REGS_RTL) tb_pipe_regs.sv
 
 # LINE COVERAGE
 # The runs of all without the long one. Every bench ends with $finish on a failure too,
@@ -94,6 +99,9 @@ coverage:
 	verilator $(VERILATOR_FLAGS) --coverage-line -j $(COV_JOBS) --build-jobs $(COV_JOBS) -Mdir $(COV_BUILD)/reg_bridge \
 	  --top-module tb_reg_bridge $(BRIDGE_RTL) tb_reg_bridge.sv > $(COV_BUILD)/reg_bridge.log 2>&1 \
 	  || (tail -30 $(COV_BUILD)/reg_bridge.log; exit 1)
+	verilator $(VERILATOR_FLAGS) --coverage-line -j $(COV_JOBS) --build-jobs $(COV_JOBS) -Mdir $(COV_BUILD)/pipe_regs \
+	  --top-module tb_pipe_regs $(PIPE_REGS_RTL) tb_pipe_regs.sv > $(COV_BUILD)/pipe_regs.log 2>&1 \
+	  || (tail -30 $(COV_BUILD)/pipe_regs.log; exit 1)
 	@pass=0; fail=0; \
 	for run in $(RUNS); do \
 	  bench=$${run%%.*}; test=$${run#*.}; \

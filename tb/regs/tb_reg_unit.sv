@@ -26,6 +26,8 @@ module tb_reg_unit;
   logic        irq_n;
   logic [7:0]  rx_lost = 8'h00;
   logic [1:0]  table_ready = 2'b11;
+  logic [1:0]  integrity_alarm = 2'b00;
+  logic [1:0]  counter_sweep = 2'b00;
   logic [1:0]  pipe_in_reset = 2'b00;
   logic        tx_in_reset = 1'b0;
   logic        stats_in_reset = 1'b0;
@@ -62,6 +64,7 @@ module tb_reg_unit;
   logic [10:0] test_length [8];
   logic [15:0] test_count [8];
   logic [7:0]  test_start;
+  logic [7:0]  test_load;
   logic [7:0]  test_done;
   logic [7:0]  delay_loadn;
   logic [7:0]  delay_move;
@@ -86,6 +89,8 @@ module tb_reg_unit;
     .pipe_pll_lock     (1'b1),
     .rx_lost           (rx_lost),
     .table_ready       (table_ready),
+    .integrity_alarm   (integrity_alarm),
+    .counter_sweep     (counter_sweep),
     .pipe_in_reset     (pipe_in_reset),
     .tx_in_reset       (tx_in_reset),
     .stats_in_reset    (stats_in_reset),
@@ -99,6 +104,7 @@ module tb_reg_unit;
     .test_length       (test_length),
     .test_count        (test_count),
     .test_start        (test_start),
+    .test_load         (test_load),
     .test_done         (test_done),
     .delay_loadn       (delay_loadn),
     .delay_move        (delay_move),
@@ -752,6 +758,49 @@ module tb_reg_unit;
     phy_front_int_n = 1'b1;
     #(300.0);
     if (irq_n !== 1'b1) fail("irq_n low after the front PHY interrupt went away");
+    write(REG_IRQ_ENABLE, 32'h0);
+
+    // integrity alarm, a live level from either pipe
+    write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_read(REG_IRQ_ENABLE, 32'h0000_003F, "IRQ_ENABLE all bits");
+    write(REG_IRQ_ENABLE, 32'h0000_0000);
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      @(posedge clk);
+      integrity_alarm[pipe] = 1'b1;
+      repeat (4) @(posedge clk);
+      #(1.0);
+      if (irq_n !== 1'b1) fail($sformatf("irq_n low for the alarm of pipe %0d with bit 5 disabled", pipe));
+      read(REG_IRQ_STATUS, value);
+      if (value[31:5] !== 27'd1) fail($sformatf("IRQ_STATUS %h with the alarm of pipe %0d", value, pipe));
+      write(REG_IRQ_ENABLE, 32'h0000_0020);
+      #(200.0);
+      if (irq_n !== 1'b0) fail($sformatf("irq_n high for the alarm of pipe %0d with bit 5 enabled", pipe));
+      write(REG_IRQ_STATUS, 32'h0000_003F);
+      read(REG_IRQ_STATUS, value);
+      if (value[31:5] !== 27'd1) fail($sformatf("IRQ_STATUS %h after a write of ones with the alarm", value));
+      write(REG_IRQ_ENABLE, 32'h0000_001F);
+      #(200.0);
+      if (irq_n !== 1'b1) fail($sformatf("irq_n low for the alarm of pipe %0d with only bits 4:0 enabled", pipe));
+      write(REG_IRQ_ENABLE, 32'h0000_0020);
+      @(posedge clk);
+      integrity_alarm[pipe] = 1'b0;
+      repeat (4) @(posedge clk);
+      #(1.0);
+      if (irq_n !== 1'b1) fail($sformatf("irq_n low four cycles after the alarm of pipe %0d went away", pipe));
+      read(REG_IRQ_STATUS, value);
+      if (value[31:5] !== 27'd0) fail($sformatf("IRQ_STATUS %h after the alarm of pipe %0d went away", value, pipe));
+      write(REG_IRQ_ENABLE, 32'h0);
+    end
+
+    // the alarm rising must reach irq_n within four register cycles
+    write(REG_IRQ_ENABLE, 32'h0000_0020);
+    @(posedge clk);
+    integrity_alarm = 2'b11;
+    repeat (4) @(posedge clk);
+    #(1.0);
+    if (irq_n !== 1'b0) fail("irq_n not low four cycles after both alarms rose");
+    integrity_alarm = 2'b00;
+    #(300.0);
     write(REG_IRQ_ENABLE, 32'h0);
 
     $display("%s: MISO moved %.1f to %.1f ns after the SCK rising edge", test_name, miso_earliest, miso_latest);

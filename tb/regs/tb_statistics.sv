@@ -12,6 +12,7 @@ module tb_statistics;
   port_events_t port_events [8];
   pipe_events_t pipe_events [2];
   test_events_t test_events [8];
+  logic [7:0]   tx_internal;
   logic         bus_req = 1'b0;
   logic         bus_write = 1'b0;
   logic [15:0]  bus_addr = '0;
@@ -25,6 +26,7 @@ module tb_statistics;
     .port_events (port_events),
     .pipe_events (pipe_events),
     .test_events (test_events),
+    .tx_internal (tx_internal),
     .bus_req     (bus_req),
     .bus_write   (bus_write),
     .bus_addr    (bus_addr),
@@ -46,8 +48,9 @@ module tb_statistics;
   // Events are driven from this block so that they change with the clock edge
   // like the units that send them. Each event is added to the expected count
   // in the cycle it is driven, and the cycle is kept for the lag checks.
-  localparam int PORT_USED    = CNT_TEST_DROPS + 1;
-  localparam int PIPE_USED    = CNT_REPLACE_DROPPED + 1;
+  localparam int PORT_USED    = CNT_INTERNAL + 1;
+  localparam int PIPE_USED    = CNT_PIPE_INTERNAL + 1;
+  localparam int FLUSH_FRAMES = 227;                             // a full port buffer of minimum frames
   localparam int ROUND        = 8 * PORT_USED + 2 * PIPE_USED;   // counters with events
   localparam int VISIT_CYCLES = ROUND + 1;                       // one cycle taken by a read
   localparam int LAG_CYCLES   = VISIT_CYCLES + 5;                // event to its RAM word
@@ -79,11 +82,12 @@ module tb_statistics;
   endfunction
 
   function automatic bit event_counter(input int index);
-    if (index < CNT_PIPE_BASE) return index % CNT_PORT_STRIDE <= CNT_TEST_DROPS;
-    return (index - CNT_PIPE_BASE) % CNT_PIPE_STRIDE <= CNT_REPLACE_DROPPED;
+    if (index < CNT_PIPE_BASE) return index % CNT_PORT_STRIDE <= CNT_INTERNAL;
+    return (index - CNT_PIPE_BASE) % CNT_PIPE_STRIDE <= CNT_PIPE_INTERNAL;
   endfunction
 
-  // Pipe counters hit by one outcome
+  // Pipe counters hit by one outcome. The internal-error counter takes the
+  // whole count of the outcome, not one.
   function automatic logic [PIPE_USED-1:0] decode(input pipe_events_t outcome);
     logic [PIPE_USED-1:0] hits = '0;
     hits[CNT_PASSED] = outcome.frame && !outcome.rewritten && outcome.cause == CAUSE_NONE;
@@ -99,6 +103,7 @@ module tb_statistics;
                                 && outcome.flavor == FLAVOR_NEXT;
     hits[CNT_REPLACE_DROPPED] = outcome.frame && outcome.dropped && outcome.flavor_known
                                 && outcome.flavor == FLAVOR_REPLACE;
+    hits[CNT_PIPE_INTERNAL]   = outcome.internal_errors != '0;
     return hits;
   endfunction
 
@@ -111,6 +116,7 @@ module tb_statistics;
   function automatic pipe_events_t outcome(input outcome_kind_t kind, input cause_t cause, input bit known,
                                            input bit flavor, input bit psp);
     pipe_events_t result = pipe_events_t'($urandom);
+    result.internal_errors = '0;
     result.frame = kind != IDLE;
     if (kind == IDLE) return result;
     result.rewritten    = kind inside {REWRITTEN, LATE_FAULT};
@@ -129,6 +135,7 @@ module tb_statistics;
     pipe_events_t result = outcome(outcome_kind_t'($urandom_range(FORWARDED)), cause_t'($urandom_range(CAUSES - 1, 1)),
                                    1'($urandom), 1'($urandom), 1'($urandom));
     result.ecc_corrected = $urandom_range(3) == 0;
+    if ($urandom_range(7) == 0) result.internal_errors = $urandom_range(63) == 0 ? 9'(FLUSH_FRAMES) : 9'd1;
     return result;
   endfunction
 
@@ -178,6 +185,7 @@ module tb_statistics;
       CNT_EXC_DROPPED:     result = outcome(DROPPED, CAUSE_SL_ZERO, 1'b0, 1'b0, 1'b0);
       CNT_NEXT_DROPPED:    result = outcome(DROPPED, CAUSE_SL_ZERO, 1'b1, FLAVOR_NEXT, 1'b0);
       CNT_REPLACE_DROPPED: result = outcome(DROPPED, CAUSE_SL_ZERO, 1'b1, FLAVOR_REPLACE, 1'b0);
+      CNT_PIPE_INTERNAL:   result.internal_errors = 9'd1;
       default:             result = outcome(FORWARDED, cause_t'(field), 1'b0, 1'b0, 1'b0);
     endcase
     if (field != CNT_ECC_CORRECTED) result.ecc_corrected = 1'b0;
@@ -194,22 +202,32 @@ module tb_statistics;
     port_events_t         port_next;
     test_events_t         test_next;
     pipe_events_t         pipe_next;
+    logic                 tx_next;
     logic [PIPE_USED-1:0] hits;
     cycle++;
 
     for (int port = 0; port < 8; port++) begin
       port_next = '0;
       test_next = '0;
+      tx_next = 1'b0;
       case (traffic)
         FRAMES: if ((cycle + port) % period == 0) begin
           port_next = port_events_t'({$urandom, $urandom});
           port_next.rx_bytes = 11'(60 + $urandom_range(12));
           port_next.tx_bytes = 11'(60 + $urandom_range(12));
           test_next = test_events_t'($urandom);
+          tx_next = 1'($urandom);
         end
         DENSE: begin
           port_next = '1;
           test_next = '1;
+          tx_next = 1'b1;
+          // The clear runs need one internal error a cycle, from the RX side on
+          // even ports and from the TX side on odd ones.
+          if (dense_pattern[0] >= 0) begin
+            port_next.internal_error = port % 2 == 0;
+            tx_next = port % 2 == 1;
+          end
           port_next.rx_frame = cycle % 9 == 0;
           port_next.tx_frame = cycle % 9 == 4;
           port_next.rx_bytes = 11'd72;
@@ -243,12 +261,16 @@ module tb_statistics;
             CNT_TEST_GOOD:     test_next.good = 1'b1;
             CNT_TEST_BAD:      test_next.bad = 1'b1;
             CNT_TEST_DROPS:    test_next.drop = 1'b1;
+            CNT_INTERNAL:
+              if (port % 2 == 0) port_next.internal_error = 1'b1;
+              else               tx_next = 1'b1;
             default: ;
           endcase
         default: ;
       endcase
       port_events[port] <= port_next;
       test_events[port] <= test_next;
+      tx_internal[port] <= tx_next;
 
       if (port_next.rx_frame) begin
         credit(port_counter(port, CNT_RX_FRAMES), 1);
@@ -268,6 +290,7 @@ module tb_statistics;
       if (test_next.good)            credit(port_counter(port, CNT_TEST_GOOD), 1);
       if (test_next.bad)             credit(port_counter(port, CNT_TEST_BAD), 1);
       if (test_next.drop)            credit(port_counter(port, CNT_TEST_DROPS), 1);
+      credit(port_counter(port, CNT_INTERNAL), int'(port_next.internal_error) + int'(tx_next));
     end
 
     for (int pipe = 0; pipe < 2; pipe++) begin
@@ -278,6 +301,8 @@ module tb_statistics;
         DENSE: begin
           pipe_next = dense_pattern[pipe] < 0 ? random_outcome() : pattern_outcome(dense_pattern[pipe]);
           pipe_next.ecc_corrected = 1'b1;
+          pipe_next.internal_errors = 9'd1;
+          if (dense_pattern[pipe] < 0 && cycle % 200 == 50 * pipe) pipe_next.internal_errors = 9'(FLUSH_FRAMES);
         end
         SINGLE: for (int field = 0; field < PIPE_USED; field++)
           if (single_counter == pipe_counter(pipe, field)) pipe_next = single_outcome(field);
@@ -290,7 +315,7 @@ module tb_statistics;
       hits = decode(pipe_next);
       for (int field = 0; field < PIPE_USED; field++)
         if (hits[field]) begin
-          credit(pipe_counter(pipe, field), 1);
+          credit(pipe_counter(pipe, field), field == CNT_PIPE_INTERNAL ? int'(pipe_next.internal_errors) : 1);
           if (recording) history.push_back('{pipe_counter(pipe, field), cycle});
         end
     end
@@ -588,7 +613,10 @@ module tb_statistics;
     int                   checked = 0;
     int                   latest = 0;
 
-    for (int pipe = 0; pipe < 2; pipe++) hits[pipe] = decode(pattern_outcome(dense_pattern[pipe]));
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      hits[pipe] = decode(pattern_outcome(dense_pattern[pipe]));
+      hits[pipe][CNT_PIPE_INTERNAL] = 1'b1;   // one a cycle under DENSE
+    end
     clear_all();
     idle(LAG_CYCLES + 10);
     traffic = DENSE;
@@ -596,7 +624,7 @@ module tb_statistics;
     write(STATS_BASE + 16'(STATS_CLEAR), 32'd1);
     clear_cycle = request_cycle;
     if (read_during) begin
-      read(STATS_BASE + 16'(8 * pipe_counter(1, CNT_REPLACE_DROPPED)), word);
+      read(STATS_BASE + 16'(8 * pipe_counter(1, CNT_PIPE_INTERNAL)), word);
       if (word !== 32'd0) fail($sformatf("run %0d: last counter reads %h before the sweep reached it", run, word));
     end
     idle(CLEAR_CYCLES + 200);
@@ -690,10 +718,10 @@ module tb_statistics;
     logic [63:0] value;
     counters[0] = port_counter(0, CNT_RX_FRAMES);
     counters[1] = port_counter(5, CNT_TX_ERRORS);
-    counters[2] = port_counter(7, CNT_TEST_DROPS);
+    counters[2] = port_counter(7, CNT_INTERNAL);
     counters[3] = pipe_counter(0, CNT_NEXT_DROPPED);
     counters[4] = pipe_counter(1, CNT_PASSED);
-    counters[5] = pipe_counter(1, CNT_REPLACE_DROPPED);
+    counters[5] = pipe_counter(1, CNT_PIPE_INTERNAL);
     foreach (counters[k]) begin
       int step = -1;
       for (int offset = 0; offset < CLEAR_CYCLES + 4; offset++) begin
@@ -767,8 +795,9 @@ module tb_statistics;
           fail($sformatf("%s: pipe %0d counter k = %0d reads %0d, expected %0d", phase, pipe, field, value,
                          tally[pipe][field]));
       end
-    $display("%s: %s, pipe 0 k = 13 to 16 read %0d %0d %0d %0d", test_name, phase, tally[0][CNT_EXC_FORWARDED],
-             tally[0][CNT_EXC_DROPPED], tally[0][CNT_NEXT_DROPPED], tally[0][CNT_REPLACE_DROPPED]);
+    $display("%s: %s, pipe 0 k = 13 to 17 read %0d %0d %0d %0d %0d", test_name, phase, tally[0][CNT_EXC_FORWARDED],
+             tally[0][CNT_EXC_DROPPED], tally[0][CNT_NEXT_DROPPED], tally[0][CNT_REPLACE_DROPPED],
+             tally[0][CNT_PIPE_INTERNAL]);
     check_all(phase);
     clear_all();
     idle(LAG_CYCLES + 10);
@@ -782,6 +811,7 @@ module tb_statistics;
     bit flavor;
     bit psp;
     bit ecc;
+    int flush_sizes[] = '{FLUSH_FRAMES, 3, 511, 100};
     foreach (tally[pipe, field]) tally[pipe][field] = 0;
 
     // flavor drops, flavor known
@@ -850,6 +880,30 @@ module tb_statistics;
         endcase
       end
     run_phase("rewrites, passed frames and idle cycles");
+
+    // Internal errors, single ones beside frames and header flushes that land
+    // many frames in one cycle, on both pipes at once. A flush is followed by
+    // more than a round of quiet, as the port buffer must refill before another.
+    for (int pipe = 0; pipe < 2; pipe++) begin
+      pipe_events_t value;
+      for (int i = 0; i < 30; i++) begin
+        value = outcome(i % 2 == 0 ? PASSED : IDLE, CAUSE_NONE, 1'b0, 1'b0, 1'b0);
+        value.internal_errors = 9'($urandom_range(1, 2));
+        queue_outcome(pipe, value, 1'b0);
+        tally[pipe][CNT_PIPE_INTERNAL] += int'(value.internal_errors);
+        if (i % 2 == 0) tally[pipe][CNT_PASSED]++;
+      end
+      foreach (flush_sizes[i]) begin
+        value = outcome(IDLE, CAUSE_NONE, 1'b0, 1'b0, 1'b0);
+        value.internal_errors = 9'(flush_sizes[i]);
+        value.ecc_corrected = 1'b0;
+        script[pipe].push_back(value);
+        tally[pipe][CNT_PIPE_INTERNAL] += flush_sizes[i];
+        value.internal_errors = '0;
+        repeat (VISIT_CYCLES + 10) script[pipe].push_back(value);
+      end
+    end
+    run_phase("internal errors and header flushes");
   endtask
 
   // CLEAR UNDER FLAVOR TRAFFIC
@@ -994,6 +1048,7 @@ module tb_statistics;
     if (!$value$plusargs("test=%s", test_name)) test_name = "counters";
     foreach (port_events[i]) port_events[i] = '0;
     foreach (test_events[i]) test_events[i] = '0;
+    tx_internal = '0;
     foreach (pipe_events[i]) pipe_events[i] = '0;
     foreach (expected[i]) expected[i] = '0;
     idle(20);

@@ -17,6 +17,7 @@ module tb_deletion_shifter;
   always #5 clk = ~clk;
 
   // EXPECTED BEATS
+  // Parity is left out of the compare and checked on its own on every output beat.
   logic [71:0] expected_beat [$];
   logic [71:0] expected_mask [$];
   bit          expected_span [$];
@@ -24,6 +25,7 @@ module tb_deletion_shifter;
   string       directory;
   int          errors = 0;
   int          checked = 0;
+  int          parity_checked = 0;
   int          cycle = 0;
   int          frame = -1;
   bit          done = 1'b0;
@@ -64,7 +66,7 @@ module tb_deletion_shifter;
     fd = $fopen({directory, "/stimulus.hex"}, "r");
     if (fd == 0) $fatal(1, "cannot open stimulus.hex");
     while ($fscanf(fd, "%h %h %h\n", beat, offset, length) == 3) begin
-      in_beat     <= beat;
+      in_beat     <= beat_t'({parity_fold(128'(beat)), beat});
       span_offset <= offset;
       span_length <= length;
       @(posedge clk);
@@ -86,6 +88,10 @@ module tb_deletion_shifter;
     if (rst_n) begin
       cycle++;
       if (in_beat.valid && in_beat.desc) desc_in_cycle.push_back(cycle);
+
+      if (parity_fold(128'(out_beat)) != 2'b00)
+        fail($sformatf("frame %0d: bad parity on %h", frame, out_beat));
+      parity_checked++;
 
       if (out_beat.valid) begin
         // resynchronize at every descriptor so that one bad frame does not hide the rest
@@ -113,7 +119,7 @@ module tb_deletion_shifter;
           care = expected_mask.pop_front();
           span = expected_span.pop_front();
           checked++;
-          if (((out_beat ^ want) & care) != 0)
+          if (((out_beat[71:0] ^ want) & care) != 0)
             fail($sformatf("frame %0d: got %h, expected %h", frame, out_beat, want));
           if (out_beat.desc) begin
             int latency;
@@ -147,7 +153,8 @@ module tb_deletion_shifter;
   initial begin
     wait (done);
     if (expected_beat.size() != 0) fail($sformatf("%0d expected beats never came", expected_beat.size()));
-    $display("deletion_shifter: %0d beats checked, %0d mismatches", checked, errors);
+    $display("deletion_shifter: %0d beats checked, parity of %0d cycles checked, %0d mismatches",
+             checked, parity_checked, errors);
     if (errors != 0 || checked == 0) $fatal(1, "deletion_shifter: FAIL");
     $display("deletion_shifter: PASS");
     $finish;

@@ -16,6 +16,10 @@ module tb_header_walker;
   logic [127:0]   lookup_da;
   logic           record_valid;
   header_record_t record;
+  inject_t        inject;
+  logic           inject_done;
+  logic           line_error;
+  logic [2:0]     line_error_port;
 
   header_walker #(.DELAY(DELAY)) dut (.*);
 
@@ -63,18 +67,24 @@ module tb_header_walker;
     $fclose(fd);
   end
 
+  // Good parity in bits 73:72, whatever the vectors carry there
+  function automatic beat_t with_parity(input logic [71:0] bits);
+    return beat_t'({parity_fold(128'(bits)), bits});
+  endfunction
+
   // STIMULUS
   initial begin
     int          fd;
     logic [71:0] beat;
     in_beat = '0;
+    inject  = '0;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
     fd = $fopen({directory, "/stimulus.hex"}, "r");
     if (fd == 0) $fatal(1, "cannot open stimulus.hex");
     while ($fscanf(fd, "%h\n", beat) == 1) begin
-      in_beat <= beat;
+      in_beat <= with_parity(beat);
       @(posedge clk);
     end
     $fclose(fd);
@@ -107,6 +117,9 @@ module tb_header_walker;
         end
         if (out_beat.valid) beats_checked++;
       end
+      if (line_error || inject_done)
+        fail($sformatf("line_error %0d on port %0d, inject_done %0d, with no injection", line_error,
+                       line_error_port, inject_done));
 
       // lookups
       if (lookup_valid) begin
