@@ -38,6 +38,7 @@ class Expect:
     exceptions: list = field(default_factory=list)  # (pipe, cause, ingress, "D" or "F")
     counters: dict = field(default_factory=dict)
     sid_counts: dict = field(default_factory=dict)  # (pipe, entry): (packets, bytes)
+    integrity: dict = field(default_factory=dict)   # pipe: (PIPE_INTEGRITY, care mask, corrected)
 
 
 def _fields(line):
@@ -98,6 +99,9 @@ def write_expect(path, expect, header=()):
         for (pipe, entry), (packets, octets) in sorted(expect.sid_counts.items()):
             if packets:
                 handle.write(f"S {pipe:x} {entry:x} {packets:x} {octets:x}\n")
+        # I lines are written for runs with injections only, and a pipe without one is clean.
+        for pipe, (value, care, corrected) in sorted(expect.integrity.items()):
+            handle.write(f"I {pipe:x} {value:x} {care:x} {corrected:x}\n")
 
 
 def read_expect(path):
@@ -128,6 +132,12 @@ def read_expect(path):
                     if (pipe, entry) in expect.sid_counts:
                         raise ValueError(f"entry {entry:#x} of pipe {pipe} given twice")
                     expect.sid_counts[(pipe, entry)] = (packets, octets)
+                    continue
+                if words[0] == "I" and len(words) == 5:
+                    pipe, value, care, corrected = (int(word, 16) for word in words[1:])
+                    if pipe > 1 or pipe in expect.integrity or value >> 16 or care >> 16:
+                        raise ValueError("pipe out of range or given twice, or status wider than 16 bits")
+                    expect.integrity[pipe] = (value, care, corrected)
                     continue
             except ValueError as error:
                 raise CaseError(f"{path}:{number}: {error}") from None
@@ -182,4 +192,13 @@ def compare(expected, observed):
         if want != got:
             problems.append(f"pipe {pipe} entry {entry:#05x}: expected {want[0]} packets "
                             f"{want[1]} bytes, observed {got[0]} packets {got[1]} bytes")
+
+    # INTEGRITY STATUS
+    # A pipe without an I line is expected clean. Only the bits under the care mask compare.
+    for pipe in (0, 1):
+        value, care, corrected = expected.integrity.get(pipe, (0, 0xFFFF, 0))
+        seen, _, seen_corrected = observed.integrity.get(pipe, (0, 0xFFFF, 0))
+        if (seen ^ value) & care or seen_corrected != corrected:
+            problems.append(f"pipe {pipe}: expected PIPE_INTEGRITY {value:#06x} under {care:#06x} and "
+                            f"{corrected} corrected, observed {seen:#06x} and {seen_corrected}")
     return problems

@@ -1,6 +1,6 @@
 from dataclasses import dataclass
 
-from . import engine, walker
+from . import engine, integrity, walker
 from .casefile import Expect
 from .layout import (ACTION_DROP, ACTION_PASS, ACTION_REWRITE, BEAT_BYTES, BROADCAST_BASE,
                      CAUSE_PAYLOAD_LENGTH, CNT_ECC_CORRECTED, CNT_EXC_DROPPED, CNT_EXC_FORWARDED,
@@ -8,10 +8,13 @@ from .layout import (ACTION_DROP, ACTION_PASS, ACTION_REWRITE, BEAT_BYTES, BROAD
                      CNT_PORT_STRIDE, CNT_PSP, CNT_REPLACE_CSID, CNT_REPLACE_DROPPED,
                      CNT_RX_ABORTED, CNT_RX_BYTES, CNT_RX_CLOCK_LOSS, CNT_RX_ERRORS,
                      CNT_RX_FCS_ERRORS, CNT_RX_FRAMES, CNT_RX_FULL_DROPS, CNT_RX_LEN_ERRORS,
-                     CNT_TX_BYTES, CNT_TX_ERRORS, CNT_TX_FRAMES, COUNTERS, CUT_THROUGH_OFF,
-                     FLAVOR_REPLACE, MAX_BEATS, MAX_FRAME, MIN_FRAME, PIPE_A_BASE, PIPE_B_BASE,
-                     PIPE_PORTS, PORTS, REG_IRQ_ENABLE, REG_SCRATCH, STATS_BASE, STATS_CLEAR,
+                     CNT_INTERNAL, CNT_PIPE_INTERNAL, CNT_TX_BYTES, CNT_TX_ERRORS, CNT_TX_FRAMES,
+                     COUNTERS, CUT_THROUGH_OFF, FLAVOR_REPLACE, KIND_DATA, KIND_HEADER_ONE,
+                     MAX_BEATS, MAX_FRAME, MIN_FRAME, PIPE_A_BASE, PIPE_B_BASE,
+                     PIPE_PORTS, POINT_BUFFER, POINT_HEADER, POINT_RX_FIFO, POINT_TX_FIFO,
+                     POINT_WALKER, PORTS, REG_IRQ_ENABLE, REG_SCRATCH, STATS_BASE, STATS_CLEAR,
                      BUFFER_WORDS, TX_FIFO_WORDS, TX_RESERVE)
+from .integrity import POP_WAIT_BYTES, READ_WAIT_BYTES
 from .match import ModelError, PipeTables
 
 PREAMBLE_SFD = 8
@@ -309,19 +312,56 @@ def check_quiet(use, frame, eligible):
             raise ModelError(f"frame of line {frame.line} may wait for the grant of the frame of {line}")
 
 
-def run(case, missing=(), outages=(), stalls=(), uncut=()):
+def frame_numbers(frames):
+    """(port, number) of every offered frame, numbered per port in case order from 0."""
+    numbers = {}
+    seen = [0] * PORTS
+    for frame in frames:
+        numbers[id(frame)] = (frame.port, seen[frame.port])
+        seen[frame.port] += 1
+    return numbers
+
+
+def plan_injections(frames, injections, not_ready):
+    """The injection of each frame by id, and the ids of frames whose egress is not ready."""
+    keys = {key: id_ for id_, key in frame_numbers(frames).items()}
+    planned = {}
+    for item in injections:
+        key = (item.port, item.frame)
+        if key not in keys:
+            raise ModelError(f"{item} names no frame of the case")
+        if keys[key] in planned:
+            raise ModelError(f"{item} meets another injection in frame {item.frame} of port {item.port}")
+        planned[keys[key]] = item
+    held = set()
+    for key in not_ready:
+        if key not in keys:
+            raise ModelError(f"transmit port not ready for frame {key[1]} of port {key[0]}, no such frame")
+        if keys[key] in planned and planned[keys[key]].point == POINT_TX_FIFO:
+            raise ModelError(f"frame {key[1]} of port {key[0]} is never written into its TX FIFO")
+        held.add(keys[key])
+    return planned, held
+
+
+def run(case, missing=(), outages=(), stalls=(), uncut=(), injections=(), not_ready=()):
     """Expected output of a case.
 
     Frames in missing are taken as buffer-full drops. Each Outage in outages
     takes its port down for a while, and each Stall holds an egress port. The
     MAC of a port in uncut passes every frame whole, so that a frame longer
-    than MAX_BEATS words reaches the port buffer as an overlong run.
+    than MAX_BEATS words reaches the port buffer as an overlong run. Each
+    integrity.Injection flips a bit of one frame, and the egress discards each
+    frame named (port, number) in not_ready.
     """
     image = Image()
     for address, data in case.writes:
         image.write(address, data)
     check_outages(outages)
     check_stalls(stalls, outages, uncut, case.frames)
+    planned, held = plan_injections(case.frames, injections, not_ready)
+    numbers = frame_numbers(case.frames)
+    status = integrity.Status()
+    lost = set()
 
     expect = Expect()
     counters = [0] * COUNTERS
@@ -368,6 +408,13 @@ def run(case, missing=(), outages=(), stalls=(), uncut=()):
         # A frame dropped for a full buffer is already counted when it is cut.
         grant_words = threshold_words(tables) if early else None
         fate, outage = outage_fate(start, frame, grant_words, outages)
+        injected = planned.get(id(frame))
+        if (injected or id(frame) in held) and (fate or dropped or overlong or id(frame) in lost):
+            raise ModelError(f"frame of line {frame.line}: an injection or a transmit port not ready "
+                             "in a frame that is cut, dropped, overlong or lost is not modelled")
+        if injected and not injected.acts:
+            injected = None
+        point = injected.point if injected else None
         if fate == "cut":
             count(ingress, CNT_RX_FULL_DROPS if dropped else CNT_RX_ERRORS)
         if fate in ("cut", "gone"):
@@ -391,13 +438,35 @@ def run(case, missing=(), outages=(), stalls=(), uncut=()):
             faults.append(CNT_RX_FCS_ERRORS)
         elif frame.kind == "E":
             faults.append(CNT_RX_ERRORS)
+        words = -(-len(data) // BEAT_BYTES)
+
+        # RECEIVE FIFO CHECK
+        # A failing word ends its frame there and the frame counts nothing else on its port.
+        # An early frame is closed in place only if the failing word comes well after its
+        # threshold, because the grant may follow the threshold by up to GRANT_BYTES.
+        closed_here = False
+        if point == POINT_RX_FIFO:
+            word = injected.words(words)
+            taken = word_written(start, word + 1)
+            count(ingress, CNT_INTERNAL)
+            status.error(pipe_index, point, ingress, taken, taken + EDGE_BYTES)
+            if not early or word < grant_words:
+                continue
+            if BEAT_BYTES * (word - grant_words) < GRANT_BYTES:
+                raise ModelError(f"frame of line {frame.line} fails at word {word}, too close to its grant")
+            check_quiet(use, frame, word_written(start, grant_words))
+            data = data[:BEAT_BYTES * word] + bytes(BEAT_BYTES)
+            faults = []
+            closed_here = True
         for index in faults:
             count(ingress, index)
-        if not faults and fate is None:
+        if not faults and fate is None and not closed_here:
             count(ingress, CNT_RX_FRAMES)
             count(ingress, CNT_RX_BYTES, length)
         if dropped:
             count(ingress, CNT_RX_FULL_DROPS)
+            continue
+        if id(frame) in lost:
             continue
 
         # A frame closed in place is cut before its end and aborted, as is a bad
@@ -405,14 +474,53 @@ def run(case, missing=(), outages=(), stalls=(), uncut=()):
         closed = fate == "closed" or bool(faults and early)
         if fate == "closed" or (overlong and early):
             check_quiet(use, frame, word_written(start, grant_words))
-        if faults and not early:
+        read = not (faults and not early)
+        if not read and point in (POINT_WALKER, POINT_TX_FIFO, POINT_HEADER):
+            raise ModelError(f"frame of line {frame.line} never leaves its buffer, so {injected} "
+                             "would meet a later frame")
+        if not read and id(frame) in held:
+            raise ModelError(f"frame of line {frame.line} never leaves its buffer")
+        if not read:
             continue
         if closed:
             count(ingress, CNT_RX_ABORTED)
 
+        # PORT BUFFER CHECKS
+        # Only a committed frame that waits has its header slot read. A double error loses
+        # the frame and the committed frames of the port behind it.
+        eligible = word_written(start, grant_words) if early else frame_end(start, frame)
+        read_by = frame_end(start, frame) + READ_WAIT_BYTES
+        if fates.get(id(frame)) == "late":
+            read_by = float("inf")
+        if point == POINT_HEADER:
+            if early:
+                raise ModelError(f"frame of line {frame.line} is granted early and writes no header slot")
+            if injected.kind == KIND_HEADER_ONE:
+                status.corrected[pipe_index] += 1
+            else:
+                behind = [f for _, f in timed if numbers[id(f)][0] == ingress and
+                          numbers[id(f)][1] > injected.frame and
+                          f.kind in ("G", "S") and MIN_FRAME <= len(f.data) <= MAX_FRAME]
+                if len(behind) < injected.extent - 1:
+                    raise ModelError(f"{injected} loses more frames than port {ingress} has behind it")
+                for other in behind[:injected.extent - 1]:
+                    if is_early(tables, other):
+                        raise ModelError(f"frame of line {other.line} is early and is not lost with the others")
+                    lost.add(id(other))
+                count_pipe(pipe_index, CNT_PIPE_INTERNAL, injected.extent)
+                status.error(pipe_index, point, ingress, frame_end(start, frame), read_by)
+                continue
+        failed = point in (POINT_BUFFER, POINT_WALKER)
+        if failed:
+            word = injected.words(words, descriptor=point == POINT_WALKER)
+            count_pipe(pipe_index, CNT_PIPE_INTERNAL)
+            status.error(pipe_index, point, ingress, eligible, read_by)
+        if point == POINT_BUFFER and injected.kind == KIND_DATA:
+            data = integrity.flip(data, word, injected.bit)
+
         # WALKER, MATCH AND ENGINE
         match, result, out = process(tables, data, ingress, early)
-        if closed and result["delete_length"] and \
+        if (closed or closed_here) and result["delete_length"] and \
                 result["srh_offset"] + result["delete_length"] > len(data) - BEAT_BYTES:
             raise ModelError(f"frame of line {frame.line} is closed inside the SRH it deletes, not modelled")
         if match["ecc_corrected"]:
@@ -432,11 +540,16 @@ def run(case, missing=(), outages=(), stalls=(), uncut=()):
                 count_pipe(pipe_index, CNT_PSP)
         if out is None:
             count_flavor_drop(pipe_index, result)
+            if point == POINT_TX_FIFO or id(frame) in held:
+                raise ModelError(f"frame of line {frame.line} is dropped by the engine and never "
+                                 "reaches its TX FIFO")
             continue
+        if point == POINT_WALKER and injected.kind == KIND_DATA and word is not None:
+            out = integrity.flip_after_patch(out, result, word, injected.bit)
 
         # PATCH, SHIFTER AND TRANSMIT
         # The late payload-length check is skipped for a frame that ends with err.
-        error = closed
+        error = closed or closed_here or failed
         if not error and result["length_check"] and engine.length_disagrees(result["expect_length"], length,
                                                                             result["l3_offset"]):
             # A late payload-length mismatch ends the frame with err and counts as a drop.
@@ -445,6 +558,10 @@ def run(case, missing=(), outages=(), stalls=(), uncut=()):
             count_pipe(pipe_index, CNT_EXC_DROPPED)
             count_flavor_drop(pipe_index, result)
             expect.exceptions.append((pipe_index, CAUSE_PAYLOAD_LENGTH, ingress, "D"))
+
+        # An egress that is not ready discards the frame and gives no transmit event.
+        if id(frame) in held:
+            continue
         if error:
             count(egress, CNT_TX_ERRORS)
         else:
@@ -452,8 +569,25 @@ def run(case, missing=(), outages=(), stalls=(), uncut=()):
             count(egress, CNT_TX_BYTES, len(out))
             if result["action"] == ACTION_REWRITE:
                 count_sid(pipe_index, result["entry"], length)
+
+        # TRANSMIT MAC CHECK
+        # The transmit counts above were made at the TX FIFO write and stand.
+        if point == POINT_TX_FIFO:
+            error = True
+            count(egress, CNT_INTERNAL)
+            popped = -(-len(out) // BEAT_BYTES)
+            if injected.kind == KIND_DATA:
+                out = integrity.flip(out, injected.words(popped), injected.bit)
+            else:
+                injected.words(popped)
+            latest = read_by + POP_WAIT_BYTES + wire_bytes(out)
+            status.error(pipe_index, point, egress, eligible, latest)
         wire = out + bytes(max(0, MIN_FRAME - len(out)))
         expect.frames.append((egress, "B" if error else "G", wire))
 
     expect.counters = {index: value for index, value in enumerate(counters)}
+    if injections:
+        for pipe in (0, 1):
+            value, care = status.register(pipe)
+            expect.integrity[pipe] = (value, care, status.corrected[pipe])
     return expect

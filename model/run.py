@@ -1,7 +1,7 @@
 import argparse
 import sys
 
-from . import image
+from . import image, integrity
 from .casefile import Case, CaseError, Offered, compare, read_case, read_expect, write_expect
 from .match import ModelError
 
@@ -26,8 +26,8 @@ def outages(case):
     return [image.Outage(item.port, KINDS[item.kind], item.stop, item.back) for item in case.outages]
 
 
-def expect(case, missing=(), stalls=(), uncut=()):
-    return image.run(case, missing, outages(case), stalls, uncut)
+def expect(case, missing=(), stalls=(), uncut=(), injections=(), not_ready=()):
+    return image.run(case, missing, outages(case), stalls, uncut, injections, not_ready)
 
 
 def stall(text):
@@ -37,6 +37,20 @@ def stall(text):
     except ValueError:
         raise argparse.ArgumentTypeError(f"{text!r} is not EGRESS:BYTES") from None
     return image.Stall(egress, until)
+
+
+def injection(text):
+    try:
+        return integrity.injection(text)
+    except ValueError as error:
+        raise argparse.ArgumentTypeError(str(error)) from None
+
+
+def frame_key(text):
+    try:
+        return integrity.frame_key(text)
+    except ValueError as error:
+        raise argparse.ArgumentTypeError(str(error)) from None
 
 
 def missing_frames(case, expected, observed):
@@ -73,6 +87,14 @@ def main(argv=None):
                         help="the egress port starts no frame before this byte time of the case")
     parser.add_argument("--uncut", type=int, action="append", default=[], metavar="PORT",
                         help="the MAC of this port passes overlong frames whole")
+    parser.add_argument("--inject", type=injection, action="append", default=[],
+                        metavar="POINT,PORT,FRAME,WORD,INDEX,KIND,BIT[,EXTENT]",
+                        help="flip a bit of frame FRAME of card ingress port PORT as PIPE_INJECT does. "
+                             "EXTENT at the header point: 0 if the slot is never read, else 1, or for "
+                             "two bits the number of the port's frames lost from FRAME on (default 1)")
+    parser.add_argument("--tx-not-ready", type=frame_key, action="append", default=[], metavar="PORT,FRAME",
+                        help="the transmit port is not ready while frame FRAME of ingress port PORT "
+                             "is written, so the egress discards it")
     parser.add_argument("--expect", metavar="PATH",
                         help="write the expect file of the one case here instead of beside it")
     args = parser.parse_args(argv)
@@ -85,7 +107,8 @@ def main(argv=None):
             missing = []
             if args.allow_missing:
                 missing = missing_frames(case, expect(case), observed)
-            problems = compare(expect(case, missing, args.stall, set(args.uncut)), observed)
+            problems = compare(expect(case, missing, args.stall, set(args.uncut), args.inject,
+                                      args.tx_not_ready), observed)
             for problem in problems:
                 print(problem)
             print(f"{args.check}: {len(missing)} frames taken as dropped, "
@@ -96,8 +119,11 @@ def main(argv=None):
                 parser.error(f"{path} is not a .case file")
             options = "".join(f" --stall {item.egress}:{item.until}" for item in args.stall)
             options += "".join(f" --uncut {port}" for port in args.uncut)
+            options += "".join(" --inject=" + str(item).split()[1] for item in args.inject)
+            options += "".join(f" --tx-not-ready={port},{frame}" for port, frame in args.tx_not_ready)
             write_expect(args.expect or path[:-len(".case")] + ".expect",
-                         expect(read_case(path), (), args.stall, set(args.uncut)),
+                         expect(read_case(path), (), args.stall, set(args.uncut), args.inject,
+                                args.tx_not_ready),
                          [f"written by python3 -m model.run{options} from {path.split('/')[-1]}"])
     except (CaseError, ModelError, OSError) as error:
         print(f"error: {error}", file=sys.stderr)
