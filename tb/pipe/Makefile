@@ -67,7 +67,82 @@ DIRECTED_RUNS += \
   "0 buffer_limits $(STALL) $(UNCUT) +paths=full_drop,drop_long" \
   "1 buffer_limits $(STALL) $(UNCUT) +paths=full_drop,drop_long"
 
-.PHONY: all run build expect lint lint-0 lint-1 lint-rx-stage lint-arbiter rx-stage arbiter coverage
+# INTEGRITY RUNS
+# Each +inject item is POINT,PORT,FRAME,WORD,INDEX,KIND,BIT as the model reads it, with points
+# 1 RX FIFO, 2 buffer, 3 header, 4 walker and 5 TX FIFO, words 0 first, 1 last, 2 next and
+# 3 index, and kinds 0 data, 1 valid, 2 desc, 3 sop, 4 eop, 5 empty[0], 6 err, 7 and 8 parity,
+# 9 copy, 10 and 11 header bits. A header item ends with the number of frames it loses, or 0
+# when its slot is never read. integrity_header carries committed 1,518-byte frames (190 words),
+# whose header slots are read only while their egress is stopped.
+DIRECTED_RUNS += \
+  "0 passthrough_min +inject=4,0,2,1,0,4,0/4,0,6,1,0,4,0" \
+  "0 integrity_header +inject=2,0,3,3,3,4,0" \
+  "1 integrity_header +inject=4,4,3,3,3,4,0" \
+  "0 passthrough_max +inject=2,1,1,3,3,4,0" \
+  "1 passthrough_max +inject=4,5,1,3,3,4,0" \
+  "1 passthrough_mixed +inject=4,7,2,3,60,1,0" \
+  "1 passthrough_min +inject=4,5,3,3,4,2,0" \
+  "0 integrity_header +stop_mask=10 +stop_cycles=6000 +inject=3,0,5,0,0,10,5" \
+  "1 integrity_header +stop_mask=01 +stop_cycles=6000 +inject=3,4,5,0,0,10,5" \
+  "0 integrity_header +inject=3,0,5,0,0,10,5,0" \
+  "0 integrity_header +stop_mask=10 +stop_cycles=6000 +inject=3,0,5,0,0,11,5,2" \
+  "1 integrity_header +stop_mask=01 +stop_cycles=6000 +inject=3,4,5,0,0,11,5,2" \
+  "0 rx_errors +fcs_rx_err" \
+  "1 rx_errors +fcs_rx_err" \
+  "0 counter_psp_early +fcs_rx_err" \
+  "1 counter_psp_early +fcs_rx_err" \
+  "0 passthrough_mixed +inject=1,2,1,0,0,3,0" \
+  "1 passthrough_min +inject=1,5,2,0,0,3,0" \
+  "1 passthrough_mixed +inject=1,7,3,3,180,0,3"
+
+# Buffer, walker and TX FIFO bits on committed, early and PSP frames, some of them counted per SID
+DIRECTED_RUNS += \
+  "0 passthrough_mixed +inject=2,1,2,3,5,0,17" \
+  "1 passthrough_mixed +inject=2,4,1,0,0,3,0" \
+  "0 passthrough_mixed +inject=2,3,2,1,0,4,0" \
+  "1 passthrough_mixed +inject=2,6,3,1,0,5,0" \
+  "0 passthrough_mixed +inject=2,2,1,3,40,6,0" \
+  "0 next_psp +inject=2,0,1,3,4,7,0" \
+  "1 next_psp +inject=2,5,1,1,0,8,0" \
+  "1 counter_psp_early +inject=2,4,1,3,100,0,40" \
+  "0 passthrough_mixed +inject=4,3,3,3,100,0,9" \
+  "1 next_psp +inject=4,6,0,0,0,3,0" \
+  "0 next_psp +inject=4,2,1,1,0,5,0" \
+  "1 replace_16 +inject=4,4,1,3,2,6,0" \
+  "0 passthrough_max +inject=4,0,0,3,150,7,0" \
+  "1 passthrough_mixed +inject=4,5,2,1,0,8,0" \
+  "0 passthrough_mixed +inject=4,0,1,3,10,9,3" \
+  "1 passthrough_mixed +inject=4,4,0,2,0,9,5" \
+  "0 replace_16 +inject=4,0,0,2,0,0,5" \
+  "0 counter_psp_early +inject=4,0,2,3,30,0,12" \
+  "0 passthrough_mixed +inject=5,1,3,3,10,0,7" \
+  "1 next_psp +inject=5,4,1,1,0,4,0" \
+  "0 passthrough_min +inject=5,2,3,0,0,9,2"
+
+# The pause ends in the cycle in which the reader meets the writer, so that the underrun finds
+# a further word ready. Like the idle header read, it rests on the exact cycle timing of the
+# buffer, and +paths fails the run if a change moves it. A transmit port held not ready
+# discards a frame that counts under its flavor but not in its SID entry.
+DIRECTED_RUNS += \
+  "0 passthrough_mixed +pause_port=3 +pause_frame=2 +pause_word=175 +pause_cycles=129 +paths=underrun_write" \
+  "1 passthrough_mixed +pause_port=7 +pause_frame=3 +pause_word=175 +pause_cycles=37 +paths=underrun_write" \
+  "0 replace_16 +tx_not_ready=1,1" \
+  "1 next_psp +tx_not_ready=5,0"
+
+# Options that begin with -- go to the model alone. An injection or a transmit port held not
+# ready goes to both, as +inject=A/B and --inject=A --inject=B.
+SPLIT_OPTIONS = for option in "$$@"; do \
+    case $$option in \
+      --*) model="$$model $$option" ;; \
+      +inject=*) bench="$$bench $$option"; \
+        for item in $$(echo $${option\#+inject=} | tr / ' '); do model="$$model --inject=$$item"; done ;; \
+      +tx_not_ready=*) bench="$$bench $$option"; \
+        for item in $$(echo $${option\#+tx_not_ready=} | tr / ' '); do model="$$model --tx-not-ready=$$item"; done ;; \
+      *) bench="$$bench $$option" ;; \
+    esac; \
+  done
+
+.PHONY: all run single build expect lint lint-0 lint-1 lint-rx-stage lint-arbiter rx-stage arbiter coverage
 
 RUN_JOBS ?= 4
 
@@ -91,9 +166,7 @@ run:
 	    name=$$case$$(printf '%s' "$$*" | tr -c 'a-z0-9=\n' '_' | tr -d '+='); \
 	    log=$(BUILD)/pipe$$index/$$name.log; : > $$log; \
 	    expect=$(BUILD)/cases/$$case.expect; model=; bench=; \
-	    for option in "$$@"; do \
-	      case $$option in --*) model="$$model $$option" ;; *) bench="$$bench $$option" ;; esac; \
-	    done; \
+	    $(SPLIT_OPTIONS); \
 	    if [ -n "$$model" ]; then \
 	      expect=$(BUILD)/pipe$$index/$$name.expect; \
 	      (cd $(ROOT) && $(PYTHON) -m model.run $(BUILD)/cases/$$case.case --expect $$expect $$model) >> $$log 2>&1 \
@@ -104,6 +177,10 @@ run:
 	      || { echo "$$log"; grep -m 12 "cycle\|FAIL\|Error\|error" $$log; exit 1; } ;; \
 	  *) echo "no run $$1"; exit 1 ;; \
 	esac
+
+# One pipe run with its own build, for a planted fault: RUN="pipe index case options".
+single: build expect
+	@$(MAKE) --no-print-directory run RUN="$(RUN)"
 
 build: $(BUILD)/pipe0/obj/Vtb_pipe $(BUILD)/pipe1/obj/Vtb_pipe $(RX_STAGE_SIM) $(ARBITER_SIM)
 
@@ -173,9 +250,7 @@ coverage:
 	  name=pipe$$index.$$case$$(printf '%s' "$$*" | tr -c 'a-z0-9=\n' '_' | tr -d '+='); \
 	  echo $(COV_BUILD)/dat/$$name.dat >> $(COV_BUILD)/runs.txt; : > $(COV_BUILD)/log/$$name.log; \
 	  expect=$(COV_BUILD)/cases/$$case.expect; model=; bench=; \
-	  for option in "$$@"; do \
-	    case $$option in --*) model="$$model $$option" ;; *) bench="$$bench $$option" ;; esac; \
-	  done; \
+	  $(SPLIT_OPTIONS); \
 	  if [ -n "$$model" ]; then \
 	    expect=$(COV_BUILD)/cases/$$name.expect; \
 	    (cd $(ROOT) && $(PYTHON) -m model.run $(COV_BUILD)/cases/$$case.case --expect $$expect $$model) \

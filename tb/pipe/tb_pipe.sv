@@ -50,6 +50,8 @@ module tb_pipe;
   pipe_events_t events;
   logic         table_ready;   // connected only where the pipe brings it out
   logic         counter_sweep;
+  logic [3:0]   tx_fifo_error = '0;
+  logic         integrity_alarm;
 
   pipe #(.INDEX(INDEX)) dut (.*);
 
@@ -267,6 +269,13 @@ module tb_pipe;
           expected_cause[int'(value[2]) - FIRST_PORT].push_back(int'(value[1]));
           expected_action[int'(value[2]) - FIRST_PORT].push_back(words[4].getc(0));
         end
+      end else if (words[0] == "I" && words.size() == 5 && parse_hex(words[1], value[0]) && parse_hex(words[2], value[1])
+                   && parse_hex(words[3], value[2]) && parse_hex(words[4], value[3]) && value[0] < 2) begin
+        if (int'(value[0]) == INDEX) begin
+          integrity_value    = 16'(value[1]);
+          integrity_care     = 16'(value[2]);
+          corrected_expected = value[3];
+        end
       end else if (words[0] == "C" && words.size() == 3 && words[1].atoi() < COUNTERS && parse_hex(words[2], value[1])) begin
         expected_counter[words[1].atoi()] = value[1];
         counter_given[words[1].atoi()] = 1'b1;
@@ -298,7 +307,13 @@ module tb_pipe;
   // +uncut_mask: the MACs of these ports (hex, bit per port) pass overlong frames whole, with a good eop.
   // +stall_mask, +stall_bytes: these egress ports (hex) start no frame before that byte time of the case.
   // +paths: port buffer paths (cut_close, long_close, underrun, full_drop, drop_long, header_at_grant,
-  // header_idle) that must be taken.
+  // header_idle, underrun_write) that must be taken.
+  // +inject=POINT,PORT,FRAME,WORD,INDEX,KIND,BIT: PIPE_INJECT flips a bit in frame FRAME of card ingress
+  // port PORT, as the model's --inject does. Several injections are separated by slashes.
+  // +tx_not_ready=PORT,FRAME: the egress of that frame is not ready while the frame reaches it.
+  // +fcs_rx_err: every B frame also carries rx_err, which counts one receive error more.
+  // +pause_port, +pause_frame, +pause_word, +pause_cycles: the MAC of one port stops before a word of
+  // a frame for a while, so that a frame granted early can underrun.
   int    cut_port = -1;
   int    cut_frame = 0;
   int    cut_word = 4;
@@ -319,6 +334,12 @@ module tb_pipe;
   logic [7:0] stall_mask = '0;
   int    stall_bytes = 0;
   string required_paths = "";
+  string inject_text = "";
+  int    pause_port = -1;
+  int    pause_frame = 0;
+  int    pause_word = 170;
+  int    pause_cycles = 0;
+  string not_ready_text = "";
 
   // Absolute tick before which an egress of this pipe starts no frame.
   function automatic int stalled_until(input int p);
@@ -328,6 +349,156 @@ module tb_pipe;
       release_tick = (traffic_start + stop_cycles) * PIPE_TICKS;
     if (stall_mask[FIRST_EGRESS + p]) release_tick = traffic_start * PIPE_TICKS + stall_bytes * BYTE_TICKS;
     return release_tick;
+  endfunction
+
+  // INJECTIONS
+  // An injection is armed once its point has passed the frame before on the same port, its first
+  // word for a first word or a word index and its last word otherwise. The header point follows
+  // the buffer's last word, whose commit writes the slot.
+  localparam int POINTS      = 6;
+  localparam int REFUSE_TAIL = 4;            // cycles from the shifter's eop to the egress write
+
+  class injection;
+    int point;
+    int port;                                // card ingress port of the frame
+    int frame;
+    int word;
+    int index;
+    int kind;
+    int bit_number;
+    int state;                               // 0 waiting, 1 armed, 2 made
+    int armed_cycle;
+    int made_cycle;
+  endclass
+
+  injection injections [$];
+  int       injection_current = 0;
+  int       inject_pulses = 0;
+  int       point_first [POINTS][PIPE_PORTS];
+  int       point_last [POINTS][PIPE_PORTS];
+  int       buffer_sops [PIPE_PORTS][$];
+  int       buffer_frame [PIPE_PORTS] = '{default: -1};
+  int       walker_port = -1;
+  int       walker_frame = -1;
+  int       shifted_frames [$];              // 4 frame + port of each descriptor in the walker
+  int       egress_frames [PIPE_PORTS][$];   // frames the egress will write, by ingress frame number
+  int       egress_frame [PIPE_PORTS] = '{default: -1};
+  bit       tx_injection [PIPE_PORTS];
+  bit       tx_copy_injection [PIPE_PORTS];
+  logic [15:0] integrity_value = '0;
+  logic [15:0] integrity_care = 16'hFFFF;
+  longint   corrected_expected = 0;
+
+  // transmit ports held not ready for one frame each
+  int       not_ready_port [$];
+  int       not_ready_frame [$];
+  bit       refusing [PIPE_PORTS];
+  int       refuse_until [PIPE_PORTS];
+  int       refused_port = -1;
+  int       refused_frames = 0;
+
+  function automatic void split_list(input string text, input byte separator, ref string items [$]);
+    string item;
+    items.delete();
+    item = "";
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == separator) begin
+        if (item.len() != 0) items.push_back(item);
+        item = "";
+      end else begin
+        item = {item, string'(text.getc(i))};
+      end
+    end
+  endfunction
+
+  task automatic read_injections();
+    string items [$];
+    string fields [$];
+    foreach (point_first[k, p]) begin
+      point_first[k][p] = -1;
+      point_last[k][p]  = -1;
+    end
+    split_list(inject_text, "/", items);
+    foreach (items[k]) begin
+      injection item;
+      int       p;
+      split_list(items[k], ",", fields);
+      if (fields.size() != 7 && fields.size() != 8)
+        $fatal(1, "+inject item %s is not POINT,PORT,FRAME,WORD,INDEX,KIND,BIT", items[k]);
+      item = new;
+      item.point      = fields[0].atoi();
+      item.port       = fields[1].atoi();
+      item.frame      = fields[2].atoi();
+      item.word       = fields[3].atoi();
+      item.index      = fields[4].atoi();
+      item.kind       = fields[5].atoi();
+      item.bit_number = fields[6].atoi();
+      p = item.port - FIRST_PORT;
+      if (item.point < int'(POINT_RX_FIFO) || item.point > int'(POINT_TX_FIFO) || p < 0 || p >= PIPE_PORTS)
+        $fatal(1, "+inject item %s: no point or no ingress port of pipe %0d", items[k], INDEX);
+      if (item.frame >= frames[p].size() || (item.frame == 0 && k != 0))
+        $fatal(1, "+inject item %s: port %0d has no such frame, or frame 0 after the first injection", items[k],
+               item.port);
+      if (item.point == int'(POINT_TX_FIFO) && item.kind == int'(KIND_COPY)) tx_copy_injection[p] = 1'b1;
+      else if (item.point == int'(POINT_TX_FIFO) && item.kind <= int'(KIND_PARITY_ODD)) tx_injection[p] = 1'b1;
+      injections.push_back(item);
+    end
+
+    split_list(not_ready_text, "/", items);
+    foreach (items[k]) begin
+      split_list(items[k], ",", fields);
+      if (fields.size() != 2 || fields[0].atoi() / PIPE_PORTS != INDEX
+          || fields[1].atoi() >= frames[fields[0].atoi() - FIRST_PORT].size())
+        $fatal(1, "+tx_not_ready item %s is not PORT,FRAME of a frame of pipe %0d", items[k], INDEX);
+      not_ready_port.push_back(fields[0].atoi() - FIRST_PORT);
+      not_ready_frame.push_back(fields[1].atoi());
+    end
+  endtask
+
+  function automatic logic [31:0] inject_value(input injection item);
+    inject_t value;
+    value            = '0;
+    value.armed      = 1'b1;
+    value.point      = 3'(item.point);
+    value.port       = 2'(item.port - FIRST_PORT);
+    value.word       = 2'(item.word);
+    value.index      = 8'(item.index);
+    value.kind       = 4'(item.kind);
+    value.bit_number = 6'(item.bit_number);
+    return 32'(value);
+  endfunction
+
+  function automatic bit injection_due();
+    injection item;
+    int       p, point;
+    if (injection_current >= injections.size()) return 1'b0;
+    item = injections[injection_current];
+    if (item.state != 0) return 1'b0;
+    if (item.frame == 0) return 1'b1;
+    p = item.port - FIRST_PORT;
+    point = item.point == int'(POINT_HEADER) ? int'(POINT_BUFFER) : item.point;
+    if (item.point != int'(POINT_HEADER) && (item.word == int'(WORD_FIRST) || item.word == int'(WORD_INDEX)))
+      return point_first[point][p] >= item.frame - 1;
+    return point_last[point][p] >= item.frame - 1;
+  endfunction
+
+  // A frame leaving the shifter goes to the egress unless it was dropped or its port is held.
+  function automatic void shifted_frame(input descriptor_t descriptor);
+    int code, p, frame;
+    code = shifted_frames.size() != 0 ? shifted_frames.pop_front() : -1;
+    if (code < 0 || descriptor.dropped) return;
+    p = code % PIPE_PORTS;
+    frame = code / PIPE_PORTS;
+    foreach (not_ready_port[k]) begin
+      if (not_ready_port[k] == p && not_ready_frame[k] == frame) begin
+        refusing[p]     = 1'b1;
+        refuse_until[p] = cycle + MAX_BEATS + REFUSE_TAIL;
+        refused_port    = p;
+        refused_frames++;
+        return;
+      end
+    end
+    egress_frames[p].push_back(frame);
   endfunction
 
   // INGRESS PORT MODELS
@@ -438,18 +609,26 @@ module tb_pipe;
         if (word.eop) begin
           word.empty   = 3'(BEAT_BYTES * words - delivered);
           word.fcs_err = frame.kind == "B";
-          word.rx_err  = frame.kind == "E" || (cut && $test$plusargs("overlong_rx_err"));
+          word.rx_err  = frame.kind == "E" || (cut && $test$plusargs("overlong_rx_err"))
+                         || (frame.kind == "B" && $test$plusargs("fcs_rx_err"));
           word.len_err = (length < MIN_FRAME || cut) && !broken;
           known = start + PREAMBLE_BYTES + (cut ? MAX_FRAME + 1 : delivered) + FCS_BYTES;
         end else begin
           known = start + PREAMBLE_BYTES + BEAT_BYTES * (k + 1) + FCS_BYTES;
         end
+        if (FIRST_PORT + p == pause_port && i == pause_frame && k >= pause_word) known += pause_bytes();
+        word.parity = parity_fold(128'(word));
         timeline_word[p].push_back(word);
         timeline_tick[p].push_back(known * BYTE_TICKS + MAC_TICKS);
         timeline_frame[p].push_back(i);
       end
+      if (FIRST_PORT + p == pause_port && i == pause_frame) shift += pause_bytes();
     end
   endtask
+
+  function automatic int pause_bytes();
+    return (pause_cycles * PIPE_TICKS + BYTE_TICKS - 1) / BYTE_TICKS;
+  endfunction
 
   function automatic bit all_resolved_before(input int p, input int number);
     for (int i = 0; i < number; i++) begin
@@ -513,7 +692,12 @@ module tb_pipe;
             frame.closed_cycle = cycle;
           if (uncut_mask[FIRST_PORT + p] && frame.data.size() > BEAT_BYTES * MAX_BEATS && frame.popped == MAX_BEATS)
             frame.closed_cycle = cycle;
-          if (word.sop) sop_frames[p].push_back(frame.number);
+          if (word.sop) begin
+            sop_frames[p].push_back(frame.number);
+            buffer_sops[p].push_back(frame.number);
+            point_first[POINT_RX_FIFO][p] = frame.number;
+          end
+          if (word.eop) point_last[POINT_RX_FIFO][p] = frame.number;
         end
       end
 
@@ -568,9 +752,9 @@ module tb_pipe;
   // Each port buffer takes every sop in order, so the frame that a buffer-full drop
   // refuses is the next one whose sop went in. The other counts show which paths a
   // run takes.
-  localparam int PATHS = 7;
+  localparam int PATHS = 8;
   localparam string PATH_NAMES [PATHS] = '{"cut_close", "long_close", "underrun", "full_drop", "drop_long",
-                                           "header_at_grant", "header_idle"};
+                                           "header_at_grant", "header_idle", "underrun_write"};
   int path_count [PIPE_PORTS][PATHS];
 
   for (genvar g = 0; g < PIPE_PORTS; g++) begin : path_probes
@@ -586,6 +770,8 @@ module tb_pipe;
         if (overlong && !abort && dut.buffers[g].buffer.withdraw != 2'd2) path_count[g][4]++;
         if (dut.buffers[g].buffer.grant_header) path_count[g][5]++;
         if (dut.buffers[g].buffer.prefetch) path_count[g][6]++;
+        if (dut.buffers[g].buffer.underrun && dut.buffers[g].buffer.granted_now && dut.buffers[g].buffer.word_ready)
+          path_count[g][7]++;
         if (dut.buffers[g].buffer.rx_read && dut.buffers[g].buffer.rx_word.sop) begin
           int i;
           i = sop_frames[g].size() != 0 ? sop_frames[g].pop_front() : -1;
@@ -598,6 +784,43 @@ module tb_pipe;
       end
     end
   end
+
+  // Buffer input as the injection sees it, and the accounts that must be settled at the end
+  int buffer_held [PIPE_PORTS];
+  int buffer_committed [PIPE_PORTS];
+  int words_reserved [PIPE_PORTS];
+
+  for (genvar g = 0; g < PIPE_PORTS; g++) begin : account_probes
+    always @(posedge clk) begin
+      if (rst_n && dut.buffers[g].buffer.rx_read) begin
+        if (dut.buffers[g].buffer.rx_word.sop) begin
+          buffer_frame[g] = buffer_sops[g].size() != 0 ? buffer_sops[g].pop_front() : -1;
+          point_first[POINT_BUFFER][g] = buffer_frame[g];
+        end
+        if (dut.buffers[g].buffer.rx_word.eop) point_last[POINT_BUFFER][g] = buffer_frame[g];
+      end
+      if (rst_n && dut.buffers[g].buffer.header_double) flush_frames(g, int'(dut.buffers[g].buffer.frames_lost));
+      buffer_held[g]      = int'(12'(dut.buffers[g].buffer.write_pointer - dut.buffers[g].buffer.free_pointer));
+      buffer_committed[g] = int'(dut.buffers[g].buffer.committed_frames);
+      words_reserved[g]   = int'(dut.arbiter.reserved[g]);
+    end
+  end
+
+  // A header double error loses the committed frames of the port that wait for their grant.
+  task automatic flush_frames(input int p, input int lost);
+    int flushed;
+    flushed = 0;
+    note($sformatf("port %0d: header double error, %0d frames lost", FIRST_PORT + p, lost));
+    for (int i = grant_pointer[p]; i < frames[p].size() && flushed < lost; i++) begin
+      offered_frame frame;
+      frame = frames[p][i];
+      if (frame.granted || frame.closed_cycle >= 0 || frame.eop_cycle < 0) continue;
+      frame.closed_cycle = cycle;
+      flushed++;
+    end
+    if (flushed != lost) fail($sformatf("port %0d: %0d frames lost to a header error, %0d waiting", FIRST_PORT + p, lost,
+                                        flushed));
+  endtask
 
   function automatic bit path_required(input string name);
     string item;
@@ -665,6 +888,29 @@ module tb_pipe;
   int           frames_cut [PIPE_PORTS];
   int           frames_checked = 0;
 
+  // The transmit MAC votes the framing bits with their two copies and checks the parity over
+  // bits 71:0. Outside an injection at the TX FIFO, a failing word or a copy that differs is
+  // a fault of the pipe.
+  bit tx_frame_failed [PIPE_PORTS];
+  bit tx_fail_queue [PIPE_PORTS][$];
+  int tx_internal_pending [PIPE_PORTS];
+
+  task automatic take_tx_word(input int p, inout tx_word_t word, output bit failing);
+    tx_copy_t framing;
+    framing = '{sop: word.sop, eop: word.eop, empty: word.empty};
+    failing = parity_fold(128'(word[71:0])) != 2'b00;
+    if (failing && !tx_injection[p])
+      fail($sformatf("egress %0d: TX FIFO word %0d with parity %b over %h", FIRST_EGRESS + p, words_written[p],
+                     parity_fold(128'(word[71:0])), word[71:0]));
+    if ((word.copy1 != framing || word.copy2 != framing) && !tx_copy_injection[p] && !tx_injection[p])
+      fail($sformatf("egress %0d: TX FIFO word %0d framing %b with copies %b %b", FIRST_EGRESS + p, words_written[p],
+                     framing, word.copy1, word.copy2));
+    framing = (framing & word.copy1) | (framing & word.copy2) | (word.copy1 & word.copy2);
+    word.sop   = framing.sop;
+    word.eop   = framing.eop;
+    word.empty = framing.empty;
+  endtask
+
   function automatic bit same_frame(input logic [7:0] a [$], input logic [7:0] b [$]);
     if (a.size() != b.size()) return 1'b0;
     foreach (a[i]) if (a[i] != b[i]) return 1'b0;
@@ -714,12 +960,15 @@ module tb_pipe;
       // writes
       if (tx_wr_en[p]) begin
         tx_word_t word;
+        bit       failing;
         word = tx_word[p];
         if (!tx_ready[p]) fail($sformatf("egress %0d: write while tx_ready is low", FIRST_EGRESS + p));
+        take_tx_word(p, word, failing);
         if (tx_fifo[p].size() == TX_FIFO_WORDS) begin
           fail($sformatf("egress %0d: TX FIFO overflow", FIRST_EGRESS + p));
         end else begin
           tx_fifo[p].push_back(word);
+          tx_fail_queue[p].push_back(failing);
           tx_visible[p].push_back(now + CROSSING_TICKS);
           words_written[p]++;
           if (tx_fifo[p].size() > most_words[p]) most_words[p] = tx_fifo[p].size();
@@ -729,16 +978,21 @@ module tb_pipe;
           frame_open[p] = 1'b1;
           frame_bytes[p].delete();
           sops_written[p]++;
+          tx_frame_failed[p] = 1'b0;
+          egress_frame[p] = egress_frames[p].size() != 0 ? egress_frames[p].pop_front() : -1;
+          point_first[POINT_TX_FIFO][p] = egress_frame[p];
         end else if (!frame_open[p]) begin
           fail($sformatf("egress %0d: word outside a frame", FIRST_EGRESS + p));
         end
         for (int lane = 0; lane < (word.eop ? BEAT_BYTES - int'(word.empty) : BEAT_BYTES); lane++)
           frame_bytes[p].push_back(word.data[63 - 8 * lane -: 8]);
+        tx_frame_failed[p] |= failing;
         if (word.eop && frame_open[p]) begin
           frame_open[p] = 1'b0;
           eops_written[p]++;
           inflight[p]--;
-          check_frame(p, word.err);
+          point_last[POINT_TX_FIFO][p] = egress_frame[p];
+          check_frame(p, word.err || tx_frame_failed[p]);
         end
       end
 
@@ -760,6 +1014,7 @@ module tb_pipe;
             fail($sformatf("egress %0d: TX FIFO head is not a frame start", FIRST_EGRESS + p));
             void'(tx_fifo[p].pop_front());
             void'(tx_visible[p].pop_front());
+            if (tx_fail_queue[p].pop_front()) tx_internal_pending[p]++;
             words_popped[p]++;
             continue;
           end
@@ -793,6 +1048,7 @@ module tb_pipe;
           word = tx_fifo[p].pop_front();
           void'(tx_visible[p].pop_front());
           words_popped[p]++;
+          if (tx_fail_queue[p].pop_front()) tx_internal_pending[p]++;
           if (word.eop) begin
             int length;
             length = BEAT_BYTES * (mac_word[p] + 1) - int'(word.empty);
@@ -809,7 +1065,14 @@ module tb_pipe;
       for (int i = FREE_DELAY - 1; i > 0; i--) popped_history[p][i] = popped_history[p][i - 1];
       popped_history[p][0] = words_popped[p];
       tx_free[p]  <= 10'(TX_FIFO_WORDS - (words_written[p] - popped_history[p][FREE_DELAY - 1]));
-      tx_ready[p] <= !hold_active[p];
+      tx_ready[p] <= !hold_active[p] && !refusing[p];
+
+      // the MAC's failed checks, one pipe-domain pulse each
+      tx_fifo_error[p] <= tx_internal_pending[p] != 0;
+      if (tx_internal_pending[p] != 0) begin
+        tx_internal_pending[p]--;
+        observed_counter[CNT_PORT_STRIDE * (FIRST_EGRESS + p) + CNT_INTERNAL]++;
+      end
     end
   end
 
@@ -854,6 +1117,7 @@ module tb_pipe;
         int           p, i;
         descriptor = walker_in.data;
         p = int'(descriptor.ingress) - FIRST_PORT;
+        walker_frame = -1;
         if (walker_busy) fail("descriptor inside a frame at the walker");
         if (p < 0 || p >= PIPE_PORTS) begin
           fail($sformatf("descriptor with ingress %0d", descriptor.ingress));
@@ -865,6 +1129,7 @@ module tb_pipe;
           end else begin
             offered_frame frame;
             frame = frames[p][i];
+            walker_frame = i;
             frame.granted = 1'b1;
             frame.granted_early = descriptor.early;
             grant_pointer[p] = i + 1;
@@ -874,11 +1139,15 @@ module tb_pipe;
           end
           inflight[p]++;
         end
+        walker_port = p >= 0 && p < PIPE_PORTS ? p : -1;
+        shifted_frames.push_back(walker_port >= 0 && walker_frame >= 0 ? PIPE_PORTS * walker_frame + walker_port : -1);
         descriptor_cycle.push_back(cycle);
         walker_busy  = 1'b1;
         gap_reported = 1'b0;
       end else if (walker_in.valid) begin
         if (!walker_busy) fail("data beat outside a frame at the walker");
+        if (walker_port >= 0 && walker_in.sop) point_first[POINT_WALKER][walker_port] = walker_frame;
+        if (walker_port >= 0 && walker_in.eop) point_last[POINT_WALKER][walker_port] = walker_frame;
         if (walker_in.eop) begin
           walker_busy = 1'b0;
           last_eop = cycle;
@@ -926,7 +1195,14 @@ module tb_pipe;
         end
         if (descriptor.dropped && int'(descriptor.egress) >= FIRST_EGRESS && int'(descriptor.egress) < FIRST_EGRESS + PIPE_PORTS)
           inflight[int'(descriptor.egress) - FIRST_EGRESS]--;
+        shifted_frame(descriptor);
+      end else if (shifter_out.valid && shifter_out.eop && refused_port >= 0) begin
+        refuse_until[refused_port] = cycle + REFUSE_TAIL;
+        inflight[refused_port]--;
+        refused_port = -1;
       end
+      for (int p = 0; p < PIPE_PORTS; p++)
+        if (refusing[p] && refused_port != p && cycle >= refuse_until[p]) refusing[p] = 1'b0;
 
       // exceptions, attributed to the frame leaving the patch stage
       if (patch_out.valid && patch_out.desc) begin
@@ -980,6 +1256,7 @@ module tb_pipe;
         count(rx_base + CNT_RX_FULL_DROPS, rx_events[p].rx_full_drop);
         count(rx_base + CNT_RX_CLOCK_LOSS, rx_events[p].rx_clock_loss);
         count(rx_base + CNT_RX_ABORTED,    rx_events[p].rx_aborted);
+        count(rx_base + CNT_INTERNAL,      rx_events[p].internal_error);
         count(tx_base + CNT_TX_FRAMES,     tx_events[p].tx_frame);
         count(tx_base + CNT_TX_BYTES,      tx_events[p].tx_frame, longint'(tx_events[p].tx_bytes));
         count(tx_base + CNT_TX_ERRORS,     tx_events[p].tx_error);
@@ -991,6 +1268,7 @@ module tb_pipe;
       count(PIPE_COUNTERS + CNT_REPLACE_CSID,    events.frame && events.rewritten && events.flavor == FLAVOR_REPLACE);
       count(PIPE_COUNTERS + CNT_PSP,             events.frame && events.psp);
       count(PIPE_COUNTERS + CNT_ECC_CORRECTED,   events.ecc_corrected);
+      count(PIPE_COUNTERS + CNT_PIPE_INTERNAL,   events.internal_errors != '0, longint'(events.internal_errors));
       count(PIPE_COUNTERS + CNT_EXC_FORWARDED,   events.frame && !events.dropped && events.cause != CAUSE_NONE);
       count(PIPE_COUNTERS + CNT_EXC_DROPPED,     events.frame && events.dropped);
       count(PIPE_COUNTERS + CNT_NEXT_DROPPED,    events.frame && events.dropped && events.flavor_known
@@ -1124,6 +1402,105 @@ module tb_pipe;
     if ((value & mask) != want) fail($sformatf("%s reads %h, expected %h", what, value & mask, want));
   endtask
 
+  // INJECTION REGISTER AND INTEGRITY STATUS
+  // The injection counts as armed before the write, since the flip can come in the cycles
+  // that the bus access takes to return.
+  task automatic arm_injection();
+    injection    item;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] value;
+    /* verilator lint_on UNUSEDSIGNAL */
+    item = injections[injection_current];
+    item.state = 1;
+    item.armed_cycle = cycle;
+    bus_access(1'b1, {OWN_BASE[15:12], PIPE_INJECT}, inject_value(item), value);
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_n && dut.inject_done) begin
+      inject_pulses++;
+      if (injection_current < injections.size() && injections[injection_current].state == 1) begin
+        injection_made(injections[injection_current]);
+        injections[injection_current].state = 2;
+        injections[injection_current].made_cycle = cycle;
+        injection_current++;
+      end else begin
+        fail("inject_done with no injection armed");
+      end
+    end
+  end
+
+  // A failing receive FIFO word ends its frame in the buffer, as a bad end does.
+  function automatic void injection_made(input injection item);
+    offered_frame frame;
+    if (item.point != int'(POINT_RX_FIFO) || item.kind inside {int'(KIND_VALID), int'(KIND_DESC)} || item.kind > int'(KIND_PARITY_ODD))
+      return;
+    frame = frames[item.port - FIRST_PORT][item.frame];
+    if (frame.closed_cycle < 0) frame.closed_cycle = cycle;
+  endfunction
+
+  task automatic check_injections();
+    logic [31:0] value;
+    bus_access(1'b0, {OWN_BASE[15:12], PIPE_INJECT}, '0, value);
+    if (value[31]) fail($sformatf("PIPE_INJECT still armed at the end: %h", value));
+    foreach (injections[k]) begin
+      injection item;
+      item = injections[k];
+      if (item.state != 2)
+        fail($sformatf("injection %0d at point %0d, port %0d frame %0d was never made", k, item.point, item.port,
+                       item.frame));
+      else
+        $display("%s pipe %0d: injection %0d at point %0d, port %0d frame %0d word %0d kind %0d bit %0d armed at cycle %0d, made at cycle %0d",
+                 case_name, INDEX, k, item.point, item.port, item.frame, item.word, item.kind, item.bit_number,
+                 item.armed_cycle, item.made_cycle);
+    end
+    if (inject_pulses != injections.size())
+      fail($sformatf("%0d inject_done pulses for %0d injections", inject_pulses, injections.size()));
+    if (refused_frames != not_ready_port.size())
+      fail($sformatf("%0d of %0d frames met a transmit port that was not ready", refused_frames, not_ready_port.size()));
+  endtask
+
+  task automatic check_integrity();
+    logic [31:0] value, corrected;
+    bus_access(1'b0, {OWN_BASE[15:12], PIPE_INTEGRITY}, '0, value);
+    bus_access(1'b0, {OWN_BASE[15:12], PIPE_HEADER_CORRECTED}, '0, corrected);
+    $display("%s pipe %0d: PIPE_INTEGRITY %h, PIPE_HEADER_CORRECTED %0d, expected %h under %h and %0d", case_name, INDEX,
+             value, corrected, integrity_value, integrity_care, corrected_expected);
+    if (((value[15:0] ^ integrity_value) & integrity_care) != '0 || value[31:16] != '0)
+      fail($sformatf("PIPE_INTEGRITY reads %h, expected %h under %h", value, integrity_value, integrity_care));
+    if (longint'(corrected) != corrected_expected)
+      fail($sformatf("PIPE_HEADER_CORRECTED reads %0d, expected %0d", corrected, corrected_expected));
+    if (integrity_alarm != |value[4:0]) fail($sformatf("integrity_alarm %b with PIPE_INTEGRITY %h", integrity_alarm, value));
+
+    // write one to clear
+    if (value[4:0] != '0) begin
+      bus_access(1'b1, {OWN_BASE[15:12], PIPE_INTEGRITY}, 32'h1F, value);
+      bus_access(1'b0, {OWN_BASE[15:12], PIPE_INTEGRITY}, '0, value);
+      if (value != '0) fail($sformatf("PIPE_INTEGRITY reads %h after writing ones", value));
+      if (integrity_alarm) fail("integrity_alarm high after PIPE_INTEGRITY was cleared");
+    end
+    if (corrected != '0) begin
+      bus_access(1'b1, {OWN_BASE[15:12], PIPE_HEADER_CORRECTED}, '0, value);
+      bus_access(1'b0, {OWN_BASE[15:12], PIPE_HEADER_CORRECTED}, '0, value);
+      if (value != '0) fail($sformatf("PIPE_HEADER_CORRECTED reads %0d after a write", value));
+    end
+  endtask
+
+  // With the traffic drained, every port's buffer is empty and its reservation and start tokens
+  // are settled, whatever was injected.
+  task automatic check_accounts();
+    for (int p = 0; p < PIPE_PORTS; p++) begin
+      if (buffer_held[p] != 0 || buffer_committed[p] != 0)
+        fail($sformatf("port %0d: %0d buffer words and %0d committed frames left", FIRST_PORT + p, buffer_held[p],
+                       buffer_committed[p]));
+      if (words_reserved[p] != 0)
+        fail($sformatf("egress %0d: %0d TX FIFO words still reserved", FIRST_EGRESS + p, words_reserved[p]));
+      if (token_visible[p].size() != 0 || tokens_issued[p] != sops_written[p])
+        fail($sformatf("egress %0d: %0d start tokens for %0d frames, %0d not taken", FIRST_EGRESS + p,
+                       tokens_issued[p], sops_written[p], token_visible[p].size()));
+    end
+  endtask
+
   // SEQUENCE
   int activity = 0;
 
@@ -1199,6 +1576,27 @@ module tb_pipe;
                                       break_frame + 1));
   endtask
 
+  // A paused frame that underruns leaves with its close beat and counts as aborted on its
+  // port and as a transmit error on its egress. Its eop, when it comes, still counts it as
+  // received.
+  task automatic adjust_for_pause();
+    int     p, egress_counters;
+    longint length;
+    p = pause_port - FIRST_PORT;
+    egress_counters = CNT_PORT_STRIDE * (FIRST_EGRESS + p);
+    length = longint'(frames[p][pause_frame].data.size());
+    $display("%s pipe %0d: port %0d frame %0d paused %0d cycles before word %0d, %0d underruns, %0d left with err",
+             case_name, INDEX, pause_port, pause_frame, pause_cycles, pause_word, path_count[p][2], frames_cut[p]);
+    if (frames_cut[p] != (path_count[p][2] != 0 ? 1 : 0) || frames_absent[p] != 0)
+      fail($sformatf("egress %0d: %0d frames cut and %0d absent after %0d underruns", FIRST_EGRESS + p, frames_cut[p],
+                     frames_absent[p], path_count[p][2]));
+    if (frames_cut[p] == 0) return;
+    expected_counter[CNT_PORT_STRIDE * pause_port + CNT_RX_ABORTED] += 1;
+    expected_counter[egress_counters + CNT_TX_FRAMES] -= 1;
+    expected_counter[egress_counters + CNT_TX_BYTES]  -= length;
+    expected_counter[egress_counters + CNT_TX_ERRORS] += 1;
+  endtask
+
   // The loss counts once when rx_lost rises. Each pipe reset after it, with
   // rx_lost still high, must count nothing.
   task automatic reset_dead_port();
@@ -1265,6 +1663,12 @@ module tb_pipe;
     void'($value$plusargs("stall_mask=%h", stall_mask));
     void'($value$plusargs("stall_bytes=%d", stall_bytes));
     void'($value$plusargs("paths=%s", required_paths));
+    void'($value$plusargs("inject=%s", inject_text));
+    void'($value$plusargs("tx_not_ready=%s", not_ready_text));
+    void'($value$plusargs("pause_port=%d", pause_port));
+    void'($value$plusargs("pause_frame=%d", pause_frame));
+    void'($value$plusargs("pause_word=%d", pause_word));
+    void'($value$plusargs("pause_cycles=%d", pause_cycles));
     if (stall_mask != '0 && (stall_bytes <= 0 || stop_port >= 0 || stop_mask != '0))
       $fatal(1, "+stall_mask needs +stall_bytes and no +stop_port or +stop_mask");
     if (stop_mask != '0 && (stop_cycles <= 0 || stop_mask[FIRST_EGRESS +: PIPE_PORTS] == '0))
@@ -1288,7 +1692,13 @@ module tb_pipe;
       foreach (frames[p, i]) frames[p][i].early = 1'b0;
     end
 
-    if ((cut_port >= 0 || break_port >= 0) && sid_packets.num() != 0)
+    if (pause_port >= 0) begin
+      int p;
+      p = pause_port - FIRST_PORT;
+      if (p < 0 || p >= PIPE_PORTS || pause_frame >= frames[p].size() || cut_port >= 0 || break_port >= 0)
+        $fatal(1, "+pause_port %0d has no frame %0d in pipe %0d, or meets a cut or break", pause_port, pause_frame, INDEX);
+    end
+    if ((cut_port >= 0 || break_port >= 0 || pause_port >= 0) && sid_packets.num() != 0)
       $fatal(1, "a cut or broken frame needs a case that counts in no entry of pipe %0d", INDEX);
 
     // a cut or broken port must carry only frames that leave whole, so that each maps to one expected frame
@@ -1296,6 +1706,7 @@ module tb_pipe;
       string what;
       if (FIRST_PORT + p == cut_port) what = "a cut";
       else if (FIRST_PORT + p == break_port) what = "a broken frame";
+      else if (FIRST_PORT + p == pause_port) what = "a pause";
       else continue;
       if (expected[p].size() != frames[p].size())
         $fatal(1, "port %0d: %s needs one expected frame per offered frame", FIRST_PORT + p, what);
@@ -1322,7 +1733,11 @@ module tb_pipe;
       if (break_mode == "long" && cut_through < 2047) $fatal(1, "+break_mode=long needs +store_and_forward");
       frames[p][break_frame].lost = 1'b1;
     end
+    if (pause_port >= 0) frames[pause_port - FIRST_PORT][pause_frame].lost = 1'b1;
     for (int p = 0; p < PIPE_PORTS; p++) build_timeline(p);
+    read_injections();
+    if ((injections.size() != 0 || not_ready_port.size() != 0) && (cut_port >= 0 || break_port >= 0 || dead_port >= 0))
+      $fatal(1, "+inject and +tx_not_ready do not go with a cut, broken or dead port");
 
     // reset, with an access in the first cycle after it
     repeat (8) @(negedge clk);
@@ -1345,6 +1760,7 @@ module tb_pipe;
     foreach (write_address[i]) bus_access(1'b1, write_address[i], write_data[i], value);
     expect_register(PIPE_CUT_THROUGH, 32'hFFFF_FFFF, 32'(cut_through > 2047 ? 2047 : cut_through), "PIPE_CUT_THROUGH");
     expect_register(PIPE_EXC_ACTION, 32'hFFFF_FFFF, exc_action, "PIPE_EXC_ACTION");
+    if (injection_due()) arm_injection();
 
     // traffic
     limit = 0;
@@ -1355,10 +1771,16 @@ module tb_pipe;
     activity      = cycle;
     limit = traffic_start + limit / PIPE_TICKS + stop_cycles + stall_bytes * BYTE_TICKS / PIPE_TICKS + cut_cycles + 40000;
     @(negedge clk);
-    while (!all_done() && cycle < limit) @(negedge clk);
+    while (!all_done() && cycle < limit) begin
+      if (injection_due()) arm_injection();
+      @(negedge clk);
+    end
     if (!all_done()) fail("time-out with traffic still in the pipe");
     traffic_on = 1'b0;
     expect_register(PIPE_STATUS, 32'h0000_0FF1, 32'h0000_0F01, "PIPE_STATUS after the traffic");
+    check_injections();
+    check_integrity();
+    check_accounts();
 
     // leftovers
     for (int p = 0; p < PIPE_PORTS; p++) begin
@@ -1397,13 +1819,21 @@ module tb_pipe;
     if (descriptor_cycle.size() != 0) fail($sformatf("%0d frames entered the walker and never left the shifter", descriptor_cycle.size()));
     if (cut_port >= 0) adjust_for_cut();
     if (break_port >= 0) adjust_for_break();
+    if (pause_port >= 0) adjust_for_pause();
+    if ($test$plusargs("fcs_rx_err"))
+      foreach (frames[p, i])
+        if (frames[p][i].kind == "B" && frames[p][i].data.size() >= MIN_FRAME && frames[p][i].data.size() <= MAX_FRAME
+            && !frames[p][i].lost)
+          expected_counter[CNT_PORT_STRIDE * (FIRST_PORT + p) + CNT_RX_ERRORS]++;
 
     // counters of this pipe's ports and of the pipe itself
     for (int p = 0; p < PIPE_PORTS; p++) begin
       for (int k = CNT_RX_FRAMES; k <= CNT_RX_ABORTED; k++) check_counter(CNT_PORT_STRIDE * (FIRST_PORT + p) + k);
       for (int k = CNT_TX_FRAMES; k <= CNT_TX_ERRORS; k++) check_counter(CNT_PORT_STRIDE * (FIRST_EGRESS + p) + k);
+      check_counter(CNT_PORT_STRIDE * (FIRST_PORT + p) + CNT_INTERNAL);
+      check_counter(CNT_PORT_STRIDE * (FIRST_EGRESS + p) + CNT_INTERNAL);
     end
-    for (int k = CNT_PASSED; k <= CNT_REPLACE_DROPPED; k++) check_counter(PIPE_COUNTERS + k);
+    for (int k = CNT_PASSED; k <= CNT_PIPE_INTERNAL; k++) check_counter(PIPE_COUNTERS + k);
     check_paths();
     check_sid_counts();
 
