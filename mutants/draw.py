@@ -136,8 +136,9 @@ def _drop_last_term(line):
             depth -= 1
             if depth < 0:
                 return None
-        elif depth == 0 and code[index - 1:index + 1] in ("&&", "||"):
-            head = code[:index - 1].rstrip()
+        elif depth == 0 and (code[index - 1:index + 1] in ("&&", "||") or
+                             (code[index] == "^" and code[index - 1] in " )" and code[index + 1] == " ")):
+            head = code[:index - 1].rstrip() if code[index] != "^" else code[:index].rstrip()
             if head.endswith(("=", "(", "?", ":")) or not head.strip() or any(c in code[index:end] for c in "?:"):
                 return None
             return head + code[end:] + (("//" + comment) if comment else "")
@@ -146,17 +147,28 @@ def _drop_last_term(line):
 
 # Signals of the same meaning taken at another point of the data path: the
 # egress's frame length for the patch's, a port buffer's write pointer for its
-# read pointer.
-SIBLINGS = [("count.bytes", "frame_bytes"), ("read_pointer", "write_pointer")]
+# read pointer, the stored eop for the reader's own, any word taken for a
+# failing one.
+SIBLINGS = [("count.bytes", "frame_bytes"), ("read_pointer", "write_pointer"), ("beat_last", "word.eop"),
+            ("word_failed", "word_ready")]
 
 
 def _swap_signal(line):
     code, _, comment = line.partition("//")
     for name, other in SIBLINGS:
         match = re.search(r"(?<![\w.])" + re.escape(name) + r"(?![\w])", code)
-        if match and ("<=" in code[:match.start()] or re.match(r"\s*assign\b.*=", code[:match.start()])):
+        if match and ("<=" in code[:match.start()] or re.match(r"\s*assign\b.*=", code[:match.start()])
+                      or re.match(r"\s*[\w.\[\]]+\s*=\s*$", code[:match.start()])):
             return code[:match.start()] + other + code[match.end():] + (("//" + comment) if comment else "")
     return None
+
+
+def _zero_result(line):
+    code, _, comment = line.partition("//")
+    match = re.match(r"(\s*(?:assign\s+)?[\w.\[\]]+\s*<?=\s*)([^;]+);\s*$", code)
+    if not match or match.group(2).strip() in ("'0", "1'b0"):
+        return None
+    return match.group(1) + "'0;" + ((" //" + comment) if comment else "")
 
 
 OPERATORS = {
@@ -176,6 +188,7 @@ OPERATORS = {
     "listing-width-plus-one": _listing_width_plus_one,
     "drop-last-term": _drop_last_term,
     "swap-signal": _swap_signal,
+    "zero-result": _zero_result,
 }
 RTL_OPERATORS = ["eq-to-ne", "ne-to-eq", "and-to-or", "or-to-and", "negate-condition",
                  "constant-plus-one", "flip-bit-constant", "drop-last-term", "swap-signal"]

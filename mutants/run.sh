@@ -53,6 +53,7 @@ plant() {
     unit-counter) command=(make -C "$tree/tb/counter" all) ;;
     unit-bridge)  command=(make -C "$tree/tb/regs" all BENCHES=reg_bridge) ;;
     pipe-*)       command=(make -C "$tree/tb/pipe" all CASES="${check#pipe-}" DIRECTED_RUNS=) ;;
+    "piperun "*)  command=(make -C "$tree/tb/pipe" single RUN="pipe ${check#piperun }") ;;
     pins)         command=(make -C "$tree" pins) ;;
     crossings)    command=(make -C "$tree" crossings-selftest) ;;
     top-*)        command=(make -C "$tree/tb/top" -j2 scenario SCENARIO="${check#top-}") ;;
