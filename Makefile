@@ -347,7 +347,7 @@ pack-selftest:
 
 gray-selftest:
 	python3 flow/selftest.py --cases tests/cases/pins --prefix gray_ \
-	  --default report.json=tests/cases/pins/timing_good.json -- \
+	  --default report.json=tests/cases/pins/gray_good.json -- \
 	  python3 flow/check_gray.py --report {report_json}
 
 globals-selftest:

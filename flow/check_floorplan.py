@@ -4,11 +4,12 @@
 Reads the JSON that nextpnr writes with --write and checks that
   - every cell of both pipes, and every cell on a pipe's carry chain, lies in the
     middle half of the die, except the counter RAMs,
-  - each pipe's counter RAMs lie on its egress side of the centre,
+  - every counter RAM of a pipe lies outside the middle half on the pipe's egress side,
   - every cell whose source is a pipe unit carries a pipe name, so that no pipe
     cell escapes the check under another name,
   - each pipe's port-buffer RAMs lie on its ingress side of the centre,
-  - each transmit FIFO RAM lies on the egress side of the pipe that feeds it.
+  - every transmit FIFO RAM lies outside the middle half on the side of its port,
+    which is the egress side of the pipe that feeds it.
 Any cell whose placement cannot be read fails the check.
 Exit code 0: all hold; 1: a rule is broken or the input is unusable.
 """
@@ -26,13 +27,18 @@ PIPE_CELL = re.compile(r"^pipe_[ab]\.")
 # pipe B the other way.
 INGRESS_LEFT = {"pipe_a": True, "pipe_b": False}
 BUFFER_RAM = re.compile(r"^(pipe_[ab])\.buffers\[\d\]\.")
-# The middle half holds too few block-RAM sites for them, so these alone may lie outside it.
+# The middle half holds too few block-RAM sites for them, so these alone lie outside it.
 COUNTER_RAM = re.compile(r"^(pipe_[ab])\.counters\.")
+WALKER_RAM = re.compile(r"^(pipe_[ab])\.walker\.")
 TX_FIFO_RAM = re.compile(r"^g_port\[(\d)\]\.tx\.fifo\.")
 BEL = re.compile(r"^X(\d+)/Y(\d+)/")
 # Source files of logic that exists only inside the pipes. Synthesis names each cell
 # after its module's instance path (Makefile), and this keeps that true.
 PIPE_SOURCE = re.compile(r"(^|\|)rtl/(pipe|walker|match|engine|shifter)/")
+
+
+def beside_middle(x, left):
+    return x < MIDDLE_X0 if left else x > MIDDLE_X1
 
 
 def main():
@@ -83,6 +89,7 @@ def main():
     buffer_rams = tx_rams = 0
     counter_rams = {pipe: 0 for pipe in INGRESS_LEFT}
     counters_outside = 0
+    walker_rams = {pipe: 0 for pipe in INGRESS_LEFT}
     for name, cell in cells.items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         is_pipe = bool(PIPE_CELL.search(name))
@@ -104,16 +111,21 @@ def main():
         if counter:
             pipe_cells += 1
             counter_rams[counter.group(1)] += 1
-            counters_outside += not MIDDLE_X0 <= x <= MIDDLE_X1
             egress_left = not INGRESS_LEFT[counter.group(1)]
-            if (x < CENTRE_X) != egress_left:
-                failures.append(f"{name} at column {x}, not on the egress side of the centre")
+            if beside_middle(x, egress_left):
+                counters_outside += 1
+            else:
+                failures.append(f"{name} at column {x}, not outside columns {MIDDLE_X0} to {MIDDLE_X1} "
+                                f"on the egress side ({'left' if egress_left else 'right'})")
         elif is_pipe:
             pipe_cells += 1
             if not MIDDLE_X0 <= x <= MIDDLE_X1:
                 outside += 1
                 if outside <= 5:
                     failures.append(f"{name} at column {x}, outside columns {MIDDLE_X0} to {MIDDLE_X1}")
+            walker = WALKER_RAM.search(name)
+            if walker and cell.get("type") == "DP16KD":
+                walker_rams[walker.group(1)] += 1
             buffer = BUFFER_RAM.search(name)
             if buffer and cell.get("type") == "DP16KD":
                 buffer_rams += 1
@@ -124,8 +136,9 @@ def main():
             tx_rams += 1
             # Ports 0 to 3 are fed by pipe B, whose egress side is the left.
             left = int(is_tx_ram.group(1)) < 4
-            if (x < CENTRE_X) != left:
-                failures.append(f"{name} at column {x}, not on the egress side of the centre")
+            if not beside_middle(x, left):
+                failures.append(f"{name} at column {x}, not outside columns {MIDDLE_X0} to {MIDDLE_X1} "
+                                f"on the side of its port ({'left' if left else 'right'})")
 
     if pipe_cells == 0:
         failures.append("no pipe cell found")
@@ -144,7 +157,8 @@ def main():
     print(f"port-buffer RAMs checked: {buffer_rams}, transmit FIFO RAMs checked: {tx_rams}, "
           f"cells from pipe sources under other names: {misnamed}")
     print(f"counter RAMs checked: {counter_rams['pipe_a']} of pipe_a, {counter_rams['pipe_b']} of pipe_b, "
-          f"outside columns {MIDDLE_X0} to {MIDDLE_X1}: {counters_outside}")
+          f"outside columns {MIDDLE_X0} to {MIDDLE_X1} on their egress side: {counters_outside}")
+    print(f"walker RAMs checked: {walker_rams['pipe_a']} of pipe_a, {walker_rams['pipe_b']} of pipe_b")
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures:

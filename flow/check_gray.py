@@ -10,6 +10,11 @@ GRAY_SINK = (r"^(.*\.sync_\w*(?:gray|tokens)(?=\.meta)"
              r"|.*\.bridge\.(?:request|response)_sync(?=_TRELLIS_FF_Q|\[|$))")
 
 
+# Clock and bus names with port indices folded, so that the buses of all ports count together.
+def short(name):
+    return re.sub(r"\[[0-9]+\]", "[i]", name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True)
@@ -39,21 +44,30 @@ def main():
             match = sink.match(endpoint["cell"])
             if not match or endpoint["event"] == net["event"] or net["event"] == "<async>":
                 continue
+            launch = net["event"].split(" ", 1)[-1]
             capture = endpoint["event"].split(" ", 1)[-1]
             buses.setdefault((match.group(1), capture), []).append(
-                (net["net"], endpoint["delay"][0], endpoint["delay"][1]))
+                (net["net"], endpoint["delay"][0], endpoint["delay"][1], launch))
 
     if not buses:
         print(f"FAIL: no Gray-coded bus crossing a clock domain (no cell matches {args.sink})")
         return 1
 
-    # ROUTED DELAY AGAINST THE DESTINATION PERIOD
+    # ROUTED DELAY AGAINST THE SHORTER PERIOD
+    # A source may step its count once a cycle of its own clock, so with a source faster than the
+    # destination (tx or rx into pipe) the source period is the one that bounds the skew.
     worst = None
+    families = {}
     for (bus, capture), bits in sorted(buses.items()):
-        if capture not in fmax:
-            errors.append(f"{bus}: destination clock {capture} has no constraint")
+        clocks = {capture} | {bit[3] for bit in bits}
+        unconstrained = sorted(clock for clock in clocks if clock not in fmax)
+        if unconstrained:
+            errors.append(f"{bus}: clock {', '.join(unconstrained)} has no constraint")
             continue
-        period = 1000.0 / fmax[capture]["constraint"]
+        period = min(1000.0 / fmax[clock]["constraint"] for clock in clocks)
+        launch = ", ".join(sorted({short(bit[3]) for bit in bits}))
+        family = f"{short(bus)}, {launch} -> {short(capture)}"
+        families[family] = families.get(family, 0) + 1
         longest = max(bit[2] for bit in bits)
         skew = longest - min(bit[1] for bit in bits)
         margin = period - max(longest, skew)
@@ -62,8 +76,11 @@ def main():
         if len(bits) < 2:
             errors.append(f"{bus} -> {capture}: only {len(bits)} crossing bit found")
         if longest >= period or skew >= period:
-            errors.append(f"{bus} -> {capture}: longest {longest:.2f} ns, skew {skew:.2f} ns, period {period:.2f} ns")
+            errors.append(f"{bus} -> {capture}: longest {longest:.2f} ns, skew {skew:.2f} ns, "
+                          f"shorter clock period {period:.2f} ns")
     print(f"check_gray: {len(buses)} Gray buses cross a clock domain")
+    for family, count in sorted(families.items()):
+        print(f"  {count} x {family}")
     if worst:
         print(f"tightest: {worst[1]} -> {worst[2]}, longest {worst[3]:.2f} ns, skew {worst[4]:.2f} ns "
               f"against {worst[5]:.2f} ns")

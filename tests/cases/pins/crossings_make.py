@@ -343,6 +343,13 @@ def main():
     release.update({name: f"registers.test_length_TRELLIS_FF_Q_{index}" for index, name in enumerate(sources)})
     case("crossings_bus_test_length", changed(*renamed(cells, lines, release)))
 
+    # The transmit error count passes as a Gray bus only under the name of its synchronizer.
+    error = {name: name.replace("g_port[1].tx.sync_error_gray", "g_port[1].tx.sync_error")
+             for name in cells if name.startswith("g_port[1].tx.sync_error_gray.")}
+    if len(error) != 4:
+        sys.exit("the probe's transmit error count is not two synchronizers of two flops")
+    case("crossings_error_count_renamed", changed(*renamed(cells, lines, error)))
+
     # With one synchronizer a bit, the bus is found by its source register once the sources lose
     # their common enable, and by that enable once the sources are named apart as well.
     apart = {name: f"g_port[1].rx.sync_bit_{index}.meta_TRELLIS_FF_Q" for index, name in enumerate(first)}
