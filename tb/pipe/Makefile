@@ -47,13 +47,19 @@ DIRECTED_RUNS := \
   "1 granted_cuts +paths=cut_close,underrun"
 
 # With every egress of the pipe stopped, a grant waits for the eop of the frame before it once
-# its TX FIFO holds more than 128 words, so the grants of minimum frames fall behind the commits.
-# One of them meets the header write of the next frame, whose header is then read while the
-# reader is idle. The meeting rests on the exact cycle timing, so +paths fails the run if a change
-# of the buffer or arbiter moves it.
+# its TX FIFO holds more than 128 words. Each port is then granted about every 69 cycles, slower
+# than it commits, so frames queue and their header slots are read at a grant. The random gaps
+# of header_reads spread these grants over the cycles between two commits, and about one in 60
+# falls on the header write of the next frame, whose slot is then read once the stream ends and
+# the reader is idle. With a stop shorter than about 1,200 cycles the TX FIFOs do not fill far
+# enough, and neither path is taken.
+# counter_min_spacing took the idle read on both pipes until the port buffer registered its
+# RAM output a second time, and now takes only the read at a grant.
 DIRECTED_RUNS += \
-  "0 counter_min_spacing +stop_mask=f0 +stop_cycles=6000 +paths=header_at_grant,header_idle" \
-  "1 counter_min_spacing +stop_mask=0f +stop_cycles=6000 +paths=header_at_grant,header_idle"
+  "0 header_reads +stop_mask=f0 +stop_cycles=2500 +paths=header_at_grant,header_idle" \
+  "1 header_reads +stop_mask=0f +stop_cycles=2500 +paths=header_at_grant,header_idle" \
+  "0 counter_min_spacing +stop_mask=f0 +stop_cycles=6000 +paths=header_at_grant" \
+  "1 counter_min_spacing +stop_mask=0f +stop_cycles=6000 +paths=header_at_grant"
 
 # Options that begin with -- go to the model, which writes the run's own expect file from
 # the case. The stall ends at byte 26,000 of buffer_limits (LIMITS_STALL of its generator),
