@@ -65,23 +65,32 @@ configuration, with one write port and one read port. Yosys does
 not infer a DP16KD with a read port shared by the write side, so the buffer
 has exactly one read port and everything the reader needs goes through it.
 
-The memory carries ``no_rw_check``. A read of the word written in the same
-cycle happens only when the reader meets the writer, and that read is an
-underrun whose beat the reader replaces with its close beat. The header reads
-wait for the header write to end, and every other write goes to the open
-frame, which no header read reaches. Without the attribute yosys keeps the
+The memory carries ``no_rw_check``. No read meets the write of its own word.
+When the reader meets the writer it reads the word not yet written, and the
+writer writes nothing in that underrun cycle, so the close beat replaces a
+word that nobody wrote. The header reads wait for the header write to end, and
+every other write goes to the open frame, which no header read reaches. Without the attribute yosys keeps the
 old word on such a read by delaying each write one cycle and bypassing reads
 of the delayed word. In run 40's netlist that took 146 flops and 191 LUTs
 named after the RAM's data pins in each buffer, and the read enable drove the
 clock enable of the 72 flops after the RAM. An assertion
 in ``port_buffer.sv`` fails any bench that runs a pipe if a read of the word
-being written is used.
+being written happens at all. The pipe bench's path ``underrun_write`` requires
+that a further word reach the writer in the cycle of the underrun, the nearest
+that the design comes to such a read.
 
 Every frame takes one header slot followed by its words. At commit the writer
 fills the slot with the frame's length in bytes (bits 10:0), the cycle in
 which its first word was written (bits 42:11) and a 7-bit SECDED code over
 those 43 bits (bits 49:43). A maximum frame therefore takes
 192 entries, which is the same figure as ``TX_RESERVE``.
+
+The code is linear, so the writer makes it in two parts. The pipe folds the
+cycle counter into check bits once for its four buffers (``cycle_check``),
+and each buffer keeps those of the frame's first-word cycle beside
+``frame_age``. At the slot's write it adds the check bits of the length. The
+age field is taken from ``frame_age`` itself, which cannot change in that
+cycle because the writer waits out the slot's write.
 
 The writer reads the receive FIFO whenever it has a word. The only pause is
 the one cycle after a commit, in which the header slot is written, and the
@@ -226,8 +235,12 @@ bits ``bit`` and ``bit`` + 1 (kind 11) of the next header slot written, after
 its code is made. A kind that the word does not hold flips nothing, and the
 buffer disarms at the selected word all the same.
 
-One decoder makes the flip mask for both points, and the mask is applied
-after the write mux, so the writer's decision does not pass through it twice.
+The pipe decodes the flip mask (``inject_mask``) once for its four buffers
+and both points, since only one port is ever armed. The mask is zero for a
+kind that the armed point's word does not hold. Each buffer applies it after
+the write mux, so the writer's decision does not pass through it twice. The
+decode is not registered, because a register would act one cycle after the
+arm and disarm.
 ``inject_done`` pulses in the cycle after the write. The buffer then ignores
 the register until ``armed`` has cleared.
 
@@ -244,15 +257,21 @@ The three units were synthesized alone and placed out of context with
 ================ =============== ============ ================================
 Unit             LUT4 + 2 CCU2C  Flip-flops   Fmax routed
 ================ =============== ============ ================================
-``port_buffer``  770 -> 1,247    391 -> 500   132.1, 126.3 and 132.3 MHz
-                                              (seeds 1 to 3)
-``rx_stage``     84 -> 171       150 -> 167   243.3 MHz (seed 1)
+``port_buffer``  770 -> 1,085    391 -> 475   139.1 MHz (seed 1)
+``rx_stage``     84 -> 155       150 -> 167   214.1 MHz (seed 1)
 ``pipe_arbiter`` 759 -> 780      277 -> 330   158.9 MHz (seed 1)
 ================ =============== ============ ================================
 
-Of the buffer's 477 added cells, about 190 are the injection, 110 the header
-decode and the rest the checks, the header code and the writer's new
-paths. The worst path of the buffer runs from the read pointer through the
+The buffer's figure leaves out the flip-mask decode and the age's check
+bits, which the pipe makes once for four buffers. With them in the buffer it
+was 1,247 cells and 500 flops. The header decode takes about 80 LUTs and the
+flip at the write about 75. Synthesized as a whole, a pipe went from 14,242
+to 14,048 LUT4, much less than four times the buffer's own saving, because
+the flattened pipe already merged the four identical mask decoders. Note that
+abc9 moves these counts by up to 80 LUTs per buffer between equivalent forms
+of the same logic, so a saving smaller than that is not worth a change.
+
+The worst path of the buffer runs from the write pointer through the
 underrun compare and the writer's decision into the RAM's write data, with
 one LUT for the flip at its end. Release 1.4 reached 156.8 MHz on seed 1.
 

@@ -497,8 +497,8 @@ words. They hold no RAM, only flops, and are the one span of the data path that
 parity does not cover.
 
 Only reads whose data is never used are not checked: the delay line before it
-has refilled after a reset, the underrun read of the word being written, whose
-beat is replaced by the close beat, and a receive FIFO word that the rx stage
+has refilled after a reset, the underrun read of the word not yet written,
+whose beat is replaced by the close beat, and a receive FIFO word that the rx stage
 drops because the FIFO stopped. A word that fails its check and is then
 dropped for its own ``sop`` or ``eop`` still counts.
 

@@ -93,6 +93,8 @@ module pipe
 
   // PORT BUFFERS
   logic [31:0] cycle_count;
+  logic [6:0]  cycle_check;
+  logic [71:0] inject_mask;
   logic [3:0]  eligible;
   logic [31:0] head_age [PIPE_PORTS];
   logic [3:0]  grant;
@@ -100,6 +102,32 @@ module pipe
   logic [10:0] granted_length [PIPE_PORTS];
   logic [3:0]  ending;
   beat_t       port_beat [PIPE_PORTS];
+
+  // SHARED BUFFER DECODE
+  // Made once for the four buffers. Only one port is ever armed, and the slot
+  // code is linear, so each buffer adds the check bits of its frame's length
+  // to those of the age.
+  assign cycle_check = header_check({cycle_count, 11'd0});
+
+  always_comb begin
+    inject_mask = '0;
+    if (inject.point == POINT_BUFFER)
+      case (inject.kind)
+        KIND_DATA:        inject_mask[7'(inject.bit_number)] = 1'b1;
+        KIND_SOP:         inject_mask[71] = 1'b1;
+        KIND_EOP:         inject_mask[70] = 1'b1;
+        KIND_EMPTY:       inject_mask[67] = 1'b1;
+        KIND_ERR:         inject_mask[66] = 1'b1;
+        KIND_PARITY_ODD:  inject_mask[65] = 1'b1;
+        KIND_PARITY_EVEN: inject_mask[64] = 1'b1;
+        default: ;
+      endcase
+    else if (inject.point == POINT_HEADER && (inject.kind == KIND_HEADER_ONE || inject.kind == KIND_HEADER_TWO)) begin
+      inject_mask[7'(inject.bit_number)] = 1'b1;
+      if (inject.kind == KIND_HEADER_TWO)
+        inject_mask[7'(inject.bit_number) + 7'd1] = 1'b1;
+    end
+  end
 
   for (genvar port = 0; port < PIPE_PORTS; port++) begin : buffers
     logic     stage_ready;
@@ -139,6 +167,7 @@ module pipe
       .cut_through_enable (cut_through_enable),
       .cut_through_words  (cut_through_words),
       .cycle_count        (cycle_count),
+      .cycle_check        (cycle_check),
       .eligible           (eligible[port]),
       .head_age           (head_age[port]),
       .grant              (grant[port]),
@@ -152,7 +181,8 @@ module pipe
       .read_error         (buffer_error[port]),
       .header_corrected   (header_corrected[port]),
       .header_double      (header_double[port]),
-      .frames_lost        (frames_lost[port])
+      .frames_lost        (frames_lost[port]),
+      .inject_mask        (inject_mask)
     );
 
     assign rx_fifo_error[port] = rx_events[port].internal_error;

@@ -19,6 +19,7 @@ module port_buffer
   input  logic         cut_through_enable,
   input  logic [8:0]   cut_through_words,
   input  logic [31:0]  cycle_count,
+  input  logic [6:0]   cycle_check,       // header check bits of cycle_count as an age
 
   // ARBITER
   output logic         eligible,
@@ -39,7 +40,8 @@ module port_buffer
   output logic         read_error,        // a streamed word failed its check
   output logic         header_corrected,
   output logic         header_double,
-  output logic [7:0]   frames_lost        // valid with header_double
+  output logic [7:0]   frames_lost,       // valid with header_double
+  input  logic [71:0]  inject_mask        // bits that the armed point and kind flip
 );
 
   // A frame takes one header slot ahead of its words. The slot is written at
@@ -81,12 +83,11 @@ module port_buffer
   logic [71:0] read_data;
 
   logic [71:0] read_word;                          // read_data one cycle later, in the fabric
-  logic [71:0] flip_mask;
   logic        flip_enable;
 
   always_ff @(posedge clk)
     if (write_enable)
-      memory[write_address] <= write_data ^ (flip_enable ? flip_mask : '0);
+      memory[write_address] <= write_data ^ (flip_enable ? inject_mask : '0);
 
   always_ff @(posedge clk)
     if (read_enable)
@@ -107,7 +108,8 @@ module port_buffer
   pointer_t     end_address, end_address_next;
   logic [2:0]   end_empty, end_empty_next;
   logic         header_pending, header_pending_next;
-  logic [42:0]  header_info, header_info_next;     // {age, length}
+  logic [6:0]   frame_check, frame_check_next;     // check bits of frame_age alone
+  logic [10:0]  header_length, header_length_next;
   pointer_t     header_address, header_address_next;
   logic [1:0]   withdraw, withdraw_next;
   logic [7:0]   committed_frames;                  // committed and not yet granted
@@ -199,7 +201,10 @@ module port_buffer
     stored.data   = rx_word.data;
   end
 
-  assign header_word = {22'd0, header_check(header_info), header_info};
+  // The code is linear, so the slot's check bits are those of the age, made
+  // once per pipe, XOR those of the length. The writer waits out the slot's
+  // write, so frame_age still holds the committed frame's age.
+  assign header_word = {22'd0, frame_check ^ header_check(43'(header_length)), frame_age, header_length};
 
   // INJECTION
   // The flip is made after the parity or check bits, at the RAM write. The
@@ -208,7 +213,8 @@ module port_buffer
   // not from its decision, which is already the longest path into the RAM.
   // A close word can only be written from an open frame that is cut, fails
   // or reaches its last word. The selection stays blocked from the flip until
-  // the register disarms.
+  // the register disarms. inject_mask comes decoded from the pipe and is zero
+  // for a kind that the armed point's word does not hold.
   logic        armed;
   logic        data_armed;
   logic        header_armed;
@@ -217,9 +223,6 @@ module port_buffer
   logic        data_selected;
   logic        header_selected;
   logic        index_started;
-  logic [6:0]  flip_position;
-  logic        flip_data;                          // a kind that the data word holds
-  logic        flip_header;                        // a kind that the header slot holds
   logic        done_hold;
 
   assign armed          = inject.armed && inject.port == 2'(PORT) && !done_hold;
@@ -239,30 +242,7 @@ module port_buffer
       default:    word_selected = index_selected;
     endcase
 
-  // One decoder serves both points. A header kind flips bit_number, and
-  // the two-bit kind its upper neighbour too.
-  always_comb begin
-    flip_data = 1'b1;
-    case (inject.kind)
-      KIND_SOP:         flip_position = 7'd71;
-      KIND_EOP:         flip_position = 7'd70;
-      KIND_EMPTY:       flip_position = 7'd67;
-      KIND_ERR:         flip_position = 7'd66;
-      KIND_PARITY_ODD:  flip_position = 7'd65;
-      KIND_PARITY_EVEN: flip_position = 7'd64;
-      KIND_DATA:        flip_position = {1'b0, inject.bit_number};
-      default: begin
-        flip_position = {1'b0, inject.bit_number};
-        flip_data     = 1'b0;
-      end
-    endcase
-    flip_header = inject.kind == KIND_HEADER_ONE || inject.kind == KIND_HEADER_TWO;
-    for (int i = 0; i < 72; i++)
-      flip_mask[i] = flip_position == 7'(i) ||
-                     (i != 0 && flip_position == 7'(i - 1) && inject.kind == KIND_HEADER_TWO);
-  end
-
-  assign flip_enable = header_pending ? header_armed && flip_header : data_armed && flip_data && word_selected;
+  assign flip_enable = header_pending ? header_armed : data_armed && word_selected;
 
   assign open_head  = !streaming && !head_valid && committed_frames == 8'd0 &&
                       write_state == WRITE_OPEN && !granted_open && withdraw == 2'd0;
@@ -275,12 +255,13 @@ module port_buffer
     frame_start_next    = frame_start;
     frame_words_next    = frame_words;
     frame_age_next      = frame_age;
+    frame_check_next    = frame_check;
     granted_open_next   = granted_open || grant_open;
     end_known_next      = end_known && !ending && !grant;
     end_address_next    = end_address;
     end_empty_next      = end_empty;
     header_pending_next = 1'b0;
-    header_info_next    = header_info;
+    header_length_next  = header_length;
     header_address_next = header_address;
     withdraw_next       = 2'd0;
     rx_read             = 1'b0;
@@ -323,6 +304,7 @@ module port_buffer
               frame_start_next   = write_pointer;
               frame_words_next   = 8'd1;
               frame_age_next     = cycle_count;
+              frame_check_next   = cycle_check;
               granted_open_next  = 1'b0;
               write_state_next   = WRITE_OPEN;
             end else if (rx_word.sop) begin
@@ -410,7 +392,7 @@ module port_buffer
                   commit              = 1'b1;
                   commit_length       = {frame_words + 8'd1, 3'd0} - 11'(rx_word.empty);
                   header_pending_next = 1'b1;
-                  header_info_next    = {frame_age, commit_length};
+                  header_length_next  = commit_length;
                   header_address_next = frame_start;
                 end
               end
@@ -479,12 +461,13 @@ module port_buffer
       frame_start      <= '0;
       frame_words      <= '0;
       frame_age        <= '0;
+      frame_check      <= '0;
       granted_open     <= 1'b0;
       end_known        <= 1'b0;
       end_address      <= '0;
       end_empty        <= '0;
       header_pending   <= 1'b0;
-      header_info      <= '0;
+      header_length    <= '0;
       header_address   <= '0;
       withdraw         <= 2'd0;
       committed_frames <= '0;
@@ -494,12 +477,13 @@ module port_buffer
       frame_start    <= frame_start_next;
       frame_words    <= frame_words_next;
       frame_age      <= frame_age_next;
+      frame_check    <= frame_check_next;
       granted_open   <= granted_open_next;
       end_known      <= end_known_next;
       end_address    <= end_address_next;
       end_empty      <= end_empty_next;
       header_pending <= header_pending_next;
-      header_info    <= header_info_next;
+      header_length  <= header_length_next;
       header_address <= header_address_next;
       withdraw       <= withdraw_next;
       if (flush)
@@ -711,14 +695,23 @@ module port_buffer
     beat.parity = parity_fold(128'(beat[71:64])) ^ (beat_fetch && !beat_close ? data_fold : 2'b00);
   end
 
+  // Kept as two registers, because abc9 maps the single struct register with
+  // about 80 more LUTs for the same logic.
+  logic [63:0] out_data;
+  logic [9:0]  out_control;
+
+  assign out_beat = {out_control, out_data};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_beat   <= '0;
-      frame_bad  <= 1'b0;
-      read_error <= 1'b0;
+      out_control <= '0;
+      out_data    <= '0;
+      frame_bad   <= 1'b0;
+      read_error  <= 1'b0;
     end else begin
-      out_beat   <= beat;
-      read_error <= word_fail;
+      out_control <= beat[73:64];
+      out_data    <= beat.data;
+      read_error  <= word_fail;
       if (beat_fetch && !beat_close)
         frame_bad <= bad;
     end

@@ -79,11 +79,9 @@ module rx_stage
   logic       armed;
   logic       started;         // the frame that the index counts in has begun
   logic [7:0] word_count;      // words since the last sop, saturating
-  logic [7:0] position;
   logic [1:0] flip_fold;       // fold bit that the flip moves
 
-  assign armed    = inject.armed && inject.point == POINT_RX_FIFO && inject.port == 2'(PORT) && !done_hold;
-  assign position = fifo_word.sop ? 8'd0 : word_count;
+  assign armed = inject.armed && inject.point == POINT_RX_FIFO && inject.port == 2'(PORT) && !done_hold;
 
   always_comb begin
     selected = 1'b0;
@@ -92,7 +90,7 @@ module rx_stage
         WORD_FIRST: selected = fifo_word.sop;
         WORD_LAST:  selected = fifo_word.eop;
         WORD_NEXT:  selected = 1'b1;
-        default:    selected = (started || fifo_word.sop) && position == inject.index;
+        default:    selected = fifo_word.sop ? inject.index == 8'd0 : started && word_count == inject.index;
       endcase
   end
 
@@ -114,7 +112,6 @@ module rx_stage
       inject_done <= 1'b0;
       done_hold   <= 1'b0;
       started     <= 1'b0;
-      word_count  <= '0;
     end else begin
       inject_done <= selected;
       done_hold   <= selected || (done_hold && inject.armed);
@@ -122,10 +119,14 @@ module rx_stage
         started <= 1'b0;
       else if (take && fifo_ready && fifo_word.sop)
         started <= 1'b1;
-      if (take && fifo_ready)
-        word_count <= position == 8'hFF ? position : position + 8'd1;
     end
   end
+
+  // The count needs no reset, because no word before the first sop can be
+  // selected. Without it the sop load uses the flops' own synchronous set.
+  always_ff @(posedge clk)
+    if (take && fifo_ready)
+      word_count <= fifo_word.sop ? 8'd1 : word_count + 8'(word_count != 8'hFF);
 
   // CHECK AT THE TAKE
   // A flipped bit moves exactly the fold bit of its own position, and the
