@@ -107,11 +107,11 @@ module pipe_regs
   logic [31:0] corrected_count;
   logic [2:0]  corrected_now;
 
-  function automatic logic [2:0] lowest_port(input logic [3:0] errors, input logic [2:0] base);
+  function automatic logic [2:0] lowest_port(input logic [3:0] failing, input logic [2:0] base);
     logic [2:0] port;
     port = base;
     for (int p = PIPE_PORTS - 1; p >= 0; p--)
-      if (errors[p]) port = base + 3'(p);
+      if (failing[p]) port = base + 3'(p);
     return port;
   endfunction
 

@@ -9,6 +9,9 @@ ENGINE_RTL ?= $(ROOT)/rtl/engine/csid_engine.sv $(ROOT)/rtl/engine/header_patch.
 VERILATOR_FLAGS := --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style --x-initial unique
 LINT_FLAGS      := --lint-only -Wall -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-INITIALDLY -Wno-SYNCASYNCNET --timing
 
+# Flops without a reset start from random values of the seed.
+RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+1
+
 CASES := $(basename $(notdir $(sort $(wildcard $(ROOT)/tests/cases/*.case))))
 
 RX_STAGE_RTL := $(ROOT)/rtl/csid_pkg.sv $(ROOT)/rtl/pipe/rx_stage.sv
@@ -162,10 +165,10 @@ run:
 	@set -- $(RUN); \
 	case $$1 in \
 	  rx_stage) \
-	    $(RX_STAGE_SIM) > $(RX_STAGE_LOG) 2>&1 && grep -q "rx_stage: PASS" $(RX_STAGE_LOG) \
+	    $(RX_STAGE_SIM) $(RUN_FLAGS) > $(RX_STAGE_LOG) 2>&1 && grep -q "rx_stage: PASS" $(RX_STAGE_LOG) \
 	      || { echo "$(RX_STAGE_LOG)"; grep -m 12 "cycle\|FAIL\|Error\|error" $(RX_STAGE_LOG); exit 1; } ;; \
 	  arbiter) \
-	    $(ARBITER_SIM) > $(ARBITER_LOG) 2>&1 && grep -q "tb_pipe_arbiter all: PASS" $(ARBITER_LOG) \
+	    $(ARBITER_SIM) $(RUN_FLAGS) > $(ARBITER_LOG) 2>&1 && grep -q "tb_pipe_arbiter all: PASS" $(ARBITER_LOG) \
 	      || { echo "$(ARBITER_LOG)"; grep -m 12 "trial\|FAIL\|Error\|error" $(ARBITER_LOG); exit 1; } ;; \
 	  pipe) \
 	    index=$$2; case=$$3; shift 3; \
@@ -178,7 +181,7 @@ run:
 	      (cd $(ROOT) && $(PYTHON) -m model.run $(BUILD)/cases/$$case.case --expect $$expect $$model) >> $$log 2>&1 \
 	        || expect=$(BUILD)/cases/missing.expect; \
 	    fi; \
-	    $(BUILD)/pipe$$index/obj/Vtb_pipe +case=$(BUILD)/cases/$$case.case +expect=$$expect $$bench >> $$log 2>&1 \
+	    $(BUILD)/pipe$$index/obj/Vtb_pipe +case=$(BUILD)/cases/$$case.case +expect=$$expect $$bench $(RUN_FLAGS) >> $$log 2>&1 \
 	      && grep -q "pipe $$index: PASS" $$log \
 	      || { echo "$$log"; grep -m 12 "cycle\|FAIL\|Error\|error" $$log; exit 1; } ;; \
 	  *) echo "no run $$1"; exit 1 ;; \
@@ -209,11 +212,11 @@ $(ARBITER_SIM): tb_pipe_arbiter.sv $(ARBITER_RTL)
 	  || { tail -30 $(BUILD)/arbiter/build.log; exit 1; }
 
 arbiter: $(ARBITER_SIM)
-	$(ARBITER_SIM) > $(ARBITER_LOG) 2>&1; status=$$?; tail -4 $(ARBITER_LOG); \
+	$(ARBITER_SIM) $(RUN_FLAGS) > $(ARBITER_LOG) 2>&1; status=$$?; tail -4 $(ARBITER_LOG); \
 	  test $$status -eq 0 && grep -q "tb_pipe_arbiter all: PASS" $(ARBITER_LOG)
 
 rx-stage: $(RX_STAGE_SIM)
-	$(RX_STAGE_SIM) > $(RX_STAGE_LOG) 2>&1; status=$$?; tail -4 $(RX_STAGE_LOG); \
+	$(RX_STAGE_SIM) $(RUN_FLAGS) > $(RX_STAGE_LOG) 2>&1; status=$$?; tail -4 $(RX_STAGE_LOG); \
 	  test $$status -eq 0 && grep -q "rx_stage: PASS" $(RX_STAGE_LOG)
 
 # The model writes NAME.expect beside NAME.case, so it works on copies.
@@ -263,7 +266,7 @@ coverage:
 	      >> $(COV_BUILD)/log/$$name.log 2>&1 || expect=$(COV_BUILD)/cases/missing.expect; \
 	  fi; \
 	  if $(COV_BUILD)/pipe$$index/Vtb_pipe +case=$(COV_BUILD)/cases/$$case.case \
-	       +expect=$$expect $$bench +verilator+coverage+file+$(COV_BUILD)/dat/$$name.dat \
+	       +expect=$$expect $$bench $(RUN_FLAGS) +verilator+coverage+file+$(COV_BUILD)/dat/$$name.dat \
 	       >> $(COV_BUILD)/log/$$name.log 2>&1 && grep -q "pipe $$index: PASS" $(COV_BUILD)/log/$$name.log; then \
 	    pass=$$((pass + 1)); \
 	  else \

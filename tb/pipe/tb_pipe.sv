@@ -27,8 +27,8 @@ module tb_pipe;
 
   // CLOCK AND DUT
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         card_rst_n = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         card_rst_n = 1'b1;
   logic [3:0]   rx_ready;
   logic [3:0]   rx_valid;
   logic [3:0]   rx_lost;
@@ -56,6 +56,11 @@ module tb_pipe;
   pipe #(.INDEX(INDEX)) dut (.*);
 
   always #5 clk = ~clk;
+
+  // The resets fall after time 0, before the first clock edge. A reset that is low from the
+  // start has no edge, and flops with an asynchronous reset would show their random start
+  // values to the checks at the first clock edge.
+  initial #1 {rst_n, card_rst_n} = 2'b00;
 
   beat_t walker_in, patch_out, shifter_out;
   assign walker_in   = dut.walker.in_beat;

@@ -26,9 +26,13 @@ STEPPER_RTL := $(ROOT)/rtl/csid_pkg.sv $(ROOT)/rtl/common/sync_bits.sv $(ROOT)/r
 BRIDGE_RTL := $(ROOT)/rtl/csid_pkg.sv $(ROOT)/rtl/regs/reg_bridge.sv
 PIPE_REGS_RTL := $(ROOT)/rtl/csid_pkg.sv $(ROOT)/rtl/common/bus_stage.sv $(ROOT)/rtl/pipe/pipe_regs.sv
 
-VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style
+VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
+                   --x-initial unique
 LINT_FLAGS := --lint-only -Wall --timing --timescale 1ns/1ps -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-INITIALDLY \
               -Wno-SYNCASYNCNET
+
+# Flops without a reset start from random values of the seed.
+RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+1
 
 .PHONY: all long build lint coverage $(addprefix run-,$(RUNS) statistics.wide)
 
@@ -66,7 +70,7 @@ $(addprefix build-,$(BENCHES)): build-%:
 $(addprefix run-,$(RUNS) statistics.wide): run-%:
 	@bench=$(word 1,$(subst ., ,$*)); test=$(word 2,$(subst ., ,$*)); \
 	  test -x $(BUILD)/$$bench/Vtb_$$bench || { echo "$$bench: no simulator, build failed"; exit 1; }; \
-	  $(BUILD)/$$bench/Vtb_$$bench +test=$$test $(RUN_ARGS.$(word 3,$(subst ., ,$*))) > $(BUILD)/$*.log 2>&1; \
+	  $(BUILD)/$$bench/Vtb_$$bench +test=$$test $(RUN_ARGS.$(word 3,$(subst ., ,$*))) $(RUN_FLAGS) > $(BUILD)/$*.log 2>&1; \
 	  status=$$?; \
 	  grep -E "ERROR|^$$test:" $(BUILD)/$*.log | head -12; \
 	  test $$status -eq 0 && grep -q "^$$test: PASS" $(BUILD)/$*.log
@@ -108,7 +112,7 @@ coverage:
 	  echo $(COV_BUILD)/$$run.dat >> $(COV_BUILD)/runs.txt; \
 	  test=$${test%%.*}; variant=$${run##*.}; args=; \
 	  case $$variant in lag1) args=+delayf_lag=1;; lag0) args=+delayf_lag=0;; short) args=+delayf_min_move_ns=100;; esac; \
-	  if $(COV_BUILD)/$$bench/Vtb_$$bench +test=$$test $$args +verilator+coverage+file+$(COV_BUILD)/$$run.dat \
+	  if $(COV_BUILD)/$$bench/Vtb_$$bench +test=$$test $$args $(RUN_FLAGS) +verilator+coverage+file+$(COV_BUILD)/$$run.dat \
 	       > $(COV_BUILD)/$$run.log 2>&1 && grep -q "^$$test: PASS" $(COV_BUILD)/$$run.log; then \
 	    pass=$$((pass + 1)); \
 	  else \

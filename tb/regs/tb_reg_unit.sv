@@ -454,7 +454,7 @@ module tb_reg_unit;
   class mdio_phy;
     logic [15:0] registers [32];
     int          bits;
-    logic [31:0] line_bits;
+    logic [31:0] line_bits = '0;   // a random start can look like a preamble ahead of the real one
     logic [1:0]  op;
     logic [4:0]  phy;
     logic [4:0]  register;
@@ -1348,6 +1348,15 @@ module tb_reg_unit;
     foreach (front_phy.registers[i]) front_phy.registers[i] = 16'(i);
     foreach (host_phy.registers[i]) host_phy.registers[i] = 16'(i);
     if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
+
+    // The resets are raised for a moment before the first card reset. A reset that is low
+    // from time zero has no edge, and flops with an asynchronous reset would show their
+    // random start values at the first clock edge. The resets stay low at time zero itself
+    // because the monitors wake there on the start values of the DUT outputs.
+    #(0.05);
+    rst_n = 1'b1;
+    pipe_card_rst_n = 1'b1;
+    #(0.05);
     card_reset();
     if (test_name != "watchdog" && test_name != "phy_reset" && test_name != "hold_off") begin
       wait_us(25.0);

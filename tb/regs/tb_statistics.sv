@@ -5,8 +5,12 @@ module tb_statistics;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   always #(1000.0 / 87.5 / 2.0) clk = ~clk;
+
+  // The reset falls just after time zero. A reset that starts low has no edge, and flops
+  // with an asynchronous reset would show their random start values at the first clock edge.
+  initial #(0.1) rst_n = 1'b0;
 
   // DEVICE UNDER TEST
   port_events_t port_events [8];

@@ -8,8 +8,11 @@ RTL_header_walker    := rtl/walker
 RTL_locator_match    := rtl/match
 RTL_csid_engine      := rtl/engine
 
-VERILATOR_FLAGS := --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
+VERILATOR_FLAGS := --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
                    -I$(ROOT)/rtl
+
+# Flops without a reset start from random values of the seed.
+RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+1
 
 .PHONY: all lint coverage $(addprefix run-,$(UNITS)) $(addprefix vectors-,$(UNITS)) \
         $(addprefix lint-,$(UNITS))
@@ -29,7 +32,7 @@ $(addprefix run-,$(UNITS)): run-%: vectors-%
 	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/$*/obj --top-module tb_$* \
 	  $(ROOT)/rtl/csid_pkg.sv $(ROOT)/rtl/common/bus_stage.sv $(wildcard $(ROOT)/$(RTL_$*)/*.sv) tb_$*.sv \
 	  > $(BUILD)/$*/build.log 2>&1 || (tail -30 $(BUILD)/$*/build.log; exit 1)
-	$(BUILD)/$*/obj/Vtb_$* +dir=$(BUILD)/$* > $(BUILD)/$*/run.log 2>&1; \
+	$(BUILD)/$*/obj/Vtb_$* +dir=$(BUILD)/$* $(RUN_FLAGS) > $(BUILD)/$*/run.log 2>&1; \
 	  status=$$?; tail -12 $(BUILD)/$*/run.log; \
 	  test $$status -eq 0 && grep -q "^$*: PASS" $(BUILD)/$*/run.log
 
@@ -61,7 +64,7 @@ coverage:
 	     && verilator $(VERILATOR_FLAGS) --coverage-line -j $(COV_JOBS) --build-jobs $(COV_JOBS) \
 	          -Mdir $(COV_BUILD)/$$unit/obj --top-module tb_$$unit $(ROOT)/rtl/csid_pkg.sv $(ROOT)/rtl/common/bus_stage.sv $(ROOT)/$$rtl/*.sv \
 	          tb_$$unit.sv > $(COV_BUILD)/$$unit/build.log 2>&1 \
-	     && $(COV_BUILD)/$$unit/obj/Vtb_$$unit +dir=$(COV_BUILD)/$$unit \
+	     && $(COV_BUILD)/$$unit/obj/Vtb_$$unit +dir=$(COV_BUILD)/$$unit $(RUN_FLAGS) \
 	          +verilator+coverage+file+$(COV_BUILD)/$$unit.dat > $(COV_BUILD)/$$unit/run.log 2>&1 \
 	     && grep -q "^$$unit: PASS" $(COV_BUILD)/$$unit/run.log; then \
 	    pass=$$((pass + 1)); \
