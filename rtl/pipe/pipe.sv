@@ -104,30 +104,20 @@ module pipe
   beat_t       port_beat [PIPE_PORTS];
 
   // SHARED BUFFER DECODE
-  // Made once for the four buffers. Only one port is ever armed, and the slot
-  // code is linear, so each buffer adds the check bits of its frame's length
-  // to those of the age.
-  assign cycle_check = header_check({cycle_count, 11'd0});
+  // Made once for the four buffers and placed with them. Only one port is
+  // ever armed, and the slot code is linear, so each buffer adds the check
+  // bits of its frame's length to those of the age.
+  inject_t inject_local;
 
-  always_comb begin
-    inject_mask = '0;
-    if (inject.point == POINT_BUFFER)
-      case (inject.kind)
-        KIND_DATA:        inject_mask[7'(inject.bit_number)] = 1'b1;
-        KIND_SOP:         inject_mask[71] = 1'b1;
-        KIND_EOP:         inject_mask[70] = 1'b1;
-        KIND_EMPTY:       inject_mask[67] = 1'b1;
-        KIND_ERR:         inject_mask[66] = 1'b1;
-        KIND_PARITY_ODD:  inject_mask[65] = 1'b1;
-        KIND_PARITY_EVEN: inject_mask[64] = 1'b1;
-        default: ;
-      endcase
-    else if (inject.point == POINT_HEADER && (inject.kind == KIND_HEADER_ONE || inject.kind == KIND_HEADER_TWO)) begin
-      inject_mask[7'(inject.bit_number)] = 1'b1;
-      if (inject.kind == KIND_HEADER_TWO)
-        inject_mask[7'(inject.bit_number) + 7'd1] = 1'b1;
-    end
-  end
+  buffer_inject buffers_inject (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .inject       (inject),
+    .cycle_count  (cycle_count),
+    .inject_local (inject_local),
+    .inject_mask  (inject_mask),
+    .cycle_check  (cycle_check)
+  );
 
   for (genvar port = 0; port < PIPE_PORTS; port++) begin : buffers
     logic     stage_ready;
@@ -151,7 +141,7 @@ module pipe
       .rx_read    (stage_read),
       .rx_word    (stage_word),
       .rx_fail    (stage_fail),
-      .inject     (inject),
+      .inject     (inject_local),
       .inject_done (stage_done[port])
     );
 
@@ -176,7 +166,7 @@ module pipe
       .ending             (ending[port]),
       .out_beat           (port_beat[port]),
       .events             (rx_events[port]),
-      .inject             (inject),
+      .inject             (inject_local),
       .inject_done        (buffer_done[port]),
       .read_error         (buffer_error[port]),
       .header_corrected   (header_corrected[port]),
@@ -222,7 +212,7 @@ module pipe
   header_walker #(.INDEX(INDEX)) walker (
     .clk          (clk),
     .rst_n        (rst_n),
-    .inject       (inject),
+    .inject       (inject_local),
     .inject_done  (walker_done),
     .line_error   (walker_error),
     .line_error_port (walker_port),

@@ -69,9 +69,11 @@ module header_walker
     endcase
   end
 
-  // inject_done doubles as the guard, because the register clears armed one
-  // cycle after it.
-  assign inject_now = inject.armed && !inject_done && inject.point == POINT_WALKER
+  // The copy of the register that reaches the walker disarms two cycles after
+  // the flip, so the guard holds until it does.
+  logic done_hold;
+
+  assign inject_now = inject.armed && !done_hold && inject.point == POINT_WALKER
                    && in_beat.valid && beat_ingress == {1'(INDEX), inject.port} && word_picked;
 
   always_comb begin
@@ -106,8 +108,10 @@ module header_walker
       data_number   <= '0;
       frame_armed   <= 1'b0;
       inject_done   <= 1'b0;
+      done_hold     <= 1'b0;
     end else begin
       inject_done <= inject_now;
+      done_hold   <= inject_now || (done_hold && inject.armed);
       frame_armed <= frame_armed && inject.armed;
       if (in_beat.valid && in_beat.desc) begin
         frame_ingress <= in_beat.data[2:0];
