@@ -62,7 +62,16 @@ module pipe
   logic       walker_error;
   logic [2:0] walker_port;
 
-  assign inject_done = |stage_done || |buffer_done || walker_done || egress_done;
+  logic       front_done;
+  logic [3:0] rx_fifo_reported;
+  logic [3:0] buffer_reported;
+  logic [3:0] corrected_reported;
+  logic [3:0] double_reported;
+  logic       walker_reported;
+  logic [2:0] walker_port_reported;
+  logic [8:0] internal_errors;
+
+  assign inject_done = front_done || egress_done;
 
   pipe_regs #(.INDEX(INDEX)) regs (
     .clk                (clk),
@@ -79,12 +88,12 @@ module pipe
     .cut_through_enable (cut_through_enable),
     .cut_through_words  (cut_through_words),
     .exc_forward        (exc_forward),
-    .rx_fifo_error      (rx_fifo_error),
-    .buffer_error       (buffer_error),
-    .header_corrected   (header_corrected),
-    .header_double      (header_double),
-    .walker_error       (walker_error),
-    .walker_port        (walker_port),
+    .rx_fifo_error      (rx_fifo_reported),
+    .buffer_error       (buffer_reported),
+    .header_corrected   (corrected_reported),
+    .header_double      (double_reported),
+    .walker_error       (walker_reported),
+    .walker_port        (walker_port_reported),
     .tx_fifo_error      (tx_fifo_error),
     .inject             (inject),
     .inject_done        (inject_done),
@@ -109,14 +118,32 @@ module pipe
   // bits of its frame's length to those of the age.
   inject_t inject_local;
 
-  buffer_inject buffers_inject (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .inject       (inject),
-    .cycle_count  (cycle_count),
-    .inject_local (inject_local),
-    .inject_mask  (inject_mask),
-    .cycle_check  (cycle_check)
+  buffer_integrity buffers_integrity (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .inject               (inject),
+    .cycle_count          (cycle_count),
+    .inject_local         (inject_local),
+    .inject_mask          (inject_mask),
+    .cycle_check          (cycle_check),
+    .stage_done           (stage_done),
+    .buffer_done          (buffer_done),
+    .walker_done          (walker_done),
+    .rx_fifo_error        (rx_fifo_error),
+    .buffer_error         (buffer_error),
+    .header_corrected     (header_corrected),
+    .header_double        (header_double),
+    .frames_lost          (frames_lost),
+    .walker_error         (walker_error),
+    .walker_port          (walker_port),
+    .done_out             (front_done),
+    .rx_fifo_error_out    (rx_fifo_reported),
+    .buffer_error_out     (buffer_reported),
+    .header_corrected_out (corrected_reported),
+    .header_double_out    (double_reported),
+    .walker_error_out     (walker_reported),
+    .walker_port_out      (walker_port_reported),
+    .internal_errors      (internal_errors)
   );
 
   for (genvar port = 0; port < PIPE_PORTS; port++) begin : buffers
@@ -265,22 +292,11 @@ module pipe
 
   // The engine result carries no ECC flag, so corrected entries are counted at the match.
   pipe_events_t patch_events;
-  logic [10:0]  internal_sum;
 
-  always_comb begin
-    internal_sum = 11'(walker_error);
-    for (int port = 0; port < PIPE_PORTS; port++) begin
-      internal_sum += 11'(buffer_error[port]);
-      if (header_double[port]) internal_sum += 11'(frames_lost[port]);
-    end
-  end
-
-  // Two flushes in one cycle could pass the field's 511, so the sum saturates there
-  // rather than wrap.
   always_comb begin
     events                 = patch_events;
     events.ecc_corrected   = match_valid && match.ecc_corrected;
-    events.internal_errors = internal_sum > 11'd511 ? 9'd511 : internal_sum[8:0];
+    events.internal_errors = internal_errors;
   end
 
   header_patch #(.INDEX(INDEX)) patch (
