@@ -440,7 +440,8 @@ Unit testbenches
 Each unit testbench reads vectors that the model writes into
 ``build/unit/<unit>/``, runs under Verilator and ends with ``<unit>: PASS`` or
 a non-zero exit. ``make -C tb/unit all`` prints ``N passed, M failed`` as its
-last line. A unit whose RTL file is missing fails.
+last line. A unit whose RTL file is missing fails. Every run gives the flops
+without a reset random start values (``+verilator+rand+reset+2``, seed 1).
 
 =================== ==============================================================================
 Testbench           Checks
@@ -509,7 +510,10 @@ than the top-level testbench, because it has no MACs, SPI or clock crossings.
 expect file of every case into ``build/tb_pipe/cases/``, runs every case on
 both pipes and the directed runs below, and prints ``N passed, M failed`` as
 its last line. It exits non-zero on any failure. A run takes about 90 s on two
-cores, almost all of it the two Verilator builds.
+cores, almost all of it the two Verilator builds. Every run gives the flops
+without a reset random start values (``+verilator+rand+reset+2``, seed 1), and
+the bench resets fall just after time zero so that an asynchronous reset has an
+edge to act on.
 
 Port models
 ~~~~~~~~~~~
@@ -559,7 +563,8 @@ Idle cycles                  after a frame ends, the walker input may idle one c
 Descriptor                   ingress and egress of this pipe, length of a frame granted
                              after its end, no bubble inside a frame
 TX FIFO                      no write to a full FIFO, no write while ``tx_ready`` is low,
-                             ``sop`` and ``eop`` in order
+                             ``sop`` and ``eop`` in order, every word with good parity over
+                             bits 71:0 and both copies equal to its framing bits
 Underrun                     the MAC never finds a word missing once a frame has started
 Start token                  never ahead of its frame's first word, never after its eop,
                              one per frame
@@ -571,7 +576,21 @@ Entry counts                 after the traffic, every entry of the pipe's S line
 Update records               ``count_update`` valid at least 10 cycles after the record before,
                              in every run, and as many records as the S lines' packets
 Counter sweep                ``counter_sweep`` low once ``table_ready`` has risen
+Integrity                    after the traffic, ``PIPE_INTEGRITY`` and
+                             ``PIPE_HEADER_CORRECTED`` equal the I line of the pipe (zero
+                             when there is none), ``integrity_alarm`` follows bits 4:0, and
+                             both registers read zero after they are cleared
+Internal errors              port counter 14 of every ingress and egress port and pipe counter
+                             17, summed from ``internal_error``, the MAC model's failed words
+                             and ``events.internal_errors``, equal their C lines
+Accounts                     after the traffic, every port buffer is empty with no committed
+                             frame, the arbiter reserves no TX FIFO word, and every start
+                             token was taken by a frame
 ============================ =================================================================
+
+Every run without an injection therefore shows that no check fires on good
+traffic. This includes the runs with cuts, overlong frames, underruns and
+status bits on early frames.
 
 The idle check needs to know when a frame is eligible. The testbench takes a
 frame as eligible once its eop word without error bits has been read, or once
@@ -657,6 +676,97 @@ Once a TX FIFO holds more than 128 words, each grant waits for the frame before
 it to be written, and the grants fall behind the commits until one meets a
 header write at a cycle set by the exact timing of the buffer and arbiter.
 
+Injection runs
+~~~~~~~~~~~~~~
+
+``+inject=POINT,PORT,FRAME,WORD,INDEX,KIND,BIT`` sets up one flip, with the
+fields of ``PIPE_INJECT`` and the card ingress port and frame number of the
+frame that must take it. Several flips in one run are separated by slashes.
+The Makefile hands the same items to the model as ``--inject``, so the model
+writes the run's own expect file with the frames, counters and I line of the
+flips. We arm the register over the bus once the point has passed the frame
+before on the same port, as seen by probes at each point:
+
+- the receive FIFO pops of the port model (point 1),
+- ``rx_read`` and ``rx_word`` of the port buffer (points 2 and 3, where the
+  header slot follows the buffer's last word of the frame before),
+- the walker input, by the descriptor's ingress port (point 4),
+- the TX FIFO writes, by the order of descriptors at the shifter output
+  (point 5).
+
+A first word or a word index is armed after the first word of the frame
+before, and every other word after its last word. A flip in frame 0 is armed
+before the traffic. The run fails unless ``inject_done`` pulses once for each
+flip and ``PIPE_INJECT`` reads disarmed at the end. The MAC model votes the
+TX FIFO copies and checks the parity as the transmit MAC does, pulses
+``tx_fifo_error`` once for each failing word it pops, and ends that frame
+with ``err``. A frame that loses its sop or fails at the receive FIFO is
+taken as rewound, and the frames lost to a header double error are taken as
+dropped, so that the grant and idle checks follow the pipe.
+
+The header slot of a frame is read only when another frame waits ahead of it.
+The case ``integrity_header`` (written by ``tb/pipe/integrity_case.py``) turns
+cut-through off and sends ten 1,518-byte frames on ports 0 and 4 with minimum
+frames on the others. Its header runs stop the egress of the long frames for
+6,000 cycles, so that they queue. The run without the stop and with the
+model's extent 0 shows that an unread slot changes nothing.
+
+=============================================== ===========================================
+Runs (pipe, case, flip)                         What they show
+=============================================== ===========================================
+0 ``passthrough_min``, walker ``eop`` of the    a lost eop on a 60-byte frame to port 4,
+last word of frames 2 and 6 of port 0           twice: both leave B and port 0 keeps its
+                                                reserved words and grants
+``integrity_header`` and ``passthrough_max``,   an extra eop at word 3 of a 190-word frame
+buffer (pipe 0) and walker (pipe 1)             leaves B at full length, committed and
+                                                early
+1 ``passthrough_mixed``, walker ``valid`` at    the voted framing carries the frame whole
+word 60 of port 7 frame 2
+1 ``passthrough_min``, walker ``desc`` at word  a desc set on a data beat of a minimum
+4 of port 5 frame 3                             frame
+``integrity_header``, header bit 5 of port 0    the length 1,518 read as 1,486 is corrected
+(pipe 0) and port 4 (pipe 1) frame 5            and counted, the frame leaves unchanged
+``integrity_header``, header bits 5 and 6       the frame and the one committed behind it
+                                                are lost and counted under pipe 17
+``rx_errors`` and ``counter_psp_early`` with    early frames that end with ``len_err`` and
+``+fcs_rx_err``, and ``rx_errors`` with         ``rx_err``, or with ``fcs_err`` and
+``+overlong_rx_err``                            ``rx_err``, raise no error
+RX FIFO ``sop`` of the first word (0 port 2     the failing first word drops its frame and
+frame 1, 1 port 5 frame 2)                      counts under port 14
+1 ``passthrough_mixed``, RX FIFO data bit at    an early frame is closed in place at the
+word 180 of port 7 frame 3                      failing word
+buffer data, ``sop``, ``eop``, ``empty[0]``,    each leaves B with the reader's own framing
+``err`` and both parity bits                    and counts under pipe 17, on committed,
+                                                early, PSP and SID-counted frames
+walker data, ``sop``, ``empty[0]``, ``err``,    as the buffer, and a copy flip or a flip in
+both parity bits, two copies and a descriptor   a descriptor's data leaves the frame
+data bit                                        unchanged or B as the model says
+TX FIFO data, ``eop`` and a copy                the MAC model's vote and parity check, port
+                                                counter 14 of the egress
+=============================================== ===========================================
+
+Underrun and transmit port not ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The MAC never pauses inside a frame, so an underrun is reached by
+``+pause_port``, ``+pause_frame``, ``+pause_word`` and ``+pause_cycles``, which
+hold the words of one frame from a given word for a number of cycles. In an
+early 1,500-byte frame paused before word 175, the reader meets the writer.
+The path ``underrun_write`` counts an underrun in a cycle in which the writer
+has a further word of the frame ready, which it then drops. The pause is
+chosen to end in that cycle (129 cycles on pipe 0, 37 on pipe 1). The paused
+frame leaves B with its close beat, counts as aborted and as a transmit
+error, and its eop still counts it as received. No integrity error may be
+counted. Note that the port buffer never writes in a cycle with an underrun,
+so a read and a write of the same word in one cycle does not occur in these
+runs, and the path records the nearest case that the design allows.
+
+``+tx_not_ready=PORT,FRAME`` drives ``tx_ready`` of the frame's egress low from
+its descriptor at the shifter output until four cycles after its eop there.
+The model's ``--tx-not-ready`` predicts that the egress discards it, that it
+counts under pipe 9 or 10 and that its SID entry does not count it. The runs
+are ``replace_16`` (port 1 frame 1) and ``next_psp`` (port 5 frame 0).
+
 Limits
 ~~~~~~
 
@@ -669,6 +779,17 @@ Limits
 - The entry counts are read once, after the traffic. Commands that meet
   updates, the clear-all sweep and the pipe reset around a command are left
   to the counter unit and top-level testbenches.
+- The arming of an injection is timed by the bus access. A flip that lands in
+  the wrong frame is caught only by the comparison with the model. A flip of
+  the next word at the walker or TX FIFO is armed only before frame 0, since
+  the next frame of a port can follow its last word within the bus access.
+- The accounts are checked once, at the end of a drained run, where they must
+  be zero. Their values in the middle of a run are not compared with a run
+  without the flip.
+- The header double-error runs and the underrun runs rest on the cycle timing
+  of the buffer and arbiter. The number of frames lost (2) and the pause
+  lengths are taken from the pipe and would need new values after a change of
+  that timing.
 
 Top-level testbench
 -------------------
@@ -804,7 +925,85 @@ test_edges              the climb to tap 56 after a card reset with frames that
 eye_line_max            ``line_max`` with noise outside the data window on every port
 case_<name>             every case of ``tests/cases`` with its expected frames,
                         exceptions, counters and per-SID counts
+integrity               injections over SPI at every point on front port 1 and host
+                        port 6, with traffic on the other six ports (see below)
 ======================= ===============================================================
+
+Frame integrity
+~~~~~~~~~~~~~~~
+
+The ``integrity`` scenario arms PIPE_INJECT over SPI while the port is idle,
+so that the injection takes the port's next frame, and sends a 203-byte
+frame that is not for this node followed by a clean frame. It does this on
+front port 1 and host port 6 for each row below. The data bit is bit 21 of
+word 3 (frame byte 29). The testbench predicts each fate from the outcome
+table of :doc:`interface`.
+
+============ ========================================= ==========================
+Point        Bits flipped                              Fate on the wire
+============ ========================================= ==========================
+RX FIFO      data, ``sop`` (first word), ``eop`` and   absent
+             ``empty[0]`` (last word)
+buffer       the same                                  inverted FCS
+walker       the same, ``valid`` and ``desc`` of the   inverted FCS
+             descriptor beat
+TX FIFO      the same                                  inverted FCS
+============ ========================================= ==========================
+
+A flipped data bit leaves flipped, and every other frame leaves unchanged.
+After each injection PIPE_INJECT must read disarmed, IRQ_N must be low with
+only REG_IRQ_ENABLE bit 5 set, and PIPE_INTEGRITY must hold exactly the
+point's bit with the point and port of the error and bit 15. The run then
+clears it with a write of 0x1F, and IRQ_N must rise within 1 us.
+
+Before the background traffic starts, the transmit side is held in reset
+while three frames arrive on both ports, with one header bit armed after the
+first (bit 5 of the length in pipe A, check bit 45 in pipe B). The first
+frame becomes the head at its commit and its slot is never read, so the flip
+must land on the second frame, and the third frame's slot is read clean. All
+three frames must leave unchanged, PIPE_HEADER_CORRECTED must read 1 in each
+pipe and PIPE_INTEGRITY zero, and a write must clear the count of its own
+pipe only.
+
+Two errors in one pipe (an RX FIFO ``err`` and a TX FIFO ``parity_odd``)
+must set both bits and keep the first one's point and port, also after its
+own bit is cleared, and PIPE_INTEGRITY must read zero once both are. At the
+end the run reads port counters 0, 2, 8, 10 and 14 of the two ports and of
+their egress ports, pipe counter 17 of both pipes and port counter 14 of the
+other ports against its own counts.
+
+The frames of this scenario are predicted by the testbench and not by the
+model, because each injection is armed over SPI against the traffic. Every
+other frame of the run, on all eight ports, is still checked in order. A
+fault planted in a copy of the port buffer, which counts every header slot
+read as corrected, passed ``line_min``, ``case_passthrough_min`` and
+``case_header_reads`` and failed ``integrity`` ("PIPE_HEADER_CORRECTED reads
+2 after one header bit flipped, expected 1").
+
+Every other scenario ends by reading PIPE_INTEGRITY and PIPE_HEADER_CORRECTED
+of both pipes, the low words of port counter 14 of every port and of pipe
+counter 17 of both pipes, and REG_IRQ_STATUS, and fails unless every
+integrity count and status bit is zero. The 15 reads add about 200 us of
+simulated time to each run.
+
+The binaries are built with ``--x-initial unique``, but the runs keep every
+flop without an initial value at zero. With ``RAND_RESET=1``,
+``run_scenarios.sh`` gives each run ``+verilator+rand+reset+2`` and its own
+seed. The chains of ``reset_release`` and ``reset_sync`` have no initial
+value, and their reset requests start asserted from a configuration value,
+which is no edge, so each chain holds a random value until the first edge of
+its clock. In that time the assertions of ``pipe`` on the spacing of the
+count records and of ``pipe_egress`` on a count record without a last beat
+can fire, at 66 ns. With the RTL of this release 22 of the 72 runs of
+``make sim`` stop on one of the two, and the other 50 pass. With an initial
+value of zero on both chains, which is the flops' power-up state on the
+device, six of the runs (``integrity``, ``line_min``, ``rx_errors``,
+``reset_pipe_a``, ``reset_tx`` and ``table_after_reset``) passed with random
+values. The PHY models do not check the transmit pins in the first
+microsecond, because a MAC that starts at a random state inside a frame
+finishes it under reset. ``--x-initial-edge`` was tried as well and is not
+used, because it fires the same assertions at time zero and makes the CPU
+model report MISO moving inside its sample window.
 
 ``reset_rx0`` to ``reset_rx7`` compare REG_SCRATCH and the first counter read
 after the release with what they must be, and ``reset_tx`` makes its first
@@ -1025,7 +1224,10 @@ the model. Each test is a run of one Verilator binary with ``+test=NAME``. It
 ends with ``NAME: PASS`` or ``NAME: FAIL`` and exits non-zero on an error.
 ``make -C tb/mac all`` and ``make -C tb/regs all`` build into ``build/tb_mac/``
 and ``build/tb_regs/``, run every test and print ``N passed, M failed`` last.
-A missing RTL file or a failed build fails every test of that binary.
+A missing RTL file or a failed build fails every test of that binary. The
+runs of ``tb/regs`` give the flops without a reset random start values
+(``+verilator+rand+reset+2``, seed 1), and their resets fall just after time
+zero so that an asynchronous reset has an edge to act on.
 
 Stimulus from a task changes a fraction of a nanosecond after the clock edge.
 Verilator can resume a task before other processes have sampled the edge, so a
@@ -1098,6 +1300,53 @@ edge and fall 9.9 to 11 us after RXC returns. The runs measured 1,042 ns and
 and from 6 pipe cycles after an rx reset asserts. ``wr_ready`` must stay low
 from 6 pipe cycles after a tx reset asserts. During a pipe-side reset both must
 be low at once.
+
+Every receive word that the pipe side takes must pass the parity check of
+:doc:`specification`, in every test. The bench writes its own TX FIFO words
+with good parity and both copies of ``sop``, ``eop`` and ``empty``, and
+``integrity_error`` must stay low in every test but ``tx_inject``. Two tests
+cover the integrity checks of the ports:
+
+================= ===============================================================
+Test              What it shows
+================= ===============================================================
+rx_parity         good parity on first, middle and eop words, on eop words with
+                  ``fcs_err``, ``len_err`` and ``rx_err``, and on the close word
+                  that the MAC owes after an overflow, once in the middle of a
+                  400-byte frame and once at the first word of a frame that finds
+                  the FIFO full (the reader is stopped for both). Each of the
+                  seven kinds must be seen at least once
+tx_inject         one bit flipped in the bench's TX FIFO write: a data bit in the
+                  first, a middle and the last word and in an empty lane of the
+                  last word, ``sop``, ``eop``, ``empty[0]``, ``err`` and each
+                  parity bit in the first, a middle and the last word, each copy
+                  of each framing bit, and two and three failing words in one
+                  frame, back to back and far apart
+================= ===============================================================
+
+In ``tx_inject`` every frame with a flipped bit is followed by a clean frame
+of the same port, and both take a token. Exactly two frames must start, the
+flipped frame must leave with an inverted FCS (over the flipped data for a
+data bit) unless the flip was in a copy, the clean frame must leave
+unchanged, and ``integrity_error`` must be high in exactly one pipe cycle for
+each failing word, counted once both frames have left. The copies are not
+covered by the parity, so a copy flip must change nothing at all.
+
+Four faults planted in copies of the MAC were each caught: parity made
+without data bit 0 (``rx_parity`` and ``frames``, "first word ... fails its
+parity check"), a check that never fires (``tx_inject``, "integrity_error
+pulsed 0 times, 1 expected"), and a vote that takes copy 1 alone or the
+word's own bits alone (``tx_inject``, "1 frames started for 2 tokens").
+
+The bench builds with ``--x-initial unique`` and runs with
+``+verilator+rand+reset+2``, so that every flop starts at a random value
+(seed 1). The flag alone is Verilator's default and leaves every value at
+zero. Two changes to the bench were needed for it. Its resets start high
+and fall 0.1 ns after time zero, because an asynchronous reset that starts
+low has no edge to act on. The checks and the transmit monitor wait 100 ns
+after time zero, because the synchronizers of the tx reset and of the test
+mode have no reset of their own and pass a random value for two cycles, which
+the device's power-up state does not do.
 
 Register unit
 ~~~~~~~~~~~~~

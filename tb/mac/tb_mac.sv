@@ -44,11 +44,22 @@ module tb_mac;
   end
 
   // RESETS
-  logic rx_arst_n     = 1'b0;
-  logic rx_pipe_rst_n = 1'b0;
-  logic tx_pipe_rst_n = 1'b0;
-  logic tx_rst_n      = 1'b0;
-  logic monitor_rst_n = 1'b0;
+  // Every reset falls just after time zero, because an asynchronous reset that
+  // starts low has no edge to act on and the flops keep their random start values.
+  // The checks wait out the synchronizers that have no reset of their own.
+  logic rx_arst_n     = 1'b1;
+  logic rx_pipe_rst_n = 1'b1;
+  logic tx_pipe_rst_n = 1'b1;
+  logic tx_rst_n      = 1'b1;
+  logic monitor_rst_n = 1'b1;
+  bit   powered       = 1'b0;
+
+  initial begin
+    #(0.1);
+    {rx_arst_n, rx_pipe_rst_n, tx_pipe_rst_n, tx_rst_n, monitor_rst_n} = '0;
+    #(100.0);
+    powered = 1'b1;
+  end
 
   // DEVICES UNDER TEST
   logic [3:0] rxd_rise = '0;
@@ -70,6 +81,11 @@ module tb_mac;
   logic [3:0] txd_fall;
   logic       tx_ctl_rise;
   logic       tx_ctl_fall;
+  logic       integrity_error;
+  int         integrity_pulses = 0;     // pipe_clk cycles with integrity_error high
+  int         integrity_expected = 0;   // failing words written
+
+  always @(posedge pipe_clk) if (powered && integrity_error) integrity_pulses++;
 
   // register-domain levels and toggles of the test mode
   localparam int SOURCE_PORT = 5;
@@ -130,7 +146,8 @@ module tb_mac;
     .txd_rise    (txd_rise),
     .txd_fall    (txd_fall),
     .tx_ctl_rise (tx_ctl_rise),
-    .tx_ctl_fall (tx_ctl_fall)
+    .tx_ctl_fall (tx_ctl_fall),
+    .integrity_error (integrity_error)
   );
 
   // FRAMES AND CHECKING
@@ -212,6 +229,15 @@ module tb_mac;
     if (part.size() > MIN_FRAME) return 1'b0;
     for (int i = first; i < part.size(); i++) if (part[i] !== 8'h00) return 1'b0;
     return 1'b1;
+  endfunction
+
+  // An overflowed frame ends in a close word of eight zero bytes.
+  function automatic bit is_overflow_of(input logic [7:0] part[$], input logic [7:0] whole[$]);
+    logic [7:0] head[$];
+    if (part.size() < 8) return 1'b0;
+    for (int i = part.size() - 8; i < part.size(); i++) if (part[i] !== 8'h00) return 1'b0;
+    for (int i = 0; i < part.size() - 8; i++) head.push_back(part[i]);
+    return is_prefix(head, whole);
   endfunction
 
   function automatic string describe(input logic [7:0] got[$], input logic [7:0] want[$]);
@@ -324,6 +350,11 @@ module tb_mac;
         rx_cut++;
         return;
       end
+      if (head.optional && rx_err && is_overflow_of(bytes, head.bytes)) begin
+        void'(rx_expected.pop_front());
+        rx_cut++;
+        return;
+      end
       if (!head.optional) begin
         fail($sformatf("rx: frame %0d delivered wrong (%s, status fcs %0b len %0b rx %0b, want %0b %0b %0b)",
                        head.id, describe(bytes, head.bytes), fcs_err, len_err, rx_err,
@@ -370,6 +401,31 @@ module tb_mac;
       end
     end else if (fifo_read && fifo_valid) begin
       rx_take(fifo_word);
+    end
+  end
+
+  // RECEIVE WORD PARITY
+  // Every word that the pipe side takes must pass the check, whatever its kind.
+  // The owed close word of an overflow is the eop word with rx_err and no data.
+  localparam int KINDS = 7;
+  string word_kind_name[KINDS] = '{"first", "middle", "eop", "fcs_err", "len_err", "rx_err", "close"};
+  int    word_kind_count[KINDS];
+
+  function automatic int word_kind(input rx_word_t word);
+    if (!word.eop) return word.sop ? 0 : 1;
+    if (word.rx_err && word.data == '0 && word.empty == 3'd0 && !word.fcs_err && !word.len_err) return 6;
+    if (word.len_err) return 4;
+    if (word.rx_err) return 5;
+    if (word.fcs_err) return 3;
+    return 2;
+  endfunction
+
+  always @(posedge pipe_clk) begin
+    if (rx_pipe_rst_n && fifo_ready && fifo_read && fifo_valid) begin
+      word_kind_count[word_kind(fifo_word)]++;
+      if (parity_fold(128'(fifo_word)) != 2'b00)
+        fail($sformatf("rx: %s word %019x fails its parity check (fold %02b)", word_kind_name[word_kind(fifo_word)],
+                       fifo_word, parity_fold(128'(fifo_word))));
     end
   end
 
@@ -483,6 +539,19 @@ module tb_mac;
   assign wr_word = direct_en ? direct_word : auto_word;
   assign token   = auto_token || direct_token;
 
+  // Parity and copies as the pipe egress writes them
+  function automatic tx_word_t seal_word(input tx_word_t word);
+    logic [1:0] fold;
+    word.parity_odd  = 1'b0;
+    word.parity_even = 1'b0;
+    fold = parity_fold(128'(word[71:0]));
+    word.parity_odd  = fold[1];
+    word.parity_even = fold[0];
+    word.copy1 = '{sop: word.sop, eop: word.eop, empty: word.empty};
+    word.copy2 = word.copy1;
+    return word;
+  endfunction
+
   function automatic tx_word_t make_word(input frame_record frame, input int index);
     tx_word_t word = '0;
     int count = (frame.bytes.size() + 7) / 8;
@@ -492,7 +561,7 @@ module tb_mac;
     word.err = word.eop && frame.err;
     for (int lane = 0; lane < 8; lane++)
       word.data[63 - 8 * lane -: 8] = 8 * index + lane < frame.bytes.size() ? frame.bytes[8 * index + lane] : 8'h00;
-    return word;
+    return seal_word(word);
   endfunction
 
   always @(posedge pipe_clk) begin
@@ -635,7 +704,7 @@ module tb_mac;
     fail($sformatf("tx: %0d-byte frame sent that was never written or is a duplicate", data.size()));
   endtask
 
-  always @(posedge tx_clk) begin
+  always @(posedge tx_clk) if (powered) begin
     if (!tx_ctl_rise && tx_ctl_fall) fail("tx: TX_ER asserted while idle");
     if (tx_ctl_rise) begin
       if (!in_frame) begin
@@ -750,7 +819,7 @@ module tb_mac;
   int bad_count  = 0;
   int drop_count = 0;
 
-  always @(posedge pipe_clk) begin
+  always @(posedge pipe_clk) if (powered) begin
     if (good_pulse) good_count++;
     if (bad_pulse)  bad_count++;
     if (drop_pulse) drop_count++;
@@ -890,7 +959,7 @@ module tb_mac;
   int      rx_reset_cycles = 0;
   int      tx_reset_cycles = 0;
 
-  always @(posedge pipe_clk) begin
+  always @(posedge pipe_clk) if (powered) begin
     if (rx_lost && lost_rise <= lost_fall) begin
       lost_rise = $realtime;
       lost_rises++;
@@ -972,6 +1041,9 @@ module tb_mac;
     if (wr_ready_in_tx_reset > 0) fail($sformatf("tx: wr_ready high in %0d cycles of a reset", wr_ready_in_tx_reset));
     if (short_cuts > 0) fail($sformatf("rx: %0d cut signals shorter than %0d cycles left a frame open", short_cuts, REWIND_HOLD));
     if (marked_id >= 0) check_marked_count();
+    if (integrity_pulses != integrity_expected)
+      fail($sformatf("tx: integrity_error pulsed %0d times, %0d failing words written", integrity_pulses,
+                     integrity_expected));
     $display("%s: %0d frames delivered (%0d cut), %0d sent (%0d with an inverted FCS), %0d errors",
              test_name, rx_delivered, rx_cut, tx_seen, tx_seen_bad, errors);
     if (errors == 0) $display("%s: PASS", test_name);
@@ -1512,6 +1584,211 @@ module tb_mac;
   endtask
 
 
+  // RECEIVE PARITY
+  // Frames ending in every status, then two overflows with the reader stopped:
+  // one in the middle of a long frame, and one at the first word of a frame that
+  // finds the FIFO full.
+  task automatic stop_reader(input bit stop);
+    read_percent = stop ? 0 : 100;
+    repeat (3) @(posedge pipe_clk);
+  endtask
+
+  task automatic test_rx_parity();
+    int lengths[] = '{60, 61, 63, 64, 67, 68, 100, 1000, 1522};
+    rx_drift = 1'b1;
+    foreach (lengths[i]) rx_send(make_frame(lengths[i]), "G", 12, 7);
+    rx_send(make_frame(100), "B", 12, 7);
+    rx_send(make_frame(40), "G", 12, 7);
+    rx_send(make_frame(50), "B", 12, 7);
+    rx_send(make_frame(1600), "G", 12, 7);
+    rx_send(make_frame(300), "E", 12, 7);
+    rx_send(make_frame(1522), "E", 12, 7);
+    rx_idle(200);
+
+    stop_reader(1'b1);
+    rx_window = 1'b1;
+    rx_send(make_frame(400), "G", 12, 7);
+    rx_idle(50);
+    stop_reader(1'b0);
+    rx_idle(200);
+
+    stop_reader(1'b1);
+    rx_send(make_frame(128), "G", 12, 7);
+    rx_send(make_frame(100), "G", 12, 7);
+    rx_idle(50);
+    stop_reader(1'b0);
+    rx_window = 1'b0;
+    rx_idle(200);
+
+    send_mixed(10, 12);
+    drain(400.0);
+    for (int kind = 0; kind < KINDS; kind++) begin
+      $display("%s: %0d %s words checked", test_name, word_kind_count[kind], word_kind_name[kind]);
+      if (word_kind_count[kind] == 0) fail($sformatf("rx: no %s word reached the pipe side", word_kind_name[kind]));
+    end
+    if (word_kind_count[6] < 2) fail($sformatf("rx: %0d close words after the two overflows", word_kind_count[6]));
+  endtask
+
+  // TRANSMIT INJECTION
+  // The bench flips one bit of a word in its own TX FIFO write, as an upset
+  // in the FIFO would. A copy flip is outvoted and changes nothing. Any other
+  // flip fails the word's check, so its frame leaves with an inverted FCS and
+  // integrity_error pulses once in pipe_clk.
+  function automatic tx_word_t flip_word(input tx_word_t word, input logic [3:0] kind, input int number);
+    case (kind)
+      KIND_DATA:        word.data[number] = !word.data[number];
+      KIND_SOP:         word.sop = !word.sop;
+      KIND_EOP:         word.eop = !word.eop;
+      KIND_EMPTY:       word.empty[0] = !word.empty[0];
+      KIND_ERR:         word.err = !word.err;
+      KIND_PARITY_EVEN: word.parity_even = !word.parity_even;
+      KIND_PARITY_ODD:  word.parity_odd = !word.parity_odd;
+      KIND_COPY: begin
+        // number: copy (1 or 2) times 10 plus the bit, 2 sop, 3 eop, 4 empty[0]
+        tx_copy_t copy = number / 10 == 1 ? word.copy1 : word.copy2;
+        case (number % 10)
+          2: copy.sop = !copy.sop;
+          3: copy.eop = !copy.eop;
+          default: copy.empty[0] = !copy.empty[0];
+        endcase
+        if (number / 10 == 1) word.copy1 = copy;
+        else word.copy2 = copy;
+      end
+      default: ;
+    endcase
+    return word;
+  endfunction
+
+  function automatic string kind_name(input logic [3:0] kind, input int number);
+    case (kind)
+      KIND_DATA:        return $sformatf("data[%0d]", number);
+      KIND_SOP:         return "sop";
+      KIND_EOP:         return "eop";
+      KIND_EMPTY:       return "empty[0]";
+      KIND_ERR:         return "err";
+      KIND_PARITY_EVEN: return "parity_even";
+      KIND_PARITY_ODD:  return "parity_odd";
+      KIND_COPY: begin
+        string name = "empty[0]";
+        if (number % 10 == 2) name = "sop";
+        if (number % 10 == 3) name = "eop";
+        return $sformatf("copy %0d %s", number / 10, name);
+      end
+      default:          return "nothing";
+    endcase
+  endfunction
+
+  function automatic string word_list(input int words[$]);
+    string text = "word";
+    if (words.size() > 1) text = "words";
+    foreach (words[i]) text = $sformatf("%s %0d", text, words[i]);
+    return text;
+  endfunction
+
+  // Writes the frame with its token and the flipped words, and returns the
+  // record that the wire must show.
+  task automatic write_flipped(input frame_record frame, input int flip_at[$], input logic [3:0] kind,
+                               input int number);
+    int words = (frame.bytes.size() + 7) / 8;
+    frame_record want = new();
+    bit fails = kind != KIND_COPY;
+    want.id = frame.id;
+    want.bytes = frame.bytes;
+    want.err = frame.err || (fails && flip_at.size() > 0);
+    foreach (flip_at[i]) begin
+      int lane = 7 - number / 8;
+      int at = 8 * flip_at[i] + lane;
+      if (kind == KIND_DATA && at < want.bytes.size()) want.bytes[at] ^= 8'(1 << (number % 8));
+    end
+    if (fails) integrity_expected += flip_at.size();
+    tx_expected.push_back(want);
+
+    for (int index = 0; index < words; index++) begin
+      tx_word_t word = make_word(frame, index);
+      foreach (flip_at[i]) if (flip_at[i] == index) word = flip_word(word, kind, number);
+      @(posedge pipe_clk);
+      #(0.5);
+      while (!(wr_ready && wr_free > 1)) begin
+        @(posedge pipe_clk);
+        #(0.5);
+      end
+      direct_en    = 1'b1;
+      direct_word  = word;
+      direct_token = index == 0;
+      @(posedge pipe_clk);
+      #(0.5);
+      direct_en    = 1'b0;
+      direct_token = 1'b0;
+    end
+  endtask
+
+  // One flipped frame, then a clean one of the same port, which must leave
+  // unchanged. The pulses are counted once both have left.
+  task automatic inject_case(input int length, input int flip_at[$], input logic [3:0] kind, input int number);
+    frame_record frame = make_frame(length);
+    frame_record after = make_frame(MIN_FRAME + $urandom_range(40));
+    int pulses_before = integrity_pulses;
+    int frames_before = wire_frames;
+    int expected_before = integrity_expected;
+    int empty_words[$];
+    realtime limit;
+
+    write_flipped(frame, flip_at, kind, number);
+    write_flipped(after, empty_words, KIND_DATA, 0);
+    limit = $realtime + 40000.0;
+    while (tx_expected.size() > 0 && $realtime < limit) @(posedge pipe_clk);
+    wait_us(1.0);
+    if (wire_frames - frames_before != 2)
+      fail($sformatf("tx: %s flipped in %s of a %0d-byte frame, %0d frames started for 2 tokens",
+                     kind_name(kind, number), word_list(flip_at), length, wire_frames - frames_before));
+    if (integrity_pulses - pulses_before != integrity_expected - expected_before)
+      fail($sformatf("tx: %s flipped in %s of a %0d-byte frame, integrity_error pulsed %0d times, %0d expected",
+                     kind_name(kind, number), word_list(flip_at), length, integrity_pulses - pulses_before,
+                     integrity_expected - expected_before));
+    if (tx_expected.size() > 0) begin
+      fail($sformatf("tx: %s flipped in %s of a %0d-byte frame, %0d frames not seen", kind_name(kind, number),
+                     word_list(flip_at), length, tx_expected.size()));
+      tx_expected.delete();
+    end
+  endtask
+
+  task automatic test_tx_inject();
+    // 100 bytes in 13 words, the last holding lanes 0 to 3
+    int length = 100;
+    int last = 12;
+    logic [3:0] framing[] = '{KIND_SOP, KIND_EOP, KIND_EMPTY, KIND_ERR, KIND_PARITY_EVEN, KIND_PARITY_ODD};
+    int places[] = '{0, 5, last};
+
+    loop = 1'b0;
+    write_hold = 1'b1;
+
+    // data bits, one on the wire in each kind of word and one in an empty lane
+    inject_case(length, '{0}, KIND_DATA, 13);
+    inject_case(length, '{5}, KIND_DATA, 63);
+    inject_case(length, '{last}, KIND_DATA, 35);
+    inject_case(length, '{last}, KIND_DATA, 2);
+    inject_case(MIN_FRAME, '{7}, KIND_DATA, 40);
+    inject_case(MAX_FRAME, '{190}, KIND_DATA, 60);
+
+    // framing, err and parity bits in the first, a middle and the last word
+    foreach (framing[k]) foreach (places[i]) inject_case(length, '{places[i]}, framing[k], 0);
+    inject_case(MIN_FRAME, '{7}, KIND_EOP, 0);
+    inject_case(MIN_FRAME, '{0}, KIND_SOP, 0);
+
+    // each copy of each framing bit, outvoted
+    for (int copy = 1; copy <= 2; copy++)
+      for (int number = 2; number <= 4; number++)
+        foreach (places[i]) inject_case(length, '{places[i]}, KIND_COPY, 10 * copy + number);
+
+    // several failing words in one frame
+    inject_case(length, '{3, 4}, KIND_DATA, 20);
+    inject_case(length, '{0, last}, KIND_EOP, 0);
+    inject_case(MAX_FRAME, '{1, 2, 3}, KIND_PARITY_ODD, 0);
+
+    $display("%s: %0d failing words written, integrity_error pulsed %0d times", test_name, integrity_expected,
+             integrity_pulses);
+  endtask
+
   // TEST MODE SCENARIOS
   // Runs of the source are looped back to the receive side, whose checker
   // must count every frame good. Gaps inside the first run must be 12 bytes.
@@ -1943,6 +2220,8 @@ module tb_mac;
       "test_rx_mode":   test_rx_mode();
       "test_rx_loss":   test_rx_loss();
       "test_length_sfd": test_length_sfd();
+      "rx_parity":      test_rx_parity();
+      "tx_inject":      test_tx_inject();
       "case":           test_case();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase

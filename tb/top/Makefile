@@ -42,7 +42,8 @@ SHORT_RUNS := \
   "table_after_reset +scenario=table_after_reset +seed=32" \
   "mdio +scenario=mdio +seed=33" \
   "clear_drops +scenario=clear_drops +seed=36" \
-  "bridge_window +scenario=bridge_window +seed=41"
+  "bridge_window +scenario=bridge_window +seed=41" \
+  "integrity +scenario=integrity +seed=42"
 
 SHORT_RUNS += \
   "sid_counters +scenario=sid_counters +case=$(ROOT)/tests/cases/counter_psp_early.case +nonzero_counters +seed=37"
@@ -124,19 +125,19 @@ build: $(SIM) $(SIM_WDOG)
 # OPT_FAST=-O1 compiles about 15% faster than Verilator's default -Os and simulates no slower.
 $(SIM): $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) $(TB)/scenarios.svh $(TB)/scenarios_test_mode.svh
 	mkdir -p $(BUILD)
-	MAKEFLAGS= verilator --binary --timing --no-sched-zero-delay -j $(BUILD_JOBS) --build-jobs $(BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	MAKEFLAGS= verilator --binary --timing --no-sched-zero-delay --x-initial unique -j $(BUILD_JOBS) --build-jobs $(BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --output-groups 0 -MAKEFLAGS OPT_FAST=-O1 --timescale 1ns/1ps --top-module tb_top -DTB_USRMCLK_PROBE -I$(TB) \
 	  -Mdir $(BUILD)/obj -o Vtb_top $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) > $(BUILD)/verilator.log 2>&1 \
 	  || { tail -40 $(BUILD)/verilator.log; exit 1; }
 
 $(SIM_WDOG): $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) $(TB)/scenarios.svh $(TB)/scenarios_test_mode.svh
 	mkdir -p $(BUILD)
-	MAKEFLAGS= verilator --binary --timing --no-sched-zero-delay -j $(BUILD_JOBS) --build-jobs $(BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	MAKEFLAGS= verilator --binary --timing --no-sched-zero-delay --x-initial unique -j $(BUILD_JOBS) --build-jobs $(BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --output-groups 0 -MAKEFLAGS OPT_FAST=-O1 --timescale 1ns/1ps --top-module tb_top -DTB_USRMCLK_PROBE -DTB_WATCHDOG_CYCLES=$(WDOG_CYCLES) -I$(TB) \
 	  -Mdir $(BUILD)/obj_wdog -o Vtb_top $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) > $(BUILD)/verilator_wdog.log 2>&1 \
 	  || { tail -40 $(BUILD)/verilator_wdog.log; exit 1; }
 
-$(SIM) $(SIM_WDOG): $(TB)/scenarios_counters.svh
+$(SIM) $(SIM_WDOG): $(TB)/scenarios_counters.svh $(TB)/scenarios_integrity.svh
 
 sim: $(SIM) $(SIM_WDOG)
 	printf '%s\n' $(SHORT_RUNS) $(WDOG_RUNS) $(CASE_RUNS) | $(TB)/run_scenarios.sh $(SIM) $(BUILD)/sim
@@ -163,7 +164,7 @@ COV_JOBS  ?= 2
 coverage:
 	rm -rf $(COV_BUILD)/dat $(COV_BUILD)/sim
 	mkdir -p $(COV_BUILD)/dat
-	verilator --binary --timing --no-sched-zero-delay --coverage-line -j $(COV_JOBS) --build-jobs $(COV_JOBS) \
+	verilator --binary --timing --no-sched-zero-delay --x-initial unique --coverage-line -j $(COV_JOBS) --build-jobs $(COV_JOBS) \
 	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module tb_top -DTB_USRMCLK_PROBE -I$(TB) \
 	  -Mdir $(COV_BUILD)/obj -o Vtb_top $(DUT_FILES) $(MODEL_FILES) $(TB_FILES) > $(COV_BUILD)/verilator.log 2>&1 \
 	  || { tail -40 $(COV_BUILD)/verilator.log; exit 1; }

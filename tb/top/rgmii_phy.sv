@@ -379,8 +379,15 @@ module rgmii_phy #(
     receive_byte({txd, rise_nibble}, rise_control, rise_control ^ tx_ctl, rise_time_ps, $time - SKEW_PS);
   end
 
+  // The pins are not checked in the first microsecond. A run with random initial
+  // values can start the MAC inside a frame, which its reset then finishes, while
+  // the device starts every flop at its configuration value.
+  localparam longint POWER_UP_PS = 64'd1_000_000;
+
   function automatic void receive_byte(byte unsigned value, logic enable, logic error,
                                        longint rise_ps, longint fall_ps);
+    if ($time < POWER_UP_PS)
+      return;
     if (loopback() || loop_in_frame)
       loop_byte(value, enable, error);
     if (enable) begin

@@ -12,7 +12,17 @@ run_one() {
   case ${1:-} in
     @*) binary=${1#@}; shift ;;
   esac
-  timeout "${WALL_LIMIT:-1800}" "$binary" "$@" > "$log_dir/$name.log" 2>&1
+  # RAND_RESET=1 starts every flop without an initial value at a random value, drawn
+  # from the run's own seed. Without it they start at zero.
+  random=()
+  if [ "${RAND_RESET:-0}" = 1 ]; then
+    seed=1
+    for argument in "$@"; do
+      case $argument in +seed=*) seed=${argument#+seed=} ;; esac
+    done
+    random=(+verilator+rand+reset+2 +verilator+seed+"$seed")
+  fi
+  timeout "${WALL_LIMIT:-1800}" "$binary" "${random[@]}" "$@" > "$log_dir/$name.log" 2>&1
   status=$?
   # A run that ends without its RESULT line counts as failed.
   if grep -q "^RESULT .* PASS$" "$log_dir/$name.log" && [ $status -eq 0 ]; then
@@ -23,7 +33,7 @@ run_one() {
   fi
 }
 export -f run_one
-export simulator log_dir WALL_LIMIT
+export simulator log_dir WALL_LIMIT RAND_RESET
 
 # Runs that carry a time limit of their own are the long ones, so they start first.
 runs=$(grep -v '^ *$' | awk '/\+limit_us=/ { print; next } { rest[n++] = $0 } END { for (i = 0; i < n; i++) print rest[i] }')

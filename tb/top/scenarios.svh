@@ -1356,6 +1356,7 @@ initial begin
     "sid_counters":   fork run_sid_counters(); join
     "watchdog":       fork run_watchdog(); join
     "watchdog_kicks": fork run_watchdog_kicks(); join
+    "integrity":      fork run_integrity(); join
     default: begin
       if (scenario.len() > 6 && scenario.substr(0, 5) == "reset_")
         fork run_domain_reset(scenario.substr(6, scenario.len() - 1)); join
@@ -1365,6 +1366,8 @@ initial begin
         fail($sformatf("unknown scenario %s", scenario));
     end
   endcase
+  if (integrity_idle_checked(scenario))
+    check_integrity_idle(scenario);
   finish_run(scenario);
 end
 

@@ -33,6 +33,9 @@ module tb_top;
   localparam logic [15:0] PIPE_CNT_PACKETS = 16'h0044;
   localparam logic [15:0] PIPE_CNT_BYTES   = 16'h0048;
   localparam logic [15:0] PIPE_CNT_BYTES_HIGH = 16'h004C;
+  localparam logic [15:0] PIPE_INTEGRITY   = 16'h0050;
+  localparam logic [15:0] PIPE_HEADER_CORRECTED = 16'h0054;
+  localparam logic [15:0] PIPE_INJECT      = 16'h0058;
   localparam logic [15:0] PIPE_BLOCK_TABLE = 16'h0100;
   localparam logic [15:0] BROADCAST_BASE   = 16'h4000;
   localparam logic [15:0] STATS_CLEAR      = 16'h3F00;
@@ -62,6 +65,7 @@ module tb_top;
   localparam int CNT_TX_FRAMES     = 8;
   localparam int CNT_TX_BYTES      = 9;
   localparam int CNT_TX_ERRORS     = 10;
+  localparam int CNT_INTERNAL      = 14;
 
   // pipe q counts at 128 + 32 q + k, causes at k = 1 to 8
   localparam int CNT_PIPE_BASE       = 128;
@@ -73,6 +77,7 @@ module tb_top;
   localparam int CNT_EXC_DROPPED     = 14;
   localparam int CNT_NEXT_DROPPED    = 15;
   localparam int CNT_REPLACE_DROPPED = 16;
+  localparam int CNT_PIPE_INTERNAL   = 17;
   localparam int CAUSE_HOP_LIMIT     = 5;
 
   localparam longint LATENCY_BOUND_PS = 64'd20_000_000;
@@ -953,5 +958,6 @@ module tb_top;
   `include "scenarios_counters.svh"
   `include "scenarios.svh"
   `include "scenarios_test_mode.svh"
+  `include "scenarios_integrity.svh"
 
 endmodule
