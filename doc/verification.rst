@@ -986,20 +986,17 @@ counter 17 of both pipes, and REG_IRQ_STATUS, and fails unless every
 integrity count and status bit is zero. The 15 reads add about 200 us of
 simulated time to each run.
 
-The binaries are built with ``--x-initial unique``, but the runs keep every
-flop without an initial value at zero. With ``RAND_RESET=1``,
-``run_scenarios.sh`` gives each run ``+verilator+rand+reset+2`` and its own
-seed. The chains of ``reset_release`` and ``reset_sync`` have no initial
-value, and their reset requests start asserted from a configuration value,
-which is no edge, so each chain holds a random value until the first edge of
-its clock. In that time the assertions of ``pipe`` on the spacing of the
-count records and of ``pipe_egress`` on a count record without a last beat
-can fire, at 66 ns. With the RTL of this release 22 of the 72 runs of
-``make sim`` stop on one of the two, and the other 50 pass. With an initial
-value of zero on both chains, which is the flops' power-up state on the
-device, six of the runs (``integrity``, ``line_min``, ``rx_errors``,
-``reset_pipe_a``, ``reset_tx`` and ``table_after_reset``) passed with random
-values. The PHY models do not check the transmit pins in the first
+The binaries are built with ``--x-initial unique``, and ``run_scenarios.sh``
+gives each run ``+verilator+rand+reset+2`` and its own seed, so every flop
+without an initial value starts at a random value (``RAND_RESET=0`` starts
+them at zero). Before the chains of ``reset_release`` and ``reset_sync`` got
+an initial value of zero, the flops' power-up state on the device, each chain
+held a random value until the first edge of its clock, because its reset
+request starts asserted from a configuration value, which is no edge. The
+assertions of ``pipe`` on the spacing of the count records and of
+``pipe_egress`` on a count record without a last beat then fired at 66 ns in
+22 of the 72 runs of ``make sim``. With the initial values all 72 pass with
+random start values. The PHY models do not check the transmit pins in the first
 microsecond, because a MAC that starts at a random state inside a frame
 finishes it under reset. ``--x-initial-edge`` was tried as well and is not
 used, because it fires the same assertions at time zero and makes the CPU

@@ -9,6 +9,10 @@ module reset_sync #(
 
   logic [STAGES-1:0] chain;
 
+  // The device powers the chain up at zero, in reset, which simulation must
+  // copy because the request can be asserted from time zero without an edge.
+  initial chain = '0;
+
   // Keep every instance apart, so that synthesis never merges the synchronizers of
   // different ports into one flop whose fan-out then spans the die.
   (* keep *)

@@ -12,10 +12,10 @@ run_one() {
   case ${1:-} in
     @*) binary=${1#@}; shift ;;
   esac
-  # RAND_RESET=1 starts every flop without an initial value at a random value, drawn
-  # from the run's own seed. Without it they start at zero.
+  # Every flop without an initial value starts at a random value, drawn from the
+  # run's own seed. RAND_RESET=0 starts them at zero.
   random=()
-  if [ "${RAND_RESET:-0}" = 1 ]; then
+  if [ "${RAND_RESET:-1}" = 1 ]; then
     seed=1
     for argument in "$@"; do
       case $argument in +seed=*) seed=${argument#+seed=} ;; esac
