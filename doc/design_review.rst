@@ -15,7 +15,10 @@ with the stepper read against the rules of the vendor's simulation model of
 DELAYF, and cases D1 to D5 were raised against the plan of release 1.3
 (a delay that only climbs, calibration of a clipped eye). Cases G1 to G5 were
 raised against the plan of release 1.4 (a packet and byte counter for every
-local SID). The last column names the
+local SID). Cases H1 to H3 were found in a reading of release 1.4 as built,
+and cases J1 to J5 were raised against the plan of release 1.5 (parity from
+the receive MAC to the transmit MAC). Pipe-bench runs are named by pipe, case
+and options as in ``tb/pipe/Makefile``. The last column names the
 test or run that covers the case. Test names are scenario names of the
 testbenches in ``tb/``, case names are files in ``tests/cases/``, and runs are
 records in ``runs/``.
@@ -477,3 +480,91 @@ records in ``runs/``.
      - Top scenario ``sid_counters`` measures one entry's four accesses
        (57.2 us against 56.8 us, the test CPU holding SPI_CS_N 100 ns
        longer per transfer), 0.469 s for 8,192 entries.
+   * - H1
+     - low
+     - ``flow/check_floorplan.py`` failed a pipe with no counter RAM on its
+       egress side but passed one with 15 of its 16 there and one inside the
+       middle half.
+     - Every counter RAM of each pipe must lie outside the middle half on
+       its egress side, and every TX FIFO RAM outside it beside its port.
+     - Floorplan selftest case ``floorplan_counter_in_middle`` (the check of
+       release 1.4 passed it, the new one fails it), and
+       ``floorplan_tx_fifo_in_middle``.
+   * - H2
+     - low
+     - A counted frame that the egress discards because its transmit port is
+       not ready must not count in its entry, but no model or bench drove
+       that case.
+     - The model predicts the discard (``--tx-not-ready``), and the pipe
+       bench holds the transmit port not ready while the frame is written.
+     - Pipe-bench runs ``0 replace_16 +tx_not_ready=1,1`` and ``1 next_psp
+       +tx_not_ready=5,0``: the frame counts under k = 9 or 10 and not in its
+       entry.
+   * - H3
+     - low
+     - The MAC and top-level testbenches built without ``--x-initial
+       unique``, so a flop without reset could pass there.
+     - Both build with it. The flag alone randomizes nothing in Verilator,
+       so the runs also pass ``+verilator+rand+reset+2`` with a seed.
+     - MAC testbench, every test. Top level: see the known issues of the
+       README.
+   * - J1
+     - high
+     - Parity left out ``valid`` and ``desc``, and the patch, shifter and
+       egress framed by the stored ``desc`` and ``eop``. A lost ``eop`` in
+       the walker line on a 60-byte frame to port 4 releases 8 of its 192
+       reserved words, and after a second one the port is never granted
+       again. An extra ``eop`` at word 3 of a 190-word frame sends a 24-byte
+       fragment with a good FCS.
+     - Parity over every bit of a word. The buffer reader frames from its
+       own count, the header's length and the writer's end address. The
+       walker line and the TX FIFO keep three copies of their framing bits,
+       voted two of three. Every run checks the drained accounts at its end.
+     - Pipe-bench runs ``0 passthrough_min +inject=4,0,2,1,0,4,0/4,0,6,1,0,4,0``
+       (two lost ``eop`` at the walker), ``0 integrity_header
+       +inject=2,0,3,3,3,4,0`` and ``1 integrity_header
+       +inject=4,4,3,3,3,4,0`` (extra ``eop`` at word 3, buffer and walker),
+       ``1 passthrough_mixed +inject=4,7,2,3,60,1,0`` (``valid`` cleared),
+       ``1 passthrough_min +inject=4,5,3,3,4,2,0`` (``desc`` set). Planted
+       faults M26 (a voter that takes one copy) and M27 (a reader that takes
+       ``eop`` from the stored bit).
+   * - J2
+     - high
+     - The port buffer's header slot had no protection. A flip of bit 5 of
+       a 1,518-byte length reads 1,486, and the reader takes data word 187 as
+       the next header.
+     - A 7-bit SECDED code over the slot's 43 bits. A double error flushes
+       the port's committed frames and counts them.
+     - Pipe-bench runs ``0 integrity_header +stop_mask=10 +stop_cycles=6000
+       +inject=3,0,5,0,0,10,5`` and its pipe 1 twin (corrected, frame
+       unchanged), and the two-bit runs ``+inject=3,0,5,0,0,11,5,2`` (two
+       frames lost and counted).
+   * - J3
+     - medium
+     - ``rx_word_t`` fills all 72 bits of the buffer word, so there were no
+       spare bits, and parity carried over from the receive MAC would fail
+       on a frame ending with ``len_err`` or with ``fcs_err`` and ``rx_err``.
+     - The buffer stores one ``err`` bit for the three status bits and makes
+       the parity of the stored word from the checked FIFO word.
+     - Pipe-bench runs ``rx_errors +fcs_rx_err`` and ``counter_psp_early
+       +fcs_rx_err`` on both pipes, early-granted frames that end with
+       ``len_err`` or with both bits, with every integrity count at zero.
+   * - J4
+     - medium
+     - Reads that the design discards were exempt from the check, so a first
+       word whose ``sop`` was cleared was dropped as stray words and nothing
+       counted it.
+     - Only reads whose data is never used are exempt. A failing word
+       dropped for its own ``sop`` or ``eop`` counts, and the transmit MAC
+       starts exactly one frame for each token.
+     - Pipe-bench runs ``0 passthrough_mixed +inject=1,2,1,0,0,3,0`` and ``1
+       passthrough_min +inject=1,5,2,0,0,3,0`` (port counter 14 counts),
+       MAC testbench ``tx_inject`` (one frame for each token).
+   * - J5
+     - low
+     - No event crossed from tx to the pipe, so the transmit MAC's error had
+       no way to its counter.
+     - A 2-bit Gray count of failing words per port crosses to the pipe,
+       listed in the crossing table.
+     - MAC testbench ``tx_inject`` (33 failing words, 33 pulses in the pipe
+       domain), crossing check of the routed image.

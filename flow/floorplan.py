@@ -66,11 +66,11 @@ elif STRIPS:
     PIPE_RULES = [
         (re.compile(r"^pipe_a\.(buffers|arbiter|walker)"), "strip_1"),
         (re.compile(r"^pipe_a\.matcher"), "strip_2"),
-        (re.compile(r"^pipe_a\.engine"), "strip_3"),
+        (re.compile(r"^pipe_a\.(engine|patch)"), "strip_3"),
         (re.compile(r"^pipe_a\."), "strip_4"),  # with the counter unit's logic
         (re.compile(r"^pipe_b\.(buffers|arbiter|walker)"), "strip_4"),
         (re.compile(r"^pipe_b\.matcher"), "strip_3"),
-        (re.compile(r"^pipe_b\.engine"), "strip_2"),
+        (re.compile(r"^pipe_b\.(engine|patch)"), "strip_2"),
         (re.compile(r"^pipe_b\."), "strip_1"),
     ]
 else:
@@ -148,6 +148,8 @@ def bind_rams():
                 if name.startswith(pipe + ".") and ".buffers[" not in name and ".counters." not in name]
         if STRIPS:
             # the strip of the pipe's match, walker RAMs first on the side of its buffers
+            # Pipe B's port buffers reach into column 78, which leaves 20 sites in its strip for
+            # 19 RAMs (16 format table, 3 walker). Pipe A's strip has 24.
             core.sort(key=lambda name: (".walker" not in name, natural(name)))
             x0, x1 = (48, 63) if left else (64, 79)
             free = sorted(((x if left else -x), y, 0, bel)
@@ -183,7 +185,10 @@ def bind_rams():
         raise SystemExit(f"floorplan: pipe RAMs without a site: {missing[:4]}")
     for name, bel in binding.items():
         cells[name].setAttr("BEL", bel)
-    print(f"floorplan: {len(binding)} pipe RAMs bound to sites")
+    middle = sum(len(row) for row in sites.values())
+    inside = sum(".counters." not in name for name in binding)
+    print(f"floorplan: {len(binding)} pipe RAMs bound to sites, {inside} of the {middle} sites "
+          f"in the middle half")
 
 
 def constrain_logic():
