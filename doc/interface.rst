@@ -160,8 +160,8 @@ BROADCAST_BASE 0x4000 writes reach both pipes, reads are answered by pipe A
 Register             Offset      Access Bits                                         Reset
 ==================== =========== ====== ============================================ ==========
 REG_ID               0x000       R      ID_VALUE 0xC51D0008                          ID_VALUE
-REG_VERSION          0x004       R      31 golden image, 15:0 build number (4 in     build
-                                        release 1.4)
+REG_VERSION          0x004       R      31 golden image, 15:0 build number (5 in     build
+                                        release 1.5)
 REG_SCRATCH          0x008       RW     any value                                    0
 REG_STATUS           0x00C       R      25:24 counter sweep B, A, 23:16 rx_lost,     \-
                                         15:8 rx in reset, 7 statistics in reset,
