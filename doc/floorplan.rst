@@ -13,10 +13,11 @@ The die
 The LFE5U-85F grid is 126 columns by 95 rows of tiles. The middle half is
 columns 32 to 95: it holds 43,520 of the 83,640 LUT sites and 108 of the 208
 block-RAM sites, 27 in each of the four block-RAM rows (rows 22, 46, 70 and
-82). The pipes need 100 block RAMs (8 for each of the 8 port buffers, 16 for
-each format table and 2 for each walker) and about 30,000 LUT sites (29,836 on
-the netlist of commit 67cdadd), so the
-middle half is about seven tenths full of pipe logic. The middle third
+82). The pipes need 102 block RAMs (8 for each of the 8 port buffers, 16 for
+each format table and 3 for each walker's delay line) and about 30,000 LUT
+sites (29,836 on the netlist of commit 67cdadd), so the
+middle half is about seven tenths full of pipe logic. The first netlist of
+release 1.5 needs 35,713, over eight tenths of it (Status). The middle third
 (columns 42 to 84) holds too few of either. The counter RAMs of the two pipes
 (32 more) do not fit in the middle half and are placed beside it (below).
 
@@ -93,25 +94,26 @@ placed by the placer inside their port regions and the statistics RAMs where
 the placer puts them (in the front-port region with ``strips``).
 
 The counter unit of each pipe keeps 4,096 words of 72 bits in 16 DP16KD. The
-pipes' other RAMs leave 8 sites free in the middle half, so the counter RAMs
+pipes' other RAMs leave 6 sites free in the middle half, so the counter RAMs
 are bound outside it on the pipe's egress side, next to the strip that holds
 the counter unit's logic: pipe A's on the host side and pipe B's on the front
 side. The sites nearest the middle half are taken first, and in each column
 the rows nearest the middle of the die (46, 70, 22, 82). Pipe A's RAMs thus
 fill columns 96, 98, 100 and 102 and pipe B's columns 31, 28, 26 and 24, in
 all four rows. The outer sites stay free for the transmit FIFOs, whose MACs
-lie at the die's edges.
+lie at the die's edges. Each transmit FIFO word (82 bits) takes three DP16KD,
+and all three stay in the port region beside the FIFO's port.
 
-The image holds 151 block RAMs of 208:
+The image holds 161 block RAMs of 208:
 
-====== ========== ===== ============================== ============ ====
-Side   Columns    Sites Port region                    Counter RAMs Free
-====== ========== ===== ============================== ============ ====
-front  4 to 31    52    8 transmit FIFO (ports 0 to 3) 16 (pipe B)  25
+====== ========== ===== =============================== ============ ====
+Side   Columns    Sites Port region                     Counter RAMs Free
+====== ========== ===== =============================== ============ ====
+front  4 to 31    52    12 transmit FIFO (ports 0 to 3) 16 (pipe B)  21
                         and 3 statistics
-middle 32 to 95   108   100 of the pipes               none         8
-host   96 to 120  48    8 transmit FIFO (ports 4 to 7) 16 (pipe A)  24
-====== ========== ===== ============================== ============ ====
+middle 32 to 95   108   102 of the pipes                none         6
+host   96 to 120  48    12 transmit FIFO (ports 4 to 7) 16 (pipe A)  20
+====== ========== ===== =============================== ============ ====
 
 ``flow/floorplan.py`` counts the block RAMs held to each port region in the
 netlist and stops when the counter RAMs would leave them too few sites.
@@ -141,9 +143,13 @@ strips'. With each walker in the strip of its match instead, the inner
 strips held 80 % of their flop sites and the heap placer's legaliser failed
 on one seed and slowed down on the others (run 24). Each pipe's walker and
 format-table RAMs are bound in the strip of its match, the walker's nearest
-its port buffers. The register,
-statistics and reset logic is held to the front-port region, so that the
-free cells left in the middle are the receive FIFOs' read sides.
+its port buffers. Pipe A's buffers end at column 49, which leaves 24 sites
+in ``strip_2`` for its 19 RAMs. Pipe B's buffers reach into ``strip_3`` at
+column 78, so only 20 sites are left there for its 19 RAMs. One more RAM in
+pipe B would not fit, and ``flow/floorplan.py`` then stops with the count.
+
+The register, statistics and reset logic is held to the front-port region,
+so that the free cells left in the middle are the receive FIFOs' read sides.
 
 Placer
 ------
@@ -173,16 +179,30 @@ Check
 -----
 
 ``flow/check_floorplan.py`` reads the routed netlist of each seed and fails
-when a pipe cell lies outside columns 32 to 95, a port-buffer RAM lies off its
-pipe's ingress side of the centre (column 63.5), a transmit FIFO RAM or a
-counter RAM lies off the egress side, a pipe has no counter RAM, a cell from a
-pipe source file has no pipe name, or a cell has no readable placement. The
-counter RAMs (DP16KD cells named ``pipe_a.counters.*`` or
-``pipe_b.counters.*``) are the only pipe cells allowed outside the middle
-half. The counter unit's logic is held to it like any other pipe cell.
-``make floorplan-selftest`` shows the check rejecting thirteen bad inputs
-written by hand under ``tests/cases/pins/floorplan_*``. The
-verdict of a seed in ``make full`` with ``FLOORPLAN=strips`` (the default),
+when
+
+- a pipe cell lies outside columns 32 to 95, the walker RAMs included,
+- a counter RAM (a DP16KD named ``pipe_a.counters.*`` or
+  ``pipe_b.counters.*``) lies anywhere but outside the middle half on its
+  pipe's egress side,
+- a transmit FIFO RAM lies anywhere but outside the middle half on the side
+  of its port,
+- a port-buffer RAM lies off its pipe's ingress side of the centre (column
+  63.5),
+- a pipe has no counter RAM, a cell from a pipe source file has no pipe name,
+  or a cell has no readable placement.
+
+The counter RAMs are the only pipe cells allowed outside the middle half, and
+every one of them must be on the egress side. Until release 1.5 the check
+only asked for the egress side of the centre, so a pipe with 15 of its 16
+counter RAMs beside the middle half and one inside it passed
+(``floorplan_counter_in_middle``). The counter unit's logic is held to the
+middle half like any other pipe cell. ``make floorplan-selftest`` shows the
+check rejecting sixteen bad inputs written by hand under
+``tests/cases/pins/floorplan_*``, and passing the good one. That one holds
+all 32 counter RAMs and the three walker RAMs of each pipe on the sites that
+the floorplan binds, and the three RAMs of two transmit FIFOs in their port
+regions. The verdict of a seed in ``make full`` with ``FLOORPLAN=strips`` (the default),
 ``middle`` or ``halves`` includes it. ``FLOORPLAN=ports`` runs the earlier
 flow, which holds only the port logic (``flow/floorplan_ports.py``, static
 placer); there the check is recorded in ``floorplan.txt`` but does not decide
@@ -198,6 +218,14 @@ and met every clock and every check, with the pipe clock between 91.9 and
 107.8 MHz (run 24). The heap placer still piles each outer strip's logic against the die's
 middle-half edges (78 to 91 % of the LUT sites in columns 32 to 39, 45 to
 63 % in columns 72 to 79, run 24).
+
+Each strip has 10,880 LUT sites and as many flop sites. With release 1.5
+the outer strips would hold 11,873 and 11,840 LUTs of logic, against 8,777 and
+8,728 in release 1.4, and the heap placer found no placement (run 43). Each
+pipe's header patch therefore goes to the strip of its engine. Moving its
+shifter as well left the inner strips at about 79 % of their flop sites and
+the legaliser stalled (run 44). With the patch alone every seed placed (run
+45), but no release 1.5 seed has met the pipe clock yet.
 
 How the floorplan got there:
 

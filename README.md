@@ -115,6 +115,47 @@ starts before the others).
 
 ## Status
 
+### Release 1.5 (open)
+
+Release 1.5 protects every word from the receive MAC's FCS check to the
+transmit MAC's FCS generation with two parity bits (specification, "Frame
+integrity"), frames the port buffer from its own counts, codes its header
+slots with SECDED, votes three copies of the framing bits in the walker line
+and the TX FIFO, and counts, reports and injects internal errors
+(`doc/interface.rst`, "Frame integrity", "Injection", "Outcome of an
+injection"). REG_VERSION reads build 5. The design review rows H1 to H3 and
+J1 to J5 in `doc/design_review.rst` name their tests.
+
+| Item | Result | Source |
+|---|---|---|
+| CI, `.ci/run` from a fresh clone | 20 of 20 stages in 11 min 25 s | commit 084d240 |
+| Pipe bench | 138 of 138 runs, random start values | commit 084d240 |
+| Top level, `make sim` | 72 of 72 runs, scenario `integrity` included, every run ends with every integrity count at zero | commit 084d240 |
+| MAC bench | 29 of 29 | commit 63efad7 |
+| Register benches | 47 of 47 | commit 6cb6580 |
+| Model tests | 450 passed | commit 925e18a |
+| Planted faults M23 to M28 | 6 of 6 caught | commit 601dd34 |
+| Floorplan, Gray, crossings selftests | 17, 5 and 27 passed | commit 3f3ca40 |
+| Synthesis | 161 DP16KD, about 42,900 LUT4, 41,400 FF | commit c7ba29e |
+| Full image | not closed (known issue 35) | runs 43 to 46 |
+
+Out of context, routed, seed 1 (commit 6cb6580, unchanged RTL since 084d240):
+
+| Unit | Target (MHz) | Release 1.5 (MHz) |
+|---|---|---|
+| port_buffer | 117 | 139.10 |
+| rx_stage | 117 | 214.13 |
+| header_walker | 117 | 151.01 |
+| header_patch | 117 | 121.74 |
+| deletion_shifter | 117 | 185.77 |
+| pipe_egress | 117 | 142.13 |
+| rx_port (rx_clk, pipe_clk) | 167 | 216.31, 227.79 |
+| tx_port (tx_clk, pipe_clk) | 167 | 193.95, 214.18 |
+
+The worst latency was not measured again. The budget in `doc/latency.rst`
+adds one cycle at the grant (19.625 us with the largest deletion), which is
+derived, not measured.
+
 ### Release 1.4
 
 Release 1.4 gives every format-table entry of each pipe, a local SID of the
@@ -776,20 +817,63 @@ known weakness, with its reason.
     write before the pipe card reset and checks that it never lands after
     the release (`reg_bridge card_reset`), which catches the same fault as
     row M21 of the CI table. The row stays in `mutants/top.tsv` as a miss.
-33. The MAC and top-level testbenches build without `--x-initial unique`,
-    which the other benches give.
-34. The port buffer's memory carries `no_rw_check`, and its assertion fails
-    a simulation that uses a read of the word written in the same cycle. A
-    probe over the 86 runs of the pipe bench at commit ed881e1 (`runs/41`)
-    counted no read of the word being written at all, so the one such read
-    that the buffer allows (an underrun) has not been met in simulation. The
-    same probe found the idle header read never taken. Two directed runs on
-    `counter_min_spacing`, with every egress of the pipe stopped, now require
-    it and the header read at a grant (`+paths`), and take it once a pipe, on
-    one port, because a grant falls on the header write of the next frame at
-    a cycle set by the exact timing of the buffer and arbiter. A change of
-    that timing can move it, which fails those runs. The idle read after a
-    grant that finds two counted frames and a header write in the same cycle
-    is not reached, and the probe does not tell the two apart. The bench
-    does not check `+stop_port` against the pipe, so a port of the other pipe
-    is ignored without notice.
+33. Resolved in release 1.5 (commits f2ba5bc, 63efad7, 084d240). Every bench
+    builds with `--x-initial unique` and runs with `+verilator+rand+reset+2`,
+    which the flag alone never gave, so until then no bench except the
+    counter and MAC benches had random start values.
+34. The port buffer's memory carries `no_rw_check`. Since release 1.5 its
+    assertion fails any read that meets the write of its own word, because
+    the writer writes nothing in an underrun cycle, so no such read happens
+    at all (138 pipe runs at commit e805fad). The idle header read is taken
+    on both pipes by the case `header_reads` (random gaps, every egress
+    stopped); `counter_min_spacing`, which took it until the buffer's second
+    read register, now takes only the read at a grant. The bench does not
+    check `+stop_port` against the pipe, so a port of the other pipe is
+    ignored without notice.
+35. Release 1.5 is not closed. The RTL, model and tests of frame integrity
+    are in, but no release 1.5 seed has met the pipe clock and no release
+    run was made. Run 43 (first netlist, release 1.4 floorplan) found no
+    placement, because the outer strips held 11,873 LUTs of logic against
+    10,880 sites. Run 44 moved the patch and shifter to the inner strips
+    and stalled in the legaliser. Run 45 (patch only moved, commit e805fad)
+    routed seeds 3 and 4 at pipe_clk 49.20 and 51.30 MHz (tx_clk 142.9 and
+    146.4, clk25 99.9 and 96.4 MHz). Its critical path ran from a port
+    buffer's `read_error` through the pipe's internal-error sum into the
+    statistics, logic that the floorplan puts in the far strip. Commit
+    c7ba29e registers that sum and every error report at the buffer end,
+    and commit 34c88ed its injection inputs; run 46 on that RTL estimated 64.4
+    MHz after placement, against 47 to 49 MHz before, and had not routed
+    when the session ended. Routing of release 1.5 takes 8,000 to 9,300 s a
+    seed, against about 1,400 s in release 1.4. The floorplan moves each
+    pipe's header patch to the strip of its engine (commit 6bdac45), where
+    the specification of the release kept the strips floorplan unchanged.
+36. The LUT budget of frame integrity is missed. The plan allowed 2,000 to
+    2,500 LUTs; synthesis of commit 084d240 gives about 42,900 LUT4 against
+    36,846 at release 1.4, most of it in the eight port buffers (929 LUT4
+    each against 610, from the reader's own framing, the checks, the header
+    code and the injection) and the receive stages.
+37. Frame integrity leaves unprotected, by design: the header patch and the
+    deletion shifter (flops that rewrite and move bytes), the counter and
+    statistics RAMs (no spare bit in their words), and the configuration
+    memory. The ECP5 soft-error detection block is in nextpnr, but its start
+    and done protocol could not be read from the vendor's documents here, so
+    it is not used.
+38. Test gaps of frame integrity. The top-level scenario `integrity` takes
+    its expected fates from the outcome table, not from the model, injects
+    on passthrough frames only, and has no header double error, `err` or
+    parity flips and no early-granted frames (the pipe bench has them). The
+    transmit port's owed count of failing words is never above one in any
+    bench. The pipe runs of the header double error (2 frames lost) and of
+    the underrun with a word ready (pause lengths 129 and 37 cycles) rest on
+    the exact timing of the buffer and arbiter. The model cannot tell when a
+    header slot is read, so the bench gives it. `counter_psp_early` with
+    every egress of pipe A stopped (`+stop_mask=f0`, not a suite run) fails
+    against the model, whose cut-through assumption it breaks.
+39. Of the seven planted faults that the plan names for frame integrity,
+    six are rows M23 to M28 and are caught. The seventh, an injection made
+    before its generator, is not drawn: every injection point flips the word
+    after its parity or check bits at the RAM write, and the parity at the
+    buffer is derived from the checked FIFO word, where moving the flip
+    earlier is equivalent. Port counter 14 is checked from its low word only
+    in the top-level end-of-run check.
+
