@@ -75,15 +75,36 @@ module buffer_integrity
 
   // ERROR REPORTS
   // The units' pulses are registered here before they cross the middle half,
-  // one cycle late for every point of this end alike. Two flushes in one
-  // cycle could pass the field's 511, so the sum saturates there.
+  // one cycle late for every point of this end alike. The count of internal
+  // errors takes three registered stages, since its terms come from four
+  // buffers spread along the strip: the terms, two pair sums of the flushes'
+  // frame counts with the count of single errors, and their saturated total.
+  // Two flushes in one cycle could pass the field's 511, so the total
+  // saturates there. The statistics unit takes the count as an increment, so
+  // the two cycles of delay change no counter.
+  logic [4:0] error_terms;
+  logic [7:0] lost_terms [PIPE_PORTS];
+  logic [8:0] lost_low, lost_high;
+  logic [2:0] error_ones;
   logic [10:0] internal_sum;
 
-  always_comb begin
-    internal_sum = 11'(walker_error);
-    for (int port = 0; port < PIPE_PORTS; port++) begin
-      internal_sum += 11'(buffer_error[port]);
-      if (header_double[port]) internal_sum += 11'(frames_lost[port]);
+  assign internal_sum = 11'(lost_low) + 11'(lost_high) + 11'(error_ones);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_terms <= '0;
+      lost_terms  <= '{default: '0};
+      lost_low    <= '0;
+      lost_high   <= '0;
+      error_ones  <= '0;
+    end else begin
+      error_terms <= {walker_error, buffer_error};
+      for (int port = 0; port < PIPE_PORTS; port++)
+        lost_terms[port] <= header_double[port] ? frames_lost[port] : 8'd0;
+      lost_low    <= 9'(lost_terms[0]) + 9'(lost_terms[1]);
+      lost_high   <= 9'(lost_terms[2]) + 9'(lost_terms[3]);
+      error_ones  <= 3'(error_terms[0]) + 3'(error_terms[1]) + 3'(error_terms[2])
+                   + 3'(error_terms[3]) + 3'(error_terms[4]);
     end
   end
 
