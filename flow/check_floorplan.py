@@ -2,8 +2,9 @@
 """Check a placed netlist against the floorplan of doc/floorplan.rst.
 
 Reads the JSON that nextpnr writes with --write and checks that
-  - every cell of both pipes, and every cell on a pipe's carry chain, lies in the
-    middle half of the die, except the counter RAMs,
+  - every logic cell of both pipes, and every cell on a pipe's carry chain, lies in
+    the pipe columns, which the outer strips take four columns past the middle half,
+  - every pipe RAM lies in the middle half of the die, except the counter RAMs,
   - every counter RAM of a pipe lies outside the middle half on the pipe's egress side,
   - every cell whose source is a pipe unit carries a pipe name, so that no pipe
     cell escapes the check under another name,
@@ -20,6 +21,7 @@ from nextpnr_netlist import read_module
 
 # FLOORPLAN (tile columns of the LFE5U-85F, 0 to 125)
 MIDDLE_X0, MIDDLE_X1 = 32, 95
+LOGIC_X0, LOGIC_X1 = 28, 99
 CENTRE_X = 63.5
 
 PIPE_CELL = re.compile(r"^pipe_[ab]\.")
@@ -119,10 +121,11 @@ def main():
                                 f"on the egress side ({'left' if egress_left else 'right'})")
         elif is_pipe:
             pipe_cells += 1
-            if not MIDDLE_X0 <= x <= MIDDLE_X1:
+            x0, x1 = (MIDDLE_X0, MIDDLE_X1) if cell.get("type") == "DP16KD" else (LOGIC_X0, LOGIC_X1)
+            if not x0 <= x <= x1:
                 outside += 1
                 if outside <= 5:
-                    failures.append(f"{name} at column {x}, outside columns {MIDDLE_X0} to {MIDDLE_X1}")
+                    failures.append(f"{name} at column {x}, outside columns {x0} to {x1}")
             walker = WALKER_RAM.search(name)
             if walker and cell.get("type") == "DP16KD":
                 walker_rams[walker.group(1)] += 1
@@ -150,10 +153,10 @@ def main():
         if count == 0:
             failures.append(f"no counter RAM of {pipe} found")
     if outside > 5:
-        failures.append(f"{outside} pipe cells in all lie outside the middle half")
+        failures.append(f"{outside} pipe cells in all lie outside their columns")
 
     print(f"pipe cells: {pipe_cells} ({chained} on pipe carry chains under other names), "
-          f"outside columns {MIDDLE_X0} to {MIDDLE_X1}: {outside}")
+          f"logic outside columns {LOGIC_X0} to {LOGIC_X1} or RAMs outside {MIDDLE_X0} to {MIDDLE_X1}: {outside}")
     print(f"port-buffer RAMs checked: {buffer_rams}, transmit FIFO RAMs checked: {tx_rams}, "
           f"cells from pipe sources under other names: {misnamed}")
     print(f"counter RAMs checked: {counter_rams['pipe_a']} of pipe_a, {counter_rams['pipe_b']} of pipe_b, "

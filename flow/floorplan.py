@@ -1,6 +1,7 @@
 # Floorplan for nextpnr-ecp5, run with --pre-place (doc/floorplan.rst).
 #
-# Both pipes take the middle half of the die (columns 32 to 95), and each port's
+# Both pipes take the middle half of the die (columns 32 to 95, with strips 28
+# to 99 for logic), and each port's
 # MAC, transmit FIFO and receive reset stay on the side of the port's bank. Each
 # pipe's port-buffer RAMs are bound to block-RAM sites on its ingress side of the
 # centre, one row of sites a port, and its format-table and walker RAMs to the
@@ -25,7 +26,7 @@ import re
 # PIPE_REGIONS=halves puts each pipe's front end (port buffers, arbiter, walker,
 # match) on its ingress half of the middle and its back end on its egress half,
 # and binds its core RAMs on the ingress side first (run 20).
-# PIPE_REGIONS=strips cuts the middle into four strips of 16 columns that follow
+# PIPE_REGIONS=strips cuts the middle into four strips that follow
 # each pipe's data flow (port buffers, arbiter and walker; match; engine;
 # patch, shifter and egress). The outer strips hold 76 % of their LUT sites in
 # pipe logic and 56 % of their flops, the inner ones 61 and 66 %; with each
@@ -41,15 +42,22 @@ HALVES = MODE == "halves"
 STRIPS = MODE == "strips"
 
 # REGIONS (x0, y0, x1, y1 in tiles; the LFE5U-85F grid is 126 x 95)
+# The pipe RAMs other than the counter RAMs take block-RAM sites in the middle
+# half. With strips, the outer strips' logic reaches four columns further out
+# (columns 28 to 47 and 80 to 99), because release 1.5 left columns 32 to 39
+# and 88 to 95 over 97 % full and the router needed two to four hours (runs 45
+# and 46).
 MIDDLE_X0, MIDDLE_X1 = 32, 95
 CENTRE_X = 63.5
+LOGIC_X0, LOGIC_X1 = (28, 99) if STRIPS else (MIDDLE_X0, MIDDLE_X1)
 if HALVES:
     PIPE_REGIONS = {"pipes_left": (MIDDLE_X0, 1, 63, 94), "pipes_right": (64, 1, MIDDLE_X1, 94)}
 elif STRIPS:
-    PIPE_REGIONS = {f"strip_{i + 1}": (MIDDLE_X0 + 16 * i, 1, MIDDLE_X0 + 16 * i + 15, 94) for i in range(4)}
+    PIPE_REGIONS = {"strip_1": (LOGIC_X0, 1, 47, 94), "strip_2": (48, 1, 63, 94),
+                    "strip_3": (64, 1, 79, 94), "strip_4": (80, 1, LOGIC_X1, 94)}
 else:
     PIPE_REGIONS = {"pipes": (MIDDLE_X0, 1, MIDDLE_X1, 94)}
-REGIONS = {"front_ports": (1, 1, MIDDLE_X0 - 1, 94), **PIPE_REGIONS, "host_ports": (MIDDLE_X1 + 1, 1, 125, 94)}
+REGIONS = {"front_ports": (1, 1, LOGIC_X0 - 1, 94), **PIPE_REGIONS, "host_ports": (LOGIC_X1 + 1, 1, 125, 94)}
 RANK = {"front_ports": 1, "host_ports": 1, **{name: 2 for name in PIPE_REGIONS}}
 
 # CELLS BY NAME, first match wins; other cells have no region

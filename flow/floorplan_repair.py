@@ -1,13 +1,16 @@
 # Pre-route step of the floorplan for nextpnr-ecp5, run with --pre-route
 # (doc/floorplan.rst).
 #
-# The refinement after the heap placer can push a pipe cell out of the middle half
+# The refinement after the heap placer can push a pipe cell out of its columns
 # when a cell without a region takes its site. Each such cell moves to the nearest
-# free site of its type inside the middle half where both its new and its old site
+# free site of its type inside the pipe columns where both its new and its old site
 # stay legal. A cell that finds no such site is reported and stays, so the floorplan
 # check of the routed netlist fails. Block RAMs are bound before placement and never
 # move, and the counter RAMs lie outside the middle half by design.
-MIDDLE_X0, MIDDLE_X1 = 32, 95
+import os
+
+# Pipe logic columns; the strips reach columns 28 and 99 (flow/floorplan.py).
+LOGIC_X0, LOGIC_X1 = (28, 99) if os.environ.get("PIPE_REGIONS") == "strips" else (32, 95)
 SLICE_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 CANDIDATES = 400
 
@@ -15,7 +18,7 @@ outside = []
 for name, cell in ctx.cells:
     if name.startswith("pipe_") and cell.type in SLICE_TYPES and cell.bel:
         x = ctx.getBelLocation(cell.bel).x
-        if not MIDDLE_X0 <= x <= MIDDLE_X1:
+        if not LOGIC_X0 <= x <= LOGIC_X1:
             outside.append((name, cell))
 
 free = {}
@@ -25,7 +28,7 @@ if outside:
         if bel_type not in SLICE_TYPES:
             continue
         loc = ctx.getBelLocation(bel)
-        if MIDDLE_X0 <= loc.x <= MIDDLE_X1 and ctx.checkBelAvail(bel):
+        if LOGIC_X0 <= loc.x <= LOGIC_X1 and ctx.checkBelAvail(bel):
             free.setdefault(bel_type, []).append((loc.x, loc.y, bel))
 
 moved = 0
@@ -47,8 +50,8 @@ for name, cell in outside:
     if placed:
         moved += 1
     else:
-        print(f"floorplan repair: no legal site in the middle half for {name}")
-print(f"floorplan repair: {len(outside)} pipe logic cells outside columns {MIDDLE_X0} to {MIDDLE_X1}, "
+        print(f"floorplan repair: no legal site in the pipe columns for {name}")
+print(f"floorplan repair: {len(outside)} pipe logic cells outside columns {LOGIC_X0} to {LOGIC_X1}, "
       f"{moved} moved in, {len(outside) - moved} left")
 
 # OCCUPANCY

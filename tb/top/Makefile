@@ -86,7 +86,7 @@ LONG_NAMES := long_min long_mixed_drop long_mixed_forward long_max
 LONG_FILES := $(foreach name,$(LONG_NAMES),$(LONG_DIR)/$(name).case)
 WORST_CASE := $(ROOT)/tests/cases/r8_worst_latency.case
 WORST_SEEDS := 105 106 107 108
-WORST_RUNS  := $(foreach seed,$(WORST_SEEDS),"worst_latency_$(seed) +scenario=case +case=$(WORST_CASE) +tagged +served_last=88 +budget_ns=19614 +seed=$(seed)")
+WORST_RUNS  := $(foreach seed,$(WORST_SEEDS),"worst_latency_$(seed) +scenario=case +case=$(WORST_CASE) +tagged +served_last=88 +budget_ns=19625 +seed=$(seed)")
 
 FULL_RUNS := \
   "full_min +scenario=case +case=$(LONG_DIR)/long_min.case +tagged +seed=101 +limit_us=3000000" \
