@@ -21,13 +21,13 @@ SEEDS := 1 2 3 4
 GOLDEN_ADDRESS := 0x00400000
 
 .PHONY: all ci release smoke-netlist lint elab pipe counter mac regs mutants mutants-top model-test unit sim sim-full smoke synth pack ooc full pins pins-selftest \
-        gray-selftest timing-selftest hold-probe pack-selftest floorplan-selftest globals-selftest crossings-selftest sizes clean coverage \
+        gray-selftest timing-selftest hold-probe pack-selftest floorplan-selftest globals-selftest crossings-selftest slack slack-selftest sizes clean coverage \
         regs-header regs-header-selftest FORCE
 
 all: ci
 
 CI_STAGES := synth sim mutants lint model-test unit pipe counter mac regs smoke pack pins-selftest pack-selftest \
-             timing-selftest gray-selftest floorplan-selftest globals-selftest crossings-selftest regs-header-selftest
+             timing-selftest gray-selftest floorplan-selftest globals-selftest crossings-selftest slack-selftest regs-header-selftest
 
 # Make stops at the first stage that fails, so reaching the recipe means every stage passed.
 # .ci/run gives make a job slot for each core, so that every stage starts at once, the longest
@@ -366,6 +366,22 @@ floorplan-selftest:
 	python3 flow/selftest.py --cases tests/cases/pins --prefix floorplan_ \
 	  --default routed.json=tests/cases/pins/floorplan_good.json -- \
 	  python3 flow/check_floorplan.py --netlist {routed_json}
+
+# The endpoint list of one clock from a routed run, and its self-test, whose good case is
+# worked by hand to 2.923 ns and whose bad cases tests/cases/slack/make_cases.py writes.
+SLACK_CLOCK ?= $$glbnet$$pipe_clk
+SLACK_PERIOD ?= 11.428
+slack:
+	python3 flow/slack_report.py --netlist $(FULL)/seed$(SEED)/routed.json --delays $(FULL)/seed$(SEED)/net_delays.tsv \
+	  --cells $(TRELLIS_DB)/ECP5/timing/speed_8/cells.json --clock '$(SLACK_CLOCK)' --period $(SLACK_PERIOD) \
+	  --compare $(FULL)/seed$(SEED)/report.json | tee $(FULL)/seed$(SEED)/slack.txt
+
+slack-selftest:
+	python3 flow/selftest.py --cases tests/cases/slack \
+	  --default routed.json=tests/cases/slack/good.json --default net_delays.tsv=tests/cases/slack/good.tsv \
+	  --default report.json=tests/cases/slack/good_report.json -- \
+	  python3 flow/slack_report.py --netlist {routed_json} --delays {net_delays_tsv} --compare {report_json} \
+	  --cells $(TRELLIS_DB)/ECP5/timing/speed_8/cells.json --clock '$$glbnet$$pipe_clk' --period 2.5 --tolerance 0.001
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/pack $(BUILD)/ooc $(BUILD)/full

@@ -34,6 +34,9 @@ Region          Columns    Cells
 ``host_ports``  96 to 125  ports 4 to 7, as for the front
 =============== ========== ==========================================================
 
+With strips the pipes' logic takes columns 28 to 99, and the port regions
+shrink to columns 1 to 27 and 100 to 125 (Strips).
+
 The receive FIFOs, the receive-clock monitors, the statistics and register units
 and the top-level glue have no region, and the placer puts them where their
 connections pull them. Pipe A carries frames from the front ports (left banks 6
@@ -124,16 +127,18 @@ Strips
 ------
 
 ``make full FLOORPLAN=strips`` (runs 23 and 24) cuts the pipes' region into
-four strips of 16 columns that follow each pipe's data flow:
+four strips that follow each pipe's data flow. Since release 1.5 the outer
+strips reach four columns past the middle half for logic, so the pipes' logic
+takes columns 28 to 99 while their RAMs keep the middle half's sites (below).
 
 =========== ========== ============================================ ============================================
 Strip       Columns    Pipe A                                       Pipe B
 =========== ========== ============================================ ============================================
-``strip_1`` 32 to 47   port buffers, receive stages, arbiter,       patch, shifter, egress, registers,
+``strip_1`` 28 to 47   port buffers, receive stages, arbiter,       shifter, egress, registers,
                        walker                                       counter unit logic
-``strip_2`` 48 to 63   match                                        engine
-``strip_3`` 64 to 79   engine                                       match
-``strip_4`` 80 to 95   patch, shifter, egress, registers, counter   port buffers, receive stages, arbiter,
+``strip_2`` 48 to 63   match                                        engine, patch
+``strip_3`` 64 to 79   engine, patch                                match
+``strip_4`` 80 to 99   shifter, egress, registers, counter          port buffers, receive stages, arbiter,
                        unit logic                                   walker
 =========== ========== ============================================ ============================================
 
@@ -181,7 +186,8 @@ Check
 ``flow/check_floorplan.py`` reads the routed netlist of each seed and fails
 when
 
-- a pipe cell lies outside columns 32 to 95, the walker RAMs included,
+- a pipe logic cell lies outside columns 28 to 99, or a pipe RAM other than a
+  counter RAM outside columns 32 to 95 (the walker RAMs included),
 - a counter RAM (a DP16KD named ``pipe_a.counters.*`` or
   ``pipe_b.counters.*``) lies anywhere but outside the middle half on its
   pipe's egress side,
@@ -225,7 +231,15 @@ the outer strips would hold 11,873 and 11,840 LUTs of logic, against 8,777 and
 pipe's header patch therefore goes to the strip of its engine. Moving its
 shifter as well left the inner strips at about 79 % of their flop sites and
 the legaliser stalled (run 44). With the patch alone every seed placed (run
-45), but no release 1.5 seed has met the pipe clock yet.
+45), but columns 32 to 39 and 88 to 95 were 98 and 99 % full of logic, two
+seeds had not finished routing after four hours and the other two took 2.2
+and 3.0 hours of routing (runs 45 and 46). Columns 24 to 31 and 96 to 103 were
+49 and 17 % full beside them. The outer strips' logic therefore reaches
+columns 28 and 99, which gives each outer strip 20 columns, about 13,600 LUT
+sites, and leaves the front-port region columns 1 to 27 and the host-port
+region columns 100 to 125. The RAM sites do not change: the counter RAMs in
+columns 28, 31, 96 and 98 are bound, and the transmit FIFO and statistics
+RAMs find their sites further out (run 47).
 
 How the floorplan got there:
 
