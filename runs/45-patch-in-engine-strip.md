@@ -14,8 +14,8 @@ its egress.
 
 | Seed | HeAP | Router1 | pipe_clk | tx_clk | clk25 | verdict |
 |---|---|---|---|---|---|---|
-| 1 | 872 s | still routing when stopped | | | | |
-| 2 | 988 s | still routing when stopped | | | | |
+| 1 | 872 s | stopped at the 4 h limit, 7,459 wires overused | | | | |
+| 2 | 988 s | stopped at the 4 h limit, 6,380 wires overused | | | | |
 | 3 | 925 s | 9,270 s | 49.20 (fails) | 142.92 | 99.90 | fail |
 | 4 | 666 s | 7,999 s | 51.30 (fails) | 146.43 | 96.36 | fail |
 
@@ -51,5 +51,38 @@ placement estimate of the pipe clock was 64.37 MHz, against 47 to 49 MHz in
 run 45 (HeAP 2,542 s on a loaded machine). Among data nets the longest
 connections left are the existing ones: the reset fan-out from the reset
 unit, and the port events from pipe B's buffers to the statistics (125
-tiles). The run had not finished routing when the session ended, so its
-routed figures are not known.
+tiles).
+
+Routing took 10,702 s, and the seed routed at 64.82 MHz on the pipe clock
+(tx_clk 147.2, clk25 93.9, every receive clock 185.8 or more), so it fails.
+The critical path is still the internal-error sum, now inside
+`buffers_integrity`, where it was placed with the buffers:
+
+```
+Info:   clk-to-q  0.40  0.40 Source pipe_a.buffers[0].buffer.read_error_TRELLIS_FF_Q.Q
+Info:    routing  1.42  1.81 Net pipe_a.buffer_error[0] (41,32) -> (39,56)
+  ... eight adders of carry chain, 12 logic levels ...
+Info: 15.43 ns total
+```
+
+The sum of nine terms (four read errors, the walker error and four flushes'
+frame counts) was one combinational expression, which synthesis maps to a
+chain of eight carry adders. `flow/slack_report.py` (commit 3cfb8d2) lists
+every end point of the routed seed: only the two sums fail, by 4.00 and
+3.58 ns, and with their cells taken out of the graph the worst end point
+has +0.936 ns (a port buffer's read address, 95.8 MHz).
+
+The occupancy after placement, from the repair script:
+
+```
+LUT sites taken by columns: 24-31 49%, 32-39 98%, 40-47 83%, 48-55 75%, 56-63 89%,
+64-71 70%, 72-79 96%, 80-87 84%, 88-95 99%, 96-103 17%
+```
+
+## Fix
+
+Commit 048b25f registers the sum in three stages (the terms, two pair sums
+and the count of single errors, the saturated total). The count reaches the
+statistics two cycles later, which moves no counter, and the pipe bench
+passes 138 of 138. Commit 9522f40 lets the outer strips' logic reach columns
+28 and 99, beside the 98 and 99 % full columns, to shorten the routing (run 47).
