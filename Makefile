@@ -21,7 +21,7 @@ SEEDS := 1 2 3 4
 GOLDEN_ADDRESS := 0x00400000
 
 .PHONY: all ci release smoke-netlist lint elab pipe counter mac regs mutants mutants-top model-test unit sim sim-full smoke synth pack ooc full pins pins-selftest \
-        gray-selftest timing-selftest hold-probe pack-selftest floorplan-selftest globals-selftest crossings-selftest slack slack-selftest sizes clean coverage \
+        gray-selftest timing-selftest hold-probe pack-selftest floorplan-selftest globals-selftest crossings-selftest slack slack-selftest placement-slack sizes clean coverage \
         regs-header regs-header-selftest FORCE
 
 all: ci
@@ -371,10 +371,26 @@ floorplan-selftest:
 # worked by hand to 2.923 ns and whose bad cases tests/cases/slack/make_cases.py writes.
 SLACK_CLOCK ?= $$glbnet$$pipe_clk
 SLACK_PERIOD ?= 11.428
+SLACK_OPTIONS ?=
 slack:
 	python3 flow/slack_report.py --netlist $(FULL)/seed$(SEED)/routed.json --delays $(FULL)/seed$(SEED)/net_delays.tsv \
-	  --cells $(TRELLIS_DB)/ECP5/timing/speed_8/cells.json --clock '$(SLACK_CLOCK)' --period $(SLACK_PERIOD) \
+	  --cells $(TRELLIS_DB)/ECP5/timing/speed_8/cells.json --clock '$(SLACK_CLOCK)' --period $(SLACK_PERIOD) $(SLACK_OPTIONS) \
 	  --compare $(FULL)/seed$(SEED)/report.json | tee $(FULL)/seed$(SEED)/slack.txt
+
+# Placement alone, stopped before routing, with the end points of one clock from the delays
+# that nextpnr predicts for unrouted nets, which its own estimate after placement uses.
+# It takes about 15 minutes a seed against hours for routing, and lists what the estimate
+# would blame (regions flows only).
+PLACED := $(BUILD)/placed/$(FLOORPLAN)
+placement-slack: $(BUILD)/synth/$(TOP).json
+	@test -n "$(FLOORPLAN_REPAIR)" || { echo "FAIL: placement-slack needs a regions floorplan"; exit 1; }
+	@mkdir -p $(PLACED)/seed$(SEED)
+	PIPE_REGIONS=$(PIPE_REGIONS) PLACED_NETLIST=$(PLACED)/seed$(SEED)/placed.json PLACED_DELAYS=$(PLACED)/seed$(SEED)/predicted.tsv \
+	  nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) $(subst $(FLOORPLAN_REPAIR),flow/placement_dump.py,$(PLACER)) --seed $(SEED) \
+	  --pre-place $(FLOORPLAN_SCRIPT) --log $(PLACED)/seed$(SEED)/nextpnr.log > $(PLACED)/seed$(SEED)/stdout.txt 2>&1
+	python3 flow/slack_report.py --netlist $(PLACED)/seed$(SEED)/placed.json --delays $(PLACED)/seed$(SEED)/predicted.tsv \
+	  --cells $(TRELLIS_DB)/ECP5/timing/speed_8/cells.json --clock '$(SLACK_CLOCK)' --period $(SLACK_PERIOD) $(SLACK_OPTIONS) \
+	  | tee $(PLACED)/seed$(SEED)/slack.txt
 
 slack-selftest:
 	python3 flow/selftest.py --cases tests/cases/slack \

@@ -151,11 +151,12 @@ class Design:
 
 # TIMING GRAPH
 class Analysis:
-    def __init__(self, design, delays, timing, excluded):
+    def __init__(self, design, delays, timing, excluded, resets=False):
         self.design = design
         self.delays = delays
         self.timing = timing
         self.excluded = excluded
+        self.resets = resets
         self.arrival = {}            # net bit: (time, driving cell, input pin or kind of start)
         self.outside = collections.Counter()
         self.ends = []
@@ -237,7 +238,7 @@ class Analysis:
                 raise Unparsed(f"{name}.{port} is not understood")
             if not self.clocked(name, "CLK"):
                 return "other clock domains"
-            if port == "LSR" and design.parameter(name, "SRMODE", "LSR_OVER_CE") == "ASYNC":
+            if port == "LSR" and not self.resets and design.parameter(name, "SRMODE", "LSR_OVER_CE") == "ASYNC":
                 return "asynchronous resets"
             return timing.setup("SLOGICB", "CLK", {"DI": "DI0", "M": "M0"}.get(port, port))
         if kind == "TRELLIS_COMB" and design.mode(name) == "DPRAM" and port in RAM_WRITE:
@@ -356,6 +357,9 @@ def main():
     parser.add_argument("--detail", type=int, default=3, help="paths printed in full")
     parser.add_argument("--by-cell", action="store_true", help="list end cells instead of register stems")
     parser.add_argument("--exclude", help="regular expression of cells that no listed path may pass")
+    # nextpnr times the reset input of a flop with an asynchronous reset as it times a data
+    # input, so its estimate after placement can be set by the reset fan-out.
+    parser.add_argument("--resets", action="store_true", help="time asynchronous reset inputs as nextpnr does")
     parser.add_argument("--compare", help="nextpnr report.json whose critical path of this clock must match")
     parser.add_argument("--tolerance", type=float, default=0.2, help="allowed difference from nextpnr in ns")
     args = parser.parse_args()
@@ -371,7 +375,7 @@ def main():
         excluded = {name for name in design.cells if pattern.search(name)}
         if not excluded:
             raise Unparsed(f"no cell matches the exclusion {args.exclude}")
-    analysis = Analysis(design, delays, timing, excluded)
+    analysis = Analysis(design, delays, timing, excluded, args.resets)
     analysis.propagate()
     if not analysis.ends:
         raise Unparsed(f"no path of {args.clock} ends at a register of the same clock")
