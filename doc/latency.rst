@@ -88,11 +88,31 @@ frequency and stretches one low phase of each so that their bytes start
 together, so the four frames become eligible in the same cycle with equal
 ages and the last port loses the tie. Seeds 105 to 108 set the frequency and
 the phase against the pipe clock, and gave 19.518 to 19.523 us on the tree
-of release 1.2 before its release run.
+of release 1.2 before its release run. On release 1.5 (commit 9522f40, run 47)
+they give 19.529 to 19.543 us against 19.625 us, and ``full_max`` reaches
+19.509 us.
 
-The steps of port 3 with seed 106, against the budget of that release. The
-port buffer's word check has since added one cycle to the grant-to-descriptor
-step and its budget, which this measurement does not include.
+Release 1.5, port 3 with seed 106 (19.530 us in all):
+
+====================================== ============ ============
+Step                                   Budget       Measured
+====================================== ============ ============
+First DA bit in to eligible            10.421 us    10.388 us
+Eligible to grant                      580 cycles   580 cycles
+Grant to descriptor at the walker      4 cycles     4 cycles
+Descriptor to first TX FIFO write      56 cycles    54 cycles
+First TX FIFO write to start token     153 cycles   152 cycles
+Start token to first DA bit out        0.142 us     0.114 us
+====================================== ============ ============
+
+The steps after the descriptor take the 54 and 152 cycles of release 1.2, so
+the checks of release 1.5 at the walker and the TX FIFO added no cycle to
+them, and the start in the transmit MAC took 5 ns less. The port buffer's
+check shows as the fourth cycle from grant to descriptor.
+
+The steps of port 3 with seed 106 on release 1.2, against the budget of that
+release, before the port buffer's word check added one cycle to the
+grant-to-descriptor step and its budget.
 
 ====================================== ============ ============ ============
 Step                                   Budget       Measured     Difference
