@@ -136,25 +136,57 @@ J1 to J5 in `doc/design_review.rst` name their tests.
 | Model tests | 450 passed | commit 925e18a |
 | Planted faults M23 to M28 | 6 of 6 caught | commit 601dd34 |
 | Floorplan, Gray, crossings selftests | 17, 5 and 27 passed | commit 3f3ca40 |
-| Synthesis | 161 DP16KD, about 42,900 LUT4, 41,400 FF | commit c7ba29e |
-| Full image | not closed (known issue 35) | runs 43 to 46 |
+| `make sim-full` | 45 of 45 runs | commit 9522f40, run 47 |
+| Line coverage | 98.5 %, at least 90 % needed | commit 9522f40, run 47 |
+| Smoke test of the synthesized netlist | passes | commit 9522f40, run 47 |
+| Worst latency | 19.543 us in `worst_latency` against 19.625 us, 19.509 us in `full_max` | commit 9522f40, run 47 |
+| Synthesis | 161 DP16KD, 42,943 LUT4, 3,492 CCU2C, 41,774 FF | commit 9522f40, run 47 |
+| Full image | not closed (known issue 35) | runs 43 to 47 |
 
-Out of context, routed, seed 1 (commit 6cb6580, unchanged RTL since 084d240):
+Out of context, routed, seed 1, TRELLIS_COMB and Fmax (`make ooc`; release
+1.4 is commit ed881e1, release 1.5 commit 6cb6580, whose units are unchanged
+since 084d240, and commit 048b25f for `buffer_integrity`):
 
-| Unit | Target (MHz) | Release 1.5 (MHz) |
-|---|---|---|
-| port_buffer | 117 | 139.10 |
-| rx_stage | 117 | 214.13 |
-| header_walker | 117 | 151.01 |
-| header_patch | 117 | 121.74 |
-| deletion_shifter | 117 | 185.77 |
-| pipe_egress | 117 | 142.13 |
-| rx_port (rx_clk, pipe_clk) | 167 | 216.31, 227.79 |
-| tx_port (tx_clk, pipe_clk) | 167 | 193.95, 214.18 |
+| Unit | Target (MHz) | Release 1.4 | Release 1.5 |
+|---|---|---|---|
+| port_buffer | 117 | 832, 156.84 | 1,147, 139.10 |
+| rx_stage | 117 | 85, 405.19 | 161, 214.13 |
+| header_walker | 117 | 1,207, 162.26 | 1,408, 151.01 |
+| header_patch | 117 | 2,118, 126.17 | 2,098, 121.74 |
+| deletion_shifter | 117 | 651, 190.95 | 688, 185.77 |
+| pipe_egress | 117 | 262, 152.56 | 389, 142.13 |
+| buffer_integrity | 117 | | 343, 254.45 |
+| rx_port (rx_clk, pipe_clk) | 167 | 694, 212.86, 247.89 | 717, 216.31, 227.79 |
+| tx_port (tx_clk, pipe_clk) | 167 | 721, 194.02, 210.08 | 771, 193.95, 214.18 |
 
-The worst latency was not measured again. The budget in `doc/latency.rst`
-adds one cycle at the grant (19.625 us with the largest deletion), which is
-derived, not measured.
+Sizes of the synthesized image by instance (`make sizes`, LUT4 + 2 x CCU2C,
+flops and block RAMs), run 42 (commit ed881e1) against run 47 (commit
+9522f40):
+
+| Instance | Run 42 | Run 47 | Change | Flops, run 42 | Flops, run 47 | DP16KD, run 42 | DP16KD, run 47 |
+|---|---|---|---|---|---|---|---|
+| receive port (port 1) | 557 | 590 | +33 | 652 | 656 | 0 | 0 |
+| transmit port (port 1) | 688 | 752 | +64 | 478 | 507 | 2 | 3 |
+| all eight ports | 9,965 | 10,740 | +775 | 9,040 | 9,304 | 16 | 24 |
+| port buffers, pipe A (four) | 3,384 | 5,160 | +1,776 | 2,164 | 2,568 | 32 | 32 |
+| port buffers, pipe B (four) | 3,384 | 5,242 | +1,858 | 2,164 | 2,568 | 32 | 32 |
+| buffer integrity, pipes A and B | | 646 | +646 | | 376 | | 0 |
+| walker, pipe A | 1,186 | 1,385 | +199 | 1,327 | 1,592 | 2 | 3 |
+| egress, pipe A | 228 | 353 | +125 | 322 | 334 | 0 | 0 |
+| pipe registers, pipe A | 79 | 256 | +177 | 100 | 190 | 0 | 0 |
+| pipe A | 13,979 | 16,673 | +2,694 | 13,224 | 14,238 | 66 | 67 |
+| pipe B | 14,025 | 16,775 | +2,750 | 13,224 | 14,239 | 66 | 67 |
+| register unit | 2,356 | 2,359 | +3 | 1,483 | 1,488 | 0 | 0 |
+| statistics | 2,996 | 3,277 | +281 | 2,188 | 2,330 | 3 | 3 |
+| whole image | 43,424 | 49,927 | +6,503 | 39,334 | 41,774 | 151 | 161 |
+
+The image takes 42,943 LUT4, 3,492 CCU2C and 678 TRELLIS_DPR16X4 (run 47)
+against 36,846, 3,289 and 670 (run 42). Each port buffer grew by about 450
+in the image and by 315 TRELLIS_COMB out of context.
+
+The worst latency, measured again in the release run 47, is 19.529 to
+19.543 us in `worst_latency` against the budget of 19.625 us
+(`doc/latency.rst`), and 19.509 us in `full_max`.
 
 ### Release 1.4
 
