@@ -128,14 +128,14 @@ J1 to J5 in `doc/design_review.rst` name their tests.
 
 | Item | Result | Source |
 |---|---|---|
-| CI, `.ci/run` from a fresh clone | 20 of 20 stages in 11 min 25 s | commit 084d240 |
-| Pipe bench | 138 of 138 runs, random start values | commit 084d240 |
-| Top level, `make sim` | 72 of 72 runs, scenario `integrity` included, every run ends with every integrity count at zero | commit 084d240 |
-| MAC bench | 29 of 29 | commit 63efad7 |
-| Register benches | 47 of 47 | commit 6cb6580 |
-| Model tests | 450 passed | commit 925e18a |
+| CI, `.ci/run` from a fresh clone, empty HOME | 21 of 21 stages in 13 min 7 s, beside eight nextpnr runs | commit 29f6d3b |
+| Pipe bench | 138 of 138 runs, random start values | commit 29f6d3b |
+| Top level, `make sim` | 72 of 72 runs, scenario `integrity` included, every run ends with every integrity count at zero | commit 29f6d3b |
+| MAC bench | 29 of 29 | commit 29f6d3b |
+| Register benches | 47 of 47 | commit 29f6d3b |
+| Model tests | 450 passed | commit 29f6d3b |
 | Planted faults M23 to M28 | 6 of 6 caught | commit 601dd34 |
-| Floorplan, Gray, crossings selftests | 17, 5 and 27 passed | commit 3f3ca40 |
+| Floorplan, Gray, crossings, slack selftests | 19, 5, 27 and 15 passed | commit 29f6d3b |
 | `make sim-full` | 45 of 45 runs | commit 9522f40, run 47 |
 | Line coverage | 98.5 %, at least 90 % needed | commit 9522f40, run 47 |
 | Smoke test of the synthesized netlist | passes | commit 9522f40, run 47 |
