@@ -134,7 +134,7 @@ J1 to J5 in `doc/design_review.rst` name their tests.
 | MAC bench | 29 of 29 | commit 29f6d3b |
 | Register benches | 47 of 47 | commit 29f6d3b |
 | Model tests | 450 passed | commit 29f6d3b |
-| Planted faults M23 to M28 | 6 of 6 caught | commit 601dd34 |
+| Planted faults M23 to M28 | 6 of 6 caught, 27 of 27 CI rows in all | commit 29f6d3b |
 | Floorplan, Gray, crossings, slack selftests | 19, 5, 27 and 15 passed | commit 29f6d3b |
 | `make sim-full` | 45 of 45 runs | commit 9522f40, run 47 |
 | Line coverage | 98.5 %, at least 90 % needed | commit 9522f40, run 47 |
