@@ -239,7 +239,12 @@ columns 28 and 99, which gives each outer strip 20 columns, about 13,600 LUT
 sites, and leaves the front-port region columns 1 to 27 and the host-port
 region columns 100 to 125. The RAM sites do not change: the counter RAMs in
 columns 28, 31, 96 and 98 are bound, and the transmit FIFO and statistics
-RAMs find their sites further out (run 47).
+RAMs find their sites further out. In run 47 (the release run of commit
+9522f40) all four seeds routed in 3,328 to 6,151 s and met every clock and
+check, with the pipe clock at 99.8 to 104.7 MHz. With the patch back in the
+egress strips as well, all four seeds of run 48 met every check too and
+routed about a quarter faster, but one of them kept only 1 % of margin on
+the pipe clock (88.43 MHz).
 
 How the floorplan got there:
 

@@ -7,7 +7,10 @@ and IPv6 extension chain, match the destination against this node's locators,
 apply the NEXT-C-SID and REPLACE-C-SID flavors of the End behavior and delete
 an exhausted SRH. Every format-table entry, a local SID of the card, has its
 own packet and byte counter. A management CPU configures the image over SPI,
-and a watchdog and a keyed reload fall back to a golden image in flash.
+and a watchdog and a keyed reload fall back to a golden image in flash. Every
+word from the receive MAC's FCS check to the transmit MAC carries parity, so
+a bit that flips inside the card drops its frame or sends it with an
+inverted FCS, and is counted and reported.
 
 The design is described in `doc/`:
 
@@ -51,6 +54,8 @@ full-size flow needs ImageMagick (`apt-get install imagemagick`).
 | `make smoke-netlist` | the smoke test on the synthesized netlist |
 | `make coverage` | line coverage of the RTL by every testbench, at least 90 % |
 | `make ooc UNIT=<module> FREQ=<MHz>` | one unit out of context |
+| `make slack SEED=<n>` | the worst end points of one clock (`SLACK_CLOCK`, pipe clock by default) of a routed seed of `make full`, checked against nextpnr's critical path |
+| `make placement-slack SEED=<n>` | placement alone of one seed, stopped before routing, and its end points from nextpnr's predicted delays (`SLACK_OPTIONS=--resets` times reset inputs as nextpnr does) |
 
 The test command of CI is `make ci`. Stages rerun when the content of their
 inputs changes. `build/` may be a link to a cache folder. `.ci/run` in a fresh
@@ -89,6 +94,9 @@ is the 20th), `.ci/run` of commit df86795 passed all 20 stages in 7 min 7 s
 from a fresh clone, with three nextpnr runs of other work on the machine
 (load average 3.0 at the start), and at commit 7aa6e5f in 21 min 57 s beside
 the release run 38, the planted top-level faults and out-of-context runs.
+With the stages of release 1.5 (the slack self-test is the 21st),
+`.ci/run` of commit 29f6d3b passed all 21 stages in 13 min 7 s from a fresh
+clone with an empty HOME, beside eight nextpnr runs.
 
 | Stage | `make -j2`, start to end (s) | side by side, end (s) |
 |---|---|---|
@@ -115,7 +123,12 @@ starts before the others).
 
 ## Status
 
-### Release 1.5 (open)
+### Release 1.5
+
+Release 1.5 is commit 9522f40, built as one run in run 47 (`make -j6 -k
+release` from a clean clone with an empty HOME, exit status 0 after 7,626 s).
+Later commits add the endpoint lists `make slack` and `make placement-slack`
+(flow scripts only) and documents.
 
 Release 1.5 protects every word from the receive MAC's FCS check to the
 transmit MAC's FCS generation with two parity bits (specification, "Frame
@@ -141,7 +154,8 @@ J1 to J5 in `doc/design_review.rst` name their tests.
 | Smoke test of the synthesized netlist | passes | commit 9522f40, run 47 |
 | Worst latency | 19.543 us in `worst_latency` against 19.625 us, 19.509 us in `full_max` | commit 9522f40, run 47 |
 | Synthesis | 161 DP16KD, 42,943 LUT4, 3,492 CCU2C, 41,774 FF | commit 9522f40, run 47 |
-| Full image | not closed (known issue 35) | runs 43 to 47 |
+| Full image, `make -j4 full` seeds 1 to 4 | every clock and every check met; pipe_clk 99.82, 99.84, 101.31, 104.68 MHz (87.5); tx_clk 135.37 to 148.24 MHz (125); slowest rx_clk 175.16 MHz (125); clk25 92.76 to 97.11 MHz (25); hold estimate 0.090 ns or more; 1,716 crossings in 24 classes; 161 DP16KD, 56,648 TRELLIS_COMB | commit 9522f40, run 47 |
+| Floorplan | every pipe logic cell in columns 28 to 99 and every pipe RAM but the 32 counter RAMs in columns 32 to 95, on all four seeds; the outer strips reach four columns past the middle half (known issue 35) | commit 9522f40, run 47 |
 
 Out of context, routed, seed 1, TRELLIS_COMB and Fmax (`make ooc`; release
 1.4 is commit ed881e1, release 1.5 commit 6cb6580, whose units are unchanged
@@ -546,7 +560,8 @@ Each entry is a missed target, a failing or missing test, an unbuilt part or a
 known weakness, with its reason.
 
 1. `make -j6 -k release` passed as one run from a clean checkout of commit
-   ed881e1 (run 42, 63 minutes). Runs 38 to 40 before it failed, on the old
+   9522f40 (run 47, release 1.5, 127 minutes) and of commit
+   ed881e1 (run 42, release 1.4, 63 minutes). Runs 38 to 40 before it failed, on the old
    build number in `bringup` and on seed 1 of `full` (item 31), and at
    release 1.3 (run 36) coverage failed on its script. The release target
    also passed as one run from a clean checkout of commit
@@ -558,7 +573,9 @@ known weakness, with its reason.
    (run 09). The four-state check runs on the elaborated RTL only.
 2. R10 of the design review (pipes in the middle half) is met since run
    24, by `FLOORPLAN=strips`, which holds each pipe's units to four strips
-   of 16 columns along its data flow. The heap placer's legaliser still piles
+   of 16 columns along its data flow. Since release 1.5 the outer strips'
+   logic reaches four columns past the middle half (item 35), while every
+   pipe RAM but the counter RAMs stays in it. The heap placer's legaliser still piles
    each strip's logic against its outer edge (up to 91 % of the LUT sites in
    columns 32 to 39 against 45 to 63 % in 72 to 79). In run 24 all fourteen
    seeds (1 to 4 and 31 to 40) met every clock, with the pipe clock between
@@ -755,13 +772,16 @@ known weakness, with its reason.
     receive port takes 557 against 863 in release 1.3 (`make sizes`,
     `runs/38`). The image takes 49,937 TRELLIS_COMB after packing in run 42,
     below the 52,000 LUT estimate of the requirements.
-22. The transmit clock stays above a tenth over 125 MHz: 144.7 to 162.3 MHz on
-    seeds 1 to 4 of run 42 (148.9 to 151.8 on seeds 2 to 4 of run 40, 155.9
-    to 158.0 in run 36, 129.5 to 144.2 in run 34), with the host transmit
-    FIFO RAMs moved outward by the counter RAMs (item 31). tx_port reaches
-    194.0 MHz out of context (seed 1, run 36). The pipe-to-rx reset crossings
-    reach 6.17 ns of their 8.0 ns bound on seed 1 of run 42 (6.72 in run 40,
-    7.10 in run 36), the tightest crossing class.
+22. The transmit clock has 8 % of margin on one seed of release 1.5: 135.37
+    to 148.24 MHz on seeds 1 to 4 of run 47, against 144.7 to 162.3 MHz in
+    run 42 (148.9 to 151.8 on seeds 2 to 4 of run 40, 155.9 to 158.0 in run
+    36, 129.5 to 144.2 in run 34). On seed 4 of run 47 (`flow/slack_report.py --clock
+    '$glbnet$tx_clk'`) the worst path runs from the MAC's state
+    through its start check and the FIFO pop to the read-valid enable of
+    port 3, seven levels and 0.61 ns of slack. tx_port reaches 193.95 MHz out
+    of context (seed 1, commit 6cb6580). The pipe-to-rx reset crossings
+    reach 7.08 ns of their 8.0 ns bound on seed 4 of run 47 (6.17 on seed 1
+    of run 42, 7.10 in run 36), the tightest crossing class.
 23. The test-frame checker sees the test bit only at an SFD, so a bit cleared
     and set again with no frame in between does not restart the sequence
     check (`doc/interface.rst`). The test length reaches the receive side as
@@ -862,28 +882,35 @@ known weakness, with its reason.
     read register, now takes only the read at a grant. The bench does not
     check `+stop_port` against the pipe, so a port of the other pipe is
     ignored without notice.
-35. Release 1.5 is not closed. The RTL, model and tests of frame integrity
-    are in, but no release 1.5 seed has met the pipe clock and no release
-    run was made. Run 43 (first netlist, release 1.4 floorplan) found no
-    placement, because the outer strips held 11,873 LUTs of logic against
-    10,880 sites. Run 44 moved the patch and shifter to the inner strips
-    and stalled in the legaliser. Run 45 (patch only moved, commit e805fad)
-    routed seeds 3 and 4 at pipe_clk 49.20 and 51.30 MHz (tx_clk 142.9 and
-    146.4, clk25 99.9 and 96.4 MHz). Its critical path ran from a port
-    buffer's `read_error` through the pipe's internal-error sum into the
-    statistics, logic that the floorplan puts in the far strip. Commit
-    c7ba29e registers that sum and every error report at the buffer end,
-    and commit 34c88ed its injection inputs; run 46 on that RTL estimated 64.4
-    MHz after placement, against 47 to 49 MHz before, and had not routed
-    when the session ended. Routing of release 1.5 takes 8,000 to 9,300 s a
-    seed, against about 1,400 s in release 1.4. The floorplan moves each
-    pipe's header patch to the strip of its engine (commit 6bdac45), where
-    the specification of the release kept the strips floorplan unchanged.
-36. The LUT budget of frame integrity is missed. The plan allowed 2,000 to
-    2,500 LUTs; synthesis of commit 084d240 gives about 42,900 LUT4 against
-    36,846 at release 1.4, most of it in the eight port buffers (929 LUT4
-    each against 610, from the reader's own framing, the checks, the header
-    code and the injection) and the receive stages.
+35. The strips floorplan differs from that of release 1.4, where the
+    specification of release 1.5 kept it unchanged. With the release 1.4
+    strips the first release 1.5 netlist found no placement, because the
+    outer strips held 11,873 LUTs of logic against 10,880 sites (run 43), and
+    moving the patch and shifter to the inner strips stalled the legaliser
+    (run 44). With each pipe's header patch in the strip of its engine
+    (commit 6bdac45), two seeds stopped at the four-hour limit and the others
+    routed in 8,000 to 10,700 s, with columns 32 to 39 and 88 to 95 98 and
+    99 % full (runs 45 and 46). Since commit 9522f40 the outer strips' logic
+    also reaches columns 28 to 31 and 96 to 99, so the pipes' logic takes
+    columns 28 to 99 and the port regions shrink to 1 to 27 and 100 to 125.
+    The RAM sites and the RAM rules of the check do not change. Run 47
+    routed every seed in 3,328 to 6,151 s. Run 48 put the patch back in the
+    egress strips with the wider outer strips, the assignment of release
+    1.4, and also met every check on all four seeds, about a quarter faster
+    to route, but with 88.43 MHz on seed 4, so the release keeps the patch
+    in its engine's strip. The pipe clock was missed in runs 45 and 46 by
+    the internal-error sum, a chain of eight carry adders, which commit
+    048b25f registers in three stages (`runs/45-patch-in-engine-strip.md`).
+36. The LUT estimate of frame integrity is exceeded. The plan estimated
+    2,000 to 2,500 LUTs; synthesis of commit 9522f40 gives 42,943 LUT4 and
+    3,492 CCU2C against 36,846 and 3,289 at release 1.4 (run 42), 6,503 more
+    in LUT4 + 2 x CCU2C. The eight port buffers take 3,634 of them (about
+    450 each in the image, 315 TRELLIS_COMB out of context), from the
+    reader's own framing, the checks, the header code and the injection;
+    the ports take 775, the two buffer-integrity units 646, each walker 199
+    and each pipe's registers 177. No attempt was made to make the port
+    buffer smaller for this release, and the image closes with this size
+    (run 47).
 37. Frame integrity leaves unprotected, by design: the header patch and the
     deletion shifter (flops that rewrite and move bytes), the counter and
     statistics RAMs (no spare bit in their words), and the configuration
