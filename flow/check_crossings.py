@@ -632,12 +632,17 @@ def main():
     return 0
 
 
-if __name__ == "__main__":
+# An unreadable input fails the check (1), and a fault of the script itself is an error (2).
+def run(main, name):
     try:
         sys.exit(main())
     except Unparsed as error:
         print(f"FAIL: {error}")
         sys.exit(1)
     except (KeyError, ValueError, IndexError, TypeError, AttributeError) as error:
-        print(f"ERROR: check_crossings could not run: {error!r}")
+        print(f"ERROR: {name} could not run: {error!r}")
         sys.exit(2)
+
+
+if __name__ == "__main__":
+    run(main, "check_crossings")

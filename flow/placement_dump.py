@@ -28,7 +28,7 @@ for name, cell in ctx.cells:
     for item in cell.attrs:
         attributes[item.first] = str(item.second)
     if cell.bel is not None:
-        attributes["NEXTPNR_BEL"] = ctx.nameOfBel(cell.bel)
+        attributes["NEXTPNR_BEL"] = str(cell.bel)
     cells[name] = {"type": cell.type, "parameters": parameters, "attributes": attributes,
                    "port_directions": directions, "connections": connections}
 
@@ -36,15 +36,9 @@ with open(os.environ["PLACED_NETLIST"], "w") as out:
     json.dump({"creator": "flow/placement_dump.py", "modules": {"csid_top": {"cells": cells, "netnames": net_names}}}, out)
 
 # PREDICTED DELAYS
-with open(os.environ["PLACED_DELAYS"], "w") as out:
-    out.write("net\tdriver\tdriver_port\tuser\tuser_port\tdelay_ns\n")
-    for name, net in ctx.nets:
-        driver = net.driver
-        driver_cell = driver.cell.name if driver.cell else "-"
-        driver_port = driver.port if driver.cell else "-"
-        for user in net.users:
-            delay = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
-            out.write(f"{name}\t{driver_cell}\t{driver_port}\t{user.cell.name}\t{user.port}\t{delay:.3f}\n")
+# The run ends below, so no post-route step writes this file again.
+os.environ["NET_DELAYS"] = os.environ["PLACED_DELAYS"]
+exec(open("flow/net_delays.py").read())
 
 # Routing is not wanted, so the run ends here with success.
 print(f"placement dump: {len(cells)} cells and {len(net_names)} nets written")

@@ -4,7 +4,7 @@ import collections
 import re
 import sys
 
-from check_crossings import Unparsed, read_delays, read_json, stem
+from check_crossings import Unparsed, read_delays, read_json, run, stem
 
 # nextpnr gives the I/O registers fixed figures instead of database entries, and so do we.
 IO_CLOCK_TO_OUT = 0.5
@@ -460,11 +460,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except Unparsed as error:
-        print(f"FAIL: {error}")
-        sys.exit(1)
-    except (KeyError, ValueError, IndexError, TypeError, AttributeError) as error:
-        print(f"ERROR: slack_report could not run: {error!r}")
-        sys.exit(2)
+    run(main, "slack_report")
