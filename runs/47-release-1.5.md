@@ -48,9 +48,12 @@ The heap placer still piles each outer strip against its outer edge
 part of the load.
 
 nextpnr's estimates after placement were 71 to 79 MHz for the pipe clock
-and 117 to 125 MHz for tx_clk, both failing. `make placement-slack` (commit
-29f6d3b) rebuilt the placement of seed 1 and listed its end points from the
-predicted delays: with `--resets`, as nextpnr times them, the worst paths
+and 117 to 125 MHz for tx_clk, both failing. A rerun of seed 1 up to the end of placement, with a
+pre-route step that wrote the placed netlist and nextpnr's predicted delays,
+gave the same placement, and `flow/slack_report.py` listed its end points
+from those delays (the steps of `make placement-slack`, whose first version
+in commit 29f6d3b failed on a missing nextpnr method and works since commit
+0bf2669): with `--resets`, as nextpnr times them, the worst paths
 are the asynchronous resets of pipe B from its release flop in the
 front-port region (column 9) to buffer 3 of pipe B (column 99), 10 ns of
 predicted routing. Without resets the worst data path had +0.046 ns. The
