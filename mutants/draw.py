@@ -123,6 +123,16 @@ def _listing_width_plus_one(line):
     return line[:match.start(1)] + str(int(match.group(1)) + 1) + line[match.end(1):]
 
 
+# A ? or : outside parentheses in the dropped term would bind differently once it is gone.
+def _top_level_choice(text):
+    depth = 0
+    for character in text:
+        depth += {"(": 1, ")": -1}.get(character, 0)
+        if depth == 0 and character in "?:":
+            return True
+    return False
+
+
 def _drop_last_term(line):
     code, _, comment = line.partition("//")
     end = code.rfind(";")
@@ -139,7 +149,7 @@ def _drop_last_term(line):
         elif depth == 0 and (code[index - 1:index + 1] in ("&&", "||") or
                              (code[index] == "^" and code[index - 1] in " )" and code[index + 1] == " ")):
             head = code[:index - 1].rstrip() if code[index] != "^" else code[:index].rstrip()
-            if head.endswith(("=", "(", "?", ":")) or not head.strip() or any(c in code[index:end] for c in "?:"):
+            if head.endswith(("=", "(", "?", ":")) or not head.strip() or _top_level_choice(code[index:end]):
                 return None
             return head + code[end:] + (("//" + comment) if comment else "")
     return None

@@ -148,7 +148,7 @@ J1 to J5 in `doc/design_review.rst` name their tests.
 | MAC bench | 29 of 29 | commit 29f6d3b |
 | Register benches | 47 of 47 | commit 29f6d3b |
 | Model tests | 450 passed | commit 29f6d3b |
-| Planted faults M23 to M28 | 6 of 6 caught, 27 of 27 CI rows in all | commit 29f6d3b |
+| Planted faults M23 to M29 | M23 to M28 caught in the CI run of commit 29f6d3b (27 of 27 rows), M29 caught alone at its commit | commits 29f6d3b and M29_COMMIT |
 | Floorplan, Gray, crossings, slack selftests | 19, 5, 27 and 15 passed | commit 29f6d3b |
 | `make sim-full` | 45 of 45 runs | commit 9522f40, run 47 |
 | Line coverage | 98.5 %, at least 90 % needed | commit 9522f40, run 47 |
@@ -929,11 +929,14 @@ known weakness, with its reason.
     header slot is read, so the bench gives it. `counter_psp_early` with
     every egress of pipe A stopped (`+stop_mask=f0`, not a suite run) fails
     against the model, whose cut-through assumption it breaks.
-39. Of the seven planted faults that the plan names for frame integrity,
-    six are rows M23 to M28 and are caught. The seventh, an injection made
-    before its generator, is not drawn: every injection point flips the word
-    after its parity or check bits at the RAM write, and the parity at the
-    buffer is derived from the checked FIFO word, where moving the flip
-    earlier is equivalent. Port counter 14 is checked from its low word only
-    in the top-level end-of-run check.
+39. The seven planted faults that the plan names for frame integrity are
+    rows M23 to M29, and each is caught. M29, an injection made before its
+    generator, is drawn at the RX FIFO point only: there the flip moves the
+    check's fold, and with it folded into the word's parity the check passes
+    (`0 passthrough_mixed +inject=1,2,1,0,0,3,0` sends the frame and reads
+    PIPE_INTEGRITY 0 where a101 is expected). At the buffer, the walker and
+    the TX FIFO the parity is carried from the checked word, not made from
+    the data, so a flip ahead of it is the same fault as the flip at the RAM
+    write. Port counter 14 is checked from its low word only in the
+    top-level end-of-run check.
 
