@@ -148,7 +148,7 @@ J1 to J5 in `doc/design_review.rst` name their tests.
 | MAC bench | 29 of 29 | commit 29f6d3b |
 | Register benches | 47 of 47 | commit 29f6d3b |
 | Model tests | 450 passed | commit 29f6d3b |
-| Planted faults M23 to M29 | M23 to M28 caught in the CI run of commit 29f6d3b (27 of 27 rows), M29 caught alone at its commit | commits 29f6d3b and M29_COMMIT |
+| Planted faults M23 to M29 | M23 to M28 caught in the CI run of commit 29f6d3b (27 of 27 rows), M29 caught alone at its commit | commits 29f6d3b and ed78754 |
 | Floorplan, Gray, crossings, slack selftests | 19, 5, 27 and 15 passed | commit 29f6d3b |
 | `make sim-full` | 45 of 45 runs | commit 9522f40, run 47 |
 | Line coverage | 98.5 %, at least 90 % needed | commit 9522f40, run 47 |
