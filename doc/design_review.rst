@@ -489,7 +489,8 @@ records in ``runs/``.
        its egress side, and every TX FIFO RAM outside it beside its port.
      - Floorplan selftest case ``floorplan_counter_in_middle`` (the check of
        release 1.4 passed it, the new one fails it), and
-       ``floorplan_tx_fifo_in_middle``.
+       ``floorplan_tx_fifo_in_middle``. All four seeds of the release run 47
+       pass the new check, with 32 counter RAMs and 24 TX FIFO RAMs checked.
    * - H2
      - low
      - A counted frame that the egress discards because its transmit port is
