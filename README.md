@@ -128,8 +128,9 @@ starts before the others).
 Release 1.5 is commit 9522f40, built as one run in run 47 (`make -j6 -k
 release` from a clean clone with an empty HOME, exit status 0 after 7,626 s).
 Later commits add the endpoint lists `make slack` and `make placement-slack`
-(flow scripts, Makefile targets and the CI stage `slack-selftest`), run
-records and documents, and change no RTL, constraint or floorplan.
+(flow scripts, Makefile targets and the CI stage `slack-selftest`), the
+planted fault M29, run records and documents, and change no RTL,
+constraint or floorplan.
 
 Release 1.5 protects every word from the receive MAC's FCS check to the
 transmit MAC's FCS generation with two parity bits (specification, "Frame
