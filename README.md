@@ -96,7 +96,10 @@ from a fresh clone, with three nextpnr runs of other work on the machine
 the release run 38, the planted top-level faults and out-of-context runs.
 With the stages of release 1.5 (the slack self-test is the 21st),
 `.ci/run` of commit 29f6d3b passed all 21 stages in 13 min 7 s from a fresh
-clone with an empty HOME, beside eight nextpnr runs.
+clone with an empty HOME, beside eight nextpnr runs, and of commit 70ee3aa
+in 9 min 48 s on an idle machine. A run of the same commit before it failed
+in synthesis because the disk had filled with old build folders: yosys left
+an empty `stat.json`, and `flow/utilisation.py` refused it.
 
 | Stage | `make -j2`, start to end (s) | side by side, end (s) |
 |---|---|---|
@@ -143,13 +146,13 @@ J1 to J5 in `doc/design_review.rst` name their tests.
 
 | Item | Result | Source |
 |---|---|---|
-| CI, `.ci/run` from a fresh clone, empty HOME | 21 of 21 stages in 13 min 7 s, beside eight nextpnr runs | commit 29f6d3b |
+| CI, `.ci/run` from a fresh clone, empty HOME | 21 of 21 stages in 9 min 48 s on an idle machine (13 min 7 s at commit 29f6d3b beside eight nextpnr runs) | commit 70ee3aa |
 | Pipe bench | 138 of 138 runs, random start values | commit 29f6d3b |
 | Top level, `make sim` | 72 of 72 runs, scenario `integrity` included, every run ends with every integrity count at zero | commit 29f6d3b |
 | MAC bench | 29 of 29 | commit 29f6d3b |
 | Register benches | 47 of 47 | commit 29f6d3b |
 | Model tests | 450 passed | commit 29f6d3b |
-| Planted faults M23 to M29 | M23 to M28 caught in the CI run of commit 29f6d3b (27 of 27 rows), M29 caught alone at its commit | commits 29f6d3b and ed78754 |
+| Planted faults M23 to M29 | 7 of 7 caught, 28 of 28 CI rows in all | commit 70ee3aa |
 | Floorplan, Gray, crossings, slack selftests | 19, 5, 27 and 15 passed | commit 29f6d3b |
 | `make sim-full` | 45 of 45 runs | commit 9522f40, run 47 |
 | Line coverage | 98.5 %, at least 90 % needed | commit 9522f40, run 47 |
